@@ -69,8 +69,10 @@ module rxcm_ingress
     // configuration and status (east)
     input  logic         banks_ready,
     input  logic         fc_enable,
-    input  logic [7:0]   window_posted,
-    input  logic [7:0]   window_nonposted,
+    input  logic [7:0]   window_ph,
+    input  logic [11:0]  window_pd,
+    input  logic [7:0]   window_nph,
+    input  logic [11:0]  window_npd,
     input  logic [31:0]  cpl_space_headers,
     input  logic [31:0]  cpl_space_rows,
     output logic         init_done,

@@ -1,0 +1,116 @@
+.. ---------------------------------------------------------------------
+.. partitions.rst
+.. Signals between the partitions and the top
+.. ---------------------------------------------------------------------
+
+Partition interfaces
+====================
+
+Every partition registers each of its ports on the inside, and the top
+registers each partition output once in its channel, so a path between
+partitions is register to register with one channel stage. Widths and
+directions are those of ``rxcm_ingress``, ``rxcm_bank`` and ``rxcm_top``.
+All signals are synchronous to ``core_clk``.
+
+TLP stream
+----------
+
+The stream from ``rxcm_ingress`` (``tlp_``) through ``top_fanout`` to each
+bank (``in_``) carries one beat a cycle and has no back-pressure.
+
+============== ==============================================================
+Signal         Meaning
+============== ==============================================================
+valid          Beat valid. The fan-out raises a bank's ``in_valid`` only for
+               TLPs whose function bits [10:9] equal the bank's number.
+sop, eop       Header beat and last beat.
+data, dwen     Beat as received. On the header beat bits [255:128] are zero.
+func           Function on every beat of the TLP; the bank receives [8:0].
+class          0 posted, 1 non-posted, 2 completion, on every beat.
+drop           On the last beat only: 1 discards the TLP (ECRC failure).
+============== ==============================================================
+
+TLPs with format errors, unexpected completions and beats received while
+``cr_ready`` is low are never forwarded. A dropped TLP's link credit is
+returned by the ingress. A dropped completion's space is returned by the
+bank on ``cpl_free``.
+
+Returns from a bank
+-------------------
+
+Each bank returns link credit and completion space to ``ing_credit`` and
+``ing_tag`` through one register stage in the west channel. Each is a
+single-cycle pulse.
+
+================== ==========================================================
+Signal             Meaning
+================== ==========================================================
+arrival_valid      A posted or non-posted TLP was charged to its minimum or
+                   to the pool; its credit returns now.
+delivery_valid     A TLP charged to the window was delivered; its credit
+                   returns now.
+\*_nonposted       0 returns 1 PH and the data as PD, 1 returns 1 NPH and
+                   the data as NPD.
+\*_data            Data credits, 0 to 16.
+cpl_free_valid     A completion was delivered or dropped; it returns one
+                   header and ``cpl_free_rows`` rows to its bank's space.
+================== ==========================================================
+
+Configuration and status
+------------------------
+
+``top_regs`` drives the limits to every bank and to the ingress. They
+change only while flow control is disabled, except the ceilings.
+
+===================== ========================================================
+Signal                Meaning
+===================== ========================================================
+cfg_min_*             Minimum of profile p in bits [8p+7:8p], in TLPs.
+cfg_ceiling_*         Ceiling of profile p in bits [8p+7:8p], in TLPs.
+cfg_pool_*            The bank's pool, in TLPs.
+profile_valid         Pulse: set the profile of function ``profile_func`` to
+                      ``profile_index``. ``profile_done`` pulses when the
+                      enqueue word has been written. ``top_regs`` issues the
+                      next only after ``profile_done``.
+min_sum               Sum over the bank's functions of the minimum posted
+                      plus minimum non-posted of each one's profile, valid
+                      16 cycles after any change of its inputs.
+empty                 The bank holds no TLP, complete or partial.
+init_done             The bank's initialization pass has ended.
+fc_enable             Flow control enabled.
+window_*              The advertised window: PH, PD, NPH, NPD.
+cpl_space_*           Completion space of bank b in bits [8b+7:8b].
+banks_ready           Every bank's ``init_done``, registered by the top.
+tags_idle             No tag is reserved and every bank's completion space
+                      is fully returned.
+error_*               Pulse for each TLP dropped for ECRC, format or an
+                      unexpected completion.
+===================== ========================================================
+
+Pause
+-----
+
+The top registers ``app_pause_*`` once and passes it to the bank of
+function bits [10:9] as ``pause_valid``, ``pause_func`` [8:0],
+``pause_class`` and ``pause_set``. It drops updates while ``cr_ready`` is
+low.
+
+Output stream
+-------------
+
+Each bank's ``out_`` port is valid/ready. A beat moves when ``out_valid``
+and ``out_ready`` are both high. The beats of one TLP leave in order and
+are never interleaved with another TLP's; ``out_valid`` may fall between
+them. ``out_func`` holds the function's bits [8:0] on every beat.
+``top_merge`` adds the bank number as ``app_func`` [10:9].
+
+Resets
+------
+
+The top synchronizes ``core_rst_n`` and drives every partition's
+``core_rst_n`` port from the synchronizer. Each partition may add its own
+reset pipeline registers. After reset each bank writes every row of its
+eight function-state memories, and the ingress every row of its four tag
+memories, then raises ``init_done``. ``cr_ready`` rises from a register in
+the ingress once ``banks_ready`` and the ingress's own ``init_done`` are
+high.
