@@ -1,0 +1,81 @@
+{
+  "top": "rxcm_bank",
+  "files": [
+    "rtl/rxcm_pkg.sv",
+    "rtl/rxcm_ram_128x64.sv",
+    "rtl/rxcm_clock_gate.sv",
+    "rtl/rxcm_sync.sv",
+    "rtl/bank_pick.sv",
+    "rtl/bank_admit.sv",
+    "rtl/bank_store.sv",
+    "rtl/bank_deliver.sv",
+    "rtl/rxcm_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rxcm_tb",
+    "files": [
+      "rtl/ing_parse.sv",
+      "rtl/ing_ecrc.sv",
+      "rtl/ing_map.sv",
+      "rtl/ing_tag.sv",
+      "rtl/ing_credit.sv",
+      "rtl/rxcm_ingress.sv",
+      "rtl/top_fanout.sv",
+      "rtl/top_merge.sv",
+      "rtl/top_regs.sv",
+      "rtl/rxcm_top.sv",
+      "tb/rxcm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=header_only",
+      "+test=latency",
+      "+test=ordering",
+      "+test=completions",
+      "+test=errors",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=races",
+      "+test=credit",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/rxcm_tb.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rxcm_bank/config.mk",
+    "sdc": [
+      "flow/sdc/rxcm_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
