@@ -27,13 +27,19 @@ sop, eop       Header beat and last beat.
 data, dwen     Beat as received. On the header beat bits [255:128] are zero.
 func           Function on every beat of the TLP; the bank receives [8:0].
 class          0 posted, 1 non-posted, 2 completion, on every beat.
-drop           On the last beat only: 1 discards the TLP (ECRC failure).
+drop           On the last beat only: 1 discards the TLP (ECRC failure, or
+               a format error found after the header was forwarded).
 ============== ==============================================================
 
-TLPs with format errors, unexpected completions and beats received while
-``cr_ready`` is low are never forwarded. A dropped TLP's link credit is
-returned by the ingress. A dropped completion's space is returned by the
-bank on ``cpl_free``.
+TLPs with format errors found at the header, unexpected completions and
+beats received while ``cr_ready`` is low are never forwarded. A format error
+found later (a TLP that ends early or runs long, or a wrong dword enable)
+ends the forwarded TLP with ``eop`` and ``drop`` on the beat that shows it,
+so a dropped TLP can have fewer beats than its Length gives. A dropped TLP's
+link credit is returned by the ingress. A dropped completion's space is
+returned by the bank on ``cpl_free``, with the rows computed from the
+header's Length, not from the beats received, because the tag table claimed
+them from the Length.
 
 Returns from a bank
 -------------------

@@ -82,4 +82,230 @@ module rxcm_ingress
     output logic         error_unexpected
 );
 
+    // -----------------------------------------------------------------
+    // Scan
+    // -----------------------------------------------------------------
+
+    // The chains are stitched at scan insertion and pass straight
+    // through until then.
+    assign scan_out = scan_in;
+
+    // -----------------------------------------------------------------
+    // Input register and format checks
+    // -----------------------------------------------------------------
+
+    logic         completion_next;
+    logic         in_valid;
+    logic         in_sop;
+    logic [255:0] in_data;
+    logic [31:0]  in_digest;
+    logic         header_accept;
+
+    logic         beat_valid;
+    logic         beat_sop;
+    logic         beat_eop;
+    logic         beat_format;
+    logic [255:0] beat_data;
+    logic [7:0]   beat_dwen;
+    logic [1:0]   beat_class;
+    logic [10:0]  beat_func;
+    logic         beat_credit;
+    logic         beat_nonposted;
+    logic [4:0]   beat_credit_data;
+
+    logic         header_error;
+    logic         header_drop_valid;
+    logic         header_drop_nonposted;
+    logic [4:0]   header_drop_data;
+
+    ing_parse u_parse (
+        .clk              (core_clk),
+        .rst_n            (core_rst_n),
+        .ready            (cr_ready),
+        .ll_valid         (ll_valid),
+        .ll_sop           (ll_sop),
+        .ll_eop           (ll_eop),
+        .ll_data          (ll_data),
+        .ll_dwen          (ll_dwen),
+        .ll_digest        (ll_digest),
+        .completion_next  (completion_next),
+        .in_valid         (in_valid),
+        .in_sop           (in_sop),
+        .in_data          (in_data),
+        .in_digest        (in_digest),
+        .header_accept    (header_accept),
+        .beat_valid       (beat_valid),
+        .beat_sop         (beat_sop),
+        .beat_eop         (beat_eop),
+        .beat_format      (beat_format),
+        .beat_data        (beat_data),
+        .beat_dwen        (beat_dwen),
+        .beat_class       (beat_class),
+        .beat_credit      (beat_credit),
+        .beat_nonposted   (beat_nonposted),
+        .beat_credit_data (beat_credit_data),
+        .header_error     (header_error),
+        .drop_valid       (header_drop_valid),
+        .drop_nonposted   (header_drop_nonposted),
+        .drop_data        (header_drop_data)
+    );
+
+    // -----------------------------------------------------------------
+    // ECRC
+    // -----------------------------------------------------------------
+
+    logic check_fail;
+
+    ing_ecrc u_ecrc (
+        .clk         (core_clk),
+        .rst_n       (core_rst_n),
+        .beat_valid  (in_valid),
+        .beat_sop    (in_sop),
+        .beat_data   (in_data),
+        .beat_digest (in_digest),
+        .check_fail  (check_fail)
+    );
+
+    // -----------------------------------------------------------------
+    // Mapping
+    // -----------------------------------------------------------------
+
+    logic       lookup_valid;
+    logic [9:0] lookup_tag;
+    logic [6:0] lookup_length;
+    logic       lookup_data;
+
+    ing_map u_map (
+        .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .header_accept (header_accept),
+        .header        (in_data[127:0]),
+        .func          (beat_func),
+        .lookup_valid  (lookup_valid),
+        .lookup_tag    (lookup_tag),
+        .lookup_length (lookup_length),
+        .lookup_data   (lookup_data)
+    );
+
+    // -----------------------------------------------------------------
+    // Tag table
+    // -----------------------------------------------------------------
+
+    logic        ready_next;
+    logic        lookup_done;
+    logic        lookup_hit;
+    logic [10:0] lookup_func;
+
+    ing_tag u_tag (
+        .clk                 (core_clk),
+        .rst_n               (core_rst_n),
+        .rsv_valid           (rsv_valid),
+        .rsv_ready           (rsv_ready),
+        .rsv_release         (rsv_release),
+        .rsv_tag             (rsv_tag),
+        .rsv_func            (rsv_func),
+        .rsv_len             (rsv_len),
+        .rsv_resp_valid      (rsv_resp_valid),
+        .rsv_resp_tag        (rsv_resp_tag),
+        .rsv_resp_granted    (rsv_resp_granted),
+        .ready_next          (ready_next),
+        .completion_next     (completion_next),
+        .lookup_valid        (lookup_valid),
+        .lookup_tag          (lookup_tag),
+        .lookup_length       (lookup_length),
+        .lookup_data         (lookup_data),
+        .lookup_done         (lookup_done),
+        .lookup_hit          (lookup_hit),
+        .lookup_func         (lookup_func),
+        .bank_cpl_free_valid (bank_cpl_free_valid),
+        .bank_cpl_free_rows  (bank_cpl_free_rows),
+        .fc_enable           (fc_enable),
+        .cpl_space_headers   (cpl_space_headers),
+        .cpl_space_rows      (cpl_space_rows),
+        .init_done           (init_done),
+        .tags_idle           (tags_idle)
+    );
+
+    // -----------------------------------------------------------------
+    // Stream output
+    // -----------------------------------------------------------------
+
+    logic       tlp_drop_valid;
+    logic       tlp_drop_nonposted;
+    logic [4:0] tlp_drop_data;
+
+    ing_stream u_stream (
+        .clk              (core_clk),
+        .rst_n            (core_rst_n),
+        .beat_valid       (beat_valid),
+        .beat_sop         (beat_sop),
+        .beat_eop         (beat_eop),
+        .beat_format      (beat_format),
+        .beat_data        (beat_data),
+        .beat_dwen        (beat_dwen),
+        .beat_class       (beat_class),
+        .beat_func        (beat_func),
+        .beat_credit      (beat_credit),
+        .beat_nonposted   (beat_nonposted),
+        .beat_credit_data (beat_credit_data),
+        .check_fail       (check_fail),
+        .lookup_done      (lookup_done),
+        .lookup_hit       (lookup_hit),
+        .lookup_func      (lookup_func),
+        .header_error     (header_error),
+        .tlp_valid        (tlp_valid),
+        .tlp_sop          (tlp_sop),
+        .tlp_eop          (tlp_eop),
+        .tlp_data         (tlp_data),
+        .tlp_dwen         (tlp_dwen),
+        .tlp_func         (tlp_func),
+        .tlp_class        (tlp_class),
+        .tlp_drop         (tlp_drop),
+        .error_ecrc       (error_ecrc),
+        .error_format     (error_format),
+        .error_unexpected (error_unexpected),
+        .drop_valid       (tlp_drop_valid),
+        .drop_nonposted   (tlp_drop_nonposted),
+        .drop_data        (tlp_drop_data)
+    );
+
+    // -----------------------------------------------------------------
+    // Credit return
+    // -----------------------------------------------------------------
+
+    ing_credit u_credit (
+        .clk                     (core_clk),
+        .rst_n                   (core_rst_n),
+        .bank_arrival_valid      (bank_arrival_valid),
+        .bank_arrival_nonposted  (bank_arrival_nonposted),
+        .bank_arrival_data       (bank_arrival_data),
+        .bank_delivery_valid     (bank_delivery_valid),
+        .bank_delivery_nonposted (bank_delivery_nonposted),
+        .bank_delivery_data      (bank_delivery_data),
+        .header_drop_valid       (header_drop_valid),
+        .header_drop_nonposted   (header_drop_nonposted),
+        .header_drop_data        (header_drop_data),
+        .tlp_drop_valid          (tlp_drop_valid),
+        .tlp_drop_nonposted      (tlp_drop_nonposted),
+        .tlp_drop_data           (tlp_drop_data),
+        .banks_ready             (banks_ready),
+        .init_done               (init_done),
+        .fc_enable               (fc_enable),
+        .window_ph               (window_ph),
+        .window_pd               (window_pd),
+        .window_nph              (window_nph),
+        .window_npd              (window_npd),
+        .ready_next              (ready_next),
+        .cr_ready                (cr_ready),
+        .cr_enable               (cr_enable),
+        .cr_init_ph              (cr_init_ph),
+        .cr_init_pd              (cr_init_pd),
+        .cr_init_nph             (cr_init_nph),
+        .cr_init_npd             (cr_init_npd),
+        .cr_ph_inc               (cr_ph_inc),
+        .cr_pd_inc               (cr_pd_inc),
+        .cr_nph_inc              (cr_nph_inc),
+        .cr_npd_inc              (cr_npd_inc)
+    );
+
 endmodule

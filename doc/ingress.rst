@@ -1,0 +1,428 @@
+.. ---------------------------------------------------------------------
+.. ingress.rst
+.. Ingress partition: pipeline, checks, tags and credit
+.. ---------------------------------------------------------------------
+
+=================================
+rxcm_ingress
+=================================
+
+1. Design
+=========
+
+The ingress partition takes the 256-bit TLP stream from the link layer,
+checks its format and ECRC, maps each TLP to its function and passes it
+to the fan-out on the ``tlp_`` port. It keeps the 1,024-tag table behind
+the ``rsv_`` port and the completion space of the four banks, and it sums
+the link credit returned by the banks and by its own drops onto the
+``cr_`` port. TLPs are streamed beat by beat and never buffered whole.
+Every beat takes the same five cycles from ``ll_`` to ``tlp_``.
+
+The partition contains six units and four tag memories. The units are
+listed below.
+
+============ ==============================================================
+Unit         Function
+============ ==============================================================
+ing_parse    Input register, header decode, format checks, beat count
+ing_ecrc     CRC-32 of each TLP in two stages, verdict per last beat
+ing_map      Function by address or target ID, tag of each completion
+ing_tag      Tag table, reservations, completion lookup, completion space
+ing_stream   Alignment stages, forward and drop decision, ``tlp_`` register
+ing_credit   Credit sums, ``cr_ready``, ``cr_enable`` and the window
+============ ==============================================================
+
+All flops use the synchronous reset ``core_rst_n``. Data path registers
+have no reset. The scan ports pass straight through until scan insertion.
+
+2. Stream pipeline
+==================
+
+2.1 Stages
+----------
+
+A beat on ``ll_`` in cycle t appears on ``tlp_`` in cycle t + 5. The
+stages are listed below, with the cycle in which each register holds the
+beat.
+
+===== ================= ====================================================
+Cycle Register          Work done on the beat in that cycle
+===== ================= ====================================================
+t     (``ll_`` pins)    Completion header decoded from the pins for
+                        ``rsv_ready``
+t + 1 Input             Header decode, format checks, beat count, ECRC data
+                        term, function from address or ID
+t + 2 Checked beat      ECRC remainder update, completion lookup issued to
+                        the tag table, early end of a forwarded TLP
+t + 3 Alignment         ECRC compare, tag memory word selected
+t + 4 Decision          Tag table result, forward or discard, ``tlp_drop``,
+                        error pulses, drop credit
+t + 5 ``tlp_`` output   Beat on the port
+===== ================= ====================================================
+
+The header latency of the ingress is therefore 5 cycles for a TLP whose
+header is its last beat. A completion's function and its verdict
+(expected or not) come from the tag table, whose read and update take two
+cycles after the lookup is issued in cycle t + 2, so the stream is held
+to that depth for every TLP to keep one beat a cycle in order.
+
+2.2 Output
+----------
+
+A forwarded TLP leaves with its beats in order on consecutive cycles. On
+the header beat ``tlp_data[255:128]`` is zero. ``tlp_func`` and
+``tlp_class`` are valid on every beat. ``tlp_drop`` is set only on a
+last beat, when the TLP fails its ECRC or ends early with a format error
+(section 3.2). A completion whose lookup fails is not forwarded at all.
+Beats received while ``cr_ready`` is low are discarded.
+
+3. Format checks
+================
+
+3.1 Header checks
+-----------------
+
+A header beat is checked in cycle t + 1 against the rules of the
+interface specification (bream-rxcm interface, section 3.3): an accepted
+Fmt and Type, ``ll_dwen`` of 0x07 or 0x0F to match the header size, the
+Length limits, and ``ll_eop`` on the header beat exactly when the TLP has
+no data. A header that fails is not forwarded, its remaining beats are
+discarded up to its ``ll_eop`` or the next header, and one format error is
+counted.
+
+The payload beat count of an accepted header is ceil(Length / 8), at most
+8, and the last payload beat must carry the low (Length mod 8) dword
+enables, or 0xFF when Length is a multiple of 8.
+
+3.2 Errors after the header
+---------------------------
+
+An error found after a header has been forwarded ends the forwarded TLP
+early. The beat that ends it is sent with ``tlp_eop`` and ``tlp_drop``
+set, so the bank discards the TLP as it does on an ECRC failure, and one
+format error is counted when that beat reaches the decision stage. The
+cases are listed below.
+
+============================== ============================================
+Error                          Beat sent as the last, with ``tlp_drop``
+============================== ============================================
+``ll_eop`` before the last     The beat with the early ``ll_eop``
+beat that Length gives
+No ``ll_eop`` on the last      That beat; later beats up to ``ll_eop`` are
+beat that Length gives         discarded without a further count
+Payload ``ll_dwen`` wrong      That beat; later beats are discarded
+Header while a TLP is open     The open TLP's previous beat, already in
+                               the checked-beat register
+``ll_valid`` low inside a TLP  The open TLP's previous beat; its remaining
+                               beats are discarded
+============================== ============================================
+
+A payload beat outside any TLP is ignored and counted as a format error.
+A completion that ends early has already claimed its space in the tag
+table, and the bank returns that space on ``cpl_free`` when it drops the
+completion, with the rows computed from the header's Length.
+
+3.3 Error counts
+----------------
+
+Each TLP is counted once, in this order of precedence: a header error, an
+unexpected completion, an early end, an ECRC failure. Header errors and
+stray beats are found in cycle t + 1 and the other errors in cycle t + 4,
+so two format errors can fall in one cycle. ``error_format`` gives one
+pulse a cycle from a count of up to 7 waiting pulses, which the stream
+can never fill because it carries at most one error per beat.
+
+3.4 Credit of a dropped TLP
+---------------------------
+
+A dropped posted or non-posted TLP returns its credit through
+``ing_credit``. The class follows the PCIe Type of the header, including
+types that the ingress does not accept, so that the link partner gets
+back what it spent. The credit is listed below.
+
+============================================== ============ ===========
+Type (Fmt[2] = 0)                              Header       Data
+============================================== ============ ===========
+Memory with data, any message                  1 PH         PD
+Memory without data, I/O, configuration,       1 NPH        NPD
+atomic operations
+Completions and all other codes                none         none
+============================================== ============ ===========
+
+The data credit is ceil(Length / 4) for a TLP with data and zero
+otherwise, limited to 16 (64 dwords). A Length of zero stands for 1,024
+dwords and gives 16.
+
+4. ECRC
+=======
+
+The CRC is the one of the interface specification (bream-rxcm interface,
+section 3.4): polynomial 0x04C11DB7, start value 0xFFFFFFFF, each beat
+from bit 255 down to bit 0 including bits that are not enabled, and the
+result inverted. It is computed in two stages by linearity.
+
+In cycle t + 1 the first stage forms the data term D x d of the beat d,
+where column k of the 32 x 256 matrix D is the remainder that a single 1
+at bit k leaves, the polynomial advanced by k zero bits. Each of the 32
+outputs is the parity of about 128 masked data bits, a tree of seven XOR
+levels with no feedback.
+
+In cycle t + 2 the second stage folds the term into the running
+remainder r. The remainder enters a beat like its first 32 bits, so the
+new remainder is S x r XOR D x d, where S is columns 224 to 255 of D. On
+a header beat the constant S x 0xFFFFFFFF replaces S x r. Only this
+32-bit step of about five XOR levels is inside the feedback loop.
+
+In cycle t + 3 the inverted remainder is compared with the digest that
+came with the beat, when TD (DW0[15]) of the TLP was set. The result is
+registered and used in cycle t + 4 on a TLP's true last beat only.
+
+5. Mapping
+==========
+
+The function of an accepted header is registered in cycle t + 2 and
+carried with every beat of its TLP. The sources are listed below.
+
+=================== ========================================================
+TLP                 Function
+=================== ========================================================
+MRd, MWr (3 DW)     DW2[22:12], ``ll_data[86:76]``
+MRd, MWr (4 DW)     DW3[22:12], ``ll_data[118:108]``
+CfgRd0, CfgWr0      DW2[26:16], ``ll_data[90:80]``
+Msg, MsgD by ID     DW2[26:16], ``ll_data[90:80]``
+Cpl, CplD           Function of the tag's reservation, in cycle t + 4
+=================== ========================================================
+
+For a completion, ing_map issues a lookup with the tag
+{DW0[23], DW0[19], DW2[15:8]}, the Length (zero for Cpl) and the data
+flag. The class is posted for MWr, Msg and MsgD, non-posted for MRd,
+CfgRd0 and CfgWr0, and completion for Cpl and CplD.
+
+6. Tag table
+============
+
+6.1 Memory organization
+-----------------------
+
+The table holds 1,024 entries of 32 bits in four ``rxcm_ram_128x64``
+memories, two entries a row. Tag bits [9:8] select the memory, bits [7:1]
+the row and bit [0] the half, and a write updates one half under the
+write mask. Each operation reads one memory. The initialization pass of
+section 9 clears every entry.
+
+6.2 Entry layout
+----------------
+
+An entry is laid out as listed below. The field widths follow from a
+read of at most 128 dwords, split at 64-byte boundaries.
+
+======= ========== ========================================================
+Bits    Field      Meaning
+======= ========== ========================================================
+[31]    valid      The tag is reserved
+[30:20] func       Function that receives the completions; [30:29] is the
+                   bank
+[19:12] remaining  Dwords not yet received, 0 to 128
+[11:8]  headers    Headers still reserved, 0 to 9
+[7:3]   rows       Rows still reserved, 0 to 17
+[2:0]   spare      Zero
+======= ========== ========================================================
+
+6.3 Read-modify-write pipeline
+------------------------------
+
+Reservations, releases and completion lookups pass one ordered pipeline,
+at most one operation a cycle. A request accepted on ``rsv_`` in cycle a
+is issued in cycle a + 1. A completion whose header is on ``ll_`` in
+cycle t is issued in cycle t + 2. Because ``rsv_ready`` is low in cycle
+t + 1, no request is issued in the same cycle as a lookup, and the
+pipeline order is the order of the interface specification (bream-rxcm
+interface, section 5.3), in which the request takes effect in its cycle
+of acceptance and the lookup in cycle t + 1. The stages are listed below
+for an operation issued in cycle i.
+
+========== ================ ===============================================
+Cycle      Stage            Work
+========== ================ ===============================================
+i          Issue            Memory read of the tag's row, H and R of a
+                            reservation, headroom space - H and space - R
+i + 1      Read             Entry half selected from the memory word, tag
+                            compared with the three operations ahead,
+                            margin against the space in use
+i + 2      Update           Current entry chosen, decision, new entry,
+                            space change, lookup result to the stream
+i + 3      Write-back       Memory write of a changed entry,
+                            ``rsv_resp_`` on the port, space change applied
+i + 4      Bypass copy 2    Entry kept for the bypass
+i + 5      Bypass copy 3    Entry kept for the bypass
+========== ================ ===============================================
+
+A request accepted in cycle a is therefore answered in cycle a + 4.
+
+The memory read in cycle i misses the writes of the three operations
+issued in cycles i - 1 to i - 3, since a write lands at the end of the
+write-back cycle and a read of the row being written returns the old
+word. In the read stage the tag is compared with the tags of those three
+operations, and in the update stage the newest matching entry (update
+result now in write-back, then copy 2, then copy 3) replaces the memory
+word. Every operation carries its resulting entry through these stages,
+changed or not, so operations on one tag in consecutive cycles see each
+other in order.
+
+6.4 Reservations and releases
+-----------------------------
+
+A reservation of length L dwords needs H = ceil((L + 15) / 16) headers
+and R = ceil((L + 7) / 8) rows in the bank of ``rsv_func``. It is granted
+when ``fc_enable`` is high, L is 1 to 128, the entry is not valid and the
+bank's free space holds H and R. A granted reservation writes the entry
+{1, func, L, H, R}. A release of a valid entry clears it and returns its
+headers and rows. A release of a free tag and a refused reservation change
+nothing. The response is granted for a granted reservation or release.
+
+6.5 Completion lookups
+----------------------
+
+A completion of Length L (zero for Cpl) claims one header and
+C = ceil(L / 8) rows. It is expected when the entry is valid, L is at
+most remaining, headers is at least 1 and rows is at least C. An expected
+completion with data that leaves remaining above zero writes
+{1, func, remaining - L, headers - 1, rows - C}. A Cpl, or a CplD that
+brings remaining to zero, clears the entry and returns headers - 1 and
+rows - C. The claimed header and rows stay in use until the bank returns
+them on ``cpl_free``. An unexpected completion changes nothing and is not
+forwarded.
+
+6.6 Completion space counters
+-----------------------------
+
+Each bank has two 8-bit counters of space in use, headers and rows,
+matching the 8-bit fields of CPL_SPACE. A granted reservation adds H and
+R. A release or a final completion subtracts the returned space. A
+``cpl_free`` pulse subtracts one header and its rows. The change of the
+operation in the update stage is registered and applied in the following
+cycle, and the margin for the next reservation is formed in its read
+stage as headroom - used, adjusted by the change then pending. The update
+stage compares that margin with the change of the operation just ahead
+in the same bank. A reservation thus sees every earlier operation in
+order. A ``cpl_free`` return is seen one cycle after it is applied,
+which can only refuse a reservation that would have fitted one cycle
+later.
+
+``tags_idle`` is high when no tag is reserved, no space change is
+pending, and every counter is zero. The count of reserved tags is 11 bits
+(0 to 1,024).
+
+7. Credit return
+================
+
+7.1 Credit sums
+---------------
+
+``ing_credit`` takes ten returns a cycle: arrival and delivery from each
+bank and the drops of section 3.4 from the input stage and the decision
+stage. A bank return on its port in cycle y appears on ``cr_`` in cycle
+y + 3. The stages are listed below.
+
+===== ====================================================================
+Cycle Work
+===== ====================================================================
+y     Return on the bank port
+y + 1 Bank returns registered
+y + 2 Sum per class registered: PH and NPH count their returns (at most
+      10), PD and NPD add their data credits (at most 160)
+y + 3 Sum plus carried credit sent on ``cr_*_inc``, up to the field
+      maximum, and the excess carried to the next cycle
+===== ====================================================================
+
+Only ``cr_npd_inc`` (4 bits) can be exceeded in practice, by more than 15
+non-posted data credits in one cycle. The carried credit is held in 8
+bits for headers and 12 bits for data, the widths of the advertised
+window, which bounds the credit outstanding.
+
+A header error in cycle t + 1 returns its credit on ``cr_`` in cycle
+t + 4. An ECRC failure or early end decided in cycle t + 4 returns it in
+cycle t + 7. Both are within the 16 cycles of the interface
+specification (bream-rxcm interface, section 4.2), and the bank's own
+arrival path must fit its share of that limit after the 5 cycles of the
+ingress and the 3 of ``ing_credit``.
+
+7.2 Port state
+--------------
+
+The outputs of the west edge are listed below. Each is a register.
+
+============== ============================================================
+Output         Behaviour
+============== ============================================================
+cr_ready       High from the cycle after ``banks_ready`` and
+               ``init_done`` are both high until the next core reset
+cr_enable      ``fc_enable`` delayed by one register
+cr_init_*      Follow ``window_*`` while ``cr_enable`` is low and hold the
+               value of the cycle before its rise while it is high
+cr_*_inc       Section 7.1
+============== ============================================================
+
+``rsv_ready`` rises with ``cr_ready`` and is low in every cycle that
+follows a completion header on ``ll_`` (Fmt 000 or 010, Type 01010, with
+``ll_valid`` and ``ll_sop``).
+
+8. Ports of the partition
+=========================
+
+The ports between the ingress and the top carry the signals of the
+partition interface. Their use by the ingress is listed below.
+
+========================= ==================================================
+Port                      Use
+========================= ==================================================
+tlp_*                     Section 2.2
+bank_arrival_*,           Section 7.1, registered on entry
+bank_delivery_*
+bank_cpl_free_*           Section 6.6, registered on entry
+banks_ready               ``cr_ready`` condition
+fc_enable                 Reservation grant and ``cr_enable``
+window_*                  ``cr_init_*``
+cpl_space_headers,        Free space per bank, bank b in bits [8b+7:8b],
+cpl_space_rows            registered on entry
+init_done                 Tag memories initialized
+tags_idle                 Section 6.6
+error_ecrc, error_format, One pulse per counted error, section 3.3
+error_unexpected
+========================= ==================================================
+
+9. Reset and initialization
+===========================
+
+While ``core_rst_n`` is low every control flop is cleared, and the tag
+memories are written with zero at row 0. From the first cycle r with
+``core_rst_n`` high the initialization pass writes rows 0 to 127 of all
+four memories in cycles r to r + 127. ``init_done`` is high from cycle
+r + 128 and ``cr_ready`` from cycle r + 129 when ``banks_ready`` is high.
+Until then no beat is forwarded or counted, no request is accepted and no
+credit is returned. A TLP that starts while ``cr_ready`` is low is
+followed to its ``ll_eop`` and discarded, even when ``cr_ready`` rises
+in its middle.
+
+10. Size
+========
+
+The partition's own logic from a generic synthesis (Yosys ``synth``,
+memories as black boxes) is listed below.
+
+============ ========== ========
+Unit         Cells      Flops
+============ ========== ========
+ing_parse    795        599
+ing_ecrc     2,943      133
+ing_map      54         30
+ing_tag      2,413      508
+ing_stream   937        882
+ing_credit   1,086      182
+Total        8,232      2,334
+============ ========== ========
+
+The stream registers (five stages of about 276 bits) and the ECRC data
+term (about 4,000 two-input XOR functions before sharing) make up most
+of the area. Mapped to the ASAP7 LVT cells at the slow corner the same
+netlist has about 8,500 cells.
