@@ -1,0 +1,484 @@
+.. ---------------------------------------------------------------------
+.. bank.rst
+.. Bank partition micro-architecture
+.. ---------------------------------------------------------------------
+
+=================================
+Bank partition
+=================================
+
+1. Design
+=========
+
+``rxcm_bank`` stores the TLPs of the 512 functions whose number bits
+[10:9] select it and delivers them on ``out_``. Each function has a posted,
+a non-posted and a completion queue, kept as linked lists of header
+entries. A TLP is charged at its last beat, appended to its queue, picked
+round-robin over functions and read out as its header beat followed by its
+payload beats. The bank has no back-pressure on ``in_``.
+
+The bank is built from the units listed below.
+
+================== ===========================================================
+Unit               Function
+================== ===========================================================
+``bank_admit``     Input register, entry and row allocation, header and
+                   payload writes, enqueue word read-modify-write, charge,
+                   pool use, arrival credit
+``bank_store``     Four payload and three header memories, row free list and
+                   row links
+``bank_lists``     Entry free list and per-entry queue state: queue number,
+                   links, first flag, charge
+``bank_pick``      Ready and pause bits of every queue, ordering barriers,
+                   two-level round robin
+``bank_deliver``   Dequeue word read-modify-write, head removal, descriptor
+                   queue, header and payload readout, delivery returns
+``bank_profiles``  Functions per limit profile and ``min_sum``
+================== ===========================================================
+
+All 15 memories of the bank are ``rxcm_ram_128x64``. The queue state that
+both pipelines change (the per-entry links, queue numbers and first flags,
+and the per-queue ready bits) is held in flops, so an append and a removal
+of one queue in one cycle are resolved in one place and never through a
+memory.
+
+2. Pipeline
+===========
+
+2.1 Stages
+----------
+
+Cycle 0 is the cycle in which the last beat of a TLP is on the ``in_``
+pins. The stages of an uncontended header-only TLP are listed below. A
+longer TLP takes its entry and first row at its header beat and one row at
+each payload beat, and then follows the same stages from its last beat.
+
+===== ================ ========================================================
+Cycle Unit             Action
+===== ================ ========================================================
+1     ``bank_admit``   The input register holds the beat. At a header beat
+                       the entry and first row are taken and the header
+                       entry is written. At the last beat the enqueue and
+                       delivered-totals memories are read at row func[8:2]
+2     ``bank_admit``   Lane func[1:0] is selected, the older write-backs and
+                       delivered-total writes are forwarded, and the held
+                       count is compared with the minimum and ceiling
+3     ``bank_admit``   Commit with the charge, the append to the queue, the
+                       ready bit and the write-back register
+4     ``bank_pick``    Stage 1 takes a group round-robin and registers its 96
+                       eligible bits. ``arrival_valid`` is set for a minimum
+                       or pool charge
+5     ``bank_pick``    Stage 2 takes a function and class round-robin into
+                       the pick register
+6     ``bank_deliver`` The dequeue memories are read at row func[8:2]
+7     ``bank_deliver`` Stage M takes the head from the dequeue word, with
+                       three removals forwarded, or from the first-flag search
+8     ``bank_deliver`` Stage W checks the barrier, removes the head, writes
+                       its successor and delivered total into the dequeue
+                       word and reads the header memory
+9     ``bank_deliver`` The header goes into the output register and the
+                       first payload row is read
+10    ``bank_deliver`` The header beat is on ``out_``
+===== ================ ========================================================
+
+The bank's share of the latency budget is compared with the plan below.
+
+========================================== ========= =========
+Step                                       Plan      Built
+========================================== ========= =========
+Bank input register                        1         1
+Enqueue commit and non-empty bit           2         2
+Pick                                       2         2
+Dequeue word read and header read          4         4
+Bank output register                       1         1
+Bank total, ``in_`` to ``out_``            10        10
+========================================== ========= =========
+
+2.2 Throughput
+--------------
+
+The bank takes one beat a cycle on ``in_`` and gives one beat a cycle on
+``out_`` while ``out_ready`` is high. A header-only TLP a cycle is
+sustained in and out, also when every TLP is of one function and one
+class. The header of the next TLP is read while the payload of the current
+one is read out, so 256-byte writes leave at one header every 9 cycles.
+
+3. Memories
+===========
+
+3.1 Organization
+----------------
+
+The memories of a bank are listed below.
+
+============== ====== ============================ ===========================
+Use            Macros Organization                 Owner
+============== ====== ============================ ===========================
+Payload        4      128 rows of one 256-bit      ``bank_store``, written by
+                      beat, lane n in memory n     ``bank_admit``, read by
+                                                   ``bank_deliver``
+Header         3      128 entries of 192 bits,     ``bank_store``, as above
+                      header [127:0] and metadata
+                      [191:128]
+Enqueue word   3      512 functions x 48 bits      ``bank_admit``
+Delivered      1      512 functions x 16 bits      written by
+totals                                             ``bank_deliver``, read by
+                                                   ``bank_admit``
+Dequeue word   4      512 functions x 64 bits      ``bank_deliver``
+============== ====== ============================ ===========================
+
+Function f is held in row f[8:2] of each function-state memory, in the
+16-bit lane f[1:0], and is written under the write mask. Bits [16k+15:16k]
+of a word are in memory k of its group. Entries at or above
+``HDR_ENTRIES`` leave their header rows unused.
+
+3.2 Enqueue word
+----------------
+
+The enqueue word is read at the last beat and written back at the commit.
+Its fields are listed below. Bits not listed are written as zero.
+
+===================== ========= ===============================================
+Field                 Bits      Use
+===================== ========= ===============================================
+enqueued_posted       [7:0]     Posted TLPs admitted, modulo 256
+enqueued_nonposted    [15:8]    Non-posted TLPs admitted, modulo 256
+tail_posted           [22:16]   Entry of the last posted TLP appended
+tail_nonposted        [30:24]   Entry of the last non-posted TLP appended
+tail_completion       [38:32]   Entry of the last completion appended
+profile               [42:40]   Limit profile of the function
+===================== ========= ===============================================
+
+A tail is not cleared when its queue empties. It names the queue's tail only
+while that entry is queued with the same function and class (section 5.1).
+
+3.3 Delivered-totals word
+-------------------------
+
+The delivered-totals word is written by ``bank_deliver`` one byte at a time
+under the write mask and needs no read. Its fields are listed below.
+
+===================== ========= ===============================================
+Field                 Bits      Use
+===================== ========= ===============================================
+delivered_posted      [7:0]     Posted TLPs delivered, modulo 256
+delivered_nonposted   [15:8]    Non-posted TLPs delivered, modulo 256
+===================== ========= ===============================================
+
+The number of TLPs of a class that a function holds is the enqueued total
+minus the delivered total, modulo 256. It never exceeds ``HDR_ENTRIES``, so
+the difference is exact.
+
+3.4 Dequeue word
+----------------
+
+The dequeue word is read at the pick and written back at stage W. Its
+fields are listed below. A head byte holds the entry in bits [6:0] and a
+valid bit in bit 7.
+
+===================== ========= ===============================================
+Field                 Bits      Use
+===================== ========= ===============================================
+head_posted           [7:0]     Head of the posted queue
+delivered_posted      [15:8]    Posted TLPs delivered, modulo 256
+head_nonposted        [23:16]   Head of the non-posted queue
+delivered_nonposted   [31:24]   Non-posted TLPs delivered, modulo 256
+head_completion       [39:32]   Head of the completion queue
+(none)                [63:40]   Written as zero
+===================== ========= ===============================================
+
+The delivered totals here are ``bank_deliver``'s own copy, from which it
+writes the delivered-totals word.
+
+3.5 Header entry metadata
+-------------------------
+
+The metadata is written with the header at the header beat. Its fields are
+listed below, with bit 0 at bit 128 of the entry.
+
+===================== ========= ===============================================
+Field                 Bits      Use
+===================== ========= ===============================================
+first_row             [6:0]     First payload row
+payload_beats         [10:7]    Payload beats, ceil(Length / 8) when the Fmt
+                                says data, else 0
+last_dwen             [18:11]   Dword enables of the last payload beat
+header_dwen           [26:19]   Dword enables of the header beat as received
+data_credit           [31:27]   Data credit, ceil(Length / 4) for posted
+                                TLPs with data, 1 for CfgWr0, else 0
+(none)                [63:32]   Written as zero
+===================== ========= ===============================================
+
+The header itself keeps the attribute bits (DW0[13] RO, DW0[18] IDO) and
+the requester ID for the final revision.
+
+4. Flops
+========
+
+4.1 Per entry
+-------------
+
+The state of each header entry is listed below. At ``HDR_ENTRIES`` = 128
+it is 33 bits an entry and 4,224 flops.
+
+=============== ====== ============== ==========================================
+State           Bits   Unit           Use
+=============== ====== ============== ==========================================
+free            1      ``bank_lists`` Entry on the free list
+queue           11     ``bank_lists`` Function [8:0] and class, set at the
+                                      append
+queued          1      ``bank_lists`` Appended and not yet removed
+first           1      ``bank_lists`` Appended to an empty queue, head not in
+                                      the dequeue word
+linked          1      ``bank_lists`` A successor is linked
+next            7      ``bank_lists`` Successor entry
+charge          2      ``bank_lists`` 0 none (completion), 1 minimum, 2
+                                      pool, 3 window
+waiting         1      ``bank_pick``  Waits for its barrier
+barrier         7      ``bank_pick``  Posted entry that it waits for
+completion      1      ``bank_pick``  The waiting entry is a completion
+=============== ====== ============== ==========================================
+
+4.2 Per queue and per row
+-------------------------
+
+The state of each of the 1,536 queues and each of the 128 payload rows is
+listed below.
+
+=============== ====== ============== ==========================================
+State           Bits   Unit           Use
+=============== ====== ============== ==========================================
+ready           1      ``bank_pick``  Queue non-empty and its head not
+                                      waiting
+paused          1      ``bank_pick``  Set and cleared by pause updates
+row next        7      ``bank_store`` Next payload row of the TLP
+row free        1      ``bank_store`` Row on the free list
+row open        1      ``bank_store`` Row taken by the TLP being received
+=============== ====== ============== ==========================================
+
+A queue is eligible when it is ready and not paused. Ready combines the
+non-empty and blocked states, because a blocked queue is never eligible and
+the append finds emptiness from the tail entry.
+
+5. Queues
+=========
+
+5.1 Append
+----------
+
+At the commit the new entry n becomes the tail of queue (f, c) in the
+enqueue word. The queue is empty when its tail entry T is not queued with
+function f and class c, or when T is removed in the same cycle. Removals
+apply first, so an append that meets the removal of the queue's last entry
+finds the queue empty. An append to an empty queue sets n's first flag and
+writes the queue's ready bit. An append to a non-empty queue links T to n
+and leaves the ready bit alone.
+
+5.2 Removal and head lookup
+---------------------------
+
+At stage M the head of the picked queue is taken from its dequeue word, or,
+when the head byte is not valid, from the one entry whose first flag,
+function and class match. That search ignores the entry removed at stage W
+in the same cycle. At stage W the head is removed. Its successor, when
+linked, is written into the head byte, and otherwise the byte is cleared.
+The first flag of the removed entry is cleared, and the ready bit of the
+queue is set from the successor's waiting bit, or cleared when there is no
+successor and no append in the same cycle.
+
+5.3 Forwarding
+--------------
+
+Every read-modify-write loop keeps the memory's read latency out of the
+loop. The forwarding paths are listed below.
+
+================= =================================== =========================
+Word              Writes forwarded                    Where
+================= =================================== =========================
+Enqueue word      Commits 2 and 3 cycles earlier      Cycle 2
+Enqueue word      Commit 1 cycle earlier              Commit, from the
+                                                      write-back register
+Delivered totals  Writes in the read cycle and the    Cycle 2
+                  cycle after
+Dequeue word      Removal in stage W this cycle       Stage M
+Dequeue word      Removals 1 and 2 cycles earlier     Stage M, from the
+                                                      write-back registers
+================= =================================== =========================
+
+At cycle 2 the held count is compared with the minimum and the ceiling both
+as read and plus one. A commit of the same queue in the cycle before can
+only have added one TLP and made its own entry the tail, so the commit
+selects the second comparison and takes that entry as the tail, which is
+known to be queued. The commit of back-to-back TLPs of one function
+therefore closes in one cycle from the write-back register (requirement
+9), with the memory's read latency outside the loop. Stage M of one queue
+follows stage W of the same queue in the next cycle in the same way.
+
+The charge of a commit counts a TLP as delivered when its header beat was
+accepted on ``out_`` two or more cycles before, which is before that beat
+reaches ``app_``. A commit in the cycle after a profile update of its own
+function is charged with the old profile. Profile updates are accepted only
+while the bank is empty and flow control is disabled, so no TLP meets one.
+
+6. Order
+========
+
+A non-posted TLP or completion whose function's posted queue is non-empty
+at its append records a waiting bit and the posted tail as its barrier. The
+posted queue counts as empty when its tail is removed in the same cycle.
+When a posted entry is removed at stage W, every entry waiting for it
+clears its bit, and the ready bits of the function's non-posted and
+completion queues are set when any of their entries was released. Because
+barriers of one queue are in the posted order, a released entry of a queue
+implies that the queue's head no longer waits.
+
+Order follows from the pick order, because every picked TLP leaves the bank
+in pick order. Posted TLPs never wait, so they pass non-posted TLPs and
+completions, and a paused non-posted queue holds nothing else. The barrier
+is decided in one expression in ``bank_pick`` at the append, where the
+final revision waives it by attribute.
+
+7. Pick
+=======
+
+7.1 Round robin
+---------------
+
+Functions are in 16 groups of 32 (group f[8:5]). Stage 1 takes the first
+group with an eligible queue from the group pointer on, advances the
+pointer past it and registers the group's 96 eligible bits. Stage 2 takes
+the first function of that group with an eligible queue from the group's
+function pointer on, then the first eligible class from the group's class
+pointer on, and advances both pointers past the pick. A function is picked
+again in the next cycle when nothing else is eligible.
+
+7.2 Pick credit
+---------------
+
+Stage 1 selects a group only when the descriptor queue can take both its
+pick and the pick in stage 2, so stage 2 never holds. The credit is the
+depth of the descriptor queue (5) less its occupancy and the picks in the
+pick register, stage M and stage W. Header-only TLPs a cycle keep three
+picks in flight and an empty descriptor queue, which needs a depth of 5.
+
+7.3 Picks in flight
+-------------------
+
+The ready bit of a queue changes when its removal reaches stage W, three
+cycles after the pick. A queue can therefore be picked again while earlier
+picks are in flight. Stage M drops a pick whose queue it finds empty, and
+stage W drops a pick whose head waits. A dropped pick costs one slot and
+changes no state. It happens only when the picked function was the only
+eligible one in its group.
+
+7.4 Pause
+---------
+
+The pause bits are the input register of ``pause_*``. An update on the
+pins in cycle t is written at the end of cycle t, seen by stage 1 in cycle
+t + 1, and the pick register holds no pick of a paused queue from cycle
+t + 3, which is cycle t + 4 at ``app_pause_``. A resume takes effect at
+the same cycle. Updates with class 3 and updates before the initialization
+pass ends are ignored. After an update, at most 9 header beats of the
+bank's TLPs leave ``out_`` before the queue stops, because picks in flight
+and queued descriptors are at most 5, with one TLP in the header slot and
+one in the output register.
+
+8. Delivery
+===========
+
+8.1 Readout
+-----------
+
+Stage W pushes a descriptor (entry, function, class, charge and the new
+delivered total) into the descriptor queue, or issues the header read at
+once when the queue is empty and the header slot is free. The header
+memory holds its read data until the next read and serves as the header
+slot. The output register takes the header beat when the previous TLP's
+payload is out, and in the same cycle the first payload row is read, the
+next header is read and the row link is followed. Each payload beat taken
+by the output register reads the next row. A row is freed when it is read.
+
+The output register holds its beat until ``out_ready``. ``out_ready``
+decides in the same cycle whether the output register, the header slot and
+the payload read advance.
+
+8.2 Delivery point
+------------------
+
+A TLP counts as delivered when its header beat is accepted on ``out_``.
+The returns made at each point are listed below.
+
+======================== ==================================================
+Point                    Action
+======================== ==================================================
+Header beat accepted     The entry is freed, the delivered total of a
+                         posted or non-posted TLP is written, and pool use
+                         falls for a pool charge
+Last beat accepted       ``delivery_valid`` for a window charge, and
+                         ``cpl_free_valid`` for a completion
+======================== ==================================================
+
+Each return leaves the bank one cycle after its point, from a register.
+
+Note that a TLP counted as delivered still holds its payload rows that are
+not yet read, seven at most, while ``out_ready`` is low. A minimum or pool
+charge made in that time can therefore find up to seven rows fewer than
+the capacity rule of the interface (section 4.3) assumes.
+
+9. Free lists
+=============
+
+Entries and rows each have a free bitmap and an allocation register that
+holds the lowest free one, refilled in the cycle it is taken. One entry and
+one row can be taken a cycle. Entries are freed by a discarded TLP at its
+last beat and at the delivery point, two in one cycle at most. Rows are
+freed when read, and a discarded TLP frees every row it took in one cycle
+from the open-row bitmap.
+
+A TLP whose last beat carries ``in_drop`` is discarded, and its entry and
+rows are freed at once. A discarded completion returns one header and its
+rows on ``cpl_free``. Completion returns from a discard and a delivery in
+one cycle are summed, and ``cpl_free`` gives back one header a cycle with
+at most eight rows, which keeps the totals.
+
+A header beat that finds no free entry, or no free row when it has data,
+and a payload beat that finds no free row, mark the TLP for discard. Its
+link credit is returned on ``arrival_`` at its commit, and a completion's
+space on ``cpl_free``. The capacity rule prevents this case.
+
+10. Initialization
+==================
+
+After ``core_rst_n`` rises, the bank registers the reset once and then
+writes one row of each of the eight function-state memories a cycle, rows
+0 to 127, with zeros. In the same cycles it clears the ready and pause bits
+of the four functions of that row. ``init_done`` rises after row 127, and
+``in_``, ``pause_*`` and ``profile_valid`` are ignored until then. Entries
+and rows are all free after reset.
+
+11. Profiles and min_sum
+========================
+
+A profile update is applied in the first cycle without a last beat, as a
+read-modify-write of the enqueue word through the same stages and
+forwarding as a commit. ``profile_done`` pulses one cycle after its commit.
+Eight 10-bit counters hold the functions in each profile (all 512 in
+profile 0 after reset) and follow every update.
+
+``min_sum`` is the sum over the profiles of the counter times the
+profile's posted plus non-posted minimum. A profile update adds the new
+profile's minimum and subtracts the old one's in the next cycle. When a
+configured minimum differs from the one that ``min_sum`` holds for its
+profile, the counter is multiplied by the difference one bit a cycle over
+ten cycles and the product is added. A profile update of that profile in
+the meantime restarts the product. A change of the minimums on the pins is
+reflected in ``min_sum`` 14 cycles later. The largest value is 512 x 510 =
+261,120, which fits 18 bits.
+
+12. Status
+==========
+
+``empty`` is set when every entry is free, no TLP is being received,
+readout is idle, and no arrival, delivery or completion-space return is
+pending in the bank.

@@ -1,0 +1,462 @@
+// ---------------------------------------------------------------------
+// bank_deliver.sv
+// Head lookup, removal, header and payload readout
+// ---------------------------------------------------------------------
+
+module bank_deliver
+    import rxcm_pkg::*;
+(
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    // initialization pass
+    input  logic                  init_valid,
+    input  logic [6:0]            init_row,
+
+    // pick
+    input  logic                  pick_valid,
+    input  logic [8:0]            pick_func,
+    input  logic [1:0]            pick_class,
+    output logic [2:0]            credit,
+
+    // head search
+    output logic [8:0]            search_func,
+    output logic [1:0]            search_class,
+    input  logic                  search_found,
+    input  logic [ENTRY_BITS-1:0] search_entry,
+
+    // removal
+    output logic [ENTRY_BITS-1:0] check_entry,
+    input  logic                  check_waiting,
+    output logic                  remove_valid,
+    output logic [ENTRY_BITS-1:0] remove_entry,
+    output logic [8:0]            remove_func,
+    output logic [1:0]            remove_class,
+    input  logic                  remove_linked,
+    input  logic [ENTRY_BITS-1:0] remove_next,
+    input  logic [1:0]            remove_charge,
+
+    // header and payload reads
+    output logic                  header_read_valid,
+    output logic [ENTRY_BITS-1:0] header_read_entry,
+    input  logic [191:0]          header_read_data,
+    output logic                  payload_read_valid,
+    output logic [ROW_BITS-1:0]   payload_read_row,
+    input  logic [ROW_BITS-1:0]   payload_read_next,
+    input  logic [255:0]          payload_read_data,
+
+    // delivery
+    output logic                  entry_free_valid,
+    output logic [ENTRY_BITS-1:0] entry_free_entry,
+    output logic                  total_write_valid,
+    output logic [8:0]            total_write_func,
+    output logic                  total_write_nonposted,
+    output logic [7:0]            total_write_value,
+    output logic                  pool_release_valid,
+    output logic                  pool_release_nonposted,
+    output logic                  delivery_valid,
+    output logic                  delivery_nonposted,
+    output logic [4:0]            delivery_data,
+    output logic                  cpl_free_valid,
+    output logic [3:0]            cpl_free_rows,
+    output logic                  busy,
+
+    // TLP stream out
+    output logic                  out_valid,
+    input  logic                  out_ready,
+    output logic                  out_sop,
+    output logic                  out_eop,
+    output logic [255:0]          out_data,
+    output logic [7:0]            out_dwen,
+    output logic [8:0]            out_func
+);
+
+    localparam logic [1:0] CHARGE_POOL   = 2'd2;
+    localparam logic [1:0] CHARGE_WINDOW = 2'd3;
+
+    localparam int DESCRIPTORS = 5;
+
+    // -----------------------------------------------------------------
+    // Dequeue memories
+    // -----------------------------------------------------------------
+
+    // Word of a function: [7:0] posted head {valid, entry}, [15:8] posted
+    // delivered total, [23:16] and [31:24] the same for non-posted, [39:32]
+    // completion head. Memory k holds bits [16k+15:16k] in lane func[1:0].
+    logic [3:0][63:0] dequeue_read;
+    logic             back_valid;
+    logic [8:0]       back_func;
+    logic [63:0]      back_word;
+
+    for (genvar m = 0; m < 4; m++) begin : g_dequeue
+        rxcm_ram_128x64 u_dequeue (
+            .clk           (clk),
+            .read_enable   (pick_valid),
+            .read_address  (pick_func[8:2]),
+            .read_data     (dequeue_read[m]),
+            .write_enable  (init_valid || back_valid),
+            .write_address (init_valid ? init_row : back_func[8:2]),
+            .write_data    (init_valid ? 64'd0 : {4{back_word[16 * m +: 16]}}),
+            .write_mask    (init_valid ? {64{1'b1}} : 64'(16'hFFFF) << (16 * back_func[1:0]))
+        );
+    end
+
+    // -----------------------------------------------------------------
+    // Stage M: head of the picked queue
+    // -----------------------------------------------------------------
+
+    logic        head_valid;
+    logic [8:0]  head_func;
+    logic [1:0]  head_class;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+        end else begin
+            head_valid <= pick_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        head_func  <= pick_func;
+        head_class <= pick_class;
+    end
+
+    logic                  older_valid;
+    logic [8:0]            older_func;
+    logic [63:0]           older_word;
+    logic                  remove_word_valid;
+    logic [63:0]           removed_word;
+
+    logic [63:0]           head_word;
+    logic [7:0]            head_field;
+    logic                  head_found;
+    logic [ENTRY_BITS-1:0] head_entry;
+
+    // Forward the three removals whose writes the read missed, the one in
+    // stage W this cycle first.
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            head_word[16 * m +: 16] = dequeue_read[m][16 * head_func[1:0] +: 16];
+        end
+        if (remove_word_valid && remove_func == head_func) begin
+            head_word = removed_word;
+        end else if (back_valid && back_func == head_func) begin
+            head_word = back_word;
+        end else if (older_valid && older_func == head_func) begin
+            head_word = older_word;
+        end
+    end
+
+    // A queue that was empty when last served has no head in its word. Its
+    // head is the entry appended with the first flag.
+    assign search_func  = head_func;
+    assign search_class = head_class;
+    assign head_field   = head_word[16 * head_class +: 8];
+    assign head_found   = head_field[7] || search_found;
+    assign head_entry   = head_field[7] ? head_field[ENTRY_BITS-1:0] : search_entry;
+
+    // -----------------------------------------------------------------
+    // Stage W: removal
+    // -----------------------------------------------------------------
+
+    logic                  take_valid;
+    logic [8:0]            take_func;
+    logic [1:0]            take_class;
+    logic [ENTRY_BITS-1:0] take_entry;
+    logic [63:0]           take_word;
+
+    // A pick made while an earlier removal of its queue was still on its way
+    // can find the queue empty. It is dropped here and costs one slot.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            take_valid <= 1'b0;
+        end else begin
+            take_valid <= head_valid && head_found;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        take_func  <= head_func;
+        take_class <= head_class;
+        take_entry <= head_entry;
+        take_word  <= head_word;
+    end
+
+    logic [7:0] delivered;
+
+    assign check_entry  = take_entry;
+    assign remove_valid = take_valid && !check_waiting;
+    assign remove_entry = take_entry;
+    assign remove_func  = take_func;
+    assign remove_class = take_class;
+    assign delivered    = take_word[16 * take_class + 8 +: 8] + 8'd1;
+
+    always_comb begin
+        removed_word = take_word;
+        removed_word[16 * take_class +: 8] = remove_linked ? 8'(remove_next) | 8'h80 : 8'h00;
+        if (take_class != CLASS_COMPLETION) begin
+            removed_word[16 * take_class + 8 +: 8] = delivered;
+        end
+    end
+
+    assign remove_word_valid = remove_valid;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            back_valid  <= 1'b0;
+            older_valid <= 1'b0;
+        end else begin
+            back_valid  <= remove_valid;
+            older_valid <= back_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        back_func  <= take_func;
+        back_word  <= removed_word;
+        older_func <= back_func;
+        older_word <= back_word;
+    end
+
+    // -----------------------------------------------------------------
+    // Descriptor queue
+    // -----------------------------------------------------------------
+
+    typedef struct packed {
+        logic [ENTRY_BITS-1:0] entry;
+        logic [8:0]            func;
+        logic [1:0]            class_;
+        logic [1:0]            charge;
+        logic [7:0]            delivered;
+    } descriptor_t;
+
+    descriptor_t removed;
+    descriptor_t queue [DESCRIPTORS];
+    descriptor_t queue_head;
+    descriptor_t issue;
+    logic [2:0]  queue_read;
+    logic [2:0]  queue_write;
+    logic [2:0]  queue_count;
+    logic        issue_valid;
+    logic        header_slot_free;
+    logic        push;
+    logic        pop;
+
+    assign removed.entry     = take_entry;
+    assign removed.func      = take_func;
+    assign removed.class_    = take_class;
+    assign removed.charge    = remove_charge;
+    assign removed.delivered = delivered;
+
+    assign queue_head  = queue[queue_read];
+    assign issue_valid = queue_count != '0 || remove_valid;
+    assign issue       = queue_count != '0 ? queue_head : removed;
+
+    assign pop  = header_slot_free && queue_count != '0;
+    assign push = remove_valid && !(header_slot_free && queue_count == '0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queue_read  <= '0;
+            queue_write <= '0;
+            queue_count <= '0;
+        end else begin
+            if (pop) begin
+                queue_read <= queue_read == 3'(DESCRIPTORS - 1) ? '0 : queue_read + 3'd1;
+            end
+            if (push) begin
+                queue_write <= queue_write == 3'(DESCRIPTORS - 1) ? '0 : queue_write + 3'd1;
+            end
+            queue_count <= queue_count + 3'(push) - 3'(pop);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            queue[queue_write] <= removed;
+        end
+    end
+
+    // Picks in flight and queued descriptors never exceed the queue.
+    logic [3:0] in_flight;
+
+    assign in_flight = 4'(queue_count) + 4'(pick_valid) + 4'(head_valid) + 4'(take_valid);
+    assign credit    = in_flight >= 4'(DESCRIPTORS) ? 3'd0 : 3'(4'(DESCRIPTORS) - in_flight);
+
+    // -----------------------------------------------------------------
+    // Header slot
+    // -----------------------------------------------------------------
+
+    // The header memory holds its read data until the next read, so the
+    // memory output is the slot.
+    logic        slot_valid;
+    descriptor_t slot;
+    logic        load_header;
+
+    logic [ROW_BITS-1:0] slot_first_row;
+    logic [3:0]          slot_beats;
+    logic [7:0]          slot_last_dwen;
+    logic [7:0]          slot_header_dwen;
+    logic [4:0]          slot_credit;
+
+    assign slot_first_row   = header_read_data[128 +: ROW_BITS];
+    assign slot_beats       = header_read_data[138:135];
+    assign slot_last_dwen   = header_read_data[146:139];
+    assign slot_header_dwen = header_read_data[154:147];
+    assign slot_credit      = header_read_data[159:155];
+
+    assign header_slot_free  = !slot_valid || load_header;
+    assign header_read_valid = header_slot_free && issue_valid;
+    assign header_read_entry = issue.entry;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_valid <= 1'b0;
+        end else if (header_slot_free) begin
+            slot_valid <= issue_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (header_read_valid) begin
+            slot <= issue;
+        end
+    end
+
+    // -----------------------------------------------------------------
+    // Payload readout
+    // -----------------------------------------------------------------
+
+    logic                advance;
+    logic                load_payload;
+    logic                beat_valid;
+    logic                beat_last;
+    logic [3:0]          remaining;
+    logic [ROW_BITS-1:0] row;
+    logic                first_read;
+    logic                next_read;
+
+    descriptor_t         current;
+    logic [7:0]          current_last_dwen;
+    logic [4:0]          current_credit;
+    logic [3:0]          current_beats;
+
+    assign advance      = !out_valid || out_ready;
+    assign load_payload = advance && beat_valid;
+    assign load_header  = advance && !beat_valid && remaining == '0 && slot_valid;
+
+    assign first_read = load_header && slot_beats != '0;
+    assign next_read  = remaining != '0 && (!beat_valid || load_payload);
+
+    assign payload_read_valid = first_read || next_read;
+    assign payload_read_row   = first_read ? slot_first_row : row;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+            remaining  <= '0;
+        end else begin
+            if (payload_read_valid) begin
+                beat_valid <= 1'b1;
+                remaining  <= (first_read ? slot_beats : remaining) - 4'd1;
+            end else if (load_payload) begin
+                beat_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (payload_read_valid) begin
+            row       <= payload_read_next;
+            beat_last <= (first_read ? slot_beats : remaining) == 4'd1;
+        end
+        if (load_header) begin
+            current           <= slot;
+            current_last_dwen <= slot_last_dwen;
+            current_credit    <= slot_credit;
+            current_beats     <= slot_beats;
+        end
+    end
+
+    // -----------------------------------------------------------------
+    // Output register
+    // -----------------------------------------------------------------
+
+    descriptor_t out_descriptor;
+    logic [4:0]  out_credit;
+    logic [3:0]  out_beats;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end else if (advance) begin
+            out_valid <= load_header || load_payload;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_payload) begin
+            out_sop        <= 1'b0;
+            out_eop        <= beat_last;
+            out_data       <= payload_read_data;
+            out_dwen       <= beat_last ? current_last_dwen : 8'hFF;
+            out_func       <= current.func;
+            out_descriptor <= current;
+            out_credit     <= current_credit;
+            out_beats      <= current_beats;
+        end else if (load_header) begin
+            out_sop        <= 1'b1;
+            out_eop        <= slot_beats == '0;
+            out_data       <= {128'd0, header_read_data[127:0]};
+            out_dwen       <= slot_header_dwen;
+            out_func       <= slot.func;
+            out_descriptor <= slot;
+            out_credit     <= slot_credit;
+            out_beats      <= slot_beats;
+        end
+    end
+
+    // -----------------------------------------------------------------
+    // Delivery
+    // -----------------------------------------------------------------
+
+    // The TLP counts as delivered when its header beat leaves, and its entry
+    // is free from then. Window credit and completion space return with the
+    // last beat, after the last payload row has been read.
+    logic header_leaves;
+    logic last_leaves;
+
+    assign header_leaves = out_valid && out_ready && out_sop;
+    assign last_leaves   = out_valid && out_ready && out_eop;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_free_valid   <= 1'b0;
+            total_write_valid  <= 1'b0;
+            pool_release_valid <= 1'b0;
+            delivery_valid     <= 1'b0;
+            cpl_free_valid     <= 1'b0;
+        end else begin
+            entry_free_valid   <= header_leaves;
+            total_write_valid  <= header_leaves && out_descriptor.class_ != CLASS_COMPLETION;
+            pool_release_valid <= header_leaves && out_descriptor.charge == CHARGE_POOL;
+            delivery_valid     <= last_leaves && out_descriptor.charge == CHARGE_WINDOW;
+            cpl_free_valid     <= last_leaves && out_descriptor.class_ == CLASS_COMPLETION;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        entry_free_entry       <= out_descriptor.entry;
+        total_write_func       <= out_descriptor.func;
+        total_write_nonposted  <= out_descriptor.class_ == CLASS_NONPOSTED;
+        total_write_value      <= out_descriptor.delivered;
+        pool_release_nonposted <= out_descriptor.class_ == CLASS_NONPOSTED;
+        delivery_nonposted     <= out_descriptor.class_ == CLASS_NONPOSTED;
+        delivery_data          <= out_credit;
+        cpl_free_rows          <= out_beats;
+    end
+
+    assign busy = out_valid || beat_valid || remaining != '0;
+
+endmodule

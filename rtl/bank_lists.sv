@@ -1,0 +1,234 @@
+// ---------------------------------------------------------------------
+// bank_lists.sv
+// Header entry free list and queue links
+// ---------------------------------------------------------------------
+
+module bank_lists
+    import rxcm_pkg::*;
+(
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    // allocation at the header beat
+    output logic                  alloc_valid,
+    output logic [ENTRY_BITS-1:0] alloc_entry,
+    input  logic                  alloc_take,
+
+    // frees after a drop and after delivery
+    input  logic                  drop_free_valid,
+    input  logic [ENTRY_BITS-1:0] drop_free_entry,
+    input  logic                  deliver_free_valid,
+    input  logic [ENTRY_BITS-1:0] deliver_free_entry,
+    output logic                  all_free,
+
+    // append at commit
+    input  logic                  append_valid,
+    input  logic [ENTRY_BITS-1:0] append_entry,
+    input  logic [8:0]            append_func,
+    input  logic [1:0]            append_class,
+    input  logic [1:0]            append_charge,
+    input  logic [ENTRY_BITS-1:0] append_tail,
+    input  logic [ENTRY_BITS-1:0] append_posted_tail,
+    input  logic                  append_tail_fresh,
+    input  logic                  append_posted_fresh,
+    output logic                  append_first,
+    output logic                  append_behind_posted,
+
+    // head search for a queue whose head is not in its dequeue word
+    input  logic [8:0]            search_func,
+    input  logic [1:0]            search_class,
+    output logic                  search_found,
+    output logic [ENTRY_BITS-1:0] search_entry,
+
+    // removal of a head
+    input  logic                  remove_valid,
+    input  logic [ENTRY_BITS-1:0] remove_entry,
+    output logic                  remove_linked,
+    output logic [ENTRY_BITS-1:0] remove_next,
+    output logic [1:0]            remove_charge
+);
+
+    // -----------------------------------------------------------------
+    // Per-entry state
+    // -----------------------------------------------------------------
+
+    logic [HDR_ENTRIES-1:0] free_map;
+    logic [HDR_ENTRIES-1:0] queued;
+    logic [HDR_ENTRIES-1:0] first;
+    logic [HDR_ENTRIES-1:0] linked;
+    logic [ENTRY_BITS-1:0]  next_entry  [HDR_ENTRIES];
+    logic [8:0]             entry_func  [HDR_ENTRIES];
+    logic [1:0]             entry_class [HDR_ENTRIES];
+    logic [1:0]             charge      [HDR_ENTRIES];
+
+    // -----------------------------------------------------------------
+    // Free list
+    // -----------------------------------------------------------------
+
+    logic [HDR_ENTRIES-1:0] free_lowest;
+    logic [ENTRY_BITS-1:0]  free_index;
+    logic                   refill;
+    logic [HDR_ENTRIES-1:0] freed;
+
+    // lowest free one, with a log-depth prefix OR
+    logic [HDR_ENTRIES-1:0] free_below;
+
+    always_comb begin
+        free_below = free_map << 1;
+        for (int k = 1; k < HDR_ENTRIES; k = k * 2) begin
+            free_below = free_below | (free_below << k);
+        end
+    end
+
+    assign free_lowest = free_map & ~free_below;
+
+    always_comb begin
+        free_index = '0;
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            if (free_lowest[e]) begin
+                free_index = free_index | ENTRY_BITS'(e);
+            end
+        end
+    end
+
+    assign refill = (!alloc_valid || alloc_take) && free_map != '0;
+
+    always_comb begin
+        freed = '0;
+        if (drop_free_valid) begin
+            freed[drop_free_entry] = 1'b1;
+        end
+        if (deliver_free_valid) begin
+            freed[deliver_free_entry] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            free_map    <= '1;
+            alloc_valid <= 1'b0;
+        end else begin
+            free_map <= (free_map & ~(refill ? free_lowest : '0)) | freed;
+            if (refill) begin
+                alloc_valid <= 1'b1;
+            end else if (alloc_take) begin
+                alloc_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (refill) begin
+            alloc_entry <= free_index;
+        end
+    end
+
+    logic [HDR_ENTRIES-1:0] held_free;
+
+    always_comb begin
+        held_free = free_map;
+        if (alloc_valid) begin
+            held_free[alloc_entry] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        all_free <= &held_free;
+    end
+
+    // -----------------------------------------------------------------
+    // Append
+    // -----------------------------------------------------------------
+
+    logic tail_queued;
+    logic posted_queued;
+    logic tail_removed;
+    logic posted_removed;
+
+    // The tail pointer of an empty queue is stale. It names the queue's tail
+    // only while that entry is still queued there.
+    assign tail_queued   = queued[append_tail]
+                        && entry_func[append_tail] == append_func
+                        && entry_class[append_tail] == append_class;
+    assign posted_queued = queued[append_posted_tail]
+                        && entry_func[append_posted_tail] == append_func
+                        && entry_class[append_posted_tail] == CLASS_POSTED;
+
+    // removals apply first
+    assign tail_removed   = remove_valid && remove_entry == append_tail;
+    assign posted_removed = remove_valid && remove_entry == append_posted_tail;
+
+    // A tail appended in the cycle before is queued and cannot be removed
+    // yet, so the check of its state is skipped.
+    assign append_first         = !append_tail_fresh && (!tail_queued || tail_removed);
+    assign append_behind_posted = append_posted_fresh || (posted_queued && !posted_removed);
+
+    // -----------------------------------------------------------------
+    // Head search
+    // -----------------------------------------------------------------
+
+    logic [HDR_ENTRIES-1:0] search_match;
+
+    always_comb begin
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            search_match[e] = first[e]
+                           && entry_func[e] == search_func
+                           && entry_class[e] == search_class
+                           && !(remove_valid && remove_entry == ENTRY_BITS'(e));
+        end
+        search_entry = '0;
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            if (search_match[e]) begin
+                search_entry = search_entry | ENTRY_BITS'(e);
+            end
+        end
+    end
+
+    assign search_found = search_match != '0;
+
+    // -----------------------------------------------------------------
+    // Removal
+    // -----------------------------------------------------------------
+
+    assign remove_linked = linked[remove_entry];
+    assign remove_next   = next_entry[remove_entry];
+    assign remove_charge = charge[remove_entry];
+
+    // -----------------------------------------------------------------
+    // State updates
+    // -----------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queued <= '0;
+            first  <= '0;
+            linked <= '0;
+        end else begin
+            if (remove_valid) begin
+                queued[remove_entry] <= 1'b0;
+                first[remove_entry]  <= 1'b0;
+                linked[remove_entry] <= 1'b0;
+            end
+            if (append_valid) begin
+                queued[append_entry] <= 1'b1;
+                first[append_entry]  <= append_first;
+                linked[append_entry] <= 1'b0;
+                if (!append_first) begin
+                    linked[append_tail] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (append_valid) begin
+            entry_func[append_entry]  <= append_func;
+            entry_class[append_entry] <= append_class;
+            charge[append_entry]      <= append_charge;
+            if (!append_first) begin
+                next_entry[append_tail] <= append_entry;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,159 @@
+// ---------------------------------------------------------------------
+// bank_store.sv
+// Payload rows, header entries and row links
+// ---------------------------------------------------------------------
+
+module bank_store
+    import rxcm_pkg::*;
+(
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    // header entry write at the header beat
+    input  logic                  header_write_valid,
+    input  logic [ENTRY_BITS-1:0] header_write_entry,
+    input  logic [191:0]          header_write_data,
+
+    // payload row write
+    input  logic                  payload_write_valid,
+    input  logic [ROW_BITS-1:0]   payload_write_row,
+    input  logic [255:0]          payload_write_data,
+
+    // row allocation and links of the TLP being received
+    output logic                  row_valid,
+    output logic [ROW_BITS-1:0]   row_index,
+    input  logic                  row_take,
+    input  logic                  link_valid,
+    input  logic [ROW_BITS-1:0]   link_from,
+    input  logic [ROW_BITS-1:0]   link_to,
+    input  logic                  open_close,
+    input  logic                  open_drop,
+
+    // header read
+    input  logic                  header_read_valid,
+    input  logic [ENTRY_BITS-1:0] header_read_entry,
+    output logic [191:0]          header_read_data,
+
+    // payload read, which also frees the row
+    input  logic                  payload_read_valid,
+    input  logic [ROW_BITS-1:0]   payload_read_row,
+    output logic [ROW_BITS-1:0]   payload_read_next,
+    output logic [255:0]          payload_read_data
+);
+
+    // -----------------------------------------------------------------
+    // Memories
+    // -----------------------------------------------------------------
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_payload
+        rxcm_ram_128x64 u_payload (
+            .clk           (clk),
+            .read_enable   (payload_read_valid),
+            .read_address  (payload_read_row),
+            .read_data     (payload_read_data[64 * lane +: 64]),
+            .write_enable  (payload_write_valid),
+            .write_address (payload_write_row),
+            .write_data    (payload_write_data[64 * lane +: 64]),
+            .write_mask    ({64{1'b1}})
+        );
+    end
+
+    for (genvar part = 0; part < 3; part++) begin : g_header
+        rxcm_ram_128x64 u_header (
+            .clk           (clk),
+            .read_enable   (header_read_valid),
+            .read_address  (7'(header_read_entry)),
+            .read_data     (header_read_data[64 * part +: 64]),
+            .write_enable  (header_write_valid),
+            .write_address (7'(header_write_entry)),
+            .write_data    (header_write_data[64 * part +: 64]),
+            .write_mask    ({64{1'b1}})
+        );
+    end
+
+    // -----------------------------------------------------------------
+    // Row links
+    // -----------------------------------------------------------------
+
+    logic [ROW_BITS-1:0] row_next [PAYLOAD_ROWS];
+
+    always_ff @(posedge clk) begin
+        if (link_valid) begin
+            row_next[link_from] <= link_to;
+        end
+    end
+
+    assign payload_read_next = row_next[payload_read_row];
+
+    // -----------------------------------------------------------------
+    // Row free list
+    // -----------------------------------------------------------------
+
+    logic [PAYLOAD_ROWS-1:0] free_map;
+    logic [PAYLOAD_ROWS-1:0] open_map;
+    logic [PAYLOAD_ROWS-1:0] free_lowest;
+    logic [ROW_BITS-1:0]     free_index;
+    logic [PAYLOAD_ROWS-1:0] taken;
+    logic [PAYLOAD_ROWS-1:0] freed;
+    logic                    refill;
+
+    // lowest free one, with a log-depth prefix OR
+    logic [PAYLOAD_ROWS-1:0] free_below;
+
+    always_comb begin
+        free_below = free_map << 1;
+        for (int k = 1; k < PAYLOAD_ROWS; k = k * 2) begin
+            free_below = free_below | (free_below << k);
+        end
+    end
+
+    assign free_lowest = free_map & ~free_below;
+
+    always_comb begin
+        free_index = '0;
+        for (int r = 0; r < PAYLOAD_ROWS; r++) begin
+            if (free_lowest[r]) begin
+                free_index = free_index | ROW_BITS'(r);
+            end
+        end
+    end
+
+    assign refill = (!row_valid || row_take) && free_map != '0;
+
+    always_comb begin
+        taken = '0;
+        if (row_take) begin
+            taken[row_index] = 1'b1;
+        end
+        freed = '0;
+        if (payload_read_valid) begin
+            freed[payload_read_row] = 1'b1;
+        end
+        if (open_drop) begin
+            freed = freed | open_map | taken;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            free_map <= '1;
+            open_map <= '0;
+            row_valid <= 1'b0;
+        end else begin
+            free_map <= (free_map & ~(refill ? free_lowest : '0)) | freed;
+            open_map <= open_close ? '0 : open_map | taken;
+            if (refill) begin
+                row_valid <= 1'b1;
+            end else if (row_take) begin
+                row_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (refill) begin
+            row_index <= free_index;
+        end
+    end
+
+endmodule
