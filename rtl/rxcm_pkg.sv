@@ -6,7 +6,7 @@
 package rxcm_pkg;
 
     // sizes
-    localparam int HDR_ENTRIES     = 128;
+    localparam int HDR_ENTRIES     = 96;
     localparam int ENTRY_BITS      = $clog2(HDR_ENTRIES);
     localparam int PAYLOAD_ROWS    = 128;
     localparam int ROW_BITS        = 7;
