@@ -9,6 +9,7 @@
     "rtl/ing_ecrc.sv",
     "rtl/ing_map.sv",
     "rtl/ing_tag.sv",
+    "rtl/ing_stream.sv",
     "rtl/ing_credit.sv",
     "rtl/rxcm_ingress.sv"
   ],
@@ -28,15 +29,27 @@
   "bench": {
     "top": "rxcm_tb",
     "files": [
+      "rtl/bank_profiles.sv",
+      "rtl/bank_lists.sv",
       "rtl/bank_pick.sv",
       "rtl/bank_admit.sv",
       "rtl/bank_store.sv",
       "rtl/bank_deliver.sv",
       "rtl/rxcm_bank.sv",
+      "rtl/top_reset_sync.sv",
+      "rtl/top_returns.sv",
       "rtl/top_fanout.sv",
+      "rtl/top_merge_arbiter.sv",
       "rtl/top_merge.sv",
+      "rtl/top_reg_port.sv",
+      "rtl/top_config_register.sv",
+      "rtl/top_capacity.sv",
       "rtl/top_regs.sv",
       "rtl/rxcm_top.sv",
+      "tb/rxcm_tb_pkg.sv",
+      "tb/rxcm_tb_if.sv",
+      "tb/rxcm_tb_model.sv",
+      "tb/rxcm_tb_bench.sv",
       "tb/rxcm_tb.sv"
     ],
     "inc": [],
@@ -59,7 +72,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/rxcm_tb.sv",
+  "model": "tb/rxcm_tb_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],
