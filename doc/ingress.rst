@@ -49,7 +49,7 @@ beat.
 Cycle Register          Work done on the beat in that cycle
 ===== ================= ====================================================
 t     (``ll_`` pins)    Completion header decoded from the pins for
-                        ``rsv_ready``
+                        ``rsv_ready`` while ``cr_ready`` is high
 t + 1 Input             Header decode, format checks, beat count, ECRC data
                         term, function from address or ID
 t + 2 Checked beat      ECRC remainder update, completion lookup issued to
@@ -66,7 +66,32 @@ header is its last beat. A completion's function and its verdict
 cycles after the lookup is issued in cycle t + 2, so the stream is held
 to that depth for every TLP to keep one beat a cycle in order.
 
-2.2 Output
+2.2 Latency
+-----------
+
+The ECRC verdict alone would allow a decision in cycle t + 3, but the tag
+table sets the depth, and neither way of taking a cycle out of it works
+at 888.8 ps.
+
+* The lookup cannot be issued in cycle t + 1. A request accepted on
+  ``rsv_`` in cycle t is issued from its port register in cycle t + 1 and
+  must take effect before the completion (bream-rxcm interface, section
+  5.3). The two would then need two reads of one memory in one cycle, and
+  ``rsv_ready`` cannot be lowered in cycle t for a header that is only
+  seen in cycle t.
+* The read and update stages cannot be merged. The update stage alone
+  reaches its registers at about 690 ps on the mapped netlist at the slow
+  corner (required time 848 ps). Fed from the memory instead of the read
+  register, the path gains 150 ps of clock-to-output (218 ps against
+  66 ps) and the 8:1 word select, estimated at 70 ps, which gives about
+  910 ps before any wire load.
+
+The ingress therefore keeps its 5 cycles. With them the block's header
+latency is 20 cycles, exactly the limit of the interface specification
+(bream-rxcm interface, section 6.3), so any added stage elsewhere on the
+path breaks it.
+
+2.3 Output
 ----------
 
 A forwarded TLP leaves with its beats in order on consecutive cycles. On
@@ -74,7 +99,9 @@ the header beat ``tlp_data[255:128]`` is zero. ``tlp_func`` and
 ``tlp_class`` are valid on every beat. ``tlp_drop`` is set only on a
 last beat, when the TLP fails its ECRC or ends early with a format error
 (section 3.2). A completion whose lookup fails is not forwarded at all.
-Beats received while ``cr_ready`` is low are discarded.
+A TLP whose header beat arrives while ``cr_ready`` is low is discarded up
+to its ``ll_eop``, even when ``cr_ready`` rises before that beat, without
+credit or count.
 
 3. Format checks
 ================
@@ -86,13 +113,22 @@ A header beat is checked in cycle t + 1 against the rules of the
 interface specification (bream-rxcm interface, section 3.3): an accepted
 Fmt and Type, ``ll_dwen`` of 0x07 or 0x0F to match the header size, the
 Length limits, and ``ll_eop`` on the header beat exactly when the TLP has
-no data. A header that fails is not forwarded, its remaining beats are
-discarded up to its ``ll_eop`` or the next header, and one format error is
+no data. A header that fails is not forwarded and one format error is
 counted.
 
-The payload beat count of an accepted header is ceil(Length / 8), at most
-8, and the last payload beat must carry the low (Length mod 8) dword
-enables, or 0xFF when Length is a multiple of 8.
+Every header, accepted or not, gives its TLP ceil(Length / 8) payload
+beats when Fmt[1] is set (Length 0 gives 128) and none otherwise. The TLP
+ends with the first of these:
+
+* the beat with ``ll_eop``,
+* the last payload beat that Length gives,
+* a gap in ``ll_valid`` or the next header, which end it on the beat
+  before.
+
+A payload beat that arrives while no TLP is open is a stray, which is
+discarded and counted as one format error. The last payload beat must
+carry the low (Length mod 8) dword enables, or 0xFF when Length is a
+multiple of 8.
 
 3.2 Errors after the header
 ---------------------------
@@ -108,13 +144,14 @@ Error                          Beat sent as the last, with ``tlp_drop``
 ============================== ============================================
 ``ll_eop`` before the last     The beat with the early ``ll_eop``
 beat that Length gives
-No ``ll_eop`` on the last      That beat; later beats up to ``ll_eop`` are
-beat that Length gives         discarded without a further count
-Payload ``ll_dwen`` wrong      That beat; later beats are discarded
+No ``ll_eop`` on the last      That beat. Later beats are strays.
+beat that Length gives
+Payload ``ll_dwen`` wrong      That beat. The TLP's later beats are
+                               discarded without a count.
 Header while a TLP is open     The open TLP's previous beat, already in
                                the checked-beat register
-``ll_valid`` low inside a TLP  The open TLP's previous beat; its remaining
-                               beats are discarded
+``ll_valid`` low inside a TLP  The open TLP's previous beat. Payload beats
+                               after the gap are strays.
 ============================== ============================================
 
 A payload beat outside any TLP is ignored and counted as a format error.
@@ -126,11 +163,12 @@ completion, with the rows computed from the header's Length.
 ----------------
 
 Each TLP is counted once, in this order of precedence: a header error, an
-unexpected completion, an early end, an ECRC failure. Header errors and
-stray beats are found in cycle t + 1 and the other errors in cycle t + 4,
-so two format errors can fall in one cycle. ``error_format`` gives one
-pulse a cycle from a count of up to 7 waiting pulses, which the stream
-can never fill because it carries at most one error per beat.
+unexpected completion, an early end, an ECRC failure. Each stray beat is
+counted on its own. Header errors and stray beats are found in cycle t + 1
+and the other errors in cycle t + 4, so two format errors can fall in one
+cycle. ``error_format`` gives one pulse a cycle from a count of up to 7
+waiting pulses, which the stream can never fill because it carries at most
+one error per beat.
 
 3.4 Credit of a dropped TLP
 ---------------------------
@@ -150,8 +188,10 @@ Completions and all other codes                none         none
 ============================================== ============ ===========
 
 The data credit is ceil(Length / 4) for a TLP with data and zero
-otherwise, limited to 16 (64 dwords). A Length of zero stands for 1,024
-dwords and gives 16.
+otherwise, with Length 0 standing for 1,024 dwords (256 data credits).
+Only a header error can carry more than 16 data credits, because an
+accepted header has at most 64 dwords, so the late drops of section 3.2
+keep a 5-bit field and the header drops a 9-bit one.
 
 4. ECRC
 =======
@@ -274,8 +314,12 @@ other in order.
 
 A reservation of length L dwords needs H = ceil((L + 15) / 16) headers
 and R = ceil((L + 7) / 8) rows in the bank of ``rsv_func``. It is granted
-when ``fc_enable`` is high, L is 1 to 128, the entry is not valid and the
-bank's free space holds H and R. A granted reservation writes the entry
+when ``cr_enable`` was high in its cycle of acceptance, L is 1 to 128, the
+entry is not valid and the bank's free space holds H and R. The enable is
+captured with the request in the port register and carried down the
+pipeline, so a change of ``cr_enable`` after acceptance has no effect on
+it. Releases and completion lookups do not look at the enable. A granted
+reservation writes the entry
 {1, func, L, H, R}. A release of a valid entry clears it and returns its
 headers and rows. A release of a free tag and a refused reservation change
 nothing. The response is granted for a granted reservation or release.
@@ -307,7 +351,12 @@ stage compares that margin with the change of the operation just ahead
 in the same bank. A reservation thus sees every earlier operation in
 order. A ``cpl_free`` return is seen one cycle after it is applied,
 which can only refuse a reservation that would have fitted one cycle
-later.
+later. A return on the ``bank_cpl_free_`` port in cycle y reaches the
+counters in cycle y + 2, which is the read stage of a reservation accepted
+in cycle y. The ingress therefore adds no delay of its own to the 16
+cycles that the interface specification allows from delivery to a
+reservation that sees the space (bream-rxcm interface, section 5.2), and
+the whole bound falls to the bank and the top.
 
 ``tags_idle`` is high when no tag is reserved, no space change is
 pending, and every counter is zero. The count of reserved tags is 11 bits
@@ -321,8 +370,8 @@ pending, and every counter is zero. The count of reserved tags is 11 bits
 
 ``ing_credit`` takes ten returns a cycle: arrival and delivery from each
 bank and the drops of section 3.4 from the input stage and the decision
-stage. A bank return on its port in cycle y appears on ``cr_`` in cycle
-y + 3. The stages are listed below.
+stage. A return on its port in cycle y appears on ``cr_`` in cycle y + 3
+when the output fields are not full. The stages are listed below.
 
 ===== ====================================================================
 Cycle Work
@@ -330,22 +379,37 @@ Cycle Work
 y     Return on the bank port
 y + 1 Bank returns registered
 y + 2 Sum per class registered: PH and NPH count their returns (at most
-      10), PD and NPD add their data credits (at most 160)
+      10), PD and NPD add their data credits (at most 400)
 y + 3 Sum plus carried credit sent on ``cr_*_inc``, up to the field
       maximum, and the excess carried to the next cycle
 ===== ====================================================================
 
-Only ``cr_npd_inc`` (4 bits) can be exceeded in practice, by more than 15
-non-posted data credits in one cycle. The carried credit is held in 8
-bits for headers and 12 bits for data, the widths of the advertised
-window, which bounds the credit outstanding.
+The output fields carry at most 15 headers of each class, 255 PD and 15
+NPD a cycle. The excess is carried to the next cycle. Credits of one type
+are interchangeable, so the carried excess counts as the drop's, and a
+bank return that meets a large drop is taken as sent first. The carried
+credit is held in 8 bits for headers and 12 bits for data, the widths of
+the advertised window, which bounds the credit outstanding.
 
-A header error in cycle t + 1 returns its credit on ``cr_`` in cycle
-t + 4. An ECRC failure or early end decided in cycle t + 4 returns it in
-cycle t + 7. Both are within the 16 cycles of the interface
-specification (bream-rxcm interface, section 4.2), and the bank's own
-arrival path must fit its share of that limit after the 5 cycles of the
-ingress and the 3 of ``ing_credit``.
+A header error in cycle t + 1 starts its return on ``cr_`` in cycle
+t + 4. An ECRC failure or early end decided in cycle t + 4 starts it in
+cycle t + 7. The cycle of the last credit on ``cr_`` is listed below for
+the largest cases with no other return in the way, beside the limit
+counted from the beat that ends the TLP.
+
+=================================== =========== =======
+Drop                                Last credit Limit
+=================================== =========== =======
+Late drop, at most 16 data credits  t + 7       16
+Header error, 256 PD                t + 5       32
+Header error, 256 NPD, 15 a cycle   t + 21      32
+=================================== =========== =======
+
+The bank's own arrival path must fit its share of the 16-cycle limit
+after the 5 cycles of the ingress and the 3 of ``ing_credit``. A run of
+header errors that each claim 256 NPD on consecutive beats returns more
+NPD than the 4-bit field can carry in 32 cycles, so the limit holds for
+such drops only when they are at least 18 cycles apart.
 
 7.2 Port state
 --------------
@@ -365,7 +429,7 @@ cr_*_inc       Section 7.1
 
 ``rsv_ready`` rises with ``cr_ready`` and is low in every cycle that
 follows a completion header on ``ll_`` (Fmt 000 or 010, Type 01010, with
-``ll_valid`` and ``ll_sop``).
+``ll_valid`` and ``ll_sop``) that arrived while ``cr_ready`` was high.
 
 8. Ports of the partition
 =========================
@@ -400,9 +464,12 @@ memories are written with zero at row 0. From the first cycle r with
 four memories in cycles r to r + 127. ``init_done`` is high from cycle
 r + 128 and ``cr_ready`` from cycle r + 129 when ``banks_ready`` is high.
 Until then no beat is forwarded or counted, no request is accepted and no
-credit is returned. A TLP that starts while ``cr_ready`` is low is
-followed to its ``ll_eop`` and discarded, even when ``cr_ready`` rises
-in its middle.
+credit is returned. Counted from the rise of the top-level ``core_rst_n``,
+which reaches the partition two cycles later, ``cr_ready`` rises after 131
+cycles when ``banks_ready`` is high by then. A TLP that starts while
+``cr_ready`` is low is followed to its ``ll_eop`` and discarded, even when
+``cr_ready`` rises in its middle. Gaps in ``ll_valid`` before the rise do
+not end it.
 
 10. Size
 ========
@@ -413,16 +480,17 @@ memories as black boxes) is listed below.
 ============ ========== ========
 Unit         Cells      Flops
 ============ ========== ========
-ing_parse    795        599
-ing_ecrc     2,943      133
+ing_parse    846        609
+ing_ecrc     2,946      133
 ing_map      54         30
-ing_tag      2,413      508
+ing_tag      2,421      511
 ing_stream   937        882
-ing_credit   1,086      182
-Total        8,232      2,334
+ing_credit   1,155      186
+Total        8,363      2,351
 ============ ========== ========
 
 The stream registers (five stages of about 276 bits) and the ECRC data
 term (about 4,000 two-input XOR functions before sharing) make up most
 of the area. Mapped to the ASAP7 LVT cells at the slow corner the same
-netlist has about 8,500 cells.
+netlist has about 8,600 cells and meets 888.8 ps after sizing, without
+wire load or placement.

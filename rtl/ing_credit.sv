@@ -18,7 +18,7 @@ module ing_credit (
     // credit of TLPs dropped in the ingress
     input  logic         header_drop_valid,
     input  logic         header_drop_nonposted,
-    input  logic [4:0]   header_drop_data,
+    input  logic [8:0]   header_drop_data,
     input  logic         tlp_drop_valid,
     input  logic         tlp_drop_nonposted,
     input  logic [4:0]   tlp_drop_data,
@@ -114,23 +114,23 @@ module ing_credit (
 
     logic [SOURCES-1:0] source_valid;
     logic [SOURCES-1:0] source_nonposted;
-    logic [4:0]         source_data [SOURCES];
+    logic [8:0]         source_data [SOURCES];
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             source_valid[b]       = arrival_valid[b];
             source_nonposted[b]   = arrival_nonposted[b];
-            source_data[b]        = arrival_data[5*b +: 5];
+            source_data[b]        = 9'(arrival_data[5*b +: 5]);
             source_valid[4+b]     = delivery_valid[b];
             source_nonposted[4+b] = delivery_nonposted[b];
-            source_data[4+b]      = delivery_data[5*b +: 5];
+            source_data[4+b]      = 9'(delivery_data[5*b +: 5]);
         end
         source_valid[8]     = header_drop_valid;
         source_nonposted[8] = header_drop_nonposted;
         source_data[8]      = header_drop_data;
         source_valid[9]     = tlp_drop_valid;
         source_nonposted[9] = tlp_drop_nonposted;
-        source_data[9]      = tlp_drop_data;
+        source_data[9]      = 9'(tlp_drop_data);
     end
 
     logic [SOURCES-1:0] source_posted;
@@ -139,35 +139,37 @@ module ing_credit (
     assign source_posted = source_valid & ~source_nonposted;
     assign source_np     = source_valid & source_nonposted;
 
+    // A header error can return up to 256 data credits, the other
+    // sources at most 16.
     logic [3:0] sum_ph;
-    logic [7:0] sum_pd;
+    logic [9:0] sum_pd;
     logic [3:0] sum_nph;
-    logic [7:0] sum_npd;
+    logic [9:0] sum_npd;
 
     always_comb begin
         sum_ph  = 4'd0;
-        sum_pd  = 8'd0;
+        sum_pd  = 10'd0;
         sum_nph = 4'd0;
-        sum_npd = 8'd0;
+        sum_npd = 10'd0;
         for (int s = 0; s < SOURCES; s++) begin
             sum_ph  = sum_ph + 4'(source_posted[s]);
-            sum_pd  = sum_pd + (source_posted[s] ? 8'(source_data[s]) : 8'd0);
+            sum_pd  = sum_pd + (source_posted[s] ? 10'(source_data[s]) : 10'd0);
             sum_nph = sum_nph + 4'(source_np[s]);
-            sum_npd = sum_npd + (source_np[s] ? 8'(source_data[s]) : 8'd0);
+            sum_npd = sum_npd + (source_np[s] ? 10'(source_data[s]) : 10'd0);
         end
     end
 
     logic [3:0] returned_ph;
-    logic [7:0] returned_pd;
+    logic [9:0] returned_pd;
     logic [3:0] returned_nph;
-    logic [7:0] returned_npd;
+    logic [9:0] returned_npd;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             returned_ph  <= 4'd0;
-            returned_pd  <= 8'd0;
+            returned_pd  <= 10'd0;
             returned_nph <= 4'd0;
-            returned_npd <= 8'd0;
+            returned_npd <= 10'd0;
         end else begin
             returned_ph  <= sum_ph;
             returned_pd  <= sum_pd;
@@ -180,8 +182,8 @@ module ing_credit (
     // Output with carry-over
     // -----------------------------------------------------------------
 
-    // A cycle's sum can exceed an output field (NPD is 4 bits), so the
-    // excess is kept and returned in the following cycles.
+    // A cycle's sum can exceed an output field (PD is 8 bits, NPD 4), so
+    // the excess is kept and returned in the following cycles.
     logic [7:0]  backlog_ph;
     logic [11:0] backlog_pd;
     logic [7:0]  backlog_nph;

@@ -42,7 +42,7 @@ module ing_parse
     output logic         header_error,
     output logic         drop_valid,
     output logic         drop_nonposted,
-    output logic [4:0]   drop_data
+    output logic [8:0]   drop_data
 );
 
     // -----------------------------------------------------------------
@@ -50,6 +50,8 @@ module ing_parse
     // -----------------------------------------------------------------
 
     logic       in_accept;
+    logic       in_ready;
+    logic       in_closed;
     logic       in_eop;
     logic [7:0] in_dwen;
 
@@ -57,11 +59,15 @@ module ing_parse
         if (!rst_n) begin
             in_valid  <= 1'b0;
             in_accept <= 1'b0;
+            in_ready  <= 1'b0;
         end else begin
             in_valid  <= ll_valid;
             in_accept <= ll_valid && ready;
+            in_ready  <= ready;
         end
     end
+
+    assign in_closed = in_valid && !in_ready;
 
     always_ff @(posedge clk) begin
         in_sop    <= ll_sop;
@@ -72,8 +78,9 @@ module ing_parse
     end
 
     // The lookup slot is announced from the pins so that rsv_ready is
-    // low in the cycle after a completion header.
-    assign completion_next = ll_valid && ll_sop && !ll_data[31] && !ll_data[29]
+    // low in the cycle after a completion header. A header that comes
+    // while the ports are closed is never looked up.
+    assign completion_next = ll_valid && ll_sop && ready && !ll_data[31] && !ll_data[29]
                           && (ll_data[28:24] == TYPE_COMPLETION);
 
     // -----------------------------------------------------------------
@@ -108,7 +115,7 @@ module ing_parse
     // size checks
     logic       dwen_good;
     logic       length_good;
-    logic [3:0] payload_beats;
+    logic [7:0] payload_beats;
     logic       eop_good;
     logic       header_good;
     logic [7:0] last_dwen;
@@ -125,8 +132,18 @@ module ing_parse
         end
     end
 
-    assign payload_beats = with_data ? 4'((length[6:0] + 7'd7) >> 3) : 4'd0;
-    assign eop_good      = (in_eop == (payload_beats == 4'd0));
+    // Length 0 stands for 1,024 dwords.
+    always_comb begin
+        if (!with_data) begin
+            payload_beats = 8'd0;
+        end else if (length == 10'd0) begin
+            payload_beats = 8'd128;
+        end else begin
+            payload_beats = 8'((11'(length) + 11'd7) >> 3);
+        end
+    end
+
+    assign eop_good      = (in_eop == (payload_beats == 8'd0));
     assign header_good   = accepted && dwen_good && length_good && eop_good;
     assign last_dwen     = (length[2:0] == 3'd0) ? 8'hFF : 8'((9'd1 << length[2:0]) - 9'd1);
 
@@ -147,8 +164,7 @@ module ing_parse
     // so that a rejected TLP still returns what the link partner spent.
     logic       credit_posted;
     logic       credit_nonposted;
-    logic       length_large;
-    logic [4:0] credit_data;
+    logic [8:0] credit_data;
 
     assign credit_posted    = !format[2]
                            && (((kind[4:1] == 4'b0000) && with_data) || (kind[4:3] == 2'b10));
@@ -159,15 +175,14 @@ module ing_parse
                            ||  (kind == 5'b01100)
                            ||  (kind == 5'b01101)
                            ||  (kind == 5'b01110));
-    assign length_large     = (length == 10'd0) || (length > 10'd64);
 
     always_comb begin
         if (!with_data) begin
-            credit_data = 5'd0;
-        end else if (length_large) begin
-            credit_data = 5'd16;
+            credit_data = 9'd0;
+        end else if (length == 10'd0) begin
+            credit_data = 9'd256;
         end else begin
-            credit_data = 5'((length[6:0] + 7'd3) >> 2);
+            credit_data = 9'((11'(length) + 11'd3) >> 2);
         end
     end
 
@@ -177,7 +192,8 @@ module ing_parse
 
     logic       open;
     logic       good;
-    logic [3:0] remaining;
+    logic       discard;
+    logic [7:0] remaining;
     logic [7:0] expected_last;
 
     logic header;
@@ -189,36 +205,52 @@ module ing_parse
     logic stray;
     logic header_fail;
 
-    assign header          = in_valid && in_sop;
-    assign payload         = in_valid && !in_sop;
-    assign last_payload    = (remaining == 4'd1);
+    assign header          = in_accept && in_sop;
+    assign payload         = in_accept && !in_sop && !discard;
+    assign last_payload    = (remaining == 8'd1);
     assign payload_error   = (in_dwen != (last_payload ? expected_last : 8'hFF))
                           || (in_eop != last_payload);
     assign forward_payload = payload && open && good;
-    assign stray           = in_accept && !in_sop && !open;
-    assign header_fail     = in_accept && in_sop && !header_good;
-    assign header_accept   = in_accept && in_sop && header_good;
+    assign stray           = payload && !open;
+    assign header_fail     = header && !header_good;
+    assign header_accept   = header && header_good;
 
     // A gap or a new header ends a forwarded TLP early. The beat already
     // in the next stage is marked as its last, with a format drop.
     assign close_previous = open && good && (!in_valid || in_sop);
 
-    // TLP state
+    // TLP state. Every TLP, accepted or not, ends at ll_eop, at the beat
+    // that its Length gives, at a gap or at the next header, and any
+    // payload beat after that is a stray.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             open <= 1'b0;
             good <= 1'b0;
         end else if (header) begin
-            open <= !in_eop;
+            open <= !in_eop && (payload_beats != 8'd0);
             good <= header_accept;
         end else if (payload && open) begin
-            if (in_eop) begin
+            if (in_eop || last_payload) begin
                 open <= 1'b0;
-            end else if (good && payload_error) begin
+                good <= 1'b0;
+            end else if (payload_error) begin
                 good <= 1'b0;
             end
-        end else if (!in_valid) begin
+        end else if (!in_valid || in_closed) begin
+            open <= 1'b0;
             good <= 1'b0;
+        end
+    end
+
+    // A TLP whose header came while the ports were closed is discarded
+    // up to its ll_eop, even after cr_ready rises.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            discard <= 1'b0;
+        end else if (in_closed || (discard && in_accept && !in_sop)) begin
+            discard <= !in_eop;
+        end else if (in_ready) begin
+            discard <= 1'b0;
         end
     end
 
@@ -226,8 +258,8 @@ module ing_parse
         if (header) begin
             remaining     <= payload_beats;
             expected_last <= last_dwen;
-        end else if (forward_payload) begin
-            remaining <= remaining - 4'd1;
+        end else if (payload && open) begin
+            remaining <= remaining - 8'd1;
         end
     end
 
@@ -263,7 +295,7 @@ module ing_parse
             beat_class       <= header_class;
             beat_credit      <= credit_posted || credit_nonposted;
             beat_nonposted   <= credit_nonposted;
-            beat_credit_data <= credit_data;
+            beat_credit_data <= 5'(credit_data);
         end
     end
 

@@ -76,7 +76,9 @@ module ing_tag
         end
     end
 
+    logic        enable;
     logic        request_valid;
+    logic        request_enabled;
     logic        request_release;
     logic [9:0]  request_tag;
     logic [10:0] request_func;
@@ -90,14 +92,16 @@ module ing_tag
         end
     end
 
+    // A reservation sees cr_enable as it was in its cycle of acceptance
+    // (enable is the same register as cr_enable).
     always_ff @(posedge clk) begin
+        request_enabled <= enable;
         request_release <= rsv_release;
         request_tag     <= rsv_tag;
         request_func    <= rsv_func;
         request_len     <= rsv_len;
     end
 
-    logic       enable;
     logic [7:0] space_headers [4];
     logic [7:0] space_rows [4];
     logic [3:0] free_valid;
@@ -220,6 +224,7 @@ module ing_tag
     logic [3:0] read_headers;
     logic [4:0] read_rows;
     logic       read_len_good;
+    logic       read_enabled;
     logic [8:0] read_headroom_headers;
     logic [8:0] read_headroom_rows;
 
@@ -240,6 +245,7 @@ module ing_tag
         read_headers   <= issue_headers;
         read_rows      <= issue_rows;
         read_len_good  <= issue_len_good;
+        read_enabled   <= request_enabled;
         read_headroom_headers <= issue_headroom_headers;
         read_headroom_rows    <= issue_headroom_rows;
     end
@@ -293,6 +299,7 @@ module ing_tag
     logic [3:0]  update_headers;
     logic [4:0]  update_rows;
     logic        update_len_good;
+    logic        update_enabled;
     entry_t      update_memory;
     logic [9:0]  update_margin_headers;
     logic [9:0]  update_margin_rows;
@@ -323,6 +330,7 @@ module ing_tag
         update_headers          <= read_headers;
         update_rows             <= read_rows;
         update_len_good         <= read_len_good;
+        update_enabled          <= read_enabled;
         update_memory           <= read_entry;
         update_margin_headers   <= margin_headers;
         update_margin_rows      <= margin_rows;
@@ -385,7 +393,7 @@ module ing_tag
     assign is_reserve       = update_valid && (update_op == OP_RESERVE);
     assign is_release       = update_valid && (update_op == OP_RELEASE);
     assign is_lookup        = update_valid && (update_op == OP_LOOKUP);
-    assign grant_reserve    = is_reserve && enable && update_len_good && !entry.valid && space_fits;
+    assign grant_reserve    = is_reserve && update_enabled && update_len_good && !entry.valid && space_fits;
     assign grant_release    = is_release && entry.valid;
     assign hit              = is_lookup
                            && entry.valid

@@ -116,7 +116,7 @@ module rxcm_ingress
     logic         header_error;
     logic         header_drop_valid;
     logic         header_drop_nonposted;
-    logic [4:0]   header_drop_data;
+    logic [8:0]   header_drop_data;
 
     ing_parse u_parse (
         .clk              (core_clk),
