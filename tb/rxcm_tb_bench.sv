@@ -1,0 +1,1809 @@
+// ---------------------------------------------------------------------
+// rxcm_tb_bench.sv
+// Link partner, application, register and reservation agents, tests
+// ---------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package rxcm_tb_bench_pkg;
+    import rxcm_tb_pkg::*;
+    import rxcm_tb_model_pkg::*;
+
+    class bench;
+
+        // ---------------------------------------------------------------------
+        // Construction and reporting
+        // ---------------------------------------------------------------------
+
+        virtual rxcm_tb_if bus;
+        reference_model    model;
+
+        function new(virtual rxcm_tb_if bus, reference_model model);
+            this.bus = bus;
+            this.model = model;
+            link_busy = 0;
+            manual_drive = 0;
+            flow_started = 0;
+            serial = 0;
+            pause_busy = 0;
+            rsv_busy = 0;
+            reg_busy = 0;
+            traffic_on = 0;
+            ready_percent = 100;
+            for (int i = 0; i < 4; i++) begin
+                available[i] = 0;
+                advertised[i] = 0;
+            end
+        endfunction
+
+        function void fail(string message);
+            model.fail(message);
+        endfunction
+
+        task fatal(string message);
+            model.fail(message);
+            $display("BENCH FAIL (%0d errors)", model.errors);
+            $finish;
+        endtask
+
+        task cycles(int count);
+            repeat (count) @(posedge bus.core_clk);
+        endtask
+
+        task reg_cycles(int count);
+            repeat (count) @(posedge bus.reg_clk);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Link partner
+        // ---------------------------------------------------------------------
+
+        tlp     link_queue [$];
+        bit     link_busy;
+        bit     manual_drive;
+        bit     flow_started;
+        longint available [4];
+        longint advertised [4];
+        int     serial;
+
+        function void track_credit();
+            if (bus.cr_enable && !flow_started && bus.cr_ready) begin
+                flow_started = 1;
+                available[PH]  = bus.cr_init_ph;
+                available[PD]  = bus.cr_init_pd;
+                available[NPH] = bus.cr_init_nph;
+                available[NPD] = bus.cr_init_npd;
+                advertised = available;
+            end else if (flow_started && (!bus.cr_enable || !bus.cr_ready)) begin
+                flow_started = 0;
+            end else if (flow_started) begin
+                available[PH]  += bus.cr_ph_inc;
+                available[PD]  += bus.cr_pd_inc;
+                available[NPH] += bus.cr_nph_inc;
+                available[NPD] += bus.cr_npd_inc;
+                for (int i = 0; i < 4; i++) begin
+                    if (available[i] > advertised[i]) begin
+                        fail($sformatf("link partner holds %0d credits of type %0d, above the %0d advertised",
+                                       available[i], i, advertised[i]));
+                        available[i] = advertised[i];
+                    end
+                end
+            end
+        endfunction
+
+        function bit credit_covers(tlp item);
+            credit_t need;
+            need = item.credit();
+            if (item.ignore_credit || need == '0) return 1;
+            if (!flow_started) return 0;
+            for (int i = 0; i < 4; i++) begin
+                if (available[i] < need[i]) return 0;
+            end
+            return 1;
+        endfunction
+
+        task link_driver();
+            tlp item;
+            credit_t need;
+            forever begin
+                @(posedge bus.core_clk);
+                while (link_queue.size() != 0 && !manual_drive) begin
+                    item = link_queue[0];
+                    bus.ll_valid <= 0;
+                    repeat (item.gap_before) @(posedge bus.core_clk);
+                    while (!credit_covers(item) || manual_drive) begin
+                        bus.ll_valid <= 0;
+                        @(posedge bus.core_clk);
+                    end
+                    if (!item.ignore_credit) begin
+                        need = item.credit();
+                        for (int i = 0; i < 4; i++) available[i] -= need[i];
+                    end
+                    void'(link_queue.pop_front());
+                    link_busy = 1;
+                    for (int b = 0; b < item.beats(); b++) begin
+                        bus.ll_valid  <= 1;
+                        bus.ll_sop    <= item.beat_sop[b];
+                        bus.ll_eop    <= item.beat_eop[b];
+                        bus.ll_data   <= item.beat_data[b];
+                        bus.ll_dwen   <= item.beat_dwen[b];
+                        bus.ll_digest <= item.beat_eop[b] ? item.digest : random32();
+                        @(posedge bus.core_clk);
+                    end
+                    link_busy = 0;
+                end
+                if (!manual_drive) begin
+                    bus.ll_valid <= 0;
+                    bus.ll_sop <= 0;
+                    bus.ll_eop <= 0;
+                end
+            end
+        endtask
+
+        // One TLP driven at once, outside the queue
+        task drive_now(tlp item);
+            credit_t need;
+            manual_drive = 1;
+            while (link_busy || !credit_covers(item)) @(posedge bus.core_clk);
+            if (!item.ignore_credit && flow_started) begin
+                need = item.credit();
+                for (int i = 0; i < 4; i++) available[i] -= need[i];
+            end
+            for (int b = 0; b < item.beats(); b++) begin
+                bus.ll_valid  <= 1;
+                bus.ll_sop    <= item.beat_sop[b];
+                bus.ll_eop    <= item.beat_eop[b];
+                bus.ll_data   <= item.beat_data[b];
+                bus.ll_dwen   <= item.beat_dwen[b];
+                bus.ll_digest <= item.digest;
+                @(posedge bus.core_clk);
+            end
+            bus.ll_valid <= 0;
+            bus.ll_sop <= 0;
+            bus.ll_eop <= 0;
+            manual_drive = 0;
+        endtask
+
+        function void send(tlp item);
+            link_queue.push_back(item);
+        endfunction
+
+        task link_idle();
+            int waited;
+            waited = 0;
+            while (link_queue.size() != 0 || link_busy) begin
+                @(posedge bus.core_clk);
+                waited++;
+                if (waited > 8000) fatal("link partner stalled with TLPs queued (credit never returned)");
+            end
+            @(posedge bus.core_clk);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // TLP factory
+        // ---------------------------------------------------------------------
+
+        function tlp finish_tlp(logic [127:0] header, bit digest_good);
+            tlp item;
+            item = new();
+            item.header = header;
+            item.build_beats(four_dword(header) ? 8'h0F : 8'h07);
+            if (header[15]) item.seal_digest(digest_good);
+            return item;
+        endfunction
+
+        function int next_serial();
+            serial++;
+            return serial;
+        endfunction
+
+        function tlp memory_write(int func, int length, bit wide = 0, bit digest = 1);
+            return finish_tlp(memory_header(1, wide, func, length, next_serial(), digest), 1);
+        endfunction
+
+        function tlp memory_read(int func, bit wide = 0, bit digest = 0);
+            return finish_tlp(memory_header(0, wide, func, 1 + random_below(128), next_serial(), digest), 1);
+        endfunction
+
+        function tlp config_read(int func);
+            return finish_tlp(config_header(0, func, next_serial(), 1, 1), 1);
+        endfunction
+
+        function tlp config_write(int func, int length = 1);
+            return finish_tlp(config_header(1, func, next_serial(), 0, length), 1);
+        endfunction
+
+        function tlp message(int func, bit digest = 0);
+            return finish_tlp(message_header(0, func, 0, next_serial(), digest), 1);
+        endfunction
+
+        function tlp message_data(int func, int length);
+            return finish_tlp(message_header(1, func, length, next_serial(), 1), 1);
+        endfunction
+
+        function tlp completion(int tag, int length, bit digest = 0);
+            return finish_tlp(completion_header(length != 0, tag, length, next_serial(), digest), 1);
+        endfunction
+
+        function tlp random_tlp(int func);
+            case (random_below(6))
+                0:       return memory_write(func, 1 + random_below(64), random_below(2), random_below(2));
+                1:       return memory_write(func, 64, random_below(2), 1);
+                2:       return memory_read(func, random_below(2), random_below(2));
+                3:       return message(func, random_below(2));
+                4:       return random_below(2) ? config_read(func) : config_write(func);
+                default: return message_data(func, 1 + random_below(64));
+            endcase
+        endfunction
+
+        // ---------------------------------------------------------------------
+        // Application sink
+        // ---------------------------------------------------------------------
+
+        int ready_percent;
+        bit pause_busy;
+
+        function void drive_ready();
+            bus.app_ready <= (random_below(100) < ready_percent);
+        endfunction
+
+        task pause(int func, int cls, bit set);
+            while (pause_busy) @(posedge bus.core_clk);
+            pause_busy = 1;
+            bus.app_pause_valid <= 1;
+            bus.app_pause_func  <= 11'(func);
+            bus.app_pause_class <= 2'(cls);
+            bus.app_pause_set   <= set;
+            @(posedge bus.core_clk);
+            bus.app_pause_valid <= 0;
+            pause_busy = 0;
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Reservation agent
+        // ---------------------------------------------------------------------
+
+        bit rsv_busy;
+
+        task rsv_request(bit release_tag, int tag, int func, int length, output bit granted);
+            int waited;
+            while (rsv_busy) @(posedge bus.core_clk);
+            rsv_busy = 1;
+            bus.rsv_valid   <= 1;
+            bus.rsv_release <= release_tag;
+            bus.rsv_tag     <= 10'(tag);
+            bus.rsv_func    <= 11'(func);
+            bus.rsv_len     <= 8'(length);
+            waited = 0;
+            do begin
+                @(posedge bus.core_clk);
+                waited++;
+                if (waited > 2000) fatal("rsv_ready never accepted a request");
+            end while (!bus.rsv_ready);
+            bus.rsv_valid <= 0;
+            repeat (RESPONSE_CYCLES) @(posedge bus.core_clk);
+            granted = bus.rsv_resp_granted;
+            rsv_busy = 0;
+        endtask
+
+        task reserve(int tag, int func, int length, bit expect_grant);
+            bit granted;
+            rsv_request(0, tag, func, length, granted);
+            if (granted != expect_grant) begin
+                fail($sformatf("reservation of tag %0d func %0d length %0d: granted %0d, expected %0d",
+                               tag, func, length, granted, expect_grant));
+            end
+        endtask
+
+        task release_tag(int tag, bit expect_grant);
+            bit granted;
+            rsv_request(1, tag, 0, 0, granted);
+            if (granted != expect_grant) begin
+                fail($sformatf("release of tag %0d: granted %0d, expected %0d", tag, granted, expect_grant));
+            end
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Register master
+        // ---------------------------------------------------------------------
+
+        bit reg_busy;
+
+        task reg_access(bit write, logic [11:0] address, logic [31:0] data,
+                        output logic [31:0] rdata, output bit error);
+            int waited;
+            while (reg_busy) @(posedge bus.reg_clk);
+            reg_busy = 1;
+            bus.reg_req   <= 1;
+            bus.reg_write <= write;
+            bus.reg_addr  <= address;
+            bus.reg_wdata <= data;
+            waited = 0;
+            do begin
+                @(posedge bus.reg_clk);
+                waited++;
+                if (waited > 400) fatal($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
+            end while (!bus.reg_ack);
+            rdata = bus.reg_rdata;
+            error = bus.reg_error;
+            bus.reg_req <= 0;
+            waited = 0;
+            do begin
+                @(posedge bus.reg_clk);
+                waited++;
+                if (waited > 400) fatal("reg_ack never fell");
+            end while (bus.reg_ack);
+            reg_busy = 0;
+        endtask
+
+        task reg_write_expect(logic [11:0] address, logic [31:0] data, bit expect_error);
+            logic [31:0] rdata;
+            bit error;
+            reg_access(1, address, data, rdata, error);
+            if (error != expect_error) begin
+                fail($sformatf("write of %h to %h: reg_error %0d, expected %0d", data, address, error, expect_error));
+            end
+        endtask
+
+        task reg_set(logic [11:0] address, logic [31:0] data);
+            reg_write_expect(address, data, 0);
+        endtask
+
+        task reg_read(logic [11:0] address, output logic [31:0] data);
+            bit error;
+            reg_access(0, address, '0, data, error);
+        endtask
+
+        task reg_check(logic [11:0] address, logic [31:0] expected);
+            logic [31:0] data;
+            reg_read(address, data);
+            if (data != expected) begin
+                fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+            end
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Configuration
+        // ---------------------------------------------------------------------
+
+        localparam logic [11:0] ADDR_ID         = 12'h000;
+        localparam logic [11:0] ADDR_STATUS     = 12'h004;
+        localparam logic [11:0] ADDR_CONTROL    = 12'h008;
+        localparam logic [11:0] ADDR_WINDOW_P   = 12'h010;
+        localparam logic [11:0] ADDR_WINDOW_NP  = 12'h014;
+        localparam logic [11:0] ADDR_POOL       = 12'h020;
+        localparam logic [11:0] ADDR_CPL_SPACE  = 12'h030;
+        localparam logic [11:0] ADDR_MIN        = 12'h040;
+        localparam logic [11:0] ADDR_CEILING    = 12'h060;
+        localparam logic [11:0] ADDR_SELECT     = 12'h080;
+        localparam logic [11:0] ADDR_PROFILE    = 12'h084;
+        localparam logic [11:0] ADDR_ECRC       = 12'h090;
+        localparam logic [11:0] ADDR_FORMAT     = 12'h094;
+        localparam logic [11:0] ADDR_UNEXPECTED = 12'h098;
+        localparam logic [11:0] ADDR_REFUSED    = 12'h09C;
+
+        task set_windows(int ph, int pd, int nph, int npd);
+            reg_set(ADDR_WINDOW_P, 32'(pd) << 16 | 32'(ph));
+            reg_set(ADDR_WINDOW_NP, 32'(npd) << 16 | 32'(nph));
+        endtask
+
+        task set_pools(int posted, int nonposted);
+            for (int b = 0; b < 4; b++) begin
+                reg_set(ADDR_POOL + 12'(4 * b), 32'(nonposted) << 8 | 32'(posted));
+            end
+        endtask
+
+        task set_completion_space(int bank, int headers, int rows);
+            reg_set(ADDR_CPL_SPACE + 12'(4 * bank), 32'(rows) << 8 | 32'(headers));
+        endtask
+
+        task set_profile(int profile, int min_posted, int min_nonposted,
+                         int ceiling_posted, int ceiling_nonposted);
+            reg_set(ADDR_MIN + 12'(4 * profile), 32'(min_nonposted) << 8 | 32'(min_posted));
+            reg_set(ADDR_CEILING + 12'(4 * profile), 32'(ceiling_nonposted) << 8 | 32'(ceiling_posted));
+        endtask
+
+        task assign_profile(int func, int profile);
+            reg_set(ADDR_SELECT, 32'(func));
+            reg_set(ADDR_PROFILE, 32'(profile));
+        endtask
+
+        task enable_flow();
+            reg_set(ADDR_CONTROL, 1);
+            cycles(4);
+            if (!bus.cr_enable) fatal("cr_enable low after a successful enable");
+        endtask
+
+        task disable_flow();
+            reg_set(ADDR_CONTROL, 0);
+            cycles(4);
+        endtask
+
+        // Base limits: fit every bank with room to spare
+        task base_config();
+            set_windows(16, 64, 8, 4);
+            set_pools(2, 1);
+            for (int b = 0; b < 4; b++) set_completion_space(b, 9, 17);
+            set_profile(0, 0, 0, 2, 1);
+            set_profile(1, 1, 1, 3, 2);
+            assign_profile(3, 1);
+            assign_profile(1536 + 3, 1);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Reset and waiting
+        // ---------------------------------------------------------------------
+
+        task wait_ready(int limit = 1000);
+            int waited;
+            waited = 0;
+            while (bus.cr_ready !== 1'b1) begin
+                @(posedge bus.core_clk);
+                waited++;
+                if (waited > limit) fatal("cr_ready did not rise after a core reset");
+            end
+        endtask
+
+        task power_up();
+            bus.core_rst_n = 0;
+            bus.reg_rst_n = 0;
+            reg_cycles(5);
+            #0.3;
+            bus.reg_rst_n = 1;
+            #0.2;
+            bus.core_rst_n = 1;
+            wait_ready();
+            cycles(2);
+        endtask
+
+        task core_reset_pulse(int hold_cycles);
+            #0.3;
+            bus.core_rst_n = 0;
+            link_queue.delete();
+            cycles(hold_cycles);
+            #0.25;
+            bus.core_rst_n = 1;
+        endtask
+
+        // Everything deliverable has been delivered and its credit returned
+        task drain(string where, int limit = 8000);
+            int waited;
+            link_idle();
+            waited = 0;
+            while (model.deliverable() != 0) begin
+                @(posedge bus.core_clk);
+                waited++;
+                if (waited > limit) begin
+                    fatal($sformatf("%s: %0d TLPs not delivered after %0d cycles", where, model.deliverable(), limit));
+                end
+            end
+            cycles(CREDIT_RETURN_CYCLES + 24);
+            if (model.outstanding == 0) model.check_balance(where);
+        endtask
+
+        task expect_queued(int func, int cls, int count, string where);
+            if (model.queued(func, cls) != count) begin
+                fail($sformatf("%s: function %0d class %0d holds %0d TLPs, expected %0d", where, func, cls,
+                               model.queued(func, cls), count));
+            end
+        endtask
+
+        task expect_available(int index, longint count, string where);
+            if (available[index] != count) begin
+                fail($sformatf("%s: link partner holds %0d credits of type %0d, expected %0d", where,
+                               available[index], index, count));
+            end
+        endtask
+
+        task read_counter(logic [11:0] address, logic [31:0] expected);
+            reg_check(address, expected);
+            reg_set(address, 0);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // workload
+        // ---------------------------------------------------------------------
+
+        task test_workload();
+            int first;
+            int last;
+            real per_tlp;
+            int func;
+
+            set_windows(8, 128, 2, 2);
+            set_pools(4, 0);
+            set_profile(0, 0, 0, 4, 0);
+            enable_flow();
+
+            first = model.delivered_count;
+            for (int i = 0; i < 400; i++) begin
+                func = (i % 4) * 512 + ((i / 4) * 37) % 512;
+                send(memory_write(func, 64, (i % 3) == 0, (i % 2) == 0));
+            end
+            drain("workload");
+            last = model.delivered_count;
+            if (last - first != 400) fail($sformatf("workload delivered %0d of 400 writes", last - first));
+            per_tlp = real'(model.delivered_cycle[first + 350] - model.delivered_cycle[first + 50]) / 300.0;
+            $display("FIGURE wr256_cycles_per_tlp %0.2f", per_tlp);
+            if (per_tlp > 9.0) fail($sformatf("256-byte writes leave every %0.2f cycles, the specification gives 9", per_tlp));
+        endtask
+
+        // ---------------------------------------------------------------------
+        // header_only
+        // ---------------------------------------------------------------------
+
+        function real rate(int first, int count);
+            return real'(model.delivered_cycle[first + count] - model.delivered_cycle[first]) / real'(count);
+        endfunction
+
+        task test_header_only();
+            int start;
+            real single;
+            real rotation;
+            int func;
+
+            // Header windows split the entries evenly, so that credit does not
+            // limit the rotation, which is half reads.
+            set_windows(48, 2, rxcm_pkg::HDR_ENTRIES - 48, 1);
+            reg_check(ADDR_STATUS, 32'h1D);
+            enable_flow();
+
+            // one function back to back
+            start = model.delivered_count;
+            for (int i = 0; i < 1200; i++) send(message(5));
+            drain("header_only one function");
+            single = rate(start + 100, 1000);
+            $display("header_only: one function %0.3f cycles per TLP", single);
+
+            // rotation over one enqueue memory
+            start = model.delivered_count;
+            for (int i = 0; i < 1200; i++) begin
+                func = (i % 4) * 4;
+                send((i / 4) % 2 == 0 ? message(func) : memory_read(func));
+            end
+            drain("header_only rotation");
+            rotation = rate(start + 100, 1000);
+            $display("header_only: rotation over functions 0, 4, 8 and 12 %0.3f cycles per TLP", rotation);
+
+            $display("FIGURE hdr_cycles_per_tlp %0.3f", single > rotation ? single : rotation);
+            if (single > 1.0) fail($sformatf("one function's header-only TLPs leave every %0.3f cycles", single));
+            if (rotation > 1.0) fail($sformatf("header-only TLPs in rotation leave every %0.3f cycles", rotation));
+        endtask
+
+        // ---------------------------------------------------------------------
+        // latency
+        // ---------------------------------------------------------------------
+
+        task send_alone(tlp item);
+            int previous;
+            int waited;
+            previous = model.delivered_count;
+            send(item);
+            waited = 0;
+            while (model.delivered_count == previous) begin
+                @(posedge bus.core_clk);
+                waited++;
+                if (waited > 2000) fatal("latency: TLP never delivered");
+            end
+            cycles(30);
+        endtask
+
+        task test_latency();
+            int funcs [6] = '{0, 517, 1030, 1547, 2047, 3};
+            base_config();
+            enable_flow();
+            model.latency_window = 1;
+            foreach (funcs[i]) begin
+                send_alone(message(funcs[i]));
+                send_alone(memory_read(funcs[i], i % 2));
+                send_alone(memory_write(funcs[i], 1 + 12 * i, i % 2, 1));
+                send_alone(memory_write(funcs[i], 64, 0, 0));
+                send_alone(config_write(funcs[i]));
+                send_alone(config_read(funcs[i]));
+                send_alone(message_data(funcs[i], 8 * (i + 1)));
+                reserve(100 + i, funcs[i], 32, 1);
+                send_alone(completion(100 + i, 16, 1));
+                send_alone(completion(100 + i, 16, 0));
+            end
+            model.latency_window = 0;
+            drain("latency");
+            if (model.latency_count != 54) fail($sformatf("latency measured on %0d of 54 TLPs", model.latency_count));
+            if (model.latency_max > LATENCY_LIMIT) begin
+                fail($sformatf("header latency %0d cycles, limit %0d", model.latency_max, LATENCY_LIMIT));
+            end
+            $display("FIGURE header_latency_cycles %0d", model.latency_max);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // ordering
+        // ---------------------------------------------------------------------
+
+        task pause_toggler(int funcs [], int duration);
+            int func;
+            int cls;
+            for (int t = 0; t < duration; t += 40) begin
+                func = funcs[random_below(funcs.size())];
+                cls = random_below(3);
+                pause(func, cls, 1);
+                cycles(20 + random_below(120));
+                pause(func, cls, 0);
+                cycles(random_below(40));
+            end
+        endtask
+
+        task test_ordering();
+            int f;
+            int g;
+            int funcs [] = '{517, 1029, 6, 1542};
+            f = 517;
+            g = 1029;
+            base_config();
+            enable_flow();
+
+            // non-posted paused: posted and completions pass it
+            pause(f, CLASS_NONPOSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 3; i++) send(memory_read(f));
+            send(memory_write(f, 16));
+            send(memory_write(f, 16));
+            reserve(1, f, 16, 1);
+            reserve(2, f, 16, 1);
+            send(completion(1, 16));
+            send(completion(2, 16, 1));
+            send(message_data(g, 8));
+            drain("ordering with non-posted paused");
+            cycles(100);
+            expect_queued(f, CLASS_NONPOSTED, 3, "non-posted paused");
+            pause(f, CLASS_NONPOSTED, 0);
+            drain("ordering after non-posted resumed");
+
+            // posted paused: later non-posted and completions wait behind it
+            pause(f, CLASS_POSTED, 1);
+            cycles(8);
+            send(memory_write(f, 16));
+            send(message(f));
+            send(memory_read(f));
+            send(config_read(f));
+            reserve(3, f, 8, 1);
+            send(completion(3, 8));
+            send(config_write(f));
+            send(memory_write(f, 4));
+            send(memory_read(g));
+            send(memory_write(g, 40));
+            drain("ordering with posted paused");
+            cycles(100);
+            expect_queued(f, CLASS_POSTED, 3, "posted paused");
+            expect_queued(f, CLASS_NONPOSTED, 3, "posted paused");
+            expect_queued(f, CLASS_COMPLETION, 1, "posted paused");
+            pause(f, CLASS_POSTED, 0);
+            drain("ordering after posted resumed");
+
+            // completions paused: posted and non-posted flow
+            pause(f, CLASS_COMPLETION, 1);
+            cycles(8);
+            reserve(4, f, 8, 1);
+            reserve(5, f, 0, 0);
+            reserve(5, f, 1, 1);
+            send(completion(4, 8));
+            send(memory_write(f, 8));
+            send(memory_read(f));
+            send(completion(5, 0));
+            drain("ordering with completions paused");
+            cycles(100);
+            expect_queued(f, CLASS_COMPLETION, 2, "completions paused");
+            pause(f, CLASS_COMPLETION, 0);
+            drain("ordering after completions resumed");
+
+            // class 3 ignored, and the later of two updates wins
+            pause(f, 3, 1);
+            pause(g, CLASS_POSTED, 1);
+            pause(g, CLASS_POSTED, 0);
+            pause(g, CLASS_NONPOSTED, 0);
+            pause(g, CLASS_NONPOSTED, 1);
+            cycles(8);
+            send(message(f));
+            send(memory_read(f));
+            send(message(g));
+            send(memory_read(g));
+            drain("updates in consecutive cycles");
+            cycles(60);
+            expect_queued(g, CLASS_NONPOSTED, 1, "pause after resume");
+            pause(g, CLASS_NONPOSTED, 0);
+            drain("after the last resume");
+
+            // mixed traffic with pauses per class and back-pressure
+            ready_percent = 60;
+            fork
+                pause_toggler(funcs, 3000);
+                begin
+                    for (int i = 0; i < 300; i++) begin
+                        send(random_tlp(funcs[random_below(4)]));
+                        if (i % 20 == 19) link_idle();
+                    end
+                end
+            join
+            ready_percent = 100;
+            drain("ordering mixed");
+        endtask
+
+        // ---------------------------------------------------------------------
+        // completions
+        // ---------------------------------------------------------------------
+
+        task race_release(int tag, int func, int length, int completion_length, int offset);
+            bit granted;
+            tlp item;
+            item = completion(tag, completion_length);
+            reserve(tag, func, length, 1);
+            link_idle();
+            cycles(4);
+            fork
+                begin
+                    if (offset < 0) cycles(-offset);
+                    drive_now(item);
+                end
+                begin
+                    if (offset > 0) cycles(offset);
+                    rsv_request(1, tag, 0, 0, granted);
+                end
+            join
+            cycles(60);
+            $display("completions: release at offset %0d of a %0s completion granted %0d, %0d unexpected",
+                     offset, completion_length == length ? "full" : "partial", granted, model.unexpected_count);
+        endtask
+
+        task test_completions();
+            int f0;
+            int f1;
+            int f2;
+            f0 = 7;
+            f1 = 519;
+            f2 = 1031;
+            set_windows(16, 64, 8, 4);
+            set_pools(2, 1);
+            set_completion_space(0, 18, 34);
+            set_completion_space(1, 9, 17);
+            set_completion_space(2, 5, 9);
+            set_completion_space(3, 0, 0);
+            set_profile(0, 0, 0, 2, 1);
+            reserve(9, f1, 4, 0);
+            enable_flow();
+
+            // grant and refusal arithmetic
+            reserve(10, f1, 0, 0);
+            reserve(10, f1, 129, 0);
+            reserve(10, f1, 255, 0);
+            reserve(10, f1, 128, 1);
+            reserve(11, f1, 1, 0);
+            reserve(10, f1, 1, 0);
+            release_tag(10, 1);
+            release_tag(10, 0);
+            reserve(11, f1, 1, 1);
+            reserve(12, f1, 8, 1);
+            reserve(13, f1, 16, 1);
+            reserve(14, f1, 17, 1);
+            reserve(16, f1, 24, 0);
+            reserve(15, f1, 16, 1);
+            reserve(11, f1, 1, 0);
+            reserve(17, f1, 1, 0);
+            reserve(18, 1536 + 9, 1, 0);
+            for (int t = 11; t <= 15; t++) release_tag(t, 1);
+
+            // split completions
+            reserve(20, f0, 128, 1);
+            send(completion(20, 16));
+            send(completion(20, 32, 1));
+            send(completion(20, 64));
+            send(completion(20, 16));
+            reserve(21, f0, 17, 1);
+            send(completion(21, 1));
+            send(completion(21, 1));
+            send(completion(21, 1));
+            reserve(22, f0, 8, 1);
+            send(completion(22, 0));
+            send(completion(22, 8));
+            reserve(23, f0, 16, 1);
+            send(completion(23, 24));
+            send(completion(23, 16));
+            send(completion(700, 4));
+            drain("split completions");
+            release_tag(21, 1);
+            release_tag(20, 0);
+            release_tag(23, 0);
+            cycles(100);
+            read_counter(ADDR_UNEXPECTED, 4);
+
+            // release racing a completion at each cycle offset
+            for (int offset = -6; offset <= 6; offset++) begin
+                race_release(40, f2, 16, 16, offset);
+                race_release(41, f2, 32, 16, offset);
+            end
+            drain("release races");
+            cycles(100);
+            read_counter(ADDR_UNEXPECTED, 14);
+
+            // completion class paused with its space full
+            reserve(30, f0, 128, 1);
+            reserve(31, f0, 128, 1);
+            reserve(32, f0, 1, 0);
+            pause(f0, CLASS_COMPLETION, 1);
+            cycles(8);
+            for (int i = 0; i < 8; i++) send(completion(30, 16));
+            for (int i = 0; i < 6; i++) send(memory_write(f0 + 4 * i, 64));
+            link_idle();
+            cycles(60);
+            reserve(32, f0, 8, 0);
+            reserve(32, f0, 1, 1);
+            reserve(33, f0 + 12, 1, 0);
+            drain("completion space full");
+            cycles(200);
+            expect_queued(f0, CLASS_COMPLETION, 8, "completions paused with space full");
+            reg_check(ADDR_STATUS, 32'h13);
+            pause(f0, CLASS_COMPLETION, 0);
+            drain("completion space returned");
+            cycles(60);
+            reserve(33, f0, 128, 0);
+            release_tag(31, 1);
+            release_tag(32, 1);
+            reserve(33, f0, 128, 1);
+            for (int i = 0; i < 9; i++) send(completion(33, 8 + 6 * (i % 2)));
+            drain("completion space reused");
+            release_tag(33, 1);
+
+            // refused while flow control is disabled
+            cycles(60);
+            disable_flow();
+            reserve(34, f0, 4, 0);
+            enable_flow();
+            reserve(34, f0, 4, 1);
+
+            // back-to-back completion headers with requests waiting
+            for (int t = 35; t <= 38; t++) reserve(t, f1, 1, 1);
+            for (int t = 35; t <= 38; t++) send(completion(t, 0));
+            fork
+                begin
+                    while (!link_busy) @(posedge bus.core_clk);
+                    reserve(45, f1, 1, 1);
+                    reserve(46, f1, 1, 1);
+                end
+            join_none
+            drain("completion headers back to back");
+            cycles(40);
+            release_tag(34, 1);
+            release_tag(45, 1);
+            release_tag(46, 1);
+            drain("completions end");
+        endtask
+
+        // ---------------------------------------------------------------------
+        // errors
+        // ---------------------------------------------------------------------
+
+        task test_errors();
+            tlp item;
+            int f;
+            int g;
+            f = 600;
+            g = 1800;
+            base_config();
+            enable_flow();
+
+            // digests checked only with TD set
+            send(memory_write(f, 64, 0, 1));
+            send(memory_write(f, 16, 1, 0));
+            send(message(g, 1));
+            drain("good digests");
+
+            // ECRC failures
+            item = finish_tlp(memory_header(1, 0, f, 64, next_serial(), 1), 0);
+            send(item);
+            item = finish_tlp(memory_header(1, 1, g, 5, next_serial(), 1), 0);
+            send(item);
+            item = finish_tlp(memory_header(0, 0, f, 32, next_serial(), 1), 0);
+            send(item);
+            item = finish_tlp(config_header(1, g, next_serial(), 1, 1), 0);
+            send(item);
+            item = finish_tlp(message_header(0, f, 0, next_serial(), 1), 0);
+            send(item);
+            item = finish_tlp(message_header(1, g, 12, next_serial(), 1), 0);
+            send(item);
+            send(memory_write(f, 8));
+            drain("ECRC errors");
+            cycles(80);
+            read_counter(ADDR_ECRC, 6);
+            read_counter(ADDR_FORMAT, 0);
+
+            // Fmt and Type not accepted
+            item = finish_tlp(unknown_header(f, next_serial()), 1);
+            send(item);
+
+            // header beat dword enables
+            item = finish_tlp(memory_header(0, 0, g, 4, next_serial(), 0), 1);
+            item.beat_dwen[0] = 8'h0F;
+            send(item);
+            item = finish_tlp(memory_header(1, 1, f, 16, next_serial(), 0), 1);
+            item.beat_dwen[0] = 8'h07;
+            send(item);
+
+            // lengths
+            item = finish_tlp(memory_header(1, 0, g, 72, next_serial(), 0), 1);
+            send(item);
+            item = finish_tlp(config_header(1, f, next_serial(), 0, 2), 1);
+            send(item);
+
+            // eop on the wrong beat
+            item = memory_write(g, 16, 0, 0);
+            item.beat_eop[1] = 1;
+            item.beat_data.delete(2);
+            item.beat_dwen.delete(2);
+            item.beat_sop.delete(2);
+            item.beat_eop.delete(2);
+            send(item);
+            item = memory_write(f, 16, 0, 0);
+            item.beat_data.delete(2);
+            item.beat_dwen.delete(2);
+            item.beat_sop.delete(2);
+            item.beat_eop.delete(2);
+            send(item);
+            send(memory_read(f));
+
+            // payload dword enables
+            item = memory_write(g, 16, 0, 0);
+            item.beat_dwen[1] = 8'h7F;
+            send(item);
+
+            // payload beat outside a TLP
+            item = memory_write(f, 8, 0, 0);
+            item.beat_data.delete(0);
+            item.beat_dwen.delete(0);
+            item.beat_sop.delete(0);
+            item.beat_eop.delete(0);
+            item.spend_credit = 0;
+            send(item);
+            send(message(g));
+
+            // ll_valid low inside a TLP
+            item = memory_write(g, 16, 0, 0);
+            item.beat_data.delete(2);
+            item.beat_dwen.delete(2);
+            item.beat_sop.delete(2);
+            item.beat_eop.delete(2);
+            send(item);
+            item = message(f);
+            item.gap_before = 2;
+            send(item);
+            drain("format errors");
+            cycles(80);
+            read_counter(ADDR_FORMAT, 10);
+            read_counter(ADDR_ECRC, 0);
+
+            // errors among ordinary traffic
+            for (int i = 0; i < 60; i++) begin
+                if (i % 7 == 3) begin
+                    item = finish_tlp(memory_header(1, i % 2, f + i, 1 + i, next_serial(), 1), 0);
+                end else if (i % 11 == 5) begin
+                    item = finish_tlp(unknown_header(g, next_serial()), 1);
+                end else begin
+                    item = random_tlp((i % 4) * 512 + i);
+                end
+                send(item);
+            end
+            drain("errors in traffic");
+            cycles(80);
+            read_counter(ADDR_ECRC, 9);
+            read_counter(ADDR_FORMAT, 4);
+            read_counter(ADDR_UNEXPECTED, 0);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // registers
+        // ---------------------------------------------------------------------
+
+        task read_sizes();
+            logic [31:0] data;
+            reg_read(ADDR_WINDOW_P, data);
+            reg_read(ADDR_WINDOW_NP, data);
+            for (int b = 0; b < 4; b++) reg_read(ADDR_POOL + 12'(4 * b), data);
+            for (int b = 0; b < 4; b++) reg_read(ADDR_CPL_SPACE + 12'(4 * b), data);
+            for (int p = 0; p < 8; p++) reg_read(ADDR_MIN + 12'(4 * p), data);
+        endtask
+
+        task read_all_registers();
+            logic [31:0] data;
+            reg_read(ADDR_ID, data);
+            reg_read(ADDR_CONTROL, data);
+            reg_read(ADDR_WINDOW_P, data);
+            reg_read(ADDR_WINDOW_NP, data);
+            for (int b = 0; b < 4; b++) reg_read(ADDR_POOL + 12'(4 * b), data);
+            for (int b = 0; b < 4; b++) reg_read(ADDR_CPL_SPACE + 12'(4 * b), data);
+            for (int p = 0; p < 8; p++) reg_read(ADDR_MIN + 12'(4 * p), data);
+            for (int p = 0; p < 8; p++) reg_read(ADDR_CEILING + 12'(4 * p), data);
+            reg_read(ADDR_SELECT, data);
+            reg_read(ADDR_PROFILE, data);
+        endtask
+
+        task test_registers();
+            logic [31:0] data;
+            bit error;
+            int f;
+
+            // reset values
+            reg_check(ADDR_ID, 32'h5258434D);
+            reg_check(ADDR_STATUS, 32'h1D);
+            read_all_registers();
+            read_counter(ADDR_ECRC, 0);
+            read_counter(ADDR_FORMAT, 0);
+            read_counter(ADDR_UNEXPECTED, 0);
+
+            // unmapped addresses
+            reg_access(0, 12'h00C, 0, data, error);
+            reg_access(1, 12'h018, 32'hFFFFFFFF, data, error);
+            reg_access(0, 12'h0A0, 0, data, error);
+            reg_access(1, 12'hFFC, 32'h1, data, error);
+            reg_access(1, 12'h08C, 32'h1, data, error);
+            reg_access(1, ADDR_ID, 32'h1, data, error);
+            reg_access(1, ADDR_STATUS, 32'hFF, data, error);
+            read_counter(ADDR_REFUSED, 0);
+
+            // address bits [1:0] are ignored
+            reg_check(12'h003, 32'h5258434D);
+            reg_set(ADDR_SELECT + 12'd2, 32'h155);
+            reg_check(ADDR_SELECT + 12'd1, 32'h155);
+
+            // field masks
+            reg_set(ADDR_WINDOW_P, 32'hFFFFFFFF);
+            reg_set(ADDR_WINDOW_NP, 32'hA5A5A5A5);
+            for (int b = 0; b < 4; b++) reg_set(ADDR_POOL + 12'(4 * b), 32'hFFFF0000 | 32'(b * 257 + 1));
+            for (int b = 0; b < 4; b++) reg_set(ADDR_CPL_SPACE + 12'(4 * b), 32'h5A5A0000 | 32'(b * 4112 + 3));
+            for (int p = 0; p < 8; p++) reg_set(ADDR_MIN + 12'(4 * p), 32'hFF000000 | 32'(p * 259));
+            for (int p = 0; p < 8; p++) reg_set(ADDR_CEILING + 12'(4 * p), 32'hFFFF0000 | 32'(p * 1031 + 7));
+            reg_set(ADDR_SELECT, 32'hFFFFFFFF);
+            read_all_registers();
+            reg_check(ADDR_STATUS, 32'h0D);
+
+            // capacity rule: each failure refuses the enable
+            for (int p = 0; p < 8; p++) reg_set(ADDR_MIN + 12'(4 * p), 0);
+            for (int b = 0; b < 4; b++) reg_set(ADDR_POOL + 12'(4 * b), 0);
+            for (int b = 0; b < 4; b++) reg_set(ADDR_CPL_SPACE + 12'(4 * b), 0);
+            set_windows(rxcm_pkg::HDR_ENTRIES, 0, 1, 0);
+            reg_check(ADDR_STATUS, 32'h0D);
+            reg_write_expect(ADDR_CONTROL, 1, 1);
+            set_windows(8, 250, 4, 4);
+            reg_write_expect(ADDR_CONTROL, 1, 1);
+            set_windows(8, 64, 4, 4);
+            reg_set(ADDR_POOL + 12'd12, 32'h0000_0C00);
+            reg_write_expect(ADDR_CONTROL, 1, 1);
+            reg_set(ADDR_POOL + 12'd12, 0);
+            set_completion_space(2, 2, 90);
+            reg_write_expect(ADDR_CONTROL, 1, 1);
+            set_completion_space(2, 120, 4);
+            reg_write_expect(ADDR_CONTROL, 1, 1);
+            set_completion_space(2, 0, 0);
+            set_profile(0, 1, 0, 2, 1);
+            reg_write_expect(ADDR_CONTROL, 1, 1);
+            if (bus.cr_enable) fail("cr_enable high after refused enables");
+            read_counter(ADDR_REFUSED, 6);
+
+            // capacity rule at its edges
+            set_profile(0, 0, 0, 2, 1);
+            set_windows(64, 0, 32, 0);
+            reg_check(ADDR_STATUS, 32'h1D);
+            set_windows(8, 128, 4, 60);
+            reg_check(ADDR_STATUS, 32'h1D);
+            set_windows(rxcm_pkg::HDR_ENTRIES - 4, 2, 4, 1);
+            reg_check(ADDR_STATUS, 32'h1D);
+            reg_set(ADDR_CONTROL, 1);
+            reg_set(ADDR_CONTROL, 0);
+            set_windows(8, 128, 4, 61);
+            reg_check(ADDR_STATUS, 32'h0D);
+
+            // limits that fit, with one function on each profile of bank 0
+            set_windows(24, 24, 4, 2);
+            set_pools(2, 0);
+            set_profile(0, 0, 0, 2, 1);
+            set_profile(1, 1, 1, 3, 2);
+            assign_profile(3, 1);
+            for (int p = 2; p < 8; p++) begin
+                set_profile(p, p % 2, 0, p % 3 + 1, 1);
+                assign_profile(p * 4, p);
+            end
+            reg_check(ADDR_STATUS, 32'h1D);
+            cycles(200);
+            if (bus.cr_enable) fail("cr_enable rose before flow control was enabled");
+            if (flow_started) fail("link partner started flow control before cr_enable");
+            enable_flow();
+            reg_check(ADDR_STATUS, 32'h1F);
+
+            // every size refused while enabled
+            reg_write_expect(ADDR_WINDOW_P, 32'h00200010, 1);
+            reg_write_expect(ADDR_WINDOW_NP, 32'h00040002, 1);
+            for (int b = 0; b < 4; b++) reg_write_expect(ADDR_POOL + 12'(4 * b), 0, 1);
+            for (int b = 0; b < 4; b++) reg_write_expect(ADDR_CPL_SPACE + 12'(4 * b), 0, 1);
+            for (int p = 0; p < 8; p++) reg_write_expect(ADDR_MIN + 12'(4 * p), 0, 1);
+            reg_set(ADDR_SELECT, 5);
+            reg_write_expect(ADDR_PROFILE, 1, 1);
+            reg_set(ADDR_CEILING + 12'd28, 32'h0304);
+            reg_set(ADDR_CONTROL, 1);
+            read_sizes();
+            read_counter(ADDR_REFUSED, 19);
+
+            // charging by profile, consumers paused
+            for (int p = 1; p < 8; p++) begin
+                f = (p == 1) ? 3 : p * 4;
+                pause(f, CLASS_POSTED, 1);
+            end
+            cycles(8);
+            for (int p = 1; p < 8; p++) begin
+                f = (p == 1) ? 3 : p * 4;
+                for (int i = 0; i < 3; i++) send(memory_write(f, 4));
+            end
+            link_idle();
+            cycles(40);
+            for (int p = 1; p < 8; p++) begin
+                f = (p == 1) ? 3 : p * 4;
+                pause(f, CLASS_POSTED, 0);
+            end
+            drain("charging by profile");
+
+            // ceiling lowered and raised while enabled
+            reg_set(ADDR_CEILING, 32'h0101);
+            pause(600, CLASS_POSTED, 1);
+            cycles(8);
+            send(memory_write(600, 8));
+            send(memory_write(600, 8));
+            link_idle();
+            cycles(40);
+            reg_set(ADDR_CEILING, 32'h0104);
+            cycles(8);
+            send(memory_write(600, 8));
+            link_idle();
+            cycles(40);
+            reg_set(ADDR_CEILING, 32'h0100);
+            cycles(8);
+            send(memory_write(600, 8));
+            link_idle();
+            cycles(40);
+            expect_available(PH, 24 - 2, "ceiling changes");
+            expect_available(PD, 24 - 4, "ceiling changes");
+            pause(600, CLASS_POSTED, 0);
+            drain("ceiling changes");
+            reg_set(ADDR_CEILING, 32'h0102);
+
+            // new limits while a bank holds 256-byte writes
+            f = 1100;
+            pause(f, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 3; i++) send(memory_write(f, 64));
+            link_idle();
+            cycles(40);
+            disable_flow();
+            if (bus.cr_enable) fail("cr_enable high after flow control was disabled");
+            reg_write_expect(ADDR_POOL + 12'd8, 32'h0203, 1);
+            reg_write_expect(ADDR_WINDOW_P, 32'h00400008, 1);
+            reg_write_expect(ADDR_CONTROL, 1, 1);
+            reg_check(ADDR_STATUS, 32'h19);
+            cycles(40);
+            if (bus.cr_enable) fail("cr_enable rose after a refused enable");
+            pause(f, CLASS_POSTED, 0);
+            drain("writes held across the disable");
+            cycles(100);
+            reg_set(ADDR_POOL + 12'd8, 32'h0103);
+            reg_set(ADDR_WINDOW_P, 32'h0010000C);
+            enable_flow();
+            for (int i = 0; i < 12; i++) send(memory_write(f + i, 64));
+            drain("after re-enable");
+            read_counter(ADDR_REFUSED, 3);
+
+            // function profile change while disabled
+            disable_flow();
+            cycles(60);
+            assign_profile(f, 2);
+            assign_profile(3, 0);
+            enable_flow();
+            pause(f, CLASS_POSTED, 1);
+            pause(3, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 3; i++) send(memory_write(f, 4));
+            for (int i = 0; i < 3; i++) send(memory_write(3, 4));
+            link_idle();
+            cycles(40);
+            pause(f, CLASS_POSTED, 0);
+            pause(3, CLASS_POSTED, 0);
+            drain("profile changed");
+        endtask
+
+        // ---------------------------------------------------------------------
+        // core_reset
+        // ---------------------------------------------------------------------
+
+        bit traffic_on;
+
+        task background_traffic(int funcs [], bit with_completions);
+            int tag;
+            int func;
+            bit granted;
+            tag = 200;
+            while (traffic_on) begin
+                if (with_completions && random_below(5) == 0 && bus.cr_enable) begin
+                    func = funcs[random_below(funcs.size())];
+                    rsv_request(0, tag, func, 16, granted);
+                    if (granted) send(completion(tag, 16));
+                    tag++;
+                end else if (link_queue.size() < 4) begin
+                    send(random_tlp(funcs[random_below(funcs.size())]));
+                end
+                cycles(1 + random_below(6));
+            end
+        endtask
+
+        task test_core_reset();
+            int funcs [] = '{9, 520, 1033, 1546, 100, 300};
+            int busy_funcs [] = '{520, 1033, 1546, 17};
+            tlp probe;
+            logic [31:0] value;
+            bit granted;
+            int w;
+
+            base_config();
+            enable_flow();
+
+            // mid-traffic reset with pauses and reservations outstanding
+            pause(300, CLASS_POSTED, 1);
+            pause(9, CLASS_NONPOSTED, 1);
+            send(message(300));
+            send(memory_write(300, 8));
+            send(memory_read(9));
+            reserve(5, 520, 64, 1);
+            reserve(6, 1033, 32, 1);
+            traffic_on = 1;
+            ready_percent = 80;
+            fork
+                background_traffic(busy_funcs, 1);
+            join_none
+            cycles(400);
+            traffic_on = 0;
+            while (rsv_busy) @(posedge bus.core_clk);
+            send(memory_write(520, 64));
+            send(memory_write(1033, 64));
+            w = 0;
+            while (!(link_busy && bus.ll_valid && !bus.ll_sop && !bus.ll_eop)) begin
+                @(posedge bus.core_clk);
+                w++;
+                if (w > 4000) fatal("no write in flight to reset against");
+            end
+            #0.3;
+            bus.core_rst_n = 0;
+            link_queue.delete();
+            cycles(40);
+            ready_percent = 100;
+
+            // requests held across the end of the reset
+            probe = message(200);
+            probe.ignore_credit = 1;
+            fork
+                begin
+                    reg_set(ADDR_CEILING + 12'd4, 32'h0205);
+                end
+                begin
+                    rsv_request(0, 7, 9, 4, granted);
+                    if (granted) fail("reservation granted in the first cycle after reset, flow control disabled");
+                end
+                begin
+                    manual_drive = 1;
+                    bus.app_pause_valid <= 1;
+                    bus.app_pause_func  <= 11'd100;
+                    bus.app_pause_class <= 2'd0;
+                    bus.app_pause_set   <= 1;
+                    bus.ll_valid  <= 1;
+                    bus.ll_sop    <= 1;
+                    bus.ll_eop    <= 1;
+                    bus.ll_data   <= probe.beat_data[0];
+                    bus.ll_dwen   <= probe.beat_dwen[0];
+                    while (bus.cr_ready !== 1'b1) @(posedge bus.core_clk);
+                    bus.app_pause_valid <= 0;
+                    bus.ll_valid <= 0;
+                    bus.ll_sop <= 0;
+                    bus.ll_eop <= 0;
+                    manual_drive = 0;
+                end
+                begin
+                    cycles(30);
+                    #0.25;
+                    bus.core_rst_n = 1;
+                end
+            join
+            drain("probe after core reset");
+            reg_check(ADDR_CEILING + 12'd4, 32'h0205);
+            reg_check(ADDR_STATUS, 32'h1D);
+
+            // credit restarts from the window
+            set_windows(12, 48, 6, 4);
+            set_pools(0, 0);
+            for (int b = 0; b < 4; b++) set_completion_space(b, 9, 17);
+            cycles(100);
+            if (flow_started) fail("link partner credit started before cr_enable");
+            enable_flow();
+            expect_available(PH, 12, "initial credit after reset");
+            expect_available(PD, 48, "initial credit after reset");
+            w = 900;
+            pause(w, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 16; i++) send(message(w));
+            cycles(200);
+            expect_queued(w, CLASS_POSTED, 12, "window of posted headers");
+            expect_available(PH, 0, "window of posted headers");
+            send(message(300));
+            send(message(100));
+            pause(w, CLASS_POSTED, 0);
+            drain("after window restart");
+            expect_queued(100, CLASS_POSTED, 1, "pause set in the first cycle after reset");
+            pause(100, CLASS_POSTED, 0);
+            drain("after first-cycle pause");
+
+            // same functions and tags as before the reset
+            for (int t = 5; t <= 8; t++) reserve(t, funcs[t % 4], 16, 1);
+            for (int t = 5; t <= 8; t++) send(completion(t, 16));
+            for (int i = 0; i < 40; i++) send(random_tlp(funcs[i % 6]));
+            drain("same functions and tags");
+
+            // shortest pulse during a register write, then a reset during the
+            // initialization pass
+            fork
+                reg_set(ADDR_CEILING + 12'd12, 32'h0302);
+            join_none
+            reg_cycles(1);
+            cycles(3);
+            core_reset_pulse(4);
+            wait_ready();
+            while (reg_busy) @(posedge bus.reg_clk);
+            reg_read(ADDR_CEILING + 12'd12, value);
+            $display("core_reset: ceiling written across a core reset reads %h", value);
+            cycles(10);
+            core_reset_pulse(4);
+            cycles(60);
+            core_reset_pulse(5);
+            wait_ready();
+
+            // a reset with the synchronizers bypassed
+            bus.test_mode = 1;
+            core_reset_pulse(6);
+
+            // A write whose header beat comes before cr_ready rises is discarded whole.
+            for (int i = 0; i < 30; i++) begin
+                probe = memory_write(1000 + i, 64);
+                probe.ignore_credit = 1;
+                send(probe);
+            end
+            wait_ready();
+            bus.test_mode = 0;
+            drain("writes across the end of the reset");
+            cycles(80);
+            read_counter(ADDR_FORMAT, 0);
+            base_config();
+            enable_flow();
+            for (int t = 5; t <= 8; t++) reserve(t, funcs[t % 4], 16, 1);
+            for (int t = 5; t <= 8; t++) send(completion(t, 16));
+            for (int i = 0; i < 40; i++) send(random_tlp(funcs[i % 6]));
+            drain("after repeated resets");
+        endtask
+
+        // ---------------------------------------------------------------------
+        // reg_reset
+        // ---------------------------------------------------------------------
+
+        task aborted_access(bit write, logic [11:0] address, logic [31:0] data, int edges);
+            while (reg_busy) @(posedge bus.reg_clk);
+            reg_busy = 1;
+            @(posedge bus.reg_clk);
+            bus.reg_req   <= 1;
+            bus.reg_write <= write;
+            bus.reg_addr  <= address;
+            bus.reg_wdata <= data;
+            repeat (edges) @(posedge bus.reg_clk);
+            #1.0;
+            bus.reg_rst_n = 0;
+            bus.reg_req   = 0;
+            bus.reg_write = 0;
+            bus.reg_addr  = '0;
+            bus.reg_wdata = '0;
+            reg_cycles(4);
+            #2.5;
+            bus.reg_rst_n = 1;
+            reg_busy = 0;
+        endtask
+
+        task aborted_write(logic [11:0] address, logic [31:0] data, int edges);
+            logic [31:0] value;
+            aborted_access(1, address, data, edges);
+            reg_read(address, value);
+            $display("reg_reset: write of %h to %h aborted after %0d edges, reads %h", data, address, edges, value);
+        endtask
+
+        task test_reg_reset();
+            int funcs [] = '{17, 530, 1043, 1556};
+            bit granted;
+
+            base_config();
+            enable_flow();
+
+            // register reset alone in mid-traffic
+            traffic_on = 1;
+            ready_percent = 70;
+            fork
+                background_traffic(funcs, 1);
+            join_none
+            cycles(300);
+            reg_check(ADDR_ID, 32'h5258434D);
+            @(posedge bus.reg_clk);
+            #1.0;
+            bus.reg_rst_n = 0;
+            reg_cycles(4);
+            #2.5;
+            bus.reg_rst_n = 1;
+
+            // first cycle after it ends: every port
+            fork
+                reg_check(ADDR_ID, 32'h5258434D);
+                begin
+                    rsv_request(0, 60, 1556, 1, granted);
+                    if (granted) release_tag(60, 1);
+                end
+                send(message(17));
+            join
+
+            // reset in the middle of a read
+            aborted_access(0, ADDR_WINDOW_P, 0, 3);
+            reg_check(ADDR_WINDOW_P, 32'h00400010);
+            aborted_access(0, ADDR_STATUS, 0, 1);
+            reg_check(ADDR_ID, 32'h5258434D);
+            cycles(500);
+            traffic_on = 0;
+            ready_percent = 100;
+            drain("register reset in traffic");
+
+            // reset about 1 ns after the request is launched
+            cycles(100);
+            disable_flow();
+            cycles(100);
+            aborted_write(ADDR_WINDOW_P, 32'h00300014, 0);
+            aborted_write(ADDR_POOL + 12'd8, 32'h0003, 1);
+            aborted_write(ADDR_MIN + 12'd12, 32'h0102, 2);
+            aborted_write(ADDR_CPL_SPACE + 12'd4, 32'h0C06, 3);
+            aborted_write(ADDR_WINDOW_NP, 32'h00030005, 1);
+            read_all_registers();
+            set_windows(16, 64, 8, 4);
+            for (int b = 0; b < 4; b++) reg_set(ADDR_POOL + 12'(4 * b), 32'h0102);
+            reg_set(ADDR_MIN + 12'd12, 0);
+            enable_flow();
+            for (int i = 0; i < 40; i++) send(random_tlp(funcs[i % 4]));
+            drain("after register resets");
+            read_counter(ADDR_REFUSED, 0);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // races
+        // ---------------------------------------------------------------------
+
+        task test_races();
+            int f;
+            tlp first;
+            tlp second;
+            int window;
+
+            base_config();
+            enable_flow();
+            f = 1100;
+
+            // append meeting removal of the last entry, by arrival gap
+            for (int gap = 0; gap <= 24; gap++) begin
+                first = message(f);
+                second = (gap % 2) ? memory_write(f, 16) : message(f);
+                second.gap_before = gap;
+                send(first);
+                send(second);
+                drain("append after last removal");
+            end
+            for (int gap = 0; gap <= 24; gap++) begin
+                first = memory_write(f, 64);
+                second = message(f);
+                second.gap_before = gap;
+                send(first);
+                send(second);
+                drain("append after last removal of a long TLP");
+            end
+
+            // the same, timed from the resume of a paused queue
+            for (int offset = -4; offset <= 20; offset++) begin
+                pause(f, CLASS_POSTED, 1);
+                cycles(8);
+                send(message(f));
+                link_idle();
+                cycles(80);
+                fork
+                    begin
+                        if (offset < 0) cycles(-offset);
+                        pause(f, CLASS_POSTED, 0);
+                    end
+                    begin
+                        if (offset > 0) cycles(offset);
+                        drive_now(message(f));
+                    end
+                join
+                drain("append against resume");
+            end
+
+            // back-to-back TLPs of one function in and out
+            for (int i = 0; i < 64; i++) send(message(f));
+            drain("back to back messages");
+            ready_percent = 50;
+            for (int i = 0; i < 48; i++) send(i % 2 ? memory_write(f, 8) : memory_read(f));
+            drain("back to back under back-pressure");
+            ready_percent = 100;
+
+            // an empty queue whose last entry now belongs to another function
+            disable_flow();
+            cycles(60);
+            window = rxcm_pkg::HDR_ENTRIES - 24;
+            set_windows(window, 2, 8, 4);
+            set_pools(0, 0);
+            for (int b = 0; b < 4; b++) set_completion_space(b, 0, 0);
+            enable_flow();
+            send(message(1));
+            drain("first message of function 1");
+            for (int i = 0; i < 140; i++) send(message(2));
+            drain("entries cycled by function 2");
+            pause(2, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < window - 2; i++) send(message(2));
+            link_idle();
+            cycles(40);
+            send(message(1));
+            drain("append to function 1 with function 2 holding entries");
+            expect_queued(2, CLASS_POSTED, window - 2, "function 2 paused");
+            pause(2, CLASS_POSTED, 0);
+            drain("function 2 resumed");
+            pause(2, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < window - 2; i++) send(message(2));
+            link_idle();
+            cycles(40);
+            send(memory_read(1));
+            send(message(1));
+            drain("append with data rows reused");
+            pause(2, CLASS_POSTED, 0);
+            drain("races end");
+        endtask
+
+        // ---------------------------------------------------------------------
+        // credit
+        // ---------------------------------------------------------------------
+
+        task memory_busy_reads(int count);
+            for (int i = 0; i < count; i++) begin
+                send(memory_read(32 + 4 * (i % 4)));
+            end
+        endtask
+
+        task test_credit();
+            int f1;
+            int f2;
+            int f0;
+            int g0;
+            f1 = 3;
+            f2 = 515;
+            f0 = 1030;
+            g0 = 1034;
+
+            set_windows(8, 32, 4, 2);
+            set_pools(2, 1);
+            for (int b = 0; b < 4; b++) set_completion_space(b, 0, 0);
+            set_profile(0, 0, 0, 2, 1);
+            set_profile(1, 1, 1, 3, 2);
+            set_profile(2, 2, 0, 2, 0);
+            assign_profile(f1, 1);
+            assign_profile(f2, 2);
+            enable_flow();
+
+            // minimum, pool and window, consumers paused
+            pause(f1, CLASS_POSTED, 1);
+            pause(f1, CLASS_NONPOSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 5; i++) send(memory_write(f1, 4));
+            for (int i = 0; i < 4; i++) send(memory_read(f1));
+            link_idle();
+            cycles(40);
+            expect_available(PH, 8 - 2, "minimum, pool and window");
+            expect_available(PD, 32 - 2, "minimum, pool and window");
+            expect_available(NPH, 4 - 2, "minimum, pool and window");
+            pause(f1, CLASS_POSTED, 0);
+            pause(f1, CLASS_NONPOSTED, 0);
+            drain("minimum, pool and window");
+            expect_available(PH, 8, "after delivery");
+
+            // minimum without pool
+            pause(f2, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 4; i++) send(message(f2));
+            link_idle();
+            cycles(40);
+            expect_available(PH, 8 - 2, "minimum without pool");
+            pause(f2, CLASS_POSTED, 0);
+            drain("minimum without pool");
+
+            // pool shared by two functions of one bank
+            pause(f0, CLASS_POSTED, 1);
+            pause(g0, CLASS_POSTED, 1);
+            cycles(8);
+            send(memory_write(f0, 8));
+            send(memory_write(f0, 8));
+            send(memory_write(g0, 8));
+            link_idle();
+            cycles(40);
+            expect_available(PH, 8 - 1, "pool full");
+            pause(f0, CLASS_POSTED, 0);
+            drain("pool freed");
+            send(memory_write(g0, 8));
+            link_idle();
+            cycles(40);
+            expect_available(PH, 8 - 1, "pool reused");
+            pause(g0, CLASS_POSTED, 0);
+            drain("pool shared");
+
+            // minimum under a busy enqueue memory with the pool full
+            disable_flow();
+            cycles(60);
+            assign_profile(f1, 0);
+            assign_profile(f2, 0);
+            set_windows(4, 1, 32, 1);
+            set_pools(2, 0);
+            set_profile(1, 1, 0, 1, 0);
+            set_profile(3, 0, 0, 2, 0);
+            for (int i = 0; i < 4; i++) assign_profile(4 * i, 1);
+            assign_profile(16, 3);
+            enable_flow();
+            pause(16, CLASS_POSTED, 1);
+            cycles(8);
+            send(message(16));
+            send(message(16));
+            link_idle();
+            cycles(40);
+            expect_available(PH, 4, "pool filled");
+            memory_busy_reads(100);
+            for (int i = 0; i < 4; i++) send(message(4 * i));
+            memory_busy_reads(150);
+            while (link_queue.size() > 100) @(posedge bus.core_clk);
+            for (int i = 0; i < 4; i++) pause(4 * i, CLASS_POSTED, 1);
+            for (int i = 0; i < 4; i++) send(message(4 * i));
+            memory_busy_reads(300);
+            while (link_queue.size() > 290) @(posedge bus.core_clk);
+            cycles(40);
+            expect_available(PH, 4, "minimum returned on arrival under a busy memory");
+            link_idle();
+            cycles(40);
+            for (int i = 0; i < 4; i++) expect_queued(4 * i, CLASS_POSTED, 1, "paused with a minimum");
+            expect_available(PH, 4, "posted credit after the rotation");
+            for (int i = 0; i < 4; i++) pause(4 * i, CLASS_POSTED, 0);
+            pause(16, CLASS_POSTED, 0);
+            drain("busy memory");
+
+            // guaranteed minimum under rotation with paused consumers
+            fork
+                begin
+                    for (int round = 0; round < 6; round++) begin
+                        pause(4 * (round % 4), CLASS_POSTED, 1);
+                        cycles(150);
+                        pause(4 * (round % 4), CLASS_POSTED, 0);
+                        cycles(30);
+                    end
+                end
+                begin
+                    for (int i = 0; i < 800; i++) begin
+                        send(i % 3 == 2 ? memory_read(4 * (i % 4)) : message(4 * (i % 4)));
+                    end
+                    link_idle();
+                end
+            join
+            drain("rotation with paused consumers");
+        endtask
+
+        // ---------------------------------------------------------------------
+        // random
+        // ---------------------------------------------------------------------
+
+        task completer(int funcs [], int count);
+            int tag;
+            int length;
+            int func;
+            int left;
+            int piece;
+            bit granted;
+            for (int i = 0; i < count; i++) begin
+                tag = 300 + i;
+                func = funcs[random_below(funcs.size())];
+                length = 1 + random_below(128);
+                rsv_request(0, tag, func, length, granted);
+                if (!granted) begin
+                    cycles(20);
+                    continue;
+                end
+                if (random_below(8) == 0) begin
+                    cycles(random_below(30));
+                    release_tag(tag, 1);
+                    continue;
+                end
+                left = length;
+                while (left > 0) begin
+                    piece = 16 * (1 + random_below(4));
+                    if (piece > left) piece = left;
+                    send(completion(tag, piece, random_below(2)));
+                    left -= piece;
+                end
+                cycles(random_below(40));
+            end
+        endtask
+
+        task test_random();
+            int funcs [] = '{0, 1, 4, 513, 514, 1030, 1031, 1600, 2047, 700, 1200, 3};
+            tlp item;
+
+            base_config();
+            set_pools(3, 1);
+            enable_flow();
+            ready_percent = 70;
+            fork
+                pause_toggler(funcs, 4500);
+                completer(funcs, 30);
+                begin
+                    for (int i = 0; i < 360; i++) begin
+                        if (random_below(25) == 0) begin
+                            item = finish_tlp(memory_header(1, 0, funcs[random_below(12)], 1 + random_below(64),
+                                                            next_serial(), 1), 0);
+                        end else begin
+                            item = random_tlp(funcs[random_below(12)]);
+                        end
+                        item.gap_before = random_below(4) == 0 ? random_below(6) : 0;
+                        send(item);
+                        if (link_queue.size() > 8) link_idle();
+                    end
+                end
+            join
+            ready_percent = 100;
+            drain("random");
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Run
+        // ---------------------------------------------------------------------
+
+        task run(string test_name);
+            power_up();
+            case (test_name)
+                "workload":    test_workload();
+                "header_only": test_header_only();
+                "latency":     test_latency();
+                "ordering":    test_ordering();
+                "completions": test_completions();
+                "errors":      test_errors();
+                "registers":   test_registers();
+                "core_reset":  test_core_reset();
+                "reg_reset":   test_reg_reset();
+                "races":       test_races();
+                "credit":      test_credit();
+                "random":      test_random();
+                default:       fail($sformatf("unknown test %s", test_name));
+            endcase
+            cycles(20);
+            $display("%s: %0d TLPs delivered in %0d cycles, %0d register accesses, %0d of %0d charges predicted exactly",
+                     test_name, model.delivered_count, model.cycle, model.reg_accesses, model.charges_exact,
+                     model.charges);
+            if (model.errors == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("BENCH FAIL (%0d errors)", model.errors);
+            end
+            $finish;
+        endtask
+
+    endclass
+
+endpackage
