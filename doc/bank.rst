@@ -30,7 +30,7 @@ Unit               Function
 ``bank_lists``     Entry free list and per-entry queue state: queue number,
                    links, first flag, charge
 ``bank_pick``      Ready and pause bits of every queue, ordering barriers,
-                   two-level round robin
+                   two-level round robin that ranks picks in flight last
 ``bank_deliver``   Dequeue word read-modify-write, head removal, descriptor
                    queue, header and payload readout, delivery returns
 ``bank_profiles``  Functions per limit profile and ``min_sum``
@@ -210,7 +210,11 @@ data_credit           [31:27]   Data credit, ceil(Length / 4) for posted
 ===================== ========= ===============================================
 
 The header itself keeps the attribute bits (DW0[13] RO, DW0[18] IDO) and
-the requester ID for the final revision.
+the requester ID (DW1[31:16], the completer ID of a completion). They are
+also carried in flops from the header beat to the commit and reach
+``bank_pick`` with the append as ``append_relaxed``, ``append_id_ordering``
+and ``append_requester``. The base revision does not use them, so synthesis
+removes them, and the final revision changes only ``bank_pick``.
 
 4. Flops
 ========
@@ -218,8 +222,10 @@ the requester ID for the final revision.
 4.1 Per entry
 -------------
 
-The state of each header entry is listed below. At ``HDR_ENTRIES`` = 128
-it is 33 bits an entry and 4,224 flops.
+The state of each header entry is listed below. At ``HDR_ENTRIES`` = 96 it
+is 33 bits an entry and 3,168 flops. The queue number, charge, link, barrier
+and completion bit of an entry load through a clock gate of their own
+(section 13), so they need no hold multiplexer.
 
 =============== ====== ============== ==========================================
 State           Bits   Unit           Use
@@ -305,6 +311,16 @@ Dequeue word      Removals 1 and 2 cycles earlier     Stage M, from the
                                                       write-back registers
 ================= =================================== =========================
 
+A read-modify-write spans three cycles (the read, the write-back register
+and the write), and a read in the cycle of a write returns the old word, so
+two words must be forwarded into every read. The enqueue word gets the
+write-back register and the word written in the read cycle at cycle 2, and
+the commit one cycle earlier at the commit. The delivered totals get the
+writes in the read cycle and the cycle after. The dequeue word gets the
+write-back register, the word written in the read cycle and the removal of
+stage W. A bypass from the write-back register alone would miss a word two
+cycles apart, which is counterexample C1 of the pipeline model.
+
 At cycle 2 the held count is compared with the minimum and the ceiling both
 as read and plus one. A commit of the same queue in the cycle before can
 only have added one TLP and made its own entry the tail, so the commit
@@ -314,9 +330,8 @@ therefore closes in one cycle from the write-back register (requirement
 9), with the memory's read latency outside the loop. Stage M of one queue
 follows stage W of the same queue in the next cycle in the same way.
 
-The charge of a commit counts a TLP as delivered when its header beat was
-accepted on ``out_`` two or more cycles before, which is before that beat
-reaches ``app_``. A commit in the cycle after a profile update of its own
+The charge of a commit counts a TLP as delivered when its last beat was
+accepted on ``out_`` two or more cycles before (section 8.2). A commit in the cycle after a profile update of its own
 function is charged with the old profile. Profile updates are accepted only
 while the bank is empty and flow control is disabled, so no TLP meets one.
 
@@ -336,7 +351,8 @@ Order follows from the pick order, because every picked TLP leaves the bank
 in pick order. Posted TLPs never wait, so they pass non-posted TLPs and
 completions, and a paused non-posted queue holds nothing else. The barrier
 is decided in one expression in ``bank_pick`` at the append, where the
-final revision waives it by attribute.
+final revision waives it by attribute from the RO, IDO and requester ID of
+the append (section 3.5).
 
 7. Pick
 =======
@@ -365,11 +381,30 @@ picks in flight and an empty descriptor queue, which needs a depth of 5.
 -------------------
 
 The ready bit of a queue changes when its removal reaches stage W, three
-cycles after the pick. A queue can therefore be picked again while earlier
-picks are in flight. Stage M drops a pick whose queue it finds empty, and
-stage W drops a pick whose head waits. A dropped pick costs one slot and
-changes no state. It happens only when the picked function was the only
-eligible one in its group.
+cycles after the pick, and stage 2 sees that change two cycles later. Up to
+four picks of a queue can therefore be on their way while the queue still
+shows eligible: one in each of the pick register, stage M and stage W, and
+one just removed. Such a queue can hold another entry behind them or not,
+and that entry can wait for its barrier.
+
+The pick ranks these queues last. ``bank_pick`` keeps copies of the pick
+register for two more cycles. Stage 1 prefers groups with no pick in
+flight, and masks the queues of the three older picks out of a second copy
+of the group's eligible bits. Stage 2 also masks the queue of the pick in
+the pick register when it came from the same group. When any queue is left
+in that copy, stage 2 picks among those, with the same pointers. Otherwise
+it picks among all eligible queues, which keeps one function pickable in
+consecutive cycles.
+
+A pick of a queue with picks in flight is checked where the head is known.
+Stage M drops it when the queue has no further head, and stage W drops it
+when that head waits. A dropped pick changes no state and costs one slot.
+It is made only when no queue of the group without a pick in flight is
+eligible, so no other TLP could have taken that slot from this group. The
+rotation over functions 0, 4, 8 and 12 with four posted TLPs followed by
+four non-posted TLPs leaves at one TLP a cycle. Before this ranking it lost
+one slot in eight, mostly to picks of emptied queues and to non-posted
+heads still waiting for their barrier.
 
 7.4 Pause
 ---------
@@ -406,32 +441,31 @@ the payload read advance.
 8.2 Delivery point
 ------------------
 
-A TLP counts as delivered when its header beat is accepted on ``out_``.
-The returns made at each point are listed below.
+A TLP counts as delivered when its last beat is accepted on ``out_``. By
+then every payload row it held has been read and freed. Its entry is freed,
+the delivered total of a posted or non-posted TLP is written, pool use falls
+for a pool charge, ``delivery_valid`` is given for a window charge and
+``cpl_free_valid`` for a completion, all in the cycle after that beat, from
+registers.
 
-======================== ==================================================
-Point                    Action
-======================== ==================================================
-Header beat accepted     The entry is freed, the delivered total of a
-                         posted or non-posted TLP is written, and pool use
-                         falls for a pool charge
-Last beat accepted       ``delivery_valid`` for a window charge, and
-                         ``cpl_free_valid`` for a completion
-======================== ==================================================
+Counting the TLP at its header beat would release its minimum or pool
+reservation of eight rows while up to seven of its rows were still unread
+under ``out_ready`` low, so a TLP within the capacity rule could find no
+row. With the delivery point at the last beat, the rows in use never exceed
+the reservations of the capacity rule. A TLP that is being received is
+covered by the link window until its commit.
 
-Each return leaves the bank one cycle after its point, from a register.
-
-Note that a TLP counted as delivered still holds its payload rows that are
-not yet read, seven at most, while ``out_ready`` is low. A minimum or pool
-charge made in that time can therefore find up to seven rows fewer than
-the capacity rule of the interface (section 4.3) assumes.
+Note that the last beat on ``out_`` can come after the header beat on
+``app_``. For a TLP with payload, a TLP of the same function and class that
+is committed in between is charged as if the earlier one were still held.
 
 9. Free lists
 =============
 
 Entries and rows each have a free bitmap and an allocation register that
-holds the lowest free one, refilled in the cycle it is taken. One entry and
-one row can be taken a cycle. Entries are freed by a discarded TLP at its
+holds the lowest free one, refilled in the cycle it is taken. The lowest
+free one is found by a tree of pairwise choices and cleared through a
+decoder. One entry and one row can be taken a cycle. Entries are freed by a discarded TLP at its
 last beat and at the delivery point, two in one cycle at most. Rows are
 freed when read, and a discarded TLP frees every row it took in one cycle
 from the open-row bitmap.
@@ -445,7 +479,11 @@ at most eight rows, which keeps the totals.
 A header beat that finds no free entry, or no free row when it has data,
 and a payload beat that finds no free row, mark the TLP for discard. Its
 link credit is returned on ``arrival_`` at its commit, and a completion's
-space on ``cpl_free``. The capacity rule prevents this case.
+space on ``cpl_free``. While the link layer keeps to the window and the
+capacity rule holds, this cannot happen. The path is kept because the
+interface defines the outcome for a link layer that exceeds the window,
+and for TLPs that arrive while flow control is disabled, when the limits
+need not satisfy the rule.
 
 10. Initialization
 ==================
@@ -482,3 +520,29 @@ reflected in ``min_sum`` 14 cycles later. The largest value is 512 x 510 =
 ``empty`` is set when every entry is free, no TLP is being received,
 readout is idle, and no arrival, delivery or completion-space return is
 pending in the bank.
+
+13. Clock gating
+================
+
+Registers that are wide and load only on a condition are clocked through
+``rxcm_clock_gate``, with ``scan_en`` as the test enable. The data of every
+gated register comes from registers on ``core_clk``. The gated registers are
+listed below.
+
+=========================== ================ ======= =========================
+Registers                   Unit             Bits    Gate enable
+=========================== ================ ======= =========================
+Input beat                  ``bank_admit``   278     ``in_valid``
+Queue number and charge     ``bank_lists``   13 x 96 Append of the entry
+Link                        ``bank_lists``   7 x 96  Append behind the entry
+Barrier and completion bit  ``bank_pick``    8 x 96  Append of the entry
+Row link                    ``bank_store``   7 x 128 Payload beat from the row
+Descriptor queue            ``bank_deliver`` 28 x 5  Push into the slot
+Header slot descriptor      ``bank_deliver`` 28      Header read
+Current TLP                 ``bank_deliver`` 45      Header load
+Output beat                 ``bank_deliver`` 266     Header or payload load
+=========================== ================ ======= =========================
+
+Note that in a Verilator simulation a gated register samples its data
+after stimulus that an initial block changes at the clock edge. Inputs of
+the bank must therefore come from registers, as they do from the top.

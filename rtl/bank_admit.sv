@@ -9,6 +9,7 @@ module bank_admit
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  enable,
+    input  logic                  scan_en,
 
     // initialization pass
     input  logic                  init_valid,
@@ -56,6 +57,9 @@ module bank_admit
     output logic [ENTRY_BITS-1:0] append_posted_tail,
     output logic                  append_tail_fresh,
     output logic                  append_posted_fresh,
+    output logic                  append_relaxed,
+    output logic                  append_id_ordering,
+    output logic [15:0]           append_requester,
 
     // header and payload storage
     output logic                  header_write_valid,
@@ -120,7 +124,17 @@ module bank_admit
         end
     end
 
-    always_ff @(posedge clk) begin
+    // the beat register loads only on a valid beat
+    logic beat_clk;
+
+    rxcm_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
         beat_sop   <= in_sop;
         beat_eop   <= in_eop;
         beat_data  <= in_data;
@@ -172,6 +186,9 @@ module bank_admit
     logic [ROW_BITS-1:0]   open_row;
     logic [3:0]            open_beats;
     logic [4:0]            open_credit;
+    logic                  open_relaxed;
+    logic                  open_id_ordering;
+    logic [15:0]           open_requester;
 
     logic                  tlp_active;
     logic                  tlp_overflow;
@@ -179,6 +196,9 @@ module bank_admit
     logic [ENTRY_BITS-1:0] tlp_entry;
     logic [3:0]            tlp_beats;
     logic [4:0]            tlp_credit;
+    logic                  tlp_relaxed;
+    logic                  tlp_id_ordering;
+    logic [15:0]           tlp_requester;
     logic                  payload_beat;
     logic                  payload_overflow;
     logic                  tlp_end;
@@ -193,6 +213,9 @@ module bank_admit
             tlp_entry     = alloc_entry;
             tlp_beats     = header_beats;
             tlp_credit    = header_credit;
+            tlp_relaxed     = beat_data[13];
+            tlp_id_ordering = beat_data[18];
+            tlp_requester   = beat_data[63:48];
         end else begin
             tlp_active    = beat_valid && open;
             tlp_overflow  = open_overflow;
@@ -200,6 +223,9 @@ module bank_admit
             tlp_entry     = open_entry;
             tlp_beats     = open_beats;
             tlp_credit    = open_credit;
+            tlp_relaxed     = open_relaxed;
+            tlp_id_ordering = open_id_ordering;
+            tlp_requester   = open_requester;
         end
     end
 
@@ -254,6 +280,9 @@ module bank_admit
             open_row       <= row_index;
             open_beats     <= header_beats;
             open_credit    <= header_credit;
+            open_relaxed     <= beat_data[13];
+            open_id_ordering <= beat_data[18];
+            open_requester   <= beat_data[63:48];
         end else if (payload_beat) begin
             open_overflow <= open_overflow || payload_overflow;
             if (link_valid) begin
@@ -354,6 +383,9 @@ module bank_admit
     logic [4:0]            read_credit;
     logic                  read_overflow;
     logic [2:0]            read_index;
+    logic                  read_relaxed;
+    logic                  read_id_ordering;
+    logic [15:0]           read_requester;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -372,6 +404,9 @@ module bank_admit
         read_credit   <= tlp_credit;
         read_overflow <= tlp_overflow || payload_overflow;
         read_index    <= pending_index;
+        read_relaxed     <= tlp_relaxed;
+        read_id_ordering <= tlp_id_ordering;
+        read_requester   <= tlp_requester;
     end
 
     logic        back_valid;
@@ -456,6 +491,9 @@ module bank_admit
     logic [ENTRY_BITS-1:0] commit_posted_tail;
     logic [1:0]            commit_below_minimum;
     logic [1:0]            commit_below_ceiling;
+    logic                  commit_relaxed;
+    logic                  commit_id_ordering;
+    logic [15:0]           commit_requester;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -479,6 +517,9 @@ module bank_admit
         commit_posted_tail   <= read_word[16 +: ENTRY_BITS];
         commit_below_minimum <= {read_held_next < {1'b0, read_minimum}, read_held < read_minimum};
         commit_below_ceiling <= {read_held_next < {1'b0, read_ceiling}, read_held < read_ceiling};
+        commit_relaxed       <= read_relaxed;
+        commit_id_ordering   <= read_id_ordering;
+        commit_requester     <= read_requester;
     end
 
     // Requirement 9 loop: the commit of the cycle before, one of the same
@@ -550,11 +591,24 @@ module bank_admit
     assign append_tail_fresh  = back_same_queue;
     assign append_posted_fresh = back_posted;
 
+    // RO, IDO and requester ID reach the barrier decision in bank_pick,
+    // where the final revision waives barriers by attribute.
+    assign append_relaxed      = commit_relaxed;
+    assign append_id_ordering  = commit_id_ordering;
+    assign append_requester    = commit_requester;
+
     // new enqueue word
     logic [47:0] new_word;
 
+    // fields only, so that the unused bits are written as zero
     always_comb begin
-        new_word = word;
+        new_word = '0;
+        new_word[7:0]               = enqueued_posted;
+        new_word[15:8]              = enqueued_nonposted;
+        new_word[16 +: ENTRY_BITS]  = word[16 +: ENTRY_BITS];
+        new_word[24 +: ENTRY_BITS]  = word[24 +: ENTRY_BITS];
+        new_word[32 +: ENTRY_BITS]  = word[32 +: ENTRY_BITS];
+        new_word[42:40]             = profile;
         if (is_commit) begin
             case (commit_class)
                 CLASS_NONPOSTED: begin

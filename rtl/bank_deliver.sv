@@ -8,6 +8,7 @@ module bank_deliver
 (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     // initialization pass
     input  logic                  init_valid,
@@ -192,8 +193,11 @@ module bank_deliver
     assign remove_class = take_class;
     assign delivered    = take_word[16 * take_class + 8 +: 8] + 8'd1;
 
+    // The word is rebuilt from its fields, so the unused bits are written as
+    // zero and carry no forwarding flops.
     always_comb begin
-        removed_word = take_word;
+        removed_word = '0;
+        removed_word[39:0] = take_word[39:0];
         removed_word[16 * take_class +: 8] = remove_linked ? 8'(remove_next) | 8'h80 : 8'h00;
         if (take_class != CLASS_COMPLETION) begin
             removed_word[16 * take_class + 8 +: 8] = delivered;
@@ -272,10 +276,22 @@ module bank_deliver
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            queue[queue_write] <= removed;
+    for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_descriptor
+        logic        descriptor_clk;
+        descriptor_t stored;
+
+        rxcm_clock_gate u_descriptor_gate (
+            .clk         (clk),
+            .enable      (push && queue_write == 3'(d)),
+            .test_enable (scan_en),
+            .gated_clk   (descriptor_clk)
+        );
+
+        always_ff @(posedge descriptor_clk) begin
+            stored <= removed;
         end
+
+        assign queue[d] = stored;
     end
 
     // Picks in flight and queued descriptors never exceed the queue.
@@ -318,10 +334,17 @@ module bank_deliver
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (header_read_valid) begin
-            slot <= issue;
-        end
+    logic slot_clk;
+
+    rxcm_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (header_read_valid),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+        slot <= issue;
     end
 
     // -----------------------------------------------------------------
@@ -371,22 +394,30 @@ module bank_deliver
             row       <= payload_read_next;
             beat_last <= (first_read ? slot_beats : remaining) == 4'd1;
         end
-        if (load_header) begin
-            current           <= slot;
-            current_last_dwen <= slot_last_dwen;
-            current_credit    <= slot_credit;
-            current_beats     <= slot_beats;
-        end
+    end
+
+    logic current_clk;
+
+    rxcm_clock_gate u_current_gate (
+        .clk         (clk),
+        .enable      (load_header),
+        .test_enable (scan_en),
+        .gated_clk   (current_clk)
+    );
+
+    always_ff @(posedge current_clk) begin
+        current           <= slot;
+        current_last_dwen <= slot_last_dwen;
+        current_credit    <= slot_credit;
+        current_beats     <= slot_beats;
     end
 
     // -----------------------------------------------------------------
     // Output register
     // -----------------------------------------------------------------
 
-    descriptor_t out_descriptor;
-    logic [4:0]  out_credit;
-    logic [3:0]  out_beats;
-
+    // The beat in the output register always belongs to the TLP in current,
+    // which changes only when the next header is loaded.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
@@ -395,40 +426,42 @@ module bank_deliver
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic beat_clk;
+
+    rxcm_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (load_header || load_payload),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
         if (load_payload) begin
-            out_sop        <= 1'b0;
-            out_eop        <= beat_last;
-            out_data       <= payload_read_data;
-            out_dwen       <= beat_last ? current_last_dwen : 8'hFF;
-            out_func       <= current.func;
-            out_descriptor <= current;
-            out_credit     <= current_credit;
-            out_beats      <= current_beats;
-        end else if (load_header) begin
-            out_sop        <= 1'b1;
-            out_eop        <= slot_beats == '0;
-            out_data       <= {128'd0, header_read_data[127:0]};
-            out_dwen       <= slot_header_dwen;
-            out_func       <= slot.func;
-            out_descriptor <= slot;
-            out_credit     <= slot_credit;
-            out_beats      <= slot_beats;
+            out_sop  <= 1'b0;
+            out_eop  <= beat_last;
+            out_data <= payload_read_data;
+            out_dwen <= beat_last ? current_last_dwen : 8'hFF;
+        end else begin
+            out_sop  <= 1'b1;
+            out_eop  <= slot_beats == '0;
+            out_data <= {128'd0, header_read_data[127:0]};
+            out_dwen <= slot_header_dwen;
         end
     end
+
+    assign out_func = current.func;
 
     // -----------------------------------------------------------------
     // Delivery
     // -----------------------------------------------------------------
 
-    // The TLP counts as delivered when its header beat leaves, and its entry
-    // is free from then. Window credit and completion space return with the
-    // last beat, after the last payload row has been read.
-    logic header_leaves;
+    // The TLP counts as delivered when its last beat leaves, once every
+    // payload row it held has been read. Counting it at the header beat would
+    // hand its minimum or pool reservation to a new TLP while up to seven of
+    // its rows were still taken.
     logic last_leaves;
 
-    assign header_leaves = out_valid && out_ready && out_sop;
-    assign last_leaves   = out_valid && out_ready && out_eop;
+    assign last_leaves = out_valid && out_ready && out_eop;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -438,23 +471,23 @@ module bank_deliver
             delivery_valid     <= 1'b0;
             cpl_free_valid     <= 1'b0;
         end else begin
-            entry_free_valid   <= header_leaves;
-            total_write_valid  <= header_leaves && out_descriptor.class_ != CLASS_COMPLETION;
-            pool_release_valid <= header_leaves && out_descriptor.charge == CHARGE_POOL;
-            delivery_valid     <= last_leaves && out_descriptor.charge == CHARGE_WINDOW;
-            cpl_free_valid     <= last_leaves && out_descriptor.class_ == CLASS_COMPLETION;
+            entry_free_valid   <= last_leaves;
+            total_write_valid  <= last_leaves && current.class_ != CLASS_COMPLETION;
+            pool_release_valid <= last_leaves && current.charge == CHARGE_POOL;
+            delivery_valid     <= last_leaves && current.charge == CHARGE_WINDOW;
+            cpl_free_valid     <= last_leaves && current.class_ == CLASS_COMPLETION;
         end
     end
 
     always_ff @(posedge clk) begin
-        entry_free_entry       <= out_descriptor.entry;
-        total_write_func       <= out_descriptor.func;
-        total_write_nonposted  <= out_descriptor.class_ == CLASS_NONPOSTED;
-        total_write_value      <= out_descriptor.delivered;
-        pool_release_nonposted <= out_descriptor.class_ == CLASS_NONPOSTED;
-        delivery_nonposted     <= out_descriptor.class_ == CLASS_NONPOSTED;
-        delivery_data          <= out_credit;
-        cpl_free_rows          <= out_beats;
+        entry_free_entry       <= current.entry;
+        total_write_func       <= current.func;
+        total_write_nonposted  <= current.class_ == CLASS_NONPOSTED;
+        total_write_value      <= current.delivered;
+        pool_release_nonposted <= current.class_ == CLASS_NONPOSTED;
+        delivery_nonposted     <= current.class_ == CLASS_NONPOSTED;
+        delivery_data          <= current_credit;
+        cpl_free_rows          <= current_beats;
     end
 
     assign busy = out_valid || beat_valid || remaining != '0;

@@ -8,6 +8,7 @@ module bank_lists
 (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     // allocation at the header beat
     output logic                  alloc_valid,
@@ -65,35 +66,36 @@ module bank_lists
     // Free list
     // -----------------------------------------------------------------
 
-    logic [HDR_ENTRIES-1:0] free_lowest;
+    localparam int SPAN = 1 << ENTRY_BITS;
+
+    // lowest set bit by a tree of pairwise choices
+    function automatic logic [ENTRY_BITS-1:0] lowest_index(input logic [SPAN-1:0] request);
+        logic [SPAN-1:0]                 valid;
+        logic [SPAN-1:0][ENTRY_BITS-1:0] index;
+        valid = request;
+        index = '0;
+        for (int level = 0; level < ENTRY_BITS; level++) begin
+            for (int n = 0; n < (SPAN >> (level + 1)); n++) begin
+                index[n] = valid[2 * n] ? index[2 * n] : index[2 * n + 1] | ENTRY_BITS'(1 << level);
+                valid[n] = valid[2 * n] | valid[2 * n + 1];
+            end
+        end
+        return index[0];
+    endfunction
+
     logic [ENTRY_BITS-1:0]  free_index;
+    logic [HDR_ENTRIES-1:0] taken;
     logic                   refill;
     logic [HDR_ENTRIES-1:0] freed;
 
-    // lowest free one, with a log-depth prefix OR
-    logic [HDR_ENTRIES-1:0] free_below;
+    assign free_index = lowest_index(SPAN'(free_map));
+    assign refill     = (!alloc_valid || alloc_take) && free_map != '0;
 
     always_comb begin
-        free_below = free_map << 1;
-        for (int k = 1; k < HDR_ENTRIES; k = k * 2) begin
-            free_below = free_below | (free_below << k);
+        taken = '0;
+        if (refill) begin
+            taken[free_index] = 1'b1;
         end
-    end
-
-    assign free_lowest = free_map & ~free_below;
-
-    always_comb begin
-        free_index = '0;
-        for (int e = 0; e < HDR_ENTRIES; e++) begin
-            if (free_lowest[e]) begin
-                free_index = free_index | ENTRY_BITS'(e);
-            end
-        end
-    end
-
-    assign refill = (!alloc_valid || alloc_take) && free_map != '0;
-
-    always_comb begin
         freed = '0;
         if (drop_free_valid) begin
             freed[drop_free_entry] = 1'b1;
@@ -108,7 +110,7 @@ module bank_lists
             free_map    <= '1;
             alloc_valid <= 1'b0;
         end else begin
-            free_map <= (free_map & ~(refill ? free_lowest : '0)) | freed;
+            free_map <= (free_map & ~taken) | freed;
             if (refill) begin
                 alloc_valid <= 1'b1;
             end else if (alloc_take) begin
@@ -220,15 +222,44 @@ module bank_lists
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (append_valid) begin
-            entry_func[append_entry]  <= append_func;
-            entry_class[append_entry] <= append_class;
-            charge[append_entry]      <= append_charge;
-            if (!append_first) begin
-                next_entry[append_tail] <= append_entry;
-            end
+    // Queue number, charge and link of an entry load through their own
+    // gates, without a hold mux.
+    for (genvar e = 0; e < HDR_ENTRIES; e++) begin : g_entry
+        logic                  entry_clk;
+        logic                  link_clk;
+        logic [8:0]            stored_func;
+        logic [1:0]            stored_class;
+        logic [1:0]            stored_charge;
+        logic [ENTRY_BITS-1:0] stored_next;
+
+        rxcm_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (append_valid && append_entry == ENTRY_BITS'(e)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        rxcm_clock_gate u_link_gate (
+            .clk         (clk),
+            .enable      (append_valid && !append_first && append_tail == ENTRY_BITS'(e)),
+            .test_enable (scan_en),
+            .gated_clk   (link_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            stored_func   <= append_func;
+            stored_class  <= append_class;
+            stored_charge <= append_charge;
         end
+
+        always_ff @(posedge link_clk) begin
+            stored_next <= append_entry;
+        end
+
+        assign entry_func[e]  = stored_func;
+        assign entry_class[e] = stored_class;
+        assign charge[e]      = stored_charge;
+        assign next_entry[e]  = stored_next;
     end
 
 endmodule

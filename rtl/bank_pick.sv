@@ -9,6 +9,7 @@ module bank_pick
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  enable,
+    input  logic                  scan_en,
 
     // initialization pass
     input  logic                  init_valid,
@@ -22,6 +23,9 @@ module bank_pick
     input  logic                  append_first,
     input  logic                  append_behind_posted,
     input  logic [ENTRY_BITS-1:0] append_posted_tail,
+    input  logic                  append_relaxed,
+    input  logic                  append_id_ordering,
+    input  logic [15:0]           append_requester,
 
     // removal of a head
     input  logic                  remove_valid,
@@ -103,7 +107,8 @@ module bank_pick
     logic                   release_completion;
 
     // A non-posted TLP or completion waits for the posted tail of its
-    // function. Attribute waivers of this barrier belong here.
+    // function. The final revision waives this barrier here, from the RO and
+    // IDO bits and the requester ID of the append, which the base ignores.
     assign append_waits = append_class != CLASS_POSTED && append_behind_posted;
 
     assign release_valid = remove_valid && remove_class == CLASS_POSTED;
@@ -127,11 +132,25 @@ module bank_pick
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (append_valid) begin
-            barrier[append_entry]          <= append_posted_tail;
-            waits_completion[append_entry] <= append_class == CLASS_COMPLETION;
+    for (genvar e = 0; e < HDR_ENTRIES; e++) begin : g_barrier
+        logic                  barrier_clk;
+        logic [ENTRY_BITS-1:0] stored_barrier;
+        logic                  stored_completion;
+
+        rxcm_clock_gate u_barrier_gate (
+            .clk         (clk),
+            .enable      (append_valid && append_entry == ENTRY_BITS'(e)),
+            .test_enable (scan_en),
+            .gated_clk   (barrier_clk)
+        );
+
+        always_ff @(posedge barrier_clk) begin
+            stored_barrier    <= append_posted_tail;
+            stored_completion <= append_class == CLASS_COMPLETION;
         end
+
+        assign barrier[e]          = stored_barrier;
+        assign waits_completion[e] = stored_completion;
     end
 
     assign check_waiting = waiting[check_entry];
@@ -247,11 +266,54 @@ module bank_pick
     end
 
     // -----------------------------------------------------------------
+    // Picks in flight
+    // -----------------------------------------------------------------
+
+    // The ready bits see a removal only three cycles after the pick, so a
+    // queue stays eligible while up to four of its picks are on their way.
+    // Such a queue can be picked again, but stage M or W drops the pick when
+    // the queue has no further head or its head waits. Queues and groups
+    // without a pick in flight go first, so a slot is lost only when nothing
+    // else is eligible.
+    logic       flight_m_valid;
+    logic [8:0] flight_m_func;
+    logic [1:0] flight_m_class;
+    logic       flight_w_valid;
+    logic [8:0] flight_w_func;
+    logic [1:0] flight_w_class;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            flight_m_valid <= 1'b0;
+            flight_w_valid <= 1'b0;
+        end else begin
+            flight_m_valid <= pick_valid;
+            flight_w_valid <= flight_m_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        flight_m_func  <= pick_func;
+        flight_m_class <= pick_class;
+        flight_w_func  <= flight_m_func;
+        flight_w_class <= flight_m_class;
+    end
+
+    function automatic logic [GROUP_BITS-1:0] queue_onehot(input logic [4:0] member, input logic [1:0] class_);
+        logic [GROUP_BITS-1:0] onehot;
+        onehot = '0;
+        onehot[3 * 7'(member) + 7'(class_)] = 1'b1;
+        return onehot;
+    endfunction
+
+    // -----------------------------------------------------------------
     // Stage 1: group round robin
     // -----------------------------------------------------------------
 
     logic [GROUPS-1:0][GROUP_BITS-1:0] eligible;
     logic [GROUPS-1:0]                 group_request;
+    logic [GROUPS-1:0]                 group_busy;
+    logic [GROUPS-1:0]                 group_fresh;
     logic [31:0]                       group_onehot;
     logic [3:0]                        group_index;
     logic [3:0]                        group_last;
@@ -259,7 +321,9 @@ module bank_pick
 
     logic                              stage_valid;
     logic [3:0]                        stage_group;
+    logic                              stage_repeat;
     logic [GROUP_BITS-1:0]             stage_eligible;
+    logic [GROUP_BITS-1:0]             stage_fresh;
 
     assign eligible = ready & ~paused;
 
@@ -267,18 +331,33 @@ module bank_pick
         for (int g = 0; g < GROUPS; g++) begin
             group_request[g] = |eligible[g];
         end
+        group_busy = '0;
+        if (stage_valid) begin
+            group_busy[stage_group] = 1'b1;
+        end
+        if (pick_valid) begin
+            group_busy[pick_func[8:5]] = 1'b1;
+        end
+        if (flight_m_valid) begin
+            group_busy[flight_m_func[8:5]] = 1'b1;
+        end
+        if (flight_w_valid) begin
+            group_busy[flight_w_func[8:5]] = 1'b1;
+        end
+        group_fresh = group_request & ~group_busy;
     end
 
     // Select only when the delivery side can take this pick and the one in
     // stage 2, so that stage 2 never has to hold.
     assign group_select = enable && group_request != '0 && credit > {2'b00, stage_valid};
-    assign group_onehot = first_after({16'h0000, group_request}, {1'b0, group_last});
+    assign group_onehot = group_fresh != '0 ? first_after({16'h0000, group_fresh}, {1'b0, group_last})
+                                            : first_after({16'h0000, group_request}, {1'b0, group_last});
     assign group_index  = 4'(encode(group_onehot));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            stage_valid   <= 1'b0;
-            group_last    <= 4'd15;
+            stage_valid <= 1'b0;
+            group_last  <= 4'd15;
         end else begin
             stage_valid <= group_select;
             if (group_select) begin
@@ -292,6 +371,7 @@ module bank_pick
     logic [3:0][GROUP_BITS-1:0] quarter_row;
     logic [1:0][GROUP_BITS-1:0] eighth_row;
     logic [GROUP_BITS-1:0]      group_row;
+    logic [GROUP_BITS-1:0]      flight_row;
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
@@ -304,48 +384,74 @@ module bank_pick
             eighth_row[k] = group_index[1] ? quarter_row[k + 2] : quarter_row[k];
         end
         group_row = group_index[0] ? eighth_row[1] : eighth_row[0];
+
+        // the pick being made in stage 2 is masked there
+        flight_row = '0;
+        if (pick_valid && pick_func[8:5] == group_index) begin
+            flight_row = flight_row | queue_onehot(pick_func[4:0], pick_class);
+        end
+        if (flight_m_valid && flight_m_func[8:5] == group_index) begin
+            flight_row = flight_row | queue_onehot(flight_m_func[4:0], flight_m_class);
+        end
+        if (flight_w_valid && flight_w_func[8:5] == group_index) begin
+            flight_row = flight_row | queue_onehot(flight_w_func[4:0], flight_w_class);
+        end
     end
 
     always_ff @(posedge clk) begin
         stage_group    <= group_index;
+        stage_repeat   <= stage_valid && stage_group == group_index;
         stage_eligible <= group_row;
+        stage_fresh    <= group_row & ~flight_row;
     end
 
     // -----------------------------------------------------------------
     // Stage 2: function and class round robin
     // -----------------------------------------------------------------
 
-    logic [4:0]        function_last [GROUPS];
-    logic [1:0]        class_last    [GROUPS];
-    logic [31:0]       function_request;
-    logic [31:0]       function_onehot;
-    logic [4:0]        function_index;
-    logic [2:0]        class_request;
-    logic [1:0]        class_after;
-    logic [1:0]        class_choice;
+    logic [4:0]                 function_last [GROUPS];
+    logic [1:0]                 class_last    [GROUPS];
+    logic [GROUP_BITS-1:0]      fresh;
+    logic [31:0]                function_request;
+    logic [31:0]                fresh_request;
+    logic                       use_fresh;
+    logic [31:0]                function_onehot;
+    logic [4:0]                 function_index;
+    logic [1:0]                 class_after;
+    logic [1:0]                 class_choice;
+
+    // the previous pick, when it came from this group, is in the pick register
+    assign fresh = stage_repeat ? stage_fresh & ~queue_onehot(pick_func[4:0], pick_class) : stage_fresh;
 
     always_comb begin
         for (int j = 0; j < GROUP_SIZE; j++) begin
             function_request[j] = |stage_eligible[3 * j +: 3];
+            fresh_request[j]    = |fresh[3 * j +: 3];
         end
     end
 
-    assign function_onehot = first_after(function_request, function_last[stage_group]);
+    assign use_fresh       = fresh_request != '0;
+    assign function_onehot = use_fresh ? first_after(fresh_request, function_last[stage_group])
+                                       : first_after(function_request, function_last[stage_group]);
     assign function_index  = encode(function_onehot);
 
     // class of every function of the group, chosen before the function
+    function automatic logic [1:0] next_class(input logic [2:0] request, input logic [1:0] after);
+        case (after)
+            2'd0:    return request[1] ? 2'd1 : request[2] ? 2'd2 : 2'd0;
+            2'd1:    return request[2] ? 2'd2 : request[0] ? 2'd0 : 2'd1;
+            default: return request[0] ? 2'd0 : request[1] ? 2'd1 : 2'd2;
+        endcase
+    endfunction
+
     logic [GROUP_SIZE-1:0][1:0] function_class;
 
     assign class_after = class_last[stage_group];
 
     always_comb begin
         for (int j = 0; j < GROUP_SIZE; j++) begin
-            class_request = stage_eligible[3 * j +: 3];
-            case (class_after)
-                2'd0:    function_class[j] = class_request[1] ? 2'd1 : class_request[2] ? 2'd2 : 2'd0;
-                2'd1:    function_class[j] = class_request[2] ? 2'd2 : class_request[0] ? 2'd0 : 2'd1;
-                default: function_class[j] = class_request[0] ? 2'd0 : class_request[1] ? 2'd1 : 2'd2;
-            endcase
+            function_class[j] = use_fresh ? next_class(fresh[3 * j +: 3], class_after)
+                                          : next_class(stage_eligible[3 * j +: 3], class_after);
         end
         class_choice = '0;
         for (int j = 0; j < GROUP_SIZE; j++) begin

@@ -8,6 +8,7 @@ module bank_store
 (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     // header entry write at the header beat
     input  logic                  header_write_valid,
@@ -77,10 +78,22 @@ module bank_store
 
     logic [ROW_BITS-1:0] row_next [PAYLOAD_ROWS];
 
-    always_ff @(posedge clk) begin
-        if (link_valid) begin
-            row_next[link_from] <= link_to;
+    for (genvar r = 0; r < PAYLOAD_ROWS; r++) begin : g_row
+        logic                link_clk;
+        logic [ROW_BITS-1:0] stored_next;
+
+        rxcm_clock_gate u_link_gate (
+            .clk         (clk),
+            .enable      (link_valid && link_from == ROW_BITS'(r)),
+            .test_enable (scan_en),
+            .gated_clk   (link_clk)
+        );
+
+        always_ff @(posedge link_clk) begin
+            stored_next <= link_to;
         end
+
+        assign row_next[r] = stored_next;
     end
 
     assign payload_read_next = row_next[payload_read_row];
@@ -91,36 +104,36 @@ module bank_store
 
     logic [PAYLOAD_ROWS-1:0] free_map;
     logic [PAYLOAD_ROWS-1:0] open_map;
-    logic [PAYLOAD_ROWS-1:0] free_lowest;
     logic [ROW_BITS-1:0]     free_index;
+    logic [PAYLOAD_ROWS-1:0] refill_map;
     logic [PAYLOAD_ROWS-1:0] taken;
     logic [PAYLOAD_ROWS-1:0] freed;
     logic                    refill;
 
-    // lowest free one, with a log-depth prefix OR
-    logic [PAYLOAD_ROWS-1:0] free_below;
-
-    always_comb begin
-        free_below = free_map << 1;
-        for (int k = 1; k < PAYLOAD_ROWS; k = k * 2) begin
-            free_below = free_below | (free_below << k);
-        end
-    end
-
-    assign free_lowest = free_map & ~free_below;
-
-    always_comb begin
-        free_index = '0;
-        for (int r = 0; r < PAYLOAD_ROWS; r++) begin
-            if (free_lowest[r]) begin
-                free_index = free_index | ROW_BITS'(r);
+    // lowest set bit by a tree of pairwise choices
+    function automatic logic [ROW_BITS-1:0] lowest_index(input logic [PAYLOAD_ROWS-1:0] request);
+        logic [PAYLOAD_ROWS-1:0]               valid;
+        logic [PAYLOAD_ROWS-1:0][ROW_BITS-1:0] index;
+        valid = request;
+        index = '0;
+        for (int level = 0; level < ROW_BITS; level++) begin
+            for (int n = 0; n < (PAYLOAD_ROWS >> (level + 1)); n++) begin
+                index[n] = valid[2 * n] ? index[2 * n] : index[2 * n + 1] | ROW_BITS'(1 << level);
+                valid[n] = valid[2 * n] | valid[2 * n + 1];
             end
         end
-    end
+        return index[0];
+    endfunction
+
+    assign free_index = lowest_index(free_map);
 
     assign refill = (!row_valid || row_take) && free_map != '0;
 
     always_comb begin
+        refill_map = '0;
+        if (refill) begin
+            refill_map[free_index] = 1'b1;
+        end
         taken = '0;
         if (row_take) begin
             taken[row_index] = 1'b1;
@@ -140,7 +153,7 @@ module bank_store
             open_map <= '0;
             row_valid <= 1'b0;
         end else begin
-            free_map <= (free_map & ~(refill ? free_lowest : '0)) | freed;
+            free_map <= (free_map & ~refill_map) | freed;
             open_map <= open_close ? '0 : open_map | taken;
             if (refill) begin
                 row_valid <= 1'b1;

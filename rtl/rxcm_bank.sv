@@ -158,6 +158,9 @@ module rxcm_bank
     logic                  append_posted_fresh;
     logic                  append_first;
     logic                  append_behind_posted;
+    logic                  append_relaxed;
+    logic                  append_id_ordering;
+    logic [15:0]           append_requester;
 
     // search and removal
     logic [8:0]            search_func;
@@ -224,6 +227,7 @@ module rxcm_bank
         .clk                    (core_clk),
         .rst_n                  (reset_n),
         .enable                 (init_done),
+        .scan_en                (scan_en),
         .init_valid             (init_valid),
         .init_row               (init_row),
         .in_valid               (in_valid),
@@ -261,6 +265,9 @@ module rxcm_bank
         .append_posted_tail     (append_posted_tail),
         .append_tail_fresh      (append_tail_fresh),
         .append_posted_fresh    (append_posted_fresh),
+        .append_relaxed         (append_relaxed),
+        .append_id_ordering     (append_id_ordering),
+        .append_requester       (append_requester),
         .header_write_valid     (header_write_valid),
         .header_write_entry     (header_write_entry),
         .header_write_data      (header_write_data),
@@ -292,6 +299,7 @@ module rxcm_bank
     bank_lists u_lists (
         .clk                  (core_clk),
         .rst_n                (reset_n),
+        .scan_en              (scan_en),
         .alloc_valid          (alloc_valid),
         .alloc_entry          (alloc_entry),
         .alloc_take           (alloc_take),
@@ -326,6 +334,7 @@ module rxcm_bank
         .clk                  (core_clk),
         .rst_n                (reset_n),
         .enable               (init_done),
+        .scan_en              (scan_en),
         .init_valid           (init_valid),
         .init_row             (init_row),
         .append_valid         (append_valid),
@@ -335,6 +344,9 @@ module rxcm_bank
         .append_first         (append_first),
         .append_behind_posted (append_behind_posted),
         .append_posted_tail   (append_posted_tail),
+        .append_relaxed       (append_relaxed),
+        .append_id_ordering   (append_id_ordering),
+        .append_requester     (append_requester),
         .remove_valid         (remove_valid),
         .remove_entry         (remove_entry),
         .remove_func          (remove_func),
@@ -356,6 +368,7 @@ module rxcm_bank
     bank_store u_store (
         .clk                 (core_clk),
         .rst_n               (reset_n),
+        .scan_en             (scan_en),
         .header_write_valid  (header_write_valid),
         .header_write_entry  (header_write_entry),
         .header_write_data   (header_write_data),
@@ -382,6 +395,7 @@ module rxcm_bank
     bank_deliver u_deliver (
         .clk                    (core_clk),
         .rst_n                  (reset_n),
+        .scan_en                (scan_en),
         .init_valid             (init_valid),
         .init_row               (init_row),
         .pick_valid             (pick_valid),
