@@ -270,10 +270,11 @@ the values of the class in the function's limit profile.
    it is delivered.
 
 The bank counts a TLP delivered at a point of its own between picking it
-and its header beat on ``app_``. A TLP of a function that, counted at
-``app_``, holds fewer than min TLPs of its class is therefore always
-charged to the minimum. While a TLP of the same function is between its
-pick and its header beat, the charge of an arriving TLP can go either
+and its last beat on ``app_``, because its payload rows stay in use until
+its beats have been read. A TLP of a function that, counted at the last
+beats on ``app_``, holds fewer than min TLPs of its class is therefore
+always charged to the minimum. While a TLP of the same function is between
+its pick and its last beat, the charge of an arriving TLP can go either
 way.
 
 Credit returned on arrival leaves ``cr_`` within 16 cycles of the TLP's
