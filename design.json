@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=header_only",

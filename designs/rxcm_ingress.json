@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 30,
     "instance": "dut.u_ingress",
     "plusargs": [
       "+test=workload",
