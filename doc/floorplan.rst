@@ -1,0 +1,343 @@
+.. ---------------------------------------------------------------------
+.. floorplan.rst
+.. Floorplan, clocking and port budgets
+.. ---------------------------------------------------------------------
+
+===============================
+bream-rxcm floorplan and clocks
+===============================
+
+1. Outlines
+===========
+
+1.1 Utilization
+---------------
+
+Every partition outline is set by a utilization of 50% on the base
+netlist. Utilization is the standard-cell area after global placement,
+with scan flops, clock gates, tap and end cells counted and fill and
+decap left out, over the core area less the memory footprints and their
+halos. The flow measures the denominator as the area of the placement
+rows, because the rows are cut exactly around each memory and its halo.
+
+An outline is drawn from the synthesized cell area and the growth to
+global placement, which is made of the scan flops (SDFH is 0.0729 um2
+larger than DFFHQN), the tap and end cells, and the buffers of electrical
+and timing-driven repair. When the measured utilization misses 50% by
+more than two points, the outline is redrawn once from the measured
+area. The growth depends on how far timing is missed: the ingress
+measured 20%, and the bank 19.6% and then, on a later RTL revision with
+longer paths, 24.6%. The outlines below are drawn from the measured cell
+area after global placement.
+
+1.2 Grid of the outlines
+------------------------
+
+Partition heights and the top's channels and margins are multiples of
+2.16 um, the least common multiple of the row height (0.27 um) and the
+M4 track pitch (0.048 um). Every partition origin at the top then lies on
+both grids, so the partitions' M4 pins sit on the top's M4 tracks and the
+stack of stripes is exact. Widths are multiples of the site width
+(0.054 um). Each partition has a core margin of 1.08 um on every side.
+
+1.3 Memory keep-out
+-------------------
+
+The area taken from the rows by the memories is given below, as measured
+in the first placements. Each memory is 8.36 x 33.6 um with a halo of
+1.08 um. Halos of two memories placed back to back overlap, and a pin gap
+(section 2.2) keeps its rows.
+
+============ ======== ==================================== ===============
+Level        Memories Arrangement                          Rows removed
+============ ======== ==================================== ===============
+rxcm_bank    15       one row on the south edge            4,975 um2
+rxcm_ingress 4        one column on the west edge          1,344 um2
+============ ======== ==================================== ===============
+
+1.4 Measured areas and outlines
+-------------------------------
+
+The areas measured after global placement of the base RTL with
+``HDR_ENTRIES`` = 96, and the outlines drawn from them, are listed below.
+
+============ ====== ============ ============ ============= ================= =================
+Level        Cells  Synthesis    Placed       Rows at 50%   Core (w x h)      Die (w x h)
+============ ====== ============ ============ ============= ================= =================
+rxcm_bank    68,215 8,389.4 um2  10,450.8 um2 20,902 um2    386.532 x 66.96   388.692 x 69.12
+rxcm_ingress 11,198 1,630.7 um2   1,952.4 um2  3,905 um2    18.468 x 285.12   20.628 x 287.28
+============ ====== ============ ============ ============= ================= =================
+
+The bank is 3.2 times the plan's 21,000 cells and the ingress 0.6 times
+its 18,000, so the outlines follow the measured figures, not the plan's.
+The ingress height is not free: it equals the height of the four bank
+stripes and the south channel (section 1.5), and only its width follows
+from its area. The bank height is the one multiple of 2.16 um for which
+the die is 3:2 with channels of at most 12 um: one step lower, the banks
+are too wide for the die, and one step higher, the channels would need
+about 40 um.
+
+The final revision adds about 2,200 cells to each bank's picker. At the
+bank's measured 0.153 um2 a cell after global placement, that is about
+340 um2, which takes the bank from 50% to about 51.6% in the frozen
+outline. The east end of the bank, where ``bank_pick`` is placed, holds
+it without a change of outline.
+
+1.5 Die and channels
+--------------------
+
+The die is built from the partition abstracts as follows:
+
+* the ingress is a full-height column on the west edge;
+* the four banks are horizontal stripes stacked north to south
+  (``u_bank0`` on top), all in R0, so one abstract serves every copy;
+* the west channel lies between the ingress and the banks, the east
+  channel between the banks and the east edge, and the south channel
+  under the banks and both channels.
+
+The channels take what the 3:2 die leaves beside the partitions, split
+evenly between west and east. Their sizes are listed below.
+
+============== ========= =====================================================
+Item           Size      Content
+============== ========= =====================================================
+West channel   11.88 um  ``top_fanout`` and the returns to ``ing_credit``
+East channel   11.88 um  ``top_merge``, final merge at mid-height beside
+                         ``app_``
+South channel  10.80 um  ``top_regs`` and its links to the ingress and banks
+Core margin    2.16 um   Pins and end cells
+Die            437.40 x  Width 20.628 + 11.88 + 388.692 + 11.88 + 2 x 2.16,
+               291.60 um height 4 x 69.12 + 10.80 + 2 x 2.16
+============== ========= =====================================================
+
+The top's own 9,952 cells (1,395 um2 at synthesis) fill about a fifth of
+its channel rows. No fence holds a unit to its channel: placed by
+connectivity, ``top_regs`` settles mostly in the south channel,
+``top_merge`` in the east and ``top_fanout`` in the west (the top's run
+record gives the shares).
+
+2. Memories
+===========
+
+2.1 Abstract
+------------
+
+Every memory is ``fakeregfile_128x64``. The facts of its abstract that
+set the floorplan are listed below.
+
+==================== ========================================================
+Item                 Value
+==================== ========================================================
+Size                 8.36 x 33.6 um
+Signal pins          210 on the west side in R0, on M4, at a pitch of
+                     0.144 um, from y = 0.05 to 31.85 um
+Inputs               146 (two addresses of 7 bits, data and mask of 64 bits,
+                     two enables) and two clocks
+Supply               VDD and VSS rails on M4 across the whole width
+Obstructions         M1 to M3 over the whole memory, M4 inside the pin edge
+==================== ========================================================
+
+2.2 Pin gap
+-----------
+
+Memories are placed in mirrored pairs, MY then R0, so that both pin sides
+face one shared gap. The gap holds the hold buffers, the read-data
+registers and the escape of 420 pins. About five hold buffers are allowed
+for each of the 292 inputs (BUFx2, 0.0729 um2) and one register for each
+of the 128 read-data bits (SDFHx1, 0.3645 um2), 153 um2 in all. Over the
+33.6 um of the pin sides at a local density of 60%, that needs 7.6 um,
+rounded to 8.64 um (160 sites). With a halo of 1.08 um on both memories
+the gap is 10.80 um. Its 240 M3 and 180 M5 tracks give each of the 420
+pins a vertical escape of its own, since every M4 pin track must turn
+within the gap.
+
+2.3 Bank row
+------------
+
+The bank's 15 memories stand upright in one row on the south edge, in
+data-flow order from west to east: the four enqueue-state memories of
+``bank_admit``, the four payload memories and three header memories of
+``bank_store``, and the four dequeue-state memories of ``bank_deliver``.
+The pairs are (enqueue, enqueue) twice, (payload, payload) twice,
+(header, header), (header, dequeue) and (dequeue, dequeue), and the last
+dequeue memory stands alone in MY, its pins facing the east end. Backs of
+neighbouring pairs are placed within one site of each other.
+
+The row starts 43.20 um from the west edge of the core, so
+``bank_admit``, the input registers and ``bank_profiles`` have the west
+end, and it ends 142 um from the east edge, where ``bank_pick``,
+``bank_lists`` and ``bank_deliver`` are placed with the final revision's
+cells. The strip above the row, 32.3 um high, spans the whole bank.
+
+2.4 Ingress column
+------------------
+
+The ingress core is 18.468 um wide, narrower than a pair (27.52 um), so
+its four tag memories stand in one column on the west edge of its south
+half, all in MY with their pins facing east. The strip east of the
+column, 9.03 um wide after the halo, is their pin gap. The stack starts
+at the south edge next to ``rsv_`` and leaves 2.16 um between memories.
+
+3. Pins
+=======
+
+Pins are placed by interface edge. Partitions use M4 and M6 on the west
+and east edges and M5 on the south edge, with two tracks between pins.
+The edges of each level are listed below.
+
+============ ======== ======================================================
+Level        Edge     Ports
+============ ======== ======================================================
+rxcm_bank    West     ``in_``, returns (``arrival_``, ``delivery_``,
+                      ``cpl_free_``), configuration and status, clock,
+                      reset and scan
+rxcm_bank    East     ``pause_``, ``out_``
+rxcm_ingress West     ``ll_``, ``cr_``
+rxcm_ingress South    ``rsv_``
+rxcm_ingress East     ``tlp_``, bank returns, configuration and status,
+                      clock, reset and scan
+rxcm_top     West     ``ll_``, ``cr_``
+rxcm_top     East     ``app_``
+rxcm_top     South    ``rsv_`` below the ingress; ``reg_``, clocks, resets
+                      and scan below the south channel
+============ ======== ======================================================
+
+4. Routing layers
+=================
+
+Partitions route M2 to M6 and have their supply pins on M6. The top routes
+M2 to M7 and has its supply pins on M7. ASAP7's M7 runs north to south,
+so top wires cross a partition only in that direction, and west-to-east
+travel happens inside the partitions or in the south channel.
+
+A third of the M7 tracks over the whole die is kept for the chip's
+PHY-to-core routes. The die width is split into 20 equal periods of
+21.87 um, and the middle third of each (7.29 um) is an M7 routing
+blockage of the top, so the bands cover exactly a third of the width,
+evenly spread. The top's M7 supply straps, one pair in each free gap,
+never enter a band.
+
+5. Power grid
+=============
+
+The partitions use M1 and M2 followpins and straps on M5 (0.12 um) and M6
+(0.288 um) at a pitch of 5.4 um, with their supply pins on M6. The memory
+rails on M4 meet the M5 straps above them. The top adds M7 straps
+(0.544 um, one VDD and VSS pair in each free gap, at a pitch of 21.87 um)
+that join the partitions' M6 pins and the channel grid. The static drop
+of 3% a rail is shared as 2% in each partition and 1% at the top.
+
+6. Clocks
+=========
+
+6.1 Clock plan
+--------------
+
+The clocks of the design are listed below.
+
+========== ========== ========== ==================================================
+Clock      Functional Shift      Reaches
+========== ========== ========== ==================================================
+core_clk   888.8 ps   10 ns      Every partition and the channel registers
+reg_clk    10 ns      10 ns      ``top_regs`` in the south channel only
+========== ========== ========== ==================================================
+
+``core_clk`` enters on the south edge below the south channel. Each
+partition builds its own tree from its clock pin, which is on the west
+edge of a bank and the east edge of the ingress, both facing the west
+channel. The top's tree drives those pins and the channel registers, and
+is balanced to the partitions' measured insertion delay, so that skew at
+the boundary registers stays inside the hold margin. Memory clock pins are
+taken off the clock net before the tree is built and joined to the
+register tree after it, since the tree builder would otherwise give them
+a tree of their own. Clock wires are estimated on M5.
+
+``reg_clk`` is asynchronous to ``core_clk``. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` to one core period, with hold
+removed between the two clocks only. The register port's address, data
+and direction are held while the synchronized request is seen, which is
+what makes that bound sufficient.
+
+6.2 Modes
+---------
+
+Each level has a functional and a shift constraint file. In functional
+mode ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and in
+shift mode at 1, with every clock at 10 ns and a budget of 4 ns on every
+port. The scan flops are swapped in before global placement and stitched
+by location in a later pass. Until then each scan input takes its own
+flop's output, and the partitions' RTL passes ``scan_in`` straight to
+``scan_out``.
+
+7. Port budgets
+===============
+
+7.1 Chip ports
+--------------
+
+The top's port budgets are the specification's, counted from the mean
+arrival of the port's clock at the registers, with a BUFx4 driver and a
+10 fF load.
+
+========== ========= ===================================================
+Ports      Clock     External delay, max (min 0)
+========== ========= ===================================================
+``ll_``    core_clk  355 ps input
+``cr_``    core_clk  355 ps output
+``app_``   core_clk  445 ps input and output
+``rsv_``   core_clk  400 ps input and output
+``reg_``   reg_clk   4 ns input and output
+all        both      4 ns in shift mode
+========== ========= ===================================================
+
+7.2 Boundary paths
+------------------
+
+Every partition port is registered inside the partition, and the top
+registers each partition output once in its channel. A boundary path is
+therefore one of two register-to-register segments: from a partition
+register through its port to a channel register, or from a channel
+register through a partition port to a partition register. Each segment
+has the period less the setup uncertainty, 888.8 - 25 = 863.8 ps, shared
+between the partition and the top.
+
+The share of each side is sized at about twice its estimate at SS with the
+5% derate, because the clock tree adds skew and routing adds delay after
+placement:
+
+* partition side: a port register placed at its pin, with clock to QN of
+  75 ps and one buffer of 40 ps to the pin, or one buffer and 25 ps of
+  setup from the pin, about 120 ps with derate;
+* top side: a channel register's 75 ps, up to 150 um of buffered wire to
+  the farthest bank of a fan-out to four, about 150 ps, and 25 ps of
+  setup, about 230 ps with derate.
+
+The top is given 450 ps and the partition the remaining 413.8 ps. The
+partitions' ports on the chip edge get the chip's budget and a further
+20 ps for the top's wire from the die edge to the partition pin, which
+is under 5 um because the ingress abuts the west and south edges.
+
+7.3 Partition budgets
+---------------------
+
+The external delays in the partitions' functional constraints are listed
+below, counted from the mean arrival of ``core_clk`` at the partition's
+registers. Minimum delays are 0, so every input keeps its hold check.
+
+============ ============================================ ========= =========
+Level        Ports                                        Input     Output
+============ ============================================ ========= =========
+rxcm_bank    ``in_``, ``cfg_``, ``profile_``, ``pause_``, 450 ps    450 ps
+             ``out_ready``, ``core_rst_n``; returns,
+             status, ``profile_done``, ``out_``
+rxcm_ingress ``ll_`` / ``cr_``                            375 ps    375 ps
+rxcm_ingress ``rsv_``                                     420 ps    420 ps
+rxcm_ingress ``tlp_``, bank returns, configuration,       450 ps    450 ps
+             status, ``core_rst_n``
+both         ``scan_in``, ``scan_out``                    300 ps    300 ps
+============ ============================================ ========= =========
+
+Scan ports carry no data in functional mode. They are timed so that no
+endpoint is unconstrained, at 300 ps each way so that the unstitched
+feedthrough from ``scan_in`` to ``scan_out`` (600 ps) closes. In shift
+mode every partition port has 4 ns.

@@ -1,0 +1,207 @@
+# ---------------------------------------------------------------------
+# flow.mk
+# Physical flow targets by level
+# ---------------------------------------------------------------------
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+FLOW_CORES   ?= 8
+OPENROAD     ?= openroad
+
+# =====================================================================
+# Sources by level
+# =====================================================================
+
+RTL_DIR      := $(PROJECT_ROOT)/rtl
+RTL_COMMON   := $(RTL_DIR)/rxcm_pkg.sv $(RTL_DIR)/rxcm_ram_128x64.sv \
+                $(RTL_DIR)/rxcm_clock_gate.sv $(RTL_DIR)/rxcm_sync.sv
+RTL_BANK     := $(RTL_DIR)/rxcm_bank.sv $(sort $(wildcard $(RTL_DIR)/bank_*.sv))
+RTL_INGRESS  := $(RTL_DIR)/rxcm_ingress.sv $(sort $(wildcard $(RTL_DIR)/ing_*.sv))
+RTL_TOP      := $(RTL_DIR)/rxcm_top.sv $(sort $(wildcard $(RTL_DIR)/top_*.sv))
+
+# A level's RTL may be swapped for a development copy under build/.
+RXCM_RTL_rxcm_bank    ?= $(RTL_COMMON) $(RTL_BANK)
+RXCM_RTL_rxcm_ingress ?= $(RTL_COMMON) $(RTL_INGRESS)
+RXCM_RTL_rxcm_top     ?= $(RTL_COMMON) $(RTL_TOP) $(RTL_BANK) $(RTL_INGRESS)
+
+PARTITIONS    := rxcm_bank rxcm_ingress
+short_bank    := rxcm_bank
+short_ingress := rxcm_ingress
+short_top     := rxcm_top
+
+# The platform sets its own list, so this one goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# =====================================================================
+# Content keys
+# =====================================================================
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Its key file holds the sha256 of its inputs, the key of the stage before
+# among them, and is written only after the stage succeeds. Every stage
+# recipe runs, and skips itself when the key matches.
+FORCE:
+.PHONY: FORCE
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+# with_key: key file, inputs, command
+define with_key
+	@key=$$({ printf '%s\n' $(2); cat $(2); } | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$key" = "$$(cat $(1) 2>/dev/null)" ]; then \
+	  echo "$(notdir $@) of $* is current"; \
+	else \
+	  rm -f $(1) && $(3) && echo $$key > $(1); \
+	fi
+endef
+
+STAGE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) \
+            LEVEL=$* FLOW_CORES=$(FLOW_CORES)
+
+# stage: script, input database, output database, extra environment, log suffix
+stage = { echo "$* $(1): $(FLOW_BUILD)/$*/$(1).log"; \
+          cd $(FLOW_BUILD)/$* && $(STAGE_ENV) INPUT_DB=$(2) OUTPUT_DB=$(3) $(4) \
+          $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) \
+          $(PROJECT_ROOT)/flow/scripts/$(1).tcl > $(1)$(5).log 2>&1 \
+          || { tail -20 $(FLOW_BUILD)/$*/$(1)$(5).log; false; }; }
+
+SCRIPTS      := $(PROJECT_ROOT)/flow/scripts
+LEVEL_INPUTS  = $(SCRIPTS)/open.tcl $(SCRIPTS)/pins.tcl $(PROJECT_ROOT)/flow/$*/settings.tcl
+TIMED_INPUTS  = $(LEVEL_INPUTS) $(PROJECT_ROOT)/flow/sdc/$*.func.sdc
+
+# =====================================================================
+# Synthesis
+# =====================================================================
+
+SYNTH_INPUTS = $(RXCM_RTL_$*) $(PROJECT_ROOT)/flow/$*/config.mk \
+               $(PROJECT_ROOT)/flow/synth.mk $(PROJECT_ROOT)/flow/sdc/$*.func.sdc
+ORFS_RESULTS = $(FLOW_BUILD)/$*/orfs/results/asap7/$*/base
+
+orfs_synth = { mkdir -p $(FLOW_BUILD)/$* && rm -rf $(FLOW_BUILD)/$*/orfs && \
+  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$*/config.mk \
+    WORK_HOME=$(FLOW_BUILD)/$*/orfs PROJECT_ROOT=$(PROJECT_ROOT) FLOW_BUILD=$(FLOW_BUILD) \
+    RXCM_RTL_FILES="$(RXCM_RTL_$*)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+    NUM_CORES=$(FLOW_CORES) synth > $(FLOW_BUILD)/$*/1_synth.log 2>&1 \
+  || { tail -30 $(FLOW_BUILD)/$*/1_synth.log; false; }; } && \
+  cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/$*/1_synth.v && \
+  cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/$*/1_synth.odb && \
+  mkdir -p $(PROJECT_ROOT)/build/$* && cp $(ORFS_RESULTS)/1_2_yosys.v $(PROJECT_ROOT)/build/$*/synth.v && \
+  python3 $(PROJECT_ROOT)/scripts/count_cells.py --netlist $(FLOW_BUILD)/$*/1_synth.v \
+    --top $* --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(FLOW_BUILD)/$*/cells.txt
+
+$(FLOW_BUILD)/%/1_synth.odb: $$(SYNTH_INPUTS) $$(SYNTH_PREREQUISITES_$$*) FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/1_synth.key,$(SYNTH_INPUTS) $(SYNTH_KEYS_$*),$(orfs_synth))
+
+# =====================================================================
+# Floorplan, power grid, scan flops, placement
+# =====================================================================
+
+FLOORPLAN_SCRIPT_rxcm_bank    = floorplan
+FLOORPLAN_SCRIPT_rxcm_ingress = floorplan
+FLOORPLAN_SCRIPT_rxcm_top     = floorplan_top
+
+$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/2_floorplan.key,$(FLOW_BUILD)/$*/1_synth.key \
+	  $(SCRIPTS)/$(FLOORPLAN_SCRIPT_$*).tcl $(LEVEL_INPUTS),$(call stage,$(FLOORPLAN_SCRIPT_$*),1_synth.odb,2_floorplan.odb))
+
+$(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_BUILD)/%/2_floorplan.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/3_pdn.key,$(FLOW_BUILD)/$*/2_floorplan.key \
+	  $(SCRIPTS)/pdn.tcl $(LEVEL_INPUTS),$(call stage,pdn,2_floorplan.odb,3_pdn.odb))
+
+$(FLOW_BUILD)/%/4_scan.odb: $(FLOW_BUILD)/%/3_pdn.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/4_scan.key,$(FLOW_BUILD)/$*/3_pdn.key \
+	  $(SCRIPTS)/scan_replace.tcl $(LEVEL_INPUTS),$(call stage,scan_replace,3_pdn.odb,4_scan.odb))
+
+$(FLOW_BUILD)/%/5_global_place.odb: $(FLOW_BUILD)/%/4_scan.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/5_global_place.key,$(FLOW_BUILD)/$*/4_scan.key \
+	  $(SCRIPTS)/global_place.tcl $(TIMED_INPUTS),$(call stage,global_place,4_scan.odb,5_global_place.odb))
+
+$(FLOW_BUILD)/%/6_detail_place.odb: $(FLOW_BUILD)/%/5_global_place.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/6_detail_place.key,$(FLOW_BUILD)/$*/5_global_place.key \
+	  $(SCRIPTS)/place.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,place,5_global_place.odb,6_detail_place.odb))
+
+# =====================================================================
+# Partition views for the top
+# =====================================================================
+
+# One session a corner: with both loaded, the fast model would take the
+# slow clock-to-output.
+$(FLOW_BUILD)/%/views.key: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
+	$(call with_key,$@,$(FLOW_BUILD)/$*/6_detail_place.key $(SCRIPTS)/views.tcl $(TIMED_INPUTS), \
+	  mkdir -p $(FLOW_BUILD)/$*/views && \
+	  $(call stage,views,6_detail_place.odb,views,CORNER=slow,_slow) && \
+	  $(call stage,views,6_detail_place.odb,views,CORNER=fast,_fast))
+
+# The top's synthesis reads the partitions as blocks.
+SYNTH_PREREQUISITES_rxcm_top = $(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/views.key)
+SYNTH_KEYS_rxcm_top          = $(SYNTH_PREREQUISITES_rxcm_top)
+
+# =====================================================================
+# Targets by level
+# =====================================================================
+
+define level_targets
+synth-$(1):        $(FLOW_BUILD)/$(short_$(1))/1_synth.odb
+floorplan-$(1):    $(FLOW_BUILD)/$(short_$(1))/2_floorplan.odb
+pdn-$(1):          $(FLOW_BUILD)/$(short_$(1))/3_pdn.odb
+scan-$(1):         $(FLOW_BUILD)/$(short_$(1))/4_scan.odb
+global-place-$(1): $(FLOW_BUILD)/$(short_$(1))/5_global_place.odb
+place-$(1):        $(FLOW_BUILD)/$(short_$(1))/6_detail_place.odb
+check-floorplan-$(1): $(FLOW_BUILD)/$(short_$(1))/6_detail_place.odb
+	CHECK_DB=$(FLOW_BUILD)/$(short_$(1))/6_detail_place.odb \
+	CHECK_SETTINGS=$(PROJECT_ROOT)/flow/$(short_$(1))/settings.tcl \
+	  $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
+endef
+$(foreach level,bank ingress top,$(eval $(call level_targets,$(level))))
+
+# Picture of each placed level for the run records: memories and
+# partitions blue, flops red, other cells grey, kept M7 bands green.
+image-%: $(FLOW_BUILD)/$$(short_$$*)/6_detail_place.odb
+	cd $(FLOW_BUILD)/$(short_$*) && INPUT_DB=6_detail_place.odb OUTPUT_BOXES=picture.boxes \
+	  $(OPENROAD) -exit -no_init $(SCRIPTS)/picture.tcl > picture.log 2>&1
+	python3 $(SCRIPTS)/picture.py $(FLOW_BUILD)/$(short_$*)/picture.boxes \
+	  $(PROJECT_ROOT)/runs/$(short_$*)_placed.png
+
+# Trial global route of a placed level: overflow and the congestion map.
+congestion-%: $(FLOW_BUILD)/$$(short_$$*)/6_detail_place.odb
+	cd $(FLOW_BUILD)/$(short_$*) && $(STAGE_ENV) LEVEL=$(short_$*) INPUT_DB=6_detail_place.odb \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) $(SCRIPTS)/congestion.tcl > congestion.log 2>&1
+	grep -E "GRT-0096|GRT-0097|GRT-0103|Total" $(FLOW_BUILD)/$(short_$*)/congestion.log | tail -12
+
+views-bank:    $(FLOW_BUILD)/rxcm_bank/views.key
+views-ingress: $(FLOW_BUILD)/rxcm_ingress/views.key
+.PHONY: views-bank views-ingress
+
+# =====================================================================
+# CI
+# =====================================================================
+
+CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# Flow through global placement of the bank, failing on an unconstrained
+# endpoint, an unmatched constraint, an illegal memory or an open supply,
+# then the floorplan check on it, which must also refuse wrong settings.
+ci-place-bank: $(FLOW_BUILD)/rxcm_bank/5_global_place.odb
+	python3 $(PROJECT_ROOT)/scripts/check_ci_reports.py $(FLOW_BUILD)/rxcm_bank
+	CHECK_DB=$< CHECK_SETTINGS=$(PROJECT_ROOT)/flow/rxcm_bank/settings.tcl $(CHECK_FLOORPLAN)
+	$(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk check-floorplan-fails
+
+# The wrong settings must fail for their own faults, not for a crash.
+WRONG_SETTINGS_FAULTS = "FAIL settings: target utilization" "FAIL settings: routing to M7" \
+                        "FAIL settings: supply pins on M7" "FAIL settings: memory halo" "FAIL pins:" "has a pin gap"
+
+check-floorplan-fails: $(FLOW_BUILD)/rxcm_bank/5_global_place.odb
+	@CHECK_DB=$< CHECK_SETTINGS=$(PROJECT_ROOT)/tests/cases/bank_wrong_settings.tcl \
+	  $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/rxcm_bank/check_wrong_settings.log 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/rxcm_bank/check_wrong_settings.log | grep -E "^(FAIL|pass|note|check)"; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the floorplan check passed a wrong settings file"; exit 1; fi; \
+	for fault in $(WRONG_SETTINGS_FAULTS); do \
+	  grep -q "$$fault" $(FLOW_BUILD)/rxcm_bank/check_wrong_settings.log \
+	    || { echo "FAIL: the check did not report: $$fault"; exit 1; }; \
+	done; echo "PASS: the floorplan check refused a wrong settings file"
+
+.PHONY: ci-place-bank check-floorplan-fails

@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------------
+# settings.tcl
+# Floorplan and placement settings of the bank partition
+# ---------------------------------------------------------------------
+
+# =====================================================================
+# Outline
+# =====================================================================
+
+set core_width          370.332
+set core_height         62.64
+set core_margin         1.08
+set target_utilization  0.50
+
+# =====================================================================
+# Memories
+# =====================================================================
+
+# Roles in data-flow order, west to east: instance pattern and count.
+set macro_master        fakeregfile_128x64
+set macro_roles {
+    enqueue  *u_admit*          4
+    payload  *u_payload*        4
+    header   *u_header*         3
+    dequeue  *u_deliver*        4
+}
+set macro_layout        row
+set macro_origin        {43.20 0.0}
+set macro_pin_gap       10.80
+set macro_back_gap      0.00
+set macro_stack_gap     0.00
+set macro_halo          1.08
+
+# =====================================================================
+# Pins
+# =====================================================================
+
+# Edge of each port group; the first match wins.
+set pin_edges {
+    right {pause_* out_*}
+    left  {core_clk core_rst_n scan_* test_mode in_* arrival_* delivery_*
+           cpl_free_* cfg_* profile_* init_done empty min_sum*}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5}
+
+# =====================================================================
+# Placement
+# =====================================================================
+
+set place_density       0.60
+set setup_margin        0
+# Paths hundreds of ps long wait for an RTL change: only the worst tenth of
+# the failing endpoints is repaired, to keep the run short.
+set repair_tns_percent  10
+set max_utilization     70
+
+# =====================================================================
+# Routing and supply
+# =====================================================================
+
+set route_layers        {M2 M6}
+set supply_pin_layer    M6
+set partition_models    {}

@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------------
+# settings.tcl
+# Floorplan and placement settings of the ingress partition
+# ---------------------------------------------------------------------
+
+# =====================================================================
+# Outline
+# =====================================================================
+
+# Full height of the top's core: four bank stripes and the south channel.
+set core_width          19.602
+set core_height         267.84
+set core_margin         1.08
+set target_utilization  0.50
+
+# =====================================================================
+# Memories
+# =====================================================================
+
+# One upright column on the west edge, south half, pins facing east.
+set macro_master        fakeregfile_128x64
+set macro_roles {
+    tags     *u_tag*            4
+}
+set macro_layout        stack
+set macro_origin        {0.0 0.0}
+set macro_pin_gap       0.00
+set macro_back_gap      0.00
+set macro_stack_gap     2.16
+set macro_halo          1.08
+
+# =====================================================================
+# Pins
+# =====================================================================
+
+# Edge of each port group; the first match wins.
+set pin_edges {
+    left   {ll_* cr_*}
+    bottom {rsv_*}
+    right  {tlp_* bank_* banks_ready fc_enable window_* cpl_space_* init_done tags_idle
+            error_* core_clk core_rst_n scan_* test_mode}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5}
+
+# =====================================================================
+# Placement
+# =====================================================================
+
+set place_density       0.60
+set setup_margin        0
+set repair_tns_percent  100
+set max_utilization     70
+
+# =====================================================================
+# Routing and supply
+# =====================================================================
+
+set route_layers        {M2 M6}
+set supply_pin_layer    M6
+set partition_models    {}

@@ -1,0 +1,13 @@
+# ---------------------------------------------------------------------
+# congestion.tcl
+# Trial global route of a placed level for its congestion
+# ---------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
+file mkdir reports
+
+# Placement-stage estimate: no clock tree yet, the platform's layer
+# adjustment of 0.25, and no database is kept.
+set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
+set_global_routing_layer_adjustment [join $route_layers -] 0.25
+global_route -allow_congestion -congestion_report_file reports/congestion.rpt -verbose

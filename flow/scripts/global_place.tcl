@@ -1,0 +1,118 @@
+# ---------------------------------------------------------------------
+# global_place.tcl
+# Global placement, pin placement and electrical repair
+# ---------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
+set block [ord::get_db_block]
+file mkdir reports
+
+set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
+
+# Both modes are repaired in one pass: the enable and the test mode are
+# left free, so that repair buffers the scan enable and sees shift paths.
+# The sign-off modes hold them by case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# =====================================================================
+# Placement
+# =====================================================================
+
+# A first pass without pins gives the pin placer cell positions. The top
+# keeps the pins of its floorplan, placed against the partitions' pins.
+if {$level ne "rxcm_top"} {
+    global_placement -skip_io -density $place_density
+    source $::env(PROJECT_ROOT)/flow/scripts/pins.tcl
+}
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# =====================================================================
+# Electrical repair
+# =====================================================================
+
+# Partition ports get a buffer each. The top's chip ports mostly join a
+# partition pin at the die edge, where the top has no rows.
+estimate_parasitics -placement
+if {$level ne "rxcm_top"} {
+    buffer_ports -inputs -outputs
+}
+repair_design
+
+# =====================================================================
+# Utilization
+# =====================================================================
+
+# Standard cells with scan flops, clock gates and taps, over the row area,
+# which is the core less the memories and their halos.
+set cell_area 0.0
+set row_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    if {[string match DECAP* [$master getName]]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set report [open reports/utilization.rpt w]
+puts $report [format "cell_area_um2 %.1f" [expr {$cell_area / $dbu / $dbu}]]
+puts $report [format "row_area_um2 %.1f" [expr {$row_area / $dbu / $dbu}]]
+puts $report [format "utilization %.4f" [expr {$cell_area / $row_area}]]
+close $report
+puts [format "utilization: %.1f%% of the row area" [expr {100.0 * $cell_area / $row_area}]]
+
+# =====================================================================
+# Constraint, memory and supply reports
+# =====================================================================
+
+# Reports are read in functional mode, as signed off.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+check_setup -verbose > reports/check_setup.rpt
+
+# Memories: inside the core, fixed, and clear of each other.
+set report [open reports/macros.rpt w]
+set core [$block getCoreArea]
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend memories $inst }
+}
+foreach inst $memories {
+    set box [$inst getBBox]
+    set state ok
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        set state outside
+    } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        set state unfixed
+    }
+    foreach other $memories {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] &&
+            [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+            set state "overlaps [$other getName]"
+        }
+    }
+    puts $report [format "macro %s %s %.3f %.3f %s" [$inst getName] [$inst getOrient] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $state]
+}
+puts $report "macros [llength $memories]"
+close $report
+
+# Cells are not on their rows yet, so the grid is checked with its fixed
+# instances only: straps, pins and the memories.
+set report [open reports/grid.rpt w]
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning -error_file reports/grid_$net.rpt} message]} {
+        puts $report "$net failed: $message"
+    } else {
+        puts $report "$net connected"
+    }
+}
+close $report
+
+write_db $::env(OUTPUT_DB)

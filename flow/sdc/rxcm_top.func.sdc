@@ -1,0 +1,115 @@
+# ---------------------------------------------------------------------
+# rxcm_top.func.sdc
+# Top-level constraints, functional mode
+# ---------------------------------------------------------------------
+
+# Times in ps, capacitance in fF.
+
+# =====================================================================
+# Clocks
+# =====================================================================
+
+create_clock -name core_clk -period 888.8 [get_ports core_clk]
+create_clock -name reg_clk  -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 25 [get_clocks {core_clk reg_clk}]
+set_clock_uncertainty -hold  10 [get_clocks {core_clk reg_clk}]
+
+# =====================================================================
+# Mode
+# =====================================================================
+
+# Functional mode holds scan shift off.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode uses the reset synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+# =====================================================================
+# Derates
+# =====================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# =====================================================================
+# Port drive and load
+# =====================================================================
+
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# =====================================================================
+# Crossings between reg_clk and core_clk
+# =====================================================================
+
+# The clocks are asynchronous. Address, data and direction are held while
+# the synchronized request is seen, and read data while the synchronized
+# acknowledge is seen, so each crossing is bounded to one core period.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# Hold has no meaning between asynchronous clocks; the bounds above stay.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# =====================================================================
+# Asynchronous resets
+# =====================================================================
+
+# Each reset is asserted asynchronously and released through a two-flop
+# synchronizer, so its input is bounded to one period of its clock.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
+# The synchronizers take the reset at any time; only the bounds above apply.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# =====================================================================
+# Port budgets, from the mean clock arrival
+# =====================================================================
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set reg  [at_mean_arrival reg_clk]
+
+# link layer in and credit return (west)
+set_input_delay  {*}$core -max 355 [get_ports ll_*]
+set_input_delay  {*}$core -min 0   [get_ports ll_*]
+set_output_delay {*}$core -max 355 [get_ports cr_*]
+set_output_delay {*}$core -min 0   [get_ports cr_*]
+
+# application output and pause (east)
+set application_inputs [get_ports {app_ready app_pause_*}]
+set application_outputs [get_ports {app_valid app_sop app_eop app_data* app_dwen* app_func*}]
+set_input_delay  {*}$core -max 445 $application_inputs
+set_input_delay  {*}$core -min 0   $application_inputs
+set_output_delay {*}$core -max 445 $application_outputs
+set_output_delay {*}$core -min 0   $application_outputs
+
+# completion reservation (south)
+set reserve_inputs [get_ports {rsv_valid rsv_release rsv_tag* rsv_func* rsv_len*}]
+set reserve_outputs [get_ports {rsv_ready rsv_resp_*}]
+set_input_delay  {*}$core -max 400 $reserve_inputs
+set_input_delay  {*}$core -min 0   $reserve_inputs
+set_output_delay {*}$core -max 400 $reserve_outputs
+set_output_delay {*}$core -min 0   $reserve_outputs
+
+# resets (south): clocked here so that their paths are timed, while the
+# bounds of the asynchronous resets above set the requirement
+set_input_delay  {*}$core -max 0    [get_ports core_rst_n]
+set_input_delay  {*}$core -min 0    [get_ports core_rst_n]
+set_input_delay  {*}$reg  -max 4000 [get_ports reg_rst_n]
+set_input_delay  {*}$reg  -min 0    [get_ports reg_rst_n]
+
+# register port (south)
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata* reg_error}]
+set_input_delay  {*}$reg -max 4000 $register_inputs
+set_input_delay  {*}$reg -min 0    $register_inputs
+set_output_delay {*}$reg -max 4000 $register_outputs
+set_output_delay {*}$reg -min 0    $register_outputs
+
+# scan chain ends (south), timed as the reservation port in this mode
+set_input_delay  {*}$core -max 400 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0   [get_ports scan_in*]
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -min 0   [get_ports scan_out*]

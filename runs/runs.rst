@@ -1,0 +1,26 @@
+.. ---------------------------------------------------------------------
+.. runs.rst
+.. Table of implementation runs
+.. ---------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run that decided something is listed below, with its record.
+Timing is at SS with 5% OCV (10% on the memories) and 25 ps of setup
+uncertainty, on placement parasitics with ideal clocks, so hold is not
+judged before the clock tree. Overflow and DRC need a global and a
+detailed route, which these runs do not reach. Top figures rest on
+placement-stage partition models and are estimates.
+
+============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
+Level        Run   Stage reached    WNS ps     TNS ps     Hold   Overflow  DRC   Util     Record
+============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
+all          1     synthesis        n/a        n/a        n/a    n/a       n/a   n/a      synthesis_first.rst
+rxcm_ingress 1     detailed place   -52.7      -210.9     n/a    n/a       n/a   49.9%    ingress_place.rst
+rxcm_ingress 2     detailed place   0 (+49.7)  0          n/a    n/a       n/a   50.6%    ingress_place.rst
+rxcm_bank    1     global place     -736.6     -1,900,888 n/a    n/a       n/a   49.1%    bank_place.rst
+rxcm_ingress 3     detailed place   0 (+26.0)  0          n/a    n/a       n/a   49.9%    ingress_place.rst
+rxcm_bank    2     global place     n/a        n/a        n/a    n/a       n/a   52.8%    bank_place.rst
+============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
