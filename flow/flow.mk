@@ -79,6 +79,11 @@ SYNTH_INPUTS = $(RXCM_RTL_$*) $(PROJECT_ROOT)/flow/$*/config.mk \
                $(PROJECT_ROOT)/flow/synth.mk $(PROJECT_ROOT)/flow/sdc/$*.func.sdc
 ORFS_RESULTS = $(FLOW_BUILD)/$*/orfs/results/asap7/$*/base
 
+# The sign-off configuration reads build/LEVEL/synth.v. Only a run in the
+# default build folder writes it, so a trial run elsewhere leaves it alone.
+signoff_netlist = $(if $(filter $(PROJECT_ROOT)/build/flow,$(FLOW_BUILD)), \
+  mkdir -p $(PROJECT_ROOT)/build/$* && cp $(ORFS_RESULTS)/1_2_yosys.v $(PROJECT_ROOT)/build/$*/synth.v &&)
+
 orfs_synth = { mkdir -p $(FLOW_BUILD)/$* && rm -rf $(FLOW_BUILD)/$*/orfs && \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$*/config.mk \
@@ -88,7 +93,7 @@ orfs_synth = { mkdir -p $(FLOW_BUILD)/$* && rm -rf $(FLOW_BUILD)/$*/orfs && \
   || { tail -30 $(FLOW_BUILD)/$*/1_synth.log; false; }; } && \
   cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/$*/1_synth.v && \
   cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/$*/1_synth.odb && \
-  mkdir -p $(PROJECT_ROOT)/build/$* && cp $(ORFS_RESULTS)/1_2_yosys.v $(PROJECT_ROOT)/build/$*/synth.v && \
+  $(signoff_netlist) \
   python3 $(PROJECT_ROOT)/scripts/count_cells.py --netlist $(FLOW_BUILD)/$*/1_synth.v \
     --top $* --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(FLOW_BUILD)/$*/cells.txt
 

@@ -76,3 +76,126 @@ placement buffers the long paths above. The run was stopped before setup
 repair and the outline redrawn once from the measured area, which also
 moved the bank to the next step of height (386.532 x 66.96 um), the only
 one that keeps the die at 3:2 with channels of at most 12 um.
+
+Run 3
+=====
+
+The RTL changed again before run 3 (57,083 cells, 7,467.6 um2). The
+outline was drawn at the bank height that keeps the die 3:2, 370.332 x
+62.64 um, with a growth of 22%. Global placement measured 51.8%, within
+the two points allowed, and a growth of 26.5%. It left channels of 4.05
+and 8.86 um beside the banks, too narrow for the fan-out and the merge.
+Setup repair started from a WNS of -493 ps over 4,712 failing endpoints:
+
+::
+
+    [INFO RSZ-0099] Repairing 471 out of 4712 (10.00%) violating endpoints...
+       0* | ... | -493.341 |  -360774.2 | -1169433.0 |   4712 | u_pick/ready\[344\]$_DFFE_PP_/D
+
+The run was stopped there, and the bank moved one step of height up with
+both channels at 12 um (section 1.4 of the floorplan and clocks chapter).
+
+The revisions of the RTL that these runs met are listed below.
+
+============================== ======= ========= ===============
+RTL revision                   Cells   Area um2  Outline run
+============================== ======= ========= ===============
+HDR_ENTRIES 128, first         72,174  8,967.3   none
+HDR_ENTRIES 128, second        72,086  8,983.9   none
+HDR_ENTRIES 128, third         71,212  8,829.9   1
+HDR_ENTRIES 96, first          66,860  8,274.5   none
+HDR_ENTRIES 96, second         68,215  8,389.4   2
+HDR_ENTRIES 96, third          57,083  7,467.6   3, 4
+============================== ======= ========= ===============
+
+Run 4
+=====
+
+Run 4 placed the same netlist as run 3 in the final outline, 372.870 x
+64.80 um. Global placement measured 49.2%, and the check and the CI
+reports pass on it (``make ci-place-bank``). Setup repair of the worst
+tenth of the failing endpoints took WNS from -725.6 to -456.8 ps. The
+worst path of each unit after detailed placement is listed below.
+
+============== ========= ================================================
+Unit           Slack ps  Path
+============== ========= ================================================
+bank_pick      -456.8    ``u_admit/back_func`` to ``u_pick/ready[352]``
+bank_deliver   -449.9    ``out_ready`` (port) to ``u_deliver/row[2]``
+bank_store     -445.8    ``out_ready`` (port) to ``u_store/free_map[41]``
+bank_admit     -415.9    ``u_admit/read_func`` to
+                         ``u_admit/commit_below_ceiling[1]``, 21 levels
+bank_lists     -400.2    ``u_admit/back_func`` to the enable of
+                         ``u_lists/g_entry[53].u_link_gate``
+bank_profiles  -386.0    ``u_profiles/step`` to ``u_profiles/min_sum[9]``
+out_data       -137.4    ``u_deliver/out_data[40]`` register to the port
+============== ========= ================================================
+
+The requirement 9 loops, from ``reports/loops.rpt``, both miss: the
+admission loop (``u_admit/read_func`` through the bypass compare to
+``commit_below_ceiling``) by 415.9 ps, and the delivery loop
+(``u_deliver/check_entry`` to ``u_deliver/take_valid``) by 448.0 ps. The
+enqueue memories' read data also reaches ``commit_below_ceiling`` through
+16 levels:
+
+::
+
+    239.8  239.8 ^ u_admit/g_enqueue[2].u_enqueue/u_macro/rdata_out[8]
+    156.5  688.2 ^ u_admit/place20922/Y (BUFx2_ASAP7_75t_L)   fanout 17
+     ... 8 levels ...
+     35.3 1154.1 ^ u_admit/_4956_/Y (AND4x1_ASAP7_75t_SL)
+           -358.4   slack (VIOLATED)
+
+The output register of ``out_data`` sits next to the payload memories,
+about 170 um west of the east pins, and the way to the pin takes 440 ps
+of buffered M4 and M6. Every one of these paths needs an RTL change: a
+register between the first-entry search and the ready bits, a register
+on ``out_ready`` inside the bank, fewer levels between the enqueue read
+data and the charge compares, and a second output stage near the east
+edge. The header memories' reads miss by up to 87 ps and the payload
+memories' reads meet.
+
+======================= ============ ============ ============ ============
+Figure                  Run 1        Run 2        Run 3        Run 4
+======================= ============ ============ ============ ============
+Cells (synthesis)       71,212       68,215       57,083       57,083
+Outline (core)          392.04 x     382.212 x    370.332 x    372.870 x
+                        67.50        64.80        62.64        64.80
+Utilization (gpl)       49.1%        52.8%        51.8%        49.2%
+WNS before repair       -736.6 ps    not run      -493.3 ps    -725.6 ps
+WNS placed              not run      not run      not run      -456.8 ps
+TNS placed              not run      not run      not run      -1,299,585 ps
+Slew violations         n/a          n/a          n/a          9
+======================= ============ ============ ============ ============
+
+The placed database has no unplaced cell, both supplies connect, and
+check_setup finds nothing. Not checked at this stage: hold, clock skew and
+detailed routing. The RTL changed again while run 4 was placed, so its
+figures are those of the netlist of run 3.
+
+Congestion of run 4
+===================
+
+A trial global route of run 4 (``flow/scripts/congestion.tcl``, five
+rounds of rip-up, no clock tree) leaves overflow:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              519629        344419           66.28%             4 /  0 / 712
+    M3              713769        437024           61.23%             1 /  5 / 1786
+    M4              555359        348232           62.70%             5 /  1 / 718
+    M5              572880        184250           32.16%             1 /  5 / 1265
+    M6              412045        254490           61.76%             3 /  1 / 408
+    Total          2773682       1568415           56.55%            14 / 12 / 4889
+
+Of the 3,391 congested cells of the report, 1,857 lie in the west 40 um of
+the bank, where the 256-bit stream, the 272 configuration bits and the
+returns meet ``bank_admit`` and ``bank_profiles``, and 970 in the pick
+region 280 to 320 um from the west edge. The pin gaps between the memory
+pairs hold only the 523 of the first pair's neighbourhood, so the gap of
+section 2.2 of the floorplan and clocks chapter serves its pins. Most
+overflow is in the strip above the memories (30 to 60 um up). A fifty-round
+route ran past 30 minutes and was stopped. The figures are estimates: the
+clock tree, hold buffers and the RTL's fixes for the long paths will move
+them.

@@ -4,7 +4,7 @@
 .. ---------------------------------------------------------------------
 
 =====================================
-Ingress placement, runs 1 to 4
+Ingress placement, runs 1 to 5
 =====================================
 
 Run 1 placed the ingress (``make place-ingress``, 4 threads) in its
@@ -48,7 +48,7 @@ Utilization (gpl)       49.9%            50.6%
 WNS                     -52.7 ps         0 (worst +49.7)
 TNS                     -210.9 ps        0
 Slew violations         2,334 (SE pins)  0
-Worst internal path     +22.8 ps u_credit +49.7 ps u_tag
+Worst internal path     +22.8 u_credit   +49.7 u_tag
 Memory read, worst      +376.5 ps        +381.3 ps
 ======================= ================ ================
 
@@ -88,26 +88,27 @@ The worst path is again the reset fan-out, now to ``u_credit``:
      45.2  808.9 ^ u_credit/_2860_/Y (OA21x2_ASAP7_75t_R)
             26.0   slack (MET)
 
-Run 4
-=====
+Runs 4 and 5
+============
 
-Run 4 is the same netlist in the outline that follows the banks' final
-height (section 1.4 of the floorplan and clocks chapter), 19.602 x
-267.84 um. Its trial global route (``make congestion-ingress``) finds no
-overflow at 21.8% of the routing resources.
+Runs 4 and 5 are the same netlist in the outlines that followed the
+banks' height (section 1.4 of the floorplan and clocks chapter). Run 5 is
+the final one, 18.954 x 276.48 um. The floorplan check passes on both,
+and the trial global route (``make congestion-ingress``) finds no
+overflow.
 
-======================= ================ ================
-Figure                  Run 3            Run 4
-======================= ================ ================
-Outline (core)          19.008 x 276.48  19.602 x 267.84
-Utilization (gpl)       49.9%            49.9%
-WNS                     0 (worst +26.0)  0 (worst +3.7)
-TNS                     0                0
-Worst path              core_rst_n to    core_rst_n to
-                        u_credit         u_tag
-Memory read, worst      +324.4 ps        +328.3 ps
-Global route overflow   not run          0
-======================= ================ ================
+======================= ================ ================ ================
+Figure                  Run 3            Run 4            Run 5
+======================= ================ ================ ================
+Outline (core)          19.008 x 276.48  19.602 x 267.84  18.954 x 276.48
+Utilization (gpl)       49.9%            49.9%            49.6%
+WNS                     0 (worst +26.0)  0 (worst +3.7)   0 (worst +15.1)
+TNS                     0                0                0
+Worst path              core_rst_n to    core_rst_n to    core_rst_n to
+                        u_credit         u_tag            u_credit
+Memory read, worst      +324.4 ps        +328.3 ps        +325.9 ps
+Global route overflow   not run          0 (21.8%)        0 (22.2%)
+======================= ================ ================ ================
 
 Not checked at this stage: hold, clock skew and detailed routing, since
 no tree or route exists yet.

@@ -10,9 +10,12 @@ Runs
 Every run that decided something is listed below, with its record.
 Timing is at SS with 5% OCV (10% on the memories) and 25 ps of setup
 uncertainty, on placement parasitics with ideal clocks, so hold is not
-judged before the clock tree. Overflow and DRC need a global and a
-detailed route, which these runs do not reach. Top figures rest on
-placement-stage partition models and are estimates.
+judged before the clock tree. Overflow is that of a trial global route of
+the placed database (``make congestion-LEVEL``), and DRC needs a detailed
+route, which these runs do not reach. Top figures rest on
+placement-stage partition models and are estimates. The ingress's runs 4
+and 5 and the bank's runs 2 to 4 follow the RTL revisions that landed
+during the work, as their records say.
 
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
 Level        Run   Stage reached    WNS ps     TNS ps     Hold   Overflow  DRC   Util     Record
@@ -23,4 +26,10 @@ rxcm_ingress 2     detailed place   0 (+49.7)  0          n/a    n/a       n/a  
 rxcm_bank    1     global place     -736.6     -1,900,888 n/a    n/a       n/a   49.1%    bank_place.rst
 rxcm_ingress 3     detailed place   0 (+26.0)  0          n/a    n/a       n/a   49.9%    ingress_place.rst
 rxcm_bank    2     global place     n/a        n/a        n/a    n/a       n/a   52.8%    bank_place.rst
+rxcm_ingress 4     detailed place   0 (+3.7)   0          n/a    0         n/a   49.9%    ingress_place.rst
+rxcm_bank    3     global place     -493.3     -1,169,433 n/a    n/a       n/a   51.8%    bank_place.rst
+rxcm_ingress 5     detailed place   0 (+15.1)  0          n/a    0         n/a   49.6%    ingress_place.rst
+rxcm_bank    4     detailed place   -456.8     -1,299,585 n/a    4,889     n/a   49.2%    bank_place.rst
+rxcm_top     1     global place     n/a        n/a        n/a    n/a       n/a   n/a      top_place.rst
+rxcm_top     2     detailed place   -390.6     -2,229.8   n/a    85,178    n/a   18.0%    top_place.rst
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================

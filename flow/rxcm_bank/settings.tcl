@@ -7,8 +7,8 @@
 # Outline
 # =====================================================================
 
-set core_width          370.332
-set core_height         62.64
+set core_width          372.870
+set core_height         64.80
 set core_margin         1.08
 set target_utilization  0.50
 

@@ -8,8 +8,8 @@
 # =====================================================================
 
 # The die follows from the partition abstracts and these channels.
-set west_channel        4.05
-set east_channel        8.856
+set west_channel        11.988
+set east_channel        11.988
 set south_channel       10.80
 set core_margin         2.16
 set bank_stack          {u_bank0 u_bank1 u_bank2 u_bank3}
@@ -40,6 +40,7 @@ set pin_layers_vertical   {M5}
 # =====================================================================
 
 set place_density       0.55
+set place_routability   0
 set setup_margin        0
 set repair_tns_percent  100
 set max_utilization     80

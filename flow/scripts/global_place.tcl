@@ -25,7 +25,14 @@ if {$level ne "rxcm_top"} {
     source $::env(PROJECT_ROOT)/flow/scripts/pins.tcl
 }
 
-global_placement -timing_driven -routability_driven -density $place_density
+# The top places only its thin channels, between fixed partitions: there
+# the routability mode inflated the cells by 110% and diverged, so a level
+# may turn it off.
+if {[info exists place_routability] && !$place_routability} {
+    global_placement -timing_driven -density $place_density
+} else {
+    global_placement -timing_driven -routability_driven -density $place_density
+}
 
 # =====================================================================
 # Electrical repair

@@ -47,6 +47,21 @@ def main():
             for row in range(y0, y1):
                 pixels[row][3 * x0:3 * x1] = color * (x1 - x0)
 
+    # Frames keep abutting blocks apart.
+    frame = bytes((40, 60, 120))
+    for box in boxes:
+        if box[0] != "block":
+            continue
+        x0 = max(int((box[1] - die[1]) * scale), 0)
+        x1 = min(max(int((box[3] - die[1]) * scale), x0 + 1), width) - 1
+        y0 = max(int((die[4] - box[4]) * scale), 0)
+        y1 = min(max(int((die[4] - box[2]) * scale), y0 + 1), height) - 1
+        for row in (y0, y1):
+            pixels[row][3 * x0:3 * (x1 + 1)] = frame * (x1 + 1 - x0)
+        for row in range(y0, y1 + 1):
+            pixels[row][3 * x0:3 * x0 + 3] = frame
+            pixels[row][3 * x1:3 * x1 + 3] = frame
+
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 
     def chunk(tag, data):

@@ -1,0 +1,117 @@
+.. ---------------------------------------------------------------------
+.. top_place.rst
+.. Top placement on placement-stage partition models
+.. ---------------------------------------------------------------------
+
+==========================
+Top placement, runs 1 to 3
+==========================
+
+The top places its own cells in the channels, with the partitions as
+fixed blocks from the abstracts and SS models that ``views.tcl`` writes
+from the placed partitions, one corner a session, without a driving
+cell. These models have ideal clocks and estimated wires, and the bank's
+model comes from the netlist of its run 4, one RTL revision behind the
+current one. Every top figure below rests on them and is an estimate.
+Since the bank's RTL had moved on, the top was run with the partitions'
+views taken as they stood (``make place-top SYNTH_PREREQUISITES_rxcm_top=
+SYNTH_KEYS_rxcm_top=``), so the run did not rebuild the bank.
+
+Trials
+======
+
+Trials on partition views written from floorplans decided three things
+before run 1:
+
+* ``place_macro`` moved the partitions by up to 0.1 um to its own grid,
+  which pushed the top bank out of the core. Partitions are now placed by
+  database edit on origins that are multiples of 2.16 um.
+* The first M7 supply pair fell beside the ingress's own M6 straps, and
+  ``check_power_grid`` found the ingress's VSS open. The pairs are now
+  offset 1.35 um into each free gap, over the ingress's straps.
+* Inclusive regions holding each unit to its channel made global
+  placement fail (GPL-0301, then GPL-0305, since a region's rows are kept
+  for its members). The units are placed by connectivity instead.
+
+Run 1
+=====
+
+Run 1 stopped in global placement. The routability mode inflated the top's
+1,716 um2 of cells by 110% inside channels of 12 um, and the placer
+diverged:
+
+::
+
+    [INFO GPL-1012] Total routability artificial inflation: 1899.40 (+110.72%)
+    [INFO GPL-1014] Final placement area: 3322.27 (+93.66%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The top now places with timing-driven mode only (``place_routability``
+0 in its settings). Its wires cross the partitions on M7, which the
+placer's congestion estimate of the channels does not see.
+
+Run 2
+=====
+
+Run 2 placed the top in the die of 424.44 x 282.96 um. Its channels are
+18.0% full. The floorplan check passes on it: die 3:2, channels of 11.99,
+11.99 and 10.80 um, 19 M7 bands over 33.3% of the width with no strap
+inside, every pin on its edge. The units settled as listed below.
+
+============ ======= ======= =======
+Unit         West    East    South
+============ ======= ======= =======
+top_regs     4,722   0       549
+top_merge    2       3,738   2
+top_fanout   573     40      1
+top_returns  176     0       0
+============ ======= ======= =======
+
+Timing after setup repair is listed below, by unit.
+
+================ ========= ==================================================
+Unit             Slack ps  Path
+================ ========= ==================================================
+top_fanout       -390.6    ``u_ingress/cr_ready`` (model, 224 ps) through
+                           773 ps of wire to ``u_fanout/pause_valid[3]``
+own logic        -171.9    ``u_bank0/out_ready``: the bank model asks
+                           803.9 ps of setup at its unregistered pin
+top_regs         +54.9     ``u_merge/skid_valid`` to ``u_regs/merge_seen``
+top_merge        +147.8    into ``u_merge/app_data``
+top_returns      +149.4    into ``u_returns/bank_delivery_valid``
+``app_`` outputs +205.4    ``app_func[10]``
+================ ========= ==================================================
+
+WNS is -390.6 ps and TNS -2,229.8 ps. Both misses come from the
+partitions' ports. ``cr_ready`` leaves the ingress on its west edge for
+the link layer, and the top also reads it in ``top_fanout`` and
+``top_regs``, so one net runs from the die's west edge to the channels.
+The ingress needs a second, registered copy on its east edge. The bank's
+``out_ready`` is not registered inside the bank, as its own run shows.
+
+The top's power grid does not pass ``check_power_grid``: the followpins
+of the west channel and of the west end of the south channel have no vias
+to the straps above them, although M5, M6 and M7 straps cross them. It is
+open; the east and south channels connect.
+
+A trial global route of run 2 (``flow/scripts/congestion.tcl``, five
+rounds of rip-up) overflows on the vertical layers of the channels:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3              584632        232507           39.77%             1 / 19 / 50840
+    M5              429180        143197           33.37%             1 / 11 / 19773
+    M7              169800         36180           21.31%             0 /  3 / 990
+    Total          2367708        564839           23.86%            12 / 37 / 85178
+
+The partitions' abstracts block M1 to M6 over their whole area, so every
+north-south wire of the fan-out and the merge must run in a channel of
+12 um on M3 and M5, or on the two thirds of M7 outside the bands. This is
+the plan's known risk of the 256-bit fan-out and merge: a top that meets
+it needs more of its vertical traffic on M7 over the banks (a lower
+layer adjustment on M7, or buffering in the channels at the ends of M7
+runs), or the fan-out and merge split across the bank stripes.
+
+Not checked at this stage: hold, the top's clock tree against the
+partitions' insertion delay, and detailed routing.
