@@ -22,3 +22,28 @@ sdc              = ["flow/sdc/rxcm_bank.shift.sdc"]
 [[macro]]
 name             = "fakeregfile_128x64"
 model            = ["tb/models/fakeregfile_128x64.sv"]
+
+# partition port budgets, derived in the floorplan and clocks chapter
+[[timing.port]]
+name             = ["in_*", "cfg_*", "profile_*", "pause_*", "out_*", "arrival_*",
+                    "delivery_*", "cpl_free_*", "init_done", "empty", "min_sum*", "core_rst_n"]
+modes            = ["func"]
+input_ns         = [0.0, 0.450]
+output_ns        = [0.0, 0.450]
+
+[[timing.port]]
+name             = ["scan_in*", "scan_out*"]
+modes            = ["func"]
+input_ns         = [0.0, 0.300]
+output_ns        = [0.0, 0.300]
+
+[[timing.port]]
+name             = ["*"]
+modes            = ["shift"]
+input_ns         = [0.0, 4.0]
+output_ns        = [0.0, 4.0]
+
+[[timing.port]]
+name             = ["*"]
+driver           = "BUFx4_ASAP7_75t_L"
+load_ff          = 10.0

@@ -22,3 +22,40 @@ sdc              = ["flow/sdc/rxcm_ingress.shift.sdc"]
 [[macro]]
 name             = "fakeregfile_128x64"
 model            = ["tb/models/fakeregfile_128x64.sv"]
+
+# partition port budgets, derived in the floorplan and clocks chapter
+[[timing.port]]
+name             = ["ll_*", "cr_*"]
+modes            = ["func"]
+input_ns         = [0.0, 0.375]
+output_ns        = [0.0, 0.375]
+
+[[timing.port]]
+name             = ["rsv_*"]
+modes            = ["func"]
+input_ns         = [0.0, 0.420]
+output_ns        = [0.0, 0.420]
+
+[[timing.port]]
+name             = ["bank_*", "banks_ready", "fc_enable", "window_*", "cpl_space_*", "core_rst_n",
+                    "tlp_*", "init_done", "tags_idle", "error_*"]
+modes            = ["func"]
+input_ns         = [0.0, 0.450]
+output_ns        = [0.0, 0.450]
+
+[[timing.port]]
+name             = ["scan_in*", "scan_out*"]
+modes            = ["func"]
+input_ns         = [0.0, 0.300]
+output_ns        = [0.0, 0.300]
+
+[[timing.port]]
+name             = ["*"]
+modes            = ["shift"]
+input_ns         = [0.0, 4.0]
+output_ns        = [0.0, 4.0]
+
+[[timing.port]]
+name             = ["*"]
+driver           = "BUFx4_ASAP7_75t_L"
+load_ff          = 10.0
