@@ -27,9 +27,9 @@ model.
 ======================== ====================================================
 File                     Contents
 ======================== ====================================================
-tb/rxcm_tb_if.sv         Interface with one signal for each port of the top
 tb/rxcm_tb_pkg.sv        Stimulus random numbers, ECRC, header builders,
                          TLP decoding, credit and reservation arithmetic
+tb/rxcm_tb_if.sv         Interface with one signal for each port of the top
 tb/rxcm_tb_model.sv      Reference model and port checkers (class
                          ``reference_model``)
 tb/rxcm_tb_bench.sv      Link partner, application, reservation and register
@@ -119,12 +119,12 @@ Case                                    Outcome accepted
 ======================================= =====================================
 Charge of a TLP while an earlier TLP of Minimum, pool or window, as each
 its function and class is between pick  count in the range allows (4.2)
-and header beat
+and last beat
 Pool use while a pool-charged TLP is    Either count
-between pick and header beat
-Completion space of a delivered         Returned from its last beat on
-completion                              ``app_`` or earlier, certain 24
-                                        cycles after it
+between pick and last beat
+Completion space of a delivered         Returned at any time after its
+completion                              arrival, certainly 24 cycles after
+                                        its last beat on ``app_``
 Reservation within 4 cycles of a change Either enable state (5.1)
 of ``cr_enable``
 Reservation whose space is uncertain    Either outcome, the model then
@@ -152,20 +152,24 @@ the cases listed in section 4.
 ============= ====================================== ======================== ============================
 Run           Drives                                 Checks                   Covers
 ============= ====================================== ======================== ============================
-workload      400 writes of 256 bytes over           Delivery, credit, rate   Throughput,
+workload      240 writes of 256 bytes over           Delivery, credit, rate   Throughput,
               functions of all four banks, 3- and                             ``FIGURE
               4-dword headers, ECRC on half                                   wr256_cycles_per_tlp``
-header_only   1,200 messages to one function back    Delivery, credit, rate   R4, R5, R13, ``FIGURE
-              to back, then 1,200 messages and                                hdr_cycles_per_tlp``
-              reads in rotation over functions 0,
-              4, 8 and 12
+header_only   500 messages to one function back to   Delivery, credit, rate   R4, R5, R13, ``FIGURE
+              back, then 500 messages and reads in                            hdr_cycles_per_tlp``
+              rotation over functions 0, 4, 8 and
+              12
 latency       54 TLPs of every kind, one at a time,  Latency limit of 20      ``FIGURE
               over all banks                         cycles                   header_latency_cycles``
 ordering      Each class paused in turn with the     Order, pause, delivery   R3
               other two flowing, an update of class  of the others
               3, pause and resume in consecutive
-              cycles, then 300 mixed TLPs with
-              random pauses and 60% ready
+              cycles, then 200 mixed TLPs with
+              random pauses and 60% ready, then a
+              message and a read to every function
+              while one posted and one non-posted
+              queue of each bank is paused and
+              completions to both functions flow
 completions   Grant and refusal arithmetic, split    Responses, space,        R2, R7
               completions, unexpected completions,   unexpected count
               release against a completion at
@@ -177,11 +181,13 @@ errors        ECRC failures of six kinds, nine       Drops, drop credit,      Er
               format errors, errors among traffic    counters
 registers     Reset values, field masks, unmapped    Register model, refused  R6, R14, C3, C4
               and read-only accesses, the capacity   writes, charges by
-              rule at its edges, every quiet-only    profile, cr_enable and
-              register written while enabled,        cr_init
-              charges by profile, ceiling changes,
-              new limits while paused writes are
-              held, profile change
+              rule at its edges and broken by one    profile, cr_enable and
+              function's minimum in each bank in     cr_init
+              turn, every quiet-only register
+              written while enabled, charges by
+              profile, ceiling changes, new limits
+              while paused writes are held, profile
+              change
 core_reset    Reset in the middle of a write with    Closed ports, state      R8, R9, R10
               pauses and reservations outstanding,   lost, credit from the
               an access on every port in the first   window, first-cycle
@@ -203,8 +209,11 @@ credit        Minimum, pool and window charges with  Exact credit, partner    C2
               paused consumers, a shared pool, the   credit never stuck
               minimum under a busy enqueue memory
               with the pool full, rotation with
-              paused consumers
-random        360 mixed TLPs over 12 functions, 30   Every check              Mixed traffic
+              paused consumers, then in each bank
+              112 of the 128 payload rows held by
+              paused 256-byte writes and retaken
+              by shorter writes as they drain
+random        280 mixed TLPs over 12 functions, 24   Every check              Mixed traffic
               reservations, random pauses, 70%
               ready, 4% ECRC failures, seed 1
 ============= ====================================== ======================== ============================
@@ -263,36 +272,143 @@ C5     Register reset 1 ns after the request edge, and 1 ns after the reg_reset
 ==========
 
 The results below were measured with Verilator 5.046 on the RTL in the
-checkout when this section was written (``HDR_ENTRIES`` 96), running two
-runs at a time. The twelve runs take about 15 s together.
+checkout when this section was written (``HDR_ENTRIES`` 96). The cycle
+counts repeat exactly. The times come from one sign-off bench run on a
+shared machine and vary with its load. The twelve runs take 100,085 cycles
+and 26 s together, against the 40 s that the mutant and gate-level checks
+allow, because they repeat every run.
 
 ============= ====== ======= ======== =====================================
 Run           Result Cycles  Time (s) Figure
 ============= ====== ======= ======== =====================================
-workload      pass   4,750   0.5      wr256_cycles_per_tlp 9.00
-header_only   pass   3,096   0.6      hdr_cycles_per_tlp 1.000
-latency       pass   5,004   0.5      header_latency_cycles 20
-ordering      pass   10,792  1.4
-completions   pass   5,410   0.9
-errors        pass   3,936   0.6
-registers     pass   24,258  3.0
-core_reset    pass   7,988   1.3
-reg_reset     pass   8,497   1.4
-races         pass   12,478  1.3
-credit        pass   8,670   1.4
-random        pass   13,192  1.2
+workload      pass   3,310   1.0      wr256_cycles_per_tlp 9.00
+header_only   pass   1,695   0.5      hdr_cycles_per_tlp 1.000
+latency       pass   5,004   1.6      header_latency_cycles 20
+ordering      pass   12,526  4.4
+completions   pass   5,410   1.3
+errors        pass   3,936   0.8
+registers     pass   21,972  4.2
+core_reset    pass   7,953   2.1
+reg_reset     pass   8,305   1.7
+races         pass   7,962   2.9
+credit        pass   10,564  2.1
+random        pass   11,448  3.5
 ============= ====== ======= ======== =====================================
 
-Every run passes, so ``tb/pending`` is empty.
+The workload and header-only runs were shortened from 400 writes and 2 x
+1,200 messages, with the rates now measured over 200 and 400 TLPs in
+steady state, which saved 2,841 cycles. The tests added for the mutant
+check cost 9,264 cycles: the sweep over every function in the ordering run
+(4,569), the held payload rows in the credit run (2,882) and the capacity
+rule of each bank in the registers run (1,813).
 
-6. Limits
+6. Mutant and coverage checks
+=============================
+
+6.1 Mutants
+-----------
+
+The mutant check simulates the RTL as Yosys reads it. In that netlist a
+variable part-select on the left of an assignment becomes a shift by a
+negative amount, written as ``value[$signed(offset) +: width]``, and
+Verilator 5.046 evaluates it as if the offset were zero (Icarus gives the
+right result). Four such writes, the head and delivered fields of
+``removed_word`` in ``bank_deliver`` and the forwarded totals of
+``read_totals`` in ``bank_admit``, then never reach the dequeue memories,
+so a linked successor is lost and the header-only rotation stalls with no
+mutant on. Recoded as a ``case`` or ``if`` on the class, with the same
+logic, every run passes on the Yosys-read RTL. Until that change is in the
+RTL the check fails in the checkout, and it stands in ``tb/pending``.
+
+With the change applied to a copy of the RTL, the check gave the result
+below (seed 1).
+
+============ ====== ======== ===== ==========
+Draw         Caught Survived Bar   Result
+============ ====== ======== ===== ==========
+All modules  22     8        26    miss
+Control      13     7        14    miss
+============ ====== ======== ===== ==========
+
+The survivors are listed below with the reason that the runs miss them.
+
+======================================== =====================================
+Mutant                                   Reason
+======================================== =====================================
+``bank_store`` free-row tree node stuck  Shows only when every free row lies
+at 0 (bank 0)                            under that node and its sibling is
+                                         full, which no run arranges
+``bank_pick`` paused feedback inverted   The bit toggles every cycle, so the
+(bank 1, function 636 non-posted)        queue still drains. Only a pause of
+                                         that queue shows it
+``bank_pick`` hold select stuck at 1     Not understood yet. The sweep over
+(bank 0, function 387)                   every function passes with bank 0
+                                         pauses held
+``bank_pick`` head update stuck at 1     Queue not named. A completion queue
+(banks 1 and 2)                          of a function that the runs never
+                                         serve would hide it
+``top_regs`` counter increment bit 11    Not analysed
+``ing_credit`` returned_pd without reset Sources are idle in reset, so the
+                                         register reloads zero in its first
+                                         cycle
+``top_reg_port`` reset_wait reset value  One more ``reg_clk`` cycle of wait,
+                                         inside the 16-cycle bound
+``rxcm_top`` arrival returns left out of Arrival returns follow ``ll_``
+the activity for STATUS.EMPTY            activity, which keeps the window
+                                         open
+``rxcm_ram_128x64`` read clock inverted  The read is taken half a cycle early
+(bank 2 enqueue memory 2)                from a stable address, with the
+                                         same result
+``bank_admit`` forwarded word bit 30     Needs two appends of one bank-0
+(bank 0)                                 queue two cycles apart with that
+                                         bit set
+``bank_admit`` pool use bit 6 (bank 0)   A pool of 64 or more breaks the
+                                         capacity rule
+``bank_admit`` payload overflow inverted Differs only when the rows run out,
+(bank 2)                                 which needs a TLP beyond the window
+``bank_lists`` tail_waiting stuck at 1   Not analysed
+(bank 3)
+``top_regs`` capacity restart on every   Delays STATUS.CAPACITY only, and
+write                                    ``reg_ack`` waits for it
+======================================== =====================================
+
+6.2 Coverage
+------------
+
+All runs together cover 1,722 of 1,728 lines (99.7%) and 623 of 633
+branches (98.4%). The points not reached are listed below.
+
+=================================== ==========================================
+Point                               Reason
+=================================== ==========================================
+``bank_lists`` entry taken with the Needs every header entry in use, at the
+free list empty                     capacity rule's edge
+``bank_store`` row taken with the   Needs all 128 rows in use, the credit run
+free list empty                     holds 112
+``bank_profiles`` multiply aborted  A profile change during the multiply,
+                                    which register writes may not reach
+``ing_credit`` PH and NPH           At most 10 header returns a cycle against
+saturation                          an output of 15, so never reached
+``ing_credit`` PD and NPD           Needs a dropped TLP of more than 64
+saturation                          dwords of data in one cycle's returns
+``rxcm_bank`` completion rows above A delivered and a dropped completion of
+8 in a cycle                        one bank in the same cycle
+``top_regs`` capacity check still   Not analysed
+pending in STATE_CHECK
+``top_regs`` default state          No input leads to an unused state code
+=================================== ==========================================
+
+7. Limits
 =========
 
 The testbench does not check the points below.
 
 * Counter saturation at 0xFFFFFFFF, which would take 2^32 errors.
-* Completions with a format error found in their header, whose lookup
-  the specification leaves open. The tests send none.
+* Completions with a format error found in their header, a TLP whose beats
+  go on after ``ll_valid`` falls inside it, and a TLP longer than its
+  Length. The specification leaves their lookup or their count open, and
+  the tests send none.
+* A TLP sent beyond the window, which the link partner never does.
 * The order between a counted error and a clear of its counter. Counters
   are read and cleared only when no error has been counted for 64 cycles.
 * Scan shift, and test mode beyond one core reset with the synchronizers
@@ -300,5 +416,14 @@ The testbench does not check the points below.
 * Charges that the specification leaves open are checked only for their
   credit deadline at delivery. In mixed traffic this is between a third
   and a half of the charges.
+* Credit of a TLP charged to the window is held back from the running sums
+  only while its queue is paused. Elsewhere an early return is caught only
+  when the sums exceed the credit received.
 * The space of a delivered completion is assumed returned 24 cycles after
   its last beat on ``app_``, a figure the specification does not give.
+* The throughput figures depend on the link partner's windows (8 PH and
+  128 PD with pools of 4 for the writes, 48 PH and HDR_ENTRIES minus 48 NPH
+  for the header-only run). A design that returns credit late, but within
+  the 16 cycles allowed, shows a lower rate.
+* The random run covers 280 TLPs and 24 reservations, which the run time
+  allows.

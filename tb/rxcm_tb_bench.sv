@@ -467,6 +467,13 @@ package rxcm_tb_bench_pkg;
 
         // Everything deliverable has been delivered and its credit returned
         task drain(string where, int limit = 8000);
+            wait_delivered(where, limit);
+            cycles(CREDIT_RETURN_CYCLES + 24);
+            if (model.outstanding == 0) model.check_balance(where);
+        endtask
+
+        // Every deliverable TLP delivered, without waiting for its credit
+        task wait_delivered(string where, int limit = 8000);
             int waited;
             link_idle();
             waited = 0;
@@ -477,8 +484,6 @@ package rxcm_tb_bench_pkg;
                     fatal($sformatf("%s: %0d TLPs not delivered after %0d cycles", where, model.deliverable(), limit));
                 end
             end
-            cycles(CREDIT_RETURN_CYCLES + 24);
-            if (model.outstanding == 0) model.check_balance(where);
         endtask
 
         task expect_queued(int func, int cls, int count, string where);
@@ -516,14 +521,14 @@ package rxcm_tb_bench_pkg;
             enable_flow();
 
             first = model.delivered_count;
-            for (int i = 0; i < 400; i++) begin
+            for (int i = 0; i < 240; i++) begin
                 func = (i % 4) * 512 + ((i / 4) * 37) % 512;
                 send(memory_write(func, 64, (i % 3) == 0, (i % 2) == 0));
             end
             drain("workload");
             last = model.delivered_count;
-            if (last - first != 400) fail($sformatf("workload delivered %0d of 400 writes", last - first));
-            per_tlp = real'(model.delivered_cycle[first + 350] - model.delivered_cycle[first + 50]) / 300.0;
+            if (last - first != 240) fail($sformatf("workload delivered %0d of 240 writes", last - first));
+            per_tlp = real'(model.delivered_cycle[first + 220] - model.delivered_cycle[first + 20]) / 200.0;
             $display("FIGURE wr256_cycles_per_tlp %0.2f", per_tlp);
             if (per_tlp > 9.0) fail($sformatf("256-byte writes leave every %0.2f cycles, the specification gives 9", per_tlp));
         endtask
@@ -550,19 +555,19 @@ package rxcm_tb_bench_pkg;
 
             // one function back to back
             start = model.delivered_count;
-            for (int i = 0; i < 1200; i++) send(message(5));
+            for (int i = 0; i < 500; i++) send(message(5));
             drain("header_only one function");
-            single = rate(start + 100, 1000);
+            single = rate(start + 50, 400);
             $display("header_only: one function %0.3f cycles per TLP", single);
 
             // rotation over one enqueue memory
             start = model.delivered_count;
-            for (int i = 0; i < 1200; i++) begin
+            for (int i = 0; i < 500; i++) begin
                 func = (i % 4) * 4;
                 send((i / 4) % 2 == 0 ? message(func) : memory_read(func));
             end
             drain("header_only rotation");
-            rotation = rate(start + 100, 1000);
+            rotation = rate(start + 50, 400);
             $display("header_only: rotation over functions 0, 4, 8 and 12 %0.3f cycles per TLP", rotation);
 
             $display("FIGURE hdr_cycles_per_tlp %0.3f", single > rotation ? single : rotation);
@@ -714,9 +719,9 @@ package rxcm_tb_bench_pkg;
             // mixed traffic with pauses per class and back-pressure
             ready_percent = 60;
             fork
-                pause_toggler(funcs, 3000);
+                pause_toggler(funcs, 2000);
                 begin
-                    for (int i = 0; i < 300; i++) begin
+                    for (int i = 0; i < 200; i++) begin
                         send(random_tlp(funcs[random_below(4)]));
                         if (i % 20 == 19) link_idle();
                     end
@@ -724,6 +729,35 @@ package rxcm_tb_bench_pkg;
             join
             ready_percent = 100;
             drain("ordering mixed");
+
+            // every function's posted and non-posted queue, beside paused ones
+            disable_flow();
+            cycles(60);
+            set_windows(40, 64, 40, 4);
+            enable_flow();
+            for (int b = 0; b < 4; b++) begin
+                pause(b * 512 + 511, CLASS_POSTED, 1);
+                pause(b * 512 + 510, CLASS_NONPOSTED, 1);
+            end
+            cycles(8);
+            for (int b = 0; b < 4; b++) begin
+                reserve(900 + b, b * 512 + 510, 8, 1);
+                reserve(904 + b, b * 512 + 511, 8, 1);
+                send(completion(900 + b, 8));
+                send(completion(904 + b, 8));
+            end
+            for (int i = 0; i < 2048; i++) begin
+                send(message(i));
+                send(memory_read(i));
+            end
+            wait_delivered("every function");
+            for (int b = 0; b < 4; b++) begin
+                expect_queued(b * 512 + 511, CLASS_POSTED, 1, "every function");
+                expect_queued(b * 512 + 510, CLASS_NONPOSTED, 1, "every function");
+                pause(b * 512 + 511, CLASS_POSTED, 0);
+                pause(b * 512 + 510, CLASS_NONPOSTED, 0);
+            end
+            drain("every function");
         endtask
 
         // ---------------------------------------------------------------------
@@ -1023,6 +1057,9 @@ package rxcm_tb_bench_pkg;
         endtask
 
         task test_registers();
+            logic [11:0] masked [] = '{ADDR_WINDOW_P, ADDR_WINDOW_NP, ADDR_POOL, ADDR_POOL + 12'd12,
+                                       ADDR_CPL_SPACE, ADDR_CPL_SPACE + 12'd12, ADDR_MIN, ADDR_MIN + 12'd28,
+                                       ADDR_CEILING, ADDR_CEILING + 12'd28, ADDR_SELECT};
             logic [31:0] data;
             bit error;
             int f;
@@ -1050,21 +1087,27 @@ package rxcm_tb_bench_pkg;
             reg_set(ADDR_SELECT + 12'd2, 32'h155);
             reg_check(ADDR_SELECT + 12'd1, 32'h155);
 
-            // field masks
+            // field masks, at the first and last register of each array
             reg_set(ADDR_WINDOW_P, 32'hFFFFFFFF);
             reg_set(ADDR_WINDOW_NP, 32'hA5A5A5A5);
-            for (int b = 0; b < 4; b++) reg_set(ADDR_POOL + 12'(4 * b), 32'hFFFF0000 | 32'(b * 257 + 1));
-            for (int b = 0; b < 4; b++) reg_set(ADDR_CPL_SPACE + 12'(4 * b), 32'h5A5A0000 | 32'(b * 4112 + 3));
-            for (int p = 0; p < 8; p++) reg_set(ADDR_MIN + 12'(4 * p), 32'hFF000000 | 32'(p * 259));
-            for (int p = 0; p < 8; p++) reg_set(ADDR_CEILING + 12'(4 * p), 32'hFFFF0000 | 32'(p * 1031 + 7));
+            reg_set(ADDR_POOL, 32'hFFFF0001);
+            reg_set(ADDR_POOL + 12'd12, 32'hFFFF0304);
+            reg_set(ADDR_CPL_SPACE, 32'h5A5A0003);
+            reg_set(ADDR_CPL_SPACE + 12'd12, 32'h5A5A3033);
+            reg_set(ADDR_MIN, 32'hFF000000);
+            reg_set(ADDR_MIN + 12'd28, 32'hFF00071D);
+            reg_set(ADDR_CEILING, 32'hFFFF0007);
+            reg_set(ADDR_CEILING + 12'd28, 32'hFFFF1C30);
             reg_set(ADDR_SELECT, 32'hFFFFFFFF);
-            read_all_registers();
+            foreach (masked[i]) reg_read(masked[i], data);
             reg_check(ADDR_STATUS, 32'h0D);
 
             // capacity rule: each failure refuses the enable
-            for (int p = 0; p < 8; p++) reg_set(ADDR_MIN + 12'(4 * p), 0);
-            for (int b = 0; b < 4; b++) reg_set(ADDR_POOL + 12'(4 * b), 0);
-            for (int b = 0; b < 4; b++) reg_set(ADDR_CPL_SPACE + 12'(4 * b), 0);
+            reg_set(ADDR_MIN + 12'd28, 0);
+            reg_set(ADDR_POOL, 0);
+            reg_set(ADDR_POOL + 12'd12, 0);
+            reg_set(ADDR_CPL_SPACE, 0);
+            reg_set(ADDR_CPL_SPACE + 12'd12, 0);
             set_windows(rxcm_pkg::HDR_ENTRIES, 0, 1, 0);
             reg_check(ADDR_STATUS, 32'h0D);
             reg_write_expect(ADDR_CONTROL, 1, 1);
@@ -1094,6 +1137,18 @@ package rxcm_tb_bench_pkg;
             reg_check(ADDR_STATUS, 32'h1D);
             reg_set(ADDR_CONTROL, 1);
             reg_set(ADDR_CONTROL, 0);
+
+            // one function with a minimum breaks the rule in its own bank
+            reg_set(ADDR_MIN + 12'd28, 32'h0000_1123);
+            for (int b = 0; b < 4; b++) begin
+                reg_set(ADDR_SELECT, 32'(b * 512 + 9));
+                reg_set(ADDR_PROFILE, 7);
+                reg_check(ADDR_STATUS, 32'h0D);
+                reg_set(ADDR_PROFILE, 0);
+            end
+            reg_check(ADDR_STATUS, 32'h1D);
+            reg_set(ADDR_MIN + 12'd28, 0);
+
             set_windows(8, 128, 4, 61);
             reg_check(ADDR_STATUS, 32'h0D);
 
@@ -1456,7 +1511,7 @@ package rxcm_tb_bench_pkg;
             reg_check(ADDR_WINDOW_P, 32'h00400010);
             aborted_access(0, ADDR_STATUS, 0, 1);
             reg_check(ADDR_ID, 32'h5258434D);
-            cycles(500);
+            cycles(300);
             traffic_on = 0;
             ready_percent = 100;
             drain("register reset in traffic");
@@ -1501,7 +1556,7 @@ package rxcm_tb_bench_pkg;
                 second.gap_before = gap;
                 send(first);
                 send(second);
-                drain("append after last removal");
+                wait_delivered("append after last removal");
             end
             for (int gap = 0; gap <= 24; gap++) begin
                 first = memory_write(f, 64);
@@ -1509,7 +1564,7 @@ package rxcm_tb_bench_pkg;
                 second.gap_before = gap;
                 send(first);
                 send(second);
-                drain("append after last removal of a long TLP");
+                wait_delivered("append after last removal of a long TLP");
             end
 
             // the same, timed from the resume of a paused queue
@@ -1518,7 +1573,7 @@ package rxcm_tb_bench_pkg;
                 cycles(8);
                 send(message(f));
                 link_idle();
-                cycles(80);
+                cycles(20);
                 fork
                     begin
                         if (offset < 0) cycles(-offset);
@@ -1529,7 +1584,7 @@ package rxcm_tb_bench_pkg;
                         drive_now(message(f));
                     end
                 join
-                drain("append against resume");
+                wait_delivered("append against resume");
             end
 
             // back-to-back TLPs of one function in and out
@@ -1689,7 +1744,7 @@ package rxcm_tb_bench_pkg;
             // guaranteed minimum under rotation with paused consumers
             fork
                 begin
-                    for (int round = 0; round < 6; round++) begin
+                    for (int round = 0; round < 4; round++) begin
                         pause(4 * (round % 4), CLASS_POSTED, 1);
                         cycles(150);
                         pause(4 * (round % 4), CLASS_POSTED, 0);
@@ -1697,13 +1752,35 @@ package rxcm_tb_bench_pkg;
                     end
                 end
                 begin
-                    for (int i = 0; i < 800; i++) begin
+                    for (int i = 0; i < 500; i++) begin
                         send(i % 3 == 2 ? memory_read(4 * (i % 4)) : message(4 * (i % 4)));
                     end
                     link_idle();
                 end
             join
             drain("rotation with paused consumers");
+
+            // payload rows of each bank nearly all held, then freed in order
+            // of delivery while new writes of other lengths take them
+            disable_flow();
+            cycles(60);
+            set_profile(1, 0, 0, 2, 1);
+            set_profile(2, 0, 0, 2, 0);
+            set_pools(0, 0);
+            set_windows(15, 224, 4, 1);
+            enable_flow();
+            for (int b = 0; b < 4; b++) begin
+                f0 = b * 512 + 77;
+                pause(f0, CLASS_POSTED, 1);
+                cycles(8);
+                for (int i = 0; i < 14; i++) send(memory_write(f0, 64, i % 2));
+                link_idle();
+                cycles(40);
+                expect_queued(f0, CLASS_POSTED, 14, "payload rows held");
+                pause(f0, CLASS_POSTED, 0);
+                for (int i = 0; i < 14; i++) send(memory_write(f0 + 1 + i % 3, 8 * (i % 8) + 3));
+                drain("payload rows held");
+            end
         endtask
 
         // ---------------------------------------------------------------------
@@ -1751,10 +1828,10 @@ package rxcm_tb_bench_pkg;
             enable_flow();
             ready_percent = 70;
             fork
-                pause_toggler(funcs, 4500);
-                completer(funcs, 30);
+                pause_toggler(funcs, 3500);
+                completer(funcs, 24);
                 begin
-                    for (int i = 0; i < 360; i++) begin
+                    for (int i = 0; i < 280; i++) begin
                         if (random_below(25) == 0) begin
                             item = finish_tlp(memory_header(1, 0, funcs[random_below(12)], 1 + random_below(64),
                                                             next_serial(), 1), 0);

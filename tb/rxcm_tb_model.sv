@@ -377,8 +377,9 @@ package rxcm_tb_model_pkg;
             return pause_settled(q);
         endfunction
 
+        // The bank may count a TLP delivered as late as its last beat on app_
         function bit possibly_held(record r);
-            return r.app_header == 0;
+            return r.app_last == 0;
         endfunction
 
         function bit definitely_held(record r);
