@@ -76,8 +76,8 @@ Cycle Unit             Action
 8     ``bank_deliver`` Stage W checks the barrier, removes the head, writes
                        its successor and delivered total into the dequeue
                        word and reads the header memory
-9     ``bank_deliver`` The header goes into the output register and the
-                       first payload row is read
+9     ``bank_deliver`` The header beat leaves the readout into the output
+                       register and the first payload row is read
 10    ``bank_deliver`` The header beat is on ``out_``
 ===== ================ ========================================================
 
@@ -102,6 +102,43 @@ The bank takes one beat a cycle on ``in_`` and gives one beat a cycle on
 sustained in and out, also when every TLP is of one function and one
 class. The header of the next TLP is read while the payload of the current
 one is read out, so 256-byte writes leave at one header every 9 cycles.
+
+2.3 Ports
+---------
+
+Every input port reaches a register inside the bank through at most a
+gate or a decoder, and every output port is driven from a register. The
+first register of each input is listed below.
+
+================================= ============================================
+Port                              First register
+================================= ============================================
+``in_*``                          Input beat register of ``bank_admit``
+``cfg_*``, ``profile_*``          Input registers of ``rxcm_bank``
+``pause_*``                       Pause bits of ``bank_pick``, through the
+                                  function decoder
+``out_ready``                     ``out_valid``, the skid valid bit and the
+                                  enable of the output clock gate
+``core_rst_n``                    Reset register of ``rxcm_bank``
+================================= ============================================
+
+A beat accepted in cycle t must leave the output register at the next edge,
+so ``out_ready`` cannot wait for a register of its own without repeating the
+beat or halving the rate. It therefore reaches only the two control flops
+and the one clock gate above, through one gate. The readout itself advances
+on the skid valid bit, a register (section 8.1). The outputs come from the
+registers listed below.
+
+================================= ============================================
+Port                              Register
+================================= ============================================
+``out_*``                         Output register of ``bank_deliver``
+``arrival_*``, ``profile_done``   Return registers of ``bank_admit``
+``delivery_*``                    Return registers of ``bank_deliver``
+``cpl_free_*``, ``empty``,        Registers of ``rxcm_bank``
+``init_done``
+``min_sum``                       Sum register of ``bank_profiles``
+================================= ============================================
 
 3. Memories
 ===========
@@ -280,17 +317,32 @@ finds the queue empty. An append to an empty queue sets n's first flag and
 writes the queue's ready bit. An append to a non-empty queue links T to n
 and leaves the ready bit alone.
 
+T and the posted tail of function f are chosen at cycle 2, where a commit
+of the same queue in that cycle gives its own entry, and are registered
+both as entry numbers and one-hot. The one-hot copies select the tails'
+queue number, queued bit and waiting bit in ``bank_lists`` through AND-OR
+trees, so the append's emptiness check has no wide decoder or multiplexer
+select in its path.
+
 5.2 Removal and head lookup
 ---------------------------
 
 At stage M the head of the picked queue is taken from its dequeue word, or,
 when the head byte is not valid, from the one entry whose first flag,
 function and class match. That search ignores the entry removed at stage W
-in the same cycle. At stage W the head is removed. Its successor, when
-linked, is written into the head byte, and otherwise the byte is cleared.
-The first flag of the removed entry is cleared, and the ready bit of the
-queue is set from the successor's waiting bit, or cleared when there is no
-successor and no append in the same cycle.
+in the same cycle. At stage W the head is removed unless it waits for its
+barrier. Its successor, when linked, is written into the head byte, and
+otherwise the byte is cleared. The queued, first and linked bits of the
+removed entry are cleared. Each entry finds its own removal from the entry
+at stage W and its own waiting bit, so the barrier check does not fan out
+to the entries.
+
+The ready bit of the queue is updated in the cycle after the removal, from
+a registered command. It is set from the successor's waiting bit, or
+cleared when there is no successor. When an append in the cycle of the
+removal found the queue empty (section 5.1), the append has already set the
+ready bit and the command leaves it alone. The append side is never
+delayed, because it is on the latency path of section 2.1.
 
 5.3 Forwarding
 --------------
@@ -321,19 +373,29 @@ write-back register, the word written in the read cycle and the removal of
 stage W. A bypass from the write-back register alone would miss a word two
 cycles apart, which is counterexample C1 of the pipeline model.
 
+The function compares that choose the forwarded words are made a cycle
+ahead of their use. In cycle 1 the read's function is compared with the
+commit stage, the write-back register and the delivered-total writes that
+will be forwarded in cycle 2, and in cycle 2 it is compared with the commit
+stage, which is the write-back register at the commit.
+
 At cycle 2 the held count is compared with the minimum and the ceiling both
 as read and plus one. A commit of the same queue in the cycle before can
 only have added one TLP and made its own entry the tail, so the commit
 selects the second comparison and takes that entry as the tail, which is
-known to be queued. The commit of back-to-back TLPs of one function
-therefore closes in one cycle from the write-back register (requirement
-9), with the memory's read latency outside the loop. Stage M of one queue
-follows stage W of the same queue in the next cycle in the same way.
+known to be queued. The room of each pool is registered for the next
+commit from the pool use after either outcome of the present one. The loop
+of requirement 9 therefore runs from registers through the charge to the
+pool use and room, and from the write-back register through the counter
+increment back to it, with no compare and with the memory's read latency
+outside it. Stage M of one queue follows stage W of the same queue in the
+next cycle in the same way.
 
-The charge of a commit counts a TLP as delivered when its last beat was
-accepted on ``out_`` two or more cycles before (section 8.2). A commit in the cycle after a profile update of its own
-function is charged with the old profile. Profile updates are accepted only
-while the bank is empty and flow control is disabled, so no TLP meets one.
+The charge of a commit counts a TLP as delivered when its last beat left
+the readout three or more cycles before (section 8.2). A commit in the
+cycle after a profile update of its own function is charged with the old
+profile. Profile updates are accepted only while the bank is empty and flow
+control is disabled, so no TLP meets one.
 
 6. Order
 ========
@@ -342,10 +404,11 @@ A non-posted TLP or completion whose function's posted queue is non-empty
 at its append records a waiting bit and the posted tail as its barrier. The
 posted queue counts as empty when its tail is removed in the same cycle.
 When a posted entry is removed at stage W, every entry waiting for it
-clears its bit, and the ready bits of the function's non-posted and
-completion queues are set when any of their entries was released. Because
-barriers of one queue are in the posted order, a released entry of a queue
-implies that the queue's head no longer waits.
+clears its bit, and in the next cycle, with the removal's own command, the
+ready bits of the function's non-posted and completion queues are set when
+any of their entries was released. Because barriers of one queue are in the
+posted order, a released entry of a queue implies that the queue's head no
+longer waits.
 
 Order follows from the pick order, because every picked TLP leaves the bank
 in pick order. Posted TLPs never wait, so they pass non-posted TLPs and
@@ -380,21 +443,24 @@ picks in flight and an empty descriptor queue, which needs a depth of 5.
 7.3 Picks in flight
 -------------------
 
-The ready bit of a queue changes when its removal reaches stage W, three
-cycles after the pick, and stage 2 sees that change two cycles later. Up to
-four picks of a queue can therefore be on their way while the queue still
-shows eligible: one in each of the pick register, stage M and stage W, and
-one just removed. Such a queue can hold another entry behind them or not,
-and that entry can wait for its barrier.
+The ready bit of a queue changes in the cycle after its removal reaches
+stage W, four cycles after the pick, and stage 2 sees that change two
+cycles later. Up to five picks of a queue can therefore be on their way
+while the queue still shows eligible: one in each of the pick register,
+stage M and stage W, one whose ready update is pending, and one just
+applied. Such a queue can hold another entry behind them or not, and that
+entry can wait for its barrier.
 
 The pick ranks these queues last. ``bank_pick`` keeps copies of the pick
-register for two more cycles. Stage 1 prefers groups with no pick in
-flight, and masks the queues of the three older picks out of a second copy
-of the group's eligible bits. Stage 2 also masks the queue of the pick in
-the pick register when it came from the same group. When any queue is left
-in that copy, stage 2 picks among those, with the same pointers. Otherwise
-it picks among all eligible queues, which keeps one function pickable in
-consecutive cycles.
+register for three more cycles. Stage 1 prefers groups with no pick in
+flight, and masks the queues of the four older picks out of a second copy
+of the group's eligible bits. It selects the group's eligible bits with its
+one-hot group choice, not through the encoded group number. Stage 2 also
+masks the queue of the pick in the pick register when it came from the same
+group, through one-hot copies of that pick's function and class. When any
+queue is left in that copy, stage 2 picks among those, with the same
+pointers. Otherwise it picks among all eligible queues, which keeps one
+function pickable in consecutive cycles.
 
 A pick of a queue with picks in flight is checked where the head is known.
 Stage M drops it when the queue has no further head, and stage W drops it
@@ -414,10 +480,10 @@ pins in cycle t is written at the end of cycle t, seen by stage 1 in cycle
 t + 1, and the pick register holds no pick of a paused queue from cycle
 t + 3, which is cycle t + 4 at ``app_pause_``. A resume takes effect at
 the same cycle. Updates with class 3 and updates before the initialization
-pass ends are ignored. After an update, at most 9 header beats of the
+pass ends are ignored. After an update, at most 10 header beats of the
 bank's TLPs leave ``out_`` before the queue stops, because picks in flight
 and queued descriptors are at most 5, with one TLP in the header slot and
-one in the output register.
+one each in the skid buffer and the output register.
 
 8. Delivery
 ===========
@@ -429,24 +495,32 @@ Stage W pushes a descriptor (entry, function, class, charge and the new
 delivered total) into the descriptor queue, or issues the header read at
 once when the queue is empty and the header slot is free. The header
 memory holds its read data until the next read and serves as the header
-slot. The output register takes the header beat when the previous TLP's
-payload is out, and in the same cycle the first payload row is read, the
-next header is read and the row link is followed. Each payload beat taken
-by the output register reads the next row. A row is freed when it is read.
+slot. The readout gives the header beat when the previous TLP's payload is
+out, and in the same cycle the first payload row is read, the next header
+is read and the row link is followed. Each payload beat that it gives reads
+the next row. A row is freed when it is read.
 
-The output register holds its beat until ``out_ready``. ``out_ready``
-decides in the same cycle whether the output register, the header slot and
-the payload read advance.
+The readout advances while the skid buffer is empty. A beat that leaves it
+goes to the output register when that register is empty or its beat is
+accepted in the same cycle, and otherwise waits in the skid buffer, which
+stops the readout. The next beat accepted is then taken from the skid
+buffer. While ``out_ready`` stays high the skid buffer stays empty, so one
+beat a cycle leaves and a beat goes straight to the output register, as
+the latency of section 2.1 requires. The skid buffer copies every beat
+that leaves the readout, so its clock gate does not depend on
+``out_ready``. The function is carried with each beat.
 
 8.2 Delivery point
 ------------------
 
-A TLP counts as delivered when its last beat is accepted on ``out_``. By
-then every payload row it held has been read and freed. Its entry is freed,
-the delivered total of a posted or non-posted TLP is written, pool use falls
-for a pool charge, ``delivery_valid`` is given for a window charge and
-``cpl_free_valid`` for a completion, all in the cycle after that beat, from
-registers.
+A TLP counts as delivered when its last beat leaves the readout. By then
+every payload row it held has been read and freed, and the beat itself is
+held in the output register or the skid buffer. Two cycles later its entry
+is freed, the delivered total of a posted or non-posted TLP is written,
+pool use falls for a pool charge, ``delivery_valid`` is given for a window
+charge and ``cpl_free_valid`` for a completion, all from registers. While
+``out_ready`` is high this is the cycle after the last beat is accepted on
+``out_``, and under back-pressure it can come before that beat.
 
 Counting the TLP at its header beat would release its minimum or pool
 reservation of eight rows while up to seven of its rows were still unread
@@ -458,6 +532,9 @@ covered by the link window until its commit.
 Note that the last beat on ``out_`` can come after the header beat on
 ``app_``. For a TLP with payload, a TLP of the same function and class that
 is committed in between is charged as if the earlier one were still held.
+Both outcomes are within the charging rule of the interface specification,
+which lets the bank count a TLP delivered at any point between its pick and
+its last beat on ``app_``.
 
 9. Free lists
 =============
@@ -505,8 +582,9 @@ Eight 10-bit counters hold the functions in each profile (all 512 in
 profile 0 after reset) and follow every update.
 
 ``min_sum`` is the sum over the profiles of the counter times the
-profile's posted plus non-posted minimum. A profile update adds the new
-profile's minimum and subtracts the old one's in the next cycle. When a
+profile's posted plus non-posted minimum. A profile update registers the
+new and the old profile's minimum in the next cycle, their difference in
+the cycle after, and adds it to ``min_sum`` in the third cycle. When a
 configured minimum differs from the one that ``min_sum`` holds for its
 profile, the counter is multiplied by the difference one bit a cycle over
 ten cycles and the product is added. A profile update of that profile in
@@ -540,7 +618,9 @@ Row link                    ``bank_store``   7 x 128 Payload beat from the row
 Descriptor queue            ``bank_deliver`` 28 x 5  Push into the slot
 Header slot descriptor      ``bank_deliver`` 28      Header read
 Current TLP                 ``bank_deliver`` 45      Header load
-Output beat                 ``bank_deliver`` 266     Header or payload load
+Skid buffer                 ``bank_deliver`` 275     Beat leaving the readout
+Output beat                 ``bank_deliver`` 275     Beat into the output
+                                                     register
 =========================== ================ ======= =========================
 
 Note that in a Verilator simulation a gated register samples its data

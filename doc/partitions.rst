@@ -8,7 +8,11 @@ Partition interfaces
 
 Every partition registers each of its ports on the inside, and the top
 registers each partition output once in its channel, so a path between
-partitions is register to register with one channel stage. Widths and
+partitions is register to register with one channel stage. The ready
+inputs of valid/ready ports are the exception: a bank's ``out_ready``, like
+``app_ready`` at the top, reaches only its output valid, the skid buffer's
+valid and the output clock gate's enable, through one gate, because a
+registered ready would either repeat a beat or halve the rate. Widths and
 directions are those of ``rxcm_ingress``, ``rxcm_bank`` and ``rxcm_top``.
 All signals are synchronous to ``core_clk``.
 

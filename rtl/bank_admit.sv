@@ -57,6 +57,8 @@ module bank_admit
     output logic [ENTRY_BITS-1:0] append_posted_tail,
     output logic                  append_tail_fresh,
     output logic                  append_posted_fresh,
+    output logic [HDR_ENTRIES-1:0] append_tail_select,
+    output logic [HDR_ENTRIES-1:0] append_posted_select,
     output logic                  append_relaxed,
     output logic                  append_id_ordering,
     output logic [15:0]           append_requester,
@@ -82,6 +84,8 @@ module bank_admit
     input  logic [8:0]            total_write_func,
     input  logic                  total_write_nonposted,
     input  logic [7:0]            total_write_value,
+    input  logic                  total_next_valid,
+    input  logic [8:0]            total_next_func,
     input  logic                  pool_release_valid,
     input  logic                  pool_release_nonposted,
 
@@ -386,6 +390,10 @@ module bank_admit
     logic                  read_relaxed;
     logic                  read_id_ordering;
     logic [15:0]           read_requester;
+    logic                  read_hit_back;
+    logic                  read_hit_older;
+    logic                  read_hit_total;
+    logic                  read_hit_total_older;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -393,6 +401,23 @@ module bank_admit
         end else begin
             read_valid <= op_valid;
         end
+    end
+
+    // The writes that this read misses are those of the commit stage and
+    // the write-back register, and the delivered totals being written now
+    // and next. Their function compares are made here, a cycle early.
+    logic        back_valid;
+    logic [8:0]  back_func;
+    logic [47:0] back_word;
+    logic        is_commit;
+    logic        is_profile;
+    logic [8:0]  commit_func;
+
+    always_ff @(posedge clk) begin
+        read_hit_back        <= (is_commit || is_profile) && commit_func == op_func;
+        read_hit_older       <= back_valid && back_func == op_func;
+        read_hit_total       <= total_next_valid && total_next_func == op_func;
+        read_hit_total_older <= total_write_valid && total_write_func == op_func;
     end
 
     always_ff @(posedge clk) begin
@@ -409,14 +434,7 @@ module bank_admit
         read_requester   <= tlp_requester;
     end
 
-    logic        back_valid;
-    logic [8:0]  back_func;
-    logic [47:0] back_word;
-    logic        older_valid;
-    logic [8:0]  older_func;
     logic [47:0] older_word;
-    logic        total_older_valid;
-    logic [8:0]  total_older_func;
     logic        total_older_class;
     logic [7:0]  total_older_value;
 
@@ -429,17 +447,26 @@ module bank_admit
         end
         read_totals = enqueue_read[3][16 * read_func[1:0] +: 16];
 
-        if (back_valid && back_func == read_func) begin
+        if (read_hit_back) begin
             read_word = back_word;
-        end else if (older_valid && older_func == read_func) begin
+        end else if (read_hit_older) begin
             read_word = older_word;
         end
 
-        if (total_older_valid && total_older_func == read_func) begin
-            read_totals[8 * total_older_class +: 8] = total_older_value;
+        // fixed ranges, as in bank_deliver's removed word
+        if (read_hit_total_older) begin
+            if (total_older_class) begin
+                read_totals[15:8] = total_older_value;
+            end else begin
+                read_totals[7:0] = total_older_value;
+            end
         end
-        if (total_write_valid && total_write_func == read_func) begin
-            read_totals[8 * total_write_nonposted +: 8] = total_write_value;
+        if (read_hit_total) begin
+            if (total_write_nonposted) begin
+                read_totals[15:8] = total_write_value;
+            end else begin
+                read_totals[7:0] = total_write_value;
+            end
         end
     end
 
@@ -479,7 +506,6 @@ module bank_admit
 
     logic                  commit_valid;
     logic [1:0]            commit_kind;
-    logic [8:0]            commit_func;
     logic [1:0]            commit_class;
     logic [ENTRY_BITS-1:0] commit_entry;
     logic [3:0]            commit_beats;
@@ -489,11 +515,28 @@ module bank_admit
     logic [47:0]           commit_read_word;
     logic [ENTRY_BITS-1:0] commit_tail;
     logic [ENTRY_BITS-1:0] commit_posted_tail;
+    logic [HDR_ENTRIES-1:0] commit_tail_select;
+    logic [HDR_ENTRIES-1:0] commit_posted_select;
+    logic                  same_queue_next;
+    logic                  after_posted_next;
+    logic [ENTRY_BITS-1:0] tail_next;
+    logic [ENTRY_BITS-1:0] posted_tail_next;
+
+    // A commit of the same queue in this cycle makes its own entry the tail
+    // that the next commit links to. The tails are also registered one-hot,
+    // so that bank_lists selects the tail's state without a wide decoder.
+    assign same_queue_next   = is_commit && commit_func == read_func && commit_class == read_class;
+    assign after_posted_next = is_commit && commit_func == read_func && commit_class == CLASS_POSTED;
+    assign tail_next         = same_queue_next ? commit_entry : read_tail;
+    assign posted_tail_next  = after_posted_next ? commit_entry : read_word[16 +: ENTRY_BITS];
     logic [1:0]            commit_below_minimum;
     logic [1:0]            commit_below_ceiling;
     logic                  commit_relaxed;
     logic                  commit_id_ordering;
     logic [15:0]           commit_requester;
+    logic                  commit_same_function;
+    logic                  commit_same_queue;
+    logic                  commit_after_posted;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -513,30 +556,33 @@ module bank_admit
         commit_overflow      <= read_overflow;
         commit_index         <= read_index;
         commit_read_word     <= read_word;
-        commit_tail          <= read_tail;
-        commit_posted_tail   <= read_word[16 +: ENTRY_BITS];
+        commit_tail          <= tail_next;
+        commit_posted_tail   <= posted_tail_next;
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            commit_tail_select[e]   <= tail_next == ENTRY_BITS'(e);
+            commit_posted_select[e] <= posted_tail_next == ENTRY_BITS'(e);
+        end
         commit_below_minimum <= {read_held_next < {1'b0, read_minimum}, read_held < read_minimum};
         commit_below_ceiling <= {read_held_next < {1'b0, read_ceiling}, read_held < read_ceiling};
         commit_relaxed       <= read_relaxed;
         commit_id_ordering   <= read_id_ordering;
         commit_requester     <= read_requester;
+        commit_same_function <= (is_commit || is_profile) && commit_func == read_func;
+        commit_same_queue    <= same_queue_next;
+        commit_after_posted  <= after_posted_next;
     end
 
     // Requirement 9 loop: the commit of the cycle before, one of the same
     // function, is taken from the write-back register. It can only have
-    // added one TLP to this queue and made its own entry the tail.
-    logic                  back_commit;
-    logic [1:0]            back_class;
-    logic [ENTRY_BITS-1:0] back_entry;
-    logic                  back_same_function;
+    // added one TLP to this queue and made its own entry the tail. Which
+    // case applies was decided at stage 2, so the loop holds no compare.
     logic                  back_same_queue;
     logic                  back_posted;
     logic [47:0]           word;
 
-    assign back_same_function = back_valid && back_func == commit_func;
-    assign back_same_queue    = back_same_function && back_commit && back_class == commit_class;
-    assign back_posted        = back_same_function && back_commit && back_class == CLASS_POSTED;
-    assign word               = back_same_function ? back_word : commit_read_word;
+    assign back_same_queue = commit_same_queue;
+    assign back_posted     = commit_after_posted;
+    assign word            = commit_same_function ? back_word : commit_read_word;
 
     // enqueue word fields
     logic [7:0]            enqueued_posted;
@@ -550,31 +596,25 @@ module bank_admit
     logic                  nonposted;
     logic                  below_minimum;
     logic                  below_ceiling;
-    logic [7:0]            pool_size;
-    logic [1:0][7:0]       pool_used;
-    logic                  pool_room;
+    logic [1:0]            pool_room;
     logic [1:0]            charge;
 
     assign nonposted     = commit_class == CLASS_NONPOSTED;
     assign below_minimum = back_same_queue ? commit_below_minimum[1] : commit_below_minimum[0];
     assign below_ceiling = back_same_queue ? commit_below_ceiling[1] : commit_below_ceiling[0];
-    assign pool_size     = nonposted ? cfg_pool_nonposted : cfg_pool_posted;
-    assign pool_room     = pool_used[nonposted] < pool_size;
 
     always_comb begin
         if (commit_class == CLASS_COMPLETION) begin
             charge = CHARGE_NONE;
         end else if (below_minimum) begin
             charge = CHARGE_MINIMUM;
-        end else if (below_ceiling && pool_room) begin
+        end else if (below_ceiling && pool_room[nonposted]) begin
             charge = CHARGE_POOL;
         end else begin
             charge = CHARGE_WINDOW;
         end
     end
 
-    logic is_commit;
-    logic is_profile;
     logic is_discard;
 
     assign is_commit  = commit_valid && commit_kind == OP_COMMIT;
@@ -586,10 +626,12 @@ module bank_admit
     assign append_func        = commit_func;
     assign append_class       = commit_class;
     assign append_charge      = charge;
-    assign append_tail        = back_same_queue ? back_entry : commit_tail;
-    assign append_posted_tail = back_posted ? back_entry : commit_posted_tail;
-    assign append_tail_fresh  = back_same_queue;
-    assign append_posted_fresh = back_posted;
+    assign append_tail          = commit_tail;
+    assign append_posted_tail   = commit_posted_tail;
+    assign append_tail_select   = commit_tail_select;
+    assign append_posted_select = commit_posted_select;
+    assign append_tail_fresh    = back_same_queue;
+    assign append_posted_fresh  = back_posted;
 
     // RO, IDO and requester ID reach the barrier decision in bank_pick,
     // where the final revision waives barriers by attribute.
@@ -635,25 +677,16 @@ module bank_admit
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            back_valid        <= 1'b0;
-            older_valid       <= 1'b0;
-            total_older_valid <= 1'b0;
+            back_valid <= 1'b0;
         end else begin
-            back_valid        <= is_commit || is_profile;
-            older_valid       <= back_valid;
-            total_older_valid <= total_write_valid;
+            back_valid <= is_commit || is_profile;
         end
     end
 
     always_ff @(posedge clk) begin
-        back_commit       <= is_commit;
-        back_class        <= commit_class;
-        back_entry        <= commit_entry;
         back_func         <= commit_func;
         back_word         <= new_word;
-        older_func        <= back_func;
         older_word        <= back_word;
-        total_older_func  <= total_write_func;
         total_older_class <= total_write_nonposted;
         total_older_value <= total_write_value;
     end
@@ -662,8 +695,19 @@ module bank_admit
     // Pool use
     // -----------------------------------------------------------------
 
-    logic [1:0] pool_take;
-    logic [1:0] pool_give;
+    // The room of each pool is registered for the next commit, for either
+    // outcome of this one, so that the compare is outside the loop.
+    logic [1:0][7:0] pool_used;
+    logic [1:0][7:0] pool_size;
+    logic [1:0]      pool_take;
+    logic [1:0]      pool_give;
+    logic [1:0][7:0] used_kept;
+    logic [1:0][7:0] used_taken;
+    logic [1:0]      room_kept;
+    logic [1:0]      room_taken;
+
+    assign pool_size[0] = cfg_pool_posted;
+    assign pool_size[1] = cfg_pool_nonposted;
 
     always_comb begin
         pool_take = '0;
@@ -674,14 +718,22 @@ module bank_admit
         if (pool_release_valid) begin
             pool_give[pool_release_nonposted] = 1'b1;
         end
+        for (int c = 0; c < 2; c++) begin
+            used_kept[c]  = pool_used[c] - 8'(pool_give[c]);
+            used_taken[c] = pool_used[c] + 8'd1 - 8'(pool_give[c]);
+            room_kept[c]  = used_kept[c] < pool_size[c];
+            room_taken[c] = used_taken[c] < pool_size[c];
+        end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pool_used <= '0;
+            pool_room <= '0;
         end else begin
             for (int c = 0; c < 2; c++) begin
-                pool_used[c] <= pool_take[c] ? pool_used[c] + 8'd1 - 8'(pool_give[c]) : pool_used[c] - 8'(pool_give[c]);
+                pool_used[c] <= pool_take[c] ? used_taken[c] : used_kept[c];
+                pool_room[c] <= pool_take[c] ? room_taken[c] : room_kept[c];
             end
         end
     end

@@ -27,10 +27,10 @@ module bank_deliver
     input  logic [ENTRY_BITS-1:0] search_entry,
 
     // removal
+    output logic                  take_valid,
     output logic [ENTRY_BITS-1:0] check_entry,
     input  logic                  check_waiting,
     output logic                  remove_valid,
-    output logic [ENTRY_BITS-1:0] remove_entry,
     output logic [8:0]            remove_func,
     output logic [1:0]            remove_class,
     input  logic                  remove_linked,
@@ -53,6 +53,8 @@ module bank_deliver
     output logic [8:0]            total_write_func,
     output logic                  total_write_nonposted,
     output logic [7:0]            total_write_value,
+    output logic                  total_next_valid,
+    output logic [8:0]            total_next_func,
     output logic                  pool_release_valid,
     output logic                  pool_release_nonposted,
     output logic                  delivery_valid,
@@ -161,7 +163,6 @@ module bank_deliver
     // Stage W: removal
     // -----------------------------------------------------------------
 
-    logic                  take_valid;
     logic [8:0]            take_func;
     logic [1:0]            take_class;
     logic [ENTRY_BITS-1:0] take_entry;
@@ -188,20 +189,34 @@ module bank_deliver
 
     assign check_entry  = take_entry;
     assign remove_valid = take_valid && !check_waiting;
-    assign remove_entry = take_entry;
     assign remove_func  = take_func;
     assign remove_class = take_class;
     assign delivered    = take_word[16 * take_class + 8 +: 8] + 8'd1;
 
     // The word is rebuilt from its fields, so the unused bits are written as
     // zero and carry no forwarding flops.
+    logic [7:0] removed_head;
+
+    assign removed_head = remove_linked ? 8'(remove_next) | 8'h80 : 8'h00;
+
+    // Fixed ranges in place of a variable part-select on the left: Yosys
+    // writes that as a negative shift, which Verilator 5.046 reads as zero.
     always_comb begin
         removed_word = '0;
         removed_word[39:0] = take_word[39:0];
-        removed_word[16 * take_class +: 8] = remove_linked ? 8'(remove_next) | 8'h80 : 8'h00;
-        if (take_class != CLASS_COMPLETION) begin
-            removed_word[16 * take_class + 8 +: 8] = delivered;
-        end
+        case (take_class)
+            CLASS_POSTED: begin
+                removed_word[7:0]  = removed_head;
+                removed_word[15:8] = delivered;
+            end
+            CLASS_NONPOSTED: begin
+                removed_word[23:16] = removed_head;
+                removed_word[31:24] = delivered;
+            end
+            default: begin
+                removed_word[39:32] = removed_head;
+            end
+        endcase
     end
 
     assign remove_word_valid = remove_valid;
@@ -351,6 +366,8 @@ module bank_deliver
     // Payload readout
     // -----------------------------------------------------------------
 
+    // The readout advances while the skid buffer is empty, so out_ready
+    // reaches only the output control flops and the output clock gate.
     logic                advance;
     logic                load_payload;
     logic                beat_valid;
@@ -359,13 +376,14 @@ module bank_deliver
     logic [ROW_BITS-1:0] row;
     logic                first_read;
     logic                next_read;
+    logic                skid_valid;
 
     descriptor_t         current;
     logic [7:0]          current_last_dwen;
     logic [4:0]          current_credit;
     logic [3:0]          current_beats;
 
-    assign advance      = !out_valid || out_ready;
+    assign advance      = !skid_valid;
     assign load_payload = advance && beat_valid;
     assign load_header  = advance && !beat_valid && remaining == '0 && slot_valid;
 
@@ -412,72 +430,114 @@ module bank_deliver
         current_beats     <= slot_beats;
     end
 
+    // beat leaving the readout
+    logic         source_valid;
+    logic         source_sop;
+    logic         source_eop;
+    logic [255:0] source_data;
+    logic [7:0]   source_dwen;
+    logic [8:0]   source_func;
+
+    assign source_valid = load_header || load_payload;
+    assign source_sop   = !beat_valid;
+    assign source_eop   = beat_valid ? beat_last : slot_beats == '0;
+    assign source_data  = beat_valid ? payload_read_data : {128'd0, header_read_data[127:0]};
+    assign source_dwen  = beat_valid ? (beat_last ? current_last_dwen : 8'hFF) : slot_header_dwen;
+    assign source_func  = beat_valid ? current.func : slot.func;
+
     // -----------------------------------------------------------------
-    // Output register
+    // Output register and skid buffer
     // -----------------------------------------------------------------
 
-    // The beat in the output register always belongs to the TLP in current,
-    // which changes only when the next header is loaded.
+    logic         output_load;
+    logic         output_beat;
+    logic         output_clk;
+    logic         skid_clk;
+    logic         skid_sop;
+    logic         skid_eop;
+    logic [255:0] skid_data;
+    logic [7:0]   skid_dwen;
+    logic [8:0]   skid_func;
+
+    assign output_load = !out_valid || out_ready;
+    assign output_beat = output_load && (skid_valid || source_valid);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
-        end else if (advance) begin
-            out_valid <= load_header || load_payload;
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (output_load) begin
+            out_valid  <= skid_valid || source_valid;
+            skid_valid <= 1'b0;
+        end else if (source_valid) begin
+            skid_valid <= 1'b1;
         end
     end
 
-    logic beat_clk;
-
-    rxcm_clock_gate u_beat_gate (
+    rxcm_clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (load_header || load_payload),
+        .enable      (output_beat),
         .test_enable (scan_en),
-        .gated_clk   (beat_clk)
+        .gated_clk   (output_clk)
     );
 
-    always_ff @(posedge beat_clk) begin
-        if (load_payload) begin
-            out_sop  <= 1'b0;
-            out_eop  <= beat_last;
-            out_data <= payload_read_data;
-            out_dwen <= beat_last ? current_last_dwen : 8'hFF;
-        end else begin
-            out_sop  <= 1'b1;
-            out_eop  <= slot_beats == '0;
-            out_data <= {128'd0, header_read_data[127:0]};
-            out_dwen <= slot_header_dwen;
-        end
+    always_ff @(posedge output_clk) begin
+        out_sop  <= skid_valid ? skid_sop : source_sop;
+        out_eop  <= skid_valid ? skid_eop : source_eop;
+        out_data <= skid_valid ? skid_data : source_data;
+        out_dwen <= skid_valid ? skid_dwen : source_dwen;
+        out_func <= skid_valid ? skid_func : source_func;
     end
 
-    assign out_func = current.func;
+    // The skid buffer copies every beat, so its gate needs no out_ready.
+    // skid_valid marks the copy that the output register could not take.
+    rxcm_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (source_valid),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_sop  <= source_sop;
+        skid_eop  <= source_eop;
+        skid_data <= source_data;
+        skid_dwen <= source_dwen;
+        skid_func <= source_func;
+    end
 
     // -----------------------------------------------------------------
     // Delivery
     // -----------------------------------------------------------------
 
-    // The TLP counts as delivered when its last beat leaves, once every
-    // payload row it held has been read. Counting it at the header beat would
-    // hand its minimum or pool reservation to a new TLP while up to seven of
-    // its rows were still taken.
-    logic last_leaves;
-
-    assign last_leaves = out_valid && out_ready && out_eop;
+    // The TLP counts as delivered when its last beat leaves the readout,
+    // once every payload row it held has been read. Counting it at the
+    // header beat would hand its minimum or pool reservation to a new TLP
+    // while up to seven of its rows were still taken. The returns are made
+    // a cycle later from current, which then holds the TLP in every case.
+    logic leaving;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            leaving            <= 1'b0;
             entry_free_valid   <= 1'b0;
             total_write_valid  <= 1'b0;
             pool_release_valid <= 1'b0;
             delivery_valid     <= 1'b0;
             cpl_free_valid     <= 1'b0;
         end else begin
-            entry_free_valid   <= last_leaves;
-            total_write_valid  <= last_leaves && current.class_ != CLASS_COMPLETION;
-            pool_release_valid <= last_leaves && current.charge == CHARGE_POOL;
-            delivery_valid     <= last_leaves && current.charge == CHARGE_WINDOW;
-            cpl_free_valid     <= last_leaves && current.class_ == CLASS_COMPLETION;
+            leaving            <= source_valid && source_eop;
+            entry_free_valid   <= leaving;
+            total_write_valid  <= total_next_valid;
+            pool_release_valid <= leaving && current.charge == CHARGE_POOL;
+            delivery_valid     <= leaving && current.charge == CHARGE_WINDOW;
+            cpl_free_valid     <= leaving && current.class_ == CLASS_COMPLETION;
         end
     end
+
+    // delivered-total write of the next cycle, for bank_admit's forwarding
+    assign total_next_valid = leaving && current.class_ != CLASS_COMPLETION;
+    assign total_next_func  = current.func;
 
     always_ff @(posedge clk) begin
         entry_free_entry       <= current.entry;
@@ -490,6 +550,6 @@ module bank_deliver
         cpl_free_rows          <= current_beats;
     end
 
-    assign busy = out_valid || beat_valid || remaining != '0;
+    assign busy = out_valid || skid_valid || beat_valid || remaining != '0 || leaving;
 
 endmodule

@@ -6,47 +6,50 @@
 module bank_lists
     import rxcm_pkg::*;
 (
-    input  logic                  clk,
-    input  logic                  rst_n,
-    input  logic                  scan_en,
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   scan_en,
 
     // allocation at the header beat
-    output logic                  alloc_valid,
-    output logic [ENTRY_BITS-1:0] alloc_entry,
-    input  logic                  alloc_take,
+    output logic                   alloc_valid,
+    output logic [ENTRY_BITS-1:0]  alloc_entry,
+    input  logic                   alloc_take,
 
     // frees after a drop and after delivery
-    input  logic                  drop_free_valid,
-    input  logic [ENTRY_BITS-1:0] drop_free_entry,
-    input  logic                  deliver_free_valid,
-    input  logic [ENTRY_BITS-1:0] deliver_free_entry,
-    output logic                  all_free,
+    input  logic                   drop_free_valid,
+    input  logic [ENTRY_BITS-1:0]  drop_free_entry,
+    input  logic                   deliver_free_valid,
+    input  logic [ENTRY_BITS-1:0]  deliver_free_entry,
+    output logic                   all_free,
 
     // append at commit
-    input  logic                  append_valid,
-    input  logic [ENTRY_BITS-1:0] append_entry,
-    input  logic [8:0]            append_func,
-    input  logic [1:0]            append_class,
-    input  logic [1:0]            append_charge,
-    input  logic [ENTRY_BITS-1:0] append_tail,
-    input  logic [ENTRY_BITS-1:0] append_posted_tail,
-    input  logic                  append_tail_fresh,
-    input  logic                  append_posted_fresh,
-    output logic                  append_first,
-    output logic                  append_behind_posted,
+    input  logic                   append_valid,
+    input  logic [ENTRY_BITS-1:0]  append_entry,
+    input  logic [8:0]             append_func,
+    input  logic [1:0]             append_class,
+    input  logic [1:0]             append_charge,
+    input  logic [ENTRY_BITS-1:0]  append_tail,
+    input  logic [ENTRY_BITS-1:0]  append_posted_tail,
+    input  logic                   append_tail_fresh,
+    input  logic                   append_posted_fresh,
+    input  logic [HDR_ENTRIES-1:0] append_tail_select,
+    input  logic [HDR_ENTRIES-1:0] append_posted_select,
+    output logic                   append_first,
+    output logic                   append_behind_posted,
 
     // head search for a queue whose head is not in its dequeue word
-    input  logic [8:0]            search_func,
-    input  logic [1:0]            search_class,
-    output logic                  search_found,
-    output logic [ENTRY_BITS-1:0] search_entry,
+    input  logic [8:0]             search_func,
+    input  logic [1:0]             search_class,
+    output logic                   search_found,
+    output logic [ENTRY_BITS-1:0]  search_entry,
 
-    // removal of a head
-    input  logic                  remove_valid,
-    input  logic [ENTRY_BITS-1:0] remove_entry,
-    output logic                  remove_linked,
-    output logic [ENTRY_BITS-1:0] remove_next,
-    output logic [1:0]            remove_charge
+    // head at stage W, removed unless it waits for its barrier
+    input  logic                   take_valid,
+    input  logic [ENTRY_BITS-1:0]  take_entry,
+    input  logic [HDR_ENTRIES-1:0] waiting,
+    output logic                   remove_linked,
+    output logic [ENTRY_BITS-1:0]  remove_next,
+    output logic [1:0]             remove_charge
 );
 
     // -----------------------------------------------------------------
@@ -147,18 +150,56 @@ module bank_lists
     logic tail_removed;
     logic posted_removed;
 
+    // Each entry sees its own removal from the take entry and its own
+    // waiting bit, so no barrier check fans out to the entries.
+    logic [HDR_ENTRIES-1:0] removed;
+
+    always_comb begin
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            removed[e] = take_valid && take_entry == ENTRY_BITS'(e) && !waiting[e];
+        end
+    end
+
+    // state of the two tails, selected one-hot
+    logic       tail_in_queue;
+    logic [8:0] tail_func;
+    logic [1:0] tail_class;
+    logic       tail_waiting;
+    logic       posted_in_queue;
+    logic [8:0] posted_func;
+    logic [1:0] posted_class;
+
+    always_comb begin
+        tail_in_queue   = 1'b0;
+        tail_func       = '0;
+        tail_class      = '0;
+        tail_waiting    = 1'b0;
+        posted_in_queue = 1'b0;
+        posted_func     = '0;
+        posted_class    = '0;
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            if (append_tail_select[e]) begin
+                tail_in_queue = tail_in_queue | queued[e];
+                tail_func     = tail_func | entry_func[e];
+                tail_class    = tail_class | entry_class[e];
+                tail_waiting  = tail_waiting | waiting[e];
+            end
+            if (append_posted_select[e]) begin
+                posted_in_queue = posted_in_queue | queued[e];
+                posted_func     = posted_func | entry_func[e];
+                posted_class    = posted_class | entry_class[e];
+            end
+        end
+    end
+
     // The tail pointer of an empty queue is stale. It names the queue's tail
     // only while that entry is still queued there.
-    assign tail_queued   = queued[append_tail]
-                        && entry_func[append_tail] == append_func
-                        && entry_class[append_tail] == append_class;
-    assign posted_queued = queued[append_posted_tail]
-                        && entry_func[append_posted_tail] == append_func
-                        && entry_class[append_posted_tail] == CLASS_POSTED;
+    assign tail_queued   = tail_in_queue && tail_func == append_func && tail_class == append_class;
+    assign posted_queued = posted_in_queue && posted_func == append_func && posted_class == CLASS_POSTED;
 
-    // removals apply first
-    assign tail_removed   = remove_valid && remove_entry == append_tail;
-    assign posted_removed = remove_valid && remove_entry == append_posted_tail;
+    // removals apply first, and a posted head never waits
+    assign tail_removed   = take_valid && take_entry == append_tail && !tail_waiting;
+    assign posted_removed = take_valid && take_entry == append_posted_tail;
 
     // A tail appended in the cycle before is queued and cannot be removed
     // yet, so the check of its state is skipped.
@@ -176,7 +217,7 @@ module bank_lists
             search_match[e] = first[e]
                            && entry_func[e] == search_func
                            && entry_class[e] == search_class
-                           && !(remove_valid && remove_entry == ENTRY_BITS'(e));
+                           && !removed[e];
         end
         search_entry = '0;
         for (int e = 0; e < HDR_ENTRIES; e++) begin
@@ -192,9 +233,9 @@ module bank_lists
     // Removal
     // -----------------------------------------------------------------
 
-    assign remove_linked = linked[remove_entry];
-    assign remove_next   = next_entry[remove_entry];
-    assign remove_charge = charge[remove_entry];
+    assign remove_linked = linked[take_entry];
+    assign remove_next   = next_entry[take_entry];
+    assign remove_charge = charge[take_entry];
 
     // -----------------------------------------------------------------
     // State updates
@@ -206,18 +247,13 @@ module bank_lists
             first  <= '0;
             linked <= '0;
         end else begin
-            if (remove_valid) begin
-                queued[remove_entry] <= 1'b0;
-                first[remove_entry]  <= 1'b0;
-                linked[remove_entry] <= 1'b0;
-            end
+            queued <= queued & ~removed;
+            first  <= first & ~removed;
+            linked <= (linked & ~removed) | (append_valid && !append_first ? append_tail_select : '0);
             if (append_valid) begin
                 queued[append_entry] <= 1'b1;
                 first[append_entry]  <= append_first;
                 linked[append_entry] <= 1'b0;
-                if (!append_first) begin
-                    linked[append_tail] <= 1'b1;
-                end
             end
         end
     end
@@ -241,7 +277,7 @@ module bank_lists
 
         rxcm_clock_gate u_link_gate (
             .clk         (clk),
-            .enable      (append_valid && !append_first && append_tail == ENTRY_BITS'(e)),
+            .enable      (append_valid && !append_first && append_tail_select[e]),
             .test_enable (scan_en),
             .gated_clk   (link_clk)
         );

@@ -6,52 +6,55 @@
 module bank_pick
     import rxcm_pkg::*;
 (
-    input  logic                  clk,
-    input  logic                  rst_n,
-    input  logic                  enable,
-    input  logic                  scan_en,
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   enable,
+    input  logic                   scan_en,
 
     // initialization pass
-    input  logic                  init_valid,
-    input  logic [6:0]            init_row,
+    input  logic                   init_valid,
+    input  logic [6:0]             init_row,
 
     // append at commit
-    input  logic                  append_valid,
-    input  logic [ENTRY_BITS-1:0] append_entry,
-    input  logic [8:0]            append_func,
-    input  logic [1:0]            append_class,
-    input  logic                  append_first,
-    input  logic                  append_behind_posted,
-    input  logic [ENTRY_BITS-1:0] append_posted_tail,
-    input  logic                  append_relaxed,
-    input  logic                  append_id_ordering,
-    input  logic [15:0]           append_requester,
+    input  logic                   append_valid,
+    input  logic [ENTRY_BITS-1:0]  append_entry,
+    input  logic [8:0]             append_func,
+    input  logic [1:0]             append_class,
+    input  logic                   append_first,
+    input  logic [ENTRY_BITS-1:0]  append_tail,
+    input  logic                   append_tail_fresh,
+    input  logic                   append_behind_posted,
+    input  logic [ENTRY_BITS-1:0]  append_posted_tail,
+    input  logic                   append_relaxed,
+    input  logic                   append_id_ordering,
+    input  logic [15:0]            append_requester,
+
+    // head at stage W and its barrier check
+    input  logic                   take_valid,
+    input  logic [ENTRY_BITS-1:0]  check_entry,
+    output logic                   check_waiting,
+    output logic [HDR_ENTRIES-1:0] waiting,
 
     // removal of a head
-    input  logic                  remove_valid,
-    input  logic [ENTRY_BITS-1:0] remove_entry,
-    input  logic [8:0]            remove_func,
-    input  logic [1:0]            remove_class,
-    input  logic                  remove_linked,
-    input  logic [ENTRY_BITS-1:0] remove_next,
-
-    // barrier check of a head before removal
-    input  logic [ENTRY_BITS-1:0] check_entry,
-    output logic                  check_waiting,
+    input  logic                   remove_valid,
+    input  logic [8:0]             remove_func,
+    input  logic [1:0]             remove_class,
+    input  logic                   remove_linked,
+    input  logic [ENTRY_BITS-1:0]  remove_next,
 
     // pause updates
-    input  logic                  pause_valid,
-    input  logic [8:0]            pause_func,
-    input  logic [1:0]            pause_class,
-    input  logic                  pause_set,
+    input  logic                   pause_valid,
+    input  logic [8:0]             pause_func,
+    input  logic [1:0]             pause_class,
+    input  logic                   pause_set,
 
     // room for picks downstream
-    input  logic [2:0]            credit,
+    input  logic [2:0]             credit,
 
     // pick
-    output logic                  pick_valid,
-    output logic [8:0]            pick_func,
-    output logic [1:0]            pick_class
+    output logic                   pick_valid,
+    output logic [8:0]             pick_func,
+    output logic [1:0]             pick_class
 );
 
     localparam int GROUPS     = 16;
@@ -96,7 +99,6 @@ module bank_pick
     // Ordering state per entry
     // -----------------------------------------------------------------
 
-    logic [HDR_ENTRIES-1:0] waiting;
     logic [HDR_ENTRIES-1:0] waits_completion;
     logic [ENTRY_BITS-1:0]  barrier [HDR_ENTRIES];
 
@@ -111,11 +113,12 @@ module bank_pick
     // IDO bits and the requester ID of the append, which the base ignores.
     assign append_waits = append_class != CLASS_POSTED && append_behind_posted;
 
-    assign release_valid = remove_valid && remove_class == CLASS_POSTED;
+    // A posted head never waits, so its removal needs no barrier check.
+    assign release_valid = take_valid && remove_class == CLASS_POSTED;
 
     always_comb begin
         for (int e = 0; e < HDR_ENTRIES; e++) begin
-            released[e] = release_valid && waiting[e] && barrier[e] == remove_entry;
+            released[e] = release_valid && waiting[e] && barrier[e] == check_entry;
         end
         release_nonposted  = |(released & ~waits_completion);
         release_completion = |(released & waits_completion);
@@ -163,29 +166,66 @@ module bank_pick
     logic [BANK_FUNCTIONS-1:0][2:0] ready;
     logic [BANK_FUNCTIONS-1:0][2:0] paused;
 
+    // The removal side is registered and applied a cycle late, which the
+    // picks in flight cover. An append that met the removal of its queue's
+    // last entry has already set the queue, so that removal is not applied.
+    // That case is found from the tail alone, without the append's search.
+    logic                  update_valid;
+    logic [8:0]            update_func;
+    logic [1:0]            update_class;
+    logic                  update_own;
+    logic                  update_linked;
+    logic [ENTRY_BITS-1:0] update_next;
+    logic                  update_successor;
+    logic                  update_nonposted;
+    logic                  update_completion;
+    logic                  append_meets_removal;
+
+    assign append_meets_removal = append_valid && !append_tail_fresh && append_tail == check_entry
+                               && append_func == remove_func && append_class == remove_class;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            update_valid <= 1'b0;
+        end else begin
+            update_valid <= remove_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        update_func       <= remove_func;
+        update_class      <= remove_class;
+        update_own        <= !append_meets_removal;
+        update_linked     <= remove_linked;
+        update_next       <= remove_next;
+        update_nonposted  <= release_valid && release_nonposted;
+        update_completion <= release_valid && release_completion;
+    end
+
+    // The successor cannot be released in the cycle of the removal, so its
+    // waiting bit is read here, a cycle later, with the same result.
+    assign update_successor = update_linked && !waiting[update_next];
+
     // head-change port, also used by the initialization pass
     logic       head_valid;
     logic [8:0] head_func;
     logic [2:0] head_mask;
     logic [2:0] head_ready;
-    logic       successor_ready;
-
-    assign successor_ready = remove_linked && !waiting[remove_next];
 
     always_comb begin
-        head_valid = init_valid || remove_valid;
-        head_func  = remove_func;
+        head_valid = init_valid || update_valid;
+        head_func  = update_func;
         head_mask  = '0;
         head_ready = '0;
         if (init_valid) begin
             head_func = {init_row, 2'b00};
             head_mask = 3'b111;
-        end else if (remove_valid) begin
-            head_mask[remove_class]  = 1'b1;
-            head_ready[remove_class] = successor_ready;
-            if (release_valid) begin
-                head_mask[CLASS_NONPOSTED]  = release_nonposted;
-                head_mask[CLASS_COMPLETION] = release_completion;
+        end else if (update_valid) begin
+            head_mask[update_class]  = update_own;
+            head_ready[update_class] = update_successor;
+            if (update_class == CLASS_POSTED) begin
+                head_mask[CLASS_NONPOSTED]   = update_nonposted;
+                head_mask[CLASS_COMPLETION]  = update_completion;
                 head_ready[CLASS_NONPOSTED]  = 1'b1;
                 head_ready[CLASS_COMPLETION] = 1'b1;
             end
@@ -269,8 +309,8 @@ module bank_pick
     // Picks in flight
     // -----------------------------------------------------------------
 
-    // The ready bits see a removal only three cycles after the pick, so a
-    // queue stays eligible while up to four of its picks are on their way.
+    // The ready bits see a removal only four cycles after the pick, so a
+    // queue stays eligible while up to five of its picks are on their way.
     // Such a queue can be picked again, but stage M or W drops the pick when
     // the queue has no further head or its head waits. Queues and groups
     // without a pick in flight go first, so a slot is lost only when nothing
@@ -281,14 +321,19 @@ module bank_pick
     logic       flight_w_valid;
     logic [8:0] flight_w_func;
     logic [1:0] flight_w_class;
+    logic       flight_u_valid;
+    logic [8:0] flight_u_func;
+    logic [1:0] flight_u_class;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             flight_m_valid <= 1'b0;
             flight_w_valid <= 1'b0;
+            flight_u_valid <= 1'b0;
         end else begin
             flight_m_valid <= pick_valid;
             flight_w_valid <= flight_m_valid;
+            flight_u_valid <= flight_w_valid;
         end
     end
 
@@ -297,6 +342,8 @@ module bank_pick
         flight_m_class <= pick_class;
         flight_w_func  <= flight_m_func;
         flight_w_class <= flight_m_class;
+        flight_u_func  <= flight_w_func;
+        flight_u_class <= flight_w_class;
     end
 
     function automatic logic [GROUP_BITS-1:0] queue_onehot(input logic [4:0] member, input logic [1:0] class_);
@@ -315,6 +362,7 @@ module bank_pick
     logic [GROUPS-1:0]                 group_busy;
     logic [GROUPS-1:0]                 group_fresh;
     logic [31:0]                       group_onehot;
+    logic [GROUPS-1:0]                 group_choice;
     logic [3:0]                        group_index;
     logic [3:0]                        group_last;
     logic                              group_select;
@@ -344,6 +392,9 @@ module bank_pick
         if (flight_w_valid) begin
             group_busy[flight_w_func[8:5]] = 1'b1;
         end
+        if (flight_u_valid) begin
+            group_busy[flight_u_func[8:5]] = 1'b1;
+        end
         group_fresh = group_request & ~group_busy;
     end
 
@@ -353,6 +404,7 @@ module bank_pick
     assign group_onehot = group_fresh != '0 ? first_after({16'h0000, group_fresh}, {1'b0, group_last})
                                             : first_after({16'h0000, group_request}, {1'b0, group_last});
     assign group_index  = 4'(encode(group_onehot));
+    assign group_choice = group_onehot[GROUPS-1:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -366,41 +418,35 @@ module bank_pick
         end
     end
 
-    // binary mux tree on the group number
-    logic [7:0][GROUP_BITS-1:0] half_row;
-    logic [3:0][GROUP_BITS-1:0] quarter_row;
-    logic [1:0][GROUP_BITS-1:0] eighth_row;
+    // AND-OR select on the one-hot group, which skips the encoder
     logic [GROUP_BITS-1:0]      group_row;
     logic [GROUP_BITS-1:0]      flight_row;
 
     always_comb begin
-        for (int k = 0; k < 8; k++) begin
-            half_row[k] = group_index[3] ? eligible[k + 8] : eligible[k];
+        group_row = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+            group_row = group_row | (eligible[g] & {GROUP_BITS{group_choice[g]}});
         end
-        for (int k = 0; k < 4; k++) begin
-            quarter_row[k] = group_index[2] ? half_row[k + 4] : half_row[k];
-        end
-        for (int k = 0; k < 2; k++) begin
-            eighth_row[k] = group_index[1] ? quarter_row[k + 2] : quarter_row[k];
-        end
-        group_row = group_index[0] ? eighth_row[1] : eighth_row[0];
 
         // the pick being made in stage 2 is masked there
         flight_row = '0;
-        if (pick_valid && pick_func[8:5] == group_index) begin
+        if (pick_valid && group_choice[pick_func[8:5]]) begin
             flight_row = flight_row | queue_onehot(pick_func[4:0], pick_class);
         end
-        if (flight_m_valid && flight_m_func[8:5] == group_index) begin
+        if (flight_m_valid && group_choice[flight_m_func[8:5]]) begin
             flight_row = flight_row | queue_onehot(flight_m_func[4:0], flight_m_class);
         end
-        if (flight_w_valid && flight_w_func[8:5] == group_index) begin
+        if (flight_w_valid && group_choice[flight_w_func[8:5]]) begin
             flight_row = flight_row | queue_onehot(flight_w_func[4:0], flight_w_class);
+        end
+        if (flight_u_valid && group_choice[flight_u_func[8:5]]) begin
+            flight_row = flight_row | queue_onehot(flight_u_func[4:0], flight_u_class);
         end
     end
 
     always_ff @(posedge clk) begin
         stage_group    <= group_index;
-        stage_repeat   <= stage_valid && stage_group == group_index;
+        stage_repeat   <= stage_valid && group_choice[stage_group];
         stage_eligible <= group_row;
         stage_fresh    <= group_row & ~flight_row;
     end
@@ -420,8 +466,20 @@ module bank_pick
     logic [1:0]                 class_after;
     logic [1:0]                 class_choice;
 
-    // the previous pick, when it came from this group, is in the pick register
-    assign fresh = stage_repeat ? stage_fresh & ~queue_onehot(pick_func[4:0], pick_class) : stage_fresh;
+    // The previous pick, when it came from this group, is in the pick
+    // register. It is masked through one-hot copies of its function and
+    // class, so that no decoder starts this stage.
+    logic [GROUP_SIZE-1:0] pick_function_onehot;
+    logic [2:0]            pick_class_onehot;
+
+    always_comb begin
+        for (int j = 0; j < GROUP_SIZE; j++) begin
+            for (int c = 0; c < 3; c++) begin
+                fresh[3 * j + c] = stage_fresh[3 * j + c]
+                                && !(stage_repeat && pick_function_onehot[j] && pick_class_onehot[c]);
+            end
+        end
+    end
 
     always_comb begin
         for (int j = 0; j < GROUP_SIZE; j++) begin
@@ -478,8 +536,10 @@ module bank_pick
     end
 
     always_ff @(posedge clk) begin
-        pick_func  <= {stage_group, function_index};
-        pick_class <= class_choice;
+        pick_func            <= {stage_group, function_index};
+        pick_class           <= class_choice;
+        pick_function_onehot <= function_onehot;
+        pick_class_onehot    <= 3'b001 << class_choice;
     end
 
 endmodule

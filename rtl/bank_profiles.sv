@@ -125,17 +125,26 @@ module bank_profiles
     // -----------------------------------------------------------------
 
     // A profile change moves one function's minimum from the old profile to
-    // the new one, added a cycle later.
+    // the new one. The two minimums are registered before they are
+    // subtracted, so the change reaches min_sum two cycles later.
+    logic       move_valid;
+    logic [8:0] move_new;
+    logic [8:0] move_old;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            move_valid  <= 1'b0;
             shift_valid <= 1'b0;
         end else begin
-            shift_valid <= profile_change;
+            move_valid  <= profile_change;
+            shift_valid <= move_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        shift <= 18'(counted[profile_new]) - 18'(counted[profile_old]);
+        move_new <= counted[profile_new];
+        move_old <= counted[profile_old];
+        shift    <= 18'(move_new) - 18'(move_old);
     end
 
     always_ff @(posedge clk) begin

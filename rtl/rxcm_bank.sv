@@ -156,6 +156,8 @@ module rxcm_bank
     logic [ENTRY_BITS-1:0] append_posted_tail;
     logic                  append_tail_fresh;
     logic                  append_posted_fresh;
+    logic [HDR_ENTRIES-1:0] append_tail_select;
+    logic [HDR_ENTRIES-1:0] append_posted_select;
     logic                  append_first;
     logic                  append_behind_posted;
     logic                  append_relaxed;
@@ -167,10 +169,11 @@ module rxcm_bank
     logic [1:0]            search_class;
     logic                  search_found;
     logic [ENTRY_BITS-1:0] search_entry;
+    logic                  take_valid;
     logic [ENTRY_BITS-1:0] check_entry;
     logic                  check_waiting;
+    logic [HDR_ENTRIES-1:0] waiting;
     logic                  remove_valid;
-    logic [ENTRY_BITS-1:0] remove_entry;
     logic [8:0]            remove_func;
     logic [1:0]            remove_class;
     logic                  remove_linked;
@@ -211,6 +214,8 @@ module rxcm_bank
     logic [8:0]            total_write_func;
     logic                  total_write_nonposted;
     logic [7:0]            total_write_value;
+    logic                  total_next_valid;
+    logic [8:0]            total_next_func;
     logic                  pool_release_valid;
     logic                  pool_release_nonposted;
     logic                  cpl_drop_valid;
@@ -265,6 +270,8 @@ module rxcm_bank
         .append_posted_tail     (append_posted_tail),
         .append_tail_fresh      (append_tail_fresh),
         .append_posted_fresh    (append_posted_fresh),
+        .append_tail_select     (append_tail_select),
+        .append_posted_select   (append_posted_select),
         .append_relaxed         (append_relaxed),
         .append_id_ordering     (append_id_ordering),
         .append_requester       (append_requester),
@@ -286,6 +293,8 @@ module rxcm_bank
         .total_write_func       (total_write_func),
         .total_write_nonposted  (total_write_nonposted),
         .total_write_value      (total_write_value),
+        .total_next_valid       (total_next_valid),
+        .total_next_func        (total_next_func),
         .pool_release_valid     (pool_release_valid),
         .pool_release_nonposted (pool_release_nonposted),
         .arrival_valid          (arrival_valid),
@@ -317,14 +326,17 @@ module rxcm_bank
         .append_posted_tail   (append_posted_tail),
         .append_tail_fresh    (append_tail_fresh),
         .append_posted_fresh  (append_posted_fresh),
+        .append_tail_select   (append_tail_select),
+        .append_posted_select (append_posted_select),
         .append_first         (append_first),
         .append_behind_posted (append_behind_posted),
         .search_func          (search_func),
         .search_class         (search_class),
         .search_found         (search_found),
         .search_entry         (search_entry),
-        .remove_valid         (remove_valid),
-        .remove_entry         (remove_entry),
+        .take_valid           (take_valid),
+        .take_entry           (check_entry),
+        .waiting              (waiting),
         .remove_linked        (remove_linked),
         .remove_next          (remove_next),
         .remove_charge        (remove_charge)
@@ -342,19 +354,22 @@ module rxcm_bank
         .append_func          (append_func),
         .append_class         (append_class),
         .append_first         (append_first),
+        .append_tail          (append_tail),
+        .append_tail_fresh    (append_tail_fresh),
         .append_behind_posted (append_behind_posted),
         .append_posted_tail   (append_posted_tail),
         .append_relaxed       (append_relaxed),
         .append_id_ordering   (append_id_ordering),
         .append_requester     (append_requester),
+        .take_valid           (take_valid),
+        .check_entry          (check_entry),
+        .check_waiting        (check_waiting),
+        .waiting              (waiting),
         .remove_valid         (remove_valid),
-        .remove_entry         (remove_entry),
         .remove_func          (remove_func),
         .remove_class         (remove_class),
         .remove_linked        (remove_linked),
         .remove_next          (remove_next),
-        .check_entry          (check_entry),
-        .check_waiting        (check_waiting),
         .pause_valid          (pause_valid),
         .pause_func           (pause_func),
         .pause_class          (pause_class),
@@ -406,10 +421,10 @@ module rxcm_bank
         .search_class           (search_class),
         .search_found           (search_found),
         .search_entry           (search_entry),
+        .take_valid             (take_valid),
         .check_entry            (check_entry),
         .check_waiting          (check_waiting),
         .remove_valid           (remove_valid),
-        .remove_entry           (remove_entry),
         .remove_func            (remove_func),
         .remove_class           (remove_class),
         .remove_linked          (remove_linked),
@@ -428,6 +443,8 @@ module rxcm_bank
         .total_write_func       (total_write_func),
         .total_write_nonposted  (total_write_nonposted),
         .total_write_value      (total_write_value),
+        .total_next_valid       (total_next_valid),
+        .total_next_func        (total_next_func),
         .pool_release_valid     (pool_release_valid),
         .pool_release_nonposted (pool_release_nonposted),
         .delivery_valid         (delivery_valid),
