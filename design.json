@@ -78,7 +78,9 @@
   "spec": "doc/plan.rst",
   "model": "tb/rxcm_tb_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "rxcm_bank",
+    "rxcm_ingress"
   ],
   "platform": "asap7",
   "flow": {

@@ -32,8 +32,8 @@ ing_stream   Alignment stages, forward and drop decision, ``tlp_`` register
 ing_credit   Credit sums, ``cr_ready``, ``cr_enable`` and the window
 ============ ==============================================================
 
-All flops use the synchronous reset ``core_rst_n``. Data path registers
-have no reset. The scan ports pass straight through until scan insertion.
+All flops use one synchronous reset, the ``core_rst_n`` port registered
+once (section 9). Data path registers have no reset. The scan ports pass straight through until scan insertion.
 
 2. Stream pipeline
 ==================
@@ -449,7 +449,9 @@ fc_enable                 Reservation grant and ``cr_enable``
 window_*                  ``cr_init_*``
 cpl_space_headers,        Free space per bank, bank b in bits [8b+7:8b],
 cpl_space_rows            registered on entry
-init_done                 Tag memories initialized
+init_done                 Tag memories initialized. The top also
+                          registers it into its own copy of ``cr_ready``
+core_rst_n                Registered once, then every unit's reset
 tags_idle                 Section 6.6
 error_ecrc, error_format, One pulse per counted error, section 3.3
 error_unexpected
@@ -458,15 +460,27 @@ error_unexpected
 9. Reset and initialization
 ===========================
 
-While ``core_rst_n`` is low every control flop is cleared, and the tag
-memories are written with zero at row 0. From the first cycle r with
-``core_rst_n`` high the initialization pass writes rows 0 to 127 of all
-four memories in cycles r to r + 127. ``init_done`` is high from cycle
-r + 128 and ``cr_ready`` from cycle r + 129 when ``banks_ready`` is high.
-Until then no beat is forwarded or counted, no request is accepted and no
-credit is returned. Counted from the rise of the top-level ``core_rst_n``,
-which reaches the partition two cycles later, ``cr_ready`` rises after 131
-cycles when ``banks_ready`` is high by then. A TLP that starts while
+The ``core_rst_n`` port is registered once in ``rxcm_ingress``, and that
+flop alone drives the reset of every unit. Without it the port fanned out
+through the reset tree to every flop within the 450 ps channel budget,
+which made it the worst path of every ingress placement run (15 ps of
+slack in the last one). The partition therefore enters and leaves reset
+one cycle after its port, as the bank partitions do.
+
+While the registered reset is low every control flop is cleared, and the
+tag memories are written with zero at row 0. With r the first cycle in
+which the ``core_rst_n`` port is high, the initialization pass writes rows
+0 to 127 of all four memories in cycles r + 1 to r + 128. ``init_done`` is
+high from cycle r + 129 and ``cr_ready`` from cycle r + 130 when
+``banks_ready`` is high. Until then no beat is forwarded or counted, no
+request is accepted and no credit is returned.
+
+Counted from the rise of the top-level ``core_rst_n``, which reaches the
+partition ports two cycles later, the ingress alone would raise
+``cr_ready`` after 132 cycles. The banks end their own pass in the same
+cycle as the ingress, and ``banks_ready`` is registered once more in the
+top, so ``cr_ready`` rises after 133 cycles, inside the limit of 160
+(bream-rxcm interface, section 8.1). A TLP that starts while
 ``cr_ready`` is low is followed to its ``ll_eop`` and discarded, even when
 ``cr_ready`` rises in its middle. Gaps in ``ll_valid`` before the rise do
 not end it.

@@ -26,7 +26,8 @@ Unit                   Channel Function
 ====================== ======= =================================================
 ``top_fanout``         West    Stream register, bank select, pause register
 ``top_returns``        West    Bank credit and completion-space returns,
-                               ``banks_ready``
+                               ``banks_ready``, the top's copy of
+                               ``cr_ready``
 ``top_merge``          East    Pair merges, final merge with the ``app_``
                                output register and its skid entry
 ``top_regs``           South   Register crossing, registers, capacity check,
@@ -53,6 +54,9 @@ Path                        Source cycle    Register     Destination cycle
 Bank returns to ingress     n               returns      n + 1
 ``init_done`` to            n               returns      n + 1
 ``banks_ready``
+``banks_ready`` and         n               returns      n + 1
+ingress ``init_done`` to
+``ready_copy``
 ``app_pause_`` to           t               fan-out      t + 1
 ``pause_``
 Bank ``out_`` to ``app_``   n (accepted)    pair, output n + 2
@@ -64,9 +68,19 @@ banks. Only the bank of function bits [10:9] sees ``in_valid``, and it
 receives function bits [8:0] as ``in_func``. The pause path registers
 ``app_pause_*`` once and raises ``pause_valid`` only at the bank of
 ``app_pause_func`` [10:9]. An update is dropped when ``cr_ready`` is low in
-its cycle. ``cr_ready`` is taken from the ingress output that drives the
-port, so the first cycle in which the port shows ``cr_ready`` high accepts
-an update.
+its cycle.
+
+The top never reads the ``cr_ready`` pin of the ingress, which is on the
+ingress's west edge for the link layer. ``top_returns`` forms its own copy,
+``ready_copy``, by registering ``banks_ready`` AND the ingress's
+``init_done``. ``ing_credit`` registers the same AND into ``cr_ready``, so
+the copy equals ``cr_ready`` in every cycle after the first cycle of a
+core reset. At the assertion of a reset the copy falls one cycle before
+``cr_ready``, because the ingress registers its reset (ingress chapter,
+section 9). In that cycle the fan-out's pause register is already held in
+reset, so no update is seen differently. The first cycle in which the port
+shows ``cr_ready`` high therefore accepts an update, and every earlier one
+drops it. The copy also gates the register requests in ``top_regs``.
 
 The merge takes two cycles from the bank port to ``app_`` without
 contention. The plan allowed three for the merge and the output register.
@@ -93,7 +107,7 @@ Edge  Event                                                         Domain
 The smoke testbench measured ``reg_ack`` high at the fifth edge after
 ``reg_req`` was raised, which is edge 4 above. A write that changes a
 capacity input holds its acknowledge until the capacity check has run
-again (section 6), about 28 core cycles. A FUNCTION_PROFILE write also
+again (section 6), about 29 core cycles. A FUNCTION_PROFILE write also
 waits for the bank's ``profile_done``. An enable waits for the capacity
 result. Each case stays well inside the 16 ``reg_clk`` cycles of the
 interface.
@@ -111,16 +125,25 @@ Stage                  Signals                           Flops     Reset
 Fan-out stream         valid (4), sop, eop, data, dwen,  282       valid only
                        func [8:0], class, drop
 Fan-out pause          valid (4), func [8:0], class, set 16        valid only
-Returns                arrival, delivery and cpl_free    81        pulses,
-                       of four banks, ``banks_ready``               ready
-South status           ``cr_ready``, empty (4), min_sum  85        all but
-                       (4 x 18), profile_done (4),                 min_sum
-                       ``tags_idle``, error pulses (3)
+Returns                arrival, delivery and cpl_free    82        pulses,
+                       of four banks, ``banks_ready``,             ready
+                       ``ready_copy``
+South status           ``ready_copy``, empty (4),        85        all but
+                       min_sum (4 x 18), profile_done              min_sum
+                       (4), ``tags_idle``, error pulses
+                       (3)
 ====================== ================================= ========= ===========
 
 The configuration outputs of ``top_regs`` are the registers themselves and
-need no further stage. The ingress output ``init_done`` is not used by the
-top, because ``cr_ready`` already includes it.
+need no further stage. The ingress output ``init_done`` is registered only
+into ``ready_copy``.
+
+Two signals that cross the die are driven straight from a flop, so that
+the wire has the whole cycle. The merge's ``busy`` is a flop loaded with
+the next state of the pair, output and skid valid bits, so it equals their
+OR in every cycle without its gate or the skid select fan-out ahead of the
+wire to ``top_regs``. The capacity check registers every bank's
+``min_sum`` a second time beside its bank select (section 6.4).
 
 4. Merge
 ========
@@ -228,8 +251,8 @@ after ``reg_req`` is seen low. The core returns to idle when it sees
 ``request`` low, and only then can a new request be launched, so the copy
 never changes while the core can still read it.
 
-The core accepts a request only while ``cr_ready`` (its registered copy) is
-high, so a request that reaches the core during a core reset or the
+The core accepts a request only while ``cr_ready`` (``ready_copy``,
+registered once more in the south channel) is high, so a request that reaches the core during a core reset or the
 initialization pass waits. On acceptance it copies the command into
 ``core_clk`` flops. Decode, execution and, where needed, the capacity check
 or the profile change then run from that copy, and the acknowledge follows.
@@ -334,20 +357,24 @@ cpl_space_rows                          [8b+7:8b]
 ------------------
 
 ``top_capacity`` checks the capacity rule of the interface chapter,
-section 4.3, one bank at a time. A four-stage pipeline selects a bank's
-operands, adds its minimums and pools, forms its entry and row totals, and
-compares them with ``HDR_ENTRIES`` and 128. The bank index advances every
+section 4.3, one bank at a time. Every bank's ``min_sum`` comes from its
+own stripe through the south channel register and is registered once more
+beside the bank select, so the long wires end on flops and not on the 4:1
+multiplexer. A four-stage pipeline then selects a bank's operands, adds
+its minimums and pools, forms its entry and row totals, and compares them
+with ``HDR_ENTRIES`` and 128. The bank index advances every
 cycle, so all four banks are checked every four cycles. The window's rows,
 min(PD, ceil((PD + PH) / 2)) + NPD, are formed in two registered steps.
 
 A bank's ``min_sum`` is valid 16 cycles after its inputs change. Every
 write that moves a capacity input and the whole of a profile change restart
-a settle counter of 20 cycles: 16 for the bank, one for the configuration
-register feeding the bank and one for the south channel register, and two
-cycles of margin. While the counter runs, every bank's result is cleared. A
-bank's result is set again only by a check that started after the counter
-ended. STATUS.CAPACITY is set when all four results are present and hold.
-The longest wait after a change is therefore 20 + 4 + 4 = 28 cycles.
+a settle counter of 21 cycles: 16 for the bank, one each for the
+configuration register feeding the bank, the south channel register and
+the local register, and two cycles of margin. While the counter runs,
+every bank's result is cleared. A bank's result is set again only by a
+check that started after the counter ended. STATUS.CAPACITY is set when
+all four results are present and hold. The longest wait after a change is
+therefore 21 + 4 + 4 = 29 cycles.
 
 7. Configuration and enable sequence
 ====================================
@@ -392,8 +419,10 @@ The kit has no scan flop with an asynchronous reset, so the synchronizer
 flops take the raw reset as a synchronous reset. The assertion is
 therefore seen at the first clock edge with the pin low, and the flops of
 the domain are reset at the second edge. ``app_valid`` is low from the
-second ``core_clk`` edge after ``core_rst_n`` falls. The release reaches
-every partition two edges after the pin rises. The assertion can be
+second ``core_clk`` edge after ``core_rst_n`` falls. The partitions
+register the reset once more, so the ingress outputs on ``cr_`` and
+``rsv_`` are reset at the third edge. The release reaches every partition
+port two edges after the pin rises. The assertion can be
 sampled near a clock edge, so for one cycle the reset may not yet be seen.
 That only shifts the reset by a cycle, because the interface requires the
 pin to be held for 4 cycles.

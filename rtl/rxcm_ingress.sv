@@ -91,6 +91,20 @@ module rxcm_ingress
     assign scan_out = scan_in;
 
     // -----------------------------------------------------------------
+    // Reset
+    // -----------------------------------------------------------------
+
+    // The reset port is registered once before it fans out to every flop,
+    // so the reset tree has a whole cycle instead of the channel budget.
+    // The partition therefore leaves and enters reset one cycle after its
+    // port.
+    logic reset_n;
+
+    always_ff @(posedge core_clk) begin
+        reset_n <= core_rst_n;
+    end
+
+    // -----------------------------------------------------------------
     // Input register and format checks
     // -----------------------------------------------------------------
 
@@ -120,7 +134,7 @@ module rxcm_ingress
 
     ing_parse u_parse (
         .clk              (core_clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (reset_n),
         .ready            (cr_ready),
         .ll_valid         (ll_valid),
         .ll_sop           (ll_sop),
@@ -158,7 +172,7 @@ module rxcm_ingress
 
     ing_ecrc u_ecrc (
         .clk         (core_clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (reset_n),
         .beat_valid  (in_valid),
         .beat_sop    (in_sop),
         .beat_data   (in_data),
@@ -177,7 +191,7 @@ module rxcm_ingress
 
     ing_map u_map (
         .clk           (core_clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (reset_n),
         .header_accept (header_accept),
         .header        (in_data[127:0]),
         .func          (beat_func),
@@ -198,7 +212,7 @@ module rxcm_ingress
 
     ing_tag u_tag (
         .clk                 (core_clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (reset_n),
         .rsv_valid           (rsv_valid),
         .rsv_ready           (rsv_ready),
         .rsv_release         (rsv_release),
@@ -236,7 +250,7 @@ module rxcm_ingress
 
     ing_stream u_stream (
         .clk              (core_clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (reset_n),
         .beat_valid       (beat_valid),
         .beat_sop         (beat_sop),
         .beat_eop         (beat_eop),
@@ -275,7 +289,7 @@ module rxcm_ingress
 
     ing_credit u_credit (
         .clk                     (core_clk),
-        .rst_n                   (core_rst_n),
+        .rst_n                   (reset_n),
         .bank_arrival_valid      (bank_arrival_valid),
         .bank_arrival_nonposted  (bank_arrival_nonposted),
         .bank_arrival_data       (bank_arrival_data),

@@ -142,6 +142,7 @@ module rxcm_top
     logic [3:0]   bank_cpl_free_valid;
     logic [19:0]  bank_cpl_free_rows;
     logic         banks_ready;
+    logic         ready_copy;
 
     // bank outputs
     logic [3:0]        out_valid;
@@ -270,7 +271,7 @@ module rxcm_top
         .in_func         (in_func),
         .in_class        (in_class),
         .in_drop         (in_drop),
-        .cr_ready        (cr_ready),
+        .ready_copy      (ready_copy),
         .app_pause_valid (app_pause_valid),
         .app_pause_func  (app_pause_func),
         .app_pause_class (app_pause_class),
@@ -293,6 +294,7 @@ module rxcm_top
         .cpl_free_valid          (cpl_free_valid),
         .cpl_free_rows           (cpl_free_rows),
         .init_done               (bank_init_done),
+        .ingress_init_done       (ingress_init_done),
         .bank_arrival_valid      (bank_arrival_valid),
         .bank_arrival_nonposted  (bank_arrival_nonposted),
         .bank_arrival_data       (bank_arrival_data),
@@ -301,7 +303,8 @@ module rxcm_top
         .bank_delivery_data      (bank_delivery_data),
         .bank_cpl_free_valid     (bank_cpl_free_valid),
         .bank_cpl_free_rows      (bank_cpl_free_rows),
-        .banks_ready             (banks_ready)
+        .banks_ready             (banks_ready),
+        .ready_copy              (ready_copy)
     );
 
     // -----------------------------------------------------------------
@@ -548,7 +551,7 @@ module rxcm_top
         .reg_ack               (reg_ack),
         .reg_rdata             (reg_rdata),
         .reg_error             (reg_error),
-        .cr_ready              (cr_ready),
+        .ready_copy            (ready_copy),
         .ll_valid              (ll_valid),
         .return_valid          (return_valid),
         .merge_busy            (merge_busy),

@@ -27,10 +27,10 @@ module top_capacity
     output logic            holds
 );
 
-    // The banks' min_sum is valid 16 cycles after its inputs change. Two
-    // more cover the limit register and the channel register, and two are
-    // margin.
-    localparam logic [4:0] SETTLE_CYCLES = 5'd20;
+    // The banks' min_sum is valid 16 cycles after its inputs change. Three
+    // more cover the limit register, the channel register and the local
+    // register below, and two are margin.
+    localparam logic [4:0] SETTLE_CYCLES = 5'd21;
 
     localparam logic [19:0] ENTRY_LIMIT = 20'(HDR_ENTRIES);
     localparam logic [22:0] ROW_LIMIT   = 23'(PAYLOAD_ROWS);
@@ -109,10 +109,19 @@ module top_capacity
         end
     end
 
+    // Every bank's min_sum comes from its own stripe. It is registered
+    // again beside the select, so that the long wires end on flops and
+    // not on the 4:1 multiplexer.
+    logic [3:0][17:0] local_min_sum;
+
+    always_ff @(posedge core_clk) begin
+        local_min_sum <= min_sum;
+    end
+
     // bank select
     always_ff @(posedge core_clk) begin
         operand_bank           <= sweep_bank;
-        operand_min_sum        <= min_sum[sweep_bank];
+        operand_min_sum        <= local_min_sum[sweep_bank];
         operand_pool_posted    <= pool_posted[sweep_bank];
         operand_pool_nonposted <= pool_nonposted[sweep_bank];
         operand_cpl_headers    <= cpl_headers[sweep_bank];

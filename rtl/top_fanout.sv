@@ -30,7 +30,7 @@ module top_fanout
     output logic         in_drop,
 
     // pause from the application port
-    input  logic         cr_ready,
+    input  logic         ready_copy,
     input  logic         app_pause_valid,
     input  logic [10:0]  app_pause_func,
     input  logic [1:0]   app_pause_class,
@@ -77,7 +77,7 @@ module top_fanout
             pause_valid <= '0;
         end else begin
             for (int b = 0; b < 4; b++) begin
-                pause_valid[b] <= app_pause_valid && cr_ready && (app_pause_func[10:9] == 2'(b));
+                pause_valid[b] <= app_pause_valid && ready_copy && (app_pause_func[10:9] == 2'(b));
             end
         end
     end

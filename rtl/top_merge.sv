@@ -140,8 +140,6 @@ module top_merge
         .owner   (final_owner)
     );
 
-    assign busy = (|pair_valid) || app_valid || skid_valid;
-
     // -----------------------------------------------------------------
     // Output register and skid buffer
     // -----------------------------------------------------------------
@@ -213,6 +211,39 @@ module top_merge
         skid_data <= final_data;
         skid_dwen <= final_dwen;
         skid_func <= final_func;
+    end
+
+    // -----------------------------------------------------------------
+    // Occupancy
+    // -----------------------------------------------------------------
+
+    // busy runs across the die to top_regs. It is a flop loaded with the
+    // next state of the valid bits, so it equals their OR in every cycle
+    // without a gate or the skid select fan-out ahead of the long wire.
+    logic [1:0] pair_valid_next;
+    logic       app_valid_next;
+    logic       skid_valid_next;
+
+    always_comb begin
+        for (int j = 0; j < 2; j++) begin
+            pair_valid_next[j] = pair_accept[j] ? pair_take[j] : pair_valid[j];
+        end
+        app_valid_next  = output_load ? (skid_valid || final_take) : app_valid;
+        skid_valid_next = !output_load && (skid_valid || final_take);
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= (|pair_valid_next) || app_valid_next || skid_valid_next;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst_n) begin
+            assert (busy == ((|pair_valid) || app_valid || skid_valid));
+        end
     end
 
 endmodule

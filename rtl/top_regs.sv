@@ -22,7 +22,7 @@ module top_regs
     output logic         reg_error,
 
     // status from the partitions and the channels
-    input  logic         cr_ready,
+    input  logic         ready_copy,
     input  logic         ll_valid,
     input  logic         return_valid,
     input  logic         merge_busy,
@@ -137,7 +137,7 @@ module top_regs
             idle         <= 1'b0;
             error_event  <= '0;
         end else begin
-            ready        <= cr_ready;
+            ready        <= ready_copy;
             empty        <= bank_empty;
             profile_done <= bank_profile_done;
             idle         <= tags_idle;

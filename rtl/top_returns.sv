@@ -17,6 +17,7 @@ module top_returns (
     input  logic [3:0]  cpl_free_valid,
     input  logic [19:0] cpl_free_rows,
     input  logic [3:0]  init_done,
+    input  logic        ingress_init_done,
 
     // to the ingress
     output logic [3:0]  bank_arrival_valid,
@@ -27,7 +28,10 @@ module top_returns (
     output logic [19:0] bank_delivery_data,
     output logic [3:0]  bank_cpl_free_valid,
     output logic [19:0] bank_cpl_free_rows,
-    output logic        banks_ready
+    output logic        banks_ready,
+
+    // local copy of cr_ready
+    output logic        ready_copy
 );
 
     // pulses
@@ -42,6 +46,17 @@ module top_returns (
             bank_delivery_valid <= delivery_valid;
             bank_cpl_free_valid <= cpl_free_valid;
             banks_ready         <= &init_done;
+        end
+    end
+
+    // The top reads this copy, never the cr_ready pin, which leaves the
+    // ingress on its west edge. It is formed from the same two inputs as
+    // in ing_credit, so it rises in the same cycle as cr_ready.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            ready_copy <= 1'b0;
+        end else begin
+            ready_copy <= banks_ready && ingress_init_done;
         end
     end
 
