@@ -169,7 +169,10 @@ ordering      Each class paused in turn with the     Order, pause, delivery   R3
               message and a read to every function
               while one posted and one non-posted
               queue of each bank is paused and
-              completions to both functions flow
+              completions to both functions flow,
+              then single queues of five other
+              function groups paused, with a
+              completion pause the last update
 completions   Grant and refusal arithmetic, split    Responses, space,        R2, R7
               completions, unexpected completions,   unexpected count
               release against a completion at
@@ -178,7 +181,8 @@ completions   Grant and refusal arithmetic, split    Responses, space,        R2
               against back-to-back completion
               headers
 errors        ECRC failures of six kinds, nine       Drops, drop credit,      Error counters
-              format errors, errors among traffic    counters
+              format errors, errors among traffic,   counters
+              one of each after a clear
 registers     Reset values, field masks, unmapped    Register model, refused  R6, R14, C3, C4
               and read-only accesses, the capacity   writes, charges by
               rule at its edges and broken by one    profile, cr_enable and
@@ -273,34 +277,36 @@ C5     Register reset 1 ns after the request edge, and 1 ns after the reg_reset
 
 The results below were measured with Verilator 5.046 on the RTL in the
 checkout when this section was written (``HDR_ENTRIES`` 96). The cycle
-counts repeat exactly. The times come from one sign-off bench run on a
-shared machine and vary with its load. The twelve runs take 100,085 cycles
-and 26 s together, against the 40 s that the mutant and gate-level checks
-allow, because they repeat every run.
+counts repeat exactly. The times come from the bench stage of one sign-off
+run on a shared machine and vary with its load. The twelve runs take
+101,602 cycles and 30.9 s together, against the 40 s that the mutant and
+gate-level checks allow, because they repeat every run.
 
 ============= ====== ======= ======== =====================================
 Run           Result Cycles  Time (s) Figure
 ============= ====== ======= ======== =====================================
-workload      pass   3,310   1.0      wr256_cycles_per_tlp 9.00
-header_only   pass   1,695   0.5      hdr_cycles_per_tlp 1.000
-latency       pass   5,004   1.6      header_latency_cycles 20
-ordering      pass   12,526  4.4
-completions   pass   5,410   1.3
-errors        pass   3,936   0.8
-registers     pass   21,972  4.2
-core_reset    pass   7,953   2.1
-reg_reset     pass   8,305   1.7
-races         pass   7,962   2.9
-credit        pass   10,564  2.1
-random        pass   11,448  3.5
+workload      pass   3,321   0.9      wr256_cycles_per_tlp 9.00
+header_only   pass   1,695   0.4      hdr_cycles_per_tlp 1.000
+latency       pass   5,027   1.4      header_latency_cycles 20
+ordering      pass   13,413  3.7
+completions   pass   5,432   1.4
+errors        pass   4,375   1.3
+registers     pass   22,186  5.8
+core_reset    pass   8,052   2.6
+reg_reset     pass   8,418   3.0
+races         pass   8,030   2.6
+credit        pass   10,632  3.9
+random        pass   11,021  3.9
 ============= ====== ======= ======== =====================================
 
 The workload and header-only runs were shortened from 400 writes and 2 x
 1,200 messages, with the rates now measured over 200 and 400 TLPs in
 steady state, which saved 2,841 cycles. The tests added for the mutant
-check cost 9,264 cycles: the sweep over every function in the ordering run
-(4,569), the held payload rows in the credit run (2,882) and the capacity
-rule of each bank in the registers run (1,813).
+check cost 9,869 cycles: the sweep over every function in the ordering run
+(4,569), the held payload rows in the credit run (2,882), the capacity
+rule of each bank in the registers run (1,813), the single paused queues
+in the ordering run (166) and the counts after a clear in the errors run
+(439).
 
 6. Mutant and coverage checks
 =============================
@@ -310,67 +316,93 @@ rule of each bank in the registers run (1,813).
 
 The mutant check simulates the RTL as Yosys reads it. In that netlist a
 variable part-select on the left of an assignment becomes a shift by a
-negative amount, written as ``value[$signed(offset) +: width]``, and
-Verilator 5.046 evaluates it as if the offset were zero (Icarus gives the
-right result). Four such writes, the head and delivered fields of
-``removed_word`` in ``bank_deliver`` and the forwarded totals of
-``read_totals`` in ``bank_admit``, then never reach the dequeue memories,
-so a linked successor is lost and the header-only rotation stalls with no
-mutant on. Recoded as a ``case`` or ``if`` on the class, with the same
-logic, every run passes on the Yosys-read RTL. Until that change is in the
-RTL the check fails in the checkout, and it stands in ``tb/pending``.
+negative amount, which Verilator 5.046 evaluates as if the offset were
+zero. The four such writes in ``bank_deliver`` and ``bank_admit`` are
+therefore coded with fixed ranges in the RTL, and every run passes on the
+Yosys-read RTL with no mutant on.
 
-With the change applied to a copy of the RTL, the check gave the result
-below (seed 1).
+The draw depends only on the RTL, so the same 50 mutants are drawn at every
+run of the check (seed 1). Its results before and after the tests of the
+ordering and errors runs that target the survivors are listed below. The
+bar for all modules is still missed by one mutant.
 
-============ ====== ======== ===== ==========
-Draw         Caught Survived Bar   Result
-============ ====== ======== ===== ==========
-All modules  22     8        26    miss
-Control      13     7        14    miss
-============ ====== ======== ===== ==========
+============ ====== ===== ====== ===== ======
+Draw         Drawn  Bar   Before After Result
+============ ====== ===== ====== ===== ======
+All modules  30     26    22     25    miss
+Control      20     14    12     16    pass
+============ ====== ===== ====== ===== ======
 
-The survivors are listed below with the reason that the runs miss them.
+The survivors that the new tests catch, and the input that shows each one,
+are listed below.
 
-======================================== =====================================
-Mutant                                   Reason
-======================================== =====================================
-``bank_store`` free-row tree node stuck  Shows only when every free row lies
-at 0 (bank 0)                            under that node and its sibling is
-                                         full, which no run arranges
-``bank_pick`` paused feedback inverted   The bit toggles every cycle, so the
-(bank 1, function 636 non-posted)        queue still drains. Only a pause of
-                                         that queue shows it
-``bank_pick`` hold select stuck at 1     Not understood yet. The sweep over
-(bank 0, function 387)                   every function passes with bank 0
-                                         pauses held
-``bank_pick`` head update stuck at 1     Queue not named. A completion queue
-(banks 1 and 2)                          of a function that the runs never
-                                         serve would hide it
-``top_regs`` counter increment bit 11    Not analysed
-``ing_credit`` returned_pd without reset Sources are idle in reset, so the
-                                         register reloads zero in its first
-                                         cycle
-``top_reg_port`` reset_wait reset value  One more ``reg_clk`` cycle of wait,
-                                         inside the 16-cycle bound
-``rxcm_top`` arrival returns left out of Arrival returns follow ``ll_``
-the activity for STATUS.EMPTY            activity, which keeps the window
-                                         open
-``rxcm_ram_128x64`` read clock inverted  The read is taken half a cycle early
-(bank 2 enqueue memory 2)                from a stable address, with the
-                                         same result
-``bank_admit`` forwarded word bit 30     Needs two appends of one bank-0
-(bank 0)                                 queue two cycles apart with that
-                                         bit set
-``bank_admit`` pool use bit 6 (bank 0)   A pool of 64 or more breaks the
-                                         capacity rule
-``bank_admit`` payload overflow inverted Differs only when the rows run out,
-(bank 2)                                 which needs a TLP beyond the window
-``bank_lists`` tail_waiting stuck at 1   Not analysed
+========================================= ====================================
+Mutant                                    Input that shows it
+========================================= ====================================
+``top_regs`` counter increment bit 11     An odd FORMAT_ERRORS count. The bit
+inverted (FORMAT_ERRORS)                  toggles at every count, so the even
+                                          counts read before were right
+``bank_pick`` paused bit inverted (bank   Non-posted queue of function 636
+1, function 636 non-posted)               paused with a read held. The bit
+                                          toggles while not written
+``bank_pick`` pause update of functions   Posted queue of function 260 paused,
+256 to 271 lost (bank 0)                  its message must be held
+``bank_pick`` pause update of functions   Posted queue of function 1060
+1056 to 1071 lost (bank 2)                paused, its message must be held
+``bank_pick`` pause select of function    A completion of function 387 sent
+387 stuck at 1 (bank 0, completions)      while the last pause update set
+                                          another function's completion class
+``bank_pick`` head update stuck at 1      Completion of function 748 held by a
+(bank 1, function 748 completions)        pause. Its ready bit is lost, so it
+                                          is never delivered after the resume
+``bank_pick`` head update stuck at 1      Read of function 1165 held by a
+(bank 2, function 1165 non-posted)        pause and resumed before any posted
+                                          TLP of the bank leaves
+========================================= ====================================
+
+The survivors left are listed below with the reason that the runs miss
+them.
+
+========================================= ====================================
+Mutant                                    Reason
+========================================= ====================================
+``bank_store`` free-row tree node stuck   A wrong row is taken only when every
+at 0 (bank 0, rows 80 to 87)              free row lies in rows 80 to 87 and a
+                                          TLP of several rows then takes them.
+                                          The other 120 rows must be held while
+                                          the partner still has the credit for
+                                          that TLP, and the capacity rule
+                                          allows at most 118 in that state
+``ing_credit`` returned_pd without reset  Its sources are reset a cycle before
+                                          the ingress, whose reset is
+                                          registered at its port, so the
+                                          register reloads zero in any reset
+                                          of 4 cycles or more
+``top_reg_port`` reset_wait reset value   One more ``reg_clk`` cycle of wait,
+                                          inside the 16-cycle bound
+``rxcm_top`` arrival returns left out of  STATUS.EMPTY can rise a few cycles
+the activity for STATUS.EMPTY             before an arrival return leaves
+                                          ``cr_``. The model accepts either
+                                          outcome of a quiet-only write while
+                                          the quiet state is uncertain
+``rxcm_ram_128x64`` read clock inverted   The read is taken half a cycle early
+(bank 2 enqueue memory 2)                 from a stable address, with the
+                                          same result
+``bank_admit`` pool use bit 6 (bank 0)    A pool holds at most 16 TLPs under
+                                          the capacity rule, so the count
+                                          never reaches 64
+``bank_lists`` tail_waiting stuck at 1    Not analysed
 (bank 3)
-``top_regs`` capacity restart on every   Delays STATUS.CAPACITY only, and
-write                                    ``reg_ack`` waits for it
-======================================== =====================================
+``top_regs`` capacity restart on every    Delays STATUS.CAPACITY only, and
+write (CPL_SPACE term)                    ``reg_ack`` waits for it inside its
+                                          bound
+``bank_admit`` payload overflow inverted  Differs only when the rows run out,
+(bank 2)                                  which needs a TLP beyond the window.
+                                          The specification defines that
+                                          outcome (section 4.3), but the link
+                                          partner keeps to the window and the
+                                          model does not follow such a TLP
+========================================= ====================================
 
 6.2 Coverage
 ------------

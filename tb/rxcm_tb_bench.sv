@@ -758,6 +758,39 @@ package rxcm_tb_bench_pkg;
                 pause(b * 512 + 510, CLASS_NONPOSTED, 0);
             end
             drain("every function");
+
+            // single queues in other function groups, a completion pause last
+            pause(260, CLASS_POSTED, 1);
+            pause(1060, CLASS_POSTED, 1);
+            pause(636, CLASS_NONPOSTED, 1);
+            pause(1165, CLASS_NONPOSTED, 1);
+            pause(748, CLASS_COMPLETION, 1);
+            cycles(8);
+            reserve(910, 748, 8, 1);
+            reserve(911, 387, 8, 1);
+            send(message(260));
+            send(message(1060));
+            send(memory_read(636));
+            send(memory_read(1165));
+            send(completion(910, 8));
+            send(completion(911, 8));
+            wait_delivered("single queues paused");
+            cycles(40);
+            expect_queued(260, CLASS_POSTED, 1, "single queues paused");
+            expect_queued(1060, CLASS_POSTED, 1, "single queues paused");
+            expect_queued(636, CLASS_NONPOSTED, 1, "single queues paused");
+            expect_queued(1165, CLASS_NONPOSTED, 1, "single queues paused");
+            expect_queued(748, CLASS_COMPLETION, 1, "single queues paused");
+
+            // The non-posted and completion queues are resumed first, so
+            // their delivery must not wait for a posted TLP of the bank.
+            pause(1165, CLASS_NONPOSTED, 0);
+            pause(748, CLASS_COMPLETION, 0);
+            wait_delivered("single queues resumed");
+            pause(260, CLASS_POSTED, 0);
+            pause(1060, CLASS_POSTED, 0);
+            pause(636, CLASS_NONPOSTED, 0);
+            drain("single queues resumed");
         endtask
 
         // ---------------------------------------------------------------------
@@ -1027,6 +1060,15 @@ package rxcm_tb_bench_pkg;
             read_counter(ADDR_ECRC, 9);
             read_counter(ADDR_FORMAT, 4);
             read_counter(ADDR_UNEXPECTED, 0);
+
+            // odd counts after a clear
+            send(finish_tlp(unknown_header(g, next_serial()), 1));
+            item = finish_tlp(memory_header(1, 1, f, 3, next_serial(), 1), 0);
+            send(item);
+            drain("odd counts");
+            cycles(80);
+            read_counter(ADDR_FORMAT, 1);
+            read_counter(ADDR_ECRC, 1);
         endtask
 
         // ---------------------------------------------------------------------
