@@ -13,6 +13,7 @@ SIGNOFF_OUT     := $(BUILD)/signoff
 help:
 	@echo "make ci              what CI runs: function checks, bank placement, early checks, floorplan check"
 	@echo "make check-function  signoff lock, design and bench (and mutants) on every level"
+	@echo "make check-early     signoff early checks of every level on what CI builds"
 	@echo "make model           Murphi model checks of the bank (outside CI)"
 	@echo "make lint            Verilator lint of the RTL"
 
@@ -46,7 +47,34 @@ model:
 -include flow/flow.mk
 
 # ---------------------------------------------------------------------
+# Early checks
+# ---------------------------------------------------------------------
+
+# Constraints and taps of each level, on the bank's CI placement and on
+# the netlists of the levels that CI does not place. The top's netlist
+# has the partitions as black boxes.
+early_input_rxcm_bank    = $(CI_BUILD)/rxcm_bank/5_global_place.odb
+early_input_rxcm_ingress = $(CI_BUILD)/rxcm_ingress/1_netlist.v
+early_input_rxcm_top     = $(CI_BUILD)/rxcm_top/1_netlist.v
+
+check-early: $(addprefix check-early-,$(LEVELS))
+
+check-early-%:
+	$(CI_MAKE) SYNTH_PREREQUISITES_rxcm_top= SYNTH_KEYS_rxcm_top= $(early_input_$*)
+	signoff run signoff/$*.toml -j $(FLOW_CORES) --early $(early_input_$*) --out $(SIGNOFF_OUT)/$*.early
+
+# ---------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------
 
-ci: check-function
+# Cheapest first, so that a broken landing stops early: lock, design and
+# bench, the early checks of the two netlists, the bank's placement with
+# its checks, and the mutants last. The mutants keep a folder of their
+# own, since every signoff run empties its folder first.
+ci:
+	$(MAKE) check-function FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) check-early-rxcm_ingress check-early-rxcm_top
+	$(MAKE) ci-place-bank
+	$(MAKE) ci-floorplan-fails
+	$(MAKE) check-early-rxcm_bank
+	$(MAKE) check-function FUNCTION_CHECKS=mutants SIGNOFF_OUT=$(SIGNOFF_OUT)/mutants

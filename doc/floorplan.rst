@@ -27,7 +27,7 @@ and timing-driven repair. When the measured utilization misses 50% by
 more than two points, the outline is redrawn once from the measured
 area. The growth depends on how far timing is missed: the ingress
 measured 20%, and the bank between 19.6% and 26.5% over the revisions of
-its RTL. The outlines below are drawn from the measured cell area after
+its RTL, and 22.9% once its long paths were retimed. The outlines below are drawn from the measured cell area after
 global placement.
 
 1.2 Grid of the outlines
@@ -52,7 +52,7 @@ in the first placements. Each memory is 8.36 x 33.6 um with a halo of
 Level        Memories Arrangement                          Rows removed
 ============ ======== ==================================== ===============
 rxcm_bank    15       one row on the south edge            4,975 um2
-rxcm_ingress 4        one column on the west edge          1,344 um2
+rxcm_ingress 4        one column on the west edge          1,342 um2
 ============ ======== ==================================== ===============
 
 1.4 Measured areas and outlines
@@ -65,26 +65,27 @@ rows are listed below.
 ============ ====== ============ ============ ============= ================= =================
 Level        Cells  Synthesis    Placed       Rows          Core (w x h)      Die (w x h)
 ============ ====== ============ ============ ============= ================= =================
-rxcm_bank    57,083 7,467.6 um2  9,446.1 um2  19,187 um2    372.870 x 64.80   375.030 x 66.96
-rxcm_ingress 11,198 1,630.7 um2  1,933.2 um2   3,898 um2    18.954 x 276.48   21.114 x 278.64
+rxcm_bank    55,586 7,420.5 um2  9,122.6 um2  18,236 um2    370.548 x 62.64   372.708 x 64.80
+rxcm_ingress 11,200 1,631.1 um2  1,949.5 um2   3,865 um2    19.44 x 267.84    21.60 x 270.00
 ============ ====== ============ ============ ============= ================= =================
 
-At these areas the bank is at 49.2% and the ingress at 49.6%. The bank is
-2.7 times the plan's 21,000 cells and the ingress 0.6 times its 18,000,
+At these areas the bank is at 50.0% and the ingress at 50.4%. The bank is
+2.6 times the plan's 21,000 cells and the ingress 0.6 times its 18,000,
 so the outlines follow the measured figures, not the plan's.
 
 The ingress height is not free: it equals the height of the four bank
 stripes and the south channel (section 1.5), and only its width follows
-from its area. The bank's height is set by the 3:2 die. With the bank die
-66.96 um high, the die is 424.44 um wide, and a bank at exactly 50% would
-leave 28 um of channel, more than two channels of 12 um. The bank is
-therefore drawn wide enough to close both channels at 12 um, which puts
-it at 49.2%, within the two points allowed. One step lower (64.80 um) a
-bank at 50% leaves channels of about 1 um in all.
+from its area. The bank's height is set by the 3:2 die and the channels.
+With the bank die 66.96 um high, the die is 424.44 um wide, and channels
+of at most 12 um hold the bank at 372.87 um or wider, which put the
+retimed bank at 47.5%. One step lower, with the bank die 64.80 um high,
+the die is 411.48 x 274.32 um, and a bank drawn at 50% leaves channels
+of 6.43 um on each side. Channels of 12 um at this height would put the
+bank at 52%.
 
 The final revision adds about 2,200 cells to each bank's picker. At the
-bank's measured 0.165 um2 a cell after global placement, that is about
-360 um2, which takes the bank from 49.2% to about 51.1% in the frozen
+bank's measured 0.164 um2 a cell after global placement, that is about
+360 um2, which takes the bank from 50.0% to about 52.0% in the frozen
 outline. The east end of the bank, where ``bank_pick`` is placed, holds
 it without a change of outline.
 
@@ -106,21 +107,28 @@ evenly between west and east. Their sizes are listed below.
 ============== ========= =====================================================
 Item           Size      Content
 ============== ========= =====================================================
-West channel   11.988 um ``top_fanout`` and the returns to ``ing_credit``
-East channel   11.988 um ``top_merge``, final merge at mid-height beside
+West channel   6.426 um  ``top_fanout`` and the returns to ``ing_credit``
+East channel   6.426 um  ``top_merge``, final merge at mid-height beside
                          ``app_``
 South channel  10.80 um  ``top_regs`` and its links to the ingress and banks
 Core margin    2.16 um   Pins and end cells
-Die            424.44 x  Width 21.114 + 11.988 + 375.030 + 11.988 + 2 x 2.16,
-               282.96 um height 4 x 66.96 + 10.80 + 2 x 2.16
+Die            411.48 x  Width 21.60 + 6.426 + 372.708 + 6.426 + 2 x 2.16,
+               274.32 um height 4 x 64.80 + 10.80 + 2 x 2.16
 ============== ========= =====================================================
 
-The top's own 10,164 cells (1,428 um2 at synthesis) fill 18% of its
+The top's own 10,368 cells (1,466 um2 at synthesis) fill 27% of its
 channel rows after global placement. No fence holds a unit to its
-channel. Placed by connectivity, ``top_merge`` and ``top_fanout`` stay in
-the east and west channels, and ``top_regs`` joins the fan-out in the west
-channel, beside the banks' configuration pins and the ingress, with a
-tenth of its cells at the register port in the south channel.
+channel. Placed by connectivity, ``top_fanout`` stays in the west channel
+and ``top_merge`` in the east channel, with a sixth of it in the east end
+of the south channel. ``top_regs`` is split between the south channel,
+at the register port, and the west channel, beside the banks'
+configuration pins and the ingress.
+
+The channels are narrower than the plan's 12 um because the bank is
+drawn at 50% (section 1.4). A trial global route of the placed top
+overflows on M3 and M5 in the channels, about 2.6 times as much as with
+channels of 12 um, so the vertical traffic of the fan-out and the merge
+must move to M7 over the banks before the top can route.
 
 2. Memories
 ===========
@@ -171,17 +179,17 @@ neighbouring pairs are placed within one site of each other.
 
 The row starts 43.20 um from the west edge of the core, so
 ``bank_admit``, the input registers and ``bank_profiles`` have the west
-end, and it ends 128 um from the east edge, where ``bank_pick``,
+end, and it ends 126 um from the east edge, where ``bank_pick``,
 ``bank_lists`` and ``bank_deliver`` are placed with the final revision's
-cells. The strip above the row, 30.1 um high, spans the whole bank.
+cells. The strip above the row, 27.9 um high, spans the whole bank.
 
 2.4 Ingress column
 ------------------
 
-The ingress core is 18.954 um wide, narrower than a pair (27.52 um), so
+The ingress core is 19.44 um wide, narrower than a pair (27.52 um), so
 its four tag memories stand in one column on the west edge of its south
 half, all in MY with their pins facing east. The strip east of the
-column, 9.51 um wide after the halo, is their pin gap. The stack starts
+column, 10.0 um wide after the halo, is their pin gap. The stack starts
 at the south edge next to ``rsv_`` and leaves 2.16 um between memories.
 
 3. Pins
@@ -218,7 +226,7 @@ travel happens inside the partitions or in the south channel.
 
 A third of the M7 tracks over the whole die is kept for the chip's
 PHY-to-core routes. The die width is split into 19 equal periods of
-22.339 um, and the middle third of each (7.446 um) is an M7 routing
+21.657 um, and the middle third of each (7.219 um) is an M7 routing
 blockage of the top, so the bands cover exactly a third of the width,
 evenly spread. The top's M7 supply straps, one pair in each free gap,
 never enter a band.
@@ -229,9 +237,12 @@ never enter a band.
 The partitions use M1 and M2 followpins and straps on M5 (0.12 um) and M6
 (0.288 um) at a pitch of 5.4 um, with their supply pins on M6. The memory
 rails on M4 meet the M5 straps above them. The top adds M7 straps
-(0.544 um, one VDD and VSS pair in each free gap, at a pitch of 22.339 um)
+(0.544 um, one VDD and VSS pair in each free gap, at a pitch of 21.657 um)
 that join the partitions' M6 pins and the channel grid. The static drop
-of 3% a rail is shared as 2% in each partition and 1% at the top.
+of 3% a rail is shared as 2% in each partition and 1% at the top. The
+partitions' grids pass ``check_power_grid``. The top's does not yet: with
+channels of 6.43 um it reports both nets open, the M7 straps included,
+and the cause is not found.
 
 6. Clocks
 =========

@@ -47,9 +47,9 @@ FORCE:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
-# with_key: key file, inputs, command
+# with_key: key file, inputs, command, settings that are not in a file
 define with_key
-	@key=$$({ printf '%s\n' $(2); cat $(2); } | sha256sum | cut -d' ' -f1); \
+	@key=$$({ printf '%s\n' $(2) $(4); cat $(2); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $@ ] && [ "$$key" = "$$(cat $(1) 2>/dev/null)" ]; then \
 	  echo "$(notdir $@) of $* is current"; \
 	else \
@@ -100,6 +100,19 @@ orfs_synth = { mkdir -p $(FLOW_BUILD)/$* && rm -rf $(FLOW_BUILD)/$*/orfs && \
 $(FLOW_BUILD)/%/1_synth.odb: $$(SYNTH_INPUTS) $$(SYNTH_PREREQUISITES_$$*) FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/1_synth.key,$(SYNTH_INPUTS) $(SYNTH_KEYS_$*),$(orfs_synth))
 
+# Synthesis to the netlist only, for the early checks.
+orfs_netlist = { mkdir -p $(FLOW_BUILD)/$* && rm -rf $(FLOW_BUILD)/$*/orfs && \
+  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$*/config.mk \
+    WORK_HOME=$(FLOW_BUILD)/$*/orfs PROJECT_ROOT=$(PROJECT_ROOT) FLOW_BUILD=$(FLOW_BUILD) \
+    RXCM_RTL_FILES="$(RXCM_RTL_$*)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+    NUM_CORES=$(FLOW_CORES) $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_BUILD)/$*/1_netlist.log 2>&1 \
+  || { tail -30 $(FLOW_BUILD)/$*/1_netlist.log; false; }; } && \
+  cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/$*/1_netlist.v
+
+$(FLOW_BUILD)/%/1_netlist.v: $$(SYNTH_INPUTS) $$(SYNTH_PREREQUISITES_$$*) FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/1_netlist.key,$(SYNTH_INPUTS) $(SYNTH_KEYS_$*),$(orfs_netlist))
+
 # =====================================================================
 # Floorplan, power grid, scan flops, placement
 # =====================================================================
@@ -120,9 +133,13 @@ $(FLOW_BUILD)/%/4_scan.odb: $(FLOW_BUILD)/%/3_pdn.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/4_scan.key,$(FLOW_BUILD)/$*/3_pdn.key \
 	  $(SCRIPTS)/scan_replace.tcl $(LEVEL_INPUTS),$(call stage,scan_replace,3_pdn.odb,4_scan.odb))
 
+# PLACE_MODE=ci keeps the floorplan's pins and drops the routability mode.
+PLACE_MODE ?= full
+
 $(FLOW_BUILD)/%/5_global_place.odb: $(FLOW_BUILD)/%/4_scan.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/5_global_place.key,$(FLOW_BUILD)/$*/4_scan.key \
-	  $(SCRIPTS)/global_place.tcl $(TIMED_INPUTS),$(call stage,global_place,4_scan.odb,5_global_place.odb))
+	  $(SCRIPTS)/global_place.tcl $(TIMED_INPUTS),$(call stage,global_place,4_scan.odb,5_global_place.odb, \
+	  PLACE_MODE=$(PLACE_MODE)),$(if $(filter-out full,$(PLACE_MODE)),place_mode=$(PLACE_MODE)))
 
 $(FLOW_BUILD)/%/6_detail_place.odb: $(FLOW_BUILD)/%/5_global_place.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/6_detail_place.key,$(FLOW_BUILD)/$*/5_global_place.key \
@@ -185,28 +202,38 @@ views-ingress: $(FLOW_BUILD)/rxcm_ingress/views.key
 # CI
 # =====================================================================
 
-CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+# CI builds in a folder of its own and places in its short mode, so that
+# it never replaces the databases of a full run. Every make inside that
+# folder must give both, or the keys would send it back to a full
+# placement.
+CI_BUILD        := $(PROJECT_ROOT)/build/flow/ci
+CI_MAKE          = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk \
+                   FLOW_BUILD=$(CI_BUILD) PLACE_MODE=ci
+CHECK_FLOORPLAN  = $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 # Flow through global placement of the bank, failing on an unconstrained
 # endpoint, an unmatched constraint, an illegal memory or an open supply,
-# then the floorplan check on it, which must also refuse wrong settings.
-ci-place-bank: $(FLOW_BUILD)/rxcm_bank/5_global_place.odb
-	python3 $(PROJECT_ROOT)/scripts/check_ci_reports.py $(FLOW_BUILD)/rxcm_bank
-	CHECK_DB=$< CHECK_SETTINGS=$(PROJECT_ROOT)/flow/rxcm_bank/settings.tcl $(CHECK_FLOORPLAN)
-	$(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk check-floorplan-fails
+# then the floorplan check on it.
+ci-place-bank:
+	$(CI_MAKE) $(CI_BUILD)/rxcm_bank/5_global_place.odb
+	python3 $(PROJECT_ROOT)/scripts/check_ci_reports.py $(CI_BUILD)/rxcm_bank
+	CHECK_DB=$(CI_BUILD)/rxcm_bank/5_global_place.odb \
+	CHECK_SETTINGS=$(PROJECT_ROOT)/flow/rxcm_bank/settings.tcl $(CHECK_FLOORPLAN)
 
-# The wrong settings must fail for their own faults, not for a crash.
+# The floorplan check must refuse wrong settings, each for its own fault
+# and not for a crash.
 WRONG_SETTINGS_FAULTS = "FAIL settings: target utilization" "FAIL settings: routing to M7" \
                         "FAIL settings: supply pins on M7" "FAIL settings: memory halo" "FAIL pins:" "has a pin gap"
 
-check-floorplan-fails: $(FLOW_BUILD)/rxcm_bank/5_global_place.odb
-	@CHECK_DB=$< CHECK_SETTINGS=$(PROJECT_ROOT)/tests/cases/bank_wrong_settings.tcl \
-	  $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/rxcm_bank/check_wrong_settings.log 2>&1; \
-	status=$$?; cat $(FLOW_BUILD)/rxcm_bank/check_wrong_settings.log | grep -E "^(FAIL|pass|note|check)"; \
+ci-floorplan-fails:
+	$(CI_MAKE) $(CI_BUILD)/rxcm_bank/5_global_place.odb
+	@log=$(CI_BUILD)/rxcm_bank/check_wrong_settings.log; \
+	CHECK_DB=$(CI_BUILD)/rxcm_bank/5_global_place.odb \
+	CHECK_SETTINGS=$(PROJECT_ROOT)/tests/cases/bank_wrong_settings.tcl $(CHECK_FLOORPLAN) > $$log 2>&1; \
+	status=$$?; grep -E "^(FAIL|pass|note|check)" $$log; \
 	if [ $$status -eq 0 ]; then echo "FAIL: the floorplan check passed a wrong settings file"; exit 1; fi; \
 	for fault in $(WRONG_SETTINGS_FAULTS); do \
-	  grep -q "$$fault" $(FLOW_BUILD)/rxcm_bank/check_wrong_settings.log \
-	    || { echo "FAIL: the check did not report: $$fault"; exit 1; }; \
+	  grep -q "$$fault" $$log || { echo "FAIL: the check did not report: $$fault"; exit 1; }; \
 	done; echo "PASS: the floorplan check refused a wrong settings file"
 
-.PHONY: ci-place-bank check-floorplan-fails
+.PHONY: ci-place-bank ci-floorplan-fails

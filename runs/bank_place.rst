@@ -3,9 +3,9 @@
 .. Bank placement: outlines and long paths
 .. ---------------------------------------------------------------------
 
-=============================
-Bank placement, runs 1 to 3
-=============================
+===========================
+Bank placement, runs 1 to 6
+===========================
 
 Run 1
 =====
@@ -199,3 +199,125 @@ overflow is in the strip above the memories (30 to 60 um up). A fifty-round
 route ran past 30 minutes and was stopped. The figures are estimates: the
 clock tree, hold buffers and the RTL's fixes for the long paths will move
 them.
+
+Run 5
+=====
+
+The retimed RTL (55,586 cells, 7,420.5 um2) registers the ready updates
+on the removal side a cycle later, releases the ordering barriers per
+entry, puts a skid buffer on the output with ``out_ready`` through one
+gate, and moves the admission compares a stage earlier. Run 5 placed it
+in the outline of run 4 (``make place-bank``, 4 threads). Timing-driven
+placement met a worst slack of -176 ps in its first pass, against
+-630 ps on the RTL of run 4, so it buffered less, and utilization fell
+to 47.5%, a growth of 22.9% from synthesis:
+
+::
+
+    cell_area_um2 9120.9
+    row_area_um2 19187.2
+    utilization 0.4754
+
+That misses 50% by more than two points, so the run was stopped at the
+start of setup repair and the outline redrawn once. Setup repair had
+started from the figures below, a sixth of run 4's WNS:
+
+::
+
+    [INFO RSZ-0094] Found 2721 endpoints with setup violations.
+       0* | ... | -120.564 |   -75290.9 |  -120786.6 |   2721 | u_pick/stage_fresh\[5\]$_DFF_P_/D
+
+At a bank height of 64.80 um the 3:2 die and channels of at most 12 um
+hold the bank at 372.87 um or wider, so the bank cannot shrink at that
+height. The outline moved one step of height down, to 370.548 x 62.64 um,
+drawn at 50% from the measured area. The die became 411.48 x 274.32 um
+with channels of 6.43 um (section 1.4 of the floorplan and clocks
+chapter), and the ingress was redrawn to the new height.
+
+Run 6
+=====
+
+Run 6 placed the same netlist in the new outline (6 threads, 22 minutes
+from the floorplan to the views). Global placement measured 50.0% (9,122.6
+of 18,236.4 um2). Setup repair of the worst tenth of the 3,047 failing
+endpoints took WNS from -114.3 to -27.0 ps:
+
+::
+
+       0* | ... | -114.295 |   -77046.1 |  -140413.8 |   3047 | u_pick/stage_fresh\[6\]$_DFF_P_/D
+    final | ... |  -26.359 |    -1627.7 |    -1017.3 |    146 | u_pick/class_last\[4\]\[0\]$_SDFF
+
+The placed WNS of -27.0 ps is within the target of about -44 ps. The
+worst path of each unit after detailed placement is listed below.
+
+============== ========= ================================================
+Unit           Slack ps  Path
+============== ========= ================================================
+bank_pick      -27.0     ``u_pick/stage_group[0]`` to
+                         ``u_pick/class_last[4][0]``, 25 levels
+bank_deliver   -11.0     header memory read (``u_store/g_header[2]``)
+                         through ``u_deliver`` and ``u_store`` to
+                         ``u_deliver/row[5]``, 20 levels
+bank_lists     -9.5      ``u_admit/append_tail_select[7]`` to
+                         ``u_lists/linked[78]``, 16 levels, through a
+                         buffer of fanout 46
+bank_store     +2.7      header memory read to ``u_store/free_map[68]``
+bank_admit     +9.4      ``u_admit/commit_below_ceiling[1]``
+out_ ports     +54.1     ``delivery_nonposted``
+bank_profiles  +94.2     ``u_profiles/addend[15]``
+============== ========= ================================================
+
+The delivery path starts at a header memory's read data (239.8 ps with
+the memory's derate) and crosses 19 levels, against the rule that a read
+should reach a register through little logic:
+
+::
+
+    239.8  239.8 v u_store/g_header[2].u_header/u_macro/rdata_out[8] (fakeregfile_128x64)
+     21.3  261.1 ^ u_deliver/_3225_/Y (NOR2x2_ASAP7_75t_SL)
+     ...
+     35.6  850.6 v u_deliver/_6018_/Y (AO21x1_ASAP7_75t_R)
+           -11.0   slack (VIOLATED)
+
+The requirement 9 loops (``reports/loops.rpt``) now close or nearly
+close: the admission loop in ``u_admit`` at +9.4 ps, and the delivery
+loop in ``u_deliver`` at -1.7 ps. The electrical report is empty, both
+supplies connect, and check_setup finds nothing.
+
+The figures before and after the retiming and the new outline are listed
+below.
+
+======================= ================ ================ ================
+Figure                  Run 4            Run 5            Run 6
+======================= ================ ================ ================
+Cells (synthesis)       57,083           55,586           55,586
+Outline (core)          372.870 x 64.80  372.870 x 64.80  370.548 x 62.64
+Utilization (gpl)       49.2%            47.5%            50.0%
+WNS before repair       -725.6 ps        -120.6 ps        -114.3 ps
+Failing endpoints       4,712            2,721            3,047
+WNS placed              -456.8 ps        not run          -27.0 ps
+TNS placed              -1,299,585 ps    not run          -1,824.5 ps
+Slew violations         9                n/a              0
+======================= ================ ================ ================
+
+Not checked at this stage: hold, clock skew and detailed routing.
+
+Congestion of run 6
+===================
+
+A trial global route of run 6 (five rounds of rip-up, no clock tree)
+leaves a quarter of the overflow of run 4:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              490395        252475           51.48%             3 /  0 / 299
+    M4              530227        270873           51.09%             3 /  0 / 588
+    M6              395266        213314           53.97%             3 /  0 / 411
+    Total          2641437       1113545           42.16%            11 /  3 / 1307
+
+Of the 1,051 congested cells of the report, 1,034 lie between 80 and
+160 um from the west edge, in the memory row, where the payload memories'
+write data crosses the pin gaps of the payload pairs horizontally. The
+west end, which held most of run 4's overflow, is clear. The figures are
+estimates, since the clock tree and hold buffers will move them.

@@ -3,9 +3,9 @@
 .. Ingress placement: scan feedthrough and scan enable
 .. ---------------------------------------------------------------------
 
-=====================================
-Ingress placement, runs 1 to 5
-=====================================
+==============================
+Ingress placement, runs 1 to 7
+==============================
 
 Run 1 placed the ingress (``make place-ingress``, 4 threads) in its
 outline of 17.82 x 288.48 um with the four tag memories in one column.
@@ -112,3 +112,40 @@ Global route overflow   not run          0 (21.8%)        0 (22.2%)
 
 Not checked at this stage: hold, clock skew and detailed routing, since
 no tree or route exists yet.
+
+Runs 6 and 7
+============
+
+Run 6 placed the RTL that registers ``core_rst_n`` at the ingress port
+(11,200 cells, 1,631.1 um2) in the outline of run 5. Run 7 is the same
+netlist in the outline that followed the banks' lower stripes (section
+1.4 of the floorplan and clocks chapter), 19.44 x 267.84 um. With the
+reset registered, its fan-out no longer leads: the worst path is now the
+credit sum in ``u_credit``, 18 levels from ``u_credit`` state to
+``returned_npd[8]``:
+
+::
+
+     1    1.1   18.2   39.9  602.2 v u_credit/_2470_/Y (OA21x2_ASAP7_75t_R)
+     2    1.7   20.7   68.2  697.5 v u_credit/_2472_/Y (XNOR2x2_ASAP7_75t_R)
+     1    0.6   37.5   10.9  740.0 ^ u_credit/_2760_/Y (AOI21x1_ASAP7_75t_SL)
+                              88.5   slack (MET)
+
+The figures of runs 5 to 7 are listed below. The floorplan check passes
+on run 7.
+
+======================= ================ ================ ================
+Figure                  Run 5            Run 6            Run 7
+======================= ================ ================ ================
+Cells (synthesis)       11,198           11,200           11,200
+Outline (core)          18.954 x 276.48  18.954 x 276.48  19.44 x 267.84
+Utilization (gpl)       49.6%            49.6%            50.4%
+WNS                     0 (worst +15.1)  0 (worst +87.3)  0 (worst +88.5)
+TNS                     0                0                0
+Worst path              core_rst_n to    u_credit         u_credit
+                        u_credit
+Memory read, worst      +325.9 ps        not kept         +339.9 ps
+Global route overflow   0 (22.2%)        0 (21.9%)        0 (22.4%)
+======================= ================ ================ ================
+
+Not checked at this stage: hold, clock skew and detailed routing.

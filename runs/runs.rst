@@ -14,8 +14,10 @@ judged before the clock tree. Overflow is that of a trial global route of
 the placed database (``make congestion-LEVEL``), and DRC needs a detailed
 route, which these runs do not reach. Top figures rest on
 placement-stage partition models and are estimates. The ingress's runs 4
-and 5 and the bank's runs 2 to 4 follow the RTL revisions that landed
-during the work, as their records say.
+to 7 and the bank's runs 2 to 6 follow the RTL revisions and outlines
+that landed during the work, as their records say. The bank's CI runs
+use the short placement of CI (``make ci-place-bank``) and are judged
+only by their reports.
 
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
 Level        Run   Stage reached    WNS ps     TNS ps     Hold   Overflow  DRC   Util     Record
@@ -32,4 +34,11 @@ rxcm_ingress 5     detailed place   0 (+15.1)  0          n/a    0         n/a  
 rxcm_bank    4     detailed place   -456.8     -1,299,585 n/a    4,889     n/a   49.2%    bank_place.rst
 rxcm_top     1     global place     n/a        n/a        n/a    n/a       n/a   n/a      top_place.rst
 rxcm_top     2     detailed place   -390.6     -2,229.8   n/a    85,178    n/a   18.0%    top_place.rst
+rxcm_ingress 6     detailed place   0 (+87.3)  0          n/a    0         n/a   49.6%    ingress_place.rst
+rxcm_bank    5     global place     -120.6     -120,787   n/a    n/a       n/a   47.5%    bank_place.rst
+rxcm_ingress 7     detailed place   0 (+88.5)  0          n/a    0         n/a   50.4%    ingress_place.rst
+rxcm_bank    6     detailed place   -27.0      -1,824.5   n/a    1,307     n/a   50.0%    bank_place.rst
+rxcm_bank    CI 1  global place     n/a        n/a        n/a    n/a       n/a   48.0%    ci_place.rst
+rxcm_bank    CI 2  global place     n/a        n/a        n/a    n/a       n/a   50.2%    ci_place.rst
+rxcm_top     3     detailed place   0 (+83.5)  0          n/a    225,773   n/a   26.9%    top_place.rst
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================

@@ -115,3 +115,86 @@ runs), or the fan-out and merge split across the bank stripes.
 
 Not checked at this stage: hold, the top's clock tree against the
 partitions' insertion delay, and detailed routing.
+
+Run 3
+=====
+
+Run 3 placed the top RTL that gives the top its own registered copy of
+the ready for pause and register accept (10,368 cells of its own,
+1,466.1 um2) on the views of bank run 6 and ingress run 7, in the die of
+411.48 x 274.32 um with channels of 6.43 um (section 1.4 of the floorplan
+and clocks chapter). The partition keys were left out of the top's
+synthesis key (``SYNTH_PREREQUISITES_rxcm_top= SYNTH_KEYS_rxcm_top=``),
+because a change to the CI mode of the placement script had changed
+their keys but not their databases. The run took 4 minutes on 4 threads.
+The channels are 26.9% full (1,848.7 of 6,867.7 um2), and the floorplan
+check passes: die 3:2, channels of 6.43, 6.43 and 10.80 um, 19 M7 bands
+over 33.3% of the width, every pin on its edge.
+
+The units settled as listed below.
+
+============ ======= ======= =======
+Unit         West    East    South
+============ ======= ======= =======
+top_regs     1,991   0       3,444
+top_merge    0       3,100   663
+top_fanout   571     40      3
+top_returns  178     0       0
+============ ======= ======= =======
+
+Timing meets with no repair. The worst path of each unit is listed below.
+
+================ ========= ==================================================
+Unit             Slack ps  Path
+================ ========= ==================================================
+top_regs         +83.5     ``u_regs/empty[3]`` to
+                           ``u_regs/u_capacity/bank_checked[1]``, 13 levels
+top_merge        +117.0    ``app_ready`` (port) to ``u_merge/busy``
+top_fanout       +118.0    ``u_returns/ready_copy`` to
+                           ``u_fanout/pause_valid[3]``
+``app_`` outputs +157.3    ``app_data[74]``
+own logic        +173.4    into ``u_bank0/out_ready``
+top_returns      +295.3    into ``u_returns/bank_cpl_free_valid[0]``
+================ ========= ==================================================
+
+Both misses of run 2 are gone: ``cr_ready`` no longer crosses the die,
+and the bank model asks no long setup at ``out_ready``. Eleven outputs in
+``u_merge`` and ``u_returns`` exceed the slew limit of 320 ps, by up to
+31.9 ps, and are left to the repair after the clock tree.
+
+The top's power grid fails ``check_power_grid`` on both nets, with
+7,821 shapes of VDD and at least 10,000 instances reported unconnected,
+the M7 straps among them. It fails in the same way on the grid database
+before placement, so it comes from the grid stage with the narrower
+channels. Its cause was not found in this run.
+
+A trial global route overflows far more than in run 2, on the vertical
+layers of the channels, which are now half as wide:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3              463730        307412           66.29%             2 / 12 / 156482
+    M5              338657        127315           37.59%             1 /  9 / 36220
+    M7              153289         43295           28.24%             0 /  3 / 2037
+    Total          1887995        665177           35.23%            18 / 31 / 225773
+
+The figures of runs 2 and 3 are listed below. They rest on
+placement-stage partition models and are estimates.
+
+======================= ================ ================
+Figure                  Run 2            Run 3
+======================= ================ ================
+Die                     424.44 x 282.96  411.48 x 274.32
+West and east channels  11.99 um         6.43 um
+Channel utilization     18.0%            26.9%
+WNS                     -390.6 ps        0 (worst +83.5)
+TNS                     -2,229.8 ps      0
+Slew violations         n/a              11
+Global route overflow   85,178           225,773
+Power grid check        west channel     fails on both
+                        open             nets
+======================= ================ ================
+
+Not checked at this stage: hold, the top's clock tree against the
+partitions' insertion delay, and detailed routing.

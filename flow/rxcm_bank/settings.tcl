@@ -7,8 +7,8 @@
 # Outline
 # =====================================================================
 
-set core_width          372.870
-set core_height         64.80
+set core_width          370.548
+set core_height         62.64
 set core_margin         1.08
 set target_utilization  0.50
 
@@ -50,8 +50,8 @@ set pin_layers_vertical   {M5}
 
 set place_density       0.60
 set setup_margin        0
-# Paths hundreds of ps long wait for an RTL change: only the worst tenth of
-# the failing endpoints is repaired, to keep the run short.
+# Only the worst tenth of the failing endpoints is repaired, to keep the
+# run short.
 set repair_tns_percent  10
 set max_utilization     70
 

@@ -8,8 +8,8 @@
 # =====================================================================
 
 # Full height of the top's core: four bank stripes and the south channel.
-set core_width          18.954
-set core_height         276.48
+set core_width          19.44
+set core_height         267.84
 set core_margin         1.08
 set target_utilization  0.50
 

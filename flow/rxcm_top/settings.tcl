@@ -8,8 +8,8 @@
 # =====================================================================
 
 # The die follows from the partition abstracts and these channels.
-set west_channel        11.988
-set east_channel        11.988
+set west_channel        6.426
+set east_channel        6.426
 set south_channel       10.80
 set core_margin         2.16
 set bank_stack          {u_bank0 u_bank1 u_bank2 u_bank3}

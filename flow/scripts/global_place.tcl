@@ -19,16 +19,24 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # =====================================================================
 
 # A first pass without pins gives the pin placer cell positions. The top
-# keeps the pins of its floorplan, placed against the partitions' pins.
-if {$level ne "rxcm_top"} {
+# keeps the pins of its floorplan, placed against the partitions' pins,
+# and CI keeps them as well, on the same edges.
+set place_mode [expr {[info exists ::env(PLACE_MODE)] ? $::env(PLACE_MODE) : "full"}]
+if {$place_mode ni {full ci}} {
+    error "global_place: PLACE_MODE $place_mode is neither full nor ci"
+}
+if {$level ne "rxcm_top" && $place_mode eq "full"} {
     global_placement -skip_io -density $place_density
     source $::env(PROJECT_ROOT)/flow/scripts/pins.tcl
 }
 
 # The top places only its thin channels, between fixed partitions: there
 # the routability mode inflated the cells by 110% and diverged, so a level
-# may turn it off.
-if {[info exists place_routability] && !$place_routability} {
+# may turn it off. CI turns it off too, since the reports that it judges
+# need no routability. CI keeps the timing-driven mode, because its
+# buffering is a fifth of the growth from synthesis, and without it the
+# bank read two points low on utilization.
+if {$place_mode eq "ci" || ([info exists place_routability] && !$place_routability)} {
     global_placement -timing_driven -density $place_density
 } else {
     global_placement -timing_driven -routability_driven -density $place_density

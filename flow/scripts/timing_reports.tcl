@@ -3,6 +3,9 @@
 # Slack summary, paths by unit, memory reads
 # ---------------------------------------------------------------------
 
+# Two reports below are appended path by path, so a rerun starts them afresh.
+file delete -force reports/unit_paths.rpt reports/loops.rpt
+
 report_wns > reports/wns.rpt
 report_tns > reports/tns.rpt
 report_worst_slack -max > reports/worst_slack.rpt

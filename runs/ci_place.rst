@@ -1,0 +1,90 @@
+.. ---------------------------------------------------------------------
+.. ci_place.rst
+.. CI placement of the bank and the time of CI
+.. ---------------------------------------------------------------------
+
+===============================
+CI placement of the bank, runs 1 and 2
+===============================
+
+CI places the bank through global placement in a folder of its own
+(``build/flow/ci``), judges its reports and its floorplan, and checks
+that the floorplan check refuses a wrong settings file. The placement in
+CI must measure the same utilization as the full flow, because the
+floorplan check holds it to 50% within two points. Global placement of
+the full flow runs a pass without pins for the pin placer, then the
+timing-driven and routability-driven modes, and took 13.5 minutes of the
+bank's 21 minutes from a clean build on 4 threads.
+
+Run 1
+=====
+
+Run 1 kept the pins of the floorplan and placed once, without the
+timing-driven and routability-driven modes. Its reports passed, and the
+stage took about 3 minutes. The floorplan check failed on utilization,
+both in the outline of bank run 5 (46.0% against the full flow's 47.5%)
+and in the outline of bank run 6:
+
+::
+
+    ci-place-bank: PASS (constrained endpoints, matched constraints, legal memories, connected supplies)
+    FAIL utilization: 48.0% (8747 of 18236 um2), target 50.0% within 2.0 points
+
+The timing-driven mode keeps the buffers of its repair passes, 786 um2
+in bank run 6, and the electrical repair that follows placement puts back
+only part of them. Without it the bank reads 375 um2 less, about a fifth
+of its growth from synthesis, so CI cannot drop that mode and still hold
+the outline to its target.
+
+Run 2
+=====
+
+Run 2 keeps the timing-driven mode and drops only the pass without pins
+and the routability-driven mode. Neither changes the cell area, and the
+pins of the floorplan are on the same edges as those that the pin placer
+would choose. Utilization came out within 0.2 points of the full flow:
+
+::
+
+    ci-place-bank: PASS (constrained endpoints, matched constraints, legal memories, connected supplies)
+    pass utilization: 50.2% (9161 of 18236 um2)
+    check_floorplan: PASS
+
+The reports that CI judges (``check_setup``, the constraint warnings of
+the log, the memory and grid reports) are written by the same code in
+both modes, so CI still fails on an unconstrained endpoint, an unmatched
+constraint, an illegal memory or an open supply. Global placement took
+11.2 minutes on 4 threads against 13.5 in the full flow. Most of it is
+the two timing-driven passes, which cannot be dropped.
+
+Times
+=====
+
+The pieces of ``make ci`` were run one at a time on 4 cores, on the
+RTL of bank run 6, with the times listed below.
+
+============================== ========= ================================
+Piece                          Time      Content
+============================== ========= ================================
+Lock, design and bench, bank   110 s     Verilator build and 12 runs
+Lock, design and bench,        113 s
+ingress
+Lock, design and bench, top    117 s
+Early check, ingress           108 s     netlist 50 s, check 45 s
+Early check, top               139 s     black-box netlist 47 s, check
+                                         92 s
+Bank placement                 1,110 s   synthesis 366 s, floorplan,
+                                         grid and scan 49 s, global
+                                         placement 675 s, checks 20 s
+Wrong settings refused         4 s
+Early check, bank              184 s     on the CI placement
+============================== ========= ================================
+
+Without the mutants these add up to 1,885 s, about 31 minutes, against
+the aim of 20. The mutants repeat the bench for every mutant on every
+level and are the longest piece, so they run last.
+
+The early check of the top reads the partitions' views where they exist.
+In a clean checkout they do not, and the check passes with the note that
+the partitions' paths are not judged. In a working tree that holds the
+views of a full run, it stops because the views have no typical corner.
