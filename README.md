@@ -37,6 +37,7 @@ run and commit that gave it.
 | Bench, twelve runs | all pass | 12 of 12 pass | `signoff run --only bench`, c6f70b9 |
 | Mutants, top level | 85% of 30, 70% of 20 | 25 of 30 (83%), 16 of 20 (80%) | `signoff run --only mutants`, c6f70b9 |
 | Mutants, ingress | 85% of 30, 70% of 20 | 25 of 30 (83%), control passes | `signoff run --only mutants`, c6f70b9 |
+| Mutants, bank | 85% of 30, 70% of 20 | 14 of 30 (47%), 12 of 20 (60%) | `signoff run --only mutants`, c6f70b9 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
 | Placed WNS at SS, bank | about -44 ps or better | -27.0 ps | bank run 6, 2d29c56 |
 | Placed WNS at SS, ingress | about -44 ps or better | +88.5 ps | ingress run 7, 2d29c56 |
@@ -53,7 +54,8 @@ What is open is listed, with its figure, in `signoff/pending`. The main
 points are the size of the bank (about 2.6 times the specification's
 estimate, because its per-queue and per-entry state is held in flops), the
 routing capacity of the top's channels, the top's open power grid, and the
-mutant score (one mutant short of the bar at the top and at the ingress).
+mutant scores (one mutant short of the bar at the top and at the ingress, and
+far short in the bank's own draw).
 
 ## Tools
 
