@@ -72,10 +72,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on every level, the
-early sign-off checks of every level, the bank's flow through global
-placement with its report checks, and the floorplan check, which must also
-refuse a wrong settings file. Other targets:
+It runs `signoff run --only lock,design,bench` on every level, the early
+sign-off checks of every level (on the netlists of the ingress and the top,
+and on the bank's placement), the bank's flow through global placement with
+its report checks, the floorplan check, which must also refuse a wrong
+settings file, and last the mutant check of every level. In a dry run from
+a fresh clone with an empty HOME, everything before the mutants passed in
+30 minutes. The mutant checks took 12 to 15 minutes at the top, 7 at the
+ingress and 25 at the bank in separate runs on a loaded machine, so CI
+takes about 75 minutes, well over the 20-minute aim. Other targets:
 
 | Command | Result |
 |---|---|
