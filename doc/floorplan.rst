@@ -26,9 +26,9 @@ larger than DFFHQN), the tap and end cells, and the buffers of electrical
 and timing-driven repair. When the measured utilization misses 50% by
 more than two points, the outline is redrawn once from the measured
 area. The growth depends on how far timing is missed: the ingress
-measured 20%, and the bank between 19.6% and 26.5% over the revisions of
-its RTL, and 22.9% once its long paths were retimed. The outlines below are drawn from the measured cell area after
-global placement.
+measured 20%, the bank between 19.6% and 26.5% over the earlier
+revisions of its RTL, and 23.5% once its long paths were retimed. The outlines below
+are drawn from the measured cell area after global placement.
 
 1.2 Grid of the outlines
 ------------------------
@@ -65,7 +65,7 @@ rows are listed below.
 ============ ====== ============ ============ ============= ================= =================
 Level        Cells  Synthesis    Placed       Rows          Core (w x h)      Die (w x h)
 ============ ====== ============ ============ ============= ================= =================
-rxcm_bank    55,586 7,420.5 um2  9,122.6 um2  18,236 um2    370.548 x 62.64   372.708 x 64.80
+rxcm_bank    55,527 7,386.3 um2  9,122.6 um2  18,236 um2    370.548 x 62.64   372.708 x 64.80
 rxcm_ingress 11,200 1,631.1 um2  1,949.5 um2   3,865 um2    19.44 x 267.84    21.60 x 270.00
 ============ ====== ============ ============ ============= ================= =================
 
@@ -240,9 +240,9 @@ rails on M4 meet the M5 straps above them. The top adds M7 straps
 (0.544 um, one VDD and VSS pair in each free gap, at a pitch of 21.657 um)
 that join the partitions' M6 pins and the channel grid. The static drop
 of 3% a rail is shared as 2% in each partition and 1% at the top. The
-partitions' grids pass ``check_power_grid``. The top's does not yet: with
-channels of 6.43 um it reports both nets open, the M7 straps included,
-and the cause is not found.
+partitions' grids pass ``check_power_grid``. The top's does not yet: the
+check takes only the M7 strap over the ingress as connected and reports
+the rest of both nets open, with channels of 6.43 um and of 12 um alike.
 
 6. Clocks
 =========

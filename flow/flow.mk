@@ -149,13 +149,14 @@ $(FLOW_BUILD)/%/6_detail_place.odb: $(FLOW_BUILD)/%/5_global_place.odb FORCE
 # Partition views for the top
 # =====================================================================
 
-# One session a corner: with both loaded, the fast model would take the
+# One session a corner: with two loaded, the fast model would take the
 # slow clock-to-output.
 $(FLOW_BUILD)/%/views.key: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 	$(call with_key,$@,$(FLOW_BUILD)/$*/6_detail_place.key $(SCRIPTS)/views.tcl $(TIMED_INPUTS), \
 	  mkdir -p $(FLOW_BUILD)/$*/views && \
 	  $(call stage,views,6_detail_place.odb,views,CORNER=slow,_slow) && \
-	  $(call stage,views,6_detail_place.odb,views,CORNER=fast,_fast))
+	  $(call stage,views,6_detail_place.odb,views,CORNER=fast,_fast) && \
+	  $(call stage,views,6_detail_place.odb,views,CORNER=typical,_typical))
 
 # The top's synthesis reads the partitions as blocks.
 SYNTH_PREREQUISITES_rxcm_top = $(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/views.key)

@@ -203,14 +203,14 @@ them.
 Run 5
 =====
 
-The retimed RTL (55,586 cells, 7,420.5 um2) registers the ready updates
+The retimed RTL (55,527 cells, 7,386.3 um2) registers the ready updates
 on the removal side a cycle later, releases the ordering barriers per
 entry, puts a skid buffer on the output with ``out_ready`` through one
 gate, and moves the admission compares a stage earlier. Run 5 placed it
 in the outline of run 4 (``make place-bank``, 4 threads). Timing-driven
 placement met a worst slack of -176 ps in its first pass, against
 -630 ps on the RTL of run 4, so it buffered less, and utilization fell
-to 47.5%, a growth of 22.9% from synthesis:
+to 47.5%, a growth of 23.5% from synthesis:
 
 ::
 
@@ -263,7 +263,7 @@ bank_lists     -9.5      ``u_admit/append_tail_select[7]`` to
                          buffer of fanout 46
 bank_store     +2.7      header memory read to ``u_store/free_map[68]``
 bank_admit     +9.4      ``u_admit/commit_below_ceiling[1]``
-out_ ports     +54.1     ``delivery_nonposted``
+outputs        +54.1     ``delivery_nonposted`` (port)
 bank_profiles  +94.2     ``u_profiles/addend[15]``
 ============== ========= ================================================
 
@@ -290,7 +290,7 @@ below.
 ======================= ================ ================ ================
 Figure                  Run 4            Run 5            Run 6
 ======================= ================ ================ ================
-Cells (synthesis)       57,083           55,586           55,586
+Cells (synthesis)       57,083           55,527           55,527
 Outline (core)          372.870 x 64.80  372.870 x 64.80  370.548 x 62.64
 Utilization (gpl)       49.2%            47.5%            50.0%
 WNS before repair       -725.6 ps        -120.6 ps        -114.3 ps

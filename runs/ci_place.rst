@@ -3,9 +3,9 @@
 .. CI placement of the bank and the time of CI
 .. ---------------------------------------------------------------------
 
-===============================
+======================================
 CI placement of the bank, runs 1 and 2
-===============================
+======================================
 
 CI places the bank through global placement in a folder of its own
 (``build/flow/ci``), judges its reports and its floorplan, and checks
@@ -14,7 +14,7 @@ CI must measure the same utilization as the full flow, because the
 floorplan check holds it to 50% within two points. Global placement of
 the full flow runs a pass without pins for the pin placer, then the
 timing-driven and routability-driven modes, and took 13.5 minutes of the
-bank's 21 minutes from a clean build on 4 threads.
+bank's 21 minutes or so from a clean build on 4 threads.
 
 Run 1
 =====
@@ -60,31 +60,39 @@ the two timing-driven passes, which cannot be dropped.
 Times
 =====
 
-The pieces of ``make ci`` were run one at a time on 4 cores, on the
-RTL of bank run 6, with the times listed below.
+``make ci`` was run whole on 8 cores (``FLOW_CORES=8``), from a copy of
+the working tree without a build folder, as CI sees it. Its pieces took
+the times listed below, in the order in which they run.
 
 ============================== ========= ================================
 Piece                          Time      Content
 ============================== ========= ================================
-Lock, design and bench, bank   110 s     Verilator build and 12 runs
-Lock, design and bench,        113 s
-ingress
-Lock, design and bench, top    117 s
-Early check, ingress           108 s     netlist 50 s, check 45 s
-Early check, top               139 s     black-box netlist 47 s, check
-                                         92 s
-Bank placement                 1,110 s   synthesis 366 s, floorplan,
-                                         grid and scan 49 s, global
-                                         placement 675 s, checks 20 s
-Wrong settings refused         4 s
-Early check, bank              184 s     on the CI placement
+Lock, design and bench         220 s     three levels, 70 to 80 s each
+Early check, ingress           110 s     netlist 60 s, check 50 s
+Early check, top               110 s     black-box netlist 50 s, check
+                                         60 s
+Bank placement and checks      962 s     synthesis 283 s, floorplan,
+                                         grid and scan 33 s, global
+                                         placement 643 s
+Wrong settings refused         5 s
+Early check, bank              140 s     on the CI placement
+Mutants, bank                  732 s     failed, 14 of 30 caught
+Whole, to that failure         2,290 s
 ============================== ========= ================================
 
-Without the mutants these add up to 1,885 s, about 31 minutes, against
-the aim of 20. The mutants repeat the bench for every mutant on every
-level and are the longest piece, so they run last.
+The run stopped at the bank's mutants, which caught 14 of 30 against the
+bar of 85% and are not on the list of open items, so the mutants of the
+ingress and the top did not run. The ingress's mutants, run alone on 4
+cores, took 307 s (25 of 30 caught, an open item). With all three levels
+CI would take about 50 minutes on 8 cores.
+
+Without the mutants CI takes about 26 minutes, against the aim of 20.
+Global placement takes 11 minutes of it, and its timing-driven passes
+cannot be dropped (run 1). On 4 cores the same pieces took about 31
+minutes, so the stages gain little from more threads.
 
 The early check of the top reads the partitions' views where they exist.
 In a clean checkout they do not, and the check passes with the note that
 the partitions' paths are not judged. In a working tree that holds the
-views of a full run, it stops because the views have no typical corner.
+views of a full run, it stops until the sign-off configuration gives each
+partition a typical view, which the views stage now writes.

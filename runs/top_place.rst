@@ -163,10 +163,16 @@ and the bank model asks no long setup at ``out_ready``. Eleven outputs in
 31.9 ps, and are left to the repair after the clock tree.
 
 The top's power grid fails ``check_power_grid`` on both nets, with
-7,821 shapes of VDD and at least 10,000 instances reported unconnected,
-the M7 straps among them. It fails in the same way on the grid database
-before placement, so it comes from the grid stage with the narrower
-channels. Its cause was not found in this run.
+7,821 shapes of VDD and at least 10,000 instances reported unconnected.
+It fails in the same way on the grid database before placement, and on a
+trial grid with the old channels of 11.99 um, so the narrower channels
+are not its cause. Of the 20 M7 VDD straps, only the first, which lies
+over the ingress, is taken as connected. The other 19 are joined to each
+other by the two M6 straps of the south channel (39 vias from M6 to M7
+there), but not to the first one, since the ingress fills the die's
+height beneath it. The check thus appears to start from one supply pin
+and not from all of them. The cause was not settled in this run, and
+the grid stays open.
 
 A trial global route overflows far more than in run 2, on the vertical
 layers of the channels, which are now half as wide:
@@ -192,8 +198,8 @@ WNS                     -390.6 ps        0 (worst +83.5)
 TNS                     -2,229.8 ps      0
 Slew violations         n/a              11
 Global route overflow   85,178           225,773
-Power grid check        west channel     fails on both
-                        open             nets
+Power grid check        west channel     both nets open
+                        open
 ======================= ================ ================
 
 Not checked at this stage: hold, the top's clock tree against the

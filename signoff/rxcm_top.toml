@@ -29,10 +29,10 @@ model            = ["tb/models/fakeregfile_128x64.sv"]
 name             = "rxcm_bank"
 lef              = "build/flow/rxcm_bank/views/rxcm_bank.lef"
 gds              = "build/flow/rxcm_bank/final.gds"
-lib              = { slow = "build/flow/rxcm_bank/views/rxcm_bank_slow.lib", fast = "build/flow/rxcm_bank/views/rxcm_bank_fast.lib" }
+lib              = { slow = "build/flow/rxcm_bank/views/rxcm_bank_slow.lib", typical = "build/flow/rxcm_bank/views/rxcm_bank_typical.lib", fast = "build/flow/rxcm_bank/views/rxcm_bank_fast.lib" }
 
 [[macro]]
 name             = "rxcm_ingress"
 lef              = "build/flow/rxcm_ingress/views/rxcm_ingress.lef"
 gds              = "build/flow/rxcm_ingress/final.gds"
-lib              = { slow = "build/flow/rxcm_ingress/views/rxcm_ingress_slow.lib", fast = "build/flow/rxcm_ingress/views/rxcm_ingress_fast.lib" }
+lib              = { slow = "build/flow/rxcm_ingress/views/rxcm_ingress_slow.lib", typical = "build/flow/rxcm_ingress/views/rxcm_ingress_typical.lib", fast = "build/flow/rxcm_ingress/views/rxcm_ingress_fast.lib" }

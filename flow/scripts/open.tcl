@@ -16,9 +16,10 @@ if {[info exists ::env(SETTINGS)]} {
 # Libraries, one corner
 # =====================================================================
 
-# SS for placement and setup, FF for hold and the fast views.
+# SS for placement and setup, FF for hold and the fast views, TT for the
+# typical views that sign-off reads at its typical corner.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set flavor [dict get {slow SS fast FF} $corner]
+set flavor [dict get {slow SS fast FF typical TT} $corner]
 
 foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
@@ -28,7 +29,7 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 
-# The memory has a typical view only, read at both corners.
+# The memory has a typical view only, read at every corner.
 read_liberty $nldm/fakeregfile_128x64.lib
 
 foreach block $partition_models {
