@@ -78,9 +78,9 @@ and on the bank's placement), the bank's flow through global placement with
 its report checks, the floorplan check, which must also refuse a wrong
 settings file, and last the mutant check of every level. In a dry run from
 a fresh clone with an empty HOME, everything before the mutants passed in
-30 minutes. The mutant checks took 12 to 15 minutes at the top, 7 at the
-ingress and 25 at the bank in separate runs on a loaded machine, so CI
-takes about 75 minutes, well over the 20-minute aim. Other targets:
+about 30 minutes, and the mutant checks take 5 to 15 minutes a level, so CI
+takes about 50 minutes on 8 cores, over the 20-minute aim (the CI record in
+`runs/ci_place.rst` has the times). Other targets:
 
 | Command | Result |
 |---|---|
