@@ -81,10 +81,12 @@ Whole, to that failure         2,290 s
 ============================== ========= ================================
 
 The run stopped at the bank's mutants, which caught 14 of 30 against the
-bar of 85% and are not on the list of open items, so the mutants of the
-ingress and the top did not run. The ingress's mutants, run alone on 4
-cores, took 307 s (25 of 30 caught, an open item). With all three levels
-CI would take about 50 minutes on 8 cores.
+bar of 85%, so the mutants of the ingress and the top did not run. The
+copy of the tree was taken before that score joined the list of open
+items, with which the run would have gone on to the other two levels.
+The ingress's mutants, run alone on 4 cores, took 307 s (25 of 30
+caught, an open item). With all three levels CI would take about 50
+minutes on 8 cores.
 
 Without the mutants CI takes about 26 minutes, against the aim of 20.
 Global placement takes 11 minutes of it, and its timing-driven passes
@@ -94,5 +96,5 @@ minutes, so the stages gain little from more threads.
 The early check of the top reads the partitions' views where they exist.
 In a clean checkout they do not, and the check passes with the note that
 the partitions' paths are not judged. In a working tree that holds the
-views of a full run, it stops until the sign-off configuration gives each
-partition a typical view, which the views stage now writes.
+views of a full run, with their typical corner, it judges those paths
+too, and passes.
