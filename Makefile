@@ -8,7 +8,7 @@ LEVELS          := rxcm_bank rxcm_ingress rxcm_top
 BUILD           := build
 SIGNOFF_OUT     := $(BUILD)/signoff
 
-.PHONY: help ci check-function check-early model lint
+.PHONY: help ci check-function check-early model lint handoff signoff
 
 help:
 	@echo "make ci              what CI runs: function checks, bank placement, early checks, floorplan check"
@@ -16,6 +16,8 @@ help:
 	@echo "make check-early     signoff early checks of every level on what CI builds"
 	@echo "make model           Murphi model checks of the bank (outside CI)"
 	@echo "make lint            Verilator lint of the RTL"
+	@echo "make handoff         every level to GDS, and the views for chip integration in build/handoff"
+	@echo "make signoff         every level from a clean build to GDS, signoff run and the project's own checks"
 
 # ---------------------------------------------------------------------
 # Function
@@ -76,5 +78,39 @@ ci:
 	$(MAKE) check-early-rxcm_ingress check-early-rxcm_top
 	$(MAKE) ci-place-bank
 	$(MAKE) ci-floorplan-fails
+	$(MAKE) ci-chains-fail
 	$(MAKE) check-early-rxcm_bank
 	$(MAKE) check-function FUNCTION_CHECKS=mutants SIGNOFF_OUT=$(SIGNOFF_OUT)/mutants
+
+# ---------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: gds-bank gds-ingress gds-top
+	@set -e; for level in $(LEVELS); do \
+	    out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
+	    from=$(FLOW_BUILD)/$$level; \
+	    cp $$from/final.gds $$from/final.def $$from/final.spef $$from/final.v $$from/final.sdc $$out/; \
+	    cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $$out/; \
+	done
+	@set -e; for level in $(PARTITIONS); do \
+	    cp $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	done
+	@ls -R $(HANDOFF)
+
+# ---------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------
+
+# Every level from a clean build, the command in full on each, then the
+# project's own checks. A level's failure does not stop the others.
+signoff:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) handoff
+	@status=0; for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(FLOW_CORES) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -73,15 +73,11 @@ At these areas the bank is at 50.0% and the ingress at 50.4%. The bank is
 2.6 times the plan's 21,000 cells and the ingress 0.6 times its 18,000,
 so the outlines follow the measured figures, not the plan's.
 
-The ingress height is not free: it equals the height of the four bank
-stripes and the south channel (section 1.5), and only its width follows
-from its area. The bank's height is set by the 3:2 die and the channels.
-With the bank die 66.96 um high, the die is 424.44 um wide, and channels
-of at most 12 um hold the bank at 372.87 um or wider, which put the
-retimed bank at 47.5%. One step lower, with the bank die 64.80 um high,
-the die is 411.48 x 274.32 um, and a bank drawn at 50% leaves channels
-of 6.43 um on each side. Channels of 12 um at this height would put the
-bank at 52%.
+The bank's height is set by the 3:2 die, the channels and the gaps
+between banks (section 1.5). With the bank die 64.80 um high and drawn at
+50%, the die is 421.776 x 281.184 um and the west and east channels are
+11.09 and 11.77 um wide. The ingress is 270.00 um high, 6.58 um short of
+the core, and the space above it is left to the top's cells.
 
 The final revision adds about 2,200 cells to each bank's picker. At the
 bank's measured 0.164 um2 a cell after global placement, that is about
@@ -94,41 +90,42 @@ it without a change of outline.
 
 The die is built from the partition abstracts as follows:
 
-* the ingress is a full-height column on the west edge;
+* the ingress is a column on the west edge, from the south core edge;
 * the four banks are horizontal stripes stacked north to south
-  (``u_bank0`` on top), all in R0, so one abstract serves every copy;
+  (``u_bank0`` on top), all in R0, so one abstract serves every copy,
+  with a gap of 2.208 um between neighbours;
 * the west channel lies between the ingress and the banks, the east
   channel between the banks and the east edge, and the south channel
   under the banks and both channels.
 
-The channels take what the 3:2 die leaves beside the partitions, split
-evenly between west and east. Their sizes are listed below.
+The partitions block M1 to M6 over their whole area, and M7 runs
+vertically, so a top wire can run over a bank only north to south and
+must reach that M7 track on a horizontal layer from a channel. The gaps
+between banks give the fan-out and the merge such an entry at every bank
+boundary. They carry wires only and hold no rows, since the halo above
+and below a partition takes half a gap. With rows there, global placement
+drew 164 cells into the gaps in a first trial, and legalization failed on
+them.
 
-============== ========= =====================================================
-Item           Size      Content
-============== ========= =====================================================
-West channel   6.426 um  ``top_fanout`` and the returns to ``ing_credit``
-East channel   6.426 um  ``top_merge``, final merge at mid-height beside
-                         ``app_``
-South channel  10.80 um  ``top_regs`` and its links to the ingress and banks
-Core margin    2.16 um   Pins and end cells
-Die            411.48 x  Width 21.60 + 6.426 + 372.708 + 6.426 + 2 x 2.16,
-               274.32 um height 4 x 64.80 + 10.80 + 2 x 2.16
-============== ========= =====================================================
+The height is fixed first, and the 3:2 aspect gives the width, which the
+west and east channels share. The bank origins are multiples of 0.192 um,
+the common pitch of M4 and M6, so that every bank pin stays on the top's
+tracks. The sizes are listed below.
 
-The top's own 10,368 cells (1,466 um2 at synthesis) fill 27% of its
-channel rows after global placement. No fence holds a unit to its
-channel. Placed by connectivity, ``top_fanout`` stays in the west channel
-and ``top_merge`` in the east channel, with a sixth of it in the east end
-of the south channel. ``top_regs`` is split between the south channel,
-at the register port, and the west channel, beside the banks'
-configuration pins and the ingress.
+============== ========== ====================================================
+Item           Size       Content
+============== ========== ====================================================
+West channel   11.088 um  ``top_fanout`` and the returns to ``ing_credit``
+East channel   11.772 um  ``top_merge``, final merge at mid-height beside
+                          ``app_``
+South channel  10.752 um  ``top_regs`` and its links to the ingress and banks
+Bank gaps      2.208 um   Wires only, three gaps
+Core margin    2.304 um   Pins and end cells
+Die            421.776 x  Height 4 x 64.80 + 3 x 2.208 + 10.752 + 2 x 2.304,
+               281.184 um width 1.5 times the height
+============== ========== ====================================================
 
-The channels are narrower than the plan's 12 um because the bank is
-drawn at 50% (section 1.4). A trial global route of the placed top
-overflows on M3 and M5 in the channels, about 2.6 times as much as with
-channels of 12 um, so the vertical traffic of the fan-out and the merge
-must move to M7 over the banks before the top can route.
+The first placement of the top in this outline is top run 4.
 
 2. Memories
 ===========
@@ -263,11 +260,20 @@ reg_clk    10 ns      10 ns      ``top_regs`` in the south channel only
 partition builds its own tree from its clock pin, which is on the west
 edge of a bank and the east edge of the ingress, both facing the west
 channel. The top's tree drives those pins and the channel registers, and
-is balanced to the partitions' measured insertion delay, so that skew at
-the boundary registers stays inside the hold margin. Memory clock pins are
-taken off the clock net before the tree is built and joined to the
-register tree after it, since the tree builder would otherwise give them
-a tree of their own. Clock wires are estimated on M5.
+is balanced to the partitions' measured insertion delay, which the
+partitions' timing models carry as clock tree path arcs, so that skew at
+the boundary registers stays inside the hold margin.
+
+The tree is built from BUFx4, BUFx8 and BUFx12f cells in SLVT, with a
+BUFx12f root, on M4 to M6, and its wires are estimated on M5 (about
+19 ohm/um, against the platform's 51 for M2). Memory clock pins are taken
+off the clock net before the tree is built, since the tree builder would
+otherwise give them a tree of their own. After the tree, each memory gets
+a BUFx12f of its own beside its clock pins, fed from the net above the
+nearest register leaf. A memory's two clock pins load 50 fF, and hung on
+a register leaf directly they were clocked 100 ps after the flops in a
+first run of the ingress (268.7 ps against 160 to 210 ps); with their own
+buffer the spread of the ingress tree fell to 50 ps at SS.
 
 ``reg_clk`` is asynchronous to ``core_clk``. Every crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` to one core period, with hold
@@ -282,9 +288,24 @@ Each level has a functional and a shift constraint file. In functional
 mode ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and in
 shift mode at 1, with every clock at 10 ns and a budget of 4 ns on every
 port. The scan flops are swapped in before global placement and stitched
-by location in a later pass. Until then each scan input takes its own
-flop's output, and the partitions' RTL passes ``scan_in`` straight to
-``scan_out``.
+by location after global placement, before electrical repair, so that
+repair buffers the chains with the rest.
+
+6.3 Scan chains
+---------------
+
+Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+The flops are split into four slices along the partition's long side,
+and each chain runs through its slice row by row, turning at each row's
+end. The top has eight chains. Chains 0 to 6 run on ``core_clk`` and join
+the 20 partition chains, longest first onto the shortest chain, with the
+top's own ``core_clk`` flops in location order. Chain 7 holds the
+``reg_clk`` flops. A synchronizer's first stage is stitched just ahead of
+its second stage, so that it drives no other scan input and never ends a
+chain. ASAP7's scan flop has only an inverted output, so a chain inverts
+at every stage. ``scripts/check_chains.tcl`` traces every chain from
+``scan_in`` to ``scan_out`` through repeaters and fails on a flop that is
+on no chain, a chain that mixes clocks, or one that ends on a first stage.
 
 7. Port budgets
 ===============
@@ -355,6 +376,5 @@ both         ``scan_in``, ``scan_out``                    300 ps    300 ps
 ============ ============================================ ========= =========
 
 Scan ports carry no data in functional mode. They are timed so that no
-endpoint is unconstrained, at 300 ps each way so that the unstitched
-feedthrough from ``scan_in`` to ``scan_out`` (600 ps) closes. In shift
-mode every partition port has 4 ns.
+endpoint is unconstrained, at 300 ps each way. In shift mode every
+partition port has 4 ns.

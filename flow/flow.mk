@@ -61,10 +61,13 @@ STAGE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLO
             LEVEL=$* FLOW_CORES=$(FLOW_CORES)
 
 # stage: script, input database, output database, extra environment, log suffix
+# The tool reads its main script as it goes, so it runs a copy: an edit
+# to the checkout during a run would otherwise change the rest of it.
 stage = { echo "$* $(1): $(FLOW_BUILD)/$*/$(1).log"; \
-          cd $(FLOW_BUILD)/$* && $(STAGE_ENV) INPUT_DB=$(2) OUTPUT_DB=$(3) $(4) \
+          cd $(FLOW_BUILD)/$* && cp $(PROJECT_ROOT)/flow/scripts/$(1).tcl $(1)$(5).run.tcl && \
+          $(STAGE_ENV) INPUT_DB=$(2) OUTPUT_DB=$(3) $(4) \
           $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) \
-          $(PROJECT_ROOT)/flow/scripts/$(1).tcl > $(1)$(5).log 2>&1 \
+          $(1)$(5).run.tcl > $(1)$(5).log 2>&1 \
           || { tail -20 $(FLOW_BUILD)/$*/$(1)$(5).log; false; }; }
 
 SCRIPTS      := $(PROJECT_ROOT)/flow/scripts
@@ -133,12 +136,16 @@ $(FLOW_BUILD)/%/4_scan.odb: $(FLOW_BUILD)/%/3_pdn.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/4_scan.key,$(FLOW_BUILD)/$*/3_pdn.key \
 	  $(SCRIPTS)/scan_replace.tcl $(LEVEL_INPUTS),$(call stage,scan_replace,3_pdn.odb,4_scan.odb))
 
+STITCH_SCRIPT_rxcm_bank    = scan_stitch
+STITCH_SCRIPT_rxcm_ingress = scan_stitch
+STITCH_SCRIPT_rxcm_top     = scan_stitch_top
+
 # PLACE_MODE=ci keeps the floorplan's pins and drops the routability mode.
 PLACE_MODE ?= full
 
 $(FLOW_BUILD)/%/5_global_place.odb: $(FLOW_BUILD)/%/4_scan.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/5_global_place.key,$(FLOW_BUILD)/$*/4_scan.key \
-	  $(SCRIPTS)/global_place.tcl $(TIMED_INPUTS),$(call stage,global_place,4_scan.odb,5_global_place.odb, \
+	  $(SCRIPTS)/global_place.tcl $(SCRIPTS)/$(STITCH_SCRIPT_$*).tcl $(TIMED_INPUTS),$(call stage,global_place,4_scan.odb,5_global_place.odb, \
 	  PLACE_MODE=$(PLACE_MODE)),$(if $(filter-out full,$(PLACE_MODE)),place_mode=$(PLACE_MODE)))
 
 $(FLOW_BUILD)/%/6_detail_place.odb: $(FLOW_BUILD)/%/5_global_place.odb FORCE
@@ -146,17 +153,73 @@ $(FLOW_BUILD)/%/6_detail_place.odb: $(FLOW_BUILD)/%/5_global_place.odb FORCE
 	  $(SCRIPTS)/place.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,place,5_global_place.odb,6_detail_place.odb))
 
 # =====================================================================
+# Clock tree, routing and finish
+# =====================================================================
+
+# From the tree on, SS and FF are loaded together, so that hold is
+# repaired at both corners.
+ROUTE_ENV = CORNERS="slow fast"
+
+$(FLOW_BUILD)/%/7_cts.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/7_cts.key,$(FLOW_BUILD)/$*/6_detail_place.key \
+	  $(SCRIPTS)/cts.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,cts,6_detail_place.odb,7_cts.odb,$(ROUTE_ENV)))
+
+$(FLOW_BUILD)/%/8_global_route.odb: $(FLOW_BUILD)/%/7_cts.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/8_global_route.key,$(FLOW_BUILD)/$*/7_cts.key \
+	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,global_route,7_cts.odb,8_global_route.odb,$(ROUTE_ENV)))
+
+$(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/9_route.key,$(FLOW_BUILD)/$*/8_global_route.key \
+	  $(SCRIPTS)/detail_route.tcl $(LEVEL_INPUTS),$(call stage,detail_route,8_global_route.odb,9_route.odb,$(ROUTE_ENV)))
+
+# Extraction, SPEF, netlist, DEF and the final database.
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/9_route.key \
+	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,finish,9_route.odb,final.odb,$(ROUTE_ENV)))
+
+# GDS: the DEF streamed with the cells' layouts (and at the top the
+# partitions'). The memory's kit view has no layout.
+PYTHON_EXE    ?= python3
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_BLOCKS_rxcm_top = $(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/final.gds)
+LEF_BLOCKS_rxcm_top = $(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/views/$(p).lef)
+
+stream_gds = cd $(FLOW_BUILD)/$* && \
+  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $(FLOW_BUILD)/$*/klayout.lyt --lef-files $(CELL_LEF) $(LEF_BLOCKS_$*) \
+    --reference-dir $(FLOW_BUILD)/$* --map-files $(wildcard $(PLATFORM_DIR)/*map) > gds.log 2>&1 && \
+  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=final.def \
+    -rd in_files="$(CELL_GDS) $(GDS_BLOCKS_$*)" -rd seal_file="" -rd out_file=final.gds \
+    -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 && \
+  mkdir -p $(PROJECT_ROOT)/build/$* && cp final.gds final.odb $(PROJECT_ROOT)/build/$*/
+
+$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb $$(GDS_BLOCKS_$$*) FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/gds.key,$(FLOW_BUILD)/$*/final.key $(GDS_BLOCKS_$*),$(stream_gds))
+
+# =====================================================================
 # Partition views for the top
 # =====================================================================
 
 # One session a corner: with two loaded, the fast model would take the
-# slow clock-to-output.
-$(FLOW_BUILD)/%/views.key: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
-	$(call with_key,$@,$(FLOW_BUILD)/$*/6_detail_place.key $(SCRIPTS)/views.tcl $(TIMED_INPUTS), \
-	  mkdir -p $(FLOW_BUILD)/$*/views && \
-	  $(call stage,views,6_detail_place.odb,views,CORNER=slow,_slow) && \
-	  $(call stage,views,6_detail_place.odb,views,CORNER=fast,_fast) && \
-	  $(call stage,views,6_detail_place.odb,views,CORNER=typical,_typical))
+# slow clock-to-output. The views come from the routed block, or, with
+# VIEW_SOURCE=place, from its placement for an early start of the top.
+VIEW_SOURCE        ?= final
+view_db_final       = final.odb
+view_db_place       = 6_detail_place.odb
+view_script_final   = views_final
+view_script_place   = views
+view_key_final      = final.key
+view_key_place      = 6_detail_place.key
+view_stage = $(call stage,$(view_script_$(VIEW_SOURCE)),$(view_db_$(VIEW_SOURCE)),views,CORNER=$(1),_$(1))
+
+$(FLOW_BUILD)/%/views.key: $(FLOW_BUILD)/%/$$(view_db_$$(VIEW_SOURCE)) FORCE
+	$(call with_key,$@,$(FLOW_BUILD)/$*/$(view_key_$(VIEW_SOURCE)) $(SCRIPTS)/$(view_script_$(VIEW_SOURCE)).tcl $(TIMED_INPUTS), \
+	  rm -rf $(FLOW_BUILD)/$*/views && mkdir -p $(FLOW_BUILD)/$*/views && \
+	  $(call view_stage,slow) && $(call view_stage,fast) && $(call view_stage,typical),view_source=$(VIEW_SOURCE))
 
 # The top's synthesis reads the partitions as blocks.
 SYNTH_PREREQUISITES_rxcm_top = $(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/views.key)
@@ -173,11 +236,17 @@ pdn-$(1):          $(FLOW_BUILD)/$(short_$(1))/3_pdn.odb
 scan-$(1):         $(FLOW_BUILD)/$(short_$(1))/4_scan.odb
 global-place-$(1): $(FLOW_BUILD)/$(short_$(1))/5_global_place.odb
 place-$(1):        $(FLOW_BUILD)/$(short_$(1))/6_detail_place.odb
+cts-$(1):          $(FLOW_BUILD)/$(short_$(1))/7_cts.odb
+global-route-$(1): $(FLOW_BUILD)/$(short_$(1))/8_global_route.odb
+route-$(1):        $(FLOW_BUILD)/$(short_$(1))/9_route.odb
+finish-$(1):       $(FLOW_BUILD)/$(short_$(1))/final.odb
+gds-$(1):          $(FLOW_BUILD)/$(short_$(1))/final.gds
 check-floorplan-$(1): $(FLOW_BUILD)/$(short_$(1))/6_detail_place.odb
 	CHECK_DB=$(FLOW_BUILD)/$(short_$(1))/6_detail_place.odb \
 	CHECK_SETTINGS=$(PROJECT_ROOT)/flow/$(short_$(1))/settings.tcl \
 	  $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) \
+         cts-$(1) global-route-$(1) route-$(1) finish-$(1) gds-$(1)
 endef
 $(foreach level,bank ingress top,$(eval $(call level_targets,$(level))))
 
@@ -211,6 +280,7 @@ CI_BUILD        := $(PROJECT_ROOT)/build/flow/ci
 CI_MAKE          = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk \
                    FLOW_BUILD=$(CI_BUILD) PLACE_MODE=ci
 CHECK_FLOORPLAN  = $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+CHECK_CHAINS     = $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_chains.tcl
 
 # Flow through global placement of the bank, failing on an unconstrained
 # endpoint, an unmatched constraint, an illegal memory or an open supply,
@@ -220,6 +290,7 @@ ci-place-bank:
 	python3 $(PROJECT_ROOT)/scripts/check_ci_reports.py $(CI_BUILD)/rxcm_bank
 	CHECK_DB=$(CI_BUILD)/rxcm_bank/5_global_place.odb \
 	CHECK_SETTINGS=$(PROJECT_ROOT)/flow/rxcm_bank/settings.tcl $(CHECK_FLOORPLAN)
+	CHECK_DB=$(CI_BUILD)/rxcm_bank/5_global_place.odb $(CHECK_CHAINS)
 
 # The floorplan check must refuse wrong settings, each for its own fault
 # and not for a crash.
@@ -237,4 +308,15 @@ ci-floorplan-fails:
 	  grep -q "$$fault" $$log || { echo "FAIL: the check did not report: $$fault"; exit 1; }; \
 	done; echo "PASS: the floorplan check refused a wrong settings file"
 
-.PHONY: ci-place-bank ci-floorplan-fails
+# The chain check must refuse the database before stitching, where every
+# scan input still takes its own flop's output.
+ci-chains-fail:
+	$(CI_MAKE) $(CI_BUILD)/rxcm_bank/5_global_place.odb
+	@log=$(CI_BUILD)/rxcm_bank/check_chains_unstitched.log; \
+	CHECK_DB=$(CI_BUILD)/rxcm_bank/4_scan.odb $(CHECK_CHAINS) > $$log 2>&1; \
+	status=$$?; grep -E "^(FAIL|pass)" $$log | tail -3; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the chain check passed an unstitched database"; exit 1; fi; \
+	grep -q "scan flops are on no chain" $$log || { echo "FAIL: the chain check failed for another reason"; exit 1; }; \
+	echo "PASS: the chain check refused an unstitched database"
+
+.PHONY: ci-place-bank ci-floorplan-fails ci-chains-fail

@@ -59,3 +59,12 @@ set max_utilization     70
 set route_layers        {M2 M6}
 set supply_pin_layer    M6
 set partition_models    {}
+
+# =====================================================================
+# Clock tree and routing
+# =====================================================================
+
+# Flat timing reads hold inside a block a few ps worse than the block
+# alone, so the block keeps 10 ps.
+set hold_margin         10
+set route_adjustment    0.25

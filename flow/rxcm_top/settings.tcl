@@ -7,11 +7,14 @@
 # Outline
 # =====================================================================
 
-# The die follows from the partition abstracts and these channels.
-set west_channel        6.426
-set east_channel        6.426
-set south_channel       10.80
-set core_margin         2.16
+# The die follows from the partition abstracts, the south channel and the
+# gaps between banks, at 3:2. Margin, south channel and gap keep every
+# bank origin on a multiple of 0.192 um, the common pitch of M4 and M6.
+set south_channel       10.752
+set bank_gap            2.208
+set core_margin         2.304
+set channel_limit       12.0
+set x_grid              0.432
 set bank_stack          {u_bank0 u_bank1 u_bank2 u_bank3}
 set macro_halo          0.54
 
@@ -52,3 +55,18 @@ set max_utilization     80
 set route_layers        {M2 M7}
 set supply_pin_layer    M7
 set partition_models    {rxcm_bank rxcm_ingress}
+
+# =====================================================================
+# Clock tree and routing
+# =====================================================================
+
+# Flat timing reads hold inside a block a few ps worse than the block
+# alone, so the block keeps 10 ps.
+set hold_margin         10
+set route_adjustment    0.25
+
+# The channels overflow (signoff/pending, top_channel_routing), so the
+# top routes through the overflow and stops detailed routing after a
+# bounded number of rounds, to reach sign-off with real figures.
+set route_allow_congestion 1
+set route_end_iteration    10

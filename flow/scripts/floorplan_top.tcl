@@ -18,15 +18,26 @@ proc size_of {name} {
 lassign [size_of rxcm_bank] bank_width bank_height
 lassign [size_of rxcm_ingress] ingress_width ingress_height
 
-set core_width  [expr {$ingress_width + $west_channel + $bank_width + $east_channel}]
-set core_height [expr {[llength $bank_stack] * $bank_height + $south_channel}]
+# Heights fix the die, and the 3:2 aspect then gives the width, which
+# the west and east channels share.
+set core_height [expr {$south_channel + [llength $bank_stack] * $bank_height \
+                       + ([llength $bank_stack] - 1) * $bank_gap}]
 if {$ingress_height > $core_height + 1e-3} {
     error "floorplan_top: ingress height $ingress_height exceeds the bank stack $core_height"
 }
-set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan_top: die %.2f x %.2f um, aspect %.3f" $die_width $die_height \
-          [expr {$die_width / $die_height}]]
+set die_width  [expr {1.5 * $die_height}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set channels   [expr {$core_width - $ingress_width - $bank_width}]
+set west_channel [expr {floor(($core_margin + $ingress_width + $channels / 2) / $x_grid) * $x_grid \
+                        - $core_margin - $ingress_width}]
+set east_channel [expr {$channels - $west_channel}]
+if {$west_channel > $channel_limit || $east_channel > $channel_limit || $west_channel < 0} {
+    error [format "floorplan_top: channels of %.3f and %.3f um" $west_channel $east_channel]
+}
+puts [format "floorplan_top: die %.3f x %.3f um, aspect %.4f, channels %.3f / %.3f / %.3f um" \
+          $die_width $die_height [expr {$die_width / $die_height}] \
+          $west_channel $east_channel $south_channel]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -38,10 +49,11 @@ source $platform/openRoad/make_tracks.tcl
 # Partitions
 # =====================================================================
 
-# The ingress is a full-height column on the west edge. The banks are
-# stripes stacked north to south, above the south channel. Origins are
-# set exactly: heights and channels are multiples of 2.16 um, so every
-# partition's M4 pins stay on the top's M4 tracks.
+# The ingress is a column on the west edge. The banks are stripes stacked
+# north to south above the south channel, with a narrow gap between them
+# that lets top wires step from the channels to M7 over the banks.
+# Origins are multiples of 0.192 um in y, so that every partition pin on
+# M4 and M6 stays on the top's tracks.
 proc place_partition {name x y} {
     set inst [[ord::get_db_block] findInst $name]
     $inst setOrient R0
@@ -50,19 +62,26 @@ proc place_partition {name x y} {
 }
 place_partition u_ingress $core_margin $core_margin
 set x [expr {$core_margin + $ingress_width + $west_channel}]
-set y [expr {$core_margin + $south_channel + ([llength $bank_stack] - 1) * $bank_height}]
+set y [expr {$core_margin + $south_channel + ([llength $bank_stack] - 1) * ($bank_height + $bank_gap)}]
 foreach name $bank_stack {
+    if {abs($y / 0.192 - round($y / 0.192)) > 1e-6} {
+        error "floorplan_top: $name origin y $y is off the pin tracks"
+    }
     place_partition $name $x $y
-    set y [expr {$y - $bank_height}]
+    set y [expr {$y - $bank_height - $bank_gap}]
 }
 
 # =====================================================================
 # Channel rows and taps
 # =====================================================================
 
+# The gaps between banks carry wires only, so the halo above and below a
+# partition takes half a gap and the gaps keep no rows. With rows there,
+# global placement drew a hundred cells into them that could not be
+# legalized.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y [expr {max($macro_halo, $bank_gap / 2)}]
 
 # =====================================================================
 # M7 bands kept for the chip

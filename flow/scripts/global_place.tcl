@@ -43,6 +43,18 @@ if {$place_mode eq "ci" || ([info exists place_routability] && !$place_routabili
 }
 
 # =====================================================================
+# Scan chains
+# =====================================================================
+
+# Partitions stitch by location here, once cells have their places. The
+# top joins the partitions' chains with its own flops in its own script.
+if {$level eq "rxcm_top"} {
+    source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch_top.tcl
+} else {
+    source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+}
+
+# =====================================================================
 # Electrical repair
 # =====================================================================
 

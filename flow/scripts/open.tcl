@@ -17,23 +17,33 @@ if {[info exists ::env(SETTINGS)]} {
 # =====================================================================
 
 # SS for placement and setup, FF for hold and the fast views, TT for the
-# typical views that sign-off reads at its typical corner.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set flavor [dict get {slow SS fast FF typical TT} $corner]
-
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $nldm/asap7sc7p5t_[format $group $vt $flavor]
-    }
+# typical views that sign-off reads at its typical corner. From the clock
+# tree on, a stage loads SS and FF together (CORNERS), so that hold is
+# repaired at both.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) :
+                   ([info exists ::env(CORNER)] ? $::env(CORNER) : "slow")}]
+set corner  [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
 
-# The memory has a typical view only, read at every corner.
-read_liberty $nldm/fakeregfile_128x64.lib
+foreach lib_corner $corners {
+    set flavor [dict get {slow SS fast FF typical TT} $lib_corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty {*}$corner_option $nldm/asap7sc7p5t_[format $group $vt $flavor]
+        }
+    }
 
-foreach block $partition_models {
-    read_liberty $::env(FLOW_BUILD)/$block/views/${block}_${corner}.lib
+    # The memory has a typical view only, read at every corner.
+    read_liberty {*}$corner_option $nldm/fakeregfile_128x64.lib
+
+    foreach block $partition_models {
+        read_liberty {*}$corner_option $::env(FLOW_BUILD)/$block/views/${block}_${lib_corner}.lib
+    }
 }
 
 # =====================================================================

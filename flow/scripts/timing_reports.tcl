@@ -3,14 +3,28 @@
 # Slack summary, paths by unit, memory reads
 # ---------------------------------------------------------------------
 
-# Two reports below are appended path by path, so a rerun starts them afresh.
-file delete -force reports/unit_paths.rpt reports/loops.rpt
+if {![info exists report_dir]} {
+    set report_dir reports
+}
+file mkdir $report_dir
 
-report_wns > reports/wns.rpt
-report_tns > reports/tns.rpt
-report_worst_slack -max > reports/worst_slack.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > reports/electrical.rpt
-check_setup -verbose > reports/check_setup.rpt
+# Two reports below are appended path by path, so a rerun starts them afresh.
+file delete -force $report_dir/unit_paths.rpt $report_dir/loops.rpt
+
+report_wns > $report_dir/wns.rpt
+report_tns > $report_dir/tns.rpt
+report_worst_slack -max > $report_dir/worst_slack.rpt
+report_worst_slack -min > $report_dir/worst_hold.rpt
+if {[llength $corners] > 1} {
+    foreach corner_name $corners {
+        report_checks -path_delay min -scenes $corner_name -format end -group_path_count 1 \
+            >> $report_dir/worst_hold.rpt
+        report_checks -path_delay max -scenes $corner_name -format end -group_path_count 1 \
+            >> $report_dir/worst_slack.rpt
+    }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+check_setup -verbose > $report_dir/check_setup.rpt
 
 # =====================================================================
 # Worst path into each unit
@@ -33,7 +47,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 \
         dict set worst $unit [list [$path_end slack] $pin [$path_end pin]]
     }
 }
-set report [open reports/units.rpt w]
+set report [open $report_dir/units.rpt w]
 puts $report [format "%-24s %10s  %s" Unit "Slack ps" Endpoint]
 dict for {unit entry} $worst {
     lassign $entry slack pin
@@ -42,7 +56,7 @@ dict for {unit entry} $worst {
 close $report
 dict for {unit entry} $worst {
     report_checks -path_delay max -to [lindex $entry 2] -format full_clock_expanded \
-        -fields {fanout capacitance slew} -digits 1 >> reports/unit_paths.rpt
+        -fields {fanout capacitance slew} -digits 1 >> $report_dir/unit_paths.rpt
 }
 
 # =====================================================================
@@ -52,11 +66,11 @@ dict for {unit entry} $worst {
 set memories [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]
 if {[llength $memories]} {
     report_checks -path_delay max -from $memories -group_path_count 10 -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > reports/memory_reads.rpt
+        -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $report_dir/memory_reads.rpt
 }
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > reports/worst_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > reports/hold_paths.rpt
+    -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $report_dir/worst_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/hold_paths.rpt
 report_design_area
 
 # =====================================================================
@@ -73,5 +87,5 @@ foreach unit $loop_units {
         continue
     }
     report_checks -path_delay max -from $cells -to $cells -group_path_count 3 -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> reports/loops.rpt
+        -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report_dir/loops.rpt
 }

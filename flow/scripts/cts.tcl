@@ -1,0 +1,144 @@
+# ---------------------------------------------------------------------
+# cts.tcl
+# Clock tree, timing repair at SS and FF
+# ---------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
+set block [ord::get_db_block]
+file mkdir reports
+
+set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
+
+# The platform's clock wire estimate is for M2. The tree is routed on M4
+# to M6, and M5 is the layer it mostly takes.
+set_wire_rc -clock -layer M5
+
+# =====================================================================
+# Memory clock pins off the tree
+# =====================================================================
+
+# The tree builder would give the memories a macro tree of their own,
+# clocked well ahead of the flops. Their clock pins are taken off here
+# and hung on the nearest register leaf once the tree stands.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [lsearch -exact $partition_models [$master getName]] >= 0} continue
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        lappend memory_clock_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# =====================================================================
+# Clock tree
+# =====================================================================
+
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# Each memory gets a strong clock buffer of its own beside its clock pins
+# (50 fF), fed from the net above the nearest register leaf. Hung on a
+# leaf directly, a memory was clocked 100 ps after the flops.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set flops 0
+    foreach load [$net getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$flops > 0} {
+        lappend leaves [list [[$inst findITerm A] getNet] {*}[$inst getLocation]]
+    }
+}
+
+set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set memories [lsort -unique [lmap entry $memory_clock_pins {[lindex $entry 0] getInst}]]
+set index 0
+foreach memory $memories {
+    set pin_box [[$memory findITerm rclk] getBBox]
+    set x [$pin_box xMin]
+    set y [$pin_box yMin]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register leaf for [$memory getName]"
+    }
+
+    # Just outside the pin side, which faces the logic gap.
+    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    foreach pin {rclk wclk} {
+        [$memory findITerm $pin] connect $net
+    }
+    set memory_box [$memory getBBox]
+    set offset [ord::microns_to_dbu 1.5]
+    set buffer_x [expr {$x <= [$memory_box xMin] + $offset ? [$memory_box xMin] - 2 * $offset : [$memory_box xMax] + $offset}]
+    set core [$block getCoreArea]
+    set buffer_x [expr {max([$core xMin], min($buffer_x, [$core xMax] - [$memory_buffer getWidth]))}]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+global_connect
+puts "cts: $index memories on clock buffers of their own"
+
+# =====================================================================
+# Timing repair with the tree
+# =====================================================================
+
+# Port budgets now count from the mean arrival at the registers, so the
+# constraints are read again once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+write_db 7_cts_tree.odb
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set report_dir reports/cts_tree
+source $::env(PROJECT_ROOT)/flow/scripts/timing_reports.tcl
+unset report_dir
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+    -max_utilization $max_utilization -max_passes 50
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name reports/cts_check_placement.rpt
+
+# =====================================================================
+# Reports in functional mode
+# =====================================================================
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_clock_skew > reports/cts_skew.rpt
+set report_dir reports/cts
+source $::env(PROJECT_ROOT)/flow/scripts/timing_reports.tcl
+
+write_db $::env(OUTPUT_DB)
