@@ -47,6 +47,8 @@ model:
 # ---------------------------------------------------------------------
 
 -include flow/flow.mk
+-include checks/checks.mk
+-include checks/targets.mk
 
 # ---------------------------------------------------------------------
 # Early checks

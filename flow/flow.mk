@@ -160,9 +160,14 @@ $(FLOW_BUILD)/%/6_detail_place.odb: $(FLOW_BUILD)/%/5_global_place.odb FORCE
 # repaired at both corners.
 ROUTE_ENV = CORNERS="slow fast"
 
+# The top's tree drives partitions and channel flops, with no memories.
+CTS_SCRIPT_rxcm_bank    = cts
+CTS_SCRIPT_rxcm_ingress = cts
+CTS_SCRIPT_rxcm_top     = cts_top
+
 $(FLOW_BUILD)/%/7_cts.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/7_cts.key,$(FLOW_BUILD)/$*/6_detail_place.key \
-	  $(SCRIPTS)/cts.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,cts,6_detail_place.odb,7_cts.odb,$(ROUTE_ENV)))
+	  $(SCRIPTS)/$(CTS_SCRIPT_$*).tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,$(CTS_SCRIPT_$*),6_detail_place.odb,7_cts.odb,$(ROUTE_ENV)))
 
 $(FLOW_BUILD)/%/8_global_route.odb: $(FLOW_BUILD)/%/7_cts.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/8_global_route.key,$(FLOW_BUILD)/$*/7_cts.key \

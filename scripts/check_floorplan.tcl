@@ -3,7 +3,8 @@
 # Holds a placed level to its floorplan and scan targets
 # ---------------------------------------------------------------------
 
-# Usage: CHECK_DB=placed.odb CHECK_SETTINGS=settings.tcl openroad -exit check_floorplan.tcl
+# Usage: CHECK_DB=placed.odb CHECK_SETTINGS=settings.tcl [CHECK_REVISION=final]
+#        openroad -exit check_floorplan.tcl
 
 # =====================================================================
 # Targets of the specification
@@ -13,6 +14,7 @@
 # M6 with supply pins on M6, the top M2 to M7 with supply pins on M7.
 set spec_utilization  0.50
 set utilization_slack 0.02
+set final_utilization 0.55
 set minimum_halo      1.0
 set spec_edges {
     rxcm_bank    {left {in_* arrival_* delivery_* cpl_free_* cfg_* profile_*} right {pause_* out_*}}
@@ -37,6 +39,11 @@ foreach variable {CHECK_DB CHECK_SETTINGS} {
         puts "FAIL $variable names no file"
         exit 1
     }
+}
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+if {$revision ni {base final}} {
+    puts "FAIL CHECK_REVISION is $revision, not base or final"
+    exit 1
 }
 source $::env(CHECK_SETTINGS)
 read_db $::env(CHECK_DB)
@@ -101,11 +108,56 @@ if {$unplaced} {
 } else {
     pass "placement: every instance placed"
 }
+
+# Utilization is taken over the core less the memories and their halos,
+# as specified. The flow reports it over the rows, which are cut around
+# the same keep-outs, so the two areas must agree.
 if {$level ne "rxcm_top"} {
-    set utilization [expr {$cell_area / $row_area}]
-    set text [format "%.1f%% (%.0f of %.0f um2)" [expr {100 * $utilization}] $cell_area $row_area]
-    if {abs($utilization - $spec_utilization) > $utilization_slack} {
+    set core [$block getCoreArea]
+    set grow [expr {round($macro_halo * $dbu)}]
+    set kept {}
+    set xs [list [$core xMin] [$core xMax]]
+    set ys [list [$core yMin] [$core yMax]]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set keep [list [expr {max([$box xMin] - $grow, [$core xMin])}] [expr {max([$box yMin] - $grow, [$core yMin])}] \
+                       [expr {min([$box xMax] + $grow, [$core xMax])}] [expr {min([$box yMax] + $grow, [$core yMax])}]]
+        lappend kept $keep
+        lappend xs [lindex $keep 0] [lindex $keep 2]
+        lappend ys [lindex $keep 1] [lindex $keep 3]
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set kept_area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+            foreach keep $kept {
+                lassign $keep x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    set kept_area [expr {$kept_area + [um [expr {[lindex $xs $i+1] - [lindex $xs $i]}]] *
+                                                      [um [expr {[lindex $ys $j+1] - [lindex $ys $j]}]]}]
+                    break
+                }
+            }
+        }
+    }
+    set free_area [expr {[um [$core dx]] * [um [$core dy]] - $kept_area}]
+    if {abs($row_area - $free_area) > 0.01 * $free_area} {
+        fail [format "utilization: rows cover %.0f um2, the core less memories and halos %.0f um2" $row_area $free_area]
+    }
+
+    # The base netlist must land within two points of 50%, the point at
+    # which an outline is redrawn. The final revision adds about two
+    # points to the bank in the frozen outline and is held to 55% with
+    # the same two points, so a base at 52% still leaves it room.
+    set utilization [expr {$cell_area / $free_area}]
+    set text [format "%.1f%% (%.0f of %.0f um2, %s revision)" [expr {100 * $utilization}] $cell_area $free_area $revision]
+    if {$revision eq "base" && abs($utilization - $spec_utilization) > $utilization_slack} {
         fail "utilization: $text, target [expr {100 * $spec_utilization}]% within [expr {100 * $utilization_slack}] points"
+    } elseif {$revision eq "final" && $utilization > $final_utilization + $utilization_slack} {
+        fail [format "utilization: %s, at most %.0f%%" $text [expr {100 * ($final_utilization + $utilization_slack)}]]
     } else {
         pass "utilization: $text"
     }

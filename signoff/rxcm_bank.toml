@@ -47,3 +47,15 @@ output_ns        = [0.0, 4.0]
 name             = ["*"]
 driver           = "BUFx4_ASAP7_75t_L"
 load_ff          = 10.0
+
+# scan stitched by location after global placement
+[[inserted]]
+hold             = { scan_en = 0 }
+ports            = ["scan_in*", "scan_out*"]
+stage            = "layout"
+reason           = "the chains are stitched by location after global placement; the RTL passes scan_in to scan_out"
+
+[[allow]]
+what             = "unread_input"
+names            = ["test_mode"]
+reason           = "every level has the same test ports; the bank has no synchronizer for test_mode to bypass"

@@ -88,19 +88,24 @@ tapcell -distance 25 \
 # =====================================================================
 
 # The die width is split into whole band periods near the nominal pitch,
-# and each period holds one band of a third of it, so exactly a third of
-# the M7 tracks is kept free of this level's wires, evenly over the die.
+# and each period holds one band of a third of it, so that a third of the
+# M7 tracks is kept free of this level's wires, evenly over the die. A
+# track is kept only where its whole wire lies in the band, so each band
+# is one M7 pitch (64 nm) wider than a third: at exactly a third, 8 of
+# the 2,143 tracks needed were cut at a band edge.
 set m7 [[$db getTech] findLayer M7]
+set m7_pitch 0.064
 set band_count [expr {int(floor($die_width / $band_pitch))}]
 set period [expr {$die_width / $band_count}]
+set band_width [expr {$period / 3 + $m7_pitch}]
 for {set band 0} {$band < $band_count} {incr band} {
     set left [expr {($band + 1.0 / 3) * $period}]
     odb::dbObstruction_create $block $m7 \
         [ord::microns_to_dbu $left] 0 \
-        [ord::microns_to_dbu [expr {$left + $period / 3}]] [ord::microns_to_dbu $die_height]
+        [ord::microns_to_dbu [expr {$left + $band_width}]] [ord::microns_to_dbu $die_height]
 }
 puts [format "floorplan_top: %d M7 bands of %.3f um at a pitch of %.3f um" \
-          $band_count [expr {$period / 3}] $period]
+          $band_count $band_width $period]
 
 # =====================================================================
 # Pins by interface edge

@@ -1,0 +1,91 @@
+.. ---------------------------------------------------------------------
+.. top_route.rst
+.. Top outline with bank gaps, channel demand, first tree
+.. ---------------------------------------------------------------------
+
+==================================
+Top run 4: outline and channel load
+==================================
+
+Run 4 placed the top in a new outline on the partition views of bank
+run 6 and ingress run 7 (placement-stage models with ideal clocks, so
+every timing figure below is an estimate). The views predate the scan
+stitching of the partitions, so their models still carry the old
+``scan_in`` to ``scan_out`` feedthrough, and the scan paths of the top
+read as failing in functional mode (up to -577.6 ps at ``scan_out[3]``).
+Those paths are not judged here.
+
+Outline
+=======
+
+Run 3 left channels of 6.43 um and stacked the banks edge to edge. The
+partitions block M1 to M6, and M7 runs vertically, so no top wire could
+reach M7 over a bank except from the south channel. Run 4 puts a gap of
+2.208 um between neighbouring banks and takes the width from the 3:2
+aspect, which widens the channels. The figures of both runs are listed
+below.
+
+======================= ================ ================
+Figure                  Run 3            Run 4
+======================= ================ ================
+Die                     411.48 x 274.32  421.776 x 281.184
+West and east channels  6.43 / 6.43 um   11.088 / 11.772 um
+South channel           10.80 um         10.752 um
+Gaps between banks      none             3 x 2.208 um
+check_power_grid        VDD, VSS open    VDD, VSS connected
+Trial global route      225,773          195,731
+======================= ================ ================
+
+The trial global route is five rounds of rip-up at the platform's layer
+adjustment of 0.25 (``flow/scripts/congestion.tcl``). The first placement
+in the new outline failed legalization on 164 cells that global placement
+had put into the rows of the gaps, so the gaps now hold no rows (the halo
+above and below a partition takes half a gap), and the second placement
+legalized. With the gaps the top's grid passes ``check_power_grid`` on
+both nets, which run 3 did not. The cause of run 3's open grid was not
+isolated.
+
+Channel demand
+==============
+
+The overflow of run 4 is still on the vertical layers of the west channel
+and over the ingress column, where wires that cannot find a vertical
+track in the channel detour across the column:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3              673299        358657           53.27%             2 / 24 / 132111
+    M5              498320        192164           38.56%             1 / 17 / 42907
+    M7              198690         46967           23.64%             0 /  5 / 1799
+
+A count of the bank abstract's pins explains it. Each bank has 617 pins
+on its west edge and 292 on its east edge. Of the west pins, ``in_data``
+(256), the four ``cfg_`` limit buses (64 each) and the smaller stream and
+profile fields are the same nets at every bank, so about 550 nets run the
+full height of the bank stack in the west channel, beside about 240
+returns from the banks to the ingress. The west channel of 11.09 um has
+about 300 M3, 230 M5 and, outside the kept band that crosses it, about
+90 M7 tracks, or about 470 after the layer adjustment. The demand is
+close to twice that, so no router setting closes it. The east channel
+carries each bank's 266 output bits to the pair merges and the pair
+outputs to the final merge, about 600 nets at its worst cross-section.
+
+The fix that follows from this is to take the broadcast off the channel:
+move each bank's ``in_`` and ``cfg_`` pins to its north edge in the west
+part of the bank, and let each broadcast net run as one vertical M7 trunk
+over the stack that drops into every gap to the pin below it. At 64 nm
+and two thirds of M7 free, 550 trunks need about 55 um of bank width. It
+changes the bank's pins, so the bank must be placed and routed again.
+It has not been done in this run.
+
+First clock tree
+================
+
+The clock tree of run 4 stopped in legalization on 924 cells, all of them
+delay buffers that the tree builder inserted to balance the top's channel
+flops against the insertion delay in the partitions' models (up to
+``delaybuf_5682_core_clk``). Placed on the tree's geometry, many lie over
+the banks, more than the legalizer's 27 um from a row. The tree will be
+built again on the routed partitions' views, whose insertion delay is
+the measured one, with the tree builder made aware of obstructions.
