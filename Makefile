@@ -8,7 +8,7 @@ LEVELS          := rxcm_bank rxcm_ingress rxcm_top
 BUILD           := build
 SIGNOFF_OUT     := $(BUILD)/signoff
 
-.PHONY: help ci check-function check-early model lint handoff signoff
+.PHONY: help ci check-function check-early model lint handoff signoff own-checks check-chains
 
 help:
 	@echo "make ci              what CI runs: function checks, bank placement, early checks, floorplan check"
@@ -71,16 +71,18 @@ check-early-%:
 # CI
 # ---------------------------------------------------------------------
 
-# Cheapest first, so that a broken landing stops early: lock, design and
-# bench, the early checks of the two netlists, the bank's placement with
-# its checks, and the mutants last. The mutants keep a folder of their
-# own, since every signoff run empties its folder first.
+# Cheapest first, so that a broken landing stops early: lock, design,
+# bench and coverage, the early checks of the two netlists, the bank's
+# placement with its checks, the target scripts' refusal of bad inputs,
+# and the mutants last. The mutants keep a folder of their own, since
+# every signoff run empties its folder first.
 ci:
-	$(MAKE) check-function FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) check-function FUNCTION_CHECKS=lock,design,bench,coverage
 	$(MAKE) check-early-rxcm_ingress check-early-rxcm_top
 	$(MAKE) ci-place-bank
 	$(MAKE) ci-floorplan-fails
 	$(MAKE) ci-chains-fail
+	$(MAKE) targets-fail
 	$(MAKE) check-early-rxcm_bank
 	$(MAKE) check-function FUNCTION_CHECKS=mutants SIGNOFF_OUT=$(SIGNOFF_OUT)/mutants
 
@@ -101,6 +103,26 @@ handoff: gds-bank gds-ingress gds-top
 	    cp $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
 	done
 	@ls -R $(HANDOFF)
+
+# ---------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------
+
+# What signoff does not measure: chains and shift, four-state reset,
+# utilization, channels, M7 bands, SLVT, IR sum, clocks across levels and
+# flat timing, each with the bad input that it must refuse. All run, and
+# the target fails if any failed.
+check-chains:
+	@status=0; for level in $(LEVELS); do \
+	    echo "chains of $$level"; \
+	    CHECK_DB=$(FLOW_BUILD)/$$level/final.odb $(CHECK_CHAINS) || status=1; \
+	done; exit $$status
+
+own-checks:
+	@status=0; \
+	for target in check-chains ci-chains-fail check-sim targets targets-fail; do \
+	    $(MAKE) --no-print-directory $$target || { echo "FAIL: $$target"; status=1; }; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------
 # Sign-off

@@ -340,6 +340,23 @@ and the requirements. The interface carries each fix.
        bound is 16.
      - ``ordering`` (pause with the other banks busy)
 
+   * - R26
+     - Each bank has 617 pins on its west edge, of which about 550 carry
+       the same stream and limit nets to all four banks. Every one runs
+       the full height of the bank stack, and with the partitions blocking
+       M1 to M6 the only vertical tracks are those of the west channel
+       (about 470 after the layer adjustment at 11.09 um) and M7 over the
+       banks, which no wire could reach from the side. A trial global
+       route overflowed 225,773 times with channels of 6.43 um and
+       195,731 times with 11.09 um channels and gaps between banks.
+     - High
+     - Gaps of 2.208 um between banks let a top wire step from a channel
+       onto M7 over a bank (top run 4). They do not close the demand. The
+       fix that follows is to move each bank's broadcast pins (``in_``,
+       ``cfg_``) to its north edge and run each broadcast net as one M7
+       trunk over the stack, which changes the bank's pins and is open.
+     - top run 4, ``signoff/pending`` (top_channel_routing)
+
 5. Open
 =======
 

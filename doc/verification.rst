@@ -321,112 +321,219 @@ zero. The four such writes in ``bank_deliver`` and ``bank_admit`` are
 therefore coded with fixed ranges in the RTL, and every run passes on the
 Yosys-read RTL with no mutant on.
 
-The draw depends only on the RTL, so the same 50 mutants are drawn at every
-run of the check (seed 1). Its results before and after the tests of the
-ordering and errors runs that target the survivors are listed below. The
-bar for all modules is still missed by one mutant.
+Each level draws its own 50 mutants (seed 1). The top draws over the whole
+design, and the bank and the ingress draw over their own modules, which the
+testbench reaches where they stand (``dut.u_bank0`` and ``dut.u_ingress``).
+The draw depends only on the RTL, so every run of the check meets the same
+mutants. The scores of ``signoff run signoff/NAME.toml --only mutants``
+before and after the tests of section 6.1.1 are listed below.
 
-============ ====== ===== ====== ===== ======
-Draw         Drawn  Bar   Before After Result
-============ ====== ===== ====== ===== ======
-All modules  30     26    22     25    miss
-Control      20     14    12     16    pass
-============ ====== ===== ====== ===== ======
+======= ======== ====== ===== ====== ===== ======
+Level   Draw     Drawn  Bar   Before After Result
+======= ======== ====== ===== ====== ===== ======
+top     all      30     26    25     26    pass
+top     control  20     14    16     16    pass
+bank    all      30     26    14     27    pass
+bank    control  20     14    12     17    pass
+ingress all      30     26    25     28    pass
+ingress control  20     14    19     19    pass
+======= ======== ====== ===== ====== ===== ======
 
-The survivors that the new tests catch, and the input that shows each one,
-are listed below.
+6.1.1 Tests aimed at mutants
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-========================================= ====================================
-Mutant                                    Input that shows it
-========================================= ====================================
-``top_regs`` counter increment bit 11     An odd FORMAT_ERRORS count. The bit
-inverted (FORMAT_ERRORS)                  toggles at every count, so the even
-                                          counts read before were right
-``bank_pick`` paused bit inverted (bank   Non-posted queue of function 636
-1, function 636 non-posted)               paused with a read held. The bit
-                                          toggles while not written
-``bank_pick`` pause update of functions   Posted queue of function 260 paused,
-256 to 271 lost (bank 0)                  its message must be held
-``bank_pick`` pause update of functions   Posted queue of function 1060
-1056 to 1071 lost (bank 2)                paused, its message must be held
-``bank_pick`` pause select of function    A completion of function 387 sent
-387 stuck at 1 (bank 0, completions)      while the last pause update set
-                                          another function's completion class
-``bank_pick`` head update stuck at 1      Completion of function 748 held by a
-(bank 1, function 748 completions)        pause. Its ready bit is lost, so it
-                                          is never delivered after the resume
-``bank_pick`` head update stuck at 1      Read of function 1165 held by a
-(bank 2, function 1165 non-posted)        pause and resumed before any posted
-                                          TLP of the bank leaves
-========================================= ====================================
+Each survivor was traced to the queue, entry or tag that it changes, and a
+test now drives that case and checks it against the model or a rule of the
+interface specification. The tests are listed below with the mutants that
+they show. Functions below 512 belong to bank 0.
 
-The survivors left are listed below with the reason that the runs miss
-them.
+=========== ===================================== ================================
+Run         Input                                 Mutant shown
+=========== ===================================== ================================
+ordering    Posted queues of functions 31, 177,   Bank: a pick that merges
+            224 and 232 and the completion queue  functions 18 and 29 into 31, or
+            of 312 paused with TLPs held, while   groups 1 and 7 into function
+            functions 5, 18 and 29 are picked     232. Pause bit of function 177
+            back to back and functions 0, 40 and  (posted) or 312 (completions)
+            227 in turn under back-pressure       never set
+ordering    Completions to functions 35, 62 and   Bank: ready bit of an empty
+            435 while the last pause update had   completion queue left clear at
+            paused another queue                  its append (62, 435). Completion
+                                                  pause of 35 following other
+                                                  queues' updates
+ordering    Queues of functions 260, 636, 748,    Top: pause and head updates of
+            1060 and 1165 paused singly           single queues lost
+completions A delivered completion of bank 0 and  Bank: more than 8 rows returned
+            one dropped for ECRC (5 beats) at     in one cycle miscounted, rows of
+            gaps 0 to 24, then the whole space    a dropped completion lost.
+            of bank 0 reserved again (tags 560 to Ingress: writes to the third
+            564)                                  tag memory lost
+completions Two reservations in consecutive       Ingress: the margin of a
+            cycles, the second fitting bank 1's   reservation against the one
+            rows only without the first           ahead of it
+errors      A message and a read of bank 0        Bank: entry of a dropped
+            dropped for ECRC, then STATUS         header-only TLP not freed
+errors      A completion with a four-dword header Ingress: the header taken for a
+            (Fmt 001) naming a reserved tag       completion and looked up
+errors      Odd FORMAT_ERRORS count after a clear Top: counter increment bit 11
+races       Function 2 holds entries 0 to 90 with Bank: link of entry 79 written
+            79 in its middle, reads of function 1 by an append that found its
+            race on entry 91 at gaps 0 to 10,     queue empty, tail state of
+            function 1's posted tail stays on 79, entries 85 (queued) and 91
+            function 3 takes entry 93             (waiting) inverted, entry 93
+                                                  loaded at every append
+credit      Reads of functions 20 to 23, one per  Bank: valid bit of lane 3's
+            dequeue lane, held by back-pressure   non-posted head never written
+credit      Flow control disabled, bank 0 holding Top: free-row tree node of rows
+            every row but 80 to 87, a write that  80 to 87 stuck. Bank: the
+            takes them, then a write without rows overflow of a TLP at its header
+            and a message without an entry        lost for its payload beats
+core_reset  Completions of function 45 stopped    Bank: initialization pass
+            with a next head in its dequeue word, skipping the completion half
+            another function delivered last, a    of the dequeue word
+            core reset, then a completion for 45
+header_only Rotation over functions 64, 68, 72    Bank: ready bit of function 82
+            and 76 after function 82 emptied      (posted) never cleared, rate
+                                                  1.25
+=========== ===================================== ================================
 
-========================================= ====================================
-Mutant                                    Reason
-========================================= ====================================
-``bank_store`` free-row tree node stuck   A wrong row is taken only when every
-at 0 (bank 0, rows 80 to 87)              free row lies in rows 80 to 87 and a
-                                          TLP of several rows then takes them.
-                                          The other 120 rows must be held while
-                                          the partner still has the credit for
-                                          that TLP, and the capacity rule
-                                          allows at most 118 in that state
-``ing_credit`` returned_pd without reset  Its sources are reset a cycle before
-                                          the ingress, whose reset is
-                                          registered at its port, so the
-                                          register reloads zero in any reset
-                                          of 4 cycles or more
-``top_reg_port`` reset_wait reset value   One more ``reg_clk`` cycle of wait,
-                                          inside the 16-cycle bound
-``rxcm_top`` arrival returns left out of  STATUS.EMPTY can rise a few cycles
-the activity for STATUS.EMPTY             before an arrival return leaves
-                                          ``cr_``. The model accepts either
-                                          outcome of a quiet-only write while
-                                          the quiet state is uncertain
-``rxcm_ram_128x64`` read clock inverted   The read is taken half a cycle early
-(bank 2 enqueue memory 2)                 from a stable address, with the
-                                          same result
-``bank_admit`` pool use bit 6 (bank 0)    A pool holds at most 16 TLPs under
-                                          the capacity rule, so the count
-                                          never reaches 64
-``bank_lists`` tail_waiting stuck at 1    Not analysed
-(bank 3)
-``top_regs`` capacity restart on every    Delays STATUS.CAPACITY only, and
-write (CPL_SPACE term)                    ``reg_ack`` waits for it inside its
-                                          bound
-``bank_admit`` payload overflow inverted  Differs only when the rows run out,
-(bank 2)                                  which needs a TLP beyond the window.
-                                          The specification defines that
-                                          outcome (section 4.3), but the link
-                                          partner keeps to the window and the
-                                          model does not follow such a TLP
-========================================= ====================================
+With flow control disabled the link layer is not held to the window, so the
+credit run sends its last TLPs without credit. The model then follows the
+entries and rows of bank 0 and expects a TLP that finds none to be
+discarded, with its credit returned as on arrival. The tests of this
+section cost 7,573 cycles, and the twelve runs now take 109,175 cycles.
+
+6.1.2 Survivors
+^^^^^^^^^^^^^^^
+
+The survivors left are listed below with the reason that no run shows them.
+
+======= ===================================== ================================
+Level   Mutant                                Reason
+======= ===================================== ================================
+top     ``ing_credit`` returned_pd without    Its sources are reset a cycle
+        reset                                 before the ingress, whose reset
+                                              is registered at its port, so
+                                              the register reloads zero in any
+                                              reset of 4 cycles or more
+top     ``top_reg_port`` reset_wait reset     A launch after a register reset
+        value 2 instead of 3                  waits one ``reg_clk`` cycle less.
+                                              The synchronized core levels are
+                                              already valid then, and
+                                              ``reg_ack`` stays inside its
+                                              16-cycle bound
+top     ``rxcm_top`` arrival returns left out STATUS.EMPTY can rise a few
+        of the activity for STATUS.EMPTY      cycles before an arrival return
+                                              leaves ``cr_``. The model accepts
+                                              either outcome of a quiet-only
+                                              write while the quiet state is
+                                              uncertain
+top     ``rxcm_ram_128x64`` read clock        The read is taken half a cycle
+        inverted (bank 2 enqueue memory 2)    early from a stable address, with
+                                              the same result
+top     ``bank_admit`` pool use bit 6 (bank   The capacity rule holds a pool
+        0, control)                           below 17 TLPs, so only a pool
+                                              written beyond the rule with flow
+                                              control disabled reaches 64, and
+                                              no run does that
+top     ``bank_lists`` tail_waiting stuck at  Needs the append that meets the
+        1 (bank 3, entry 38, control)         removal of a queue's last entry
+                                              on entry 38 of bank 3. The races
+                                              run makes that race in banks 0
+                                              and 2
+top     ``top_regs`` capacity restart on      Delays STATUS.CAPACITY only, and
+        every write (CPL_SPACE term, control) ``reg_ack`` waits for it inside
+                                              its bound
+top     ``bank_admit`` payload overflow       Differs only when bank 2 runs out
+        inverted (bank 2, control)            of rows. The credit run exhausts
+                                              bank 0 only
+bank    ``bank_admit`` commit_valid stuck at  A commit is the only operation
+        1 in is_commit                        that leaves OP_COMMIT in the
+                                              commit stage, and it is always
+                                              valid. Only the first cycles of a
+                                              core reset differ, and the
+                                              initialization pass then rewrites
+                                              every ready bit
+bank    ``bank_pick`` fresh mask of function  Changes which queue of a group is
+        index 21 (posted) inverted            picked first and lets a queue be
+                                              picked twice in a row. A second
+                                              pick of a queue with one TLP is
+                                              dropped and costs one slot, and
+                                              no run measures the rate in that
+                                              case
+bank    ``bank_pick`` class of function index A read picked just after a
+        5 becomes 3 after a completion pick   completion of its group becomes
+        (non-fresh choice)                    a pick of class 3, which is
+                                              dropped. The next pick is right,
+                                              so only a sustained mix of
+                                              header-only completions and
+                                              reads in one group shows a lower
+                                              rate, which no run has
+bank    ``bank_lists`` tail_waiting before    The tail select is one-hot, so
+        entry 66 stuck at 0 (control)         the value before the selected
+                                              entry is always zero
+bank    ``bank_pick`` function_last without   Only the starting point of the
+        reset (control)                       round robin changes, and the
+                                              order among functions is free
+bank    ``bank_admit`` pending profile loaded The top changes profile_func and
+        in every cycle (control)              profile_index only with
+                                              profile_valid, so the value
+                                              loaded is the same
+ingress ``ing_credit`` sum_ph bit 2 after the Needs arrival returns from all
+        four arrival sources                  four banks in one cycle, but TLPs
+                                              end on different cycles and the
+                                              banks admit at the same latency
+ingress ``ing_credit`` PD saturation misses   Needs 1,024 data credits due at
+        total_pd bit 10                       once. A drop returns at most 256
+                                              and the output takes 255 a
+                                              cycle, so that takes 768
+                                              back-to-back drops of
+                                              1,024-dword headers, which no
+                                              run sends
+ingress ``ing_tag`` tags_idle ignores a       TAGS_IDLE stays high one cycle
+        pending grant (control)               longer when a tag is granted from
+                                              idle. The core cycle at which a
+                                              read samples STATUS is not
+                                              specified, so no run can hold the
+                                              block to it
+======= ===================================== ================================
 
 6.2 Coverage
 ------------
 
-All runs together cover 1,722 of 1,728 lines (99.7%) and 623 of 633
-branches (98.4%). The points not reached are listed below.
+Coverage is measured with ``signoff run signoff/NAME.toml --only
+coverage`` over all twelve runs, with no exclusion. The figures are listed
+below.
+
+======= ================= ================== ======
+Level   Lines             Branches           Result
+======= ================= ================== ======
+top     1,739 of 1,741    633 of 638         pass
+        (99.9%)           (99.2%)
+bank    834 of 834        327 of 328         pass
+        (100%)            (99.7%)
+ingress 536 of 536        166 of 168         pass
+        (100%)            (98.8%)
+======= ================= ================== ======
+
+The tests of section 6.1.1 also reach points that were missed before:
+every header entry and every payload row of a bank in use, PD and NPD
+returns above a cycle's output, and more than 8 completion rows returned
+in one cycle. The points still not reached are listed below with their
+reason. None needs an exclusion, since every level is above the bar of 90%.
 
 =================================== ==========================================
 Point                               Reason
 =================================== ==========================================
-``bank_lists`` entry taken with the Needs every header entry in use, at the
-free list empty                     capacity rule's edge
-``bank_store`` row taken with the   Needs all 128 rows in use, the credit run
-free list empty                     holds 112
 ``bank_profiles`` multiply aborted  A profile change during the multiply,
-                                    which register writes may not reach
+                                    which takes 10 cycles after a minimum is
+                                    written, while two register writes are at
+                                    least four ``reg_clk`` cycles apart
 ``ing_credit`` PH and NPH           At most 10 header returns a cycle against
 saturation                          an output of 15, so never reached
-``ing_credit`` PD and NPD           Needs a dropped TLP of more than 64
-saturation                          dwords of data in one cycle's returns
-``rxcm_bank`` completion rows above A delivered and a dropped completion of
-8 in a cycle                        one bank in the same cycle
-``top_regs`` capacity check still   Not analysed
-pending in STATE_CHECK
+``top_regs`` capacity check still   An enable follows the last size write by a
+pending in STATE_CHECK              whole register access, by which time the
+                                    check has finished
 ``top_regs`` default state          No input leads to an unused state code
 =================================== ==========================================
 

@@ -165,13 +165,21 @@ CTS_SCRIPT_rxcm_bank    = cts
 CTS_SCRIPT_rxcm_ingress = cts
 CTS_SCRIPT_rxcm_top     = cts_top
 
+# Setup repair after the tree and at global route, per level (see
+# cts.tcl).
+SETUP_REPAIR_rxcm_bank    = 0
+SETUP_REPAIR_rxcm_ingress = 1
+SETUP_REPAIR_rxcm_top     = 1
+
 $(FLOW_BUILD)/%/7_cts.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/7_cts.key,$(FLOW_BUILD)/$*/6_detail_place.key \
-	  $(SCRIPTS)/$(CTS_SCRIPT_$*).tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,$(CTS_SCRIPT_$*),6_detail_place.odb,7_cts.odb,$(ROUTE_ENV)))
+	  $(SCRIPTS)/$(CTS_SCRIPT_$*).tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,$(CTS_SCRIPT_$*),6_detail_place.odb,7_cts.odb, \
+	  $(ROUTE_ENV) CTS_SETUP_REPAIR=$(SETUP_REPAIR_$*)),cts_setup_repair=$(SETUP_REPAIR_$*))
 
 $(FLOW_BUILD)/%/8_global_route.odb: $(FLOW_BUILD)/%/7_cts.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/8_global_route.key,$(FLOW_BUILD)/$*/7_cts.key \
-	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,global_route,7_cts.odb,8_global_route.odb,$(ROUTE_ENV)))
+	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,global_route,7_cts.odb,8_global_route.odb, \
+	  $(ROUTE_ENV) GRT_SETUP_REPAIR=$(SETUP_REPAIR_$*)),grt_setup_repair=$(SETUP_REPAIR_$*))
 
 $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/9_route.key,$(FLOW_BUILD)/$*/8_global_route.key \

@@ -197,6 +197,12 @@ package rxcm_tb_bench_pkg;
             return serial;
         endfunction
 
+        // sent without link credit
+        function tlp unpaid(tlp item);
+            item.ignore_credit = 1;
+            return item;
+        endfunction
+
         function tlp memory_write(int func, int length, bit wide = 0, bit digest = 1);
             return finish_tlp(memory_header(1, wide, func, length, next_serial(), digest), 1);
         endfunction
@@ -301,6 +307,31 @@ package rxcm_tb_bench_pkg;
             if (granted != expect_grant) begin
                 fail($sformatf("release of tag %0d: granted %0d, expected %0d", tag, granted, expect_grant));
             end
+        endtask
+
+        // Two requests accepted in consecutive cycles. The model checks both
+        // outcomes, and the second is also returned.
+        task reserve_pair(int first_tag, int first_func, int first_length,
+                          int second_tag, int second_func, int second_length, output bit granted);
+            while (rsv_busy) @(posedge bus.core_clk);
+            rsv_busy = 1;
+            while (bus.rsv_ready !== 1'b1) @(posedge bus.core_clk);
+            bus.rsv_valid   <= 1;
+            bus.rsv_release <= 0;
+            bus.rsv_tag     <= 10'(first_tag);
+            bus.rsv_func    <= 11'(first_func);
+            bus.rsv_len     <= 8'(first_length);
+            @(posedge bus.core_clk);
+            if (!bus.rsv_ready) fatal("first of two reservations not accepted at once");
+            bus.rsv_tag     <= 10'(second_tag);
+            bus.rsv_func    <= 11'(second_func);
+            bus.rsv_len     <= 8'(second_length);
+            @(posedge bus.core_clk);
+            if (!bus.rsv_ready) fatal("second of two reservations not accepted in the next cycle");
+            bus.rsv_valid <= 0;
+            repeat (RESPONSE_CYCLES) @(posedge bus.core_clk);
+            granted = bus.rsv_resp_granted;
+            rsv_busy = 0;
         endtask
 
         // ---------------------------------------------------------------------
@@ -545,6 +576,7 @@ package rxcm_tb_bench_pkg;
             int start;
             real single;
             real rotation;
+            real group;
             int func;
 
             // Header windows split the entries evenly, so that credit does not
@@ -569,6 +601,16 @@ package rxcm_tb_bench_pkg;
             drain("header_only rotation");
             rotation = rate(start + 50, 400);
             $display("header_only: rotation over functions 0, 4, 8 and 12 %0.3f cycles per TLP", rotation);
+
+            // rotation in group 2 after function 82 emptied
+            send(message(82));
+            drain("header_only function 82");
+            start = model.delivered_count;
+            for (int i = 0; i < 300; i++) send(message(64 + 4 * (i % 4)));
+            drain("header_only rotation in group 2");
+            group = rate(start + 50, 200);
+            $display("header_only: rotation over functions 64, 68, 72 and 76 %0.3f cycles per TLP", group);
+            if (group > rotation) rotation = group;
 
             $display("FIGURE hdr_cycles_per_tlp %0.3f", single > rotation ? single : rotation);
             if (single > 1.0) fail($sformatf("one function's header-only TLPs leave every %0.3f cycles", single));
@@ -640,6 +682,10 @@ package rxcm_tb_bench_pkg;
             int f;
             int g;
             int funcs [] = '{517, 1029, 6, 1542};
+            int paused_funcs [] = '{31, 177, 224, 232};
+            int completing_funcs [] = '{35, 62, 435};
+            int group_funcs [] = '{5, 18, 29};
+            int spread_funcs [] = '{0, 40, 227};
             f = 517;
             g = 1029;
             base_config();
@@ -791,6 +837,53 @@ package rxcm_tb_bench_pkg;
             pause(1060, CLASS_POSTED, 0);
             pause(636, CLASS_NONPOSTED, 0);
             drain("single queues resumed");
+
+            // Bank 0 picks beside paused queues. A pick that merged two
+            // functions (18 and 29 into 31) or two groups (function 40 into
+            // group 7 as 232) lands on a paused queue.
+            foreach (paused_funcs[i]) pause(paused_funcs[i], CLASS_POSTED, 1);
+            pause(312, CLASS_COMPLETION, 1);
+            cycles(8);
+            reserve(912, 312, 8, 1);
+            for (int i = 0; i < 3; i++) reserve(913 + i, completing_funcs[i], 8, 1);
+            foreach (paused_funcs[i]) begin
+                send(message(paused_funcs[i]));
+                send(message(paused_funcs[i]));
+            end
+            send(completion(912, 8));
+            for (int i = 0; i < 3; i++) send(completion(913 + i, 8));
+            wait_delivered("completions beside paused queues");
+
+            // group 0 picked back to back
+            foreach (group_funcs[i]) pause(group_funcs[i], CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 10; i++) begin
+                foreach (group_funcs[j]) send(message(group_funcs[j]));
+            end
+            link_idle();
+            cycles(20);
+            foreach (group_funcs[i]) pause(group_funcs[i], CLASS_POSTED, 0);
+            wait_delivered("group 0 back to back");
+
+            // Groups 0, 1 and 7 in turn. Back-pressure spaces the picks, so
+            // that no waiting group has a pick in flight.
+            foreach (spread_funcs[i]) pause(spread_funcs[i], CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 8; i++) begin
+                foreach (spread_funcs[j]) send(memory_write(spread_funcs[j], 8));
+            end
+            link_idle();
+            cycles(20);
+            ready_percent = 25;
+            foreach (spread_funcs[i]) pause(spread_funcs[i], CLASS_POSTED, 0);
+            wait_delivered("groups 0, 1 and 7 in turn");
+            ready_percent = 100;
+            cycles(40);
+            foreach (paused_funcs[i]) expect_queued(paused_funcs[i], CLASS_POSTED, 2, "picks beside paused queues");
+            expect_queued(312, CLASS_COMPLETION, 1, "picks beside paused queues");
+            foreach (paused_funcs[i]) pause(paused_funcs[i], CLASS_POSTED, 0);
+            pause(312, CLASS_COMPLETION, 0);
+            drain("paused neighbours resumed");
         endtask
 
         // ---------------------------------------------------------------------
@@ -823,6 +916,8 @@ package rxcm_tb_bench_pkg;
             int f0;
             int f1;
             int f2;
+            tlp item;
+            bit granted;
             f0 = 7;
             f1 = 519;
             f2 = 1031;
@@ -889,6 +984,28 @@ package rxcm_tb_bench_pkg;
             cycles(100);
             read_counter(ADDR_UNEXPECTED, 14);
 
+            // delivered and dropped completions at every offset
+            for (int gap = 0; gap <= 24; gap++) begin
+                reserve(560, f0, 64, 1);
+                reserve(561, f0 + 4, 40, 1);
+                item = finish_tlp(completion_header(1, 561, 40, next_serial(), 1), 0);
+                item.gap_before = gap;
+                send(completion(560, 64));
+                send(item);
+                wait_delivered("delivered and dropped completions");
+            end
+            drain("delivered and dropped completions");
+            cycles(SPACE_SETTLE);
+
+            // whole space of bank 0 again
+            reserve(562, f0, 128, 1);
+            reserve(563, f0 + 8, 128, 1);
+            reserve(564, f0, 1, 0);
+            release_tag(562, 1);
+            release_tag(563, 1);
+            cycles(40);
+            read_counter(ADDR_ECRC, 25);
+
             // completion class paused with its space full
             reserve(30, f0, 128, 1);
             reserve(31, f0, 128, 1);
@@ -940,6 +1057,21 @@ package rxcm_tb_bench_pkg;
             release_tag(45, 1);
             release_tag(46, 1);
             drain("completions end");
+
+            // Requests in consecutive cycles. The second fits the rows of
+            // bank 1 alone, but not beside the first.
+            disable_flow();
+            cycles(60);
+            set_completion_space(1, 18, 30);
+            enable_flow();
+            reserve_pair(70, f1, 128, 71, f1 + 4, 128, granted);
+            if (granted) fail("second of two reservations in consecutive cycles granted beyond the rows of bank 1");
+            release_tag(70, 1);
+            reserve_pair(72, f1, 64, 73, f1 + 4, 64, granted);
+            if (!granted) fail("second of two reservations in consecutive cycles refused with room in bank 1");
+            release_tag(72, 1);
+            release_tag(73, 1);
+            drain("reservations in consecutive cycles");
         endtask
 
         // ---------------------------------------------------------------------
@@ -948,6 +1080,7 @@ package rxcm_tb_bench_pkg;
 
         task test_errors();
             tlp item;
+            logic [127:0] header;
             int f;
             int g;
             f = 600;
@@ -1069,6 +1202,24 @@ package rxcm_tb_bench_pkg;
             cycles(80);
             read_counter(ADDR_FORMAT, 1);
             read_counter(ADDR_ECRC, 1);
+
+            // header-only drops in bank 0
+            reserve(60, 5, 16, 1);
+            send(finish_tlp(message_header(0, 5, 0, next_serial(), 1), 0));
+            send(finish_tlp(memory_header(0, 0, 9, 16, next_serial(), 1), 0));
+
+            // A completion with a four-dword header is a format error, so the
+            // reserved tag that it names stays untouched.
+            header = completion_header(0, 60, 0, next_serial(), 0);
+            header[29] = 1'b1;
+            send(finish_tlp(header, 1));
+            send(completion(60, 16));
+            drain("bank 0 drops");
+            cycles(80);
+            read_counter(ADDR_ECRC, 2);
+            read_counter(ADDR_FORMAT, 1);
+            read_counter(ADDR_UNEXPECTED, 0);
+            reg_check(ADDR_STATUS, 32'h1F);
         endtask
 
         // ---------------------------------------------------------------------
@@ -1443,6 +1594,34 @@ package rxcm_tb_bench_pkg;
             for (int i = 0; i < 40; i++) send(random_tlp(funcs[i % 6]));
             drain("same functions and tags");
 
+            // Completions of function 45 stopped after a few picks, so that
+            // its dequeue word names a next head, then another function of
+            // bank 0 delivered. The reset must clear that word.
+            reserve(20, 45, 128, 1);
+            pause(45, CLASS_COMPLETION, 1);
+            cycles(8);
+            for (int i = 0; i < 8; i++) send(completion(20, 16));
+            link_idle();
+            cycles(40);
+            pause(45, CLASS_COMPLETION, 0);
+            cycles(2);
+            pause(45, CLASS_COMPLETION, 1);
+            cycles(40);
+            if (model.queued(45, CLASS_COMPLETION) == 0 || model.queued(45, CLASS_COMPLETION) == 8) begin
+                fail($sformatf("testbench: %0d of 8 completions of function 45 left after a short resume",
+                               model.queued(45, CLASS_COMPLETION)));
+            end
+            send(message(100));
+            wait_delivered("completions of function 45 paused");
+            core_reset_pulse(6);
+            wait_ready();
+            set_windows(12, 48, 6, 4);
+            for (int b = 0; b < 4; b++) set_completion_space(b, 9, 17);
+            enable_flow();
+            reserve(21, 45, 16, 1);
+            send(completion(21, 16));
+            drain("completion after a reset of a paused completion queue");
+
             // shortest pulse during a register write, then a reset during the
             // initialization pass
             fork
@@ -1668,6 +1847,58 @@ package rxcm_tb_bench_pkg;
             send(message(1));
             drain("append with data rows reused");
             pause(2, CLASS_POSTED, 0);
+            drain("function 2 resumed again");
+
+            // Nearly every entry of bank 0 held. The next entry is chosen a
+            // cycle ahead, as the lowest free one, so function 2 holds entries
+            // 0 to 90 with 79 in the middle of its queue, the race runs on
+            // entries 91 and 92, function 1's posted tail stays on entry 79,
+            // and function 3's minimum takes entry 93.
+            disable_flow();
+            cycles(60);
+            set_windows(rxcm_pkg::HDR_ENTRIES - 4, 2, 2, 1);
+            enable_flow();
+            pause(2, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 79; i++) send(message(2));
+            send(message(1));
+            wait_delivered("function 1 on entry 79");
+
+            // spaced, so that each append checks the state of its tail
+            for (int i = 79; i < 91; i++) begin
+                first = message(2);
+                first.gap_before = 2;
+                send(first);
+            end
+            link_idle();
+            for (int gap = 0; gap <= 10; gap++) begin
+                first = memory_read(1);
+                second = memory_read(1);
+                second.gap_before = gap;
+                send(first);
+                send(second);
+                wait_delivered("append after the last removal on entry 91");
+
+                // takes entry 93, so that entry 91 is chosen next
+                send(message(6));
+                wait_delivered("entry 91 next again");
+            end
+            send(message(1));
+            wait_delivered("function 1 behind a stale tail");
+            send(message(2));
+            pause(1, CLASS_NONPOSTED, 1);
+            pause(3, CLASS_NONPOSTED, 1);
+            cycles(8);
+            send(memory_read(1));
+            send(memory_read(3));
+            send(memory_read(3));
+            link_idle();
+            cycles(40);
+            expect_queued(2, CLASS_POSTED, 92, "entries nearly all held");
+            expect_queued(3, CLASS_NONPOSTED, 2, "entries nearly all held");
+            pause(2, CLASS_POSTED, 0);
+            pause(1, CLASS_NONPOSTED, 0);
+            pause(3, CLASS_NONPOSTED, 0);
             drain("races end");
         endtask
 
@@ -1686,6 +1917,7 @@ package rxcm_tb_bench_pkg;
             int f2;
             int f0;
             int g0;
+            int overflows;
             f1 = 3;
             f2 = 515;
             f0 = 1030;
@@ -1823,6 +2055,66 @@ package rxcm_tb_bench_pkg;
                 for (int i = 0; i < 14; i++) send(memory_write(f0 + 1 + i % 3, 8 * (i % 8) + 3));
                 drain("payload rows held");
             end
+
+            // Reads of functions 20 to 23, one in each lane of the dequeue
+            // memories, held by back-pressure. Later picks then read their
+            // heads from memory rather than from a bypass.
+            disable_flow();
+            cycles(60);
+            set_windows(8, 16, 24, 1);
+            enable_flow();
+            ready_percent = 0;
+            for (int i = 0; i < 6; i++) begin
+                for (int f = 20; f < 24; f++) send(memory_read(f));
+            end
+            link_idle();
+            cycles(60);
+            ready_percent = 100;
+            wait_delivered("reads held by back-pressure");
+            for (int f = 20; f < 24; f++) send(memory_read(f));
+            drain("reads held by back-pressure");
+
+            // With flow control disabled the window does not bound the rows
+            // and entries. Bank 0 holds every row but 80 to 87, then one write
+            // must take those rows and the next finds none and is discarded.
+            disable_flow();
+            cycles(60);
+            model.space_known = 1;
+            pause(40, CLASS_POSTED, 1);
+            pause(41, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 16; i++) send(unpaid(memory_write(i == 10 ? 41 : 40, 64, i % 2)));
+            link_idle();
+            cycles(40);
+            pause(41, CLASS_POSTED, 0);
+            wait_delivered("rows 80 to 87 freed");
+            cycles(40);
+            send(unpaid(memory_write(40, 64)));
+            link_idle();
+            cycles(40);
+            overflows = model.overflow_count;
+            send(unpaid(memory_write(40, 64)));
+            send(unpaid(message(40)));
+            send(unpaid(message(40)));
+            link_idle();
+            cycles(40);
+            if (model.overflow_count != overflows + 1) fail("a write to a bank without free rows was not discarded");
+            expect_queued(40, CLASS_POSTED, 18, "rows of bank 0 all held");
+
+            // every entry taken, and one message more
+            for (int i = 18; i <= rxcm_pkg::HDR_ENTRIES; i++) send(unpaid(message(40)));
+            link_idle();
+            cycles(40);
+            if (model.overflow_count != overflows + 2) fail("a message to a bank without free entries was not discarded");
+            expect_queued(40, CLASS_POSTED, rxcm_pkg::HDR_ENTRIES, "entries of bank 0 all held");
+            model.space_known = 0;
+
+            // drops that return more data credit than a cycle's output
+            send(unpaid(memory_write(41, 1024)));
+            send(unpaid(config_write(41, 64)));
+            link_idle();
+            pause(40, CLASS_POSTED, 0);
+            drain("entries of bank 0 all held");
         endtask
 
         // ---------------------------------------------------------------------

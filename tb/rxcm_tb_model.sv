@@ -94,6 +94,12 @@ package rxcm_tb_model_pkg;
         int    paused_list [$];
         int    bank_headers [4];
 
+        // Entries and rows of stored TLPs. A test sets space_known only
+        // while no delivery is on its way, when the counts are exact.
+        bit    space_known;
+        int    stored_entries [4];
+        int    stored_rows    [4];
+
         longint returned  [4];
         longint may_total [4];
         longint must_total [4];
@@ -133,6 +139,7 @@ package rxcm_tb_model_pkg;
         int    latency_max;
         int    latency_count;
         int    delivered_count;
+        int    overflow_count;
         int    charges;
         int    charges_exact;
         int    delivered_cycle [$];
@@ -305,6 +312,8 @@ package rxcm_tb_model_pkg;
                 pool_of[q].delete();
             end
             for (int b = 0; b < 4; b++) begin
+                stored_entries[b] = 0;
+                stored_rows[b] = 0;
                 claims_of[b].delete();
                 reserved_headers[b] = 0;
                 reserved_rows[b] = 0;
@@ -660,21 +669,40 @@ package rxcm_tb_model_pkg;
             end
         endfunction
 
+        // A TLP that finds no free entry or row is discarded without a count,
+        // and its credit returns as on arrival.
+        function bit overflows(record r);
+            return space_known && (stored_entries[r.bank] >= rxcm_pkg::HDR_ENTRIES
+                                   || stored_rows[r.bank] + r.payload.size() > rxcm_pkg::PAYLOAD_ROWS);
+        endfunction
+
+        function void store(record r);
+            stored_entries[r.bank]++;
+            stored_rows[r.bank] += r.payload.size();
+            queue_of[r.queue].push_back(r);
+            outstanding++;
+        endfunction
+
         function void admit(record r);
             r.arrive = cycle;
             if (r.cls == CLASS_COMPLETION) begin
                 if (r.unexpected) return;
-                queue_of[r.queue].push_back(r);
-                outstanding++;
+                store(r);
                 return;
             end
             r.func = function_of(r.header);
             r.bank = r.func >> 9;
             r.queue = r.func * 3 + r.cls;
             add_taken(r.credit);
+            if (overflows(r)) begin
+                if (trace) $display("trace %0d overflow serial %0d", cycle, r.serial);
+                overflow_count++;
+                add_may(r.credit);
+                add_due(cycle + CREDIT_RETURN_CYCLES, r.credit);
+                return;
+            end
             charge(r);
-            queue_of[r.queue].push_back(r);
-            outstanding++;
+            store(r);
         endfunction
 
         function void finish_rx(bit eop_ok);
@@ -774,6 +802,8 @@ package rxcm_tb_model_pkg;
 
         function void deliver_done(record r);
             r.app_last = cycle;
+            stored_entries[r.bank]--;
+            stored_rows[r.bank] -= r.payload.size();
             last_app_cycle = cycle;
             if (r.can_window) begin
                 add_due(cycle + CREDIT_RETURN_CYCLES, r.credit);
@@ -1545,6 +1575,8 @@ package rxcm_tb_model_pkg;
             latency_max = 0;
             latency_count = 0;
             delivered_count = 0;
+            overflow_count = 0;
+            space_known = 0;
             reg_active = 0;
             uncertain_addr = -1;
             ceiling_settle_cycle = 0;

@@ -124,8 +124,13 @@ source $::env(PROJECT_ROOT)/flow/scripts/timing_reports.tcl
 unset report_dir
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-    -max_utilization $max_utilization -max_passes 50
+# On the bank, setup repair with both corners loaded ran for over an
+# hour without ending, so a level may leave setup to the ECO on the
+# routed database (CTS_SETUP_REPAIR=0) and repair only hold here.
+if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+        -max_utilization $max_utilization -max_passes 50
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring

@@ -13,20 +13,11 @@ read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
 set_propagated_clock [all_clocks]
 
 # =====================================================================
-# Extraction
-# =====================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef final.spef
-foreach corner_name $corners {
-    read_spef -corner $corner_name final.spef
-}
-
-# =====================================================================
 # Hand-off files
 # =====================================================================
 
+# Written ahead of extraction, which drops the router's patches from the
+# wires it reads.
 write_db final.odb
 write_def final.def
 set physical_only {}
@@ -40,6 +31,17 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only final.v
 write_verilog final_physical.v
 write_sdc -no_timestamp final.sdc
+
+# =====================================================================
+# Extraction
+# =====================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef final.spef
+foreach corner_name $corners {
+    read_spef -corner $corner_name final.spef
+}
 
 # =====================================================================
 # Reports in functional mode

@@ -1,0 +1,63 @@
+.. ---------------------------------------------------------------------
+.. ingress_route.rst
+.. First pass of the ingress to GDS
+.. ---------------------------------------------------------------------
+
+======================================
+Ingress run 8: clock tree to GDS
+======================================
+
+Run 8 took the ingress from synthesis (commit 2d29c56 RTL) through the
+new stages: scan stitching after global placement, the clock tree with
+repair at SS and FF, global and detailed route, extraction and GDS. It
+ran on 4 threads. Global placement to the end of detailed routing took
+about two hours, of which detailed routing took 30 minutes.
+
+Scan chains
+===========
+
+The 2,352 flops form four chains of 588, stitched by location in slices
+of the column, from ``scan_in[k]`` to ``scan_out[k]``.
+
+Clock tree
+==========
+
+The first tree hung each memory's clock pins on the nearest register
+leaf. The memories were then clocked 100 ps after the flops:
+
+::
+
+    160.06         network latency u_tag/writeback_entry[0][43]$_DFF_P_/CLK
+            268.74 network latency u_tag/g_memory[1].u_ram/u_macro/rclk
+     63.2  268.7 ^ u_tag/g_memory[1].u_ram/u_macro/rclk (fakeregfile_128x64)
+
+A BUFx4 of its own beside each memory, fed from the net above the leaf,
+still gave 254.7 ps, since the two clock pins load 50 fF and the BUFx4
+took 93 ps. With a BUFx12f the memory pins arrive between 162.5 and
+172.3 ps at SS, inside the registers' spread of 144.2 to 171.3 ps
+(``scripts/clock_arrivals.tcl`` on the routed database and its SPEF).
+
+Hold repair after the tree inserted 2,174 buffers (5.1% of the area),
+most on scan inputs and on the ``ll_`` inputs, whose minimum external
+delay is 0 from the mean clock arrival. Global route added 47.
+
+Results
+=======
+
+The figures of the stages are listed below (SS setup, FF hold, with
+propagated clocks; placement-stage parasitics up to the tree, global
+route estimates after it, extracted parasitics at the end).
+
+============== ========== ========= =================================
+Stage          WNS ps     Hold ps   Notes
+============== ========== ========= =================================
+Placement      +88.5      n/a       ideal clocks
+Clock tree     +77.9      +7.9      2,174 hold buffers
+Global route   +48.7      +10.0     no overflow, 47 hold buffers
+Final          +65.8      +5.3      0 DRC after 7 rounds, 2,848 first
+============== ========== ========= =================================
+
+The worst setup path ends in ``u_credit`` (``returned_npd[8]``), and the
+worst hold path is a scan input in ``u_stream``. Antenna checks found no
+violation. The first sign-off run of this database is in the table of
+runs.
