@@ -27,7 +27,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 check-function:
 	@set -e; for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$$level.function; \
+	    signoff run signoff/$$level.toml -j $(FLOW_CORES) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$$level.function; \
 	done
 
 lint:

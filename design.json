@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=header_only",

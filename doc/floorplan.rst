@@ -299,7 +299,9 @@ The flops are split into four slices along the partition's long side,
 and each chain runs through its slice row by row, turning at each row's
 end. The top has eight chains. Chains 0 to 6 run on ``core_clk`` and join
 the 20 partition chains, longest first onto the shortest chain, with the
-top's own ``core_clk`` flops in location order. Chain 7 holds the
+top's own ``core_clk`` flops ordered down the west channel, along the
+south channel and up the east channel, so that no scan hop crosses the
+die (functional mode times the scan inputs too). Chain 7 holds the
 ``reg_clk`` flops. A synchronizer's first stage is stitched just ahead of
 its second stage, so that it drives no other scan input and never ends a
 chain. ASAP7's scan flop has only an inverted output, so a chain inverts

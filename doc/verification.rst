@@ -306,7 +306,9 @@ check cost 9,869 cycles: the sweep over every function in the ordering run
 (4,569), the held payload rows in the credit run (2,882), the capacity
 rule of each bank in the registers run (1,813), the single paused queues
 in the ordering run (166) and the counts after a clear in the errors run
-(439).
+(439). The checks listed in section 6.1.1, added later inside the same
+twelve runs, take 7,573 cycles more, for 109,175 in all. The table above
+predates them.
 
 6. Mutant and coverage checks
 =============================
@@ -547,11 +549,15 @@ The testbench does not check the points below.
   go on after ``ll_valid`` falls inside it, and a TLP longer than its
   Length. The specification leaves their lookup or their count open, and
   the tests send none.
-* A TLP sent beyond the window, which the link partner never does.
+* A TLP sent beyond the window while flow control is enabled, which the
+  link partner never does. With flow control disabled, the credit run
+  sends TLPs that find no room, and checks that each is discarded with its
+  credit returned as on arrival.
 * The order between a counted error and a clear of its counter. Counters
   are read and cleared only when no error has been counted for 64 cycles.
 * Scan shift, and test mode beyond one core reset with the synchronizers
-  bypassed.
+  bypassed. Shift is checked on the netlists by the project's own shift
+  simulation (``make check-scan``).
 * Charges that the specification leaves open are checked only for their
   credit deadline at delivery. In mixed traffic this is between a third
   and a half of the charges.

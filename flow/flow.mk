@@ -185,10 +185,17 @@ $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/9_route.key,$(FLOW_BUILD)/$*/8_global_route.key \
 	  $(SCRIPTS)/detail_route.tcl $(LEVEL_INPUTS),$(call stage,detail_route,8_global_route.odb,9_route.odb,$(ROUTE_ENV)))
 
+# Repair on extracted parasitics, and reroute of what it changed. It
+# loads SS alone: with both corners, setup repair on the bank did not end
+# in an hour. Hold at FF is repaired before routing and judged after.
+$(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/10_eco.key,$(FLOW_BUILD)/$*/9_route.key \
+	  $(SCRIPTS)/eco.tcl $(TIMED_INPUTS),$(call stage,eco,9_route.odb,10_eco.odb,CORNERS=slow))
+
 # Extraction, SPEF, netlist, DEF and the final database.
-$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
-	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/9_route.key \
-	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,finish,9_route.odb,final.odb,$(ROUTE_ENV)))
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/10_eco.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/10_eco.key \
+	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,finish,10_eco.odb,final.odb,$(ROUTE_ENV)))
 
 # GDS: the DEF streamed with the cells' layouts (and at the top the
 # partitions'). The memory's kit view has no layout.
@@ -252,6 +259,7 @@ place-$(1):        $(FLOW_BUILD)/$(short_$(1))/6_detail_place.odb
 cts-$(1):          $(FLOW_BUILD)/$(short_$(1))/7_cts.odb
 global-route-$(1): $(FLOW_BUILD)/$(short_$(1))/8_global_route.odb
 route-$(1):        $(FLOW_BUILD)/$(short_$(1))/9_route.odb
+eco-$(1):          $(FLOW_BUILD)/$(short_$(1))/10_eco.odb
 finish-$(1):       $(FLOW_BUILD)/$(short_$(1))/final.odb
 gds-$(1):          $(FLOW_BUILD)/$(short_$(1))/final.gds
 check-floorplan-$(1): $(FLOW_BUILD)/$(short_$(1))/6_detail_place.odb
@@ -259,7 +267,7 @@ check-floorplan-$(1): $(FLOW_BUILD)/$(short_$(1))/6_detail_place.odb
 	CHECK_SETTINGS=$(PROJECT_ROOT)/flow/$(short_$(1))/settings.tcl \
 	  $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) \
-         cts-$(1) global-route-$(1) route-$(1) finish-$(1) gds-$(1)
+         cts-$(1) global-route-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
 endef
 $(foreach level,bank ingress top,$(eval $(call level_targets,$(level))))
 

@@ -46,7 +46,9 @@ set place_density       0.55
 set place_routability   0
 set setup_margin        0
 set repair_tns_percent  100
-set max_utilization     80
+# The resizer counts the partitions in the core's area (91% of it), so
+# its limit stands just under full.
+set max_utilization     99
 
 # =====================================================================
 # Routing and supply

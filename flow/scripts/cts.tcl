@@ -127,11 +127,17 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # On the bank, setup repair with both corners loaded ran for over an
 # hour without ending, so a level may leave setup to the ECO on the
 # routed database (CTS_SETUP_REPAIR=0) and repair only hold here.
+# Hold repair that must keep every setup slack ran for an hour on the
+# bank's 4,270 hold endpoints, so with setup left to the ECO it may
+# spend setup slack too.
 if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
         -max_utilization $max_utilization -max_passes 50
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+} else {
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+        -allow_setup_violations
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name reports/cts_check_placement.rpt

@@ -46,8 +46,11 @@ estimate_parasitics -global_routing
 if {![info exists ::env(GRT_SETUP_REPAIR)] || $::env(GRT_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
         -max_utilization $max_utilization -max_passes 50
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+} else {
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+        -allow_setup_violations
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion_option \

@@ -51,25 +51,33 @@ foreach inst [$block getInsts] {
 # Order by location
 # =====================================================================
 
-# Rows from south to north, turning at each row's end. A synchronizer's
-# first stage goes just ahead of its second, so that it drives no other
-# scan input and never ends a chain.
-proc serpentine {flops row_height} {
-    set rows [dict create]
+# The top's flops lie in three channels, so rows across the die would
+# make hops of 400 um from the west channel to the east one, which
+# functional mode times too. The order runs down the west channel, along
+# the south channel and up the east channel instead. A synchronizer's
+# first stage goes just ahead of its second stage, so that it drives no
+# other scan input and never ends a chain.
+proc channel_order {flops block} {
+    set core [$block getCoreArea]
+    set west_edge [expr {[$core xMin] + [$core dx] / 6}]
+    set east_edge [expr {[$core xMax] - [$core dx] / 6}]
+    set south_edge [expr {[$core yMin] + [$core dy] / 12}]
+    set west {}
+    set south {}
+    set east {}
     foreach flop $flops {
-        dict lappend rows [expr {[lindex $flop 2] / $row_height}] $flop
-    }
-    set ordered {}
-    set turn 0
-    foreach row [lsort -integer [dict keys $rows]] {
-        set members [lsort -integer -index 1 [dict get $rows $row]]
-        if {$turn} {
-            set members [lreverse $members]
+        lassign $flop inst x y
+        if {$y < $south_edge && $x >= $west_edge && $x <= $east_edge} {
+            lappend south $flop
+        } elseif {$x < ([$core xMin] + [$core xMax]) / 2} {
+            lappend west $flop
+        } else {
+            lappend east $flop
         }
-        lappend ordered {*}$members
-        set turn [expr {!$turn}]
     }
-    return $ordered
+    return [concat [lsort -integer -decreasing -index 2 $west] \
+                   [lsort -integer -index 1 $south] \
+                   [lsort -integer -index 2 $east]]
 }
 
 proc keep_synchronizers {flops} {
@@ -103,7 +111,6 @@ proc keep_synchronizers {flops} {
     return $ordered
 }
 
-set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 
 # =====================================================================
 # Partition chains
@@ -150,7 +157,7 @@ foreach segment [lsort -integer -decreasing -index 2 $segments] {
 # Top flops share
 # =====================================================================
 
-set core_flops [keep_synchronizers [serpentine [dict get $domain_flops core_clk] $row_height]]
+set core_flops [keep_synchronizers [channel_order [dict get $domain_flops core_clk] $block]]
 set total [llength $core_flops]
 dict for {chain load} $loads {
     incr total $load
@@ -173,7 +180,7 @@ foreach chain $core_chains {
     incr next $count
 }
 dict set top_segments $register_chain \
-    [keep_synchronizers [serpentine [dict get $domain_flops reg_clk] $row_height]]
+    [keep_synchronizers [channel_order [dict get $domain_flops reg_clk] $block]]
 
 # =====================================================================
 # Stitch

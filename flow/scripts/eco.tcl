@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------------
+# eco.tcl
+# Timing repair on the routed database, incremental reroute
+# ---------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
+set block [ord::get_db_block]
+set report_dir reports/eco
+file mkdir $report_dir
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
+
+# =====================================================================
+# Extracted parasitics
+# =====================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef eco_before.spef
+foreach corner_name $corners {
+    read_spef -corner $corner_name eco_before.spef
+}
+report_worst_slack -max > $report_dir/before.rpt
+report_worst_slack -min >> $report_dir/before.rpt
+report_tns >> $report_dir/before.rpt
+
+# =====================================================================
+# Repair
+# =====================================================================
+
+# Cells are recorded before the repair, so that the wires of every net
+# whose cells moved or changed can be removed for the reroute.
+proc cell_states {block} {
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+remove_fillers
+set before [cell_states $block]
+global_route -start_incremental
+
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $changed_nets] nets to reroute"
+
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+if {[dict size $changed_nets]} {
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+}
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_placement.rpt
+
+write_db $::env(OUTPUT_DB)
