@@ -279,6 +279,15 @@ image-%: $(FLOW_BUILD)/$$(short_$$*)/6_detail_place.odb
 	python3 $(SCRIPTS)/picture.py $(FLOW_BUILD)/$(short_$*)/picture.boxes \
 	  $(PROJECT_ROOT)/runs/$(short_$*)_placed.png
 
+# Picture of each routed level from its GDS: routing layers M2 to M7.
+IMAGE_SIZE_rxcm_bank    = 1800 330
+IMAGE_SIZE_rxcm_ingress = 160 1800
+IMAGE_SIZE_rxcm_top     = 1200 800
+
+image-routed-%: $(FLOW_BUILD)/$$(short_$$*)/final.gds
+	$(PYTHON_EXE) $(SCRIPTS)/render_gds.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(PROJECT_ROOT)/runs/$(short_$*)_routed.png $(IMAGE_SIZE_$(short_$*))
+
 # Trial global route of a placed level: overflow and the congestion map.
 congestion-%: $(FLOW_BUILD)/$$(short_$$*)/6_detail_place.odb
 	cd $(FLOW_BUILD)/$(short_$*) && $(STAGE_ENV) LEVEL=$(short_$*) INPUT_DB=6_detail_place.odb \

@@ -9,10 +9,12 @@ Runs
 
 Every run that decided something is listed below, with its record.
 Timing is at SS with 5% OCV (10% on the memories) and 25 ps of setup
-uncertainty, on placement parasitics with ideal clocks, so hold is not
-judged before the clock tree. Overflow is that of a trial global route of
-the placed database (``make congestion-LEVEL``), and DRC needs a detailed
-route, which these runs do not reach. Top figures rest on
+uncertainty. Up to placement it is on placement parasitics with ideal
+clocks, so hold is not judged there. From the clock tree on, clocks are
+propagated and hold is at FF, and a routed run's figures are on extracted
+parasitics. Overflow is that of a trial global route of the placed
+database (``make congestion-LEVEL``) or of the run's own global route, and
+DRC is the detailed router's count at its last round. Top figures rest on
 placement-stage partition models and are estimates. The ingress's runs 4
 to 7 and the bank's runs 2 to 6 follow the RTL revisions and outlines
 that landed during the work, as their records say. The bank's CI runs

@@ -21,9 +21,7 @@ set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layer
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef eco_before.spef
-foreach corner_name $corners {
-    read_spef -corner $corner_name eco_before.spef
-}
+read_spef eco_before.spef
 report_worst_slack -max > $report_dir/before.rpt
 report_worst_slack -min >> $report_dir/before.rpt
 report_tns >> $report_dir/before.rpt

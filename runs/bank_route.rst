@@ -1,0 +1,61 @@
+.. ---------------------------------------------------------------------
+.. bank_route.rst
+.. First pass of the bank past placement
+.. ---------------------------------------------------------------------
+
+===================================
+Bank run 7: scan and clock tree
+===================================
+
+Run 7 took the bank (commit 2d29c56 RTL) through scan stitching, a new
+placement and the clock tree on 8 threads. Placement matched run 6
+(WNS -29.5 ps against -27.0, utilization 50.0%). The 10,300 flops form
+four chains of 2,575.
+
+Clock tree
+==========
+
+The tree builder split the clock into 426 sinks that it treats as macros
+(the 428 clock gates, which it clocks ahead of their registers) and 5,675
+register sinks, built with 2,111 buffers of BUFx4, BUFx8 and BUFx12f in
+SLVT. Each of the 15 memories has its own BUFx12f. The registers sit
+about 345 ps behind the clock pin at SS, and the clock gates about 100 ps
+ahead of the registers that they feed. With that offset the enable of a
+clock gate loses about 100 ps, and the worst paths after the tree end at
+enables:
+
+::
+
+    Unit                       Slack ps  Endpoint
+    u_lists                      -110.2  u_lists/g_entry[46].u_link_gate/u_icg/ENA
+    u_deliver                    -102.0  u_deliver/u_slot_gate/u_icg/ENA
+    u_pick                        -75.8  u_pick/ready[1363]$_DFFE_PP_/D
+    u_admit                       -59.7  u_admit/commit_below_ceiling[1]$_DFF_P_/D
+    u_store                       -54.6  u_store/g_header[2].u_header/u_macro/ren_in
+
+The path into ``g_entry[46]``'s link gate starts at an ``u_admit``
+register clocked at 344.7 ps and reaches the gate, clocked at 246.7 ps,
+through 830 ps of logic, 280 ps of it in a fan-out of 21, 34 and 46 loads
+that placement left on BUFx2 to BUFx6 cells. TNS is -98,005 ps over
+3,376 endpoints, and hold at FF misses by up to 53.7 ps on 4,270
+endpoints, mostly scan inputs and the inputs, whose minimum external
+delay is 0.
+
+Repair
+======
+
+Setup repair with SS and FF loaded together ran for more than an hour on
+the first attempt without passing its first report line, where the same
+repair at placement with SS alone took 12 minutes. It was stopped. Hold
+repair that keeps every setup slack then ran for 56 minutes on the 4,270
+hold endpoints without ending, and was stopped too. The bank now leaves
+setup to the ECO on the routed database (SS alone), and its hold repair
+may spend setup slack (``SETUP_REPAIR_rxcm_bank`` in the flow). That run
+was still in hold repair when this record was written; its figures and
+the routing follow in the table of runs once they exist.
+
+The fix that these paths call for lies in the RTL and the tree: the
+enables of the per-entry clock gates in ``bank_lists`` and the slot gate
+of ``bank_deliver`` need a register stage or a shorter decode, and the
+high-fan-out selects out of ``bank_admit`` need duplication. Neither has
+been made.

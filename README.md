@@ -13,18 +13,31 @@ two-port 128x64 memories.
 
 <img src="runs/rxcm_top_placed.png" width="480" alt="Placed top level">
 
-The picture is the placed top level (top run 3 in `runs/runs.rst`): the
-ingress column on the west, the four bank stripes, the top's cells in the
-west, east and south channels, and the M7 bands kept free for the chip in
-green.
+The picture is the placed top level of top run 5 in `runs/runs.rst`, a
+trial on partition views written before the bank was routed: the ingress
+column on the west, the four bank stripes with the gaps between them, the
+top's cells in the west, east and south channels, and the M7 bands kept
+free for the chip in green. `runs/rxcm_ingress_routed.png` is the routed
+ingress.
 
 ## Status
 
-The base revision is at its trial netlist: the RTL, the testbench, the
-model checks and the constraints are complete, and every level is placed.
-Nothing is signed off yet. Clock trees, routing, GDS and the full
-`signoff run` come next, and the final revision (relaxed ordering and
+Nothing is signed off. The first full pass has taken the ingress to GDS
+and through `signoff run`, the bank through scan stitching and its clock
+tree, and the top through trial placements, clock trees and a global
+route on views of the partitions that are not final. The bank and the
+top have not reached GDS, and the final revision (relaxed ordering and
 ID-based ordering in the bank's picker) has not been started.
+
+The RTL is not ready to freeze. The top's west channel needs about twice
+the vertical tracks that it has for the nets that every bank receives,
+and the fix moves those pins of the bank to its north edge (section R26
+of the design review), which changes the bank's pins. The bank also
+misses setup by 110 ps after its clock tree at the enables of its
+per-entry clock gates, which calls for an RTL change. The die outline
+and partition shapes measured so far are 421.776 x 281.184 um (3:2) for
+the die, 372.708 x 64.80 um for each bank at 50.0% and 21.60 x 270.00 um
+for the ingress at 50.5%.
 
 The targets and the measured results are listed below. A figure names the
 run and commit that gave it.
@@ -34,34 +47,32 @@ run and commit that gave it.
 | 256-byte posted writes | at most 9.0 cycles a TLP | 9.00 | bench, workload run, c6f70b9 |
 | Header-only TLPs | at most 1.0 cycle a TLP | 1.000 | bench, header_only run, c6f70b9 |
 | Header latency without contention | at most 20 cycles | 20 | bench, latency run, c6f70b9 |
-| Bench, twelve runs | all pass | 12 of 12 pass | `signoff run --only bench`, c6f70b9 |
-| Mutants, top level | 85% of 30, 70% of 20 | 25 of 30 (83%), 16 of 20 (80%) | `signoff run --only mutants`, c6f70b9 |
-| Mutants, ingress | 85% of 30, 70% of 20 | 25 of 30 (83%), control passes | `signoff run --only mutants`, c6f70b9 |
-| Mutants, bank | 85% of 30, 70% of 20 | 14 of 30 (47%), 12 of 20 (60%) | `signoff run --only mutants`, c6f70b9 |
+| Bench, twelve runs | all pass | 12 of 12 pass | `signoff run`, ingress run 8 |
+| Mutants, top level | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants`, 82ca196 |
+| Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, 82ca196 |
+| Mutants, bank | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `signoff run --only mutants`, 82ca196 |
+| Coverage, lines and branches | 90% | top 99.9% and 99.2%, bank 100% and 99.7%, ingress 100% and 98.8% | `signoff run --only coverage`, 82ca196 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Placed WNS at SS, bank | about -44 ps or better | -27.0 ps | bank run 6, 2d29c56 |
-| Placed WNS at SS, ingress | about -44 ps or better | +88.5 ps | ingress run 7, 2d29c56 |
-| Placed WNS at SS, top (estimate on placed partition models) | about -44 ps or better | +83.5 ps | top run 3, 2d29c56 |
-| Partition utilization | 50% | bank 50.0%, ingress 50.4% | bank run 6, ingress run 7, 2d29c56 |
-| Die | 3:2 | 411.48 x 274.32 um | top run 3, 2d29c56 |
-| Channels | at most 12 um | 6.43, 6.43 and 10.80 um | top run 3, 2d29c56 |
-| M7 tracks kept free | at least a third | 33.3% of the width in 19 bands | top run 3, 2d29c56 |
-| SLVT share at synthesis | at most 35% of cells | bank 17.2%, ingress 29.3%, top 28.7% | synthesis, 2d29c56 |
-| Cells | about 113,000 | 243,676 (bank 55,527, ingress 11,200, top 10,368) | synthesis, 2d29c56 |
-| Static IR drop, routing, DRC, LVS | limits of the sign-off files | not run yet | |
+| Setup at SS, ingress | 0 or better | +65.8 ps (routed, extracted) | ingress run 8 |
+| Hold at FF, ingress | 0 or better | +5.3 ps | ingress run 8 |
+| Setup at SS, bank | 0 or better | -110.2 ps after the clock tree | bank run 7 |
+| Partition utilization | 50% | bank 50.0%, ingress 50.5% | bank run 7, ingress run 8 |
+| Die | 3:2 | 421.776 x 281.184 um | top run 4 |
+| Channels | at most 12 um | 11.09, 11.77 and 10.75 um | top run 4 |
+| M7 tracks kept free | at least a third | bands one track wider than a third | top run 5 |
+| SLVT share | at most 35% of cells | ingress 22.2% (routed); bank 11.9%, top 23.0% (placed) | `make targets-slvt` |
+| Cells | about 113,000 | 243,676 at synthesis (bank 55,527, ingress 11,200, top 10,368) | synthesis, 2d29c56 |
+| Static IR drop, ingress | 2% share | passes sign-off's check | ingress run 8 |
+| Top routing | no overflow | 195,731 in a trial global route | top run 4 |
 
-What is open is listed, with its figure, in `signoff/pending`. The main
-points are the size of the bank (about 2.6 times the specification's
-estimate, because its per-queue and per-entry state is held in flops), the
-routing capacity of the top's channels, the top's open power grid, and the
-mutant scores (one mutant short of the bar at the top and at the ingress, and
-far short in the bank's own draw).
+What is open is listed, with its figure, in `signoff/pending`, and each
+run's record in `runs/` says what failed and what was not run.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges
 every level and whose verdict SIGNOFF PASS is the only sign-off. It also
-uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+uses OpenROAD, OpenSTA (`sta`) and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog and KLayout, and rumur (Debian
 package) for the model checks, which run outside CI. Only the ASAP7 kit is
 used, from its installed location.
@@ -72,25 +83,32 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on every level, the early
-sign-off checks of every level (on the netlists of the ingress and the top,
-and on the bank's placement), the bank's flow through global placement with
-its report checks, the floorplan check, which must also refuse a wrong
-settings file, and last the mutant check of every level. In a dry run from
-a fresh clone with an empty HOME, everything before the mutants passed in
-about 30 minutes, and the mutant checks take 5 to 15 minutes a level, so CI
-takes about 50 minutes on 8 cores, over the 20-minute aim (the CI record in
-`runs/ci_place.rst` has the times). Other targets:
+It runs `signoff run --only lock,design,bench,coverage` on every level,
+the early sign-off checks of every level (on the netlists of the ingress
+and the top, and on the bank's placement), the bank's flow through global
+placement with its report checks, the floorplan and chain checks, each of
+which must also refuse a bad input, the target scripts' bad-input cases,
+and last the mutant check of every level. The last whole dry run, before
+coverage and the chain and target cases joined, took about 50 minutes on
+8 cores (the CI record in `runs/ci_place.rst`), and the mutant checks
+alone took 53 minutes at 3 jobs on a loaded machine, so CI stays well
+over the 20-minute aim. Other targets:
 
 | Command | Result |
 |---|---|
 | `make model` | Murphi model checks of the bank |
 | `make synth-bank`, `synth-ingress`, `synth-top` | Synthesis of a level |
-| `make place-bank`, `place-ingress`, `place-top` | A level through detailed placement |
+| `make place-bank` (and the others) | A level through detailed placement |
+| `make cts-bank`, `global-route-bank`, `route-bank`, `eco-bank`, `finish-bank`, `gds-bank` (and the others) | A level through each later stage |
+| `make views-bank`, `views-ingress` | A partition's abstract and timing models, one corner a session |
+| `make handoff` | Every level to GDS, and GDS, DEF, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` |
+| `make signoff` | Every level from a clean build, `signoff run` on each, and `make own-checks` |
+| `make own-checks` | Chains, scan shift and four-state reset simulations, and the target scripts with their bad inputs |
 | `make check-floorplan-bank` (and the others) | The floorplan and scan check on a placed level |
-| `make image-bank` (and the others) | The placed picture in `runs/` |
+| `make image-bank`, `image-routed-ingress` (and the others) | The placed or routed picture in `runs/` |
 
-Build output goes to `build/`, which starts empty.
+Each stage saves a database and reruns when the content of its inputs
+changes. Build output goes to `build/`, which starts empty.
 
 ## Layout
 
@@ -102,6 +120,7 @@ Build output goes to `build/`, which starts empty.
 | `doc/` | Specification (`plan.rst`, `interface.rst` and the level chapters), design review, verification plan |
 | `flow/` | Synthesis settings, Tcl stages and SDC by level and mode |
 | `scripts/` | The project's own checks and counts |
+| `checks/` | Make targets and testbenches of the project's own checks |
 | `signoff/` | Sign-off configurations, locked limits, open items |
 | `runs/` | Table of runs, run records and pictures |
 | `tests/cases/` | Inputs written for the project's own checks |
