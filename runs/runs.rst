@@ -43,4 +43,8 @@ rxcm_bank    6     detailed place   -27.0      -1,824.5   n/a    1,307     n/a  
 rxcm_bank    CI 1  global place     n/a        n/a        n/a    n/a       n/a   48.0%    ci_place.rst
 rxcm_bank    CI 2  global place     n/a        n/a        n/a    n/a       n/a   50.2%    ci_place.rst
 rxcm_top     3     detailed place   0 (+83.5)  0          n/a    225,773   n/a   26.9%    top_place.rst
+rxcm_top     4     detailed place   n/a        n/a        n/a    195,731   n/a   n/a      top_route.rst
+rxcm_ingress 8     GDS              0 (+65.8)  0          +5.3   0         0     50.5%    ingress_route.rst
+rxcm_bank    7     clock tree       -110.2     -98,005    -53.7  n/a       n/a   50.0%    bank_route.rst
+rxcm_top     5     clock tree       -610.3     -390,592   -511.3 n/a       n/a   19.5%    top_route.rst
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================

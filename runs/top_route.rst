@@ -89,3 +89,63 @@ flops against the insertion delay in the partitions' models (up to
 the banks, more than the legalizer's 27 um from a row. The tree will be
 built again on the routed partitions' views, whose insertion delay is
 the measured one, with the tree builder made aware of obstructions.
+
+==============================================
+Top run 5: clock tree on clock-tree bank views
+==============================================
+
+Run 5 is a trial in a build folder of its own, so that the top could
+start before the bank was routed. Its bank views were written from the
+bank's clock-tree database of run 7 (propagated clocks, estimated wires,
+insertion 247.6 to 335.0 ps at SS) by a one-off script outside the flow,
+and its ingress views are those of ingress run 8. The M7 bands are one
+track wider than a third, and the top's chains run down the west
+channel, along the south channel and up the east one.
+
+The tree builder gave the 36 clock pins of the partitions and clock
+gates a tree of their own and balanced the 1,007 channel flops behind it
+with 169 delay buffers (CTS-0036), so that the flops sit at 841.0 ps and
+the partitions' registers at 802.1 ps (pin arrival plus the models'
+insertion). The delay chain that ``cts_top.tcl`` adds when the builder
+has not balanced was therefore not needed. Timing after the tree is far
+from closed:
+
+::
+
+    [INFO RSZ-0094] Found 1305 endpoints with setup violations.
+        0* | ... | -716.786 |   -40850.6 |  -454873.2 |   1305 | u_returns/bank_delivery_valid\[3\
+     final | ... | -610.328 |   -39155.7 |  -390592.4 |   1304 | u_regs/u_port/held_wdata\[8\]$_DF
+    [INFO RSZ-0046] Found 2564 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3220 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+A path of the first trial of this tree shows why: the clock of the pair
+merge's clock gate crosses the die through two wire buffers of 250 and
+200 ps, and the register tree behind its 169 delay buffers reaches the
+flops at 1,646.7 - 888.8 = 757.9 ps. With latencies near one period, the
+5% derate on the clock alone is about 40 ps a side, and every boundary
+path carries the difference between the two trees. The clock plan of the
+top needs its own structure (a trunk to the partitions' pins and a
+balanced tree in each channel) before the top can close. The register
+port's paths (``u_regs/u_port``) fail against ``reg_clk`` inputs with the
+same tree.
+
+On the placed database of run 5, ``scripts/check_m7_bands.tcl`` counts
+2,206 of the 6,590 M7 tracks (33.5%) inside the 19 bands; with bands of
+exactly a third, 8 tracks of the 2,143 needed had been cut at a band
+edge (33.2%).
+
+The scan chains of the run are listed below. Chains 0 and 1 take three
+bank chains each, so the longest chain is 7,725 flops.
+
+::
+
+    chain    length top_flops  partitions
+    0          7725        0  u_bank3/2 u_bank1/3 u_bank0/0
+    2          6586      848  u_ingress/0 u_bank2/1 u_bank0/2
+    5          5742        4  u_ingress/3 u_bank3/0 u_bank1/1
+    6          5150        0  u_bank3/1 u_bank1/2
+    7            82       82
+
+The global route of run 5 was still running when this record was
+written.

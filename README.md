@@ -59,7 +59,7 @@ run and commit that gave it.
 | Partition utilization | 50% | bank 50.0%, ingress 50.5% | bank run 7, ingress run 8 |
 | Die | 3:2 | 421.776 x 281.184 um | top run 4 |
 | Channels | at most 12 um | 11.09, 11.77 and 10.75 um | top run 4 |
-| M7 tracks kept free | at least a third | bands one track wider than a third | top run 5 |
+| M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, no M7 wire of the top in them before routing | top run 5, `make targets-bands` |
 | SLVT share | at most 35% of cells | ingress 22.2% (routed); bank 11.9%, top 23.0% (placed) | `make targets-slvt` |
 | Cells | about 113,000 | 243,676 at synthesis (bank 55,527, ingress 11,200, top 10,368) | synthesis, 2d29c56 |
 | Static IR drop, ingress | 2% share | passes sign-off's check | ingress run 8 |
