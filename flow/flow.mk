@@ -190,7 +190,9 @@ $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 # in an hour. Hold at FF is repaired before routing and judged after.
 $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/10_eco.key,$(FLOW_BUILD)/$*/9_route.key \
-	  $(SCRIPTS)/eco.tcl $(TIMED_INPUTS),$(call stage,eco,9_route.odb,10_eco.odb,CORNERS=slow))
+	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(TIMED_INPUTS), \
+	  $(call stage,extract,9_route.odb,eco_before.spef) && \
+	  $(call stage,eco,9_route.odb,10_eco.odb,CORNERS=slow))
 
 # Extraction, SPEF, netlist, DEF and the final database.
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/10_eco.odb FORCE

@@ -18,9 +18,8 @@ set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layer
 # Extracted parasitics
 # =====================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef eco_before.spef
+# Extracted in a session of its own (extract.tcl), which keeps the
+# router's patches in this one.
 read_spef eco_before.spef
 report_worst_slack -max > $report_dir/before.rpt
 report_worst_slack -min >> $report_dir/before.rpt
