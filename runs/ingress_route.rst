@@ -92,3 +92,26 @@ figures are the same: WNS +65.8 ps at SS, hold +5.3 ps at FF, 2,174 and
 47 hold buffers, detailed routing down to 0 violations in 7 rounds
 (2,830, 311, 192, 6, 1, 1, 0). The ECO stage found no setup violation at
 SS and changed nothing. The final DEF now holds 20,138 patches.
+
+Sign-off of the repeat
+======================
+
+``signoff run --record`` on the repeated database passed 26 checks, among
+them routing, DRC and LVS, which had failed on the database without
+patches. Only ``gatesim`` fails, on the ``top_merge`` assertion described
+above, and it is listed as open. Its main figures are listed below (also
+in ``runs/signoff.csv``).
+
+=========================== ==========================
+Figure                      Value
+=========================== ==========================
+Setup slack, SS             +65.8 ps
+Hold slack, FF              +5.3 ps (both modes)
+Clock latency, SS           153.5 ps
+Clock skew, port skew       27.1 ps, 17.8 ps
+Static IR drop              5.3 mV (0.76%)
+Power                       46.4 mW
+Router and DRC violations   0 and 0
+Cells placed                14,742
+Wire length                 91,922 um
+=========================== ==========================

@@ -23,7 +23,8 @@ ingress.
 ## Status
 
 Nothing is signed off. The first full pass has taken the ingress to GDS
-and through `signoff run`, the bank through scan stitching and its clock
+and through `signoff run`, where every check but the gate-level
+simulation passes, the bank through scan stitching and its clock
 tree, and the top through trial placements, clock trees and a global
 route on views of the partitions that are not final. The bank and the
 top have not reached GDS, and the final revision (relaxed ordering and
@@ -53,8 +54,9 @@ run and commit that gave it.
 | Mutants, bank | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `signoff run --only mutants`, 82ca196 |
 | Coverage, lines and branches | 90% | top 99.9% and 99.2%, bank 100% and 99.7%, ingress 100% and 98.8% | `signoff run --only coverage`, 82ca196 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS, ingress | 0 or better | +65.8 ps (routed, extracted) | ingress run 8 |
-| Hold at FF, ingress | 0 or better | +5.3 ps | ingress run 8 |
+| Setup at SS, ingress | 0 or better | +65.8 ps (routed, extracted) | ingress run 8, `signoff run` |
+| Hold at FF, ingress | 0 or better | +5.3 ps in both modes | ingress run 8, `signoff run` |
+| Clock skew and port skew, ingress | sign-off's limits | 27.1 ps, 17.8 ps at SS | ingress run 8, `signoff run` |
 | Setup at SS, bank | 0 or better | -110.2 ps after the clock tree | bank run 7 |
 | Partition utilization | 50% | bank 50.0%, ingress 50.5% | bank run 7, ingress run 8 |
 | Die | 3:2 | 421.776 x 281.184 um | top run 4 |
@@ -62,7 +64,9 @@ run and commit that gave it.
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, no M7 wire of the top in them before routing | top run 5, `make targets-bands` |
 | SLVT share | at most 35% of cells | ingress 22.2% (routed); bank 11.9%, top 23.0% (placed) | `make targets-slvt` |
 | Cells | about 113,000 | 243,676 at synthesis (bank 55,527, ingress 11,200, top 10,368) | synthesis, 2d29c56 |
-| Static IR drop, ingress | 2% share | passes sign-off's check | ingress run 8 |
+| Static IR drop, ingress | 2% share | 0.76% (5.3 mV) | ingress run 8, `signoff run` |
+| Sign-off, ingress | SIGNOFF PASS | not signed off: 26 checks pass, gatesim fails (RTL assertions under random power-up, listed) | ingress run 8, `signoff run` |
+| Sign-off, bank and top | SIGNOFF PASS | not run: no routed database yet | |
 | Top routing | no overflow | 195,731 in a trial global route | top run 4 |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
