@@ -51,8 +51,8 @@ repair that keeps every setup slack then ran for 56 minutes on the 4,270
 hold endpoints without ending, and was stopped too. The bank now leaves
 setup to the ECO on the routed database (SS alone), and its hold repair
 may spend setup slack (``SETUP_REPAIR_rxcm_bank`` in the flow). That run
-was still in hold repair when this record was written; its figures and
-the routing follow in the table of runs once they exist.
+was stopped unfinished in hold repair after about 1.5 hours on the 4,270
+endpoints, so the bank has not reached global routing.
 
 The fix that these paths call for lies in the RTL and the tree: the
 enables of the per-entry clock gates in ``bank_lists`` and the slot gate

@@ -147,5 +147,5 @@ bank chains each, so the longest chain is 7,725 flops.
     6          5150        0  u_bank3/1 u_bank1/2
     7            82       82
 
-The global route of run 5 was still running when this record was
-written.
+The global route of run 5 was stopped after 35 of its 50 rounds of
+rip-up, before it reported its overflow.
