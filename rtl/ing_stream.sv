@@ -116,9 +116,20 @@ module ing_stream
     assign drop_format = forward && decide.eop && decide.format;
     assign drop_ecrc   = forward && decide.eop && !decide.format && check_fail;
 
+    // State is random until the first reset, so checks wait for it.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // every completion header meets its own lookup here
     always_ff @(posedge clk) begin
-        if (rst_n && decide_valid && decide.sop && completion) begin
+        if (rst_n && reset_seen && decide_valid && decide.sop && completion) begin
             assert (lookup_done);
         end
     end

@@ -139,8 +139,19 @@ module ing_tag
     logic [4:0] issue_rows;
     logic       issue_len_good;
 
+    // State is random until the first reset, so checks wait for it.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert (!(request_valid && lookup_valid));
         end
     end

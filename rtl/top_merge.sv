@@ -240,8 +240,19 @@ module top_merge
         end
     end
 
+    // State is random until the first reset, so checks wait for it.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
     always_ff @(posedge core_clk) begin
-        if (core_rst_n) begin
+        if (!core_rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst_n && reset_seen) begin
             assert (busy == ((|pair_valid) || app_valid || skid_valid));
         end
     end

@@ -66,7 +66,17 @@ package rxcm_tb_bench_pkg;
         longint advertised [4];
         int     serial;
 
+        // Outputs mean nothing until the reset has reached the credit logic,
+        // which shows as cr_ready low. Gate-level runs start from any state.
+        bit     reset_reached;
+
         function void track_credit();
+            if (bus.cr_ready === 1'b0) begin
+                reset_reached = 1;
+            end
+            if (!reset_reached) begin
+                return;
+            end
             if (bus.cr_enable && !flow_started && bus.cr_ready) begin
                 flow_started = 1;
                 available[PH]  = bus.cr_init_ph;
