@@ -156,8 +156,8 @@ $(FLOW_BUILD)/%/6_detail_place.odb: $(FLOW_BUILD)/%/5_global_place.odb FORCE
 # Clock tree, routing and finish
 # =====================================================================
 
-# From the tree on, SS and FF are loaded together, so that hold is
-# repaired at both corners.
+# From the tree on, SS and FF are loaded together, except in the repair
+# sessions that name a corner of their own.
 ROUTE_ENV = CORNERS="slow fast"
 
 # The top's tree drives partitions and channel flops, with no memories.
@@ -171,10 +171,19 @@ SETUP_REPAIR_rxcm_bank    = 0
 SETUP_REPAIR_rxcm_ingress = 1
 SETUP_REPAIR_rxcm_top     = 1
 
-$(FLOW_BUILD)/%/7_cts.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
-	$(call with_key,$(FLOW_BUILD)/$*/7_cts.key,$(FLOW_BUILD)/$*/6_detail_place.key \
-	  $(SCRIPTS)/$(CTS_SCRIPT_$*).tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,$(CTS_SCRIPT_$*),6_detail_place.odb,7_cts.odb, \
-	  $(ROUTE_ENV) CTS_SETUP_REPAIR=$(SETUP_REPAIR_$*)),cts_setup_repair=$(SETUP_REPAIR_$*))
+$(FLOW_BUILD)/%/7_cts_setup.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/7_cts_setup.key,$(FLOW_BUILD)/$*/6_detail_place.key \
+	  $(SCRIPTS)/$(CTS_SCRIPT_$*).tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS), \
+	  $(call stage,$(CTS_SCRIPT_$*),6_detail_place.odb,7_cts_setup.odb,$(ROUTE_ENV) CTS_SETUP_REPAIR=$(SETUP_REPAIR_$*)), \
+	  cts_setup_repair=$(SETUP_REPAIR_$*))
+
+# Hold is repaired after the tree in a session for each corner, FF
+# first (hold.tcl).
+$(FLOW_BUILD)/%/7_cts.odb: $(FLOW_BUILD)/%/7_cts_setup.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/7_cts.key,$(FLOW_BUILD)/$*/7_cts_setup.key \
+	  $(SCRIPTS)/hold.tcl $(TIMED_INPUTS), \
+	  $(call stage,hold,7_cts_setup.odb,7_cts_fast.odb,CORNERS=fast,_fast) && \
+	  $(call stage,hold,7_cts_fast.odb,7_cts.odb,CORNERS=slow,_slow))
 
 $(FLOW_BUILD)/%/8_global_route.odb: $(FLOW_BUILD)/%/7_cts.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/8_global_route.key,$(FLOW_BUILD)/$*/7_cts.key \

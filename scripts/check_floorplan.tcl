@@ -17,7 +17,7 @@ set utilization_slack 0.02
 set final_utilization 0.55
 set minimum_halo      1.0
 set spec_edges {
-    rxcm_bank    {left {in_* arrival_* delivery_* cpl_free_* cfg_* profile_*} right {pause_* out_*}}
+    rxcm_bank    {top {in_* cfg_*} left {arrival_* delivery_* cpl_free_* profile_*} right {pause_* out_*}}
     rxcm_ingress {left {ll_* cr_*} right {tlp_* bank_* window_* cpl_space_*} bottom {rsv_*}}
     rxcm_top     {left {ll_* cr_*} right {app_*} bottom {rsv_* reg_*}}
 }
@@ -366,8 +366,10 @@ foreach bterm [$block getBTerms] {
                 if {$misplaced < 10} { puts "  $port on $have, specification $want" }
                 incr misplaced
             }
-            if {[edge_for $port $pin_edges] ne $have && [edge_for $port $pin_edges] ne ""} {
-                if {$misplaced < 10} { puts "  $port on $have, settings [edge_for $port $pin_edges]" }
+            # A settings edge may carry an interval (top:1-186).
+            set setting [lindex [split [edge_for $port $pin_edges] :] 0]
+            if {$setting ne $have && $setting ne ""} {
+                if {$misplaced < 10} { puts "  $port on $have, settings $setting" }
                 incr misplaced
             }
         }

@@ -35,8 +35,12 @@ set macro_halo          1.08
 # Pins
 # =====================================================================
 
-# Edge of each port group; the first match wins.
+# Edge of each port group; the first match wins. The stream and the
+# limits reach all four banks alike, so they enter from the north, where
+# one M7 trunk of the top's over the stack drops into every bank gap. The
+# west half holds them, beside the enqueue and payload memories.
 set pin_edges {
+    top:1-186 {in_* cfg_*}
     right {pause_* out_*}
     left  {core_clk core_rst_n scan_* test_mode in_* arrival_* delivery_*
            cpl_free_* cfg_* profile_* init_done empty min_sum*}

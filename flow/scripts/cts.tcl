@@ -103,42 +103,45 @@ global_connect
 puts "cts: $index memories on clock buffers of their own"
 
 # =====================================================================
-# Timing repair with the tree
+# Branch balance
 # =====================================================================
 
-# Port budgets now count from the mean arrival at the registers, so the
-# constraints are read again once the tree is built.
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again once the tree is built, and again once the
+# balance has moved that mean.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
+read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 write_db 7_cts_tree.odb
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_clock_skew > reports/cts_skew.rpt
 set report_dir reports/cts_tree
 source $::env(PROJECT_ROOT)/flow/scripts/timing_reports.tcl
 unset report_dir
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# =====================================================================
+# Setup repair with the tree
+# =====================================================================
+
 # On the bank, setup repair with both corners loaded ran for over an
 # hour without ending, so a level may leave setup to the ECO on the
-# routed database (CTS_SETUP_REPAIR=0) and repair only hold here.
-# Hold repair that must keep every setup slack ran for an hour on the
-# bank's 4,270 hold endpoints, so with setup left to the ECO it may
-# spend setup slack too.
+# routed database (CTS_SETUP_REPAIR=0). Hold is repaired in the sessions
+# that follow (hold.tcl), one corner each.
 if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
         -max_utilization $max_utilization -max_passes 50
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-} else {
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-        -allow_setup_violations
+    detailed_placement
 }
-detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name reports/cts_check_placement.rpt
 
@@ -148,7 +151,6 @@ check_placement -verbose -report_file_name reports/cts_check_placement.rpt
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-report_clock_skew > reports/cts_skew.rpt
 set report_dir reports/cts
 source $::env(PROJECT_ROOT)/flow/scripts/timing_reports.tcl
 

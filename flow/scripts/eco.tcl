@@ -43,8 +43,8 @@ remove_fillers
 set before [cell_states $block]
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
 detailed_placement
 
 set changed_nets [dict create]

@@ -41,15 +41,13 @@ detailed_placement
 global_route -end_incremental {*}$congestion_option
 
 # As after the tree, a level may leave setup to the ECO on the routed
-# database (GRT_SETUP_REPAIR=0).
+# database (GRT_SETUP_REPAIR=0). Its hold was repaired after the tree a
+# corner at a time, since both corners together did not end on the bank.
 estimate_parasitics -global_routing
 if {![info exists ::env(GRT_SETUP_REPAIR)] || $::env(GRT_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
         -max_utilization $max_utilization -max_passes 50
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-} else {
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-        -allow_setup_violations
 }
 global_route -start_incremental
 detailed_placement

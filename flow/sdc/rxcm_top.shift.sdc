@@ -60,15 +60,18 @@ set core [at_mean_arrival core_clk]
 set reg  [at_mean_arrival reg_clk]
 
 # In shift mode the resets pass straight from the pins to the flops.
-set core_inputs [get_ports {ll_* app_ready app_pause_* rsv_valid rsv_release rsv_tag* rsv_func* rsv_len* scan_in* core_rst_n}]
-set core_outputs [get_ports {cr_* app_valid app_sop app_eop app_data* app_dwen* app_func* rsv_ready rsv_resp_* scan_out*}]
+# Chain 7 runs on reg_clk.
+set core_inputs [get_ports {ll_* app_ready app_pause_* rsv_valid rsv_release rsv_tag* rsv_func* rsv_len* core_rst_n
+                            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {cr_* app_valid app_sop app_eop app_data* app_dwen* app_func* rsv_ready rsv_resp_*
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core -max 4000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
 
-set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_rst_n}]
-set register_outputs [get_ports {reg_ack reg_rdata* reg_error}]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_rst_n scan_in[7]}]
+set register_outputs [get_ports {reg_ack reg_rdata* reg_error scan_out[7]}]
 set_input_delay  {*}$reg -max 4000 $register_inputs
 set_input_delay  {*}$reg -min 0    $register_inputs
 set_output_delay {*}$reg -max 4000 $register_outputs
