@@ -44,10 +44,30 @@ clock_tree_synthesis \
 
 # Each memory gets a strong clock buffer of its own beside its clock pins
 # (50 fF), fed from the net above the nearest register leaf. Hung on a
-# leaf directly, a memory was clocked 100 ps after the flops.
+# leaf directly, a memory was clocked 100 ps after the flops. The leaf
+# must hang on the memory's own clock through buffers alone, since a
+# leaf behind a clock gate would gate the memory too.
+set memory_clock [lindex $memory_clock_pins 0 1]
+foreach entry $memory_clock_pins {
+    if {[lindex $entry 1] ne $memory_clock} {
+        error "cts: memories on more than one clock net"
+    }
+}
+proc buffered_from {net root} {
+    while {$net ne $root} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
+    if {![buffered_from [[$inst findITerm A] getNet] $memory_clock]} continue
     set net [[$inst findITerm Y] getNet]
     set flops 0
     foreach load [$net getITerms] {
