@@ -46,6 +46,8 @@ FORCE:
 .PHONY: FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
+# Stage databases stay, so that a rerun can skip them by their keys.
+.SECONDARY:
 
 # with_key: key file, inputs, command, settings that are not in a file
 define with_key
@@ -194,14 +196,17 @@ $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/9_route.key,$(FLOW_BUILD)/$*/8_global_route.key \
 	  $(SCRIPTS)/detail_route.tcl $(LEVEL_INPUTS),$(call stage,detail_route,8_global_route.odb,9_route.odb,$(ROUTE_ENV)))
 
-# Repair on extracted parasitics, and reroute of what it changed. It
-# loads SS alone: with both corners, setup repair on the bank did not end
-# in an hour. Hold at FF is repaired before routing and judged after.
+# Repair on extracted parasitics, and reroute of what it changed, a
+# corner at a time: with both corners, setup repair on the bank did not
+# end in an hour. SS first for setup and hold, then FF for hold on a new
+# extraction, since routing moved the ingress's FF hold by 11 ps.
 $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/10_eco.key,$(FLOW_BUILD)/$*/9_route.key \
 	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(TIMED_INPUTS), \
-	  $(call stage,extract,9_route.odb,eco_before.spef) && \
-	  $(call stage,eco,9_route.odb,10_eco.odb,CORNERS=slow))
+	  $(call stage,extract,9_route.odb,eco_slow.spef) && \
+	  $(call stage,eco,9_route.odb,10_eco_slow.odb,CORNERS=slow ECO_SPEF=eco_slow.spef,_slow) && \
+	  $(call stage,extract,10_eco_slow.odb,eco_fast.spef,,_fast) && \
+	  $(call stage,eco,10_eco_slow.odb,10_eco.odb,CORNERS=fast ECO_SPEF=eco_fast.spef,_fast))
 
 # Extraction, SPEF, netlist, DEF and the final database.
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/10_eco.odb FORCE

@@ -138,7 +138,10 @@ read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-repair_clock_nets
+# The ingress's tree left one flop 121 um from its leaf buffer, with a
+# clock slew of 122 ps at TT against sign-off's 60, which the default
+# wire limit (151 um) let pass.
+repair_clock_nets -max_wire_length 60
 detailed_placement
 estimate_parasitics -placement
 write_db 7_cts_tree.odb

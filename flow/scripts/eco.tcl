@@ -5,7 +5,7 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
 set block [ord::get_db_block]
-set report_dir reports/eco
+set report_dir reports/eco_$corner
 file mkdir $report_dir
 
 set ::clock_tree_built 1
@@ -20,7 +20,7 @@ set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layer
 
 # Extracted in a session of its own (extract.tcl), which keeps the
 # router's patches in this one.
-read_spef eco_before.spef
+read_spef $::env(ECO_SPEF)
 report_worst_slack -max > $report_dir/before.rpt
 report_worst_slack -min >> $report_dir/before.rpt
 report_tns >> $report_dir/before.rpt
@@ -43,7 +43,11 @@ remove_fillers
 set before [cell_states $block]
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50 -verbose
+# The first pass loads SS and repairs setup and hold there. The second
+# loads FF, on a fresh extraction, and repairs hold alone.
+if {$corner eq "slow"} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50 -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
 detailed_placement
 
