@@ -351,11 +351,17 @@ and the requirements. The interface carries each fix.
        195,731 times with 11.09 um channels and gaps between banks.
      - High
      - Gaps of 2.208 um between banks let a top wire step from a channel
-       onto M7 over a bank (top run 4). They do not close the demand. The
-       fix that follows is to move each bank's broadcast pins (``in_``,
-       ``cfg_``) to its north edge and run each broadcast net as one M7
-       trunk over the stack, which changes the bank's pins and is open.
-     - top run 4, ``signoff/pending`` (top_channel_routing)
+       onto M7 over a bank (top run 4). They do not close the demand.
+       Moving the broadcast pins to the bank's north edge (top runs 6 to
+       8) lowered the overflow to 105,850 at best, with the limits under
+       the top's free M7 columns and the stream still on the west edge,
+       because the stream must run east from the west channel in the bank
+       gaps, which hold about 140 horizontal tracks each. Open. The fix
+       proposed is for the ingress to drive one registered copy of the
+       stream for each bank, level with it, so that no copy runs along
+       the west channel. It changes the ports of the ingress and the top
+       and is to be reviewed before it is made.
+     - top runs 4 and 6 to 8, ``signoff/pending`` (top_channel_routing)
 
 5. Open
 =======

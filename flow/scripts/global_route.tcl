@@ -26,8 +26,9 @@ set congestion_option {}
 if {[info exists route_allow_congestion] && $route_allow_congestion} {
     set congestion_option -allow_congestion
 }
+set congestion_rounds [expr {[info exists route_congestion_rounds] ? $route_congestion_rounds : 50}]
 pin_access
-global_route -congestion_iterations 50 -verbose {*}$congestion_option \
+global_route -congestion_iterations $congestion_rounds -verbose {*}$congestion_option \
     -congestion_report_file reports/global_route/congestion.rpt
 
 # =====================================================================
