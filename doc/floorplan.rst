@@ -270,10 +270,28 @@ BUFx12f root, on M4 to M6, and its wires are estimated on M5 (about
 off the clock net before the tree is built, since the tree builder would
 otherwise give them a tree of their own. After the tree, each memory gets
 a BUFx12f of its own beside its clock pins, fed from the net above the
-nearest register leaf. A memory's two clock pins load 50 fF, and hung on
-a register leaf directly they were clocked 100 ps after the flops in a
-first run of the ingress (268.7 ps against 160 to 210 ps); with their own
-buffer the spread of the ingress tree fell to 50 ps at SS.
+nearest register leaf that hangs on the memory clock through buffers
+alone. A memory's two clock pins load 50 fF, and hung on a register leaf
+directly they were clocked 100 ps after the flops in a first run of the
+ingress (268.7 ps against 160 to 210 ps); with their own buffer the
+spread of the ingress tree fell to 50 ps at SS. Note that a leaf behind a
+clock gate must never serve, since it would gate the memory: in bank run
+8 the nearest leaf was a gated one for 13 of the 15 memories.
+
+The tree builder balances the branches behind the bank's clock gates
+only coarsely. After the bank's tree the registers' arrivals spread from
+285 to 376 ps at SS, and the gated branches, clocked early, gave most of
+the hold misses. ``clock_balance.tcl`` therefore walks the built tree
+from the root and puts a chain of BUFx2 cells ahead of every branch whose
+latest sink arrives more than one buffer before the target, the 97th
+percentile of all sink arrivals. On the bank this took 264 buffers and
+left the sinks between 330 and 376 ps (bank run 8).
+
+Hold is repaired after the tree in a session for each corner, FF first
+and then SS, because with both corners loaded the repair on the bank
+made no visible progress in two hours. Scan links are mended first with
+HB delay cells at their SI pins, where no functional path passes. The
+rest is left to the resizer.
 
 ``reg_clk`` is asynchronous to ``core_clk``. Every crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` to one core period, with hold

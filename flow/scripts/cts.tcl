@@ -35,11 +35,15 @@ foreach inst [$block getInsts] {
 # Clock tree
 # =====================================================================
 
+# The builder's double-spaced rule on the root nets of the bank's 426
+# gated clocks sent global route into rounds that dropped the rule from a
+# dozen nets at a time, each round taking minutes, so no rule is applied.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
+    -apply_ndr none \
     -repair_clock_nets
 
 # Each memory gets a strong clock buffer of its own beside its clock pins

@@ -24,9 +24,30 @@ foreach {edge patterns} $pin_edges {
             }
         }
     }
-    if {[llength $names]} {
-        set region [expr {[string match *:* $edge] ? $edge : "$edge:*"}]
-        set_io_pin_constraint -pin_names $names -region $region
+    if {![llength $names]} continue
+
+    # An edge may carry intervals (top:2.4-12.8,15.1-16.5), which share the
+    # pins in proportion to their lengths.
+    lassign [split $edge :] side spans
+    if {$spans eq ""} {
+        set_io_pin_constraint -pin_names $names -region $side:*
+        continue
+    }
+    set total 0.0
+    foreach span [split $spans ,] {
+        lassign [split $span -] low high
+        set total [expr {$total + $high - $low}]
+    }
+    set first 0
+    set covered 0.0
+    foreach span [split $spans ,] {
+        lassign [split $span -] low high
+        set covered [expr {$covered + $high - $low}]
+        set last [expr {int(round($covered / $total * [llength $names])) - 1}]
+        if {$last >= $first} {
+            set_io_pin_constraint -pin_names [lrange $names $first $last] -region $side:$span
+        }
+        set first [expr {$last + 1}]
     }
 }
 if {[llength $placed] != [llength $signals]} {
