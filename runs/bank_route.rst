@@ -59,3 +59,68 @@ enables of the per-entry clock gates in ``bank_lists`` and the slot gate
 of ``bank_deliver`` need a register stage or a shorter decode, and the
 high-fan-out selects out of ``bank_admit`` need duplication. Neither has
 been made.
+
+A note on the repair logs: without ``-verbose``, ``repair_timing``
+prints a progress line only now and then, so "no line past the header"
+above does not show that the repair had stalled. With ``-verbose`` and
+the scan links mended first (run 8), hold repair at FF alone printed a
+line every 10 iterations and ended in minutes, while the same repair
+with SS and FF loaded printed no line in 10 minutes.
+
+==================================================
+Bank runs 8 and 9: branch balance, memory clocks
+==================================================
+
+Runs 8 and 9 started from a new placement with the stream and limit
+pins on the west half of the north edge (WNS -57.2 ps at placement, the
+worst in ``u_pick`` and ``u_admit``).
+
+Branch balance
+==============
+
+After the tree, the sinks' arrivals spread from 285 to 376 ps at SS.
+``clock_balance.tcl`` put 264 BUFx2 cells ahead of early branches and
+left them between 330 and 376 ps. The enables of the clock gates lost
+less time, and the worst paths after the tree read:
+
+::
+
+    Unit                       Slack ps  Endpoint
+    u_admit                      -102.9  u_admit/commit_below_ceiling[1]$_DFF_P_/D
+    u_pick                        -78.5  u_pick/ready[983]$_DFFE_PP_/D
+    u_lists                       -70.3  u_lists/g_entry[95].u_entry_gate/u_icg/ENA
+    u_deliver                     -61.2  u_deliver/g_descriptor[1].u_descriptor_gate/u_icg/ENA
+
+Memory clocks
+=============
+
+The worst path of run 8 started at an enqueue memory clocked through
+``u_store/g_row[84].u_link_gate``. The memory clock hookup took the
+nearest register leaf without asking whether a clock gate stood above
+it, and 13 of the 15 memories hung on gated leaves, which would have
+clocked them only when those gates opened. Run 8 was stopped in hold
+repair. The hookup now takes only leaves that the memory clock reaches
+through buffers alone. The ingress's four memories were on ungated
+leaves in every run.
+
+Hold
+====
+
+Run 9, with the memories on ungated leaves, repaired hold at FF with
+4,907 HB delay cells on 3,560 scan links and then 3,529 buffers on the
+966 other endpoints, and found nothing left at SS. Cell area rose to
+about 70% of the rows.
+
+Global route
+============
+
+Run 9's global route was stopped after 24 minutes in round 14 of 50.
+Its log shows the router dropping the builder's double-spaced rule from
+about a dozen gated clock nets at a time (63 in a five-round trial on
+the same database) and starting its rounds again, each round taking
+several minutes. Its overflow was not reported before it was stopped.
+Cell area in the north rows under the stream pins reached 85 to 87% of
+some 20 x 8 um bins, against about 60% elsewhere. Run 10
+builds the tree without the rule, takes the stream back to the west
+edge (top run 7's plan), and lets global route hand what overflow is
+left after 30 rounds to the detailed router.

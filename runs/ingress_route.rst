@@ -115,3 +115,32 @@ Router and DRC violations   0 and 0
 Cells placed                14,742
 Wire length                 91,922 um
 =========================== ==========================
+
+==========================================
+Ingress run 9: guarded assertions, new hold
+==========================================
+
+Run 9 rebuilt the ingress from synthesis on the RTL whose assertions wait
+for the first reset, with the clock branch balance and hold repaired a
+corner at a time after the tree (FF, then SS). The balance added 20
+delay buffers (sinks 187.5 to 240.7 ps at SS). Hold at FF took 1,148
+buffers on 1,194 endpoints in one session. The ECO loaded SS alone.
+
+``signoff run`` gave SIGNOFF FAIL with 25 checks passed, ``gatesim``
+among them (24 of 24 items). Three failed:
+
+* ``slack``: hold at FF misses by 0.7 ps on one path, from the input
+  ``fc_enable`` to ``u_tag/enable``, in both modes. The flow's own report
+  after the ECO read -1.7 ps there, against +9.5 ps after the tree, so
+  routing moved it by about 11 ps and the ECO, at SS alone, did not see
+  it.
+* ``clocks``: clock slew of 121.6 ps at TT on
+  ``u_tag/request_func[2]``, against a limit of 60 ps. The flop stands
+  121 um from its leaf buffer, and the tree's wire limit of 151 um let
+  that wire pass.
+* ``record``: setup slack, cell area and wire length moved from the
+  recorded figures of run 8.
+
+Setup slack at SS is +101.7 ps, and 0 router and DRC violations remain.
+The fixes, an ECO pass at FF on a new extraction and a clock wire limit
+of 60 um after the balance, are in the flow for run 10.

@@ -19,14 +19,14 @@ outline and top netlist.
 Setup
 =====
 
-Run 6 took the abstract of bank run 9's placement. Runs 7 and 8 took the
-pins from a floorplan of the bank with each plan (``SETTINGS`` pointing
-at a copy of the bank's settings) and the obstructions of bank run 9's
-placed abstract, since a floorplan alone blocks only M1 to M4. For a
-column plan, the pins of a group are shared over the M7 columns that the
-top leaves free, between its kept bands and clear of its M7 supply pairs,
-so that a net can run down the stack on one M7 track. The three plans and
-the overflow by layer are listed below.
+Run 6 took the abstract of the placement that bank runs 8 and 9
+started from. Runs 7 and 8 took the pins from a floorplan of the bank
+with each plan (``SETTINGS`` pointing at a copy of the bank's settings)
+and the obstructions of that placed abstract, since a floorplan alone
+blocks only M1 to M4. For a column plan, the pins of a group are shared
+over the M7 columns that the top leaves free, between its kept bands and
+clear of its M7 supply pairs, so that a net can run down the stack on one
+M7 track. The three plans and the overflow by layer are listed below.
 
 ======= ============================================ ======== ======= ======= ======= =======
 Run     Pins moved to the north edge                 Total    M2      M3      M5      M7
@@ -55,9 +55,8 @@ over the ingress, where the top has no horizontal layer either.
 Outcome
 =======
 
-No plan routes. Run 7's plan is the best of the three, but it was found
-after bank run 9 had started with run 6's plan, so bank run 9 keeps that
-plan and the pins stay open until the RTL freezes. The stream needs a
+No plan routes. Run 7's plan is the best of the three, and bank run 10
+takes it. The pins stay open until the RTL freezes. The stream needs a
 change of structure to fit. The ingress's east edge faces all four
 banks, so if it drove one registered copy of the stream for each bank,
 level with that bank, every copy would cross the west channel straight
