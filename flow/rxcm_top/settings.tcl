@@ -68,7 +68,8 @@ set hold_margin         10
 set route_adjustment    0.25
 
 # The channels overflow (signoff/pending, top_channel_routing), so the
-# top routes through the overflow and stops detailed routing after a
-# bounded number of rounds, to reach sign-off with real figures.
-set route_allow_congestion 1
-set route_end_iteration    10
+# top routes through the overflow and stops global and detailed routing
+# after a bounded number of rounds, to reach sign-off with real figures.
+set route_allow_congestion  1
+set route_congestion_rounds 10
+set route_end_iteration     10

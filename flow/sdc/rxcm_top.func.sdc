@@ -108,13 +108,15 @@ set_input_delay  {*}$reg -min 0    $register_inputs
 set_output_delay {*}$reg -max 4000 $register_outputs
 set_output_delay {*}$reg -min 0    $register_outputs
 
-# scan chain ends (south), timed as the reservation port in this mode,
-# except chain 7, which runs on reg_clk and is timed as the register port
+# scan chain ends (south). They carry no data in this mode and are timed
+# over the whole period only so that no endpoint is left unconstrained,
+# since a chain end runs from a bank across the die to the south edge.
+# Chain 7 runs on reg_clk and is timed as the register port.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core -max 400  $core_scan_inputs
+set_input_delay  {*}$core -max 0    $core_scan_inputs
 set_input_delay  {*}$core -min 0    $core_scan_inputs
-set_output_delay {*}$core -max 400  $core_scan_outputs
+set_output_delay {*}$core -max 0    $core_scan_outputs
 set_output_delay {*}$core -min 0    $core_scan_outputs
 set_input_delay  {*}$reg  -max 4000 [get_ports {scan_in[7]}]
 set_input_delay  {*}$reg  -min 0    [get_ports {scan_in[7]}]
