@@ -35,38 +35,16 @@ set macro_halo          1.08
 # Pins
 # =====================================================================
 
-# The limits (cfg_) reach all four banks alike and come from the south
-# channel, so they enter from the north under the top's free M7 columns.
-# Each then runs up the stack on one M7 track and drops into every bank
-# gap. The columns lie between the top's kept M7 bands and clear of its
-# M7 supply pairs, 0.3 um inside, in bank coordinates, in the four
-# periods nearest the west end. The stream stays on the west edge (top
-# run 7).
-set top_band_period     22.199
-set top_bank_x          34.992
-set top_strap_span      {3.400 5.128}
-set top_column_margin   0.30
-proc free_columns {periods} {
-    global top_band_period top_bank_x top_strap_span top_column_margin
-    lassign $top_strap_span strap_low strap_high
-    set spans {}
-    foreach period $periods {
-        set center [expr {$period * $top_band_period - $top_bank_x}]
-        lappend spans \
-            [format %.2f-%.2f [expr {$center - $top_band_period / 3 + 0.064 + $top_column_margin}] \
-                              [expr {$center + $strap_low - $top_column_margin}]] \
-            [format %.2f-%.2f [expr {$center + $strap_high + $top_column_margin}] \
-                              [expr {$center + $top_band_period / 3 - $top_column_margin}]]
-    }
-    return top:[join $spans ,]
+# Edge of each port group; the first match wins. The stream and the
+# limits stay on the west edge: with the limits on the north edge under
+# the top's free M7 columns (top run 7's plan), a trial global route of
+# the placed bank overflowed 17,492 times with 1,058 mm of wire, against
+# 1,307 times and 770 mm with every input on the west edge (bank run 6).
+set pin_edges {
+    right {pause_* out_*}
+    left  {core_clk core_rst_n scan_* test_mode in_* arrival_* delivery_*
+           cpl_free_* cfg_* profile_* init_done empty min_sum*}
 }
-
-# Edge of each port group; the first match wins.
-set pin_edges [list \
-    [free_columns {2 3 4 5}]    {cfg_*} \
-    right                       {pause_* out_*} \
-    left                        {core_clk core_rst_n scan_* test_mode in_* arrival_* delivery_*
-                                 cpl_free_* profile_* init_done empty min_sum*}]
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5}
 
