@@ -72,8 +72,29 @@ dict for {name net} $changed_nets {
 puts "eco: [dict size $changed_nets] nets to reroute"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-if {[dict size $changed_nets]} {
-    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+
+# The router can stop with DRT-1231 on a pin beside a moved cell, on a
+# net that was not touched (the ingress's scan enable at a flop's SE pin).
+# The wires of the nets named in the stage's log are removed as well, and
+# the route runs again.
+set log_file [string map {.run.tcl .log} [file tail [info script]]]
+set attempt 0
+while {[dict size $changed_nets]} {
+    if {![catch {detailed_route -output_drc $report_dir/drc.rpt -verbose 1} message]} break
+    incr attempt
+    if {![string match *DRT-1231* $message] || $attempt > 3} {
+        error $message
+    }
+    set file [open $log_file]
+    set text [read $file]
+    close $file
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set net [[$block findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "eco: wires of [$net getName] removed for $pin"
+        }
+    }
 }
 filler_placement {DECAP* FILLER*}
 global_connect
