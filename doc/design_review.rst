@@ -359,12 +359,167 @@ and the requirements. The interface carries each fix.
        gaps, which hold about 140 horizontal tracks each. Open. The fix
        proposed is for the ingress to drive one registered copy of the
        stream for each bank, level with it, so that no copy runs along
-       the west channel. It changes the ports of the ingress and the top
-       and is to be reviewed before it is made.
+       the west channel. Its review (section 5.1, R27 to R32) found six
+       faults, each with a fix, and it is not made yet.
      - top runs 4 and 6 to 8, ``signoff/pending`` (top_channel_routing)
 
 5. Open
 =======
+
+5.1 Stream copies for the banks
+-------------------------------
+
+R26 leaves the top unroutable. The change under review makes the ingress
+drive one registered copy of the stream for each bank from its east
+edge, level with that bank, and removes the stream from ``top_fanout``.
+Its faults are listed below. Each was worked from the routed ingress
+database, the bank's present pin plan with every input on the west edge,
+and the top outline of run 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - The four copies hold 4 x 279 = 1,116 flops where today's ``tlp_``
+       register holds 281, so the ingress gains 835 SDFHx1 (304.4 um2).
+       With about 60 um2 of buffers to spread each bit over the column,
+       its area after global placement goes from 1,949.5 to about
+       2,314 um2, which is 59.9% of its 3,865 um2 of rows against the 50%
+       that sets its outline.
+     - High
+     - The ingress is redrawn 53 sites wider, to a core of 22.302 um and
+       a die of 24.462 x 270.00 um, which gives 49.96%. The width is taken
+       from the west channel (11.088 to 8.226 um) and never from the east
+       channel, which already carries about 600 nets at its worst cut.
+     - Ingress placement with the copies (utilization against the
+       target), floorplan check of the outlines
+   * - R28
+     - Banks 2 and 3 stand level with the tag memory column, so every bit
+       of copy 3 runs past tag memories 3 and 2. At the top of bank 3's
+       band (ingress y = 76 um) the routed ingress uses 330 vertical
+       tracks today (182 on M3, 148 on M5). The 278 bits to copy 3 make
+       608, against 712 tracks (307 on M3 in the strip and halo, 405 on
+       M5) or 534 after the layer adjustment of 0.25, which is 114%.
+     - High
+     - The redraw of R27 adds 79 M3 and 59 M5 tracks, for 850, or 638
+       after the adjustment, so the cut stands at 95%. This is the
+       tightest figure of the change, and the ingress's trial route must
+       confirm it before the ports change.
+     - Trial global route of the ingress with the copies (overflow at
+       y = 50 to 142 um)
+   * - R29
+     - The bank's present pin plan packs the 279 ``in_`` pins into 17.3 um
+       of its west edge (bank y = 7.68 to 24.96 um). Copy 2 must then
+       stand at ingress y = 85.4 to 102.7 um, in the 10 um strip beside
+       tag memory 2, where routed cells already fill 102.6 of 172.6 um2.
+       Its 279 flops (101.7 um2) bring that to 118%, and to 92% after the
+       redraw of R27.
+     - High
+     - The bank's ``in_`` pins are spread over bank y = 4 to 56 um, and
+       the returns are placed beside them. The limit of 56 um is set by
+       bank 0, because the ingress ends 6.58 um below the core edge and
+       keeps 2 um clear of its corner. Copy 2 then takes 417.6 of 666.7
+       um2 (62.6%, routed), against 54.9% for the whole routed ingress.
+       The ingress's stream and return pins are placed by query at the
+       bank abstract's pin positions shifted to each bank's origin, since
+       placement by edge intervals does not keep the bit order.
+     - Pin check of the ingress against the bank abstract at each bank
+       origin (same layer and height for every ``in_`` and return bit),
+       ingress placement density beside tag memory 2
+   * - R30
+     - Bank origins step by 67.008 um, which is not a multiple of the
+       5.4 um pitch of the M6 straps. Of each bank's 118 stream and return
+       pins on M6, 30 to 36 (135 of 472) lie at a height where the
+       ingress's or the top channel's M6 strap pair runs. For example
+       ``in_data[0]`` of ``u_bank1``, at bank y = 24.720 um, meets the
+       ingress's strap at ingress y = 169.233 to 169.521 um, so that bit
+       cannot cross the channel straight on M6.
+     - Medium
+     - The stream and return pins of both partitions are on M4 only,
+       which carries no strap at any level. 299 pins at three tracks
+       (0.144 um) take 43.1 um of the 52 um window of R29.
+     - Same pin check as R29, top trial global route
+   * - R31
+     - With the limits broadcast as today (``cfg_``, 256 nets shared by
+       the banks and 64 pool nets), two pin plans remain. On the west edge
+       all 320 run up the west channel from ``top_regs`` beside about 143
+       other nets, 445 against about 324 vertical tracks after the
+       adjustment in the 8.226 um channel of R27 (137%). On the north edge
+       under the top's free M7 columns (top run 7's plan), a trial global
+       route of the placed bank overflowed 17,492 times with 1,058 mm of
+       wire, against 5,469 times and 876 mm with every input on the west
+       edge (bank run 10's placement).
+     - High
+     - Each bank is written its limits through a narrow port: a write
+       strobe for each bank, a 6-bit byte address (8 profiles x 4 limits,
+       and 2 pools) and 8 data bits. That is 15 pins a bank and 18 nets in
+       the channel. The bank's 272 limit input registers become its own
+       copy under 34 byte enables, about 0.2 points of its utilization.
+       ``top_regs`` writes a limit to the banks before it acknowledges the
+       register write, and writes every bank's whole copy during the
+       initialization pass after each core reset (34 of its 128 cycles),
+       so the copies need no reset. A ceiling is one byte, so a change
+       while flow control is enabled is never seen half written.
+     - ``registers`` (each limit, a ceiling changed while enabled),
+       ``core_reset`` (limits after a core reset), trial global routes of
+       the bank and the top
+   * - R32
+     - Without the channel register, the stream runs from a copy register
+       in the ingress straight to the bank's input register. Both
+       partitions keep budgets of 450 ps and so may use 413.8 ps each,
+       which leaves 888.8 - 25 - 2 x 413.8 = 36.2 ps for the crossing and
+       the skew between the two partitions' port registers. The ingress
+       alone has 17.8 ps of port skew (ingress run 8), and top run 5 left
+       38.9 ps between its channel flops and the partitions' registers, so
+       two partitions that each meet their budget can fail together.
+     - Medium
+     - The ingress's stream outputs get an external delay of 600 ps,
+       which leaves it 263.8 ps for a copy register at its pin (about
+       120 ps with derate), and the bank's ``in_`` keeps 450 ps. The
+       crossing and the skew then have 186.2 ps, of which an 8.2 um M4
+       wire takes under 1 ps.
+     - Partition port budgets at sign-off, flat timing across the
+       hierarchy on the routed top
+
+With these fixes the budgets pass as follows. The ingress's east edge
+carries 1,319 pins (484 today): 299 stream and return pins on M4 in each
+bank's 52 um window (55% of the M4 slots at two tracks), and 111
+configuration and status pins with 12 clock, reset and scan pins in the
+8.75 um beside the south channel (77% of the slots on M4 and M6). The
+bank's west edge carries 360 pins (617 today) and its north edge none.
+The west channel then carries no stream along it. Its worst cut, above
+the south channel, holds 143 nets (80 status, 16 profile, 18 limit, 4
+return summaries, up to 20 scan links and 5 reset, test and clock nets)
+against about 320 tracks after the adjustment (45%). The bank gaps and
+the M7 over the banks carry no stream or limit net, and the south
+channel's west end about 240 nets of about 365 horizontal tracks (66%).
+The pause register stays where the top's placer already puts it, in the
+east channel beside ``app_pause_`` (top run 4). Inside the ingress the
+farthest copy stands about 130 um from the stream's last stage, about
+130 ps of buffered wire, so that path takes about 270 ps of 863.8 ps.
+Every copy loads from the same stage in the same cycle, and a TLP has
+one bank, so no order between banks changes. The header latency falls
+by the fan-out register's cycle, from 18 to 20 cycles to 17 to 19. Each
+copy's valid, ``sop``, ``eop``, ``drop``, function and class keep the
+reset of today's ``tlp_`` register (60 reset flops), and the copies enter
+and leave reset in the same cycle as the banks, because both partitions
+register their reset port once. The ingress's flops go from 2,352 to
+3,187, four chains of about 797, and the top's longest chain stays at
+7,725 flops. All area and density figures beside the memories come from
+the routed ingress with its hold buffers and are estimates
+until the ingress is placed with the copies.
+
+None of R27 to R32 is applied yet. The change alters the ports of the
+ingress, the bank and the top, so it waits for its trial routes.
+
+5.2 Final revision
+------------------
 
 The final revision's change to ``bank_pick`` (relaxed ordering and
 ID-based ordering) changes the architecture and is to be reviewed in the
