@@ -127,6 +127,71 @@ global_connect
 puts "cts: $index memories on clock buffers of their own"
 
 # =====================================================================
+# Sinks far from their leaf
+# =====================================================================
+
+# The builder hung one flop of the ingress on a leaf buffer 121 um away,
+# and it was clocked 68 ps after the mean of the port registers (ingress
+# run 11). A sink more than 30 um from its leaf buffer moves to the
+# nearest leaf under the same clock, gated or not, if that one is at most
+# half as far.
+proc clock_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+set sink_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_memory_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend sinks $load
+        }
+    }
+    if {[llength $sinks]} {
+        lappend sink_leaves [list $inst $net [clock_root [[$inst findITerm A] getNet]] $sinks]
+    }
+}
+
+set far_limit [ord::microns_to_dbu 30]
+set moved 0
+foreach leaf $sink_leaves {
+    lassign $leaf inst net root sinks
+    lassign [$inst getLocation] leaf_x leaf_y
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance <= $far_limit} continue
+        set best ""
+        set best_distance [expr {$distance / 2}]
+        foreach other $sink_leaves {
+            lassign $other other_inst other_net other_root
+            if {$other_root ne $root || $other_inst eq $inst} continue
+            lassign [$other_inst getLocation] other_x other_y
+            set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$other_distance < $best_distance} {
+                set best $other_net
+                set best_distance $other_distance
+            }
+        }
+        if {$best ne ""} {
+            $sink disconnect
+            $sink connect $best
+            incr moved
+        }
+    }
+}
+puts "cts: $moved sinks moved to a nearer leaf"
+
+# =====================================================================
 # Branch balance
 # =====================================================================
 
@@ -137,15 +202,18 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The ingress's tree left one flop 121 um from its leaf buffer, with a
+# clock slew of 122 ps at TT against sign-off's 60, which the default
+# wire limit (151 um) let pass. Long wires are buffered ahead of the
+# balance, so that it sees their delay.
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
 read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# The ingress's tree left one flop 121 um from its leaf buffer, with a
-# clock slew of 122 ps at TT against sign-off's 60, which the default
-# wire limit (151 um) let pass.
-repair_clock_nets -max_wire_length 60
 detailed_placement
 estimate_parasitics -placement
 write_db 7_cts_tree.odb
