@@ -144,3 +144,39 @@ among them (24 of 24 items). Three failed:
 Setup slack at SS is +101.7 ps, and 0 router and DRC violations remain.
 The fixes, an ECO pass at FF on a new extraction and a clock wire limit
 of 60 um after the balance, are in the flow for run 10.
+
+============================================
+Ingress runs 10 and 11: ECO at FF, far sinks
+============================================
+
+Run 10 took the ECO in two passes, SS for setup and hold and then FF for
+hold on a new extraction, and limited clock wires to 60 um. Its FF pass
+found 90 endpoints under the 10 ps margin, and its detailed route then
+stopped with DRT-1231 on the SE pin of ``u_tag/request_len[1]``, on the
+scan enable net, which the pass had not touched. The ECO now removes the
+wires of the nets that DRT-1231 names in its log and routes again, up to
+three times.
+
+Run 11 repeated the ingress from the floorplan, since the change of
+``pins.tcl`` (intervals for the bank) changed the key of every stage,
+though not the ingress's pins. Its FF pass met DRT-1231 twice, on
+``u_ecrc/_4268_/B`` and ``u_ecrc/_4186_/A``, and routed at the third
+attempt. The flow's final report read +103.3 ps of setup at SS and
++6.1 ps of hold at FF.
+
+``signoff run`` gave SIGNOFF FAIL with 26 checks passed, ``slack`` among
+them (36 of 36 items). Two failed:
+
+* ``clocks``: port skew on one register, ``u_tag/request_func[2]``,
+  clocked at 239.6 ps against a mean of 171.7 ps at SS (limit 44.4 ps).
+  The 60 um wire limit had buffered its clock wire, which mended the slew
+  of run 9, but the tree builder had hung this flop on a leaf buffer
+  121 um away, beside the rest of its cluster.
+* ``record``: setup slack moved from the recorded +65.8 ps to +103.3 ps.
+
+The clock tree stage now moves a sink that stands more than 30 um from
+its leaf buffer to the nearest leaf under the same clock, if that one is
+at most half as far. On the ingress it moved 2 sinks, and the flop above
+now hangs on a leaf 1.3 um away. With the clock wires buffered ahead of
+the balance, the sinks spread from 190.6 to 210.3 ps at SS after 20
+delay buffers, against 187.5 to 240.7 ps in run 11 (run 12).

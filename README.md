@@ -22,23 +22,28 @@ ingress.
 
 ## Status
 
-Nothing is signed off. The first full pass has taken the ingress to GDS
-and through `signoff run`, where every check but the gate-level
-simulation passes, the bank through scan stitching and its clock
-tree, and the top through trial placements, clock trees and a global
-route on views of the partitions that are not final. The bank and the
-top have not reached GDS, and the final revision (relaxed ordering and
-ID-based ordering in the bank's picker) has not been started.
+Nothing is signed off. The ingress has been taken to GDS and through
+`signoff run` again (ingress run 11, then run 12 with the clock fixes that
+run 11 called for; the records in `runs/ingress_route.rst`). The bank has
+been taken through scan, its clock tree with a balance of the gated
+branches, hold repair a corner at a time and global route (bank run 10),
+where 15,927 overflows remain after 30 rounds with about 8,100 hold cells
+placed. Its detailed routing, ECO, GDS and `signoff run` have not been
+reached. The top has run only as trials on placement-stage views of the
+partitions: its own clock structure (top run 9) and three bank pin plans
+(top runs 6 to 8). It does not route, and the final revision (relaxed
+ordering and ID-based ordering in the bank's picker) has not been
+started.
 
-The RTL is not ready to freeze. The top's west channel needs about twice
-the vertical tracks that it has for the nets that every bank receives,
-and the fix moves those pins of the bank to its north edge (section R26
-of the design review), which changes the bank's pins. The bank also
-misses setup by 110 ps after its clock tree at the enables of its
-per-entry clock gates, which calls for an RTL change. The die outline
-and partition shapes measured so far are 421.776 x 281.184 um (3:2) for
-the die, 372.708 x 64.80 um for each bank at 50.0% and 21.60 x 270.00 um
-for the ingress at 50.5%.
+The RTL is not ready to freeze. The top's channels cannot carry the
+stream and the limits that every bank receives (design review R26). The
+change proposed for it, one registered copy of the stream from the
+ingress for each bank and a narrow limit port into each bank, was
+reviewed (R27 to R32) and changes the ports of the ingress, the bank and
+the top. The die outline and partition shapes measured so far are
+421.776 x 281.184 um (3:2) for the die, 372.708 x 64.80 um for each bank
+at 50.0% and 21.60 x 270.00 um for the ingress at 50.3%; R27 widens the
+ingress.
 
 The targets and the measured results are listed below. A figure names the
 run and commit that gave it.
