@@ -124,3 +124,43 @@ some 20 x 8 um bins, against about 60% elsewhere. Run 10
 builds the tree without the rule, takes the stream back to the west
 edge (top run 7's plan), and lets global route hand what overflow is
 left after 30 rounds to the detailed router.
+
+=====================================
+Bank run 10: inputs west, no clock NDR
+=====================================
+
+Run 10 went back to every input on the bank's west edge. A trial of top
+run 7's plan on the bank itself (limits under the top's free M7 columns
+on the north edge, stream on the west edge, ``SETTINGS`` pointing at a
+copy) placed with 1,058 mm of wire and overflowed 17,492 times in a
+five-round global route. The same trial on run 10's placement gave 876 mm
+and 5,469, so the bank keeps its inputs on the west edge and the top's
+channel overflow stays pending. The placement matched run 7 (WNS
+-29.5 ps, utilization 50.0%).
+
+The tree was built without the double-spaced rule. The balance put 142
+BUFx2 cells ahead of early branches (sinks from 299.5 to 383.4 ps, then
+344.6 to 380.8 ps at SS), every memory hung on an ungated leaf, and setup
+after the tree read -129.1 ps (TNS -109,694 ps), worst at the enable of
+``u_lists/g_entry[46].u_link_gate``. Hold at FF took 4,913 HB cells on
+3,609 scan links and 3,199 buffers on 923 other endpoints.
+
+Global route ran its 30 rounds in about an hour without dropping any
+rule, and 15,927 overflows remained, mostly on the horizontal layers:
+
+::
+
+    M2              490627        342455           69.80%            10 /  1 / 3007
+    M3              678605        422622           62.28%             1 /  7 / 1942
+    M4              530227        333843           62.96%            10 /  1 / 5891
+    M5              546944        149712           27.37%             2 /  5 / 1100
+    M6              395266        222921           56.40%             6 /  3 / 3987
+    Total          2641669       1471553           55.71%            29 / 17 / 15927
+
+Before the tree and the hold cells a five-round trial of the same
+placement gave 5,469 overflows. The 8,112 hold cells add about 4% of the
+rows' area (0.06 to 0.10 um2 each), and the scan links took most of
+them, because neighbours in a chain, stitched by location before the
+tree, sit on different leaves. Restitching the chains by leaf
+after the tree, or a smaller margin on the scan links, are the next
+steps, with the bank's timing repair before routing.

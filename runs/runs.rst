@@ -53,4 +53,5 @@ rxcm_top     6     detailed place   n/a        n/a        n/a    166,575   n/a  
 rxcm_top     7     detailed place   n/a        n/a        n/a    105,850   n/a   n/a      top_pins.rst
 rxcm_top     8     detailed place   n/a        n/a        n/a    171,137   n/a   n/a      top_pins.rst
 rxcm_bank    9     global route     -71.8      -80,964    +9.5   n/a       n/a   50.5%    bank_route.rst
+rxcm_top     9     clock tree       -262.5     n/a        met    n/a       n/a   n/a      top_route.rst
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================

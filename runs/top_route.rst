@@ -149,3 +149,46 @@ bank chains each, so the longest chain is 7,725 flops.
 
 The global route of run 5 was stopped after 35 of its 50 rounds of
 rip-up, before it reported its overflow.
+
+=============================
+Top run 9: own clock structure
+=============================
+
+Run 9 built the top's clock with ``flow/scripts/cts_top.tcl`` on the
+placed database of run 5 and its partition views (placement-stage
+models, so every figure is an estimate), followed by the one-corner hold
+sessions. The structure, found by query, is a root beside the
+``core_clk`` port at the south end of the west channel, a
+one-dimensional H-tree up the west channel to the four bank clock pins
+with equal wire to each, a cell beside the ingress's clock pin, and
+H-trees along the west, south and east channels to taps that feed the
+channel flops in stretches of about 40 um. The tree builder fills in only
+below the taps and the gated clocks. A balance counts each partition pin
+at its arrival plus the insertion delay of its Liberty view (291.3 ps for
+the bank and 140.6 ps for the ingress at SS) and pads early branches with
+BUFx2 cells, in two passes around legalization. The figures against run
+5 are listed below.
+
+================================= ================== ===========================
+Figure (SS unless noted)          Run 5 (stock tree) Run 9
+================================= ================== ===========================
+Channel flops                     841 ps             485.7 to 508.5 ps, mean 501.1
+Bank registers (pin + model)      802 ps             494.3 ps, all four banks
+Ingress registers (pin + model)   n/a                507.6 ps
+Worst clock stage                 130 to 205 ps      about 41 ps
+Flop clock slew at TT             n/a                33.2 ps (limit 60)
+Clock cells                       169 delay buffers  551 (55 trunk, 148 delay)
+Hold repair at FF                 stopped (RSZ-0060) 1,095 scan cells, 1,537 buffers, closed
+================================= ================== ===========================
+
+At FF the channel flops run 15.7 ps ahead of the bank registers, because
+the top's delay cells shrink more there than the banks' own trees, and
+most hold buffers sit on the paths into the banks' ``cfg_`` and
+``profile_`` inputs. Setup at SS fails at 14 endpoints (worst -262.5 ps),
+none on the clock: the unbuffered scan chain ends (``scan_out[0..6]``,
+-37 to -262 ps; the functional constraint now times them over the whole
+period), a long wire into ``u_merge``'s scan input, ``u_fanout``'s pause
+registers behind a long wire from ``u_returns``, and the enable of
+``u_merge``'s output clock gate, whose 277 flops clock it about 155 ps
+early. Not checked: skew after global route, and the run on routed
+partition views.
