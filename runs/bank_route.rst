@@ -164,3 +164,10 @@ them, because neighbours in a chain, stitched by location before the
 tree, sit on different leaves. Restitching the chains by leaf
 after the tree, or a smaller margin on the scan links, are the next
 steps, with the bank's timing repair before routing.
+
+The congestion report of run 10's global route, summed over 40 x 16 um
+windows, puts 6,836 of the 15,927 overflows in the bank's south-west
+corner (x 0 to 40 um, y 0 to 32 um), west of the first memory, where the
+617 west-edge pins enter, and about 7,400 over x 80 to 160 um, mostly on
+nets of ``u_lists`` and ``payload_read_data``. The narrow limit port of
+R31 would take 257 of the west-edge pins away.
