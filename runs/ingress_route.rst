@@ -180,3 +180,36 @@ at most half as far. On the ingress it moved 2 sinks, and the flop above
 now hangs on a leaf 1.3 um away. With the clock wires buffered ahead of
 the balance, the sinks spread from 190.6 to 210.3 ps at SS after 20
 delay buffers, against 187.5 to 240.7 ps in run 11 (run 12).
+
+==================================
+Ingress run 12: signed off (base)
+==================================
+
+Run 12 repeated the ingress from the clock tree with far sinks moved to
+a nearer leaf and the clock wires buffered ahead of the balance. The FF
+pass of the ECO found 104 endpoints under the margin and rerouted 861
+nets without a DRT-1231 stop. ``signoff run --record`` gave SIGNOFF PASS
+with 27 checks passed, and its figures replaced run 8's in
+``runs/signoff.csv``. The main ones are listed below.
+
+=========================== ==========================
+Figure                      Value
+=========================== ==========================
+Setup slack, SS             +102.6 ps
+Hold slack, FF and SS       +9.8 ps and +26.4 ps (both modes)
+Clock latency, SS           169.4 ps
+Clock skew, port skew       25.8 ps, 14.4 ps
+Clock slew at TT            21.8 ps
+Static IR drop              5.2 mV (0.74%)
+Power                       46.4 mW (36.7 mW in the memories, estimated)
+Router and DRC violations   0 and 0
+Cells placed                14,855
+Wire length                 90,717 um
+Mutants, coverage           93.3%; lines 100%, branches 98.8%
+=========================== ==========================
+
+The project's own checks on run 12: the scan shift simulation passes on
+all four chains of 588 flops (``make check-scan-rxcm_ingress``),
+``scripts/check_chains.tcl`` passes, and utilization on the plan's
+definition is 50.3%. The ingress's ports change with R27 to R32, so this
+sign-off is of the present base RTL only.

@@ -47,11 +47,15 @@ rxcm_top     4     detailed place   n/a        n/a        n/a    195,731   n/a  
 rxcm_ingress 8     GDS              0 (+65.8)  0          +5.3   0         0     50.5%    ingress_route.rst
 rxcm_bank    7     clock tree       -110.2     -98,005    -53.7  n/a       n/a   50.0%    bank_route.rst
 rxcm_top     5     clock tree       -610.3     -390,592   -511.3 n/a       n/a   19.5%    top_route.rst
-rxcm_ingress 9     GDS              0 (+101.7) 0          -0.7   0         0     50.5%    ingress_route.rst
+rxcm_ingress 9     GDS              0 (+101.7) 0          -0.7   0         0     n/a      ingress_route.rst
 rxcm_bank    8     clock tree       -102.9     -109,232   n/a    n/a       n/a   50.5%    bank_route.rst
 rxcm_top     6     detailed place   n/a        n/a        n/a    166,575   n/a   n/a      top_pins.rst
 rxcm_top     7     detailed place   n/a        n/a        n/a    105,850   n/a   n/a      top_pins.rst
 rxcm_top     8     detailed place   n/a        n/a        n/a    171,137   n/a   n/a      top_pins.rst
 rxcm_bank    9     global route     -71.8      -80,964    +9.5   n/a       n/a   50.5%    bank_route.rst
 rxcm_top     9     clock tree       -262.5     n/a        met    n/a       n/a   n/a      top_route.rst
+rxcm_ingress 10    ECO              n/a        n/a        n/a    0         n/a   n/a      ingress_route.rst
+rxcm_ingress 11    GDS              0 (+103.3) 0          +6.1   0         0     50.3%    ingress_route.rst
+rxcm_bank    10    global route     -129.1     -109,694   +5.7   15,927    n/a   50.0%    bank_route.rst
+rxcm_ingress 12    sign-off PASS    0 (+102.6) 0          +9.8   0         0     50.3%    ingress_route.rst
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
