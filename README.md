@@ -18,22 +18,21 @@ trial on partition views written before the bank was routed: the ingress
 column on the west, the four bank stripes with the gaps between them, the
 top's cells in the west, east and south channels, and the M7 bands kept
 free for the chip in green. `runs/rxcm_ingress_routed.png` is the routed
-ingress.
+ingress of run 12.
 
 ## Status
 
-Nothing is signed off. The ingress has been taken to GDS and through
-`signoff run` again (ingress run 11, then run 12 with the clock fixes that
-run 11 called for; the records in `runs/ingress_route.rst`). The bank has
+The ingress is signed off on the base RTL: `signoff run` gave SIGNOFF
+PASS on ingress run 12 (flow and RTL of commit f253e5d), and the
+project's own checks that can run on one level pass on it. The bank has
 been taken through scan, its clock tree with a balance of the gated
 branches, hold repair a corner at a time and global route (bank run 10),
-where 15,927 overflows remain after 30 rounds with about 8,100 hold cells
-placed. Its detailed routing, ECO, GDS and `signoff run` have not been
-reached. The top has run only as trials on placement-stage views of the
-partitions: its own clock structure (top run 9) and three bank pin plans
-(top runs 6 to 8). It does not route, and the final revision (relaxed
-ordering and ID-based ordering in the bank's picker) has not been
-started.
+where 15,927 overflows remain after 30 rounds. Its detailed routing, ECO,
+GDS and `signoff run` have not been reached. The top has run only as
+trials on placement-stage views of the partitions: its own clock
+structure (top run 9) and three bank pin plans (top runs 6 to 8). It does
+not route, and the final revision (relaxed ordering and ID-based
+ordering in the bank's picker) has not been started.
 
 The RTL is not ready to freeze. The top's channels cannot carry the
 stream and the limits that every bank receives (design review R26). The
@@ -53,26 +52,26 @@ run and commit that gave it.
 | 256-byte posted writes | at most 9.0 cycles a TLP | 9.00 | bench, workload run, c6f70b9 |
 | Header-only TLPs | at most 1.0 cycle a TLP | 1.000 | bench, header_only run, c6f70b9 |
 | Header latency without contention | at most 20 cycles | 20 | bench, latency run, c6f70b9 |
-| Bench, twelve runs | all pass | 12 of 12 pass | `signoff run`, ingress run 8 |
+| Bench, twelve runs | all pass | 12 of 12 pass | `signoff run`, ingress run 12 |
 | Mutants, top level | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants`, 82ca196 |
 | Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, 82ca196 |
 | Mutants, bank | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `signoff run --only mutants`, 82ca196 |
 | Coverage, lines and branches | 90% | top 99.9% and 99.2%, bank 100% and 99.7%, ingress 100% and 98.8% | `signoff run --only coverage`, 82ca196 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS, ingress | 0 or better | +65.8 ps (routed, extracted) | ingress run 8, `signoff run` |
-| Hold at FF, ingress | 0 or better | +5.3 ps in both modes | ingress run 8, `signoff run` |
-| Clock skew and port skew, ingress | sign-off's limits | 27.1 ps, 17.8 ps at SS | ingress run 8, `signoff run` |
-| Setup at SS, bank | 0 or better | -110.2 ps after the clock tree | bank run 7 |
-| Partition utilization | 50% | bank 50.0%, ingress 50.5% | bank run 7, ingress run 8 |
+| Setup at SS, ingress | 0 or better | +102.6 ps (routed, extracted) | ingress run 12, `signoff run` |
+| Hold at FF, ingress | 0 or better | +9.8 ps in both modes | ingress run 12, `signoff run` |
+| Clock skew and port skew, ingress | sign-off's limits | 25.8 ps, 14.4 ps at SS | ingress run 12, `signoff run` |
+| Setup at SS, bank | 0 or better | -129.1 ps after the clock tree, before repair | bank run 10 |
+| Partition utilization | 50% | bank 50.0%, ingress 50.3% | bank run 10, ingress run 12 |
 | Die | 3:2 | 421.776 x 281.184 um | top run 4 |
 | Channels | at most 12 um | 11.09, 11.77 and 10.75 um | top run 4 |
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, no M7 wire of the top in them before routing | top run 5, `make targets-bands` |
 | SLVT share | at most 35% of cells | ingress 22.2% (routed); bank 11.9%, top 23.0% (placed) | `make targets-slvt` |
 | Cells | about 113,000 | 243,676 at synthesis (bank 55,527, ingress 11,200, top 10,368) | synthesis, 2d29c56 |
-| Static IR drop, ingress | 2% share | 0.76% (5.3 mV) | ingress run 8, `signoff run` |
-| Sign-off, ingress | SIGNOFF PASS | not signed off: 26 checks pass, gatesim fails (RTL assertions under random power-up, listed) | ingress run 8, `signoff run` |
-| Sign-off, bank and top | SIGNOFF PASS | not run: no routed database yet | |
-| Top routing | no overflow | 195,731 in a trial global route | top run 4 |
+| Static IR drop, ingress | 2% share | 0.74% (5.2 mV) | ingress run 12, `signoff run` |
+| Sign-off, ingress | SIGNOFF PASS | SIGNOFF PASS, 27 checks | ingress run 12, f253e5d, `signoff run --record` |
+| Sign-off, bank and top | SIGNOFF PASS | not run: no routed database yet | bank run 10 stopped after global route |
+| Bank routing | no overflow | 15,927 after 30 rounds of global route | bank run 10 |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
