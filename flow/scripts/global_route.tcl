@@ -67,8 +67,14 @@ check_antennas -report_file reports/global_route/antennas.rpt
 # Reports in functional mode
 # =====================================================================
 
+# After an incremental route that ends with overflow, the estimate from
+# global routes stops with EST-0005 (bank run 10), so such a level's
+# reports fall back to placement parasitics.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-estimate_parasitics -global_routing
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "global_route: $message, reports on placement parasitics"
+    estimate_parasitics -placement
+}
 set report_dir reports/global_route
 report_clock_skew > $report_dir/skew.rpt
 source $::env(PROJECT_ROOT)/flow/scripts/timing_reports.tcl
