@@ -171,3 +171,11 @@ corner (x 0 to 40 um, y 0 to 32 um), west of the first memory, where the
 617 west-edge pins enter, and about 7,400 over x 80 to 160 um, mostly on
 nets of ``u_lists`` and ``payload_read_data``. The narrow limit port of
 R31 would take 257 of the west-edge pins away.
+
+The stage then stopped at its reports with EST-0005: after the
+incremental route of the repaired netlist, which also ended with
+overflow, ``estimate_parasitics -global_routing`` found no routes, so
+``8_global_route.odb`` was not written and detailed routing did not
+start. The reports now fall back to placement parasitics in that case.
+Not reached in run 10: detailed routing, the ECO, GDS, ``signoff run``,
+the scan shift simulation and flat timing.

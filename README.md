@@ -27,8 +27,9 @@ PASS on ingress run 12 (flow and RTL of commit f253e5d), and the
 project's own checks that can run on one level pass on it. The bank has
 been taken through scan, its clock tree with a balance of the gated
 branches, hold repair a corner at a time and global route (bank run 10),
-where 15,927 overflows remain after 30 rounds. Its detailed routing, ECO,
-GDS and `signoff run` have not been reached. The top has run only as
+where 15,927 overflows remain after 30 rounds and the stage stopped at
+its reports (EST-0005, now handled). Its detailed routing, ECO, GDS and
+`signoff run` have not been reached. The top has run only as
 trials on placement-stage views of the partitions: its own clock
 structure (top run 9) and three bank pin plans (top runs 6 to 8). It does
 not route, and the final revision (relaxed ordering and ID-based
