@@ -175,7 +175,8 @@ SETUP_REPAIR_rxcm_top     = 1
 
 $(FLOW_BUILD)/%/7_cts_setup.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/7_cts_setup.key,$(FLOW_BUILD)/$*/6_detail_place.key \
-	  $(SCRIPTS)/$(CTS_SCRIPT_$*).tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS), \
+	  $(SCRIPTS)/$(CTS_SCRIPT_$*).tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/scan_restitch.tcl \
+	  $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS), \
 	  $(call stage,$(CTS_SCRIPT_$*),6_detail_place.odb,7_cts_setup.odb,$(ROUTE_ENV) CTS_SETUP_REPAIR=$(SETUP_REPAIR_$*)), \
 	  cts_setup_repair=$(SETUP_REPAIR_$*))
 

@@ -210,6 +210,7 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/scan_restitch.tcl
 read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -1,0 +1,201 @@
+# ---------------------------------------------------------------------
+# scan_restitch.tcl
+# Restitches a partition's scan chains leaf by leaf
+# ---------------------------------------------------------------------
+
+# Chains stitched by location before the tree link flops on different
+# clock leaves. After the bank's tree (run 10), 3,577 of its 6,871 links
+# between leaves missed hold at FF and none of the 3,121 links within a
+# leaf did. The chains are stitched again here with each leaf's flops
+# in one run, so that only the links between leaves need delay cells.
+
+set block [ord::get_db_block]
+
+# =====================================================================
+# Flops by clock leaf
+# =====================================================================
+
+set leaves [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL"} {
+        error "scan_restitch: [$inst getName] has no clock"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend leaves [$leaf getName] [list $inst $x $y]
+    incr flop_count
+}
+
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+    incr chain_count
+}
+if {$chain_count == 0 || $flop_count < $chain_count} {
+    error "scan_restitch: $chain_count chains for $flop_count flops"
+}
+
+# =====================================================================
+# Chain ends
+# =====================================================================
+
+# A chain starts on the net that reaches the first SI through the input
+# port's buffers, and ends on the pin that feeds the output port's
+# buffers, so that those buffers stay in use.
+proc buffer_load {net} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || [$net getBTerms] ne ""} {
+        return ""
+    }
+    set load [lindex $loads 0]
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] || ![string match BUF* [$master getName]] || ![$load isInputSignal]} {
+        return ""
+    }
+    return $load
+}
+
+proc buffer_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set master [[$term getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                return [[$term getInst] findITerm A]
+            }
+            return ""
+        }
+    }
+    return ""
+}
+
+set starts {}
+set ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$net eq "NULL"} {
+        error "scan_restitch: scan_in\[$chain\] is not connected"
+    }
+    set buffer [buffer_load $net]
+    while {$buffer ne ""} {
+        set net [[[$buffer getInst] findITerm Y] getNet]
+        set buffer [buffer_load $net]
+    }
+    lappend starts $net
+
+    set end [$block findBTerm "scan_out\[$chain\]"]
+    set net [$end getNet]
+    set buffer [buffer_driver $net]
+    while {$buffer ne ""} {
+        set end $buffer
+        set buffer [buffer_driver [$buffer getNet]]
+    }
+    lappend ends $end
+}
+
+# =====================================================================
+# Order
+# =====================================================================
+
+# Leaves are visited in strips of 20 um along the long side, up and
+# down the short side in turn. A leaf's flops follow in the direction of
+# travel.
+set core [$block getCoreArea]
+set long_is_x [expr {[$core dx] >= [$core dy]}]
+set along [expr {$long_is_x ? 1 : 2}]
+set across [expr {$long_is_x ? 2 : 1}]
+set strip [ord::microns_to_dbu 20]
+
+set groups {}
+dict for {leaf flops} $leaves {
+    set sum_along 0
+    set sum_across 0
+    foreach flop $flops {
+        incr sum_along [lindex $flop $along]
+        incr sum_across [lindex $flop $across]
+    }
+    set count [llength $flops]
+    lappend groups [list $leaf [expr {$sum_along / $count}] [expr {$sum_across / $count}]]
+}
+
+set strips [dict create]
+foreach group $groups {
+    dict lappend strips [expr {[lindex $group 1] / $strip}] $group
+}
+
+set ordered {}
+set upward 1
+foreach index [lsort -integer [dict keys $strips]] {
+    set members [lsort -integer -index 2 [dict get $strips $index]]
+    if {!$upward} {
+        set members [lreverse $members]
+    }
+    foreach group $members {
+        set flops [lsort -integer -index $across [dict get $leaves [lindex $group 0]]]
+        if {!$upward} {
+            set flops [lreverse $flops]
+        }
+        lappend ordered {*}$flops
+    }
+    set upward [expr {!$upward}]
+}
+
+# =====================================================================
+# Stitch
+# =====================================================================
+
+set per_chain [expr {int(ceil($flop_count / double($chain_count)))}]
+set report [open reports/scan_restitch.rpt w]
+puts $report [format "%-6s %8s %8s  %-40s %s" chain length leaves first last]
+set links_between 0
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set slice [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set previous [lindex $starts $chain]
+    set previous_leaf ""
+    set slice_leaves 0
+    foreach flop $slice {
+        set inst [lindex $flop 0]
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf ne $previous_leaf} {
+            incr slice_leaves
+            if {$previous_leaf ne ""} {
+                incr links_between
+            }
+        }
+        set previous_leaf $leaf
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set end [lindex $ends $chain]
+    $end disconnect
+    $end connect $previous
+
+    puts $report [format "%-6d %8d %8d  %-40s %s" $chain [llength $slice] $slice_leaves \
+        [[lindex $slice 0 0] getName] [[lindex $slice end 0] getName]]
+}
+close $report
+
+# Buffers that served only the old links are removed.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [$output getBTerms] ne "")} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+        set found 1
+    }
+}
+
+puts "scan_restitch: $removed unloaded buffers removed"
+puts "scan_restitch: $flop_count flops on [dict size $leaves] leaves in $chain_count chains,\
+      $links_between links between leaves"
