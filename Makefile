@@ -71,21 +71,34 @@ check-early-%:
 # CI
 # ---------------------------------------------------------------------
 
-# Cheapest first, so that a broken landing stops early: lock, design,
-# bench and coverage, the early checks of the two netlists, the bank's
-# placement with its checks, the target scripts' refusal of bad inputs,
-# and the mutants last. The mutants keep a folder of their own, since
-# every signoff run empties its folder first.
+# The three levels' function checks (lock, design, bench, coverage and
+# mutants) run side by side with the flow part: the early checks of the
+# netlists, the bank's placement with its checks, the target scripts'
+# refusal of bad inputs and the bank's early check. Each part has its own
+# output folder, since every signoff run empties its folder first. Run
+# one after another, they took about 54 minutes.
+CI_CORES ?= 4
+
 ci:
-	$(MAKE) check-function FUNCTION_CHECKS=lock,design,bench,coverage
+	$(MAKE) --no-print-directory -j 4 FLOW_CORES=$(CI_CORES) \
+	    $(addprefix ci-function-,$(LEVELS)) ci-flow
+
+ci-function-%:
+	mkdir -p $(BUILD)
+	signoff run signoff/$*.toml -j $(FLOW_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/$*.ci > $(BUILD)/ci-function-$*.log 2>&1 \
+	    || { tail -40 $(BUILD)/ci-function-$*.log; false; }
+	tail -5 $(BUILD)/ci-function-$*.log
+
+ci-flow:
 	$(MAKE) check-early-rxcm_ingress check-early-rxcm_top
 	$(MAKE) ci-place-bank
 	$(MAKE) ci-floorplan-fails
 	$(MAKE) ci-chains-fail
 	$(MAKE) targets-fail
 	$(MAKE) check-early-rxcm_bank
-	$(MAKE) check-function FUNCTION_CHECKS=mutants SIGNOFF_OUT=$(SIGNOFF_OUT)/mutants
 
+.PHONY: ci-flow
 # ---------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------

@@ -13,6 +13,7 @@
     "rtl/ing_credit.sv",
     "rtl/rxcm_ingress.sv",
     "rtl/bank_profiles.sv",
+    "rtl/bank_limits.sv",
     "rtl/bank_lists.sv",
     "rtl/bank_pick.sv",
     "rtl/bank_admit.sv",

@@ -6,6 +6,7 @@
     "rtl/rxcm_clock_gate.sv",
     "rtl/rxcm_sync.sv",
     "rtl/bank_profiles.sv",
+    "rtl/bank_limits.sv",
     "rtl/bank_lists.sv",
     "rtl/bank_pick.sv",
     "rtl/bank_admit.sv",

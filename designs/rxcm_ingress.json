@@ -30,6 +30,7 @@
     "top": "rxcm_tb",
     "files": [
       "rtl/bank_profiles.sv",
+      "rtl/bank_limits.sv",
       "rtl/bank_lists.sv",
       "rtl/bank_pick.sv",
       "rtl/bank_admit.sv",

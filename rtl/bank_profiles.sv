@@ -8,6 +8,7 @@ module bank_profiles
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        enable,
 
     input  logic        profile_change,
     input  logic [2:0]  profile_old,
@@ -85,9 +86,16 @@ module bank_profiles
     end
 
     // A profile change of the profile being multiplied restarts it, so the
-    // product always uses the count that min_sum holds.
-    assign start  = !busy && changed != '0;
-    assign abort  = busy && profile_change && (profile_old == target || profile_new == target);
+    // product always uses the count that min_sum holds. So does a new
+    // minimum for it, because the posted and non-posted bytes of a profile
+    // reach the copy in consecutive cycles, and min_sum must then be valid
+    // 16 cycles after the second.
+    //
+    // Nothing starts before the initialization pass ends. The limit copy
+    // has no reset and is whole by then, and every minimum is still zero.
+    assign start  = enable && !busy && changed != '0;
+    assign abort  = busy && ((profile_change && (profile_old == target || profile_new == target))
+                             || minimum[target] != target_minimum);
     assign finish = busy && step == 4'd10 && !profile_change && !shift_valid;
 
     always_ff @(posedge clk) begin

@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------
 // ing_stream.sv
-// Stream alignment, drop decisions and output register
+// Stream alignment, drop decisions and bank copies
 // ---------------------------------------------------------------------
 
 module ing_stream
@@ -8,6 +8,7 @@ module ing_stream
 (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     // checked beat
     input  logic         beat_valid,
@@ -29,15 +30,15 @@ module ing_stream
     input  logic [10:0]  lookup_func,
     input  logic         header_error,
 
-    // stream to the fan-out
-    output logic         tlp_valid,
-    output logic         tlp_sop,
-    output logic         tlp_eop,
-    output logic [255:0] tlp_data,
-    output logic [7:0]   tlp_dwen,
-    output logic [10:0]  tlp_func,
-    output logic [1:0]   tlp_class,
-    output logic         tlp_drop,
+    // stream copies, bank b in slice b
+    output logic [3:0]   bank_in_valid,
+    output logic [3:0]   bank_in_sop,
+    output logic [3:0]   bank_in_eop,
+    output logic [1023:0] bank_in_data,
+    output logic [31:0]  bank_in_dwen,
+    output logic [35:0]  bank_in_func,
+    output logic [7:0]   bank_in_class,
+    output logic [3:0]   bank_in_drop,
 
     // errors and credit of dropped TLPs
     output logic         error_ecrc,
@@ -168,30 +169,78 @@ module ing_stream
     end
 
     // -----------------------------------------------------------------
-    // Output register
+    // Bank copies
     // -----------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            tlp_valid <= 1'b0;
-            tlp_sop   <= 1'b0;
-            tlp_eop   <= 1'b0;
-            tlp_drop  <= 1'b0;
-            tlp_func  <= 11'd0;
-            tlp_class <= 2'd0;
-        end else begin
-            tlp_valid <= forward;
-            tlp_sop   <= decide.sop;
-            tlp_eop   <= decide.eop;
-            tlp_drop  <= drop_format || drop_ecrc;
-            tlp_func  <= func;
-            tlp_class <= decide.class_code;
-        end
-    end
+    logic drop;
 
-    always_ff @(posedge clk) begin
-        tlp_data <= decide.data;
-        tlp_dwen <= decide.dwen;
+    assign drop = drop_format || drop_ecrc;
+
+    for (genvar b = 0; b < 4; b++) begin : g_copy
+        logic         for_bank;
+        logic         load;
+        logic         copy_clk;
+        logic         valid;
+        logic         sop;
+        logic         eop;
+        logic         drop_copy;
+        logic [8:0]   func_copy;
+        logic [1:0]   class_copy;
+        logic [255:0] data;
+        logic [7:0]   dwen;
+
+        assign for_bank = (func[10:9] == 2'(b));
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                valid <= 1'b0;
+            end else begin
+                valid <= forward && for_bank;
+            end
+        end
+
+        // The bank samples its stream only while in_valid is high, so a
+        // copy loads only on beats of its own bank. The enable leaves out
+        // the forward decision to keep the tag table's hit compare off the
+        // gate, and the gate opens in reset for the fields that have one.
+        assign load = (decide_valid && for_bank) || !rst_n;
+
+        rxcm_clock_gate u_copy_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (copy_clk)
+        );
+
+        always_ff @(posedge copy_clk) begin
+            if (!rst_n) begin
+                sop        <= 1'b0;
+                eop        <= 1'b0;
+                drop_copy  <= 1'b0;
+                func_copy  <= 9'd0;
+                class_copy <= 2'd0;
+            end else begin
+                sop        <= decide.sop;
+                eop        <= decide.eop;
+                drop_copy  <= drop;
+                func_copy  <= func[8:0];
+                class_copy <= decide.class_code;
+            end
+        end
+
+        always_ff @(posedge copy_clk) begin
+            data <= decide.data;
+            dwen <= decide.dwen;
+        end
+
+        assign bank_in_valid[b]             = valid;
+        assign bank_in_sop[b]               = sop;
+        assign bank_in_eop[b]               = eop;
+        assign bank_in_drop[b]              = drop_copy;
+        assign bank_in_func[9 * b +: 9]     = func_copy;
+        assign bank_in_class[2 * b +: 2]    = class_copy;
+        assign bank_in_data[256 * b +: 256] = data;
+        assign bank_in_dwen[8 * b +: 8]     = dwen;
     end
 
     // -----------------------------------------------------------------
@@ -217,7 +266,7 @@ module ing_stream
             error_format     <= (format_count != 3'd0);
             error_ecrc       <= drop_ecrc;
             error_unexpected <= unexpected;
-            drop_valid       <= (drop_format || drop_ecrc) && decide.credit;
+            drop_valid       <= drop && decide.credit;
         end
     end
 

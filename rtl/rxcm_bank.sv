@@ -15,7 +15,7 @@ module rxcm_bank
     input  logic [3:0]   scan_in,
     output logic [3:0]   scan_out,
 
-    // TLP stream from the fan-out (west)
+    // TLP stream from the ingress (west)
     input  logic         in_valid,
     input  logic         in_sop,
     input  logic         in_eop,
@@ -37,13 +37,10 @@ module rxcm_bank
     output logic         cpl_free_valid,
     output logic [4:0]   cpl_free_rows,
 
-    // limits and profile selection (west)
-    input  logic [63:0]  cfg_min_posted,
-    input  logic [63:0]  cfg_min_nonposted,
-    input  logic [63:0]  cfg_ceiling_posted,
-    input  logic [63:0]  cfg_ceiling_nonposted,
-    input  logic [7:0]   cfg_pool_posted,
-    input  logic [7:0]   cfg_pool_nonposted,
+    // limit writes and profile selection (west)
+    input  logic         limit_valid,
+    input  logic [5:0]   limit_addr,
+    input  logic [7:0]   limit_data,
     input  logic         profile_valid,
     input  logic [8:0]   profile_func,
     input  logic [2:0]   profile_index,
@@ -113,13 +110,21 @@ module rxcm_bank
     logic [8:0]  profile_request_func;
     logic [2:0]  profile_request_index;
 
+    bank_limits u_limits (
+        .clk               (core_clk),
+        .scan_en           (scan_en),
+        .limit_valid       (limit_valid),
+        .limit_addr        (limit_addr),
+        .limit_data        (limit_data),
+        .min_posted        (min_posted),
+        .min_nonposted     (min_nonposted),
+        .ceiling_posted    (ceiling_posted),
+        .ceiling_nonposted (ceiling_nonposted),
+        .pool_posted       (pool_posted),
+        .pool_nonposted    (pool_nonposted)
+    );
+
     always_ff @(posedge core_clk) begin
-        min_posted            <= cfg_min_posted;
-        min_nonposted         <= cfg_min_nonposted;
-        ceiling_posted        <= cfg_ceiling_posted;
-        ceiling_nonposted     <= cfg_ceiling_nonposted;
-        pool_posted           <= cfg_pool_posted;
-        pool_nonposted        <= cfg_pool_nonposted;
         profile_request_func  <= profile_func;
         profile_request_index <= profile_index;
     end
@@ -465,6 +470,7 @@ module rxcm_bank
     bank_profiles u_profiles (
         .clk               (core_clk),
         .rst_n             (reset_n),
+        .enable            (init_done),
         .profile_change    (profile_change),
         .profile_old       (profile_old),
         .profile_new       (profile_new),

@@ -46,15 +46,15 @@ module rxcm_ingress
     output logic [9:0]   rsv_resp_tag,
     output logic         rsv_resp_granted,
 
-    // TLP stream to the fan-out (east)
-    output logic         tlp_valid,
-    output logic         tlp_sop,
-    output logic         tlp_eop,
-    output logic [255:0] tlp_data,
-    output logic [7:0]   tlp_dwen,
-    output logic [10:0]  tlp_func,
-    output logic [1:0]   tlp_class,
-    output logic         tlp_drop,
+    // TLP stream copies, bank b in slice b (east)
+    output logic [3:0]   bank_in_valid,
+    output logic [3:0]   bank_in_sop,
+    output logic [3:0]   bank_in_eop,
+    output logic [1023:0] bank_in_data,
+    output logic [31:0]  bank_in_dwen,
+    output logic [35:0]  bank_in_func,
+    output logic [7:0]   bank_in_class,
+    output logic [3:0]   bank_in_drop,
 
     // returns from the banks, bank b in bits of index b (east)
     input  logic [3:0]   bank_arrival_valid,
@@ -241,7 +241,7 @@ module rxcm_ingress
     );
 
     // -----------------------------------------------------------------
-    // Stream output
+    // Stream copies
     // -----------------------------------------------------------------
 
     logic       tlp_drop_valid;
@@ -251,6 +251,7 @@ module rxcm_ingress
     ing_stream u_stream (
         .clk              (core_clk),
         .rst_n            (reset_n),
+        .scan_en          (scan_en),
         .beat_valid       (beat_valid),
         .beat_sop         (beat_sop),
         .beat_eop         (beat_eop),
@@ -267,14 +268,14 @@ module rxcm_ingress
         .lookup_hit       (lookup_hit),
         .lookup_func      (lookup_func),
         .header_error     (header_error),
-        .tlp_valid        (tlp_valid),
-        .tlp_sop          (tlp_sop),
-        .tlp_eop          (tlp_eop),
-        .tlp_data         (tlp_data),
-        .tlp_dwen         (tlp_dwen),
-        .tlp_func         (tlp_func),
-        .tlp_class        (tlp_class),
-        .tlp_drop         (tlp_drop),
+        .bank_in_valid    (bank_in_valid),
+        .bank_in_sop      (bank_in_sop),
+        .bank_in_eop      (bank_in_eop),
+        .bank_in_data     (bank_in_data),
+        .bank_in_dwen     (bank_in_dwen),
+        .bank_in_func     (bank_in_func),
+        .bank_in_class    (bank_in_class),
+        .bank_in_drop     (bank_in_drop),
         .error_ecrc       (error_ecrc),
         .error_format     (error_format),
         .error_unexpected (error_unexpected),

@@ -99,25 +99,17 @@ module rxcm_top
     // Nets between the partitions
     // -----------------------------------------------------------------
 
-    // ingress stream
-    logic         tlp_valid;
-    logic         tlp_sop;
-    logic         tlp_eop;
-    logic [255:0] tlp_data;
-    logic [7:0]   tlp_dwen;
-    logic [10:0]  tlp_func;
-    logic [1:0]   tlp_class;
-    logic         tlp_drop;
+    // stream copies, bank b in slice b
+    logic [3:0]    bank_in_valid;
+    logic [3:0]    bank_in_sop;
+    logic [3:0]    bank_in_eop;
+    logic [1023:0] bank_in_data;
+    logic [31:0]   bank_in_dwen;
+    logic [35:0]   bank_in_func;
+    logic [7:0]    bank_in_class;
+    logic [3:0]    bank_in_drop;
 
-    // fan-out to the banks
-    logic [3:0]   in_valid;
-    logic         in_sop;
-    logic         in_eop;
-    logic [255:0] in_data;
-    logic [7:0]   in_dwen;
-    logic [8:0]   in_func;
-    logic [1:0]   in_class;
-    logic         in_drop;
+    // pause to the banks
     logic [3:0]   pause_valid;
     logic [8:0]   pause_func;
     logic [1:0]   pause_class;
@@ -154,12 +146,9 @@ module rxcm_top
     logic [3:0][8:0]   out_func;
 
     // configuration and status
-    logic [63:0]  cfg_min_posted;
-    logic [63:0]  cfg_min_nonposted;
-    logic [63:0]  cfg_ceiling_posted;
-    logic [63:0]  cfg_ceiling_nonposted;
-    logic [31:0]  cfg_pool_posted;
-    logic [31:0]  cfg_pool_nonposted;
+    logic [3:0]   limit_valid;
+    logic [5:0]   limit_addr;
+    logic [7:0]   limit_data;
     logic [3:0]   profile_valid;
     logic [8:0]   profile_func;
     logic [2:0]   profile_index;
@@ -217,14 +206,14 @@ module rxcm_top
         .rsv_resp_valid          (rsv_resp_valid),
         .rsv_resp_tag            (rsv_resp_tag),
         .rsv_resp_granted        (rsv_resp_granted),
-        .tlp_valid               (tlp_valid),
-        .tlp_sop                 (tlp_sop),
-        .tlp_eop                 (tlp_eop),
-        .tlp_data                (tlp_data),
-        .tlp_dwen                (tlp_dwen),
-        .tlp_func                (tlp_func),
-        .tlp_class               (tlp_class),
-        .tlp_drop                (tlp_drop),
+        .bank_in_valid           (bank_in_valid),
+        .bank_in_sop             (bank_in_sop),
+        .bank_in_eop             (bank_in_eop),
+        .bank_in_data            (bank_in_data),
+        .bank_in_dwen            (bank_in_dwen),
+        .bank_in_func            (bank_in_func),
+        .bank_in_class           (bank_in_class),
+        .bank_in_drop            (bank_in_drop),
         .bank_arrival_valid      (bank_arrival_valid),
         .bank_arrival_nonposted  (bank_arrival_nonposted),
         .bank_arrival_data       (bank_arrival_data),
@@ -255,22 +244,6 @@ module rxcm_top
     top_fanout u_fanout (
         .core_clk        (core_clk),
         .core_rst_n      (core_reset_n),
-        .tlp_valid       (tlp_valid),
-        .tlp_sop         (tlp_sop),
-        .tlp_eop         (tlp_eop),
-        .tlp_data        (tlp_data),
-        .tlp_dwen        (tlp_dwen),
-        .tlp_func        (tlp_func),
-        .tlp_class       (tlp_class),
-        .tlp_drop        (tlp_drop),
-        .in_valid        (in_valid),
-        .in_sop          (in_sop),
-        .in_eop          (in_eop),
-        .in_data         (in_data),
-        .in_dwen         (in_dwen),
-        .in_func         (in_func),
-        .in_class        (in_class),
-        .in_drop         (in_drop),
         .ready_copy      (ready_copy),
         .app_pause_valid (app_pause_valid),
         .app_pause_func  (app_pause_func),
@@ -318,14 +291,14 @@ module rxcm_top
         .test_mode             (test_mode),
         .scan_in               (4'b0000),
         .scan_out              (),
-        .in_valid              (in_valid[0]),
-        .in_sop                (in_sop),
-        .in_eop                (in_eop),
-        .in_data               (in_data),
-        .in_dwen               (in_dwen),
-        .in_func               (in_func),
-        .in_class              (in_class),
-        .in_drop               (in_drop),
+        .in_valid              (bank_in_valid[0]),
+        .in_sop                (bank_in_sop[0]),
+        .in_eop                (bank_in_eop[0]),
+        .in_data               (bank_in_data[255:0]),
+        .in_dwen               (bank_in_dwen[7:0]),
+        .in_func               (bank_in_func[8:0]),
+        .in_class              (bank_in_class[1:0]),
+        .in_drop               (bank_in_drop[0]),
         .arrival_valid         (arrival_valid[0]),
         .arrival_nonposted     (arrival_nonposted[0]),
         .arrival_data          (arrival_data[4:0]),
@@ -334,12 +307,9 @@ module rxcm_top
         .delivery_data         (delivery_data[4:0]),
         .cpl_free_valid        (cpl_free_valid[0]),
         .cpl_free_rows         (cpl_free_rows[4:0]),
-        .cfg_min_posted        (cfg_min_posted),
-        .cfg_min_nonposted     (cfg_min_nonposted),
-        .cfg_ceiling_posted    (cfg_ceiling_posted),
-        .cfg_ceiling_nonposted (cfg_ceiling_nonposted),
-        .cfg_pool_posted       (cfg_pool_posted[7:0]),
-        .cfg_pool_nonposted    (cfg_pool_nonposted[7:0]),
+        .limit_valid           (limit_valid[0]),
+        .limit_addr            (limit_addr),
+        .limit_data            (limit_data),
         .profile_valid         (profile_valid[0]),
         .profile_func          (profile_func),
         .profile_index         (profile_index),
@@ -367,14 +337,14 @@ module rxcm_top
         .test_mode             (test_mode),
         .scan_in               (4'b0000),
         .scan_out              (),
-        .in_valid              (in_valid[1]),
-        .in_sop                (in_sop),
-        .in_eop                (in_eop),
-        .in_data               (in_data),
-        .in_dwen               (in_dwen),
-        .in_func               (in_func),
-        .in_class              (in_class),
-        .in_drop               (in_drop),
+        .in_valid              (bank_in_valid[1]),
+        .in_sop                (bank_in_sop[1]),
+        .in_eop                (bank_in_eop[1]),
+        .in_data               (bank_in_data[511:256]),
+        .in_dwen               (bank_in_dwen[15:8]),
+        .in_func               (bank_in_func[17:9]),
+        .in_class              (bank_in_class[3:2]),
+        .in_drop               (bank_in_drop[1]),
         .arrival_valid         (arrival_valid[1]),
         .arrival_nonposted     (arrival_nonposted[1]),
         .arrival_data          (arrival_data[9:5]),
@@ -383,12 +353,9 @@ module rxcm_top
         .delivery_data         (delivery_data[9:5]),
         .cpl_free_valid        (cpl_free_valid[1]),
         .cpl_free_rows         (cpl_free_rows[9:5]),
-        .cfg_min_posted        (cfg_min_posted),
-        .cfg_min_nonposted     (cfg_min_nonposted),
-        .cfg_ceiling_posted    (cfg_ceiling_posted),
-        .cfg_ceiling_nonposted (cfg_ceiling_nonposted),
-        .cfg_pool_posted       (cfg_pool_posted[15:8]),
-        .cfg_pool_nonposted    (cfg_pool_nonposted[15:8]),
+        .limit_valid           (limit_valid[1]),
+        .limit_addr            (limit_addr),
+        .limit_data            (limit_data),
         .profile_valid         (profile_valid[1]),
         .profile_func          (profile_func),
         .profile_index         (profile_index),
@@ -416,14 +383,14 @@ module rxcm_top
         .test_mode             (test_mode),
         .scan_in               (4'b0000),
         .scan_out              (),
-        .in_valid              (in_valid[2]),
-        .in_sop                (in_sop),
-        .in_eop                (in_eop),
-        .in_data               (in_data),
-        .in_dwen               (in_dwen),
-        .in_func               (in_func),
-        .in_class              (in_class),
-        .in_drop               (in_drop),
+        .in_valid              (bank_in_valid[2]),
+        .in_sop                (bank_in_sop[2]),
+        .in_eop                (bank_in_eop[2]),
+        .in_data               (bank_in_data[767:512]),
+        .in_dwen               (bank_in_dwen[23:16]),
+        .in_func               (bank_in_func[26:18]),
+        .in_class              (bank_in_class[5:4]),
+        .in_drop               (bank_in_drop[2]),
         .arrival_valid         (arrival_valid[2]),
         .arrival_nonposted     (arrival_nonposted[2]),
         .arrival_data          (arrival_data[14:10]),
@@ -432,12 +399,9 @@ module rxcm_top
         .delivery_data         (delivery_data[14:10]),
         .cpl_free_valid        (cpl_free_valid[2]),
         .cpl_free_rows         (cpl_free_rows[14:10]),
-        .cfg_min_posted        (cfg_min_posted),
-        .cfg_min_nonposted     (cfg_min_nonposted),
-        .cfg_ceiling_posted    (cfg_ceiling_posted),
-        .cfg_ceiling_nonposted (cfg_ceiling_nonposted),
-        .cfg_pool_posted       (cfg_pool_posted[23:16]),
-        .cfg_pool_nonposted    (cfg_pool_nonposted[23:16]),
+        .limit_valid           (limit_valid[2]),
+        .limit_addr            (limit_addr),
+        .limit_data            (limit_data),
         .profile_valid         (profile_valid[2]),
         .profile_func          (profile_func),
         .profile_index         (profile_index),
@@ -465,14 +429,14 @@ module rxcm_top
         .test_mode             (test_mode),
         .scan_in               (4'b0000),
         .scan_out              (),
-        .in_valid              (in_valid[3]),
-        .in_sop                (in_sop),
-        .in_eop                (in_eop),
-        .in_data               (in_data),
-        .in_dwen               (in_dwen),
-        .in_func               (in_func),
-        .in_class              (in_class),
-        .in_drop               (in_drop),
+        .in_valid              (bank_in_valid[3]),
+        .in_sop                (bank_in_sop[3]),
+        .in_eop                (bank_in_eop[3]),
+        .in_data               (bank_in_data[1023:768]),
+        .in_dwen               (bank_in_dwen[31:24]),
+        .in_func               (bank_in_func[35:27]),
+        .in_class              (bank_in_class[7:6]),
+        .in_drop               (bank_in_drop[3]),
         .arrival_valid         (arrival_valid[3]),
         .arrival_nonposted     (arrival_nonposted[3]),
         .arrival_data          (arrival_data[19:15]),
@@ -481,12 +445,9 @@ module rxcm_top
         .delivery_data         (delivery_data[19:15]),
         .cpl_free_valid        (cpl_free_valid[3]),
         .cpl_free_rows         (cpl_free_rows[19:15]),
-        .cfg_min_posted        (cfg_min_posted),
-        .cfg_min_nonposted     (cfg_min_nonposted),
-        .cfg_ceiling_posted    (cfg_ceiling_posted),
-        .cfg_ceiling_nonposted (cfg_ceiling_nonposted),
-        .cfg_pool_posted       (cfg_pool_posted[31:24]),
-        .cfg_pool_nonposted    (cfg_pool_nonposted[31:24]),
+        .limit_valid           (limit_valid[3]),
+        .limit_addr            (limit_addr),
+        .limit_data            (limit_data),
         .profile_valid         (profile_valid[3]),
         .profile_func          (profile_func),
         .profile_index         (profile_index),
@@ -562,12 +523,9 @@ module rxcm_top
         .error_ecrc            (error_ecrc),
         .error_format          (error_format),
         .error_unexpected      (error_unexpected),
-        .cfg_min_posted        (cfg_min_posted),
-        .cfg_min_nonposted     (cfg_min_nonposted),
-        .cfg_ceiling_posted    (cfg_ceiling_posted),
-        .cfg_ceiling_nonposted (cfg_ceiling_nonposted),
-        .cfg_pool_posted       (cfg_pool_posted),
-        .cfg_pool_nonposted    (cfg_pool_nonposted),
+        .limit_valid           (limit_valid),
+        .limit_addr            (limit_addr),
+        .limit_data            (limit_data),
         .profile_valid         (profile_valid),
         .profile_func          (profile_func),
         .profile_index         (profile_index),

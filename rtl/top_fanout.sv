@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------
 // top_fanout.sv
-// Stream and pause fan-out to the four banks
+// Pause fan-out to the four banks
 // ---------------------------------------------------------------------
 
 module top_fanout
@@ -8,26 +8,6 @@ module top_fanout
 (
     input  logic         core_clk,
     input  logic         core_rst_n,
-
-    // stream from the ingress
-    input  logic         tlp_valid,
-    input  logic         tlp_sop,
-    input  logic         tlp_eop,
-    input  logic [255:0] tlp_data,
-    input  logic [7:0]   tlp_dwen,
-    input  logic [10:0]  tlp_func,
-    input  logic [1:0]   tlp_class,
-    input  logic         tlp_drop,
-
-    // stream to the banks
-    output logic [3:0]   in_valid,
-    output logic         in_sop,
-    output logic         in_eop,
-    output logic [255:0] in_data,
-    output logic [7:0]   in_dwen,
-    output logic [8:0]   in_func,
-    output logic [1:0]   in_class,
-    output logic         in_drop,
 
     // pause from the application port
     input  logic         ready_copy,
@@ -42,31 +22,6 @@ module top_fanout
     output logic [1:0]   pause_class,
     output logic         pause_set
 );
-
-    // -----------------------------------------------------------------
-    // Stream
-    // -----------------------------------------------------------------
-
-    always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            in_valid <= '0;
-        end else begin
-            for (int b = 0; b < 4; b++) begin
-                in_valid[b] <= tlp_valid && (tlp_func[10:9] == 2'(b));
-            end
-        end
-    end
-
-    // beat broadcast
-    always_ff @(posedge core_clk) begin
-        in_sop   <= tlp_sop;
-        in_eop   <= tlp_eop;
-        in_data  <= tlp_data;
-        in_dwen  <= tlp_dwen;
-        in_func  <= tlp_func[8:0];
-        in_class <= tlp_class;
-        in_drop  <= tlp_drop;
-    end
 
     // -----------------------------------------------------------------
     // Pause

@@ -34,13 +34,10 @@ module top_regs
     input  logic         error_format,
     input  logic         error_unexpected,
 
-    // limits and profile selection to the banks
-    output logic [63:0]  cfg_min_posted,
-    output logic [63:0]  cfg_min_nonposted,
-    output logic [63:0]  cfg_ceiling_posted,
-    output logic [63:0]  cfg_ceiling_nonposted,
-    output logic [31:0]  cfg_pool_posted,
-    output logic [31:0]  cfg_pool_nonposted,
+    // limit writes and profile selection to the banks
+    output logic [3:0]   limit_valid,
+    output logic [5:0]   limit_addr,
+    output logic [7:0]   limit_data,
     output logic [3:0]   profile_valid,
     output logic [8:0]   profile_func,
     output logic [2:0]   profile_index,
@@ -191,6 +188,7 @@ module top_regs
         STATE_EXECUTE,
         STATE_CHECK,
         STATE_PROFILE,
+        STATE_LIMIT,
         STATE_SETTLE,
         STATE_DONE
     } state_t;
@@ -242,6 +240,7 @@ module top_regs
     logic       read_only;
     logic       needs_quiet;
     logic       moves_capacity;
+    logic       writes_limit;
 
     always_comb begin
         word = command_addr;
@@ -294,6 +293,8 @@ module top_regs
         moves_capacity = hit_window_posted || hit_window_nonposted || (|hit_pool) || (|hit_cpl_space)
                          || (|hit_min);
 
+        writes_limit = (|hit_min) || (|hit_ceiling) || (|hit_pool);
+
         needs_quiet = hit_window_posted || hit_window_nonposted || (|hit_pool) || (|hit_cpl_space)
                       || (|hit_min) || hit_function_profile
                       || (hit_control && command_wdata[0] && !fc_enable);
@@ -316,6 +317,7 @@ module top_regs
     logic [31:0] read_data;
     logic        window_set;
     logic        capacity_restart;
+    logic        limit_flight;
 
     assign quiet      = !fc_enable && all_empty && idle;
     assign window_set = (window_ph != 8'd0) && (window_pd != 12'd0) && (window_nph != 8'd0)
@@ -352,6 +354,8 @@ module top_regs
                         state <= STATE_CHECK;
                     end else if (apply_now && hit_function_profile) begin
                         state <= STATE_PROFILE;
+                    end else if (apply_now && writes_limit) begin
+                        state <= STATE_LIMIT;
                     end else if (apply_now && moves_capacity) begin
                         state <= STATE_SETTLE;
                     end else begin
@@ -370,6 +374,18 @@ module top_regs
                 STATE_PROFILE: begin
                     if (profile_finished) begin
                         state <= STATE_SETTLE;
+                    end
+                end
+
+                // every bank holds the new bytes before the write is acknowledged
+                STATE_LIMIT: begin
+                    if (!limit_flight) begin
+                        if (moves_capacity) begin
+                            state <= STATE_SETTLE;
+                        end else begin
+                            state       <= STATE_DONE;
+                            acknowledge <= 1'b1;
+                        end
                     end
                 end
 
@@ -507,19 +523,138 @@ module top_regs
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            cfg_pool_posted[8*b +: 8]    = pool[b][7:0];
-            cfg_pool_nonposted[8*b +: 8] = pool[b][15:8];
-            cpl_space_headers[8*b +: 8]  = cpl_space[b][7:0];
-            cpl_space_rows[8*b +: 8]     = cpl_space[b][15:8];
-        end
-
-        for (int p = 0; p < 8; p++) begin
-            cfg_min_posted[8*p +: 8]        = profile_min[p][7:0];
-            cfg_min_nonposted[8*p +: 8]     = profile_min[p][15:8];
-            cfg_ceiling_posted[8*p +: 8]    = profile_ceiling[p][7:0];
-            cfg_ceiling_nonposted[8*p +: 8] = profile_ceiling[p][15:8];
+            cpl_space_headers[8*b +: 8] = cpl_space[b][7:0];
+            cpl_space_rows[8*b +: 8]    = cpl_space[b][15:8];
         end
     end
+
+    // -----------------------------------------------------------------
+    // Limit writes to the banks
+    // -----------------------------------------------------------------
+
+    // Every bank keeps its own copy of the limits, written a byte a cycle
+    // at these addresses: 0 to 7 minimum posted of profile 0 to 7, 8 to 15
+    // minimum non-posted, 16 to 23 ceiling posted, 24 to 31 ceiling
+    // non-posted, 32 pool posted and 33 pool non-posted of the bank.
+    localparam logic [5:0] FILL_LAST = 6'd39;
+
+    // After every core reset the 32 profile bytes go to all banks at once,
+    // then each bank's two pool bytes to that bank alone. The copies have
+    // no reset, so this fill must end before any bank's initialization
+    // pass does (128 cycles), and it takes 40.
+    logic       fill_active;
+    logic [5:0] fill_step;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            fill_active <= 1'b1;
+            fill_step   <= 6'd0;
+        end else if (fill_active) begin
+            fill_step <= fill_step + 6'd1;
+            if (fill_step == FILL_LAST) begin
+                fill_active <= 1'b0;
+            end
+        end
+    end
+
+    // A register write that changes a minimum, a ceiling or a pool sends
+    // its two bytes, posted first.
+    logic       update_start;
+    logic       update_active;
+    logic       update_second;
+    logic [5:0] update_addr;
+    logic [5:0] update_second_addr;
+    logic [1:0] update_bank;
+    logic       update_all;
+
+    assign update_start = apply_now && writes_limit;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            update_active <= 1'b0;
+            update_second <= 1'b0;
+        end else begin
+            // An update that meets the fill waits for it, since the fill
+            // may already have sent the old value of its bytes.
+            if (update_start) begin
+                update_active <= 1'b1;
+                update_second <= 1'b0;
+            end else if (update_active && !fill_active) begin
+                update_active <= !update_second;
+                update_second <= !update_second;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (update_start) begin
+            update_addr        <= (|hit_pool) ? 6'd32 : {1'b0, |hit_ceiling, 1'b0, command_addr[2:0]};
+            update_second_addr <= (|hit_pool) ? 6'd33 : {1'b0, |hit_ceiling, 1'b1, command_addr[2:0]};
+            update_bank        <= command_addr[1:0];
+            update_all         <= !(|hit_pool);
+        end
+    end
+
+    // byte of this cycle
+    logic       issue;
+    logic [5:0] issue_addr;
+    logic [1:0] issue_bank;
+    logic       issue_all;
+    logic [3:0] issue_banks;
+    logic [7:0] issue_data;
+
+    always_comb begin
+        issue = fill_active || update_active;
+
+        if (fill_active) begin
+            issue_addr = fill_step[5] ? {5'b10000, fill_step[0]} : fill_step;
+            issue_bank = fill_step[2:1];
+            issue_all  = !fill_step[5];
+        end else begin
+            issue_addr = update_second ? update_second_addr : update_addr;
+            issue_bank = update_bank;
+            issue_all  = update_all;
+        end
+
+        for (int b = 0; b < 4; b++) begin
+            issue_banks[b] = issue && (issue_all || (issue_bank == 2'(b)));
+        end
+
+        case (issue_addr[5:3])
+            3'b000:  issue_data = profile_min[issue_addr[2:0]][7:0];
+            3'b001:  issue_data = profile_min[issue_addr[2:0]][15:8];
+            3'b010:  issue_data = profile_ceiling[issue_addr[2:0]][7:0];
+            3'b011:  issue_data = profile_ceiling[issue_addr[2:0]][15:8];
+            default: issue_data = issue_addr[0] ? pool[issue_bank][15:8] : pool[issue_bank][7:0];
+        endcase
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            limit_valid <= '0;
+        end else begin
+            limit_valid <= issue_banks;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        limit_addr <= issue_addr;
+        limit_data <= issue_data;
+    end
+
+    // The bank registers the port once and writes its copy in the next
+    // cycle, so a byte is in every copy once the echo of its strobe ends.
+    logic limit_echo;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            limit_echo <= 1'b0;
+        end else begin
+            limit_echo <= |limit_valid;
+        end
+    end
+
+    assign limit_flight = fill_active || update_active || (|limit_valid) || limit_echo;
 
     // -----------------------------------------------------------------
     // Function profile
@@ -566,8 +701,10 @@ module top_regs
         end
     end
 
-    // any write that can move a bank's sums, and the whole profile change
-    assign capacity_restart = (apply_now && moves_capacity) || (state == STATE_PROFILE);
+    // any write that can move a bank's sums, the whole profile change and
+    // the limit bytes on their way to the banks
+    assign capacity_restart = (apply_now && moves_capacity) || (state == STATE_PROFILE)
+                              || (state == STATE_LIMIT);
 
     top_capacity u_capacity (
         .core_clk       (core_clk),
@@ -660,6 +797,41 @@ module top_regs
 
         if (hit_function_select) begin
             read_data[10:0] = function_select;
+        end
+    end
+
+    // -----------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------
+
+    // State is random until the first reset, so checks wait for it.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // no acknowledge while a limit byte is still on its way to a bank
+    always_ff @(posedge core_clk) begin
+        if (core_rst_n && reset_seen && acknowledge) begin
+            assert (!limit_flight);
+        end
+    end
+
+    // every bank's copy is whole when the banks first report ready
+    logic ready_before;
+
+    always_ff @(posedge core_clk) begin
+        ready_before <= ready;
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst_n && reset_seen && ready && !ready_before) begin
+            assert (!limit_flight);
         end
     end
 

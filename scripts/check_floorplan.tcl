@@ -17,8 +17,8 @@ set utilization_slack 0.02
 set final_utilization 0.55
 set minimum_halo      1.0
 set spec_edges {
-    rxcm_bank    {left {in_* arrival_* delivery_* cpl_free_* cfg_* profile_*} right {pause_* out_*}}
-    rxcm_ingress {left {ll_* cr_*} right {tlp_* bank_* window_* cpl_space_*} bottom {rsv_*}}
+    rxcm_bank    {left {in_* arrival_* delivery_* cpl_free_* limit_* profile_*} right {pause_* out_*}}
+    rxcm_ingress {left {ll_* cr_*} right {bank_* window_* cpl_space_*} bottom {rsv_*}}
     rxcm_top     {left {ll_* cr_*} right {app_*} bottom {rsv_* reg_*}}
 }
 set spec_top_layer    {rxcm_bank M6 rxcm_ingress M6 rxcm_top M7}

@@ -25,7 +25,7 @@ model            = ["tb/models/fakeregfile_128x64.sv"]
 
 # partition port budgets, derived in the floorplan and clocks chapter
 [[timing.port]]
-name             = ["in_*", "cfg_*", "profile_*", "pause_*", "out_*", "arrival_*",
+name             = ["in_*", "limit_*", "profile_*", "pause_*", "out_*", "arrival_*",
                     "delivery_*", "cpl_free_*", "init_done", "empty", "min_sum*", "core_rst_n"]
 modes            = ["func"]
 input_ns         = [0.0, 0.450]

@@ -37,11 +37,17 @@ input_ns         = [0.0, 0.420]
 output_ns        = [0.0, 0.420]
 
 [[timing.port]]
-name             = ["bank_*", "banks_ready", "fc_enable", "window_*", "cpl_space_*", "core_rst_n",
-                    "tlp_*", "init_done", "tags_idle", "error_*"]
+name             = ["bank_arrival_*", "bank_delivery_*", "bank_cpl_free_*", "banks_ready", "fc_enable",
+                    "window_*", "cpl_space_*", "core_rst_n", "init_done", "tags_idle", "error_*"]
 modes            = ["func"]
 input_ns         = [0.0, 0.450]
 output_ns        = [0.0, 0.450]
+
+# stream copies, straight into the banks' input registers
+[[timing.port]]
+name             = ["bank_in_*"]
+modes            = ["func"]
+output_ns        = [0.0, 0.600]
 
 [[timing.port]]
 name             = ["scan_in*", "scan_out*"]

@@ -36,14 +36,15 @@ set macro_halo          1.08
 # =====================================================================
 
 # Edge of each port group; the first match wins. The stream and the
-# limits stay on the west edge: with the limits on the north edge under
-# the top's free M7 columns (top run 7's plan), a trial global route of
-# the placed bank overflowed 17,492 times with 1,058 mm of wire, against
-# 1,307 times and 770 mm with every input on the west edge (bank run 6).
+# returns face the ingress on M4 rows (stream_pins.tcl), and the narrow
+# limit port, profile, status, clock, reset and scan take the rest of the
+# west edge.
+set stream_pin_side     left
+set stream_pin_offsets  {0.0}
+set stream_pin_prefix   ""
 set pin_edges {
     right {pause_* out_*}
-    left  {core_clk core_rst_n scan_* test_mode in_* arrival_* delivery_*
-           cpl_free_* cfg_* profile_* init_done empty min_sum*}
+    left  {core_clk core_rst_n scan_* test_mode limit_* profile_* init_done empty min_sum*}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5}

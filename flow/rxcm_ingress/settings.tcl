@@ -8,7 +8,8 @@
 # =====================================================================
 
 # Full height of the top's core: four bank stripes and the south channel.
-set core_width          19.44
+# The width holds the four stream copies at the target utilization.
+set core_width          22.302
 set core_height         267.84
 set core_margin         1.08
 set target_utilization  0.50
@@ -33,12 +34,19 @@ set macro_halo          1.08
 # Pins
 # =====================================================================
 
-# Edge of each port group; the first match wins.
+# Edge of each port group; the first match wins. Each bank's stream copy
+# and returns face that bank on M4 rows (stream_pins.tcl), at the bank
+# origins' offsets from the ingress origin in the top: the south channel
+# (10.752 um) plus whole bank pitches (64.80 + 2.208 um), bank 0 north.
+# Configuration, status, clock, reset and scan face the south channel.
+set stream_pin_side     right
+set stream_pin_offsets  {211.776 144.768 77.760 10.752}
+set stream_pin_prefix   bank_
 set pin_edges {
-    left   {ll_* cr_*}
-    bottom {rsv_*}
-    right  {tlp_* bank_* banks_ready fc_enable window_* cpl_space_* init_done tags_idle
-            error_* core_clk core_rst_n scan_* test_mode}
+    left       {ll_* cr_*}
+    bottom     {rsv_*}
+    right:0-14 {banks_ready fc_enable window_* cpl_space_* init_done tags_idle
+                error_* core_clk core_rst_n scan_* test_mode}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5}

@@ -11,6 +11,9 @@
 # gaps between banks, at 3:2. Margin, south channel and gap keep every
 # bank origin on a multiple of 0.192 um, the common pitch of M4 and M6.
 set south_channel       10.752
+# The east channel carries about 600 nets at its worst cut, so the
+# ingress grew into the west channel only.
+set east_channel        11.772
 set bank_gap            2.208
 set core_margin         2.304
 set channel_limit       12.0

@@ -18,8 +18,8 @@ proc size_of {name} {
 lassign [size_of rxcm_bank] bank_width bank_height
 lassign [size_of rxcm_ingress] ingress_width ingress_height
 
-# Heights fix the die, and the 3:2 aspect then gives the width, which
-# the west and east channels share.
+# Heights fix the die, and the 3:2 aspect then gives the width. The east
+# channel keeps its set width, and the west channel takes the rest.
 set core_height [expr {$south_channel + [llength $bank_stack] * $bank_height \
                        + ([llength $bank_stack] - 1) * $bank_gap}]
 if {$ingress_height > $core_height + 1e-3} {
@@ -29,9 +29,11 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width  [expr {1.5 * $die_height}]
 set core_width [expr {$die_width - 2 * $core_margin}]
 set channels   [expr {$core_width - $ingress_width - $bank_width}]
-set west_channel [expr {floor(($core_margin + $ingress_width + $channels / 2) / $x_grid) * $x_grid \
-                        - $core_margin - $ingress_width}]
-set east_channel [expr {$channels - $west_channel}]
+set west_channel [expr {$channels - $east_channel}]
+set bank_x [expr {$core_margin + $ingress_width + $west_channel}]
+if {abs($bank_x / $x_grid - round($bank_x / $x_grid)) > 1e-6} {
+    error "floorplan_top: bank origin x $bank_x is off the $x_grid um grid"
+}
 if {$west_channel > $channel_limit || $east_channel > $channel_limit || $west_channel < 0} {
     error [format "floorplan_top: channels of %.3f and %.3f um" $west_channel $east_channel]
 }
@@ -69,6 +71,40 @@ foreach name $bank_stack {
     }
     place_partition $name $x $y
     set y [expr {$y - $bank_height - $bank_gap}]
+}
+
+# Every stream and return bit must cross the west channel on one M4
+# track, so the ingress pin and the bank pin of a bit stand at one height.
+proc pin_center_y {inst port} {
+    set mterm [[$inst getMaster] findMTerm $port]
+    if {$mterm eq "NULL"} {
+        error "floorplan_top: [[$inst getMaster] getName] has no pin $port"
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set layer [[$box getTechLayer] getName]
+    lassign [$inst getLocation] x y
+    return [list $layer [expr {$y + ([$box yMin] + [$box yMax]) / 2}]]
+}
+source $::env(PROJECT_ROOT)/flow/scripts/stream_pins.tcl
+set ingress [$block findInst u_ingress]
+set misaligned 0
+set bank 0
+foreach name $bank_stack {
+    set inst [$block findInst $name]
+    foreach row [stream_rows] {
+        lassign $row port width bit
+        set bank_port [expr {$width == 1 ? $port : "$port\[$bit\]"}]
+        set ingress_port "bank_$port\[[expr {$bank * $width + $bit}]\]"
+        if {[pin_center_y $inst $bank_port] ne [pin_center_y $ingress $ingress_port]} {
+            puts "floorplan_top: $ingress_port [pin_center_y $ingress $ingress_port]\
+                  against $name/$bank_port [pin_center_y $inst $bank_port]"
+            incr misaligned
+        }
+    }
+    incr bank
+}
+if {$misaligned} {
+    error "floorplan_top: $misaligned stream and return pins off their bank's rows"
 }
 
 # =====================================================================

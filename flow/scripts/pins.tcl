@@ -11,6 +11,16 @@ foreach bterm [$block getBTerms] {
     }
 }
 set placed {}
+
+# Stream and return rows first, at fixed heights
+if {[info exists stream_pin_side]} {
+    source $::env(PROJECT_ROOT)/flow/scripts/stream_pins.tcl
+    foreach port [place_stream_rows $stream_pin_side $stream_pin_offsets $stream_pin_prefix] {
+        lappend placed $port
+        set edge_of($port) $stream_pin_side
+    }
+}
+
 foreach {edge patterns} $pin_edges {
     set names {}
     foreach port $signals {

@@ -59,7 +59,7 @@ set channel_input  450
 set channel_output 450
 
 # stream in, returns, configuration and status (west)
-set west_inputs [get_ports {in_* cfg_* profile_valid profile_func* profile_index* core_rst_n}]
+set west_inputs [get_ports {in_* limit_* profile_valid profile_func* profile_index* core_rst_n}]
 set west_outputs [get_ports {arrival_* delivery_* cpl_free_* profile_done init_done empty min_sum*}]
 set_input_delay  {*}$core -max $channel_input  $west_inputs
 set_input_delay  {*}$core -min 0               $west_inputs

@@ -54,7 +54,7 @@ if {![info exists ::env(RXCM_MODEL_VIEW)]} {
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-set shift_inputs [get_ports {in_* cfg_* profile_valid profile_func* profile_index* core_rst_n pause_* out_ready scan_in*}]
+set shift_inputs [get_ports {in_* limit_* profile_valid profile_func* profile_index* core_rst_n pause_* out_ready scan_in*}]
 set shift_outputs [all_outputs]
 set_input_delay  {*}$core -max 4000 $shift_inputs
 set_input_delay  {*}$core -min 0    $shift_inputs

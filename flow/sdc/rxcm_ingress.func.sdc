@@ -63,6 +63,11 @@ set reserve_budget  [expr {400 + $edge_wire}]
 set channel_input   450
 set channel_output  450
 
+# A stream copy feeds the bank's input register across the west channel,
+# with no register between. The bank keeps its 450 ps, and the copy leaves
+# 185 ps for the crossing and the skew between the two partitions.
+set stream_output   600
+
 # link layer in and credit return (west)
 set_input_delay  {*}$core -max $link_budget [get_ports ll_*]
 set_input_delay  {*}$core -min 0            [get_ports ll_*]
@@ -77,13 +82,18 @@ set_input_delay  {*}$core -min 0               $reserve_inputs
 set_output_delay {*}$core -max $reserve_budget $reserve_outputs
 set_output_delay {*}$core -min 0               $reserve_outputs
 
-# stream out, bank returns, configuration and status (east)
-set east_inputs [get_ports {bank_* banks_ready fc_enable window_* cpl_space_* core_rst_n}]
-set east_outputs [get_ports {tlp_* init_done tags_idle error_*}]
+# bank returns, configuration and status (east)
+set east_inputs [get_ports {bank_arrival_* bank_delivery_* bank_cpl_free_* banks_ready fc_enable
+                            window_* cpl_space_* core_rst_n}]
+set east_outputs [get_ports {init_done tags_idle error_*}]
 set_input_delay  {*}$core -max $channel_input  $east_inputs
 set_input_delay  {*}$core -min 0               $east_inputs
 set_output_delay {*}$core -max $channel_output $east_outputs
 set_output_delay {*}$core -min 0               $east_outputs
+
+# stream copies (east)
+set_output_delay {*}$core -max $stream_output [get_ports bank_in_*]
+set_output_delay {*}$core -min 0              [get_ports bank_in_*]
 
 # Scan ports carry no data in this mode. They are timed so that no
 # endpoint is left unconstrained, at a budget that also closes the path

@@ -54,7 +54,7 @@ if {![info exists ::env(RXCM_MODEL_VIEW)]} {
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-set shift_inputs [get_ports {ll_* rsv_valid rsv_release rsv_tag* rsv_func* rsv_len* bank_* banks_ready fc_enable window_* cpl_space_* core_rst_n scan_in*}]
+set shift_inputs [get_ports {ll_* rsv_valid rsv_release rsv_tag* rsv_func* rsv_len* bank_arrival_* bank_delivery_* bank_cpl_free_* banks_ready fc_enable window_* cpl_space_* core_rst_n scan_in*}]
 set shift_outputs [all_outputs]
 set_input_delay  {*}$core -max 4000 $shift_inputs
 set_input_delay  {*}$core -min 0    $shift_inputs
