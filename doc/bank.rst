@@ -33,6 +33,7 @@ Unit               Function
                    two-level round robin that ranks picks in flight last
 ``bank_deliver``   Dequeue word read-modify-write, head removal, descriptor
                    queue, header and payload readout, delivery returns
+``bank_limits``    The bank's copy of the limit profiles and its pools
 ``bank_profiles``  Functions per limit profile and ``min_sum``
 ================== ===========================================================
 
@@ -114,7 +115,8 @@ first register of each input is listed below.
 Port                              First register
 ================================= ============================================
 ``in_*``                          Input beat register of ``bank_admit``
-``cfg_*``, ``profile_*``          Input registers of ``rxcm_bank``
+``limit_*``                       Input register of ``bank_limits``
+``profile_*``                     Input registers of ``rxcm_bank``
 ``pause_*``                       Pause bits of ``bank_pick``, through the
                                   function decoder
 ``out_ready``                     ``out_valid``, the skid valid bit and the
@@ -570,10 +572,22 @@ writes one row of each of the eight function-state memories a cycle, rows
 0 to 127, with zeros. In the same cycles it clears the ready and pause bits
 of the four functions of that row. ``init_done`` rises after row 127, and
 ``in_``, ``pause_*`` and ``profile_valid`` are ignored until then. Entries
-and rows are all free after reset.
+and rows are all free after reset. The ``limit_`` port is not held off
+during the pass, because ``top_regs`` fills the limit copy in the first 40
+cycles after the reset (section 11).
 
-11. Profiles and min_sum
-========================
+11. Limits, profiles and min_sum
+================================
+
+``bank_limits`` holds the bank's copy of the limits, 34 bytes at the
+addresses given in *Partition interfaces*: the posted and non-posted
+minimum and ceiling of the eight profiles and the bank's two pools. The
+``limit_`` port is registered once, without reset, and in the next cycle
+the byte is written into the copy. Each byte loads through a clock gate
+of its own, opened by the strobe and its address, and has no reset, since
+``top_regs`` writes every byte after each core reset before the
+initialization pass ends. A byte on the port in cycle c is therefore used
+from cycle c + 2.
 
 A profile update is applied in the first cycle without a last beat, as a
 read-modify-write of the enqueue word through the same stages and
@@ -588,8 +602,13 @@ the cycle after, and adds it to ``min_sum`` in the third cycle. When a
 configured minimum differs from the one that ``min_sum`` holds for its
 profile, the counter is multiplied by the difference one bit a cycle over
 ten cycles and the product is added. A profile update of that profile in
-the meantime restarts the product. A change of the minimums on the pins is
-reflected in ``min_sum`` 14 cycles later. The largest value is 512 x 510 =
+the meantime restarts the product, and so does a new minimum for it,
+because a profile's posted and non-posted bytes reach the copy in
+consecutive cycles. When no other product is under way, a single
+minimum byte on the ``limit_`` port is reflected in ``min_sum`` 15 cycles
+later, and a pair of bytes at most 16 cycles after the second. No product
+starts before ``init_done``. The copy is whole by then, and every minimum
+that ``min_sum`` holds is still zero. The largest value is 512 x 510 =
 261,120, which fits 18 bits.
 
 12. Status
@@ -611,6 +630,7 @@ listed below.
 Registers                   Unit             Bits    Gate enable
 =========================== ================ ======= =========================
 Input beat                  ``bank_admit``   278     ``in_valid``
+Limit copy                  ``bank_limits``  8 x 34  Write of the byte
 Queue number and charge     ``bank_lists``   13 x 96 Append of the entry
 Link                        ``bank_lists``   7 x 96  Append behind the entry
 Barrier and completion bit  ``bank_pick``    8 x 96  Append of the entry
@@ -625,4 +645,5 @@ Output beat                 ``bank_deliver`` 275     Beat into the output
 
 Note that in a Verilator simulation a gated register samples its data
 after stimulus that an initial block changes at the clock edge. Inputs of
-the bank must therefore come from registers, as they do from the top.
+the bank must therefore come from registers, as they do from the ingress
+and the top.

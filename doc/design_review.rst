@@ -360,7 +360,9 @@ and the requirements. The interface carries each fix.
        proposed is for the ingress to drive one registered copy of the
        stream for each bank, level with it, so that no copy runs along
        the west channel. Its review (section 5.1, R27 to R32) found six
-       faults, each with a fix, and it is not made yet.
+       faults, each with a fix. The change and its fixes are now in the
+       RTL and the flow, and the runs that confirm them have not been
+       made.
      - top runs 4 and 6 to 8, ``signoff/pending`` (top_channel_routing)
 
 5. Open
@@ -369,12 +371,12 @@ and the requirements. The interface carries each fix.
 5.1 Stream copies for the banks
 -------------------------------
 
-R26 leaves the top unroutable. The change under review makes the ingress
-drive one registered copy of the stream for each bank from its east
-edge, level with that bank, and removes the stream from ``top_fanout``.
-Its faults are listed below. Each was worked from the routed ingress
-database, the bank's present pin plan with every input on the west edge,
-and the top outline of run 4.
+R26 leaves the top unroutable. The change makes the ingress drive one
+registered copy of the stream for each bank from its east edge, level
+with that bank, and removes the stream from ``top_fanout``. Its faults
+are listed below. Each was worked from the routed ingress database, the
+bank's pin plan of that time with every input on the west edge, and the
+top outline of run 4.
 
 .. list-table::
    :header-rows: 1
@@ -515,8 +517,13 @@ register their reset port once. The ingress's flops go from 2,352 to
 the routed ingress with its hold buffers and are estimates
 until the ingress is placed with the copies.
 
-None of R27 to R32 is applied yet. The change alters the ports of the
-ingress, the bank and the top, so it waits for its trial routes.
+R27 to R32 are applied in the RTL and the flow. The built limit fill
+takes 40 cycles rather than the 34 of R31, because each bank's pool bytes
+are sent to that bank alone after the profile bytes. None of the runs
+that confirm the fixes has been made yet: the ingress placement and trial
+global route against R27 and R28, the bank placement with the stream rows,
+and the top trial route. Each will be listed in the run records when it
+is made.
 
 5.2 Final revision
 ------------------

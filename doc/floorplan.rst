@@ -60,7 +60,8 @@ rxcm_ingress 4        one column on the west edge          1,342 um2
 
 The areas measured after global placement of the base RTL with
 ``HDR_ENTRIES`` = 96, the outlines drawn from them, and the area of their
-rows are listed below.
+rows are listed below. The ingress row predates the stream copies, and
+the ingress's present outline follows the table.
 
 ============ ====== ============ ============ ============= ================= =================
 Level        Cells  Synthesis    Placed       Rows          Core (w x h)      Die (w x h)
@@ -73,10 +74,18 @@ At these areas the bank is at 50.0% and the ingress at 50.4%. The bank is
 2.6 times the plan's 21,000 cells and the ingress 0.6 times its 18,000,
 so the outlines follow the measured figures, not the plan's.
 
+The four stream copies (*rxcm_ingress*, section 2.4) add 835 flops to
+the ingress, and the design review estimates its area after global
+placement with them at about 2,314 um2 (*bream-rxcm design review*,
+section 5.1, R27). The ingress is therefore redrawn 53 sites wider, to a
+core of 22.302 x 267.84 um and a die of 24.462 x 270.00 um, which the
+review puts at 49.96%. The ingress has not yet been placed in this
+outline, so that figure is an estimate.
+
 The bank's height is set by the 3:2 die, the channels and the gaps
 between banks (section 1.5). With the bank die 64.80 um high and drawn at
 50%, the die is 421.776 x 281.184 um and the west and east channels are
-11.09 and 11.77 um wide. The ingress is 270.00 um high, 6.58 um short of
+8.226 and 11.772 um wide. The ingress is 270.00 um high, 6.58 um short of
 the core, and the space above it is left to the top's cells.
 
 The final revision adds about 2,200 cells to each bank's picker. At the
@@ -101,21 +110,26 @@ The die is built from the partition abstracts as follows:
 The partitions block M1 to M6 over their whole area, and M7 runs
 vertically, so a top wire can run over a bank only north to south and
 must reach that M7 track on a horizontal layer from a channel. The gaps
-between banks give the fan-out and the merge such an entry at every bank
-boundary. They carry wires only and hold no rows, since the halo above
-and below a partition takes half a gap. With rows there, global placement
-drew 164 cells into the gaps in a first trial, and legalization failed on
-them.
+between banks give the top's wires, the merge's among them, such an
+entry at every bank boundary. They carry wires only and hold no rows,
+since the halo above and below a partition takes half a gap. With rows
+there, global placement drew 164 cells into the gaps in a first trial, and
+legalization failed on them.
 
-The height is fixed first, and the 3:2 aspect gives the width, which the
-west and east channels share. The bank origins are multiples of 0.192 um,
-the common pitch of M4 and M6, so that every bank pin stays on the top's
-tracks. The sizes are listed below.
+The height is fixed first, and the 3:2 aspect gives the width. The east
+channel keeps its set width of 11.772 um, because it already carries about
+600 nets at its worst cut, and the west channel takes the rest of the
+core width, 417.168 - 24.462 - 372.708 - 11.772 = 8.226 um. The bank
+origins are multiples of 0.192 um in y, the common pitch of M4 and M6, so
+that every bank pin stays on the top's tracks, and the bank origin x
+(2.304 + 24.462 + 8.226 = 34.992 um) is a multiple of 0.432 um, which the
+floorplan checks. The sizes are listed below.
 
 ============== ========== ====================================================
 Item           Size       Content
 ============== ========== ====================================================
-West channel   11.088 um  ``top_fanout`` and the returns to ``ing_credit``
+West channel   8.226 um   Stream copies crossing on M4, ``top_returns``,
+                          ``top_fanout``
 East channel   11.772 um  ``top_merge``, final merge at mid-height beside
                           ``app_``
 South channel  10.752 um  ``top_regs`` and its links to the ingress and banks
@@ -125,7 +139,8 @@ Die            421.776 x  Height 4 x 64.80 + 3 x 2.208 + 10.752 + 2 x 2.304,
                281.184 um width 1.5 times the height
 ============== ========== ====================================================
 
-The first placement of the top in this outline is top run 4.
+The top has not yet been placed in this outline. Top run 4 placed it
+with the narrower ingress of the table in section 1.4.
 
 2. Memories
 ===========
@@ -183,35 +198,82 @@ cells. The strip above the row, 27.9 um high, spans the whole bank.
 2.4 Ingress column
 ------------------
 
-The ingress core is 19.44 um wide, narrower than a pair (27.52 um), so
+The ingress core is 22.302 um wide, narrower than a pair (27.52 um), so
 its four tag memories stand in one column on the west edge of its south
 half, all in MY with their pins facing east. The strip east of the
-column, 10.0 um wide after the halo, is their pin gap. The stack starts
+column, 12.86 um wide after the halo, is their pin gap. The stack starts
 at the south edge next to ``rsv_`` and leaves 2.16 um between memories.
+The stream rows of banks 2 and 3 lie level with the column, so the copies
+for those banks and their wires share this strip with the memory pins.
 
 3. Pins
 =======
 
+3.1 Edges
+---------
+
 Pins are placed by interface edge. Partitions use M4 and M6 on the west
 and east edges and M5 on the south edge, with two tracks between pins.
-The edges of each level are listed below.
+The stream and return pins are the exception (section 3.2). The edges of
+each level are listed below.
 
 ============ ======== ======================================================
 Level        Edge     Ports
 ============ ======== ======================================================
-rxcm_bank    West     ``in_``, returns (``arrival_``, ``delivery_``,
-                      ``cpl_free_``), configuration and status, clock,
-                      reset and scan
+rxcm_bank    West     ``in_`` and returns (``arrival_``, ``delivery_``,
+                      ``cpl_free_``) on M4 rows, ``limit_``, ``profile_``,
+                      status, clock, reset and scan
 rxcm_bank    East     ``pause_``, ``out_``
+rxcm_bank    North    None
 rxcm_ingress West     ``ll_``, ``cr_``
 rxcm_ingress South    ``rsv_``
-rxcm_ingress East     ``tlp_``, bank returns, configuration and status,
-                      clock, reset and scan
+rxcm_ingress East     ``bank_in_`` and bank returns on M4 rows level with
+                      each bank; ``window_``, ``cpl_space_``, other
+                      configuration and status, clock, reset and scan in
+                      the lowest 14 um, beside the south channel
 rxcm_top     West     ``ll_``, ``cr_``
 rxcm_top     East     ``app_``
 rxcm_top     South    ``rsv_`` below the ingress; ``reg_``, clocks, resets
                       and scan below the south channel
 ============ ======== ======================================================
+
+3.2 Stream and return rows
+--------------------------
+
+Every stream and return bit crosses the west channel on one straight M4
+wire, so the ingress pin and the bank pin of a bit stand at one height.
+The rows are on M4 only, because M4 carries no power strap at any level,
+while the M6 straps would block some of them (*bream-rxcm design review*,
+section 5.1, R30). Each bit has its own row, and the 299 rows of a bank
+(279 stream and 20 return bits) are spread over bank y = 4 to 56 um on M4
+tracks, with three tracks (0.144 um) or more between rows. The window's top is set by bank 0,
+because the ingress ends 6.58 um below the core edge and keeps 2 um
+clear of its corner. The rows run south to north in the order listed
+below (``flow/scripts/stream_pins.tcl``), each port from bit 0 up.
+
+==================================================== ======= =============
+Ports                                                Bits    Kind
+==================================================== ======= =============
+``arrival_valid``, ``arrival_nonposted``,            7       Return
+``arrival_data``
+``delivery_valid``, ``delivery_nonposted``,          7       Return
+``delivery_data``
+``cpl_free_valid``, ``cpl_free_rows``                6       Return
+``in_valid``, ``in_sop``, ``in_eop``, ``in_drop``    4       Stream
+``in_class``, ``in_func``, ``in_dwen``               19      Stream
+``in_data``                                          256     Stream
+==================================================== ======= =============
+
+The bank places row i at its own y. The ingress places the same bit of
+bank b (``bank_`` port, slice b) at that y plus the offset of bank b's
+origin from the ingress origin in the top: the south channel
+(10.752 um) plus whole bank pitches of 64.80 + 2.208 = 67.008 um. The
+offsets are 211.776, 144.768, 77.760 and 10.752 um for banks 0 to 3.
+M4 tracks lie at 0.012 um plus multiples of 0.048 um at every level, and
+partition origins are multiples of 0.192 um, so a row on a bank track is
+on an ingress and a top track too. The top floorplan checks that every
+bit of every bank has the same layer and height on both pins and stops
+otherwise.
 
 4. Routing layers
 =================
@@ -375,6 +437,16 @@ partitions' ports on the chip edge get the chip's budget and a further
 20 ps for the top's wire from the die edge to the partition pin, which
 is under 5 um because the ingress abuts the west and south edges.
 
+The stream copies have no channel register. A copy runs from its register
+in the ingress straight to the bank's input register, so the one segment
+is shared by two partitions. With 450 ps on both sides each could use
+413.8 ps, which would leave 888.8 - 25 - 2 x 413.8 = 36.2 ps for the
+crossing and the skew between the two partitions' port registers. The
+bank keeps 450 ps on ``in_``, and the ingress's stream outputs get 600 ps,
+which leaves the ingress 263.8 ps for a copy register at its pin. The
+crossing and the skew then have 863.8 - 413.8 - 263.8 = 186.2 ps, of
+which the 8.2 um M4 wire across the west channel takes under 1 ps.
+
 7.3 Partition budgets
 ---------------------
 
@@ -385,13 +457,14 @@ registers. Minimum delays are 0, so every input keeps its hold check.
 ============ ============================================ ========= =========
 Level        Ports                                        Input     Output
 ============ ============================================ ========= =========
-rxcm_bank    ``in_``, ``cfg_``, ``profile_``, ``pause_``, 450 ps    450 ps
-             ``out_ready``, ``core_rst_n``; returns,
-             status, ``profile_done``, ``out_``
+rxcm_bank    ``in_``, ``limit_``, ``profile_``,           450 ps    450 ps
+             ``pause_``, ``out_ready``, ``core_rst_n``;
+             returns, status, ``profile_done``, ``out_``
 rxcm_ingress ``ll_`` / ``cr_``                            375 ps    375 ps
 rxcm_ingress ``rsv_``                                     420 ps    420 ps
-rxcm_ingress ``tlp_``, bank returns, configuration,       450 ps    450 ps
-             status, ``core_rst_n``
+rxcm_ingress Bank returns, configuration, status,         450 ps    450 ps
+             ``core_rst_n``
+rxcm_ingress ``bank_in_`` (stream copies)                           600 ps
 both         ``scan_in``, ``scan_out``                    300 ps    300 ps
 ============ ============================================ ========= =========
 

@@ -12,11 +12,12 @@ rxcm_ingress
 
 The ingress partition takes the 256-bit TLP stream from the link layer,
 checks its format and ECRC, maps each TLP to its function and passes it
-to the fan-out on the ``tlp_`` port. It keeps the 1,024-tag table behind
-the ``rsv_`` port and the completion space of the four banks, and it sums
-the link credit returned by the banks and by its own drops onto the
-``cr_`` port. TLPs are streamed beat by beat and never buffered whole.
-Every beat takes the same five cycles from ``ll_`` to ``tlp_``.
+to its bank on the ``bank_in_`` ports, which hold one registered copy of
+the stream for each bank. It keeps the 1,024-tag table behind the ``rsv_``
+port and the completion space of the four banks, and it sums the link
+credit returned by the banks and by its own drops onto the ``cr_``
+port. TLPs are streamed beat by beat and never buffered whole.
+Every beat takes the same five cycles from ``ll_`` to ``bank_in_``.
 
 The partition contains six units and four tag memories. The units are
 listed below.
@@ -28,7 +29,7 @@ ing_parse    Input register, header decode, format checks, beat count
 ing_ecrc     CRC-32 of each TLP in two stages, verdict per last beat
 ing_map      Function by address or target ID, tag of each completion
 ing_tag      Tag table, reservations, completion lookup, completion space
-ing_stream   Alignment stages, forward and drop decision, ``tlp_`` register
+ing_stream   Alignment stages, forward and drop decision, bank copies
 ing_credit   Credit sums, ``cr_ready``, ``cr_enable`` and the window
 ============ ==============================================================
 
@@ -41,9 +42,9 @@ once (section 9). Data path registers have no reset. The scan ports pass straigh
 2.1 Stages
 ----------
 
-A beat on ``ll_`` in cycle t appears on ``tlp_`` in cycle t + 5. The
-stages are listed below, with the cycle in which each register holds the
-beat.
+A beat on ``ll_`` in cycle t appears on its bank's copy of ``bank_in_`` in
+cycle t + 5. The stages are listed below, with the cycle in which each
+register holds the beat.
 
 ===== ================= ====================================================
 Cycle Register          Work done on the beat in that cycle
@@ -55,9 +56,9 @@ t + 1 Input             Header decode, format checks, beat count, ECRC data
 t + 2 Checked beat      ECRC remainder update, completion lookup issued to
                         the tag table, early end of a forwarded TLP
 t + 3 Alignment         ECRC compare, tag memory word selected
-t + 4 Decision          Tag table result, forward or discard, ``tlp_drop``,
-                        error pulses, drop credit
-t + 5 ``tlp_`` output   Beat on the port
+t + 4 Decision          Tag table result, forward or discard, drop bit,
+                        error pulses, drop credit, bank select
+t + 5 Bank copy         Beat on the ``bank_in_`` slice of its bank
 ===== ================= ====================================================
 
 The header latency of the ingress is therefore 5 cycles for a TLP whose
@@ -86,22 +87,43 @@ at 888.8 ps.
   66 ps) and the 8:1 word select, estimated at 70 ps, which gives about
   910 ps before any wire load.
 
-The ingress therefore keeps its 5 cycles. With them the block's header
-latency is 20 cycles, exactly the limit of the interface specification
-(bream-rxcm interface, section 6.3), so any added stage elsewhere on the
-path breaks it.
+The ingress therefore keeps its 5 cycles. With no channel register
+between the copies and the banks' input registers, the block's header
+latency is at most 19 cycles, one under the limit of the interface
+specification (bream-rxcm interface, section 6.3).
 
 2.3 Output
 ----------
 
-A forwarded TLP leaves with its beats in order on consecutive cycles. On
-the header beat ``tlp_data[255:128]`` is zero. ``tlp_func`` and
-``tlp_class`` are valid on every beat. ``tlp_drop`` is set only on a
-last beat, when the TLP fails its ECRC or ends early with a format error
-(section 3.2). A completion whose lookup fails is not forwarded at all.
-A TLP whose header beat arrives while ``cr_ready`` is low is discarded up
-to its ``ll_eop``, even when ``cr_ready`` rises before that beat, without
-credit or count.
+A forwarded TLP leaves with its beats in order on consecutive cycles, on
+the copy of the bank that function bits [10:9] select. On the header beat
+data bits [255:128] are zero. The function bits [8:0] and the class are
+valid on every beat. The drop bit is set only on a last beat, when the TLP
+fails its ECRC or ends early with a format error (section 3.2). A
+completion whose lookup fails is not forwarded at all. A TLP whose header
+beat arrives while ``cr_ready`` is low is discarded up to its ``ll_eop``,
+even when ``cr_ready`` rises before that beat, without credit or count.
+
+2.4 Bank copies
+---------------
+
+The output register is built four times, once for each bank. Each copy
+holds valid, ``sop``, ``eop``, drop, function [8:0], class, 256 data bits
+and 8 dword enables (279 flops) and drives its slice of the ``bank_in_``
+ports, bank b in slice b. Its valid is set for a forwarded beat of its
+bank. The other fields load through a clock gate of their own, enabled by
+``(decide_valid && for_bank) || !rst_n``, where ``for_bank`` compares
+function bits [10:9] with the bank number. The enable leaves out the
+forward decision to keep the tag table's hit compare off the gate. A copy
+therefore also loads the discarded beats of its bank, with its valid low.
+The gate is open during reset so that ``sop``, ``eop``, drop, function
+and class can be cleared. Data and dword enables have no reset.
+
+All four copies load from the decision stage in the same cycle, and a TLP
+goes to one bank only, so no order between banks changes. The copies'
+pins face their banks on M4 (*bream-rxcm floorplan and clocks*, section
+3), and their outputs have an external delay of 600 ps (same chapter,
+section 7.3).
 
 3. Format checks
 ================
@@ -134,13 +156,13 @@ multiple of 8.
 ---------------------------
 
 An error found after a header has been forwarded ends the forwarded TLP
-early. The beat that ends it is sent with ``tlp_eop`` and ``tlp_drop``
+early. The beat that ends it is sent with ``eop`` and drop
 set, so the bank discards the TLP as it does on an ECRC failure, and one
 format error is counted when that beat reaches the decision stage. The
 cases are listed below.
 
 ============================== ============================================
-Error                          Beat sent as the last, with ``tlp_drop``
+Error                          Beat sent as the last, with drop set
 ============================== ============================================
 ``ll_eop`` before the last     The beat with the early ``ll_eop``
 beat that Length gives
@@ -440,7 +462,7 @@ partition interface. Their use by the ingress is listed below.
 ========================= ==================================================
 Port                      Use
 ========================= ==================================================
-tlp_*                     Section 2.2
+bank_in_*                 Section 2.4, bank b in slice b
 bank_arrival_*,           Section 7.1, registered on entry
 bank_delivery_*
 bank_cpl_free_*           Section 6.6, registered on entry
@@ -489,7 +511,11 @@ not end it.
 ========
 
 The partition's own logic from a generic synthesis (Yosys ``synth``,
-memories as black boxes) is listed below.
+memories as black boxes) is listed below. The cells were counted before
+the bank copies replaced the single output register, and ``ing_stream``
+has not been synthesized again since. Its flops follow from the RTL: the
+281 flops of the old output register gave way to four copies of 279, so
+the unit gained 835.
 
 ============ ========== ========
 Unit         Cells      Flops
@@ -498,13 +524,13 @@ ing_parse    846        609
 ing_ecrc     2,946      133
 ing_map      54         30
 ing_tag      2,421      511
-ing_stream   937        882
+ing_stream   not run    1,717
 ing_credit   1,155      186
-Total        8,363      2,351
+Total        not run    3,186
 ============ ========== ========
 
-The stream registers (five stages of about 276 bits) and the ECRC data
-term (about 4,000 two-input XOR functions before sharing) make up most
-of the area. Mapped to the ASAP7 LVT cells at the slow corner the same
-netlist has about 8,600 cells and meets 888.8 ps after sizing, without
-wire load or placement.
+The stream registers (four stages of about 276 bits and the four copies)
+and the ECRC data term (about 4,000 two-input XOR functions before
+sharing) make up most of the area. Mapped to the ASAP7 LVT cells at the
+slow corner the netlist before the copies had about 8,600 cells and met
+888.8 ps after sizing, without wire load or placement.

@@ -8,8 +8,10 @@ Partition interfaces
 
 Every partition registers each of its ports on the inside, and the top
 registers each partition output once in its channel, so a path between
-partitions is register to register with one channel stage. The ready
-inputs of valid/ready ports are the exception: a bank's ``out_ready``, like
+partitions is register to register with one channel stage. The stream is
+the exception. Each copy runs from its register in the ingress straight
+to the bank's input register, with no channel stage. The ready inputs of
+valid/ready ports are the other exception: a bank's ``out_ready``, like
 ``app_ready`` at the top, reaches only its output valid, the skid buffer's
 valid and the output clock gate's enable, through one gate, because a
 registered ready would either repeat a beat or halve the rate. Widths and
@@ -19,21 +21,34 @@ All signals are synchronous to ``core_clk``.
 TLP stream
 ----------
 
-The stream from ``rxcm_ingress`` (``tlp_``) through ``top_fanout`` to each
-bank (``in_``) carries one beat a cycle and has no back-pressure.
+The ingress drives one registered copy of the stream for each bank on its
+``bank_in_`` ports, bank b in slice b, and each bank takes its copy on its
+``in_`` port. A copy carries one beat a cycle and has no back-pressure. The
+ports are listed below.
 
-============== ==============================================================
-Signal         Meaning
-============== ==============================================================
-valid          Beat valid. The fan-out raises a bank's ``in_valid`` only for
-               TLPs whose function bits [10:9] equal the bank's number.
-sop, eop       Header beat and last beat.
-data, dwen     Beat as received. On the header beat bits [255:128] are zero.
-func           Function on every beat of the TLP; the bank receives [8:0].
-class          0 posted, 1 non-posted, 2 completion, on every beat.
-drop           On the last beat only: 1 discards the TLP (ECRC failure, or
-               a format error found after the header was forwarded).
-============== ==============================================================
+============== ======= ============ =========================================
+Ingress port   Width   Bank port    Meaning
+============== ======= ============ =========================================
+bank_in_valid  4       in_valid     Beat valid. Raised only in the copy of
+                                    the bank that function bits [10:9]
+                                    select.
+bank_in_sop,   4 each  in_sop,      Header beat and last beat.
+bank_in_eop            in_eop
+bank_in_data   1,024   in_data      Beat as received, 256 bits a bank. On
+                                    the header beat bits [255:128] are zero.
+bank_in_dwen   32      in_dwen      Dword enables, 8 bits a bank.
+bank_in_func   36      in_func      Function bits [8:0] on every beat of the
+                                    TLP, 9 bits a bank.
+bank_in_class  8       in_class     0 posted, 1 non-posted, 2 completion, on
+                                    every beat, 2 bits a bank.
+bank_in_drop   4       in_drop      On the last beat only: 1 discards the
+                                    TLP (ECRC failure, or a format error
+                                    found after the header was forwarded).
+============== ======= ============ =========================================
+
+A copy loads only on beats decided for its own bank, and its fields are
+meaningful only while its valid is high. The bank samples them only
+then.
 
 TLPs with format errors found at the header, unexpected completions and
 beats received while ``cr_ready`` is low are never forwarded. A format error
@@ -69,22 +84,50 @@ cpl_free_valid     A completion was delivered or dropped; it returns one
 Configuration and status
 ------------------------
 
-``top_regs`` drives the limits to every bank and to the ingress. They
-change only while flow control is disabled, except the ceilings.
+``top_regs`` drives the configuration to the banks and to the ingress.
+The limits change only while flow control is disabled, except the
+ceilings. Each bank keeps its own copy of the limits, which ``top_regs``
+writes a byte a cycle through the narrow ``limit_`` port. The byte
+addresses are listed below.
+
+=========== ==========================================================
+Address     Byte
+=========== ==========================================================
+0 to 7      Minimum posted of profile 0 to 7, in TLPs
+8 to 15     Minimum non-posted of profile 0 to 7
+16 to 23    Ceiling posted of profile 0 to 7
+24 to 31    Ceiling non-posted of profile 0 to 7
+32          Posted pool of the bank
+33          Non-posted pool of the bank
+34 to 63    Not used
+=========== ==========================================================
+
+The copy has no reset. After every core reset ``top_regs`` writes the 32
+profile bytes to all banks at once and then the two pool bytes of each
+bank, 40 cycles in all, which end well inside the banks' initialization
+pass of 128 cycles. A register write of a minimum, a ceiling or a pool
+sends its two bytes, posted first, and is acknowledged only when both are
+in every copy they are sent to. A ceiling is one byte, so a bank never sees a ceiling
+half written while flow control is enabled.
+
+The signals are listed below.
 
 ===================== ========================================================
 Signal                Meaning
 ===================== ========================================================
-cfg_min_*             Minimum of profile p in bits [8p+7:8p], in TLPs.
-cfg_ceiling_*         Ceiling of profile p in bits [8p+7:8p], in TLPs.
-cfg_pool_*            The bank's pool, in TLPs.
+limit_valid           Write strobe, one for each bank (bank b in bit b of
+                      ``top_regs``). The bank's copy holds ``limit_data`` at
+                      byte ``limit_addr`` from the second cycle after it.
+limit_addr            Byte address, shared by the banks.
+limit_data            Byte value, shared by the banks.
 profile_valid         Pulse: set the profile of function ``profile_func`` to
                       ``profile_index``. ``profile_done`` pulses when the
                       enqueue word has been written. ``top_regs`` issues the
                       next only after ``profile_done``.
 min_sum               Sum over the bank's functions of the minimum posted
                       plus minimum non-posted of each one's profile, valid
-                      16 cycles after any change of its inputs.
+                      16 cycles after a profile change or the last limit
+                      byte that moves it.
 empty                 The bank holds no TLP, complete or partial.
 init_done             The bank's initialization pass has ended.
 fc_enable             Flow control enabled.

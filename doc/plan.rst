@@ -124,7 +124,9 @@ reset pipeline registers.
 The memories have no reset. After every core reset each bank writes every
 row of its eight function-state memories and the ingress every row of its
 four tag memories, all in parallel, and ``cr_ready`` rises from a register
-in the ingress once every partition has finished. A core reset alone loses
+in the ingress once every partition has finished. The banks' copies of the
+limits have no reset either, and ``top_regs`` writes them again in the
+first 40 cycles after the reset, well inside that pass. A core reset alone loses
 every stored TLP, reservation, pause and register value. A register reset
 alone aborts the handshake in flight and leaves the core running. The
 outcomes at the ports, and the first cycle after each reset, are given in
@@ -154,9 +156,11 @@ No chain ends on the first stage of a synchronizer.
 A TLP passes the units in the order of the tables below. Every partition
 registers each of its ports on the inside, and the top registers each
 partition output once in its channel, so every path between partitions is
-register to register with one channel stage. The signals between the
-partitions are given in *Partition interfaces*, and each level's chapter
-gives its units and pipeline in detail.
+register to register with one channel stage. The stream is the exception.
+The ingress drives a registered copy for each bank, which crosses the west
+channel to the bank's input register with no channel stage. The signals
+between the partitions are given in *Partition interfaces*, and each
+level's chapter gives its units and pipeline in detail.
 
 3.1 Ingress
 -----------
@@ -174,15 +178,15 @@ Unit           Function
 ``ing_tag``    1,024-tag table in four memories. Reservations, completion
                lookups and releases in one ordered read-modify-write
                pipeline. Completion space of each bank
-``ing_stream`` Alignment stages, forward or discard decision, ``tlp_``
-               output register
+``ing_stream`` Alignment stages, forward or discard decision, one output
+               register for each bank (``bank_in_``)
 ``ing_credit`` Sums the banks' arrival and delivery credit and the ingress's
                drop credit, and drives ``cr_``, ``cr_ready`` and
                ``cr_enable`` from the west edge
 ============== ===============================================================
 
-Every beat takes five cycles from ``ll_`` to ``tlp_``. The stream is held
-to the depth of the tag lookup, so that a completion leaves with its
+Every beat takes five cycles from ``ll_`` to ``bank_in_``. The stream is
+held to the depth of the tag lookup, so that a completion leaves with its
 function and verdict in order with the other TLPs. A format error found
 after a header has been forwarded ends the TLP early with ``drop`` set, and
 the bank discards it as it does on an ECRC failure.
@@ -196,9 +200,8 @@ partitions and are listed below.
 =================== ======= ==================================================
 Unit (instance)     Channel Function
 =================== ======= ==================================================
-``top_fanout``      West    Stream register, bank select from function bits
-(``u_fanout``)              [10:9], broadcast to the four banks, pause
-                            register
+``top_fanout``      West    Pause register, bank select from function bits
+(``u_fanout``)              [10:9]
 ``top_returns``     West    Register stage of the banks' credit and
 (``u_returns``)             completion-space returns, ``banks_ready``
 ``top_merge``       East    A registered 2:1 merge for each bank pair and a
@@ -206,17 +209,18 @@ Unit (instance)     Channel Function
                             switching only at TLP boundaries, with one skid
                             entry
 ``top_regs``        South   Register port crossing, configuration and profile
-(``u_regs``)                registers, capacity check, status
+(``u_regs``)                registers, limit writes to the banks' copies,
+                            capacity check, status
 ``top_reset_sync``  South   Reset release synchronizer of each domain
 (``u_core_reset``,
 ``u_reg_reset``)
 =================== ======= ==================================================
 
-A beat takes one cycle from ``tlp_`` to ``in_`` and two from a bank's
-``out_`` to ``app_``. STATUS.EMPTY is formed in the top from every bank's
-``empty``, the merge's occupancy and a quiet time of 32 cycles after any
-beat on ``ll_`` or bank return, which covers the ingress pipeline and the
-credit still on its way to ``cr_``.
+A beat crosses from ``bank_in_`` to a bank's ``in_`` within its cycle and
+takes two cycles from a bank's ``out_`` to ``app_``. STATUS.EMPTY is
+formed in the top from every bank's ``empty``, the merge's occupancy and a
+quiet time of 32 cycles after any beat on ``ll_`` or bank return, which
+covers the ingress pipeline and the credit still on its way to ``cr_``.
 
 3.3 Bank
 --------
@@ -241,6 +245,7 @@ Unit              Function
 ``bank_deliver``  Dequeue word read-modify-write with a bypass, head removal,
                   descriptor queue, header and payload readout, delivery
                   returns
+``bank_limits``   The bank's copy of the limit profiles and its pools
 ``bank_profiles`` Functions per limit profile and ``min_sum``
 ================= ============================================================
 
@@ -417,9 +422,10 @@ requester ID that the final revision needs.
 ------------------
 
 Minimums and ceilings are counted in TLPs per class (posted and non-posted)
-and come from eight limit profiles in ``top_regs``. Each function selects
-one by the 3-bit index in its enqueue word, and every function is in
-profile 0 after reset. Each bank has its own posted and non-posted pool,
+and come from eight limit profiles in ``top_regs``, of which every bank
+holds its own copy in ``bank_limits``. Each function selects one by the
+3-bit index in its enqueue word, and every function is in profile 0 after
+reset. Each bank has its own posted and non-posted pool,
 and the window and completion space are advertised for the whole link. The
 charging rule and the capacity rule are given in *bream-rxcm interface*,
 sections 4.2 and 4.3. Completions take no link credit. Their space is
@@ -495,26 +501,26 @@ cycles. The built column counts the registers of the level chapters.
 Step                                           Plan       Built
 ============================================== ========== ==========
 ``ll_`` input register and ECRC verdict        3          4
-Ingress output, fan-out register, bank input   2          3
+Ingress output copy and bank input             2          2
 Enqueue commit and non-empty bit               2          2
 Pick                                           2          2
 Dequeue word read and header read              4          4
 Bank output register                           1          1
 Merge stages and ``app_`` output register      3          2 to 4
-Total                                          17         18 to 20
+Total                                          17         17 to 19
 ============================================== ========== ==========
 
 The ingress takes one cycle more than planned, because it holds every beat
 to the depth of the tag lookup so that a completion leaves with its
-function in order with the other TLPs. The fan-out register in the west
-channel is the one channel stage of the stream. The merge takes two cycles
-when both of its 2:1 stages already point at the bank, because the final
-2:1 selects between the pair registers and feeds the ``app_`` output
-register directly. Each stage whose owner must first switch to the bank
-adds a cycle, so a TLP from a bank other than the last one served takes up
-to 20 cycles and meets the limit with no margin. The uncontended run of the
-testbench measures the largest latency as ``FIGURE
-header_latency_cycles``.
+function in order with the other TLPs. The stream has no channel stage,
+because each bank's copy runs from the ingress straight to the bank's input
+register. The merge takes two cycles when both of its 2:1 stages already
+point at the bank, because the final 2:1 selects between the pair
+registers and feeds the ``app_`` output register directly. Each stage
+whose owner must first switch to the bank adds a cycle, so a TLP from a
+bank other than the last one served takes up to 19 cycles, one under the
+limit. The uncontended run of the testbench measures the largest latency
+as ``FIGURE header_latency_cycles``.
 
 8. Sizing
 =========
@@ -552,9 +558,10 @@ The ingress is a full-height column on the west edge with its tag memories
 next to ``rsv_``. The four banks are horizontal stripes stacked north to
 south, each taking the stream on its west edge and delivering on its east
 edge. Their 15 memories stand in one row in data-flow order, in mirrored
-pairs whose pin sides face a shared gap (R11). The west channel carries
-``top_fanout`` and ``top_returns``, the east channel ``top_merge``, and the
-south channel ``top_regs``.
+pairs whose pin sides face a shared gap (R11). The stream copies cross
+the west channel on M4, each level with its bank. The west channel also
+carries ``top_fanout`` and ``top_returns``, the east channel
+``top_merge``, and the south channel ``top_regs``.
 
 Partition utilization is 50% on the base netlist, which sets every outline.
 The plan's first estimate, at 0.14 um2 a cell and the planned cell counts,

@@ -12,26 +12,29 @@ Top level
 
 ``rxcm_top`` holds the ingress partition, the four bank partitions and the
 logic that joins them. That logic sits in three channels. The west channel
-carries the fan-out of the TLP stream to the banks and the bank returns to
-the ingress. The east channel carries the merge of the four bank outputs
-onto the application port. The south channel carries the register port,
-the configuration registers and their links to the partitions. Every
-partition output is registered once in its channel, so every path between
-two partitions is register to register through one channel stage.
+carries the bank returns to the ingress and the pause register, and the
+ingress's four copies of the TLP stream cross it on M4, each straight to
+its bank. The east channel carries the merge of the four bank outputs onto
+the application port. The south channel carries the register port, the
+configuration registers and their links to the partitions. Every partition
+output is registered once in its channel, so every path between two
+partitions is register to register through one channel stage. The stream
+copies are the exception. Each runs from its register in the ingress to
+the bank's input register with no channel stage.
 
 The units of the top are listed below.
 
 ====================== ======= =================================================
 Unit                   Channel Function
 ====================== ======= =================================================
-``top_fanout``         West    Stream register, bank select, pause register
+``top_fanout``         West    Pause register and its bank select
 ``top_returns``        West    Bank credit and completion-space returns,
                                ``banks_ready``, the top's copy of
                                ``cr_ready``
 ``top_merge``          East    Pair merges, final merge with the ``app_``
                                output register and its skid entry
-``top_regs``           South   Register crossing, registers, capacity check,
-                               status
+``top_regs``           South   Register crossing, registers, limit writes to
+                               the banks, capacity check, status
 ``top_reset_sync``     South   Reset synchronizer of one domain
 ====================== ======= =================================================
 
@@ -50,7 +53,7 @@ which the partition drives its output.
 =========================== =============== ============ ====================
 Path                        Source cycle    Register     Destination cycle
 =========================== =============== ============ ====================
-``tlp_`` to ``in_``         n               fan-out      n + 1
+``bank_in_`` to ``in_``     n               none         n
 Bank returns to ingress     n               returns      n + 1
 ``init_done`` to            n               returns      n + 1
 ``banks_ready``
@@ -63,9 +66,11 @@ Bank ``out_`` to ``app_``   n (accepted)    pair, output n + 2
 Status to ``top_regs``      n               south        n + 1
 =========================== =============== ============ ====================
 
-The fan-out holds one copy of the beat, which is broadcast to the four
-banks. Only the bank of function bits [10:9] sees ``in_valid``, and it
-receives function bits [8:0] as ``in_func``. The pause path registers
+Each bank's ``in_`` port is wired to its slice of the ingress's
+``bank_in_`` ports (bank b in slice b). Only the copy of the bank of
+function bits [10:9] raises its valid, and it carries function bits [8:0].
+The floorplan places each bit of a copy level with the bank's pin, so the
+net crosses the west channel on one M4 track. The pause path registers
 ``app_pause_*`` once and raises ``pause_valid`` only at the bank of
 ``app_pause_func`` [10:9]. An update is dropped when ``cr_ready`` is low in
 its cycle.
@@ -107,8 +112,10 @@ Edge  Event                                                         Domain
 The smoke testbench measured ``reg_ack`` high at the fifth edge after
 ``reg_req`` was raised, which is edge 4 above. A write that changes a
 capacity input holds its acknowledge until the capacity check has run
-again (section 6), about 29 core cycles. A FUNCTION_PROFILE write also
-waits for the bank's ``profile_done``. An enable waits for the capacity
+again (section 6), about 29 core cycles. A minimum or pool write waits
+5 cycles more for its bytes to reach every bank's copy, and a ceiling
+write is held for those 5 cycles only. A FUNCTION_PROFILE write also waits
+for the bank's ``profile_done``. An enable waits for the capacity
 result. Each case stays well inside the 16 ``reg_clk`` cycles of the
 interface.
 
@@ -116,14 +123,12 @@ interface.
 ==========================
 
 Every channel register is a plain flop with its reset only on the
-valid, pulse and status bits. Data fields have no reset. The stages are
-listed below.
+valid, pulse and status bits. Data fields have no reset. The stream has no
+channel stage. The stages are listed below.
 
 ====================== ================================= ========= ===========
 Stage                  Signals                           Flops     Reset
 ====================== ================================= ========= ===========
-Fan-out stream         valid (4), sop, eop, data, dwen,  282       valid only
-                       func [8:0], class, drop
 Fan-out pause          valid (4), func [8:0], class, set 16        valid only
 Returns                arrival, delivery and cpl_free    82        pulses,
                        of four banks, ``banks_ready``,             ready
@@ -134,16 +139,16 @@ South status           ``ready_copy``, empty (4),        85        all but
                        (3)
 ====================== ================================= ========= ===========
 
-The configuration outputs of ``top_regs`` are the registers themselves and
-need no further stage. The ingress output ``init_done`` is registered only
-into ``ready_copy``.
+The configuration outputs of ``top_regs``, the limit port included, are
+the registers themselves and need no further stage. The ingress output
+``init_done`` is registered only into ``ready_copy``.
 
 Two signals that cross the die are driven straight from a flop, so that
 the wire has the whole cycle. The merge's ``busy`` is a flop loaded with
 the next state of the pair, output and skid valid bits, so it equals their
 OR in every cycle without its gate or the skid select fan-out ahead of the
 wire to ``top_regs``. The capacity check registers every bank's
-``min_sum`` a second time beside its bank select (section 6.4).
+``min_sum`` a second time beside its bank select (section 6.5).
 
 4. Merge
 ========
@@ -296,6 +301,8 @@ EXECUTE     Read, or write with the refusal checks of section 6.2
 CHECK       Enable write: wait for the capacity result, then enable or refuse
 PROFILE     FUNCTION_PROFILE write: pulse ``profile_valid`` to the function's
             bank, wait for its ``profile_done``
+LIMIT       PROFILE_MIN_p, PROFILE_CEILING_p or POOL_b write: wait until its
+            two bytes are in every bank's copy (section 6.4)
 SETTLE      After a write that moves a capacity input, wait for a new capacity
             result so that STATUS.CAPACITY is current at ``reg_ack``
 DONE        Acknowledge high until ``request`` is seen low
@@ -331,17 +338,16 @@ error in the same cycle is kept, so the counter then reads 1.
 The configuration registers are loaded rarely. Each one
 (``top_config_register``) has its own clock gate, opened by its write
 strobe and during reset, so its flops need no enable multiplexer. Every
-register resets to zero with the core reset. Their outputs drive the banks
-and the ingress as listed below.
+register resets to zero with the core reset. Their outputs and the limit
+writer of section 6.4 drive the banks and the ingress as listed below.
 
 ===================== ================= =========================================
 Output                To                Source
 ===================== ================= =========================================
-cfg_min_posted,       every bank        PROFILE_MIN_p [7:0] and [15:8] in bits
-cfg_min_nonposted                       [8p+7:8p]
-cfg_ceiling_*         every bank        PROFILE_CEILING_p, as above
-cfg_pool_posted,      bank b            POOL_b [7:0] and [15:8]
-cfg_pool_nonposted
+limit_valid           bank b in bit b   Byte strobe of the limit writer
+                                        (section 6.4)
+limit_addr,           every bank        Byte address and value of the limit
+limit_data                              writer
 profile_valid         bank of           Pulse of one cycle
                       FUNCTION_SELECT
                       [10:9]
@@ -353,7 +359,40 @@ cpl_space_headers,    ingress           CPL_SPACE_b [7:0] and [15:8] in bits
 cpl_space_rows                          [8b+7:8b]
 ===================== ================= =========================================
 
-6.4 Capacity check
+6.4 Limit writes
+----------------
+
+Every bank keeps its own copy of PROFILE_MIN_p, PROFILE_CEILING_p and its
+POOL_b, which ``top_regs`` writes a byte a cycle on ``limit_valid``,
+``limit_addr`` and ``limit_data``. The byte addresses are given in
+*Partition interfaces*. Two sources send bytes, listed below in order of
+priority.
+
+=========== ================================================================
+Source      Bytes
+=========== ================================================================
+Fill        After every core reset: addresses 0 to 31 to all banks at once,
+            then addresses 32 and 33 to each bank in turn, 40 cycles from
+            the release
+Update      A write of PROFILE_MIN_p, PROFILE_CEILING_p or POOL_b: its
+            posted byte, then its non-posted byte, to all banks for a
+            profile and to bank b for a pool
+=========== ================================================================
+
+The copies have no reset, so the fill must end before any bank's
+initialization pass does. It takes 40 of the pass's 128 cycles. An update
+that meets the fill waits for it, because the fill may already have sent
+the old value of its bytes. Two assertions in ``top_regs`` check that no
+byte is in flight when its copy of ``cr_ready`` first rises and that no
+write is acknowledged while a byte is in flight.
+
+The register write stays in the LIMIT state while a byte is in flight
+(``limit_flight``), that is until the bank has registered the last strobe
+and written the byte into its copy. It then goes on to SETTLE for a
+minimum or a pool and is acknowledged at once for a ceiling. The three
+port signals are registers, and only ``limit_valid`` has a reset.
+
+6.5 Capacity check
 ------------------
 
 ``top_capacity`` checks the capacity rule of the interface chapter,
@@ -367,10 +406,12 @@ cycle, so all four banks are checked every four cycles. The window's rows,
 min(PD, ceil((PD + PH) / 2)) + NPD, are formed in two registered steps.
 
 A bank's ``min_sum`` is valid 16 cycles after its inputs change. Every
-write that moves a capacity input and the whole of a profile change restart
-a settle counter of 21 cycles: 16 for the bank, one each for the
-configuration register feeding the bank, the south channel register and
-the local register, and two cycles of margin. While the counter runs,
+write that moves a capacity input, the whole of a profile change and the
+whole LIMIT state restart a settle counter of 21 cycles: 16 for the bank,
+one each for the configuration register feeding the bank, the south
+channel register and the local register, and two cycles of margin. The
+LIMIT state ends only after the last byte has reached the bank's pins, so
+the same count covers a limit write. While the counter runs,
 every bank's result is cleared. A bank's result is set again only by a
 check that started after the counter ended. STATUS.CAPACITY is set when
 all four results are present and hold. The longest wait after a change is
@@ -431,7 +472,8 @@ pin to be held for 4 cycles.
 -----------------------
 
 A core reset alone clears the stream, the merge and every register and
-leaves the register domain waiting, as section 5.2 describes. A register
+leaves the register domain waiting, as section 5.2 describes. The fill of
+section 6.4 then writes the reset limits into every bank's copy. A register
 reset alone leaves the core, its registers and traffic untouched.
 
 9. Scan
@@ -450,24 +492,28 @@ synchronizer must not end a chain.
 The top's own logic was synthesized with the partitions as black boxes
 (Yosys ``synth``, ``dfflibmap`` and ``abc`` on the LVT SS libraries). The
 result is listed below. It is an estimate before the flow's own synthesis,
-scan insertion and buffering.
+scan insertion and buffering. It was made before the stream copies, and
+two units have changed since. ``top_fanout`` lost its 282 stream flops and
+keeps the 16 of the pause register, and ``top_regs`` gained the limit
+writer of section 6.4. Their figures that cannot be read from the RTL are
+marked as not run.
 
 =============================== ======== ======== ============
 Unit                            Cells    Flops    Clock gates
 =============================== ======== ======== ============
-``top_fanout``                  313      298      0
+``top_fanout``                  not run  16       0
 ``top_returns``                 94       81       0
 ``top_merge``                   4,485    1,116    4
-``top_regs`` (own logic)        1,942    354      0
+``top_regs`` (own logic)        not run  not run  0
 Configuration registers         951      435      27
 ``top_capacity``                945      186      0
 ``top_reg_port``                313      80       0
 Synchronizers                   18       6        0
 OR of the returns               4        0        0
-Total                           9,065    2,556    31
+Total                           not run  not run  31
 =============================== ======== ======== ============
 
-The plan estimated 11,000 cells. OpenROAD repair of the same netlist with
-ideal clocks and no wire parasitics closed every ``core_clk`` path at
-888.8 ps. The worst core path is in the register execution (91 ps slack
-before placement).
+The plan estimated 11,000 cells, and the netlist before the change had
+9,065. OpenROAD repair of that netlist with ideal clocks and no wire
+parasitics closed every ``core_clk`` path at 888.8 ps. The worst core path
+is in the register execution (91 ps slack before placement).

@@ -181,12 +181,18 @@ $(FLOW_BUILD)/%/7_cts_setup.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 	  cts_setup_repair=$(SETUP_REPAIR_$*))
 
 # Hold is repaired after the tree in a session for each corner, FF
-# first (hold.tcl).
+# first (hold.tcl). A level without setup repair in the tree session has
+# it in the SS session here.
+hold_setup_repair_rxcm_bank    = 1
+hold_setup_repair_rxcm_ingress = 0
+hold_setup_repair_rxcm_top     = 0
+
 $(FLOW_BUILD)/%/7_cts.odb: $(FLOW_BUILD)/%/7_cts_setup.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/7_cts.key,$(FLOW_BUILD)/$*/7_cts_setup.key \
 	  $(SCRIPTS)/hold.tcl $(TIMED_INPUTS), \
 	  $(call stage,hold,7_cts_setup.odb,7_cts_fast.odb,CORNERS=fast,_fast) && \
-	  $(call stage,hold,7_cts_fast.odb,7_cts.odb,CORNERS=slow,_slow))
+	  $(call stage,hold,7_cts_fast.odb,7_cts.odb,CORNERS=slow HOLD_SETUP_REPAIR=$(hold_setup_repair_$*),_slow), \
+	  $(if $(filter 1,$(hold_setup_repair_$*)),hold_setup_repair=1))
 
 $(FLOW_BUILD)/%/8_global_route.odb: $(FLOW_BUILD)/%/7_cts.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/8_global_route.key,$(FLOW_BUILD)/$*/7_cts.key \

@@ -179,3 +179,36 @@ overflow, ``estimate_parasitics -global_routing`` found no routes, so
 start. The reports now fall back to placement parasitics in that case.
 Not reached in run 10: detailed routing, the ECO, GDS, ``signoff run``,
 the scan shift simulation and flat timing.
+
+=========================================
+Bank run 11: scan chains restitched by leaf
+=========================================
+
+Run 11 took run 10's placement (commit 7f706db flow, RTL of 25dd7d7)
+through a new clock tree with the scan chains restitched leaf by leaf
+after it (``scan_restitch.tcl``). The restitch joined the 1,469 leaves
+with 1,467 links and removed 934 scan buffers left without a load. The
+link lengths fell as below.
+
+============ ========= =========
+Link length  Run 10    Run 11
+============ ========= =========
+median       3.6 um    3.4 um
+90th pct.    16.9 um   12.0 um
+99th pct.    44.7 um   36.6 um
+longest      100 um    82.6 um
+============ ========= =========
+
+Hold repair at FF then took 828 HB cells on 612 scan links and 2,595
+buffers on the other endpoints, against 4,913 HB cells and 3,199 buffers
+in run 10. FF hold ended at +6.07 ps and SS hold at +11.38 ps. Setup
+after the tree read -161.2 ps (TNS -222,025 ps, -229,890 ps after the
+hold cells), worst at ``u_pick/stage_fresh[62]`` from a ``ready`` flop
+whose output drives a load 100 um away, then the enable of
+``u_lists/g_entry[46].u_link_gate`` (-159.1 ps), ``u_deliver``
+(-112.8 ps) and ``u_store`` (-63.4 ps).
+
+The machine was shut down during run 11's global route, and its
+databases were lost with the build folder, so its overflow is not known.
+The bank's ports changed with R27 to R32 before it could be repeated, so
+run 12 starts again from synthesis.

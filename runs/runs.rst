@@ -58,4 +58,5 @@ rxcm_ingress 10    ECO              n/a        n/a        n/a    0         n/a  
 rxcm_ingress 11    GDS              0 (+103.3) 0          +6.1   0         0     50.3%    ingress_route.rst
 rxcm_bank    10    global route     -129.1     -109,694   +5.7   15,927    n/a   50.0%    bank_route.rst
 rxcm_ingress 12    sign-off PASS    0 (+102.6) 0          +9.8   0         0     50.3%    ingress_route.rst
+rxcm_bank    11    clock tree       -161.2     -229,890   +6.1   n/a       n/a   n/a      bank_route.rst
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================

@@ -49,6 +49,17 @@ set_dont_use [get_lib_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASA
 puts "hold: $link_buffers delay cells on $link_pins scan links at $corner"
 estimate_parasitics -placement
 
+# A level that leaves setup to later stages (cts.tcl) repairs it here at
+# SS alone, ahead of the SS hold repair. With both corners loaded the
+# bank's setup repair did not end. The FF hold that this may break is
+# repaired again on the routed database.
+if {$corner eq "slow" && [info exists ::env(HOLD_SETUP_REPAIR)] && $::env(HOLD_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+        -max_utilization $max_utilization -max_passes 50 -verbose
+    report_worst_slack -max > reports/hold_setup_repair.rpt
+    report_tns >> reports/hold_setup_repair.rpt
+}
+
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
 detailed_placement
 optimize_mirroring

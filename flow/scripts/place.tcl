@@ -13,6 +13,23 @@ set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layer
 # left free, so that repair buffers the scan enable and sees shift paths.
 # The sign-off modes hold them by case analysis.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Clock gates stand a gate and a leaf buffer above the flops that they
+# clock, so after the tree their enables are captured about 80 ps before
+# the flops that launch them. With ideal clocks that is invisible, and in
+# bank run 11 the link gates' enables went from met at placement to
+# -159 ps after the tree. Their clock pins are moved early by as much
+# here, so that repair works on those paths before the tree.
+set gate_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_clock_pins [$inst getName]/CLK
+    }
+}
+if {[llength $gate_clock_pins] > 0} {
+    set_clock_latency -0.080 [get_pins $gate_clock_pins]
+}
+puts "place: [llength $gate_clock_pins] clock gate pins taken 80 ps early"
 estimate_parasitics -placement
 
 # =====================================================================
