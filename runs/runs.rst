@@ -59,4 +59,7 @@ rxcm_ingress 11    GDS              0 (+103.3) 0          +6.1   0         0    
 rxcm_bank    10    global route     -129.1     -109,694   +5.7   15,927    n/a   50.0%    bank_route.rst
 rxcm_ingress 12    sign-off PASS    0 (+102.6) 0          +9.8   0         0     50.3%    ingress_route.rst
 rxcm_bank    11    clock tree       -161.2     -229,890   +6.1   n/a       n/a   n/a      bank_route.rst
+rxcm_ingress 13    clock tree       0          0          +9.3   n/a       n/a   53.7%    stream_copies.rst
+rxcm_ingress 14    global route     +4.4       0          +9.6   5,292     n/a   49.4%    stream_copies.rst
+rxcm_top     10    detailed place   0 (+42.1)  0          n/a    45        n/a   21.1%    stream_copies.rst
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================

@@ -9,7 +9,7 @@
 
 # Full height of the top's core: four bank stripes and the south channel.
 # The width holds the four stream copies at the target utilization.
-set core_width          22.302
+set core_width          23.598
 set core_height         267.84
 set core_margin         1.08
 set target_utilization  0.50
@@ -76,3 +76,10 @@ set partition_models    {}
 # alone, so the block keeps 10 ps.
 set hold_margin         10
 set route_adjustment    0.25
+
+# With the four stream copies, global route left 5,292 overflows after
+# 50 rounds (ingress run 14), all vertical, one to three a tile, in the
+# strip beside the memories and under bank 0's copy. The horizontal
+# layers stood at 11 to 47%, so the detailed router is left to clear them.
+set route_allow_congestion  1
+set route_congestion_rounds 30
