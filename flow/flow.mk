@@ -248,14 +248,20 @@ $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb $$(GDS_BLOCKS_$$*) FORCE
 # =====================================================================
 
 # One session a corner: with two loaded, the fast model would take the
-# slow clock-to-output. The views come from the routed block, or, with
-# VIEW_SOURCE=place, from its placement for an early start of the top.
+# slow clock-to-output. The views come from the routed block, or, for an
+# early start of the top, from its clock tree (VIEW_SOURCE=cts) or its
+# placement (VIEW_SOURCE=place). The top's own tree needs a partition
+# tree behind the clock pin, so a top built on placement views is judged
+# up to its placement only.
 VIEW_SOURCE        ?= final
 view_db_final       = final.odb
+view_db_cts         = 7_cts.odb
 view_db_place       = 6_detail_place.odb
 view_script_final   = views_final
+view_script_cts     = views_cts
 view_script_place   = views
 view_key_final      = final.key
+view_key_cts        = 7_cts.key
 view_key_place      = 6_detail_place.key
 view_stage = $(call stage,$(view_script_$(VIEW_SOURCE)),$(view_db_$(VIEW_SOURCE)),views,CORNER=$(1),_$(1))
 
