@@ -207,6 +207,18 @@ package rxcm_tb_bench_pkg;
             return serial;
         endfunction
 
+        // header beat alone, with ll_eop
+        function tlp header_beat_only(logic [127:0] header);
+            tlp item;
+            item = new();
+            item.header = header;
+            item.beat_data.push_back({128'h0, header});
+            item.beat_dwen.push_back(four_dword(header) ? 8'h0F : 8'h07);
+            item.beat_sop.push_back(1);
+            item.beat_eop.push_back(1);
+            return item;
+        endfunction
+
         // sent without link credit
         function tlp unpaid(tlp item);
             item.ignore_credit = 1;
@@ -349,6 +361,7 @@ package rxcm_tb_bench_pkg;
         // ---------------------------------------------------------------------
 
         bit reg_busy;
+        int reg_edges;
 
         task reg_access(bit write, logic [11:0] address, logic [31:0] data,
                         output logic [31:0] rdata, output bit error);
@@ -365,6 +378,7 @@ package rxcm_tb_bench_pkg;
                 waited++;
                 if (waited > 400) fatal($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
             end while (!bus.reg_ack);
+            reg_edges = waited;
             rdata = bus.reg_rdata;
             error = bus.reg_error;
             bus.reg_req <= 0;
@@ -587,7 +601,10 @@ package rxcm_tb_bench_pkg;
             real single;
             real rotation;
             real group;
+            real mixed;
             int func;
+            int newcomer;
+            int waited;
 
             // Header windows split the entries evenly, so that credit does not
             // limit the rotation, which is half reads.
@@ -625,6 +642,48 @@ package rxcm_tb_bench_pkg;
             $display("FIGURE hdr_cycles_per_tlp %0.3f", single > rotation ? single : rotation);
             if (single > 1.0) fail($sformatf("one function's header-only TLPs leave every %0.3f cycles", single));
             if (rotation > 1.0) fail($sformatf("header-only TLPs in rotation leave every %0.3f cycles", rotation));
+
+            // Functions 0 to 11 hold three messages each behind back-pressure
+            // when function 21 of their group gets one. Round robin serves it
+            // within one rotation, after at most 10 picks already made.
+            ready_percent = 0;
+            for (int i = 0; i < 3; i++) begin
+                for (int k = 0; k < 12; k++) send(message(k));
+            end
+            link_idle();
+            cycles(20);
+            send(message(21));
+            link_idle();
+            cycles(20);
+            start = model.delivered_count;
+            ready_percent = 100;
+            waited = 0;
+            while (model.queued(21, CLASS_POSTED) != 0) begin
+                @(posedge bus.core_clk);
+                waited++;
+                if (waited > 2000) fatal("function 21 never delivered beside a busy group");
+            end
+            newcomer = model.delivered_count - start;
+            $display("header_only: function 21 delivered as header beat %0d of its bank", newcomer);
+            if (newcomer > 12 + 10) fail($sformatf("function 21 waited for %0d header beats beside 12 busy functions", newcomer));
+            drain("newcomer to a busy group");
+
+            // One function alternating reads and completions without data
+            disable_flow();
+            cycles(60);
+            set_windows(8, 2, 40, 1);
+            set_completion_space(0, 40, 40);
+            enable_flow();
+            for (int t = 0; t < 40; t++) reserve(600 + t, 5, 1, 1);
+            start = model.delivered_count;
+            for (int t = 0; t < 40; t++) begin
+                send(memory_read(5));
+                send(completion(600 + t, 0));
+            end
+            drain("reads and completions of one function");
+            mixed = rate(start + 10, 60);
+            $display("header_only: reads and completions of one function %0.3f cycles per TLP", mixed);
+            if (mixed > 1.0) fail($sformatf("one function's reads and completions leave every %0.3f cycles", mixed));
         endtask
 
         // ---------------------------------------------------------------------
@@ -1259,6 +1318,14 @@ package rxcm_tb_bench_pkg;
             reg_read(ADDR_PROFILE, data);
         endtask
 
+        // Only a write that moves a capacity input waits for the capacity
+        // check. A ceiling write waits for its two bytes, a few core cycles.
+        task expect_quick(string what, int limit);
+            if (reg_edges > limit) begin
+                fail($sformatf("%s acknowledged at reg_clk edge %0d, limit %0d", what, reg_edges, limit));
+            end
+        endtask
+
         task test_registers();
             logic [11:0] masked [] = '{ADDR_WINDOW_P, ADDR_WINDOW_NP, ADDR_POOL, ADDR_POOL + 12'd12,
                                        ADDR_CPL_SPACE, ADDR_CPL_SPACE + 12'd12, ADDR_MIN, ADDR_MIN + 12'd28,
@@ -1266,14 +1333,26 @@ package rxcm_tb_bench_pkg;
             logic [31:0] data;
             bit error;
             int f;
+            int read_edges;
 
             // reset values
             reg_check(ADDR_ID, 32'h5258434D);
+            read_edges = reg_edges;
             reg_check(ADDR_STATUS, 32'h1D);
             read_all_registers();
             read_counter(ADDR_ECRC, 0);
             read_counter(ADDR_FORMAT, 0);
             read_counter(ADDR_UNEXPECTED, 0);
+
+            // writes that move no capacity input
+            reg_set(ADDR_SELECT, 32'h5);
+            expect_quick("FUNCTION_SELECT write", read_edges);
+            reg_set(ADDR_CONTROL, 0);
+            expect_quick("CONTROL write of 0", read_edges);
+            reg_set(ADDR_REFUSED, 0);
+            expect_quick("REFUSED_WRITES clear", read_edges);
+            reg_set(ADDR_CEILING + 12'd8, 0);
+            expect_quick("PROFILE_CEILING write", read_edges + 1);
 
             // unmapped addresses
             reg_access(0, 12'h00C, 0, data, error);
@@ -1705,6 +1784,16 @@ package rxcm_tb_bench_pkg;
             $display("reg_reset: write of %h to %h aborted after %0d edges, reads %h", data, address, edges, value);
         endtask
 
+        // The release passes a two-edge synchronizer and the port then waits
+        // 3 reg_clk cycles before it launches, so reg_ack rises no earlier
+        // than edge 9 and reg_access sees it at edge 10.
+        task expect_reset_wait();
+            if (reg_edges < 10) begin
+                fail($sformatf("request raised as the register reset ended seen acknowledged at edge %0d, before the reset wait",
+                               reg_edges));
+            end
+        endtask
+
         task test_reg_reset();
             int funcs [] = '{17, 530, 1043, 1556};
             bit granted;
@@ -1729,7 +1818,10 @@ package rxcm_tb_bench_pkg;
 
             // first cycle after it ends: every port
             fork
-                reg_check(ADDR_ID, 32'h5258434D);
+                begin
+                    reg_check(ADDR_ID, 32'h5258434D);
+                    expect_reset_wait();
+                end
                 begin
                     rsv_request(0, 60, 1556, 1, granted);
                     if (granted) release_tag(60, 1);
@@ -1910,6 +2002,40 @@ package rxcm_tb_bench_pkg;
             pause(1, CLASS_NONPOSTED, 0);
             pause(3, CLASS_NONPOSTED, 0);
             drain("races end");
+
+            // The same race in bank 3 on entries 38 and 39, the only free
+            // ones. A first message to function 1612 takes the entry chosen
+            // ahead, so that functions 1636 and 1637 then take entries 0 to
+            // 39 and function 1638 entries 40 to 95. Once 1637 is resumed,
+            // entry 38 is chosen ahead for every pair.
+            disable_flow();
+            f = 1612;
+            send(unpaid(message(f)));
+            wait_delivered("entry chosen ahead in bank 3");
+            cycles(20);
+            for (int k = 1636; k <= 1638; k++) pause(k, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 38; i++) send(unpaid(message(1636)));
+            for (int i = 0; i < 2; i++) send(unpaid(message(1637)));
+            for (int i = 0; i < 56; i++) send(unpaid(message(1638)));
+            link_idle();
+            cycles(40);
+            pause(1637, CLASS_POSTED, 0);
+            wait_delivered("entries 38 and 39 freed");
+            cycles(20);
+            for (int gap = 0; gap <= 24; gap++) begin
+                first = unpaid(message(f));
+                second = unpaid((gap % 2) ? memory_write(f, 16) : message(f));
+                second.gap_before = gap;
+                send(first);
+                send(second);
+                wait_delivered("append after last removal on entry 38");
+            end
+            expect_queued(1636, CLASS_POSTED, 38, "bank 3 nearly full");
+            expect_queued(1638, CLASS_POSTED, 56, "bank 3 nearly full");
+            pause(1636, CLASS_POSTED, 0);
+            pause(1638, CLASS_POSTED, 0);
+            drain("bank 3 race on entry 38");
         endtask
 
         // ---------------------------------------------------------------------
@@ -2125,6 +2251,82 @@ package rxcm_tb_bench_pkg;
             link_idle();
             pause(40, CLASS_POSTED, 0);
             drain("entries of bank 0 all held");
+
+            // Header beats of 1,024-dword writes, each closed by its own
+            // ll_eop, are dropped with 256 data credits apiece. The port
+            // returns at most 255 a cycle, so 800 of them back to back build
+            // a backlog above 1,024 credits.
+            for (int i = 0; i < 800; i++) begin
+                send(unpaid(header_beat_only(memory_header(1, 0, 41, 0, next_serial(), 0))));
+            end
+            drain("data credit backlog above 1,024");
+
+            // Every bank holds all rows but 4, so the next 256-byte write
+            // runs out of rows at its fifth beat and is discarded. Its rows
+            // then serve a 128-byte write.
+            model.space_known = 1;
+            for (int b = 0; b < 4; b++) pause(b * 512 + 90, CLASS_POSTED, 1);
+            cycles(8);
+            for (int b = 0; b < 4; b++) begin
+                for (int i = 0; i < 15; i++) send(unpaid(memory_write(b * 512 + 90, 64, i % 2)));
+                send(unpaid(memory_write(b * 512 + 90, 32)));
+            end
+            link_idle();
+            cycles(40);
+            overflows = model.overflow_count;
+            for (int b = 0; b < 4; b++) send(unpaid(memory_write(b * 512 + 90, 64)));
+            link_idle();
+            cycles(40);
+            if (model.overflow_count != overflows + 4) fail("a write that ran out of rows part way was not discarded");
+            for (int b = 0; b < 4; b++) begin
+                send(unpaid(memory_write(b * 512 + 90, 32)));
+                send(unpaid(message(b * 512 + 90)));
+            end
+            link_idle();
+            cycles(40);
+            for (int b = 0; b < 4; b++) expect_queued(b * 512 + 90, CLASS_POSTED, 18, "rows of every bank all held");
+            model.space_known = 0;
+            for (int b = 0; b < 4; b++) pause(b * 512 + 90, CLASS_POSTED, 0);
+            drain("rows of every bank all held");
+
+            // Limits beyond the capacity rule, which only an enable checks.
+            // Profile 7 has minimums of 2 posted and 66 non-posted, profile
+            // 4 a non-posted ceiling of 2 and profile 0 one of 80, and bank
+            // 0 a non-posted pool of 70. Function 1557 is on profile 7,
+            // function 44 on profile 4 and function 48 on profile 0.
+            cycles(60);
+            reg_set(ADDR_MIN + 12'd28, 32'h4202);
+            reg_set(ADDR_CEILING + 12'd16, 32'h0200);
+            reg_set(ADDR_CEILING, 32'h5002);
+            reg_set(ADDR_POOL, 32'h4600);
+            assign_profile(1557, 7);
+            assign_profile(44, 4);
+            for (int b = 0; b < 4; b++) assign_profile(b * 512 + 8, 7);
+            pause(1557, CLASS_NONPOSTED, 1);
+            pause(44, CLASS_NONPOSTED, 1);
+            pause(48, CLASS_NONPOSTED, 1);
+            for (int b = 0; b < 4; b++) pause(b * 512 + 8, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 66; i++) send(unpaid(memory_read(1557)));
+            for (int i = 0; i < 4; i++) send(unpaid(memory_read(44)));
+            for (int i = 0; i < 70; i++) send(unpaid(memory_read(48)));
+
+            // Functions 8 and 12 of a bank share a lane of the enqueue
+            // memories in neighbouring rows. Back to back, each must be
+            // charged by its own profile.
+            for (int b = 0; b < 4; b++) begin
+                send(unpaid(message(b * 512 + 8)));
+                send(unpaid(message(b * 512 + 12)));
+            end
+            link_idle();
+            cycles(40);
+            expect_queued(1557, CLASS_NONPOSTED, 66, "minimum of 66");
+            expect_queued(48, CLASS_NONPOSTED, 70, "pool of 70");
+            pause(1557, CLASS_NONPOSTED, 0);
+            pause(44, CLASS_NONPOSTED, 0);
+            pause(48, CLASS_NONPOSTED, 0);
+            for (int b = 0; b < 4; b++) pause(b * 512 + 8, CLASS_POSTED, 0);
+            drain("limits beyond the capacity rule");
         endtask
 
         // ---------------------------------------------------------------------
