@@ -277,38 +277,44 @@ C5     Register reset 1 ns after the request edge, and 1 ns after the reg_reset
 
 The results below were measured with Verilator 5.046 on the RTL in the
 checkout when this section was written (``HDR_ENTRIES`` 96). The cycle
-counts repeat exactly. The times come from the bench stage of one sign-off
-run on a shared machine and vary with its load. The twelve runs take
-101,602 cycles and 30.9 s together, against the 40 s that the mutant and
-gate-level checks allow, because they repeat every run.
+counts repeat exactly. The times come from the bench stage of the top's
+sign-off run on a shared machine and vary with its load. The twelve runs
+take 116,163 cycles and 37.2 s together, against the 40 s that the mutant
+and gate-level checks allow, because they repeat every run. The bench
+stages of the bank and ingress checks took 43 s each for the same runs,
+which is over that figure.
 
 ============= ====== ======= ======== =====================================
 Run           Result Cycles  Time (s) Figure
 ============= ====== ======= ======== =====================================
-workload      pass   3,321   0.9      wr256_cycles_per_tlp 9.00
-header_only   pass   1,695   0.4      hdr_cycles_per_tlp 1.000
-latency       pass   5,027   1.4      header_latency_cycles 20
-ordering      pass   13,413  3.7
-completions   pass   5,432   1.4
-errors        pass   4,375   1.3
-registers     pass   22,186  5.8
-core_reset    pass   8,052   2.6
-reg_reset     pass   8,418   3.0
-races         pass   8,030   2.6
-credit        pass   10,632  3.9
-random        pass   11,021  3.9
+workload      pass   3,365   1.4      wr256_cycles_per_tlp 9.00
+header_only   pass   3,130   1.2      hdr_cycles_per_tlp 1.000
+latency       pass   5,029   1.7      header_latency_cycles 19
+ordering      pass   13,681  4.4
+completions   pass   7,319   2.3
+errors        pass   5,175   1.5
+registers     pass   22,614  7.0
+core_reset    pass   9,197   2.5
+reg_reset     pass   8,407   3.0
+races         pass   10,606  3.3
+credit        pass   16,577  5.0
+random        pass   11,063  3.8
 ============= ====== ======= ======== =====================================
 
 The workload and header-only runs were shortened from 400 writes and 2 x
-1,200 messages, with the rates now measured over 200 and 400 TLPs in
-steady state, which saved 2,841 cycles. The tests added for the mutant
-check cost 9,869 cycles: the sweep over every function in the ordering run
-(4,569), the held payload rows in the credit run (2,882), the capacity
-rule of each bank in the registers run (1,813), the single paused queues
-in the ordering run (166) and the counts after a clear in the errors run
-(439). The checks listed in section 6.1.1, added later inside the same
-twelve runs, take 7,573 cycles more, for 109,175 in all. The table above
-predates them.
+1,200 messages, with the rates now measured over 200 and 400 TLPs in steady
+state, which saved 2,841 cycles. The tests added for the mutant check cost
+9,869 cycles: the sweep over every function in the ordering run (4,569),
+the held payload rows in the credit run (2,882), the capacity rule of each
+bank in the registers run (1,813), the single paused queues in the ordering
+run (166) and the counts after a clear in the errors run (439). The first
+tests of section 6.1.1 cost 7,573 cycles more on the earlier RTL.
+
+On the current RTL the twelve runs took 109,340 cycles before the last
+tests of section 6.1.1 were added. Those cost 6,823 cycles, of which 1,018
+are in the header-only run, 281 in the registers run, 1,298 in the races
+run and 4,226 in the credit run. The new check of the reg_reset run adds no
+cycles.
 
 6. Mutant and coverage checks
 =============================
@@ -327,19 +333,27 @@ Each level draws its own 50 mutants (seed 1). The top draws over the whole
 design, and the bank and the ingress draw over their own modules, which the
 testbench reaches where they stand (``dut.u_bank0`` and ``dut.u_ingress``).
 The draw depends only on the RTL, so every run of the check meets the same
-mutants. The scores of ``signoff run signoff/NAME.toml --only mutants``
-before and after the tests of section 6.1.1 are listed below.
+mutants. The stream copies of the ingress (``ing_stream``) and the bank
+copies of the limits, which ``top_regs`` writes through a byte-wide port
+(``bank_limits``), changed the RTL of every level and therefore every draw.
+A mutant proved equivalent is not counted. The ingress control draw met one
+(105), so 21 were drawn to count 20.
 
-======= ======== ====== ===== ====== ===== ======
-Level   Draw     Drawn  Bar   Before After Result
-======= ======== ====== ===== ====== ===== ======
-top     all      30     26    25     26    pass
-top     control  20     14    16     16    pass
-bank    all      30     26    14     27    pass
-bank    control  20     14    12     17    pass
-ingress all      30     26    25     28    pass
-ingress control  20     14    19     19    pass
-======= ======== ====== ===== ====== ===== ======
+The scores of ``signoff run signoff/NAME.toml --only mutants`` on the
+current draw are listed below. Before is the first run of the top on the
+current RTL, ahead of the last tests of section 6.1.1, and the bank and
+ingress checks were not run at that point.
+
+======= ======== ===== ===== ======= ===== ======
+Level   Draw     Drawn Bar   Before  After Result
+======= ======== ===== ===== ======= ===== ======
+top     all      30    26    25      28    pass
+top     control  20    14    15      20    pass
+bank    all      30    26    not run 29    pass
+bank    control  20    14    not run 17    pass
+ingress all      30    26    not run 28    pass
+ingress control  20    14    not run 18    pass
+======= ======== ===== ===== ======= ===== ======
 
 6.1.1 Tests aimed at mutants
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -378,18 +392,49 @@ errors      A message and a read of bank 0        Bank: entry of a dropped
 errors      A completion with a four-dword header Ingress: the header taken for a
             (Fmt 001) naming a reserved tag       completion and looked up
 errors      Odd FORMAT_ERRORS count after a clear Top: counter increment bit 11
+registers   Writes of FUNCTION_SELECT, of CONTROL Top: every write held for the
+            with 0 and a clear of REFUSED_WRITES, capacity check (CPL_SPACE term)
+            each acknowledged at the same reg_clk
+            edge as a read, and a ceiling write
+            at most one edge later
+reg_reset   A request raised as the register      Top: reset_wait reset value 2
+            reset ends, not acknowledged before   instead of 3
+            edge 9
 races       Function 2 holds entries 0 to 90 with Bank: link of entry 79 written
             79 in its middle, reads of function 1 by an append that found its
             race on entry 91 at gaps 0 to 10,     queue empty, tail state of
             function 1's posted tail stays on 79, entries 85 (queued) and 91
             function 3 takes entry 93             (waiting) inverted, entry 93
                                                   loaded at every append
+races       The gap sweep of an append against    Top: tail_waiting stuck at 1 in
+            the last removal repeated in bank 3,  bank 3
+            full but for entries 38 and 39
 credit      Reads of functions 20 to 23, one per  Bank: valid bit of lane 3's
             dequeue lane, held by back-pressure   non-posted head never written
 credit      Flow control disabled, bank 0 holding Top: free-row tree node of rows
             every row but 80 to 87, a write that  80 to 87 stuck. Bank: the
             takes them, then a write without rows overflow of a TLP at its header
             and a message without an entry        lost for its payload beats
+credit      Flow control disabled, every bank     Top: payload overflow of bank 2
+            holding all rows but 4, a 256-byte    inverted
+            write that runs out of rows at its
+            fifth beat, then a 128-byte write
+credit      Flow control disabled, a non-posted   Top: bit 6 of bank 3's copy of
+            minimum of 66 in profile 7 (function  the profile 7 non-posted
+            1557, bank 3), a non-posted pool of   minimum, bit 6 of bank 0's
+            70 in bank 0 (function 48) and a      non-posted pool use, bank 0's
+            non-posted ceiling of 2 in profile 4  copy of the profile 4 non-posted
+            (function 44), with the pool written  ceiling loaded by every other
+            last                                  limit byte
+credit      Back-to-back messages to functions 8  Top: read clock of bank 2's
+            and 12 of each bank, on different     enqueue memory 2 inverted
+            profiles, which share a lane of the
+            enqueue memories in neighbouring rows
+credit      800 back-to-back header beats of      Ingress: PD saturation misses
+            1,024-dword writes, each closed by    total_pd bit 10
+            its own ``ll_eop`` and dropped with
+            256 data credits, building a backlog
+            above 1,024
 core_reset  Completions of function 45 stopped    Bank: initialization pass
             with a next head in its dequeue word, skipping the completion half
             another function delivered last, a    of the dequeue word
@@ -397,13 +442,21 @@ core_reset  Completions of function 45 stopped    Bank: initialization pass
 header_only Rotation over functions 64, 68, 72    Bank: ready bit of function 82
             and 76 after function 82 emptied      (posted) never cleared, rate
                                                   1.25
+header_only Function 21 gets one message while    Bank: fresh mask of the pick
+            functions 0 to 11 each hold three,    inverted
+            and must be delivered within 12 + 10
+            header beats
+header_only One function alternating reads and    Bank: a read picked after a
+            completions without data, at one TLP  completion becomes a pick of
+            a cycle                               class 3
 =========== ===================================== ================================
 
 With flow control disabled the link layer is not held to the window, so the
 credit run sends its last TLPs without credit. The model then follows the
-entries and rows of bank 0 and expects a TLP that finds none to be
-discarded, with its credit returned as on arrival. The tests of this
-section cost 7,573 cycles, and the twelve runs now take 109,175 cycles.
+entries and rows of each bank and expects a TLP that finds none to be
+discarded, with its credit returned as on arrival. Limits written beyond
+the capacity rule are checked through the model's credit ledger. The cycles
+that these tests cost are given in section 5.
 
 6.1.2 Survivors
 ^^^^^^^^^^^^^^^
@@ -413,130 +466,84 @@ The survivors left are listed below with the reason that no run shows them.
 ======= ===================================== ================================
 Level   Mutant                                Reason
 ======= ===================================== ================================
-top     ``ing_credit`` returned_pd without    Its sources are reset a cycle
-        reset                                 before the ingress, whose reset
-                                              is registered at its port, so
-                                              the register reloads zero in any
-                                              reset of 4 cycles or more
-top     ``top_reg_port`` reset_wait reset     A launch after a register reset
-        value 2 instead of 3                  waits one ``reg_clk`` cycle less.
-                                              The synchronized core levels are
-                                              already valid then, and
-                                              ``reg_ack`` stays inside its
-                                              16-cycle bound
-top     ``rxcm_top`` arrival returns left out STATUS.EMPTY can rise a few
-        of the activity for STATUS.EMPTY      cycles before an arrival return
-                                              leaves ``cr_``. The model accepts
-                                              either outcome of a quiet-only
-                                              write while the quiet state is
-                                              uncertain
-top     ``rxcm_ram_128x64`` read clock        The read is taken half a cycle
-        inverted (bank 2 enqueue memory 2)    early from a stable address, with
-                                              the same result
-top     ``bank_admit`` pool use bit 6 (bank   The capacity rule holds a pool
-        0, control)                           below 17 TLPs, so only a pool
-                                              written beyond the rule with flow
-                                              control disabled reaches 64, and
-                                              no run does that
-top     ``bank_lists`` tail_waiting stuck at  Needs the append that meets the
-        1 (bank 3, entry 38, control)         removal of a queue's last entry
-                                              on entry 38 of bank 3. The races
-                                              run makes that race in banks 0
-                                              and 2
-top     ``top_regs`` capacity restart on      Delays STATUS.CAPACITY only, and
-        every write (CPL_SPACE term, control) ``reg_ack`` waits for it inside
-                                              its bound
-top     ``bank_admit`` payload overflow       Differs only when bank 2 runs out
-        inverted (bank 2, control)            of rows. The credit run exhausts
-                                              bank 0 only
-bank    ``bank_admit`` commit_valid stuck at  A commit is the only operation
-        1 in is_commit                        that leaves OP_COMMIT in the
-                                              commit stage, and it is always
-                                              valid. Only the first cycles of a
-                                              core reset differ, and the
-                                              initialization pass then rewrites
-                                              every ready bit
-bank    ``bank_pick`` fresh mask of function  Changes which queue of a group is
-        index 21 (posted) inverted            picked first and lets a queue be
-                                              picked twice in a row. A second
-                                              pick of a queue with one TLP is
-                                              dropped and costs one slot, and
-                                              no run measures the rate in that
-                                              case
-bank    ``bank_pick`` class of function index A read picked just after a
-        5 becomes 3 after a completion pick   completion of its group becomes
-        (non-fresh choice)                    a pick of class 3, which is
-                                              dropped. The next pick is right,
-                                              so only a sustained mix of
-                                              header-only completions and
-                                              reads in one group shows a lower
-                                              rate, which no run has
-bank    ``bank_lists`` tail_waiting before    The tail select is one-hot, so
-        entry 66 stuck at 0 (control)         the value before the selected
-                                              entry is always zero
+top     ``ing_credit`` returned_pd without    Every source is cleared in the
+        reset                                 first cycle of a reset, so the
+                                              register holds zero again from
+                                              the second. Only a reset shorter
+                                              than the 4 cycles required would
+                                              show it
+top     ``rxcm_top`` arrival returns left out An arrival return follows its
+        of the activity for STATUS.EMPTY      ``ll_`` beat within 16 cycles,
+                                              and that beat holds EMPTY low
+                                              for 32. EMPTY then rises only
+                                              some cycles early, after the
+                                              credit has left ``cr_``, which
+                                              the interface specification
+                                              allows
+bank    ``bank_admit`` commit_valid stuck at  commit_kind holds OP_COMMIT only
+        1 in is_commit                        alongside a valid commit, except
+                                              in the first cycle of a core
+                                              reset
+bank    ``bank_lists`` tail_waiting cleared   A test that drives the exact
+        at the selected entry (control)       race does not show it. The head
+                                              search still finds the entry
+                                              behind the waiting one once that
+                                              entry leaves, so order and
+                                              delivery do not change
 bank    ``bank_pick`` function_last without   Only the starting point of the
-        reset (control)                       round robin changes, and the
-                                              order among functions is free
-bank    ``bank_admit`` pending profile loaded The top changes profile_func and
-        in every cycle (control)              profile_index only with
-                                              profile_valid, so the value
-                                              loaded is the same
-ingress ``ing_credit`` sum_ph bit 2 after the Needs arrival returns from all
-        four arrival sources                  four banks in one cycle, but TLPs
-                                              end on different cycles and the
-                                              banks admit at the same latency
-ingress ``ing_credit`` PD saturation misses   Needs 1,024 data credits due at
-        total_pd bit 10                       once. A drop returns at most 256
-                                              and the output takes 255 a
-                                              cycle, so that takes 768
-                                              back-to-back drops of
-                                              1,024-dword headers, which no
-                                              run sends
-ingress ``ing_tag`` tags_idle ignores a       TAGS_IDLE stays high one cycle
-        pending grant (control)               longer when a tag is granted from
-                                              idle. The core cycle at which a
-                                              read samples STATUS is not
-                                              specified, so no run can hold the
-                                              block to it
+        reset (control)                       round robin after a reset moves,
+                                              which the specification leaves
+                                              open
+bank    ``bank_admit`` pending_index loaded   The profile index changes only
+        in every cycle (control)              with an update pulse, and the
+                                              register block runs one update
+                                              at a time
+ingress ``ing_credit`` sum_ph bit 2 after the Needs posted arrival returns
+        four bank arrivals                    from all four banks in one
+                                              cycle, which cannot happen
+ingress ``ing_stream`` bank 2 copy loaded     The extra loads come only while
+        more often, by its valid term and by  the bank's valid is low, and the
+        its reset term (control)              bank reads the fields only while
+                                              it is high
+ingress ``ing_tag`` tags_idle ignores a       TAGS_IDLE falls one core cycle
+        pending grant (control)               later. The specification does
+                                              not fix that latency
 ======= ===================================== ================================
 
 6.2 Coverage
 ------------
 
-Coverage is measured with ``signoff run signoff/NAME.toml --only
-coverage`` over all twelve runs, with no exclusion. The figures are listed
-below.
+Coverage is measured with ``signoff run signoff/NAME.toml --only coverage``
+over all twelve runs, with no exclusion. Points in constant functions, or
+in code that constants switch off, are not counted (11 at the top, 3 in the
+bank and 7 in the ingress). The figures are listed below.
 
 ======= ================= ================== ======
 Level   Lines             Branches           Result
 ======= ================= ================== ======
-top     1,739 of 1,741    633 of 638         pass
-        (99.9%)           (99.2%)
-bank    834 of 834        327 of 328         pass
-        (100%)            (99.7%)
-ingress 536 of 536        166 of 168         pass
-        (100%)            (98.8%)
+top     1,819 of 1,819    685 of 688         pass
+        (100%)            (99.6%)
+bank    842 of 842        328 of 328         pass
+        (100%)            (100%)
+ingress 547 of 547        172 of 174         pass
+        (100%)            (98.9%)
 ======= ================= ================== ======
 
-The tests of section 6.1.1 also reach points that were missed before:
-every header entry and every payload row of a bank in use, PD and NPD
-returns above a cycle's output, and more than 8 completion rows returned
-in one cycle. The points still not reached are listed below with their
-reason. None needs an exclusion, since every level is above the bar of 90%.
+The tests of section 6.1.1 also reach points that were missed before: every
+header entry and every payload row of a bank in use, PD and NPD returns
+above a cycle's output, and more than 8 completion rows returned in one
+cycle. The bank reaches every line and branch. The points still not reached
+are listed below with their reason. None needs an exclusion, since every
+level is above the bar of 90%.
 
 =================================== ==========================================
 Point                               Reason
 =================================== ==========================================
-``bank_profiles`` multiply aborted  A profile change during the multiply,
-                                    which takes 10 cycles after a minimum is
-                                    written, while two register writes are at
-                                    least four ``reg_clk`` cycles apart
 ``ing_credit`` PH and NPH           At most 10 header returns a cycle against
-saturation                          an output of 15, so never reached
+saturation (top and ingress)        an output of 15, so never reached
 ``top_regs`` capacity check still   An enable follows the last size write by a
-pending in STATE_CHECK              whole register access, by which time the
+pending in STATE_CHECK (top)        whole register access, by which time the
                                     check has finished
-``top_regs`` default state          No input leads to an unused state code
 =================================== ==========================================
 
 7. Limits

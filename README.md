@@ -92,15 +92,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage` on every level,
-the early sign-off checks of every level (on the netlists of the ingress
-and the top, and on the bank's placement), the bank's flow through global
-placement with its report checks, the floorplan and chain checks, each of
-which must also refuse a bad input, the target scripts' bad-input cases,
-and last the mutant check of every level. The last whole dry run, before
-coverage and the chain and target cases joined, took about 50 minutes on
-8 cores (the CI record in `runs/ci_place.rst`), and the mutant checks
-alone took 53 minutes at 3 jobs on a loaded machine, so CI stays well
+It runs two parts side by side, four jobs of four threads: `signoff run
+--only lock,design,bench,coverage,mutants` on every level, and the flow
+part, which is the early sign-off checks of every level (on the netlists
+of the ingress and the top, and on the bank's placement), the bank's flow
+through global placement with its report checks, and the floorplan,
+chain and target checks, each of which must also refuse a bad input.
+Run one after another, the same steps took about 54 minutes, so CI stays
 over the 20-minute aim. Other targets:
 
 | Command | Result |
