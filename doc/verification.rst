@@ -253,8 +253,8 @@ R10    An access on ``ll_``, ``rsv_``, ``app_pause_`` and ``reg_``    core_reset
 R13    Header-only rate measured, goal 1.0                            header_only
 R14    One function on each of the eight profiles, and a function     registers
        moved to another profile while disabled
-C1     Function 1 appends after its last entry was delivered and the  races S
-       entries were cycled by function 2, which holds HDR_ENTRIE
+C1     Function 1 appends after its last entry was delivered and the  races
+       entries were cycled by function 2, which holds HDR_ENTRIES
        minus 26 TLPs while paused
 C2     Functions 0, 4, 8 and 12 with a minimum of 1, posted window 4  credit
        and a full pool get a message each while reads keep the
