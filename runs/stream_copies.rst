@@ -93,3 +93,84 @@ Top run  Plan                                         Overflow
 Setup on placement parasitics was met, worst at ``u_ingress/scan_in[3]``
 (+42.1 ps). These figures rest on placement-stage partition models and
 are estimates. The top was not taken past placement in this run.
+
+4. Bank run 12: limit port and stream rows
+==========================================
+
+Synthesis gave 55,513 cells (7,410.5 um2) and 10,315 flops, of which
+``bank_limits`` holds 657 cells and 287 flops. Global placement stood at
+50.3% of the rows. Placement took the 460 clock gates' pins 80 ps early
+and ended at -12.4 ps (TNS -1,090 ps). The tree and the restitch joined
+1,513 leaves with 1,511 links and removed 1,072 unloaded scan buffers.
+
+Setup after the tree read -94.1 ps (TNS -145,425 ps), against -161.2 ps
+(TNS -222,025 ps) in run 11, worst from ``u_lists`` entry functions to
+``u_pick`` ready bits, where the skid gate of ``u_deliver`` sits 176 ps
+above the flops that launch its enable. FF hold took 940 delay cells on
+683 scan links and 1,724 buffers on 501 other endpoints (+9.9 ps). The
+SS session then repaired setup at SS alone on the worst tenth of the
+endpoints, in about 75 minutes:
+
+============= ============ ============
+Figure        Before       After
+============= ============ ============
+WNS           -90.2 ps     -40.9 ps
+TNS           -128,449 ps  -4,415 ps
+SS hold       n/a          +17.4 ps
+============= ============ ============
+
+It added 69 buffers and resized 1,251 cells, 1,127 of them by threshold
+voltage. Global route ran its 30 rounds and handed 12,407 overflows to
+the detailed router (run 10: 15,927), with 1,007.5 mm of wire:
+
+::
+
+    M2              490367        329058           67.10%             6 /  0 / 2092
+    M3              678605        407558           60.06%             1 /  3 / 96
+    M4              530227        322229           60.77%             7 /  1 / 5954
+    M5              546944        137851           25.20%             1 /  5 / 285
+    M6              395266        198501           50.22%             6 /  1 / 3980
+    Total          2641409       1395197           52.82%            21 / 10 / 12407
+
+Of these, 12,013 are horizontal, and 9,852 lie at bank x = 100 to 160 um
+over the whole height of the bank, above the middle of the memory row.
+Read from the placement, that is the west end of ``u_lists`` (tenth to
+ninetieth percentile of its cells at x = 106 to 201 um), between
+``u_admit`` and ``u_store`` in the west (x below 115 um) and ``u_pick``
+in the east (x = 251 to 346 um). The south-west corner, which held 6,836 overflows in run 10
+with 617 pins on the west edge, now holds none: no overflow lies west
+of x = 100 um.
+
+5. Top runs 10 and 11: clock tree on partition views
+====================================================
+
+Top run 10 went on from its placement to the clock tree on the
+placement-stage views. The buffer in front of each bank's clock pin then
+drove 4,234 fF (1,441.8 ps, slew 4.8 ns), because a placement-stage model
+puts the clock pins of all the partition's registers on ``core_clk``. The
+balance delayed every other sink to match, the tree reached 2.5 ns, and
+FF hold repair stopped at its buffer limit (RSZ-0060) with -237.9 ps
+left. Run 10 is judged at placement only.
+
+Top run 11 was built on views written after each partition's tree
+(``VIEW_SOURCE=cts``, bank run 12 and ingress run 14), whose clock pin
+carries 9.8 fF and an insertion delay of 318.6 ps at SS on the bank. The
+tree then reached every sink between 546.5 and 566.5 ps at SS, with 155
+delay cells:
+
+============== ============== ===============
+Sink           Pin            Registers
+============== ============== ===============
+u_ingress      323.2 ps       559.4 ps
+u_bank0 to 3   197.5-197.8 ps 553.4-553.6 ps
+channel flops  n/a            546.5-566.5 ps
+============== ============== ===============
+
+Setup after the tree failed only on scan links between partitions in
+functional mode (worst ``u_bank0/scan_in[3]``, -147.6 ps), and the
+functional paths closed with +29.6 ps in ``u_regs``. FF hold took 1,013
+delay cells on 895 scan links and closed at +9.8 ps, SS hold at +28.1 ps.
+Global route gave 49 overflows (45 on M2, 4 on M5). On global-route
+parasitics its setup repair ended at -207.2 ps on 515 endpoints, worst at
+``u_merge/busy``, and the incremental route left overflow, so the
+stage's reports fell back to placement parasitics (EST-0005).
