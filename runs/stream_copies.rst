@@ -137,7 +137,11 @@ over the whole height of the bank, above the middle of the memory row.
 Read from the placement, that is the west end of ``u_lists`` (tenth to
 ninetieth percentile of its cells at x = 106 to 201 um), between
 ``u_admit`` and ``u_store`` in the west (x below 115 um) and ``u_pick``
-in the east (x = 251 to 346 um). The south-west corner, which held 6,836 overflows in run 10
+in the east (x = 251 to 346 um). Of the nets that the congestion report
+lists in the overflowed tiles there, 56% are inside ``u_lists``, 21% are
+the payload read data and the store's nets, and 8% are clock nets, so
+the cause is ``u_lists`` itself, placed in the 29 um strip north of the
+memories, rather than traffic through it. The south-west corner, which held 6,836 overflows in run 10
 with 617 pins on the west edge, now holds none: no overflow lies west
 of x = 100 um.
 
