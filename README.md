@@ -13,66 +13,64 @@ two-port 128x64 memories.
 
 <img src="runs/rxcm_top_placed.png" width="480" alt="Placed top level">
 
-The picture is the placed top level of top run 5 in `runs/runs.rst`, a
-trial on partition views written before the bank was routed: the ingress
+The picture is the placed top level of top run 10 in `runs/runs.rst`, on
+placement-stage views of bank run 12 and ingress run 14: the ingress
 column on the west, the four bank stripes with the gaps between them, the
 top's cells in the west, east and south channels, and the M7 bands kept
-free for the chip in green. `runs/rxcm_ingress_routed.png` is the routed
-ingress of run 12.
+free for the chip in green. `runs/rxcm_bank_placed.png` and
+`runs/rxcm_ingress_placed.png` are the placed partitions of the same runs.
 
 ## Status
 
-The ingress is signed off on the base RTL: `signoff run` gave SIGNOFF
-PASS on ingress run 12 (flow and RTL of commit f253e5d), and the
-project's own checks that can run on one level pass on it. The bank has
-been taken through scan, its clock tree with a balance of the gated
-branches, hold repair a corner at a time and global route (bank run 10),
-where 15,927 overflows remain after 30 rounds and the stage stopped at
-its reports (EST-0005, now handled). Its detailed routing, ECO, GDS and
-`signoff run` have not been reached. The top has run only as
-trials on placement-stage views of the partitions: its own clock
-structure (top run 9) and three bank pin plans (top runs 6 to 8). It does
-not route, and the final revision (relaxed ordering and ID-based
+The RTL now gives each bank its own registered copy of the stream from
+the ingress and a narrow limit port (design review R27 to R32), which
+took the top's trial global route from 105,850 overflows at best to 45
+(top run 10). Every level passes its function checks on this RTL
+(lock, design, bench, coverage and mutants). No level is signed off on
+it yet. The ingress, 24 sites wider than R27 proposed to hold the copies
+at 49.4%, reached detailed routing (ingress run 15), where global route
+left about 5,300 vertical overflows beside the tag memories and the
+detailed router brought them to 5 violations. The bank reached global
+route (bank run 12) with 12,407 horizontal overflows over `u_lists`,
+north of its memory row. The top (top run 11) was taken through its
+clock tree and global route (49 overflows) on views written after each
+partition's tree. The ingress's SIGNOFF PASS of run 12 was on the RTL
+before the copies. The final revision (relaxed ordering and ID-based
 ordering in the bank's picker) has not been started.
 
-The RTL is not ready to freeze. The top's channels cannot carry the
-stream and the limits that every bank receives (design review R26). The
-change proposed for it, one registered copy of the stream from the
-ingress for each bank and a narrow limit port into each bank, was
-reviewed (R27 to R32) and changes the ports of the ingress, the bank and
-the top. The die outline and partition shapes measured so far are
+The RTL is not ready to freeze, because neither partition routes cleanly
+in its outline at 50% utilization yet. The outlines measured so far are
 421.776 x 281.184 um (3:2) for the die, 372.708 x 64.80 um for each bank
-at 50.0% and 21.60 x 270.00 um for the ingress at 50.3%; R27 widens the
-ingress.
+at 50.3% and 25.758 x 270.00 um for the ingress at 49.4%, with channels
+of 6.930 (west), 11.772 (east) and 10.752 um (south).
 
 The targets and the measured results are listed below. A figure names the
 run and commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 256-byte posted writes | at most 9.0 cycles a TLP | 9.00 | bench, workload run, c6f70b9 |
-| Header-only TLPs | at most 1.0 cycle a TLP | 1.000 | bench, header_only run, c6f70b9 |
-| Header latency without contention | at most 20 cycles | 20 | bench, latency run, c6f70b9 |
-| Bench, twelve runs | all pass | 12 of 12 pass | `signoff run`, ingress run 12 |
-| Mutants, top level | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants`, 82ca196 |
-| Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, 82ca196 |
-| Mutants, bank | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `signoff run --only mutants`, 82ca196 |
-| Coverage, lines and branches | 90% | top 99.9% and 99.2%, bank 100% and 99.7%, ingress 100% and 98.8% | `signoff run --only coverage`, 82ca196 |
+| 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, 9301262 |
+| Header-only TLPs | at most 1.0 cycle a TLP | 1 | bench, header_only run, 9301262 |
+| Header latency without contention | at most 20 cycles | 19 | bench, latency run, 9301262 |
+| Bench, twelve runs | all pass | 12 of 12 pass at every level | `signoff run --only bench`, 9301262 |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 9301262 |
+| Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (one more proved equivalent) | `signoff run --only mutants`, 9301262 |
+| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | `signoff run --only mutants`, 9301262 |
+| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, 9301262 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS, ingress | 0 or better | +102.6 ps (routed, extracted) | ingress run 12, `signoff run` |
-| Hold at FF, ingress | 0 or better | +9.8 ps in both modes | ingress run 12, `signoff run` |
-| Clock skew and port skew, ingress | sign-off's limits | 25.8 ps, 14.4 ps at SS | ingress run 12, `signoff run` |
-| Setup at SS, bank | 0 or better | -129.1 ps after the clock tree, before repair | bank run 10 |
-| Partition utilization | 50% | bank 50.0%, ingress 50.3% | bank run 10, ingress run 12 |
-| Die | 3:2 | 421.776 x 281.184 um | top run 4 |
-| Channels | at most 12 um | 11.09, 11.77 and 10.75 um | top run 4 |
-| M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, no M7 wire of the top in them before routing | top run 5, `make targets-bands` |
-| SLVT share | at most 35% of cells | ingress 22.2% (routed); bank 11.9%, top 23.0% (placed) | `make targets-slvt` |
-| Cells | about 113,000 | 243,676 at synthesis (bank 55,527, ingress 11,200, top 10,368) | synthesis, 2d29c56 |
-| Static IR drop, ingress | 2% share | 0.74% (5.2 mV) | ingress run 12, `signoff run` |
-| Sign-off, ingress | SIGNOFF PASS | SIGNOFF PASS, 27 checks | ingress run 12, f253e5d, `signoff run --record` |
-| Sign-off, bank and top | SIGNOFF PASS | not run: no routed database yet | bank run 10 stopped after global route |
-| Bank routing | no overflow | 15,927 after 30 rounds of global route | bank run 10 |
+| Setup at SS, ingress | 0 or better | +4.4 ps after the tree and hold repair, placement parasitics | ingress run 14 (routed figure not reached) |
+| Hold at FF, ingress | 0 or better | +9.6 ps after hold repair, placement parasitics | ingress run 14 |
+| Setup at SS, bank | 0 or better | -40.9 ps after the tree and SS repair, placement parasitics | bank run 12 |
+| Hold at FF, bank | 0 or better | +9.9 ps after hold repair, placement parasitics | bank run 12 |
+| Partition utilization | 50% | bank 50.3%, ingress 49.4% | bank run 12, ingress run 14 |
+| Die | 3:2 | 421.776 x 281.184 um | top run 11 |
+| Channels | at most 12 um | 6.930, 11.772 and 10.752 um (widest 11.772 um) | top run 11, `make targets-channels` on the placed top |
+| M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, placed top | top run 11, `make targets-bands` |
+| SLVT share | at most 35% of cells | bank 19.7%, ingress 25.3%, top 28.3% at synthesis | `scripts/count_cells.py`, bcd48a3 |
+| Cells | about 113,000 | 245,526 at synthesis (bank 55,513, ingress 12,857, top 10,617) | synthesis, bcd48a3 |
+| Routing | no overflow, no DRC | ingress 5,299 global overflows, 5 detailed-route violations after 40 rounds; bank 12,407 global overflows; top 49 | ingress run 15, bank run 12, top run 11 |
+| Static IR drop | 2% a partition, 1% top | ingress 0.74% (5.2 mV) on the RTL before the copies; not run since | ingress run 12 |
+| Sign-off | SIGNOFF PASS | not run on the current RTL at any level; the ingress passed on the RTL before the copies (run 12, f253e5d) | |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
