@@ -98,3 +98,15 @@ In a clean checkout they do not, and the check passes with the note that
 the partitions' paths are not judged. In a working tree that holds the
 views of a full run, with their typical corner, it judges those paths
 too, and passes.
+
+CI with the levels side by side
+===============================
+
+``make ci`` now runs the three levels' function checks (lock, design,
+bench, coverage and mutants) and the flow part as four jobs of four
+threads. In a fresh clone of commit 3949ee4 with no HOME, ``.ci/run``
+passed in 1,811 s (30.2 minutes), on a machine that was also running two
+detailed routes on six threads. The function checks of the three levels
+ended after about 23 minutes, so the flow part (the early checks, the
+bank's CI placement and the bad-input cases) sets the length. The lock
+check reported N/A, because the clone had no lock beside it.

@@ -178,3 +178,30 @@ Global route gave 49 overflows (45 on M2, 4 on M5). On global-route
 parasitics its setup repair ended at -207.2 ps on 515 endpoints, worst at
 ``u_merge/busy``, and the incremental route left overflow, so the
 stage's reports fell back to placement parasitics (EST-0005).
+
+6. Ingress run 15: overflow handed to the detailed router
+=========================================================
+
+Run 15 repeated run 14 with the global route's overflow handed on after
+30 rounds (5,299 left, 3,276 on M5 and 1,787 on M3). Its repair on
+global-route parasitics left setup at -121.1 ps on 24 endpoints, worst at
+``u_credit/cr_init_npd``, and FF hold at -19.8 ps at the ``SI`` pin of
+``u_stream/decide[33]``. These go to the ECO on the routed database. The
+incremental route after the repair also ended with overflow, so the
+stage's own reports fell back to placement parasitics, where both are
+met.
+
+The detailed router (4 threads) took the violations down as follows:
+
+========= =========== ========= ===========
+Round     Violations  Round     Violations
+========= =========== ========= ===========
+0         25,879      10        114
+1         6,561       11        31
+2         4,723       16        12
+3         1,321       24        8
+5         620         33 to 41  5
+8         323         42        4
+========= =========== ========= ===========
+
+Rounds 0 to 16 took about 95 minutes and round 41 alone about 40.
