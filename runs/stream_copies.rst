@@ -141,7 +141,18 @@ in the east (x = 251 to 346 um). Of the nets that the congestion report
 lists in the overflowed tiles there, 56% are inside ``u_lists``, 21% are
 the payload read data and the store's nets, and 8% are clock nets, so
 the cause is ``u_lists`` itself, placed in the 29 um strip north of the
-memories, rather than traffic through it. The south-west corner, which held 6,836 overflows in run 10
+memories, rather than traffic through it. The memories block M1 to M4,
+so over the row itself only M6 runs east to west. The placer's
+routability mode had seen the same: its estimate stayed at a weighted
+congestion of 1.18 to 1.22 over ten rounds, it could inflate cells by
+only 0.1 to 0.5%, and it ended above its target (GPL-0089).
+
+After global route the repair of the electrical rules added 540
+buffers, and on placement parasitics (the estimate from the global
+routes stops with EST-0005 after an incremental route that overflows)
+setup read -56.7 ps (TNS -22,044 ps). The bank has no setup repair at
+global route, which leaves it to the ECO. Detailed routing of the bank
+was not started in this run. The south-west corner, which held 6,836 overflows in run 10
 with 617 pins on the west edge, now holds none: no overflow lies west
 of x = 100 um.
 
@@ -205,3 +216,19 @@ Round     Violations  Round     Violations
 ========= =========== ========= ===========
 
 Rounds 0 to 16 took about 95 minutes and round 41 alone about 40.
+
+7. Bank placement trial: routability estimate from the global router
+=====================================================================
+
+A trial in a separate build folder placed bank run 12's netlist with a
+placement density of 0.55 (0.60 in run 12) and the routability mode's
+estimate taken from the global router (``-routability_use_grt``), to give
+the mode room and a truer map of the strip over ``u_lists``. The mode
+again could not inflate more than 0.15% of the cell area, its estimate
+stayed at 1.055 to 1.060 against its target, and it reverted to its best
+round at a density of 0.576 (GPL-0089). The timing-driven pass that
+followed then stopped on a floating-point exception (signal 8) in the
+resizer's ``repair_design`` (``rsz::RepairDesign::repairNetWire``), so no
+placement came out and no global route was tried. The flow keeps its
+settings. A redraw of the bank that gives ``u_lists`` more than the strip
+north of the memory row is the next step.
