@@ -15,7 +15,12 @@ propagated and hold is at FF, and a routed run's figures are on extracted
 parasitics. Overflow is that of a trial global route of the placed
 database (``make congestion-LEVEL``) or of the run's own global route, and
 DRC is the detailed router's count at its last round. Top figures rest on
-placement-stage partition models and are estimates. The ingress's runs 4
+placement-stage or clock-tree-stage partition models and are estimates.
+Where a global route ends with overflow its stage reports fall back to
+placement parasitics, and the table then gives the repair's last figure
+on global-route parasitics where the stage printed one (top run 11,
+ingress run 15). A detailed route still running when its record was
+written gives its last round's count. The ingress's runs 4
 to 7 and the bank's runs 2 to 6 follow the RTL revisions and outlines
 that landed during the work, as their records say. The bank's CI runs
 use the short placement of CI (``make ci-place-bank``) and are judged
@@ -62,4 +67,7 @@ rxcm_bank    11    clock tree       -161.2     -229,890   +6.1   n/a       n/a  
 rxcm_ingress 13    clock tree       0          0          +9.3   n/a       n/a   53.7%    stream_copies.rst
 rxcm_ingress 14    global route     +4.4       0          +9.6   5,292     n/a   49.4%    stream_copies.rst
 rxcm_top     10    detailed place   0 (+42.1)  0          n/a    45        n/a   21.1%    stream_copies.rst
+rxcm_top     11    detailed route   -207.2     n/a        +9.8   49        5,785 n/a      stream_copies.rst
+rxcm_bank    12    global route     -56.7      -22,044    +9.9   12,407    n/a   50.3%    stream_copies.rst
+rxcm_ingress 15    detailed route   -121.1     -1,023     -19.8  5,299     4     49.4%    stream_copies.rst
 ============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
