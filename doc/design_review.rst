@@ -519,11 +519,41 @@ until the ingress is placed with the copies.
 
 R27 to R32 are applied in the RTL and the flow. The built limit fill
 takes 40 cycles rather than the 34 of R31, because each bank's pool bytes
-are sent to that bank alone after the profile bytes. None of the runs
-that confirm the fixes has been made yet: the ingress placement and trial
-global route against R27 and R28, the bank placement with the stream rows,
-and the top trial route. Each will be listed in the run records when it
-is made.
+are sent to that bank alone after the profile bytes.
+
+The runs that followed (the records of the stream copies) confirmed
+R29 to R32 and found R27 and R28 optimistic. The table below sets each
+estimate against the measured figure.
+
+====== ======================================= ===================================
+Fix    Estimate                                Measured
+====== ======================================= ===================================
+R27    2,314 um2 after global placement,       2,488.5 um2, 53.7% (ingress run
+       49.96% in a 22.302 um core              13); the core was widened by a
+                                               further 24 sites to 23.598 um
+                                               (49.4%, ingress run 14), which
+                                               narrows the west channel to
+                                               6.930 um
+R28    95% of the vertical tracks at the       5,292 vertical overflows after 50
+       tightest cut                            rounds, M3 at 84% and M5 at 69%
+                                               (ingress run 14); the detailed
+                                               router brought them to 4
+                                               violations (ingress run 15)
+R29,   every stream and return pin of the      all 1,196 pins level and on M4
+R30    ingress level with its bank pin on M4   (top run 10)
+R31    top channels routable with the narrow   45 overflows in a trial global
+       limit port                              route of the placed top (top run
+                                               10), 49 in top run 11
+R32    600 ps output budget on the copies      +1.8 ps at ``bank_in_drop[0]``
+                                               after the ingress's tree and its
+                                               setup repair, placement
+                                               parasitics (ingress run 14);
+                                               routed figure not reached
+====== ======================================= ===================================
+
+R28 stays open. The ingress routes only slowly in its outline at 50%
+utilization, and its remaining violations and routed timing are not known
+yet.
 
 5.2 Final revision
 ------------------
