@@ -77,15 +77,16 @@ so the outlines follow the measured figures, not the plan's.
 The four stream copies (*rxcm_ingress*, section 2.4) add 835 flops to
 the ingress, and the design review estimates its area after global
 placement with them at about 2,314 um2 (*bream-rxcm design review*,
-section 5.1, R27). The ingress is therefore redrawn 53 sites wider, to a
-core of 22.302 x 267.84 um and a die of 24.462 x 270.00 um, which the
-review puts at 49.96%. The ingress has not yet been placed in this
-outline, so that figure is an estimate.
+section 5.1, R27). Placed in the 22.302 um core of that estimate, the
+ingress measured 2,488.5 um2, or 53.7% (ingress run 13), so it is drawn
+77 sites wider than before the copies, to a core of 23.598 x 267.84 um
+and a die of 25.758 x 270.00 um. There it measured 2,457.1 um2 of
+4,978.4 um2, or 49.4% (ingress run 14).
 
 The bank's height is set by the 3:2 die, the channels and the gaps
 between banks (section 1.5). With the bank die 64.80 um high and drawn at
 50%, the die is 421.776 x 281.184 um and the west and east channels are
-8.226 and 11.772 um wide. The ingress is 270.00 um high, 6.58 um short of
+6.930 and 11.772 um wide. The ingress is 270.00 um high, 6.58 um short of
 the core, and the space above it is left to the top's cells.
 
 The final revision adds about 2,200 cells to each bank's picker. At the
@@ -119,16 +120,16 @@ legalization failed on them.
 The height is fixed first, and the 3:2 aspect gives the width. The east
 channel keeps its set width of 11.772 um, because it already carries about
 600 nets at its worst cut, and the west channel takes the rest of the
-core width, 417.168 - 24.462 - 372.708 - 11.772 = 8.226 um. The bank
+core width, 417.168 - 25.758 - 372.708 - 11.772 = 6.930 um. The bank
 origins are multiples of 0.192 um in y, the common pitch of M4 and M6, so
 that every bank pin stays on the top's tracks, and the bank origin x
-(2.304 + 24.462 + 8.226 = 34.992 um) is a multiple of 0.432 um, which the
+(2.304 + 25.758 + 6.930 = 34.992 um) is a multiple of 0.432 um, which the
 floorplan checks. The sizes are listed below.
 
 ============== ========== ====================================================
 Item           Size       Content
 ============== ========== ====================================================
-West channel   8.226 um   Stream copies crossing on M4, ``top_returns``,
+West channel   6.930 um   Stream copies crossing on M4, ``top_returns``,
                           ``top_fanout``
 East channel   11.772 um  ``top_merge``, final merge at mid-height beside
                           ``app_``
@@ -198,10 +199,10 @@ cells. The strip above the row, 27.9 um high, spans the whole bank.
 2.4 Ingress column
 ------------------
 
-The ingress core is 22.302 um wide, narrower than a pair (27.52 um), so
+The ingress core is 23.598 um wide, narrower than a pair (27.52 um), so
 its four tag memories stand in one column on the west edge of its south
 half, all in MY with their pins facing east. The strip east of the
-column, 12.86 um wide after the halo, is their pin gap. The stack starts
+column, 14.16 um wide after the halo, is their pin gap. The stack starts
 at the south edge next to ``rsv_`` and leaves 2.16 um between memories.
 The stream rows of banks 2 and 3 lie level with the column, so the copies
 for those banks and their wires share this strip with the memory pins.
