@@ -83,3 +83,8 @@ set route_adjustment    0.25
 # layers stood at 11 to 47%, so the detailed router is left to clear them.
 set route_allow_congestion  1
 set route_congestion_rounds 30
+
+# The detailed router reached 5 violations by round 33 of ingress run 15,
+# and rounds 41 and 49 ran for about 40 minutes each without a change, so
+# it stops after round 40 and leaves what remains to the ECO's reroute.
+set route_end_iteration     40
