@@ -202,20 +202,31 @@ incremental route after the repair also ended with overflow, so the
 stage's own reports fell back to placement parasitics, where both are
 met.
 
-The detailed router (4 threads) took the violations down as follows:
+The detailed router (4 threads) took the violations down as follows,
+by the round labels of its log, which marks every round up to 16 and
+every eighth after:
 
-========= =========== ========= ===========
-Round     Violations  Round     Violations
-========= =========== ========= ===========
-0         25,879      10        114
-1         6,561       11        31
-2         4,723       16        12
-3         1,321       24        8
-5         620         33 to 41  5
-8         323         42        4
-========= =========== ========= ===========
+============ ====================
+Rounds       Violations
+============ ====================
+0            25,879
+1            6,561
+2            4,723
+3            1,321
+5            620
+8            323
+10           114
+11           31
+17 to 24     22 down to 8
+25 to 32     8 down to 7
+33 to 40     7 down to 5
+41 to 48     5 down to 4
+49 onward    4
+============ ====================
 
-Rounds 0 to 16 took about 95 minutes and round 41 alone about 40.
+Rounds 0 to 16 took about 95 minutes, and rounds 41 and 49 about 40
+minutes each. The route was still running when this record was written,
+so its final count, the ECO, GDS and the signoff run were not reached.
 
 7. Bank placement trial: routability estimate from the global router
 =====================================================================

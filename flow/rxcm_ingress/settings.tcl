@@ -84,7 +84,7 @@ set route_adjustment    0.25
 set route_allow_congestion  1
 set route_congestion_rounds 30
 
-# The detailed router reached 5 violations by round 33 of ingress run 15,
-# and rounds 41 and 49 ran for about 40 minutes each without a change, so
+# The detailed router reached 5 violations by round 40 of ingress run 15
+# and 4 after it, while rounds 41 and 49 ran for about 40 minutes each, so
 # it stops after round 40 and leaves what remains to the ECO's reroute.
 set route_end_iteration     40
