@@ -30,7 +30,7 @@ took the top's trial global route from 105,850 overflows at best to 45
 it yet. The ingress, 24 sites wider than R27 proposed to hold the copies
 at 49.4%, reached detailed routing (ingress run 15), where global route
 left about 5,300 vertical overflows beside the tag memories and the
-detailed router brought them to 5 violations. The bank reached global
+detailed router brought them to 4 violations. The bank reached global
 route (bank run 12) with 12,407 horizontal overflows over `u_lists`,
 north of its memory row. The top (top run 11) was taken through its
 clock tree and global route (49 overflows) on views written after each
@@ -68,7 +68,7 @@ run and commit that gave it.
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, placed top | top run 11, `make targets-bands` |
 | SLVT share | at most 35% of cells | bank 19.7%, ingress 25.3%, top 28.3% at synthesis | `scripts/count_cells.py`, bcd48a3 |
 | Cells | about 113,000 | 245,526 at synthesis (bank 55,513, ingress 12,857, top 10,617) | synthesis, bcd48a3 |
-| Routing | no overflow, no DRC | ingress 5,299 global overflows, 5 detailed-route violations after 40 rounds; bank 12,407 global overflows; top 49 | ingress run 15, bank run 12, top run 11 |
+| Routing | no overflow, no DRC | ingress 5,299 global overflows, 4 detailed-route violations after 48 rounds; bank 12,407 global overflows; top 49 | ingress run 15, bank run 12, top run 11 |
 | Static IR drop | 2% a partition, 1% top | ingress 0.74% (5.2 mV) on the RTL before the copies; not run since | ingress run 12 |
 | Sign-off | SIGNOFF PASS | not run on the current RTL at any level; the ingress passed on the RTL before the copies (run 12, f253e5d) | |
 
