@@ -65,7 +65,7 @@ set channel_output  450
 
 # A stream copy feeds the bank's input register across the west channel,
 # with no register between. The bank keeps its 450 ps, and the copy leaves
-# 185 ps for the crossing and the skew between the two partitions.
+# 186.2 ps for the crossing and the skew between the two partitions.
 set stream_output   600
 
 # link layer in and credit return (west)
