@@ -26,48 +26,48 @@ that landed during the work, as their records say. The bank's CI runs
 use the short placement of CI (``make ci-place-bank``) and are judged
 only by their reports.
 
-============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
-Level        Run   Stage reached    WNS ps     TNS ps     Hold   Overflow  DRC   Util     Record
-============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
-all          1     synthesis        n/a        n/a        n/a    n/a       n/a   n/a      synthesis_first.rst
-rxcm_ingress 1     detailed place   -52.7      -210.9     n/a    n/a       n/a   49.9%    ingress_place.rst
-rxcm_ingress 2     detailed place   0 (+49.7)  0          n/a    n/a       n/a   50.6%    ingress_place.rst
-rxcm_bank    1     global place     -736.6     -1,900,888 n/a    n/a       n/a   49.1%    bank_place.rst
-rxcm_ingress 3     detailed place   0 (+26.0)  0          n/a    n/a       n/a   49.9%    ingress_place.rst
-rxcm_bank    2     global place     n/a        n/a        n/a    n/a       n/a   52.8%    bank_place.rst
-rxcm_ingress 4     detailed place   0 (+3.7)   0          n/a    0         n/a   49.9%    ingress_place.rst
-rxcm_bank    3     global place     -493.3     -1,169,433 n/a    n/a       n/a   51.8%    bank_place.rst
-rxcm_ingress 5     detailed place   0 (+15.1)  0          n/a    0         n/a   49.6%    ingress_place.rst
-rxcm_bank    4     detailed place   -456.8     -1,299,585 n/a    4,889     n/a   49.2%    bank_place.rst
-rxcm_top     1     global place     n/a        n/a        n/a    n/a       n/a   n/a      top_place.rst
-rxcm_top     2     detailed place   -390.6     -2,229.8   n/a    85,178    n/a   18.0%    top_place.rst
-rxcm_ingress 6     detailed place   0 (+87.3)  0          n/a    0         n/a   49.6%    ingress_place.rst
-rxcm_bank    5     global place     -120.6     -120,787   n/a    n/a       n/a   47.5%    bank_place.rst
-rxcm_ingress 7     detailed place   0 (+88.5)  0          n/a    0         n/a   50.4%    ingress_place.rst
-rxcm_bank    6     detailed place   -27.0      -1,824.5   n/a    1,307     n/a   50.0%    bank_place.rst
-rxcm_bank    CI 1  global place     n/a        n/a        n/a    n/a       n/a   48.0%    ci_place.rst
-rxcm_bank    CI 2  global place     n/a        n/a        n/a    n/a       n/a   50.2%    ci_place.rst
-rxcm_top     3     detailed place   0 (+83.5)  0          n/a    225,773   n/a   26.9%    top_place.rst
-rxcm_top     4     detailed place   n/a        n/a        n/a    195,731   n/a   n/a      top_route.rst
-rxcm_ingress 8     GDS              0 (+65.8)  0          +5.3   0         0     50.5%    ingress_route.rst
-rxcm_bank    7     clock tree       -110.2     -98,005    -53.7  n/a       n/a   50.0%    bank_route.rst
-rxcm_top     5     clock tree       -610.3     -390,592   -511.3 n/a       n/a   19.5%    top_route.rst
-rxcm_ingress 9     GDS              0 (+101.7) 0          -0.7   0         0     n/a      ingress_route.rst
-rxcm_bank    8     clock tree       -102.9     -109,232   n/a    n/a       n/a   50.5%    bank_route.rst
-rxcm_top     6     detailed place   n/a        n/a        n/a    166,575   n/a   n/a      top_pins.rst
-rxcm_top     7     detailed place   n/a        n/a        n/a    105,850   n/a   n/a      top_pins.rst
-rxcm_top     8     detailed place   n/a        n/a        n/a    171,137   n/a   n/a      top_pins.rst
-rxcm_bank    9     global route     -71.8      -80,964    +9.5   n/a       n/a   50.5%    bank_route.rst
-rxcm_top     9     clock tree       -262.5     n/a        met    n/a       n/a   n/a      top_route.rst
-rxcm_ingress 10    ECO              n/a        n/a        n/a    0         n/a   n/a      ingress_route.rst
-rxcm_ingress 11    GDS              0 (+103.3) 0          +6.1   0         0     50.3%    ingress_route.rst
-rxcm_bank    10    global route     -129.1     -109,694   +5.7   15,927    n/a   50.0%    bank_route.rst
-rxcm_ingress 12    sign-off PASS    0 (+102.6) 0          +9.8   0         0     50.3%    ingress_route.rst
-rxcm_bank    11    clock tree       -161.2     -229,890   +6.1   n/a       n/a   n/a      bank_route.rst
-rxcm_ingress 13    clock tree       0          0          +9.3   n/a       n/a   53.7%    stream_copies.rst
-rxcm_ingress 14    global route     +4.4       0          +9.6   5,292     n/a   49.4%    stream_copies.rst
-rxcm_top     10    detailed place   0 (+42.1)  0          n/a    45        n/a   21.1%    stream_copies.rst
-rxcm_top     11    detailed route   -207.2     n/a        +9.8   49        5,785 n/a      stream_copies.rst
-rxcm_bank    12    global route     -56.7      -22,044    +9.9   12,407    n/a   50.3%    stream_copies.rst
-rxcm_ingress 15    detailed route   -121.1     -1,023     -19.8  5,299     4     49.4%    stream_copies.rst
-============ ===== ================ ========== ========== ====== ========= ===== ======== =========================
+============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
+Level        Run   Stage reached    WNS ps     TNS ps     Hold   Overflow  DRC    Util     Record
+============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
+all          1     synthesis        n/a        n/a        n/a    n/a       n/a    n/a      synthesis_first.rst
+rxcm_ingress 1     detailed place   -52.7      -210.9     n/a    n/a       n/a    49.9%    ingress_place.rst
+rxcm_ingress 2     detailed place   0 (+49.7)  0          n/a    n/a       n/a    50.6%    ingress_place.rst
+rxcm_bank    1     global place     -736.6     -1,900,888 n/a    n/a       n/a    49.1%    bank_place.rst
+rxcm_ingress 3     detailed place   0 (+26.0)  0          n/a    n/a       n/a    49.9%    ingress_place.rst
+rxcm_bank    2     global place     n/a        n/a        n/a    n/a       n/a    52.8%    bank_place.rst
+rxcm_ingress 4     detailed place   0 (+3.7)   0          n/a    0         n/a    49.9%    ingress_place.rst
+rxcm_bank    3     global place     -493.3     -1,169,433 n/a    n/a       n/a    51.8%    bank_place.rst
+rxcm_ingress 5     detailed place   0 (+15.1)  0          n/a    0         n/a    49.6%    ingress_place.rst
+rxcm_bank    4     detailed place   -456.8     -1,299,585 n/a    4,889     n/a    49.2%    bank_place.rst
+rxcm_top     1     global place     n/a        n/a        n/a    n/a       n/a    n/a      top_place.rst
+rxcm_top     2     detailed place   -390.6     -2,229.8   n/a    85,178    n/a    18.0%    top_place.rst
+rxcm_ingress 6     detailed place   0 (+87.3)  0          n/a    0         n/a    49.6%    ingress_place.rst
+rxcm_bank    5     global place     -120.6     -120,787   n/a    n/a       n/a    47.5%    bank_place.rst
+rxcm_ingress 7     detailed place   0 (+88.5)  0          n/a    0         n/a    50.4%    ingress_place.rst
+rxcm_bank    6     detailed place   -27.0      -1,824.5   n/a    1,307     n/a    50.0%    bank_place.rst
+rxcm_bank    CI 1  global place     n/a        n/a        n/a    n/a       n/a    48.0%    ci_place.rst
+rxcm_bank    CI 2  global place     n/a        n/a        n/a    n/a       n/a    50.2%    ci_place.rst
+rxcm_top     3     detailed place   0 (+83.5)  0          n/a    225,773   n/a    26.9%    top_place.rst
+rxcm_top     4     detailed place   n/a        n/a        n/a    195,731   n/a    n/a      top_route.rst
+rxcm_ingress 8     GDS              0 (+65.8)  0          +5.3   0         0      50.5%    ingress_route.rst
+rxcm_bank    7     clock tree       -110.2     -98,005    -53.7  n/a       n/a    50.0%    bank_route.rst
+rxcm_top     5     clock tree       -610.3     -390,592   -511.3 n/a       n/a    19.5%    top_route.rst
+rxcm_ingress 9     GDS              0 (+101.7) 0          -0.7   0         0      n/a      ingress_route.rst
+rxcm_bank    8     clock tree       -102.9     -109,232   n/a    n/a       n/a    50.5%    bank_route.rst
+rxcm_top     6     detailed place   n/a        n/a        n/a    166,575   n/a    n/a      top_pins.rst
+rxcm_top     7     detailed place   n/a        n/a        n/a    105,850   n/a    n/a      top_pins.rst
+rxcm_top     8     detailed place   n/a        n/a        n/a    171,137   n/a    n/a      top_pins.rst
+rxcm_bank    9     global route     -71.8      -80,964    +9.5   n/a       n/a    50.5%    bank_route.rst
+rxcm_top     9     clock tree       -262.5     n/a        met    n/a       n/a    n/a      top_route.rst
+rxcm_ingress 10    ECO              n/a        n/a        n/a    0         n/a    n/a      ingress_route.rst
+rxcm_ingress 11    GDS              0 (+103.3) 0          +6.1   0         0      50.3%    ingress_route.rst
+rxcm_bank    10    global route     -129.1     -109,694   +5.7   15,927    n/a    50.0%    bank_route.rst
+rxcm_ingress 12    sign-off PASS    0 (+102.6) 0          +9.8   0         0      50.3%    ingress_route.rst
+rxcm_bank    11    clock tree       -161.2     -229,890   +6.1   n/a       n/a    n/a      bank_route.rst
+rxcm_ingress 13    clock tree       0          0          +9.3   n/a       n/a    53.7%    stream_copies.rst
+rxcm_ingress 14    global route     +4.4       0          +9.6   5,292     n/a    49.4%    stream_copies.rst
+rxcm_top     10    detailed place   0 (+42.1)  0          n/a    45        n/a    21.1%    stream_copies.rst
+rxcm_top     11    detailed route   -207.2     n/a        +9.8   49        5,785  n/a      stream_copies.rst
+rxcm_bank    12    detailed route   -56.7      -22,044    +9.9   12,407    98,247 50.3%    stream_copies.rst
+rxcm_ingress 15    detailed route   -121.1     -1,023     -19.8  5,299     4      49.4%    stream_copies.rst
+============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

@@ -151,8 +151,10 @@ After global route the repair of the electrical rules added 540
 buffers, and on placement parasitics (the estimate from the global
 routes stops with EST-0005 after an incremental route that overflows)
 setup read -56.7 ps (TNS -22,044 ps). The bank has no setup repair at
-global route, which leaves it to the ECO. Detailed routing of the bank
-was not started in this run. The south-west corner, which held 6,836 overflows in run 10
+global route, which leaves it to the ECO. Detailed routing was started
+late in the session on 8 threads. Its round 0 ended after about 50
+minutes with 98,247 violations, and the route was still in round 1 when
+this record was written. The south-west corner, which held 6,836 overflows in run 10
 with 617 pins on the west edge, now holds none: no overflow lies west
 of x = 100 um.
 
@@ -188,7 +190,10 @@ delay cells on 895 scan links and closed at +9.8 ps, SS hold at +28.1 ps.
 Global route gave 49 overflows (45 on M2, 4 on M5). On global-route
 parasitics its setup repair ended at -207.2 ps on 515 endpoints, worst at
 ``u_merge/busy``, and the incremental route left overflow, so the
-stage's reports fell back to placement parasitics (EST-0005).
+stage's reports fell back to placement parasitics (EST-0005). Detailed
+routing (2 threads, at most 10 rounds) ended round 0 with 5,785
+violations and was still in round 1 after about two hours when this
+record was written.
 
 6. Ingress run 15: overflow handed to the detailed router
 =========================================================
