@@ -67,7 +67,7 @@ rxcm_bank    11    clock tree       -161.2     -229,890   +6.1   n/a       n/a  
 rxcm_ingress 13    clock tree       0          0          +9.3   n/a       n/a    53.7%    stream_copies.rst
 rxcm_ingress 14    global route     +4.4       0          +9.6   5,292     n/a    49.4%    stream_copies.rst
 rxcm_top     10    detailed place   0 (+42.1)  0          n/a    45        n/a    21.1%    stream_copies.rst
-rxcm_top     11    detailed route   -207.2     n/a        +9.8   49        5,785  n/a      stream_copies.rst
+rxcm_top     11    detailed route   -207.2     n/a        +9.8   49        953    n/a      stream_copies.rst
 rxcm_bank    12    detailed route   -56.7      -22,044    +9.9   12,407    98,247 50.3%    stream_copies.rst
 rxcm_ingress 15    detailed route   -121.1     -1,023     -19.8  5,299     4      49.4%    stream_copies.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

@@ -153,8 +153,8 @@ routes stops with EST-0005 after an incremental route that overflows)
 setup read -56.7 ps (TNS -22,044 ps). The bank has no setup repair at
 global route, which leaves it to the ECO. Detailed routing was started
 late in the session on 8 threads. Its round 0 ended after about 50
-minutes with 98,247 violations, and the route was still in round 1 when
-this record was written. The south-west corner, which held 6,836 overflows in run 10
+minutes with 98,247 violations, and round 1 stood at 57,857 at 90% of
+its work when the route was stopped at the end of the session. The south-west corner, which held 6,836 overflows in run 10
 with 617 pins on the west edge, now holds none: no overflow lies west
 of x = 100 um.
 
@@ -192,7 +192,7 @@ parasitics its setup repair ended at -207.2 ps on 515 endpoints, worst at
 ``u_merge/busy``, and the incremental route left overflow, so the
 stage's reports fell back to placement parasitics (EST-0005). Detailed
 routing (2 threads, at most 10 rounds) ended round 0 with 5,785
-violations and was still in round 1 after about two hours when this
+violations and round 1 with 953, and was still in round 2 when this
 record was written.
 
 6. Ingress run 15: overflow handed to the detailed router
