@@ -192,8 +192,8 @@ parasitics its setup repair ended at -207.2 ps on 515 endpoints, worst at
 ``u_merge/busy``, and the incremental route left overflow, so the
 stage's reports fell back to placement parasitics (EST-0005). Detailed
 routing (2 threads, at most 10 rounds) ended round 0 with 5,785
-violations and round 1 with 953, and was still in round 2 when this
-record was written.
+violations and round 1 with 953, and was stopped in round 2 at the end
+of the session.
 
 6. Ingress run 15: overflow handed to the detailed router
 =========================================================
@@ -230,8 +230,9 @@ Rounds       Violations
 ============ ====================
 
 Rounds 0 to 16 took about 95 minutes, and rounds 41 and 49 about 40
-minutes each. The route was still running when this record was written,
-so its final count, the ECO, GDS and the signoff run were not reached.
+minutes each. The route was stopped at the end of the session, in the
+long round after round 56, so the ECO, GDS and the signoff run were not
+reached.
 
 7. Bank placement trial: routability estimate from the global router
 =====================================================================
