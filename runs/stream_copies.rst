@@ -230,8 +230,8 @@ Rounds       Violations
 ============ ====================
 
 Rounds 0 to 16 took about 95 minutes, and rounds 41 and 49 about 40
-minutes each. The route was stopped at the end of the session, in the
-long round after round 56, so the ECO, GDS and the signoff run were not
+minutes each. The route was stopped at the end of the session, in a
+long round after its last count of 4, so the ECO, GDS and the signoff run were not
 reached.
 
 7. Bank placement trial: routability estimate from the global router
