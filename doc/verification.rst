@@ -336,8 +336,9 @@ The draw depends only on the RTL, so every run of the check meets the same
 mutants. The stream copies of the ingress (``ing_stream``) and the bank
 copies of the limits, which ``top_regs`` writes through a byte-wide port
 (``bank_limits``), changed the RTL of every level and therefore every draw.
-A mutant proved equivalent is not counted. The ingress control draw met one
-(105), so 21 were drawn to count 20.
+The reset of the pending counter registers in ``ing_tag`` changed the
+ingress and top draws again. A mutant proved equivalent is not counted. The
+ingress control draw met two (90 and 106), so 22 were drawn to count 20.
 
 The scores of ``signoff run signoff/NAME.toml --only mutants`` on the
 current draw are listed below. Before is the first run of the top on the

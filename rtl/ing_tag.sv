@@ -463,11 +463,22 @@ module ing_tag
         end
     end
 
+    // Loaded only with pending_valid, and reset. Loaded every cycle, they
+    // follow the unread tag memory after reset, and the counter adders of
+    // the netlist carry those unknowns into used_rows in a four-state
+    // simulation.
     always_ff @(posedge clk) begin
-        pending_bank    <= is_reserve ? request_bank : entry.func[10:9];
-        pending_add     <= is_reserve;
-        pending_headers <= is_reserve ? update_headers : return_headers;
-        pending_rows    <= is_reserve ? update_rows : return_rows;
+        if (!rst_n) begin
+            pending_bank    <= 2'd0;
+            pending_add     <= 1'b0;
+            pending_headers <= 4'd0;
+            pending_rows    <= 5'd0;
+        end else if (grant_reserve || freed) begin
+            pending_bank    <= is_reserve ? request_bank : entry.func[10:9];
+            pending_add     <= is_reserve;
+            pending_headers <= is_reserve ? update_headers : return_headers;
+            pending_rows    <= is_reserve ? update_rows : return_rows;
+        end
     end
 
     logic [7:0] change_headers [4];
