@@ -53,7 +53,9 @@ set pin_layers_vertical   {M5}
 # Placement
 # =====================================================================
 
-set place_density       0.60
+# Close to the utilization, so that the strip above the memory row, where
+# only M6 crosses the row east to west, is not packed to 60% (bank run 13).
+set place_density       0.54
 set setup_margin        0
 # Only the worst tenth of the failing endpoints is repaired, to keep the
 # run short.
