@@ -321,10 +321,22 @@ and leaves the ready bit alone.
 
 T and the posted tail of function f are chosen at cycle 2, where a commit
 of the same queue in that cycle gives its own entry, and are registered
-both as entry numbers and one-hot. The one-hot copies select the tails'
-queue number, queued bit and waiting bit in ``bank_lists`` through AND-OR
-trees, so the append's emptiness check has no wide decoder or multiplexer
-select in its path.
+both as entry numbers and one-hot. Each entry of ``bank_lists`` compares
+its own queue number with the function and class of the append, which
+every entry already receives as write data. The entry whose one-hot bit is
+set, and which is queued with a matching queue number, is the live tail.
+The OR of that match over all entries tells the append that its queue is
+not empty. The posted tail is checked in the same way against the posted
+class. No tail state is read out of the entries, and the emptiness check
+has no wide multiplexer in its path.
+
+T is removed in the same cycle when it is the entry at stage W and passes
+its barrier check there. That check reads the waiting bit of the entry at
+stage W, which is the bit of T whenever the two entries are the same. A
+posted tail never waits, and its removal needs only the entry compare. The
+link from T to n loads through the clock gate of T. Its enable is formed
+at the entry from the one-hot bit, the entry's match and its own removal,
+and does not wait for the emptiness check over all entries.
 
 5.2 Removal and head lookup
 ---------------------------

@@ -348,10 +348,10 @@ ingress checks were not run at that point.
 ======= ======== ===== ===== ======= ===== ======
 Level   Draw     Drawn Bar   Before  After Result
 ======= ======== ===== ===== ======= ===== ======
-top     all      30    26    25      28    pass
+top     all      30    26    25      27    pass
 top     control  20    14    15      20    pass
 bank    all      30    26    not run 29    pass
-bank    control  20    14    not run 17    pass
+bank    control  20    14    not run 18    pass
 ingress all      30    26    not run 28    pass
 ingress control  20    14    not run 18    pass
 ======= ======== ===== ===== ======= ===== ======
@@ -407,8 +407,8 @@ races       Function 2 holds entries 0 to 90 with Bank: link of entry 79 written
             function 1's posted tail stays on 79, entries 85 (queued) and 91
             function 3 takes entry 93             (waiting) inverted, entry 93
                                                   loaded at every append
-races       The gap sweep of an append against    Top: tail_waiting stuck at 1 in
-            the last removal repeated in bank 3,  bank 3
+races       The gap sweep of an append against    Top: waiting bit of the tail
+            the last removal repeated in bank 3,  stuck at 1 in bank 3
             full but for entries 38 and 39
 credit      Reads of functions 20 to 23, one per  Bank: valid bit of lane 3's
             dequeue lane, held by back-pressure   non-posted head never written
@@ -481,16 +481,16 @@ top     ``rxcm_top`` arrival returns left out An arrival return follows its
                                               credit has left ``cr_``, which
                                               the interface specification
                                               allows
+top     ``bank_lists`` bit 6 of entry 21's    The tail checks are made in each
+        function inverted in the posted       entry, so the mutant changes only
+        tail compare of bank 2                the barrier of an append whose
+                                              posted tail is bank 2's entry
+                                              21. No run makes such a barrier
+                                              decide the delivery order
 bank    ``bank_admit`` commit_valid stuck at  commit_kind holds OP_COMMIT only
         1 in is_commit                        alongside a valid commit, except
                                               in the first cycle of a core
                                               reset
-bank    ``bank_lists`` tail_waiting cleared   A test that drives the exact
-        at the selected entry (control)       race does not show it. The head
-                                              search still finds the entry
-                                              behind the waiting one once that
-                                              entry leaves, so order and
-                                              delivery do not change
 bank    ``bank_pick`` function_last without   Only the starting point of the
         reset (control)                       round robin after a reset moves,
                                               which the specification leaves
@@ -522,9 +522,9 @@ bank and 7 in the ingress). The figures are listed below.
 ======= ================= ================== ======
 Level   Lines             Branches           Result
 ======= ================= ================== ======
-top     1,819 of 1,819    685 of 688         pass
+top     1,817 of 1,817    684 of 687         pass
         (100%)            (99.6%)
-bank    842 of 842        328 of 328         pass
+bank    834 of 834        324 of 324         pass
         (100%)            (100%)
 ingress 547 of 547        172 of 174         pass
         (100%)            (98.9%)

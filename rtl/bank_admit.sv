@@ -524,7 +524,8 @@ module bank_admit
 
     // A commit of the same queue in this cycle makes its own entry the tail
     // that the next commit links to. The tails are also registered one-hot,
-    // so that bank_lists selects the tail's state without a wide decoder.
+    // so that each entry in bank_lists knows that it is a tail without a
+    // decoder of its own.
     assign same_queue_next   = is_commit && commit_func == read_func && commit_class == read_class;
     assign after_posted_next = is_commit && commit_func == read_func && commit_class == CLASS_POSTED;
     assign tail_next         = same_queue_next ? commit_entry : read_tail;

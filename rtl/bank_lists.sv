@@ -47,6 +47,7 @@ module bank_lists
     input  logic                   take_valid,
     input  logic [ENTRY_BITS-1:0]  take_entry,
     input  logic [HDR_ENTRIES-1:0] waiting,
+    input  logic                   check_waiting,
     output logic                   remove_linked,
     output logic [ENTRY_BITS-1:0]  remove_next,
     output logic [1:0]             remove_charge
@@ -145,11 +146,6 @@ module bank_lists
     // Append
     // -----------------------------------------------------------------
 
-    logic tail_queued;
-    logic posted_queued;
-    logic tail_removed;
-    logic posted_removed;
-
     // Each entry sees its own removal from the take entry and its own
     // waiting bit, so no barrier check fans out to the entries.
     logic [HDR_ENTRIES-1:0] removed;
@@ -160,51 +156,53 @@ module bank_lists
         end
     end
 
-    // state of the two tails, selected one-hot
-    logic       tail_in_queue;
-    logic [8:0] tail_func;
-    logic [1:0] tail_class;
-    logic       tail_waiting;
-    logic       posted_in_queue;
-    logic [8:0] posted_func;
-    logic [1:0] posted_class;
+    // The tail pointer of an empty queue is stale. It names the queue's tail
+    // only while that entry is still queued there, which each entry checks
+    // against the append's own queue number.
+    logic [HDR_ENTRIES-1:0] tail_hit;
+    logic [HDR_ENTRIES-1:0] posted_hit;
 
     always_comb begin
-        tail_in_queue   = 1'b0;
-        tail_func       = '0;
-        tail_class      = '0;
-        tail_waiting    = 1'b0;
-        posted_in_queue = 1'b0;
-        posted_func     = '0;
-        posted_class    = '0;
         for (int e = 0; e < HDR_ENTRIES; e++) begin
-            if (append_tail_select[e]) begin
-                tail_in_queue = tail_in_queue | queued[e];
-                tail_func     = tail_func | entry_func[e];
-                tail_class    = tail_class | entry_class[e];
-                tail_waiting  = tail_waiting | waiting[e];
-            end
-            if (append_posted_select[e]) begin
-                posted_in_queue = posted_in_queue | queued[e];
-                posted_func     = posted_func | entry_func[e];
-                posted_class    = posted_class | entry_class[e];
-            end
+            tail_hit[e]   = append_tail_select[e]
+                         && queued[e]
+                         && entry_func[e] == append_func
+                         && entry_class[e] == append_class;
+            posted_hit[e] = append_posted_select[e]
+                         && queued[e]
+                         && entry_func[e] == append_func
+                         && entry_class[e] == CLASS_POSTED;
         end
     end
 
-    // The tail pointer of an empty queue is stale. It names the queue's tail
-    // only while that entry is still queued there.
-    assign tail_queued   = tail_in_queue && tail_func == append_func && tail_class == append_class;
-    assign posted_queued = posted_in_queue && posted_func == append_func && posted_class == CLASS_POSTED;
+    logic tail_queued;
+    logic posted_queued;
+    logic tail_removed;
+    logic posted_removed;
 
-    // removals apply first, and a posted head never waits
-    assign tail_removed   = take_valid && take_entry == append_tail && !tail_waiting;
+    assign tail_queued   = tail_hit != '0;
+    assign posted_queued = posted_hit != '0;
+
+    // Removals apply first, and a posted head never waits. The barrier check
+    // at stage W is the tail's own waiting bit whenever the entries match.
+    assign tail_removed   = take_valid && take_entry == append_tail && !check_waiting;
     assign posted_removed = take_valid && take_entry == append_posted_tail;
 
     // A tail appended in the cycle before is queued and cannot be removed
     // yet, so the check of its state is skipped.
     assign append_first         = !append_tail_fresh && (!tail_queued || tail_removed);
     assign append_behind_posted = append_posted_fresh || (posted_queued && !posted_removed);
+
+    // link of the tail, decided at the entry
+    logic [HDR_ENTRIES-1:0] link_load;
+
+    always_comb begin
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            link_load[e] = append_valid
+                        && append_tail_select[e]
+                        && (append_tail_fresh || (tail_hit[e] && !removed[e]));
+        end
+    end
 
     // -----------------------------------------------------------------
     // Head search
@@ -249,7 +247,7 @@ module bank_lists
         end else begin
             queued <= queued & ~removed;
             first  <= first & ~removed;
-            linked <= (linked & ~removed) | (append_valid && !append_first ? append_tail_select : '0);
+            linked <= (linked & ~removed) | link_load;
             if (append_valid) begin
                 queued[append_entry] <= 1'b1;
                 first[append_entry]  <= append_first;
@@ -277,7 +275,7 @@ module bank_lists
 
         rxcm_clock_gate u_link_gate (
             .clk         (clk),
-            .enable      (append_valid && !append_first && append_tail_select[e]),
+            .enable      (link_load[e]),
             .test_enable (scan_en),
             .gated_clk   (link_clk)
         );

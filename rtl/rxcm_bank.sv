@@ -342,6 +342,7 @@ module rxcm_bank
         .take_valid           (take_valid),
         .take_entry           (check_entry),
         .waiting              (waiting),
+        .check_waiting        (check_waiting),
         .remove_linked        (remove_linked),
         .remove_next          (remove_next),
         .remove_charge        (remove_charge)
