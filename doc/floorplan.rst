@@ -196,6 +196,17 @@ end, and it ends 126 um from the east edge, where ``bank_pick``,
 ``bank_lists`` and ``bank_deliver`` are placed with the final revision's
 cells. The strip above the row, 27.9 um high, spans the whole bank.
 
+Global placement spreads the bank's cells at a target density of 0.54,
+close to its utilization, where the ingress uses 0.60. At 0.60 the placer
+packed the strip above the row to about 65%, and the tree and hold repair
+took it to 75 to 80%, while over the memories only M6 crosses the row
+from west to east. A trial global route of that placement overflowed
+9,414 times, two thirds of them at bank x = 120 to 140 um, against 5,685
+at 0.54 (bank run 13). Most of that overflow was the wiring of
+``bank_lists`` itself, and with each list entry checking whether it is
+its queue's tail (*Bank partition*, section 5.1) it fell to 882 (bank
+run 14).
+
 2.4 Ingress column
 ------------------
 

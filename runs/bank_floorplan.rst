@@ -9,7 +9,7 @@ Bank run 13: placement trials on overflow
 
 Bank run 12 handed 12,407 global-route overflows to the detailed router,
 most of them horizontal and over the middle of the memory row. Before
-another run, seven placements of run 12's netlist (55,513 cells, commit
+another run, eight placements of run 12's netlist (55,513 cells, commit
 bcd48a3) were compared by a five-round trial global route
 (``flow/scripts/congestion.tcl``, 4 threads). Each trial ran in a build
 folder of its own with a copy of the settings, so the stage keys of the
@@ -51,6 +51,9 @@ E     45% density screen over the strip north of   -21.7 (-213.2) 23,426    975.
 F     D, and ``u_lists`` fenced to x 246 to 292 um  -424.2 (-652.8) 262,344  1,298.0
       east of the row, as the floorplan chapter
       places it
+G     D, the row moved 21.6 um east and            -111.9 (-423.0) 230,829  1,321.6
+      ``u_lists`` fenced to the west end
+      (x 6.5 to 62.6 um)
 ===== ============================================ ============= ========== ==========
 
 Trial A left ``u_lists`` in the strip (x = 110 to 217 um) and moved
@@ -72,8 +75,17 @@ the memory row beside ``bank_pick``, with trial D's density. The fence
 was used in global placement only. ``bank_pick`` then lost the room it
 takes east of the row and spread over the strip, ``u_lists`` was pulled
 150 um from ``bank_admit``, utilization rose to 53.1% with buffering, and
-M2 and M4 ran at 104% and 98% of their capacity. The fence code was not
-kept.
+M2 and M4 ran at 104% and 98% of their capacity. Trial G gave ``u_lists`` the west end at full height instead, beside
+``bank_admit``, with the row moved east to make room. Its own wiring then
+overflowed the west end: of the 146,978 overflows that the congestion
+report places, 137,025 lie at x = 40 to 100 um, so
+``u_lists`` needs far more routing than its 1,651 um2 of cells suggest,
+wherever it is placed. The fence code was not kept.
+
+``u_lists`` holds the per-queue state and the per-entry links of 96
+header entries in 2,313 flops, and 65 of its 87.5 mm of internal wire run
+east to west in the strip. The fix that these trials point to is in its
+structure or its share of the bank's area, not in the placement alone.
 
 Trial D spreads every cell closer to the bank's mean utilization. It cut
 the overflow by 40%, most of all on M4 (5,574 to 2,844) and M2 (2,479 to
@@ -91,3 +103,56 @@ still lies over the middle of the row (x = 80 to 140 um):
 Run 13 takes trial D's density into the main flow. The cause, the
 horizontal capacity over the middle of the memory row against the
 traffic of ``u_lists`` and the payload memories, is not removed by it.
+
+Run 13 in the flow
+==================
+
+Run 13 took trial D's settings through the flow on 8 threads. Placement
+matched the trial to the picosecond (-41.0 ps, 50.1% of the rows). After
+the tree, setup read -155.4 ps (TNS -229,352 ps, run 12: -94.1 ps), worst
+at ``u_pick/stage_fresh[7]`` and the link-gate enables of ``u_lists``
+(-150.7 ps), with the skid gate of ``u_deliver`` clocked 200 ps ahead of
+the registers that launch its enable. FF hold took 783 delay cells on 590
+scan links and 1,285 buffers on 458 other endpoints and closed at
++6.7 ps. The SS session's setup repair of the worst tenth (374 of 3,744
+endpoints) then ran for 2 hours 10 minutes with WNS held at -68.2 ps and
+TNS falling only from -43,930 to -30,924 ps, and it was stopped when the
+list change below was made, so run 13 has no global route of its own.
+
+The worst enable paths of run 13 and the largest read trees of
+``u_lists`` are the same logic: the one-hot selection of the two tails'
+state over the 96 entries. Each entry now checks whether it is its
+queue's tail (commit 17e1a02), which bank run 14 places.
+
+===================================================
+Bank run 14: per-entry tail check at density 0.54
+===================================================
+
+Run 14 placed the bank with each list entry checking whether it is its
+queue's tail (commit 17e1a02), at trial D's density, on 4 threads.
+Synthesis gave 54,448 cells (7,345.1 um2), 1,065 fewer than before, of
+which ``bank_lists`` has 10,812. The figures are compared below.
+
+================= ============== ============== ==============
+Figure            Run 12         Run 13         Run 14
+================= ============== ============== ==============
+Utilization       50.3%          50.1%          49.5%
+WNS at placement  -11.8 ps       -41.0 ps       -30.6 ps
+Trial overflow    9,414          5,685          882
+Wire              896.6 mm       1,075.3 mm     1,014.8 mm
+================= ============== ============== ==============
+
+The trial route of run 14's placement:
+
+::
+
+    M2              490876        329058           67.03%             3 /  0 / 132
+    M3              678605        402989           59.38%             0 /  3 / 69
+    M4              530227        333338           62.87%             5 /  0 / 379
+    M5              546944        184404           33.72%             0 /  2 / 58
+    M6              395266        256280           64.84%             2 /  0 / 244
+    Total          2641918       1506069           57.01%            10 /  5 / 882
+
+What is left lies at bank x = 120 to 140 um (461 of the 882), where the
+payload memories' pins meet the strip. Run 14 goes on to its clock tree
+and global route, which were not reached when this record was written.

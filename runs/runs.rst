@@ -70,4 +70,8 @@ rxcm_top     10    detailed place   0 (+42.1)  0          n/a    45        n/a  
 rxcm_top     11    detailed route   -207.2     n/a        +9.8   49        953    n/a      stream_copies.rst
 rxcm_bank    12    detailed route   -56.7      -22,044    +9.9   12,407    98,247 50.3%    stream_copies.rst
 rxcm_ingress 15    detailed route   -121.1     -1,023     -19.8  5,299     4      49.4%    stream_copies.rst
+rxcm_bank    13    clock tree       -155.4     -229,352   +6.7   5,685     n/a    50.1%    bank_floorplan.rst
+rxcm_ingress 16    ECO              -25.6      -90.6      +9.6   5,863     0      49.2%    ingress_signoff.rst
+rxcm_ingress 17    ECO              +0.2       0          +9.6   5,863     1,558  49.2%    ingress_signoff.rst
+rxcm_bank    14    detailed place   -30.6      -14,472    n/a    882       n/a    49.5%    bank_floorplan.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

@@ -46,12 +46,13 @@ global_route -start_incremental
 # The first pass loads SS and repairs setup and hold there. The second
 # loads FF, on a fresh extraction, and repairs hold alone.
 #
-# Setup is repaired by sizing, threshold voltage and pin swaps only. The
-# routed database keeps no complete global route for some nets, and a new
-# buffer tree stops the repair there (RSZ-0074, ingress run 17).
+# Setup is repaired by threshold-voltage swaps, and the last pass may size.
+# The routed database keeps no complete global route for some nets, and
+# buffering or sizing that re-estimates such a net from it stops the repair
+# (RSZ-0074, ingress run 16).
 if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50 \
-        -skip_buffering -skip_gate_cloning -verbose
+        -sequence "vt_swap" -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
 detailed_placement

@@ -22,55 +22,71 @@ free for the chip in green. `runs/rxcm_bank_placed.png` and
 
 ## Status
 
-The RTL now gives each bank its own registered copy of the stream from
-the ingress and a narrow limit port (design review R27 to R32), which
-took the top's trial global route from 105,850 overflows at best to 45
-(top run 10). Every level passes its function checks on this RTL
-(lock, design, bench, coverage and mutants). No level is signed off on
-it yet. The ingress, 24 sites wider than R27 proposed to hold the copies
-at 49.4%, reached detailed routing (ingress run 15), where global route
-left about 5,300 vertical overflows beside the tag memories and the
-detailed router brought them to 4 violations. The bank reached global
-route (bank run 12) with 12,407 horizontal overflows over `u_lists`,
-north of its memory row. The top (top run 11) was taken through its
-clock tree and global route (49 overflows) on views written after each
-partition's tree. The ingress's SIGNOFF PASS of run 12 was on the RTL
-before the copies. The final revision (relaxed ordering and ID-based
-ordering in the bank's picker) has not been started.
+Each bank takes its own registered copy of the stream from the ingress and
+a narrow limit port (design review R27 to R32), which took the top's trial
+global route from 105,850 overflows at best to 45 (top run 10). Every
+level passes its function checks on the current RTL (lock, design, bench,
+coverage and mutants), and the four-state reset check passes on the
+synthesized netlists since the pending counter registers of `ing_tag` are
+reset (commit 47a4587).
 
-The RTL is not ready to freeze, because neither partition routes cleanly
-in its outline at 50% utilization yet. The outlines measured so far are
+The ingress routes in its outline on the current RTL (ingress runs 16 and
+17): global route leaves 5,863 vertical overflows beside the tag memories,
+and the detailed router clears them to 0 violations. Its ECO stage now
+meets setup at SS with threshold-voltage swaps, but the reroute of its 10
+FF hold buffers had not converged (1,558 violations after 9 rounds), so the
+ingress has no GDS or sign-off run on the current RTL yet. Its SIGNOFF
+PASS of run 12 was on the RTL before the copies.
+
+The bank has not been routed yet. Placement trials (bank run 13)
+traced its overflow to the wiring of `u_lists`, mostly east to west in the
+strip above the memory row, which no placement removed. A density of 0.54
+cut the trial overflow from 9,414 to 5,685. Each list entry now checks
+whether it is its queue's tail, which removes the widest read trees of
+`u_lists` with no change of function (commit 17e1a02). Bank run 13 was
+stopped in its setup repair after the tree, and the bank on the new RTL
+(bank run 14) placed with 882 overflows in a trial global route, against
+5,685 on the previous RTL at the same density, and went on to its clock
+tree. The top (top run 11) was taken through its
+clock tree and global route on views written after each partition's tree
+and waits for routed partitions. The final revision (relaxed ordering and
+ID-based ordering in the bank's picker) has not been started.
+
+The RTL is not ready to freeze, because the bank does not route in its
+outline at 50% utilization yet. The outlines measured so far are
 421.776 x 281.184 um (3:2) for the die, 372.708 x 64.80 um for each bank
-at 50.3% and 25.758 x 270.00 um for the ingress at 49.4%, with channels
-of 6.930 (west), 11.772 (east) and 10.752 um (south).
+at 49.5% (bank run 14) and 25.758 x 270.00 um for the ingress at 49.2%
+(ingress run 17), with channels of 6.930 (west), 11.772 (east) and
+10.752 um (south).
 
 The targets and the measured results are listed below. A figure names the
 run and commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, 9301262 |
-| Header-only TLPs | at most 1.0 cycle a TLP | 1 | bench, header_only run, 9301262 |
-| Header latency without contention | at most 20 cycles | 19 | bench, latency run, 9301262 |
-| Bench, twelve runs | all pass | 12 of 12 pass at every level | `signoff run --only bench`, 9301262 |
+| 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, 17e1a02 |
+| Header-only TLPs | at most 1.0 cycle a TLP | 1 | bench, header_only run, 17e1a02 |
+| Header latency without contention | at most 20 cycles | 19 | bench, latency run, 17e1a02 |
+| Bench, twelve runs | all pass | 12 of 12 pass at every level | `signoff run --only bench`, bank and top 17e1a02, ingress 47a4587 |
 | Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 9301262 |
-| Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (one more proved equivalent) | `signoff run --only mutants`, 9301262 |
-| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | `signoff run --only mutants`, 9301262 |
-| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, 9301262 |
+| Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (two more proved equivalent) | `signoff run --only mutants`, 47a4587 |
+| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants`, 17e1a02 |
+| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100% (17e1a02), ingress 100% and 98.9% (47a4587) | `signoff run --only coverage` |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS, ingress | 0 or better | +4.4 ps after the tree and hold repair, placement parasitics | ingress run 14 (routed figure not reached) |
-| Hold at FF, ingress | 0 or better | +9.6 ps after hold repair, placement parasitics | ingress run 14 |
-| Setup at SS, bank | 0 or better | -40.9 ps after the tree and SS repair, placement parasitics | bank run 12 |
-| Hold at FF, bank | 0 or better | +9.9 ps after hold repair, placement parasitics | bank run 12 |
-| Partition utilization | 50% | bank 50.3%, ingress 49.4% | bank run 12, ingress run 14 |
+| Setup at SS, ingress | 0 or better | -25.6 ps on the routed block's extraction before the ECO, +0.2 ps on the ECO's estimate after it | ingress runs 16 and 17 (sign-off figure not reached) |
+| Hold at FF, ingress | 0 or better | +9.6 ps after hold repair, placement parasitics | ingress run 17 |
+| Setup at SS, bank | 0 or better | -40.9 ps after the tree and SS repair, placement parasitics; -155.4 ps after the tree at density 0.54 | bank runs 12 and 13 |
+| Hold at FF, bank | 0 or better | +6.7 ps after hold repair, placement parasitics | bank run 13 |
+| Partition utilization | 50% | bank 49.5%, ingress 49.2% | bank run 14, ingress run 17 |
 | Die | 3:2 | 421.776 x 281.184 um | top run 11 |
 | Channels | at most 12 um | 6.930, 11.772 and 10.752 um (widest 11.772 um) | top run 11, `make targets-channels` on the placed top |
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, placed top | top run 11, `make targets-bands` |
-| SLVT share | at most 35% of cells | bank 19.7%, ingress 25.3%, top 28.3% at synthesis | `scripts/count_cells.py`, bcd48a3 |
-| Cells | about 113,000 | 245,526 at synthesis (bank 55,513, ingress 12,857, top 10,617) | synthesis, bcd48a3 |
-| Routing | no overflow, no DRC | ingress 5,299 global overflows, 4 detailed-route violations after 48 rounds; bank 12,407 global overflows; top 49 | ingress run 15, bank run 12, top run 11 |
+| SLVT share | at most 35% of cells | bank 18.7%, ingress 26.6%, top 28.3% at synthesis | `scripts/count_cells.py`, 17e1a02 |
+| Cells | about 113,000 | 241,275 at synthesis (bank 54,448, ingress 12,866, top 10,617) | synthesis, 17e1a02 |
+| Routing | no overflow, no DRC | ingress 5,863 global overflows, 0 detailed-route violations; bank 12,407 global overflows (5,685 in a trial route at density 0.54); top 49 | ingress runs 16 and 17, bank runs 12 and 13, top run 11 |
 | Static IR drop | 2% a partition, 1% top | ingress 0.74% (5.2 mV) on the RTL before the copies; not run since | ingress run 12 |
 | Sign-off | SIGNOFF PASS | not run on the current RTL at any level; the ingress passed on the RTL before the copies (run 12, f253e5d) | |
+| Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, 47a4587 |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
