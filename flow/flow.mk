@@ -182,8 +182,11 @@ $(FLOW_BUILD)/%/7_cts_setup.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 
 # Hold is repaired after the tree in a session for each corner, FF
 # first (hold.tcl). A level without setup repair in the tree session has
-# it in the SS session here.
-hold_setup_repair_rxcm_bank    = 1
+# it in the SS session here. The bank's stayed at -63.5 ps after 50 of its
+# 360 endpoints and then took a minute for every four (bank run 14), so
+# the bank goes to routing with its tree's setup, and its picker and
+# output gate paths are left to the RTL.
+hold_setup_repair_rxcm_bank    = 0
 hold_setup_repair_rxcm_ingress = 0
 hold_setup_repair_rxcm_top     = 0
 
@@ -254,6 +257,7 @@ $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb $$(GDS_BLOCKS_$$*) FORCE
 # tree behind the clock pin, so a top built on placement views is judged
 # up to its placement only.
 VIEW_SOURCE        ?= final
+view_source         = $(or $(VIEW_SOURCE_$(1)),$(VIEW_SOURCE))
 view_db_final       = final.odb
 view_db_cts         = 7_cts.odb
 view_db_place       = 6_detail_place.odb
@@ -263,12 +267,15 @@ view_script_place   = views
 view_key_final      = final.key
 view_key_cts        = 7_cts.key
 view_key_place      = 6_detail_place.key
-view_stage = $(call stage,$(view_script_$(VIEW_SOURCE)),$(view_db_$(VIEW_SOURCE)),views,CORNER=$(1),_$(1))
+view_stage = $(call stage,$(view_script_$(2)),$(view_db_$(2)),views,CORNER=$(1),_$(1))
 
-$(FLOW_BUILD)/%/views.key: $(FLOW_BUILD)/%/$$(view_db_$$(VIEW_SOURCE)) FORCE
-	$(call with_key,$@,$(FLOW_BUILD)/$*/$(view_key_$(VIEW_SOURCE)) $(SCRIPTS)/$(view_script_$(VIEW_SOURCE)).tcl $(TIMED_INPUTS), \
+# A partition's source can be set alone, as VIEW_SOURCE_rxcm_bank=cts.
+$(FLOW_BUILD)/%/views.key: $(FLOW_BUILD)/%/$$(view_db_$$(call view_source,$$*)) FORCE
+	$(call with_key,$@,$(FLOW_BUILD)/$*/$(view_key_$(call view_source,$*)) \
+	  $(SCRIPTS)/$(view_script_$(call view_source,$*)).tcl $(TIMED_INPUTS), \
 	  rm -rf $(FLOW_BUILD)/$*/views && mkdir -p $(FLOW_BUILD)/$*/views && \
-	  $(call view_stage,slow) && $(call view_stage,fast) && $(call view_stage,typical),view_source=$(VIEW_SOURCE))
+	  $(call view_stage,slow,$(call view_source,$*)) && $(call view_stage,fast,$(call view_source,$*)) && \
+	  $(call view_stage,typical,$(call view_source,$*)),view_source=$(call view_source,$*))
 
 # The top's synthesis reads the partitions as blocks.
 SYNTH_PREREQUISITES_rxcm_top = $(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/views.key)

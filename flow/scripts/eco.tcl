@@ -79,6 +79,12 @@ puts "eco: [dict size $changed_nets] nets to reroute"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
+# The router saves its guides as routed, as the routing stage does. Without
+# that, the next corner's session reads guides that no longer match the
+# wires: the ingress's FF session (run 17) began at 10,587 violations for
+# 194 rerouted nets, against 529 for 327 nets in the SS session that read
+# the routing stage's database.
+#
 # The router can stop with DRT-1231 on a pin beside a moved cell, on a
 # net that was not touched (the ingress's scan enable at a flop's SE pin).
 # The wires of the nets named in the stage's log are removed as well, and
@@ -86,7 +92,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 set log_file [string map {.run.tcl .log} [file tail [info script]]]
 set attempt 0
 while {[dict size $changed_nets]} {
-    if {![catch {detailed_route -output_drc $report_dir/drc.rpt -verbose 1} message]} break
+    if {![catch {detailed_route -output_drc $report_dir/drc.rpt -save_guide_updates -verbose 1} message]} break
     incr attempt
     if {![string match *DRT-1231* $message] || $attempt > 3} {
         error $message

@@ -39,6 +39,11 @@ set_timing_derate -late  1.05 -net_delay
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
+# The partitions' timing models carry no slew limit on their pins. The
+# cells' own limit, set on the design, makes repair buffer the long nets
+# between partitions (580 ps of slew at u_bank0/scan_in[3] in top run 11).
+set_max_transition 320 [current_design]
+
 # =====================================================================
 # Crossings between reg_clk and core_clk
 # =====================================================================
