@@ -208,7 +208,8 @@ races         Append after the last removal at gaps  Delivery once and in     R1
               0 to 24 and against a resume at -4     order
               to 20, back-to-back TLPs of one
               function, an empty queue whose entry
-              another function holds
+              another function holds, a read behind
+              a paused posted queue
 credit        Minimum, pool and window charges with  Exact credit, partner    C2, R5
               paused consumers, a shared pool, the   credit never stuck
               minimum under a busy enqueue memory
@@ -279,26 +280,28 @@ The results below were measured with Verilator 5.046 on the RTL in the
 checkout when this section was written (``HDR_ENTRIES`` 96). The cycle
 counts repeat exactly. The times come from the bench stage of the top's
 sign-off run on a shared machine and vary with its load. The twelve runs
-take 116,163 cycles and 37.2 s together, against the 40 s that the mutant
-and gate-level checks allow, because they repeat every run. The bench
-stages of the bank and ingress checks took 43 s each for the same runs,
-which is over that figure.
+take 116,447 cycles and took 24.9 s together in the stage listed below.
+Under a heavier load they took 37.2 s before the last test of the races
+run was added. The limit is 40 s, which the mutant and gate-level checks
+allow because they repeat every run. The bench stages of the bank and
+ingress checks took 43 s each for the same runs, which is over that
+figure.
 
 ============= ====== ======= ======== =====================================
 Run           Result Cycles  Time (s) Figure
 ============= ====== ======= ======== =====================================
-workload      pass   3,365   1.4      wr256_cycles_per_tlp 9.00
-header_only   pass   3,130   1.2      hdr_cycles_per_tlp 1.000
-latency       pass   5,029   1.7      header_latency_cycles 19
-ordering      pass   13,681  4.4
-completions   pass   7,319   2.3
-errors        pass   5,175   1.5
-registers     pass   22,614  7.0
-core_reset    pass   9,197   2.5
-reg_reset     pass   8,407   3.0
-races         pass   10,606  3.3
-credit        pass   16,577  5.0
-random        pass   11,063  3.8
+workload      pass   3,365   0.8      wr256_cycles_per_tlp 9.00
+header_only   pass   3,130   0.7      hdr_cycles_per_tlp 1.000
+latency       pass   5,029   1.0      header_latency_cycles 19
+ordering      pass   13,681  3.0
+completions   pass   7,319   1.5
+errors        pass   5,175   1.1
+registers     pass   22,614  4.8
+core_reset    pass   9,197   2.0
+reg_reset     pass   8,407   1.7
+races         pass   10,890  2.4
+credit        pass   16,577  3.4
+random        pass   11,063  2.4
 ============= ====== ======= ======== =====================================
 
 The workload and header-only runs were shortened from 400 writes and 2 x
@@ -314,7 +317,8 @@ On the current RTL the twelve runs took 109,340 cycles before the last
 tests of section 6.1.1 were added. Those cost 6,823 cycles, of which 1,018
 are in the header-only run, 281 in the registers run, 1,298 in the races
 run and 4,226 in the credit run. The new check of the reg_reset run adds no
-cycles.
+cycles. The read behind bank 2's entry 74, added to the races run after
+those, costs 284 cycles.
 
 6. Mutant and coverage checks
 =============================
@@ -348,7 +352,7 @@ ingress checks were not run at that point.
 ======= ======== ===== ===== ======= ===== ======
 Level   Draw     Drawn Bar   Before  After Result
 ======= ======== ===== ===== ======= ===== ======
-top     all      30    26    25      27    pass
+top     all      30    26    25      28    pass
 top     control  20    14    15      20    pass
 bank    all      30    26    not run 29    pass
 bank    control  20    14    not run 18    pass
@@ -362,7 +366,14 @@ ingress control  20    14    not run 18    pass
 Each survivor was traced to the queue, entry or tag that it changes, and a
 test now drives that case and checks it against the model or a rule of the
 interface specification. The tests are listed below with the mutants that
-they show. Functions below 512 belong to bank 0.
+they show. Functions below 512 belong to bank 0. A mutant report names a
+bit of an unpacked array by its place in the flattened vector that Yosys
+reads, in which entry 0 is the highest element. Bit ``entry_func[195]``
+of a bank's lists is therefore bit 6 of entry 74, because 195 =
+(95 - 74) x 9 + 6. The entry numbers in the mutant column of the rows
+written before the bank 2 read were not checked against this reading and
+may name the mirrored entry (95 less the number). Their tests show their
+mutants either way.
 
 =========== ===================================== ================================
 Run         Input                                 Mutant shown
@@ -410,6 +421,10 @@ races       Function 2 holds entries 0 to 90 with Bank: link of entry 79 written
 races       The gap sweep of an append against    Top: waiting bit of the tail
             the last removal repeated in bank 3,  stuck at 1 in bank 3
             full but for entries 38 and 39
+races       A read of function 1100 sent 4 cycles Top: bit 6 of entry 74's
+            after 75 messages that fill bank 2's  function inverted in the posted
+            entries 0 to 74 while its posted      tail compare of bank 2
+            queue is paused
 credit      Reads of functions 20 to 23, one per  Bank: valid bit of lane 3's
             dequeue lane, held by back-pressure   non-posted head never written
 credit      Flow control disabled, bank 0 holding Top: free-row tree node of rows
@@ -481,12 +496,6 @@ top     ``rxcm_top`` arrival returns left out An arrival return follows its
                                               credit has left ``cr_``, which
                                               the interface specification
                                               allows
-top     ``bank_lists`` bit 6 of entry 21's    The tail checks are made in each
-        function inverted in the posted       entry, so the mutant changes only
-        tail compare of bank 2                the barrier of an append whose
-                                              posted tail is bank 2's entry
-                                              21. No run makes such a barrier
-                                              decide the delivery order
 bank    ``bank_admit`` commit_valid stuck at  commit_kind holds OP_COMMIT only
         1 in is_commit                        alongside a valid commit, except
                                               in the first cycle of a core

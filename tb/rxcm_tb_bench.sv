@@ -2036,6 +2036,27 @@ package rxcm_tb_bench_pkg;
             pause(1636, CLASS_POSTED, 0);
             pause(1638, CLASS_POSTED, 0);
             drain("bank 3 race on entry 38");
+
+            // A read behind a paused posted queue of bank 2 whose tail is
+            // entry 74. A first message takes the entry chosen ahead, so that
+            // the paused messages then hold entries 0 to 74. The read follows
+            // with a gap, because a posted tail committed in the cycle before
+            // sets the barrier without the tail check.
+            f = 1100;
+            send(unpaid(message(f)));
+            wait_delivered("entry chosen ahead in bank 2");
+            pause(f, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < 75; i++) send(unpaid(message(f)));
+            first = unpaid(memory_read(f));
+            first.gap_before = 4;
+            send(first);
+            link_idle();
+            cycles(40);
+            expect_queued(f, CLASS_POSTED, 75, "posted tail on entry 74");
+            expect_queued(f, CLASS_NONPOSTED, 1, "read behind the posted tail on entry 74");
+            pause(f, CLASS_POSTED, 0);
+            drain("bank 2 read behind entry 74");
         endtask
 
         // ---------------------------------------------------------------------

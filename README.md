@@ -68,7 +68,7 @@ run and commit that gave it.
 | Header-only TLPs | at most 1.0 cycle a TLP | 1 | bench, header_only run, 17e1a02 |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, 17e1a02 |
 | Bench, twelve runs | all pass | 12 of 12 pass at every level | `signoff run --only bench`, bank and top 17e1a02, ingress 47a4587 |
-| Mutants, top level | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | `signoff run --only mutants`, 17e1a02 |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 17e1a02 |
 | Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (two more proved equivalent) | `signoff run --only mutants`, 47a4587 |
 | Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants`, 17e1a02 |
 | Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100% (17e1a02), ingress 100% and 98.9% (47a4587) | `signoff run --only coverage` |
