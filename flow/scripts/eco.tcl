@@ -50,11 +50,22 @@ global_route -start_incremental
 # The routed database keeps no complete global route for some nets, and
 # buffering or sizing that re-estimates such a net from it stops the repair
 # (RSZ-0074, ingress run 16).
+# Slew is repaired by buffering on the extracted nets in the SS session.
+# Routed detours left the ingress with 92 pins over the slew limit (run
+# 19), and the buffers of a trial took its one setup miss from -35.4 ps to
+# +1.3 ps with no RSZ-0074. New nets have no parasitics (EST-0027) until
+# the next extraction.
 if {$corner eq "slow"} {
+    repair_design -verbose
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50 \
         -sequence "vt_swap" -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
+# On extracted parasitics the hold margin only covers what a partition's
+# hold can lose in flat timing. With the margin of the earlier stages,
+# the ingress's FF session (runs 17 and 18) added 10 buffers at endpoints
+# already at +7.7 ps, and their reroute took over an hour.
+set eco_hold_margin 6
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -verbose
 detailed_placement
 
 set changed_nets [dict create]

@@ -158,4 +158,31 @@ set pin_edges [list \
            {reg_* core_clk core_rst_n scan_* test_mode}]
 source $::env(PROJECT_ROOT)/flow/scripts/pins.tcl
 
+# =====================================================================
+# Link-layer nets
+# =====================================================================
+
+# The link-layer ports face the ingress's west edge across a gap without
+# rows. Hold repair put buffers on 256 ll_data nets east of the ingress,
+# so that each crossed the ingress twice where only M7 is free (15,170
+# global-route overflows, top run 12), for slacks of +6.5 ps at FF that
+# were only under the repair margin. These nets keep their single wire.
+set kept_nets 0
+foreach bterm [$block getBTerms] {
+    if {![string match ll_* [$bterm getName]] && ![string match cr_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set partition_only 1
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set partition_only 0
+        }
+    }
+    if {$partition_only} {
+        $net setDoNotTouch 1
+        incr kept_nets
+    }
+}
+puts "floorplan_top: $kept_nets link-layer nets kept to one wire"
+
 write_db $::env(OUTPUT_DB)
