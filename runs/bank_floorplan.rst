@@ -154,5 +154,60 @@ The trial route of run 14's placement:
     Total          2641918       1506069           57.01%            10 /  5 / 882
 
 What is left lies at bank x = 120 to 140 um (461 of the 882), where the
-payload memories' pins meet the strip. Run 14 goes on to its clock tree
-and global route, which were not reached when this record was written.
+payload memories' pins meet the strip.
+
+Bank run 14: tree and routes
+============================
+
+The tree balanced 10,345 sinks from 327.8 to 431.3 ps onto 359.0 to
+428.2 ps at SS with 303 delay buffers, and the stitch then reordered 10,315
+flops on 1,566 clock leaves. Setup after the tree was -109.1 ps (TNS
+-127,149 ps). FF hold took 955 delay cells on 668 scan links and 1,364
+buffers on other endpoints, and ended at +6.2 ps.
+
+The SS session then repaired setup on 10% of the 3,609 failing endpoints.
+It reached -63.5 ps in 50 passes (from -115.0 ps) and then gained 4
+endpoints a minute with the worst unchanged:
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -115.018 |   -41007.4 |  -152030.2 |   3609 | u_deliver/u_output_gate/u_icg/ENA
+      50* |       1 |      26 |       20 |      0 |     4 |    +0.0% |  -63.496 |   -39655.3 |  -121171.5 |   3609 | u_pick/ready\[452\]$_DFFE_PP_/D
+      90* |       1 |      31 |       50 |      0 |     8 |    +0.0% |  -63.496 |   -38239.5 |  -120453.7 |   3609 | u_pick/ready\[452\]$_DFFE_PP_/D
+
+As in run 13, it would have taken hours, so it was stopped and the bank now
+goes on from its tree without this repair. SS hold needed nothing.
+
+The worst paths after the tree belong to three causes that repair cannot
+remove:
+
+* ``out_ready`` enables the clock gate of the output register
+  (``u_deliver/u_output_gate``). The input arrives 450 ps after the
+  registers' clock, and the gate's own clock arrives 200 ps before theirs,
+  so the enable has about 230 ps less than a register input would have
+  (-106.2 ps).
+* The picker's first stage ORs the 96 eligible bits of each of 16 groups,
+  chooses a group round-robin and selects its row in the same cycle. The
+  path from ``u_pick/ready`` through 24 cells to ``u_pick/stage_fresh``
+  missed by 94.4 ps, and a weak scan flop drives its first load at 178 ps
+  of slew.
+* ``u_lists``, ``u_store`` and ``u_admit`` miss by 45 to 54 ps.
+
+The global route (30 rounds) left 1,690 overflows, 771 of them on M6, for
+1,108 mm of wire:
+
+::
+
+    M2              490691        360470           73.46%             3 /  0 / 242
+    M3              678605        463487           68.30%             0 /  2 / 45
+    M4              530227        350571           66.12%             4 /  1 / 555
+    M5              546944        185681           33.95%             1 /  4 / 77
+    M6              395266        228650           57.85%             3 /  0 / 771
+    Total          2641733       1588859           60.14%            11 /  7 / 1690
+
+Its repair inserted 738 buffers on 425 nets over the slew limit. The
+incremental route ended with overflow, so the stage's reports fell back to
+placement parasitics: -159.3 ps (TNS -138,540 ps), worst at the output
+gate's enable, then ``out_data[147]`` (-131.8 ps), ``u_profiles``
+(-120.3 ps) and ``u_store`` (-119.7 ps). No antenna violation was found.
+The detailed route runs on 8 threads.

@@ -80,3 +80,67 @@ route began at 10,587 violations, against 529 in the SS session for a
 larger change (327 nets against 194), and was at 1,558 after 9 rounds
 when this record was written. The cause was not found. The GDS and the
 ``signoff run`` of run 17 had not been reached.
+
+Run 18
+======
+
+Run 18 repeats run 17's ECO stage with the detailed route's guides saved
+(``-save_guide_updates``), as the routing stage saves them. The SS session
+gave the same result as run 17 (11 cells changed, 327 nets rerouted, 529
+violations to 0). The FF session again inserted 10 hold buffers and
+rerouted 194 nets, and its route now began at 3,175 violations instead of
+10,587, but it still came down slowly:
+
+============ ============ ============
+Round        Run 17       Run 18
+============ ============ ============
+0            10,587       3,175
+1            3,247        2,404
+2            2,664        2,075
+4            n/a          1,765
+6            n/a          1,602
+9            1,558        not reached
+============ ============ ============
+
+The 10 endpoints that the FF session repaired were all at +7.7 ps or
+more, under the 10 ps margin of the placement and tree stages only. Run
+18 was stopped in round 7.
+
+Run 19
+======
+
+On extracted parasitics the ECO now repairs hold to a margin of 6 ps,
+which covers what a partition's hold can lose against flat timing. The SS
+session repeated run 18's. The FF session found no endpoint under 6 ps
+(worst +7.75 ps), changed nothing and rerouted nothing, so the stage took
+11 minutes. The finish stage and the GDS followed.
+
+The full ``signoff run signoff/rxcm_ingress.toml`` (3 threads, 30
+minutes) failed on three checks and passed the other 25:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 92 pins over; worst u_credit/arrival_data[15]$_DFF_P_/D 0.5249 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+            fail setup/func/SS: -0.026322 ns (at least 0), window_npd[3] to u_credit/cr_init_npd[3]$_SDFFE_PN0N_/D
+            fail output_setup/func/SS: -0.007793 ns (at least 0), u_stream/g_copy[3].valid$_SDFF_PN0_/QN to bank_in_valid[3]
+    FAIL  record       8 of 17 items passed
+    SIGNOFF FAIL rxcm_ingress (not signed off): 25 passed; failed: slack, electrical, record
+
+The setup miss is one input path: ``window_npd[3]`` reaches its first
+buffer over 45.7 fF of wire (174.1 ps at SS), since ``u_credit`` sits far
+from the pin in the 270 um column. The ECO's threshold-voltage swaps cannot
+buffer it. The slew misses are routed nets longer than their global-route
+estimate in the congested column, on the detours of its 5,863 overflows.
+Both need buffering on the routed database, which the ECO leaves out since
+run 16 stopped there with RSZ-0074. The record check compared the run with
+run 12's figures on the RTL before the stream copies. The run was then
+repeated with ``--record``, which gave the same verdict on slack and
+electrical and wrote this run's figures to ``runs/signoff.csv``.
+
+Hold was met in both modes at every corner, worst +4.5 ps at FF from
+``ll_data[178]`` to ``u_parse/in_data[178]``, which is less than the 7.75
+ps that the ECO's FF session read. DRC, LVS, equivalence, IR drop and the
+gate-level bench passed. The antenna check does not apply, since the kit
+has no antenna rules.
