@@ -144,3 +144,28 @@ Hold was met in both modes at every corner, worst +4.5 ps at FF from
 ps that the ECO's FF session read. DRC, LVS, equivalence, IR drop and the
 gate-level bench passed. The antenna check does not apply, since the kit
 has no antenna rules.
+
+Run 20
+======
+
+Run 20 repeats run 19's ECO stage with slew repair by buffering on the
+extracted nets of the SS session (``repair_design``), before the
+threshold-voltage swaps. The session inserted 40 buffers on 50 nets,
+setup read +2.4 ps on its estimate, and 1,060 nets were rerouted. The
+detailed route began far higher than the 327 nets of run 19 had:
+
+======= ======= ======= ======= =======
+Round   0       1       2       3
+======= ======= ======= ======= =======
+DRC     24,331  6,839   29,954  12,380
+======= ======= ======= ======= =======
+
+The machine stopped in round 4, and the databases were lost with it.
+Whether this route would have converged is not known.
+
+Run 21
+======
+
+Run 21 rebuilds the ingress from synthesis with ``stream_beat``, a
+registered copy of ``ll_valid`` for the top's quiet window (top run 12),
+on 4 threads.

@@ -20,7 +20,8 @@ Where a global route ends with overflow its stage reports fall back to
 placement parasitics, and the table then gives the repair's last figure
 on global-route parasitics where the stage printed one (top run 11,
 ingress run 15). A detailed route still running when its record was
-written gives its last round's count. The ingress's runs 4
+written gives its last round's count, and so does a run that a machine
+stop cut off (bank 14, top 12b and ingress 20, whose databases were lost). The ingress's runs 4
 to 7 and the bank's runs 2 to 6 follow the RTL revisions and outlines
 that landed during the work, as their records say. The bank's CI runs
 use the short placement of CI (``make ci-place-bank``) and are judged
@@ -74,4 +75,10 @@ rxcm_bank    13    clock tree       -155.4     -229,352   +6.7   5,685     n/a  
 rxcm_ingress 16    ECO              -25.6      -90.6      +9.6   5,863     0      49.2%    ingress_signoff.rst
 rxcm_ingress 17    ECO              +0.2       0          +9.6   5,863     1,558  49.2%    ingress_signoff.rst
 rxcm_bank    14    detailed place   -30.6      -14,472    n/a    882       n/a    49.5%    bank_floorplan.rst
+rxcm_bank    14    detailed route   -159.3     -138,540   +6.2   1,690     0      49.5%    bank_floorplan.rst
+rxcm_top     12a   detailed route   n/a        n/a        n/a    15,170    n/a    n/a      top_signoff.rst
+rxcm_ingress 18    ECO              n/a        n/a        n/a    5,863     1,602  49.2%    ingress_signoff.rst
+rxcm_ingress 19    sign-off FAIL    -26.3      n/a        +4.5   5,863     0      49.2%    ingress_signoff.rst
+rxcm_top     12b   ECO              -34.0      -267       -2.9   45        10     n/a      top_signoff.rst
+rxcm_ingress 20    ECO              +2.4       n/a        n/a    5,863     12,380 49.2%    ingress_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

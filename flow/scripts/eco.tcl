@@ -66,7 +66,25 @@ if {$corner eq "slow"} {
 # already at +7.7 ps, and their reroute took over an hour.
 set eco_hold_margin 6
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -verbose
+
+# Only new and resized cells may move in legalization. With every cell
+# free, the placer shifted neighbours of the ingress's 40 new buffers
+# (run 20), 1,060 nets lost their wires and the reroute began at 24,331
+# violations. Cells of unchanged master are locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
