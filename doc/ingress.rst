@@ -475,6 +475,8 @@ init_done                 Tag memories initialized. The top also
                           registers it into its own copy of ``cr_ready``
 core_rst_n                Registered once, then every unit's reset
 tags_idle                 Section 6.6
+stream_beat               ``ll_valid`` registered once, for the top's
+                          quiet window
 error_ecrc, error_format, One pulse per counted error, section 3.3
 error_unexpected
 ========================= ==================================================

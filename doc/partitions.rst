@@ -136,6 +136,8 @@ cpl_space_*           Completion space of bank b in bits [8b+7:8b].
 banks_ready           Every bank's ``init_done``, registered by the top.
 tags_idle             No tag is reserved and every bank's completion space
                       is fully returned.
+stream_beat           ``ll_valid`` registered once, for the top's quiet
+                      window.
 error_*               Pulse for each TLP dropped for ECRC, format or an
                       unexpected completion.
 ===================== ========================================================

@@ -219,8 +219,8 @@ Unit (instance)     Channel Function
 A beat crosses from ``bank_in_`` to a bank's ``in_`` within its cycle and
 takes two cycles from a bank's ``out_`` to ``app_``. STATUS.EMPTY is
 formed in the top from every bank's ``empty``, the merge's occupancy and a
-quiet time of 32 cycles after any beat on ``ll_`` or bank return, which
-covers the ingress pipeline and the credit still on its way to ``cr_``.
+quiet time of 32 cycles after any beat on ``ll_`` (registered once in the
+ingress) or bank return, which covers the ingress pipeline and the credit still on its way to ``cr_``.
 
 3.3 Bank
 --------

@@ -327,7 +327,12 @@ occupancy (pair registers, output register and skid entry) and a quiet
 window. The ingress has no empty output, so any beat on ``ll_`` and any
 bank return passing the west channel holds EMPTY low for 32 cycles. That
 covers the ingress pipeline and the 16 and 32 cycle limits for credit to
-leave ``cr_``.
+leave ``cr_``. The beat reaches the window as ``stream_beat``, ``ll_valid``
+registered once in the ingress, since the ``ll_`` ports face the
+ingress's west edge and the window sits in the south channel: a top wire
+from the port to the window would cross the ingress, which blocks M2 to
+M6 (top run 12b ended detailed routing with 10 shorts on that net). The
+extra cycle is inside the 32.
 
 The four counters saturate at 0xFFFFFFFF. A write clears a counter, and an
 error in the same cycle is kept, so the counter then reads 1.

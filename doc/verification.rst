@@ -526,16 +526,18 @@ ingress ``ing_tag`` tags_idle ignores a       TAGS_IDLE falls one core cycle
 Coverage is measured with ``signoff run signoff/NAME.toml --only coverage``
 over all twelve runs, with no exclusion. Points in constant functions, or
 in code that constants switch off, are not counted (11 at the top, 3 in the
-bank and 7 in the ingress). The figures are listed below.
+bank and 7 in the ingress). The figures are listed below: the top's and
+the ingress's from the RTL with ``stream_beat``, the bank's from commit
+17e1a02.
 
 ======= ================= ================== ======
 Level   Lines             Branches           Result
 ======= ================= ================== ======
-top     1,817 of 1,817    684 of 687         pass
+top     1,822 of 1,822    686 of 689         pass
         (100%)            (99.6%)
 bank    834 of 834        324 of 324         pass
         (100%)            (100%)
-ingress 547 of 547        172 of 174         pass
+ingress 558 of 558        177 of 179         pass
         (100%)            (98.9%)
 ======= ================= ================== ======
 

@@ -77,6 +77,7 @@ module rxcm_ingress
     input  logic [31:0]  cpl_space_rows,
     output logic         init_done,
     output logic         tags_idle,
+    output logic         stream_beat,
     output logic         error_ecrc,
     output logic         error_format,
     output logic         error_unexpected
@@ -102,6 +103,22 @@ module rxcm_ingress
 
     always_ff @(posedge core_clk) begin
         reset_n <= core_rst_n;
+    end
+
+    // -----------------------------------------------------------------
+    // Stream activity
+    // -----------------------------------------------------------------
+
+    // A registered copy of ll_valid for the top's quiet window. The top's
+    // ll_ ports face this partition's west edge and the window counter
+    // sits in the south channel, so the activity leaves from this
+    // partition's south-east pins instead of crossing it on a top wire.
+    always_ff @(posedge core_clk) begin
+        if (!reset_n) begin
+            stream_beat <= 1'b0;
+        end else begin
+            stream_beat <= ll_valid;
+        end
     end
 
     // -----------------------------------------------------------------

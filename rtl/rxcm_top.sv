@@ -164,6 +164,7 @@ module rxcm_top
     logic [31:0]  cpl_space_rows;
     logic         ingress_init_done;
     logic         tags_idle;
+    logic         stream_beat;
     logic         error_ecrc;
     logic         error_format;
     logic         error_unexpected;
@@ -232,6 +233,7 @@ module rxcm_top
         .cpl_space_rows          (cpl_space_rows),
         .init_done               (ingress_init_done),
         .tags_idle               (tags_idle),
+        .stream_beat             (stream_beat),
         .error_ecrc              (error_ecrc),
         .error_format            (error_format),
         .error_unexpected        (error_unexpected)
@@ -513,7 +515,7 @@ module rxcm_top
         .reg_rdata             (reg_rdata),
         .reg_error             (reg_error),
         .ready_copy            (ready_copy),
-        .ll_valid              (ll_valid),
+        .stream_beat           (stream_beat),
         .return_valid          (return_valid),
         .merge_busy            (merge_busy),
         .bank_empty            (bank_empty),

@@ -23,7 +23,7 @@ module top_regs
 
     // status from the partitions and the channels
     input  logic         ready_copy,
-    input  logic         ll_valid,
+    input  logic         stream_beat,
     input  logic         return_valid,
     input  logic         merge_busy,
     input  logic [3:0]   bank_empty,
@@ -151,8 +151,9 @@ module top_regs
     // -----------------------------------------------------------------
 
     // The ingress pipeline and the credit path have no status of their
-    // own. A beat on ll_ or a bank return holds EMPTY low for 32 cycles,
-    // which covers the 16 and 32 cycle credit return limits.
+    // own. A beat on ll_ (registered once in the ingress, stream_beat) or
+    // a bank return holds EMPTY low for 32 cycles, which covers the 16
+    // and 32 cycle credit return limits.
     localparam logic [5:0] QUIET_CYCLES = 6'd32;
 
     logic       stream_seen;
@@ -166,7 +167,7 @@ module top_regs
             merge_seen  <= 1'b0;
             quiet_wait  <= QUIET_CYCLES;
         end else begin
-            stream_seen <= ll_valid || return_valid;
+            stream_seen <= stream_beat || return_valid;
             merge_seen  <= merge_busy;
             if (stream_seen) begin
                 quiet_wait <= QUIET_CYCLES;

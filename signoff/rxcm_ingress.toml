@@ -38,7 +38,8 @@ output_ns        = [0.0, 0.420]
 
 [[timing.port]]
 name             = ["bank_arrival_*", "bank_delivery_*", "bank_cpl_free_*", "banks_ready", "fc_enable",
-                    "window_*", "cpl_space_*", "core_rst_n", "init_done", "tags_idle", "error_*"]
+                    "window_*", "cpl_space_*", "core_rst_n", "init_done", "tags_idle", "stream_beat",
+                    "error_*"]
 modes            = ["func"]
 input_ns         = [0.0, 0.450]
 output_ns        = [0.0, 0.450]

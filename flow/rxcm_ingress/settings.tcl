@@ -46,7 +46,7 @@ set pin_edges {
     left       {ll_* cr_*}
     bottom     {rsv_*}
     right:0-14 {banks_ready fc_enable window_* cpl_space_* init_done tags_idle
-                error_* core_clk core_rst_n scan_* test_mode}
+                stream_beat error_* core_clk core_rst_n scan_* test_mode}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5}

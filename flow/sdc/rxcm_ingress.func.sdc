@@ -85,7 +85,7 @@ set_output_delay {*}$core -min 0               $reserve_outputs
 # bank returns, configuration and status (east)
 set east_inputs [get_ports {bank_arrival_* bank_delivery_* bank_cpl_free_* banks_ready fc_enable
                             window_* cpl_space_* core_rst_n}]
-set east_outputs [get_ports {init_done tags_idle error_*}]
+set east_outputs [get_ports {init_done tags_idle stream_beat error_*}]
 set_input_delay  {*}$core -max $channel_input  $east_inputs
 set_input_delay  {*}$core -min 0               $east_inputs
 set_output_delay {*}$core -max $channel_output $east_outputs
