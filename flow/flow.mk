@@ -218,10 +218,17 @@ $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	  $(call stage,extract,10_eco_slow.odb,eco_fast.spef,,_fast) && \
 	  $(call stage,eco,10_eco_slow.odb,10_eco.odb,CORNERS=fast ECO_SPEF=eco_fast.spef,_fast))
 
-# Extraction, SPEF, netlist, DEF and the final database.
-$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/10_eco.odb FORCE
-	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/10_eco.key \
-	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,finish,10_eco.odb,final.odb,$(ROUTE_ENV)))
+# Extraction, SPEF, netlist, DEF and the final database, from the ECO's
+# database. The bank goes from its detailed route instead: in bank run 15
+# the ECO's reroute (9,878 nets after threshold-voltage swaps, slew and
+# hold buffers, then the scan enable after DRT-1231) stood at 144,130
+# violations after its first round, so its repair waits for an ECO that
+# keeps the routes of swapped cells.
+finish_input               = $(or $(FINISH_INPUT_$(1)),10_eco)
+FINISH_INPUT_rxcm_bank    ?= 9_route
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call finish_input,$$*).odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/$(call finish_input,$*).key \
+	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,finish,$(call finish_input,$*).odb,final.odb,$(ROUTE_ENV)))
 
 # GDS: the DEF streamed with the cells' layouts (and at the top the
 # partitions'). The memory's kit view has no layout.
