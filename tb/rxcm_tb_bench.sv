@@ -67,11 +67,14 @@ package rxcm_tb_bench_pkg;
         int     serial;
 
         // Outputs mean nothing until the reset has reached the credit logic,
-        // which shows as cr_ready low. Gate-level runs start from any state.
+        // which shows as cr_ready low once core_rst_n is released. Earlier,
+        // a low cr_ready can be the simulator's initial value of the port,
+        // since the reset reaches the credit flops three edges after the
+        // pin. Gate-level runs start from any state.
         bit     reset_reached;
 
         function void track_credit();
-            if (bus.cr_ready === 1'b0) begin
+            if (bus.core_rst_n === 1'b1 && bus.cr_ready === 1'b0) begin
                 reset_reached = 1;
             end
             if (!reset_reached) begin
