@@ -87,13 +87,14 @@ check-reset-fails: $(CHECKS_CELLS) $(RESET_CASE)
 # =====================================================================
 
 # Netlists of each level as the flow writes them. The top reads the
-# partitions' netlists with its own.
+# partitions' netlists with its own. The partitions' chains are stitched
+# again after the tree, so their report is the restitch's.
 SCAN_LEVELS               := rxcm_bank rxcm_ingress rxcm_top
 SCAN_NETLIST_rxcm_bank    ?= $(CHECKS_FLOW)/rxcm_bank/final.v
 SCAN_NETLIST_rxcm_ingress ?= $(CHECKS_FLOW)/rxcm_ingress/final.v
 SCAN_NETLIST_rxcm_top     ?= $(CHECKS_FLOW)/rxcm_top/final.v
-SCAN_REPORT_rxcm_bank     ?= $(CHECKS_FLOW)/rxcm_bank/reports/scan_chains.rpt
-SCAN_REPORT_rxcm_ingress  ?= $(CHECKS_FLOW)/rxcm_ingress/reports/scan_chains.rpt
+SCAN_REPORT_rxcm_bank     ?= $(CHECKS_FLOW)/rxcm_bank/reports/scan_restitch.rpt
+SCAN_REPORT_rxcm_ingress  ?= $(CHECKS_FLOW)/rxcm_ingress/reports/scan_restitch.rpt
 SCAN_REPORT_rxcm_top      ?= $(CHECKS_FLOW)/rxcm_top/reports/scan_chains.rpt
 
 SCAN_FILES_rxcm_bank      = $(SCAN_NETLIST_rxcm_bank)

@@ -483,12 +483,13 @@ def enable_of(design, stack, instance, cache):
 
 def read_report(path):
     """Rows of a chain report: chain, length, first and last flop."""
+    # The restitch report has a count of clock leaves before the flops.
     rows = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) >= 2 and fields[0].isdigit() and fields[1].isdigit():
-                rows[int(fields[0])] = (int(fields[1]), fields[2:4])
+            if len(fields) >= 4 and fields[0].isdigit() and fields[1].isdigit():
+                rows[int(fields[0])] = (int(fields[1]), fields[-2:])
     return rows
 
 
