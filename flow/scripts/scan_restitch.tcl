@@ -56,7 +56,20 @@ proc buffer_load {net} {
     return $load
 }
 
+# A buffer counts as the port's only while its net feeds nothing else:
+# repair can hang logic on a buffer that also drives the port, and in
+# bank run 15 the restitch moved such a buffer to the chain's new last
+# flop, so that u_pick read another flop's output (equivalence failure).
 proc buffer_driver {net} {
+    set sinks [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {$sinks != 1} {
+        return ""
+    }
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
             set master [[$term getInst] getMaster]
