@@ -120,15 +120,18 @@ Port                              First register
 ``pause_*``                       Pause bits of ``bank_pick``, through the
                                   function decoder
 ``out_ready``                     ``out_valid``, the skid valid bit and the
-                                  enable of the output clock gate
+                                  load select of the output registers
 ``core_rst_n``                    Reset register of ``rxcm_bank``
 ================================= ============================================
 
 A beat accepted in cycle t must leave the output register at the next edge,
 so ``out_ready`` cannot wait for a register of its own without repeating the
 beat or halving the rate. It therefore reaches only the two control flops
-and the one clock gate above, through one gate. The readout itself advances
-on the skid valid bit, a register (section 8.1). The outputs come from the
+and the output registers' load select above, through one gate. It does not
+reach the enable of the output clock gate, which opens on any beat that
+waits and must settle before the gate's clock, ahead of the registers'
+clock by the tree's insertion delay. The readout itself advances on the
+skid valid bit, a register (section 8.1). The outputs come from the
 registers listed below.
 
 ================================= ============================================

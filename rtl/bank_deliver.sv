@@ -450,7 +450,6 @@ module bank_deliver
     // -----------------------------------------------------------------
 
     logic         output_load;
-    logic         output_beat;
     logic         output_clk;
     logic         skid_clk;
     logic         skid_sop;
@@ -460,7 +459,6 @@ module bank_deliver
     logic [8:0]   skid_func;
 
     assign output_load = !out_valid || out_ready;
-    assign output_beat = output_load && (skid_valid || source_valid);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -474,19 +472,25 @@ module bank_deliver
         end
     end
 
+    // The output gate opens on any beat that is waiting; out_ready, a
+    // partition input, only selects the load, so that it reaches the
+    // output registers' data pins and not the clock gate's enable, which
+    // must settle before the gate's early clock.
     rxcm_clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (output_beat),
+        .enable      (skid_valid || source_valid),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
 
     always_ff @(posedge output_clk) begin
-        out_sop  <= skid_valid ? skid_sop : source_sop;
-        out_eop  <= skid_valid ? skid_eop : source_eop;
-        out_data <= skid_valid ? skid_data : source_data;
-        out_dwen <= skid_valid ? skid_dwen : source_dwen;
-        out_func <= skid_valid ? skid_func : source_func;
+        if (output_load) begin
+            out_sop  <= skid_valid ? skid_sop : source_sop;
+            out_eop  <= skid_valid ? skid_eop : source_eop;
+            out_data <= skid_valid ? skid_data : source_data;
+            out_dwen <= skid_valid ? skid_dwen : source_dwen;
+            out_func <= skid_valid ? skid_func : source_func;
+        end
     end
 
     // The skid buffer copies every beat, so its gate needs no out_ready.
