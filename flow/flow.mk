@@ -219,13 +219,13 @@ $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	  $(call stage,eco,10_eco_slow.odb,10_eco.odb,CORNERS=fast ECO_SPEF=eco_fast.spef,_fast))
 
 # Extraction, SPEF, netlist, DEF and the final database, from the ECO's
-# database. The bank goes from its detailed route instead: in bank run 15
-# the ECO's reroute (9,878 nets after threshold-voltage swaps, slew and
-# hold buffers, then the scan enable after DRT-1231) stood at 144,130
-# violations after its first round, so its repair waits for an ECO that
-# keeps the routes of swapped cells.
-finish_input               = $(or $(FINISH_INPUT_$(1)),10_eco)
-FINISH_INPUT_rxcm_bank    ?= 9_route
+# database. In bank run 15 the ECO's reroute (9,878 nets, 4,073 of them
+# only for threshold-voltage swaps) stood at 144,130 violations after its
+# first round; the ECO now keeps the wires of cells swapped in place. The
+# ingress goes from its detailed route: its router stops with violations
+# left (see its settings), and the ECO's route would take them up again.
+finish_input                = $(or $(FINISH_INPUT_$(1)),10_eco)
+FINISH_INPUT_rxcm_ingress  ?= 9_route
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call finish_input,$$*).odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/$(call finish_input,$*).key \
 	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,finish,$(call finish_input,$*).odb,final.odb,$(ROUTE_ENV)))

@@ -85,6 +85,11 @@ set route_allow_congestion  1
 set route_congestion_rounds 30
 
 # The detailed router reached 5 violations by round 40 of ingress run 15
-# and 4 after it, while rounds 41 and 49 ran for about 40 minutes each, so
-# it stops after round 40 and leaves what remains to the ECO's reroute.
-set route_end_iteration     40
+# and 4 after it, while rounds 41 and 49 ran for about 40 minutes each.
+# After 6,123 global-route overflows (ingress run 21) it stood at 2,844
+# violations in round 11 and 2,064 in round 16, whose round alone took 27
+# minutes on 4 threads. Until the congestion is mended, the router stops
+# after round 12, so that the first full pass reaches a GDS and a sign-off
+# run; the violations it leaves are listed as open, and the ingress
+# finishes from its detailed route (flow.mk).
+set route_end_iteration     12

@@ -23,8 +23,11 @@ if {[info exists route_end_iteration]} {
 }
 detailed_route {*}$route_args
 
-# At most two more rounds for the antennas that routing leaves.
-for {set round 0} {$round < 2} {incr round} {
+# At most two more rounds for the antennas that routing leaves, and one
+# where the router is stopped after a set number of rounds, since each
+# repair route takes up the violations left as well.
+set antenna_rounds [expr {[info exists route_end_iteration] && $route_end_iteration < 20 ? 1 : 2}]
+for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {![check_antennas]} break
     repair_antennas
     detailed_route {*}$route_args

@@ -86,11 +86,30 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# A threshold-voltage swap keeps the cell's layout: the kit's L, R and SL
+# views of a cell differ only in the implant layer, so its pins and
+# obstructions stay where they were and its nets keep their wires. In
+# bank run 15, rerouting the nets of 4,073 swapped cells with the rest
+# (9,878 nets) left 144,130 violations after the router's first round.
+proc footprint {master_name} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
+    return $base
+}
 set changed_nets [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    set master [[$inst getMaster] getName]
+    set state [list $master {*}[$inst getLocation]]
+    if {[dict exists $before $name]} {
+        set was [dict get $before $name]
+        if {$was eq $state} continue
+        if {[lrange $was 1 end] eq [lrange $state 1 end]
+            && [footprint [lindex $was 0]] eq [footprint $master]} {
+            incr swapped
+            continue
+        }
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -104,6 +123,7 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy $wire
     }
 }
+puts "eco: $swapped cells swapped in place keep their wires"
 puts "eco: [dict size $changed_nets] nets to reroute"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
@@ -118,10 +138,21 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 # net that was not touched (the ingress's scan enable at a flop's SE pin).
 # The wires of the nets named in the stage's log are removed as well, and
 # the route runs again.
+# The SS session's route stops after a bounded number of rounds: in top
+# run 13 it kept 328 spacing violations between clock nets and the supply
+# rails through 64 rounds, and the FF session's route, which checks the
+# whole die again, then ended at 0.
+if {![info exists eco_route_end_iteration]} {
+    set eco_route_end_iteration 64
+}
+if {$corner eq "slow"} {
+    set eco_route_end_iteration [expr {min($eco_route_end_iteration, 16)}]
+}
 set log_file [string map {.run.tcl .log} [file tail [info script]]]
 set attempt 0
 while {[dict size $changed_nets]} {
-    if {![catch {detailed_route -output_drc $report_dir/drc.rpt -save_guide_updates -verbose 1} message]} break
+    if {![catch {detailed_route -output_drc $report_dir/drc.rpt -save_guide_updates -verbose 1 \
+                     -droute_end_iter $eco_route_end_iteration} message]} break
     incr attempt
     if {![string match *DRT-1231* $message] || $attempt > 3} {
         error $message
