@@ -110,7 +110,7 @@ ci-flow:
 
 HANDOFF := $(BUILD)/handoff
 
-handoff: gds-bank gds-ingress gds-top
+handoff: gds-bank gds-ingress gds-top views-top
 	@set -e; for level in $(LEVELS); do \
 	    out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
 	    from=$(FLOW_BUILD)/$$level; \
@@ -120,6 +120,7 @@ handoff: gds-bank gds-ingress gds-top
 	@set -e; for level in $(PARTITIONS); do \
 	    cp $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
 	done
+	cp $(FLOW_BUILD)/rxcm_top/views/rxcm_top.lef $(FLOW_BUILD)/rxcm_top/views/rxcm_top_*.lib $(HANDOFF)/rxcm_top/
 	@ls -R $(HANDOFF)
 
 # ---------------------------------------------------------------------

@@ -341,6 +341,17 @@ views-bank:    $(FLOW_BUILD)/rxcm_bank/views.key
 views-ingress: $(FLOW_BUILD)/rxcm_ingress/views.key
 .PHONY: views-bank views-ingress
 
+# The top's abstract and timing models, from its final database, for
+# chip integration and for the check of the M7 bands that it keeps free.
+$(FLOW_BUILD)/%/views_top.key: $(FLOW_BUILD)/%/final.odb FORCE
+	$(call with_key,$@,$(FLOW_BUILD)/$*/final.key $(SCRIPTS)/views_top.tcl $(TIMED_INPUTS), \
+	  rm -rf $(FLOW_BUILD)/$*/views && mkdir -p $(FLOW_BUILD)/$*/views && \
+	  $(call stage,views_top,final.odb,views,CORNER=slow,_slow) && \
+	  $(call stage,views_top,final.odb,views,CORNER=fast,_fast) && \
+	  $(call stage,views_top,final.odb,views,CORNER=typical,_typical))
+views-top: $(FLOW_BUILD)/rxcm_top/views_top.key
+.PHONY: views-top
+
 # =====================================================================
 # CI
 # =====================================================================

@@ -37,7 +37,12 @@ set_timing_derate -late  1.05 -net_delay
 # =====================================================================
 
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# Timing models are written without a driver, because write_timing_model
+# would count its delay into every arc.
+if {![info exists ::env(RXCM_MODEL_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # The partitions' timing models carry no slew limit on their pins. The
 # cells' own limit, set on the design, makes repair buffer the long nets

@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------
+# views_top.tcl
+# Abstract and timing model of the routed top for chip integration
+# ---------------------------------------------------------------------
+
+# One session a corner, as for the partitions: with several corners
+# loaded, the fast model would take the slow clock-to-output. The SDC
+# leaves out its driving cell, since write_timing_model would count that
+# delay into every arc.
+set ::env(RXCM_MODEL_VIEW) 1
+source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
+set_propagated_clock [all_clocks]
+read_spef final.spef
+
+file mkdir views
+write_timing_model -library_name ${level}_$corner -cell_name $level views/${level}_$corner.lib
+
+# The chip routes over the top in the M7 bands that the top keeps free,
+# so the abstract keeps every layer's shapes as they lie, without the
+# whole-layer blockage of the partitions' abstracts, which only the top
+# routes over, above M6.
+if {$corner eq "slow"} {
+    write_abstract_lef views/$level.lef
+}
