@@ -168,4 +168,36 @@ Run 21
 
 Run 21 rebuilds the ingress from synthesis with ``stream_beat``, a
 registered copy of ``ll_valid`` for the top's quiet window (top run 12),
-on 4 threads.
+on 4 threads. FF hold took 57 delay cells on 49 scan links and 1,636
+buffers, and the global route left 6,123 overflows (5,863 in run 17),
+3,423 of them on M5 and 2,221 on M3, with setup at -21.6 ps and hold at
++7.9 ps in its reports. The detailed route came down slowly:
+
+======= ======= ======= ======= ======= ======= ======= ======= =======
+Round   0       1       2       3       4       5       8       11      15
+======= ======= ======= ======= ======= ======= ======= ======= =======
+DRC     30,927  9,949   8,185   4,948   4,366   4,068   3,668   2,844   2,071
+======= ======= ======= ======= ======= ======= ======= ======= =======
+
+Round 16 stood at 2,064 violations after 27 minutes, at 90% of its
+work. At that pace the route would not end within the session, so run 21
+was stopped in that round.
+
+Run 22
+======
+
+Run 22 was a trial outside make on run 21's global-route database: the
+detailed route alone, on 10 threads, with the router stopped after
+round 8, to reach a GDS and a sign-off run with the violations left. Its
+rounds repeated run 21's to the count (3,920 violations in round 6). The
+session ended before the route finished, and the database was lost with
+the machine, so run 22 gave no GDS and no sign-off figure.
+
+Run 23
+======
+
+Run 23 rebuilds the ingress from synthesis on 4 threads (the scan
+restitch that walks back only through single-load buffers, commit
+c14789a). Its router stops after round 12 (the ingress settings), with
+one antenna round, and the ingress finishes from its detailed route, so
+that the first full pass reaches a GDS and a sign-off run.

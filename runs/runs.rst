@@ -20,8 +20,9 @@ Where a global route ends with overflow its stage reports fall back to
 placement parasitics, and the table then gives the repair's last figure
 on global-route parasitics where the stage printed one (top run 11,
 ingress run 15). A detailed route still running when its record was
-written gives its last round's count, and so does a run that a machine
-stop cut off (bank 14, top 12b and ingress 20, whose databases were lost). The ingress's runs 4
+written gives its last round's count, and so do a route stopped for not
+converging (ingress 21) and a run that a machine stop cut off (bank 14,
+top 12b, ingress 20 and 22 and top 13, whose databases were lost). The ingress's runs 4
 to 7 and the bank's runs 2 to 6 follow the RTL revisions and outlines
 that landed during the work, as their records say. The bank's CI runs
 use the short placement of CI (``make ci-place-bank``) and are judged
@@ -81,4 +82,8 @@ rxcm_ingress 18    ECO              n/a        n/a        n/a    5,863     1,602
 rxcm_ingress 19    sign-off FAIL    -26.3      n/a        +4.5   5,863     0      49.2%    ingress_signoff.rst
 rxcm_top     12b   ECO              -34.0      -267       -2.9   45        10     n/a      top_signoff.rst
 rxcm_ingress 20    ECO              +2.4       n/a        n/a    5,863     12,380 49.2%    ingress_signoff.rst
+rxcm_bank    15    sign-off FAIL    -500.2     -827,749   -111.2 1,690     0      49.5%    bank_signoff.rst
+rxcm_ingress 21    detailed route   -21.6      n/a        +7.9   6,123     2,064  49.3%    ingress_signoff.rst
+rxcm_ingress 22    detailed route   n/a        n/a        n/a    6,123     3,920  49.3%    ingress_signoff.rst
+rxcm_top     13    ECO              -31.6      n/a        +0.2   0         0      n/a      top_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

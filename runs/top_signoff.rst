@@ -90,3 +90,36 @@ The ingress now registers ``ll_valid`` once and drives the copy,
 top net needs to cross the ingress (Top level, section 6.2). The
 quiet window is 32 cycles and the extra cycle falls inside it; the bench's
 model keeps 40 cycles after the last beat before it expects EMPTY.
+
+Run 13
+======
+
+Run 13 rebuilds the top from synthesis on 4 threads, on the RTL with
+``stream_beat`` (commit 2a8db92) and the clock-tree views of bank run 15
+and ingress run 21. The tree reached the partition registers at 549.0 ps
+at SS (bank insertion 346.5 ps, ingress 212.9 ps), and FF hold took 1,040
+delay cells on 877 scan links and 317 buffers. The global route left no
+overflow, against 45 in run 12b, since no top net crosses the ingress any
+more. Its setup repair on global-route parasitics ended at -162.7 ps on
+307 endpoints (``u_merge/g_pair[0].u_arbiter/owner``), and the stage's
+reports read -25.3 ps and hold +10.0 ps. The detailed route went from
+4,985 violations to 0 in 5 rounds (32.8 minutes).
+
+On the extraction at SS, setup read -50.2 ps on 209 endpoints (TNS
+-3,106 ps, ``u_returns`` taking bank returns) and hold +4.8 ps. The ECO's
+SS session buffered 12 nets for slew, swapped threshold voltages (-37.6
+ps on its estimate), added 1 hold buffer, locked 12,863 unchanged cells
+for legalization and rerouted 21 nets, then the scan enable after
+DRT-1231. That route ended after 64 rounds with 328 violations, all
+metal spacing between clock nets and the supply rails on M1 and M2 in the
+west channel, which the first round had already shown and no round
+changed. The FF session added 3 hold buffers, rerouted 6 nets, and its
+route, which checks the whole die, ended at 0. The final reports read
+-31.6 ps of setup at ``u_bank0/scan_in[3]`` (a scan path, which
+sign-off's functional mode holds off by case analysis) and +0.2 ps of
+hold.
+
+The top's GDS and sign-off wait for the routed ingress, which run 21 did
+not reach (see the ingress record).
+The session then ended, and run 13's databases were lost with the
+machine before its GDS was streamed, so run 13 gave no sign-off figure.
