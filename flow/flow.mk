@@ -219,12 +219,19 @@ $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	  $(call stage,eco,10_eco_slow.odb,10_eco.odb,CORNERS=fast ECO_SPEF=eco_fast.spef,_fast))
 
 # Extraction, SPEF, netlist, DEF and the final database, from the ECO's
-# database. In bank run 15 the ECO's reroute (9,878 nets, 4,073 of them
-# only for threshold-voltage swaps) stood at 144,130 violations after its
-# first round; the ECO now keeps the wires of cells swapped in place. The
-# ingress goes from its detailed route: its router stops with violations
-# left (see its settings), and the ECO's route would take them up again.
+# database. The partitions go from their detailed routes for now. The
+# ingress's router stops with violations left (see its settings), and the
+# ECO's route would take them up again. In bank run 15 the ECO's reroute
+# (9,878 nets, 4,073 of them only for threshold-voltage swaps) stood at
+# 144,130 violations after its first round. Keeping the wires of swapped
+# cells took bank run 16 to 592 nets, yet its first route attempt stood
+# at 53,443 violations 60% into its first round before it stopped on
+# DRT-1231 (a flop's scan enable pin). With that net's wires removed as
+# well, the reroute stood at 70,567, 34,397 and 32,921 violations in its
+# first three rounds (the detailed route's own were 48,859, 9,356 and
+# 7,684), and was stopped.
 finish_input                = $(or $(FINISH_INPUT_$(1)),10_eco)
+FINISH_INPUT_rxcm_bank     ?= 9_route
 FINISH_INPUT_rxcm_ingress  ?= 9_route
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call finish_input,$$*).odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/$(call finish_input,$*).key \

@@ -36,3 +36,62 @@ name             = "rxcm_ingress"
 lef              = "build/flow/rxcm_ingress/views/rxcm_ingress.lef"
 gds              = "build/flow/rxcm_ingress/final.gds"
 lib              = { slow = "build/flow/rxcm_ingress/views/rxcm_ingress_slow.lib", typical = "build/flow/rxcm_ingress/views/rxcm_ingress_typical.lib", fast = "build/flow/rxcm_ingress/views/rxcm_ingress_fast.lib" }
+
+# The scan ports carry no data in the functional mode, where scan_en is
+# held low; the SDC times them at the clock's mean arrival, reg_clk's for
+# chain 7, so that they are constrained and not left free.
+[[timing.port]]
+name             = ["scan_in*", "scan_out*"]
+modes            = ["func"]
+input_ns         = [0.0, 0.0]
+output_ns        = [0.0, 0.0]
+
+# Top level, section 9 (Scan): the partitions' scan_in pins are tied low
+# and the top's scan_out ports driven low in the RTL; the flow stitches
+# the chains through the partitions and the top's flops. A partition
+# reads scan_in only through scan muxes that scan_en holds off, which
+# each partition's own equivalence check proves with scan_en held low, so
+# the partitions' scan inputs are held at the RTL's tie here.
+[[inserted]]
+hold             = { scan_en = 0, "u_bank*/scan_in*" = 0, "u_ingress/scan_in*" = 0 }
+ports            = ["scan_in*", "scan_out*"]
+stage            = "layout"
+reason           = "the chains are stitched by location in the partitions and joined at the top after placement; the RTL ties the partitions' scan inputs and the top's scan outputs low"
+
+# Top level, section 5.1 (Handshake): bits [1:0] of the address and
+# [31:28] of the data are used by no register.
+[[allow]]
+what             = "unread_input"
+names            = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason           = "registers are word-aligned and 28 bits wide (Top level, section 5.1)"
+
+# Register port crossing, Top level, section 5 (Register crossing)
+[[crossing]]
+scheme           = "synchroniser"
+from             = ["u_regs.acknowledge", "u_regs.engaged", "u_regs.u_port.request"]
+reason           = "the three handshake levels, each through a two-flop rxcm_sync (Top level, section 5.1)"
+
+[[crossing]]
+scheme           = "qualified"
+from             = ["u_regs.u_port.held_write", "u_regs.u_port.held_wdata", "u_regs.u_port.held_addr"]
+to               = ["u_regs.command_write", "u_regs.command_wdata", "u_regs.command_addr"]
+reason           = "the launch copy holds still from launch until the core returns to idle, and the core copies it only after the request level is seen (Top level, section 5.1)"
+
+[[crossing]]
+scheme           = "qualified"
+from             = ["u_regs.result_data", "u_regs.result_error"]
+to               = ["u_regs.u_port.reg_rdata", "u_regs.u_port.reg_error"]
+reason           = "the result holds still while the acknowledge level is high, and the register domain copies it only after the acknowledge is seen (Top level, section 5.1)"
+
+# Top level, section 8.1 (Synchronizers)
+[[crossing]]
+scheme           = "reset"
+from             = ["core_rst_n"]
+to               = ["u_core_reset.u_sync.stage1", "u_core_reset.u_sync.sync_out"]
+reason           = "the raw core reset is released through a two-flop synchronizer in core_clk (Top level, section 8.1)"
+
+[[crossing]]
+scheme           = "reset"
+from             = ["reg_rst_n"]
+to               = ["u_reg_reset.u_sync.stage1", "u_reg_reset.u_sync.sync_out"]
+reason           = "the raw register reset is released through a two-flop synchronizer in reg_clk (Top level, section 8.1)"

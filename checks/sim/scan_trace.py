@@ -482,14 +482,25 @@ def enable_of(design, stack, instance, cache):
 
 
 def read_report(path):
-    """Rows of a chain report: chain, length, first and last flop."""
-    # The restitch report has a count of clock leaves before the flops.
+    """Rows of a chain report: chain, length, and the first and last flop
+    where the report has those columns."""
+    # The columns are named in the report's header: the restitch report
+    # has a count of clock leaves before the flops, and the top's report
+    # lists each chain's partition segments instead of its end flops, so
+    # that only its lengths are compared.
     rows = {}
+    columns = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) >= 4 and fields[0].isdigit() and fields[1].isdigit():
-                rows[int(fields[0])] = (int(fields[1]), fields[-2:])
+            if fields and fields[0] == "chain":
+                columns = fields
+                continue
+            if len(fields) >= 2 and fields[0].isdigit() and fields[1].isdigit():
+                ends = []
+                if "first" in columns and "last" in columns and len(fields) == len(columns):
+                    ends = [fields[columns.index("first")], fields[columns.index("last")]]
+                rows[int(fields[0])] = (int(fields[1]), ends)
     return rows
 
 

@@ -21,7 +21,21 @@ write_timing_model -library_name ${level}_$corner -cell_name $level views/${leve
 # The chip routes over the top in the M7 bands that the top keeps free,
 # so the abstract keeps every layer's shapes as they lie, without the
 # whole-layer blockage of the partitions' abstracts, which only the top
-# routes over, above M6.
+# routes over, above M6. In top run 14's abstract, 41 M7 shapes fell in
+# the bands that its wires keep free with the default bloat, and 19
+# unbloated: the routing blockages that keep the top's own router out of
+# the bands, which write_abstract_lef writes as obstructions. So the
+# shapes are written unbloated, and this session, which saves no
+# database, removes those blockages first.
 if {$corner eq "slow"} {
-    write_abstract_lef views/$level.lef
+    set m7 [[ord::get_db_tech] findLayer M7]
+    set removed 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    puts "views_top: $removed M7 band blockages left out of the abstract"
+    write_abstract_lef -bloat_factor 0 views/$level.lef
 }
