@@ -94,3 +94,78 @@ DRC (the deck on 54 of 266 windows), LVS, routing, placement, grid, IR
 drop (1.34%, 9.39 mV at SS), power (160.2 mW on the workload), the bench,
 coverage and mutants passed. The figures were written to
 ``runs/signoff.csv`` with ``--record``.
+
+Run 16
+======
+
+Run 16 rebuilds the bank from synthesis on 8 threads, on the RTL in which
+``out_ready`` selects the output registers' load instead of enabling
+their clock gate (commit dc19838), with the scan restitch that walks back
+only through single-load buffers (commit c14789a) and the ECO that keeps
+the wires of cells swapped in place (commit a2b6f66).
+
+Synthesis gave 55,053 cells, and placement 49.8% of the row area. After
+the tree, setup stood at -241.7 ps (run 15: -106.2 ps), at
+``u_pick/ready[1131]`` from ``u_admit/append_func[4]`` through
+``u_lists``, with ``u_lists`` at -202.7 ps and ``u_deliver`` at -138.1
+ps. FF hold took 934 delay cells on 652 scan links and 1,581 buffers. The
+global route left 319 overflows (run 15: 1,690), 144 on M4, 91 on M2 and
+76 on M6, and buffered 240 nets for slew; its reports, on placement
+parasitics after the overflow, read -226.6 ps at ``u_deliver/out_data[78]``.
+The detailed route took 34.0 minutes to 0 violations (48,859, 9,356,
+7,684, 256, 5, 5, 0).
+
+On the extraction at SS setup fell to -608.3 ps (TNS -835,459 ps) and
+hold to -51.3 ps. The worst path runs from ``out_ready``, now the output
+registers' load select, through routed wires of 131 and 114 ps to
+``out_data[78]``.
+
+ECO
+===
+
+The ECO's SS session buffered 159 nets for slew (66 buffers), resized
+4,228 cells, 4,182 of them threshold-voltage swaps (setup -561.1 ps on
+its estimate), and added 104 hold buffers. 4,150 cells were swapped in
+place and kept their wires, and 592 nets lost theirs. The route stood at
+53,443 violations 60% into its first round when it stopped on DRT-1231 at
+``u_pick/paused[5]``'s scan enable pin; with the scan enable's wires
+removed as well it stood at 70,567, 34,397 and 32,921 violations in its
+first three rounds, and was stopped. The bank again finishes from its
+detailed route (``FINISH_INPUT_rxcm_bank``).
+
+Sign-off
+========
+
+``signoff run signoff/rxcm_bank.toml --record`` (8 threads, 18 minutes)
+failed four checks and passed 23, equivalence, RTL, gate-level
+simulation, routing, DRC and LVS among them:
+
+============ ====================================================================
+Check        Result
+============ ====================================================================
+slack        setup -646.3 ps at SS, ``out_ready`` to ``u_deliver/out_data[78]``
+             (4,716 of 22,640 endpoints); output setup -234.9 ps at
+             ``out_data[124]``; hold -51.3 ps at SS (41 endpoints) and
+             -114.4 ps at FF (714 endpoints), ``u_admit/payload_write_data``
+             to the memory's ``wdata_in``
+clocks       port skew 71.7 ps at SS (at most 44.4 ps, 32 of 2,166 port
+             registers, ``u_deliver/out_func[8]``); clock slew 214.2 ps at
+             TT on 12 pins (at most 60)
+electrical   slew over the limit on 633 pins at SS, the worst 684 ps in
+             ``u_deliver``
+ir           2.28% on VDD (15.9 mV) and 3.22% on VSS (22.6 mV), at most 2%,
+             both at ``clkbuf_leaf_101_core_clk`` (185.0, 35.9 um)
+============ ====================================================================
+
+Power on the workload is 159.9 mW, and the placed cells fill 61.2% of the
+core on sign-off's count (placed cells, tree and fill included).
+
+The equivalence and RTL checks that failed in run 15 pass, so the scan
+restitch no longer changes the logic. Moving ``out_ready`` from the
+clock gate's enable to the load select did not shorten its path: the
+select was synthesized ahead of the readout data's long wires, and the
+path from ``out_ready`` now misses by 646.3 ps, against 397.7 ps for the
+clock gate's enable in run 15. The change stays, since the enable path
+of a clock gate cannot be repaired after the tree, while this one can be
+by placing the output registers and the select at the readout; it is
+listed as open.

@@ -201,3 +201,51 @@ restitch that walks back only through single-load buffers, commit
 c14789a). Its router stops after round 12 (the ingress settings), with
 one antenna round, and the ingress finishes from its detailed route, so
 that the first full pass reaches a GDS and a sign-off run.
+
+Synthesis gave 12,876 cells, and placement 49.3% of the row area. The
+tree met setup (+2.2 ps at ``bank_in_data[477]``), FF hold took 57 delay
+cells on 49 scan links and 1,636 buffers, as in run 21, and the global
+route left 6,123 overflows (M5 3,423, M3 2,221, M6 285, M4 149, M2 45),
+with setup at -21.6 ps and hold at +7.9 ps in its reports. The detailed
+route's rounds:
+
+======= ======= ======= ======= ======= ======= ======= ======= =======
+Round   0       1       2       3       4       6       8       10      12
+======= ======= ======= ======= ======= ======= ======= ======= =======
+DRC     30,978  9,967   8,032   4,874   4,276   3,702   3,405   2,572   2,203
+======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The antenna check then found no violation, so no repair round ran. The
+final reports read -41.0 ps of setup and +8.8 ps of hold.
+
+Sign-off
+========
+
+``signoff run signoff/rxcm_ingress.toml --record`` (4 threads) failed six
+checks and passed 21, bench, coverage, mutants, gate-level simulation (24
+of 24), equivalence, power (48.3 mW on the workload) and IR drop (0.74%,
+5.2 mV) among them:
+
+============ ====================================================================
+Check        Result
+============ ====================================================================
+routing      468 shorts and the spacing and end-of-line rules of M2 to M6
+             and V2 to V5 (2,203 router violations)
+drc          83 violations of M4.S.2, M5.S.2, M6.S.2, V4.S.1-2-3 and
+             V5.S.1-2-3
+lvs          110 shorts, among them VDD to clock nets
+slack        setup -51.4 ps at SS, ``ll_data[29]`` to ``u_tag/rsv_ready``
+             (7 of 6,956 endpoints, 118 ps in all); output setup -1.4 ps
+             at ``bank_in_data[899]``; hold met at every corner (+8.8 ps
+             at FF)
+clocks       clock slew 68.4 ps at TT on one pin (at most 60)
+electrical   slew over the limit on 92 pins at SS, the worst 567 ps at
+             ``u_credit/wire563``
+============ ====================================================================
+
+Of the router's 2,203 markers, 98% lie between y = 205.5 and 221.1 um
+(the lowest at 81.8 um), a window of the column just above the bottom of
+bank 0's stream copy pins (211.8 um); their nets are ``in_data``,
+``ll_data``, ``beat_data``, clock nets and cells of ``u_parse``,
+``u_ecrc`` and ``u_credit``. The congestion is that of one window of the
+column, not of the whole column; its cause is not traced yet.

@@ -123,3 +123,40 @@ The top's GDS and sign-off wait for the routed ingress, which run 21 did
 not reach (see the ingress record).
 The session then ended, and run 13's databases were lost with the
 machine before its GDS was streamed, so run 13 gave no sign-off figure.
+
+Run 14
+======
+
+Run 14 rebuilds the top from synthesis on 4 threads, on the RTL of
+commit dc19838 and the clock-tree views of bank run 16 and ingress run 23
+(``make finish-top VIEW_SOURCE=cts``), while the partitions routed. The
+tree reached the partition registers at 558.9 ps at SS (bank insertion
+356.4 ps, ingress 212.9 ps), setup after it stood at -50.2 ps, and FF hold
+took 1,130 delay cells on 912 scan links and 281 buffers. The global
+route left no overflow; its setup repair ended at -191.0 ps on 323
+endpoints (``u_merge/g_pair[0].u_arbiter/owner``), and its hold repair
+at +7.8 ps. The detailed route went from 5,187 violations to 0 in 8
+rounds (36.6 minutes).
+
+On the extraction at SS, setup read -131.8 ps (TNS -1,636 ps) and hold
+-5.6 ps. The ECO's SS session buffered 8 nets for slew, resized 2 cells
+and added a hold buffer, and its reroute of 8 nets went from 333
+violations to 0 in 5 rounds. The FF session added 6 hold buffers and
+rerouted 12 nets from 154 violations to 0 in 5 rounds. The final
+reports read -39.5 ps of setup at ``u_bank0/scan_in[3]`` (a scan path,
+which the functional mode holds off by case analysis) and -5.3 ps of
+hold, with both corners on one extraction.
+
+The GDS was streamed with ``make gds-top -o build/flow/rxcm_top/final.odb``
+once the partitions' GDS existed, since the top was built on clock-tree
+views and make would otherwise have rebuilt it on the final ones. A later
+``make views-top`` with the same option did not keep make off the top's
+earlier stages: it reran the top's synthesis and stages up to detailed
+placement on the partitions' final views before it was stopped in the
+tree. Those stage databases and ``build/rxcm_top/synth.v`` are therefore
+that rerun's, not run 14's; sign-off's equivalence check proves run 14's
+final netlist equal to that synthesis netlist (6 of 6 items). The top's
+abstract and its SS model were then written by running
+``views_top.tcl`` by hand on run 14's final database, and its FF and TT
+models come from the earlier ``make views-top`` sessions of the same
+script.

@@ -22,71 +22,71 @@ free for the chip in green. `runs/rxcm_bank_placed.png` and
 
 ## Status
 
-Each bank takes its own registered copy of the stream from the ingress and
-a narrow limit port (design review R27 to R32), which took the top's trial
-global route from 105,850 overflows at best to 45 (top run 10). Every
-level passes its function checks on the current RTL (lock, design, bench,
-coverage and mutants), and the four-state reset check passes on the
-synthesized netlists since the pending counter registers of `ing_tag` are
-reset (commit 47a4587).
+Every level has been taken through the flow to GDS and a full `signoff
+run` on the current RTL, and none is signed off. The runs are bank run
+16, ingress run 23 and top run 14 (records in `runs/bank_signoff.rst`,
+`runs/ingress_signoff.rst` and `runs/top_signoff.rst`), made with the
+files of commit dd68225 (RTL of commit dc19838); their routed pictures
+are `runs/rxcm_bank_routed.png`, `runs/rxcm_ingress_routed.png` and
+`runs/rxcm_top_routed.png`.
 
-The ingress routes in its outline on the current RTL (ingress runs 16 and
-17): global route leaves 5,863 vertical overflows beside the tag memories,
-and the detailed router clears them to 0 violations. Its ECO stage now
-meets setup at SS with threshold-voltage swaps, but the reroute of its 10
-FF hold buffers had not converged (1,558 violations after 9 rounds), so the
-ingress has no GDS or sign-off run on the current RTL yet. Its SIGNOFF
-PASS of run 12 was on the RTL before the copies.
+| Level | `signoff run` verdict | Failed checks |
+|---|---|---|
+| rxcm_bank (run 16) | SIGNOFF FAIL, 23 passed | slack, clocks, electrical, ir |
+| rxcm_ingress (run 23) | SIGNOFF FAIL, 21 passed | routing, drc, lvs, slack, clocks, electrical |
+| rxcm_top (run 14) | see `runs/top_signoff.rst` | slack, electrical, macros, sdc, ir, lvs (drc in the record) |
 
-The bank has not been routed yet. Placement trials (bank run 13)
-traced its overflow to the wiring of `u_lists`, mostly east to west in the
-strip above the memory row, which no placement removed. A density of 0.54
-cut the trial overflow from 9,414 to 5,685. Each list entry now checks
-whether it is its queue's tail, which removes the widest read trees of
-`u_lists` with no change of function (commit 17e1a02). Bank run 13 was
-stopped in its setup repair after the tree, and the bank on the new RTL
-(bank run 14) placed with 882 overflows in a trial global route, against
-5,685 on the previous RTL at the same density, and went on to its clock
-tree. The top (top run 11) was taken through its
-clock tree and global route on views written after each partition's tree
-and waits for routed partitions. The final revision (relaxed ordering and
-ID-based ordering in the bank's picker) has not been started.
+The bank routes to 0 violations and passes DRC, LVS, equivalence and
+gate-level simulation, but misses setup by 646 ps on extraction, from
+`out_ready` to the output registers through long routed wires, and FF
+hold by 114 ps; its ECO after routing does not converge, so it finishes
+from its detailed route. The ingress's router is stopped after 12
+rounds with 2,203 violations in one window of its column. The top routes
+to 0 violations on its partitions' clock-tree views; its IR drop (17%)
+shows that its grid into the partitions is not sized yet.
 
-The RTL is not ready to freeze, because the bank does not route in its
-outline at 50% utilization yet. The outlines measured so far are
-421.776 x 281.184 um (3:2) for the die, 372.708 x 64.80 um for each bank
-at 49.5% (bank run 14) and 25.758 x 270.00 um for the ingress at 49.2%
-(ingress run 17), with channels of 6.930 (west), 11.772 (east) and
-10.752 um (south).
+The RTL is not ready to freeze: the bank neither meets timing in its
+outline at 50% utilization nor repairs after routing, and the ingress
+does not route. The outlines measured are 421.776 x 281.184 um (3:2) for
+the die, 372.708 x 64.80 um for each bank at 49.7% utilization and
+25.758 x 270.00 um for the ingress at 49.3% (bank run 16, ingress run
+23, on the plan's definition at global placement), with channels of
+6.930 (west), 11.772 (east) and 10.626 um (south). The die-area goal is
+not added to the limits until the RTL is frozen. The second revision
+(relaxed ordering and ID-based ordering in the bank's picker) has not
+been started.
 
 The targets and the measured results are listed below. A figure names the
-run and commit that gave it.
+run and commit that gave it; the sign-off figures are those of the runs
+above.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, 17e1a02 |
-| Header-only TLPs | at most 1.0 cycle a TLP | 1 | bench, header_only run, 17e1a02 |
-| Header latency without contention | at most 20 cycles | 19 | bench, latency run, 17e1a02 |
-| Bench, twelve runs | all pass | 12 of 12 pass at every level | `signoff run --only bench`, bank and top 17e1a02, ingress 47a4587 |
-| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 17e1a02 |
-| Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (two more proved equivalent) | `signoff run --only mutants`, 47a4587 |
-| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants`, 17e1a02 |
-| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100% (17e1a02), ingress 100% and 98.9% (47a4587) | `signoff run --only coverage` |
+| 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, dc19838 |
+| Header-only TLPs | at most 1.0 cycle a TLP | 1 | bench, header_only run, dc19838 |
+| Header latency without contention | at most 20 cycles | 19 | bench, latency run, dc19838 |
+| Bench | all pass | bank 15 of 15, ingress 15 of 15, top 16 of 16 items | `signoff run`, dc19838 |
+| Gate-level simulation | all pass | 24 of 24 at every level | `signoff run`, dc19838 |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, dc19838 |
+| Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff run`, ingress run 23 |
+| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, bank run 16 |
+| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run`, dc19838 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS, ingress | 0 or better | -25.6 ps on the routed block's extraction before the ECO, +0.2 ps on the ECO's estimate after it | ingress runs 16 and 17 (sign-off figure not reached) |
-| Hold at FF, ingress | 0 or better | +9.6 ps after hold repair, placement parasitics | ingress run 17 |
-| Setup at SS, bank | 0 or better | -40.9 ps after the tree and SS repair, placement parasitics; -155.4 ps after the tree at density 0.54 | bank runs 12 and 13 |
-| Hold at FF, bank | 0 or better | +6.7 ps after hold repair, placement parasitics | bank run 13 |
-| Partition utilization | 50% | bank 49.5%, ingress 49.2% | bank run 14, ingress run 17 |
-| Die | 3:2 | 421.776 x 281.184 um | top run 11 |
-| Channels | at most 12 um | 6.930, 11.772 and 10.752 um (widest 11.772 um) | top run 11, `make targets-channels` on the placed top |
-| M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, placed top | top run 11, `make targets-bands` |
-| SLVT share | at most 35% of cells | bank 18.7%, ingress 26.6%, top 28.3% at synthesis | `scripts/count_cells.py`, 17e1a02 |
-| Cells | about 113,000 | 241,275 at synthesis (bank 54,448, ingress 12,866, top 10,617) | synthesis, 17e1a02 |
-| Routing | no overflow, no DRC | ingress 5,863 global overflows, 0 detailed-route violations; bank 12,407 global overflows (5,685 in a trial route at density 0.54); top 49 | ingress runs 16 and 17, bank runs 12 and 13, top run 11 |
-| Static IR drop | 2% a partition, 1% top | ingress 0.74% (5.2 mV) on the RTL before the copies; not run since | ingress run 12 |
-| Sign-off | SIGNOFF PASS | not run on the current RTL at any level; the ingress passed on the RTL before the copies (run 12, f253e5d) | |
-| Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, 47a4587 |
+| Setup at SS | 0 or better | bank -646.3 ps, ingress -51.4 ps, top -398.2 ps; flat -593.9 ps | `signoff run`; `make targets-flat` |
+| Hold at SS and FF | 0 or better | bank -51.3 and -114.4 ps, ingress +15.5 and +8.8 ps, top -28.4 and -43.3 ps; flat -51.3 and -114.3 ps (shift -4.3 and -53.2 ps) | `signoff run`; `make targets-flat` |
+| Partition utilization | 50% | bank 49.7%, ingress 49.3% | bank run 16, ingress run 23, `make targets-utilization` |
+| Die | 3:2 | 421.776 x 281.184 um | top run 14 |
+| Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 14, `make targets-channels` |
+| M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 14, `make targets-bands` |
+| SLVT share | at most 35% of cells | bank 15.8%, ingress 18.2%, top 25.6%, design 16.3% | final netlists, `make targets-slvt` |
+| Skew across levels | at most 44.4 ps at partition ports | into each bank 169.3 to 178.5 ps, into the ingress 127.4 ps at SS | `make targets-clocks` |
+| Cells | about 113,000 | 305,607 in the final netlists; bank 55,053 and ingress 12,876 at synthesis | bank run 16, ingress run 23 |
+| Routing | no overflow, no DRC | bank 319 global overflows, 0 violations; ingress 6,123 and 2,203; top 0 and 0 | bank run 16, ingress run 23, top run 14 |
+| Static IR drop | 2% a partition, 1% top, 3% summed | bank 3.22%, ingress 0.74%, top 17.04% | `signoff run` |
+| Power on the workload | | bank 159.9 mW, ingress 48.3 mW | `signoff run` |
+| Scan shift | every chain of every level | bank 4, ingress 4 and top 8 chains pass | `make check-scan`, final netlists |
+| Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, dc19838 |
+| Sign-off | SIGNOFF PASS | FAIL at every level | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
@@ -123,6 +123,7 @@ one after another, so CI stays over the 20-minute aim. Other targets:
 | `make place-bank` (and the others) | A level through detailed placement |
 | `make cts-bank`, `global-route-bank`, `route-bank`, `eco-bank`, `finish-bank`, `gds-bank` (and the others) | A level through each later stage |
 | `make views-bank`, `views-ingress` | A partition's abstract and timing models, one corner a session |
+| `make views-top` | The top's abstract and timing models for chip integration, one corner a session |
 | `make handoff` | Every level to GDS, and GDS, DEF, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` |
 | `make signoff` | Every level from a clean build, `signoff run` on each, and `make own-checks` |
 | `make own-checks` | Chains, scan shift and four-state reset simulations, and the target scripts with their bad inputs |
