@@ -14,7 +14,9 @@ clocks, so hold is not judged there. From the clock tree on, clocks are
 propagated and hold is at FF, and a routed run's figures are on extracted
 parasitics. Overflow is that of a trial global route of the placed
 database (``make congestion-LEVEL``) or of the run's own global route, and
-DRC is the detailed router's count at its last round. Top figures rest on
+DRC is the detailed router's count at its last round. A sign-off row gives
+``signoff run``'s own figures: setup and its total at SS, and the worst
+hold over its corners. Top figures rest on
 placement-stage or clock-tree-stage partition models and are estimates.
 Where a global route ends with overflow its stage reports fall back to
 placement parasitics, and the table then gives the repair's last figure
@@ -86,4 +88,7 @@ rxcm_bank    15    sign-off FAIL    -500.2     -827,749   -111.2 1,690     0    
 rxcm_ingress 21    detailed route   -21.6      n/a        +7.9   6,123     2,064  49.3%    ingress_signoff.rst
 rxcm_ingress 22    detailed route   n/a        n/a        n/a    6,123     3,920  49.3%    ingress_signoff.rst
 rxcm_top     13    ECO              -31.6      n/a        +0.2   0         0      n/a      top_signoff.rst
+rxcm_bank    16    sign-off FAIL    -646.3     -883,100   -114.4 319       0      49.7%    bank_signoff.rst
+rxcm_ingress 23    sign-off FAIL    -51.4      -118       +8.8   6,123     2,203  49.3%    ingress_signoff.rst
+rxcm_top     14    sign-off FAIL    -398.2     -2,241     -43.3  0         0      n/a      top_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

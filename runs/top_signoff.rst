@@ -160,3 +160,42 @@ abstract and its SS model were then written by running
 ``views_top.tcl`` by hand on run 14's final database, and its FF and TT
 models come from the earlier ``make views-top`` sessions of the same
 script.
+
+Sign-off
+========
+
+The first ``signoff run signoff/rxcm_top.toml`` on run 14 also failed
+structure, crossings, equivalence and RTL for entries that the
+configuration lacked (the scan inserted at layout, the unread address
+and data bits, the register port's and resets' crossings). With them
+added, the full run (``--record``, 8 threads) failed eight checks and
+passed 21, bench (16 of 16), gate-level simulation (24 of 24),
+equivalence, RTL, structure, crossings, clocks, routing, coverage and
+mutants among them:
+
+============ ====================================================================
+Check        Result
+============ ====================================================================
+slack        setup -398.2 ps at SS, ``u_merge/u_final_arbiter/owner`` to
+             ``u_bank0/out_ready`` (15 of 6,630 endpoints, 2.241 ns in all);
+             hold -28.4 ps at SS and -43.3 ps at FF, ``ll_data`` into the
+             ingress (288 endpoints at FF); in shift, hold -83.7 ps at SS on
+             ``core_rst_n`` into its synchronizer
+electrical   ``scan_out[5]`` and ``scan_out[4]`` over the slew limit (605 ps
+             at SS); 387 ports meet logic with no buffer between
+macros       each partition's final abstract differs from the clock-tree
+             abstract the top was made with, in 12 obstruction layers
+sdc          the scan ports' functional delays are 0 ns against the mean
+             clock arrival, where a budget above 0 is wanted
+ir           17.04% on VDD (119 mV) and 14.87% on VSS (104 mV) at
+             ``u_bank3``, at most 1%, fed over the 22 M7 pin shapes of each
+             supply
+lvs          3 shorts, on ``ll_data`` nets with VDD and on VSS, from the
+             ingress's unfinished route (traced to the partitions' pins)
+drc          37 violations (M5.AUX.3, M6.AUX.3, M6.S.1, V5.S.1-2-3,
+             V5.W.1), all at y = 13.6 to 13.9 um
+levels       the partitions' own runs failed
+============ ====================================================================
+
+Power on the workload is 694.0 mW for the whole design, and the top
+itself has 10,617 cells at synthesis and 12,836 placed.

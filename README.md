@@ -34,7 +34,7 @@ are `runs/rxcm_bank_routed.png`, `runs/rxcm_ingress_routed.png` and
 |---|---|---|
 | rxcm_bank (run 16) | SIGNOFF FAIL, 23 passed | slack, clocks, electrical, ir |
 | rxcm_ingress (run 23) | SIGNOFF FAIL, 21 passed | routing, drc, lvs, slack, clocks, electrical |
-| rxcm_top (run 14) | see `runs/top_signoff.rst` | slack, electrical, macros, sdc, ir, lvs (drc in the record) |
+| rxcm_top (run 14) | SIGNOFF FAIL, 21 passed | slack, electrical, macros, sdc, ir, lvs, drc, levels |
 
 The bank routes to 0 violations and passes DRC, LVS, equivalence and
 gate-level simulation, but misses setup by 646 ps on extraction, from
@@ -82,8 +82,8 @@ above.
 | Skew across levels | at most 44.4 ps at partition ports | into each bank 169.3 to 178.5 ps, into the ingress 127.4 ps at SS | `make targets-clocks` |
 | Cells | about 113,000 | 305,607 in the final netlists; bank 55,053 and ingress 12,876 at synthesis | bank run 16, ingress run 23 |
 | Routing | no overflow, no DRC | bank 319 global overflows, 0 violations; ingress 6,123 and 2,203; top 0 and 0 | bank run 16, ingress run 23, top run 14 |
-| Static IR drop | 2% a partition, 1% top, 3% summed | bank 3.22%, ingress 0.74%, top 17.04% | `signoff run` |
-| Power on the workload | | bank 159.9 mW, ingress 48.3 mW | `signoff run` |
+| Static IR drop | 2% a partition, 1% top, 3% summed | bank 3.22%, ingress 0.74%, top 17.04%; summed 19.32% (VDD) | `signoff run`, `make targets-ir` |
+| Power on the workload | | bank 159.9 mW, ingress 48.3 mW, design 694.0 mW | `signoff run` |
 | Scan shift | every chain of every level | bank 4, ingress 4 and top 8 chains pass | `make check-scan`, final netlists |
 | Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, dc19838 |
 | Sign-off | SIGNOFF PASS | FAIL at every level | `signoff run`, runs above |
