@@ -32,14 +32,14 @@ are `runs/rxcm_bank_routed.png`, `runs/rxcm_ingress_routed.png` and
 
 Run before the open items were listed in `signoff/pending`, each
 level's `signoff run` ended in SIGNOFF FAIL; run again with them listed,
-the bank and the ingress end in SIGNOFF OPEN (every failed check is on
-the list), which is not a sign-off.
+every level ends in SIGNOFF OPEN (every failed check is on the list),
+which is not a sign-off.
 
 | Level | `signoff run` verdict | Failed checks |
 |---|---|---|
 | rxcm_bank (run 16) | SIGNOFF FAIL, 23 passed; OPEN with the list | slack, clocks, electrical, ir |
 | rxcm_ingress (run 23) | SIGNOFF FAIL, 21 passed; OPEN with the list | routing, drc, lvs, slack, clocks, electrical |
-| rxcm_top (run 14) | SIGNOFF FAIL, 21 passed | slack, electrical, macros, sdc, ir, lvs, drc, levels |
+| rxcm_top (run 14) | SIGNOFF FAIL, 21 passed; OPEN with the list | slack, electrical, macros, sdc, ir, lvs, drc, levels |
 
 The bank routes to 0 violations and passes DRC, LVS, equivalence and
 gate-level simulation, but misses setup by 646 ps on extraction, from
