@@ -38,13 +38,14 @@ gds              = "build/flow/rxcm_ingress/final.gds"
 lib              = { slow = "build/flow/rxcm_ingress/views/rxcm_ingress_slow.lib", typical = "build/flow/rxcm_ingress/views/rxcm_ingress_typical.lib", fast = "build/flow/rxcm_ingress/views/rxcm_ingress_fast.lib" }
 
 # The scan ports carry no data in the functional mode, where scan_en is
-# held low; the SDC times them at the clock's mean arrival, reg_clk's for
-# chain 7, so that they are constrained and not left free.
+# held low. The SDC gives the outside 100 ps of the core period, so that
+# a chain end from a far bank keeps the rest; chain 7 is timed on reg_clk
+# as the register port.
 [[timing.port]]
 name             = ["scan_in*", "scan_out*"]
 modes            = ["func"]
-input_ns         = [0.0, 0.0]
-output_ns        = [0.0, 0.0]
+input_ns         = [0.0, 0.1]
+output_ns        = [0.0, 0.1]
 
 # Top level, section 9 (Scan): the partitions' scan_in pins are tied low
 # and the top's scan_out ports driven low in the RTL; the flow stitches

@@ -70,8 +70,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # synchronizer, so its input is bounded to one period of its clock.
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
-# The synchronizers take the reset at any time; only the bounds above apply.
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# Hold from the reset pins stays timed. In shift the pins reach the
+# synchronizer flops' data inputs as ordinary inputs (83.7 ps short at SS
+# in top run 14), and the same delay cells do no harm here.
 
 # =====================================================================
 # Port budgets, from the mean clock arrival
@@ -118,16 +119,18 @@ set_input_delay  {*}$reg -min 0    $register_inputs
 set_output_delay {*}$reg -max 4000 $register_outputs
 set_output_delay {*}$reg -min 0    $register_outputs
 
-# scan chain ends (south). They carry no data in this mode and are timed
-# over the whole period only so that no endpoint is left unconstrained,
-# since a chain end runs from a bank across the die to the south edge.
-# Chain 7 runs on reg_clk and is timed as the register port.
+# scan chain ends (south). They carry no data in this mode. The outside
+# gets 100 ps, and the chain end the rest of the period, since it runs
+# from a bank across the die to the south edge (0.109 ns of slack at a
+# budget of 0 in top run 14, before its port buffer). Chain 7 runs on
+# reg_clk and is timed as the register port.
+set scan_budget 100
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core -max 0    $core_scan_inputs
-set_input_delay  {*}$core -min 0    $core_scan_inputs
-set_output_delay {*}$core -max 0    $core_scan_outputs
-set_output_delay {*}$core -min 0    $core_scan_outputs
+set_input_delay  {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay  {*}$core -min 0            $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0            $core_scan_outputs
 set_input_delay  {*}$reg  -max 4000 [get_ports {scan_in[7]}]
 set_input_delay  {*}$reg  -min 0    [get_ports {scan_in[7]}]
 set_output_delay {*}$reg  -max 4000 [get_ports {scan_out[7]}]
