@@ -43,7 +43,7 @@ TARGET_OPENROAD  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads 1
 TARGET_STA       = FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -no_splash -exit -threads 1
 
 .PHONY: targets targets-fail
-TARGET_CHECKS := utilization channels bands slvt ir clocks flat
+TARGET_CHECKS := utilization channels bands slvt ir clocks flat ports
 
 # Every check runs, and the failed ones are listed at the end.
 targets:
@@ -231,3 +231,21 @@ targets-fail-flat:
 	    $(flat_case)/rxcm_top.spef,$(flat_case)/missing.spef,$(flat_case)/rxcm_ingress.spef, \
 	    $(TARGET_OUT)/cases/target_flat_missing.rpt), \
 	  "FAIL FLAT_BANK_SPEF names no file" "flat_timing: cannot run")
+
+# =====================================================================
+# Port buffers inside the partitions
+# =====================================================================
+
+# Stands in for sign-off's port buffer item on the top ports that join a
+# partition pin at the die edge (signoff/pending, rxcm_top:electrical).
+.PHONY: targets-ports targets-fail-ports
+targets-ports:
+	$(PYTHON) $(TARGET_SCRIPTS)/check_port_buffers.py --top $(TARGET_NETLIST_rxcm_top) \
+	  --partition rxcm_ingress=$(TARGET_NETLIST_rxcm_ingress) --partition rxcm_bank=$(TARGET_NETLIST_rxcm_bank)
+
+targets-fail-ports:
+	$(call expect_failure,$(TARGET_OUT)/cases/target_ports.log, \
+	  $(PYTHON) $(TARGET_SCRIPTS)/check_port_buffers.py --top $(TARGET_CASES)/target_ports_top.v \
+	  --partition rxcm_ingress=$(TARGET_CASES)/target_ports_ingress.v, \
+	  "FAIL ll_data[1] at u_ingress/ll_data[1]: NAND2x1_ASAP7_75t_R" \
+	  "FAIL 2 of 3 partition pins")

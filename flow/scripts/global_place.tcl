@@ -61,35 +61,9 @@ if {$level eq "rxcm_top"} {
 # Every port gets a buffer. At the top the link-layer and credit ports
 # join the ingress's pins at the die edge, where the top has no rows, so
 # their nets keep one wire (floorplan_top.tcl) and the ingress buffers
-# them inside. buffer_ports passes over the top's scan_en and test_mode,
-# which the modes hold constant, so those get a buffer on all their
-# loads here.
+# them inside.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-if {$level eq "rxcm_top"} {
-    set port_buffers 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
-        if {[$bterm getIoType] ne "INPUT"} continue
-        if {[$bterm getName] in {core_clk reg_clk}} continue
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lappend loads [get_pins [$iterm getName]]
-        }
-        set unbuffered 0
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || ![string match BUF* [$master getName]]} { set unbuffered 1 }
-        }
-        if {!$unbuffered || $loads eq {}} continue
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
-            -buffer_name port_buffer_$port_buffers
-        incr port_buffers
-    }
-    puts "global_place: $port_buffers more input ports buffered"
-}
 repair_design
 
 # =====================================================================
