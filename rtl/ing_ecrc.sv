@@ -68,13 +68,29 @@ module ing_ecrc (
     // Stage 1: data term
     // -----------------------------------------------------------------
 
-    logic [31:0] data_term;
+    // Each slice sums the columns of its own 32 data bits. A flat sum drew
+    // all 256 bits to one height of the ingress column, where the stream
+    // copies must spread along it, so the slices stay separate modules
+    // and can be placed beside their bits, with only partial terms
+    // travelling between them.
+    localparam int SLICES = 8;
+    localparam logic [255:0][31:0] COLUMNS = data_columns();
 
-    always_comb begin
-        for (int j = 0; j < 32; j++) begin
-            data_term[j] = ^(beat_data & ROWS[j]);
-        end
+    logic [SLICES-1:0][31:0] partial;
+    logic [31:0]             data_term;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+        ing_ecrc_slice #(
+            .COLUMNS (COLUMNS[32 * s +: 32])
+        ) u_slice (
+            .data    (beat_data[32 * s +: 32]),
+            .term    (partial[s])
+        );
     end
+
+    // neighbours first, so that each sum stays between its slices
+    assign data_term = ((partial[0] ^ partial[1]) ^ (partial[2] ^ partial[3]))
+                     ^ ((partial[4] ^ partial[5]) ^ (partial[6] ^ partial[7]));
 
     logic        term_valid;
     logic        term_sop;
@@ -137,6 +153,37 @@ module ing_ecrc (
 
     always_ff @(posedge clk) begin
         check_fail <= remainder_td && (~remainder != remainder_digest);
+    end
+
+endmodule
+
+// ---------------------------------------------------------------------
+// Partial data term of one 32-bit slice
+// ---------------------------------------------------------------------
+
+module ing_ecrc_slice #(
+    parameter logic [31:0][31:0] COLUMNS = '0
+) (
+    input  logic [31:0] data,
+    output logic [31:0] term
+);
+
+    function automatic logic [31:0][31:0] slice_rows();
+        logic [31:0][31:0] rows;
+        for (int j = 0; j < 32; j++) begin
+            for (int k = 0; k < 32; k++) begin
+                rows[j][k] = COLUMNS[k][j];
+            end
+        end
+        return rows;
+    endfunction
+
+    localparam logic [31:0][31:0] ROWS = slice_rows();
+
+    always_comb begin
+        for (int j = 0; j < 32; j++) begin
+            term[j] = ^(data & ROWS[j]);
+        end
     end
 
 endmodule

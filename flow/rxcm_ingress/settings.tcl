@@ -42,6 +42,26 @@ set macro_halo          1.08
 set stream_pin_side     right
 set stream_pin_offsets  {211.776 144.768 77.760 10.752}
 set stream_pin_prefix   bank_
+
+# The link-layer pins stand in bit order over the north half, where
+# the stream registers and the ECRC slices of each bit are placed beside
+# them, between the memories and the top of bank 0's copy. The digest
+# enters at the middle, beside the ECRC's term and remainder.
+set ordered_pin_side    left
+set ordered_pin_window  {145.0 265.0}
+set ordered_pins        {ll_valid ll_sop ll_eop}
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend ordered_pins "ll_dwen\[$bit\]"
+}
+for {set row 0} {$row < 288} {incr row} {
+    if {$row < 128} {
+        lappend ordered_pins "ll_data\[$row\]"
+    } elseif {$row < 160} {
+        lappend ordered_pins "ll_digest\[[expr {$row - 128}]\]"
+    } else {
+        lappend ordered_pins "ll_data\[[expr {$row - 32}]\]"
+    }
+}
 set pin_edges {
     left       {ll_* cr_*}
     bottom     {rsv_*}

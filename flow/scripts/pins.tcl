@@ -21,6 +21,33 @@ if {[info exists stream_pin_side]} {
     }
 }
 
+# Ordered rows next, spread evenly on M4 tracks over a window of one edge
+if {[info exists ordered_pin_side]} {
+    set die [$block getDieArea]
+    set x [expr {$ordered_pin_side eq "left" ? 0.0 : [ord::dbu_to_microns [$die xMax]]}]
+    set track_offset 0.012
+    set track_pitch  0.048
+    lassign $ordered_pin_window low high
+    set first [expr {int(ceil(($low - $track_offset) / $track_pitch))}]
+    set last  [expr {int(floor(($high - $track_offset) / $track_pitch))}]
+    set step  [expr {double($last - $first) / ([llength $ordered_pins] - 1)}]
+    if {$step < 3} {
+        error "pins: [llength $ordered_pins] ordered rows do not fit $low to $high um at three tracks"
+    }
+    set index 0
+    foreach port $ordered_pins {
+        if {[$block findBTerm $port] eq "NULL"} {
+            error "pins: no port $port"
+        }
+        set y [expr {$track_offset + ($first + int(floor($index * $step))) * $track_pitch}]
+        place_pin -pin_name $port -layer M4 -location [list $x $y] \
+            -pin_size {0.084 0.024} -force_to_die_boundary
+        lappend placed $port
+        set edge_of($port) $ordered_pin_side
+        incr index
+    }
+}
+
 foreach {edge patterns} $pin_edges {
     set names {}
     foreach port $signals {
