@@ -261,12 +261,35 @@ module ing_tag
         read_headroom_rows    <= issue_headroom_rows;
     end
 
-    // memory word of the tag
-    logic [63:0] read_word;
+    // Entry of the tag. Each memory's half is selected beside it, and the
+    // entries pass from the outer memories of the stack to the inner ones,
+    // where only the selected memory adds a nonzero half. A select of
+    // whole words at one height drew all 256 read wires along the memory
+    // column, beside the stream that runs down it.
+    logic [31:0] read_half [4];
     entry_t      read_entry;
 
-    assign read_word  = read_data[read_tag[9:8]];
-    assign read_entry = read_tag[0] ? read_word[63:32] : read_word[31:0];
+    for (genvar m = 0; m < 4; m++) begin : g_read
+        logic [31:0] outer;
+
+        if (m == 1) begin : g_lower
+            assign outer = read_half[0];
+        end else if (m == 2) begin : g_upper
+            assign outer = read_half[3];
+        end else begin : g_end
+            assign outer = 32'd0;
+        end
+
+        ing_tag_read u_read (
+            .word      (read_data[m]),
+            .take_high (read_tag[9:8] == 2'(m) && read_tag[0]),
+            .take_low  (read_tag[9:8] == 2'(m) && !read_tag[0]),
+            .outer     (outer),
+            .entry     (read_half[m])
+        );
+    end
+
+    assign read_entry = read_half[1] | read_half[2];
 
     // Margin of a reservation against the space in use and the change
     // that the write-back stage applies at the end of this cycle. The
@@ -620,5 +643,21 @@ module ing_tag
             write_mask    = writeback_tag[1][0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
         end
     end
+
+endmodule
+
+// ---------------------------------------------------------------------
+// Entry select beside one tag memory
+// ---------------------------------------------------------------------
+
+module ing_tag_read (
+    input  logic [63:0] word,
+    input  logic        take_high,
+    input  logic        take_low,
+    input  logic [31:0] outer,
+    output logic [31:0] entry
+);
+
+    assign entry = outer | ({32{take_high}} & word[63:32]) | ({32{take_low}} & word[31:0]);
 
 endmodule
