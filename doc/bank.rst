@@ -63,9 +63,12 @@ Cycle Unit             Action
                        delivered-totals memories are read at row func[8:2]
 2     ``bank_admit``   Lane func[1:0] is selected, the older write-backs and
                        delivered-total writes are forwarded, and the held
-                       count is compared with the minimum and ceiling
-3     ``bank_admit``   Commit with the charge, the append to the queue, the
-                       ready bit and the write-back register
+                       count, minimum and ceiling are registered. Each entry
+                       of ``bank_lists`` matches its queue number with the
+                       TLP's function and class
+3     ``bank_admit``   The held count is compared with the minimum and
+                       ceiling. Commit with the charge, the append to the
+                       queue, the ready bit and the write-back register
 4     ``bank_pick``    Stage 1 takes a group round-robin and registers its 96
                        eligible bits. ``arrival_valid`` is set for a minimum
                        or pool charge
@@ -78,7 +81,7 @@ Cycle Unit             Action
                        its successor and delivered total into the dequeue
                        word and reads the header memory
 9     ``bank_deliver`` The header beat leaves the readout into the output
-                       register and the first payload row is read
+                       queue and the first payload row is read
 10    ``bank_deliver`` The header beat is on ``out_``
 ===== ================ ========================================================
 
@@ -91,7 +94,7 @@ Bank input register                        1         1
 Enqueue commit and non-empty bit           2         2
 Pick                                       2         2
 Dequeue word read and header read          4         4
-Bank output register                       1         1
+Bank output queue                          1         1
 Bank total, ``in_`` to ``out_``            10        10
 ========================================== ========= =========
 
@@ -108,8 +111,9 @@ one is read out, so 256-byte writes leave at one header every 9 cycles.
 ---------
 
 Every input port reaches a register inside the bank through at most a
-gate or a decoder, and every output port is driven from a register. The
-first register of each input is listed below.
+gate or a decoder, and every output port is driven from a register, the
+``out_`` beat through a 2:1 multiplexer of two registers. The first
+register of each input is listed below.
 
 ================================= ============================================
 Port                              First register
@@ -119,25 +123,26 @@ Port                              First register
 ``profile_*``                     Input registers of ``rxcm_bank``
 ``pause_*``                       Pause bits of ``bank_pick``, through the
                                   function decoder
-``out_ready``                     ``out_valid``, the skid valid bit and the
-                                  load select of the output registers
+``out_ready``                     ``out_valid`` and the full flag, read
+                                  pointer and port select of the output
+                                  queue
 ``core_rst_n``                    Reset register of ``rxcm_bank``
 ================================= ============================================
 
-A beat accepted in cycle t must leave the output register at the next edge,
+A beat accepted in cycle t must be replaced on the port at the next edge,
 so ``out_ready`` cannot wait for a register of its own without repeating the
-beat or halving the rate. It therefore reaches only the two control flops
-and the output registers' load select above, through one gate. It does not
-reach the enable of the output clock gate, which opens on any beat that
-waits and must settle before the gate's clock, ahead of the registers'
-clock by the tree's insertion delay. The readout itself advances on the
-skid valid bit, a register (section 8.1). The outputs come from the
+beat or halving the rate. It therefore reaches only the four control flops
+of the output queue above, through two gates. It selects no data register's
+load and reaches no clock gate enable. The readout itself advances on the
+queue's full flag, a register (section 8.1). The outputs come from the
 registers listed below.
 
 ================================= ============================================
 Port                              Register
 ================================= ============================================
-``out_*``                         Output register of ``bank_deliver``
+``out_*``                         Two output queue entries of
+                                  ``bank_deliver``, through a 2:1
+                                  multiplexer whose select is a register
 ``arrival_*``, ``profile_done``   Return registers of ``bank_admit``
 ``delivery_*``                    Return registers of ``bank_deliver``
 ``cpl_free_*``, ``empty``,        Registers of ``rxcm_bank``
@@ -265,9 +270,9 @@ removes them, and the final revision changes only ``bank_pick``.
 -------------
 
 The state of each header entry is listed below. At ``HDR_ENTRIES`` = 96 it
-is 33 bits an entry and 3,168 flops. The queue number, charge, link, barrier
-and completion bit of an entry load through a clock gate of their own
-(section 13), so they need no hold multiplexer.
+is 35 bits an entry and 3,360 flops. The queue number, charge, link,
+barrier and completion bit of an entry load through a clock gate of their
+own (section 13), so they need no hold multiplexer.
 
 =============== ====== ============== ==========================================
 State           Bits   Unit           Use
@@ -282,6 +287,10 @@ linked          1      ``bank_lists`` A successor is linked
 next            7      ``bank_lists`` Successor entry
 charge          2      ``bank_lists`` 0 none (completion), 1 minimum, 2
                                       pool, 3 window
+tail match      1      ``bank_lists`` Queued with the function and class of
+                                      the next cycle's append
+posted match    1      ``bank_lists`` Queued in the posted queue of the
+                                      function of the next cycle's append
 waiting         1      ``bank_pick``  Waits for its barrier
 barrier         7      ``bank_pick``  Posted entry that it waits for
 completion      1      ``bank_pick``  The waiting entry is a completion
@@ -324,22 +333,24 @@ and leaves the ready bit alone.
 
 T and the posted tail of function f are chosen at cycle 2, where a commit
 of the same queue in that cycle gives its own entry, and are registered
-both as entry numbers and one-hot. Each entry of ``bank_lists`` compares
-its own queue number with the function and class of the append, which
-every entry already receives as write data. The entry whose one-hot bit is
-set, and which is queued with a matching queue number, is the live tail.
-The OR of that match over all entries tells the append that its queue is
-not empty. The posted tail is checked in the same way against the posted
-class. No tail state is read out of the entries, and the emptiness check
-has no wide multiplexer in its path.
+both as entry numbers and one-hot. Also at cycle 2, each entry of
+``bank_lists`` compares its own queue number with the function and class
+that ``bank_admit`` holds in that stage, and registers two match bits: queued
+with (f, c), and queued with (f, posted). An entry removed at stage W in
+cycle 2 registers no match. The entry that the commit of cycle 2 appends
+is not yet queued and registers none either. It can be T only for a commit
+of the same queue, which cycle 2 already marks as fresh, and the append
+then links to it without a check.
 
-T is removed in the same cycle when it is the entry at stage W and passes
-its barrier check there. That check reads the waiting bit of the entry at
-stage W, which is the bit of T whenever the two entries are the same. A
-posted tail never waits, and its removal needs only the entry compare. The
-link from T to n loads through the clock gate of T. Its enable is formed
-at the entry from the one-hot bit, the entry's match and its own removal,
-and does not wait for the emptiness check over all entries.
+At the commit the live tail is the entry whose one-hot bit and match bit
+are set and which is not removed at stage W in the same cycle. Its
+removal is found at the entry from the entry at stage W and the entry's
+own waiting bit, and a posted tail never waits. The OR over all entries
+tells the append that its queue is not empty, so the check runs from
+registers through one gate an entry and the OR tree, with no compare, no
+read of the waiting bit at stage W and no wide multiplexer in its path.
+The link from T to n loads through the clock gate of T, with the enable
+formed at the entry from the same terms.
 
 5.2 Removal and head lookup
 ---------------------------
@@ -396,16 +407,18 @@ commit stage, the write-back register and the delivered-total writes that
 will be forwarded in cycle 2, and in cycle 2 it is compared with the commit
 stage, which is the write-back register at the commit.
 
-At cycle 2 the held count is compared with the minimum and the ceiling both
-as read and plus one. A commit of the same queue in the cycle before can
-only have added one TLP and made its own entry the tail, so the commit
-selects the second comparison and takes that entry as the tail, which is
-known to be queued. The room of each pool is registered for the next
-commit from the pool use after either outcome of the present one. The loop
-of requirement 9 therefore runs from registers through the charge to the
-pool use and room, and from the write-back register through the counter
-increment back to it, with no compare and with the memory's read latency
-outside it. Stage M of one queue follows stage W of the same queue in the
+At cycle 2 the held count, the minimum and the ceiling of the TLP's class
+and profile are registered. At the commit the held count is compared with
+the minimum and the ceiling both as read and plus one. A commit of the same
+queue in the cycle before can only have added one TLP and made its own
+entry the tail, so the commit selects the second comparison and takes that
+entry as the tail, which is known to be queued. The room of each pool is
+registered for the next commit from the pool use after either outcome of
+the present one. The loop of requirement 9 therefore runs from registers
+through the charge to the pool use and room, and from the write-back
+register through the counter increment back to it, with no compare and
+with the memory's read latency outside it. The compares of the held count
+start from registers and are not part of either loop. Stage M of one queue follows stage W of the same queue in the
 next cycle in the same way.
 
 The charge of a commit counts a TLP as delivered when its last beat left
@@ -500,7 +513,7 @@ the same cycle. Updates with class 3 and updates before the initialization
 pass ends are ignored. After an update, at most 10 header beats of the
 bank's TLPs leave ``out_`` before the queue stops, because picks in flight
 and queued descriptors are at most 5, with one TLP in the header slot and
-one each in the skid buffer and the output register.
+two in the output queue.
 
 8. Delivery
 ===========
@@ -513,27 +526,46 @@ delivered total) into the descriptor queue, or issues the header read at
 once when the queue is empty and the header slot is free. The header
 memory holds its read data until the next read and serves as the header
 slot. The readout gives the header beat when the previous TLP's payload is
-out, and in the same cycle the first payload row is read, the next header
-is read and the row link is followed. Each payload beat that it gives reads
-the next row. A row is freed when it is read.
+out, and in the same cycle the first payload row is read and the next
+header is read. Each payload beat that it gives reads the next row, which
+is the link of the row read last. The first row goes from the header
+memory's output only to the read address and the last-row register, so
+no link lookup or free-list update follows the memory in the same cycle.
 
-The readout advances while the skid buffer is empty. A beat that leaves it
-goes to the output register when that register is empty or its beat is
-accepted in the same cycle, and otherwise waits in the skid buffer, which
-stops the readout. The next beat accepted is then taken from the skid
-buffer. While ``out_ready`` stays high the skid buffer stays empty, so one
-beat a cycle leaves and a beat goes straight to the output register, as
-the latency of section 2.1 requires. The skid buffer copies every beat
-that leaves the readout, so its clock gate does not depend on
-``out_ready``. The function is carried with each beat.
+A row is freed once its link has been followed, that is in the cycle after
+the next row of its TLP is read, and the last row of a TLP in the cycle
+after it is read. A row therefore keeps its link until the readout no
+longer needs it, even while ``out_ready`` holds the readout, and the last
+row is free two cycles before the delivery point of section 8.2. A TLP
+that is being read out holds at most the rows it was given, so the rows in
+use stay within the reservations of the capacity rule.
+
+The readout advances while the output queue is not full. The queue has two
+entries written in turn, a write pointer, a read pointer, ``out_valid``
+and a full flag. A beat that leaves the readout is written into the entry
+at the write pointer, whatever ``out_ready`` is, and the entry's clock gate
+opens on that beat alone. ``out_`` shows the entry named by the port select
+register, which is the read pointer while the queue holds a beat and the
+entry read last while it is empty. ``out_ready`` with ``out_valid``
+advances the read pointer, and reaches only the read pointer, the port
+select, ``out_valid`` and the full flag.
+
+The queue behaves at the ports exactly as an output register with a skid
+buffer would. A beat written into an empty queue is on ``out_`` at the
+next edge, as the latency of section 2.1 requires. While ``out_ready``
+stays high the queue holds at most one beat and one beat a cycle leaves.
+With ``out_ready`` low the second beat fills the queue and stops the
+readout, and an empty queue keeps showing the last beat that left. The
+function is carried with each beat.
 
 8.2 Delivery point
 ------------------
 
 A TLP counts as delivered when its last beat leaves the readout. By then
-every payload row it held has been read and freed, and the beat itself is
-held in the output register or the skid buffer. Two cycles later its entry
-is freed, the delivered total of a posted or non-posted TLP is written,
+every payload row it held has been read and released, the last one to be
+back on the free list at the end of that cycle, and the beat itself is
+held in the output queue. Two cycles later its entry is freed, the
+delivered total of a posted or non-posted TLP is written,
 pool use falls for a pool charge, ``delivery_valid`` is given for a window
 charge and ``cpl_free_valid`` for a completion, all from registers. While
 ``out_ready`` is high this is the cycle after the last beat is accepted on
@@ -561,8 +593,9 @@ holds the lowest free one, refilled in the cycle it is taken. The lowest
 free one is found by a tree of pairwise choices and cleared through a
 decoder. One entry and one row can be taken a cycle. Entries are freed by a discarded TLP at its
 last beat and at the delivery point, two in one cycle at most. Rows are
-freed when read, and a discarded TLP frees every row it took in one cycle
-from the open-row bitmap.
+freed by the readout, two in one cycle at most (section 8.1), and a
+discarded TLP frees every row it took in one cycle from the open-row
+bitmap.
 
 A TLP whose last beat carries ``in_drop`` is discarded, and its entry and
 rows are freed at once. A discarded completion returns one header and its
@@ -653,9 +686,8 @@ Row link                    ``bank_store``   7 x 128 Payload beat from the row
 Descriptor queue            ``bank_deliver`` 28 x 5  Push into the slot
 Header slot descriptor      ``bank_deliver`` 28      Header read
 Current TLP                 ``bank_deliver`` 45      Header load
-Skid buffer                 ``bank_deliver`` 275     Beat leaving the readout
-Output beat                 ``bank_deliver`` 275     Beat into the output
-                                                     register
+Output queue entries        ``bank_deliver`` 275 x 2 Beat leaving the readout,
+                                                     at the write pointer
 =========================== ================ ======= =========================
 
 Note that in a Verilator simulation a gated register samples its data

@@ -157,7 +157,7 @@ deliver    8     Stage W: a head that waits drops the pick. Otherwise the
                  successor and delivered total go into the write-back
                  register.
 deliver    9     Dequeue memory written. Readout: descriptor queue, header
-                 slot, output register, in removal order.
+                 slot, output queue, in removal order.
 deliver    10    Last beat accepted when ``out_ready`` is high
 deliver    11    Delivery point: delivered total written, pool use
                  released, entry freed at the end of the cycle
@@ -304,7 +304,9 @@ more cycle, so a retimed ready update needs no other change.
 In one cycle, the removal at stage W applies first (R1). An append at the
 commit treats its queue as empty when the tail of its enqueue word is not
 queued with the same function and class, or when stage W removes that
-tail in the same cycle. It then sets the first flag and writes the ready
+tail in the same cycle. Whether an entry is queued with the append's
+function and class is taken a cycle ahead, at stage 2, where an entry that
+stage W removes in that cycle does not match, as in ``bank_lists``. It then sets the first flag and writes the ready
 bit, which wins over the removal's update of the same bit. A tail
 appended in the cycle before is taken from the write-back register and is
 known to be queued. The barrier of a non-posted append is decided in the

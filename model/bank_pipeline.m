@@ -99,6 +99,8 @@ type
     entry        : entry_t;
     word         : enqueue_word_r;
     held         : count_t;
+    tail_match   : array [entry_t] of boolean;
+    posted_match : array [entry_t] of boolean;
   end;
 
   admit_back_r : record
@@ -592,7 +594,7 @@ begin
       a_first := isundefined(a_word.tail[a_class]);
       if !a_first then
         a_tail := a_word.tail[a_class];
-        a_first := !in_queue(a_tail, a_func, a_class) | (w_valid & w_entry = a_tail);
+        a_first := !commit_stage.tail_match[a_tail] | (w_valid & w_entry = a_tail);
       end;
     end;
 
@@ -615,7 +617,7 @@ begin
       a_wait := a_class = NONPOSTED & !isundefined(a_word.tail[POSTED]);
       if a_wait then
         a_posted_tail := a_word.tail[POSTED];
-        a_wait := in_queue(a_posted_tail, a_func, POSTED) & !(w_valid & w_entry = a_posted_tail);
+        a_wait := commit_stage.posted_match[a_posted_tail] & !(w_valid & w_entry = a_posted_tail);
       end;
     end;
     a_ahead := ghost[a_func][POSTED].count;
@@ -662,6 +664,12 @@ begin
     next_commit.entry := read_stage.entry;
     next_commit.word := r_word;
     next_commit.held := difference(r_word.total[read_stage.class], r_delivered[read_stage.class]);
+
+    -- queue matches for the append, a cycle ahead of it
+    for e : entry_t do
+      next_commit.tail_match[e] := in_queue(e, read_stage.func, read_stage.class) & !(w_valid & w_entry = e);
+      next_commit.posted_match[e] := in_queue(e, read_stage.func, POSTED) & !(w_valid & w_entry = e);
+    end;
   end;
 
   -- -------------------------------------------------------------------

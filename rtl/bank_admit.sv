@@ -59,6 +59,8 @@ module bank_admit
     output logic                  append_posted_fresh,
     output logic [HDR_ENTRIES-1:0] append_tail_select,
     output logic [HDR_ENTRIES-1:0] append_posted_select,
+    output logic [8:0]            upcoming_func,
+    output logic [1:0]            upcoming_class,
     output logic                  append_relaxed,
     output logic                  append_id_ordering,
     output logic [15:0]           append_requester,
@@ -474,7 +476,6 @@ module bank_admit
     logic [7:0]            read_enqueued;
     logic [7:0]            read_delivered;
     logic [7:0]            read_held;
-    logic [8:0]            read_held_next;
     logic [2:0]            read_profile;
     logic [7:0]            read_minimum;
     logic [7:0]            read_ceiling;
@@ -485,7 +486,6 @@ module bank_admit
     assign read_enqueued  = read_nonposted ? read_word[15:8] : read_word[7:0];
     assign read_delivered = read_nonposted ? read_totals[15:8] : read_totals[7:0];
     assign read_held      = read_enqueued - read_delivered;
-    assign read_held_next = {1'b0, read_held} + 9'd1;
     assign read_profile   = read_word[42:40];
     assign read_minimum   = read_nonposted ? cfg_min_nonposted[8 * read_profile +: 8]
                                            : cfg_min_posted[8 * read_profile +: 8];
@@ -530,8 +530,9 @@ module bank_admit
     assign after_posted_next = is_commit && commit_func == read_func && commit_class == CLASS_POSTED;
     assign tail_next         = same_queue_next ? commit_entry : read_tail;
     assign posted_tail_next  = after_posted_next ? commit_entry : read_word[16 +: ENTRY_BITS];
-    logic [1:0]            commit_below_minimum;
-    logic [1:0]            commit_below_ceiling;
+    logic [7:0]            commit_held;
+    logic [7:0]            commit_minimum;
+    logic [7:0]            commit_ceiling;
     logic                  commit_relaxed;
     logic                  commit_id_ordering;
     logic [15:0]           commit_requester;
@@ -563,8 +564,9 @@ module bank_admit
             commit_tail_select[e]   <= tail_next == ENTRY_BITS'(e);
             commit_posted_select[e] <= posted_tail_next == ENTRY_BITS'(e);
         end
-        commit_below_minimum <= {read_held_next < {1'b0, read_minimum}, read_held < read_minimum};
-        commit_below_ceiling <= {read_held_next < {1'b0, read_ceiling}, read_held < read_ceiling};
+        commit_held          <= read_held;
+        commit_minimum       <= read_minimum;
+        commit_ceiling       <= read_ceiling;
         commit_relaxed       <= read_relaxed;
         commit_id_ordering   <= read_id_ordering;
         commit_requester     <= read_requester;
@@ -601,8 +603,13 @@ module bank_admit
     logic [1:0]            charge;
 
     assign nonposted     = commit_class == CLASS_NONPOSTED;
-    assign below_minimum = back_same_queue ? commit_below_minimum[1] : commit_below_minimum[0];
-    assign below_ceiling = back_same_queue ? commit_below_ceiling[1] : commit_below_ceiling[0];
+    // The held count is compared here, from registers, so that the
+    // enqueue memory's read ends at the subtraction in stage 2.
+    logic [8:0] held_next;
+
+    assign held_next     = {1'b0, commit_held} + 9'd1;
+    assign below_minimum = back_same_queue ? held_next < {1'b0, commit_minimum} : commit_held < commit_minimum;
+    assign below_ceiling = back_same_queue ? held_next < {1'b0, commit_ceiling} : commit_held < commit_ceiling;
 
     always_comb begin
         if (commit_class == CLASS_COMPLETION) begin
@@ -633,6 +640,10 @@ module bank_admit
     assign append_posted_select = commit_posted_select;
     assign append_tail_fresh    = back_same_queue;
     assign append_posted_fresh  = back_posted;
+
+    // queue of the next cycle's append, for the tail checks in bank_lists
+    assign upcoming_func  = read_func;
+    assign upcoming_class = read_class;
 
     // RO, IDO and requester ID reach the barrier decision in bank_pick,
     // where the final revision waives barriers by attribute.

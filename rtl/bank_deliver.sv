@@ -43,7 +43,10 @@ module bank_deliver
     input  logic [191:0]          header_read_data,
     output logic                  payload_read_valid,
     output logic [ROW_BITS-1:0]   payload_read_row,
-    input  logic [ROW_BITS-1:0]   payload_read_next,
+    output logic [ROW_BITS-1:0]   payload_link_row,
+    input  logic [ROW_BITS-1:0]   payload_link_next,
+    output logic                  payload_link_free,
+    output logic                  payload_last_free,
     input  logic [255:0]          payload_read_data,
 
     // delivery
@@ -366,8 +369,7 @@ module bank_deliver
     // Payload readout
     // -----------------------------------------------------------------
 
-    // The readout advances while the skid buffer is empty, so out_ready
-    // reaches only the output control flops and the output clock gate.
+    // The readout advances while the output queue has room.
     logic                advance;
     logic                load_payload;
     logic                beat_valid;
@@ -376,22 +378,30 @@ module bank_deliver
     logic [ROW_BITS-1:0] row;
     logic                first_read;
     logic                next_read;
-    logic                skid_valid;
+    logic                output_full;
 
     descriptor_t         current;
     logic [7:0]          current_last_dwen;
     logic [4:0]          current_credit;
     logic [3:0]          current_beats;
 
-    assign advance      = !skid_valid;
+    assign advance      = !output_full;
     assign load_payload = advance && beat_valid;
     assign load_header  = advance && !beat_valid && remaining == '0 && slot_valid;
 
     assign first_read = load_header && slot_beats != '0;
     assign next_read  = remaining != '0 && (!beat_valid || load_payload);
 
+    // row holds the row read last, and its link gives the next one. The
+    // first row comes from the header memory's output and goes only to the
+    // read address and this register, not through the link lookup. A row
+    // is freed once its link has been followed, and the last row of a TLP
+    // once it is read.
+    assign payload_link_row   = row;
     assign payload_read_valid = first_read || next_read;
-    assign payload_read_row   = first_read ? slot_first_row : row;
+    assign payload_read_row   = first_read ? slot_first_row : payload_link_next;
+    assign payload_link_free  = next_read;
+    assign payload_last_free  = payload_read_valid && (first_read ? slot_beats : remaining) == 4'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -409,7 +419,7 @@ module bank_deliver
 
     always_ff @(posedge clk) begin
         if (payload_read_valid) begin
-            row       <= payload_read_next;
+            row       <= payload_read_row;
             beat_last <= (first_read ? slot_beats : remaining) == 4'd1;
         end
     end
@@ -446,69 +456,75 @@ module bank_deliver
     assign source_func  = beat_valid ? current.func : slot.func;
 
     // -----------------------------------------------------------------
-    // Output register and skid buffer
+    // Output queue
     // -----------------------------------------------------------------
 
-    logic         output_load;
-    logic         output_clk;
-    logic         skid_clk;
-    logic         skid_sop;
-    logic         skid_eop;
-    logic [255:0] skid_data;
-    logic [7:0]   skid_dwen;
-    logic [8:0]   skid_func;
+    // Two entries load from the readout without out_ready. The port shows
+    // the entry named by output_select, a register, so out_ready reaches
+    // only the four control flops below.
+    typedef struct packed {
+        logic         sop;
+        logic         eop;
+        logic [255:0] data;
+        logic [7:0]   dwen;
+        logic [8:0]   func;
+    } beat_t;
 
-    assign output_load = !out_valid || out_ready;
+    beat_t output_entry [2];
+    beat_t output_beat;
+    logic  output_read;
+    logic  output_write;
+    logic  output_select;
+    logic  output_pop;
+    logic  output_valid_next;
+    logic  output_read_next;
 
+    assign output_pop        = out_valid && out_ready;
+    assign output_valid_next = output_full || source_valid || (out_valid && !output_pop);
+    assign output_read_next  = output_read ^ output_pop;
+
+    // An empty queue keeps showing the beat that left last, as a single
+    // output register would.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            out_valid  <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (output_load) begin
-            out_valid  <= skid_valid || source_valid;
-            skid_valid <= 1'b0;
-        end else if (source_valid) begin
-            skid_valid <= 1'b1;
+            out_valid     <= 1'b0;
+            output_full   <= 1'b0;
+            output_read   <= 1'b0;
+            output_write  <= 1'b0;
+            output_select <= 1'b0;
+        end else begin
+            out_valid     <= output_valid_next;
+            output_full   <= output_full ? !output_pop : out_valid && source_valid && !output_pop;
+            output_read   <= output_read_next;
+            output_write  <= output_write ^ source_valid;
+            output_select <= output_read_next ^ !output_valid_next;
         end
     end
 
-    // The output gate opens on any beat that is waiting; out_ready, a
-    // partition input, only selects the load, so that it reaches the
-    // output registers' data pins and not the clock gate's enable, which
-    // must settle before the gate's early clock.
-    rxcm_clock_gate u_output_gate (
-        .clk         (clk),
-        .enable      (skid_valid || source_valid),
-        .test_enable (scan_en),
-        .gated_clk   (output_clk)
-    );
+    for (genvar k = 0; k < 2; k++) begin : g_output
+        logic  entry_clk;
+        beat_t stored;
 
-    always_ff @(posedge output_clk) begin
-        if (output_load) begin
-            out_sop  <= skid_valid ? skid_sop : source_sop;
-            out_eop  <= skid_valid ? skid_eop : source_eop;
-            out_data <= skid_valid ? skid_data : source_data;
-            out_dwen <= skid_valid ? skid_dwen : source_dwen;
-            out_func <= skid_valid ? skid_func : source_func;
+        rxcm_clock_gate u_output_gate (
+            .clk         (clk),
+            .enable      (source_valid && output_write == 1'(k)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            stored <= {source_sop, source_eop, source_data, source_dwen, source_func};
         end
+
+        assign output_entry[k] = stored;
     end
 
-    // The skid buffer copies every beat, so its gate needs no out_ready.
-    // skid_valid marks the copy that the output register could not take.
-    rxcm_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (source_valid),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-        skid_sop  <= source_sop;
-        skid_eop  <= source_eop;
-        skid_data <= source_data;
-        skid_dwen <= source_dwen;
-        skid_func <= source_func;
-    end
+    assign output_beat = output_select ? output_entry[1] : output_entry[0];
+    assign out_sop     = output_beat.sop;
+    assign out_eop     = output_beat.eop;
+    assign out_data    = output_beat.data;
+    assign out_dwen    = output_beat.dwen;
+    assign out_func    = output_beat.func;
 
     // -----------------------------------------------------------------
     // Delivery
@@ -554,6 +570,6 @@ module bank_deliver
         cpl_free_rows          <= current_beats;
     end
 
-    assign busy = out_valid || skid_valid || beat_valid || remaining != '0 || leaving;
+    assign busy = out_valid || beat_valid || remaining != '0 || leaving;
 
 endmodule

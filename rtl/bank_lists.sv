@@ -34,6 +34,8 @@ module bank_lists
     input  logic                   append_posted_fresh,
     input  logic [HDR_ENTRIES-1:0] append_tail_select,
     input  logic [HDR_ENTRIES-1:0] append_posted_select,
+    input  logic [8:0]             upcoming_func,
+    input  logic [1:0]             upcoming_class,
     output logic                   append_first,
     output logic                   append_behind_posted,
 
@@ -47,7 +49,6 @@ module bank_lists
     input  logic                   take_valid,
     input  logic [ENTRY_BITS-1:0]  take_entry,
     input  logic [HDR_ENTRIES-1:0] waiting,
-    input  logic                   check_waiting,
     output logic                   remove_linked,
     output logic [ENTRY_BITS-1:0]  remove_next,
     output logic [1:0]             remove_charge
@@ -157,41 +158,42 @@ module bank_lists
     end
 
     // The tail pointer of an empty queue is stale. It names the queue's tail
-    // only while that entry is still queued there, which each entry checks
-    // against the append's own queue number.
+    // only while that entry is still queued there. Each entry compares its
+    // queue number with the append's a cycle ahead, at stage 2 of bank_admit,
+    // and drops the match when it is removed in that cycle. The entry that
+    // the commit of that cycle appends is not queued yet, and it is the
+    // tail only for a commit of the same queue, the fresh case.
+    logic [HDR_ENTRIES-1:0] tail_match;
+    logic [HDR_ENTRIES-1:0] posted_match;
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            tail_match[e]   <= queued[e] && !removed[e]
+                            && entry_func[e] == upcoming_func
+                            && entry_class[e] == upcoming_class;
+            posted_match[e] <= queued[e] && !removed[e]
+                            && entry_func[e] == upcoming_func
+                            && entry_class[e] == CLASS_POSTED;
+        end
+    end
+
+    // Removals apply first. A posted tail never waits, so its removal is
+    // the take alone.
     logic [HDR_ENTRIES-1:0] tail_hit;
     logic [HDR_ENTRIES-1:0] posted_hit;
 
     always_comb begin
         for (int e = 0; e < HDR_ENTRIES; e++) begin
-            tail_hit[e]   = append_tail_select[e]
-                         && queued[e]
-                         && entry_func[e] == append_func
-                         && entry_class[e] == append_class;
-            posted_hit[e] = append_posted_select[e]
-                         && queued[e]
-                         && entry_func[e] == append_func
-                         && entry_class[e] == CLASS_POSTED;
+            tail_hit[e]   = append_tail_select[e] && tail_match[e] && !removed[e];
+            posted_hit[e] = append_posted_select[e] && posted_match[e]
+                         && !(take_valid && take_entry == ENTRY_BITS'(e));
         end
     end
 
-    logic tail_queued;
-    logic posted_queued;
-    logic tail_removed;
-    logic posted_removed;
-
-    assign tail_queued   = tail_hit != '0;
-    assign posted_queued = posted_hit != '0;
-
-    // Removals apply first, and a posted head never waits. The barrier check
-    // at stage W is the tail's own waiting bit whenever the entries match.
-    assign tail_removed   = take_valid && take_entry == append_tail && !check_waiting;
-    assign posted_removed = take_valid && take_entry == append_posted_tail;
-
     // A tail appended in the cycle before is queued and cannot be removed
     // yet, so the check of its state is skipped.
-    assign append_first         = !append_tail_fresh && (!tail_queued || tail_removed);
-    assign append_behind_posted = append_posted_fresh || (posted_queued && !posted_removed);
+    assign append_first         = !append_tail_fresh && tail_hit == '0;
+    assign append_behind_posted = append_posted_fresh || posted_hit != '0;
 
     // link of the tail, decided at the entry
     logic [HDR_ENTRIES-1:0] link_load;
@@ -200,7 +202,7 @@ module bank_lists
         for (int e = 0; e < HDR_ENTRIES; e++) begin
             link_load[e] = append_valid
                         && append_tail_select[e]
-                        && (append_tail_fresh || (tail_hit[e] && !removed[e]));
+                        && (append_tail_fresh || tail_hit[e]);
         end
     end
 

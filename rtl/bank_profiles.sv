@@ -45,6 +45,7 @@ module bank_profiles
     logic [PROFILES-1:0][8:0] minimum;
     logic [PROFILES-1:0][8:0] counted;
     logic [PROFILES-1:0]      changed;
+    logic [PROFILES-1:0][17:0] change;
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < PROFILES; p++) begin
@@ -55,6 +56,7 @@ module bank_profiles
     always_comb begin
         for (int p = 0; p < PROFILES; p++) begin
             changed[p] = minimum[p] != counted[p];
+            change[p]  = 18'(minimum[p]) - 18'(counted[p]);
         end
     end
 
@@ -116,7 +118,7 @@ module bank_profiles
         if (start) begin
             target         <= first_changed;
             target_minimum <= minimum[first_changed];
-            addend         <= 18'(minimum[first_changed]) - 18'(counted[first_changed]);
+            addend         <= change[first_changed];
             count_bits     <= count[first_changed];
             product        <= '0;
             step           <= '0;

@@ -35,10 +35,13 @@ module bank_store
     input  logic [ENTRY_BITS-1:0] header_read_entry,
     output logic [191:0]          header_read_data,
 
-    // payload read, which also frees the row
+    // payload read, the link of the row read last, and the rows they free
     input  logic                  payload_read_valid,
     input  logic [ROW_BITS-1:0]   payload_read_row,
-    output logic [ROW_BITS-1:0]   payload_read_next,
+    input  logic [ROW_BITS-1:0]   payload_link_row,
+    output logic [ROW_BITS-1:0]   payload_link_next,
+    input  logic                  payload_link_free,
+    input  logic                  payload_last_free,
     output logic [255:0]          payload_read_data
 );
 
@@ -96,7 +99,7 @@ module bank_store
         assign row_next[r] = stored_next;
     end
 
-    assign payload_read_next = row_next[payload_read_row];
+    assign payload_link_next = row_next[payload_link_row];
 
     // -----------------------------------------------------------------
     // Row free list
@@ -109,6 +112,10 @@ module bank_store
     logic [PAYLOAD_ROWS-1:0] taken;
     logic [PAYLOAD_ROWS-1:0] freed;
     logic                    refill;
+    logic                    link_free_valid;
+    logic [ROW_BITS-1:0]     link_free_row;
+    logic                    last_free_valid;
+    logic [ROW_BITS-1:0]     last_free_row;
 
     // lowest set bit by a tree of pairwise choices
     function automatic logic [ROW_BITS-1:0] lowest_index(input logic [PAYLOAD_ROWS-1:0] request);
@@ -139,8 +146,11 @@ module bank_store
             taken[row_index] = 1'b1;
         end
         freed = '0;
-        if (payload_read_valid) begin
-            freed[payload_read_row] = 1'b1;
+        if (link_free_valid) begin
+            freed[link_free_row] = 1'b1;
+        end
+        if (last_free_valid) begin
+            freed[last_free_row] = 1'b1;
         end
         if (open_drop) begin
             freed = freed | open_map | taken;
@@ -167,6 +177,25 @@ module bank_store
         if (refill) begin
             row_index <= free_index;
         end
+    end
+
+    // Rows are freed in the cycle after the readout releases them, from
+    // registers, so that the header memory's output does not reach the free
+    // map. The last row of a TLP is back on the free list before the returns
+    // of its delivery.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            link_free_valid <= 1'b0;
+            last_free_valid <= 1'b0;
+        end else begin
+            link_free_valid <= payload_link_free;
+            last_free_valid <= payload_last_free;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        link_free_row <= payload_link_row;
+        last_free_row <= payload_read_row;
     end
 
 endmodule

@@ -163,6 +163,8 @@ module rxcm_bank
     logic                  append_posted_fresh;
     logic [HDR_ENTRIES-1:0] append_tail_select;
     logic [HDR_ENTRIES-1:0] append_posted_select;
+    logic [8:0]            upcoming_func;
+    logic [1:0]            upcoming_class;
     logic                  append_first;
     logic                  append_behind_posted;
     logic                  append_relaxed;
@@ -211,7 +213,10 @@ module rxcm_bank
     logic [191:0]          header_read_data;
     logic                  payload_read_valid;
     logic [ROW_BITS-1:0]   payload_read_row;
-    logic [ROW_BITS-1:0]   payload_read_next;
+    logic [ROW_BITS-1:0]   payload_link_row;
+    logic [ROW_BITS-1:0]   payload_link_next;
+    logic                  payload_link_free;
+    logic                  payload_last_free;
     logic [255:0]          payload_read_data;
 
     // delivered totals and returns
@@ -277,6 +282,8 @@ module rxcm_bank
         .append_posted_fresh    (append_posted_fresh),
         .append_tail_select     (append_tail_select),
         .append_posted_select   (append_posted_select),
+        .upcoming_func          (upcoming_func),
+        .upcoming_class         (upcoming_class),
         .append_relaxed         (append_relaxed),
         .append_id_ordering     (append_id_ordering),
         .append_requester       (append_requester),
@@ -333,6 +340,8 @@ module rxcm_bank
         .append_posted_fresh  (append_posted_fresh),
         .append_tail_select   (append_tail_select),
         .append_posted_select (append_posted_select),
+        .upcoming_func        (upcoming_func),
+        .upcoming_class       (upcoming_class),
         .append_first         (append_first),
         .append_behind_posted (append_behind_posted),
         .search_func          (search_func),
@@ -342,7 +351,6 @@ module rxcm_bank
         .take_valid           (take_valid),
         .take_entry           (check_entry),
         .waiting              (waiting),
-        .check_waiting        (check_waiting),
         .remove_linked        (remove_linked),
         .remove_next          (remove_next),
         .remove_charge        (remove_charge)
@@ -409,7 +417,10 @@ module rxcm_bank
         .header_read_data    (header_read_data),
         .payload_read_valid  (payload_read_valid),
         .payload_read_row    (payload_read_row),
-        .payload_read_next   (payload_read_next),
+        .payload_link_row    (payload_link_row),
+        .payload_link_next   (payload_link_next),
+        .payload_link_free   (payload_link_free),
+        .payload_last_free   (payload_last_free),
         .payload_read_data   (payload_read_data)
     );
 
@@ -441,7 +452,10 @@ module rxcm_bank
         .header_read_data       (header_read_data),
         .payload_read_valid     (payload_read_valid),
         .payload_read_row       (payload_read_row),
-        .payload_read_next      (payload_read_next),
+        .payload_link_row       (payload_link_row),
+        .payload_link_next      (payload_link_next),
+        .payload_link_free      (payload_link_free),
+        .payload_last_free      (payload_last_free),
         .payload_read_data      (payload_read_data),
         .entry_free_valid       (entry_free_valid),
         .entry_free_entry       (entry_free_entry),
