@@ -321,3 +321,79 @@ Of the 1,051 congested cells of the report, 1,034 lie between 80 and
 write data crosses the pin gaps of the payload pairs horizontally. The
 west end, which held most of run 4's overflow, is clear. The figures are
 estimates, since the clock tree and hold buffers will move them.
+
+Run 17: restructured long paths
+===============================
+
+Run 16 missed setup on extraction on a few cones that closed only
+narrowly on the placement estimate: ``out_ready`` selecting the load of
+the 276 output registers, the commit's emptiness check from the entry at
+stage W through ``u_lists`` into the ready bits, the header memory's read
+data through the first payload row into the row free map, and the held
+count compare after the enqueue memory's read. Commit 804e466 changes the
+RTL without changing what the ports see or the latency (19 cycles on the
+bench):
+
+* a two-entry output queue, whose entries load without ``out_ready`` and
+  whose port multiplexer is selected by a register (section 8.1 of the
+  bank chapter);
+* queue matches for the append registered at stage 2 in every entry, so
+  the commit's check is one gate an entry and an OR tree (section 5.1);
+* the next payload row taken from the link of the row read last, with
+  rows freed a cycle later from registers (section 8.1);
+* the held count compared at the commit from registers (section 5.3), and
+  the profile differences of ``bank_profiles`` formed before their
+  selection.
+
+Run 17 is the bank from synthesis to the clock tree on 4 threads in the
+outline of run 16, with the flow files of commit dbd534a. For reference,
+run 16's RTL was placed the same way in a build folder of its own. The
+worst slack per unit is listed below, on placement parasitics, and after
+the tree against run 16's tree.
+
+=============== ============= ========== ============= ===========
+Unit            Run 16's RTL  Run 17     Run 16        Run 17
+                placed        placed     tree          tree
+=============== ============= ========== ============= ===========
+``u_deliver``   -87.7         -26.8      -138.1        -66.5
+``u_pick``      -84.2         -52.6      -241.7        -100.9
+``u_store``     -77.8         +18.9      -102.1        -13.9
+``u_admit``     -74.4         +29.0      -86.6         +12.6
+``u_lists``     -52.0         +86.9      -202.7        +34.9
+outputs         +12.5         -64.5      +7.0          -64.1
+``u_profiles``  +40.7         +97.7      +25.5         +73.6
+TNS             -170,056      -45,946    n/a           -193,833
+=============== ============= ========== ============= ===========
+
+Synthesis gave 56,842 cells (run 16: 55,053), 1,035 of them flops more,
+and placement 51.25% of the row area (49.75% for run 16's RTL in the same
+outline), with 64,365 cells after placement repair (62,819).
+
+The three cones that run 16 failed on are gone from the worst paths. What
+is left on placement is the port multiplexer and the ready bits:
+
+::
+
+     2    1.8   35.1   62.0   62.0 v u_deliver/output_select$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+    12   35.6   40.5   36.3   98.3 v u_deliver/place21643/Y (BUFx10_ASAP7_75t_SL)
+    12   18.9   23.9   51.4  149.7 v u_deliver/place21640/Y (BUFx12f_ASAP7_75t_SL)
+     6    9.0   29.1   36.8  186.4 v u_deliver/place21637/Y (BUFx3_ASAP7_75t_SL)
+     1    5.2   28.4   39.5  225.9 v u_deliver/_4620_/Y (OA21x2_ASAP7_75t_SL)
+     1   42.1   26.9   38.2  264.1 v place14546/Y (BUFx10_ASAP7_75t_SL)
+     1    1.3   28.1  182.8  446.9 v place5209/Y (BUFx6f_ASAP7_75t_SL)
+                             -64.5   slack (VIOLATED)
+
+The output entries sit at a median of 168 um from the west edge, near
+the payload memories, with 235 ps of slack on their inputs, and the
+multiplexer drives 183 ps of wire to the east port. The select fans out
+to 276 multiplexers through three buffers. The ready path from the entry
+at stage W still crosses 13 gates and 10 buffers, most of them in the OR
+over the 96 entries and the fan-out of ``append_first`` to the ready
+bits. After the tree the
+worst ``u_pick`` path is the pause decoder from ``pause_func`` into the
+pause bits (-100.9 ps), and the worst ``u_deliver`` path is the removal
+forwarded into stage M (``take_word``).
+
+Not checked: hold (the tree's hold sessions were still running when this
+was written), global and detailed routing, extraction and sign-off. The
+utilization is 1.25 points over the 50% of the outline rule.
