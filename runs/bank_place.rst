@@ -394,6 +394,7 @@ worst ``u_pick`` path is the pause decoder from ``pause_func`` into the
 pause bits (-100.9 ps), and the worst ``u_deliver`` path is the removal
 forwarded into stage M (``take_word``).
 
-Not checked: hold (the tree's hold sessions were still running when this
-was written), global and detailed routing, extraction and sign-off. The
-utilization is 1.25 points over the 50% of the outline rule.
+The tree's hold sessions left hold at +9.3 ps at FF and +25.1 ps at SS,
+with setup at -100.4 ps (TNS -193,167 ps). Not checked: global and
+detailed routing, extraction and sign-off. The utilization is 1.25 points
+over the 50% of the outline rule.

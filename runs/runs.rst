@@ -90,7 +90,7 @@ rxcm_ingress 22    detailed route   n/a        n/a        n/a    6,123     3,920
 rxcm_top     13    ECO              -31.6      n/a        +0.2   0         0      n/a      top_signoff.rst
 rxcm_bank    16    sign-off FAIL    -646.3     -883,100   -114.4 319       0      49.7%    bank_signoff.rst
 rxcm_bank    17    detailed place   -64.5      -45,946    n/a    n/a       n/a    51.3%    bank_place.rst
-rxcm_bank    17    clock tree       -100.9     -193,833   n/a    n/a       n/a    51.3%    bank_place.rst
+rxcm_bank    17    clock tree       -100.4     -193,167   +9.3   n/a       n/a    51.3%    bank_place.rst
 rxcm_ingress 23    sign-off FAIL    -51.4      -118       +8.8   6,123     2,203  49.3%    ingress_signoff.rst
 rxcm_top     14    sign-off FAIL    -398.2     -2,241     -43.3  0         0      n/a      top_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
