@@ -32,8 +32,10 @@
     "files": [
       "rtl/ing_parse.sv",
       "rtl/ing_ecrc.sv",
+      "rtl/ing_ecrc_slice.sv",
       "rtl/ing_map.sv",
       "rtl/ing_tag.sv",
+      "rtl/ing_tag_read.sv",
       "rtl/ing_stream.sv",
       "rtl/ing_credit.sv",
       "rtl/rxcm_ingress.sv",
