@@ -227,7 +227,10 @@ In cycle t + 1 the first stage forms the data term D x d of the beat d,
 where column k of the 32 x 256 matrix D is the remainder that a single 1
 at bit k leaves, the polynomial advanced by k zero bits. Each of the 32
 outputs is the parity of about 128 masked data bits, a tree of seven XOR
-levels with no feedback.
+levels with no feedback. The term is summed in eight slices of 32 data
+bits (``ing_ecrc_slice``), each kept as a module of its own so that it is
+placed beside its bits, and the eight partial terms are added in a
+balanced tree of three levels.
 
 In cycle t + 2 the second stage folds the term into the running
 remainder r. The remainder enters a beat like its first 32 bits, so the
@@ -271,6 +274,13 @@ memories, two entries a row. Tag bits [9:8] select the memory, bits [7:1]
 the row and bit [0] the half, and a write updates one half under the
 write mask. Each operation reads one memory. The initialization pass of
 section 9 clears every entry.
+
+The entry is selected beside each memory (``ing_tag_read``): the half
+that the tag names is taken from that memory's word, or zero where the
+memory was not read, and ORed into the entry passed on from the memory
+beyond it, toward the middle of the stack. Only 32 wires then cross
+between neighbouring memories, where a select of all four words would
+gather 256 at one height of the column.
 
 6.2 Entry layout
 ----------------
