@@ -226,8 +226,13 @@ for those banks and their wires share this strip with the memory pins.
 
 Pins are placed by interface edge. Partitions use M4 and M6 on the west
 and east edges and M5 on the south edge, with two tracks between pins.
-The stream and return pins are the exception (section 3.2). The edges of
-each level are listed below.
+The stream and return pins are the exception (section 3.2), and so are
+the ingress's link-layer pins: ``ll_valid``, ``ll_sop``, ``ll_eop``,
+``ll_dwen``, ``ll_data[127:0]``, ``ll_digest`` and ``ll_data[255:128]``
+stand in that order on M4 from y = 145 to 265 um of the ingress, 0.40 um
+apart, so that the input register and the ECRC slices of each group of
+bits are placed beside their pins. The edges of each level are listed
+below.
 
 ============ ======== ======================================================
 Level        Edge     Ports
