@@ -2060,6 +2060,97 @@ package rxcm_tb_bench_pkg;
             expect_queued(f, CLASS_NONPOSTED, 1, "read behind the posted tail on entry 74");
             pause(f, CLASS_POSTED, 0);
             drain("bank 2 read behind entry 74");
+
+            // A read whose append meets the removal of its function's last
+            // posted TLP, by arrival gap. The posted queue then counts as
+            // empty, and the read must not wait for that TLP.
+            f = 300;
+            for (int gap = 0; gap <= 12; gap++) begin
+                first = unpaid(message(f));
+                second = unpaid((gap % 2) ? config_read(f) : memory_read(f));
+                second.gap_before = gap;
+                send(first);
+                send(second);
+                wait_delivered("read after the removal of its posted tail");
+            end
+            posted_tail_walk(f);
+
+            for (int b = 0; b < 4; b++) tail_on_every_entry(b * rxcm_pkg::BANK_FUNCTIONS);
+        endtask
+
+        // The same race with the posted tail on each entry of the bank in
+        // turn. A read's commit (cycle 3) meets the removal at stage W
+        // (cycle 8) of a message whose last beat came 5 cycles before its
+        // own. The reads stay queued behind a pause, so that every message
+        // takes the next entry.
+        task posted_tail_walk(int f);
+            tlp    first;
+            tlp    second;
+            string where;
+
+            where = $sformatf("read against the removal of each posted tail of function %0d", f);
+            pause(f, CLASS_NONPOSTED, 1);
+            cycles(8);
+            for (int i = 0; i < rxcm_pkg::HDR_ENTRIES - 1; i++) begin
+                first = unpaid(message(f));
+                second = unpaid(memory_read(f));
+                second.gap_before = 4;
+                send(first);
+                send(second);
+                wait_delivered(where);
+            end
+            expect_queued(f, CLASS_NONPOSTED, rxcm_pkg::HDR_ENTRIES - 1, where);
+            pause(f, CLASS_NONPOSTED, 0);
+            drain(where);
+        endtask
+
+        // Every header entry of a bank becomes the live tail of a paused
+        // posted queue when the next TLP of that queue is appended. The
+        // appends are spaced, so that none follows a commit of its queue in
+        // the cycle before. The last entry is reached by freeing the middle
+        // entry, held by another queue, once it is taken.
+        task tail_on_every_entry(int base);
+            int   held;
+            int   lone;
+            int   last;
+            tlp   item;
+            string where;
+
+            held  = base + 8;
+            lone  = base + 12;
+            last  = base + 16;
+            where = $sformatf("tails on every entry of bank %0d", base / rxcm_pkg::BANK_FUNCTIONS);
+
+            // settles the entry chosen ahead, so that entries go out in order
+            send(unpaid(message(base + 7)));
+            wait_delivered(where);
+            cycles(20);
+
+            pause(held, CLASS_POSTED, 1);
+            pause(lone, CLASS_POSTED, 1);
+            pause(last, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < rxcm_pkg::HDR_ENTRIES - 1; i++) begin
+                item = unpaid(message(i == rxcm_pkg::HDR_ENTRIES / 2 ? lone : held));
+                item.gap_before = 1;
+                send(item);
+            end
+            send(unpaid(message(last)));
+            link_idle();
+            cycles(40);
+
+            pause(lone, CLASS_POSTED, 0);
+            wait_delivered(where);
+            cycles(20);
+            send(unpaid(message(last)));
+            link_idle();
+            cycles(40);
+            expect_queued(held, CLASS_POSTED, rxcm_pkg::HDR_ENTRIES - 2, where);
+            expect_queued(last, CLASS_POSTED, 2, where);
+
+            pause(held, CLASS_POSTED, 0);
+            pause(last, CLASS_POSTED, 0);
+            drain(where);
         endtask
 
         // ---------------------------------------------------------------------
