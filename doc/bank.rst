@@ -459,7 +459,10 @@ pointer past it and registers the group's 96 eligible bits. Stage 2 takes
 the first function of that group with an eligible queue from the group's
 function pointer on, then the first eligible class from the group's class
 pointer on, and advances both pointers past the pick. A function is picked
-again in the next cycle when nothing else is eligible.
+again in the next cycle when nothing else is eligible. After a core reset
+every pointer stands on the last group, function and class, so the first
+pick of a group is its lowest eligible function and, within it, the
+lowest eligible class.
 
 7.2 Pick credit
 ---------------
