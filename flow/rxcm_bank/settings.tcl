@@ -79,6 +79,12 @@ set partition_models    {}
 set hold_margin         10
 set route_adjustment    0.25
 
+# The tree's buffers stay out of the memory row and 2.16 um above it
+# (cts.tcl). Clock wires through the row detoured round it at global
+# route, and buffers pushed to the row's edge piled up on the first row
+# above it, where the rail is weakest (bank run 16).
+set clock_memory_margin 2.16
+
 # Global route hands what overflow is left after 30 rounds to the
 # detailed router, which clears local overflow, instead of stopping.
 set route_allow_congestion  1

@@ -32,6 +32,55 @@ foreach inst [$block getInsts] {
 }
 
 # =====================================================================
+# Memory row kept clear of the tree
+# =====================================================================
+
+# Over a memory only M5 and M6 are free, so a clock wire that runs east
+# to west inside a row of memories must take M6 or go round the row,
+# which the placement estimate does not see. A level that sets
+# clock_memory_margin keeps every tree buffer out of its memories' bounding
+# box, grown by the halo and by that margin above and below, while the
+# tree is built. Its wires then cross the row only north to south.
+set clock_keepout ""
+if {[info exists clock_memory_margin]} {
+    set memory_boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [lsearch -exact $partition_models [$master getName]] < 0} {
+            lappend memory_boxes [$inst getBBox]
+        }
+    }
+    if {[llength $memory_boxes]} {
+        set halo [ord::microns_to_dbu $macro_halo]
+        set margin [ord::microns_to_dbu $clock_memory_margin]
+        set core [$block getCoreArea]
+        set keepout_x1 [expr {max([$core xMin], [tcl::mathfunc::min {*}[lmap box $memory_boxes {$box xMin}]] - $halo)}]
+        set keepout_x2 [expr {min([$core xMax], [tcl::mathfunc::max {*}[lmap box $memory_boxes {$box xMax}]] + $halo)}]
+        set keepout_y1 [expr {max([$core yMin], [tcl::mathfunc::min {*}[lmap box $memory_boxes {$box yMin}]] - $halo - $margin)}]
+        set keepout_y2 [expr {min([$core yMax], [tcl::mathfunc::max {*}[lmap box $memory_boxes {$box yMax}]] + $halo + $margin)}]
+        set clock_keepout [odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+        set row_top [expr {$keepout_y2 - $margin}]
+        set keepout_top $keepout_y2
+
+        # Memories side by side, halos included, west to east.
+        set memory_spans {}
+        foreach box [lsort -integer -index 0 [lmap box $memory_boxes {list [$box xMin] [$box xMax]}]] {
+            lassign $box x1 x2
+            set x1 [expr {$x1 - $halo}]
+            set x2 [expr {$x2 + $halo}]
+            if {[llength $memory_spans] && $x1 <= [lindex $memory_spans end 1]} {
+                lset memory_spans end 1 [expr {max($x2, [lindex $memory_spans end 1])}]
+            } else {
+                lappend memory_spans [list $x1 $x2]
+            }
+        }
+        puts [format "cts: tree kept out of (%.2f %.2f) to (%.2f %.2f)" \
+                  [ord::dbu_to_microns $keepout_x1] [ord::dbu_to_microns $keepout_y1] \
+                  [ord::dbu_to_microns $keepout_x2] [ord::dbu_to_microns $keepout_y2]]
+    }
+}
+
+# =====================================================================
 # Clock tree
 # =====================================================================
 
@@ -45,6 +94,29 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -apply_ndr none \
     -repair_clock_nets
+
+# The builder moves a buffer out of the keep-out to its nearest edge,
+# which for a row on the south edge is often the core's edge. Every tree
+# buffer still in the row goes to the keep-out's north edge instead.
+proc clear_row {} {
+    global block keepout_x1 keepout_x2 keepout_top
+    set moved 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[[$output getNet] getSigType] ne "CLOCK" || ![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match clkbuf_memory_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= $keepout_x1 && $x <= $keepout_x2 && $y < $keepout_top} {
+            $inst setLocation $x $keepout_top
+            incr moved
+        }
+    }
+    return $moved
+}
+if {$clock_keepout ne ""} {
+    puts "cts: [clear_row] tree buffers moved out of the memory row"
+}
 
 # Each memory gets a strong clock buffer of its own beside its clock pins
 # (50 fF), fed from the net above the nearest register leaf. Hung on a
@@ -192,6 +264,89 @@ foreach leaf $sink_leaves {
 puts "cts: $moved sinks moved to a nearer leaf"
 
 # =====================================================================
+# Clock nets split at the memory row
+# =====================================================================
+
+# A net with sinks in two gaps of the memory row, or in a gap and beside
+# the row, would still run through the row. Such a net keeps its largest
+# group of sinks, and each other group gets a copy of the driving buffer
+# on the same input, placed just north of the keep-out above the group.
+proc row_region {inst} {
+    global row_top memory_spans
+    if {[[$inst getMaster] isBlock]} {
+        return north
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] >= $row_top} {
+        return north
+    }
+    set region 0
+    foreach span $memory_spans {
+        if {$x < [lindex $span 0]} break
+        incr region
+    }
+    return $region
+}
+
+set gap_buffers 0
+proc split_at_row {} {
+    global block keepout_top gap_buffers
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        array unset groups
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set region [row_region [$iterm getInst]]
+            if {$region ne "north"} {
+                lappend groups($region) $iterm
+            }
+        }
+        set keep [row_region $driver_inst]
+        if {$keep eq "north"} {
+            set keep ""
+            set most 0
+            foreach region [array names groups] {
+                if {[llength $groups($region)] > $most} {
+                    set keep $region
+                    set most [llength $groups($region)]
+                }
+            }
+        }
+        set input [[$driver_inst findITerm A] getNet]
+        foreach region [array names groups] {
+            if {$region eq $keep} continue
+            set buffer [odb::dbInst_create $block $master clkbuf_gap_$gap_buffers]
+            set gap_net [odb::dbNet_create $block clknet_gap_$gap_buffers]
+            $gap_net setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $gap_net
+            set x 0
+            foreach iterm $groups($region) {
+                set x [expr {$x + [lindex [[$iterm getInst] getLocation] 0]}]
+                $iterm disconnect
+                $iterm connect $gap_net
+            }
+            $buffer setLocation [expr {$x / [llength $groups($region)]}] $keepout_top
+            $buffer setPlacementStatus PLACED
+            incr gap_buffers
+            incr split
+        }
+    }
+    return $split
+}
+
+if {$clock_keepout ne ""} {
+    puts "cts: [split_at_row] clock nets split at the memory row"
+}
+
+# =====================================================================
 # Branch balance
 # =====================================================================
 
@@ -208,6 +363,10 @@ estimate_parasitics -placement
 # wire limit (151 um) let pass. Long wires are buffered ahead of the
 # balance, so that it sees their delay.
 repair_clock_nets -max_wire_length 60
+if {$clock_keepout ne ""} {
+    puts "cts: [clear_row] wire buffers moved out of the memory row"
+    puts "cts: [split_at_row] clock nets split at the memory row"
+}
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/scan_restitch.tcl
@@ -215,6 +374,9 @@ read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+if {$clock_keepout ne ""} {
+    odb::dbBlockage_destroy $clock_keepout
+}
 detailed_placement
 estimate_parasitics -placement
 write_db 7_cts_tree.odb
