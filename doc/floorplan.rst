@@ -352,6 +352,17 @@ spread of the ingress tree fell to 50 ps at SS. Note that a leaf behind a
 clock gate must never serve, since it would gate the memory: in bank run
 8 the nearest leaf was a gated one for 13 of the 15 memories.
 
+In the bank the tree's buffers are kept out of the memory row, and out
+of a margin of 2.16 um above it, while the tree is built. Over a memory
+only M5 and M6 are free, so a clock wire that runs east to west inside
+the row must take M6 or go round the row, which the placement estimate
+does not see. A buffer that the builder leaves in the row is moved just
+north of it, and a clock net whose sinks lie in two gaps of the row, or
+in a gap and beside the row, gets a copy of its driving buffer for each
+further gap. The bank's clock wires then enter the row only from the
+north. The margin keeps the tree off the first row above the memories,
+whose rail is the weakest of the bank's grid.
+
 The tree builder balances the branches behind the bank's clock gates
 only coarsely. After the bank's tree the registers' arrivals spread from
 285 to 376 ps at SS, and the gated branches, clocked early, gave most of

@@ -169,3 +169,87 @@ clock gate's enable in run 15. The change stays, since the enable path
 of a clock gate cannot be repaired after the tree, while this one can be
 by placing the output registers and the select at the readout; it is
 listed as open.
+
+========================================
+Bank run 16c: tree out of the memory row
+========================================
+
+Run 16c rebuilds the clock tree on run 16's placement, with the scripts
+of commit 073a9e0, and takes it through hold repair and the global route
+on 4 threads. Its clock figures are read on the global route's
+parasitics, which at run 16 matched sign-off's clock check closely (12
+register clock pins over 60 ps at TT against sign-off's 12).
+
+Cause
+=====
+
+On the tree stage's estimate run 16's registers spread only from 378.7
+to 423.9 ps at SS, and their clock slew stayed under 41 ps. At the
+global route they spread from 400.1 to 568.3 ps and the slew reached
+311 ps. The stages that grew most, from a buffer's input to its last
+sink, were clock nets that ran east to west inside the memory row, where
+the memories block M1 to M4:
+
+::
+
+    clkbuf_1_0__f_u_lists/g_entry[9].link_clk  (164,15)  4 sinks  20.7 -> 121.0 ps  slew 18 -> 311 ps
+    wire23505                                  (256,16)  3 sinks  32.9 -> 104.0 ps  slew 43 -> 246 ps
+    wire23501                                  (221,20)  8 sinks  30.4 -> 100.8 ps  slew 44 -> 245 ps
+
+The first drives flops in the gap west of the payload and header pair
+from the gap east of it, 32.5 um apart, and the global route took it
+round the memories on M2 and M3. The builder had left 228 tree buffers
+inside the row, and moved those it pushed out to the row's north edge,
+so that the first row above the memories held 40 clock buffers, 30 of
+them BUFx12 or stronger. That row is where sign-off found the IR drop
+of run 16.
+
+Fix
+===
+
+The tree is built with the row and 2.16 um above it blocked, buffers
+left in the row are moved north of it, and 63 clock nets whose sinks
+lay in more than one gap got a copy of their driver for each further
+gap (*bream-rxcm floorplan and clocks*, section 6.1). A trial that also
+raised the clock wire estimate to 30 ohm/um and 0.23 fF/um, about what
+the routed clock nets averaged, left 283 port registers off the mean by more
+than 44.4 ps and hold at -11.6 ps at the global route, and was dropped.
+
+Results
+=======
+
+The figures before and after are listed below. Arrivals and slew at the
+tree stage are on its placement estimate, and at the global route on
+the global route's parasitics. Setup and hold are the stages' own
+reports.
+
+================================= ======================= =======================
+Figure                            Run 16                  Run 16c
+================================= ======================= =======================
+Registers at SS, tree             378.7 to 423.9 ps       375.4 to 454.9 ps
+Registers at FF, tree             246.1 to 280.2 ps       243.8 to 298.6 ps
+Port registers at SS, tree        384.7 to 411.9 ps       385.2 to 413.4 ps
+Registers at SS, global route     400.1 to 568.3 ps       395.0 to 531.0 ps
+Registers at FF, global route     253.9 to 411.5 ps       254.7 to 377.6 ps
+Port registers at SS, mean        465.1 ps                448.9 ps
+Port registers over 44.4 ps, SS   286 of 2,166            41 of 2,166
+Port registers over 44.4 ps, FF   286 of 2,166            19 of 2,166
+Clock slew at TT, global route    308.9 ps, 12 pins > 60  70.5 ps, 8 pins > 60
+Setup after the tree              -241.7 ps, -533,674 ps  -260.8 ps, -573,174 ps
+Setup at the global route         -226.6 ps, -387,574 ps  -214.4 ps, -376,501 ps
+Hold at FF after repair           +8.2 ps                 +8.0 ps
+Clock buffers                     2,651                   2,837
+Global-route overflow             319                     292
+================================= ======================= =======================
+
+The port registers still off the mean are the input beat registers of
+``u_admit``, 44 to 50 ps early, and four flops on two leaves of the
+register tree, 55 to 77 ps late. The slew over 60 ps at TT is on seven
+flops behind the current gate of ``u_deliver`` and one of
+``u_lists/g_entry[58]``, at 60.2 to 70.5 ps. Routed trunk nets of the
+tree, which may use only M4 to M6, still carried 20 to 40% more wire
+capacitance than their estimate (median by length), and the registers'
+insertion delay at the global route is 438.0 ps at SS and 290.3 ps at
+FF (run 16: 454.4 and 304.9). The ingress's tree is unchanged by the
+new script. Not checked: the detailed route, extraction and sign-off of
+run 16c, and so its IR drop.

@@ -91,4 +91,5 @@ rxcm_top     13    ECO              -31.6      n/a        +0.2   0         0    
 rxcm_bank    16    sign-off FAIL    -646.3     -883,100   -114.4 319       0      49.7%    bank_signoff.rst
 rxcm_ingress 23    sign-off FAIL    -51.4      -118       +8.8   6,123     2,203  49.3%    ingress_signoff.rst
 rxcm_top     14    sign-off FAIL    -398.2     -2,241     -43.3  0         0      n/a      top_signoff.rst
+rxcm_bank    16c   global route     -214.4     -376,501   +8.8   292       n/a    49.7%    bank_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
