@@ -1583,6 +1583,7 @@ package rxcm_tb_bench_pkg;
             logic [31:0] value;
             bit granted;
             int w;
+            int first;
 
             base_config();
             enable_flow();
@@ -1687,8 +1688,9 @@ package rxcm_tb_bench_pkg;
             drain("same functions and tags");
 
             // Completions of function 45 stopped after a few picks, so that
-            // its dequeue word names a next head, then another function of
-            // bank 0 delivered. The reset must clear that word.
+            // its dequeue word names a next head, then other functions of
+            // bank 0 delivered. The reset must clear that word. Function 24
+            // leaves the function pointer of group 0 on itself.
             reserve(20, 45, 128, 1);
             pause(45, CLASS_COMPLETION, 1);
             cycles(8);
@@ -1703,6 +1705,7 @@ package rxcm_tb_bench_pkg;
                 fail($sformatf("testbench: %0d of 8 completions of function 45 left after a short resume",
                                model.queued(45, CLASS_COMPLETION)));
             end
+            send(message(24));
             send(message(100));
             wait_delivered("completions of function 45 paused");
             core_reset_pulse(6);
@@ -1713,6 +1716,32 @@ package rxcm_tb_bench_pkg;
             reserve(21, 45, 16, 1);
             send(completion(21, 16));
             drain("completion after a reset of a paused completion queue");
+
+            // First pick of group 0 after the reset. Back-pressure fills the
+            // pick credit with group 13, so that functions 28 and then 6 wait
+            // together, and 6 must leave first.
+            ready_percent = 0;
+            for (int i = 0; i < 8; i++) send(message(416 + i));
+            for (int i = 0; i < 5; i++) send(memory_read(424 + i));
+            send(message(28));
+            send(message(6));
+            link_idle();
+            cycles(20);
+            ready_percent = 100;
+            first = -1;
+            w = 0;
+            while (first < 0) begin
+                @(posedge bus.core_clk);
+                if (bus.app_valid && bus.app_ready && bus.app_sop && (bus.app_func == 11'd6 || bus.app_func == 11'd28)) begin
+                    first = int'(bus.app_func);
+                end
+                w++;
+                if (w > 400) fatal("group 0 never delivered after a core reset");
+            end
+            if (first != 6) begin
+                fail($sformatf("first pick of group 0 after a core reset is function %0d, expected 6 of 6 and 28", first));
+            end
+            drain("first pick of group 0 after a core reset");
 
             // shortest pulse during a register write, then a reset during the
             // initialization pass
