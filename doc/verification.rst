@@ -280,7 +280,9 @@ The results below were measured with Verilator 5.046 on the RTL in the
 checkout when this section was written (``HDR_ENTRIES`` 96). The cycle
 counts repeat exactly. The times come from the bench stage of the top's
 sign-off run on a shared machine and vary with its load. The twelve runs
-take 116,447 cycles and took 24.9 s together in the stage listed below.
+take 120,970 cycles. The times listed below are those of the stage that
+took 24.9 s together for 116,447 cycles, before the last tests of
+section 6.1.1.
 Under a heavier load they took 37.2 s before the last test of the races
 run was added. The limit is 40 s, which the mutant and gate-level checks
 allow because they repeat every run. The bench stages of the bank and
@@ -297,9 +299,9 @@ ordering      pass   13,681  3.0
 completions   pass   7,319   1.5
 errors        pass   5,175   1.1
 registers     pass   22,614  4.8
-core_reset    pass   9,197   2.0
+core_reset    pass   9,265   2.0
 reg_reset     pass   8,407   1.7
-races         pass   10,890  2.4
+races         pass   15,345  2.4
 credit        pass   16,577  3.4
 random        pass   11,063  2.4
 ============= ====== ======= ======== =====================================
@@ -318,7 +320,10 @@ tests of section 6.1.1 were added. Those cost 6,823 cycles, of which 1,018
 are in the header-only run, 281 in the registers run, 1,298 in the races
 run and 4,226 in the credit run. The new check of the reg_reset run adds no
 cycles. The read behind bank 2's entry 74, added to the races run after
-those, costs 284 cycles.
+those, costs 284 cycles. The tests of the output queue and row changes
+of the bank (the posted tail removed at a read's append, a live tail on
+every entry, and the first pick after a core reset) cost 4,455 cycles in
+the races run and 68 in the core_reset run.
 
 6. Mutant and coverage checks
 =============================
@@ -347,16 +352,18 @@ ingress control draw met two (90 and 106), so 22 were drawn to count 20.
 The scores of ``signoff run signoff/NAME.toml --only mutants`` on the
 current draw are listed below. Before is the first run of the top on the
 current RTL, ahead of the last tests of section 6.1.1, and the bank and
-ingress checks were not run at that point.
+ingress checks were not run at that point. After is the current RTL with
+the bank's output queue, its tail matches a stage early and the
+ingress's sliced ECRC, with the last tests of section 6.1.1.
 
 ======= ======== ===== ===== ======= ===== ======
 Level   Draw     Drawn Bar   Before  After Result
 ======= ======== ===== ===== ======= ===== ======
 top     all      30    26    25      28    pass
-top     control  20    14    15      20    pass
+top     control  20    14    15      19    pass
 bank    all      30    26    not run 29    pass
-bank    control  20    14    not run 18    pass
-ingress all      30    26    not run 28    pass
+bank    control  20    14    not run 19    pass
+ingress all      30    26    not run 29    pass
 ingress control  20    14    not run 18    pass
 ======= ======== ===== ===== ======= ===== ======
 
@@ -465,6 +472,20 @@ header_only Function 21 gets one message while    Bank: fresh mask of the pick
 header_only One function alternating reads and    Bank: a read picked after a
             completions without data, at one TLP  completion becomes a pick of
             a cycle                               class 3
+races       A message and then a read to function Bank and top: the removal term
+            300, the read 0 to 12 cycles later,   of the posted tail match
+            and the read's append meeting the     inverted or stuck (entries 67
+            message's removal at stage W on       and 9), so that the read waits
+            entries 0 and 2 to 95 of bank 0       on a barrier never released
+races       One paused posted queue on every      Bank: removed bit of entry 95
+            entry but 48 and 95 of each bank,     stuck at 1. Top: tail match of
+            each append behind a live tail, a     bank 2's entry 26 inverted
+            second queue appending behind 95
+            once 48 is freed
+core_reset  Function 24 picked before a core      Bank: group 0's function
+            reset, then functions 28 and 6 of     pointer kept through the reset
+            group 0 eligible together under
+            back-pressure, 6 first
 =========== ===================================== ================================
 
 With flow control disabled the link layer is not held to the window, so the
@@ -500,14 +521,20 @@ bank    ``bank_admit`` commit_valid stuck at  commit_kind holds OP_COMMIT only
         1 in is_commit                        alongside a valid commit, except
                                               in the first cycle of a core
                                               reset
-bank    ``bank_pick`` function_last without   Only the starting point of the
-        reset (control)                       round robin after a reset moves,
-                                              which the specification leaves
-                                              open
 bank    ``bank_admit`` pending_index loaded   The profile index changes only
         in every cycle (control)              with an update pulse, and the
                                               register block runs one update
                                               at a time
+top     ``bank_lists`` append_tail_select of  An entry queued with the
+        bank 3's entry 89 stuck at 1          append's function and class
+        (control)                             means that the queue's real
+                                              tail is queued as well and not
+                                              removed in that cycle, since
+                                              removals take the head first,
+                                              so the tail's own bit already
+                                              gives the hit. The term is
+                                              redundant, and the races run
+                                              reaches entry 89 of bank 3
 ingress ``ing_credit`` sum_ph bit 2 after the Needs posted arrival returns
         four bank arrivals                    from all four banks in one
                                               cycle, which cannot happen
@@ -525,19 +552,17 @@ ingress ``ing_tag`` tags_idle ignores a       TAGS_IDLE falls one core cycle
 
 Coverage is measured with ``signoff run signoff/NAME.toml --only coverage``
 over all twelve runs, with no exclusion. Points in constant functions, or
-in code that constants switch off, are not counted (11 at the top, 3 in the
-bank and 7 in the ingress). The figures are listed below: the top's and
-the ingress's from the RTL with ``stream_beat``, the bank's from commit
-17e1a02.
+in code that constants switch off, are not counted. The figures are
+listed below, on the current RTL.
 
 ======= ================= ================== ======
 Level   Lines             Branches           Result
 ======= ================= ================== ======
-top     1,822 of 1,822    686 of 689         pass
+top     1,835 of 1,835    680 of 683         pass
         (100%)            (99.6%)
-bank    834 of 834        324 of 324         pass
+bank    848 of 848        320 of 320         pass
         (100%)            (100%)
-ingress 558 of 558        177 of 179         pass
+ingress 557 of 557        175 of 177         pass
         (100%)            (98.9%)
 ======= ================= ================== ======
 
