@@ -31,10 +31,19 @@ report_tns >> $report_dir/before.rpt
 
 # Cells are recorded before the repair, so that the wires of every net
 # whose cells moved or changed can be removed for the reroute.
+proc cell_state {inst} {
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend connections [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [lsort $connections]]
+}
+
 proc cell_states {block} {
     set states [dict create]
     foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set states [$inst getName] [cell_state $inst]
     }
     return $states
 }
@@ -58,7 +67,7 @@ global_route -start_incremental
 if {$corner eq "slow"} {
     repair_design -verbose
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50 \
-        -sequence "vt_swap" -verbose
+        -sequence "vt_swap" -skip_pin_swap -verbose
 }
 # On extracted parasitics the hold margin only covers what a partition's
 # hold can lose in flat timing. With the margin of the earlier stages,
@@ -91,6 +100,10 @@ foreach inst $locked {
 # obstructions stay where they were and its nets keep their wires. In
 # bank run 15, rerouting the nets of 4,073 swapped cells with the rest
 # (9,878 nets) left 144,130 violations after the router's first round.
+# A cell keeps its wires only with the same pin-to-net connections as
+# well: setup repair also swapped the pins of 97 top cells in top run 15,
+# whose nets kept wires that ended on the wrong pins, and its reroute
+# stopped twice on DRT-1231. Pin swaps are now left out of the repair.
 proc footprint {master_name} {
     regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
     return $base
@@ -100,7 +113,7 @@ set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set state [list $master {*}[$inst getLocation]]
+    set state [cell_state $inst]
     if {[dict exists $before $name]} {
         set was [dict get $before $name]
         if {$was eq $state} continue
