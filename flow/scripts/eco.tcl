@@ -59,13 +59,14 @@ global_route -start_incremental
 # The routed database keeps no complete global route for some nets, and
 # buffering or sizing that re-estimates such a net from it stops the repair
 # (RSZ-0074, ingress run 16).
-# Slew is repaired by buffering on the extracted nets in the SS session.
+# Slew is repaired by buffering on the extracted nets, in both sessions.
 # Routed detours left the ingress with 92 pins over the slew limit (run
 # 19), and the buffers of a trial took its one setup miss from -35.4 ps to
-# +1.3 ps with no RSZ-0074. New nets have no parasitics (EST-0027) until
-# the next extraction.
+# +1.3 ps with no RSZ-0074. After the SS session alone, ingress run 24
+# still had 70 pins over at FF against 30 at SS, on its scan enable tree.
+# New nets have no parasitics (EST-0027) until the next extraction.
+repair_design -verbose
 if {$corner eq "slow"} {
-    repair_design -verbose
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50 \
         -sequence "vt_swap" -skip_pin_swap -verbose
 }
