@@ -95,5 +95,5 @@ rxcm_ingress 23    sign-off FAIL    -51.4      -118       +8.8   6,123     2,203
 rxcm_top     14    sign-off FAIL    -398.2     -2,241     -43.3  0         0      n/a      top_signoff.rst
 rxcm_bank    16c   global route     -214.4     -376,501   +8.8   292       n/a    49.7%    bank_signoff.rst
 rxcm_ingress 24    sign-off FAIL    -18.1      -85        +4.7   65        0      49.7%    ingress_congestion.rst
-rxcm_ingress 24    sign-off OPEN    +1.5       0          +6.1   65        0      49.7%    ingress_congestion.rst
+rxcm_ingress 24    sign-off FAIL    +1.5       0          +6.1   65        0      49.7%    ingress_congestion.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
