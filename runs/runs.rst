@@ -96,4 +96,6 @@ rxcm_top     14    sign-off FAIL    -398.2     -2,241     -43.3  0         0    
 rxcm_bank    16c   global route     -214.4     -376,501   +8.8   292       n/a    49.7%    bank_signoff.rst
 rxcm_ingress 24    sign-off FAIL    -18.1      -85        +4.7   65        0      49.7%    ingress_congestion.rst
 rxcm_ingress 24    sign-off FAIL    +1.5       0          +6.1   65        0      49.7%    ingress_congestion.rst
+rxcm_top     15    detailed route   -371.0     -1,534     -9.6   0         0      21.7%    top_signoff.rst
+rxcm_top     15    sign-off FAIL    -371.0     -1,559     -4.7   0         0      21.7%    top_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

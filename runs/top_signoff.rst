@@ -199,3 +199,102 @@ levels       the partitions' own runs failed
 
 Power on the workload is 694.0 mW for the whole design, and the top
 itself has 10,617 cells at synthesis and 12,836 placed.
+
+Run 15
+======
+
+Run 15 rebuilds the top from synthesis on 4 threads, on the final views
+of bank run 16 and ingress run 23 (the top RTL of commit dc19838), with
+four changes from run 14 (commit bbaaf5f):
+
+- ``pdn.tcl`` cuts every top supply shape below M7 back to 0.1 um from
+  each partition and stops if one is left inside. In run 14, on the
+  clock-tree views, pdngen had left an M6 VSS strap 0.54 um inside
+  ``u_bank3`` (y = 13.599 to 13.887 um, over the bank's own VDD strap at
+  13.665 to 13.953 um) and another inside ``u_bank0``, with the M5 straps
+  that reach them: the VDD-VSS shorts of its LVS and its 37 DRC markers
+  at y = 13.6 um. On the final views pdngen left one shape within the
+  0.1 um, which was cut.
+- ``buffer_ports`` now runs at the top, so every port but the 361
+  link-layer and credit ports gets a buffer; those join the ingress's
+  pins at the die edge, where the top has no rows, and keep one wire.
+- The functional scan ports have a budget of 100 ps (0 before), as the
+  SDC check wants one above 0.
+- Hold from the reset pins is timed, so that hold repair covers the
+  shift-mode path from ``core_rst_n`` into its synchronizer (-83.7 ps in
+  run 14).
+
+The die stays 421.776 x 281.184 um with channels of 6.930, 11.772 and
+10.752 um and 19 M7 bands of 7.464 um. The tree reached its latest sink
+at 634.9 ps, with the banks' insertion at 432.8 ps and the ingress's at
+278.4 ps on their final models (run 14, clock-tree models: 356.4 and
+212.9 ps), and FF hold took 1,085 delay cells on 827 scan links. The
+global route left no overflow, and the detailed route reached 0 in 7
+rounds (5,942, 1,033, 650, 21, 9, 9, 0) and 41 minutes.
+
+ECO
+===
+
+Run 15 went through the flow twice. In the first pass the ECO's SS
+session resized 100 cells (93 threshold-voltage swaps) and swapped the
+pins of 97, kept the wires of 92 cells swapped in place and rerouted 32
+nets. The reroute stopped twice on DRT-1231 and stood at 1,050, 221,
+1,297 and 444 violations, and was stopped. The cells whose pins had been
+swapped had kept their wires, which now ended on the wrong pins. The ECO
+now compares each cell's pin-to-net connections as well and runs without
+pin swaps (commit dea5880), and repairs slew in both sessions (commit
+8d64cad). The second pass ran from global placement, since the port
+buffering script had meanwhile lost a second pass that buffered nothing,
+and its tree and hold figures repeated the first pass's, while its
+detailed route began at 5,942 violations against the first pass's 5,816.
+The figures above are the second pass's. Its ECO's SS session
+resized 111 cells
+(18 upsized, 93 swapped), added 4 slew and 2 hold buffers, and removed
+the wires of 703 nets; the reroute stood at 1,610, 306 and 1,898 after
+three rounds and was stopped as well. The cause of that count is not
+traced. The top therefore finishes from its detailed route, as the
+partitions do.
+
+On the extraction at SS the routed top read -371.0 ps of setup at
+``u_bank0/out_ready`` (the bank's own ``out_ready`` path in its run-16
+model), -36.0 ps at ``u_merge``'s pair gate enable and -5.9 ps at
+``scan_out[2]``, with TNS -1,534 ps, and -9.6 ps of hold.
+
+Sign-off
+========
+
+``signoff run signoff/rxcm_top.toml --record`` (8 threads, 46 minutes)
+passed 21 checks, DRC among them (deck on 250 of 1,247 windows, 0
+violations against run 14's 37), and macros and SDC failed only on their
+rows in ``signoff/pending``, under which nothing failed any more (the
+rows are now removed). The checks still open are listed below.
+
+============ ====================================================================
+Check        Result
+============ ====================================================================
+slack        setup -371.0 ps at SS, ``u_merge/u_final_arbiter/owner`` to
+             ``u_bank0/out_ready`` (13 of 6,630 endpoints, 1.559 ns in all);
+             hold -4.7 ps at SS on ``core_rst_n`` into its synchronizer, in
+             both modes (run 14: -83.7 ps in shift); the ``ll_data`` hold
+             misses into the ingress of run 14 are gone
+electrical   12 pins over the slew limit at SS (worst 375 ps at
+             ``u_regs/_5175_/B``); the port buffer item fails the 361
+             link-layer and credit ports that join the ingress at the die
+             edge (run 14: 387 ports)
+ir           17.04% on VDD (119 mV) and 14.87% on VSS at ``u_bank3``, as in
+             run 14
+lvs          2 shorts, VDD with ``ll_data[145]``, ``[146]`` and ``[150]``,
+             and ``ll_data[148]`` with ``ll_data[56]``, from ingress run 23's
+             unfinished route; run 14's VSS short is gone
+levels       the partitions' own runs are not signed off
+============ ====================================================================
+
+The port buffer item reads a partition's Liberty cell as logic, so it
+cannot see the buffer that the ingress puts behind each of those pins.
+``make targets-ports`` follows each such port into the ingress's netlist
+and found a buffer or inverter alone on all 361 pins' nets; the item is
+kept open as a fault of the command (``signoff/pending``). The IR drop did
+not move with the shorts removed, so it comes from the top's own grid, one
+M7 pair in each gap between the kept bands, which is not yet sized for
+the banks' current. Power on the workload was 694.3 mW, clock skew 48.2
+ps and port skew 28.6 ps at SS.
