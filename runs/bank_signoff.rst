@@ -253,3 +253,43 @@ insertion delay at the global route is 438.0 ps at SS and 290.3 ps at
 FF (run 16: 454.4 and 304.9). The ingress's tree is unchanged by the
 new script. Not checked: the detailed route, extraction and sign-off of
 run 16c, and so its IR drop.
+
+Run 18
+======
+
+Run 18 builds the bank from synthesis on 8 threads with the RTL of run
+17 (output queue, tail matches a stage early, rows from the last-read
+link; commit 804e466) and the clock tree of run 16c (memory row kept out,
+clock nets split at its gaps; commit 073a9e0), in a build folder of its
+own, so that the top's sign-off kept reading bank run 16's views. The
+ECO is not part of it (``FINISH_INPUT_rxcm_bank`` stays at the detailed
+route).
+
+Synthesis gave 56,842 cells (run 16: 55,053) and placement 51.2% of the
+row area (49.7%), within the 2-point band of the plan's 50%. The tree
+stage moved 83 buffers and 3 wire buffers out of the memory row and split
+47 clock nets at it. FF hold took 999 delay cells on 710 scan links and
+1,108 buffers, and hold then stood at +8.8 ps at FF.
+
+================================= ============ ============
+Figure                            Run 16       Run 18
+================================= ============ ============
+Setup after the tree (WNS)        -241.7 ps    -94.4 ps
+Setup after the tree (TNS)        -533,674 ps  -179,191 ps
+Setup at the global route (WNS)   -226.6 ps    -159.9 ps
+Setup at the global route (TNS)   -387,574 ps  -213,889 ps
+Global-route overflows            319          1,049
+Detailed route, rounds 0 to 3     48,859,      55,467,
+                                  9,356,       13,628,
+                                  7,684, 256   12,752, 2,062
+================================= ============ ============
+
+The worst paths after the global route, on placement parasitics, are the
+output ports (-159.9 ps at ``out_data[150]``, the output queue's select
+fanning out to 276 multiplexers before 180 ps of wire to the east edge),
+``u_pick`` (-108.8 ps into the pause bits from the ``pause_func``
+decoder) and ``u_deliver`` (-60.4 ps at ``take_word``). The overflows lie
+on M4 (500), M2 (338) and M6 (190). The detailed route was still running
+when this record was written, at 2,062 violations after round 3 and
+about 10 minutes a round; its end, the extraction and sign-off of run 18
+are not in this record.
