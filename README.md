@@ -11,55 +11,61 @@ request/acknowledge register port on a 100 MHz clock. The design is an
 ingress partition, four identical bank partitions and a top, with 64
 two-port 128x64 memories.
 
-<img src="runs/rxcm_top_placed.png" width="480" alt="Placed top level">
+<img src="runs/rxcm_top_routed.png" width="480" alt="Routed top level">
 
-The picture is the placed top level of top run 10 in `runs/runs.rst`, on
-placement-stage views of bank run 12 and ingress run 14: the ingress
-column on the west, the four bank stripes with the gaps between them, the
-top's cells in the west, east and south channels, and the M7 bands kept
-free for the chip in green. `runs/rxcm_bank_placed.png` and
-`runs/rxcm_ingress_placed.png` are the placed partitions of the same runs.
+The picture is the routed top level of top run 15 in `runs/runs.rst`, on
+the final views of bank run 16 and ingress run 23: the ingress column on
+the west, the four bank stripes with their memory rows, and the top's
+channels west, east and south. `runs/rxcm_bank_routed.png` (bank run 16)
+and `runs/rxcm_ingress_routed.png` (ingress run 24) are the routed
+partitions, and `runs/rxcm_top_placed.png` shows the placed top with the
+M7 bands kept free for the chip.
 
 ## Status
 
 Every level has been taken through the flow to GDS and a full `signoff
-run` on the current RTL, and none is signed off. The runs are bank run
-16, ingress run 23 and top run 14 (records in `runs/bank_signoff.rst`,
-`runs/ingress_signoff.rst` and `runs/top_signoff.rst`), made with the
-files of commit dd68225 (RTL of commit dc19838); their routed pictures
-are `runs/rxcm_bank_routed.png`, `runs/rxcm_ingress_routed.png` and
-`runs/rxcm_top_routed.png`.
+run`, and none is signed off. The latest sign-off runs are bank run 16,
+ingress run 24 and top run 15 (records in `runs/bank_signoff.rst`,
+`runs/ingress_congestion.rst` and `runs/top_signoff.rst`). Bank run 16
+and top run 15 were made on the RTL of commit dc19838; ingress run 24 on
+the ingress RTL of commit 562aa2e. The bank's restructured RTL and clock
+tree (commits 804e466 and 073a9e0) are in bank run 18, whose detailed
+route was still running when these records were written and which has
+not been signed off.
 
-Run before the open items were listed in `signoff/pending`, each
-level's `signoff run` ended in SIGNOFF FAIL; run again with them listed,
-every level ends in SIGNOFF OPEN (every failed check is on the list),
-which is not a sign-off.
+The verdicts seen are listed below. A check that failed only because its
+row in `signoff/pending` no longer had anything under it was counted as
+a pass here, and that row is now removed; with the list as it now
+stands, every failed check of these runs is on it.
 
-| Level | `signoff run` verdict | Failed checks |
+| Level | `signoff run` verdict | Checks still failing |
 |---|---|---|
 | rxcm_bank (run 16) | SIGNOFF FAIL, 23 passed; OPEN with the list | slack, clocks, electrical, ir |
-| rxcm_ingress (run 23) | SIGNOFF FAIL, 21 passed; OPEN with the list | routing, drc, lvs, slack, clocks, electrical |
-| rxcm_top (run 14) | SIGNOFF FAIL, 21 passed; OPEN with the list | slack, electrical, macros, sdc, ir, lvs, drc, levels |
+| rxcm_ingress (run 24) | SIGNOFF FAIL, 25 passed | electrical (30 slew pins at SS) |
+| rxcm_top (run 15) | SIGNOFF FAIL, 21 passed | slack, electrical, ir, lvs, levels |
 
-The bank routes to 0 violations and passes DRC, LVS, equivalence and
-gate-level simulation, but misses setup by 646 ps on extraction, from
-`out_ready` to the output registers through long routed wires, and FF
-hold by 114 ps; its ECO after routing does not converge, so it finishes
-from its detailed route. The ingress's router is stopped after 12
-rounds with 2,203 violations in one window of its column. The top routes
-to 0 violations on its partitions' clock-tree views; its IR drop (17%)
-shows that its grid into the partitions is not sized yet.
+The ingress now routes to 0 violations and meets setup (+1.5 ps) and
+hold (+6.1 ps) on extraction after its ECO; only 30 pins over the slew
+limit remain. The top passes DRC, and its remaining LVS shorts lie in
+ingress run 23's unfinished route, which it was built on. Its setup miss
+is the bank's `out_ready` path inside the bank-16 model, which the bank's
+output queue removes, and its IR drop (17%) shows that its M7 grid is
+not sized for the banks' current. The port buffer item of the top's
+electrical check reads the ingress as logic and is kept open as a fault
+of the command; `make targets-ports` checks the ingress's buffer behind
+each such pin in its place. Bank run 16 misses setup by 646 ps on
+extraction; run 18's tree stage read -94.4 ps against run 16's -241.7
+ps. The ECO's reroute does not yet converge on the bank or the top.
 
-The RTL is not ready to freeze: the bank neither meets timing in its
-outline at 50% utilization nor repairs after routing, and the ingress
-does not route. The outlines measured are 421.776 x 281.184 um (3:2) for
-the die, 372.708 x 64.80 um for each bank at 49.7% utilization and
-25.758 x 270.00 um for the ingress at 49.3% (bank run 16, ingress run
-23, on the plan's definition at global placement), with channels of
-6.930 (west), 11.772 (east) and 10.626 um (south). The die-area goal is
-not added to the limits until the RTL is frozen. The second revision
-(relaxed ordering and ID-based ordering in the bank's picker) has not
-been started.
+The RTL is not ready to freeze: the bank does not yet meet timing in its
+outline. The outlines measured are 421.776 x 281.184 um (3:2) for the
+die, 372.708 x 64.80 um for each bank at 49.7% utilization (51.2% with
+the restructured RTL of run 18) and 25.758 x 270.00 um for the ingress at
+49.7% (bank run 16, ingress run 24, on the plan's definition at global
+placement), with channels of 6.930 (west), 11.772 (east) and 10.626 um
+(south). The die-area goal is not added to the limits until the RTL is
+frozen. The second revision (relaxed ordering and ID-based ordering in
+the bank's picker) has not been started.
 
 The targets and the measured results are listed below. A figure names the
 run and commit that gave it; the sign-off figures are those of the runs
@@ -70,28 +76,28 @@ above.
 | 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, dc19838 |
 | Header-only TLPs | at most 1.0 cycle a TLP | 1 | bench, header_only run, dc19838 |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, dc19838 |
-| Bench | all pass | bank 15 of 15, ingress 15 of 15, top 16 of 16 items | `signoff run`, dc19838 |
-| Gate-level simulation | all pass | 24 of 24 at every level | `signoff run`, dc19838 |
-| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, dc19838 |
-| Mutants, ingress | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff run`, ingress run 23 |
-| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, bank run 16 |
-| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run`, dc19838 |
+| Bench | all pass | bank 15 of 15, ingress 15 of 15, top 16 of 16 items | `signoff run --only bench`, dcc9f06 |
+| Gate-level simulation | all pass | 24 of 24 at every level | `signoff run`, bank run 16, ingress run 24, top run 15 |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06 |
+| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 24 |
+| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06 |
+| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, dcc9f06 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS | 0 or better | bank -646.3 ps, ingress -51.4 ps, top -398.2 ps; flat -593.9 ps | `signoff run`; `make targets-flat` |
-| Hold at SS and FF | 0 or better | bank -51.3 and -114.4 ps, ingress +15.5 and +8.8 ps, top -28.4 and -43.3 ps; flat -51.3 and -114.3 ps (shift -4.3 and -53.2 ps) | `signoff run`; `make targets-flat` |
-| Partition utilization | 50% | bank 49.7%, ingress 49.3% | bank run 16, ingress run 23, `make targets-utilization` |
-| Die | 3:2 | 421.776 x 281.184 um | top run 14 |
-| Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 14, `make targets-channels` |
-| M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 14, `make targets-bands` |
-| SLVT share | at most 35% of cells | bank 15.8%, ingress 18.2%, top 25.6%, design 16.3% | final netlists, `make targets-slvt` |
-| Skew across levels | at most 44.4 ps at partition ports | into each bank 169.3 to 178.5 ps, into the ingress 127.4 ps at SS | `make targets-clocks` |
-| Cells | about 113,000 | 305,607 in the final netlists; bank 55,053 and ingress 12,876 at synthesis | bank run 16, ingress run 23 |
-| Routing | no overflow, no DRC | bank 319 global overflows, 0 violations; ingress 6,123 and 2,203; top 0 and 0 | bank run 16, ingress run 23, top run 14 |
-| Static IR drop | 2% a partition, 1% top, 3% summed | bank 3.22%, ingress 0.74%, top 17.04%; summed 19.32% (VDD) | `signoff run`, `make targets-ir` |
-| Power on the workload | | bank 159.9 mW, ingress 48.3 mW, design 694.0 mW | `signoff run` |
-| Scan shift | every chain of every level | bank 4, ingress 4 and top 8 chains pass | `make check-scan`, final netlists |
+| Setup at SS | 0 or better | bank -646.3 ps, ingress +1.5 ps, top -371.0 ps; flat FLAT_SETUP | `signoff run`, bank run 16, ingress run 24, top run 15; `make targets-flat` |
+| Hold at SS and FF | 0 or better | bank -51.3 and -114.4 ps, ingress +6.1 ps (worst corner), top -4.7 ps (SS, worst); flat FLAT_HOLD | `signoff run`; `make targets-flat` |
+| Partition utilization | 50% | bank 49.7% (51.2% in run 18), ingress 49.7% | bank runs 16 and 18, ingress run 24, `make targets-utilization` |
+| Die | 3:2 | 421.776 x 281.184 um | top run 15 |
+| Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 15, `make targets-channels` |
+| M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 15, `make targets-bands` |
+| SLVT share | at most 35% of cells | bank 15.8%, ingress 18.2% (19.0% in run 24), top 25.7%, design 16.3% | bank run 16, ingress run 23, top run 15, `make targets-slvt` |
+| Skew across levels | at most 44.4 ps at partition ports | into each bank 105.1 to 113.2 ps at SS (20 to 30 of 325 paths over), into the ingress 45.8 ps (2 of 187) | `make targets-clocks`, bank run 16, ingress run 23, top run 15 |
+| Cells | about 113,000 | 306,017 in the final netlists of bank run 16, ingress run 23 and top run 15 (ingress run 24: 18,481); at synthesis bank 56,842 (run 18) and ingress 12,814 (run 24) | `make targets-slvt`, `scripts/count_cells.py` |
+| Routing | no overflow, no DRC | bank 319 global overflows and 0 violations (run 16); ingress 65 and 0 (run 24); top 0 and 0 (run 15) | runs above |
+| Static IR drop | 2% a partition, 1% top, 3% summed | bank 3.22% (run 16), ingress 0.74% (run 24), top 17.04% (run 15); summed 19.32% (VDD) | `signoff run`, `make targets-ir` |
+| Power on the workload | | bank 159.9 mW (run 16), ingress 47.8 mW (run 24), design 694.3 mW (top run 15) | `signoff run` |
+| Scan shift | every chain of every level | bank 4, ingress 4 and top 8 chains pass on bank run 16, ingress run 23 and top run 14; not rerun on the later runs | `make check-scan`, final netlists |
 | Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, dc19838 |
-| Sign-off | SIGNOFF PASS | FAIL at every level | `signoff run`, runs above |
+| Sign-off | SIGNOFF PASS | FAIL at every level; ingress open on slew alone | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
