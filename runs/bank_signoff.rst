@@ -289,7 +289,13 @@ output ports (-159.9 ps at ``out_data[150]``, the output queue's select
 fanning out to 276 multiplexers before 180 ps of wire to the east edge),
 ``u_pick`` (-108.8 ps into the pause bits from the ``pause_func``
 decoder) and ``u_deliver`` (-60.4 ps at ``take_word``). The overflows lie
-on M4 (500), M2 (338) and M6 (190). The detailed route was still running
-when this record was written, at 2,062 violations after round 3 and
-about 10 minutes a round; its end, the extraction and sign-off of run 18
-are not in this record.
+on M4 (500), M2 (338) and M6 (190). The detailed route reached 0 violations
+in 31 rounds (55,467, 13,628, 12,752, 2,062, 901, ... 8, 4, 2 for nine
+rounds, 0) and the finish stage extracted it. On that extraction at SS
+setup stood at -326.0 ps (TNS -753,266 ps; run 16: -608.3 ps and
+-835,459 ps), with ``u_pick`` at -326.0 ps (``function_last``), the
+output ports at -316.0 ps, ``u_deliver`` at -280.1 ps (``take_word``),
+``u_lists`` at -220.0 ps (a link gate enable) and ``u_store`` at -150.1
+ps (a payload read address), and hold at -42.2 ps. The gap between the
+global route's estimate and the extraction (-159.9 against -326.0 ps)
+stays large. Sign-off was not run on run 18.

@@ -98,5 +98,5 @@ rxcm_ingress 24    sign-off FAIL    -18.1      -85        +4.7   65        0    
 rxcm_ingress 24    sign-off FAIL    +1.5       0          +6.1   65        0      49.7%    ingress_congestion.rst
 rxcm_top     15    detailed route   -371.0     -1,534     -9.6   0         0      21.7%    top_signoff.rst
 rxcm_top     15    sign-off FAIL    -371.0     -1,559     -4.7   0         0      21.7%    top_signoff.rst
-rxcm_bank    18    detailed route   -159.9     -213,889   +8.8   1,049     2,062  51.2%    bank_signoff.rst
+rxcm_bank    18    detailed route   -326.0     -753,266   -42.2  1,049     0      51.2%    bank_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

@@ -29,9 +29,9 @@ ingress run 24 and top run 15 (records in `runs/bank_signoff.rst`,
 `runs/ingress_congestion.rst` and `runs/top_signoff.rst`). Bank run 16
 and top run 15 were made on the RTL of commit dc19838; ingress run 24 on
 the ingress RTL of commit 562aa2e. The bank's restructured RTL and clock
-tree (commits 804e466 and 073a9e0) are in bank run 18, whose detailed
-route was still running when these records were written and which has
-not been signed off.
+tree (commits 804e466 and 073a9e0) are in bank run 18, which routed to
+0 violations and read -326.0 ps of setup on extraction (run 16: -608.3
+ps) and has not been signed off.
 
 The verdicts seen are listed below. A check that failed only because its
 row in `signoff/pending` no longer had anything under it was counted as
@@ -83,8 +83,8 @@ above.
 | Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06 |
 | Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, dcc9f06 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS | 0 or better | bank -646.3 ps, ingress +1.5 ps, top -371.0 ps; flat FLAT_SETUP | `signoff run`, bank run 16, ingress run 24, top run 15; `make targets-flat` |
-| Hold at SS and FF | 0 or better | bank -51.3 and -114.4 ps, ingress +6.1 ps (worst corner), top -4.7 ps (SS, worst); flat FLAT_HOLD | `signoff run`; `make targets-flat` |
+| Setup at SS | 0 or better | bank -646.3 ps, ingress +1.5 ps, top -371.0 ps; flat -593.9 ps (shift +5,197.8 ps) | `signoff run`, bank run 16, ingress run 24, top run 15; `make targets-flat` on bank run 16, ingress run 23 and top run 15 |
+| Hold at SS and FF | 0 or better | bank -51.3 and -114.4 ps, ingress +6.1 ps (worst corner), top -4.7 ps (SS, worst); flat -51.3 and -114.3 ps (shift +9.3 and -53.2 ps) | `signoff run`; `make targets-flat` |
 | Partition utilization | 50% | bank 49.7% (51.2% in run 18), ingress 49.7% | bank runs 16 and 18, ingress run 24, `make targets-utilization` |
 | Die | 3:2 | 421.776 x 281.184 um | top run 15 |
 | Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 15, `make targets-channels` |
