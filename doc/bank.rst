@@ -111,9 +111,8 @@ one is read out, so 256-byte writes leave at one header every 9 cycles.
 ---------
 
 Every input port reaches a register inside the bank through at most a
-gate or a decoder, and every output port is driven from a register, the
-``out_`` beat through a 2:1 multiplexer of two registers. The first
-register of each input is listed below.
+gate or a decoder, and every output port is driven from a register with
+no logic after it. The first register of each input is listed below.
 
 ================================= ============================================
 Port                              First register
@@ -123,26 +122,25 @@ Port                              First register
 ``profile_*``                     Input registers of ``rxcm_bank``
 ``pause_*``                       Pause bits of ``bank_pick``, through the
                                   function decoder
-``out_ready``                     ``out_valid`` and the full flag, read
-                                  pointer and port select of the output
-                                  queue
+``out_ready``                     ``out_valid`` and the full flag of the
+                                  output queue, and the enables of its two
+                                  entries' clock gates
 ``core_rst_n``                    Reset register of ``rxcm_bank``
 ================================= ============================================
 
 A beat accepted in cycle t must be replaced on the port at the next edge,
 so ``out_ready`` cannot wait for a register of its own without repeating the
-beat or halving the rate. It therefore reaches only the four control flops
-of the output queue above, through two gates. It selects no data register's
-load and reaches no clock gate enable. The readout itself advances on the
+beat or halving the rate. It therefore reaches only the two control flops
+of the output queue and the enables of its two clock gates, through two
+gates. It selects no data multiplexer. The readout itself advances on the
 queue's full flag, a register (section 8.1). The outputs come from the
 registers listed below.
 
 ================================= ============================================
 Port                              Register
 ================================= ============================================
-``out_*``                         Two output queue entries of
-                                  ``bank_deliver``, through a 2:1
-                                  multiplexer whose select is a register
+``out_*``                         Port entry of the output queue of
+                                  ``bank_deliver``
 ``arrival_*``, ``profile_done``   Return registers of ``bank_admit``
 ``delivery_*``                    Return registers of ``bank_deliver``
 ``cpl_free_*``, ``empty``,        Registers of ``rxcm_bank``
@@ -543,15 +541,17 @@ row is free two cycles before the delivery point of section 8.2. A TLP
 that is being read out holds at most the rows it was given, so the rows in
 use stay within the reservations of the capacity rule.
 
-The readout advances while the output queue is not full. The queue has two
-entries written in turn, a write pointer, a read pointer, ``out_valid``
-and a full flag. A beat that leaves the readout is written into the entry
-at the write pointer, whatever ``out_ready`` is, and the entry's clock gate
-opens on that beat alone. ``out_`` shows the entry named by the port select
-register, which is the read pointer while the queue holds a beat and the
-entry read last while it is empty. ``out_ready`` with ``out_valid``
-advances the read pointer, and reaches only the read pointer, the port
-select, ``out_valid`` and the full flag.
+The readout advances while the output queue is not full. The queue has a
+port entry, whose register drives ``out_`` with no logic after it, a skid
+entry behind it, ``out_valid`` and a full flag, which says that the skid
+entry holds a beat. A beat that leaves the readout goes into the port
+entry when that is empty or being accepted, and into the skid entry when
+the port entry holds a beat that is not accepted. When the skid entry is
+full, an accepted beat is replaced by the skid entry's beat, and the
+readout waits. The port entry's input multiplexer is selected by the full
+flag, a register. ``out_ready`` with ``out_valid`` reaches only
+``out_valid``, the full flag and the enables of the two entries' clock
+gates.
 
 The queue behaves at the ports exactly as an output register with a skid
 buffer would. A beat written into an empty queue is on ``out_`` at the
@@ -690,7 +690,7 @@ Descriptor queue            ``bank_deliver`` 28 x 5  Push into the slot
 Header slot descriptor      ``bank_deliver`` 28      Header read
 Current TLP                 ``bank_deliver`` 45      Header load
 Output queue entries        ``bank_deliver`` 275 x 2 Beat leaving the readout,
-                                                     at the write pointer
+                                                     or the skid entry's beat
 =========================== ================ ======= =========================
 
 Note that in a Verilator simulation a gated register samples its data

@@ -168,10 +168,15 @@ CTS_SCRIPT_rxcm_ingress = cts
 CTS_SCRIPT_rxcm_top     = cts_top
 
 # Setup repair after the tree and at global route, per level (see
-# cts.tcl).
+# cts.tcl). The bank's, with both corners loaded, did not end after the
+# tree, so it repairs setup at SS alone in the hold stage and, capped in
+# moves (setup_repair_iterations), at global route.
 SETUP_REPAIR_rxcm_bank    = 0
 SETUP_REPAIR_rxcm_ingress = 1
 SETUP_REPAIR_rxcm_top     = 1
+GRT_SETUP_REPAIR_rxcm_bank    = 1
+GRT_SETUP_REPAIR_rxcm_ingress = 1
+GRT_SETUP_REPAIR_rxcm_top     = 1
 
 $(FLOW_BUILD)/%/7_cts_setup.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/7_cts_setup.key,$(FLOW_BUILD)/$*/6_detail_place.key \
@@ -184,9 +189,8 @@ $(FLOW_BUILD)/%/7_cts_setup.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 # first (hold.tcl). A level without setup repair in the tree session has
 # it in the SS session here. The bank's stayed at -63.5 ps after 50 of its
 # 360 endpoints and then took a minute for every four (bank run 14), so
-# the bank goes to routing with its tree's setup, and its picker and
-# output gate paths are left to the RTL.
-hold_setup_repair_rxcm_bank    = 0
+# its repair is capped in moves.
+hold_setup_repair_rxcm_bank    = 1
 hold_setup_repair_rxcm_ingress = 0
 hold_setup_repair_rxcm_top     = 0
 
@@ -200,7 +204,7 @@ $(FLOW_BUILD)/%/7_cts.odb: $(FLOW_BUILD)/%/7_cts_setup.odb FORCE
 $(FLOW_BUILD)/%/8_global_route.odb: $(FLOW_BUILD)/%/7_cts.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/8_global_route.key,$(FLOW_BUILD)/$*/7_cts.key \
 	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,global_route,7_cts.odb,8_global_route.odb, \
-	  $(ROUTE_ENV) GRT_SETUP_REPAIR=$(SETUP_REPAIR_$*)),grt_setup_repair=$(SETUP_REPAIR_$*))
+	  $(ROUTE_ENV) GRT_SETUP_REPAIR=$(GRT_SETUP_REPAIR_$*)),grt_setup_repair=$(GRT_SETUP_REPAIR_$*))
 
 $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/9_route.key,$(FLOW_BUILD)/$*/8_global_route.key \
@@ -219,9 +223,8 @@ $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	  $(call stage,eco,10_eco_slow.odb,10_eco.odb,CORNERS=fast ECO_SPEF=eco_fast.spef,_fast))
 
 # Extraction, SPEF, netlist, DEF and the final database, from the ECO's
-# database. The partitions go from their detailed routes for now. The
-# ingress's router stops with violations left (see its settings), and the
-# ECO's route would take them up again. In bank run 15 the ECO's reroute
+# database. The ingress's ECO rerouted to 0 violations in ingress run 24.
+# The bank goes from its detailed route for now. In bank run 15 the ECO's reroute
 # (9,878 nets, 4,073 of them only for threshold-voltage swaps) stood at
 # 144,130 violations after its first round. Keeping the wires of swapped
 # cells took bank run 16 to 592 nets, yet its first route attempt stood
@@ -232,7 +235,6 @@ $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 # 7,684), and was stopped.
 finish_input                = $(or $(FINISH_INPUT_$(1)),10_eco)
 FINISH_INPUT_rxcm_bank     ?= 9_route
-FINISH_INPUT_rxcm_ingress  ?= 9_route
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call finish_input,$$*).odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/$(call finish_input,$*).key \
 	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,finish,$(call finish_input,$*).odb,final.odb,$(ROUTE_ENV)))

@@ -459,9 +459,12 @@ module bank_deliver
     // Output queue
     // -----------------------------------------------------------------
 
-    // Two entries load from the readout without out_ready. The port shows
-    // the entry named by output_select, a register, so out_ready reaches
-    // only the four control flops below.
+    // Two entries: the port entry, whose register drives the port with no
+    // logic after it, and a skid entry behind it. The readout loads them
+    // without out_ready. The port entry loads from the skid entry when that
+    // is full, else from the readout; that select is output_full, a
+    // register. out_ready reaches the control flops below and the enables
+    // of the two entries' clock gates only.
     typedef struct packed {
         logic         sop;
         logic         eop;
@@ -470,61 +473,65 @@ module bank_deliver
         logic [8:0]   func;
     } beat_t;
 
-    beat_t output_entry [2];
-    beat_t output_beat;
-    logic  output_read;
-    logic  output_write;
-    logic  output_select;
+    beat_t source_beat;
+    beat_t port_entry;
+    beat_t skid_entry;
     logic  output_pop;
     logic  output_valid_next;
-    logic  output_read_next;
+    logic  port_load;
+    logic  skid_load;
 
+    assign source_beat       = {source_sop, source_eop, source_data, source_dwen, source_func};
     assign output_pop        = out_valid && out_ready;
     assign output_valid_next = output_full || source_valid || (out_valid && !output_pop);
-    assign output_read_next  = output_read ^ output_pop;
 
-    // An empty queue keeps showing the beat that left last, as a single
-    // output register would.
+    // The readout loads only while the skid entry is empty (advance), so a
+    // full skid entry moves forward only on a pop, and the readout then
+    // waits. An empty queue keeps showing the beat that left last, as a
+    // single output register would.
+    assign port_load = output_full ? output_pop : source_valid && (!out_valid || output_pop);
+    assign skid_load = source_valid && out_valid && !output_pop;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            out_valid     <= 1'b0;
-            output_full   <= 1'b0;
-            output_read   <= 1'b0;
-            output_write  <= 1'b0;
-            output_select <= 1'b0;
+            out_valid   <= 1'b0;
+            output_full <= 1'b0;
         end else begin
-            out_valid     <= output_valid_next;
-            output_full   <= output_full ? !output_pop : out_valid && source_valid && !output_pop;
-            output_read   <= output_read_next;
-            output_write  <= output_write ^ source_valid;
-            output_select <= output_read_next ^ !output_valid_next;
+            out_valid   <= output_valid_next;
+            output_full <= output_full ? !output_pop : skid_load;
         end
     end
 
-    for (genvar k = 0; k < 2; k++) begin : g_output
-        logic  entry_clk;
-        beat_t stored;
+    logic port_clk;
+    logic skid_clk;
 
-        rxcm_clock_gate u_output_gate (
-            .clk         (clk),
-            .enable      (source_valid && output_write == 1'(k)),
-            .test_enable (scan_en),
-            .gated_clk   (entry_clk)
-        );
+    rxcm_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (port_load),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
 
-        always_ff @(posedge entry_clk) begin
-            stored <= {source_sop, source_eop, source_data, source_dwen, source_func};
-        end
+    rxcm_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
 
-        assign output_entry[k] = stored;
+    always_ff @(posedge skid_clk) begin
+        skid_entry <= source_beat;
     end
 
-    assign output_beat = output_select ? output_entry[1] : output_entry[0];
-    assign out_sop     = output_beat.sop;
-    assign out_eop     = output_beat.eop;
-    assign out_data    = output_beat.data;
-    assign out_dwen    = output_beat.dwen;
-    assign out_func    = output_beat.func;
+    always_ff @(posedge port_clk) begin
+        port_entry <= output_full ? skid_entry : source_beat;
+    end
+
+    assign out_sop     = port_entry.sop;
+    assign out_eop     = port_entry.eop;
+    assign out_data    = port_entry.data;
+    assign out_dwen    = port_entry.dwen;
+    assign out_func    = port_entry.func;
 
     // -----------------------------------------------------------------
     // Delivery

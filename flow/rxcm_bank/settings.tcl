@@ -57,10 +57,18 @@ set pin_layers_vertical   {M5}
 # only M6 crosses the row east to west, is not packed to 60% (bank run 13).
 set place_density       0.54
 set setup_margin        0
-# Only the worst tenth of the failing endpoints is repaired, to keep the
-# run short.
-set repair_tns_percent  10
+# Only the worst quarter of the failing endpoints is repaired, to keep the
+# run short, and a repair after the tree stops after a number of moves.
+set repair_tns_percent  25
+set setup_repair_iterations 4000
 set max_utilization     70
+
+# Extraction of bank run 18 read 1.31 times the placement estimate's wire
+# capacitance on 561 sampled nets (1.32 on those over 3 fF), and setup at
+# -309.8 ps where the estimate read -169.6 ps on the same routed database.
+# With resistance and capacitance both scaled by 1.3 the estimate read
+# -302.8 ps.
+set rc_scale            1.3
 
 # =====================================================================
 # Routing and supply

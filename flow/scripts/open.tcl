@@ -54,8 +54,32 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(PROJECT_ROOT)/flow/sdc/$level.func.sdc
 source $platform/setRC.tcl
 
+# A level may scale the estimate's wire resistance and capacitance
+# towards its extraction. The platform's layer and wire values are set
+# again with the factor; vias keep theirs.
+if {[info exists rc_scale]} {
+    set rc_file [open $platform/setRC.tcl]
+    foreach line [split [read $rc_file] \n] {
+        if {[regexp {^(set_(layer|wire)_rc .*-resistance )(\S+)( -capacitance )(\S+)(.*)$} $line \
+                -> head - resistance middle capacitance tail]} {
+            eval "$head[expr {$resistance * $rc_scale}]$middle[expr {$capacitance * $rc_scale}]$tail"
+        }
+    }
+    close $rc_file
+}
+
+# A level may cap the moves of a setup repair after placement, so that
+# the repair ends in bounded time on the bank.
+set setup_iteration_option {}
+if {[info exists setup_repair_iterations]} {
+    set setup_iteration_option [list -max_iterations $setup_repair_iterations]
+}
+
 # Platform cell exclusions, with DFFHQx4 added: it has no scan twin.
-set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Synthesis keeps every scan flop out, but here the SDFH drives stay free,
+# so that repair can size a scan flop that drives a long net (a bank run
+# 18 path lost 197 ps in an SDFHx1 driving 29 fF).
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 foreach pattern $dont_use_patterns {
     set_dont_use [get_lib_cells -quiet $pattern]
 }
