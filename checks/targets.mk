@@ -160,9 +160,25 @@ targets-fail-slvt:
 # Static IR drop summed over the levels
 # =====================================================================
 
+# Sign-off draws a partition's power at one node on each of its supply
+# pin shapes, the M6 pins that run the length of the block. top_ir.tcl
+# draws it along them, in pieces of the partitions' M5 strap pitch, and
+# judges the top's share in its place. Standard cells take sign-off's
+# power, and each partition its own run's.
+TOP_IR_OUT     ?= $(TARGET_OUT)/ir_top
+TOP_IR_POWER   ?= $(SIGNOFF_REPORTS)/rxcm_top/power/instances.tsv
+report_power_mw = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+                    $(SIGNOFF_REPORTS)/$(1)/report.json)
+top_ir = mkdir -p $(1) && IR_DB=$(TARGET_DB_rxcm_top) IR_POWER=$(TOP_IR_POWER) IR_OUT=$(1) $(2) \
+  IR_PARTITION_POWER="rxcm_bank $(call report_power_mw,rxcm_bank) rxcm_ingress $(call report_power_mw,rxcm_ingress)" \
+  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads 4 $(TARGET_SCRIPTS)/top_ir.tcl > $(1)/top_ir.log 2>&1
+
 .PHONY: targets-ir targets-fail-ir
 targets-ir:
-	$(PYTHON) $(TARGET_SCRIPTS)/check_ir_sum.py $(SIGNOFF_REPORTS)
+	@status=0; $(call top_ir,$(TOP_IR_OUT)) || status=1; \
+	grep "^top_ir" $(TOP_IR_OUT)/top_ir.log; \
+	$(PYTHON) $(TARGET_SCRIPTS)/check_ir_sum.py $(SIGNOFF_REPORTS) --top-own $(TOP_IR_OUT)/top_ir.rpt || status=1; \
+	exit $$status
 
 targets-fail-ir:
 	$(call expect_failure,$(TARGET_OUT)/cases/target_ir_over.log, \
@@ -171,6 +187,18 @@ targets-fail-ir:
 	$(call expect_failure,$(TARGET_OUT)/cases/target_ir_missing.log, \
 	  $(PYTHON) $(TARGET_SCRIPTS)/check_ir_sum.py $(TARGET_CASES)/target_ir_missing, \
 	  "rxcm_top/report.json: no drop on VSS" "check_ir_sum: cannot run")
+	$(call expect_failure,$(TARGET_OUT)/cases/target_ir_own_over.log, \
+	  $(PYTHON) $(TARGET_SCRIPTS)/check_ir_sum.py $(TARGET_CASES)/target_ir_over \
+	  --top-own $(TARGET_CASES)/target_ir_own_over.rpt, \
+	  "FAIL VDD: top 1.400% + rxcm_bank 1.900% = 3.300%" "top_ir.tcl")
+	@# With each pin shape left whole, as sign-off reads it, the top's own
+	@# check must fail at a partition.
+	@$(call top_ir,$(TARGET_OUT)/cases/target_ir_whole_pins,IR_PIECE=100000); status=$$?; \
+	grep "^top_ir" $(TARGET_OUT)/cases/target_ir_whole_pins/top_ir.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL $@: top_ir.tcl passed whole pins"; exit 1; fi; \
+	grep -q "^top_ir: FAIL VDD .* at u_bank" $(TARGET_OUT)/cases/target_ir_whole_pins/top_ir.log \
+	  || { echo "FAIL $@: top_ir.tcl failed whole pins for another reason"; exit 1; }; \
+	echo "PASS $@: top_ir.tcl refused whole pins at a partition"
 
 # =====================================================================
 # Clock insertion and skew across the boundaries

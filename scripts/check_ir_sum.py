@@ -64,9 +64,30 @@ def drops(path):
     return found
 
 
+# top_ir.tcl's line: "pass VDD 0.695 % (at most 1.0), 4.9 mV at INSTANCE (x, y)"
+OWN_TEXT = re.compile(r"^(pass|FAIL) (\S+) ([-+]?\d+(?:\.\d*)?) % \(at most [^)]*\), ([-+]?\d+(?:\.\d*)?) mV at (\S+)")
+
+
+def own_drops(path):
+    """Drop of each rail at the top from the project's own check."""
+    if not path.is_file():
+        raise Missing(f"{path} is missing")
+    found = {}
+    for line in path.read_text().splitlines():
+        match = OWN_TEXT.match(line)
+        if not match:
+            raise Missing(f"{path}: unparsed line {line!r}")
+        found[match.group(2)] = (float(match.group(3)), float(match.group(4)), match.group(5))
+    for rail in RAILS:
+        if rail not in found:
+            raise Missing(f"{path}: no drop on {rail}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", help="folder holding LEVEL/report.json of each level")
+    parser.add_argument("--top-own", help="the top's drop from top_ir.tcl, in place of sign-off's")
     options = parser.parse_args()
     folder = Path(options.reports)
 
@@ -74,7 +95,10 @@ def main():
     failures = []
     for level in PARTITIONS + (TOP,):
         try:
-            levels[level] = drops(folder / level / "report.json")
+            if level == TOP and options.top_own:
+                levels[level] = own_drops(Path(options.top_own))
+            else:
+                levels[level] = drops(folder / level / "report.json")
         except Missing as error:
             failures.append(str(error))
     for failure in failures:
@@ -88,7 +112,11 @@ def main():
         for rail in RAILS:
             share, millivolts, where = found[rail]
             print(f"{level:<14} {rail:<5} {share:>8.3f} {millivolts:>9.2f} {SHARE_PCT[level]:>8.1f}  {where}")
-    print("note each level's own share is judged by sign-off's ir check")
+    if options.top_own:
+        print("note the partitions' shares are judged by sign-off's ir check, the top's by top_ir.tcl,")
+        print("     which draws each partition's power along its supply pins")
+    else:
+        print("note each level's own share is judged by sign-off's ir check")
     print()
 
     # A partition's cells see the top's drop at its supply pins plus their
