@@ -214,13 +214,23 @@ $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 # corner at a time: with both corners, setup repair on the bank did not
 # end in an hour. SS first for setup and hold, then FF for hold on a new
 # extraction, since routing moved the ingress's FF hold by 11 ps.
+#
+# The ECO repairs setup to a margin and slew to a share of the limit:
+# sign-off read ingress run 25 3 ps worse than the finish stage's setup,
+# and with no slew margin the ECO's repair found 9 of the 21 pins that
+# sign-off counted over the limit on the same extraction.
+ECO_SETUP_MARGIN ?= 10
+ECO_SLEW_MARGIN  ?= 20
+ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+
 $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/10_eco.key,$(FLOW_BUILD)/$*/9_route.key \
 	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(TIMED_INPUTS), \
 	  $(call stage,extract,9_route.odb,eco_slow.spef) && \
-	  $(call stage,eco,9_route.odb,10_eco_slow.odb,CORNERS=slow ECO_SPEF=eco_slow.spef,_slow) && \
+	  $(call stage,eco,9_route.odb,10_eco_slow.odb,CORNERS=slow ECO_SPEF=eco_slow.spef $(ECO_ENV),_slow) && \
 	  $(call stage,extract,10_eco_slow.odb,eco_fast.spef,,_fast) && \
-	  $(call stage,eco,10_eco_slow.odb,10_eco.odb,CORNERS=fast ECO_SPEF=eco_fast.spef,_fast))
+	  $(call stage,eco,10_eco_slow.odb,10_eco.odb,CORNERS=fast ECO_SPEF=eco_fast.spef $(ECO_ENV),_fast), \
+	  $(ECO_ENV))
 
 # Extraction, SPEF, netlist, DEF and the final database, from the ECO's
 # database. The ingress's ECO rerouted to 0 violations in ingress run 24.

@@ -65,10 +65,10 @@ global_route -start_incremental
 # +1.3 ps with no RSZ-0074. After the SS session alone, ingress run 24
 # still had 70 pins over at FF against 30 at SS, on its scan enable tree.
 # New nets have no parasitics (EST-0027) until the next extraction.
-repair_design -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {$corner eq "slow"} {
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 50 \
-        -sequence "vt_swap" -skip_pin_swap -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $max_utilization \
+        -max_passes 50 -sequence "vt_swap" -skip_pin_swap -verbose
 }
 # On extracted parasitics the hold margin only covers what a partition's
 # hold can lose in flat timing. With the margin of the earlier stages,
@@ -76,6 +76,41 @@ if {$corner eq "slow"} {
 # already at +7.7 ps, and their reroute took over an hour.
 set eco_hold_margin 6
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -verbose
+
+# Every input port drives buffers or delay cells only. The repairs can
+# leave a port on logic (scan_in[2] of ingress run 25, on a 166 um net to
+# its chain's first flop), and such a port gets its buffer back. A top
+# port on a partition pin keeps its one wire (floorplan_top.tcl).
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    set logic 0
+    set partition 0
+    foreach load $loads {
+        set load_master [[$load getInst] getMaster]
+        if {[$load_master isBlock]} { incr partition }
+        if {![string match BUF* [$load_master getName]] && ![string match HB* [$load_master getName]]} {
+            incr logic
+        }
+    }
+    if {$logic == 0 || $partition > 0} continue
+    if {[$port getName] in $clock_ports} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_$port_buffers
+    puts "eco: buffer added at [$port getName]"
+    incr port_buffers
+}
+puts "eco: $port_buffers input ports given a buffer again"
 
 # Only new and resized cells may move in legalization. With every cell
 # free, the placer shifted neighbours of the ingress's 40 new buffers
