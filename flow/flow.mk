@@ -169,12 +169,13 @@ CTS_SCRIPT_rxcm_top     = cts_top
 
 # Setup repair after the tree and at global route, per level (see
 # cts.tcl). The bank's, with both corners loaded, did not end after the
-# tree, so it repairs setup at SS alone in the hold stage and, capped in
-# moves (setup_repair_iterations), at global route.
+# tree. At SS alone in the hold stage it made 20 moves a minute in bank
+# run 19, on an out_ready path to a clock gate that no move could mend,
+# so the bank goes to routing with its placement's repair.
 SETUP_REPAIR_rxcm_bank    = 0
 SETUP_REPAIR_rxcm_ingress = 1
 SETUP_REPAIR_rxcm_top     = 1
-GRT_SETUP_REPAIR_rxcm_bank    = 1
+GRT_SETUP_REPAIR_rxcm_bank    = 0
 GRT_SETUP_REPAIR_rxcm_ingress = 1
 GRT_SETUP_REPAIR_rxcm_top     = 1
 
@@ -188,9 +189,9 @@ $(FLOW_BUILD)/%/7_cts_setup.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 # Hold is repaired after the tree in a session for each corner, FF
 # first (hold.tcl). A level without setup repair in the tree session has
 # it in the SS session here. The bank's stayed at -63.5 ps after 50 of its
-# 360 endpoints and then took a minute for every four (bank run 14), so
-# its repair is capped in moves.
-hold_setup_repair_rxcm_bank    = 1
+# 360 endpoints and then took a minute for every four (bank run 14), and
+# capped at 2,000 moves it made 20 a minute (bank run 19).
+hold_setup_repair_rxcm_bank    = 0
 hold_setup_repair_rxcm_ingress = 0
 hold_setup_repair_rxcm_top     = 0
 
