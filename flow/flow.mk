@@ -190,7 +190,7 @@ $(FLOW_BUILD)/%/7_cts_setup.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 # first (hold.tcl). A level without setup repair in the tree session has
 # it in the SS session here. The bank's stayed at -63.5 ps after 50 of its
 # 360 endpoints and then took a minute for every four (bank run 14), and
-# capped at 2,000 moves it made 20 a minute (bank run 19).
+# capped in moves it made 20 a minute (bank run 19).
 hold_setup_repair_rxcm_bank    = 0
 hold_setup_repair_rxcm_ingress = 0
 hold_setup_repair_rxcm_top     = 0

@@ -60,7 +60,7 @@ set setup_margin        0
 # Only the worst quarter of the failing endpoints is repaired, to keep the
 # run short, and a repair after the tree stops after a number of moves.
 set repair_tns_percent  25
-set setup_repair_iterations 2000
+set setup_repair_iterations 4000
 set max_utilization     70
 
 # Extraction of bank run 18 read 1.31 times the placement estimate's wire
