@@ -216,11 +216,12 @@ $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 # end in an hour. SS first for setup and hold, then FF for hold on a new
 # extraction, since routing moved the ingress's FF hold by 11 ps.
 #
-# The ECO repairs setup to a margin and slew to a share of the limit:
-# sign-off read ingress run 25 3 ps worse than the finish stage's setup,
-# and with no slew margin the ECO's repair found 9 of the 21 pins that
-# sign-off counted over the limit on the same extraction.
-ECO_SETUP_MARGIN ?= 10
+# The ECO repairs setup to a margin and slew to a share of the limit.
+# Its repair times the nets that it made without parasitics: ingress run
+# 26 read +10.3 ps after it and -5.6 ps at sign-off. With no slew margin
+# the repair found 9 of the 21 pins that sign-off counted over the limit
+# on the same extraction (ingress run 25), and with 20% none was left.
+ECO_SETUP_MARGIN ?= 25
 ECO_SLEW_MARGIN  ?= 20
 ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 
