@@ -65,6 +65,38 @@ global_route -start_incremental
 # +1.3 ps with no RSZ-0074. After the SS session alone, ingress run 24
 # still had 70 pins over at FF against 30 at SS, on its scan enable tree.
 # New nets have no parasitics (EST-0027) until the next extraction.
+# Pins over the slew limit on the extraction get a buffer of their own
+# first, placed at their centre. repair_design times the nets that it
+# makes without parasitics, and left six scan enable pins of ingress run
+# 27 1.4 ps over the limit at FF, 107 ps of wire from their buffer.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_groups [dict create]
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    dict lappend slew_groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set slew_buffers 0
+dict for {net_name pins} $slew_groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    set count [llength $pins]
+    set location [list [ord::dbu_to_microns [expr {round($x / $count)}]] \
+                       [ord::dbu_to_microns [expr {round($y / $count)}]]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location $location \
+        -buffer_name slew_split_${corner}_$slew_buffers
+    incr slew_buffers
+}
+puts "eco: [dict size $slew_groups] nets with pins over the slew limit, $slew_buffers buffers at their pins"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $max_utilization \
