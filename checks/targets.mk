@@ -173,11 +173,19 @@ top_ir = mkdir -p $(1) && IR_DB=$(TARGET_DB_rxcm_top) IR_POWER=$(TOP_IR_POWER) I
   IR_PARTITION_POWER="rxcm_bank $(call report_power_mw,rxcm_bank) rxcm_ingress $(call report_power_mw,rxcm_ingress)" \
   FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads 4 $(TARGET_SCRIPTS)/top_ir.tcl > $(1)/top_ir.log 2>&1
 
+# With each pin shape left whole, as sign-off reads it, top_ir.tcl must
+# fail at a partition. That bad input needs the routed top, so it runs
+# here rather than in targets-fail-ir, which CI runs on an empty build.
 .PHONY: targets-ir targets-fail-ir
 targets-ir:
 	@status=0; $(call top_ir,$(TOP_IR_OUT)) || status=1; \
 	grep "^top_ir" $(TOP_IR_OUT)/top_ir.log; \
 	$(PYTHON) $(TARGET_SCRIPTS)/check_ir_sum.py $(SIGNOFF_REPORTS) --top-own $(TOP_IR_OUT)/top_ir.rpt || status=1; \
+	$(call top_ir,$(TOP_IR_OUT)/whole_pins,IR_PIECE=100000); whole=$$?; \
+	grep "^top_ir" $(TOP_IR_OUT)/whole_pins/top_ir.log; \
+	if [ $$whole -eq 0 ] || ! grep -q "^top_ir: FAIL VDD .* at u_bank" $(TOP_IR_OUT)/whole_pins/top_ir.log; then \
+	  echo "FAIL targets-ir: top_ir.tcl did not refuse whole pins at a partition"; status=1; \
+	else echo "PASS targets-ir: top_ir.tcl refused whole pins at a partition"; fi; \
 	exit $$status
 
 targets-fail-ir:
@@ -191,14 +199,6 @@ targets-fail-ir:
 	  $(PYTHON) $(TARGET_SCRIPTS)/check_ir_sum.py $(TARGET_CASES)/target_ir_over \
 	  --top-own $(TARGET_CASES)/target_ir_own_over.rpt, \
 	  "FAIL VDD: top 1.400% + rxcm_bank 1.900% = 3.300%" "top_ir.tcl")
-	@# With each pin shape left whole, as sign-off reads it, the top's own
-	@# check must fail at a partition.
-	@$(call top_ir,$(TARGET_OUT)/cases/target_ir_whole_pins,IR_PIECE=100000); status=$$?; \
-	grep "^top_ir" $(TARGET_OUT)/cases/target_ir_whole_pins/top_ir.log; \
-	if [ $$status -eq 0 ]; then echo "FAIL $@: top_ir.tcl passed whole pins"; exit 1; fi; \
-	grep -q "^top_ir: FAIL VDD .* at u_bank" $(TARGET_OUT)/cases/target_ir_whole_pins/top_ir.log \
-	  || { echo "FAIL $@: top_ir.tcl failed whole pins for another reason"; exit 1; }; \
-	echo "PASS $@: top_ir.tcl refused whole pins at a partition"
 
 # =====================================================================
 # Clock insertion and skew across the boundaries
