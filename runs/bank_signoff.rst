@@ -299,3 +299,44 @@ output ports at -316.0 ps, ``u_deliver`` at -280.1 ps (``take_word``),
 ps (a payload read address), and hold at -42.2 ps. The gap between the
 global route's estimate and the extraction (-159.9 against -326.0 ps)
 stays large. Sign-off was not run on run 18.
+
+Run 19
+======
+
+Run 19 rebuilds the bank from synthesis on 8 threads, in the default
+build folder, with the output queue's port register (commit 251aed8) and
+three flow changes aimed at the gap between estimate and extraction that
+run 18 showed:
+
+- On run 18's routed database the placement estimate read -169.6 ps of
+  setup and the extraction -309.8 ps. Extracted wire capacitance was 1.31
+  times the estimate's on 561 sampled nets (1.32 on those over 3 fF).
+  With the platform's wire resistance and capacitance both scaled by 1.3
+  (``rc_scale``), the estimate read -302.8 ps on the same database.
+- Repair may size scan flops: an SDFHx1 driving 29 fF lost 197 ps on run
+  18's worst path, and synthesis's exclusion of every SDF cell had kept
+  its bigger drives out of repair as well.
+- Placement repair takes a quarter of the failing endpoints (run 18: a
+  tenth).
+
+Synthesis gave 56,842 cells, as in run 18. Global placement's electrical
+repair, on the scaled estimate, inserted 3,394 buffers and resized 695
+cells (run 18: 2,601 and 327), and placement stood at 53.0% of the row
+area (run 18: 51.2%), over the plan's band of 50% within 2 points.
+Placement repair took 40 minutes for 5,000 moves on 990 endpoints and
+went from -461.7 ps to -69.8 ps (TNS -822,525 to -154,502 ps).
+
+The tree stage moved 93 buffers out of the memory row and split 54 clock
+nets at it. After the tree setup stood at -199.4 ps (TNS -299,910 ps),
+the worst path running from ``out_ready`` to the skid entry's clock gate
+enable. That gate's clock arrives 224 ps after the edge, against a mean
+of 435 ps at the port registers from which the port budget counts, so
+the gate loses that from its 450 ps budget. A first hold stage repaired
+setup at SS alone, capped at 2,000 moves; it made 20 moves a minute and
+stayed at -129.8 ps on the port entry's gate, and was stopped after 240.
+The hold stage then ran without setup repair, as in run 18: 1,026 delay
+cells on 712 scan links and 1,281 buffers at FF, hold +8.7 ps at FF, and
+setup -222.2 ps at SS (TNS -332,500 ps).
+
+The global route took 29 minutes and ended with 1,725 overflows (M6
+708, M4 702, M2 287; run 18: 1,049), at 62% of the resources used.

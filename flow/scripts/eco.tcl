@@ -66,9 +66,11 @@ global_route -start_incremental
 # still had 70 pins over at FF against 30 at SS, on its scan enable tree.
 # New nets have no parasitics (EST-0027) until the next extraction.
 # Pins over the slew limit on the extraction get a buffer of their own
-# first, placed at their centre. repair_design times the nets that it
-# makes without parasitics, and left six scan enable pins of ingress run
-# 27 1.4 ps over the limit at FF, 107 ps of wire from their buffer.
+# first, halfway between the driver and their centre. repair_design times
+# the nets that it makes without parasitics, and left six scan enable
+# pins of ingress run 27 1.4 ps over the limit at FF, 107 ps of wire from
+# their buffer. At the pins' centre (ingress run 28) the long wire ended
+# at the new buffer's input, 326 ps at SS.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -89,8 +91,17 @@ dict for {net_name pins} $slew_groups {
         set y [expr {$y + $inst_y}]
     }
     set count [llength $pins]
-    set location [list [ord::dbu_to_microns [expr {round($x / $count)}]] \
-                       [ord::dbu_to_microns [expr {round($y / $count)}]]]
+    set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction==output"] 0]
+    if {$driver ne ""} {
+        lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+    } else {
+        set port [lindex [[sta::sta_to_db_net [get_nets $net_name]] getBTerms] 0]
+        set port_box [[lindex [$port getBPins] 0] getBBox]
+        set driver_x [$port_box xMin]
+        set driver_y [$port_box yMin]
+    }
+    set location [list [ord::dbu_to_microns [expr {round(($x / $count + $driver_x) / 2)}]] \
+                       [ord::dbu_to_microns [expr {round(($y / $count + $driver_y) / 2)}]]]
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location $location \
         -buffer_name slew_split_${corner}_$slew_buffers
     incr slew_buffers
