@@ -214,7 +214,10 @@ $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 # Repair on extracted parasitics, and reroute of what it changed, a
 # corner at a time: with both corners, setup repair on the bank did not
 # end in an hour. SS first for setup and hold, then FF for hold on a new
-# extraction, since routing moved the ingress's FF hold by 11 ps.
+# extraction, since routing moved the ingress's FF hold by 11 ps. A last
+# SS session on a third extraction mends what the reroutes moved: each
+# of ingress runs 28 and 29 ended with one pin 4 to 6 ps over the slew
+# limit, on a net that the first session's reroute had moved.
 #
 # The ECO repairs setup to a margin and slew to a share of the limit.
 # Its repair times the nets that it made without parasitics: ingress run
@@ -231,7 +234,9 @@ $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	  $(call stage,extract,9_route.odb,eco_slow.spef) && \
 	  $(call stage,eco,9_route.odb,10_eco_slow.odb,CORNERS=slow ECO_SPEF=eco_slow.spef $(ECO_ENV),_slow) && \
 	  $(call stage,extract,10_eco_slow.odb,eco_fast.spef,,_fast) && \
-	  $(call stage,eco,10_eco_slow.odb,10_eco.odb,CORNERS=fast ECO_SPEF=eco_fast.spef $(ECO_ENV),_fast), \
+	  $(call stage,eco,10_eco_slow.odb,10_eco_fast.odb,CORNERS=fast ECO_SPEF=eco_fast.spef $(ECO_ENV),_fast) && \
+	  $(call stage,extract,10_eco_fast.odb,eco_last.spef,,_last) && \
+	  $(call stage,eco,10_eco_fast.odb,10_eco.odb,CORNERS=slow ECO_SPEF=eco_last.spef $(ECO_ENV),_last), \
 	  $(ECO_ENV))
 
 # Extraction, SPEF, netlist, DEF and the final database, from the ECO's

@@ -340,3 +340,11 @@ setup -222.2 ps at SS (TNS -332,500 ps).
 
 The global route took 29 minutes and ended with 1,725 overflows (M6
 708, M4 702, M2 287; run 18: 1,049), at 62% of the resources used.
+Electrical repair after it inserted 742 buffers on 512 nets, and on
+global-route parasitics setup stood at -255.6 ps (TNS -424,541 ps). The
+worst paths are the ``pause_func`` decoder into ``u_pick``'s pause bits
+(-255.6 ps), the output ports (-244.4 ps at ``out_data[203]``) and
+``out_ready`` to the skid entry's clock gate (-226.2 ps). The port
+register of ``out_data[203]`` stands far from the east edge: seven wire
+buffers and 570 ps of wire lie between its output and the pin, because
+placement keeps the port entry beside the payload memories that feed it.

@@ -5,7 +5,8 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
 set block [ord::get_db_block]
-set report_dir reports/eco_$corner
+set session [file rootname [file tail $::env(OUTPUT_DB)]]
+set report_dir reports/$session
 file mkdir $report_dir
 
 set ::clock_tree_built 1
@@ -103,7 +104,7 @@ dict for {net_name pins} $slew_groups {
     set location [list [ord::dbu_to_microns [expr {round(($x / $count + $driver_x) / 2)}]] \
                        [ord::dbu_to_microns [expr {round(($y / $count + $driver_y) / 2)}]]]
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location $location \
-        -buffer_name slew_split_${corner}_$slew_buffers
+        -buffer_name slew_split_${session}_$slew_buffers
     incr slew_buffers
 }
 puts "eco: [dict size $slew_groups] nets with pins over the slew limit, $slew_buffers buffers at their pins"
@@ -149,7 +150,7 @@ foreach port [$block getBTerms] {
     if {$logic == 0 || $partition > 0} continue
     if {[$port getName] in $clock_ports} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
-        -buffer_name port_buffer_$port_buffers
+        -buffer_name port_buffer_${session}_$port_buffers
     puts "eco: buffer added at [$port getName]"
     incr port_buffers
 }
@@ -230,14 +231,14 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 # net that was not touched (the ingress's scan enable at a flop's SE pin).
 # The wires of the nets named in the stage's log are removed as well, and
 # the route runs again.
-# The SS session's route stops after a bounded number of rounds: in top
+# The first SS session's route stops after a bounded number of rounds: in top
 # run 13 it kept 328 spacing violations between clock nets and the supply
 # rails through 64 rounds, and the FF session's route, which checks the
 # whole die again, then ended at 0.
 if {![info exists eco_route_end_iteration]} {
     set eco_route_end_iteration 64
 }
-if {$corner eq "slow"} {
+if {$session eq "10_eco_slow"} {
     set eco_route_end_iteration [expr {min($eco_route_end_iteration, 16)}]
 }
 set log_file [string map {.run.tcl .log} [file tail [info script]]]
