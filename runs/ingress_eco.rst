@@ -1,19 +1,20 @@
 .. ---------------------------------------------------------------------
 .. ingress_eco.rst
-.. Ingress runs 25 to 27: scan flop sizes and the ECO's margins
+.. Ingress runs 25 to 30: scan flop sizes and the ECO, to sign-off
 .. ---------------------------------------------------------------------
 
-======================================================
-Ingress runs 25 to 27: scan flop sizes and ECO margins
-======================================================
+==============================================
+Ingress runs 25 to 30: the ECO, up to sign-off
+==============================================
 
 Ingress run 24 missed sign-off on slew alone (30 pins at SS). Runs 25 to
-27 build the ingress from the same RTL (commit 562aa2e) on 4 threads,
+30 build the ingress from the same RTL (commit 562aa2e) on 4 threads,
 with the flow changes of commit 251aed8: repair may now size scan flops
 (the SDFH drives are no longer excluded after synthesis), and the
 ingress finishes from its ECO by default. Run 25 routed from synthesis.
-Runs 26 and 27 took run 25's detailed route again and changed only the
-ECO, so their placement, tree and route are run 25's.
+Runs 26 to 30 took run 25's detailed route again and changed only the
+ECO, so their placement, tree and route are run 25's. Run 30 gave
+SIGNOFF PASS.
 
 Run 25
 ======
@@ -35,8 +36,8 @@ On run 25's final database and extraction, the ECO's ``repair_design``
 found 9 slew violations (it counts a driver once) and left 10 pins over;
 with ``-slew_margin 20`` none was left on its own estimate.
 
-Runs 26 and 27
-==============
+Runs 26 to 30
+=============
 
 The ECO now repairs slew with a margin of 20%, and gives an input port
 whose net reaches logic its buffer back; a top port on a partition pin
@@ -44,21 +45,42 @@ keeps its wire (commit 557b59c). Run 26 repaired setup to 10 ps. Its SS
 session read +10.3 ps after repair, but the nets that the repair made
 have no parasitics until the next extraction, and sign-off read -5.6 ps
 at the same output (2 endpoints). The slew pins were gone. Run 27
-repairs setup to 25 ps (commit 1a3ac56).
+repairs setup to 25 ps (commit 1a3ac56), and met setup at sign-off, but
+six scan enable pins of ``u_stream``'s bank 3 copy stood 0.1 to 1.4 ps
+over the limit at FF, 107 ps of wire from their BUFx16f.
 
-=================================== ============ ============ ============
-Figure                              Run 25       Run 26       Run 27
-=================================== ============ ============ ============
-ECO slew buffers (SS session)       n/a          61           61
-ECO threshold-voltage swaps (SS)    n/a          28           64
-ECO setup after repair (estimate)   n/a          +10.3 ps     +16.8 ps
-Nets rerouted (SS, FF)              n/a          779, 33      779, 17
-Finish stage setup at SS            -0.7 ps      -4.2 ps      0.0 ps
-Finish stage hold                   +7.4 ps      +7.2 ps      +7.0 ps
-Sign-off setup at SS                -3.6 ps      -5.6 ps      see below
-Sign-off slew pins over (SS)        21           0            see below
-Sign-off verdict                    FAIL, 26     FAIL, 26     see below
-=================================== ============ ============ ============
+The ECO then gives the pins over the slew limit on its extraction a
+buffer of their own before ``repair_design`` runs. In run 28 (commit
+e8f9f89) that buffer stood at the pins' centre, and the long wire ended
+at its input instead (326 ps at SS). In run 29 (commit 70d1eb7) it stands
+halfway between the driver and the pins, and one data pin of a bank copy,
+on a net that the reroute of 706 nets had moved, read 324.2 ps. Run 30
+(commit 873d19c) adds a last SS session on a third extraction, whose
+route is not capped in rounds; it buffered that one net and rerouted 185
+nets to 0 violations in 6 rounds (2,233, 65, 20, 4, 4, 0).
+
+The figures of the ECO and of sign-off are listed below. Runs 28 and 29
+were stopped once their failing check was known; every other check that
+had ended by then passed (run 28: 26 of them, run 29 the slack check
+among them).
+
+=================================== ========== ========== ========== ========== ========== ==========
+Figure                              Run 25     Run 26     Run 27     Run 28     Run 29     Run 30
+=================================== ========== ========== ========== ========== ========== ==========
+ECO setup margin                    0 ps       10 ps      25 ps      25 ps      25 ps      25 ps
+Slew buffers at pin groups (SS)     n/a        n/a        n/a        14         14         14, 1
+Nets rerouted (SS, FF, last SS)     n/a        779, 33    779, 17    718, 13    706, 0     706, 0, 185
+Finish stage setup at SS            -0.7 ps    -4.2 ps    0.0 ps     0.0 ps     0.0 ps     0.0 ps
+Finish stage hold                   +7.4 ps    +7.2 ps    +7.0 ps    +7.0 ps    +7.3 ps    +7.6 ps
+Sign-off setup at SS                -3.6 ps    -5.6 ps    met        met        met        +13.9 ps
+Sign-off hold (worst corner, FF)    +5.2 ps    +5.3 ps    met        met        met        +5.0 ps
+Sign-off slew pins over the limit   21 (SS)    0          6 (FF)     1 (SS)     1 (SS)     0
+Sign-off verdict                    FAIL, 26   FAIL, 26   FAIL, 27   stopped    stopped    PASS, 28
+=================================== ========== ========== ========== ========== ========== ==========
 
 Run 26's second failed check was electrical, only because its pending
 row no longer had anything under it; the row was removed.
+
+Run 30's sign-off read power 47.75 mW on the workload, IR drop 0.74%,
+clock skew 35.3 ps, port skew 20.3 ps and clock slew 30.6 ps at TT, with
+16,314 endpoints timed. The placement stood at 49.8% of the row area.

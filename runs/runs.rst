@@ -99,4 +99,10 @@ rxcm_ingress 24    sign-off FAIL    +1.5       0          +6.1   65        0    
 rxcm_top     15    detailed route   -371.0     -1,534     -9.6   0         0      21.7%    top_signoff.rst
 rxcm_top     15    sign-off FAIL    -371.0     -1,559     -4.7   0         0      21.7%    top_signoff.rst
 rxcm_bank    18    detailed route   -326.0     -753,266   -42.2  1,049     0      51.2%    bank_signoff.rst
+rxcm_ingress 25    sign-off FAIL    -3.6       -7         +5.2   52        0      49.8%    ingress_eco.rst
+rxcm_ingress 26    sign-off FAIL    -5.6       -10        +5.3   52        0      49.8%    ingress_eco.rst
+rxcm_ingress 27    sign-off FAIL    met        0          met    52        0      49.8%    ingress_eco.rst
+rxcm_ingress 28    sign-off stop    met        0          met    52        0      49.8%    ingress_eco.rst
+rxcm_ingress 29    sign-off stop    met        0          met    52        0      49.8%    ingress_eco.rst
+rxcm_ingress 30    sign-off PASS    +13.9      0          +5.0   52        0      49.8%    ingress_eco.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

@@ -298,3 +298,36 @@ not move with the shorts removed, so it comes from the top's own grid, one
 M7 pair in each gap between the kept bands, which is not yet sized for
 the banks' current. Power on the workload was 694.3 mW, clock skew 48.2
 ps and port skew 28.6 ps at SS.
+
+Run 16
+======
+
+Run 16 builds the top from synthesis on 6 threads, in a flow folder of
+its own, so that it could start while the bank was still routing. Up to
+its detailed route it read the bank's views from bank run 19's tree
+stage (7_cts_setup.odb, one corner a session) and the ingress's final
+views of ingress run 25. A partition's pins and its abstract's
+obstructions are fixed from its placement on (every layer from M1 to M6
+is occupied, so the abstract blocks all of them at either stage), so the
+top's layout is the same on either set of views; its repair and tree
+balance are not. From the ECO on it reads the partitions' final views.
+
+Synthesis gave 10,617 cells and the top's rows stood at 21.8%. The tree
+balanced the partition pins to the models' insertion (bank 391.7 ps,
+ingress 253.3 ps) against a latest sink of 593.5 ps, with 161 delay
+cells. After the tree setup stood at -260.4 ps, on a scan link between
+banks in functional mode: ``u_bank1/scan_out[2]`` to
+``u_bank0/scan_in[3]``, where the bank model's clock to ``scan_out[2]``
+is 969 ps. The bank's own constraints give each scan port 300 ps outside
+of the bank, so two banks' halves of such a link can together take
+more than the period. The global route ended with no overflow at -260.7
+ps, and the detailed route reached 0 violations in 8 rounds (5,727,
+1,170, 692, 18, 4, 2, 2, 0).
+
+Top run 15's record above took its IR drop for the top grid's own. The
+own check ``scripts/top_ir.tcl`` (``make targets-ir``) showed that the
+figure comes from sign-off's model of a hardened partition, which draws
+the partition's whole power at one node on each supply pin shape: with
+the pins left whole it reads 17.025% on VDD and 14.852% on VSS on top run
+15, as sign-off does, and with the power drawn along the pins 0.695% and
+0.738%.
