@@ -348,3 +348,50 @@ worst paths are the ``pause_func`` decoder into ``u_pick``'s pause bits
 register of ``out_data[203]`` stands far from the east edge: seven wire
 buffers and 570 ps of wire lie between its output and the pin, because
 placement keeps the port entry beside the payload memories that feed it.
+
+The detailed route reached 0 violations in 9 rounds (67,203, 15,697,
+13,568, 854, 140, 18, 13, 13, 0) and the finish stage extracted it. On
+that extraction setup stood at -480.1 ps at SS (TNS -744,698 ps) and
+hold at -68.0 ps, both worse than run 18's -326.0 and -42.2 ps. The
+estimate's scaling did not close the gap: the global route's scaled
+estimate read -255.6 ps, 225 ps better than the extraction, against
+166 ps in run 18. The worst paths are ``u_admit``'s read compare into
+``commit_held`` (-480.1 ps), the pause decoder into ``u_pick`` (-415.2
+ps), ``out_ready`` to the port entry's clock gate (-402.8 ps), the
+commit into ``u_lists``' entries (-340.7 ps), the free map of
+``u_store`` (-286.9 ps) and the output ports (-255.1 ps); the worst hold
+path runs from ``u_pick``'s ready bits to its pause bits.
+
+Three causes are plain in these paths, and none is a setting. The
+global route's 1,725 overflows on the horizontal layers (the bank is a
+372 by 65 um strip, and M5 stood at 33% of its capacity while M2, M4 and
+M6 were full) turn into detours that no estimate sees. ``out_ready``
+reaches two clock gate enables, whose clock arrives about 210 ps ahead
+of the port registers' (in the output queue of commit cb935c7, made
+after this run, ``out_ready`` reaches none and selects the port entry's
+input instead). And
+the port entry is placed beside the payload memories, 570 ps of wire
+from the east pins.
+
+``signoff run`` on run 19 (``--record``) gave SIGNOFF FAIL with 23
+checks passed. Slack, clocks and electrical were open on their rows in
+``signoff/pending``, and ir failed only because its row (run 16's 3.22%)
+no longer had anything under it; the row was removed, so with the list
+as it now stands the run is open on slack, clocks and electrical.
+
+=================================== ============= =============
+Figure                              Run 16        Run 19
+=================================== ============= =============
+Setup at SS                         -646.3 ps     -480.1 ps
+Endpoints missing setup at SS       4,716         4,406
+Output setup at SS                  -234.9 ps     -264.5 ps
+Hold (worst corner, FF)             -114.4 ps     -68.0 ps
+Pins over the slew limit at SS      633           420
+Port skew at SS                     71.7 ps       76.2 ps
+Clock slew at TT                    214.2 ps      49.4 ps
+IR drop (VSS, worst)                3.22%         1.18%
+Power on the workload               159.9 mW      161.9 mW
+=================================== ============= =============
+
+The clock slew and the IR drop now pass: the drop is 1.12% on VDD at a
+memory and 1.18% on VSS at ``clkbuf_memory_1`` (109.7, 32.9 um).

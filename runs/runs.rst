@@ -105,4 +105,5 @@ rxcm_ingress 27    sign-off FAIL    met        0          met    52        0    
 rxcm_ingress 28    sign-off stop    met        0          met    52        0      49.8%    ingress_eco.rst
 rxcm_ingress 29    sign-off stop    met        0          met    52        0      49.8%    ingress_eco.rst
 rxcm_ingress 30    sign-off PASS    +13.9      0          +5.0   52        0      49.8%    ingress_eco.rst
+rxcm_bank    19    sign-off FAIL    -480.1     -722,600   -68.0  1,725     0      53.0%    bank_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
