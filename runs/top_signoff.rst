@@ -331,3 +331,28 @@ the partition's whole power at one node on each supply pin shape: with
 the pins left whole it reads 17.025% on VDD and 14.852% on VSS on top run
 15, as sign-off does, and with the power drawn along the pins 0.695% and
 0.738%.
+
+With the partitions' final views (bank run 19, ingress run 30) the ECO
+read -196.0 ps of setup at SS on its first extraction (TNS -59,194 ps)
+and -13.5 ps of hold at FF before its FF session. Its three sessions
+converged, unlike run 15's ECO:
+
+=============== ============== ============== ============= ======================================
+Session         Slew groups    Swaps in place Nets rerouted Detailed route rounds
+=============== ============== ============== ============= ======================================
+SS              3              78             1,775         2,669, 517, 376, 13, 9, 9, 0
+FF              1              0              33            406, 241, 231, 8, 0
+Last SS         0              18             1,290         1,757, 369, 237, 0
+=============== ============== ============== ============= ======================================
+
+The finish stage's extraction read -157.6 ps of setup at SS (TNS
+-1,042.6 ps) and +7.4 ps of hold. The worst paths all end or start in a
+bank model: ``u_merge``'s pair owner into ``u_bank2/out_ready``
+(-157.6 ps), a bank's output into ``u_merge/busy`` (-85.1 ps) and a
+bank's ``scan_out[5]`` to the top's port (-63.0 ps). The GDS was
+streamed by hand with the partitions' final layouts, as the flow folder
+is not the default one.
+
+Run 16's ``signoff run`` was started on this database and stopped with
+its machine before it ended, so run 16 has no sign-off verdict. The
+next top run is built on new partition runs.
