@@ -123,18 +123,21 @@ Port                              First register
 ``pause_*``                       Pause bits of ``bank_pick``, through the
                                   function decoder
 ``out_ready``                     ``out_valid`` and the full flag of the
-                                  output queue, and the enables of its two
-                                  entries' clock gates
+                                  output queue, and the port entry, through
+                                  its input multiplexer
 ``core_rst_n``                    Reset register of ``rxcm_bank``
 ================================= ============================================
 
 A beat accepted in cycle t must be replaced on the port at the next edge,
 so ``out_ready`` cannot wait for a register of its own without repeating the
-beat or halving the rate. It therefore reaches only the two control flops
-of the output queue and the enables of its two clock gates, through two
-gates. It selects no data multiplexer. The readout itself advances on the
-queue's full flag, a register (section 8.1). The outputs come from the
-registers listed below.
+beat or halving the rate. It therefore reaches the two control flops of
+the output queue and the select of the port entry's input multiplexer,
+through one gate. It reaches no clock gate enable, since a clock gate's
+clock arrives about 200 ps ahead of the registers' and would take that
+from the port budget (bank run 19, clock tree stage: -199.4 ps at the
+skid entry's gate). The readout itself advances on the queue's full flag,
+a register (section 8.1). The outputs come from the registers listed
+below.
 
 ================================= ============================================
 Port                              Register
@@ -544,14 +547,14 @@ use stay within the reservations of the capacity rule.
 The readout advances while the output queue is not full. The queue has a
 port entry, whose register drives ``out_`` with no logic after it, a skid
 entry behind it, ``out_valid`` and a full flag, which says that the skid
-entry holds a beat. A beat that leaves the readout goes into the port
-entry when that is empty or being accepted, and into the skid entry when
-the port entry holds a beat that is not accepted. When the skid entry is
+entry holds a beat. Every beat that leaves the readout is written into
+the skid entry, and into the port entry as well when that is empty or
+being accepted. The full flag is set when the port entry holds a beat
+that is not accepted while a new beat arrives. When the skid entry is
 full, an accepted beat is replaced by the skid entry's beat, and the
-readout waits. The port entry's input multiplexer is selected by the full
-flag, a register. ``out_ready`` with ``out_valid`` reaches only
-``out_valid``, the full flag and the enables of the two entries' clock
-gates.
+readout waits. The port entry's clock gate opens while the readout gives
+a beat or the skid entry is full, and ``out_ready`` or an empty port
+entry then selects the new beat over the one held.
 
 The queue behaves at the ports exactly as an output register with a skid
 buffer would. A beat written into an empty queue is on ``out_`` at the

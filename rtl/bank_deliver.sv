@@ -461,10 +461,10 @@ module bank_deliver
 
     // Two entries: the port entry, whose register drives the port with no
     // logic after it, and a skid entry behind it. The readout loads them
-    // without out_ready. The port entry loads from the skid entry when that
-    // is full, else from the readout; that select is output_full, a
-    // register. out_ready reaches the control flops below and the enables
-    // of the two entries' clock gates only.
+    // without out_ready. The port entry takes the skid entry's beat when
+    // that is full, else the readout's. out_ready selects only whether the
+    // port entry takes a beat or keeps its own, and reaches no clock gate
+    // enable, because the gates sit early on the tree.
     typedef struct packed {
         logic         sop;
         logic         eop;
@@ -476,10 +476,10 @@ module bank_deliver
     beat_t source_beat;
     beat_t port_entry;
     beat_t skid_entry;
+    beat_t port_next;
     logic  output_pop;
     logic  output_valid_next;
-    logic  port_load;
-    logic  skid_load;
+    logic  port_take;
 
     assign source_beat       = {source_sop, source_eop, source_data, source_dwen, source_func};
     assign output_pop        = out_valid && out_ready;
@@ -489,8 +489,8 @@ module bank_deliver
     // full skid entry moves forward only on a pop, and the readout then
     // waits. An empty queue keeps showing the beat that left last, as a
     // single output register would.
-    assign port_load = output_full ? output_pop : source_valid && (!out_valid || output_pop);
-    assign skid_load = source_valid && out_valid && !output_pop;
+    assign port_take = out_ready || !out_valid;
+    assign port_next = !port_take ? port_entry : output_full ? skid_entry : source_beat;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -498,7 +498,7 @@ module bank_deliver
             output_full <= 1'b0;
         end else begin
             out_valid   <= output_valid_next;
-            output_full <= output_full ? !output_pop : skid_load;
+            output_full <= output_full ? !output_pop : source_valid && out_valid && !output_pop;
         end
     end
 
@@ -507,14 +507,16 @@ module bank_deliver
 
     rxcm_clock_gate u_port_gate (
         .clk         (clk),
-        .enable      (port_load),
+        .enable      (output_full || source_valid),
         .test_enable (scan_en),
         .gated_clk   (port_clk)
     );
 
+    // The skid entry takes every beat that leaves the readout. It is read
+    // only while the full flag is set.
     rxcm_clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (skid_load),
+        .enable      (source_valid),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );
@@ -524,7 +526,7 @@ module bank_deliver
     end
 
     always_ff @(posedge port_clk) begin
-        port_entry <= output_full ? skid_entry : source_beat;
+        port_entry <= port_next;
     end
 
     assign out_sop     = port_entry.sop;
