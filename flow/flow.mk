@@ -147,7 +147,7 @@ PLACE_MODE ?= full
 
 $(FLOW_BUILD)/%/5_global_place.odb: $(FLOW_BUILD)/%/4_scan.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/5_global_place.key,$(FLOW_BUILD)/$*/4_scan.key \
-	  $(SCRIPTS)/global_place.tcl $(SCRIPTS)/$(STITCH_SCRIPT_$*).tcl $(TIMED_INPUTS),$(call stage,global_place,4_scan.odb,5_global_place.odb, \
+	  $(SCRIPTS)/global_place.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/$(STITCH_SCRIPT_$*).tcl $(TIMED_INPUTS),$(call stage,global_place,4_scan.odb,5_global_place.odb, \
 	  PLACE_MODE=$(PLACE_MODE)),$(if $(filter-out full,$(PLACE_MODE)),place_mode=$(PLACE_MODE)))
 
 $(FLOW_BUILD)/%/6_detail_place.odb: $(FLOW_BUILD)/%/5_global_place.odb FORCE

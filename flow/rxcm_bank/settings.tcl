@@ -53,6 +53,12 @@ set pin_layers_vertical   {M5}
 # Placement
 # =====================================================================
 
+# Output registers held at their pins while the timing-driven placement
+# runs (port_registers.tcl): in bank run 19 the output queue's port entry
+# lay beside the payload memories, 570 ps of wire from the east pins.
+set port_register_ports {arrival_* delivery_* cpl_free_* profile_done init_done empty
+                         min_sum* out_*}
+
 # Close to the utilization, so that the strip above the memory row, where
 # only M6 crosses the row east to west, is not packed to 60% (bank run 13).
 set place_density       0.54

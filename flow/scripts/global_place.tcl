@@ -36,10 +36,20 @@ if {$level ne "rxcm_top" && $place_mode eq "full"} {
 # need no routability. CI keeps the timing-driven mode, because its
 # buffering is a fifth of the growth from synthesis, and without it the
 # bank read two points low on utilization.
+# A level may hold its output registers at their pins meanwhile
+# (port_registers.tcl).
+set held_registers {}
+if {[info exists port_register_ports]} {
+    source $::env(PROJECT_ROOT)/flow/scripts/port_registers.tcl
+    set held_registers [port_registers_hold $block $port_register_ports 2.0 2.0]
+}
 if {$place_mode eq "ci" || ([info exists place_routability] && !$place_routability)} {
     global_placement -timing_driven -density $place_density
 } else {
     global_placement -timing_driven -routability_driven -density $place_density
+}
+if {[llength $held_registers] > 0} {
+    port_registers_release $held_registers
 }
 
 # =====================================================================
