@@ -2,18 +2,18 @@ name,figure,value
 rxcm_bank,bench_hdr_cycles_per_tlp,1
 rxcm_bank,bench_header_latency_cycles,19
 rxcm_bank,bench_wr256_cycles_per_tlp,9
-rxcm_bank,cell_area_um2,10628.6
+rxcm_bank,cell_area_um2,10343.8
 rxcm_bank,core_area_um2,23211.1
 rxcm_bank,die_area_um2,24151.5
 rxcm_bank,excepted_endpoints,0
 rxcm_bank,exceptions,4
-rxcm_bank,hold_slack_ns,-0.067953
+rxcm_bank,hold_slack_ns,-0.03791
 rxcm_bank,period_ns,0.8888
-rxcm_bank,power_mw,161.943
-rxcm_bank,setup_slack_ns,-0.480124
-rxcm_bank,synth_cells,56842
+rxcm_bank,power_mw,161.948
+rxcm_bank,setup_slack_ns,-0.434259
+rxcm_bank,synth_cells,57209
 rxcm_bank,timed_endpoints,46834
-rxcm_bank,wire_length_um,956943
+rxcm_bank,wire_length_um,828730
 rxcm_ingress,bench_hdr_cycles_per_tlp,1
 rxcm_ingress,bench_header_latency_cycles,19
 rxcm_ingress,bench_wr256_cycles_per_tlp,9

@@ -43,10 +43,20 @@ if {$chain_count == 0 || $flop_count < $chain_count} {
 # A chain starts on the net that reaches the first SI through the input
 # port's buffers, and ends on the pin that feeds the output port's
 # buffers, so that those buffers stay in use.
+# The first net is the scan input port's own, so an input port on the net
+# is allowed; any other port stops the walk. Bank run 20 refused the port
+# net for its port, so every chain began on the port itself and the
+# restitch removed the port buffers, which left scan_in[2] on a flop's SI
+# with no buffer (sign-off's port buffer item).
 proc buffer_load {net} {
     set loads [$net getITerms]
-    if {[llength $loads] != 1 || [$net getBTerms] ne ""} {
+    if {[llength $loads] != 1} {
         return ""
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            return ""
+        }
     }
     set load [lindex $loads 0]
     set master [[$load getInst] getMaster]
