@@ -395,3 +395,54 @@ Power on the workload               159.9 mW      161.9 mW
 
 The clock slew and the IR drop now pass: the drop is 1.12% on VDD at a
 memory and 1.18% on VSS at ``clkbuf_memory_1`` (109.7, 32.9 um).
+
+Run 20
+------
+
+Run 20 has the output queue of commit 9f28fcb, in which ``out_ready``
+selects the port entry's input and reaches no clock gate enable, and
+holds the 317 output registers at their pins during the timing-driven
+placement (``flow/scripts/port_registers.tcl``). Synthesis gave 57,209
+cells, and the global placement 52.0% of the row area. The whole flow
+to GDS took 1 h 45 min at 8 threads.
+
+After the tree and hold repair setup stood at -63.0 ps, with the
+output ports at +68.8 ps. The global route ended with 37 overflows
+(M4 30, M5 4, M2 2, M3 1; run 19: 1,725) and read -247.7 ps on its
+scaled estimate. The detailed route reached 0 violations in 8 rounds
+(44,915, 8,526, 7,462, 177, 5, 4, 4, 0). The finish stage's extraction
+read -434.3 ps (TNS -656,887 ps): the extraction is still 187 ps worse
+than the estimate, though the detours are gone. The worst path runs
+from ``u_deliver/search_func[1]`` through four placement buffers (2,
+20, 32 and 15 loads) and 496 ps of wire and gate into
+``u_deliver/_3929_``, towards ``check_entry[5]``.
+
+``signoff run --record`` gave SIGNOFF FAIL with 24 checks passed. Clocks
+failed only because its row in ``signoff/pending`` had nothing under it
+any more (port skew now passes), and the row was removed. Slack and
+electrical stay open: setup -434.3 ps at SS (3,896 endpoints), -218.3
+ps at TT and -153.8 ps at FF from ``pause_func[6]`` into
+``u_pick/paused[728]``; hold -37.9 ps at FF (240 endpoints, into a
+payload memory's write data); 101 slew pins at SS, the worst 816 ps;
+and ``scan_in[2]`` without a port buffer, which the restitch caused and
+which is fixed in ``scan_restitch.tcl`` after the run (a restitch of
+run 20's placed database with the fix keeps all four port buffers).
+
+=================================== ============= =============
+Figure                              Run 19        Run 20
+=================================== ============= =============
+Global-route overflows              1,725         37
+Setup at SS                         -480.1 ps     -434.3 ps
+Endpoints missing setup at SS       4,406         3,896
+Output setup (finish report)        -264.5 ps     +99.1 ps
+Hold (worst corner, FF)             -68.0 ps      -37.9 ps
+Pins over the slew limit at SS      420           101
+Power on the workload               161.9 mW      161.9 mW
+Utilization (make targets-utilization) 52.9%      51.9%
+=================================== ============= =============
+
+An ECO of run 20 was tried in a folder of its own at 4 threads (run
+20e). Its SS session repaired setup and rerouted, but the reroute fell
+to 9,567 violations and stayed there through its last rounds, about 2.5
+hours in all; its FF session then stopped on GRT-0116 (global route
+congestion). The bank keeps finishing from its detailed route.

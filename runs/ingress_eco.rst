@@ -84,3 +84,12 @@ row no longer had anything under it; the row was removed.
 Run 30's sign-off read power 47.75 mW on the workload, IR drop 0.74%,
 clock skew 35.3 ps, port skew 20.3 ps and clock slew 30.6 ps at TT, with
 16,314 endpoints timed. The placement stood at 49.8% of the row area.
+
+Run 31
+------
+
+Run 30's flow was run again from an empty build folder on a new machine,
+on the same commit's ingress RTL and scripts, at 4 threads. ``signoff
+run --record`` gave SIGNOFF PASS with 27 checks passed and the same
+figures as run 30: setup +13.9 ps, hold +5.0 ps, 47.75 mW, 16,314 timed
+endpoints.

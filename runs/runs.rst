@@ -106,4 +106,9 @@ rxcm_ingress 28    sign-off stop    met        0          met    52        0    
 rxcm_ingress 29    sign-off stop    met        0          met    52        0      49.8%    ingress_eco.rst
 rxcm_ingress 30    sign-off PASS    +13.9      0          +5.0   52        0      49.8%    ingress_eco.rst
 rxcm_bank    19    sign-off FAIL    -480.1     -722,600   -68.0  1,725     0      53.0%    bank_signoff.rst
+rxcm_bank    20    global route     -247.7     -312,355   +5.4   37        n/a    52.0%    bank_signoff.rst
+rxcm_bank    20    sign-off FAIL    -434.3     -639,300   -37.9  37        0      51.9%    bank_signoff.rst
+rxcm_bank    20e   ECO stop         n/a        n/a        n/a    37        9,567  51.9%    bank_signoff.rst
+rxcm_ingress 31    sign-off PASS    +13.9      0          +5.0   52        0      49.7%    ingress_eco.rst
+rxcm_top     17    sign-off FAIL    -29.4      -64        -0.5   0         0      n/a      top_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

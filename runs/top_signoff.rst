@@ -356,3 +356,47 @@ is not the default one.
 Run 16's ``signoff run`` was started on this database and stopped with
 its machine before it ended, so run 16 has no sign-off verdict. The
 next top run is built on new partition runs.
+
+Run 17
+------
+
+Run 17 was built in a flow folder of its own on the clock tree views of
+bank run 20 and the final views of ingress run 31 (10,617 cells at
+synthesis; global route 0 overflows; detailed route 0 violations in 7
+rounds), then its ECO and finish ran on the partitions' final views,
+and the results were copied to the default folders. The ECO's SS
+session rerouted 1,742 nets and ended at 336 violations, the FF session
+had nothing to repair, and the last SS session rerouted 1,315 nets to 0.
+The finish stage read -11.2 ps of setup (TNS -18.6 ps) and -1.8 ps of
+hold.
+
+``signoff run --record`` (12 threads) gave SIGNOFF FAIL with 18 checks
+passed:
+
+- slack: setup -29.4 ps at SS, ``app_ready`` to ``u_merge``'s skid gate
+  enable (4 of 6,630 endpoints); hold -0.5 ps at FF from ``ll_data[100]``
+  into the ingress (8 endpoints).
+- electrical: 3 slew pins at SS, the worst 322.3 ps; port buffers on the
+  361 ingress ports (the tool row).
+- structure, equiv, rtl and gatesim: the ECO's slew split in ``u_regs``
+  left two buffers with undriven inputs and two nets with two drivers
+  (``u_regs.net4053``, ``net4076``), so three registers' next states
+  differ (``profile_func[0]``, ``profile_index[1]``, ``result_data[0]``)
+  and five gate-level tests fail on register reads and credit returns.
+  This is a fault of the ECO script's pin-group slew buffer, not traced
+  further yet.
+- macros: the bank's LEF differs in 12 obstruction layers (the threshold
+  voltage layers and others) from the clock-tree-stage abstract that the
+  top was placed with.
+- lvs: one short, ``clk_east_6_net`` with ``merge_busy`` and two nets.
+- drc: one bend on M5 and one on M6 in the top's own wires.
+- ir: 17.26% on VDD and 15.06% on VSS at ``u_bank3``, the tool row.
+- levels: the bank is not signed off.
+
+The clock check passed, as did bench, coverage, mutants, power,
+crossings, routing and the rest. The project's own checks on run 17:
+utilization (bank 51.9%, ingress 49.7%), channels (11.772 um), M7 bands
+(2,206 of 6,590 tracks, 33.5%), SLVT (design 18.2%) and ports (361 of
+361) passed; the chain check failed at the top (chains 4, 5 and 6 hold
+no top flop), and the clock and flat timing scripts ended with errors
+that were not read, so they give no figure for this run.
