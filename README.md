@@ -79,21 +79,21 @@ keep the earlier runs' figures, as named.
 | Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06 |
 | Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, dcc9f06 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS | 0 or better | bank -646.3 ps, ingress +1.5 ps, top -371.0 ps; flat -593.9 ps (shift +5,197.8 ps) | `signoff run`, bank run 16, ingress run 24, top run 15; `make targets-flat` on bank run 16, ingress run 23 and top run 15 |
-| Hold at SS and FF | 0 or better | bank -51.3 and -114.4 ps, ingress +6.1 ps (worst corner), top -4.7 ps (SS, worst); flat -51.3 and -114.3 ps (shift +9.3 and -53.2 ps) | `signoff run`; `make targets-flat` |
-| Partition utilization | 50% | bank 49.7% (51.2% in run 18), ingress 49.7% | bank runs 16 and 18, ingress run 24, `make targets-utilization` |
+| Setup at SS | 0 or better | bank -434.3 ps (run 20), ingress +13.9 ps (run 31), top -29.4 ps (run 17); flat -593.9 ps (shift +5,197.8 ps) on bank run 16, ingress run 23 and top run 15 | `signoff run`; `make targets-flat` |
+| Hold at SS and FF | 0 or better | bank -37.9 ps at FF (run 20), ingress +5.0 ps (run 31), top -0.5 ps at FF (run 17); flat -51.3 and -114.3 ps on bank run 16, ingress run 23 and top run 15 | `signoff run`; `make targets-flat` |
+| Partition utilization | 50% | bank 51.9% (run 20), ingress 49.7% (run 31) | `make targets-utilization` |
 | Die | 3:2 | 421.776 x 281.184 um | top run 15 |
 | Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 15, `make targets-channels` |
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 15, `make targets-bands` |
-| SLVT share | at most 35% of cells | bank 15.8%, ingress 18.2% (19.0% in run 24), top 25.7%, design 16.3% | bank run 16, ingress run 23, top run 15, `make targets-slvt` |
+| SLVT share | at most 35% of cells | bank 17.7%, ingress 19.9%, top 25.7%, design 18.2% | bank run 20, ingress run 31, top run 17, `make targets-slvt` |
 | Skew across levels | at most 44.4 ps at partition ports | into each bank 105.1 to 113.2 ps at SS (20 to 30 of 325 paths over), into the ingress 45.8 ps (2 of 187) | `make targets-clocks`, bank run 16, ingress run 23, top run 15 |
 | Cells | about 113,000 | 306,017 in the final netlists of bank run 16, ingress run 23 and top run 15 (ingress run 24: 18,481); at synthesis bank 56,842 (run 18) and ingress 12,814 (run 24) | `make targets-slvt`, `scripts/count_cells.py` |
-| Routing | no overflow, no DRC | bank 319 global overflows and 0 violations (run 16); ingress 65 and 0 (run 24); top 0 and 0 (run 15) | runs above |
+| Routing | no overflow, no DRC | bank 37 global overflows and 0 violations (run 20); ingress 52 and 0 (run 31); top 0 and 0, 2 bends at sign-off (run 17) | runs above |
 | Static IR drop | 2% a partition, 1% top, 3% summed | bank 3.22% (run 16), ingress 0.74% (run 24), top 17.04% (run 15); summed 19.32% (VDD) | `signoff run`, `make targets-ir` |
 | Power on the workload | | bank 159.9 mW (run 16), ingress 47.8 mW (run 24), design 694.3 mW (top run 15) | `signoff run` |
 | Scan shift | every chain of every level | bank 4, ingress 4 and top 8 chains pass on bank run 16, ingress run 23 and top run 14; not rerun on the later runs | `make check-scan`, final netlists |
 | Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, dc19838 |
-| Sign-off | SIGNOFF PASS | FAIL at every level; ingress open on slew alone | `signoff run`, runs above |
+| Sign-off | SIGNOFF PASS | ingress PASS (run 31); bank FAIL (run 20); top FAIL (run 17) | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
