@@ -100,6 +100,7 @@ ci-flow:
 	$(MAKE) ci-place-bank
 	$(MAKE) ci-floorplan-fails
 	$(MAKE) ci-chains-fail
+	$(MAKE) ci-drivers-fail
 	$(MAKE) targets-fail
 	$(MAKE) check-early-rxcm_bank
 

@@ -429,4 +429,17 @@ ci-chains-fail:
 	grep -q "scan flops are on no chain" $$log || { echo "FAIL: the chain check failed for another reason"; exit 1; }; \
 	echo "PASS: the chain check refused an unstitched database"
 
-.PHONY: ci-place-bank ci-floorplan-fails ci-chains-fail
+# The ECO's net driver check (net_drivers.tcl) must pass the placed bank
+# and refuse it once one output is moved onto another output's net.
+CHECK_NET_DRIVERS = PROJECT_ROOT=$(PROJECT_ROOT) $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_net_drivers.tcl
+ci-drivers-fail:
+	$(CI_MAKE) $(CI_BUILD)/rxcm_bank/5_global_place.odb
+	CHECK_DB=$(CI_BUILD)/rxcm_bank/5_global_place.odb $(CHECK_NET_DRIVERS)
+	@log=$(CI_BUILD)/rxcm_bank/check_net_drivers_broken.log; \
+	CHECK_BREAK=1 CHECK_DB=$(CI_BUILD)/rxcm_bank/5_global_place.odb $(CHECK_NET_DRIVERS) > $$log 2>&1; \
+	status=$$?; grep -E "^(FAIL|pass|broken)" $$log; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the net driver check passed a broken netlist"; exit 1; fi; \
+	grep -q "2 nets without exactly one driver" $$log || { echo "FAIL: the net driver check failed for another reason"; exit 1; }; \
+	echo "PASS: the net driver check refused a broken netlist"
+
+.PHONY: ci-place-bank ci-floorplan-fails ci-chains-fail ci-drivers-fail

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/net_drivers.tcl
 set block [ord::get_db_block]
 set session [file rootname [file tail $::env(OUTPUT_DB)]]
 set report_dir reports/$session
@@ -80,6 +81,11 @@ foreach line [split $slew_report \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} continue
+    # The report lists a net's driver too, when its own slew is over. Taken
+    # among the buffer's loads, the driver moved onto the buffer's output
+    # net: in top run 17 two buffers of u_regs were left with undriven
+    # inputs and their output nets with two drivers. Only loads are split.
+    if {[get_property $pin direction] ne "input"} continue
     dict lappend slew_groups [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set slew_buffers 0
@@ -108,6 +114,7 @@ dict for {net_name pins} $slew_groups {
     incr slew_buffers
 }
 puts "eco: [dict size $slew_groups] nets with pins over the slew limit, $slew_buffers buffers at their pins"
+require_net_drivers $block "$session slew split"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {$corner eq "slow"} {
@@ -264,5 +271,6 @@ while {[dict size $changed_nets]} {
 filler_placement {DECAP* FILLER*}
 global_connect
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
+require_net_drivers $block $session
 
 write_db $::env(OUTPUT_DB)
