@@ -107,6 +107,7 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [$port getNet]
     set length 0
+    set segments 0
     set domains {}
     set last ""
     set end ""
@@ -132,6 +133,7 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
             set pin [[$element getMTerm] getName]
             set output [string map {scan_in scan_out} $pin]
             set net [[$inst findITerm $output] getNet]
+            incr segments
             lappend domains "core_clk"
             if {$net eq "NULL"} {
                 fail "chain $chain: [$inst getName]/$output is open"
@@ -145,8 +147,12 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
     if {$end ne "scan_out\[$chain\]"} {
         fail "chain $chain ends at '$end', not scan_out\[$chain\]"
     }
-    if {$length == 0} {
-        fail "chain $chain holds no flop of this level"
+    # At the top a chain may be made of partition chains alone: the
+    # stitcher balances lengths, and with 16 bank chains over 7 core chains
+    # three of them are full before the top's flops are shared out (top
+    # run 17). A chain with neither is open.
+    if {$length == 0 && $segments == 0} {
+        fail "chain $chain holds no flop and no partition chain"
     }
     set domains [lsort -unique $domains]
     if {[llength $domains] > 1} {
@@ -155,8 +161,8 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
     if {$last ne "" && [regexp {stage1} [$last getName]]} {
         fail "chain $chain ends on a synchronizer's first stage [$last getName]"
     }
-    puts [format "chain %d: %d flops of this level, clock %s, last %s" $chain $length \
-              [join $domains ,] [expr {$last eq {} ? {-} : [$last getName]}]]
+    puts [format "chain %d: %d flops of this level, %d partition chains, clock %s, last %s" \
+              $chain $length $segments [join $domains ,] [expr {$last eq {} ? {-} : [$last getName]}]]
     incr chain
 }
 set chain_count $chain
