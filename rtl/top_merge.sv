@@ -155,11 +155,16 @@ module top_merge
     logic [7:0]   skid_dwen;
     logic [10:0]  skid_func;
 
-    // app_ready reaches only the control flops and the two clock gates,
-    // never the 278 beat flops, to keep its 445 ps input budget.
+    // app_ready reaches only the control flops and the output clock gate,
+    // never the 278 beat flops, to keep its 445 ps input budget. The skid
+    // entry loads under every beat taken while the output register is
+    // full, whether or not app_ready falls: a beat is taken only with the
+    // skid empty, so a load that app_ready makes unnecessary leaves
+    // skid_valid low and its data unread. With app_ready in the skid
+    // gate's enable, that gate missed setup by 29.4 ps in top run 17.
     assign output_load = !app_valid || app_ready;
     assign output_beat = output_load && (skid_valid || final_take);
-    assign skid_load   = !output_load && final_take;
+    assign skid_load   = app_valid && final_take;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -197,7 +202,7 @@ module top_merge
         app_func <= skid_valid ? skid_func : final_func;
     end
 
-    // skid entry, loaded only when app_ready falls under a beat
+    // skid entry, loaded under every beat taken while app_valid is high
     rxcm_clock_gate u_skid_gate (
         .clk         (core_clk),
         .enable      (skid_load),
@@ -254,6 +259,8 @@ module top_merge
     always_ff @(posedge core_clk) begin
         if (core_rst_n && reset_seen) begin
             assert (busy == ((|pair_valid) || app_valid || skid_valid));
+            // the skid load above relies on it
+            assert (!(final_take && skid_valid));
         end
     end
 

@@ -105,10 +105,14 @@ set_output_delay {*}$core -max 400 $reserve_outputs
 set_output_delay {*}$core -min 0   $reserve_outputs
 
 # resets (south): clocked here so that their paths are timed, while the
-# bounds of the asynchronous resets above set the requirement
-set_input_delay  {*}$core -max 0    [get_ports core_rst_n]
+# bounds of the asynchronous resets above set the requirement. The late
+# arrival starts at the clock edge itself, so that the bound counts from
+# the pin as its comment says: from the mean clock arrival, as in top run
+# 17, it gave the core reset 667 ps less and missed by 16.6 ps. Hold stays
+# measured from the mean arrival, as at every other input.
+set_input_delay  -clock core_clk -max 0    [get_ports core_rst_n]
 set_input_delay  {*}$core -min 0    [get_ports core_rst_n]
-set_input_delay  {*}$reg  -max 4000 [get_ports reg_rst_n]
+set_input_delay  -clock reg_clk  -max 4000 [get_ports reg_rst_n]
 set_input_delay  {*}$reg  -min 0    [get_ports reg_rst_n]
 
 # register port (south)
