@@ -93,3 +93,43 @@ on the same commit's ingress RTL and scripts, at 4 threads. ``signoff
 run --record`` gave SIGNOFF PASS with 27 checks passed and the same
 figures as run 30: setup +13.9 ps, hold +5.0 ps, 47.75 mW, 16,314 timed
 endpoints.
+
+Run 32
+------
+
+The ingress was built again from its routed database of run 31 on commit
+0e3eec5 (the ECO fix), at 4 threads: only the ECO and the later stages
+were stale. In run 31's final netlist the project's scan trace
+(``make check-scan-rxcm_top`` on top run 17) found net ``net6573`` with two
+drivers, ``slew_split_10_eco_slow_56581/Y`` and
+``u_stream/g_copy[2].data[59]$_DFF_P_/QN``: the ECO's slew split had taken
+a net's driver among the buffer's loads, the fault that top run 17 showed
+in ``u_regs``. Sign-off's structure, equivalence and gate-level checks had
+passed run 31. The split now buffers only loads, and each ECO session
+stops unless every loaded net has one driver
+(``flow/scripts/net_drivers.tcl``); all six checks of this run passed.
+
+==================================== ==========================
+Figure                               Run 32
+==================================== ==========================
+Slew buffers at pin groups           14 (SS), 1 (FF), 1 (last)
+Nets rerouted (SS, FF, last SS)      623, 6, 88
+Router violations (SS, FF, last)     1,248 (bounded), 0, 0
+Finish stage setup at SS, hold       0.0 ps, +7.3 ps
+Sign-off setup at SS                 +17.6 ps
+Sign-off hold (worst corner)         +0.8 ps
+Sign-off verdict                     PASS, 28 passed
+==================================== ==========================
+
+Sign-off read 47.74 mW on the workload, IR drop 0.74%, clock skew 42.5 ps
+and port skew 27.7 ps, with 16,314 endpoints timed; the placement stood
+at 49.8% of the row area and synthesis at 12,814 cells. The run was made
+without ``--record``, so ``runs/signoff.csv`` still holds run 31's
+figures. Excerpt of the verdict::
+
+    PASS  slack        36 of 36 items passed, 487 s
+    PASS  gatesim      24 of 24 items passed, 1021 s
+    PASS  drc          3 of 3 items passed, 1031 s
+    PASS  mutants      2 of 2 items passed, 1143 s
+    SIGNOFF PASS rxcm_ingress: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults

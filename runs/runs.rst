@@ -111,4 +111,5 @@ rxcm_bank    20    sign-off FAIL    -434.3     -639,300   -37.9  37        0    
 rxcm_bank    20e   ECO stop         n/a        n/a        n/a    37        9,567  51.9%    bank_signoff.rst
 rxcm_ingress 31    sign-off PASS    +13.9      0          +5.0   52        0      49.7%    ingress_eco.rst
 rxcm_top     17    sign-off FAIL    -29.4      -64        -0.5   0         0      n/a      top_signoff.rst
+rxcm_ingress 32    sign-off PASS    +17.6      0          +0.8   52        0      49.8%    ingress_eco.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
