@@ -224,13 +224,16 @@ $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 # 26 read +10.3 ps after it and -5.6 ps at sign-off. With no slew margin
 # the repair found 9 of the 21 pins that sign-off counted over the limit
 # on the same extraction (ingress run 25), and with 20% none was left.
+# The hold margin is 6 ps unless a level sets its own (eco.tcl).
 ECO_SETUP_MARGIN ?= 25
 ECO_SLEW_MARGIN  ?= 20
-ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+ECO_HOLD_MARGIN_rxcm_ingress ?= 12
+ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+          ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$*),6)
 
 $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/10_eco.key,$(FLOW_BUILD)/$*/9_route.key \
-	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(TIMED_INPUTS), \
+	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/net_drivers.tcl $(TIMED_INPUTS), \
 	  $(call stage,extract,9_route.odb,eco_slow.spef) && \
 	  $(call stage,eco,9_route.odb,10_eco_slow.odb,CORNERS=slow ECO_SPEF=eco_slow.spef $(ECO_ENV),_slow) && \
 	  $(call stage,extract,10_eco_slow.odb,eco_fast.spef,,_fast) && \
