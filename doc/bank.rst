@@ -359,11 +359,7 @@ formed at the entry from the same terms.
 At stage M the head of the picked queue is taken from its dequeue word, or,
 when the head byte is not valid, from the one entry whose first flag,
 function and class match. That search ignores the entry removed at stage W
-in the same cycle. Each entry compares its function and class with the pick
-register's a cycle ahead, at stage P, allowing for an append in that cycle,
-and keeps the result in a flop of its own, so stage M reads one flop an
-entry and no comparator (bank run 20 missed setup by 434 ps on the compare
-at stage M). At stage W the head is removed unless it waits for its
+in the same cycle. At stage W the head is removed unless it waits for its
 barrier. Its successor, when linked, is written into the head byte, and
 otherwise the byte is cleared. The queued, first and linked bits of the
 removed entry are cleared. Each entry finds its own removal from the entry

@@ -20,7 +20,9 @@ module bank_deliver
     input  logic [1:0]            pick_class,
     output logic [2:0]            credit,
 
-    // head search, on the queue of pick_func and pick_class
+    // head search
+    output logic [8:0]            search_func,
+    output logic [1:0]            search_class,
     input  logic                  search_found,
     input  logic [ENTRY_BITS-1:0] search_entry,
 
@@ -154,6 +156,8 @@ module bank_deliver
 
     // A queue that was empty when last served has no head in its word. Its
     // head is the entry appended with the first flag.
+    assign search_func  = head_func;
+    assign search_class = head_class;
     assign head_field   = head_word[16 * head_class +: 8];
     assign head_found   = head_field[7] || search_found;
     assign head_entry   = head_field[7] ? head_field[ENTRY_BITS-1:0] : search_entry;

@@ -39,10 +39,9 @@ module bank_lists
     output logic                   append_first,
     output logic                   append_behind_posted,
 
-    // head search for a queue whose head is not in its dequeue word, on
-    // the queue of the pick register, a cycle before stage M
-    input  logic [8:0]             lookup_func,
-    input  logic [1:0]             lookup_class,
+    // head search for a queue whose head is not in its dequeue word
+    input  logic [8:0]             search_func,
+    input  logic [1:0]             search_class,
     output logic                   search_found,
     output logic [ENTRY_BITS-1:0]  search_entry,
 
@@ -211,29 +210,14 @@ module bank_lists
     // Head search
     // -----------------------------------------------------------------
 
-    // Each entry compares its queue number with the pick register's in the
-    // cycle before stage M, where bank_deliver registers the same queue
-    // into its head stage unconditionally, and takes an append of that
-    // cycle into account. Stage M then reads one flop an entry: in bank
-    // run 20 the compare at stage M loaded the head register with the
-    // entries' comparators across the bank and missed setup by 434 ps.
-    logic [HDR_ENTRIES-1:0] search_hit;
-
-    always_ff @(posedge clk) begin
-        for (int e = 0; e < HDR_ENTRIES; e++) begin
-            if (append_valid && append_entry == ENTRY_BITS'(e)) begin
-                search_hit[e] <= append_func == lookup_func && append_class == lookup_class;
-            end else begin
-                search_hit[e] <= entry_func[e] == lookup_func && entry_class[e] == lookup_class;
-            end
-        end
-    end
-
     logic [HDR_ENTRIES-1:0] search_match;
 
     always_comb begin
         for (int e = 0; e < HDR_ENTRIES; e++) begin
-            search_match[e] = first[e] && search_hit[e] && !removed[e];
+            search_match[e] = first[e]
+                           && entry_func[e] == search_func
+                           && entry_class[e] == search_class
+                           && !removed[e];
         end
         search_entry = '0;
         for (int e = 0; e < HDR_ENTRIES; e++) begin

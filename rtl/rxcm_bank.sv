@@ -172,6 +172,8 @@ module rxcm_bank
     logic [15:0]           append_requester;
 
     // search and removal
+    logic [8:0]            search_func;
+    logic [1:0]            search_class;
     logic                  search_found;
     logic [ENTRY_BITS-1:0] search_entry;
     logic                  take_valid;
@@ -342,8 +344,8 @@ module rxcm_bank
         .upcoming_class       (upcoming_class),
         .append_first         (append_first),
         .append_behind_posted (append_behind_posted),
-        .lookup_func          (pick_func),
-        .lookup_class         (pick_class),
+        .search_func          (search_func),
+        .search_class         (search_class),
         .search_found         (search_found),
         .search_entry         (search_entry),
         .take_valid           (take_valid),
@@ -432,6 +434,8 @@ module rxcm_bank
         .pick_func              (pick_func),
         .pick_class             (pick_class),
         .credit                 (pick_credit),
+        .search_func            (search_func),
+        .search_class           (search_class),
         .search_found           (search_found),
         .search_entry           (search_entry),
         .take_valid             (take_valid),
