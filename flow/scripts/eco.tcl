@@ -272,6 +272,52 @@ while {[dict size $changed_nets]} {
         }
     }
 }
+
+# Violations left at the end of a later session's route are rerouted: in
+# top run 18 the last session's 17 nets ended at 138 violations (spacing
+# and shorts among the regs' clock and signal nets in the south channel)
+# that 64 rounds did not change. The wires of every signal net that a
+# violation names are removed and the route runs again, as it does after
+# DRT-1231, at most twice. The first SS session keeps its bound, since
+# the FF session's route checks the whole die again.
+proc drc_violation_nets {block report} {
+    set nets [dict create]
+    if {![file exists $report]} { return $nets }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    # The report escapes names as the database stores them.
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+    }
+    return $nets
+}
+proc drc_violation_count {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+if {$session ne "10_eco_slow" && [dict size $changed_nets]} {
+    for {set retry 1} {$retry <= 2} {incr retry} {
+        set left [drc_violation_count $report_dir/drc.rpt]
+        if {$left == 0} break
+        set nets [drc_violation_nets $block $report_dir/drc.rpt]
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: $left violations left, wires of [dict size $nets] nets removed, route again ($retry)"
+        detailed_route -output_drc $report_dir/drc.rpt -save_guide_updates -verbose 1 \
+            -droute_end_iter $eco_route_end_iteration
+    }
+    puts "eco: [drc_violation_count $report_dir/drc.rpt] violations at the end of the route"
+}
+
 filler_placement {DECAP* FILLER*}
 global_connect
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
