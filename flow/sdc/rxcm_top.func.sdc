@@ -109,11 +109,13 @@ set_output_delay {*}$core -min 0   $reserve_outputs
 # arrival starts at the clock edge itself, so that the bound counts from
 # the pin as its comment says: from the mean clock arrival, as in top run
 # 17, it gave the core reset 667 ps less and missed by 16.6 ps. Hold stays
-# measured from the mean arrival, as at every other input.
+# measured from the mean arrival, as at every other input, in an entry of
+# its own (-add_delay): without it the second call replaced the first, and
+# top run 18 still counted from the mean arrival (-5.2 ps).
 set_input_delay  -clock core_clk -max 0    [get_ports core_rst_n]
-set_input_delay  {*}$core -min 0    [get_ports core_rst_n]
+set_input_delay  {*}$core -min 0 -add_delay [get_ports core_rst_n]
 set_input_delay  -clock reg_clk  -max 4000 [get_ports reg_rst_n]
-set_input_delay  {*}$reg  -min 0    [get_ports reg_rst_n]
+set_input_delay  {*}$reg  -min 0 -add_delay [get_ports reg_rst_n]
 
 # register port (south)
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
