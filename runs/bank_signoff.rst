@@ -446,3 +446,47 @@ An ECO of run 20 was tried in a folder of its own at 4 threads (run
 to 9,567 violations and stayed there through its last rounds, about 2.5
 hours in all; its FF session then stopped on GRT-0116 (global route
 congestion). The bank keeps finishing from its detailed route.
+
+Run 21
+------
+
+Run 21 tried a registered head search (commit c550b45): each header
+entry compared its function and class with the pick register a cycle
+before stage M and kept the result in a flop of its own, so that stage
+M read one flop an entry instead of the compare that missed setup by
+434 ps in run 20. The bench passed 15 of 15 and the mutants 2 of 2.
+It was built in a flow folder of its own at 8 threads. Synthesis gave
+56,897 cells and the global placement 51.8% of the row area.
+
+The idea was judged at the global route, and it did not pay:
+
+=================================== ============= =============
+Figure                              Run 20        Run 21
+=================================== ============= =============
+Setup after placement               -63.0 ps      -132.6 ps
+Global-route overflows              37            3,600
+Setup at the global route           -267.7 ps     -324.5 ps
+=================================== ============= =============
+
+The compare had moved, not gone: the pick register in ``u_pick`` now
+reached the 96 entries of ``u_lists`` across the bank, -214.2 ps from
+``u_pick/pick_func[6]`` to ``u_lists/search_hit[25]``, about 600 ps of
+it in buffers and wire; ``init_valid`` into ``u_pick/ready`` read
+-324.5 ps and ``pause_func[7]`` -251.1 ps. The overflow lay at x = 280
+to 340 um, over ``u_pick`` near the east pins (M4 1,791, M2 961, M6
+822). The run was stopped in its detailed route (67,573 and 20,165
+violations in its first two rounds) and the change reverted (commit
+c241a49). The bank's setup misses are spread over many paths that
+cross the 370 um wide outline: a local change moves the miss to
+another crossing.
+
+Run 22
+------
+
+Run 22 rebuilt run 20's RTL (the revert of run 21) with the current
+scripts in a flow folder of its own at 8 threads, for the restitch that
+keeps the scan input port buffers. Its placement and clock tree stages
+read exactly run 20's figures (-63.0 ps after placement, -162.3 ps after
+the tree), as runs at a fixed thread count repeat. It was stopped in its
+global route, for lack of time before the end of the session, so it has
+no routed or signed-off figure.
