@@ -224,10 +224,12 @@ $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 # 26 read +10.3 ps after it and -5.6 ps at sign-off. With no slew margin
 # the repair found 9 of the 21 pins that sign-off counted over the limit
 # on the same extraction (ingress run 25), and with 20% none was left.
-# The hold margin is 6 ps unless a level sets its own (eco.tcl).
+# The hold margin is 6 ps unless a level sets its own (eco.tcl). Ingress
+# run 33 took 12 ps: its sign-off hold rose from +0.8 to +3.6 ps, but the
+# 90 hold buffers' reroute left one pin 12 ps over the slew limit, so the
+# ingress keeps 6 ps (run 32, SIGNOFF PASS).
 ECO_SETUP_MARGIN ?= 25
 ECO_SLEW_MARGIN  ?= 20
-ECO_HOLD_MARGIN_rxcm_ingress ?= 12
 ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
           ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$*),6)
 

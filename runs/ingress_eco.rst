@@ -133,3 +133,25 @@ figures. Excerpt of the verdict::
     PASS  mutants      2 of 2 items passed, 1143 s
     SIGNOFF PASS rxcm_ingress: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, goals, faults
+
+Run 33
+------
+
+Run 33 ran the ECO of run 32 again from its routed database with a hold
+margin of 12 ps in place of 6 (commit d5239d0), at 4 threads, so that the
+input ports keep more than the few picoseconds by which the top's clock
+reaches the ingress apart: run 32 read +0.8 to +3 ps at its own
+``ll_`` inputs at FF, and top run 18 missed hold by 2.5 ps on
+``ll_data[0]``. The FF session added 90 hold buffers and rerouted 352
+nets to 0 violations; the finish stage read +12.0 ps of hold. The last
+session was started after commit 4bc0ae6, so its copy of ``eco.tcl``
+differs from the one that its stage key was computed with.
+
+``signoff run --record`` gave SIGNOFF FAIL with 26 checks passed, setup
++15.1 ps and hold +3.6 ps: electrical failed on one pin,
+``u_stream/g_copy[3].data[210]$_DFF_P_/D``, at 332.1 ps against the 320
+ps slew limit at SS, on a net that the hold buffers' reroute moved. The
+run wrote its figures to ``runs/signoff.csv``. The hold gain was 2.8 ps
+for one slew miss, so the ingress keeps the 6 ps margin of run 32, which
+stays its signed-off run, and run 32's databases were put back in the
+default build folder.

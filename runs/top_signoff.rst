@@ -400,3 +400,40 @@ utilization (bank 51.9%, ingress 49.7%), channels (11.772 um), M7 bands
 361) passed; the chain check failed at the top (chains 4, 5 and 6 hold
 no top flop), and the clock and flat timing scripts ended with errors
 that were not read, so they give no figure for this run.
+
+Run 18
+------
+
+Run 18 was built in a flow folder of its own from synthesis on the final
+views of bank run 20 and ingress run 32, on commit fc41cef: the skid
+entry's gate no longer takes ``app_ready``, the reset inputs' bound was
+meant to count from the pin, and the ECO's slew split buffers only loads
+(10,618 cells at synthesis). The detailed route reached 0 violations in
+7 rounds. The ECO's SS session rerouted 1,605 nets to 0 violations, the
+FF session 657 nets to 0, and the last SS session's 17 nets stood at 138
+violations (spacing and shorts among ``u_regs``' clock and signal nets
+in the south channel, x = 88 to 205 um) through its 64 rounds. The
+finish stage read 0.0 ps of setup and -0.1 ps of hold.
+
+``signoff run --record`` (3 threads, in a worktree of that commit with
+run 18's files) was stopped after 25 checks, before drc and mutants
+ended, to give the cores to run 19; its verdict was not reached:
+
+- structure, equiv, rtl, gatesim, macros and lvs failed only because
+  their rows in ``signoff/pending`` had nothing under them any more: the
+  ECO fault is gone, the final views' LEF matches, and the short of run
+  17 is gone. The rows were removed.
+- slack: setup -5.2 ps at SS, ``core_rst_n`` into the first synchronizer
+  stage (3 endpoints). The SDC's hold entry had replaced the late one,
+  so the bound still counted from the mean clock arrival; ``-add_delay``
+  fixes it (commit 7689aa0). Hold -2.5 ps at FF from ``ll_data[0]`` into
+  the ingress (18 endpoints). The two clock gate enables and
+  ``pause_func`` into the banks met setup.
+- electrical: one slew pin, ``wire1716/A`` at 408.3 ps at SS; port
+  buffers on the 361 ingress ports (the tool row, tried again).
+- ir: 1.067% on VDD at ``clkbuf_4_7__f_clk_west_4_net`` (33.8, 27.5
+  um), against 1%. The item no longer read the 17% at ``u_bank3`` of
+  runs 15 and 17; the reason is not traced.
+
+Clocks, crossings, routing, power, bench, coverage and the other checks
+that ended passed.

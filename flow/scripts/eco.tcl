@@ -125,10 +125,11 @@ if {$corner eq "slow"} {
 # hold can lose in flat timing. With the margin of the earlier stages,
 # the ingress's FF session (runs 17 and 18) added 10 buffers at endpoints
 # already at +7.7 ps, and their reroute took over an hour.
-# A level may ask for more (ECO_HOLD_MARGIN): the ingress's input ports
-# read +0.8 to +3 ps at FF in sign-off of ingress run 32 after a session
-# that found no endpoint under 6 ps, and its ll_data pins missed hold by
-# 0.5 ps in top run 17, where the top's clock reaches it a little apart.
+# A level may ask for more (ECO_HOLD_MARGIN, flow.mk): the ingress's input
+# ports read +0.8 to +3 ps at FF in sign-off of ingress run 32 after a
+# session that found no endpoint under 6 ps, and its ll_data pins missed
+# hold by 0.5 ps in top run 17, where the top's clock reaches it a little
+# apart.
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6}]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -verbose
 
