@@ -114,6 +114,7 @@ rxcm_top     17    sign-off FAIL    -29.4      -64        -0.5   0         0    
 rxcm_ingress 32    sign-off PASS    +17.6      0          +0.8   52        0      49.8%    ingress_eco.rst
 rxcm_ingress 33    sign-off FAIL    +15.1      0          +3.6   52        0      49.8%    ingress_eco.rst
 rxcm_top     18    sign-off stop    -5.2       -15        -2.5   0         138    n/a      top_signoff.rst
+rxcm_top     19    finish           0.0        0          +0.1   0         138    n/a      top_signoff.rst
 rxcm_bank    21    global route     -324.5     -593,021   n/a    3,600     n/a    51.8%    bank_signoff.rst
 rxcm_bank    22    placement        -63.0      -50,638    n/a    n/a       n/a    52.0%    bank_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

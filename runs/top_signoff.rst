@@ -437,3 +437,20 @@ ended, to give the cores to run 19; its verdict was not reached:
 
 Clocks, crossings, routing, power, bench, coverage and the other checks
 that ended passed.
+
+Run 19
+------
+
+Run 19 took run 18's routed database into a folder of its own and ran
+the ECO and the finish again, on the final views of bank run 20 and
+ingress run 33 (whose abstract is the same as run 32's), with the ECO of
+commit 4bc0ae6: a later session whose route ends with violations
+removes the wires of the nets that they name and routes again, at most
+twice. The SS session rerouted 1,605 nets to 0 violations and the FF
+session 657 nets to 0, as in run 18. The last session's 17 nets again
+stood at 138 violations through 64 rounds; the two further routes, each
+after removing the wires of the 87 nets named, came back to the same
+138. The finish stage read 0.0 ps of setup and +0.1 ps of hold. The run
+was not signed off: ingress run 33 failed its own sign-off and was not
+kept, and the session had no time left for the top's sign-off. The
+cause of the 138 violations is not traced.
