@@ -230,8 +230,15 @@ $(FLOW_BUILD)/%/9_route.odb: $(FLOW_BUILD)/%/8_global_route.odb FORCE
 # ingress keeps 6 ps (run 32, SIGNOFF PASS).
 ECO_SETUP_MARGIN ?= 25
 ECO_SLEW_MARGIN  ?= 20
+# The top reroutes only the nets whose pins changed (eco.tcl): its last
+# session's reroute of whole cells' nets, clock nets among them, kept 138
+# violations in top runs 18 and 19.
+ECO_REROUTE_rxcm_top = pins
+# The top's ECO read +0.1 ps of hold at FF where sign-off read -2.5 ps
+# from ll_data[0] into the ingress (top run 18), so it keeps 10 ps.
+ECO_HOLD_MARGIN_rxcm_top = 10
 ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-          ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$*),6)
+          ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$*),6) ECO_REROUTE=$(or $(ECO_REROUTE_$*),cells)
 
 $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/10_eco.key,$(FLOW_BUILD)/$*/9_route.key \

@@ -200,8 +200,18 @@ proc footprint {master_name} {
     regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
     return $base
 }
+#
+# A level may reroute only the nets whose pins changed (ECO_REROUTE=pins):
+# a cell that kept its place and footprint then gives up only the wires of
+# the pins whose net changed. Otherwise every net of such a cell is
+# rerouted: a flop that gained a hold buffer at D also gave up its clock
+# net, and in top runs 18 and 19 the last session's reroute of u_regs'
+# clock nets, which carry the tree's double-spaced rule through the south
+# channel, kept 138 violations.
+set reroute_pins [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "pins"}]
 set changed_nets [dict create]
 set swapped 0
+set pin_changes 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -209,9 +219,25 @@ foreach inst [$block getInsts] {
     if {[dict exists $before $name]} {
         set was [dict get $before $name]
         if {$was eq $state} continue
-        if {[lrange $was 1 end] eq [lrange $state 1 end]
-            && [footprint [lindex $was 0]] eq [footprint $master]} {
+        set same_place [expr {[lrange $was 1 2] eq [lrange $state 1 2]
+                              && [footprint [lindex $was 0]] eq [footprint $master]}]
+        if {$same_place && [lindex $was 3] eq [lindex $state 3]} {
             incr swapped
+            continue
+        }
+        if {$reroute_pins && $same_place} {
+            set old_pins [lindex $was 3]
+            set new_pins [lindex $state 3]
+            foreach connection [concat $old_pins $new_pins] {
+                if {$connection in $old_pins && $connection in $new_pins} continue
+                set net_name [string range $connection [expr {[string first = $connection] + 1}] end]
+                if {$net_name eq ""} continue
+                set net [$block findNet $net_name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set changed_nets [$net getName] $net
+                }
+            }
+            incr pin_changes
             continue
         }
     }
@@ -229,6 +255,9 @@ dict for {name net} $changed_nets {
     }
 }
 puts "eco: $swapped cells swapped in place keep their wires"
+if {$reroute_pins} {
+    puts "eco: $pin_changes cells in place give up only the wires of changed pins"
+}
 puts "eco: [dict size $changed_nets] nets to reroute"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt

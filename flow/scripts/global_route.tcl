@@ -47,7 +47,7 @@ global_route -end_incremental {*}$congestion_option
 estimate_parasitics -global_routing
 if {![info exists ::env(GRT_SETUP_REPAIR)] || $::env(GRT_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-        -max_utilization $max_utilization -max_passes 50 {*}$setup_iteration_option
+        -max_utilization $max_utilization -max_passes 50 {*}$late_setup_iteration_option
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 }
 global_route -start_incremental

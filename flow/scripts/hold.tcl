@@ -55,7 +55,7 @@ estimate_parasitics -placement
 # repaired again on the routed database.
 if {$corner eq "slow" && [info exists ::env(HOLD_SETUP_REPAIR)] && $::env(HOLD_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-        -max_utilization $max_utilization -max_passes 50 -verbose {*}$setup_iteration_option
+        -max_utilization $max_utilization -max_passes 50 -verbose {*}$late_setup_iteration_option
     report_worst_slack -max > reports/hold_setup_repair.rpt
     report_tns >> reports/hold_setup_repair.rpt
 }

@@ -74,6 +74,11 @@ set setup_iteration_option {}
 if {[info exists setup_repair_iterations]} {
     set setup_iteration_option [list -max_iterations $setup_repair_iterations]
 }
+# The repairs after the tree may have a cap of their own.
+set late_setup_iteration_option $setup_iteration_option
+if {[info exists late_setup_repair_iterations]} {
+    set late_setup_iteration_option [list -max_iterations $late_setup_repair_iterations]
+}
 
 # Platform cell exclusions, with DFFHQx4 added: it has no scan twin.
 # Synthesis keeps every scan flop out, but here the SDFH drives stay free,
