@@ -130,9 +130,15 @@ $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/2_floorplan.key,$(FLOW_BUILD)/$*/1_synth.key \
 	  $(SCRIPTS)/$(FLOORPLAN_SCRIPT_$*).tcl $(LEVEL_INPUTS),$(call stage,$(FLOORPLAN_SCRIPT_$*),1_synth.odb,2_floorplan.odb))
 
+# The top adds one M7 pair to pdn.tcl's grid (pdn_top.tcl).
+PDN_SCRIPT_rxcm_bank    = pdn
+PDN_SCRIPT_rxcm_ingress = pdn
+PDN_SCRIPT_rxcm_top     = pdn_top
+PDN_INPUTS_rxcm_top     = $(SCRIPTS)/pdn_top.tcl
+
 $(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_BUILD)/%/2_floorplan.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/3_pdn.key,$(FLOW_BUILD)/$*/2_floorplan.key \
-	  $(SCRIPTS)/pdn.tcl $(LEVEL_INPUTS),$(call stage,pdn,2_floorplan.odb,3_pdn.odb))
+	  $(SCRIPTS)/pdn.tcl $(LEVEL_INPUTS) $(PDN_INPUTS_$*),$(call stage,$(PDN_SCRIPT_$*),2_floorplan.odb,3_pdn.odb))
 
 $(FLOW_BUILD)/%/4_scan.odb: $(FLOW_BUILD)/%/3_pdn.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/4_scan.key,$(FLOW_BUILD)/$*/3_pdn.key \

@@ -134,14 +134,32 @@ set m7_pitch 0.064
 set band_count [expr {int(floor($die_width / $band_pitch))}]
 set period [expr {$die_width / $band_count}]
 set band_width [expr {$period / 3 + $m7_pitch}]
+# The bands are shifted east until the west channel's centre, with room
+# for an M7 supply pair and a micron each side (pdn.tcl), lies in a gap:
+# unshifted, the band over the channel left it no M7 strap, so its cells
+# were fed along M5 from the south channel, and top run 18 read 1.067% of
+# drop on VDD at a clock buffer there, against the top's 1%. The shift
+# keeps the last band on the die.
+set west_centre [expr {$core_margin + $ingress_width + $west_channel / 2}]
+set band_shift 0.0
+foreach band_index [list [expr {int(floor($west_centre / $period))}]] {
+    set band_left [expr {($band_index + 1.0 / 3) * $period}]
+    set band_right [expr {$band_left + $band_width}]
+    if {$west_centre + 1.864 > $band_left && $west_centre - 1.864 < $band_right} {
+        set band_shift [expr {$west_centre + 1.864 - $band_left}]
+    }
+}
+if {$band_shift > $period / 3 - $m7_pitch} {
+    error [format "floorplan_top: a band shift of %.3f um leaves the die" $band_shift]
+}
 for {set band 0} {$band < $band_count} {incr band} {
-    set left [expr {($band + 1.0 / 3) * $period}]
+    set left [expr {($band + 1.0 / 3) * $period + $band_shift}]
     odb::dbObstruction_create $block $m7 \
         [ord::microns_to_dbu $left] 0 \
         [ord::microns_to_dbu [expr {$left + $band_width}]] [ord::microns_to_dbu $die_height]
 }
-puts [format "floorplan_top: %d M7 bands of %.3f um at a pitch of %.3f um" \
-          $band_count $band_width $period]
+puts [format "floorplan_top: %d M7 bands of %.3f um at a pitch of %.3f um, shifted %.3f um" \
+          $band_count $band_width $period $band_shift]
 
 # =====================================================================
 # Pins by interface edge
