@@ -44,15 +44,7 @@ global_route -end_incremental {*}$congestion_option
 # As after the tree, a level may leave setup to the ECO on the routed
 # database (GRT_SETUP_REPAIR=0). Its hold was repaired after the tree a
 # corner at a time, since both corners together did not end on the bank.
-# A level may repair on the scaled placement estimate instead of the
-# global routes (grt_repair_parasitics): on the bank the global routes'
-# estimate read 187 ps better than the extraction (bank run 20), where
-# the scaled placement estimate had read within 7 ps of it (bank run 18).
-if {[info exists grt_repair_parasitics] && $grt_repair_parasitics eq "placement"} {
-    estimate_parasitics -placement
-} else {
-    estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 if {![info exists ::env(GRT_SETUP_REPAIR)] || $::env(GRT_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
         -max_utilization $max_utilization -max_passes 50 {*}$late_setup_iteration_option
