@@ -490,3 +490,90 @@ read exactly run 20's figures (-63.0 ps after placement, -162.3 ps after
 the tree), as runs at a fixed thread count repeat. It was stopped in its
 global route, for lack of time before the end of the session, so it has
 no routed or signed-off figure.
+
+Run 23
+------
+
+Run 23 rebuilt the bank from synthesis on a new machine, in the default
+build folder at 8 threads, with run 20's RTL and settings. The scripts
+had changed since run 20 only by options that the bank does not set
+(commits dd7dbd6 and a4c07ed: the ECO's reroute by pins, a cap for
+repairs after the tree, the top's grid). Its placement (-63.0 ps, TNS
+-50,638 ps), its tree (-162.3 ps) and its global route (-267.7 ps, TNS
+-279,136 ps) read run 20's and run 22's figures. The detailed route
+reached 0 violations in 8 rounds (44,130, 8,229, 6,789, 215, 10, 6, 6,
+0), not quite run 20's recorded sequence. The finish stage read -296.4
+ps of setup (TNS -408,380 ps) on the flow's extraction, worst from
+``u_deliver/search_func[0]`` to ``u_deliver/check_entry[5]`` as in run
+20, and -43.4 ps of hold.
+
+The global-route stage's figures are read on the scaled placement
+estimate, not on the global routes: after the incremental route that
+ends with overflow, ``estimate_parasitics -global_routing`` stops with
+EST-0005 and the stage falls back (its log, run 23). A probe on run 23's
+global-route database with the placement estimate read the same -267.7
+ps. The "global route's scaled estimate" of run 20 above is that
+estimate.
+
+``signoff run --only slack`` on run 23 (4 threads, its own output
+folder; the check extracts afresh) read the finish stage's figures
+exactly, and far better than run 20's sign-off:
+
+=================================== ============= =============
+Sign-off slack                      Run 20        Run 23
+=================================== ============= =============
+Setup at SS                         -434.3 ps     -296.4 ps
+Setup at TT                         -218.3 ps     -117.2 ps
+Setup at FF                         -153.8 ps     -57.9 ps
+Hold at SS                          -12.0 ps      -26.5 ps
+Hold at TT                          -20.7 ps      -34.6 ps
+Hold at FF                          -37.9 ps      -43.4 ps
+=================================== ============= =============
+
+The worst setup path at SS is run 20's (``u_deliver/search_func[0]``
+to ``u_deliver/check_entry[5]``), at FF ``pause_func[6]`` into
+``u_pick/paused[1514]``, and the worst hold path runs from
+``u_deliver/slot[18]`` to ``u_deliver/total_next_func[6]`` at FF. The
+two runs share their RTL, settings and every figure up to the global
+route; they part at the detailed route, whose round counts differ. Why
+run 20's sign-off read 138 ps worse is not traced: run 20's databases
+are gone with the earlier machine, and ``make targets-flat`` on run 20
+(the flow's own SPEF) had read the same -296.4 ps that run 23 reads, so
+run 20's sign-off may not have read the database that the flat check
+read. Only the slack check was run on run 23; its other checks were not
+run in this session.
+
+The pause input, read on run 23's tree database with the placement
+estimate: ``pause_func[5]`` arrives at 954.1 ps (the 450 ps budget from
+the mean clock arrival of 504.1 ps), while the capturing leaf of
+``u_pick/paused[1326]`` is clocked at 424.8 ps, 79 ps before that mean.
+From the port, the input buffer drives 50.6 ps of wire (158.8 ps slew)
+to the predecode gate, and eight more stages, three of them placement
+buffers, reach the flop's D at 1,384.4 ps: slack -115.6 ps. The decode
+itself is three gates deep; the rest is wire and buffering over the
+1,536 pause bits.
+
+Run 24
+------
+
+Run 24 was a trial of setup repair after the tree, which the bank has
+skipped since run 19 (``SETUP_REPAIR_rxcm_bank`` and
+``hold_setup_repair_rxcm_bank`` are 0). It took run 23's placed
+database with its stage keys into a folder of its own and ran the tree
+and the hold stage at 4 threads, with ``hold_setup_repair_rxcm_bank=1``
+and a cap of repair moves after the tree (``late_setup_repair_iterations``)
+given in a trial copy of the settings.
+
+The tree read -162.3 ps as in run 23. The SS session's setup repair
+went from -162.3 ps to -98.3 ps (TNS -217,216 to -197,442 ps) in its
+first 40 moves, and then stalled on the pause bits: with a cap of 250 it
+reached 140 moves at -96.2 ps (TNS -193,949 ps), every worst endpoint a
+``u_pick/paused`` flop, at about 1.4 moves a minute. Both attempts were
+stopped; their openroad processes outlived the stopped make and shared
+the cores with runs 23 and the top's trial for about 90 minutes before
+they were found and ended, so the rate is not a clean figure. The run
+has no routed result. The repair after the tree gains about 65 ps of
+worst slack cheaply, but the pause input path is out of its reach: that
+path needs a register or a larger budget, which changes the bank's pause
+timing (picks stop from cycle t + 4, Interface specification, section
+6.2), and has not been done.

@@ -155,3 +155,18 @@ run wrote its figures to ``runs/signoff.csv``. The hold gain was 2.8 ps
 for one slew miss, so the ingress keeps the 6 ps margin of run 32, which
 stays its signed-off run, and run 32's databases were put back in the
 default build folder.
+
+Run 34
+------
+
+Run 34 rebuilt the ingress from synthesis on a new machine, in the
+default build folder at 4 threads, with run 32's RTL and settings; the
+scripts differed from run 32's only by options that the ingress does not
+set (commit dd7dbd6). It read run 32's figures stage by stage: slew
+buffers 14, 1 and 1, nets rerouted 623, 6 and 88, the FF and last
+sessions' routes at 0 violations, and the finish stage's setup at SS
++24.9 ps at its worst port and hold +7.3 ps. Its first global route's
+congestion report counted 54 overflows (the table's figure; run 32's 52
+was read at another point of the stage). Its GDS was streamed by
+hand with the flow's own commands (the stage's key had gone stale on a
+script edit, see the run table's notes).

@@ -30,6 +30,18 @@ that landed during the work, as their records say. The bank's CI runs
 use the short placement of CI (``make ci-place-bank``) and are judged
 only by their reports.
 
+Bank runs 23 and 24, ingress run 34 and top run 20 ran on a new machine
+while scripts were being edited with options that these levels did not
+set (commits dd7dbd6, a4c07ed and 6883acf). The edits made the stage
+keys of the finished stages stale. Instead of rebuilding, the keys of
+the ingress in the default build folder, and those of the trial folders
+of bank run 24 and top run 20, were written again by running the stages
+with a tool that does nothing (``OPENROAD=true``), and the GDS of the
+ingress and the bank were streamed by hand with the flow's own
+commands. One unintended rerun of the ingress's global route (2 threads)
+replaced its 8_global_route.odb before it was stopped; its routed,
+final and hand-off files are run 34's.
+
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
 Level        Run   Stage reached    WNS ps     TNS ps     Hold   Overflow  DRC    Util     Record
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
@@ -117,4 +129,8 @@ rxcm_top     18    sign-off stop    -5.2       -15        -2.5   0         138  
 rxcm_top     19    finish           0.0        0          +0.1   0         138    n/a      top_signoff.rst
 rxcm_bank    21    global route     -324.5     -593,021   n/a    3,600     n/a    51.8%    bank_signoff.rst
 rxcm_bank    22    placement        -63.0      -50,638    n/a    n/a       n/a    52.0%    bank_signoff.rst
+rxcm_bank    23    global route     -267.7     -279,136   n/a    202       n/a    52.0%    bank_signoff.rst
+rxcm_bank    23    sign-off slack   -296.4     -408,380   -43.4  202       0      52.0%    bank_signoff.rst
+rxcm_bank    24    hold stage stop  -96.2      -193,949   n/a    n/a       n/a    n/a      bank_signoff.rst
+rxcm_ingress 34    finish           0 (+24.9)  0          +7.3   54        0      49.8%    ingress_eco.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
