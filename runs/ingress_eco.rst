@@ -170,3 +170,9 @@ congestion report counted 54 overflows (the table's figure; run 32's 52
 was read at another point of the stage). Its GDS was streamed by
 hand with the flow's own commands (the stage's key had gone stale on a
 script edit, see the run table's notes).
+
+``signoff run --record`` (3 threads) on run 34 gave SIGNOFF PASS with 27
+checks passed (frozen, antenna, rebuilt, levels, goals, faults and
+record not applicable): setup +17.6 ps, hold +0.8 ps, 47.74 mW on the
+workload and 16,314 endpoints timed, run 32's figures. The run wrote its
+figures to ``runs/signoff.csv``.
