@@ -577,3 +577,21 @@ worst slack cheaply, but the pause input path is out of its reach: that
 path needs a register or a larger budget, which changes the bank's pause
 timing (picks stop from cycle t + 4, Interface specification, section
 6.2), and has not been done.
+
+A full ``signoff run --record`` on run 23 (4 threads) was then started.
+When this record was written, 29 checks had ended and mutants, levels,
+goals, faults and record had not. Ended and open or failed:
+
+- slack (open): the figures above.
+- electrical (open): 60 pins over the 320 ps slew limit at SS, 39 at
+  TT and 40 at FF, the worst 790 ps at ``u_deliver/_6731_/A`` and
+  ``u_deliver/_3929_/A1``, on the head search's nets (run 20: 101 at
+  SS). The port buffer items passed: the restitch fix keeps a buffer at
+  every scan input.
+- clocks (failed, not on the pending list before): the clock-pin slew
+  at TT is 60.4 ps against 60 ps on 3 of 10,543 pins, the worst at
+  ``u_deliver/current_last_dwen[2]$_DFF_P_/CLK``, in both modes. A
+  pending row now names it; it is not traced.
+
+Every other check that ended passed, drc, lvs, routing, ir and power
+among them.

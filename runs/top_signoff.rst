@@ -454,3 +454,26 @@ after removing the wires of the 87 nets named, came back to the same
 was not signed off: ingress run 33 failed its own sign-off and was not
 kept, and the session had no time left for the top's sign-off. The
 cause of the 138 violations is not traced.
+
+Run 20
+------
+
+Run 20 is a trial of the top's changes since run 18, in a flow folder of
+its own at 6 threads on a new machine, on bank run 23 and ingress run 34
+(commit a4c07ed's scripts): the reset input's bound from the clock edge
+(commit 7689aa0), the M7 bands shifted 3.793 um east with one more
+VDD/VSS pair over the west channel (``pdn_top.tcl``), and an ECO that
+keeps 10 ps of hold margin and reroutes only the nets whose pins changed
+(commit dd7dbd6). So that it could start while the bank was still
+routing, its synthesis, placement, tree, global and detailed route read
+the bank's views written from its tree stage (7_cts.odb, one corner a
+session), and from the ECO on the bank's final views; the abstract's
+pins and obstructions are the same in both. The tree therefore balanced
+the partition pins to the tree-stage models' insertion (bank 449.6 ps,
+ingress 266.4 ps, latest sink 651.9 ps), not to the routed bank's.
+
+The pair stands at x = 30.39 to 32.12 um over the west channel, with 52
+cuts from M6 on each net between x = 27 and 37 um (3_pdn.odb). The
+global route ended with no overflow (M7 at 3.9% of its resources), and
+the detailed route reached 0 violations in 7 rounds (5,752, 1,228, 832,
+51, 11, 11, 0).

@@ -25,39 +25,43 @@ M7 bands kept free for the chip.
 ## Status
 
 Every level has been taken through the flow to GDS and `signoff run`.
-The latest runs are bank run 20, ingress run 32 and top run 18, with the
+The latest runs are bank run 23, ingress run 34 and top run 18, with the
 records in `runs/bank_signoff.rst`, `runs/ingress_eco.rst` and
-`runs/top_signoff.rst`. The ingress is signed off; the bank and the top
-are not.
+`runs/top_signoff.rst`. Bank run 23 and ingress run 34 rebuilt bank run
+20 and ingress run 32 on a new machine. The ingress is signed off; the
+bank and the top are not.
 
 | Level | `signoff run` verdict | Checks still failing |
 |---|---|---|
-| rxcm_bank (run 20) | SIGNOFF FAIL, 24 passed | slack (-434.3 ps at SS), electrical (101 slew pins, one unbuffered scan input) |
-| rxcm_ingress (run 32) | SIGNOFF PASS, 28 passed | none |
+| rxcm_bank (run 23) | not ended when this was written: 29 checks ended, mutants, levels, goals, faults and record still running | slack (-296.4 ps at SS, -43.4 ps hold at FF), electrical (60 slew pins), clocks (clock-pin slew 60.4 ps at TT on 3 pins) |
+| rxcm_ingress (run 34) | SIGNOFF PASS, 27 passed | none |
 | rxcm_top (run 18) | stopped after 25 checks, before drc and mutants ended | slack (-5.2 ps SS, -2.5 ps hold FF), electrical (1 slew pin; port buffers, a `tool:` row), ir (1.067% on VDD), levels; structure, equiv, rtl, gatesim, macros and lvs failed only on pending rows that nothing failed under any more, now removed |
 
-Since the last runs of record, the top's ECO slew split no longer takes
-a net's driver among its loads (the fault of top run 17, found as well
-in ingress run 31 by the project's scan trace), and each ECO session
-stops on a net without exactly one driver. The skid gate of the top's
-merge no longer takes `app_ready`, and the top's output gate and the
-pause inputs of the banks now meet setup. Top run 18 missed setup only
-on the reset input's one-period bound, which the SDC counted from the
-mean clock arrival; that is fixed after the run. Top run 19 repeated
-run 18's ECO on ingress run 33's views; its last ECO session, like run
-18's, kept 138 routing violations in the south channel, which two
-further routes did not clear, and it was not signed off. Ingress run 33
-(a 12 ps ECO hold margin) failed on one slew pin and was not kept.
+Since top run 18, the top's SDC counts the reset input's bound from the
+clock edge, its ECO keeps 10 ps of hold margin and reroutes only the
+nets whose pins changed (in runs 18 and 19 its last session gave up
+`u_regs`' clock nets with the flops that gained a hold buffer, and kept
+138 routing violations in the south channel), and its grid adds one
+M7 pair over the west channel, in a gap that a 3.8 um shift of the M7
+bands leaves there (top run 18 read 1.067% of drop at a clock buffer in
+that channel, which had no M7 strap). None of these has reached a
+signed-off top yet: top run 20, on bank run 23's views, routed its
+global route without overflow with the new grid and was still in its
+detailed route when this was written (`runs/top_signoff.rst`).
 
-The bank's setup is missed by 434 ps on extraction over many paths that
-cross its 370 um wide outline. Bank run 21 registered the head search a
-cycle early: the miss moved to the pick register's wire to the entries,
-the global route read -324.5 ps with 3,600 overflows against run 20's
--267.7 ps and 37, and the change was reverted. Bank run 22, a rebuild of
-run 20 with the current scripts (for the restitch that keeps the scan
-input port buffers), repeated run 20 through the clock tree and was
-stopped in its global route for lack of time. The ECO's reroute still
-does not converge on the bank.
+The bank's setup is missed over many paths that cross its 370 um wide
+outline. Bank run 23 repeated run 20's figures up to the global route,
+and its sign-off read -296.4 ps at SS where run 20's read -434.3 ps; the
+cause of that difference is not traced. The worst paths are the head
+search of `u_deliver` (SS) and the pause input into the 1,536 pause bits
+of `u_pick` (-57.9 ps at FF), which arrives 450 ps after the mean clock
+arrival at a leaf clocked 79 ps early, through 430 ps of wire and
+decode. Bank run 24 tried setup repair after the tree: it gained 65 ps
+and stalled on the pause bits, and was stopped. The pause path needs a
+register or a larger budget, which would move the pause timing of the
+Interface specification (section 6.2); that is not done. Bank run 21
+(the head search registered a cycle early) only moved the miss and was
+reverted. The ECO's reroute still does not converge on the bank.
 
 The top's port buffer item stays a `tool:` row in `signoff/pending`:
 it counts the ingress's pins as logic, and `make targets-ports` passes
@@ -90,8 +94,8 @@ keep the earlier runs' figures, as named.
 | Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06 |
 | Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, dcc9f06 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS | 0 or better | bank -434.3 ps (run 20), ingress +17.6 ps (run 32), top -5.2 ps (run 18); flat -296.4 ps (shift +5,248.9 ps) on bank run 20, ingress run 32 and top run 18 | `signoff run`; `make targets-flat` |
-| Hold at SS and FF | 0 or better | bank -37.9 ps at FF (run 20), ingress +0.8 ps (run 32), top -2.5 ps at FF (run 18); flat -26.5 ps at SS and -43.4 ps at FF (shift -3.6 and -0.2 ps) on bank run 20, ingress run 32 and top run 18 | `signoff run`; `make targets-flat` |
+| Setup at SS | 0 or better | bank -296.4 ps (run 23; run 20 read -434.3 ps), ingress +17.6 ps (run 34, as run 32), top -5.2 ps (run 18); flat -296.4 ps (shift +5,248.9 ps) on bank run 20, ingress run 32 and top run 18 | `signoff run`; `make targets-flat` |
+| Hold at SS and FF | 0 or better | bank -43.4 ps at FF (run 23), ingress +0.8 ps (run 34, as run 32), top -2.5 ps at FF (run 18); flat -26.5 ps at SS and -43.4 ps at FF (shift -3.6 and -0.2 ps) on bank run 20, ingress run 32 and top run 18 | `signoff run`; `make targets-flat` |
 | Partition utilization | 50% | bank 51.9% (run 20), ingress 49.7% (run 32) | `make targets-utilization` |
 | Die | 3:2 | 421.776 x 281.184 um | top run 18 |
 | Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 18, `make targets-channels` |
@@ -104,7 +108,7 @@ keep the earlier runs' figures, as named.
 | Power on the workload | | bank 161.9 mW (run 20), ingress 47.7 mW (run 32), design 701.8 mW (top run 17) | `signoff run` |
 | Scan shift | every chain of every level | bank 4, ingress 4 and top 8 chains pass on bank run 20, ingress run 32 and top run 18 | `make check-scan`, final netlists |
 | Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, dc19838 |
-| Sign-off | SIGNOFF PASS | ingress PASS (run 32); bank FAIL (run 20); top not reached (run 18, stopped) | `signoff run`, runs above |
+| Sign-off | SIGNOFF PASS | ingress PASS (run 34, a rebuild of run 32); bank open on slack, electrical and clocks (run 23, its sign-off not ended); top not reached (run 18, stopped) | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
