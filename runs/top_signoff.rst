@@ -477,3 +477,13 @@ cuts from M6 on each net between x = 27 and 37 um (3_pdn.odb). The
 global route ended with no overflow (M7 at 3.9% of its resources), and
 the detailed route reached 0 violations in 7 rounds (5,752, 1,228, 832,
 51, 11, 11, 0).
+
+The ECO's SS session read -225.2 ps of setup (TNS -79,829 ps) and -3.6
+ps of hold on its first extraction with the bank's final views. It put
+one slew buffer in, swapped 78 cells in place, and 56 cells that kept
+their place gave up only the wires of their changed pins: 59 nets were
+rerouted, against 1,605 in run 18's SS session. Its route stood at
+1,157 violations after its first round, and the session was still
+routing when this record was written; the FF and last sessions, the
+finish and sign-off had not run. Whether the last session's 138
+violations of runs 18 and 19 are gone is therefore not yet known.

@@ -46,8 +46,10 @@ M7 pair over the west channel, in a gap that a 3.8 um shift of the M7
 bands leaves there (top run 18 read 1.067% of drop at a clock buffer in
 that channel, which had no M7 strap). None of these has reached a
 signed-off top yet: top run 20, on bank run 23's views, routed its
-global route without overflow with the new grid and was still in its
-detailed route when this was written (`runs/top_signoff.rst`).
+global route without overflow with the new grid, reached 0 violations
+in its detailed route, and was in its ECO when this was written: its SS
+session rerouted 59 nets where run 18's rerouted 1,605
+(`runs/top_signoff.rst`).
 
 The bank's setup is missed over many paths that cross its 370 um wide
 outline. Bank run 23 repeated run 20's figures up to the global route,
