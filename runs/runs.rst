@@ -133,4 +133,5 @@ rxcm_bank    23    global route     -267.7     -279,136   n/a    202       n/a  
 rxcm_bank    23    sign-off slack   -296.4     -408,380   -43.4  202       0      52.0%    bank_signoff.rst
 rxcm_bank    24    hold stage stop  -96.2      -193,949   n/a    n/a       n/a    n/a      bank_signoff.rst
 rxcm_ingress 34    sign-off PASS    +17.6      0          +0.8   54        0      49.8%    ingress_eco.rst
+rxcm_top     20    detailed route   n/a        n/a        n/a    0         0      n/a      top_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
