@@ -578,9 +578,10 @@ path needs a register or a larger budget, which changes the bank's pause
 timing (picks stop from cycle t + 4, Interface specification, section
 6.2), and has not been done.
 
-A full ``signoff run --record`` on run 23 (4 threads) was then started.
-When this record was written, 29 checks had ended and mutants, levels,
-goals, faults and record had not. Ended and open or failed:
+A full ``signoff run --record`` on run 23 (4 threads) then gave SIGNOFF
+FAIL with 24 checks passed (frozen, antenna, rebuilt, levels, goals,
+faults and record not applicable), 161.95 mW on the workload, and wrote
+its figures to ``runs/signoff.csv``. Open or failed:
 
 - slack (open): the figures above.
 - electrical (open): 60 pins over the 320 ps slew limit at SS, 39 at
@@ -593,5 +594,5 @@ goals, faults and record had not. Ended and open or failed:
   ``u_deliver/current_last_dwen[2]$_DFF_P_/CLK``, in both modes. A
   pending row now names it; it is not traced.
 
-Every other check that ended passed, drc, lvs, routing, ir and power
-among them.
+Every other check passed, drc, lvs, routing, ir, power, gatesim and
+mutants (2 of 2 items) among them.

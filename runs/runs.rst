@@ -130,7 +130,7 @@ rxcm_top     19    finish           0.0        0          +0.1   0         138  
 rxcm_bank    21    global route     -324.5     -593,021   n/a    3,600     n/a    51.8%    bank_signoff.rst
 rxcm_bank    22    placement        -63.0      -50,638    n/a    n/a       n/a    52.0%    bank_signoff.rst
 rxcm_bank    23    global route     -267.7     -279,136   n/a    202       n/a    52.0%    bank_signoff.rst
-rxcm_bank    23    sign-off slack   -296.4     -408,380   -43.4  202       0      52.0%    bank_signoff.rst
+rxcm_bank    23    sign-off FAIL    -296.4     -408,380   -43.4  202       0      52.0%    bank_signoff.rst
 rxcm_bank    24    hold stage stop  -96.2      -193,949   n/a    n/a       n/a    n/a      bank_signoff.rst
 rxcm_ingress 34    sign-off PASS    +17.6      0          +0.8   54        0      49.8%    ingress_eco.rst
 rxcm_top     20    detailed route   n/a        n/a        n/a    0         0      n/a      top_signoff.rst

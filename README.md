@@ -33,7 +33,7 @@ bank and the top are not.
 
 | Level | `signoff run` verdict | Checks still failing |
 |---|---|---|
-| rxcm_bank (run 23) | not ended when this was written: 29 checks ended, mutants, levels, goals, faults and record still running | slack (-296.4 ps at SS, -43.4 ps hold at FF), electrical (60 slew pins), clocks (clock-pin slew 60.4 ps at TT on 3 pins) |
+| rxcm_bank (run 23) | SIGNOFF FAIL, 24 passed | slack (-296.4 ps at SS, -43.4 ps hold at FF), electrical (60 slew pins), clocks (clock-pin slew 60.4 ps at TT on 3 pins) |
 | rxcm_ingress (run 34) | SIGNOFF PASS, 27 passed | none |
 | rxcm_top (run 18) | stopped after 25 checks, before drc and mutants ended | slack (-5.2 ps SS, -2.5 ps hold FF), electrical (1 slew pin; port buffers, a `tool:` row), ir (1.067% on VDD), levels; structure, equiv, rtl, gatesim, macros and lvs failed only on pending rows that nothing failed under any more, now removed |
 
@@ -107,10 +107,10 @@ keep the earlier runs' figures, as named.
 | Cells | about 113,000 | 317,419 in the final netlists of bank run 20, ingress run 32 and top run 18 (bank 71,451 four times, ingress 17,997, top 13,618); at synthesis bank 57,209 (run 20), ingress 12,814 (run 32) and top 10,618 (run 18) | `make targets-slvt`, `scripts/count_cells.py` |
 | Routing | no overflow, no DRC | bank 37 global overflows and 0 violations (run 20); ingress 52 and 0 (run 32); top 0 overflows and 138 violations after its last ECO session (run 18) | runs above |
 | Static IR drop | 2% a partition, 1% top, 3% summed | bank 1.18% or less (run 20), ingress 0.74% (run 32), top 1.067% on VDD (run 18); the sum not measured on these runs | `signoff run`, `make targets-ir` |
-| Power on the workload | | bank 161.9 mW (run 20), ingress 47.7 mW (run 32), design 701.8 mW (top run 17) | `signoff run` |
+| Power on the workload | | bank 161.95 mW (run 23; run 20 161.9 mW), ingress 47.7 mW (run 32), design 701.8 mW (top run 17) | `signoff run` |
 | Scan shift | every chain of every level | bank 4, ingress 4 and top 8 chains pass on bank run 20, ingress run 32 and top run 18 | `make check-scan`, final netlists |
 | Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, dc19838 |
-| Sign-off | SIGNOFF PASS | ingress PASS (run 34, a rebuild of run 32); bank open on slack, electrical and clocks (run 23, its sign-off not ended); top not reached (run 18, stopped) | `signoff run`, runs above |
+| Sign-off | SIGNOFF PASS | ingress PASS (run 34, a rebuild of run 32); bank FAIL (run 23: clocks failed, slack and electrical open); top not reached (run 18, stopped) | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
