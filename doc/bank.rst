@@ -120,8 +120,7 @@ Port                              First register
 ``in_*``                          Input beat register of ``bank_admit``
 ``limit_*``                       Input register of ``bank_limits``
 ``profile_*``                     Input registers of ``rxcm_bank``
-``pause_*``                       Pause bits of ``bank_pick``, through the
-                                  function decoder
+``pause_*``                       Pause input register of ``bank_pick``
 ``out_ready``                     ``out_valid`` and the full flag of the
                                   output queue, and the port entry, through
                                   its input multiplexer
@@ -509,11 +508,16 @@ heads still waiting for their barrier.
 7.4 Pause
 ---------
 
-The pause bits are the input register of ``pause_*``. An update on the
-pins in cycle t is written at the end of cycle t, seen by stage 1 in cycle
-t + 1, and the pick register holds no pick of a paused queue from cycle
-t + 3, which is cycle t + 4 at ``app_pause_``. A resume takes effect at
-the same cycle. Updates with class 3 and updates before the initialization
+``pause_*`` has an input register of its own, and the pause bits are
+written from it. An update on the pins in cycle t is registered at the end
+of cycle t, written to the pause bits at the end of cycle t + 1, seen by
+stage 1 in cycle t + 2, and the pick register holds no pick of a paused
+queue from cycle t + 4, which is cycle t + 5 at ``app_pause_``. A resume
+takes effect at the same cycle. The input register gives the decode of the
+update over the 1,536 pause bits a cycle of its own: written straight from
+the pins, the pause bits missed setup by 115.6 ps at SS after the clock
+tree of bank run 23, since the update leaves the top's fan-out register
+late in the cycle and crosses the bank's width. Updates with class 3 and updates before the initialization
 pass ends are ignored. After an update, at most 10 header beats of the
 bank's TLPs leave ``out_`` before the queue stops, because picks in flight
 and queued descriptors are at most 5, with one TLP in the header slot and

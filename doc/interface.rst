@@ -407,8 +407,8 @@ queues of one function is free, and so is the order between banks.
 ---------
 
 Every queue is resumed after a core reset. A pause update in cycle t stops
-picks of that queue from cycle t + 4, and a resume update in cycle t makes
-it eligible again from cycle t + 4. TLPs picked earlier are still
+picks of that queue from cycle t + 5, and a resume update in cycle t makes
+it eligible again from cycle t + 5. TLPs picked earlier are still
 delivered, so after a pause update in cycle t a header beat of that queue
 can appear on ``app_`` only among the first 16 header beats of its bank's
 functions after cycle t. Updates of one queue take effect in their order,
@@ -597,7 +597,7 @@ CONTROL.ENABLE write against a            Decided by ``cr_enable`` around
 reservation                               the acceptance (section 5.1)
 Counter cleared in the cycle of an        Order free, the count reads 0 or 1
 error
-Pause against pick                        Picks stop from cycle t + 4
+Pause against pick                        Picks stop from cycle t + 5
                                           (section 6.2)
 Pause and resume of one queue in          The later update wins
 consecutive cycles

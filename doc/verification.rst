@@ -79,7 +79,7 @@ Port          Checked
               dropped or unexpected TLP never delivered. FIFO order per
               queue, and no non-posted TLP or completion ahead of an
               earlier posted TLP of its function. No header beat of a
-              paused queue from TLPs that arrived 4 cycles after the pause,
+              paused queue from TLPs that arrived 5 cycles after the pause,
               nor after 16 header beats of its bank. A beat offered and not
               taken stays unchanged until taken.
 ``cr_``       Running credit sums never above the credit of the TLPs

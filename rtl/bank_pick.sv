@@ -232,23 +232,46 @@ module bank_pick
         end
     end
 
-    // pause port, cleared by the initialization pass
+    // pause port, registered at the pins and cleared by the initialization
+    // pass. The update reaches the pause bits a cycle after the pins, so
+    // that its decode over the 1,536 bits has a cycle of its own: arriving
+    // from the top late in the cycle, it missed setup by 115.6 ps into
+    // them (bank run 23, clock tree stage).
+    logic       pause_valid_q;
+    logic [8:0] pause_func_q;
+    logic [1:0] pause_class_q;
+    logic       pause_set_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pause_valid_q <= 1'b0;
+        end else begin
+            pause_valid_q <= enable && pause_valid && pause_class != 2'd3;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pause_func_q  <= pause_func;
+        pause_class_q <= pause_class;
+        pause_set_q   <= pause_set;
+    end
+
     logic       hold_valid;
     logic [8:0] hold_func;
     logic [2:0] hold_mask;
     logic       hold_set;
 
     always_comb begin
-        hold_valid = init_valid || (enable && pause_valid && pause_class != 2'd3);
-        hold_func  = pause_func;
+        hold_valid = init_valid || pause_valid_q;
+        hold_func  = pause_func_q;
         hold_mask  = '0;
-        hold_set   = pause_set;
+        hold_set   = pause_set_q;
         if (init_valid) begin
             hold_func = {init_row, 2'b00};
             hold_mask = 3'b111;
             hold_set  = 1'b0;
         end else begin
-            hold_mask[pause_class] = 1'b1;
+            hold_mask[pause_class_q] = 1'b1;
         end
     end
 

@@ -1410,7 +1410,7 @@ package rxcm_tb_model_pkg;
                     uncertain_addr = -1;
                 end
                 if (reg_addr_q >= ADDR_CEILING && reg_addr_q < ADDR_CEILING + 32) begin
-                    ceiling_settle_cycle = cycle + PAUSE_STOP_CYCLES;
+                    ceiling_settle_cycle = cycle + CEILING_SETTLE_CYCLES;
                 end
             end
             if (reg_addr_q == ADDR_CONTROL && bus.reg_error && !enabled) begin
