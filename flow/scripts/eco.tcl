@@ -117,9 +117,16 @@ puts "eco: [dict size $slew_groups] nets with pins over the slew limit, $slew_bu
 require_net_drivers $block "$session slew split"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+# A level may cap the moves of the setup repair (ECO_SETUP_ITERATIONS,
+# flow.mk): on the bank's 4,049 failing endpoints the swaps went at about
+# 12 a minute (bank ECO trial on bank run 23).
+set eco_iteration_option {}
+if {[info exists ::env(ECO_SETUP_ITERATIONS)] && $::env(ECO_SETUP_ITERATIONS) ne ""} {
+    set eco_iteration_option [list -max_iterations $::env(ECO_SETUP_ITERATIONS)]
+}
 if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $max_utilization \
-        -max_passes 50 -sequence "vt_swap" -skip_pin_swap -verbose
+        -max_passes 50 -sequence "vt_swap" -skip_pin_swap -verbose {*}$eco_iteration_option
 }
 # On extracted parasitics the hold margin only covers what a partition's
 # hold can lose in flat timing. With the margin of the earlier stages,
