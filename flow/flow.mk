@@ -245,11 +245,11 @@ ECO_REROUTE_rxcm_top = pins
 # The top's ECO read +0.1 ps of hold at FF where sign-off read -2.5 ps
 # from ll_data[0] into the ingress (top run 18), so it keeps 10 ps.
 ECO_HOLD_MARGIN_rxcm_top = 10
-# The bank's setup repair stops after 300 moves (eco.tcl).
-ECO_SETUP_ITERATIONS_rxcm_bank = 300
+# The bank repairs setup at its worst tenth of failing endpoints (eco.tcl).
+ECO_REPAIR_TNS_rxcm_bank = 10
 ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
           ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$*),6) ECO_REROUTE=$(or $(ECO_REROUTE_$*),cells) \
-          ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS_$*)
+          ECO_REPAIR_TNS=$(ECO_REPAIR_TNS_$*)
 
 $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/10_eco.key,$(FLOW_BUILD)/$*/9_route.key \

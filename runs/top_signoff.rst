@@ -467,8 +467,11 @@ keeps 10 ps of hold margin and reroutes only the nets whose pins changed
 (commit dd7dbd6). So that it could start while the bank was still
 routing, its synthesis, placement, tree, global and detailed route read
 the bank's views written from its tree stage (7_cts.odb, one corner a
-session), and from the ECO on the bank's final views; the abstract's
-pins and obstructions are the same in both. The tree therefore balanced
+session), and from the ECO on the bank's final views. The two abstracts
+have the same pins; their obstructions differ in height (y = 0.031 to
+64.625 um in the final abstract, 1.057 to 63.743 um in the tree stage's),
+so the top was routed against the narrower obstructions, and only its
+sign-off's drc judges the edge. The tree therefore balanced
 the partition pins to the tree-stage models' insertion (bank 449.6 ps,
 ingress 266.4 ps, latest sink 651.9 ps), not to the routed bank's.
 

@@ -117,16 +117,19 @@ puts "eco: [dict size $slew_groups] nets with pins over the slew limit, $slew_bu
 require_net_drivers $block "$session slew split"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-# A level may cap the moves of the setup repair (ECO_SETUP_ITERATIONS,
-# flow.mk): on the bank's 4,049 failing endpoints the swaps went at about
-# 12 a minute (bank ECO trial on bank run 23).
-set eco_iteration_option {}
-if {[info exists ::env(ECO_SETUP_ITERATIONS)] && $::env(ECO_SETUP_ITERATIONS) ne ""} {
-    set eco_iteration_option [list -max_iterations $::env(ECO_SETUP_ITERATIONS)]
+# A level may repair only the worst share of its failing endpoints
+# (ECO_REPAIR_TNS, in percent, flow.mk). The bank's SS session of the ECO
+# trial on bank run 23 went through its 4,049 failing endpoints at 10 to
+# 70 a minute, and -max_iterations did not stop the swaps (1,801
+# iterations with a cap of 300); its worst slack stopped moving after the
+# first 150.
+set eco_tns_option {}
+if {[info exists ::env(ECO_REPAIR_TNS)] && $::env(ECO_REPAIR_TNS) ne ""} {
+    set eco_tns_option [list -repair_tns $::env(ECO_REPAIR_TNS)]
 }
 if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $max_utilization \
-        -max_passes 50 -sequence "vt_swap" -skip_pin_swap -verbose {*}$eco_iteration_option
+        -max_passes 50 -sequence "vt_swap" -skip_pin_swap -verbose {*}$eco_tns_option
 }
 # On extracted parasitics the hold margin only covers what a partition's
 # hold can lose in flat timing. With the margin of the earlier stages,
