@@ -596,3 +596,53 @@ its figures to ``runs/signoff.csv``. Open or failed:
 
 Every other check passed, drc, lvs, routing, ir, power, gatesim and
 mutants (2 of 2 items) among them.
+
+ECO trial on run 23
+-------------------
+
+The trial ran the ECO's sessions on run 23's routed database in a
+folder of its own at 4 threads, with the reroute of changed pins only
+(``ECO_REROUTE=pins``, as the top) and the checkout's scripts of commit
+b40c62b. Its first SS session was stopped after 16 minutes in the setup
+repair, which went through all 4,049 failing endpoints one by one; it
+was started again with a cap of 300 moves in a trial copy of the
+settings.
+
+On the first extraction the SS session read -296.4 ps, as sign-off.
+The slew split put a buffer at the pins of 23 nets, and ``repair_design``
+found 58 slew violations and inserted 35 buffers on 55 nets; after them
+the ECO read -246.0 ps (new nets without parasitics). The swaps took it
+to -145.3 ps within 150 moves and then to -139.6 ps after 4,818 swaps
+(endpoint TNS -273,557 to -92,454 ps, failing endpoints 4,049 to
+3,475): ``-max_iterations`` did not stop the
+sequence of threshold-voltage swaps, which went through every endpoint
+at 10 to 70 a minute for about 75 minutes. Hold repair added 16
+buffers for 13 endpoints at SS. 4,789 cells kept their wires, 332 gave
+up the wires of changed pins, and 172 nets were to be rerouted.
+
+The route then read 676,557 guides and assigned tracks for every net,
+as a full detailed route does, and stood at 39,829 violations after its
+first round (the full route of run 23: 44,130), 3,683 after its
+second and 43,354 after its third, and the trial was stopped there,
+about three hours in. With rounds of 20 to 40 minutes at 4 threads that
+do not converge, and three sessions that each reroute the whole bank,
+the ECO as it stands cannot serve the bank. The ECO now caps the bank's swaps by
+repairing only its worst tenth of failing endpoints (``ECO_REPAIR_TNS``,
+commit f2154b1); the bank's flow still ends at its detailed route.
+
+Run 25
+------
+
+Run 25 is the first bank run with the pause input registered in
+``bank_pick`` (commit c8e845c, picks stop from cycle t + 5), from a
+clean synthesis at 8 threads. Placement ended at -30.6 ps (run 23:
+-59.6 ps after its repair; 5,070 resizes, 72 buffers), with 3,492 of
+its endpoints failing before repair against run 23's 3,654. The tree
+read -96.2 ps at SS, where run 23's read -162.3 ps, and the worst
+endpoint was still a pause bit, now fed from the input register.
+
+The hold stage first repaired setup at SS as well (the run 24 setting):
+it took -96.2 ps to -61.4 ps in its first 40 moves, and then made about
+3 moves a minute on 611 endpoints, so it was stopped after 15 minutes
+and the hold stage ran again without it (``hold_setup_repair_rxcm_bank``
+back to 0).

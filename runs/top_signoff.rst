@@ -486,7 +486,62 @@ ps of hold on its first extraction with the bank's final views. It put
 one slew buffer in, swapped 78 cells in place, and 56 cells that kept
 their place gave up only the wires of their changed pins: 59 nets were
 rerouted, against 1,605 in run 18's SS session. Its route stood at
-1,157 violations after its first round, and the session was still
-routing when this record was written; the FF and last sessions, the
-finish and sign-off had not run. Whether the last session's 138
-violations of runs 18 and 19 are gone is therefore not yet known.
+1,157, 256, 232, 5 and 0 violations in its rounds. The FF session read
+-14.3 ps of hold before its repair, gave 30 cells new pins and rerouted
+81 nets (297, 180, 179, 1, 0 violations), and the last SS session, which
+read -214.9 ps of setup (scan paths included, since the ECO times
+scan_en free) and -3.8 ps of hold, rerouted 30 nets (737, 145, 135, 0).
+Every session's route thus ended at 0 violations: the 138 that runs 18
+and 19 kept through 64 rounds are gone with the reroute by changed pins.
+The ECO and the finish ran from the checkout while it moved from commit
+b40c62b to f2154b1; the ECO changes in between add options that only the
+bank sets. The final database was streamed with the partitions' final
+GDS by hand, with the commands of ``flow.mk``'s stream step.
+
+Sign-off ran in full (``signoff run --record``) on commit b40c62b's
+configuration, with bank run 23's and ingress run 34's final views and
+GDS:
+
+::
+
+    FAIL  electrical   12 of 14 items passed
+          fail pending/slew*: nothing fails under the pending row
+          fail port_buffers: 361 ports meet logic with no buffer or pad
+    FAIL  macros       10 of 11 items passed
+          fail lef/rxcm_bank: 12 differences from the LEF that the layout
+          was made with: the obstructions on LVTN, LVTP, RVTN, RVTP, SLVTN
+          and 7 more
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 65.704 ps (at most 60),
+          u_fanout/pause_valid[2]$_SDFF_PN0_/CLK; 11 of 2386 pins over
+    OPEN  slack        23 of 30 items passed
+          fail setup/func/SS: -0.016741 ns, app_ready to
+          u_merge/u_output_gate/u_icg/ENA; 1 of 6630 endpoints miss
+          fail hold/func/SS: -0.002131 ns, ll_digest[8] to u_ingress
+          fail hold/func/TT: -0.014432 ns; 245 of 6628 endpoints miss
+          fail hold/func/FF: -0.022532 ns, ll_data[0] to u_ingress;
+          298 of 6628 endpoints miss
+    OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 17.261 % (at most 1), 121 mV at u_bank3
+          fail drop/VSS: 15.058 % (at most 1), 105 mV at u_bank3
+    FAIL  lvs          6 of 7 items passed
+          fail shorts: 1 shorts: cpl_space_headers[30] to limit_data[0]
+          to limit_data[3] to merge_busy
+
+The hold misses at the ingress's link-layer inputs are what the early
+start costs: the tree balanced the ingress's pins to its tree-stage
+model (266.4 ps of insertion), and ingress run 34's final netlist reads
+a mean register insertion of 275.3 ps at SS (``make targets-clocks`` on
+bank run 23, ingress run 34 and top run 20), so its flops capture later
+than the top allowed for. Top run 18, balanced to final views, read -2.5
+ps there. The macro item's differences come from the same early start.
+
+The IR item puts each bank's 162 mW on one node at the bank's centre,
+and all four read 0.5792 V. In the same solution no top cell drops more
+than 0.867% on VDD (a clock buffer of the west channel at (33.9, 79.9)
+um) or 0.858% on VSS, where top run 18 read 1.067% at a west clock
+buffer: the M7 pair over the west channel brings the top's own cells
+under their 1%. The pending row of the item is a ``tool:`` row again.
+
+The drc and mutants checks were still running when this part of the
+record was written.
