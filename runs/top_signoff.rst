@@ -534,7 +534,13 @@ model (266.4 ps of insertion), and ingress run 34's final netlist reads
 a mean register insertion of 275.3 ps at SS (``make targets-clocks`` on
 bank run 23, ingress run 34 and top run 20), so its flops capture later
 than the top allowed for. Top run 18, balanced to final views, read -2.5
-ps there. The macro item's differences come from the same early start.
+ps there. The macro item's differences come from the same early start,
+and so does the short: the tree-stage abstract obstructs M1 to M6 from
+1.057 um above the bank's lower edge to 1.057 um below its upper edge
+(the final one from 0.031 um), and the top's ``merge_busy`` runs on M2 at
+y = 13.383 um from x = 333.0 to 408.5 um, 0.327 um inside ``u_bank3``,
+whose outline starts at y = 13.056 um. A top started early needs an
+abstract that obstructs the whole outline.
 
 The IR item puts each bank's 162 mW on one node at the bank's centre,
 and all four read 0.5792 V. In the same solution no top cell drops more
