@@ -17,4 +17,7 @@ file mkdir views
 write_timing_model -library_name ${level}_$corner -cell_name $level views/${level}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers views/$level.lef
+    # An early abstract obstructs the whole outline (abstract_outline.tcl).
+    source $::env(PROJECT_ROOT)/flow/scripts/abstract_outline.tcl
+    obstruct_outline views/$level.lef [ord::get_db_block]
 }
