@@ -645,4 +645,19 @@ The hold stage first repaired setup at SS as well (the run 24 setting):
 it took -96.2 ps to -61.4 ps in its first 40 moves, and then made about
 3 moves a minute on 611 endpoints, so it was stopped after 15 minutes
 and the hold stage ran again without it (``hold_setup_repair_rxcm_bank``
-back to 0).
+back to 0). The tree stage's report read -101.0 ps (TNS -74,348 ps), and
+hold repair added 1,463 buffers at FF and 28 at SS (run 23: 1,418 and
+none).
+
+The global route ended with 1,991 overflows after its 30 extra rounds
+(M4 920, M2 544, M6 479, M5 31, M3 17), against run 23's 202, and
+1,047,235 um of wire (run 23: 981,219 um). Its stage reports, on the
+placement estimate as before, read -236.9 ps (TNS -215,052 ps) where
+run 23 read -267.7 ps (-279,136 ps), and +7.2 ps of hold at SS. The
+worst paths are no longer the pause bits: they run from
+``u_deliver/output_full`` to the payload memories' read pins (-236.9
+ps) and from ``u_deliver/beat_valid`` to the output data register
+(-232.2 ps). With ten times run 23's overflow the detailed route was not
+started; the run stopped after its global route, and the cause of the
+extra overflow (the congestion map is in the stage's reports) is not yet
+read.
