@@ -134,4 +134,8 @@ rxcm_bank    23    sign-off FAIL    -296.4     -408,380   -43.4  202       0    
 rxcm_bank    24    hold stage stop  -96.2      -193,949   n/a    n/a       n/a    n/a      bank_signoff.rst
 rxcm_ingress 34    sign-off PASS    +17.6      0          +0.8   54        0      49.8%    ingress_eco.rst
 rxcm_top     20    detailed route   n/a        n/a        n/a    0         0      n/a      top_signoff.rst
+rxcm_bank    23e   ECO stop         n/a        n/a        n/a    202       43,354 52.0%    bank_signoff.rst
+rxcm_bank    25    placement        -35.9      -4,848     n/a    n/a       n/a    52.4%    bank_signoff.rst
+rxcm_bank    25    global route     -236.9     -215,052   n/a    1,991     n/a    52.4%    bank_signoff.rst
+rxcm_top     20    sign-off FAIL    -16.7      -17        -22.5  0         0      n/a      top_signoff.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

@@ -32,16 +32,16 @@ rxcm_ingress,wire_length_um,195934
 rxcm_top,bench_hdr_cycles_per_tlp,1
 rxcm_top,bench_header_latency_cycles,19
 rxcm_top,bench_wr256_cycles_per_tlp,9
-rxcm_top,cell_area_um2,1928.88
+rxcm_top,cell_area_um2,1911.54
 rxcm_top,core_area_um2,115221
 rxcm_top,die_area_um2,118597
 rxcm_top,excepted_endpoints,306
 rxcm_top,exceptions,14
-rxcm_top,hold_slack_ns,-0.000464
+rxcm_top,hold_slack_ns,-0.022532
 rxcm_top,max_delays_ns,10.8888
 rxcm_top,period_ns,0.8888
-rxcm_top,power_mw,701.828
-rxcm_top,setup_slack_ns,-0.029352
-rxcm_top,synth_cells,10617
+rxcm_top,power_mw,702.525
+rxcm_top,setup_slack_ns,-0.016741
+rxcm_top,synth_cells,10618
 rxcm_top,timed_endpoints,14048
-rxcm_top,wire_length_um,191285
+rxcm_top,wire_length_um,190396

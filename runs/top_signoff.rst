@@ -549,5 +549,13 @@ um) or 0.858% on VSS, where top run 18 read 1.067% at a west clock
 buffer: the M7 pair over the west channel brings the top's own cells
 under their 1%. The pending row of the item is a ``tool:`` row again.
 
-The drc and mutants checks were still running when this part of the
-record was written.
+The run ended SIGNOFF FAIL with 21 checks passed (gatesim 24 of 24,
+mutants 2 of 2, power 702.5 mW on the workload, routing, equiv, rtl and
+bench among them); failed: macros, lvs, clocks, electrical; open: ir,
+drc, slack, levels. The drc deck, on 250 of the die's 1,247 windows,
+found the same two bends as run 17 (M5 at (407.80, 12.96), M6 at
+(34.89, 213.98)). The own checks on bank run 23, ingress run 34 and top
+run 20 are in the README's table: channels, bands, SLVT, port buffers
+and the top's scan shift (8 chains) pass; skew into the banks fails at
+81.5 to 96.6 ps on the pause paths, and flat timing reads -296.4 ps of
+setup inside the bank.

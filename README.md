@@ -13,9 +13,9 @@ two-port 128x64 memories.
 
 <img src="runs/rxcm_top_routed.png" width="480" alt="Routed top level">
 
-The picture is the routed top level of top run 18 in `runs/runs.rst`
-(its GDS, drawn by `flow/scripts/render_gds.py`), on the final views of
-bank run 20 and ingress run 32: the ingress column on the west, the four
+The picture is the routed top level of top run 20 in `runs/runs.rst`
+(its GDS, drawn by `flow/scripts/render_gds.py`), with the GDS of bank
+run 23 and ingress run 34: the ingress column on the west, the four
 bank stripes with their memory rows, and the top's channels west, east
 and south. `runs/rxcm_bank_routed.png` (bank run 16) and
 `runs/rxcm_ingress_routed.png` (ingress run 24) are the routed
@@ -25,7 +25,7 @@ M7 bands kept free for the chip.
 ## Status
 
 Every level has been taken through the flow to GDS and `signoff run`.
-The latest runs are bank run 23, ingress run 34 and top run 18, with the
+The latest signed-off runs are bank run 23, ingress run 34 and top run 20, with the
 records in `runs/bank_signoff.rst`, `runs/ingress_eco.rst` and
 `runs/top_signoff.rst`. Bank run 23 and ingress run 34 rebuilt bank run
 20 and ingress run 32 on a new machine. The ingress is signed off; the
@@ -35,41 +35,44 @@ bank and the top are not.
 |---|---|---|
 | rxcm_bank (run 23) | SIGNOFF FAIL, 24 passed | slack (-296.4 ps at SS, -43.4 ps hold at FF), electrical (60 slew pins), clocks (clock-pin slew 60.4 ps at TT on 3 pins) |
 | rxcm_ingress (run 34) | SIGNOFF PASS, 27 passed | none |
-| rxcm_top (run 18) | stopped after 25 checks, before drc and mutants ended | slack (-5.2 ps SS, -2.5 ps hold FF), electrical (1 slew pin; port buffers, a `tool:` row), ir (1.067% on VDD), levels; structure, equiv, rtl, gatesim, macros and lvs failed only on pending rows that nothing failed under any more, now removed |
+| rxcm_top (run 20) | SIGNOFF FAIL, 21 passed | slack (-16.7 ps SS, -22.5 ps hold FF), electrical (port buffers, a `tool:` row), ir (a `tool:` row: 17.3% at each bank's centre node, the top's own cells 0.867%), clocks (11 clock pins at 65.7 ps at TT), macros and lvs (the top was routed against the bank's tree-stage abstract, and one net runs inside a bank's edge), drc (two bends of M5 and M6, as run 17), levels |
 
-Since top run 18, the top's SDC counts the reset input's bound from the
-clock edge, its ECO keeps 10 ps of hold margin and reroutes only the
-nets whose pins changed (in runs 18 and 19 its last session gave up
-`u_regs`' clock nets with the flops that gained a hold buffer, and kept
-138 routing violations in the south channel), and its grid adds one
-M7 pair over the west channel, in a gap that a 3.8 um shift of the M7
-bands leaves there (top run 18 read 1.067% of drop at a clock buffer in
-that channel, which had no M7 strap). None of these has reached a
-signed-off top yet: top run 20, on bank run 23's views, routed its
-global route without overflow with the new grid, reached 0 violations
-in its detailed route, and was in its ECO when this was written: its SS
-session rerouted 59 nets where run 18's rerouted 1,605
-(`runs/top_signoff.rst`).
+Top run 20 is the first top with the reroute of changed pins only in its
+ECO and with one M7 pair over the west channel: every ECO session's
+route ended at 0 violations (runs 18 and 19 kept 138), the M7 bands keep
+33.5% of the tracks free, and the top's own cells drop at most 0.867%
+in sign-off's IR solution (run 18: 1.067%). It started before the bank
+was routed, on the bank's tree-stage views, and that cost it: its tree
+balanced the ingress to a model 9 ps earlier than the routed ingress,
+so the link-layer inputs miss hold by up to 22.5 ps at FF, and its
+router used a 1.057 um strip along the banks' edges that the early
+abstract left open, where one net shorts against the bank. Early
+abstracts now obstruct the whole outline, and the next top reads the
+final views from its floorplan on.
 
 The bank's setup is missed over many paths that cross its 370 um wide
-outline. Bank run 23 repeated run 20's figures up to the global route,
-and its sign-off read -296.4 ps at SS where run 20's read -434.3 ps; the
-cause of that difference is not traced. The worst paths are the head
-search of `u_deliver` (SS) and the pause input into the 1,536 pause bits
-of `u_pick` (-57.9 ps at FF), which arrives 450 ps after the mean clock
-arrival at a leaf clocked 79 ps early, through 430 ps of wire and
-decode. Bank run 24 tried setup repair after the tree: it gained 65 ps
-and stalled on the pause bits, and was stopped. The pause path needs a
-register or a larger budget, which would move the pause timing of the
-Interface specification (section 6.2); that is not done. Bank run 21
-(the head search registered a cycle early) only moved the miss and was
-reverted. The ECO's reroute still does not converge on the bank.
+outline. Bank run 23's sign-off read -296.4 ps at SS on the head search
+of `u_deliver`, whose nets carry the 60 pins over the slew limit, and
+the pause input into the 1,536 pause bits of `u_pick` missed at every
+corner. The pause update now has an input register in the bank, and
+picks stop from cycle t + 5 (Interface specification, section 6.2).
+Bank run 25, the first with it, read -101.0 ps after its tree (run 23:
+-162.3 ps) and -236.9 ps at its global route (run 23: -267.7 ps), with
+no pause bit among the worst paths, but its global route kept 1,991
+overflows (run 23: 202), so it was stopped before detailed routing. An
+ECO trial on run 23 showed why the bank's ECO does not converge: even
+with only 172 nets to reroute, the router reroutes the whole bank
+(39,829, 3,683 and 43,354 violations in its first rounds), so slew and
+setup repair on extracted parasitics cannot yet reach a routed bank.
 
-The top's port buffer item stays a `tool:` row in `signoff/pending`:
-it counts the ingress's pins as logic, and `make targets-ports` passes
-361 of 361 in its place (top run 18). On top run 18 the IR item no
-longer read the 17% at `u_bank3` of the earlier `tool:` row; it read
-1.067% on VDD at a west clock buffer, a miss of the top's own grid.
+Two top items stay `tool:` rows in `signoff/pending`. The port buffer
+item counts the ingress's pins as logic; tried again on top run 20 it
+still fails the same 361 ports, and `make targets-ports` passes 361 of
+361 in its place. The IR item puts each bank's whole power on one node
+at the bank's centre, which read 17.3% on top run 20 (and on runs 15
+and 17, but not 18); the top's own cells read 0.867% in the same
+solution, and `make targets-ir` (which splits the partitions' pin
+shapes) stands in.
 
 The RTL is not ready to freeze: the bank does not yet meet timing in its
 outline. The outlines measured are 421.776 x 281.184 um (3:2) for the
@@ -90,27 +93,27 @@ keep the earlier runs' figures, as named.
 | Header-only TLPs | at most 1.0 cycle a TLP | 1 | bench, header_only run, dc19838 |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, dc19838 |
 | Bench | all pass | bank 15 of 15, ingress 15 of 15, top 16 of 16 items | `signoff run --only bench`, dcc9f06 |
-| Gate-level simulation | all pass | pass at every level (ingress 24 of 24 items; top 24 of 25, the one left its stale pending row) | `signoff run`, bank run 20, ingress run 32, top run 18 |
-| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06 |
+| Gate-level simulation | all pass | pass at every level (bank run 23, ingress run 34; top 24 of 24 items on top run 20) | `signoff run` |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06; 2 of 2 items pass on top run 20 |
 | Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 24 |
 | Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06 |
 | Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, dcc9f06 |
 | Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS | 0 or better | bank -296.4 ps (run 23; run 20 read -434.3 ps), ingress +17.6 ps (run 34, as run 32), top -5.2 ps (run 18); flat -296.4 ps (shift +5,248.9 ps) on bank run 20, ingress run 32 and top run 18 | `signoff run`; `make targets-flat` |
-| Hold at SS and FF | 0 or better | bank -43.4 ps at FF (run 23), ingress +0.8 ps (run 34, as run 32), top -2.5 ps at FF (run 18); flat -26.5 ps at SS and -43.4 ps at FF (shift -3.6 and -0.2 ps) on bank run 20, ingress run 32 and top run 18 | `signoff run`; `make targets-flat` |
+| Setup at SS | 0 or better | bank -296.4 ps (run 23), ingress +17.6 ps (run 34, as run 32), top -16.7 ps (run 20); flat -296.4 ps (shift +5,246.9 ps) on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
+| Hold at SS and FF | 0 or better | bank -43.4 ps at FF (run 23), ingress +0.8 ps (run 34, as run 32), top -22.5 ps at FF (run 20); flat -26.5 ps at SS and -43.4 ps at FF (shift +3.2 ps at SS, -0.2 ps at FF on 4 endpoints) on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
 | Partition utilization | 50% | bank 51.9% (run 20), ingress 49.7% (run 32) | `make targets-utilization` |
-| Die | 3:2 | 421.776 x 281.184 um | top run 18 |
-| Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 18, `make targets-channels` |
-| M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 18, `make targets-bands` |
-| SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.3%, design 18.2% | bank run 20, ingress run 32, top run 18, `make targets-slvt` |
-| Skew across levels | at most 44.4 ps at partition ports | into the banks 46.3 to 64.7 ps at SS (11 to 17 of 325 paths over), into the ingress 41.1 ps (pass) | `make targets-clocks`, bank run 20, ingress run 32, top run 18 |
-| Cells | about 113,000 | 317,419 in the final netlists of bank run 20, ingress run 32 and top run 18 (bank 71,451 four times, ingress 17,997, top 13,618); at synthesis bank 57,209 (run 20), ingress 12,814 (run 32) and top 10,618 (run 18) | `make targets-slvt`, `scripts/count_cells.py` |
-| Routing | no overflow, no DRC | bank 37 global overflows and 0 violations (run 20); ingress 52 and 0 (run 32); top 0 overflows and 138 violations after its last ECO session (run 18) | runs above |
-| Static IR drop | 2% a partition, 1% top, 3% summed | bank 1.18% or less (run 20), ingress 0.74% (run 32), top 1.067% on VDD (run 18); the sum not measured on these runs | `signoff run`, `make targets-ir` |
-| Power on the workload | | bank 161.95 mW (run 23; run 20 161.9 mW), ingress 47.7 mW (run 32), design 701.8 mW (top run 17) | `signoff run` |
-| Scan shift | every chain of every level | bank 4, ingress 4 and top 8 chains pass on bank run 20, ingress run 32 and top run 18 | `make check-scan`, final netlists |
+| Die | 3:2 | 421.776 x 281.184 um | top run 20 |
+| Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 20, `make targets-channels` |
+| M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 20, `make targets-bands` |
+| SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
+| Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS (17 to 31 of 325 paths over) and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits (run 18: 46.3 to 64.7 ps); into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
+| Cells | about 113,000 | 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 (bank 71,451 four times, ingress 17,997, top 13,065); at synthesis bank 57,244 (run 25), ingress 12,814 (run 32) and top 10,618 (run 18) | `make targets-slvt`, `scripts/count_cells.py` |
+| Routing | no overflow, no DRC | bank 202 global overflows and 0 violations (run 23; run 25 kept 1,991 overflows and was not routed); ingress 52 and 0 (run 32); top 0 overflows and 0 violations after each ECO session (run 20) | runs above |
+| Static IR drop | 2% a partition, 1% top, 3% summed | bank 1.383% on VDD (run 23), ingress 0.741% (run 34), top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS (pass) | `signoff run`, `make targets-ir` |
+| Power on the workload | | bank 161.95 mW (run 23), ingress 47.7 mW (run 34, as run 32), design 702.5 mW (top run 20) | `signoff run` |
+| Scan shift | every chain of every level | bank 4 and ingress 4 chains on bank run 20 and ingress run 32; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan`, final netlists |
 | Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, dc19838 |
-| Sign-off | SIGNOFF PASS | ingress PASS (run 34, a rebuild of run 32); bank FAIL (run 23: clocks failed, slack and electrical open); top not reached (run 18, stopped) | `signoff run`, runs above |
+| Sign-off | SIGNOFF PASS | ingress PASS (run 34, a rebuild of run 32); bank FAIL (run 23: clocks failed, slack and electrical open); top FAIL (run 20: macros, lvs, clocks and electrical failed; ir, drc, slack and levels open) | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
