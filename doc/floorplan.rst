@@ -140,9 +140,6 @@ Die            421.776 x  Height 4 x 64.80 + 3 x 2.208 + 10.752 + 2 x 2.304,
                281.184 um width 1.5 times the height
 ============== ========== ====================================================
 
-The top has not yet been placed in this outline. Top run 4 placed it
-with the narrower ingress of the table in section 1.4.
-
 2. Memories
 ===========
 
@@ -301,11 +298,17 @@ so top wires cross a partition only in that direction, and west-to-east
 travel happens inside the partitions or in the south channel.
 
 A third of the M7 tracks over the whole die is kept for the chip's
-PHY-to-core routes. The die width is split into 19 equal periods of
-21.657 um, and the middle third of each (7.219 um) is an M7 routing
-blockage of the top, so the bands cover exactly a third of the width,
-evenly spread. The top's M7 supply straps, one pair in each free gap,
-never enter a band.
+PHY-to-core routes, as 19 M7 routing blockages of the top. The die width
+of 421.776 um is split into the whole number of periods that fits the
+nominal pitch of 21.60 um, which gives 19 periods of 22.199 um. Each
+period holds one band, a third of the period plus one M7 pitch wide
+(7.464 um), because a track counts as kept only where its whole wire
+lies in the band. Band k (0 to 18) starts at x = (k + 1/3) x 22.199 +
+3.793 um, so band 0 runs from 11.193 to 18.657 um and band 18 from
+410.770 to 418.233 um. The shift of 3.793 um east is the smallest that
+leaves the west channel's centre (31.527 um), with 1.864 um each side
+for an M7 supply pair, in a gap. The top's M7 supply straps never enter
+a band.
 
 5. Power grid
 =============
@@ -313,12 +316,12 @@ never enter a band.
 The partitions use M1 and M2 followpins and straps on M5 (0.12 um) and M6
 (0.288 um) at a pitch of 5.4 um, with their supply pins on M6. The memory
 rails on M4 meet the M5 straps above them. The top adds M7 straps
-(0.544 um, one VDD and VSS pair in each free gap, at a pitch of 21.657 um)
-that join the partitions' M6 pins and the channel grid. The static drop
-of 3% a rail is shared as 2% in each partition and 1% at the top. The
-partitions' grids pass ``check_power_grid``. The top's does not yet: the
-check takes only the M7 strap over the ingress as connected and reports
-the rest of both nets open, with channels of 6.43 um and of 12 um alike.
+(0.544 um wide, 0.64 um apart) that join the partitions' M6 pins and the
+channel grid: one VDD and VSS pair in each gap between bands, at the band
+period of 22.199 um from x = 3.654 um, and one more pair centred over the
+west channel at 31.527 um. The static drop of 3% a rail is shared as 2%
+in each partition and 1% at the top. The partitions' grids and the
+top's pass ``check_power_grid``, the top's on both nets since top run 4.
 
 6. Clocks
 =========

@@ -195,6 +195,9 @@ of the cases below.
   between two of its beats. The open TLP is the error.
 * A payload beat's ``ll_dwen`` differs from the pattern of section 3.1.
 
+No other field is checked. MRd, CfgRd0 and Msg are accepted whatever their
+Length.
+
 A payload beat outside a TLP is ignored and counted as a format error. A
 TLP that is found in error after its header beat can already have reached
 its bank, which then discards it. Every TLP in error is counted once.
@@ -337,10 +340,9 @@ headers and R = ceil((rsv_len + 7) / 8) rows. A 128-dword read takes 9
 headers and 17 rows. A reservation is granted when flow control is
 enabled, the tag is free, ``rsv_len`` is 1 to 128, and the bank's
 completion space holds H headers and R rows. Otherwise it is refused and
-changes nothing. A reservation accepted while ``cr_enable`` has been high
-for at least 4 cycles sees flow control enabled, and one accepted while it
-has been low for at least 4 cycles sees it disabled. Within 4 cycles of a
-change of ``cr_enable`` either can be seen.
+changes nothing. A reservation sees flow control enabled exactly when
+``cr_enable`` is high in its cycle of acceptance. A request that is
+withdrawn before it is accepted has no effect.
 
 A release of a reserved tag returns the headers and rows that no completion
 has claimed, frees the tag, and is answered as granted. A release of a free
@@ -357,7 +359,8 @@ reservation's function.
 
 A completion for a reserved tag claims one header and ceil(Length / 8) rows
 from the tag's reservation and takes Length dwords from its remaining
-length. It is unexpected, dropped and counted in UNEXPECTED_CPL when the
+length. A Cpl counts as Length 0, whatever its Length field holds. It is
+unexpected, dropped and counted in UNEXPECTED_CPL when the
 tag is free, its Length exceeds the remaining length, or the reservation
 has no header or too few rows left for it. A completion that brings the
 remaining length to zero, or a completion without data, frees the tag and
@@ -400,7 +403,9 @@ not listed can be delivered in either order.
   of the same function that arrived before it.
 
 A bank picks among functions with an eligible queue round-robin, so a
-paused or slow function never delays another. The order among the eligible
+paused or slow function never delays another at the pick. Its TLPs charged
+to the window keep that credit until they are delivered, so they can hold
+the link's whole window. The order among the eligible
 queues of one function is free, and so is the order between banks.
 
 6.2 Pause
@@ -593,8 +598,8 @@ PROFILE_CEILING write against traffic     Applies to TLPs whose last beat is
                                           accepted at least 4 cycles after
                                           the write's acknowledge, order
                                           free before
-CONTROL.ENABLE write against a            Decided by ``cr_enable`` around
-reservation                               the acceptance (section 5.1)
+CONTROL.ENABLE write against a            Decided by ``cr_enable`` in the
+reservation                               cycle of acceptance (section 5.1)
 Counter cleared in the cycle of an        Order free, the count reads 0 or 1
 error
 Pause against pick                        Picks stop from cycle t + 5

@@ -531,16 +531,20 @@ in flops (links, queue numbers, first-entry flags, free list, charge
 records and ordering barriers), which is the largest part of the bank that
 moves with a parameter. It is set once, after the first synthesis, to the
 value that brings the total nearest 113,000 cells, and partitions take no
-override. The table below is filled from the first synthesis.
+override. The first synthesis gave the counts below at 128 entries (run
+record *First synthesis of levels*).
 
-====================== ========== ================== ==================
-Level                  Planned    HDR_ENTRIES = 128  Chosen value
-====================== ========== ================== ==================
-``rxcm_ingress``       18,000
-``rxcm_bank`` (each)   21,000
-``rxcm_top`` (own)     11,000
-Total                  113,000
-====================== ========== ================== ==================
+====================== ========== ==================
+Level                  Planned    HDR_ENTRIES = 128
+====================== ========== ==================
+``rxcm_ingress``       18,000     10,890
+``rxcm_bank`` (each)   21,000     72,086
+``rxcm_top`` (own)     11,000     9,952
+Total                  113,000    309,186
+====================== ========== ==================
+
+Every accepted value leaves the total far above 113,000, so
+``HDR_ENTRIES`` is set to 96, the lowest accepted value.
 
 9. Floorplan
 ============
@@ -565,25 +569,13 @@ carries ``top_fanout`` and ``top_returns``, the east channel
 
 Partition utilization is 50% on the base netlist, which sets every outline.
 The plan's first estimate, at 0.14 um2 a cell and the planned cell counts,
-was about 306 x 204 um. The outlines drawn from the areas measured at the
-first synthesis are listed below. *bream-rxcm floorplan and clocks* gives
-their derivation, the memory and pin placement, the power grid, the clock
-trees and the port budgets.
-
-================== ========= =================== ====================
-Item               Cells     Size (um)           Note
-================== ========= =================== ====================
-``rxcm_bank``      72,086    394.20 x 69.66      Partition die
-``rxcm_ingress``   10,890    19.98 x 290.64      Full height
-West channel                 12.00 wide
-East channel                 10.86 wide
-South channel                12.00 high
-Die                          439.20 x 292.80     3:2
-================== ========= =================== ====================
-
-The bank measured 3.4 times its planned 21,000 cells, which makes the die
-far larger than the plan's estimate. Static IR drop is 3% per rail, shared
-as 2% in each partition and 1% at the top. At base sign-off the outline,
+was about 306 x 204 um. The bank measured 2.6 times its planned 21,000
+cells after global placement, which makes the die far larger than that
+estimate. The outlines, die and channels as built, with their
+derivation, the memory and pin placement, the power grid, the clock
+trees and the port budgets, are given in *bream-rxcm floorplan and
+clocks*, sections 1 to 7. Static IR drop is 3% per rail, shared as 2% in
+each partition and 1% at the top. At base sign-off the outline,
 partition shapes, pins and macro placement freeze.
 
 10. Final revision

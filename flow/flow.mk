@@ -193,14 +193,9 @@ $(FLOW_BUILD)/%/7_cts_setup.odb: $(FLOW_BUILD)/%/6_detail_place.odb FORCE
 	  cts_setup_repair=$(SETUP_REPAIR_$*))
 
 # Hold is repaired after the tree in a session for each corner, FF
-# first (hold.tcl). A level without setup repair in the tree session has
-# it in the SS session here. The bank's stayed at -63.5 ps after 50 of its
-# 360 endpoints and then took a minute for every four (bank run 14), and
-# capped in moves it made 20 a minute (bank run 19). With a cap of 250
-# moves after the tree, bank run 24 gained 66 ps there; in bank run 25,
-# with the pause input registered, it took -96.2 to -61.4 ps in its first
-# 40 moves and then made about 3 a minute, so it was stopped and the bank
-# goes on without it.
+# first (hold.tcl). The SS session can also repair setup
+# (hold_setup_repair). It is off at every level, because on the bank it
+# made only a few moves a minute once the first 40 were done.
 hold_setup_repair_rxcm_bank    = 0
 hold_setup_repair_rxcm_ingress = 0
 hold_setup_repair_rxcm_top     = 0

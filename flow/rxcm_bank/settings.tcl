@@ -67,9 +67,8 @@ set setup_margin        0
 # run short, and a repair after the tree stops after a number of moves.
 set repair_tns_percent  25
 set setup_repair_iterations 4000
-# The setup repair after the tree (SS hold session, flow.mk) is capped at
-# 250 moves: in bank run 24 it took -162.3 ps to -96.2 ps and then stalled
-# on the pause bits, whose update now has an input register of its own.
+# Cap on a setup repair after the tree, which runs only where flow.mk
+# sets hold_setup_repair for the level. It is off for the bank.
 set late_setup_repair_iterations 250
 set max_utilization     70
 

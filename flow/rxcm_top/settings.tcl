@@ -70,9 +70,9 @@ set partition_models    {rxcm_bank rxcm_ingress}
 set hold_margin         10
 set route_adjustment    0.25
 
-# The channels overflow (signoff/pending, top_channel_routing), so the
-# top routes through the overflow and stops global and detailed routing
-# after a bounded number of rounds, to reach sign-off with real figures.
+# Global and detailed routing stop after a bounded number of rounds and
+# keep any overflow left, so that a run always reaches sign-off with real
+# figures.
 set route_allow_congestion  1
 set route_congestion_rounds 10
 set route_end_iteration     10
