@@ -218,29 +218,49 @@ keep a 5-bit field and the header drops a 9-bit one.
 4. ECRC
 =======
 
-The CRC is the one of the interface specification (bream-rxcm interface,
-section 3.4): polynomial 0x04C11DB7, start value 0xFFFFFFFF, each beat
-from bit 255 down to bit 0 including bits that are not enabled, and the
-result inverted. It is computed in two stages by linearity.
+``ing_ecrc`` checks the ECRC of the interface specification (bream-rxcm
+interface, section 3.4) in two stages, by linearity. The remainder r holds
+the coefficient of x^j in bit j, and A^k is the 32 x 32 matrix that
+advances a remainder by k zero bits. A beat enters as its eight dwords in
+order, dword 0 first, each byte from bit 0, with every disabled dword taken
+as zero. A is invertible because the polynomial has an x^0 term.
 
 In cycle t + 1 the first stage forms the data term D x d of the beat d,
-where column k of the 32 x 256 matrix D is the remainder that a single 1
-at bit k leaves, the polynomial advanced by k zero bits. Each of the 32
-outputs is the parity of about 128 masked data bits, a tree of seven XOR
-levels with no feedback. The term is summed in eight slices of 32 data
-bits (``ing_ecrc_slice``), each kept as a module of its own so that it is
-placed beside its bits, and the eight partial terms are added in a
-balanced tree of three levels.
+where column k of the 32 x 256 matrix D is the polynomial advanced by the
+bits that follow bit k in the beat. On a header beat Type[0] and EP enter
+as 1. Each of the 32 outputs is the parity of about 128 data bits, a tree
+of seven XOR levels with no feedback. The term is summed in eight slices
+of 32 data bits (``ing_ecrc_slice``), each kept as a module of its own so
+that it is placed beside its bits. Each partial term is gated by its
+dword's enable, and the eight are added in a balanced tree of three
+levels.
 
-In cycle t + 2 the second stage folds the term into the running
-remainder r. The remainder enters a beat like its first 32 bits, so the
-new remainder is S x r XOR D x d, where S is columns 224 to 255 of D. On
-a header beat the constant S x 0xFFFFFFFF replaces S x r. Only this
-32-bit step of about five XOR levels is inside the feedback loop.
+In cycle t + 2 the second stage folds the term into r. The stage steps
+are listed below, for a beat with n enabled dwords.
 
-In cycle t + 3 the inverted remainder is compared with the digest that
-came with the beat, when TD (DW0[15]) of the TLP was set. The result is
-registered and used in cycle t + 4 on a TLP's true last beat only.
+============== ===========================================================
+Beat           New remainder
+============== ===========================================================
+Payload        A^256 x r XOR D x d
+Header         A^(32n) x FFFFFFFFh XOR A^-(256 - 32n) x D x d, with n of
+               3 or 4, so that the payload follows the header directly
+============== ===========================================================
+
+Only the payload step A^256 x r, about five XOR levels, is inside the
+feedback loop. The header step starts from a constant and takes its
+term back by the disabled dwords with one of two fixed matrices.
+
+A last payload beat with n dwords leaves A^(32(8 - n)) times the true
+remainder, because its disabled dwords count as zero dwords. The expected
+remainder is therefore formed from the digest and advanced by the same
+amount, off the loop. The digest bytes are mapped back to remainder bits
+and complemented, then advanced by (8 - n) mod 4 dwords in cycle t + 1
+and by 4 more dwords in cycle t + 2 when n is at most 4. The expected
+remainder of a header beat is not advanced.
+
+In cycle t + 3 the remainder is compared with the expected remainder when
+TD (DW0[15]) of the TLP was set. The result is registered and used in
+cycle t + 4 on a TLP's true last beat only.
 
 5. Mapping
 ==========
@@ -533,12 +553,12 @@ the unit gained 835.
 Unit         Cells      Flops
 ============ ========== ========
 ing_parse    846        609
-ing_ecrc     2,946      133
+ing_ecrc     5,345      135
 ing_map      54         30
 ing_tag      2,421      511
 ing_stream   not run    1,717
 ing_credit   1,155      186
-Total        not run    3,186
+Total        not run    3,188
 ============ ========== ========
 
 The stream registers (four stages of about 276 bits and the four copies)

@@ -149,13 +149,22 @@ A TLP is one header beat followed by its payload beats, on consecutive
 cycles with ``ll_valid`` high. The header beat carries the header in
 ``ll_data[127:0]``, dword n of the header in bits [32n+31:32n], each dword
 with the PCIe bit numbering (bit 31 is the most significant bit of the
-first byte). Its ``ll_dwen`` is 0x07 for a 3-dword header and 0x0F for a
-4-dword header, and ``ll_data[255:128]`` is ignored.
+first byte). Byte 0 of a dword is therefore in bits [31:24] and byte 3 in
+bits [7:0], each with its bit 7 at the top. Its ``ll_dwen`` is 0x07 for a
+3-dword header and 0x0F for a 4-dword header. ``ll_data[255:128]`` and,
+for a 3-dword header, ``ll_data[127:96]`` are ignored.
 
-Payload beats carry 8 dwords each. Every payload beat but the last has
+Payload beats carry 8 dwords each. Payload dword 8i + k of the TLP is in
+``ll_data[32k+31:32k]`` of the i-th payload beat (i from 0), with the same
+bit numbering as the header. Every payload beat but the last has
 ``ll_dwen`` = 0xFF. The last has the low ``Length mod 8`` dwords enabled, or
-0xFF when Length is a multiple of 8. A TLP with Length L dwords and data
-has 1 + ceil(L / 8) beats, so a 256-byte write takes nine.
+0xFF when Length is a multiple of 8, and its disabled dwords are ignored.
+A TLP with Length L dwords and data has 1 + ceil(L / 8) beats, so a
+256-byte write takes nine.
+
+The TLP Digest is one dword on ``ll_digest``, with digest byte 0 in
+``ll_digest[31:24]`` and the same bit numbering. It is read on the TLP's
+last beat when TD is set and ignored otherwise.
 
 3.2 Accepted TLPs
 -----------------
@@ -202,11 +211,49 @@ its bank, which then discards it. Every TLP in error is counted once.
 3.4 ECRC
 --------
 
-When TD (DW0[15]) is set, ``ll_digest`` on the last beat must equal the
-CRC-32 of every beat of the TLP. The CRC uses the polynomial 0x04C11DB7,
-starts at 0xFFFFFFFF, takes each beat's 256 bits from bit 255 down to bit
-0 (all bits, enabled or not), and is inverted at the end. A mismatch drops
-the TLP and counts it in ECRC_ERRORS. When TD is clear no check is made.
+When TD (DW0[15]) is set, the TLP Digest must equal the ECRC of the PCI
+Express Base Specification, section 2.7.1. A mismatch drops the TLP and
+counts it in ECRC_ERRORS. When TD is clear no check is made.
+
+The ECRC covers every byte of the header and the payload and nothing
+else, which is the header dwords and the enabled payload dwords of section
+3.1. Its parameters are listed below.
+
+==================== ======================================================
+Parameter            Value
+==================== ======================================================
+Polynomial           04C1 1DB7h
+Initial value        FFFF FFFFh
+Input                Bytes in TLP order (header DW0 byte 0 first), bit 0
+                     of each byte first
+Variant bits         Type[0] (DW0[24]) and EP (DW0[14]) taken as 1
+Result               Complemented, and mapped to the TLP Digest by the
+                     standard's table (result bit 24 to bit 7 of digest
+                     byte 0, bit 31 to bit 0 of byte 0, bit 0 to bit 7 of
+                     byte 3)
+==================== ======================================================
+
+The result bit numbering is that of the CRC register, bit j holding the
+coefficient of x^j. The digest bytes are then the same as the frame check
+sequence of IEEE 802.3 over the TLP's bytes. With C the CRC-32 in its
+reflected form (check value CBF4 3926h for the ASCII string
+``123456789``) of the TLP's bytes, Type[0] and EP set to 1,
+``ll_digest`` = {C[7:0], C[15:8], C[23:16], C[31:24]}.
+
+The examples below give the dwords as they stand on ``ll_data``.
+
+============================================ ================ ============
+TLP                                          Dwords           ll_digest
+============================================ ================ ============
+MWr, 3-dword header, Length 1                40008001h,       0AFB 8BCBh
+                                             0000000Fh,
+                                             00005000h,
+                                             12345678h
+MRd, 4-dword header, Length 10               2000800Ah,       2BB4 84C8h
+                                             00000000h,
+                                             00000000h,
+                                             00006000h
+============================================ ================ ============
 
 3.5 Application port format
 ---------------------------

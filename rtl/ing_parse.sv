@@ -23,6 +23,7 @@ module ing_parse
     output logic         in_valid,
     output logic         in_sop,
     output logic [255:0] in_data,
+    output logic [7:0]   in_dwen,
     output logic [31:0]  in_digest,
     output logic         header_accept,
 
@@ -53,7 +54,6 @@ module ing_parse
     logic       in_ready;
     logic       in_closed;
     logic       in_eop;
-    logic [7:0] in_dwen;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -129,6 +129,7 @@ module rxcm_ingress
     logic         in_valid;
     logic         in_sop;
     logic [255:0] in_data;
+    logic [7:0]   in_dwen;
     logic [31:0]  in_digest;
     logic         header_accept;
 
@@ -163,6 +164,7 @@ module rxcm_ingress
         .in_valid         (in_valid),
         .in_sop           (in_sop),
         .in_data          (in_data),
+        .in_dwen          (in_dwen),
         .in_digest        (in_digest),
         .header_accept    (header_accept),
         .beat_valid       (beat_valid),
@@ -193,6 +195,7 @@ module rxcm_ingress
         .beat_valid  (in_valid),
         .beat_sop    (in_sop),
         .beat_data   (in_data),
+        .beat_dwen   (in_dwen),
         .beat_digest (in_digest),
         .check_fail  (check_fail)
     );
