@@ -172,8 +172,8 @@ below.
 Unit           Function
 ============== ===============================================================
 ``ing_parse``  Input register, header decode, format checks, beat count
-``ing_ecrc``   CRC-32 over 256 bits a beat in two stages, verdict on the last
-               beat
+``ing_ecrc``   ECRC over the TLP's enabled dwords in two stages, verdict
+               on the last beat
 ``ing_map``    Function of each TLP (address aperture, target ID, or tag)
 ``ing_tag``    1,024-tag table in four memories. Reservations, completion
                lookups and releases in one ordered read-modify-write
