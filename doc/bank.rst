@@ -30,7 +30,7 @@ Unit               Function
 ``bank_lists``     Entry free list and per-entry queue state: queue number,
                    links, first flag, charge
 ``bank_pick``      Ready and pause bits of every queue, ordering barriers,
-                   two-level round robin that ranks picks in flight last
+                   round robin over the bank's functions in two stages
 ``bank_deliver``   Dequeue word read-modify-write, head removal, descriptor
                    queue, header and payload readout, delivery returns
 ``bank_limits``    The bank's copy of the limit profiles and its pools
@@ -69,8 +69,9 @@ Cycle Unit             Action
 3     ``bank_admit``   The held count is compared with the minimum and
                        ceiling. Commit with the charge, the append to the
                        queue, the ready bit and the write-back register
-4     ``bank_pick``    Stage 1 takes a group round-robin and registers its 96
-                       eligible bits. ``arrival_valid`` is set for a minimum
+4     ``bank_pick``    Stage 1 registers the 96 eligible bits of the group
+                       of the last pick and of the next group with an
+                       eligible queue. ``arrival_valid`` is set for a minimum
                        or pool charge
 5     ``bank_pick``    Stage 2 takes a function and class round-robin into
                        the pick register
@@ -453,21 +454,37 @@ the append (section 3.5).
 7.1 Round robin
 ---------------
 
-Functions are in 16 groups of 32 (group f[8:5]). Stage 1 takes the first
-group with an eligible queue from the group pointer on, advances the
-pointer past it and registers the group's 96 eligible bits. Stage 2 takes
-the first function of that group with an eligible queue from the group's
-function pointer on, then the first eligible class from the group's class
-pointer on, and advances both pointers past the pick. A function is picked
-again in the next cycle when nothing else is eligible. After a core reset
-every pointer stands on the last group, function and class, so the first
-pick of a group is its lowest eligible function and, within it, the
-lowest eligible class.
+The pick serves the 512 functions of the bank in one rotation. After a
+pick of function f, the next pick is the first function after f, wrapping
+from 511 to 0, that has an eligible queue in the ready and pause bits that
+stage 1 sees. Within that function it takes the first eligible class after
+the class pointer of the function's group, preferring classes without a
+pick in flight (section 7.3), and leaves the pointer on the class picked.
+After a core reset the function pointer stands on function 511 and every
+class pointer on the completion class, so the first pick is the lowest
+eligible function and, within it, the lowest eligible class.
+
+The rotation is built over 16 groups of 32 functions (group f[8:5]).
+Stage 1 registers the eligible bits of two groups: the near group, which
+holds the last pick, and the far group, which is the first group after it
+with an eligible queue, or the near group itself when no other group has
+one. Stage 2 takes the first function above the last pick in the near
+group, or else the lowest function of the far group. No group between the
+two has an eligible queue, so this is the first function after the last
+pick over all 512, and no function is passed over or served twice in one
+turn.
+
+A pick from the far group makes the far group the next near group. Stage 1
+therefore finds the first group with an eligible queue after both the near
+and the far group, and stage 2 chooses between the two results through
+the one-hot group selects in the same cycle. Stage 1 thus registers the
+window that follows the pick being made, and one pick a cycle follows the
+rotation with no gap.
 
 7.2 Pick credit
 ---------------
 
-Stage 1 selects a group only when the descriptor queue can take both its
+Stage 1 starts a pick only when the descriptor queue can take both its
 pick and the pick in stage 2, so stage 2 never holds. The credit is the
 depth of the descriptor queue (5) less its occupancy and the picks in the
 pick register, stage M and stage W. Header-only TLPs a cycle keep three
@@ -484,26 +501,24 @@ stage M and stage W, one whose ready update is pending, and one just
 applied. Such a queue can hold another entry behind them or not, and that
 entry can wait for its barrier.
 
-The pick ranks these queues last. ``bank_pick`` keeps copies of the pick
-register for three more cycles. Stage 1 prefers groups with no pick in
-flight, and masks the queues of the four older picks out of a second copy
-of the group's eligible bits. It selects the group's eligible bits with its
-one-hot group choice, not through the encoded group number. Stage 2 also
-masks the queue of the pick in the pick register when it came from the same
-group, through one-hot copies of that pick's function and class. When any
-queue is left in that copy, stage 2 picks among those, with the same
-pointers. Otherwise it picks among all eligible queues, which keeps one
-function pickable in consecutive cycles.
+The rotation takes such a queue in its turn. With one pick a cycle and k
+functions eligible, a function is picked again k cycles after its last
+pick, so it has a pick in flight only when k is 5 or less. Within the
+picked function, the classes whose queues have no pick in flight go first.
+Stage 2 finds them from its own copies of the last five picks, compared
+with the near and far group.
 
-A pick of a queue with picks in flight is checked where the head is known.
-Stage M drops it when the queue has no further head, and stage W drops it
-when that head waits. A dropped pick changes no state and costs one slot.
-It is made only when no queue of the group without a pick in flight is
-eligible, so no other TLP could have taken that slot from this group. The
-rotation over functions 0, 4, 8 and 12 with four posted TLPs followed by
-four non-posted TLPs leaves at one TLP a cycle. Before this ranking it lost
-one slot in eight, mostly to picks of emptied queues and to non-posted
-heads still waiting for their barrier.
+A pick is checked where the head is known. Stage M drops it when the queue
+has no further head, and stage W drops it when that head waits. A dropped
+pick changes no state and costs one slot. In a rotation of header-only
+TLPs that arrive one a cycle, every function gets one pick in k and one
+TLP in k, so the picks follow the arrivals at the same rate and each pick
+finds the TLP that arrived k cycles after the one picked before it. Picks
+are dropped only where a queue runs out of TLPs, and such a pick costs a
+slot when another function holds a TLP at the time. Header-only TLPs leave
+at one a cycle for one function back to back and for a rotation in which
+every function gets an equal share, whatever the groups of its functions
+(for example 3, 20 and 37).
 
 7.4 Pause
 ---------

@@ -332,12 +332,10 @@ module bank_pick
     // Picks in flight
     // -----------------------------------------------------------------
 
-    // The ready bits see a removal only four cycles after the pick, so a
-    // queue stays eligible while up to five of its picks are on their way.
-    // Such a queue can be picked again, but stage M or W drops the pick when
-    // the queue has no further head or its head waits. Queues and groups
-    // without a pick in flight go first, so a slot is lost only when nothing
-    // else is eligible.
+    // The ready bits see a removal only five picks later, so a queue can
+    // show eligible while picks of it are on their way. The rotation takes
+    // it in its turn. Within the picked function, classes without a pick
+    // in flight go first.
     logic       flight_m_valid;
     logic [8:0] flight_m_func;
     logic [1:0] flight_m_class;
@@ -347,16 +345,21 @@ module bank_pick
     logic       flight_u_valid;
     logic [8:0] flight_u_func;
     logic [1:0] flight_u_class;
+    logic       flight_v_valid;
+    logic [8:0] flight_v_func;
+    logic [1:0] flight_v_class;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             flight_m_valid <= 1'b0;
             flight_w_valid <= 1'b0;
             flight_u_valid <= 1'b0;
+            flight_v_valid <= 1'b0;
         end else begin
             flight_m_valid <= pick_valid;
             flight_w_valid <= flight_m_valid;
             flight_u_valid <= flight_w_valid;
+            flight_v_valid <= flight_u_valid;
         end
     end
 
@@ -367,6 +370,8 @@ module bank_pick
         flight_w_class <= flight_m_class;
         flight_u_func  <= flight_w_func;
         flight_u_class <= flight_w_class;
+        flight_v_func  <= flight_u_func;
+        flight_v_class <= flight_u_class;
     end
 
     function automatic logic [GROUP_BITS-1:0] queue_onehot(input logic [4:0] member, input logic [1:0] class_);
@@ -377,24 +382,33 @@ module bank_pick
     endfunction
 
     // -----------------------------------------------------------------
-    // Stage 1: group round robin
+    // Stage 1: window of two groups
     // -----------------------------------------------------------------
 
+    // Stage 2 picks from the group of the last pick (near) and the first
+    // group after it with an eligible queue (far), which is the near group
+    // again when no other has one. The pick being made in stage 2 moves
+    // the window to the far group, so both successors are found here and
+    // the choice between them comes from stage 2 as a late select.
     logic [GROUPS-1:0][GROUP_BITS-1:0] eligible;
     logic [GROUPS-1:0]                 group_request;
-    logic [GROUPS-1:0]                 group_busy;
-    logic [GROUPS-1:0]                 group_fresh;
-    logic [31:0]                       group_onehot;
-    logic [GROUPS-1:0]                 group_choice;
-    logic [3:0]                        group_index;
-    logic [3:0]                        group_last;
     logic                              group_select;
+    logic                              moved;
+
+    logic [GROUPS-1:0]                 near_onehot;
+    logic [3:0]                        near_index;
+    logic [GROUPS-1:0]                 far_onehot;
+    logic [3:0]                        far_index;
+    logic [31:0]                       after_near;
+    logic [31:0]                       after_far;
+    logic [GROUPS-1:0]                 next_near_onehot;
+    logic [3:0]                        next_near_index;
+    logic [GROUPS-1:0]                 next_far_onehot;
+    logic [3:0]                        next_far_index;
 
     logic                              stage_valid;
-    logic [3:0]                        stage_group;
-    logic                              stage_repeat;
-    logic [GROUP_BITS-1:0]             stage_eligible;
-    logic [GROUP_BITS-1:0]             stage_fresh;
+    logic [GROUP_BITS-1:0]             stage_near;
+    logic [GROUP_BITS-1:0]             stage_far;
 
     assign eligible = ready & ~paused;
 
@@ -402,121 +416,121 @@ module bank_pick
         for (int g = 0; g < GROUPS; g++) begin
             group_request[g] = |eligible[g];
         end
-        group_busy = '0;
-        if (stage_valid) begin
-            group_busy[stage_group] = 1'b1;
-        end
-        if (pick_valid) begin
-            group_busy[pick_func[8:5]] = 1'b1;
-        end
-        if (flight_m_valid) begin
-            group_busy[flight_m_func[8:5]] = 1'b1;
-        end
-        if (flight_w_valid) begin
-            group_busy[flight_w_func[8:5]] = 1'b1;
-        end
-        if (flight_u_valid) begin
-            group_busy[flight_u_func[8:5]] = 1'b1;
-        end
-        group_fresh = group_request & ~group_busy;
     end
 
     // Select only when the delivery side can take this pick and the one in
     // stage 2, so that stage 2 never has to hold.
     assign group_select = enable && group_request != '0 && credit > {2'b00, stage_valid};
-    assign group_onehot = group_fresh != '0 ? first_after({16'h0000, group_fresh}, {1'b0, group_last})
-                                            : first_after({16'h0000, group_request}, {1'b0, group_last});
-    assign group_index  = 4'(encode(group_onehot));
-    assign group_choice = group_onehot[GROUPS-1:0];
 
+    assign after_near = first_after({16'h0000, group_request}, {1'b0, near_index});
+    assign after_far  = first_after({16'h0000, group_request}, {1'b0, far_index});
+
+    assign next_near_onehot = moved ? far_onehot : near_onehot;
+    assign next_near_index  = moved ? far_index : near_index;
+    assign next_far_onehot  = moved ? after_far[GROUPS-1:0] : after_near[GROUPS-1:0];
+    assign next_far_index   = moved ? 4'(encode(after_far)) : 4'(encode(after_near));
+
+    // AND-OR select on the one-hot groups, which skips the encoder
+    logic [GROUP_BITS-1:0] near_row;
+    logic [GROUP_BITS-1:0] far_row;
+
+    always_comb begin
+        near_row = '0;
+        far_row  = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+            near_row = near_row | (eligible[g] & {GROUP_BITS{next_near_onehot[g]}});
+            far_row  = far_row | (eligible[g] & {GROUP_BITS{next_far_onehot[g]}});
+        end
+    end
+
+    // After a core reset the window stands on the last group, so the first
+    // pick is the lowest eligible function.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage_valid <= 1'b0;
-            group_last  <= 4'd15;
+            near_onehot <= GROUPS'(1) << (GROUPS - 1);
+            near_index  <= 4'd15;
+            far_onehot  <= GROUPS'(1) << (GROUPS - 1);
+            far_index   <= 4'd15;
         end else begin
             stage_valid <= group_select;
-            if (group_select) begin
-                group_last <= group_index;
-            end
-        end
-    end
-
-    // AND-OR select on the one-hot group, which skips the encoder
-    logic [GROUP_BITS-1:0]      group_row;
-    logic [GROUP_BITS-1:0]      flight_row;
-
-    always_comb begin
-        group_row = '0;
-        for (int g = 0; g < GROUPS; g++) begin
-            group_row = group_row | (eligible[g] & {GROUP_BITS{group_choice[g]}});
-        end
-
-        // the pick being made in stage 2 is masked there
-        flight_row = '0;
-        if (pick_valid && group_choice[pick_func[8:5]]) begin
-            flight_row = flight_row | queue_onehot(pick_func[4:0], pick_class);
-        end
-        if (flight_m_valid && group_choice[flight_m_func[8:5]]) begin
-            flight_row = flight_row | queue_onehot(flight_m_func[4:0], flight_m_class);
-        end
-        if (flight_w_valid && group_choice[flight_w_func[8:5]]) begin
-            flight_row = flight_row | queue_onehot(flight_w_func[4:0], flight_w_class);
-        end
-        if (flight_u_valid && group_choice[flight_u_func[8:5]]) begin
-            flight_row = flight_row | queue_onehot(flight_u_func[4:0], flight_u_class);
+            near_onehot <= next_near_onehot;
+            near_index  <= next_near_index;
+            far_onehot  <= next_far_onehot;
+            far_index   <= next_far_index;
         end
     end
 
     always_ff @(posedge clk) begin
-        stage_group    <= group_index;
-        stage_repeat   <= stage_valid && group_choice[stage_group];
-        stage_eligible <= group_row;
-        stage_fresh    <= group_row & ~flight_row;
+        stage_near <= near_row;
+        stage_far  <= far_row;
     end
 
     // -----------------------------------------------------------------
     // Stage 2: function and class round robin
     // -----------------------------------------------------------------
 
-    logic [4:0]                 function_last [GROUPS];
-    logic [1:0]                 class_last    [GROUPS];
-    logic [GROUP_BITS-1:0]      fresh;
-    logic [31:0]                function_request;
-    logic [31:0]                fresh_request;
-    logic                       use_fresh;
-    logic [31:0]                function_onehot;
-    logic [4:0]                 function_index;
-    logic [1:0]                 class_after;
-    logic [1:0]                 class_choice;
-
-    // The previous pick, when it came from this group, is in the pick
-    // register. It is masked through one-hot copies of its function and
-    // class, so that no decoder starts this stage.
-    logic [GROUP_SIZE-1:0] pick_function_onehot;
-    logic [2:0]            pick_class_onehot;
+    logic [4:0]            member_last;
+    logic [1:0]            class_last [GROUPS];
+    logic [31:0]           near_request;
+    logic [31:0]           far_request;
+    logic [31:0]           near_above;
+    logic                  stay;
+    logic [31:0]           near_onehot_pick;
+    logic [31:0]           far_onehot_pick;
+    logic [31:0]           function_onehot;
+    logic [4:0]            function_index;
+    logic [3:0]            pick_group;
+    logic [1:0]            class_choice;
 
     always_comb begin
         for (int j = 0; j < GROUP_SIZE; j++) begin
-            for (int c = 0; c < 3; c++) begin
-                fresh[3 * j + c] = stage_fresh[3 * j + c]
-                                && !(stage_repeat && pick_function_onehot[j] && pick_class_onehot[c]);
-            end
+            near_request[j] = |stage_near[3 * j +: 3];
+            far_request[j]  = |stage_far[3 * j +: 3];
         end
     end
+
+    // The first function after the last pick is above it in the near group,
+    // or else the lowest one of the far group.
+    assign near_above       = near_request & (32'hFFFF_FFFE << member_last);
+    assign stay             = near_above != '0;
+    assign near_onehot_pick = lowest(near_above);
+    assign far_onehot_pick  = lowest(far_request);
+    assign function_onehot  = stay ? near_onehot_pick : far_onehot_pick;
+    assign function_index   = encode(function_onehot);
+    assign pick_group       = stay ? near_index : far_index;
+    assign moved            = stage_valid && !stay;
+
+    // picks in flight in each group of the window
+    logic [GROUP_BITS-1:0] near_flight;
+    logic [GROUP_BITS-1:0] far_flight;
 
     always_comb begin
-        for (int j = 0; j < GROUP_SIZE; j++) begin
-            function_request[j] = |stage_eligible[3 * j +: 3];
-            fresh_request[j]    = |fresh[3 * j +: 3];
+        near_flight = '0;
+        far_flight  = '0;
+        if (pick_valid) begin
+            near_flight = near_flight | (pick_func[8:5] == near_index ? queue_onehot(pick_func[4:0], pick_class) : '0);
+            far_flight  = far_flight | (pick_func[8:5] == far_index ? queue_onehot(pick_func[4:0], pick_class) : '0);
+        end
+        if (flight_m_valid) begin
+            near_flight = near_flight | (flight_m_func[8:5] == near_index ? queue_onehot(flight_m_func[4:0], flight_m_class) : '0);
+            far_flight  = far_flight | (flight_m_func[8:5] == far_index ? queue_onehot(flight_m_func[4:0], flight_m_class) : '0);
+        end
+        if (flight_w_valid) begin
+            near_flight = near_flight | (flight_w_func[8:5] == near_index ? queue_onehot(flight_w_func[4:0], flight_w_class) : '0);
+            far_flight  = far_flight | (flight_w_func[8:5] == far_index ? queue_onehot(flight_w_func[4:0], flight_w_class) : '0);
+        end
+        if (flight_u_valid) begin
+            near_flight = near_flight | (flight_u_func[8:5] == near_index ? queue_onehot(flight_u_func[4:0], flight_u_class) : '0);
+            far_flight  = far_flight | (flight_u_func[8:5] == far_index ? queue_onehot(flight_u_func[4:0], flight_u_class) : '0);
+        end
+        if (flight_v_valid) begin
+            near_flight = near_flight | (flight_v_func[8:5] == near_index ? queue_onehot(flight_v_func[4:0], flight_v_class) : '0);
+            far_flight  = far_flight | (flight_v_func[8:5] == far_index ? queue_onehot(flight_v_func[4:0], flight_v_class) : '0);
         end
     end
 
-    assign use_fresh       = fresh_request != '0;
-    assign function_onehot = use_fresh ? first_after(fresh_request, function_last[stage_group])
-                                       : first_after(function_request, function_last[stage_group]);
-    assign function_index  = encode(function_onehot);
-
-    // class of every function of the group, chosen before the function
+    // class of every function of the window, chosen before the function
     function automatic logic [1:0] next_class(input logic [2:0] request, input logic [1:0] after);
         case (after)
             2'd0:    return request[1] ? 2'd1 : request[2] ? 2'd2 : 2'd0;
@@ -525,44 +539,48 @@ module bank_pick
         endcase
     endfunction
 
-    logic [GROUP_SIZE-1:0][1:0] function_class;
+    function automatic logic [2:0] settled(input logic [2:0] request, input logic [2:0] flight);
+        return (request & ~flight) != '0 ? request & ~flight : request;
+    endfunction
 
-    assign class_after = class_last[stage_group];
+    logic [GROUP_SIZE-1:0][1:0] near_class;
+    logic [GROUP_SIZE-1:0][1:0] far_class;
+    logic [1:0]                 near_class_choice;
+    logic [1:0]                 far_class_choice;
 
     always_comb begin
         for (int j = 0; j < GROUP_SIZE; j++) begin
-            function_class[j] = use_fresh ? next_class(fresh[3 * j +: 3], class_after)
-                                          : next_class(stage_eligible[3 * j +: 3], class_after);
+            near_class[j] = next_class(settled(stage_near[3 * j +: 3], near_flight[3 * j +: 3]), class_last[near_index]);
+            far_class[j]  = next_class(settled(stage_far[3 * j +: 3], far_flight[3 * j +: 3]), class_last[far_index]);
         end
-        class_choice = '0;
+        near_class_choice = '0;
+        far_class_choice  = '0;
         for (int j = 0; j < GROUP_SIZE; j++) begin
-            if (function_onehot[j]) begin
-                class_choice = class_choice | function_class[j];
-            end
+            near_class_choice = near_class_choice | (near_onehot_pick[j] ? near_class[j] : 2'd0);
+            far_class_choice  = far_class_choice | (far_onehot_pick[j] ? far_class[j] : 2'd0);
         end
+        class_choice = stay ? near_class_choice : far_class_choice;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            pick_valid <= 1'b0;
+            pick_valid  <= 1'b0;
+            member_last <= 5'd31;
             for (int g = 0; g < GROUPS; g++) begin
-                function_last[g] <= 5'd31;
-                class_last[g]    <= 2'd2;
+                class_last[g] <= 2'd2;
             end
         end else begin
             pick_valid <= stage_valid;
             if (stage_valid) begin
-                function_last[stage_group] <= function_index;
-                class_last[stage_group]    <= class_choice;
+                member_last           <= function_index;
+                class_last[pick_group] <= class_choice;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        pick_func            <= {stage_group, function_index};
-        pick_class           <= class_choice;
-        pick_function_onehot <= function_onehot;
-        pick_class_onehot    <= 3'b001 << class_choice;
+        pick_func  <= {pick_group, function_index};
+        pick_class <= class_choice;
     end
 
 endmodule
