@@ -1150,6 +1150,89 @@ package rxcm_tb_bench_pkg;
         // errors
         // ---------------------------------------------------------------------
 
+        function tlp copy_of(tlp item);
+            tlp copy;
+            copy = new();
+            copy.header = item.header;
+            copy.beat_data = item.beat_data;
+            copy.beat_dwen = item.beat_dwen;
+            copy.beat_sop = item.beat_sop;
+            copy.beat_eop = item.beat_eop;
+            copy.digest = item.digest;
+            return copy;
+        endfunction
+
+        // One TLP alone, delivered or dropped
+        task ecrc_verdict(tlp item, bit expect_delivered, string what);
+            int previous;
+            previous = model.delivered_count;
+            send(item);
+            link_idle();
+            cycles(2 * LATENCY_LIMIT);
+            if ((model.delivered_count != previous) != expect_delivered) begin
+                fail($sformatf("ECRC: %s %s", what, expect_delivered ? "not delivered" : "delivered"));
+            end
+        endtask
+
+        task test_ecrc_standard();
+            tlp write;
+            tlp read;
+            tlp item;
+            int position;
+
+            if (!ecrc_known_answer()) begin
+                fatal("ECRC model misses the CRC-32 check value or residue");
+            end
+
+            // digests from the model
+            write = finish_tlp(memory_header(1, 0, 5, 5, next_serial(), 1), 1);
+            read = finish_tlp(memory_header(0, 1, 6, 1, next_serial(), 1), 1);
+            ecrc_verdict(write, 1, "3-dword MWr of 5 dwords");
+            ecrc_verdict(read, 1, "4-dword MRd");
+
+            // one bit changed outside the TLP, same digest
+            for (int i = 0; i < 2; i++) begin
+                item = copy_of(write);
+                position = 128 + random_below(128);
+                item.beat_data[0][position] = ~item.beat_data[0][position];
+                ecrc_verdict(item, 1, $sformatf("3-dword MWr with header beat bit %0d changed", position));
+                item = copy_of(write);
+                position = 96 + random_below(32);
+                item.beat_data[0][position] = ~item.beat_data[0][position];
+                ecrc_verdict(item, 1, $sformatf("3-dword MWr with DW3 bit %0d changed", position));
+                item = copy_of(write);
+                position = 160 + random_below(96);
+                item.beat_data[1][position] = ~item.beat_data[1][position];
+                ecrc_verdict(item, 1, $sformatf("3-dword MWr with disabled payload bit %0d changed", position));
+                item = copy_of(read);
+                position = 128 + random_below(128);
+                item.beat_data[0][position] = ~item.beat_data[0][position];
+                ecrc_verdict(item, 1, $sformatf("4-dword MRd with header beat bit %0d changed", position));
+            end
+
+            // EP is a variant bit, so setting it keeps the digest
+            item = copy_of(write);
+            item.beat_data[0][14] = 1'b1;
+            ecrc_verdict(item, 1, "3-dword MWr with EP set");
+
+            // one bit changed inside the TLP or in the digest
+            item = copy_of(write);
+            position = random_below(160);
+            item.beat_data[1][position] = ~item.beat_data[1][position];
+            ecrc_verdict(item, 0, $sformatf("3-dword MWr with payload bit %0d changed", position));
+            item = copy_of(read);
+            position = 32 + random_below(32);
+            item.beat_data[0][position] = ~item.beat_data[0][position];
+            ecrc_verdict(item, 0, $sformatf("4-dword MRd with header bit %0d changed", position));
+            item = copy_of(write);
+            item.digest = item.digest ^ (32'h1 << random_below(32));
+            ecrc_verdict(item, 0, "3-dword MWr with a digest bit changed");
+            cycles(80);
+            read_counter(ADDR_ECRC, 3);
+            if (model.errors != 0) fatal("ECRC verdicts differ from the standard's");
+            drain("standard digests");
+        endtask
+
         task test_errors();
             tlp item;
             logic [127:0] header;
@@ -1159,6 +1242,7 @@ package rxcm_tb_bench_pkg;
             g = 1800;
             base_config();
             enable_flow();
+            test_ecrc_standard();
 
             // digests checked only with TD set
             send(memory_write(f, 64, 0, 1));

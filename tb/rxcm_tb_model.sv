@@ -711,7 +711,7 @@ package rxcm_tb_model_pkg;
                 drop(rx, 0);
                 return;
             end
-            if (rx.header[15] && rx_crc != ~bus.ll_digest) begin
+            if (rx.header[15] && ecrc_digest(rx_crc) != bus.ll_digest) begin
                 drop(rx, 1);
                 return;
             end
@@ -764,7 +764,7 @@ package rxcm_tb_model_pkg;
                 end
                 rx_beats = beats_of(rx.header);
                 rx_index = 1;
-                rx_crc = crc_beat(32'hFFFFFFFF, bus.ll_data);
+                rx_crc = crc_beat(ECRC_SEED, bus.ll_data, bus.ll_dwen, 1);
                 rx_open = 1;
                 if (rx.cls == CLASS_COMPLETION) begin
                     cpl_header_now = 1;
@@ -787,7 +787,7 @@ package rxcm_tb_model_pkg;
             if (bus.ll_dwen != want) begin
                 rx_bad = 1;
             end
-            rx_crc = crc_beat(rx_crc, bus.ll_data);
+            rx_crc = crc_beat(rx_crc, bus.ll_data, bus.ll_dwen, 0);
             rx.payload.push_back(bus.ll_data);
             rx.payload_dwen.push_back(bus.ll_dwen);
             rx_index++;

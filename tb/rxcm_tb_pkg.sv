@@ -75,16 +75,75 @@ package rxcm_tb_pkg;
     // ECRC
     // ---------------------------------------------------------------------
 
-    function automatic logic [31:0] crc_beat(logic [31:0] crc, logic [255:0] beat);
+    // PCI Express Base Specification, section 2.7.1
+    localparam logic [31:0] ECRC_POLYNOMIAL = 32'h04C11DB7;
+    localparam logic [31:0] ECRC_SEED       = 32'hFFFFFFFF;
+
+    function automatic logic [31:0] crc_byte(logic [31:0] crc, logic [7:0] data);
         logic feedback;
-        for (int i = 255; i >= 0; i--) begin
-            feedback = crc[31] ^ beat[i];
+        for (int i = 0; i < 8; i++) begin
+            feedback = crc[31] ^ data[i];
             crc = {crc[30:0], 1'b0};
             if (feedback) begin
-                crc = crc ^ 32'h04C11DB7;
+                crc = crc ^ ECRC_POLYNOMIAL;
             end
         end
         return crc;
+    endfunction
+
+    // Enabled dwords only, byte 0 of each in bits [31:24]. The variant bits
+    // of the header, Type[0] (DW0[24]) and EP (DW0[14]), count as 1.
+    function automatic logic [31:0] crc_beat(logic [31:0] crc, logic [255:0] beat, logic [7:0] dwen,
+                                             bit header);
+        logic [31:0] dword;
+        for (int n = 0; n < (header ? 4 : 8); n++) begin
+            if (dwen[n]) begin
+                dword = beat[32*n +: 32];
+                if (header && n == 0) begin
+                    dword[24] = 1'b1;
+                    dword[14] = 1'b1;
+                end
+                for (int b = 3; b >= 0; b--) begin
+                    crc = crc_byte(crc, dword[8*b +: 8]);
+                end
+            end
+        end
+        return crc;
+    endfunction
+
+    // Result bit n, the coefficient of x^n, goes to bit 8 (n / 8) + 7 -
+    // (n mod 8) of the TLP Digest, numbered as every PCIe dword with bit 31
+    // at the top of byte 0. ll_digest has the same numbering.
+    function automatic logic [31:0] ecrc_digest(logic [31:0] crc);
+        logic [31:0] result;
+        logic [31:0] digest;
+        result = ~crc;
+        for (int n = 0; n < 32; n++) begin
+            digest[8 * (n / 8) + 7 - n % 8] = result[n];
+        end
+        return digest;
+    endfunction
+
+    // The digest bytes are those of the IEEE 802.3 frame check sequence,
+    // the reflected CRC-32 least significant byte first. Its published
+    // check value for ASCII "123456789" is CBF43926h, so the digest dword
+    // reads 2639F4CBh. The CRC continued over the digest bytes must then
+    // leave the published residue C704DD7Bh, which holds only when x^31 is
+    // sent first.
+    function automatic bit ecrc_known_answer();
+        string       text;
+        logic [31:0] crc;
+        logic [31:0] digest;
+        text = "123456789";
+        crc = ECRC_SEED;
+        for (int i = 0; i < text.len(); i++) begin
+            crc = crc_byte(crc, text[i]);
+        end
+        digest = ecrc_digest(crc);
+        for (int b = 3; b >= 0; b--) begin
+            crc = crc_byte(crc, digest[8*b +: 8]);
+        end
+        return digest == 32'h2639F4CB && crc == 32'hC704DD7B;
     endfunction
 
     // ---------------------------------------------------------------------
@@ -277,6 +336,10 @@ package rxcm_tb_pkg;
             beat_eop.delete();
             beat = {random32(), random32(), random32(), random32(), 128'h0};
             beat[127:0] = header;
+            // DW3 of a 3-dword header is outside the TLP and carries junk
+            if (header_dwen == 8'h07) begin
+                beat[127:96] = beat[255:224] ^ beat[191:160];
+            end
             beat_data.push_back(beat);
             beat_dwen.push_back(header_dwen);
             beat_sop.push_back(1);
@@ -299,11 +362,11 @@ package rxcm_tb_pkg;
 
         function void seal_digest(bit good);
             logic [31:0] crc;
-            crc = 32'hFFFFFFFF;
+            crc = ECRC_SEED;
             foreach (beat_data[i]) begin
-                crc = crc_beat(crc, beat_data[i]);
+                crc = crc_beat(crc, beat_data[i], beat_dwen[i], i == 0);
             end
-            digest = good ? ~crc : ~crc ^ (32'h1 << (random32() % 32));
+            digest = good ? ecrc_digest(crc) : ecrc_digest(crc) ^ (32'h1 << (random32() % 32));
         endfunction
     endclass
 
