@@ -64,6 +64,7 @@
       "+test=header_only",
       "+test=latency",
       "+test=ordering",
+      "+test=pick",
       "+test=completions",
       "+test=errors",
       "+test=registers",

@@ -959,6 +959,87 @@ package rxcm_tb_bench_pkg;
         endtask
 
         // ---------------------------------------------------------------------
+        // pick
+        // ---------------------------------------------------------------------
+
+        function void shuffle(ref int values [$]);
+            int other;
+            int value;
+            for (int i = values.size() - 1; i > 0; i--) begin
+                other = random_below(i + 1);
+                value = values[i];
+                values[i] = values[other];
+                values[other] = value;
+            end
+        endfunction
+
+        task backlog_served(string where);
+            int waited;
+            waited = 0;
+            while (link_busy || (link_queue.size() != 0 && credit_covers(link_queue[0]))) begin
+                @(posedge bus.core_clk);
+                waited++;
+                if (waited > 2000) fatal($sformatf("%s: link partner never idle", where));
+            end
+            cycles(100);
+            ready_percent = 100;
+            wait_delivered(where);
+            if (model.turn_errors != 0) begin
+                fail($sformatf("%s: %0d header beats out of turn", where, model.turn_errors));
+            end
+            model.turn_check = 0;
+            drain(where);
+        endtask
+
+        task test_pick();
+            int funcs [$];
+            int kinds [$];
+            int func;
+
+            // Three functions of bank 0 in two groups, with the same in every
+            // bank, held back by app_ready. The partner's credit runs out
+            // before the last TLPs of bank 3.
+            set_windows(70, 60, 24, 4);
+            enable_flow();
+            model.start_turns();
+            ready_percent = 0;
+            for (int i = 0; i < 8; i++) begin
+                funcs.push_back(165);
+                funcs.push_back(177);
+                funcs.push_back(253);
+            end
+            for (int i = 0; i < 24; i++) kinds.push_back(i < 6 ? 0 : (i < 15 ? 1 : 2));
+            shuffle(funcs);
+            shuffle(kinds);
+            for (int b = 0; b < 4; b++) begin
+                for (int i = 0; i < 24; i++) begin
+                    func = b * 512 + funcs[i];
+                    case (kinds[i])
+                        0:       send(memory_read(func));
+                        1:       send(message(func));
+                        default: send(memory_write(func, 2, 0, 0));
+                    endcase
+                end
+            end
+            backlog_served("functions 165, 177 and 253");
+
+            // 41 functions of bank 1 spread over its groups, two messages each
+            disable_flow();
+            cycles(60);
+            set_windows(84, 1, 12, 1);
+            enable_flow();
+            model.start_turns();
+            ready_percent = 0;
+            funcs.delete();
+            for (int k = 0; k < 41; k++) funcs.push_back(512 + (79 + 37 * k) % 512);
+            for (int round = 0; round < 2; round++) begin
+                shuffle(funcs);
+                foreach (funcs[i]) send(message(funcs[i]));
+            end
+            backlog_served("41 functions");
+        endtask
+
+        // ---------------------------------------------------------------------
         // completions
         // ---------------------------------------------------------------------
 
@@ -2633,6 +2714,7 @@ package rxcm_tb_bench_pkg;
                 "header_only": test_header_only();
                 "latency":     test_latency();
                 "ordering":    test_ordering();
+                "pick":        test_pick();
                 "completions": test_completions();
                 "errors":      test_errors();
                 "registers":   test_registers();

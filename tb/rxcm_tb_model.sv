@@ -94,6 +94,11 @@ package rxcm_tb_model_pkg;
         int    paused_list [$];
         int    bank_headers [4];
 
+        // round-robin turns
+        bit    turn_check;
+        int    turn_errors;
+        record last_served [4];
+
         // Entries and rows of stored TLPs. A test sets space_known only
         // while no delivery is on its way, when the counts are exact.
         bit    space_known;
@@ -931,6 +936,7 @@ package rxcm_tb_model_pkg;
             if (paused[q] && (r.arrive >= pause_cycle[q] + PAUSE_STOP_CYCLES || pause_settled(q))) begin
                 fail($sformatf("%s delivered from a paused queue (paused at cycle %0d)", describe(r), pause_cycle[q]));
             end
+            if (turn_check) check_turn(r);
             r.app_header = cycle;
             bank_headers[int'(bus.app_func) >> 9]++;
             delivered_count++;
@@ -953,6 +959,56 @@ package rxcm_tb_model_pkg;
                 app_busy = 1;
                 app_rec = r;
                 app_beat = 0;
+            end
+        endfunction
+
+        // ---------------------------------------------------------------------
+        // Round-robin turns
+        // ---------------------------------------------------------------------
+
+        function void start_turns();
+            turn_check = 1;
+            turn_errors = 0;
+            foreach (last_served[b]) last_served[b] = null;
+        endfunction
+
+        // Arrival of the oldest TLP in the resumed queues of a function, or -1
+        function int waiting_since(int func);
+            int oldest;
+            int q;
+            oldest = -1;
+            for (int c = 0; c < 3; c++) begin
+                q = func * 3 + c;
+                if (queue_of[q].size() != 0 && !paused[q]) begin
+                    if (oldest < 0 || queue_of[q][0].arrive < oldest) oldest = queue_of[q][0].arrive;
+                end
+            end
+            return oldest;
+        endfunction
+
+        // After function f a bank serves the first function after f, wrapping
+        // at 512, with an eligible queue. The pick is made some cycles before
+        // its header beat, so only a function that held a TLP since
+        // TURN_MARGIN_CYCLES before the arrival of f's TLP surely had one.
+        function void check_turn(record r);
+            record previous;
+            int func;
+            int since;
+            previous = last_served[r.bank];
+            last_served[r.bank] = r;
+            if (previous == null) return;
+            for (int step = 1; step < 512; step++) begin
+                func = r.bank * 512 + (previous.func + step) % 512;
+                if (func == r.func) return;
+                since = waiting_since(func);
+                if (since >= 0 && since + TURN_MARGIN_CYCLES <= previous.arrive) begin
+                    turn_errors++;
+                    if (turn_errors <= 4) begin
+                        fail($sformatf("bank %0d served function %0d after %0d while function %0d waited with a TLP of cycle %0d",
+                                       r.bank, r.func, previous.func, func, since));
+                    end
+                    return;
+                end
             end
         endfunction
 

@@ -22,6 +22,7 @@ package rxcm_tb_pkg;
     localparam int READY_LIMIT_CYCLES   = 160;
     localparam int RESET_GRACE_CYCLES   = 6;
     localparam int RESPONSE_CYCLES      = 4;
+    localparam int TURN_MARGIN_CYCLES   = 4;
 
     localparam int CLASS_POSTED     = 0;
     localparam int CLASS_NONPOSTED  = 1;
