@@ -108,6 +108,7 @@ module rxcm_tb;
         if (model != null) begin
             model.core_edge();
             test.track_credit();
+            test.stream_step();
             test.drive_ready();
         end
     end

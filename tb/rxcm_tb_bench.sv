@@ -23,6 +23,7 @@ package rxcm_tb_bench_pkg;
             this.model = model;
             link_busy = 0;
             manual_drive = 0;
+            streaming = 0;
             flow_started = 0;
             serial = 0;
             pause_busy = 0;
@@ -190,6 +191,51 @@ package rxcm_tb_bench_pkg;
                 if (waited > 8000) fatal("link partner stalled with TLPs queued (credit never returned)");
             end
             @(posedge bus.core_clk);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Header-only stream
+        // ---------------------------------------------------------------------
+
+        // Messages to a rotation of functions, one in every cycle that holds a
+        // PH credit. The step runs at each edge after track_credit, so that a
+        // credit is spent in the cycle after it appears on cr_ph_inc.
+        bit streaming;
+        int stream_funcs [$];
+        int stream_left;
+        int stream_next;
+
+        function void stream_step();
+            tlp item;
+            if (!streaming) return;
+            if (stream_left == 0 || !flow_started || available[PH] == 0) begin
+                bus.ll_valid <= 0;
+                bus.ll_sop <= 0;
+                bus.ll_eop <= 0;
+                if (stream_left == 0) streaming = 0;
+                return;
+            end
+            item = message(stream_funcs[stream_next]);
+            stream_next = (stream_next + 1) % stream_funcs.size();
+            stream_left--;
+            available[PH] -= 1;
+            bus.ll_valid  <= 1;
+            bus.ll_sop    <= 1;
+            bus.ll_eop    <= 1;
+            bus.ll_data   <= item.beat_data[0];
+            bus.ll_dwen   <= item.beat_dwen[0];
+            bus.ll_digest <= item.digest;
+        endfunction
+
+        task stream(int funcs [], int count);
+            link_idle();
+            manual_drive = 1;
+            stream_funcs = funcs;
+            stream_left = count;
+            stream_next = 0;
+            streaming = 1;
+            while (streaming) @(posedge bus.core_clk);
+            manual_drive = 0;
         endtask
 
         // ---------------------------------------------------------------------
@@ -608,6 +654,7 @@ package rxcm_tb_bench_pkg;
             int func;
             int newcomer;
             int waited;
+            int spread [] = '{3, 20, 37};
 
             // Header windows split the entries evenly, so that credit does not
             // limit the rotation, which is half reads.
@@ -641,6 +688,22 @@ package rxcm_tb_bench_pkg;
             group = rate(start + 50, 200);
             $display("header_only: rotation over functions 64, 68, 72 and 76 %0.3f cycles per TLP", group);
             if (group > rotation) rotation = group;
+
+            // rotation over three function groups, each credit spent at once
+            disable_flow();
+            cycles(60);
+            set_windows(90, 1, 1, 1);
+            enable_flow();
+            start = model.delivered_count;
+            stream(spread, 1200);
+            drain("header_only rotation over groups");
+            group = rate(start + 100, 1000);
+            $display("header_only: rotation over functions 3, 20 and 37 %0.3f cycles per TLP", group);
+            if (group > rotation) rotation = group;
+            disable_flow();
+            cycles(60);
+            set_windows(48, 2, rxcm_pkg::HDR_ENTRIES - 48, 1);
+            enable_flow();
 
             $display("FIGURE hdr_cycles_per_tlp %0.3f", single > rotation ? single : rotation);
             if (single > 1.0) fail($sformatf("one function's header-only TLPs leave every %0.3f cycles", single));
