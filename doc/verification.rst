@@ -33,7 +33,7 @@ tb/rxcm_tb_if.sv         Interface with one signal for each port of the top
 tb/rxcm_tb_model.sv      Reference model and port checkers (class
                          ``reference_model``)
 tb/rxcm_tb_bench.sv      Link partner, application, reservation and register
-                         agents, and the twelve tests (class ``bench``)
+                         agents, and the thirteen tests (class ``bench``)
 tb/rxcm_tb.sv            Top module: clocks, ``dut``, watchdog
 ======================== ====================================================
 
@@ -65,10 +65,17 @@ A watchdog ends any run after 80 us of simulated time.
 
 Section numbers in this chapter refer to the interface specification
 (bream-rxcm interface). The model reconstructs every TLP from the ``ll_``
-beats, decodes and
-classifies it, computes its ECRC as section 3.4 defines it, applies the
-format rules of section 3.3 and looks completions up in its own tag table.
-It then follows each TLP to ``app_``. Its checks are listed below.
+beats, decodes and classifies it, computes the ECRC of the PCI Express
+Base Specification, section 2.7.1, over the header and payload bytes as
+section 3.1 places them, applies the format rules of section 3.3 and looks
+completions up in its own tag table. It then follows each TLP to ``app_``.
+
+The model's ECRC is checked at the start of the errors run against
+published values of CRC-32. ASCII ``123456789`` must give the digest dword
+2639 F4CBh (check value CBF4 3926h, least significant byte first), and the
+CRC continued over the digest bytes must leave the residue C704 DD7Bh.
+
+The checks are listed below.
 
 ============= ===============================================================
 Port          Checked
@@ -81,7 +88,10 @@ Port          Checked
               earlier posted TLP of its function. No header beat of a
               paused queue from TLPs that arrived 5 cycles after the pause,
               nor after 16 header beats of its bank. A beat offered and not
-              taken stays unchanged until taken.
+              taken stays unchanged until taken. In the pick run, each
+              header beat of a bank from the first function after the
+              previous one, wrapping at 512, that held a TLP from 4
+              cycles before the previous one's TLP arrived.
 ``cr_``       Running credit sums never above the credit of the TLPs
               received. Credit of a TLP charged to its minimum or the pool,
               and of a dropped TLP, returned within 16 cycles of its last
@@ -145,7 +155,8 @@ predicted, and the credit checks are then exact.
 3. Runs
 =======
 
-The twelve runs are listed below with what each drives, checks and covers.
+The thirteen runs are listed below with what each drives, checks and
+covers.
 Review findings are named as in the design review table, and C1 to C5 are
 the cases listed in section 4.
 
@@ -158,7 +169,10 @@ workload      240 writes of 256 bytes over           Delivery, credit, rate   Th
 header_only   500 messages to one function back to   Delivery, credit, rate   R4, R5, R13, ``FIGURE
               back, then 500 messages and reads in                            hdr_cycles_per_tlp``
               rotation over functions 0, 4, 8 and
-              12
+              12, then 1,200 messages in rotation
+              over functions 3, 20 and 37, each PH
+              credit spent in the cycle after its
+              return
 latency       54 TLPs of every kind, one at a time,  Latency limit of 20      ``FIGURE
               over all banks                         cycles                   header_latency_cycles``
 ordering      Each class paused in turn with the     Order, pause, delivery   R3
@@ -173,6 +187,11 @@ ordering      Each class paused in turn with the     Order, pause, delivery   R3
               then single queues of five other
               function groups paused, with a
               completion pause the last update
+pick          With ``app_ready`` low, 24 messages,   Rotation order of each   Round robin (section 6.1)
+              reads and 2-dword writes to functions  bank
+              165, 177 and 253 of every bank, then
+              two messages to each of 41 functions
+              of bank 1
 completions   Grant and refusal arithmetic, split    Responses, space,        R2, R7
               completions, unexpected completions,   unexpected count
               release against a completion at
@@ -180,8 +199,11 @@ completions   Grant and refusal arithmetic, split    Responses, space,        R2
               paused with its space full, requests
               against back-to-back completion
               headers
-errors        ECRC failures of six kinds, nine       Drops, drop credit,      Error counters
-              format errors, errors among traffic,   counters
+errors        Known answer of the ECRC model, TLPs   Drops, drop credit,      ECRC, error counters
+              with digests of the model and copies   counters
+              with bits outside the TLP changed,
+              ECRC failures of six kinds, nine
+              format errors, errors among traffic,
               one of each after a clear
 registers     Reset values, field masks, unmapped    Register model, refused  R6, R14, C3, C4
               and read-only accesses, the capacity   writes, charges by
@@ -241,7 +263,8 @@ R2     Two 128-dword reservations fill bank 0, its completion class   completion
 R3     Non-posted class paused while posted TLPs and completions of   ordering
        the function pass it
 R5     Sustained rotation over functions 0, 4, 8 and 12, with and     header_only,
-       without paused consumers                                       credit
+       without paused consumers, and over functions 3, 20 and 37 of   credit
+       three function groups
 R6     Every quiet-only register written while enabled, and an enable registers
        refused by each part of the capacity rule
 R7     Release of a full and of a partial reservation at each offset  completions
@@ -551,7 +574,7 @@ ingress ``ing_tag`` tags_idle ignores a       TAGS_IDLE falls one core cycle
 ------------
 
 Coverage is measured with ``signoff run signoff/NAME.toml --only coverage``
-over all twelve runs, with no exclusion. Points in constant functions, or
+over every run, with no exclusion. Points in constant functions, or
 in code that constants switch off, are not counted. The figures are
 listed below, on the current RTL.
 
