@@ -23,6 +23,7 @@ package rxcm_tb_bench_pkg;
             this.model = model;
             link_busy = 0;
             manual_drive = 0;
+            streaming = 0;
             flow_started = 0;
             serial = 0;
             pause_busy = 0;
@@ -190,6 +191,51 @@ package rxcm_tb_bench_pkg;
                 if (waited > 8000) fatal("link partner stalled with TLPs queued (credit never returned)");
             end
             @(posedge bus.core_clk);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Header-only stream
+        // ---------------------------------------------------------------------
+
+        // Messages to a rotation of functions, one in every cycle that holds a
+        // PH credit. The step runs at each edge after track_credit, so that a
+        // credit is spent in the cycle after it appears on cr_ph_inc.
+        bit streaming;
+        int stream_funcs [$];
+        int stream_left;
+        int stream_next;
+
+        function void stream_step();
+            tlp item;
+            if (!streaming) return;
+            if (stream_left == 0 || !flow_started || available[PH] == 0) begin
+                bus.ll_valid <= 0;
+                bus.ll_sop <= 0;
+                bus.ll_eop <= 0;
+                if (stream_left == 0) streaming = 0;
+                return;
+            end
+            item = message(stream_funcs[stream_next]);
+            stream_next = (stream_next + 1) % stream_funcs.size();
+            stream_left--;
+            available[PH] -= 1;
+            bus.ll_valid  <= 1;
+            bus.ll_sop    <= 1;
+            bus.ll_eop    <= 1;
+            bus.ll_data   <= item.beat_data[0];
+            bus.ll_dwen   <= item.beat_dwen[0];
+            bus.ll_digest <= item.digest;
+        endfunction
+
+        task stream(int funcs [], int count);
+            link_idle();
+            manual_drive = 1;
+            stream_funcs = funcs;
+            stream_left = count;
+            stream_next = 0;
+            streaming = 1;
+            while (streaming) @(posedge bus.core_clk);
+            manual_drive = 0;
         endtask
 
         // ---------------------------------------------------------------------
@@ -608,6 +654,7 @@ package rxcm_tb_bench_pkg;
             int func;
             int newcomer;
             int waited;
+            int spread [] = '{3, 20, 37};
 
             // Header windows split the entries evenly, so that credit does not
             // limit the rotation, which is half reads.
@@ -641,6 +688,22 @@ package rxcm_tb_bench_pkg;
             group = rate(start + 50, 200);
             $display("header_only: rotation over functions 64, 68, 72 and 76 %0.3f cycles per TLP", group);
             if (group > rotation) rotation = group;
+
+            // rotation over three function groups, each credit spent at once
+            disable_flow();
+            cycles(60);
+            set_windows(90, 1, 1, 1);
+            enable_flow();
+            start = model.delivered_count;
+            stream(spread, 1200);
+            drain("header_only rotation over groups");
+            group = rate(start + 100, 1000);
+            $display("header_only: rotation over functions 3, 20 and 37 %0.3f cycles per TLP", group);
+            if (group > rotation) rotation = group;
+            disable_flow();
+            cycles(60);
+            set_windows(48, 2, rxcm_pkg::HDR_ENTRIES - 48, 1);
+            enable_flow();
 
             $display("FIGURE hdr_cycles_per_tlp %0.3f", single > rotation ? single : rotation);
             if (single > 1.0) fail($sformatf("one function's header-only TLPs leave every %0.3f cycles", single));
@@ -959,6 +1022,87 @@ package rxcm_tb_bench_pkg;
         endtask
 
         // ---------------------------------------------------------------------
+        // pick
+        // ---------------------------------------------------------------------
+
+        function void shuffle(ref int values [$]);
+            int other;
+            int value;
+            for (int i = values.size() - 1; i > 0; i--) begin
+                other = random_below(i + 1);
+                value = values[i];
+                values[i] = values[other];
+                values[other] = value;
+            end
+        endfunction
+
+        task backlog_served(string where);
+            int waited;
+            waited = 0;
+            while (link_busy || (link_queue.size() != 0 && credit_covers(link_queue[0]))) begin
+                @(posedge bus.core_clk);
+                waited++;
+                if (waited > 2000) fatal($sformatf("%s: link partner never idle", where));
+            end
+            cycles(100);
+            ready_percent = 100;
+            wait_delivered(where);
+            if (model.turn_errors != 0) begin
+                fail($sformatf("%s: %0d header beats out of turn", where, model.turn_errors));
+            end
+            model.turn_check = 0;
+            drain(where);
+        endtask
+
+        task test_pick();
+            int funcs [$];
+            int kinds [$];
+            int func;
+
+            // Three functions of bank 0 in two groups, with the same in every
+            // bank, held back by app_ready. The partner's credit runs out
+            // before the last TLPs of bank 3.
+            set_windows(70, 60, 24, 4);
+            enable_flow();
+            model.start_turns();
+            ready_percent = 0;
+            for (int i = 0; i < 8; i++) begin
+                funcs.push_back(165);
+                funcs.push_back(177);
+                funcs.push_back(253);
+            end
+            for (int i = 0; i < 24; i++) kinds.push_back(i < 6 ? 0 : (i < 15 ? 1 : 2));
+            shuffle(funcs);
+            shuffle(kinds);
+            for (int b = 0; b < 4; b++) begin
+                for (int i = 0; i < 24; i++) begin
+                    func = b * 512 + funcs[i];
+                    case (kinds[i])
+                        0:       send(memory_read(func));
+                        1:       send(message(func));
+                        default: send(memory_write(func, 2, 0, 0));
+                    endcase
+                end
+            end
+            backlog_served("functions 165, 177 and 253");
+
+            // 41 functions of bank 1 spread over its groups, two messages each
+            disable_flow();
+            cycles(60);
+            set_windows(84, 1, 12, 1);
+            enable_flow();
+            model.start_turns();
+            ready_percent = 0;
+            funcs.delete();
+            for (int k = 0; k < 41; k++) funcs.push_back(512 + (79 + 37 * k) % 512);
+            for (int round = 0; round < 2; round++) begin
+                shuffle(funcs);
+                foreach (funcs[i]) send(message(funcs[i]));
+            end
+            backlog_served("41 functions");
+        endtask
+
+        // ---------------------------------------------------------------------
         // completions
         // ---------------------------------------------------------------------
 
@@ -1150,6 +1294,89 @@ package rxcm_tb_bench_pkg;
         // errors
         // ---------------------------------------------------------------------
 
+        function tlp copy_of(tlp item);
+            tlp copy;
+            copy = new();
+            copy.header = item.header;
+            copy.beat_data = item.beat_data;
+            copy.beat_dwen = item.beat_dwen;
+            copy.beat_sop = item.beat_sop;
+            copy.beat_eop = item.beat_eop;
+            copy.digest = item.digest;
+            return copy;
+        endfunction
+
+        // One TLP alone, delivered or dropped
+        task ecrc_verdict(tlp item, bit expect_delivered, string what);
+            int previous;
+            previous = model.delivered_count;
+            send(item);
+            link_idle();
+            cycles(2 * LATENCY_LIMIT);
+            if ((model.delivered_count != previous) != expect_delivered) begin
+                fail($sformatf("ECRC: %s %s", what, expect_delivered ? "not delivered" : "delivered"));
+            end
+        endtask
+
+        task test_ecrc_standard();
+            tlp write;
+            tlp read;
+            tlp item;
+            int position;
+
+            if (!ecrc_known_answer()) begin
+                fatal("ECRC model misses the CRC-32 check value or residue");
+            end
+
+            // digests from the model
+            write = finish_tlp(memory_header(1, 0, 5, 5, next_serial(), 1), 1);
+            read = finish_tlp(memory_header(0, 1, 6, 1, next_serial(), 1), 1);
+            ecrc_verdict(write, 1, "3-dword MWr of 5 dwords");
+            ecrc_verdict(read, 1, "4-dword MRd");
+
+            // one bit changed outside the TLP, same digest
+            for (int i = 0; i < 2; i++) begin
+                item = copy_of(write);
+                position = 128 + random_below(128);
+                item.beat_data[0][position] = ~item.beat_data[0][position];
+                ecrc_verdict(item, 1, $sformatf("3-dword MWr with header beat bit %0d changed", position));
+                item = copy_of(write);
+                position = 96 + random_below(32);
+                item.beat_data[0][position] = ~item.beat_data[0][position];
+                ecrc_verdict(item, 1, $sformatf("3-dword MWr with DW3 bit %0d changed", position));
+                item = copy_of(write);
+                position = 160 + random_below(96);
+                item.beat_data[1][position] = ~item.beat_data[1][position];
+                ecrc_verdict(item, 1, $sformatf("3-dword MWr with disabled payload bit %0d changed", position));
+                item = copy_of(read);
+                position = 128 + random_below(128);
+                item.beat_data[0][position] = ~item.beat_data[0][position];
+                ecrc_verdict(item, 1, $sformatf("4-dword MRd with header beat bit %0d changed", position));
+            end
+
+            // EP is a variant bit, so setting it keeps the digest
+            item = copy_of(write);
+            item.beat_data[0][14] = 1'b1;
+            ecrc_verdict(item, 1, "3-dword MWr with EP set");
+
+            // one bit changed inside the TLP or in the digest
+            item = copy_of(write);
+            position = random_below(160);
+            item.beat_data[1][position] = ~item.beat_data[1][position];
+            ecrc_verdict(item, 0, $sformatf("3-dword MWr with payload bit %0d changed", position));
+            item = copy_of(read);
+            position = 32 + random_below(32);
+            item.beat_data[0][position] = ~item.beat_data[0][position];
+            ecrc_verdict(item, 0, $sformatf("4-dword MRd with header bit %0d changed", position));
+            item = copy_of(write);
+            item.digest = item.digest ^ (32'h1 << random_below(32));
+            ecrc_verdict(item, 0, "3-dword MWr with a digest bit changed");
+            cycles(80);
+            read_counter(ADDR_ECRC, 3);
+            if (model.errors != 0) fatal("ECRC verdicts differ from the standard's");
+            drain("standard digests");
+        endtask
+
         task test_errors();
             tlp item;
             logic [127:0] header;
@@ -1159,6 +1386,7 @@ package rxcm_tb_bench_pkg;
             g = 1800;
             base_config();
             enable_flow();
+            test_ecrc_standard();
 
             // digests checked only with TD set
             send(memory_write(f, 64, 0, 1));
@@ -2549,6 +2777,7 @@ package rxcm_tb_bench_pkg;
                 "header_only": test_header_only();
                 "latency":     test_latency();
                 "ordering":    test_ordering();
+                "pick":        test_pick();
                 "completions": test_completions();
                 "errors":      test_errors();
                 "registers":   test_registers();
