@@ -221,42 +221,57 @@ keep a 5-bit field and the header drops a 9-bit one.
 ``ing_ecrc`` checks the ECRC of the interface specification (bream-rxcm
 interface, section 3.4) in two stages, by linearity. The remainder r holds
 the coefficient of x^j in bit j, and A^k is the 32 x 32 matrix that
-advances a remainder by k zero bits. A beat enters as its eight dwords in
-order, dword 0 first, each byte from bit 0, with every disabled dword taken
-as zero. A is invertible because the polynomial has an x^0 term.
+advances a remainder by k zero bits. A beat enters the CRC as eight dword
+positions, position 0 first, each byte from bit 0.
 
-In cycle t + 1 the first stage forms the data term D x d of the beat d,
+In cycle t + 1 the dwords of a beat with n enabled dwords are placed as
+listed below. Every position that the table does not fill enters as zero.
+
+================= ========================================================
+Beat              Positions
+================= ========================================================
+Header, 4 dwords  Header dwords 0 to 3 in positions 4 to 7
+Header, 3 dwords  Header dwords 0 to 2 in positions 5 to 7
+Payload, n = 8    Payload dwords in positions 0 to 7
+Payload, n < 8    Payload dwords in positions 0 to n - 1, TLP Digest in
+                  position n
+================= ========================================================
+
+A header ends in position 7, so its term is that of the header alone. On
+a header beat Type[0] and EP enter as 1. The digest is placed like a
+payload dword, so a short last beat adds the TLP Digest to the CRC.
+
+The first stage then forms the data term D x d of the placed beat d,
 where column k of the 32 x 256 matrix D is the polynomial advanced by the
-bits that follow bit k in the beat. On a header beat Type[0] and EP enter
-as 1. Each of the 32 outputs is the parity of about 128 data bits, a tree
-of seven XOR levels with no feedback. The term is summed in eight slices
-of 32 data bits (``ing_ecrc_slice``), each kept as a module of its own so
-that it is placed beside its bits. Each partial term is gated by its
-dword's enable, and the eight are added in a balanced tree of three
-levels.
+bits that follow bit k in the beat. Each of the 32 outputs is the parity
+of about 128 data bits, a tree of seven XOR levels with no feedback. The
+term is summed in eight slices of 32 data bits (``ing_ecrc_slice``), each
+kept as a module of its own so that it is placed beside its bits. The
+placement and the zero positions are one AND-OR select of one to four
+inputs in front of each slice, and the eight partial terms are added in a
+balanced tree of three levels.
 
-In cycle t + 2 the second stage folds the term into r. The stage steps
-are listed below, for a beat with n enabled dwords.
+In cycle t + 2 the second stage folds the term into r as listed below.
 
 ============== ===========================================================
 Beat           New remainder
 ============== ===========================================================
 Payload        A^256 x r XOR D x d
-Header         A^(32n) x FFFFFFFFh XOR A^-(256 - 32n) x D x d, with n of
-               3 or 4, so that the payload follows the header directly
+Header         A^(32n) x FFFFFFFFh XOR D x d, with n of 3 or 4
 ============== ===========================================================
 
-Only the payload step A^256 x r, about five XOR levels, is inside the
-feedback loop. The header step starts from a constant and takes its
-term back by the disabled dwords with one of two fixed matrices.
+Only A^256 x r, about five XOR levels, is inside the feedback loop. A
+header beat starts from one of two constants.
 
-A last payload beat with n dwords leaves A^(32(8 - n)) times the true
-remainder, because its disabled dwords count as zero dwords. The expected
-remainder is therefore formed from the digest and advanced by the same
-amount, off the loop. The digest bytes are mapped back to remainder bits
-and complemented, then advanced by (8 - n) mod 4 dwords in cycle t + 1
-and by 4 more dwords in cycle t + 2 when n is at most 4. The expected
-remainder of a header beat is not advanced.
+The expected remainder is formed in cycle t + 1 and travels with the
+beat. A header beat and a full payload beat end in position 7, so the
+remainder after them is the CRC register itself, and the expected
+remainder is the digest mapped back to remainder bits and complemented.
+This also covers a TLP without payload, whose last beat is its header
+beat. A message followed by its own digest leaves the remainder
+C704 DD7Bh, which the 7 - n zero positions after the digest advance. A
+short last beat therefore expects A^(32(7 - n)) x C704 DD7Bh, one of seven
+constants chosen by n. The digest path has no matrix.
 
 In cycle t + 3 the remainder is compared with the expected remainder when
 TD (DW0[15]) of the TLP was set. The result is registered and used in
@@ -553,12 +568,12 @@ the unit gained 835.
 Unit         Cells      Flops
 ============ ========== ========
 ing_parse    846        609
-ing_ecrc     5,345      135
+ing_ecrc     4,306      134
 ing_map      54         30
 ing_tag      2,421      511
 ing_stream   not run    1,717
 ing_credit   1,155      186
-Total        not run    3,188
+Total        not run    3,187
 ============ ========== ========
 
 The stream registers (four stages of about 276 bits and the four copies)

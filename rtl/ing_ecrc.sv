@@ -34,24 +34,12 @@ module ing_ecrc (
         return remainder;
     endfunction
 
-    // inverse of advance, which exists because the polynomial has x^0
-    function automatic logic [31:0] retreat(logic [31:0] remainder, int bits);
-        logic top;
-        for (int i = 0; i < bits; i++) begin
-            top       = remainder[0];
-            remainder = remainder ^ (top ? POLYNOMIAL : 32'd0);
-            remainder = {top, remainder[31:1]};
-        end
-        return remainder;
-    endfunction
-
-    // Rows of the matrix that advances (bits > 0) or retreats (bits < 0)
-    // a remainder by a number of zero bits.
+    // Rows of the matrix that advances a remainder by a number of zero bits
     function automatic logic [31:0][31:0] shift_rows(int bits);
         logic [31:0][31:0] rows;
         logic [31:0]       column;
         for (int k = 0; k < 32; k++) begin
-            column = (bits >= 0) ? advance(32'd1 << k, bits) : retreat(32'd1 << k, -bits);
+            column = advance(32'd1 << k, bits);
             for (int j = 0; j < 32; j++) begin
                 rows[j][k] = column[j];
             end
@@ -60,8 +48,8 @@ module ing_ecrc (
     endfunction
 
     // Column of ll_data bit 32n + 8i + b, which is bit b of byte 3 - i of
-    // dword n. With all eight dwords sent, it is followed by the rest of
-    // its byte, the later bytes of its dword and the later dwords.
+    // dword n. It is followed by the rest of its byte, the later bytes of
+    // its dword and the later dwords of the beat.
     function automatic logic [255:0][31:0] data_columns();
         logic [255:0][31:0] columns;
         for (int n = 0; n < 8; n++) begin
@@ -72,16 +60,73 @@ module ing_ecrc (
         return columns;
     endfunction
 
-    localparam logic [255:0][31:0] COLUMNS      = data_columns();
-    localparam logic [31:0][31:0]  BEAT_ROWS    = shift_rows(256);
-    localparam logic [31:0][31:0]  SHORT_ROWS   = shift_rows(-160);
-    localparam logic [31:0][31:0]  LONG_ROWS    = shift_rows(-128);
-    localparam logic [31:0]        SHORT_START  = advance(32'hFFFF_FFFF, 96);
-    localparam logic [31:0]        LONG_START   = advance(32'hFFFF_FFFF, 128);
-    localparam logic [31:0][31:0]  DWORD1_ROWS  = shift_rows(32);
-    localparam logic [31:0][31:0]  DWORD2_ROWS  = shift_rows(64);
-    localparam logic [31:0][31:0]  DWORD3_ROWS  = shift_rows(96);
-    localparam logic [31:0][31:0]  DWORD4_ROWS  = shift_rows(128);
+    // Remainder left by any message followed by its own digest
+    localparam logic [31:0] RESIDUE = 32'hC704_DD7B;
+
+    // Expected remainder of a last beat with n dwords and the digest in
+    // dword n, which is followed by 7 - n zero dwords
+    function automatic logic [7:0][31:0] padded_residues();
+        logic [7:0][31:0] residues;
+        residues[0] = 32'd0;
+        for (int n = 1; n < 8; n++) begin
+            residues[n] = advance(RESIDUE, 32 * (7 - n));
+        end
+        return residues;
+    endfunction
+
+    localparam logic [255:0][31:0] COLUMNS     = data_columns();
+    localparam logic [31:0][31:0]  BEAT_ROWS   = shift_rows(256);
+    localparam logic [31:0]        SHORT_START = advance(32'hFFFF_FFFF, 96);
+    localparam logic [31:0]        LONG_START  = advance(32'hFFFF_FFFF, 128);
+    localparam logic [7:0][31:0]   RESIDUES    = padded_residues();
+
+    // -----------------------------------------------------------------
+    // Stage 1: dword placement
+    // -----------------------------------------------------------------
+
+    // A header beat places its header in the last dwords (4 to 7, or 5 to
+    // 7), so that its term is that of the header alone. A short payload
+    // beat places the digest in the dword after its last one, so that the
+    // CRC covers the TLP and its digest. Everything else enters as zero.
+    logic        header_long;
+    logic        header_short;
+    logic [7:0]  own;
+    logic [7:0]  digest_slot;
+    logic [31:0] header_first;
+
+    assign header_long  = beat_sop && beat_dwen[3];
+    assign header_short = beat_sop && !beat_dwen[3];
+
+    always_comb begin
+        for (int s = 0; s < 8; s++) begin
+            own[s]         = !beat_sop && beat_dwen[s];
+            digest_slot[s] = !beat_sop && !beat_dwen[s] && s > 0 && beat_dwen[(s + 7) % 8];
+        end
+    end
+
+    // Type[0] and EP enter the CRC as 1
+    always_comb begin
+        header_first     = beat_data[31:0];
+        header_first[24] = 1'b1;
+        header_first[14] = 1'b1;
+    end
+
+    logic [255:0] data;
+
+    always_comb begin
+        for (int s = 0; s < 8; s++) begin
+            data[32 * s +: 32] = ({32{own[s]}} & beat_data[32 * s +: 32])
+                               | ({32{digest_slot[s]}} & beat_digest);
+        end
+
+        data[128 +: 32] |= {32{header_long}} & header_first;
+        data[160 +: 32] |= ({32{header_long}} & beat_data[32 +: 32])
+                         | ({32{header_short}} & header_first);
+        data[192 +: 32] |= ({32{header_long}} & beat_data[64 +: 32])
+                         | ({32{header_short}} & beat_data[32 +: 32]);
+        data[224 +: 32] |= ({32{header_long}} & beat_data[96 +: 32])
+                         | ({32{header_short}} & beat_data[64 +: 32]);
+    end
 
     // -----------------------------------------------------------------
     // Stage 1: data term
@@ -94,17 +139,8 @@ module ing_ecrc (
     // travelling between them.
     localparam int SLICES = 8;
 
-    logic [255:0]            data;
     logic [SLICES-1:0][31:0] partial;
-    logic [SLICES-1:0][31:0] enabled;
     logic [31:0]             data_term;
-
-    // Type[0] and EP enter the CRC as 1
-    always_comb begin
-        data     = beat_data;
-        data[24] = beat_data[24] || beat_sop;
-        data[14] = beat_data[14] || beat_sop;
-    end
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
         ing_ecrc_slice #(
@@ -113,53 +149,30 @@ module ing_ecrc (
             .data    (data[32 * s +: 32]),
             .term    (partial[s])
         );
-
-        assign enabled[s] = partial[s] & {32{beat_dwen[s]}};
     end
 
     // neighbours first, so that each sum stays between its slices
-    assign data_term = ((enabled[0] ^ enabled[1]) ^ (enabled[2] ^ enabled[3]))
-                     ^ ((enabled[4] ^ enabled[5]) ^ (enabled[6] ^ enabled[7]));
+    assign data_term = ((partial[0] ^ partial[1]) ^ (partial[2] ^ partial[3]))
+                     ^ ((partial[4] ^ partial[5]) ^ (partial[6] ^ partial[7]));
 
     // -----------------------------------------------------------------
     // Stage 1: expected remainder
     // -----------------------------------------------------------------
 
-    // A disabled dword counts as a zero dword, so a last beat with n
-    // dwords leaves the remainder advanced by 8 - n dwords too far. The
-    // expected remainder is advanced by as much instead, to keep the
-    // correction off the remainder loop: 0 to 3 dwords here and 4 more in
-    // stage 2.
+    // A header beat, like a full payload beat, ends in dword 7 with no
+    // padding, so a header-only TLP is compared with its digest directly.
+    logic [31:0] digest_remainder;
     logic [31:0] expected;
-    logic [7:0]  top_dword;
-    logic [3:0]  shift_low;
-    logic        shift_high;
-    logic [31:0] expected_low;
 
     // digest bytes back to remainder bits, complemented
     for (genvar i = 0; i < 32; i++) begin : g_expected
-        assign expected[i] = !beat_digest[8 * (i / 8) + 7 - i % 8];
+        assign digest_remainder[i] = !beat_digest[8 * (i / 8) + 7 - i % 8];
     end
 
-    // highest enabled dword
     always_comb begin
-        for (int k = 0; k < 8; k++) begin
-            top_dword[k] = beat_dwen[k] && (k == 7 || !beat_dwen[(k + 1) % 8]);
-        end
-    end
-
-    assign shift_low[0] = beat_sop || top_dword[3] || top_dword[7];
-    assign shift_low[1] = !beat_sop && (top_dword[2] || top_dword[6]);
-    assign shift_low[2] = !beat_sop && (top_dword[1] || top_dword[5]);
-    assign shift_low[3] = !beat_sop && (top_dword[0] || top_dword[4]);
-    assign shift_high   = !beat_sop && (|top_dword[3:0]);
-
-    always_comb begin
-        for (int j = 0; j < 32; j++) begin
-            expected_low[j] = (shift_low[0] && expected[j])
-                            ^ (shift_low[1] && ^(expected & DWORD1_ROWS[j]))
-                            ^ (shift_low[2] && ^(expected & DWORD2_ROWS[j]))
-                            ^ (shift_low[3] && ^(expected & DWORD3_ROWS[j]));
+        expected = (beat_sop || beat_dwen[7]) ? digest_remainder : 32'd0;
+        for (int n = 1; n < 8; n++) begin
+            expected |= {32{digest_slot[n]}} & RESIDUES[n];
         end
     end
 
@@ -168,7 +181,6 @@ module ing_ecrc (
     logic        term_long;
     logic [31:0] term;
     logic [31:0] term_expected;
-    logic        term_high;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -182,8 +194,7 @@ module ing_ecrc (
         term_sop      <= beat_sop;
         term_long     <= beat_dwen[3];
         term          <= data_term;
-        term_expected <= expected_low;
-        term_high     <= shift_high;
+        term_expected <= expected;
     end
 
     // TD of the TLP in stage 1
@@ -199,32 +210,22 @@ module ing_ecrc (
     // Stage 2: remainder
     // -----------------------------------------------------------------
 
-    // A header beat starts from the remainder after its 3 or 4 dwords
-    // (the start value advanced by them) and takes its term back by the
-    // 5 or 4 disabled dwords, so that the payload follows the header
-    // directly.
+    // header beat from the start value advanced by its 3 or 4 dwords
     logic [31:0] remainder;
     logic [31:0] beat_term;
-    logic [31:0] short_term;
-    logic [31:0] long_term;
+    logic [31:0] start;
 
     always_comb begin
         for (int j = 0; j < 32; j++) begin
-            beat_term[j]  = ^(remainder & BEAT_ROWS[j]);
-            short_term[j] = ^(term & SHORT_ROWS[j]);
-            long_term[j]  = ^(term & LONG_ROWS[j]);
+            beat_term[j] = ^(remainder & BEAT_ROWS[j]);
         end
     end
 
+    assign start = term_long ? LONG_START : SHORT_START;
+
     always_ff @(posedge clk) begin
         if (term_valid) begin
-            if (!term_sop) begin
-                remainder <= beat_term ^ term;
-            end else if (term_long) begin
-                remainder <= LONG_START ^ long_term;
-            end else begin
-                remainder <= SHORT_START ^ short_term;
-            end
+            remainder <= (term_sop ? start : beat_term) ^ term;
         end
     end
 
@@ -232,10 +233,8 @@ module ing_ecrc (
     logic        remainder_td;
 
     always_ff @(posedge clk) begin
-        for (int j = 0; j < 32; j++) begin
-            remainder_expected[j] <= term_high ? ^(term_expected & DWORD4_ROWS[j]) : term_expected[j];
-        end
-        remainder_td <= term_td;
+        remainder_expected <= term_expected;
+        remainder_td       <= term_td;
     end
 
     // -----------------------------------------------------------------
