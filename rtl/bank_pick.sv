@@ -65,8 +65,9 @@ module bank_pick
     // Helpers
     // -----------------------------------------------------------------
 
-    // lowest set bit, with a log-depth prefix OR instead of a carry chain
-    function automatic logic [31:0] lowest(input logic [31:0] request);
+    // bits above the lowest set bit, with a log-depth prefix OR instead of
+    // a carry chain
+    function automatic logic [31:0] above_lowest(input logic [31:0] request);
         logic [31:0] below;
         below = request << 1;
         below = below | (below << 1);
@@ -74,13 +75,17 @@ module bank_pick
         below = below | (below << 4);
         below = below | (below << 8);
         below = below | (below << 16);
-        return request & ~below;
+        return below;
     endfunction
 
-    // first request after the last one granted, wrapping
-    function automatic logic [31:0] first_after(input logic [31:0] request, input logic [4:0] last);
+    function automatic logic [31:0] lowest(input logic [31:0] request);
+        return request & ~above_lowest(request);
+    endfunction
+
+    // first request above the mask of the last grant, wrapping
+    function automatic logic [31:0] first_after(input logic [31:0] request, input logic [31:0] above);
         logic [31:0] upper;
-        upper = request & (32'hFFFF_FFFE << last);
+        upper = request & above;
         return upper != '0 ? lowest(upper) : lowest(request);
     endfunction
 
@@ -374,10 +379,17 @@ module bank_pick
         flight_v_class <= flight_u_class;
     end
 
-    function automatic logic [GROUP_BITS-1:0] queue_onehot(input logic [4:0] member, input logic [1:0] class_);
+    // queue of a pick in flight when it is in the given group, with the
+    // group match folded into the class select
+    function automatic logic [GROUP_BITS-1:0] flight_queue(input logic valid, input logic [8:0] func,
+                                                           input logic [1:0] class_, input logic [3:0] group);
+        logic [2:0]            class_hit;
         logic [GROUP_BITS-1:0] onehot;
-        onehot = '0;
-        onehot[3 * 7'(member) + 7'(class_)] = 1'b1;
+        class_hit = '0;
+        class_hit[class_] = valid && func[8:5] == group;
+        for (int j = 0; j < GROUP_SIZE; j++) begin
+            onehot[3 * j +: 3] = func[4:0] == 5'(j) ? class_hit : 3'b000;
+        end
         return onehot;
     endfunction
 
@@ -389,7 +401,10 @@ module bank_pick
     // group after it with an eligible queue (far), which is the near group
     // again when no other has one. The pick being made in stage 2 moves
     // the window to the far group, so both successors are found here and
-    // the choice between them comes from stage 2 as a late select.
+    // the choice between them comes from stage 2 as a late select. The
+    // groups above each window group come from a prefix OR of its one-hot
+    // select, not a shift by its index, because synthesis shares two
+    // shifters behind one multiplexer and puts that select ahead of them.
     logic [GROUPS-1:0][GROUP_BITS-1:0] eligible;
     logic [GROUPS-1:0]                 group_request;
     logic                              group_select;
@@ -422,8 +437,8 @@ module bank_pick
     // stage 2, so that stage 2 never has to hold.
     assign group_select = enable && group_request != '0 && credit > {2'b00, stage_valid};
 
-    assign after_near = first_after({16'h0000, group_request}, {1'b0, near_index});
-    assign after_far  = first_after({16'h0000, group_request}, {1'b0, far_index});
+    assign after_near = first_after({16'h0000, group_request}, above_lowest({16'h0000, near_onehot}));
+    assign after_far  = first_after({16'h0000, group_request}, above_lowest({16'h0000, far_onehot}));
 
     assign next_near_onehot = moved ? far_onehot : near_onehot;
     assign next_near_index  = moved ? far_index : near_index;
@@ -470,7 +485,7 @@ module bank_pick
     // Stage 2: function and class round robin
     // -----------------------------------------------------------------
 
-    logic [4:0]            member_last;
+    logic [31:0]           member_above;
     logic [1:0]            class_last [GROUPS];
     logic [31:0]           near_request;
     logic [31:0]           far_request;
@@ -491,8 +506,10 @@ module bank_pick
     end
 
     // The first function after the last pick is above it in the near group,
-    // or else the lowest one of the far group.
-    assign near_above       = near_request & (32'hFFFF_FFFE << member_last);
+    // or else the lowest one of the far group. The last pick is held as the
+    // mask of the functions above it, so that stay and moved, the late
+    // select of stage 1, take no shifter.
+    assign near_above       = near_request & member_above;
     assign stay             = near_above != '0;
     assign near_onehot_pick = lowest(near_above);
     assign far_onehot_pick  = lowest(far_request);
@@ -505,30 +522,16 @@ module bank_pick
     logic [GROUP_BITS-1:0] near_flight;
     logic [GROUP_BITS-1:0] far_flight;
 
-    always_comb begin
-        near_flight = '0;
-        far_flight  = '0;
-        if (pick_valid) begin
-            near_flight = near_flight | (pick_func[8:5] == near_index ? queue_onehot(pick_func[4:0], pick_class) : '0);
-            far_flight  = far_flight | (pick_func[8:5] == far_index ? queue_onehot(pick_func[4:0], pick_class) : '0);
-        end
-        if (flight_m_valid) begin
-            near_flight = near_flight | (flight_m_func[8:5] == near_index ? queue_onehot(flight_m_func[4:0], flight_m_class) : '0);
-            far_flight  = far_flight | (flight_m_func[8:5] == far_index ? queue_onehot(flight_m_func[4:0], flight_m_class) : '0);
-        end
-        if (flight_w_valid) begin
-            near_flight = near_flight | (flight_w_func[8:5] == near_index ? queue_onehot(flight_w_func[4:0], flight_w_class) : '0);
-            far_flight  = far_flight | (flight_w_func[8:5] == far_index ? queue_onehot(flight_w_func[4:0], flight_w_class) : '0);
-        end
-        if (flight_u_valid) begin
-            near_flight = near_flight | (flight_u_func[8:5] == near_index ? queue_onehot(flight_u_func[4:0], flight_u_class) : '0);
-            far_flight  = far_flight | (flight_u_func[8:5] == far_index ? queue_onehot(flight_u_func[4:0], flight_u_class) : '0);
-        end
-        if (flight_v_valid) begin
-            near_flight = near_flight | (flight_v_func[8:5] == near_index ? queue_onehot(flight_v_func[4:0], flight_v_class) : '0);
-            far_flight  = far_flight | (flight_v_func[8:5] == far_index ? queue_onehot(flight_v_func[4:0], flight_v_class) : '0);
-        end
-    end
+    assign near_flight = flight_queue(pick_valid, pick_func, pick_class, near_index)
+                       | flight_queue(flight_m_valid, flight_m_func, flight_m_class, near_index)
+                       | flight_queue(flight_w_valid, flight_w_func, flight_w_class, near_index)
+                       | flight_queue(flight_u_valid, flight_u_func, flight_u_class, near_index)
+                       | flight_queue(flight_v_valid, flight_v_func, flight_v_class, near_index);
+    assign far_flight  = flight_queue(pick_valid, pick_func, pick_class, far_index)
+                       | flight_queue(flight_m_valid, flight_m_func, flight_m_class, far_index)
+                       | flight_queue(flight_w_valid, flight_w_func, flight_w_class, far_index)
+                       | flight_queue(flight_u_valid, flight_u_func, flight_u_class, far_index)
+                       | flight_queue(flight_v_valid, flight_v_func, flight_v_class, far_index);
 
     // class of every function of the window, chosen before the function
     function automatic logic [1:0] next_class(input logic [2:0] request, input logic [1:0] after);
@@ -543,15 +546,29 @@ module bank_pick
         return (request & ~flight) != '0 ? request & ~flight : request;
     endfunction
 
+    logic [1:0]                 near_class_last;
+    logic [1:0]                 far_class_last;
     logic [GROUP_SIZE-1:0][1:0] near_class;
     logic [GROUP_SIZE-1:0][1:0] far_class;
     logic [1:0]                 near_class_choice;
     logic [1:0]                 far_class_choice;
 
+    // The class pointers are read through the one-hot group selects. Two
+    // indexed reads would be shared by synthesis behind stay, which puts
+    // the function choice ahead of the class choice.
+    always_comb begin
+        near_class_last = '0;
+        far_class_last  = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+            near_class_last = near_class_last | (near_onehot[g] ? class_last[g] : 2'd0);
+            far_class_last  = far_class_last | (far_onehot[g] ? class_last[g] : 2'd0);
+        end
+    end
+
     always_comb begin
         for (int j = 0; j < GROUP_SIZE; j++) begin
-            near_class[j] = next_class(settled(stage_near[3 * j +: 3], near_flight[3 * j +: 3]), class_last[near_index]);
-            far_class[j]  = next_class(settled(stage_far[3 * j +: 3], far_flight[3 * j +: 3]), class_last[far_index]);
+            near_class[j] = next_class(settled(stage_near[3 * j +: 3], near_flight[3 * j +: 3]), near_class_last);
+            far_class[j]  = next_class(settled(stage_far[3 * j +: 3], far_flight[3 * j +: 3]), far_class_last);
         end
         near_class_choice = '0;
         far_class_choice  = '0;
@@ -564,15 +581,15 @@ module bank_pick
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            pick_valid  <= 1'b0;
-            member_last <= 5'd31;
+            pick_valid   <= 1'b0;
+            member_above <= '0;
             for (int g = 0; g < GROUPS; g++) begin
                 class_last[g] <= 2'd2;
             end
         end else begin
             pick_valid <= stage_valid;
             if (stage_valid) begin
-                member_last           <= function_index;
+                member_above          <= stay ? above_lowest(near_above) : above_lowest(far_request);
                 class_last[pick_group] <= class_choice;
             end
         end
