@@ -64,7 +64,6 @@
       "+test=header_only",
       "+test=latency",
       "+test=ordering",
-      "+test=pick",
       "+test=completions",
       "+test=errors",
       "+test=registers",

@@ -823,6 +823,7 @@ package rxcm_tb_bench_pkg;
             int spread_funcs [] = '{0, 40, 227};
             f = 517;
             g = 1029;
+            round_robin();
             base_config();
             enable_flow();
 
@@ -1054,16 +1055,79 @@ package rxcm_tb_bench_pkg;
             drain(where);
         endtask
 
-        task test_pick();
+        // Within a function the bank takes the first eligible class after
+        // the class pointer of the function's group. Groups of bank 0 with
+        // an odd number of set bits in the group number have the pointer on
+        // posted, the others on completions, so that every group differs
+        // from each group one bit away. Function 32g + 1 of every group then
+        // holds a read ahead of a message, and is reached from the group
+        // before it. Needs the pointers of a core reset.
+        task class_turns();
+            int func;
+            int expected;
+            int first [int];
+            int last_filler;
+            int first_test;
+
+            for (int g = 0; g < 16; g++) begin
+                if ($countones(g) % 2 == 1) send(message(32 * g + 1));
+            end
+            drain("class pointers of bank 0");
+
+            // Function 40 of group 1 uses up the pick credit, so that both
+            // TLPs of every function are queued before its pick.
+            ready_percent = 0;
+            for (int i = 0; i < 14; i++) send(message(40));
+            link_idle();
+            cycles(20);
+            for (int g = 0; g < 16; g++) begin
+                send(memory_read(32 * g + 1));
+                send(message(32 * g + 1));
+            end
+            link_idle();
+            cycles(20);
+            model.served.delete();
+            model.serve_log = 1;
+            ready_percent = 100;
+            wait_delivered("class turns");
+            model.serve_log = 0;
+
+            last_filler = -1;
+            first_test = -1;
+            foreach (model.served[i]) begin
+                func = model.served[i] / 4;
+                if (func == 40) last_filler = i;
+                else if (first_test < 0) first_test = i;
+                if (!first.exists(func)) first[func] = model.served[i] % 4;
+            end
+            if (first_test < 0 || last_filler < first_test) begin
+                fatal("testbench: function 40 did not hold the pick credit through the class turns");
+            end
+            for (int g = 0; g < 16; g++) begin
+                func = 32 * g + 1;
+                expected = $countones(g) % 2 == 1 ? CLASS_NONPOSTED : CLASS_POSTED;
+                if (!first.exists(func)) begin
+                    fail($sformatf("class turns: function %0d not delivered", func));
+                end else if (first[func] != expected) begin
+                    fail($sformatf("class turns: function %0d of group %0d took class %0d first, pointer gives %0d",
+                                   func, g, first[func], expected));
+                end
+            end
+            drain("class turns");
+        endtask
+
+        task round_robin();
             int funcs [$];
             int kinds [$];
             int func;
 
+            set_windows(70, 60, 24, 4);
+            enable_flow();
+            class_turns();
+
             // Three functions of bank 0 in two groups, with the same in every
             // bank, held back by app_ready. The partner's credit runs out
             // before the last TLPs of bank 3.
-            set_windows(70, 60, 24, 4);
-            enable_flow();
             model.start_turns();
             ready_percent = 0;
             for (int i = 0; i < 8; i++) begin
@@ -1100,6 +1164,8 @@ package rxcm_tb_bench_pkg;
                 foreach (funcs[i]) send(message(funcs[i]));
             end
             backlog_served("41 functions");
+            disable_flow();
+            cycles(60);
         endtask
 
         // ---------------------------------------------------------------------
@@ -2777,7 +2843,6 @@ package rxcm_tb_bench_pkg;
                 "header_only": test_header_only();
                 "latency":     test_latency();
                 "ordering":    test_ordering();
-                "pick":        test_pick();
                 "completions": test_completions();
                 "errors":      test_errors();
                 "registers":   test_registers();

@@ -99,6 +99,12 @@ package rxcm_tb_model_pkg;
         int    turn_errors;
         record last_served [4];
 
+        // delivery order (func * 4 + class) and arrivals, kept on request
+        bit    serve_log;
+        int    served [$];
+        bit    arrival_log;
+        record arrivals [$];
+
         // Entries and rows of stored TLPs. A test sets space_known only
         // while no delivery is on its way, when the counts are exact.
         bit    space_known;
@@ -756,6 +762,7 @@ package rxcm_tb_model_pkg;
                 rx = new();
                 serial++;
                 rx.serial = serial;
+                if (arrival_log) arrivals.push_back(rx);
                 rx.header = bus.ll_data[127:0];
                 rx.header_dwen = bus.ll_dwen;
                 rx.kind = kind_of(rx.header);
@@ -937,6 +944,7 @@ package rxcm_tb_model_pkg;
                 fail($sformatf("%s delivered from a paused queue (paused at cycle %0d)", describe(r), pause_cycle[q]));
             end
             if (turn_check) check_turn(r);
+            if (serve_log) served.push_back(r.func * 4 + r.cls);
             r.app_header = cycle;
             bank_headers[int'(bus.app_func) >> 9]++;
             delivered_count++;
