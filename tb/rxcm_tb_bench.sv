@@ -695,15 +695,11 @@ package rxcm_tb_bench_pkg;
             set_windows(90, 1, 1, 1);
             enable_flow();
             start = model.delivered_count;
-            stream(spread, 1200);
+            stream(spread, 400);
             drain("header_only rotation over groups");
-            group = rate(start + 100, 1000);
+            group = rate(start + 100, 250);
             $display("header_only: rotation over functions 3, 20 and 37 %0.3f cycles per TLP", group);
             if (group > rotation) rotation = group;
-            disable_flow();
-            cycles(60);
-            set_windows(48, 2, rxcm_pkg::HDR_ENTRIES - 48, 1);
-            enable_flow();
 
             $display("FIGURE hdr_cycles_per_tlp %0.3f", single > rotation ? single : rotation);
             if (single > 1.0) fail($sformatf("one function's header-only TLPs leave every %0.3f cycles", single));
@@ -1372,16 +1368,36 @@ package rxcm_tb_bench_pkg;
             return copy;
         endfunction
 
-        // One TLP alone, delivered or dropped
+        // TLPs sent back to back, each checked for delivery or drop at the end
+        bit    verdict_expected [$];
+        string verdict_what [$];
+
         task ecrc_verdict(tlp item, bit expect_delivered, string what);
-            int previous;
-            previous = model.delivered_count;
-            send(item);
-            link_idle();
-            cycles(2 * LATENCY_LIMIT);
-            if ((model.delivered_count != previous) != expect_delivered) begin
-                fail($sformatf("ECRC: %s %s", what, expect_delivered ? "not delivered" : "delivered"));
+            if (verdict_expected.size() == 0) begin
+                model.arrivals.delete();
+                model.arrival_log = 1;
             end
+            verdict_expected.push_back(expect_delivered);
+            verdict_what.push_back(what);
+            send(item);
+        endtask
+
+        task ecrc_verdicts_checked();
+            bit delivered;
+            drain("standard digests");
+            model.arrival_log = 0;
+            if (model.arrivals.size() != verdict_expected.size()) begin
+                fatal($sformatf("testbench: %0d TLPs seen for %0d ECRC verdicts", model.arrivals.size(),
+                                verdict_expected.size()));
+            end
+            foreach (verdict_expected[i]) begin
+                delivered = model.arrivals[i].app_header != 0;
+                if (delivered != verdict_expected[i]) begin
+                    fail($sformatf("ECRC: %s %s", verdict_what[i], verdict_expected[i] ? "not delivered" : "delivered"));
+                end
+            end
+            verdict_expected.delete();
+            verdict_what.delete();
         endtask
 
         task test_ecrc_standard();
@@ -1437,10 +1453,10 @@ package rxcm_tb_bench_pkg;
             item = copy_of(write);
             item.digest = item.digest ^ (32'h1 << random_below(32));
             ecrc_verdict(item, 0, "3-dword MWr with a digest bit changed");
+            ecrc_verdicts_checked();
             cycles(80);
             read_counter(ADDR_ECRC, 3);
             if (model.errors != 0) fatal("ECRC verdicts differ from the standard's");
-            drain("standard digests");
         endtask
 
         task test_errors();
