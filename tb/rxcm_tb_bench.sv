@@ -1051,65 +1051,99 @@ package rxcm_tb_bench_pkg;
             drain(where);
         endtask
 
-        // Within a function the bank takes the first eligible class after
-        // the class pointer of the function's group. Groups of bank 0 with
-        // an odd number of set bits in the group number have the pointer on
-        // posted, the others on completions, so that every group differs
-        // from each group one bit away. Function 32g + 1 of every group then
-        // holds a read ahead of a message, and is reached from the group
-        // before it. Needs the pointers of a core reset.
-        task class_turns();
-            int func;
-            int expected;
-            int first [int];
-            int last_filler;
-            int first_test;
-
-            for (int g = 0; g < 16; g++) begin
-                if ($countones(g) % 2 == 1) send(message(32 * g + 1));
-            end
-            drain("class pointers of bank 0");
-
-            // Function 40 of group 1 uses up the pick credit, so that both
-            // TLPs of every function are queued before its pick.
+        // Bank 0 delivery order while app_ready is held low and then raised.
+        // Messages to filler use up the pick credit first, so that the TLPs
+        // sent after them are all queued before the rotation reaches them.
+        task held_rotation(int filler, int fillers, ref int funcs [$], ref int kinds [$], input string where);
             ready_percent = 0;
-            for (int i = 0; i < 14; i++) send(message(40));
+            for (int i = 0; i < fillers; i++) send(message(filler));
             link_idle();
             cycles(20);
-            for (int g = 0; g < 16; g++) begin
-                send(memory_read(32 * g + 1));
-                send(message(32 * g + 1));
-            end
+            foreach (funcs[i]) send(kinds[i] == CLASS_POSTED ? message(funcs[i]) : memory_read(funcs[i]));
             link_idle();
             cycles(20);
             model.served.delete();
+            model.served_cycle.delete();
             model.serve_log = 1;
             ready_percent = 100;
-            wait_delivered("class turns");
+            wait_delivered(where);
             model.serve_log = 0;
-
-            last_filler = -1;
-            first_test = -1;
             foreach (model.served[i]) begin
-                func = model.served[i] / 4;
-                if (func == 40) last_filler = i;
-                else if (first_test < 0) first_test = i;
-                if (!first.exists(func)) first[func] = model.served[i] % 4;
-            end
-            if (first_test < 0 || last_filler < first_test) begin
-                fatal("testbench: function 40 did not hold the pick credit through the class turns");
-            end
-            for (int g = 0; g < 16; g++) begin
-                func = 32 * g + 1;
-                expected = $countones(g) % 2 == 1 ? CLASS_NONPOSTED : CLASS_POSTED;
-                if (!first.exists(func)) begin
-                    fail($sformatf("class turns: function %0d not delivered", func));
-                end else if (first[func] != expected) begin
-                    fail($sformatf("class turns: function %0d of group %0d took class %0d first, pointer gives %0d",
-                                   func, g, first[func], expected));
+                if (model.served[i] / 4 != filler) break;
+                if (i == model.served.size() - 1 || i >= fillers - 1) begin
+                    fatal($sformatf("testbench: %s: function %0d did not hold the pick credit", where, filler));
                 end
             end
+        endtask
+
+        // Class order within a function. The bank takes the first eligible
+        // class after the class pointer of the function's group, which then
+        // stands on the class taken, and classes without a pick in flight
+        // go first. Needs the pointers of a core reset.
+        task class_turns();
+            int funcs [$];
+            int kinds [$];
+            int pointer [16];
+            int first [int];
+            int func;
+            int cls;
+            int expected;
+            int previous;
+
+            // Function 32g + 1 of every group holds a read ahead of a message
+            // and is reached from the group before it, with group 15 last.
+            for (int g = 0; g < 16; g++) begin
+                funcs.push_back(32 * g + 1);
+                kinds.push_back(CLASS_NONPOSTED);
+                funcs.push_back(32 * g + 1);
+                kinds.push_back(CLASS_POSTED);
+            end
+            held_rotation(500, 14, funcs, kinds, "class turns");
+            foreach (pointer[g]) pointer[g] = CLASS_COMPLETION;
+            foreach (model.served[i]) begin
+                func = model.served[i] / 4;
+                cls = model.served[i] % 4;
+                if (func % 32 == 1 && !first.exists(func)) begin
+                    first[func] = cls;
+                    expected = pointer[func / 32] == CLASS_POSTED ? CLASS_NONPOSTED : CLASS_POSTED;
+                    if (cls != expected) begin
+                        fail($sformatf("class turns: function %0d took class %0d first, pointer %0d gives %0d",
+                                       func, cls, pointer[func / 32], expected));
+                    end
+                end
+                pointer[func / 32] = cls;
+            end
+            foreach (funcs[i]) begin
+                if (!first.exists(funcs[i])) fail($sformatf("class turns: function %0d not delivered", funcs[i]));
+            end
             drain("class turns");
+
+            // Functions 1, 2 and 300 in turn, one pick a cycle, so that the
+            // read of function 1 is still in flight at its next turn. The
+            // pointer of group 0 stands on posted, from function 2.
+            send(message(2));
+            drain("class pointer of group 0");
+            funcs = '{1, 1, 1, 2, 2};
+            kinds = '{CLASS_NONPOSTED, CLASS_NONPOSTED, CLASS_POSTED, CLASS_POSTED, CLASS_POSTED};
+            held_rotation(300, 14, funcs, kinds, "class in flight");
+            previous = -1;
+            foreach (model.served[i]) begin
+                if (model.served[i] / 4 != 1) continue;
+                if (previous < 0) begin
+                    if (model.served[i] % 4 != CLASS_NONPOSTED) fail("class in flight: function 1 did not start with its read");
+                    previous = i;
+                end else begin
+                    if (i - previous != 3 || model.served_cycle[i] - model.served_cycle[previous] != 3) begin
+                        fatal($sformatf("testbench: function 1 served again %0d beats and %0d cycles after its read",
+                                        i - previous, model.served_cycle[i] - model.served_cycle[previous]));
+                    end
+                    if (model.served[i] % 4 != CLASS_POSTED) begin
+                        fail("class in flight: function 1 took its read again while the first was in flight");
+                    end
+                    break;
+                end
+            end
+            drain("class in flight");
         endtask
 
         task round_robin();

@@ -102,6 +102,7 @@ package rxcm_tb_model_pkg;
         // delivery order (func * 4 + class) and arrivals, kept on request
         bit    serve_log;
         int    served [$];
+        int    served_cycle [$];
         bit    arrival_log;
         record arrivals [$];
 
@@ -944,7 +945,10 @@ package rxcm_tb_model_pkg;
                 fail($sformatf("%s delivered from a paused queue (paused at cycle %0d)", describe(r), pause_cycle[q]));
             end
             if (turn_check) check_turn(r);
-            if (serve_log) served.push_back(r.func * 4 + r.cls);
+            if (serve_log) begin
+                served.push_back(r.func * 4 + r.cls);
+                served_cycle.push_back(cycle);
+            end
             r.app_header = cycle;
             bank_headers[int'(bus.app_func) >> 9]++;
             delivered_count++;
