@@ -138,4 +138,7 @@ rxcm_bank    23e   ECO stop         n/a        n/a        n/a    202       43,35
 rxcm_bank    25    placement        -35.9      -4,848     n/a    n/a       n/a    52.4%    bank_signoff.rst
 rxcm_bank    25    global route     -236.9     -215,052   n/a    1,991     n/a    52.4%    bank_signoff.rst
 rxcm_top     20    sign-off FAIL    -16.7      -17        -22.5  0         0      n/a      top_signoff.rst
+rxcm_ingress 35    sign-off PASS    +10.0      0          +7.5   0         0      51.3%    rtl_repair.rst
+rxcm_bank    26    placement        -47.7      -9,860     n/a    1,273     n/a    51.7%    rtl_repair.rst
+rxcm_bank    26    hold stage       -206.1     -99,271    +8.5   n/a       n/a    51.7%    rtl_repair.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

@@ -1,0 +1,129 @@
+.. ---------------------------------------------------------------------
+.. rtl_repair.rst
+.. ECRC and pick repairs: tests, ingress run 35, bank run 26
+.. ---------------------------------------------------------------------
+
+======================================================
+ECRC and pick repairs: ingress run 35 and bank run 26
+======================================================
+
+Two faults of the RTL were found by directed tests at the top's ports,
+and both inputs were legal. The ingress checked a CRC of its own over
+whole beats instead of the ECRC of the PCI Express Base Specification
+(section 2.7.1), so every TLP with a real digest was dropped. The bank's
+pick was round robin over groups of 32 functions instead of over
+functions, so a function alone in its group took half the picks, and a
+header-only rotation such as functions 3, 20 and 37 lost a slot before
+about every fifth header. Both are repaired in the RTL (commits 20f0c38
+and 9223411 for the ECRC, b48ab26 and 7207ac8 for the pick), with tests
+in the testbench (2fa392a, 4e7fd4e, ced6af5, 7f1b591 to f3ba032). The
+layout is built again from synthesis: ingress run 35 and bank run 26. The
+top has not yet been built on them.
+
+Tests before and after
+======================
+
+The bench at commit bd144ca, with the standard's ECRC in its model and
+the new pick checks, was run on the RTL before the repairs (``signoff run
+--only bench`` on the top). It failed every run: the errors run with 14
+errors (every TLP with a model digest dropped, ECRC_ERRORS 14 where 3 was
+expected), the header-only run with ``header-only TLPs in rotation leave
+every 1.200 cycles``, the pick checks with 9 header beats out of turn for
+functions 165, 177 and 253 and 18 for the 41 functions, and every other
+run through TLPs with TD dropped. On the repaired RTL the bench passes,
+12 runs at commit d450104 (16 of 16 items on the top, 15 of 15 on the
+ingress in its sign-off run).
+
+A top-level simulation with a link layer that keeps to the credit window
+(1,500 header-only messages to bank 0) measured the rate below, in
+cycles a TLP at ``app_``, on the old pick and on commit 7207ac8.
+
+========================== ============ ======
+Functions                  Before       After
+========================== ============ ======
+3, 20, 37                  1.192        1.000
+3, 19, 35                  1.192        1.000
+0, 16, 32                  1.192        1.000
+3, 20, 37, 54, 71          1.093        1.000
+0, 1, 2 and 0, 64, 128     1.000        1.000
+3, 100, 300                1.000        1.000
+One function               1.000        1.000
+========================== ============ ======
+
+Stage M dropped 280 picks in the 3, 20, 37 rotation before and 5 after,
+all after the last arrival. One function streaming with a single TLP of
+another function every tenth TLP still leaves at 1.207 cycles a TLP, as
+before, which ``signoff/pending`` lists.
+
+The ECRC check was first built with six 32 x 32 matrices (commit
+20f0c38). That took ``ing_ecrc`` from 2,809 to 4,809 cells and the
+ingress to 55.2% of its row area at global placement, against 50% within
+2 points. Commit 9223411 places the header at the end of the beat and
+compares a short last beat against the residue of the message and its
+digest, which needs no matrix outside the loop: 3,926 cells and 562.5
+um2, and 51.3% at global placement.
+
+Ingress run 35
+==============
+
+Run 35 built the ingress from synthesis at commit 0e4d9d7 (the ECRC of
+commit 9223411), in the default build folder at 4 threads. Its
+figures are listed below against run 34.
+
+=========================== ============ ============
+Figure                      Run 34       Run 35
+=========================== ============ ============
+Cells at synthesis          12,814       13,920
+Utilization at placement    49.8%        51.3%
+Global route overflow       54           0
+Detailed route rounds       7            7 (6,713 to 0)
+ECO slack, last session     n/a          -0.7 ps
+Sign-off setup at SS        +17.6 ps     +10.0 ps
+Sign-off hold               +0.8 ps      +7.5 ps
+Power on the workload       47.74 mW     47.86 mW
+Timed endpoints             16,314       16,318
+=========================== ============ ============
+
+``signoff run --record`` (4 threads) gave SIGNOFF PASS with 27 checks
+passed (frozen, antenna, rebuilt, levels, goals, faults and record not
+applicable), and wrote its figures to ``runs/signoff.csv``. Its mutants
+passed 29 of 30 and 18 of 20, with the survivors already explained in
+the verification document, section 6.1. At placement ``u_ecrc`` kept
+45.6 ps of setup slack at SS (227.2 ps with the matrix version).
+
+Bank run 26
+===========
+
+Run 26 built the bank from synthesis at commit a8e650b (the pick of
+commit 7207ac8), in the default build folder at 8 threads. A first start on commit b48ab26
+stopped in synthesis, where Yosys's FSM extraction had run for 17
+minutes on the pick's 5-bit pointer; 7207ac8 holds the pointer as a
+mask and synthesized in about 5 minutes.
+
+=========================== ============ ============
+Figure                      Run 25       Run 26
+=========================== ============ ============
+Cells at synthesis          57,244       59,399
+Utilization at placement    52.4%        51.7%
+Placement, after repair     -35.9 ps     -47.7 ps
+Tree stage                  -101.0 ps    -206.1 ps
+Hold buffers, FF and SS     1,463 / 28   1,489 / 5
+Global route overflow       1,991        196
+Wire length                 1,047,235 um 971,663 um
+=========================== ============ ============
+
+The trial global route of the placement (five rounds, ``make
+congestion-bank``) counted 1,273 overflows, 610 of them on M4, mostly
+over the pick's cells above the memory row between x = 225 and 300 um;
+the stage's own 30 rounds brought them to 196 (M4 113, M2 39, M6 23,
+M5 13, M3 8), under run 23's 202, which routed to 0 violations.
+
+The tree stage's worst path is the new pick's: from ``u_pick/ready[932]``
+to ``u_pick/stage_far[19]``, -206.1 ps at SS, 17 gates from the group's
+ready bits through the search for the next group with an eligible queue
+to the 16-way select of the far group's row. The ready flop drives its
+net from an SDFHx1 at 341 ps of slew and 190.8 ps from clock to output.
+Run 25's worst after its tree was -101.0 ps. The bank's flow repairs
+setup only at placement (its worst quarter of endpoints), so the tree
+stage keeps this path; it needs a shorter stage 1 in the pick, and is
+listed in ``signoff/pending``.
