@@ -18,102 +18,93 @@ The picture is the routed top level of top run 20 in `runs/runs.rst`
 run 23 and ingress run 34: the ingress column on the west, the four
 bank stripes with their memory rows, and the top's channels west, east
 and south. `runs/rxcm_bank_routed.png` (bank run 16) and
-`runs/rxcm_ingress_routed.png` (ingress run 24) are the routed
+`runs/rxcm_ingress_routed.png` (ingress run 35) are the routed
 partitions, and `runs/rxcm_top_placed.png` shows the placed top with the
 M7 bands kept free for the chip.
 
 ## Status
 
-Every level has been taken through the flow to GDS and `signoff run`.
-The latest signed-off runs are bank run 23, ingress run 34 and top run 20, with the
-records in `runs/bank_signoff.rst`, `runs/ingress_eco.rst` and
-`runs/top_signoff.rst`. Bank run 23 and ingress run 34 rebuilt bank run
-20 and ingress run 32 on a new machine. The ingress is signed off; the
-bank and the top are not.
+The RTL was changed in two places after the layouts below were signed
+off. The ingress now checks the ECRC of the PCI Express Base
+Specification, section 2.7.1 (Interface specification, section 3.4),
+where it had checked a CRC of its own over whole beats and dropped every
+TLP with a real digest. The bank's pick is now one round-robin rotation
+over the bank's 512 functions (Bank partition, section 7), where it had
+been round robin over groups of 32, which gave a function alone in its
+group half the picks and lost slots in header-only rotations over
+groups. The testbench checks both (the errors, header_only and ordering
+runs), and failed on the RTL before the repairs. The record is
+`runs/rtl_repair.rst`.
 
-| Level | `signoff run` verdict | Checks still failing |
+| Level | Latest run on the current RTL | Latest sign-off |
 |---|---|---|
-| rxcm_bank (run 23) | SIGNOFF FAIL, 24 passed | slack (-296.4 ps at SS, -43.4 ps hold at FF), electrical (60 slew pins), clocks (clock-pin slew 60.4 ps at TT on 3 pins) |
-| rxcm_ingress (run 34) | SIGNOFF PASS, 27 passed | none |
-| rxcm_top (run 20) | SIGNOFF FAIL, 21 passed | slack (-16.7 ps SS, -22.5 ps hold FF), electrical (port buffers, a `tool:` row), ir (a `tool:` row: 17.3% at each bank's centre node, the top's own cells 0.867%), clocks (11 clock pins at 65.7 ps at TT), macros and lvs (the top was routed against the bank's tree-stage abstract, and one net runs inside a bank's edge), drc (two bends of M5 and M6, as run 17), levels |
+| rxcm_ingress | run 35, SIGNOFF PASS, 27 passed | run 35 |
+| rxcm_bank | run 26, global route done (196 overflows), detailed route started | run 23 (earlier RTL): SIGNOFF FAIL, 24 passed |
+| rxcm_top | none | run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
-Top run 20 is the first top with the reroute of changed pins only in its
-ECO and with one M7 pair over the west channel: every ECO session's
-route ended at 0 violations (runs 18 and 19 kept 138), the M7 bands keep
-33.5% of the tracks free, and the top's own cells drop at most 0.867%
-in sign-off's IR solution (run 18: 1.067%). It started before the bank
-was routed, on the bank's tree-stage views, and that cost it: its tree
-balanced the ingress to a model 9 ps earlier than the routed ingress,
-so the link-layer inputs miss hold by up to 22.5 ps at FF, and its
-router used a 1.057 um strip along the banks' edges that the early
-abstract left open, where one net shorts against the bank. Early
-abstracts now obstruct the whole outline, and the next top reads the
-final views from its floorplan on.
+The ingress is signed off on the current RTL. The bank and the top are
+not signed off on any RTL. Bank run 26 is not yet routed, and its worst
+setup path after the clock tree is the new pick's search for the next
+group with an eligible queue and the select of that group's row, -206.1
+ps at SS (bank run 25, with the earlier pick, read -101.0 ps there). The
+top has not been built on the new partitions, so every top figure below
+is that of top run 20 on the earlier RTL.
 
-The bank's setup is missed over many paths that cross its 370 um wide
-outline. Bank run 23's sign-off read -296.4 ps at SS on the head search
-of `u_deliver`, whose nets carry the 60 pins over the slew limit, and
-the pause input into the 1,536 pause bits of `u_pick` missed at every
-corner. The pause update now has an input register in the bank, and
-picks stop from cycle t + 5 (Interface specification, section 6.2).
-Bank run 25, the first with it, read -101.0 ps after its tree (run 23:
--162.3 ps) and -236.9 ps at its global route (run 23: -267.7 ps), with
-no pause bit among the worst paths, but its global route kept 1,991
-overflows (run 23: 202), so it was stopped before detailed routing. An
-ECO trial on run 23 showed why the bank's ECO does not converge: even
-with only 172 nets to reroute, the router reroutes the whole bank
-(39,829, 3,683 and 43,354 violations in its first rounds), so slew and
-setup repair on extracted parasitics cannot yet reach a routed bank.
+On the earlier RTL, bank run 23 missed setup by 296.4 ps at SS over
+paths that cross its 370 um wide outline, with 60 pins over the slew
+limit, and its ECO does not converge, because the router reroutes the
+whole bank even for a few nets (`signoff/pending`, bank_eco). Top run 20
+failed macros, lvs, clocks and electrical: it was routed against the
+bank's tree-stage abstract, which cost it hold at FF and one short
+inside a bank's edge, and early abstracts now obstruct the whole
+outline.
 
 Two top items stay `tool:` rows in `signoff/pending`. The port buffer
-item counts the ingress's pins as logic; tried again on top run 20 it
-still fails the same 361 ports, and `make targets-ports` passes 361 of
-361 in its place. The IR item puts each bank's whole power on one node
-at the bank's centre, which read 17.3% on top run 20 (and on runs 15
-and 17, but not 18); the top's own cells read 0.867% in the same
-solution, and `make targets-ir` (which splits the partitions' pin
-shapes) stands in.
+item counts the ingress's pins as logic and fails the same 361 ports on
+every try, and `make targets-ports` passes 361 of 361 in its place. The
+IR item puts each bank's whole power on one node at the bank's centre,
+which read 17.3% on top run 20, while the top's own cells read 0.867% in
+the same solution, and `make targets-ir` stands in.
 
 The RTL is not ready to freeze: the bank does not yet meet timing in its
 outline. The outlines measured are 421.776 x 281.184 um (3:2) for the
-die, 372.708 x 64.80 um for each bank at 51.9% utilization (bank run
-20) and 25.758 x 270.00 um for the ingress at 49.7% (ingress run 32),
-with channels of 6.930 (west), 11.772 (east) and 10.626 um (south). The
-die-area goal is not added to the limits until the RTL is frozen. The
-second revision (relaxed ordering and ID-based ordering in the bank's
-picker) has not been started.
+die, 372.708 x 64.80 um for each bank at 51.7% utilization (bank run 26)
+and 25.758 x 270.00 um for the ingress at 51.3% (ingress run 35), with
+channels of 6.930 (west), 11.772 (east) and 10.626 um (south, measured
+from the snapped core edge). The die-area goal is not added to the
+limits until the RTL is frozen. The second revision (relaxed ordering
+and ID-based ordering in the bank's picker) has not been started.
 
 The targets and the measured results are listed below. A figure names the
-run and commit that gave it; rows not yet measured on the runs above
-keep the earlier runs' figures, as named.
+run and commit that gave it. Rows that the current RTL has not yet
+reached keep the earlier runs' figures, as named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, dc19838 |
-| Header-only TLPs | at most 1.0 cycle a TLP | 1 | bench, header_only run, dc19838 |
-| Header latency without contention | at most 20 cycles | 19 | bench, latency run, dc19838 |
-| Bench | all pass | bank 15 of 15, ingress 15 of 15, top 16 of 16 items | `signoff run --only bench`, dcc9f06 |
-| Gate-level simulation | all pass | pass at every level (bank run 23, ingress run 34; top 24 of 24 items on top run 20) | `signoff run` |
-| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06; 2 of 2 items pass on top run 20 |
-| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 24 |
-| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, dcc9f06 |
-| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, dcc9f06 |
-| Model checks of the bank | pass, each planted fault caught | pass; 7 faults caught | `make model`, 86a9101 |
-| Setup at SS | 0 or better | bank -296.4 ps (run 23), ingress +17.6 ps (run 34, as run 32), top -16.7 ps (run 20); flat -296.4 ps (shift +5,246.9 ps) on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
-| Hold at SS and FF | 0 or better | bank -43.4 ps at FF (run 23), ingress +0.8 ps (run 34, as run 32), top -22.5 ps at FF (run 20); flat -26.5 ps at SS and -43.4 ps at FF (shift +3.2 ps at SS, -0.2 ps at FF on 4 endpoints) on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
-| Partition utilization | 50% | bank 51.9% (run 20), ingress 49.7% (run 32) | `make targets-utilization` |
+| 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, d450104 |
+| Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back and for a rotation over functions 3, 20 and 37 of one bank | bench, header_only run, d450104 |
+| Header latency without contention | at most 20 cycles | 19 | bench, latency run, d450104 |
+| Bench | all pass | top 16 of 16 items (d450104), ingress 15 of 15 (ingress run 35), bank 16 of 16 (a8e650b) | `signoff run --only bench` |
+| Gate-level simulation | all pass | ingress 24 of 24 items (run 35); bank run 23 and top run 20 passed on the earlier RTL | `signoff run` |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff run --only mutants`, a8e650b |
+| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 35 |
+| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, d450104 |
+| Coverage, lines and branches | 90% | pass at every level (3 of 3 items each); the percentages in the verification document are those of commit dcc9f06 | `signoff run --only coverage`, a8e650b (top, bank), ingress run 35 |
+| Setup at SS | 0 or better | ingress +10.0 ps (run 35); bank -206.1 ps after the tree (run 26, not routed; run 23 signed off at -296.4 ps on the earlier RTL); top -16.7 ps (run 20, earlier RTL); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
+| Hold at SS and FF | 0 or better | ingress +7.5 ps (run 35); bank -43.4 ps at FF (run 23), top -22.5 ps at FF (run 20), both on the earlier RTL; flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
+| Partition utilization | 50% | bank 51.7% (run 26), ingress 51.3% (run 35) | `make check-floorplan-*` on the global placement |
 | Die | 3:2 | 421.776 x 281.184 um | top run 20 |
 | Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 20, `make targets-channels` |
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 20, `make targets-bands` |
-| SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
-| Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS (17 to 31 of 325 paths over) and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits (run 18: 46.3 to 64.7 ps); into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
-| Cells | about 113,000 | 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 (bank 71,451 four times, ingress 17,997, top 13,065); at synthesis bank 57,244 (run 25), ingress 12,814 (run 32) and top 10,618 (run 18) | `make targets-slvt`, `scripts/count_cells.py` |
-| Routing | no overflow, no DRC | bank 202 global overflows and 0 violations (run 23; run 25 kept 1,991 overflows and was not routed); ingress 52 and 0 (run 32); top 0 overflows and 0 violations after each ECO session (run 20) | runs above |
-| Static IR drop | 2% a partition, 1% top, 3% summed | bank 1.383% on VDD (run 23), ingress 0.741% (run 34), top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS (pass) | `signoff run`, `make targets-ir` |
-| Power on the workload | | bank 161.95 mW (run 23), ingress 47.7 mW (run 34, as run 32), design 702.5 mW (top run 20) | `signoff run` |
+| SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% (earlier RTL); at synthesis bank 19.7% (run 26) | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
+| Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits; into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
+| Cells | about 113,000 | at synthesis bank 59,399 (run 26), ingress 13,920 (run 35) and top 10,618 (run 18), 262,134 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
+| Routing | no overflow, no DRC | ingress 0 overflows and 0 violations (run 35); bank 196 overflows (run 26, detailed route not finished); top 0 and 0 after each ECO session (run 20) | runs above |
+| Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 35); bank 1.383% on VDD (run 23); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
+| Power on the workload | | ingress 47.86 mW (run 35); bank 161.95 mW (run 23); design 702.5 mW (top run 20) | `signoff run` |
 | Scan shift | every chain of every level | bank 4 and ingress 4 chains on bank run 20 and ingress run 32; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan`, final netlists |
 | Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, dc19838 |
-| Sign-off | SIGNOFF PASS | ingress PASS (run 34, a rebuild of run 32); bank FAIL (run 23: clocks failed, slack and electrical open); top FAIL (run 20: macros, lvs, clocks and electrical failed; ir, drc, slack and levels open) | `signoff run`, runs above |
+| Sign-off | SIGNOFF PASS | ingress PASS (run 35); bank FAIL (run 23, earlier RTL); top FAIL (run 20, earlier RTL) | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
