@@ -579,8 +579,10 @@ ingress ``ing_tag`` tags_idle ignores a       TAGS_IDLE falls one core cycle
 
 Coverage is measured with ``signoff run signoff/NAME.toml --only coverage``
 over every run, with no exclusion. Points in constant functions, or
-in code that constants switch off, are not counted. The figures are
-listed below, on the current RTL.
+in code that constants switch off, are not counted. The figures below
+were measured at commit dcc9f06. The current RTL passes the check at
+every level (top and bank at commit a8e650b, ingress in its run 35
+sign-off), and its percentages have not been read again.
 
 ======= ================= ================== ======
 Level   Lines             Branches           Result
