@@ -84,7 +84,7 @@ reached keep the earlier runs' figures, as named.
 | 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, d450104 |
 | Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back and for a rotation over functions 3, 20 and 37 of one bank | bench, header_only run, d450104 |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, d450104 |
-| Bench | all pass | top 16 of 16 items (d450104), ingress 15 of 15 (ingress run 35), bank 16 of 16 (a8e650b) | `signoff run --only bench` |
+| Bench | all pass | top 16 of 16 items (d450104), bank 15 of 15 (51b7693), ingress 15 of 15 (ingress run 35) | `signoff run --only bench` |
 | Gate-level simulation | all pass | ingress 24 of 24 items (run 35); bank run 23 and top run 20 passed on the earlier RTL | `signoff run` |
 | Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff run --only mutants`, a8e650b |
 | Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 35 |
