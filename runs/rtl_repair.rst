@@ -110,6 +110,7 @@ Tree stage                  -101.0 ps    -206.1 ps
 Hold buffers, FF and SS     1,463 / 28   1,489 / 5
 Global route overflow       1,991        196
 Wire length                 1,047,235 um 971,663 um
+Global route stage reports  -236.9 ps    -186.1 ps
 =========================== ============ ============
 
 The trial global route of the placement (five rounds, ``make
@@ -127,3 +128,13 @@ Run 25's worst after its tree was -101.0 ps. The bank's flow repairs
 setup only at placement (its worst quarter of endpoints), so the tree
 stage keeps this path; it needs a shorter stage 1 in the pick, and is
 listed in ``signoff/pending``.
+
+The global-route stage ends, as on every bank run since run 10, with its
+reports on placement parasitics after its incremental route (EST-0005).
+There the worst path is ``u_deliver/output_full`` to
+``u_deliver/leaving`` (-186.1 ps, TNS -126,676 ps), about 500 ps of
+buffered wire across the bank, and the pick's far-group select reads
+-117.0 ps once ``repair_design`` has buffered the ready flop's net. The
+detailed route was started from this database (8 threads); it had not
+ended when this record was written.
+

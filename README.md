@@ -39,7 +39,7 @@ runs), and failed on the RTL before the repairs. The record is
 | Level | Latest run on the current RTL | Latest sign-off |
 |---|---|---|
 | rxcm_ingress | run 35, SIGNOFF PASS, 27 passed | run 35 |
-| rxcm_bank | run 26, global route done (196 overflows), detailed route started | run 23 (earlier RTL): SIGNOFF FAIL, 24 passed |
+| rxcm_bank | run 26, global route done (196 overflows), detailed route not finished | run 23 (earlier RTL): SIGNOFF FAIL, 24 passed |
 | rxcm_top | none | run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
 The ingress is signed off on the current RTL. The bank and the top are
