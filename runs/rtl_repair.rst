@@ -129,7 +129,7 @@ setup only at placement (its worst quarter of endpoints), so the tree
 stage keeps this path; it needs a shorter stage 1 in the pick, and is
 listed in ``signoff/pending``.
 
-The global-route stage ends, as on every bank run since run 10, with its
+The global-route stage ends, as in bank runs 23 and 25, with its
 reports on placement parasitics after its incremental route (EST-0005).
 There the worst path is ``u_deliver/output_full`` to
 ``u_deliver/leaving`` (-186.1 ps, TNS -126,676 ps), about 500 ps of
