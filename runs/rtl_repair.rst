@@ -138,3 +138,13 @@ buffered wire across the bank, and the pick's far-group select reads
 detailed route was started from this database (8 threads); it had not
 ended when this record was written.
 
+
+A trial of the pick with a registered any-eligible flag for each group,
+kept up to date from the next state of the ready and pause bits, was
+measured on its synthesized netlist and not taken: it took the path from
+the ready bits to ``stage_far`` from 18 mapped cells to 5, but left 17
+from the new flags and 20 into them, added 2,279 cells to ``bank_pick``,
+and its own mutant draw caught 25 of 30 in the "all" set, under the bar
+of 26. The stage needs the late select of the far group moved to the end
+of the row select, or a row select steered by registered flags, within
+an area budget.
