@@ -481,6 +481,16 @@ the one-hot group selects in the same cycle. Stage 1 thus registers the
 window that follows the pick being made, and one pick a cycle follows the
 rotation with no gap.
 
+Stage 1 searches registered group flags, not the OR of the ready bits. A
+group's flag is set when the group had an eligible queue in the last
+cycle, or when an append, a head change or a pause release addressed the
+group at the last edge. The flags therefore show every group with an
+eligible queue, and can still show a group whose last eligible queue went
+in the last cycle. Such a far group reaches stage 2 with no eligible bit.
+Stage 2 then makes no pick and moves the window on to it, and the next
+cycle picks from the group after it. The slot is lost and the order of the
+rotation is kept.
+
 7.2 Pick credit
 ---------------
 

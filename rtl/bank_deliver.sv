@@ -352,17 +352,13 @@ module bank_deliver
         end
     end
 
-    logic slot_clk;
-
-    rxcm_clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (header_read_valid),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-        slot <= issue;
+    // The slot loads through an enable rather than a clock gate: the load
+    // depends on the barrier check of stage W, which arrives too late for
+    // a gate enable early on the tree (bank run 26, clock tree stage).
+    always_ff @(posedge clk) begin
+        if (header_read_valid) begin
+            slot <= issue;
+        end
     end
 
     // -----------------------------------------------------------------

@@ -405,8 +405,20 @@ module bank_pick
     // groups above each window group come from a prefix OR of its one-hot
     // select, not a shift by its index, because synthesis shares two
     // shifters behind one multiplexer and puts that select ahead of them.
+    //
+    // The search reads registered group flags, not the OR of the ready
+    // bits, which took a third of the cycle ahead of it. A flag is the
+    // group's OR from the last cycle, joined by the groups that a port
+    // could have made eligible at the last edge. The flags therefore cover
+    // every eligible group, and may still show one whose last eligible
+    // queue has just gone. Such a far group comes with an empty row, and
+    // stage 2 then moves on to it without a pick.
     logic [GROUPS-1:0][GROUP_BITS-1:0] eligible;
     logic [GROUPS-1:0]                 group_request;
+    logic [GROUPS-1:0]                 group_flag;
+    logic [GROUPS-1:0]                 group_rise;
+    logic [GROUPS-1:0]                 group_rise_next;
+    logic [GROUPS-1:0]                 group_search;
     logic                              group_select;
     logic                              moved;
 
@@ -433,12 +445,34 @@ module bank_pick
         end
     end
 
+    // groups that an append, a head change or a pause release can make
+    // eligible at the next edge
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            group_rise_next[g] = (append_valid && append_first && !append_waits && append_func[8:5] == 4'(g))
+                              || (head_valid && (head_ready & head_mask) != '0 && head_func[8:5] == 4'(g))
+                              || (hold_valid && !hold_set && hold_func[8:5] == 4'(g));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            group_flag <= '0;
+            group_rise <= '0;
+        end else begin
+            group_flag <= group_request;
+            group_rise <= group_rise_next;
+        end
+    end
+
+    assign group_search = group_flag | group_rise;
+
     // Select only when the delivery side can take this pick and the one in
     // stage 2, so that stage 2 never has to hold.
     assign group_select = enable && group_request != '0 && credit > {2'b00, stage_valid};
 
-    assign after_near = first_after({16'h0000, group_request}, above_lowest({16'h0000, near_onehot}));
-    assign after_far  = first_after({16'h0000, group_request}, above_lowest({16'h0000, far_onehot}));
+    assign after_near = first_after({16'h0000, group_search}, above_lowest({16'h0000, near_onehot}));
+    assign after_far  = first_after({16'h0000, group_search}, above_lowest({16'h0000, far_onehot}));
 
     assign next_near_onehot = moved ? far_onehot : near_onehot;
     assign next_near_index  = moved ? far_index : near_index;
@@ -495,6 +529,7 @@ module bank_pick
     logic [31:0]           far_onehot_pick;
     logic [31:0]           function_onehot;
     logic [4:0]            function_index;
+    logic                  picked;
     logic [3:0]            pick_group;
     logic [1:0]            class_choice;
 
@@ -517,6 +552,7 @@ module bank_pick
     assign function_index   = encode(function_onehot);
     assign pick_group       = stay ? near_index : far_index;
     assign moved            = stage_valid && !stay;
+    assign picked           = stage_valid && (stay || far_request != '0);
 
     // picks in flight in each group of the window
     logic [GROUP_BITS-1:0] near_flight;
@@ -587,9 +623,11 @@ module bank_pick
                 class_last[g] <= 2'd2;
             end
         end else begin
-            pick_valid <= stage_valid;
+            pick_valid <= picked;
             if (stage_valid) begin
-                member_above          <= stay ? above_lowest(near_above) : above_lowest(far_request);
+                member_above <= stay ? above_lowest(near_above) : above_lowest(far_request);
+            end
+            if (picked) begin
                 class_last[pick_group] <= class_choice;
             end
         end

@@ -662,10 +662,17 @@ package rxcm_tb_bench_pkg;
             reg_check(ADDR_STATUS, 32'h1D);
             enable_flow();
 
-            // one function back to back
+            // One function back to back, while an idle function of another
+            // group is paused again and again. A pause is no reason for the
+            // pick to leave the function's group, so no slot is lost.
             start = model.delivered_count;
             for (int i = 0; i < 500; i++) send(message(5));
+            for (int i = 0; i < 40; i++) begin
+                cycles(9);
+                pause(40, CLASS_POSTED, 1);
+            end
             drain("header_only one function");
+            pause(40, CLASS_POSTED, 0);
             single = rate(start + 50, 400);
             $display("header_only: one function %0.3f cycles per TLP", single);
 
