@@ -170,8 +170,8 @@ workload      240 writes of 256 bytes over           Delivery, credit, rate   Th
               functions of all four banks, 3- and                             ``FIGURE
               4-dword headers, ECRC on half                                   wr256_cycles_per_tlp``
 header_only   500 messages to one function back to   Delivery, credit, rate   R4, R5, R13, ``FIGURE
-              back while an idle function of                                  hdr_cycles_per_tlp``
-              another group is paused 40 times,
+              back while idle functions of the                                hdr_cycles_per_tlp``
+              other 15 groups are paused in turn,
               then 500 messages and reads in
               rotation over functions 0, 4, 8 and
               12, then 400 messages in rotation
@@ -487,8 +487,9 @@ core_reset  Completions of function 45 stopped    Bank: initialization pass
             another function delivered last, a    of the dequeue word
             core reset, then a completion for 45
 header_only One function back to back while       Bank: the pause term of the
-            function 40 of another group is       pick's group flags stuck at 1
-            paused 40 times, at one TLP a cycle   (``group_rise_next``)
+            idle functions of the other 15        pick's flag of group 8 stuck at
+            groups are paused in turn, at one     1 (``group_rise_next``)
+            TLP a cycle
 header_only Rotation over functions 64, 68, 72    Bank: ready bit of function 82
             and 76 after function 82 emptied      (posted) never cleared, rate
                                                   1.25

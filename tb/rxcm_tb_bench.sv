@@ -662,17 +662,17 @@ package rxcm_tb_bench_pkg;
             reg_check(ADDR_STATUS, 32'h1D);
             enable_flow();
 
-            // One function back to back, while an idle function of another
-            // group is paused again and again. A pause is no reason for the
-            // pick to leave the function's group, so no slot is lost.
+            // One function back to back, while idle functions of the other
+            // 15 groups of its bank are paused in turn. A pause is no reason
+            // for the pick to leave the function's group, so no slot is lost.
             start = model.delivered_count;
             for (int i = 0; i < 500; i++) send(message(5));
-            for (int i = 0; i < 40; i++) begin
+            for (int i = 0; i < 45; i++) begin
                 cycles(9);
-                pause(40, CLASS_POSTED, 1);
+                pause(32 * (1 + i % 15) + 8, CLASS_POSTED, 1);
             end
             drain("header_only one function");
-            pause(40, CLASS_POSTED, 0);
+            for (int g = 1; g < 16; g++) pause(32 * g + 8, CLASS_POSTED, 0);
             single = rate(start + 50, 400);
             $display("header_only: one function %0.3f cycles per TLP", single);
 
