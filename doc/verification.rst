@@ -240,7 +240,9 @@ races         Append after the last removal at gaps  Delivery once and in     R1
               to 20, back-to-back TLPs of one
               function, an empty queue whose entry
               another function holds, a read behind
-              a paused posted queue
+              a paused posted queue, a read against
+              the removal of a posted tail on every
+              entry of each bank
 credit        Minimum, pool and window charges with  Exact credit, partner    C2, R5
               paused consumers, a shared pool, the   credit never stuck
               minimum under a busy enqueue memory
@@ -504,7 +506,9 @@ races       A message and then a read to function Bank and top: the removal term
             300, the read 0 to 12 cycles later,   of the posted tail match
             and the read's append meeting the     inverted or stuck (entries 67
             message's removal at stage W on       and 9), so that the read waits
-            entries 0 and 2 to 95 of bank 0       on a barrier never released
+            entries 0 and 2 to 95 of each bank    on a barrier never released.
+            (functions 300, 812, 1324 and 1836)   Top: removed bit of bank 2's
+                                                  entry 35 stuck at 0
 races       One paused posted queue on every      Bank: removed bit of entry 95
             entry but 48 and 95 of each bank,     stuck at 1. Top: tail match of
             each append behind a live tail, a     bank 2's entry 26 inverted

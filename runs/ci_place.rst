@@ -110,3 +110,31 @@ detailed routes on six threads. The function checks of the three levels
 ended after about 23 minutes, so the flow part (the early checks, the
 bank's CI placement and the bad-input cases) sets the length. The lock
 check reported N/A, because the clone had no lock beside it.
+
+Utilization of the bank after the pick's repair
+===============================================
+
+The landing of commit eaa6dd6 failed CI at the floorplan check of the
+bank's CI placement. It was the first CI run on the pick that rotates
+over all 512 functions (bank run 26's RTL):
+
+::
+
+    FAIL utilization: 52.5% (9593 of 18257 um2, base revision), target 50.0% within 2.0 points
+
+The CI placement runs the timing-driven mode (run 2), and its repair
+passes buffer the paths that miss. Bank run 26 missed by 206.1 ps after
+its tree in the pick's stage 1, and its global placement counted 629.9
+um2 of timing-driven growth (``GPL-1013``). Commit 0da6ee8 shortened
+that stage (registered group flags) and loads the deliver's header slot
+through an enable. ``make ci-place-bank`` on 4 threads, in the default
+CI folder, then read:
+
+::
+
+    pass utilization: 50.6% (9236 of 18257 um2, base revision)
+    check_floorplan: PASS
+
+The bank thus reads 357 um2 less after global placement, with 32 flops
+more in the pick. The figure depends on how far the bank misses timing
+at placement, so a later change that slows the bank can move it again.

@@ -2453,8 +2453,7 @@ package rxcm_tb_bench_pkg;
                 send(second);
                 wait_delivered("read after the removal of its posted tail");
             end
-            posted_tail_walk(f);
-
+            for (int b = 0; b < 4; b++) posted_tail_walk(b * rxcm_pkg::BANK_FUNCTIONS + f);
             for (int b = 0; b < 4; b++) tail_on_every_entry(b * rxcm_pkg::BANK_FUNCTIONS);
         endtask
 
