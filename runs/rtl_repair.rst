@@ -134,9 +134,30 @@ reports on placement parasitics after its incremental route (EST-0005).
 There the worst path is ``u_deliver/output_full`` to
 ``u_deliver/leaving`` (-186.1 ps, TNS -126,676 ps), about 500 ps of
 buffered wire across the bank, and the pick's far-group select reads
--117.0 ps once ``repair_design`` has buffered the ready flop's net. The
-detailed route was started from this database (8 threads); it had not
-ended when this record was written.
+-117.0 ps once ``repair_design`` has buffered the ready flop's net.
+
+The detailed route of that database was run again later, by hand with
+the flow's own stage script, in a folder of its own (8 threads), since
+the flow's keys had moved with comment edits in the bank's settings. It
+reached 0 violations in 9 rounds (47,585, 10,172, 8,770, 390, 81, 30,
+19, 19, 0) and 75 minutes, with 817,877 um of wire and no antenna
+violation, so the new pick's congestion routes. The flow's finish stage
+(extraction, 4 threads) on that route read:
+
+::
+
+    Unit                       Slack ps  Endpoint
+    u_pick                       -316.1  u_pick/stage_far[84]$_DFF_P_/D
+    u_deliver                    -303.7  u_deliver/leaving$_SDFF_PN0_/D
+    u_store                      -149.3  u_store/last_free_valid$_SDFF_PN0_/D
+    u_lists                       -96.9  u_lists/g_entry[90].u_entry_gate/u_icg/ENA
+
+with TNS -469,551 ps and hold -49.9 ps. The deliver's path starts at
+``output_full`` beside the east pins (x = 362 um), reaches the readout's
+gates by the memories at x = 144 um, goes to x = 266 um and back to
+``leaving`` at x = 142 um: 1,150 ps of a path that is mostly buffered
+wire. The pick's path reads 110 ps worse than after the tree stage
+(-206.1 ps), and the deliver's unit 177 ps worse (-126.4 ps there).
 
 
 A trial of the pick with a registered any-eligible flag for each group,

@@ -142,4 +142,5 @@ rxcm_ingress 35    sign-off PASS    +10.0      0          +7.5   0         0    
 rxcm_bank    26    placement        -47.7      -9,860     n/a    1,273     n/a    51.7%    rtl_repair.rst
 rxcm_bank    26    hold stage       -206.1     -99,271    +8.5   n/a       n/a    51.7%    rtl_repair.rst
 rxcm_bank    26    global route     -186.1     -126,676   n/a    196       n/a    51.7%    rtl_repair.rst
+rxcm_bank    26    extraction       -316.1     -469,551   -49.9  n/a       0      51.7%    rtl_repair.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
