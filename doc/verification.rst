@@ -311,11 +311,12 @@ C5     Register reset 1 ns after the request edge, and 1 ns after the reg_reset
 ==========
 
 The results below were measured with Verilator 5.046 on the current RTL
-(``HDR_ENTRIES`` 96). The cycle counts repeat exactly. The times come from
-the bench stage of the top's sign-off run on a shared machine and vary
-with its load. The twelve runs take 124,197 cycles. The times listed below
-come from a stage that the sign-off run timed at 54.0 s under a heavy load.
-Runs within 0.1% of these cycles were timed at 34.0 s under a lighter one. The guide is
+(``HDR_ENTRIES`` 96), at commit b030bdb. The cycle counts repeat exactly.
+The times are the wall times that Verilator printed for each run in the
+bench stage of the top's sign-off run, 35.7 s together, which the
+sign-off run timed at 46 s in all with each run's start. The machine was
+shared, at a load average of about 9 on its 15 cores, and the times vary
+with that load. The twelve runs take 130,416 cycles. The guide is
 40 s, which the mutant and gate-level checks allow because they repeat
 every run, and the bench stages of the bank and ingress checks repeat the
 same runs.
@@ -323,18 +324,18 @@ same runs.
 ============= ====== ======= ======== =====================================
 Run           Result Cycles  Time (s) Figure
 ============= ====== ======= ======== =====================================
-workload      pass   3,365   1.7      wr256_cycles_per_tlp 9.00
-header_only   pass   4,009   1.8      hdr_cycles_per_tlp 1.000
-latency       pass   5,029   2.0      header_latency_cycles 19
-ordering      pass   15,273  6.5
-completions   pass   7,319   3.0
-errors        pass   5,468   2.2
-registers     pass   22,638  9.4
-core_reset    pass   9,340   3.5
-reg_reset     pass   8,407   3.8
-races         pass   15,391  7.1
-credit        pass   16,601  7.6
-random        pass   11,357  6.1
+workload      pass   3,365   0.9      wr256_cycles_per_tlp 9.00
+header_only   pass   4,054   1.0      hdr_cycles_per_tlp 1.000
+latency       pass   5,029   1.3      header_latency_cycles 19
+ordering      pass   15,273  4.1
+completions   pass   7,319   2.4
+errors        pass   5,468   1.7
+registers     pass   22,638  5.7
+core_reset    pass   9,340   2.8
+reg_reset     pass   8,407   1.9
+races         pass   21,565  6.6
+credit        pass   16,601  4.5
+random        pass   11,357  2.8
 ============= ====== ======= ======== =====================================
 
 The round-robin tests at the start of the ordering run, with the class
@@ -590,18 +591,16 @@ ingress ``ing_tag`` tags_idle ignores a       TAGS_IDLE falls one core cycle
 Coverage is measured with ``signoff run signoff/NAME.toml --only coverage``
 over every run, with no exclusion. Points in constant functions, or
 in code that constants switch off, are not counted. The figures below
-were measured at commit dcc9f06. The current RTL passes the check at
-every level (top and bank at commit a8e650b, ingress in its run 35
-sign-off), and its percentages have not been read again.
+were measured at commit b030bdb.
 
 ======= ================= ================== ======
 Level   Lines             Branches           Result
 ======= ================= ================== ======
-top     1,835 of 1,835    680 of 683         pass
+top     1,874 of 1,874    686 of 689         pass
         (100%)            (99.6%)
-bank    848 of 848        320 of 320         pass
+bank    864 of 864        322 of 322         pass
         (100%)            (100%)
-ingress 557 of 557        175 of 177         pass
+ingress 579 of 579        179 of 181         pass
         (100%)            (98.9%)
 ======= ================= ================== ======
 
