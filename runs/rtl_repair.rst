@@ -169,3 +169,72 @@ and its own mutant draw caught 25 of 30 in the "all" set, under the bar
 of 26. The stage needs the late select of the far group moved to the end
 of the row select, or a row select steered by registered flags, within
 an area budget.
+
+Bank run 27
+===========
+
+Run 27 built the bank from synthesis at commit 47bfdd9, in the default
+build folder at 8 threads. Its pick searches registered group flags, and
+its deliver loads the header slot through an enable (commit 0da6ee8).
+The rows of ``runs/runs.rst`` take each stage's own reports (``wns.rpt``
+and ``tns.rpt``), and run 26's placement row was set to its report
+(-49.2 ps) in place of its repair's last line (-47.7 ps).
+
+=========================== ============ ============
+Figure                      Run 26       Run 27
+=========================== ============ ============
+Cells at synthesis          59,399       58,419
+Utilization at placement    51.7%        50.5%
+Placement                   -49.2 ps     -35.5 ps
+Tree stage                  -206.1 ps    -79.7 ps
+Hold stage, setup at SS     -206.1 ps    -112.4 ps
+Hold buffers at FF          1,489        1,426
+Global route overflow       196          41
+Wire length                 971,663 um   909,404 um
+Global route stage reports  -186.1 ps    -170.0 ps
+=========================== ============ ============
+
+The utilization is the global placement's share of the row area, and
+``check_floorplan.tcl`` reads the same 50.5% (9,217 of 18,257 um2) on
+run 27's global placement. After the tree the pick's stage 1 is
+off the list of worst paths. The worst are the deliver's descriptor
+gates, whose enable came through the barrier check of stage W (-79.7
+ps), and the ready bits' next state, from ``u_deliver/check_entry``
+through the removal match of ``bank_lists`` and the append's first flag
+(-73.1 ps). The global-route stage, on placement parasitics after its
+incremental route as before, reads ``u_store``'s payload read address
+(-170.0 ps) and ``u_deliver/payload_link_row`` (-131.5 ps) worst. The
+bank's flow repairs setup at placement only (``GRT_SETUP_REPAIR`` and
+the tree stage's repair are off for the bank), so every later loss
+stays. The detailed route, the finish stage and the views followed in
+the same folder.
+
+Bank run 28 (trial)
+===================
+
+Run 28 is a trial of two more deliver changes, built in a folder of its
+own (``FLOW_BUILD`` outside ``build/``, 4 threads) from the branch that
+holds them: the readout takes its own copy of the output queue's full
+flag (``advance``), and a descriptor loads on every take that could be
+pushed, so that the barrier check stays off its gate enable. Both answer
+paths that bank runs 26 and 27 showed above.
+
+=========================== ============ ============
+Figure                      Run 27       Run 28
+=========================== ============ ============
+Cells at synthesis          58,419       58,263
+Utilization at placement    50.5%        50.7%
+Placement                   -35.5 ps     -8.8 ps
+Placement TNS               -13,870 ps   -134 ps
+Tree stage                  -79.7 ps     -53.9 ps
+Tree stage TNS              -62,214 ps   -40,401 ps
+Hold stage, setup at SS     -112.4 ps    -82.6 ps
+=========================== ============ ============
+
+After its tree the worst paths are the ready bits' next state (-53.9
+ps), ``scan_out[3]`` (-50.4 ps, the last flop of chain 3 far from the
+west edge) and the port entry's select from ``out_ready`` (-43.3 ps).
+Its global route was started with the setup repair after the global
+route turned on for the bank (``GRT_SETUP_REPAIR_rxcm_bank=1`` on make's
+command line, capped at 250 moves by the bank's settings), to judge
+whether that repair holds the losses after the tree.

@@ -139,8 +139,13 @@ rxcm_bank    25    placement        -35.9      -4,848     n/a    n/a       n/a  
 rxcm_bank    25    global route     -236.9     -215,052   n/a    1,991     n/a    52.4%    bank_signoff.rst
 rxcm_top     20    sign-off FAIL    -16.7      -17        -22.5  0         0      n/a      top_signoff.rst
 rxcm_ingress 35    sign-off PASS    +10.0      0          +7.5   0         0      51.3%    rtl_repair.rst
-rxcm_bank    26    placement        -47.7      -9,860     n/a    1,273     n/a    51.7%    rtl_repair.rst
+rxcm_bank    26    placement        -49.2      -35,068    n/a    1,273     n/a    51.7%    rtl_repair.rst
 rxcm_bank    26    hold stage       -206.1     -99,271    +8.5   n/a       n/a    51.7%    rtl_repair.rst
 rxcm_bank    26    global route     -186.1     -126,676   n/a    196       n/a    51.7%    rtl_repair.rst
 rxcm_bank    26    extraction       -316.1     -469,551   -49.9  n/a       0      51.7%    rtl_repair.rst
+rxcm_bank    27    placement        -35.5      -13,870    n/a    n/a       n/a    50.5%    rtl_repair.rst
+rxcm_bank    27    hold stage       -112.4     -71,494    +9.6   n/a       n/a    50.5%    rtl_repair.rst
+rxcm_bank    27    global route     -170.0     -87,284    n/a    41        n/a    50.5%    rtl_repair.rst
+rxcm_bank    28    placement        -8.8       -134       n/a    n/a       n/a    50.7%    rtl_repair.rst
+rxcm_bank    28    hold stage       -82.6      -47,228    +7.1   n/a       n/a    50.7%    rtl_repair.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
