@@ -212,11 +212,13 @@ the same folder.
 Bank run 28 (trial)
 ===================
 
-Run 28 is a trial of two more deliver changes, built in a folder of its
-own (``FLOW_BUILD`` outside ``build/``, 4 threads) from the branch that
-holds them: the readout takes its own copy of the output queue's full
-flag (``advance``), and a descriptor loads on every take that could be
-pushed, so that the barrier check stays off its gate enable. Both answer
+Run 28 is a trial of two more deliver changes (commit 13a3f50), built
+in a folder of its own (``FLOW_BUILD`` outside ``build/``, 4 threads):
+the readout takes its own copy of the output queue's full flag
+(``advance``), and a descriptor loads on every take that could be
+pushed, so that the barrier check stays off its gate enable. The bench
+passed 16 of 16 on the top, and the bank's mutants 29 of 30 and 19 of
+20, with the same two survivors as before. Both answer
 paths that bank runs 26 and 27 showed above.
 
 =========================== ============ ============
