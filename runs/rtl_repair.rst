@@ -194,6 +194,13 @@ Wire length                 971,663 um   909,404 um
 Global route stage reports  -186.1 ps    -170.0 ps
 =========================== ============ ============
 
+The flags cost a slot where a group's last eligible queue has just gone.
+A directed run outside the bench, function 5 back to back with a single
+TLP of another function every tenth TLP, went from 1.207 to 1.309
+cycles a TLP (2,363 to 2,513 cycles for 1,500 TLPs, one slot more for
+each of the 150 newcomers). The rotations that the interface promises at
+one a cycle still leave at 1.000 in the header_only run.
+
 The utilization is the global placement's share of the row area, and
 ``check_floorplan.tcl`` reads the same 50.5% (9,217 of 18,257 um2) on
 run 27's global placement. After the tree the pick's stage 1 is
