@@ -213,8 +213,46 @@ incremental route as before, reads ``u_store``'s payload read address
 (-170.0 ps) and ``u_deliver/payload_link_row`` (-131.5 ps) worst. The
 bank's flow repairs setup at placement only (``GRT_SETUP_REPAIR`` and
 the tree stage's repair are off for the bank), so every later loss
-stays. The detailed route, the finish stage and the views followed in
-the same folder.
+stays.
+
+The detailed route reached 0 violations in 7 rounds (39,542, 7,774,
+5,941, 171, 1, 1, 0) and 55 minutes, and the finish stage's extraction
+read:
+
+::
+
+    Unit                       Slack ps  Endpoint
+    u_store                      -344.5  u_store/g_payload[2].u_payload/u_macro/raddr_in[2]
+    u_deliver                    -313.7  u_deliver/payload_link_row[0]$_DFFE_PP_/D
+    u_pick                       -221.0  u_pick/ready[572]$_DFFE_PP_/D
+    u_lists                       -55.0  u_lists/first[21]$_SDFF_PN0_/D
+
+with TNS -203,181 ps and hold -38.2 ps. The worst path starts at the
+header memory's read data (239.8 ps from its clock, on 42.5 fF) and
+runs through the first-read select of the readout into the payload
+memory's read address, so the first payload read of a TLP follows the
+header read in the same cycle, across the memory row. The pick's worst
+is now the ready bits' next state (-221.0 ps against -73.1 ps after the
+tree). From the tree stage to extraction these four units lost 62 ps
+(``u_lists``) to 324 ps (``u_store``, -20.0 ps after the tree), which the
+bank's flow, repairing setup at placement only, does not win back.
+
+``signoff run signoff/rxcm_bank.toml --record`` (8 threads, 29 minutes)
+on run 27 gave:
+
+::
+
+    SIGNOFF FAIL rxcm_bank (not signed off): 24 passed; failed: clocks; open: slack, electrical
+
+Setup read -344.5 ps at SS on 2,279 of 23,097 endpoints, hold -38.2 ps
+at FF on 284, with 45 pins over the slew limit at SS and one output over
+the capacitance limit (``signoff/pending``). The clocks item failed only
+because its pending row, the clock-pin slew of bank run 23, no longer
+fails, and the row was removed. Equivalence, gate-level simulation (24
+of 24), DRC and LVS passed, and the mutants caught 29 of 30 and 19 of
+20. Power on the workload read 161.2 mW at TT and IR drop 1.294% on VDD
+and 1.150% on VSS, both estimates, since the memories' power is only
+what their Liberty states. Its picture is ``runs/rxcm_bank_routed.png``.
 
 Bank run 28 (trial)
 ===================

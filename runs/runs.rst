@@ -146,6 +146,8 @@ rxcm_bank    26    extraction       -316.1     -469,551   -49.9  n/a       0    
 rxcm_bank    27    placement        -35.5      -13,870    n/a    n/a       n/a    50.5%    rtl_repair.rst
 rxcm_bank    27    hold stage       -112.4     -71,494    +9.6   n/a       n/a    50.5%    rtl_repair.rst
 rxcm_bank    27    global route     -170.0     -87,284    n/a    41        n/a    50.5%    rtl_repair.rst
+rxcm_bank    27    extraction       -344.5     -203,181   -38.2  n/a       0      50.5%    rtl_repair.rst
+rxcm_bank    27    sign-off FAIL    -344.5     -202,700   -38.2  n/a       0      50.5%    rtl_repair.rst
 rxcm_bank    28    placement        -8.8       -134       n/a    n/a       n/a    50.7%    rtl_repair.rst
 rxcm_bank    28    hold stage       -82.6      -47,228    +7.1   n/a       n/a    50.7%    rtl_repair.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
