@@ -294,13 +294,21 @@ module bank_deliver
         end
     end
 
+    // A descriptor loads on every take that would be pushed if its head
+    // did not wait, so that the barrier check stays off the gate enables,
+    // which sit early on the tree. A load that is not pushed leaves the
+    // entry outside the queue, and the next push overwrites it.
+    logic load_descriptor;
+
+    assign load_descriptor = take_valid && !(header_slot_free && queue_count == '0);
+
     for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_descriptor
         logic        descriptor_clk;
         descriptor_t stored;
 
         rxcm_clock_gate u_descriptor_gate (
             .clk         (clk),
-            .enable      (push && queue_write == 3'(d)),
+            .enable      (load_descriptor && queue_write == 3'(d)),
             .test_enable (scan_en),
             .gated_clk   (descriptor_clk)
         );
@@ -381,7 +389,6 @@ module bank_deliver
     logic [4:0]          current_credit;
     logic [3:0]          current_beats;
 
-    assign advance      = !output_full;
     assign load_payload = advance && beat_valid;
     assign load_header  = advance && !beat_valid && remaining == '0 && slot_valid;
 
@@ -488,13 +495,23 @@ module bank_deliver
     assign port_take = out_ready || !out_valid;
     assign port_next = !port_take ? port_entry : output_full ? skid_entry : source_beat;
 
+    logic output_full_next;
+
+    assign output_full_next = output_full ? !output_pop : source_valid && out_valid && !output_pop;
+
+    // advance is a second copy of the full flag for the readout, which lies
+    // by the header and payload memories, while the first drives the port
+    // entry's select at the east edge. One shared flag crossed the bank
+    // twice in a cycle (bank run 26, -303.7 ps at sign-off).
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             out_valid   <= 1'b0;
             output_full <= 1'b0;
+            advance     <= 1'b1;
         end else begin
             out_valid   <= output_valid_next;
-            output_full <= output_full ? !output_pop : source_valid && out_valid && !output_pop;
+            output_full <= output_full_next;
+            advance     <= !output_full_next;
         end
     end
 
