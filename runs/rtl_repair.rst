@@ -134,9 +134,30 @@ reports on placement parasitics after its incremental route (EST-0005).
 There the worst path is ``u_deliver/output_full`` to
 ``u_deliver/leaving`` (-186.1 ps, TNS -126,676 ps), about 500 ps of
 buffered wire across the bank, and the pick's far-group select reads
--117.0 ps once ``repair_design`` has buffered the ready flop's net. The
-detailed route was started from this database (8 threads); it had not
-ended when this record was written.
+-117.0 ps once ``repair_design`` has buffered the ready flop's net.
+
+The detailed route of that database was run again later, by hand with
+the flow's own stage script, in a folder of its own (8 threads), since
+the flow's keys had moved with comment edits in the bank's settings. It
+reached 0 violations in 9 rounds (47,585, 10,172, 8,770, 390, 81, 30,
+19, 19, 0) and 75 minutes, with 817,877 um of wire and no antenna
+violation, so the new pick's congestion routes. The flow's finish stage
+(extraction, 4 threads) on that route read:
+
+::
+
+    Unit                       Slack ps  Endpoint
+    u_pick                       -316.1  u_pick/stage_far[84]$_DFF_P_/D
+    u_deliver                    -303.7  u_deliver/leaving$_SDFF_PN0_/D
+    u_store                      -149.3  u_store/last_free_valid$_SDFF_PN0_/D
+    u_lists                       -96.9  u_lists/g_entry[90].u_entry_gate/u_icg/ENA
+
+with TNS -469,551 ps and hold -49.9 ps. The deliver's path starts at
+``output_full`` beside the east pins (x = 362 um), reaches the readout's
+gates by the memories at x = 144 um, goes to x = 266 um and back to
+``leaving`` at x = 142 um: 1,150 ps of a path that is mostly buffered
+wire. The pick's path reads 110 ps worse than after the tree stage
+(-206.1 ps), and the deliver's unit 177 ps worse (-126.4 ps there).
 
 
 A trial of the pick with a registered any-eligible flag for each group,
@@ -148,3 +169,72 @@ and its own mutant draw caught 25 of 30 in the "all" set, under the bar
 of 26. The stage needs the late select of the far group moved to the end
 of the row select, or a row select steered by registered flags, within
 an area budget.
+
+Bank run 27
+===========
+
+Run 27 built the bank from synthesis at commit 47bfdd9, in the default
+build folder at 8 threads. Its pick searches registered group flags, and
+its deliver loads the header slot through an enable (commit 0da6ee8).
+The rows of ``runs/runs.rst`` take each stage's own reports (``wns.rpt``
+and ``tns.rpt``), and run 26's placement row was set to its report
+(-49.2 ps) in place of its repair's last line (-47.7 ps).
+
+=========================== ============ ============
+Figure                      Run 26       Run 27
+=========================== ============ ============
+Cells at synthesis          59,399       58,419
+Utilization at placement    51.7%        50.5%
+Placement                   -49.2 ps     -35.5 ps
+Tree stage                  -206.1 ps    -79.7 ps
+Hold stage, setup at SS     -206.1 ps    -112.4 ps
+Hold buffers at FF          1,489        1,426
+Global route overflow       196          41
+Wire length                 971,663 um   909,404 um
+Global route stage reports  -186.1 ps    -170.0 ps
+=========================== ============ ============
+
+The utilization is the global placement's share of the row area, and
+``check_floorplan.tcl`` reads the same 50.5% (9,217 of 18,257 um2) on
+run 27's global placement. After the tree the pick's stage 1 is
+off the list of worst paths. The worst are the deliver's descriptor
+gates, whose enable came through the barrier check of stage W (-79.7
+ps), and the ready bits' next state, from ``u_deliver/check_entry``
+through the removal match of ``bank_lists`` and the append's first flag
+(-73.1 ps). The global-route stage, on placement parasitics after its
+incremental route as before, reads ``u_store``'s payload read address
+(-170.0 ps) and ``u_deliver/payload_link_row`` (-131.5 ps) worst. The
+bank's flow repairs setup at placement only (``GRT_SETUP_REPAIR`` and
+the tree stage's repair are off for the bank), so every later loss
+stays. The detailed route, the finish stage and the views followed in
+the same folder.
+
+Bank run 28 (trial)
+===================
+
+Run 28 is a trial of two more deliver changes, built in a folder of its
+own (``FLOW_BUILD`` outside ``build/``, 4 threads) from the branch that
+holds them: the readout takes its own copy of the output queue's full
+flag (``advance``), and a descriptor loads on every take that could be
+pushed, so that the barrier check stays off its gate enable. Both answer
+paths that bank runs 26 and 27 showed above.
+
+=========================== ============ ============
+Figure                      Run 27       Run 28
+=========================== ============ ============
+Cells at synthesis          58,419       58,263
+Utilization at placement    50.5%        50.7%
+Placement                   -35.5 ps     -8.8 ps
+Placement TNS               -13,870 ps   -134 ps
+Tree stage                  -79.7 ps     -53.9 ps
+Tree stage TNS              -62,214 ps   -40,401 ps
+Hold stage, setup at SS     -112.4 ps    -82.6 ps
+=========================== ============ ============
+
+After its tree the worst paths are the ready bits' next state (-53.9
+ps), ``scan_out[3]`` (-50.4 ps, the last flop of chain 3 far from the
+west edge) and the port entry's select from ``out_ready`` (-43.3 ps).
+Its global route was started with the setup repair after the global
+route turned on for the bank (``GRT_SETUP_REPAIR_rxcm_bank=1`` on make's
+command line, capped at 250 moves by the bank's settings), to judge
+whether that repair holds the losses after the tree.
