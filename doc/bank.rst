@@ -579,7 +579,9 @@ entry behind it, ``out_valid`` and a full flag, which says that the skid
 entry holds a beat. Every beat that leaves the readout is written into
 the skid entry, and into the port entry as well when that is empty or
 being accepted. The full flag is set when the port entry holds a beat
-that is not accepted while a new beat arrives. When the skid entry is
+that is not accepted while a new beat arrives. It is kept twice, by the
+port entry at the east edge and by the readout beside the memories, so
+that neither crosses the bank in the cycle that uses it. When the skid entry is
 full, an accepted beat is replaced by the skid entry's beat, and the
 readout waits. The port entry's clock gate opens while the readout gives
 a beat or the skid entry is full, and ``out_ready`` or an empty port
@@ -718,8 +720,9 @@ Queue number and charge     ``bank_lists``   13 x 96 Append of the entry
 Link                        ``bank_lists``   7 x 96  Append behind the entry
 Barrier and completion bit  ``bank_pick``    8 x 96  Append of the entry
 Row link                    ``bank_store``   7 x 128 Payload beat from the row
-Descriptor queue            ``bank_deliver`` 28 x 5  Push into the slot
-Header slot descriptor      ``bank_deliver`` 28      Header read
+Descriptor queue            ``bank_deliver`` 28 x 5  Take at stage W that is
+                                                     pushed if its head does
+                                                     not wait, into the slot
 Current TLP                 ``bank_deliver`` 45      Header load
 Output queue entries        ``bank_deliver`` 275 x 2 Beat leaving the readout,
                                                      or the skid entry's beat
