@@ -17,7 +17,7 @@ The picture is the routed top level of top run 20 in `runs/runs.rst`
 (its GDS, drawn by `flow/scripts/render_gds.py`), with the GDS of bank
 run 23 and ingress run 34: the ingress column on the west, the four
 bank stripes with their memory rows, and the top's channels west, east
-and south. `runs/rxcm_bank_routed.png` (bank run 16) and
+and south. `runs/rxcm_bank_routed.png` (bank run 27) and
 `runs/rxcm_ingress_routed.png` (ingress run 35) are the routed
 partitions, and `runs/rxcm_top_placed.png` shows the placed top with the
 M7 bands kept free for the chip.
@@ -33,31 +33,41 @@ over the bank's 512 functions (Bank partition, section 7), where it had
 been round robin over groups of 32, which gave a function alone in its
 group half the picks and lost slots in header-only rotations over
 groups. The testbench checks both (the errors, header_only and ordering
-runs), and failed on the RTL before the repairs. The record is
+runs), and failed on the RTL before the repairs. The rotation's search
+for the next group then became the bank's worst path (bank run 26), and
+since commit 0da6ee8 it reads registered group flags. The record is
 `runs/rtl_repair.rst`.
 
 | Level | Latest run on the current RTL | Latest sign-off |
 |---|---|---|
 | rxcm_ingress | run 35, SIGNOFF PASS, 27 passed | run 35 |
-| rxcm_bank | run 26, global route done (196 overflows), detailed route not finished | run 23 (earlier RTL): SIGNOFF FAIL, 24 passed |
+| rxcm_bank | trial run 28 (commit 13a3f50), through its hold stage: -53.9 ps after its tree | run 27 (commit 47bfdd9, before the two deliver changes of 13a3f50): SIGNOFF FAIL, 24 passed, setup -344.5 ps, hold -38.2 ps |
 | rxcm_top | none | run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
 The ingress is signed off on the current RTL. The bank and the top are
-not signed off on any RTL. Bank run 26 is not yet routed, and its worst
-setup path after the clock tree is the new pick's search for the next
-group with an eligible queue and the select of that group's row, -206.1
-ps at SS (bank run 25, with the earlier pick, read -101.0 ps there). The
-top has not been built on the new partitions, so every top figure below
-is that of top run 20 on the earlier RTL.
+not signed off on any RTL. Bank run 27, on the rotation with registered
+group flags, was routed to 0 violations and run through sign-off: it failed setup
+by 344.5 ps at SS, from the header memory's read data through the
+readout's first-read select into the payload memory's read address, hold
+by 38.2 ps at FF and the slew limit on 45 pins, and passed the other
+items. After its tree it had read -79.7 ps. Trial run 28, on the current
+RTL, whose readout keeps its own copy of the output queue's full flag,
+read -53.9 ps there. The top has not been built on the new partitions,
+so every top figure below is that of top run 20 on the earlier RTL.
 
-On the earlier RTL, bank run 23 missed setup by 296.4 ps at SS over
-paths that cross its 370 um wide outline, with 60 pins over the slew
-limit, and its ECO does not converge, because the router reroutes the
-whole bank even for a few nets (`signoff/pending`, bank_eco). Top run 20
-failed macros, lvs, clocks and electrical: it was routed against the
-bank's tree-stage abstract, which cost it hold at FF and one short
-inside a bank's edge, and early abstracts now obstruct the whole
-outline.
+The bank's setup misses grow from its tree stage to its extraction. Bank
+run 26, the rotation's first layout, was routed to 0 violations and read
+-316.1 ps at SS on its extraction, against -206.1 ps after its tree, and
+its deliver read -303.7 ps from the output queue's full flag at the east
+edge to the readout by the memories, a path that crossed the bank twice.
+Bank run 27 read -79.7 ps after its tree and -344.5 ps at sign-off, its
+units losing 62 to 324 ps between the two, since the bank's flow repairs
+setup at placement only. The bank's ECO does not converge, because the router reroutes the whole
+bank even for a few nets (`signoff/pending`, bank_eco), so the bank must
+meet timing before its detailed route. Top run 20 failed macros, lvs,
+clocks and electrical: it was routed against the bank's tree-stage
+abstract, which cost it hold at FF and one short inside a bank's edge,
+and early abstracts now obstruct the whole outline.
 
 Two top items stay `tool:` rows in `signoff/pending`. The port buffer
 item counts the ingress's pins as logic and fails the same 361 ports on
@@ -68,7 +78,7 @@ the same solution, and `make targets-ir` stands in.
 
 The RTL is not ready to freeze: the bank does not yet meet timing in its
 outline. The outlines measured are 421.776 x 281.184 um (3:2) for the
-die, 372.708 x 64.80 um for each bank at 51.7% utilization (bank run 26)
+die, 372.708 x 64.80 um for each bank at 50.5% utilization (bank run 27)
 and 25.758 x 270.00 um for the ingress at 51.3% (ingress run 35), with
 channels of 6.930 (west), 11.772 (east) and 10.626 um (south, measured
 from the snapped core edge). The die-area goal is not added to the
@@ -81,30 +91,30 @@ reached keep the earlier runs' figures, as named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, d450104 |
-| Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back and for a rotation over functions 3, 20 and 37 of one bank | bench, header_only run, d450104 |
-| Header latency without contention | at most 20 cycles | 19 | bench, latency run, d450104 |
-| Bench | all pass | top 16 of 16 items (d450104), bank 15 of 15 (51b7693), ingress 15 of 15 (ingress run 35) | `signoff run --only bench` |
-| Gate-level simulation | all pass | ingress 24 of 24 items (run 35); bank run 23 and top run 20 passed on the earlier RTL | `signoff run` |
-| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `signoff run --only mutants`, a8e650b |
-| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 35 |
-| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, d450104 |
-| Coverage, lines and branches | 90% | pass at every level (3 of 3 items each); the percentages in the verification document are those of commit dcc9f06 | `signoff run --only coverage`, a8e650b (top, bank), ingress run 35 |
-| Setup at SS | 0 or better | ingress +10.0 ps (run 35); bank -206.1 ps after the tree (run 26, not routed; run 23 signed off at -296.4 ps on the earlier RTL); top -16.7 ps (run 20, earlier RTL); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
-| Hold at SS and FF | 0 or better | ingress +7.5 ps (run 35); bank -43.4 ps at FF (run 23), top -22.5 ps at FF (run 20), both on the earlier RTL; flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
-| Partition utilization | 50% | bank 51.7% (run 26), ingress 51.3% (run 35) | `make check-floorplan-*` on the global placement |
+| 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, eeb6214 |
+| Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back and for rotations over functions 0, 4, 8 and 12, 64 to 76, and 3, 20 and 37 of one bank | bench, header_only run, eeb6214 |
+| Header latency without contention | at most 20 cycles | 19 | bench, latency run, eeb6214 |
+| Bench | all pass | top 16 of 16 items and bank 15 of 15 (eeb6214), ingress 15 of 15 (b030bdb) | `signoff run --only bench` |
+| Gate-level simulation | all pass | ingress 24 of 24 items (run 35), bank 24 of 24 (run 27); top run 20 passed on the earlier RTL | `signoff run` |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, eeb6214 |
+| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants`, b030bdb |
+| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, eeb6214 |
+| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, b030bdb; the top passed again at eeb6214 |
+| Setup at SS | 0 or better | ingress +10.0 ps (run 35); bank -344.5 ps (run 27), and -53.9 ps after the tree on the current RTL (trial run 28); top -16.7 ps (run 20, earlier RTL); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
+| Hold at SS and FF | 0 or better | ingress +7.5 ps (run 35); bank -38.2 ps at FF and -22.9 ps at SS (run 27); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
+| Partition utilization | 50% | bank 50.5% (run 27) and 50.7% (trial run 28), ingress 51.3% (run 35) | `scripts/check_floorplan.tcl` on the global placement |
 | Die | 3:2 | 421.776 x 281.184 um | top run 20 |
 | Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 20, `make targets-channels` |
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 20, `make targets-bands` |
-| SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% (earlier RTL); at synthesis bank 19.7% (run 26) | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
+| SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% (earlier RTL); at synthesis bank 22.0% (run 27) | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
 | Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits; into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
-| Cells | about 113,000 | at synthesis bank 59,399 (run 26), ingress 13,920 (run 35) and top 10,618 (run 18), 262,134 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
-| Routing | no overflow, no DRC | ingress 0 overflows and 0 violations (run 35); bank 196 overflows (run 26, detailed route not finished); top 0 and 0 after each ECO session (run 20) | runs above |
-| Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 35); bank 1.383% on VDD (run 23); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
-| Power on the workload | | ingress 47.86 mW (run 35); bank 161.95 mW (run 23); design 702.5 mW (top run 20) | `signoff run` |
+| Cells | about 113,000 | at synthesis bank 58,419 (run 27), ingress 13,920 (run 35) and top 10,618 (run 18), 258,214 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
+| Routing | no overflow, no DRC | ingress 0 overflows and 0 violations (run 35); bank 41 global-route overflows cleared by the detailed route to 0 violations (run 27); top 0 and 0 after each ECO session (run 20) | runs above |
+| Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 35); bank 1.294% on VDD (run 27; 1.383% on run 23); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
+| Power on the workload | | ingress 47.86 mW (run 35); bank 161.2 mW (run 27); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
 | Scan shift | every chain of every level | bank 4 and ingress 4 chains on bank run 20 and ingress run 32; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan`, final netlists |
-| Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists | `make check-reset`, dc19838 |
-| Sign-off | SIGNOFF PASS | ingress PASS (run 35); bank FAIL (run 23, earlier RTL); top FAIL (run 20, earlier RTL) | `signoff run`, runs above |
+| Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on bank run 27's and ingress run 35's synthesized netlists and the top's netlist at 47bfdd9 from the CI folder (`RESET_NETLISTS` set on make's command line) | `make check-reset` |
+| Sign-off | SIGNOFF PASS | ingress PASS (run 35); bank FAIL (run 27, 24 passed); top FAIL (run 20, earlier RTL) | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
