@@ -284,4 +284,18 @@ west edge) and the port entry's select from ``out_ready`` (-43.3 ps).
 Its global route was started with the setup repair after the global
 route turned on for the bank (``GRT_SETUP_REPAIR_rxcm_bank=1`` on make's
 command line, capped at 250 moves by the bank's settings), to judge
-whether that repair holds the losses after the tree.
+whether that repair holds the losses after the tree. On global-route
+parasitics the repair started at -619.2 ps with 4,228 endpoints failing
+(``u_deliver/out_eop``) and ended at -524.2 ps:
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -619.176 |   -40419.0 |  -537576.4 |   4228
+    final |      46 |    1625 |      107 |     59 |    82 |    +0.2% | -524.156 |   -40328.2 |  -449378.8 |   4189
+
+Run 27's extraction read -344.5 ps, so these parasitics read the bank
+far worse than extraction does. The bank's settings scale the layer
+resistance and capacitance by 1.3 for every estimate, a factor fitted to
+placement estimates (bank run 18); whether it causes the difference is
+not traced. The hold repair that follows was still running 40 minutes
+later, when this record was written.
