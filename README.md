@@ -140,9 +140,11 @@ part, which is the early sign-off checks of every level (on the netlists
 of the ingress and the top, and on the bank's placement), the bank's flow
 through global placement with its report checks, and the floorplan,
 chain and target checks, each of which must also refuse a bad input.
-Side by side they passed in 30.2 minutes from a fresh clone (commit
-3949ee4, the CI record in `runs/ci_place.rst`), against about 54 minutes
-one after another, so CI stays over the 20-minute aim. Other targets:
+Side by side they passed `.ci/run` in 26.5 minutes from a fresh clone
+with no HOME at commit 2c4d6ac, on a machine that was also running a
+bank's global route on 4 threads (30.2 minutes at commit 3949ee4, the CI
+record in `runs/ci_place.rst`), against about 54 minutes one after
+another, so CI stays over the 20-minute aim. Other targets:
 
 | Command | Result |
 |---|---|
