@@ -297,5 +297,14 @@ Run 27's extraction read -344.5 ps, so these parasitics read the bank
 far worse than extraction does. The bank's settings scale the layer
 resistance and capacitance by 1.3 for every estimate, a factor fitted to
 placement estimates (bank run 18); whether it causes the difference is
-not traced. The hold repair that follows was still running 40 minutes
-later, when this record was written.
+not traced. The hold repair that follows, on both corners at once, made
+no move past its first line in 60 minutes and was stopped there:
+
+::
+
+        0 |       0 |       0 |            0 |    +0.0% | -97.839 | -14383.568 | u_deliver/current_last_dwen[7]$_DFF_P_/SI
+
+This is the stall for which the bank repairs hold a corner at a time
+after its tree and runs its global route without repairs. A setup repair
+at the global route would need the hold repair split by corner as well.
+Run 28 therefore ends at its hold stage.
