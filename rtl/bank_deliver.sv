@@ -20,9 +20,7 @@ module bank_deliver
     input  logic [1:0]            pick_class,
     output logic [2:0]            credit,
 
-    // head search
-    output logic [8:0]            search_func,
-    output logic [1:0]            search_class,
+    // head search of the queue picked a cycle before
     input  logic                  search_found,
     input  logic [ENTRY_BITS-1:0] search_entry,
 
@@ -155,9 +153,9 @@ module bank_deliver
     end
 
     // A queue that was empty when last served has no head in its word. Its
-    // head is the entry appended with the first flag.
-    assign search_func  = head_func;
-    assign search_class = head_class;
+    // head is the entry appended with the first flag, which bank_lists
+    // searches among the entries of the queue that it matched with the pick
+    // register in the cycle before.
     assign head_field   = head_word[16 * head_class +: 8];
     assign head_found   = head_field[7] || search_found;
     assign head_entry   = head_field[7] ? head_field[ENTRY_BITS-1:0] : search_entry;

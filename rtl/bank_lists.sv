@@ -39,9 +39,14 @@ module bank_lists
     output logic                   append_first,
     output logic                   append_behind_posted,
 
+    // queue of the pick register, compared with every entry; stage M's
+    // head search reads the result a cycle later
+    input  logic [8:0]             pick_func,
+    input  logic [1:0]             pick_class,
+    output logic                   claim_two,
+    output logic                   claim_three,
+
     // head search for a queue whose head is not in its dequeue word
-    input  logic [8:0]             search_func,
-    input  logic [1:0]             search_class,
     output logic                   search_found,
     output logic [ENTRY_BITS-1:0]  search_entry,
 
@@ -207,6 +212,76 @@ module bank_lists
     end
 
     // -----------------------------------------------------------------
+    // Entries of the picked queue
+    // -----------------------------------------------------------------
+
+    // Each entry compares its queue with the pick register. The match is
+    // registered for the head search of stage M, whose queue is the pick
+    // register's of the cycle before; an entry appended in this cycle takes
+    // its queue at the edge, so its match comes from the append.
+    logic [HDR_ENTRIES-1:0] pick_match;
+    logic [HDR_ENTRIES-1:0] search_queue;
+    logic                   append_pick_match;
+    logic                   append_waits;
+
+    assign append_pick_match = append_func == pick_func && append_class == pick_class;
+    assign append_waits      = append_class != CLASS_POSTED && append_behind_posted;
+
+    always_comb begin
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            pick_match[e] = entry_func[e] == pick_func && entry_class[e] == pick_class;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            search_queue[e] <= append_valid && append_entry == ENTRY_BITS'(e) ? append_pick_match : pick_match[e];
+        end
+    end
+
+    // Entries of the picked queue that a pick can still take: queued, not
+    // waiting for a barrier, and not the entry that stage W takes in this
+    // cycle. An append of the queue in this cycle counts as well. The
+    // waiting entries of a queue are the last ones, since its barriers
+    // are in the posted order. bank_pick compares the count, up to three,
+    // with the picks of the queue in the pick register and stage M.
+    logic [HDR_ENTRIES:0] claimable;
+
+    always_comb begin
+        for (int e = 0; e < HDR_ENTRIES; e++) begin
+            claimable[e] = pick_match[e] && queued[e] && !waiting[e]
+                        && !(take_valid && take_entry == ENTRY_BITS'(e));
+        end
+        claimable[HDR_ENTRIES] = append_valid && append_pick_match && !append_waits;
+    end
+
+    // saturating count by a tree of pairwise sums: bit k set means more
+    // than k requests
+    localparam int COUNT_SPAN = 128;
+
+    function automatic logic [2:0] count_three(input logic [COUNT_SPAN-1:0] request);
+        logic [COUNT_SPAN-1:0][2:0] sum;
+        for (int n = 0; n < COUNT_SPAN; n++) begin
+            sum[n] = {2'b00, request[n]};
+        end
+        for (int level = 0; level < 7; level++) begin
+            for (int n = 0; n < (COUNT_SPAN >> (level + 1)); n++) begin
+                sum[n] = {sum[2 * n][2] | sum[2 * n + 1][2]
+                              | (sum[2 * n][1] & sum[2 * n + 1][0]) | (sum[2 * n][0] & sum[2 * n + 1][1]),
+                          sum[2 * n][1] | sum[2 * n + 1][1] | (sum[2 * n][0] & sum[2 * n + 1][0]),
+                          sum[2 * n][0] | sum[2 * n + 1][0]};
+            end
+        end
+        return sum[0];
+    endfunction
+
+    logic [2:0] claim_count;
+
+    assign claim_count = count_three(COUNT_SPAN'(claimable));
+    assign claim_two   = claim_count[1];
+    assign claim_three = claim_count[2];
+
+    // -----------------------------------------------------------------
     // Head search
     // -----------------------------------------------------------------
 
@@ -214,10 +289,7 @@ module bank_lists
 
     always_comb begin
         for (int e = 0; e < HDR_ENTRIES; e++) begin
-            search_match[e] = first[e]
-                           && entry_func[e] == search_func
-                           && entry_class[e] == search_class
-                           && !removed[e];
+            search_match[e] = first[e] && search_queue[e] && !removed[e];
         end
         search_entry = '0;
         for (int e = 0; e < HDR_ENTRIES; e++) begin

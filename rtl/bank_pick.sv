@@ -42,6 +42,11 @@ module bank_pick
     input  logic                   remove_linked,
     input  logic [ENTRY_BITS-1:0]  remove_next,
 
+    // entries of the pick register's queue that a pick can still take,
+    // more than one and more than two (bank_lists)
+    input  logic                   claim_two,
+    input  logic                   claim_three,
+
     // pause updates
     input  logic                   pause_valid,
     input  logic [8:0]             pause_func,
@@ -337,46 +342,98 @@ module bank_pick
     // Picks in flight
     // -----------------------------------------------------------------
 
-    // The ready bits see a removal only five picks later, so a queue can
-    // show eligible while picks of it are on their way. The rotation takes
-    // it in its turn. Within the picked function, classes without a pick
-    // in flight go first.
-    logic       flight_m_valid;
-    logic [8:0] flight_m_func;
-    logic [1:0] flight_m_class;
-    logic       flight_w_valid;
-    logic [8:0] flight_w_func;
-    logic [1:0] flight_w_class;
-    logic       flight_u_valid;
-    logic [8:0] flight_u_func;
-    logic [1:0] flight_u_class;
-    logic       flight_v_valid;
-    logic [8:0] flight_v_func;
-    logic [1:0] flight_v_class;
+    // The ready bits see a removal five picks later, so the pick keeps the
+    // last five picks: the pick register (slot 0) and stages M, W, U and V
+    // (held slots 0 to 3). A pick is spent when it took the last entry of
+    // its queue that a pick could take. That is found in the pick
+    // register's cycle from bank_lists' count of the queue's entries, less
+    // the one that stage W takes, against the picks of the queue in the
+    // pick register and stage M. Stage 2 does not take a queue that a held
+    // pick has spent. A spent queue is refilled by an append of it that
+    // does not wait, or by a release of its entries, which clears the flag.
+    // A pick is alone when its queue was the only eligible queue of its
+    // group in stage 2; a spent pick that is alone clears its group's flag.
+    localparam int HELD = 4;
+
+    logic [HELD-1:0] held_valid;
+    logic [8:0]      held_func  [HELD];
+    logic [1:0]      held_class [HELD];
+    logic [HELD-1:0] held_spent;
+    logic [HELD-1:0] held_alone;
+    logic [HELD-1:0] held_refill;
+    logic            pick_alone;
+    logic            pick_refill;
+    logic            pick_again;
+    logic            pick_spent;
+
+    // an append of the queue that does not wait, or a release of its
+    // entries at stage W
+    function automatic logic refilled(input logic [8:0] func, input logic [1:0] class_,
+                                      input logic add_valid, input logic [8:0] add_func,
+                                      input logic [1:0] add_class, input logic free_nonposted,
+                                      input logic free_completion, input logic [8:0] free_func);
+        return (add_valid && add_func == func && add_class == class_)
+            || (free_func == func && ((class_ == CLASS_NONPOSTED && free_nonposted)
+                                      || (class_ == CLASS_COMPLETION && free_completion)));
+    endfunction
+
+    logic add_valid;
+    logic free_nonposted;
+    logic free_completion;
+
+    assign add_valid       = append_valid && !append_waits;
+    assign free_nonposted  = release_valid && release_nonposted;
+    assign free_completion = release_valid && release_completion;
+
+    assign pick_refill = refilled(pick_func, pick_class, add_valid, append_func, append_class,
+                                  free_nonposted, free_completion, remove_func);
+
+    always_comb begin
+        for (int s = 0; s < HELD; s++) begin
+            held_refill[s] = refilled(held_func[s], held_class[s], add_valid, append_func, append_class,
+                                      free_nonposted, free_completion, remove_func);
+        end
+    end
+
+    assign pick_again = held_valid[0] && held_func[0] == pick_func && held_class[0] == pick_class;
+    assign pick_spent = pick_valid && (pick_again ? !claim_three : !claim_two);
+
+    logic [GROUPS-1:0] group_rise_next;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            flight_m_valid <= 1'b0;
-            flight_w_valid <= 1'b0;
-            flight_u_valid <= 1'b0;
-            flight_v_valid <= 1'b0;
+            held_valid <= '0;
         end else begin
-            flight_m_valid <= pick_valid;
-            flight_w_valid <= flight_m_valid;
-            flight_u_valid <= flight_w_valid;
-            flight_v_valid <= flight_u_valid;
+            held_valid <= {held_valid[HELD-2:0], pick_valid};
         end
     end
 
     always_ff @(posedge clk) begin
-        flight_m_func  <= pick_func;
-        flight_m_class <= pick_class;
-        flight_w_func  <= flight_m_func;
-        flight_w_class <= flight_m_class;
-        flight_u_func  <= flight_w_func;
-        flight_u_class <= flight_w_class;
-        flight_v_func  <= flight_u_func;
-        flight_v_class <= flight_u_class;
+        held_func[0]  <= pick_func;
+        held_class[0] <= pick_class;
+        held_spent[0] <= pick_spent && !pick_refill;
+        held_alone[0] <= pick_alone && !group_rise_next[pick_func[8:5]];
+        for (int s = 1; s < HELD; s++) begin
+            held_func[s]  <= held_func[s - 1];
+            held_class[s] <= held_class[s - 1];
+            held_spent[s] <= held_spent[s - 1] && !held_refill[s - 1];
+            held_alone[s] <= held_alone[s - 1] && !group_rise_next[held_func[s - 1][8:5]];
+        end
+    end
+
+    // groups whose only eligible queue a pick has spent
+    logic [GROUPS-1:0] group_clear;
+
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            group_clear[g] = pick_spent && !pick_refill && pick_alone && pick_func[8:5] == 4'(g);
+            for (int s = 0; s < HELD; s++) begin
+                if (held_valid[s] && held_spent[s] && !held_refill[s] && held_alone[s]
+                    && held_func[s][8:5] == 4'(g)) begin
+                    group_clear[g] = 1'b1;
+                end
+            end
+        end
     end
 
     // queue of a pick in flight when it is in the given group, with the
@@ -408,16 +465,17 @@ module bank_pick
     //
     // The search reads registered group flags, not the OR of the ready
     // bits, which took a third of the cycle ahead of it. A flag is the
-    // group's OR from the last cycle, joined by the groups that a port
-    // could have made eligible at the last edge. The flags therefore cover
-    // every eligible group, and may still show one whose last eligible
-    // queue has just gone. Such a far group comes with an empty row, and
-    // stage 2 then moves on to it without a pick.
+    // group's OR from the last cycle, less the groups whose only eligible
+    // queue a pick has spent, joined by the groups that a port could have
+    // made eligible at the last edge. The flags therefore cover every group
+    // with a queue that a pick can take, and may still show one whose last
+    // such queue has just gone: paused, or spent by the pick two cycles
+    // before. Such a far group comes with an empty row, and stage 2 then
+    // takes the first function of the near group again, wrapping.
     logic [GROUPS-1:0][GROUP_BITS-1:0] eligible;
     logic [GROUPS-1:0]                 group_request;
     logic [GROUPS-1:0]                 group_flag;
     logic [GROUPS-1:0]                 group_rise;
-    logic [GROUPS-1:0]                 group_rise_next;
     logic [GROUPS-1:0]                 group_search;
     logic                              group_select;
     logic                              moved;
@@ -446,10 +504,11 @@ module bank_pick
     end
 
     // groups that an append, a head change or a pause release can make
-    // eligible at the next edge
+    // eligible at the next edge; an append to a queue that is not empty
+    // refills it when a pick has spent it
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
-            group_rise_next[g] = (append_valid && append_first && !append_waits && append_func[8:5] == 4'(g))
+            group_rise_next[g] = (append_valid && !append_waits && append_func[8:5] == 4'(g))
                               || (head_valid && (head_ready & head_mask) != '0 && head_func[8:5] == 4'(g))
                               || (hold_valid && !hold_set && hold_func[8:5] == 4'(g));
         end
@@ -460,7 +519,7 @@ module bank_pick
             group_flag <= '0;
             group_rise <= '0;
         end else begin
-            group_flag <= group_request;
+            group_flag <= group_request & ~group_clear;
             group_rise <= group_rise_next;
         end
     end
@@ -519,12 +578,35 @@ module bank_pick
     // Stage 2: function and class round robin
     // -----------------------------------------------------------------
 
+    // queues of the window that a held pick has spent
+    logic [GROUP_BITS-1:0] near_spent;
+    logic [GROUP_BITS-1:0] far_spent;
+    logic [GROUP_BITS-1:0] near_live;
+    logic [GROUP_BITS-1:0] far_live;
+
+    always_comb begin
+        near_spent = '0;
+        far_spent  = '0;
+        for (int s = 0; s < HELD; s++) begin
+            near_spent = near_spent
+                       | flight_queue(held_valid[s] && held_spent[s], held_func[s], held_class[s], near_index);
+            far_spent  = far_spent
+                       | flight_queue(held_valid[s] && held_spent[s], held_func[s], held_class[s], far_index);
+        end
+    end
+
+    assign near_live = stage_near & ~near_spent;
+    assign far_live  = stage_far & ~far_spent;
+
     logic [31:0]           member_above;
     logic [1:0]            class_last [GROUPS];
     logic [31:0]           near_request;
     logic [31:0]           far_request;
     logic [31:0]           near_above;
     logic                  stay;
+    logic                  far_any;
+    logic                  near_any;
+    logic                  use_near;
     logic [31:0]           near_onehot_pick;
     logic [31:0]           far_onehot_pick;
     logic [31:0]           function_onehot;
@@ -535,39 +617,42 @@ module bank_pick
 
     always_comb begin
         for (int j = 0; j < GROUP_SIZE; j++) begin
-            near_request[j] = |stage_near[3 * j +: 3];
-            far_request[j]  = |stage_far[3 * j +: 3];
+            near_request[j] = |near_live[3 * j +: 3];
+            far_request[j]  = |far_live[3 * j +: 3];
         end
     end
 
     // The first function after the last pick is above it in the near group,
-    // or else the lowest one of the far group. The last pick is held as the
-    // mask of the functions above it, so that stay and moved, the late
-    // select of stage 1, take no shifter.
+    // or else the lowest one of the far group. When the far group's row is
+    // empty, its flag was stale, and the near group is taken again from its
+    // lowest function. The last pick is held as the mask of the functions
+    // above it, so that stay and moved, the late select of stage 1, take no
+    // shifter.
     assign near_above       = near_request & member_above;
     assign stay             = near_above != '0;
-    assign near_onehot_pick = lowest(near_above);
+    assign far_any          = far_request != '0;
+    assign near_any         = near_request != '0;
+    assign use_near         = stay || !far_any;
+    assign near_onehot_pick = first_after(near_request, member_above);
     assign far_onehot_pick  = lowest(far_request);
-    assign function_onehot  = stay ? near_onehot_pick : far_onehot_pick;
+    assign function_onehot  = use_near ? near_onehot_pick : far_onehot_pick;
     assign function_index   = encode(function_onehot);
-    assign pick_group       = stay ? near_index : far_index;
-    assign moved            = stage_valid && !stay;
-    assign picked           = stage_valid && (stay || far_request != '0);
+    assign pick_group       = use_near ? near_index : far_index;
+    assign moved            = stage_valid && !stay && (far_any || !near_any);
+    assign picked           = stage_valid && (stay || far_any || near_any);
 
     // picks in flight in each group of the window
     logic [GROUP_BITS-1:0] near_flight;
     logic [GROUP_BITS-1:0] far_flight;
 
-    assign near_flight = flight_queue(pick_valid, pick_func, pick_class, near_index)
-                       | flight_queue(flight_m_valid, flight_m_func, flight_m_class, near_index)
-                       | flight_queue(flight_w_valid, flight_w_func, flight_w_class, near_index)
-                       | flight_queue(flight_u_valid, flight_u_func, flight_u_class, near_index)
-                       | flight_queue(flight_v_valid, flight_v_func, flight_v_class, near_index);
-    assign far_flight  = flight_queue(pick_valid, pick_func, pick_class, far_index)
-                       | flight_queue(flight_m_valid, flight_m_func, flight_m_class, far_index)
-                       | flight_queue(flight_w_valid, flight_w_func, flight_w_class, far_index)
-                       | flight_queue(flight_u_valid, flight_u_func, flight_u_class, far_index)
-                       | flight_queue(flight_v_valid, flight_v_func, flight_v_class, far_index);
+    always_comb begin
+        near_flight = flight_queue(pick_valid, pick_func, pick_class, near_index);
+        far_flight  = flight_queue(pick_valid, pick_func, pick_class, far_index);
+        for (int s = 0; s < HELD; s++) begin
+            near_flight = near_flight | flight_queue(held_valid[s], held_func[s], held_class[s], near_index);
+            far_flight  = far_flight | flight_queue(held_valid[s], held_func[s], held_class[s], far_index);
+        end
+    end
 
     // class of every function of the window, chosen before the function
     function automatic logic [1:0] next_class(input logic [2:0] request, input logic [1:0] after);
@@ -603,8 +688,8 @@ module bank_pick
 
     always_comb begin
         for (int j = 0; j < GROUP_SIZE; j++) begin
-            near_class[j] = next_class(settled(stage_near[3 * j +: 3], near_flight[3 * j +: 3]), near_class_last);
-            far_class[j]  = next_class(settled(stage_far[3 * j +: 3], far_flight[3 * j +: 3]), far_class_last);
+            near_class[j] = next_class(settled(near_live[3 * j +: 3], near_flight[3 * j +: 3]), near_class_last);
+            far_class[j]  = next_class(settled(far_live[3 * j +: 3], far_flight[3 * j +: 3]), far_class_last);
         end
         near_class_choice = '0;
         far_class_choice  = '0;
@@ -612,7 +697,26 @@ module bank_pick
             near_class_choice = near_class_choice | (near_onehot_pick[j] ? near_class[j] : 2'd0);
             far_class_choice  = far_class_choice | (far_onehot_pick[j] ? far_class[j] : 2'd0);
         end
-        class_choice = stay ? near_class_choice : far_class_choice;
+        class_choice = use_near ? near_class_choice : far_class_choice;
+    end
+
+    // The pick is alone when no other queue of its row is eligible: no
+    // other function, and no other class of its function.
+    logic [2:0] near_queues;
+    logic [2:0] far_queues;
+    logic [2:0] chosen_queues;
+    logic       alone;
+
+    always_comb begin
+        near_queues = '0;
+        far_queues  = '0;
+        for (int j = 0; j < GROUP_SIZE; j++) begin
+            near_queues = near_queues | (near_onehot_pick[j] ? near_live[3 * j +: 3] : 3'b000);
+            far_queues  = far_queues | (far_onehot_pick[j] ? far_live[3 * j +: 3] : 3'b000);
+        end
+        chosen_queues = use_near ? near_queues : far_queues;
+        alone = ((use_near ? near_request : far_request) & ~function_onehot) == '0
+             && (chosen_queues & (chosen_queues - 3'd1)) == '0;
     end
 
     always_ff @(posedge clk) begin
@@ -625,7 +729,9 @@ module bank_pick
         end else begin
             pick_valid <= picked;
             if (stage_valid) begin
-                member_above <= stay ? above_lowest(near_above) : above_lowest(far_request);
+                member_above <= stay ? above_lowest(near_above)
+                              : far_any || !near_any ? above_lowest(far_request)
+                              : above_lowest(near_request);
             end
             if (picked) begin
                 class_last[pick_group] <= class_choice;
@@ -636,6 +742,7 @@ module bank_pick
     always_ff @(posedge clk) begin
         pick_func  <= {pick_group, function_index};
         pick_class <= class_choice;
+        pick_alone <= alone;
     end
 
 endmodule

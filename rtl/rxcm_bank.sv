@@ -172,8 +172,8 @@ module rxcm_bank
     logic [15:0]           append_requester;
 
     // search and removal
-    logic [8:0]            search_func;
-    logic [1:0]            search_class;
+    logic                  claim_two;
+    logic                  claim_three;
     logic                  search_found;
     logic [ENTRY_BITS-1:0] search_entry;
     logic                  take_valid;
@@ -344,8 +344,10 @@ module rxcm_bank
         .upcoming_class       (upcoming_class),
         .append_first         (append_first),
         .append_behind_posted (append_behind_posted),
-        .search_func          (search_func),
-        .search_class         (search_class),
+        .pick_func            (pick_func),
+        .pick_class           (pick_class),
+        .claim_two            (claim_two),
+        .claim_three          (claim_three),
         .search_found         (search_found),
         .search_entry         (search_entry),
         .take_valid           (take_valid),
@@ -384,6 +386,8 @@ module rxcm_bank
         .remove_class         (remove_class),
         .remove_linked        (remove_linked),
         .remove_next          (remove_next),
+        .claim_two            (claim_two),
+        .claim_three          (claim_three),
         .pause_valid          (pause_valid),
         .pause_func           (pause_func),
         .pause_class          (pause_class),
@@ -434,8 +438,6 @@ module rxcm_bank
         .pick_func              (pick_func),
         .pick_class             (pick_class),
         .credit                 (pick_credit),
-        .search_func            (search_func),
-        .search_class           (search_class),
         .search_found           (search_found),
         .search_entry           (search_entry),
         .take_valid             (take_valid),

@@ -655,6 +655,7 @@ package rxcm_tb_bench_pkg;
             int newcomer;
             int waited;
             int spread [] = '{3, 20, 37};
+            int tenth [$];
 
             // Header windows split the entries evenly, so that credit does not
             // limit the rotation, which is half reads.
@@ -706,6 +707,36 @@ package rxcm_tb_bench_pkg;
             drain("header_only rotation over groups");
             group = rate(start + 100, 250);
             $display("header_only: rotation over functions 3, 20 and 37 %0.3f cycles per TLP", group);
+            if (group > rotation) rotation = group;
+
+            // Function 3 back to back, with one TLP of another function of
+            // the bank in every tenth cycle: function 20 each time, then a new
+            // function each time, 37 apart. The other function's queue runs
+            // out while its pick is on its way.
+            tenth.delete();
+            for (int i = 0; i < 1500; i++) tenth.push_back(i % 10 == 9 ? 20 : 3);
+            start = model.delivered_count;
+            stream(tenth, 1500);
+            drain("header_only function 20 every tenth TLP");
+            group = rate(start + 100, 1300);
+            $display("header_only: function 3 with function 20 every tenth TLP %0.3f cycles per TLP", group);
+            if (group > rotation) rotation = group;
+            tenth.delete();
+            func = 20;
+            for (int i = 0; i < 1500; i++) begin
+                if (i % 10 != 9) begin
+                    tenth.push_back(3);
+                end else begin
+                    tenth.push_back(func);
+                    func = (func + 37) % 512;
+                    if (func == 3) func = (func + 37) % 512;
+                end
+            end
+            start = model.delivered_count;
+            stream(tenth, 1500);
+            drain("header_only a new function every tenth TLP");
+            group = rate(start + 100, 1300);
+            $display("header_only: function 3 with a new function every tenth TLP %0.3f cycles per TLP", group);
             if (group > rotation) rotation = group;
 
             $display("FIGURE hdr_cycles_per_tlp %0.3f", single > rotation ? single : rotation);
