@@ -75,7 +75,9 @@ Cycle Unit             Action
                        or pool charge
 5     ``bank_pick``    Stage 2 takes a function and class round-robin into
                        the pick register
-6     ``bank_deliver`` The dequeue memories are read at row func[8:2]
+6     ``bank_deliver`` The dequeue memories are read at row func[8:2];
+                       ``bank_lists`` matches the entries with the pick and
+                       counts those that a pick can still take
 7     ``bank_deliver`` Stage M takes the head from the dequeue word, with
                        three removals forwarded, or from the first-flag search
 8     ``bank_deliver`` Stage W checks the barrier, removes the head, writes
@@ -358,8 +360,10 @@ formed at the entry from the same terms.
 
 At stage M the head of the picked queue is taken from its dequeue word, or,
 when the head byte is not valid, from the one entry whose first flag,
-function and class match. That search ignores the entry removed at stage W
-in the same cycle. At stage W the head is removed unless it waits for its
+function and class match. The function and class match is the one that
+each entry made with the pick register in the cycle before (section 7.3),
+registered. That search ignores the entry removed at stage W in the same
+cycle. At stage W the head is removed unless it waits for its
 barrier. Its successor, when linked, is written into the head byte, and
 otherwise the byte is cleared. The queued, first and linked bits of the
 removed entry are cleared. Each entry finds its own removal from the entry
@@ -460,6 +464,7 @@ from 511 to 0, that has an eligible queue in the ready and pause bits that
 stage 1 sees. Within that function it takes the first eligible class after
 the class pointer of the function's group, preferring classes without a
 pick in flight (section 7.3), and leaves the pointer on the class picked.
+Queues whose TLPs are all picked already are not eligible (section 7.3).
 After a core reset the function pointer stands on function 511 and every
 class pointer on the completion class, so the first pick is the lowest
 eligible function and, within it, the lowest eligible class.
@@ -483,13 +488,19 @@ rotation with no gap.
 
 Stage 1 searches registered group flags, not the OR of the ready bits. A
 group's flag is set when the group had an eligible queue in the last
-cycle, or when an append, a head change or a pause release addressed the
-group at the last edge. The flags therefore show every group with an
-eligible queue, and can still show a group whose last eligible queue went
-in the last cycle. Such a far group reaches stage 2 with no eligible bit.
-Stage 2 then makes no pick and moves the window on to it, and the next
-cycle picks from the group after it. The slot is lost and the order of the
-rotation is kept.
+cycle that no pick has spent as its only one (section 7.3), or when an
+append, a head change or a pause release addressed the group at the last
+edge. The flags therefore show every group with a queue that a pick can
+take, and can still show a group whose last such queue went in the last
+cycle: paused, or spent by the pick two cycles before. Such a far group
+reaches stage 2 with no eligible bit. Stage 2 then takes the near group
+again from its lowest eligible function and keeps the window, so the
+select ends with a pick whenever the near group holds an eligible queue.
+After a pick spent two cycles before, the stale group and the near group
+are the only flagged groups (the rotation went from the stale group to
+the near one, and from the near one back to it), so this is the next
+function of the rotation. When the near group has no eligible queue
+either, stage 2 makes no pick and moves the window on to the far group.
 
 7.2 Pick credit
 ---------------
@@ -507,28 +518,55 @@ The ready bit of a queue changes in the cycle after its removal reaches
 stage W, four cycles after the pick, and stage 2 sees that change two
 cycles later. Up to five picks of a queue can therefore be on their way
 while the queue still shows eligible: one in each of the pick register,
-stage M and stage W, one whose ready update is pending, and one just
-applied. Such a queue can hold another entry behind them or not, and that
-entry can wait for its barrier.
+stage M and stage W, one whose ready update is pending (stage U), and one
+just applied (stage V).
 
-The rotation takes such a queue in its turn. With one pick a cycle and k
-functions eligible, a function is picked again k cycles after its last
-pick, so it has a pick in flight only when k is 5 or less. Within the
-picked function, the classes whose queues have no pick in flight go first.
-Stage 2 finds them from its own copies of the last five picks, compared
-with the near and far group.
+A pick is spent when it took the last entry of its queue that a pick can
+take. ``bank_lists`` finds this in the pick register's cycle. Every entry
+compares its queue with the pick register's, and a tree of pairwise sums
+counts, up to three, the matching entries that are queued, do not wait
+for a barrier and are not the entry that stage W takes in that cycle,
+with an append of the queue in the same cycle. The pick is spent when
+the count is not above the picks of its queue in the pick register and
+stage M. The waiting entries of a queue are its last ones, since its
+barriers are in the posted order, so the entries that do not wait are
+the ones that picks take next. The same match, registered, serves stage
+M's head search a cycle later.
+
+The flag moves with the pick through stages M, W, U and V. An append of
+the queue that does not wait, or a release of its entries at stage W,
+clears it. Stage 2 masks the queues of spent picks out of both rows of the
+window, so a queue whose TLPs are all picked is not taken again while it
+still shows eligible, and the rotation passes on to the next function.
+Once the pick leaves stage V, the ready bit has followed. A spent pick that
+was alone in its row at stage 2, with no other eligible queue in its group,
+also clears the group's flag (section 7.1) while it is on its way, unless
+an append, a head change or a pause release addresses the group.
+
+Within the picked function, the classes whose queues have no pick in
+flight go first. Stage 2 finds them from its own copies of the last five
+picks, compared with the near and far group.
 
 A pick is checked where the head is known. Stage M drops it when the queue
 has no further head, and stage W drops it when that head waits. A dropped
-pick changes no state and costs one slot. In a rotation of header-only
-TLPs that arrive one a cycle, every function gets one pick in k and one
-TLP in k, so the picks follow the arrivals at the same rate and each pick
-finds the TLP that arrived k cycles after the one picked before it. Picks
-are dropped only where a queue runs out of TLPs, and such a pick costs a
-slot when another function holds a TLP at the time. Header-only TLPs leave
-at one a cycle for one function back to back and for a rotation in which
-every function gets an equal share, whatever the groups of its functions
-(for example 3, 20 and 37).
+pick changes no state. Header-only TLPs leave at one a cycle for one
+function back to back, for rotations over functions of one group and of
+three groups (3, 20 and 37), and for function 3 back to back with one TLP
+of another function every tenth, the same function (20) each time or a new
+one each time (the header-only run of the bench).
+
+Two cases remain in which a pick can go to a spent queue or out of turn:
+
+* The spent flag of a pick is found in the pick register's cycle, a cycle
+  too late for the select of that cycle. When that select sees no other
+  eligible queue in its window, it can take the queue just picked again,
+  and stage M drops that pick.
+* A flag can stay stale for more than a cycle: a pause took the last
+  eligible queue of a group, or two queues of one group were spent one
+  after the other, so that neither was alone in its row. A far row that
+  comes empty from such a flag makes stage 2 take the near group again,
+  which is out of turn when a group after the far one holds an eligible
+  queue; that pick can also be the spent queue of the first case.
 
 7.4 Pause
 ---------

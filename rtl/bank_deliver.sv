@@ -380,6 +380,7 @@ module bank_deliver
     logic [ROW_BITS-1:0] row;
     logic                first_read;
     logic                next_read;
+    logic                payload_read;
     logic                output_full;
 
     descriptor_t         current;
@@ -398,18 +399,27 @@ module bank_deliver
     // read address and this register, not through the link lookup. A row
     // is freed once its link has been followed, and the last row of a TLP
     // once it is read.
+    //
+    // The payload memories read at every header load, whether or not the
+    // TLP has data, so that the beat count in the header memory's output
+    // reaches only the readout's own registers and not the payload
+    // memories' enable and address select: from the header memory's
+    // output across the bank into the payload memories' read address, that
+    // count missed setup by 344.5 ps at SS (bank run 27, sign-off). The
+    // extra read of a header-only TLP returns a beat that is never taken.
+    assign payload_read       = first_read || next_read;
     assign payload_link_row   = row;
-    assign payload_read_valid = first_read || next_read;
-    assign payload_read_row   = first_read ? slot_first_row : payload_link_next;
+    assign payload_read_valid = load_header || next_read;
+    assign payload_read_row   = load_header ? slot_first_row : payload_link_next;
     assign payload_link_free  = next_read;
-    assign payload_last_free  = payload_read_valid && (first_read ? slot_beats : remaining) == 4'd1;
+    assign payload_last_free  = payload_read && (first_read ? slot_beats : remaining) == 4'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
             remaining  <= '0;
         end else begin
-            if (payload_read_valid) begin
+            if (payload_read) begin
                 beat_valid <= 1'b1;
                 remaining  <= (first_read ? slot_beats : remaining) - 4'd1;
             end else if (load_payload) begin
@@ -419,7 +429,7 @@ module bank_deliver
     end
 
     always_ff @(posedge clk) begin
-        if (payload_read_valid) begin
+        if (payload_read) begin
             row       <= payload_read_row;
             beat_last <= (first_read ? slot_beats : remaining) == 4'd1;
         end
