@@ -381,7 +381,6 @@ module bank_deliver
     logic                first_read;
     logic                next_read;
     logic                payload_read;
-    logic                output_full;
 
     descriptor_t         current;
     logic [7:0]          current_last_dwen;
@@ -470,12 +469,13 @@ module bank_deliver
     // Output queue
     // -----------------------------------------------------------------
 
-    // Two entries: the port entry, whose register drives the port with no
-    // logic after it, and a skid entry behind it. The readout loads them
-    // without out_ready. The port entry takes the skid entry's beat when
-    // that is full, else the readout's. out_ready selects only whether the
-    // port entry takes a beat or keeps its own, and reaches no clock gate
-    // enable, because the gates sit early on the tree.
+    // Two entries in turn. The readout writes the entry of the write side,
+    // and the port shows the entry of the read side, through a two-way
+    // select after the registers. out_ready moves only the read side, the
+    // count and the valid and full flags, and reaches neither the entries'
+    // data nor a clock gate enable: as the select of a port entry's input
+    // multiplexer over its 275 bits it missed setup by 43.7 ps after the
+    // clock tree (trial bank run 28), since it arrives late from the top.
     typedef struct packed {
         logic         sop;
         logic         eop;
@@ -484,77 +484,64 @@ module bank_deliver
         logic [8:0]   func;
     } beat_t;
 
-    beat_t source_beat;
-    beat_t port_entry;
-    beat_t skid_entry;
-    beat_t port_next;
-    logic  output_pop;
-    logic  output_valid_next;
-    logic  port_take;
+    beat_t       source_beat;
+    beat_t       entry [2];
+    beat_t       port_beat;
+    logic        output_pop;
+    logic        write_side;
+    logic        read_side;
+    logic [1:0]  held;
+    logic [1:0]  held_next;
 
-    assign source_beat       = {source_sop, source_eop, source_data, source_dwen, source_func};
-    assign output_pop        = out_valid && out_ready;
-    assign output_valid_next = output_full || source_valid || (out_valid && !output_pop);
+    assign source_beat = {source_sop, source_eop, source_data, source_dwen, source_func};
+    assign output_pop  = out_valid && out_ready;
+    assign held_next   = held + 2'(source_valid) - 2'(output_pop);
 
-    // The readout loads only while the skid entry is empty (advance), so a
-    // full skid entry moves forward only on a pop, and the readout then
-    // waits. An empty queue keeps showing the beat that left last, as a
-    // single output register would.
-    assign port_take = out_ready || !out_valid;
-    assign port_next = !port_take ? port_entry : output_full ? skid_entry : source_beat;
-
-    logic output_full_next;
-
-    assign output_full_next = output_full ? !output_pop : source_valid && out_valid && !output_pop;
-
-    // advance is a second copy of the full flag for the readout, which lies
-    // by the header and payload memories, while the first drives the port
-    // entry's select at the east edge. One shared flag crossed the bank
-    // twice in a cycle (bank run 26, -303.7 ps at sign-off).
+    // The readout loads only while the queue has room (advance), so a full
+    // queue waits for a pop. An empty queue keeps showing the beat that
+    // left last on its read side.
+    //
+    // advance is the readout's own copy of the queue's room, beside the
+    // header and payload memories, while the count lies by the port at the
+    // east edge. One shared full flag crossed the bank twice in a cycle
+    // (bank run 26, -303.7 ps at sign-off).
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            held        <= '0;
             out_valid   <= 1'b0;
-            output_full <= 1'b0;
             advance     <= 1'b1;
+            write_side  <= 1'b0;
+            read_side   <= 1'b0;
         end else begin
-            out_valid   <= output_valid_next;
-            output_full <= output_full_next;
-            advance     <= !output_full_next;
+            held        <= held_next;
+            out_valid   <= held_next != '0;
+            advance     <= held_next != 2'd2;
+            write_side  <= write_side ^ source_valid;
+            read_side   <= read_side ^ output_pop;
         end
     end
 
-    logic port_clk;
-    logic skid_clk;
+    for (genvar k = 0; k < 2; k++) begin : g_output
+        logic entry_clk;
 
-    rxcm_clock_gate u_port_gate (
-        .clk         (clk),
-        .enable      (output_full || source_valid),
-        .test_enable (scan_en),
-        .gated_clk   (port_clk)
-    );
+        rxcm_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (source_valid && write_side == 1'(k)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
 
-    // The skid entry takes every beat that leaves the readout. It is read
-    // only while the full flag is set.
-    rxcm_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (source_valid),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-        skid_entry <= source_beat;
+        always_ff @(posedge entry_clk) begin
+            entry[k] <= source_beat;
+        end
     end
 
-    always_ff @(posedge port_clk) begin
-        port_entry <= port_next;
-    end
-
-    assign out_sop     = port_entry.sop;
-    assign out_eop     = port_entry.eop;
-    assign out_data    = port_entry.data;
-    assign out_dwen    = port_entry.dwen;
-    assign out_func    = port_entry.func;
+    assign port_beat = read_side ? entry[1] : entry[0];
+    assign out_sop   = port_beat.sop;
+    assign out_eop   = port_beat.eop;
+    assign out_data  = port_beat.data;
+    assign out_dwen  = port_beat.dwen;
+    assign out_func  = port_beat.func;
 
     // -----------------------------------------------------------------
     // Delivery
