@@ -124,28 +124,28 @@ Port                              First register
 ``limit_*``                       Input register of ``bank_limits``
 ``profile_*``                     Input registers of ``rxcm_bank``
 ``pause_*``                       Pause input register of ``bank_pick``
-``out_ready``                     ``out_valid`` and the full flag of the
-                                  output queue, and the port entry, through
-                                  its input multiplexer
+``out_ready``                     ``out_valid``, the count and the read side
+                                  of the output queue
 ``core_rst_n``                    Reset register of ``rxcm_bank``
 ================================= ============================================
 
 A beat accepted in cycle t must be replaced on the port at the next edge,
 so ``out_ready`` cannot wait for a register of its own without repeating the
-beat or halving the rate. It therefore reaches the two control flops of
-the output queue and the select of the port entry's input multiplexer,
-through one gate. It reaches no clock gate enable, since a clock gate's
+beat or halving the rate. It therefore reaches the control flops of the
+output queue, through one gate, and not the entries' data. It reaches no
+clock gate enable, since a clock gate's
 clock arrives about 200 ps ahead of the registers' and would take that
 from the port budget (bank run 19, clock tree stage: -199.4 ps at the
-skid entry's gate). The readout itself advances on the queue's full flag,
+skid entry's gate). The readout itself advances on the queue's room flag,
 a register (section 8.1). The outputs come from the registers listed
 below.
 
 ================================= ============================================
 Port                              Register
 ================================= ============================================
-``out_*``                         Port entry of the output queue of
-                                  ``bank_deliver``
+``out_*``                         Entries of the output queue of
+                                  ``bank_deliver``, through the select of
+                                  its read side
 ``arrival_*``, ``profile_done``   Return registers of ``bank_admit``
 ``delivery_*``                    Return registers of ``bank_deliver``
 ``cpl_free_*``, ``empty``,        Registers of ``rxcm_bank``
@@ -292,6 +292,8 @@ charge          2      ``bank_lists`` 0 none (completion), 1 minimum, 2
                                       pool, 3 window
 tail match      1      ``bank_lists`` Queued with the function and class of
                                       the next cycle's append
+search match    1      ``bank_lists`` Function and class of the last cycle's
+                                      pick, for stage M's head search
 posted match    1      ``bank_lists`` Queued in the posted queue of the
                                       function of the next cycle's append
 waiting         1      ``bank_pick``  Waits for its barrier
@@ -316,7 +318,8 @@ row free        1      ``bank_store`` Row on the free list
 row open        1      ``bank_store`` Row taken by the TLP being received
 =============== ====== ============== ==========================================
 
-A queue is eligible when it is ready and not paused. Ready combines the
+A queue is eligible when it is ready and not paused, and stage 2 takes it
+only while no pick in flight has spent it (section 7.3). Ready combines the
 non-empty and blocked states, because a blocked queue is never eligible and
 the append finds emptiness from the tail entry.
 
@@ -346,14 +349,17 @@ of the same queue, which cycle 2 already marks as fresh, and the append
 then links to it without a check.
 
 At the commit the live tail is the entry whose one-hot bit and match bit
-are set and which is not removed at stage W in the same cycle. Its
-removal is found at the entry from the entry at stage W and the entry's
-own waiting bit, and a posted tail never waits. The OR over all entries
-tells the append that its queue is not empty, so the check runs from
-registers through one gate an entry and the OR tree, with no compare, no
-read of the waiting bit at stage W and no wide multiplexer in its path.
-The link from T to n loads through the clock gate of T, with the enable
-formed at the entry from the same terms.
+are set and which is not removed at stage W in the same cycle. The OR of
+the one-hot bits and match bits over all entries says that T is queued
+with the append's queue, and a compare of the entry at stage W with T's
+number, with T's waiting bit read through its one-hot bit, says that T is
+removed in this cycle; a posted tail never waits, so its removal is the
+compare alone. The append's first and barrier flags come from these two
+terms, which keeps the decode of the entry at stage W over the 96
+entries off their path into the ready bits (trial bank run 28, -55.1 ps
+after the clock tree). The link from T to n loads through the clock gate
+of T, with the enable formed at the entry from its own match bit and its
+own removal.
 
 5.2 Removal and head lookup
 ---------------------------
@@ -602,6 +608,13 @@ header is read. Each payload beat that it gives reads the next row, which
 is the link of the row read last. The first row goes from the header
 memory's output only to the read address and the last-row register, so
 no link lookup or free-list update follows the memory in the same cycle.
+The payload memories read at every header load, also for a TLP without
+data, whose beat is never taken, so that their enable and address select
+come from the header load alone and the beat count in the header memory's
+output reaches only the readout's registers and the row frees. Through
+that select the count missed setup by 344.5 ps at SS in bank run 27's
+sign-off, from the header memory's output across the bank into the
+payload memories' read address.
 
 A row is freed once its link has been followed, that is in the cycle after
 the next row of its TLP is read, and the last row of a TLP in the cycle
@@ -611,27 +624,28 @@ row is free two cycles before the delivery point of section 8.2. A TLP
 that is being read out holds at most the rows it was given, so the rows in
 use stay within the reservations of the capacity rule.
 
-The readout advances while the output queue is not full. The queue has a
-port entry, whose register drives ``out_`` with no logic after it, a skid
-entry behind it, ``out_valid`` and a full flag, which says that the skid
-entry holds a beat. Every beat that leaves the readout is written into
-the skid entry, and into the port entry as well when that is empty or
-being accepted. The full flag is set when the port entry holds a beat
-that is not accepted while a new beat arrives. It is kept twice, by the
-port entry at the east edge and by the readout beside the memories, so
-that neither crosses the bank in the cycle that uses it. When the skid entry is
-full, an accepted beat is replaced by the skid entry's beat, and the
-readout waits. The port entry's clock gate opens while the readout gives
-a beat or the skid entry is full, and ``out_ready`` or an empty port
-entry then selects the new beat over the one held.
+The readout advances while the output queue is not full. The queue has
+two entries, used in turn: the readout writes the entry of the write side,
+and ``out_`` shows the entry of the read side through a two-way select
+after the registers. A count of the beats held, ``out_valid`` and the
+read side follow ``out_ready``, and nothing else does, so ``out_ready``
+reaches neither the entries' data nor a clock gate enable. As the select
+of a port entry's input multiplexer over 275 bits, it missed setup by
+43.7 ps after trial bank run 28's clock tree. The room flag that lets the
+readout advance is a register of its own beside the memories, while the
+count lies by the port at the east edge, so that neither crosses the bank
+in the cycle that uses it (one shared full flag did, bank run 26,
+-303.7 ps at sign-off). Each entry loads through its own clock gate,
+opened by a beat from the readout on its side.
 
 The queue behaves at the ports exactly as an output register with a skid
 buffer would. A beat written into an empty queue is on ``out_`` at the
 next edge, as the latency of section 2.1 requires. While ``out_ready``
 stays high the queue holds at most one beat and one beat a cycle leaves.
 With ``out_ready`` low the second beat fills the queue and stops the
-readout, and an empty queue keeps showing the last beat that left. The
-function is carried with each beat.
+readout, and an empty queue keeps showing the entry of its read side,
+which holds the last beat that left. The function is carried with each
+beat.
 
 8.2 Delivery point
 ------------------
@@ -762,8 +776,8 @@ Descriptor queue            ``bank_deliver`` 28 x 5  Take at stage W that is
                                                      pushed if its head does
                                                      not wait, into the slot
 Current TLP                 ``bank_deliver`` 45      Header load
-Output queue entries        ``bank_deliver`` 275 x 2 Beat leaving the readout,
-                                                     or the skid entry's beat
+Output queue entries        ``bank_deliver`` 275 x 2 Beat leaving the readout
+                                                     on the entry's side
 =========================== ================ ======= =========================
 
 Note that in a Verilator simulation a gated register samples its data

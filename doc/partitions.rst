@@ -13,8 +13,8 @@ the exception. Each copy runs from its register in the ingress straight
 to the bank's input register, with no channel stage. The ready inputs of
 valid/ready ports are the other exception, because a registered ready would
 either repeat a beat or halve the rate. A bank's ``out_ready`` reaches only
-the valid, full flag, read pointer and port select of its two-entry output
-queue, and ``app_ready`` at the top reaches only its output and skid
+the valid flag, count and read side of its two-entry output queue, whose
+read side selects the entry on ``out_``, and ``app_ready`` at the top reaches only its output and skid
 control flops. Widths and
 directions are those of ``rxcm_ingress``, ``rxcm_bank`` and ``rxcm_top``.
 All signals are synchronous to ``core_clk``.
