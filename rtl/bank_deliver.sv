@@ -485,7 +485,7 @@ module bank_deliver
     } beat_t;
 
     beat_t       source_beat;
-    beat_t       entry [2];
+    beat_t [1:0] entry;
     beat_t       port_beat;
     logic        output_pop;
     logic        write_side;
@@ -522,7 +522,8 @@ module bank_deliver
     end
 
     for (genvar k = 0; k < 2; k++) begin : g_output
-        logic entry_clk;
+        logic  entry_clk;
+        beat_t stored;
 
         rxcm_clock_gate u_entry_gate (
             .clk         (clk),
@@ -532,8 +533,10 @@ module bank_deliver
         );
 
         always_ff @(posedge entry_clk) begin
-            entry[k] <= source_beat;
+            stored <= source_beat;
         end
+
+        assign entry[k] = stored;
     end
 
     assign port_beat = read_side ? entry[1] : entry[0];
