@@ -177,7 +177,11 @@ header_only   500 messages to one function back to   Delivery, credit, rate   R4
               12, then 400 messages in rotation
               over functions 3, 20 and 37, each PH
               credit spent in the cycle after its
-              return
+              return, then 1,500 messages to
+              function 3 with every tenth to
+              function 20, and 1,500 with every
+              tenth to a new function of the bank
+              (20, 57, 94 and on, 37 apart)
 latency       54 TLPs of every kind, one at a time,  Latency limit of 20      ``FIGURE
               over all banks                         cycles                   header_latency_cycles``
 ordering      With ``app_ready`` low, a read and a   Turn order of each bank, R3, round robin
@@ -275,7 +279,9 @@ R3     Non-posted class paused while posted TLPs and completions of   ordering
        the function pass it
 R5     Sustained rotation over functions 0, 4, 8 and 12, with and     header_only,
        without paused consumers, and over functions 3, 20 and 37 of   credit
-       three function groups
+       three function groups; function 3 back to back with one TLP
+       of another function every tenth, the same one or a new one
+       each time
 R6     Every quiet-only register written while enabled, and an enable registers
        refused by each part of the capacity rule
 R7     Release of a full and of a partial reservation at each offset  completions
@@ -340,7 +346,9 @@ random        pass   11,357  2.8
 
 The round-robin tests at the start of the ordering run, with the class
 tests of section 6.1.1, cost 1,818 cycles. The rotation over functions 3,
-20 and 37 measures 250 intervals after 100 messages of start-up, and the
+20 and 37 measures 250 intervals after 100 messages of start-up, the two
+streams of function 3 with another function every tenth TLP measure
+1,300 intervals each after 100 messages, and the
 ECRC cases against the standard are sent back to back and checked one by
 one once the bank has drained.
 

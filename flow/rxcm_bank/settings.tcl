@@ -49,6 +49,13 @@ set pin_edges {
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5}
 
+# Each scan chain runs out from the west edge along a band of the bank
+# and back, so that it starts and ends by its ports (scan_restitch.tcl).
+# Cut into quarters of the bank's length, chain 3 ended 280 um from the
+# west edge, and scan_out[3] missed its budget by 59.5 ps after the tree
+# (trial bank run 28).
+set scan_chain_fold       1
+
 # =====================================================================
 # Placement
 # =====================================================================

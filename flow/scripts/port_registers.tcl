@@ -6,13 +6,46 @@
 # Sourced by global_place.tcl once the pins are placed, for a level that
 # sets port_register_ports (output port patterns). The register that
 # drives such a port, directly or through up to two single-input cells,
-# is set at the pin's height a few microns inside the core edge and held
+# or each register that feeds the select cell that drives it alone, is
+# set at the pin's height a few microns inside the core edge and held
 # FIRM while the timing-driven placement runs, so that its logic is drawn
 # towards the pin and not the register towards its logic. In bank run 19
 # the output queue's port entry lay beside the payload memories, 570 ps of
 # wire from its east pins, and out_data[220] missed its budget by 264.5 ps.
 # port_registers_release sets them PLACED again, so that legalisation and
 # the later stages move them as any other cell.
+
+# Registers that reach net through at most depth cells, where every net
+# on the way feeds one pin only. A scan input does not count, since the
+# chain links every register's output.
+proc port_registers_feeding {net depth} {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+            incr sinks
+        }
+    }
+    if {$driver eq "" || $sinks != 1 || [llength [$net getBTerms]] > 0} {
+        return {}
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        return [list $inst]
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend found {*}[port_registers_feeding [$iterm getNet] [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
 
 proc port_registers_hold {block patterns inset_um column_um} {
     set dbu  [$block getDbUnitsPerMicron]
@@ -32,8 +65,11 @@ proc port_registers_hold {block patterns inset_um column_um} {
         if {!$match} continue
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
-        # Walk back from the port through buffers and inverters.
+        # Walk back from the port through buffers and inverters. A port
+        # driven by a select of registers, such as the bank's output queue
+        # in turn, holds each register that feeds only that select.
         set register {}
+        set stop {}
         for {set step 0} {$step < 3 && $net ne "NULL"} {incr step} {
             set driver {}
             foreach iterm [$net getITerms] {
@@ -43,14 +79,22 @@ proc port_registers_hold {block patterns inset_um column_um} {
             set inst   [$driver getInst]
             set master [[$inst getMaster] getName]
             if {[regexp {^(DFF|SDF)} $master]} { set register $inst; break }
-            if {![regexp {^(BUF|INV|HB)} $master]} break
+            if {![regexp {^(BUF|INV|HB)} $master]} { set stop $inst; break }
             set net "NULL"
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} { set net [$iterm getNet]; break }
             }
         }
-        if {$register eq "" || [lsearch -exact $held $register] >= 0} continue
-        if {[$register getPlacementStatus] in {FIRM LOCKED}} continue
+        set registers {}
+        if {$register ne ""} {
+            set registers [list $register]
+        } elseif {$stop ne ""} {
+            foreach iterm [$stop getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend registers {*}[port_registers_feeding [$iterm getNet] 2]
+                }
+            }
+        }
         set pins [$bterm getBPins]
         if {[llength $pins] == 0} continue
         set box [[lindex $pins 0] getBBox]
@@ -59,18 +103,22 @@ proc port_registers_hold {block patterns inset_um column_um} {
         # Nearest row, then a column further in for each register on it.
         set row [expr {int(double($pin_y - [$core yMin]) / $row_height)}]
         set row [expr {max(0, min($row_count - 1, $row))}]
-        if {![info exists column($row)]} { set column($row) 0 }
-        set width [[$register getMaster] getWidth]
-        set inset [expr {round(($inset_um + $column($row) * $column_um) * $dbu)}]
-        if {$pin_x > ([$core xMin] + [$core xMax]) / 2} {
-            set x [expr {[$core xMax] - $inset - $width}]
-        } else {
-            set x [expr {[$core xMin] + $inset}]
+        foreach register $registers {
+            if {[lsearch -exact $held $register] >= 0} continue
+            if {[$register getPlacementStatus] in {FIRM LOCKED}} continue
+            if {![info exists column($row)]} { set column($row) 0 }
+            set width [[$register getMaster] getWidth]
+            set inset [expr {round(($inset_um + $column($row) * $column_um) * $dbu)}]
+            if {$pin_x > ([$core xMin] + [$core xMax]) / 2} {
+                set x [expr {[$core xMax] - $inset - $width}]
+            } else {
+                set x [expr {[$core xMin] + $inset}]
+            }
+            incr column($row)
+            $register setLocation $x [expr {[$core yMin] + $row * $row_height}]
+            $register setPlacementStatus FIRM
+            lappend held $register
         }
-        incr column($row)
-        $register setLocation $x [expr {[$core yMin] + $row * $row_height}]
-        $register setPlacementStatus FIRM
-        lappend held $register
     }
     puts "port_registers: [llength $held] output registers held at their pins"
     return $held

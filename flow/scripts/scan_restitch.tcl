@@ -164,16 +164,120 @@ foreach index [lsort -integer [dict keys $strips]] {
 }
 
 # =====================================================================
+# Chains
+# =====================================================================
+
+# By default the order above is cut into equal slices, one a chain. A
+# level that sets scan_chain_fold instead gives each chain a band of
+# leaves across the short side, in the order of its ports, with about
+# the same number of flops in each: the chain runs out from its ports'
+# edge along the half of its band nearer its scan input and comes back
+# along the other half, so that both its ends lie by its ports.
+set chain_flops {}
+if {[info exists ::scan_chain_fold] && $::scan_chain_fold} {
+    proc port_center {block name} {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+            error "scan_restitch: $name has no pin"
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set pin_along  [expr {$long_is_x ? 0 : 1}]
+    set pin_across [expr {$long_is_x ? 1 : 0}]
+    set ports {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set in_pin  [port_center $block "scan_in\[$chain\]"]
+        set out_pin [port_center $block "scan_out\[$chain\]"]
+        lappend ports [list $chain \
+            [expr {([lindex $in_pin $pin_across] + [lindex $out_pin $pin_across]) / 2}] \
+            [lindex $in_pin $pin_across] [lindex $out_pin $pin_across] [lindex $out_pin $pin_along]]
+    }
+    set ports [lsort -integer -index 1 $ports]
+    set middle [expr {$long_is_x ? ([$core xMin] + [$core xMax]) / 2 : ([$core yMin] + [$core yMax]) / 2}]
+    set outward [expr {[lindex $ports 0 4] < $middle}]
+
+    set target [expr {double($flop_count) / $chain_count}]
+    set bands {}
+    set band {}
+    set band_flops 0
+    set done_flops 0
+    foreach group [lsort -integer -index 2 $groups] {
+        set count [llength [dict get $leaves [lindex $group 0]]]
+        if {[llength $bands] < $chain_count - 1 && $band_flops > 0
+            && $done_flops + $band_flops + $count / 2.0 > ([llength $bands] + 1) * $target} {
+            lappend bands $band
+            incr done_flops $band_flops
+            set band {}
+            set band_flops 0
+        }
+        lappend band $group
+        incr band_flops $count
+    }
+    lappend bands $band
+    if {[llength $bands] != $chain_count} {
+        error "scan_restitch: [llength $bands] bands of leaves for $chain_count chains"
+    }
+
+    array set by_chain {}
+    foreach band $bands port $ports {
+        set total 0
+        foreach group $band {
+            incr total [llength [dict get $leaves [lindex $group 0]]]
+        }
+        set low {}
+        set high {}
+        set seen 0
+        foreach group [lsort -integer -index 2 $band] {
+            if {$seen < $total / 2.0} {
+                lappend low $group
+            } else {
+                lappend high $group
+            }
+            incr seen [llength [dict get $leaves [lindex $group 0]]]
+        }
+        if {[lindex $port 2] <= [lindex $port 3]} {
+            set halves [list $low $outward $high [expr {!$outward}]]
+        } else {
+            set halves [list $high $outward $low [expr {!$outward}]]
+        }
+        set flops {}
+        foreach {half forward} $halves {
+            set members [lsort -integer -index 1 $half]
+            if {!$forward} {
+                set members [lreverse $members]
+            }
+            foreach group $members {
+                set leaf_flops [lsort -integer -index $along [dict get $leaves [lindex $group 0]]]
+                if {!$forward} {
+                    set leaf_flops [lreverse $leaf_flops]
+                }
+                lappend flops {*}$leaf_flops
+            }
+        }
+        set by_chain([lindex $port 0]) $flops
+    }
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lappend chain_flops $by_chain($chain)
+    }
+    puts "scan_restitch: chains folded in $chain_count bands"
+} else {
+    set per_chain [expr {int(ceil($flop_count / double($chain_count)))}]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lappend chain_flops [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    }
+}
+
+# =====================================================================
 # Stitch
 # =====================================================================
 
-set per_chain [expr {int(ceil($flop_count / double($chain_count)))}]
 set report [open reports/scan_restitch.rpt w]
 puts $report [format "%-6s %8s %8s  %-40s %s" chain length leaves first last]
 set links_between 0
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set slice [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set slice [lindex $chain_flops $chain]
     set previous [lindex $starts $chain]
     set previous_leaf ""
     set slice_leaves 0
