@@ -399,17 +399,22 @@ module bank_deliver
     // is freed once its link has been followed, and the last row of a TLP
     // once it is read.
     //
-    // The payload memories read at every header load, whether or not the
-    // TLP has data, so that the beat count in the header memory's output
-    // reaches only the readout's own registers and not the payload
-    // memories' enable and address select: from the header memory's
-    // output across the bank into the payload memories' read address, that
-    // count missed setup by 344.5 ps at SS (bank run 27, sign-off). The
-    // extra read of a header-only TLP returns a beat that is never taken.
+    // The payload memories read the first row whenever the readout could
+    // load a header, whether or not the slot holds one and its TLP has
+    // data, so that the beat count in the header memory's output reaches
+    // only the readout's own registers and not the payload memories'
+    // enable and address select: from the header memory's output across
+    // the bank into the payload memories' read address, that count missed
+    // setup by 344.5 ps at SS (bank run 27, sign-off). Such a read returns
+    // a beat that is never taken. The address select is the readout's
+    // state alone, without the slot and the queue's room.
+    logic between;
+
+    assign between            = !beat_valid && remaining == '0;
     assign payload_read       = first_read || next_read;
     assign payload_link_row   = row;
-    assign payload_read_valid = load_header || next_read;
-    assign payload_read_row   = load_header ? slot_first_row : payload_link_next;
+    assign payload_read_valid = (advance && between) || next_read;
+    assign payload_read_row   = between ? slot_first_row : payload_link_next;
     assign payload_link_free  = next_read;
     assign payload_last_free  = payload_read && (first_read ? slot_beats : remaining) == 4'd1;
 

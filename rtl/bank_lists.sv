@@ -252,8 +252,8 @@ module bank_lists
     end
 
     // Entries of the picked queue that a pick can still take: queued, not
-    // waiting for a barrier, and not the entry that stage W takes in this
-    // cycle. An append of the queue in this cycle counts as well. The
+    // waiting for a barrier, and not removed at stage W in this cycle. An
+    // append of the queue in this cycle counts as well. The
     // waiting entries of a queue are the last ones, since its barriers
     // are in the posted order. bank_pick compares the count, up to three,
     // with the picks of the queue in the pick register and stage M.
@@ -261,8 +261,7 @@ module bank_lists
 
     always_comb begin
         for (int e = 0; e < HDR_ENTRIES; e++) begin
-            claimable[e] = pick_match[e] && queued[e] && !waiting[e]
-                        && !(take_valid && take_entry == ENTRY_BITS'(e));
+            claimable[e] = pick_match[e] && queued[e] && !waiting[e] && !removed[e];
         end
         claimable[HDR_ENTRIES] = append_valid && append_pick_match && !append_waits;
     end

@@ -421,19 +421,25 @@ module bank_pick
         end
     end
 
-    // groups whose only eligible queue a pick has spent
+    // groups whose only eligible queue a pick has spent; the spent flag
+    // of the pick register comes late from bank_lists' count, so it
+    // enters last
+    logic [GROUPS-1:0] held_clear;
+    logic [GROUPS-1:0] pick_clear;
     logic [GROUPS-1:0] group_clear;
 
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
-            group_clear[g] = pick_spent && !pick_refill && pick_alone && pick_func[8:5] == 4'(g);
+            pick_clear[g] = pick_valid && !pick_refill && pick_alone && pick_func[8:5] == 4'(g);
+            held_clear[g] = 1'b0;
             for (int s = 0; s < HELD; s++) begin
                 if (held_valid[s] && held_spent[s] && !held_refill[s] && held_alone[s]
                     && held_func[s][8:5] == 4'(g)) begin
-                    group_clear[g] = 1'b1;
+                    held_clear[g] = 1'b1;
                 end
             end
         end
+        group_clear = held_clear | (pick_clear & {GROUPS{pick_spent}});
     end
 
     // queue of a pick in flight when it is in the given group, with the
@@ -479,6 +485,7 @@ module bank_pick
     logic [GROUPS-1:0]                 group_search;
     logic                              group_select;
     logic                              moved;
+    logic                              skip;
 
     logic [GROUPS-1:0]                 near_onehot;
     logic [3:0]                        near_index;
@@ -503,13 +510,16 @@ module bank_pick
         end
     end
 
-    // groups that an append, a head change or a pause release can make
-    // eligible at the next edge; an append to a queue that is not empty
-    // refills it when a pick has spent it
+    // groups that an append, a release of waiting entries or a pause
+    // release can make eligible at the next edge; an append to a queue that
+    // is not empty refills it when a pick has spent it. A removal never
+    // makes its own queue eligible: its queue was eligible when picked,
+    // and a later pick may have spent it since.
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
             group_rise_next[g] = (append_valid && !append_waits && append_func[8:5] == 4'(g))
-                              || (head_valid && (head_ready & head_mask) != '0 && head_func[8:5] == 4'(g))
+                              || (update_valid && update_class == CLASS_POSTED
+                                  && (update_nonposted || update_completion) && update_func[8:5] == 4'(g))
                               || (hold_valid && !hold_set && hold_func[8:5] == 4'(g));
         end
     end
@@ -533,10 +543,13 @@ module bank_pick
     assign after_near = first_after({16'h0000, group_search}, above_lowest({16'h0000, near_onehot}));
     assign after_far  = first_after({16'h0000, group_search}, above_lowest({16'h0000, far_onehot}));
 
+    // A pick from the far group moves the window on to it. A select whose
+    // far row came empty keeps the near group and takes the group after the
+    // far one as the next far group, so that a stale flag costs one select.
     assign next_near_onehot = moved ? far_onehot : near_onehot;
     assign next_near_index  = moved ? far_index : near_index;
-    assign next_far_onehot  = moved ? after_far[GROUPS-1:0] : after_near[GROUPS-1:0];
-    assign next_far_index   = moved ? 4'(encode(after_far)) : 4'(encode(after_near));
+    assign next_far_onehot  = moved || skip ? after_far[GROUPS-1:0] : after_near[GROUPS-1:0];
+    assign next_far_index   = moved || skip ? 4'(encode(after_far)) : 4'(encode(after_near));
 
     // AND-OR select on the one-hot groups, which skips the encoder
     logic [GROUP_BITS-1:0] near_row;
@@ -639,20 +652,15 @@ module bank_pick
     assign function_index   = encode(function_onehot);
     assign pick_group       = use_near ? near_index : far_index;
     assign moved            = stage_valid && !stay && (far_any || !near_any);
+    assign skip             = stage_valid && !stay && !far_any && near_any;
     assign picked           = stage_valid && (stay || far_any || near_any);
 
-    // picks in flight in each group of the window
-    logic [GROUP_BITS-1:0] near_flight;
-    logic [GROUP_BITS-1:0] far_flight;
+    // queue of the pick register in each group of the window
+    logic [GROUP_BITS-1:0] near_last;
+    logic [GROUP_BITS-1:0] far_last;
 
-    always_comb begin
-        near_flight = flight_queue(pick_valid, pick_func, pick_class, near_index);
-        far_flight  = flight_queue(pick_valid, pick_func, pick_class, far_index);
-        for (int s = 0; s < HELD; s++) begin
-            near_flight = near_flight | flight_queue(held_valid[s], held_func[s], held_class[s], near_index);
-            far_flight  = far_flight | flight_queue(held_valid[s], held_func[s], held_class[s], far_index);
-        end
-    end
+    assign near_last = flight_queue(pick_valid, pick_func, pick_class, near_index);
+    assign far_last  = flight_queue(pick_valid, pick_func, pick_class, far_index);
 
     // class of every function of the window, chosen before the function
     function automatic logic [1:0] next_class(input logic [2:0] request, input logic [1:0] after);
@@ -661,10 +669,6 @@ module bank_pick
             2'd1:    return request[2] ? 2'd2 : request[0] ? 2'd0 : 2'd1;
             default: return request[0] ? 2'd0 : request[1] ? 2'd1 : 2'd2;
         endcase
-    endfunction
-
-    function automatic logic [2:0] settled(input logic [2:0] request, input logic [2:0] flight);
-        return (request & ~flight) != '0 ? request & ~flight : request;
     endfunction
 
     logic [1:0]                 near_class_last;
@@ -688,8 +692,8 @@ module bank_pick
 
     always_comb begin
         for (int j = 0; j < GROUP_SIZE; j++) begin
-            near_class[j] = next_class(settled(near_live[3 * j +: 3], near_flight[3 * j +: 3]), near_class_last);
-            far_class[j]  = next_class(settled(far_live[3 * j +: 3], far_flight[3 * j +: 3]), far_class_last);
+            near_class[j] = next_class(near_live[3 * j +: 3], near_class_last);
+            far_class[j]  = next_class(far_live[3 * j +: 3], far_class_last);
         end
         near_class_choice = '0;
         far_class_choice  = '0;
@@ -700,23 +704,25 @@ module bank_pick
         class_choice = use_near ? near_class_choice : far_class_choice;
     end
 
-    // The pick is alone when no other queue of its row is eligible: no
-    // other function, and no other class of its function.
-    logic [2:0] near_queues;
-    logic [2:0] far_queues;
-    logic [2:0] chosen_queues;
-    logic       alone;
+    // The pick is alone when no other queue of its row is eligible, or
+    // when the only other one is the queue of the pick register and that
+    // pick has spent it.
+    logic [GROUP_BITS-1:0] chosen_live;
+    logic [GROUP_BITS-1:0] chosen_last;
+    logic [GROUP_BITS-1:0] chosen_pick;
+    logic [GROUP_BITS-1:0] others;
+    logic                  alone;
 
     always_comb begin
-        near_queues = '0;
-        far_queues  = '0;
+        chosen_live = use_near ? near_live : far_live;
+        chosen_last = use_near ? near_last : far_last;
         for (int j = 0; j < GROUP_SIZE; j++) begin
-            near_queues = near_queues | (near_onehot_pick[j] ? near_live[3 * j +: 3] : 3'b000);
-            far_queues  = far_queues | (far_onehot_pick[j] ? far_live[3 * j +: 3] : 3'b000);
+            for (int c = 0; c < 3; c++) begin
+                chosen_pick[3 * j + c] = function_onehot[j] && class_choice == 2'(c);
+            end
         end
-        chosen_queues = use_near ? near_queues : far_queues;
-        alone = ((use_near ? near_request : far_request) & ~function_onehot) == '0
-             && (chosen_queues & (chosen_queues - 3'd1)) == '0;
+        others = chosen_live & ~chosen_pick;
+        alone  = others == '0 || ((others & ~chosen_last) == '0 && pick_spent);
     end
 
     always_ff @(posedge clk) begin

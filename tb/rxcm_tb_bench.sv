@@ -645,6 +645,45 @@ package rxcm_tb_bench_pkg;
             return real'(model.delivered_cycle[first + count] - model.delivered_cycle[first]) / real'(count);
         endfunction
 
+        // Messages to functions 3 and 20 (group 0), 37 (group 1) and 300
+        // (group 9) of bank 0 in runs of one to three, one in every cycle
+        // that holds a PH credit, so that queues run out while their picks
+        // are on their way, with the bank's round-robin turns checked.
+        // Before each round a paused function of group 6 takes 0 to 80
+        // entries, so that the rounds use every entry, and its pause update
+        // is the last one, in a group between those of the stream.
+        task short_queues();
+            int funcs [] = '{3, 20, 37, 300};
+            int order [$];
+            int func;
+            int length;
+            for (int round = 0; round < 6; round++) begin
+                pause(200, CLASS_POSTED, 1);
+                for (int i = 0; i < 16 * round; i++) send(message(200));
+                link_idle();
+                cycles(40);
+                order.delete();
+                func = -1;
+                while (order.size() < 80) begin
+                    int next;
+                    next = funcs[random_below(funcs.size())];
+                    if (next == func) continue;
+                    func = next;
+                    length = 1 + random_below(3);
+                    for (int k = 0; k < length; k++) order.push_back(func);
+                end
+                model.start_turns();
+                stream(order, order.size());
+                wait_delivered("short queues");
+                if (model.turn_errors != 0) begin
+                    fail($sformatf("short queues, round %0d: %0d header beats out of turn", round, model.turn_errors));
+                end
+                model.turn_check = 0;
+                pause(200, CLASS_POSTED, 0);
+                drain("short queues, paused entries resumed");
+            end
+        endtask
+
         task test_header_only();
             int start;
             real single;
@@ -739,6 +778,8 @@ package rxcm_tb_bench_pkg;
             $display("header_only: function 3 with a new function every tenth TLP %0.3f cycles per TLP", group);
             if (group > rotation) rotation = group;
 
+            short_queues();
+
             $display("FIGURE hdr_cycles_per_tlp %0.3f", single > rotation ? single : rotation);
             if (single > 1.0) fail($sformatf("one function's header-only TLPs leave every %0.3f cycles", single));
             if (rotation > 1.0) fail($sformatf("header-only TLPs in rotation leave every %0.3f cycles", rotation));
@@ -824,6 +865,10 @@ package rxcm_tb_bench_pkg;
             model.latency_window = 0;
             drain("latency");
             if (model.latency_count != 54) fail($sformatf("latency measured on %0d of 54 TLPs", model.latency_count));
+            if (model.latency_max > LATENCY_BUILT) begin
+                fail($sformatf("header latency %0d cycles, more than the %0d that the plan's stages add up to",
+                               model.latency_max, LATENCY_BUILT));
+            end
             if (model.latency_max > LATENCY_LIMIT) begin
                 fail($sformatf("header latency %0d cycles, limit %0d", model.latency_max, LATENCY_LIMIT));
             end
@@ -1116,8 +1161,8 @@ package rxcm_tb_bench_pkg;
 
         // Class order within a function. The bank takes the first eligible
         // class after the class pointer of the function's group, which then
-        // stands on the class taken, and classes without a pick in flight
-        // go first. Needs the pointers of a core reset.
+        // stands on the class taken, and passes over a class whose TLPs are
+        // all picked already. Needs the pointers of a core reset.
         task class_turns();
             int funcs [$];
             int kinds [$];
@@ -1158,30 +1203,42 @@ package rxcm_tb_bench_pkg;
 
             // Functions 1, 2 and 300 in turn, one pick a cycle, so that the
             // read of function 1 is still in flight at its next turn. The
-            // pointer of group 0 stands on posted, from function 2.
-            send(message(2));
-            drain("class pointer of group 0");
-            funcs = '{1, 1, 1, 2, 2};
-            kinds = '{CLASS_NONPOSTED, CLASS_NONPOSTED, CLASS_POSTED, CLASS_POSTED, CLASS_POSTED};
-            held_rotation(300, 14, funcs, kinds, "class in flight");
-            previous = -1;
-            foreach (model.served[i]) begin
-                if (model.served[i] / 4 != 1) continue;
-                if (previous < 0) begin
-                    if (model.served[i] % 4 != CLASS_NONPOSTED) fail("class in flight: function 1 did not start with its read");
-                    previous = i;
-                end else begin
-                    if (i - previous != 3 || model.served_cycle[i] - model.served_cycle[previous] != 3) begin
-                        fatal($sformatf("testbench: function 1 served again %0d beats and %0d cycles after its read",
-                                        i - previous, model.served_cycle[i] - model.served_cycle[previous]));
-                    end
-                    if (model.served[i] % 4 != CLASS_POSTED) begin
-                        fail("class in flight: function 1 took its read again while the first was in flight");
-                    end
-                    break;
+            // pointer of group 0 stands on posted, from function 2, so the
+            // next turn of function 1 is its read queue again. With one read
+            // that queue has no TLP left for a pick and the message goes;
+            // with two reads the second read goes.
+            for (int reads = 1; reads <= 2; reads++) begin
+                send(message(2));
+                drain("class pointer of group 0");
+                funcs = '{1, 1, 2, 2};
+                kinds = '{CLASS_NONPOSTED, CLASS_POSTED, CLASS_POSTED, CLASS_POSTED};
+                if (reads == 2) begin
+                    funcs.push_front(1);
+                    kinds.push_front(CLASS_NONPOSTED);
                 end
+                held_rotation(300, 14, funcs, kinds, "class in flight");
+                previous = -1;
+                foreach (model.served[i]) begin
+                    if (model.served[i] / 4 != 1) continue;
+                    if (previous < 0) begin
+                        if (model.served[i] % 4 != CLASS_NONPOSTED) fail("class in flight: function 1 did not start with its read");
+                        previous = i;
+                    end else begin
+                        if (i - previous != 3 || model.served_cycle[i] - model.served_cycle[previous] != 3) begin
+                            fatal($sformatf("testbench: function 1 served again %0d beats and %0d cycles after its read",
+                                            i - previous, model.served_cycle[i] - model.served_cycle[previous]));
+                        end
+                        if (reads == 1 && model.served[i] % 4 != CLASS_POSTED) begin
+                            fail("class in flight: function 1's read queue taken again with its only read picked");
+                        end
+                        if (reads == 2 && model.served[i] % 4 != CLASS_NONPOSTED) begin
+                            fail("class in flight: function 1's second read passed over at the read queue's turn");
+                        end
+                        break;
+                    end
+                end
+                drain("class in flight");
             end
-            drain("class in flight");
         endtask
 
         task round_robin();

@@ -18,6 +18,8 @@ package rxcm_tb_pkg;
     localparam int CEILING_SETTLE_CYCLES = 4;
     localparam int PAUSE_DRAIN_HEADERS  = 16;
     localparam int LATENCY_LIMIT        = 20;
+    // the built column of the plan's latency budget (Plan, section 7)
+    localparam int LATENCY_BUILT        = 19;
     localparam int INIT_PASS_CYCLES     = 128;
     localparam int READY_LIMIT_CYCLES   = 160;
     localparam int RESET_GRACE_CYCLES   = 6;

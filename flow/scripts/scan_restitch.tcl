@@ -260,6 +260,28 @@ if {[info exists ::scan_chain_fold] && $::scan_chain_fold} {
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend chain_flops $by_chain($chain)
     }
+    # The folded ends lie by the ports, so each chain starts and ends on
+    # the port's own buffer, and the wire buffers that the repair put on
+    # the way to the old ends are left without load and removed below. In
+    # bank run 29 the last flop of chain 3 drove the first of three wire
+    # buffers at the old end, 300 um east, and scan_out[3] missed its
+    # budget by 689 ps after the tree.
+    set starts {}
+    set ends {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set buffer [buffer_load $net]
+        if {$buffer ne ""} {
+            set net [[[$buffer getInst] findITerm Y] getNet]
+        }
+        lappend starts $net
+        set end [$block findBTerm "scan_out\[$chain\]"]
+        set buffer [buffer_driver [$end getNet]]
+        if {$buffer ne ""} {
+            set end $buffer
+        }
+        lappend ends $end
+    }
     puts "scan_restitch: chains folded in $chain_count bands"
 } else {
     set per_chain [expr {int(ceil($flop_count / double($chain_count)))}]
