@@ -468,9 +468,9 @@ The pick serves the 512 functions of the bank in one rotation. After a
 pick of function f, the next pick is the first function after f, wrapping
 from 511 to 0, that has an eligible queue in the ready and pause bits that
 stage 1 sees. Within that function it takes the first eligible class after
-the class pointer of the function's group, preferring classes without a
-pick in flight (section 7.3), and leaves the pointer on the class picked.
-Queues whose TLPs are all picked already are not eligible (section 7.3).
+the class pointer of the function's group and leaves the pointer on the
+class picked. A queue whose TLPs are all picked already is passed over,
+as a function or as a class (section 7.3).
 After a core reset the function pointer stands on function 511 and every
 class pointer on the completion class, so the first pick is the lowest
 eligible function and, within it, the lowest eligible class.
@@ -495,18 +495,21 @@ rotation with no gap.
 Stage 1 searches registered group flags, not the OR of the ready bits. A
 group's flag is set when the group had an eligible queue in the last
 cycle that no pick has spent as its only one (section 7.3), or when an
-append, a head change or a pause release addressed the group at the last
-edge. The flags therefore show every group with a queue that a pick can
-take, and can still show a group whose last such queue went in the last
-cycle: paused, or spent by the pick two cycles before. Such a far group
-reaches stage 2 with no eligible bit. Stage 2 then takes the near group
-again from its lowest eligible function and keeps the window, so the
-select ends with a pick whenever the near group holds an eligible queue.
-After a pick spent two cycles before, the stale group and the near group
-are the only flagged groups (the rotation went from the stale group to
-the near one, and from the near one back to it), so this is the next
-function of the rotation. When the near group has no eligible queue
-either, stage 2 makes no pick and moves the window on to the far group.
+append that does not wait, a release of waiting entries or a pause
+release addressed the group at the last edge. A removal raises no flag,
+since its queue was eligible when picked and a later pick may have spent
+it since. The flags therefore show every group with a queue that a pick
+can take. They can still show a group whose last such queue has gone: one
+spent by the pick two cycles before, whose flag clears a cycle later; one
+that a pause has just taken; or one that an append to a paused queue or a
+pause release of an empty queue has raised. Such a far group reaches stage
+2 with no eligible bit. Stage 2 then takes the near group again from its
+lowest eligible function, and stage 1 makes the group after the far one
+the next far group, so that the stale flag costs one select. That pick is
+the next one of the rotation when no group after the stale one holds an
+eligible queue before the rotation wraps to the near group; otherwise it
+comes one turn early. When the near group has no eligible queue either,
+stage 2 makes no pick and moves the window on to the far group.
 
 7.2 Pick credit
 ---------------
@@ -545,13 +548,12 @@ clears it. Stage 2 masks the queues of spent picks out of both rows of the
 window, so a queue whose TLPs are all picked is not taken again while it
 still shows eligible, and the rotation passes on to the next function.
 Once the pick leaves stage V, the ready bit has followed. A spent pick that
-was alone in its row at stage 2, with no other eligible queue in its group,
-also clears the group's flag (section 7.1) while it is on its way, unless
-an append, a head change or a pause release addresses the group.
-
-Within the picked function, the classes whose queues have no pick in
-flight go first. Stage 2 finds them from its own copies of the last five
-picks, compared with the near and far group.
+was alone in its row at stage 2, with no other eligible queue in its group
+but the pick register's when that pick spent it, also clears the group's
+flag (section 7.1) while it is on its way, unless an append, a release or a
+pause release addresses the group. The spent flag of the pick register
+enters the flag's next state last, since it comes from the count late in
+the cycle.
 
 A pick is checked where the head is known. Stage M drops it when the queue
 has no further head, and stage W drops it when that head waits. A dropped
@@ -567,11 +569,8 @@ Two cases remain in which a pick can go to a spent queue or out of turn:
   too late for the select of that cycle. When that select sees no other
   eligible queue in its window, it can take the queue just picked again,
   and stage M drops that pick.
-* A flag can stay stale for more than a cycle: a pause took the last
-  eligible queue of a group, or two queues of one group were spent one
-  after the other, so that neither was alone in its row. A far row that
-  comes empty from such a flag makes stage 2 take the near group again,
-  which is out of turn when a group after the far one holds an eligible
+* A stale far group (section 7.1) makes stage 2 take the near group again,
+  which is one turn early when a group after the far one holds an eligible
   queue; that pick can also be the spent queue of the first case.
 
 7.4 Pause

@@ -169,8 +169,8 @@ Run           Drives                                 Checks                   Co
 workload      240 writes of 256 bytes over           Delivery, credit, rate   Throughput,
               functions of all four banks, 3- and                             ``FIGURE
               4-dword headers, ECRC on half                                   wr256_cycles_per_tlp``
-header_only   500 messages to one function back to   Delivery, credit, rate   R4, R5, R13, ``FIGURE
-              back while idle functions of the                                hdr_cycles_per_tlp``
+header_only   500 messages to one function back to   Delivery, credit, rate,  R4, R5, R13, ``FIGURE
+              back while idle functions of the       turn order               hdr_cycles_per_tlp``
               other 15 groups are paused in turn,
               then 500 messages and reads in
               rotation over functions 0, 4, 8 and
@@ -181,14 +181,21 @@ header_only   500 messages to one function back to   Delivery, credit, rate   R4
               function 3 with every tenth to
               function 20, and 1,500 with every
               tenth to a new function of the bank
-              (20, 57, 94 and on, 37 apart)
+              (20, 57, 94 and on, 37 apart), then
+              six rounds of 80 messages to
+              functions 3, 20, 37 and 300 in runs
+              of one to three with the turn order
+              checked, beside 0 to 80 entries held
+              by paused function 200
 latency       54 TLPs of every kind, one at a time,  Latency limit of 20      ``FIGURE
-              over all banks                         cycles                   header_latency_cycles``
+              over all banks                         cycles and the plan's    header_latency_cycles``
+                                                     built 19
 ordering      With ``app_ready`` low, a read and a   Turn order of each bank, R3, round robin
               message to function 32g + 1 of every   class order of bank 0,   (section 6.1)
-              group of bank 0, two reads and a       order, pause, delivery
-              message to function 1 beside functions of the others
-              2 and 300, 24 messages, reads and
+              group of bank 0, one read and a        order, pause, delivery
+              message, then two reads and a message, of the others
+              to function 1 beside functions 2 and
+              300, 24 messages, reads and
               2-dword writes to functions 165, 177
               and 253 of every bank, and two
               messages to each of 41 functions of
@@ -429,8 +436,8 @@ ordering    From the class pointers of a core     Bank: class pointer of the far
             reset, a read ahead of a message in   group 6 read from group 2.
             function 32g + 1 of every group, each Flight bit of the posted queue
             reached from the group before it.     of the far group's function 1
-            Then group 0's pointer on posted and  inverted in the test for classes
-            functions 1, 2 and 300 in turn, with  without a pick in flight
+            Then group 0's pointer on posted and
+            functions 1, 2 and 300 in turn, with
             function 1's read in flight at its
             next turn and its message waiting
 completions A delivered completion of bank 0 and  Bank: more than 8 rows returned
