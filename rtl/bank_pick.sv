@@ -706,7 +706,14 @@ module bank_pick
 
     // The pick is alone when no other queue of its row is eligible, or
     // when the only other one is the queue of the pick register and that
-    // pick has spent it.
+    // pick has spent it, and no port addressed its group in this cycle or
+    // the last, whose changes the row does not show yet.
+    logic near_rise;
+    logic far_rise;
+
+    assign near_rise = group_rise[near_index] || group_rise_next[near_index];
+    assign far_rise  = group_rise[far_index] || group_rise_next[far_index];
+
     logic [GROUP_BITS-1:0] chosen_live;
     logic [GROUP_BITS-1:0] chosen_last;
     logic [GROUP_BITS-1:0] chosen_pick;
@@ -722,7 +729,8 @@ module bank_pick
             end
         end
         others = chosen_live & ~chosen_pick;
-        alone  = others == '0 || ((others & ~chosen_last) == '0 && pick_spent);
+        alone  = (others == '0 || ((others & ~chosen_last) == '0 && pick_spent))
+              && !(use_near ? near_rise : far_rise);
     end
 
     always_ff @(posedge clk) begin

@@ -645,28 +645,45 @@ package rxcm_tb_bench_pkg;
             return real'(model.delivered_cycle[first + count] - model.delivered_cycle[first]) / real'(count);
         endfunction
 
-        // Messages to functions 3 and 20 (group 0), 37 (group 1) and 300
-        // (group 9) of bank 0 in runs of one to three, one in every cycle
-        // that holds a PH credit, so that queues run out while their picks
-        // are on their way, with the bank's round-robin turns checked.
-        // Before each round a paused function of group 6 takes 0 to 80
-        // entries, so that the rounds use every entry, and its pause update
-        // is the last one, in a group between those of the stream.
+        // Short queues in eight rounds. Each round takes two functions of a
+        // group g (g = 0, 2, ..., 14), one of group g + 1 and one of group
+        // g + 9 of bank 0, at positions in their groups that change from
+        // round to round, and a paused function of group g + 4 that holds
+        // 10 entries more in each round, so that the rounds use every entry
+        // and its pause update is the last one, in a group between those
+        // of the round. First 80 messages to the four in runs of one to
+        // three, one in every cycle that holds a PH credit, so that queues
+        // run out while their picks are on their way. Then, twice, one to
+        // four messages to each behind back-pressure, so that queues run
+        // out at different turns, and three to six to one of them alone,
+        // which must leave one a cycle once app_ready rises. The bank's
+        // round-robin turns are checked throughout.
         task short_queues();
-            int funcs [] = '{3, 20, 37, 300};
+            int funcs [4];
             int order [$];
             int func;
             int length;
-            for (int round = 0; round < 6; round++) begin
-                pause(200, CLASS_POSTED, 1);
-                for (int i = 0; i < 16 * round; i++) send(message(200));
+            int group;
+            int filler;
+            int start;
+            real speed;
+            for (int round = 0; round < 8; round++) begin
+                group = 2 * round;
+                funcs[0] = 32 * group + (3 + 5 * round) % 32;
+                funcs[1] = 32 * group + (20 + 5 * round) % 32;
+                funcs[2] = 32 * (group + 1) + (5 + 7 * round) % 32;
+                funcs[3] = 32 * ((group + 9) % 16) + (12 + 3 * round) % 32;
+                filler = 32 * ((group + 4) % 16) + 8;
+                pause(filler, CLASS_POSTED, 1);
+                for (int i = 0; i < 10 * round; i++) send(message(filler));
                 link_idle();
                 cycles(40);
+
                 order.delete();
                 func = -1;
                 while (order.size() < 80) begin
                     int next;
-                    next = funcs[random_below(funcs.size())];
+                    next = funcs[random_below(4)];
                     if (next == func) continue;
                     func = next;
                     length = 1 + random_below(3);
@@ -675,11 +692,37 @@ package rxcm_tb_bench_pkg;
                 model.start_turns();
                 stream(order, order.size());
                 wait_delivered("short queues");
+
+                for (int phase = 0; phase < 2; phase++) begin
+                    ready_percent = 0;
+                    for (int i = 0; i < 4; i++) begin
+                        foreach (funcs[k]) begin
+                            if (i < 1 + (k + round + phase) % 4) send(message(funcs[k]));
+                        end
+                    end
+                    link_idle();
+                    cycles(30);
+                    ready_percent = 100;
+                    wait_delivered("short queues behind back-pressure");
+                end
+                length = 3 + round % 4;
+                ready_percent = 0;
+                for (int i = 0; i < length; i++) send(message(funcs[round % 4]));
+                link_idle();
+                cycles(30);
+                start = model.delivered_count;
+                ready_percent = 100;
+                wait_delivered("one short queue behind back-pressure");
+                speed = rate(start, length - 1);
+                if (speed > 1.0) begin
+                    fail($sformatf("short queues, round %0d: %0d messages of function %0d held back leave every %0.3f cycles",
+                                   round, length, funcs[round % 4], speed));
+                end
                 if (model.turn_errors != 0) begin
                     fail($sformatf("short queues, round %0d: %0d header beats out of turn", round, model.turn_errors));
                 end
                 model.turn_check = 0;
-                pause(200, CLASS_POSTED, 0);
+                pause(filler, CLASS_POSTED, 0);
                 drain("short queues, paused entries resumed");
             end
         endtask
