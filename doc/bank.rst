@@ -548,12 +548,16 @@ clears it. Stage 2 masks the queues of spent picks out of both rows of the
 window, so a queue whose TLPs are all picked is not taken again while it
 still shows eligible, and the rotation passes on to the next function.
 Once the pick leaves stage V, the ready bit has followed. A spent pick that
-was alone in its row at stage 2, with no other eligible queue in its group
-but the pick register's when that pick spent it, also clears the group's
-flag (section 7.1) while it is on its way, unless an append, a release or a
-pause release addresses the group. The spent flag of the pick register
-enters the flag's next state last, since it comes from the count late in
-the cycle.
+was alone in its row at stage 2 also clears the group's flag (section 7.1)
+while it is on its way, unless an append, a release or a pause release
+addresses the group. A pick is alone when its row held no other eligible
+queue, or none but the pick register's queue when that pick spent it, and
+no port addressed the group in that cycle or the one before, whose changes
+the row does not show yet. Both row tests are made on the row before the
+pick: a row whose eligible queues are one holds only the queue picked from
+it. The clear from the pick register's own spent flag, which comes late in
+the cycle from the count, has a register of its own and is applied to the
+flags as stage 1 reads them.
 
 A pick is checked where the head is known. Stage M drops it when the queue
 has no further head, and stage W drops it when that head waits. A dropped

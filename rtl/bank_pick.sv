@@ -362,6 +362,8 @@ module bank_pick
     logic [HELD-1:0] held_alone;
     logic [HELD-1:0] held_refill;
     logic            pick_alone;
+    logic            pick_solo;
+    logic            pick_after_last;
     logic            pick_refill;
     logic            pick_again;
     logic            pick_spent;
@@ -421,12 +423,17 @@ module bank_pick
         end
     end
 
+    // The pick register's pick is alone when it was the only eligible
+    // queue of its row, or the only one but the queue of the pick before
+    // it, which that pick spent (now the spent flag of stage M).
+    assign pick_alone = pick_solo || (pick_after_last && held_spent[0]);
+
     // groups whose only eligible queue a pick has spent; the spent flag
-    // of the pick register comes late from bank_lists' count, so it
-    // enters last
+    // of the pick register comes late from bank_lists' count, so its
+    // clear is registered on its own and applied after the flags
     logic [GROUPS-1:0] held_clear;
     logic [GROUPS-1:0] pick_clear;
-    logic [GROUPS-1:0] group_clear;
+    logic [GROUPS-1:0] pick_cleared;
 
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
@@ -439,7 +446,6 @@ module bank_pick
                 end
             end
         end
-        group_clear = held_clear | (pick_clear & {GROUPS{pick_spent}});
     end
 
     // queue of a pick in flight when it is in the given group, with the
@@ -526,15 +532,17 @@ module bank_pick
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            group_flag <= '0;
-            group_rise <= '0;
+            group_flag   <= '0;
+            group_rise   <= '0;
+            pick_cleared <= '0;
         end else begin
-            group_flag <= group_request & ~group_clear;
-            group_rise <= group_rise_next;
+            group_flag   <= group_request & ~held_clear;
+            group_rise   <= group_rise_next;
+            pick_cleared <= pick_clear & {GROUPS{pick_spent}};
         end
     end
 
-    assign group_search = group_flag | group_rise;
+    assign group_search = (group_flag & ~pick_cleared) | group_rise;
 
     // Select only when the delivery side can take this pick and the one in
     // stage 2, so that stage 2 never has to hold.
@@ -704,34 +712,38 @@ module bank_pick
         class_choice = use_near ? near_class_choice : far_class_choice;
     end
 
-    // The pick is alone when no other queue of its row is eligible, or
-    // when the only other one is the queue of the pick register and that
-    // pick has spent it, and no port addressed its group in this cycle or
-    // the last, whose changes the row does not show yet.
+    // The pick is alone when no other queue of its row is eligible (solo),
+    // or when the only other one is the queue of the pick register
+    // (after last), which counts once that pick is known to have spent
+    // it; and when no port addressed its group in this cycle or the last,
+    // whose changes the row does not show yet. Both are found from the
+    // row alone, ahead of the pick: a row whose eligible queues are one
+    // holds only the queue picked from it.
+    function automatic logic single(input logic [GROUP_BITS-1:0] row);
+        logic [31:0] request;
+        logic [2:0]  classes;
+        request = '0;
+        classes = '0;
+        for (int j = 0; j < GROUP_SIZE; j++) begin
+            request[j] = |row[3 * j +: 3];
+            classes    = classes | row[3 * j +: 3];
+        end
+        return (request & (request - 32'd1)) == '0 && (classes & (classes - 3'd1)) == '0;
+    endfunction
+
     logic near_rise;
     logic far_rise;
+    logic near_solo;
+    logic far_solo;
+    logic near_after_last;
+    logic far_after_last;
 
-    assign near_rise = group_rise[near_index] || group_rise_next[near_index];
-    assign far_rise  = group_rise[far_index] || group_rise_next[far_index];
-
-    logic [GROUP_BITS-1:0] chosen_live;
-    logic [GROUP_BITS-1:0] chosen_last;
-    logic [GROUP_BITS-1:0] chosen_pick;
-    logic [GROUP_BITS-1:0] others;
-    logic                  alone;
-
-    always_comb begin
-        chosen_live = use_near ? near_live : far_live;
-        chosen_last = use_near ? near_last : far_last;
-        for (int j = 0; j < GROUP_SIZE; j++) begin
-            for (int c = 0; c < 3; c++) begin
-                chosen_pick[3 * j + c] = function_onehot[j] && class_choice == 2'(c);
-            end
-        end
-        others = chosen_live & ~chosen_pick;
-        alone  = (others == '0 || ((others & ~chosen_last) == '0 && pick_spent))
-              && !(use_near ? near_rise : far_rise);
-    end
+    assign near_rise       = group_rise[near_index] || group_rise_next[near_index];
+    assign far_rise        = group_rise[far_index] || group_rise_next[far_index];
+    assign near_solo       = single(near_live) && !near_rise;
+    assign far_solo        = single(far_live) && !far_rise;
+    assign near_after_last = single(near_live & ~near_last) && !near_rise;
+    assign far_after_last  = single(far_live & ~far_last) && !far_rise;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -756,7 +768,8 @@ module bank_pick
     always_ff @(posedge clk) begin
         pick_func  <= {pick_group, function_index};
         pick_class <= class_choice;
-        pick_alone <= alone;
+        pick_solo       <= use_near ? near_solo : far_solo;
+        pick_after_last <= use_near ? near_after_last : far_after_last;
     end
 
 endmodule
