@@ -98,3 +98,58 @@ for every select until the flag cleared. Commit 1368598 mends both (the
 alone test counts the pick register's spent queue, and removals raise no
 flag), and a stale far group now costs one select. All twelve bench runs
 pass on it.
+
+Bank run 30
+===========
+
+Run 30 was built from synthesis on commit 1368598, 8 threads, in the
+default folder, and stopped in its global route once the RTL had moved on
+(commits d21e100 and 0f4aba1). Its synthesis read 59,879 cells and 7,937.1
+um2, and its global placement 53.2% utilization (9,705.8 of 18,236.4 um2
+of row area), still over 52%.
+
+=========================== ============ ============
+Figure                      Run 28       Run 30
+=========================== ============ ============
+Cells at synthesis          58,263       59,879
+Area at synthesis           7,819.6 um2  7,937.1 um2
+Utilization at placement    50.7%        53.2%
+Placement                   -8.8 ps      -109.8 ps
+Tree stage                  -53.9 ps     -167.2 ps
+Hold stage, setup at SS     -82.6 ps     -186.2 ps
+Hold stage, hold at FF      n/a          +10.0 ps
+=========================== ============ ============
+
+At placement the worst paths ran into ``pick_alone`` through the function
+choice (-109.8 ps) and into the take entry through stage M's head search
+(-69.9 ps); after the tree into the group flags from bank_lists' count
+(-167.2 ps). ``scan_out[3]`` read +55.8 ps at placement and the output
+ports +52.4 ps after the tree, so the folded chains and the output queue
+in turn answered the two port paths of trial run 28. Commit 0f4aba1 makes
+the alone tests on the rows ahead of the pick and registers the pick
+register's group clear on its own.
+
+Utilization trials
+==================
+
+Each trial ran CI's placement (``make ci-place-bank``, 4 threads or 3, in a
+work tree of its own) and read the floorplan check's utilization.
+
+======================================================== ===========
+Trial                                                    Utilization
+======================================================== ===========
+1368598, output queue registers not held at their pins   54.1%
+1368598, output queue of 72eb1ba (port and skid entry)   53.5%
+pick and lists of 72eb1ba, the rest as at 1368598        50.3%
+lists of 1368598, pick of 72eb1ba                        51.2%
+0f4aba1 as committed (placement density 0.54)            53.4%
+0f4aba1, placement density 0.60                          52.2%
+======================================================== ===========
+
+The timing-driven placement's first repair of design rules added 380.0
+um2 in the third trial and 404.1 um2 in the fourth, against 671.3 um2 on
+run 30: the pick's changes cause most of the growth, 0.9 point of it at
+synthesis and the rest in that repair, and the count in bank_lists about
+0.9 point. The
+density was set to 0.54 so that the strip above the memory row is not
+packed to 60% (bank run 13); a higher density has not been routed.

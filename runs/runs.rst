@@ -150,4 +150,8 @@ rxcm_bank    27    extraction       -344.5     -203,181   -38.2  n/a       0    
 rxcm_bank    27    sign-off FAIL    -344.5     -202,700   -38.2  n/a       0      50.5%    rtl_repair.rst
 rxcm_bank    28    placement        -8.8       -134       n/a    n/a       n/a    50.7%    rtl_repair.rst
 rxcm_bank    28    hold stage       -82.6      -47,228    +7.1   n/a       n/a    50.7%    rtl_repair.rst
+rxcm_bank    29    placement        -157.8     -162,791   n/a    n/a       n/a    54.7%    pick_spent.rst
+rxcm_bank    29    tree stage stop  -689.0     n/a        n/a    n/a       n/a    54.7%    pick_spent.rst
+rxcm_bank    30    placement        -109.8     -186,041   n/a    n/a       n/a    53.2%    pick_spent.rst
+rxcm_bank    30    hold stage stop  -186.2     -230,742   +10.0  n/a       n/a    53.2%    pick_spent.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
