@@ -655,9 +655,10 @@ package rxcm_tb_bench_pkg;
         // three, one in every cycle that holds a PH credit, so that queues
         // run out while their picks are on their way. Then, twice, one to
         // four messages to each behind back-pressure, so that queues run
-        // out at different turns, and three to six to one of them alone,
-        // which must leave one a cycle once app_ready rises. The bank's
-        // round-robin turns are checked throughout.
+        // out at different turns, then 60 messages to one of them back to
+        // back, and three to six to one of them alone behind back-pressure,
+        // both of which must leave one a cycle. The bank's round-robin
+        // turns are checked throughout.
         task short_queues();
             int funcs [4];
             int order [$];
@@ -705,6 +706,20 @@ package rxcm_tb_bench_pkg;
                     ready_percent = 100;
                     wait_delivered("short queues behind back-pressure");
                 end
+                // one of the four back to back, one message a cycle, so that
+                // its queue holds about as many entries as its picks in
+                // flight
+                order.delete();
+                for (int i = 0; i < 60; i++) order.push_back(funcs[(round + 1) % 4]);
+                start = model.delivered_count;
+                stream(order, order.size());
+                wait_delivered("one short queue back to back");
+                speed = rate(start + 10, 40);
+                if (speed > 1.0) begin
+                    fail($sformatf("short queues, round %0d: function %0d back to back leaves every %0.3f cycles",
+                                   round, funcs[(round + 1) % 4], speed));
+                end
+
                 length = 3 + round % 4;
                 ready_percent = 0;
                 for (int i = 0; i < length; i++) send(message(funcs[round % 4]));
@@ -1282,6 +1297,42 @@ package rxcm_tb_bench_pkg;
                 end
                 drain("class in flight");
             end
+
+            // A read spent while its function's posted queue still holds a
+            // message leaves the function eligible, also when the pick
+            // before it spent a queue of the same position in another
+            // group. Function 39 (group 1) holds two messages, function 71
+            // (group 2, the same position) a read and then three messages,
+            // and 169 (group 5) five messages. The rotation takes 39, 71's
+            // message, 169, 39's last, 71's read (its class pointer now on
+            // posted), 169, and must then come back to 71.
+            funcs = '{71, 39, 39, 71, 71, 71, 169, 169, 169, 169, 169};
+            kinds = '{CLASS_NONPOSTED, CLASS_POSTED, CLASS_POSTED, CLASS_POSTED, CLASS_POSTED, CLASS_POSTED,
+                      CLASS_POSTED, CLASS_POSTED, CLASS_POSTED, CLASS_POSTED, CLASS_POSTED};
+            model.start_turns();
+            held_rotation(300, 14, funcs, kinds, "spent read beside a message");
+            if (model.turn_errors != 0) begin
+                fail($sformatf("spent read beside a message: %0d header beats out of turn", model.turn_errors));
+            end
+            model.turn_check = 0;
+            drain("spent read beside a message");
+
+            // A group's clear by a spent pick, from every stage that the pick
+            // passes, touches no other group. Function 257 (group 8) holds
+            // one message, 289 (group 9) eight and 97 (group 3) eight, with
+            // the fillers of 500 (group 15). Once 257 is taken, the rotation
+            // is 289, 500, 97 in turn, so that 289's turn comes again when
+            // 257's pick is in each of the stages after it.
+            funcs = '{289, 289, 289, 289, 289, 289, 289, 289, 257, 97, 97, 97, 97, 97, 97, 97, 97};
+            kinds.delete();
+            foreach (funcs[i]) kinds.push_back(CLASS_POSTED);
+            model.start_turns();
+            held_rotation(500, 14, funcs, kinds, "spent neighbour group");
+            if (model.turn_errors != 0) begin
+                fail($sformatf("spent neighbour group: %0d header beats out of turn", model.turn_errors));
+            end
+            model.turn_check = 0;
+            drain("spent neighbour group");
         endtask
 
         task round_robin();
