@@ -182,11 +182,17 @@ header_only   500 messages to one function back to   Delivery, credit, rate,  R4
               function 20, and 1,500 with every
               tenth to a new function of the bank
               (20, 57, 94 and on, 37 apart), then
-              six rounds of 80 messages to
-              functions 3, 20, 37 and 300 in runs
-              of one to three with the turn order
-              checked, beside 0 to 80 entries held
-              by paused function 200
+              eight rounds over two functions of
+              group g, one of g + 1 and one of
+              g + 9 (g = 0, 2, ..., 14): 80
+              messages in runs of one to three,
+              two back-pressure phases of one to
+              four each, 60 back to back to one,
+              and three to six to one behind
+              back-pressure, beside 0 to 70
+              entries held by a paused function
+              of g + 4, with the turn order
+              checked
 latency       54 TLPs of every kind, one at a time,  Latency limit of 20      ``FIGURE
               over all banks                         cycles and the plan's    header_latency_cycles``
                                                      built 19
@@ -195,7 +201,12 @@ ordering      With ``app_ready`` low, a read and a   Turn order of each bank, R3
               group of bank 0, one read and a        order, pause, delivery
               message, then two reads and a message, of the others
               to function 1 beside functions 2 and
-              300, 24 messages, reads and
+              300, a read spent beside a message
+              of its function after a spent queue
+              of the same position in group 1, a
+              spent group 8 beside a rotation over
+              groups 9, 15 and 3, 24 messages,
+              reads and
               2-dword writes to functions 165, 177
               and 253 of every bank, and two
               messages to each of 41 functions of
@@ -440,6 +451,15 @@ ordering    From the class pointers of a core     Bank: class pointer of the far
             functions 1, 2 and 300 in turn, with
             function 1's read in flight at its
             next turn and its message waiting
+ordering    Function 71's only read picked right  Bank: the pick register's
+            after function 39 (group 1, the same  position taken as its queue in
+            position) spent its queue, while 71   every group, which cleared
+            holds messages                        group 2 as if 71 were alone
+ordering    Function 257 (group 8) spent while    Bank: stage V's clear of group 8
+            289 (group 9), 500 and 97 rotate      also clearing group 9
+header_only Short queues over eight group pairs   Bank: the pause release's rise
+            beside a paused function              held on for the group of the last
+                                                  pause update
 completions A delivered completion of bank 0 and  Bank: more than 8 rows returned
             one dropped for ECRC (5 beats) at     in one cycle miscounted, rows of
             gaps 0 to 24, then the whole space    a dropped completion lost.
@@ -574,6 +594,31 @@ bank    ``bank_admit`` commit_valid stuck at  commit_kind holds OP_COMMIT only
         1 in is_commit                        alongside a valid commit, except
                                               in the first cycle of a core
                                               reset
+bank    ``bank_pick`` bit 6 of stage U's      The alone flag of a spent pick
+        function read as 0 where a rise of    then outlives a rise of its
+        its group clears the pick's alone     group by up to three cycles, so
+        flag                                  a queue that became eligible in
+                                              that group waits up to three
+                                              cycles more. The turn check's
+                                              margin of 4 cycles covers it,
+                                              and back-pressure phases have
+                                              no arrivals. Found by reasoning,
+                                              not shown by a run
+bank    ``bank_lists`` one pair term of the   The count then reads two where
+        count's tree stuck at 0               three claimable entries of the
+                                              picked queue lie two in one half
+                                              of that node's 64 entries and
+                                              one in the other, which matters
+                                              only when the same queue is
+                                              picked in consecutive cycles.
+                                              The short-queues rounds' streams
+                                              and back-pressure phases of one
+                                              function did not reach it
+bank    ``bank_pick`` the append term of the  Redundant: the count in
+        pick register's refill stuck at 0     ``bank_lists`` already counts an
+                                              append of the picked queue in
+                                              the same cycle, so the pick is
+                                              not marked spent
 bank    ``bank_admit`` profile_valid stuck at The profile function and index
         1 in the load of pending_func and     change only with an update
         pending_index (control)               pulse, and the register block

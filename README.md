@@ -24,35 +24,38 @@ M7 bands kept free for the chip.
 
 ## Status
 
-The RTL was changed in two places after the layouts below were signed
-off. The ingress now checks the ECRC of the PCI Express Base
-Specification, section 2.7.1 (Interface specification, section 3.4),
-where it had checked a CRC of its own over whole beats and dropped every
-TLP with a real digest. The bank's pick is now one round-robin rotation
-over the bank's 512 functions (Bank partition, section 7), where it had
-been round robin over groups of 32, which gave a function alone in its
-group half the picks and lost slots in header-only rotations over
-groups. The testbench checks both (the errors, header_only and ordering
-runs), and failed on the RTL before the repairs. The rotation's search
-for the next group then became the bank's worst path (bank run 26), and
-since commit 0da6ee8 it reads registered group flags. The record is
-`runs/rtl_repair.rst`.
+The bank's RTL has changed since any bank layout. Its pick now passes
+over queues whose TLPs are all picked already, so that header-only TLPs
+leave at one a cycle also when one queue runs out while its pick is on
+its way (Bank partition, sections 7.1 and 7.3): function 3 back to back
+with function 20, or a new function, every tenth TLP left at 1.208 and
+1.302 cycles a TLP before the repair and at 1.000 after it (the
+header-only run of the bench, which fails on the RTL before). Before
+that, the ingress's ECRC was made the ECRC of the PCI Express Base
+Specification, section 2.7.1, and the pick one rotation over the bank's
+512 functions (`runs/rtl_repair.rst`). The same bank RTL takes four
+timing changes from the paths of bank runs 27 and 28: the payload
+memories read at every header load, the output queue's two entries are
+used in turn, the append's flags compare tail numbers, and the scan
+chains fold back to their ports. The record of this work is
+`runs/pick_spent.rst`.
 
 | Level | Latest run on the current RTL | Latest sign-off |
 |---|---|---|
-| rxcm_ingress | run 35, SIGNOFF PASS, 27 passed | run 35 |
-| rxcm_bank | trial run 28 (commit 13a3f50), through its hold stage: -53.9 ps after its tree | run 27 (commit 47bfdd9, before the two deliver changes of 13a3f50): SIGNOFF FAIL, 24 passed, setup -344.5 ps, hold -38.2 ps |
+| rxcm_ingress | run 35, SIGNOFF_INGRESS | run 35 |
+| rxcm_bank | none; run 30 (commit 1368598, before the last pick changes) stopped in its global route: -109.8 ps at placement, 53.2% utilization | run 27 (commit 47bfdd9): SIGNOFF FAIL, 24 passed, setup -344.5 ps, hold -38.2 ps |
 | rxcm_top | none | run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
-The ingress is signed off on the current RTL. The bank and the top are
-not signed off on any RTL. Bank run 27, on the rotation with registered
-group flags, was routed to 0 violations and run through sign-off: it failed setup
-by 344.5 ps at SS, from the header memory's read data through the
-readout's first-read select into the payload memory's read address, hold
-by 38.2 ps at FF and the slew limit on 45 pins, and passed the other
-items. After its tree it had read -79.7 ps. Trial run 28, on the current
-RTL, whose readout keeps its own copy of the output queue's full flag,
-read -53.9 ps there. The top has not been built on the new partitions,
+The repair does not yet fit the bank's outline. CI's placement of the
+bank reads 53.4% utilization at commit 0f4aba1 against 50% within 2
+points, where the same placement with the pick and lists of the RTL
+before the repair read 50.3%: the repair adds 0.9 point at synthesis
+and its nets draw about 2 points of buffers at the timing-driven
+placement's design-rule repair. CI fails on that check until the area
+comes back or the outline grows with the measured area, as the plan sets
+outlines. Bank runs 29 and 30 were stopped after their placement and
+tree stages showed the area and the paths that commits d21e100 and
+0f4aba1 then changed. The top has not been built on the new partitions,
 so every top figure below is that of top run 20 on the earlier RTL.
 
 The bank's setup misses grow from its tree stage to its extraction. Bank
