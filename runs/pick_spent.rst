@@ -153,3 +153,22 @@ synthesis and the rest in that repair, and the count in bank_lists about
 0.9 point. The
 density was set to 0.54 so that the strip above the memory row is not
 packed to 60% (bank run 13); a higher density has not been routed.
+
+Function checks and the ingress
+===============================
+
+At commit 5c3135f (RTL 0f4aba1), ``signoff run --only
+lock,design,bench,mutants`` passed on the bank (15 of 15 bench items;
+mutants 26 of 30 and 19 of 20) and on the top (16 of 16; 28 of 30 and 19
+of 20). The bank's mutants read 22 of 30 at commit 853fb5e, 23 at
+1368598 and 24 at d21e100, before the directed pick tests of 5c3135f;
+the survivors left are listed in the verification chapter, section
+6.1.2. The ingress's RTL has not changed since ingress run 35, and
+``signoff run`` on run 35 with the bench of 5c3135f gave SIGNOFF PASS,
+28 items passed, with setup +10.0 ps and hold +7.5 ps as before, and
+its mutants 29 of 30 and 18 of 20. The ingress's flow scripts changed
+in two files that it does not use in their changed parts
+(``port_registers.tcl``, which the ingress does not source, and the
+folded chains of ``scan_restitch.tcl``, which it does not set), so its
+keys are stale and make rebuilds it from global placement; that rebuild
+was not run here.

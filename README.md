@@ -42,7 +42,7 @@ chains fold back to their ports. The record of this work is
 
 | Level | Latest run on the current RTL | Latest sign-off |
 |---|---|---|
-| rxcm_ingress | run 35, SIGNOFF_INGRESS | run 35 |
+| rxcm_ingress | run 35, SIGNOFF PASS, 28 passed, with the bench of commit 5c3135f | run 35 |
 | rxcm_bank | none; run 30 (commit 1368598, before the last pick changes) stopped in its global route: -109.8 ps at placement, 53.2% utilization | run 27 (commit 47bfdd9): SIGNOFF FAIL, 24 passed, setup -344.5 ps, hold -38.2 ps |
 | rxcm_top | none | run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
@@ -95,7 +95,7 @@ reached keep the earlier runs' figures, as named.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, eeb6214 |
-| Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back and for rotations over functions 0, 4, 8 and 12, 64 to 76, and 3, 20 and 37 of one bank | bench, header_only run, eeb6214 |
+| Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back, for rotations over functions 0, 4, 8 and 12, 64 to 76, and 3, 20 and 37 of one bank, and for function 3 back to back with function 20, or a new function of the bank, every tenth TLP (1.208 and 1.302 at 72eb1ba, before the repair) | bench, header_only run, 0f4aba1 |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, eeb6214 |
 | Bench | all pass | top 16 of 16 items and bank 15 of 15 (eeb6214), ingress 15 of 15 (b030bdb) | `signoff run --only bench` |
 | Gate-level simulation | all pass | ingress 24 of 24 items (run 35), bank 24 of 24 (run 27); top run 20 passed on the earlier RTL | `signoff run` |
