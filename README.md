@@ -97,27 +97,27 @@ reached keep the earlier runs' figures, as named.
 | 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, eeb6214 |
 | Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back, for rotations over functions 0, 4, 8 and 12, 64 to 76, and 3, 20 and 37 of one bank, and for function 3 back to back with function 20, or a new function of the bank, every tenth TLP (1.208 and 1.302 at 72eb1ba, before the repair) | bench, header_only run, 0f4aba1 |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, eeb6214 |
-| Bench | all pass | top 16 of 16 items and bank 15 of 15 (eeb6214), ingress 15 of 15 (b030bdb) | `signoff run --only bench` |
+| Bench | all pass | top 16 of 16 items, bank 15 of 15 and ingress 15 of 15 (5c3135f) | `signoff run --only bench` |
 | Gate-level simulation | all pass | ingress 24 of 24 items (run 35), bank 24 of 24 (run 27); top run 20 passed on the earlier RTL | `signoff run` |
-| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, eeb6214 |
-| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants`, b030bdb |
-| Mutants, bank | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, eeb6214 |
-| Coverage, lines and branches | 90% | top 100% and 99.6%, bank 100% and 100%, ingress 100% and 98.9% | `signoff run --only coverage`, b030bdb; the top passed again at eeb6214 |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 5c3135f |
+| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants`, 5c3135f |
+| Mutants, bank | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `signoff run --only mutants`, 5c3135f |
+| Coverage, lines and branches | 90% | top 100% (1,927 lines) and 99.6% (690 of 693 branches), bank 100% and 100% (917 and 326), ingress 100% and 98.9% (579 and 179 of 181) | `signoff run --only coverage`, 5c3135f |
 | Setup at SS | 0 or better | ingress +10.0 ps (run 35); bank -344.5 ps (run 27), and -53.9 ps after the tree on the current RTL (trial run 28); top -16.7 ps (run 20, earlier RTL); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
 | Hold at SS and FF | 0 or better | ingress +7.5 ps (run 35); bank -38.2 ps at FF and -22.9 ps at SS (run 27); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
-| Partition utilization | 50% | bank 50.5% (run 27) and 50.7% (trial run 28), ingress 51.3% (run 35) | `scripts/check_floorplan.tcl` on the global placement |
+| Partition utilization | 50% | bank 53.4% at CI placement on the current RTL (0f4aba1, FAIL), 53.2% (run 30) and 54.7% (run 29) on earlier steps of the repair, 50.5% (run 27) before it; ingress 51.3% (run 35) | `scripts/check_floorplan.tcl` on the global placement |
 | Die | 3:2 | 421.776 x 281.184 um | top run 20 |
 | Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 20, `make targets-channels` |
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 20, `make targets-bands` |
 | SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% (earlier RTL); at synthesis bank 22.0% (run 27) | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
 | Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits; into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
-| Cells | about 113,000 | at synthesis bank 58,419 (run 27), ingress 13,920 (run 35) and top 10,618 (run 18), 258,214 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
+| Cells | about 113,000 | at synthesis bank 59,879 (run 30, commit 1368598; 58,419 in run 27), ingress 13,920 (run 35) and top 10,618 (run 18), 258,214 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
 | Routing | no overflow, no DRC | ingress 0 overflows and 0 violations (run 35); bank 41 global-route overflows cleared by the detailed route to 0 violations (run 27); top 0 and 0 after each ECO session (run 20) | runs above |
 | Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 35); bank 1.294% on VDD (run 27; 1.383% on run 23); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
 | Power on the workload | | ingress 47.86 mW (run 35); bank 161.2 mW (run 27); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
 | Scan shift | every chain of every level | bank 4 and ingress 4 chains on bank run 20 and ingress run 32; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan`, final netlists |
 | Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on bank run 27's and ingress run 35's synthesized netlists and the top's netlist at 47bfdd9 from the CI folder (`RESET_NETLISTS` set on make's command line) | `make check-reset` |
-| Sign-off | SIGNOFF PASS | ingress PASS (run 35); bank FAIL (run 27, 24 passed); top FAIL (run 20, earlier RTL) | `signoff run`, runs above |
+| Sign-off | SIGNOFF PASS | ingress PASS (run 35, again with the bench of 5c3135f); bank FAIL (run 27, 24 passed); top FAIL (run 20, earlier RTL) | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
@@ -143,8 +143,12 @@ part, which is the early sign-off checks of every level (on the netlists
 of the ingress and the top, and on the bank's placement), the bank's flow
 through global placement with its report checks, and the floorplan,
 chain and target checks, each of which must also refuse a bad input.
-Side by side they passed `.ci/run` in 26.5 minutes from a fresh clone
-with no HOME at commit 2c4d6ac, on a machine that was also running a
+At commit 95691f2, `make ci` fails at the bank's CI placement, whose
+utilization reads 53.4% against 50% within 2 points (`signoff/pending`,
+utilization); the three levels' function checks and the early checks of
+the ingress and the top passed, and the checks after the bank's placement
+did not run. Side by side they passed `.ci/run` in 26.5 minutes from a
+fresh clone with no HOME at commit 2c4d6ac, on a machine that was also running a
 bank's global route on 4 threads (30.2 minutes at commit 3949ee4, the CI
 record in `runs/ci_place.rst`), against about 54 minutes one after
 another, so CI stays over the 20-minute aim. Other targets:
