@@ -111,7 +111,7 @@ reached keep the earlier runs' figures, as named.
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 20, `make targets-bands` |
 | SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% (earlier RTL); at synthesis bank 22.0% (run 27) | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
 | Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits; into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
-| Cells | about 113,000 | at synthesis bank 59,879 (run 30, commit 1368598; 58,419 in run 27), ingress 13,920 (run 35) and top 10,618 (run 18), 258,214 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
+| Cells | about 113,000 | at synthesis bank 59,879 (run 30, commit 1368598; 58,419 in run 27), ingress 13,920 (run 35) and top 10,618 (run 18), 264,054 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
 | Routing | no overflow, no DRC | ingress 0 overflows and 0 violations (run 35); bank 41 global-route overflows cleared by the detailed route to 0 violations (run 27); top 0 and 0 after each ECO session (run 20) | runs above |
 | Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 35); bank 1.294% on VDD (run 27; 1.383% on run 23); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
 | Power on the workload | | ingress 47.86 mW (run 35); bank 161.2 mW (run 27); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
