@@ -337,29 +337,29 @@ C5     Register reset 1 ns after the request edge, and 1 ns after the reg_reset
 The results below were measured with Verilator 5.046 on the current RTL
 (``HDR_ENTRIES`` 96), at commit b030bdb. The cycle counts repeat exactly.
 The times are the wall times that Verilator printed for each run in the
-bench stage of the top's sign-off run, 35.7 s together, which the
-sign-off run timed at 46 s in all with each run's start. The machine was
-shared, at a load average of about 9 on its 15 cores, and the times vary
-with that load. The twelve runs take 130,416 cycles. The guide is
-40 s, which the mutant and gate-level checks allow because they repeat
+bench stage of the top's function check in ``make ci`` at commit
+95691f2, 44.3 s together, which the check reported as 44 s in all. The
+machine was shared with the other levels' checks and a placement, and the
+times vary with that load. The twelve runs take 137,984 cycles. The guide
+is 40 s, which the mutant and gate-level checks allow because they repeat
 every run, and the bench stages of the bank and ingress checks repeat the
 same runs.
 
 ============= ====== ======= ======== =====================================
 Run           Result Cycles  Time (s) Figure
 ============= ====== ======= ======== =====================================
-workload      pass   3,365   0.9      wr256_cycles_per_tlp 9.00
-header_only   pass   4,054   1.0      hdr_cycles_per_tlp 1.000
+workload      pass   3,365   1.1      wr256_cycles_per_tlp 9.00
+header_only   pass   11,092  3.9      hdr_cycles_per_tlp 1.000
 latency       pass   5,029   1.3      header_latency_cycles 19
-ordering      pass   15,273  4.1
-completions   pass   7,319   2.4
-errors        pass   5,468   1.7
-registers     pass   22,638  5.7
-core_reset    pass   9,340   2.8
-reg_reset     pass   8,407   1.9
-races         pass   21,565  6.6
-credit        pass   16,601  4.5
-random        pass   11,357  2.8
+ordering      pass   15,813  5.0
+completions   pass   7,319   3.3
+errors        pass   5,468   2.0
+registers     pass   22,638  6.7
+core_reset    pass   9,340   4.3
+reg_reset     pass   8,407   2.5
+races         pass   21,578  5.7
+credit        pass   16,578  4.8
+random        pass   11,357  3.8
 ============= ====== ======= ======== =====================================
 
 The round-robin tests at the start of the ordering run, with the class
