@@ -363,7 +363,9 @@ random        pass   11,357  3.8
 ============= ====== ======= ======== =====================================
 
 The round-robin tests at the start of the ordering run, with the class
-tests of section 6.1.1, cost 1,818 cycles. The rotation over functions 3,
+tests of section 6.1.1, cost 1,818 cycles at commit b030bdb, before the
+class test with one read and the two directed pick tests were added, which
+were not timed on their own. The rotation over functions 3,
 20 and 37 measures 250 intervals after 100 messages of start-up, the two
 streams of function 3 with another function every tenth TLP measure
 1,300 intervals each after 100 messages, and the

@@ -138,3 +138,19 @@ CI folder, then read:
 The bank thus reads 357 um2 less after global placement, with 32 flops
 more in the pick. The figure depends on how far the bank misses timing
 at placement, so a later change that slows the bank can move it again.
+
+Placement at commit 0f4aba1
+===========================
+
+``make ci`` at commit 95691f2 (RTL 0f4aba1, the repair of spent picks)
+failed at the bank's CI placement, and the checks after it did not run:
+
+::
+
+    pass settings: target utilization 0.50
+    FAIL utilization: 53.4% (9748 of 18257 um2, base revision), target 50.0% within 2.0 points
+
+The function checks of the three levels (lock, design, bench, coverage
+and mutants) and the early checks of the ingress and the top passed in
+the same run. The trials that located the growth are in
+``runs/pick_spent.rst``.
