@@ -453,6 +453,10 @@ ordering    From the class pointers of a core     Bank: class pointer of the far
             functions 1, 2 and 300 in turn, with
             function 1's read in flight at its
             next turn and its message waiting
+ordering    Function 71's only read picked right  Bank: the pick register's
+            after function 39 (group 1, the same  position taken as its queue in
+            position) spent its queue, while 71   every group, which cleared
+            holds messages                        group 2 as if 71 were alone
 ordering    Function 257 (group 8) spent while    Bank: stage V's clear of group 8
             289 (group 9), 500 and 97 rotate      also clearing group 9
 header_only Short queues over eight group pairs   Bank: the pause release's rise
