@@ -501,10 +501,8 @@ since its queue was eligible when picked and a later pick may have spent
 it since. The flags therefore show every group with a queue that a pick
 can take. They can still show a group whose last such queue has gone: one
 spent by the pick two cycles before, whose flag clears a cycle later; one
-whose last two eligible queues were spent by picks in consecutive cycles,
-until the ready bits follow; one that a pause has just taken; or one that
-an append to a paused queue or a pause release of an empty queue has
-raised. Such a far group reaches stage
+that a pause has just taken; or one that an append to a paused queue or a
+pause release of an empty queue has raised. Such a far group reaches stage
 2 with no eligible bit. Stage 2 then takes the near group again from its
 lowest eligible function, and stage 1 makes the group after the far one
 the next far group, so that the stale flag costs one select. That pick is
@@ -553,15 +551,13 @@ Once the pick leaves stage V, the ready bit has followed. A spent pick that
 was alone in its row at stage 2 also clears the group's flag (section 7.1)
 while it is on its way, unless an append, a release or a pause release
 addresses the group. A pick is alone when its row held no other eligible
-queue and no port addressed the group in that cycle or the one before,
-whose changes the row does not show yet. The test is made on the row
-before the pick: a row whose eligible queues are one holds only the queue
-picked from it. The clear from the pick register's own spent flag, which
-comes late in the cycle from the count, has a register of its own and is
-applied to the flags as stage 1 reads them. Two queues of one group
-spent by picks in consecutive cycles are neither alone, since each row
-still showed the other, so their group's flag stays set until the ready
-bits follow (section 7.1).
+queue, or none but the pick register's queue when that pick spent it, and
+no port addressed the group in that cycle or the one before, whose changes
+the row does not show yet. Both row tests are made on the row before the
+pick: a row whose eligible queues are one holds only the queue picked from
+it. The clear from the pick register's own spent flag, which comes late in
+the cycle from the count, has a register of its own and is applied to the
+flags as stage 1 reads them.
 
 A pick is checked where the head is known. Stage M drops it when the queue
 has no further head, and stage W drops it when that head waits. A dropped

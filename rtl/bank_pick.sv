@@ -362,6 +362,8 @@ module bank_pick
     logic [HELD-1:0] held_alone;
     logic [HELD-1:0] held_refill;
     logic            pick_alone;
+    logic            pick_solo;
+    logic            pick_after_last;
     logic            pick_refill;
     logic            pick_again;
     logic            pick_spent;
@@ -420,6 +422,11 @@ module bank_pick
             held_alone[s] <= held_alone[s - 1] && !group_rise_next[held_func[s - 1][8:5]];
         end
     end
+
+    // The pick register's pick is alone when it was the only eligible
+    // queue of its row, or the only one but the queue of the pick before
+    // it, which that pick spent (now the spent flag of stage M).
+    assign pick_alone = pick_solo || (pick_after_last && held_spent[0]);
 
     // groups whose only eligible queue a pick has spent; the spent flag
     // of the pick register comes late from bank_lists' count, so its
@@ -656,6 +663,13 @@ module bank_pick
     assign skip             = stage_valid && !stay && !far_any && near_any;
     assign picked           = stage_valid && (stay || far_any || near_any);
 
+    // queue of the pick register in each group of the window
+    logic [GROUP_BITS-1:0] near_last;
+    logic [GROUP_BITS-1:0] far_last;
+
+    assign near_last = flight_queue(pick_valid, pick_func, pick_class, near_index);
+    assign far_last  = flight_queue(pick_valid, pick_func, pick_class, far_index);
+
     // class of every function of the window, chosen before the function
     function automatic logic [1:0] next_class(input logic [2:0] request, input logic [1:0] after);
         case (after)
@@ -698,11 +712,13 @@ module bank_pick
         class_choice = use_near ? near_class_choice : far_class_choice;
     end
 
-    // The pick is alone when no other queue of its row is eligible and no
-    // port addressed its group in this cycle or the last, whose changes the
-    // row does not show yet. The test is made on each row ahead of the
-    // pick: a row whose eligible queues are one holds only the queue
-    // picked from it.
+    // The pick is alone when no other queue of its row is eligible (solo),
+    // or when the only other one is the queue of the pick register
+    // (after last), which counts once that pick is known to have spent
+    // it; and when no port addressed its group in this cycle or the last,
+    // whose changes the row does not show yet. Both are found from the
+    // row alone, ahead of the pick: a row whose eligible queues are one
+    // holds only the queue picked from it.
     function automatic logic single(input logic [GROUP_BITS-1:0] row);
         logic [31:0] request;
         logic [2:0]  classes;
@@ -715,11 +731,19 @@ module bank_pick
         return (request & (request - 32'd1)) == '0 && (classes & (classes - 3'd1)) == '0;
     endfunction
 
+    logic near_rise;
+    logic far_rise;
     logic near_solo;
     logic far_solo;
+    logic near_after_last;
+    logic far_after_last;
 
-    assign near_solo = single(near_live) && !(group_rise[near_index] || group_rise_next[near_index]);
-    assign far_solo  = single(far_live) && !(group_rise[far_index] || group_rise_next[far_index]);
+    assign near_rise       = group_rise[near_index] || group_rise_next[near_index];
+    assign far_rise        = group_rise[far_index] || group_rise_next[far_index];
+    assign near_solo       = single(near_live) && !near_rise;
+    assign far_solo        = single(far_live) && !far_rise;
+    assign near_after_last = single(near_live & ~near_last) && !near_rise;
+    assign far_after_last  = single(far_live & ~far_last) && !far_rise;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -744,7 +768,8 @@ module bank_pick
     always_ff @(posedge clk) begin
         pick_func  <= {pick_group, function_index};
         pick_class <= class_choice;
-        pick_alone <= use_near ? near_solo : far_solo;
+        pick_solo       <= use_near ? near_solo : far_solo;
+        pick_after_last <= use_near ? near_after_last : far_after_last;
     end
 
 endmodule
