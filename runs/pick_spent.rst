@@ -144,6 +144,12 @@ pick and lists of 72eb1ba, the rest as at 1368598        50.3%
 lists of 1368598, pick of 72eb1ba                        51.2%
 0f4aba1 as committed (placement density 0.54)            53.4%
 0f4aba1, placement density 0.60                          52.2%
+0f4aba1, placement density 0.64                          52.5%
+0f4aba1, spent masks tied off (a measure only)           52.5%
+0f4aba1, group clear tied off (a measure only)           51.9%
+0f4aba1, every alone test tied off (a measure only)      52.3%
+0f4aba1, the test beside the pick register's queue off   52.7%
+bb7ba68, which removed that test                         53.4%
 ======================================================== ===========
 
 The timing-driven placement's first repair of design rules added 380.0
@@ -152,7 +158,22 @@ run 30: the pick's changes cause most of the growth, 0.9 point of it at
 synthesis and the rest in that repair, and the count in bank_lists about
 0.9 point. The
 density was set to 0.54 so that the strip above the memory row is not
-packed to 60% (bank run 13); a higher density has not been routed.
+packed to 60% (bank run 13); a higher density has not been routed. The
+trials that tie logic off measure its share only: without the group
+clear, the short-queues rounds fail their turn check with seeds 2 to 5
+and the ordering run with seeds 1 and 2. Commit bb7ba68 removed the one
+part whose loss the bench does not see, the alone test that passed over
+the pick register's spent queue; the bench passed on it with seeds 1 to 8
+of the header-only run and the bank's function check with mutants 26 of
+30 and 19 of 20, but CI's placement of that commit read 53.4%, as
+0f4aba1 did, and the trial at 52.7% had been within the spread of these
+readings: 52.3% and 51.9% for two trials that synthesis reduces to the
+same logic, and 53.2% in run 30's full flow against 53.4% in CI's
+placement on nearly the same RTL. Commit f16ba76 reverts it, so the pick
+is again that of 0f4aba1. Only the spent masks (about 0.9 point) and the
+group clear with its alone tests (about 1.1 to 1.5 points) are large
+enough to matter, and both are needed: the first for the rate, the
+second for the turn order.
 
 Function checks and the ingress
 ===============================
