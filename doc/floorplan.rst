@@ -33,12 +33,13 @@ are drawn from the measured cell area after global placement.
 1.2 Grid of the outlines
 ------------------------
 
-Partition heights and the top's channels and margins are multiples of
-2.16 um, the least common multiple of the row height (0.27 um) and the
-M4 track pitch (0.048 um). Every partition origin at the top then lies on
-both grids, so the partitions' M4 pins sit on the top's M4 tracks and the
-stack of stripes is exact. Widths are multiples of the site width
-(0.054 um). Each partition has a core margin of 1.08 um on every side.
+Each partition has a core margin of 1.08 um on every side. Core heights
+are whole numbers of rows (0.27 um) and widths whole numbers of sites
+(0.054 um). At the top, every partition origin is a multiple of 0.192 um
+in y, the common pitch of M4 and M6, so that the partitions' M4 and M6
+pins sit on the top's tracks, and the banks' origin is a multiple of
+0.432 um in x, the least common multiple of the site width and the M5
+pitch (0.048 um). The top's floorplan checks both and stops otherwise.
 
 1.3 Memory keep-out
 -------------------
@@ -58,35 +59,34 @@ rxcm_ingress 4        one column on the west edge          1,342 um2
 1.4 Measured areas and outlines
 -------------------------------
 
-The areas measured after global placement of the base RTL with
-``HDR_ENTRIES`` = 96, the outlines drawn from them, and the area of their
-rows are listed below. The ingress row predates the stream copies, and
-the ingress's present outline follows the table.
+The areas of the present base RTL, measured after synthesis and after
+global placement (bank run 31, ingress run 36), the outlines drawn from
+them, and the area of their rows are listed below.
 
 ============ ====== ============ ============ ============= ================= =================
 Level        Cells  Synthesis    Placed       Rows          Core (w x h)      Die (w x h)
 ============ ====== ============ ============ ============= ================= =================
-rxcm_bank    55,527 7,386.3 um2  9,122.6 um2  18,236 um2    370.548 x 62.64   372.708 x 64.80
-rxcm_ingress 11,200 1,631.1 um2  1,949.5 um2   3,865 um2    19.44 x 267.84    21.60 x 270.00
+rxcm_bank    60,131 7,952.2 um2  BANKPLACED   BANKROWS      380.754 x 64.26   382.914 x 66.42
+rxcm_ingress 13,920 2,029.3 um2  2,549 um2     5,139 um2    23.598 x 274.59   25.758 x 276.75
 ============ ====== ============ ============ ============= ================= =================
 
-At these areas the bank is at 50.0% and the ingress at 50.4%. The bank is
-2.6 times the plan's 21,000 cells and the ingress 0.6 times its 18,000,
-so the outlines follow the measured figures, not the plan's.
+At these areas the bank is at BANKUTIL and the ingress at 49.6%. The bank
+is 2.9 times the plan's 21,000 cells and the ingress 0.8 times its
+18,000, so the outlines follow the measured figures, not the plan's.
 
-The four stream copies (*rxcm_ingress*, section 2.4) add 835 flops to
-the ingress, and the design review estimates its area after global
-placement with them at about 2,314 um2 (*bream-rxcm design review*,
-section 5.1, R27). Placed in the 22.302 um core of that estimate, the
-ingress measured 2,488.5 um2, or 53.7% (ingress run 13), so it is drawn
-77 sites wider than before the copies, to a core of 23.598 x 267.84 um
-and a die of 25.758 x 270.00 um. There it measured 2,457.1 um2 of
-4,978.4 um2, or 49.4% (ingress run 14).
+The ingress's width holds its four stream copies (*rxcm_ingress*,
+section 2.4), for which it was drawn 77 sites wider (ingress run 14),
+and its height follows the bank stack. The bank's outline was last
+redrawn when the pick's repairs for header-only streams grew its area:
+in the earlier outline of 370.548 x 62.64 um, CI's placement measured
+53.4% (9,748 of 18,257 um2), outside the two points. The bank is now six
+rows taller and 10.206 um wider, and CI's placement measures 49.7%
+(9,698 of 19,513 um2) there.
 
 The bank's height is set by the 3:2 die, the channels and the gaps
-between banks (section 1.5). With the bank die 64.80 um high and drawn at
-50%, the die is 421.776 x 281.184 um and the west and east channels are
-6.930 and 11.772 um wide. The ingress is 270.00 um high, 6.58 um short of
+between banks (section 1.5). With the bank die 66.42 um high and drawn at
+50%, the die is 431.982 x 287.988 um and the west and east channels are
+6.930 and 11.772 um wide. The ingress is 276.75 um high, 6.63 um short of
 the core, and the space above it is left to the top's cells.
 
 The final revision adds about 2,200 cells to each bank's picker. At the
@@ -103,7 +103,7 @@ The die is built from the partition abstracts as follows:
 * the ingress is a column on the west edge, from the south core edge;
 * the four banks are horizontal stripes stacked north to south
   (``u_bank0`` on top), all in R0, so one abstract serves every copy,
-  with a gap of 2.208 um between neighbours;
+  with a gap of 2.316 um between neighbours;
 * the west channel lies between the ingress and the banks, the east
   channel between the banks and the east edge, and the south channel
   under the banks and both channels.
@@ -120,7 +120,7 @@ legalization failed on them.
 The height is fixed first, and the 3:2 aspect gives the width. The east
 channel keeps its set width of 11.772 um, because it already carries about
 600 nets at its worst cut, and the west channel takes the rest of the
-core width, 417.168 - 25.758 - 372.708 - 11.772 = 6.930 um. The bank
+core width, 427.374 - 25.758 - 382.914 - 11.772 = 6.930 um. The bank
 origins are multiples of 0.192 um in y, the common pitch of M4 and M6, so
 that every bank pin stays on the top's tracks, and the bank origin x
 (2.304 + 25.758 + 6.930 = 34.992 um) is a multiple of 0.432 um, which the
@@ -134,10 +134,10 @@ West channel   6.930 um   Stream copies crossing on M4, ``top_returns``,
 East channel   11.772 um  ``top_merge``, final merge at mid-height beside
                           ``app_``
 South channel  10.752 um  ``top_regs`` and its links to the ingress and banks
-Bank gaps      2.208 um   Wires only, three gaps
+Bank gaps      2.316 um   Wires only, three gaps
 Core margin    2.304 um   Pins and end cells
-Die            421.776 x  Height 4 x 64.80 + 3 x 2.208 + 10.752 + 2 x 2.304,
-               281.184 um width 1.5 times the height
+Die            431.982 x  Height 4 x 66.42 + 3 x 2.316 + 10.752 + 2 x 2.304,
+               287.988 um width 1.5 times the height
 ============== ========== ====================================================
 
 2. Memories
@@ -261,7 +261,7 @@ while the M6 straps would block some of them (*bream-rxcm design review*,
 section 5.1, R30). Each bit has its own row, and the 299 rows of a bank
 (279 stream and 20 return bits) are spread over bank y = 4 to 56 um on M4
 tracks, with three tracks (0.144 um) or more between rows. The window's top is set by bank 0,
-because the ingress ends 6.58 um below the core edge and keeps 2 um
+because the ingress ends 6.63 um below the core edge and keeps 2 um
 clear of its corner. The rows run south to north in the order listed
 below (``flow/scripts/stream_pins.tcl``), each port from bit 0 up.
 
@@ -281,8 +281,8 @@ Ports                                                Bits    Kind
 The bank places row i at its own y. The ingress places the same bit of
 bank b (``bank_`` port, slice b) at that y plus the offset of bank b's
 origin from the ingress origin in the top: the south channel
-(10.752 um) plus whole bank pitches of 64.80 + 2.208 = 67.008 um. The
-offsets are 211.776, 144.768, 77.760 and 10.752 um for banks 0 to 3.
+(10.752 um) plus whole bank pitches of 66.42 + 2.316 = 68.736 um. The
+offsets are 216.960, 148.224, 79.488 and 10.752 um for banks 0 to 3.
 M4 tracks lie at 0.012 um plus multiples of 0.048 um at every level, and
 partition origins are multiples of 0.192 um, so a row on a bank track is
 on an ingress and a top track too. The top floorplan checks that every

@@ -38,7 +38,7 @@ set stream_ports {
 # and partition origins are multiples of 0.192 um, so a row on a track
 # of the bank is on a track of the ingress and the top. Rows are spread
 # over bank y = 4 to 56 um, with at least three tracks between them. The
-# top edge is set by bank 0, which the ingress ends 6.58 um below, less
+# top edge is set by bank 0, which the ingress ends 6.63 um below, less
 # 2 um clear of its corner.
 set stream_track_offset 0.012
 set stream_track_pitch  0.048
