@@ -67,7 +67,7 @@ them, and the area of their rows are listed below.
 Level        Cells  Synthesis    Placed       Rows          Core (w x h)      Die (w x h)
 ============ ====== ============ ============ ============= ================= =================
 rxcm_bank    60,131 7,952.2 um2  9,601 um2    19,493 um2    380.754 x 64.26   382.914 x 66.42
-rxcm_ingress 13,920 2,029.3 um2  2,549 um2     5,139 um2    23.598 x 274.59   25.758 x 276.75
+rxcm_ingress 13,920 2,029.3 um2  2,549 um2     5,138 um2    23.598 x 274.59   25.758 x 276.75
 ============ ====== ============ ============ ============= ================= =================
 
 At these areas the bank is at 49.3% and the ingress at 49.6%. The bank
