@@ -259,6 +259,25 @@ $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 	  $(call stage,eco,10_eco_fast.odb,10_eco.odb,CORNERS=slow ECO_SPEF=eco_last.spef $(ECO_ENV),_last), \
 	  $(ECO_ENV))
 
+# A fourth session at SS on a fresh extraction, with no slew margin, for a
+# level whose last session's buffers were timed without parasitics: on
+# ingress run 36 the slew repairs of the FF and third sessions put two
+# BUFx2 on the wire from window_nph[6], the third session ended at +15.9
+# ps with its new nets not yet extracted, and sign-off read -33.4 ps
+# there. With no pin over the slew limit on
+# the extraction and no margin, this session adds no buffer, and its
+# setup repair swaps threshold voltages only, which keeps every wire.
+ECO_FINAL_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=0 \
+                ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$*),6) ECO_REROUTE=$(or $(ECO_REROUTE_$*),cells) \
+                ECO_REPAIR_TNS=$(ECO_REPAIR_TNS_$*)
+
+$(FLOW_BUILD)/%/11_eco.odb: $(FLOW_BUILD)/%/10_eco.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/11_eco.key,$(FLOW_BUILD)/$*/10_eco.key \
+	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/net_drivers.tcl $(TIMED_INPUTS), \
+	  $(call stage,extract,10_eco.odb,eco_final.spef,,_final) && \
+	  $(call stage,eco,10_eco.odb,11_eco.odb,CORNERS=slow ECO_SPEF=eco_final.spef $(ECO_FINAL_ENV),_final), \
+	  $(ECO_FINAL_ENV))
+
 # Extraction, SPEF, netlist, DEF and the final database, from the ECO's
 # database. The ingress's ECO rerouted to 0 violations in ingress run 24.
 # The bank goes from its detailed route for now. In bank run 15 the ECO's reroute
@@ -272,6 +291,7 @@ $(FLOW_BUILD)/%/10_eco.odb: $(FLOW_BUILD)/%/9_route.odb FORCE
 # 7,684), and was stopped.
 finish_input                = $(or $(FINISH_INPUT_$(1)),10_eco)
 FINISH_INPUT_rxcm_bank     ?= 9_route
+FINISH_INPUT_rxcm_ingress  ?= 11_eco
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call finish_input,$$*).odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/$(call finish_input,$*).key \
 	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,finish,$(call finish_input,$*).odb,final.odb,$(ROUTE_ENV)))

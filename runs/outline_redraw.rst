@@ -1,0 +1,126 @@
+.. ---------------------------------------------------------------------
+.. outline_redraw.rst
+.. Outlines redrawn for the pick repair: bank run 31, ingress run 36
+.. ---------------------------------------------------------------------
+
+==================================================================
+Outlines redrawn for the pick repair: bank run 31, ingress run 36
+==================================================================
+
+CI's placement of the bank (``make ci-place-bank``) on the RTL of the
+pick repair (commit 0f4aba1) failed the floorplan check, and with it CI:
+
+::
+
+    FAIL utilization: 53.4% (9748 of 18257 um2, base revision), target 50.0% within 2.0 points
+
+The trials of ``runs/pick_spent.rst`` showed that both parts of the
+repair that cost area are needed, the spent masks for the rate and the
+group clear for the turn order. The plan sets every partition outline
+from the measured area at 50% (floorplan and clocks chapter, section
+1.1), so the bank's outline was redrawn from this area (commit 66ced50).
+
+Outline
+=======
+
+The 3:2 die ties the bank's width to the heights: the die's width is 1.5
+times its height, and the bank takes what the ingress and the channels
+leave. Six more rows in the bank add 1.08 um of height to each of the
+four stripes and 9.72 um of die width, of which the bank takes what keeps
+the west channel at 6.930 um and the bank's origin on the 0.432 um grid.
+The gaps between banks went from 2.208 to 2.316 um so that the bank
+pitch (66.42 + 2.316 = 68.736 um) stays a multiple of 0.192 um.
+
+=========================== ================= =================
+Item                        Before            After
+=========================== ================= =================
+Bank core                   370.548 x 62.64   380.754 x 64.26
+Bank die                    372.708 x 64.80   382.914 x 66.42
+Bank rows                   18,257 um2        19,493 um2
+Gaps between banks          2.208 um          2.316 um
+Top die                     421.776 x 281.184 431.982 x 287.988
+West and east channels      6.930, 11.772 um  6.930, 11.772 um
+Ingress core                23.598 x 267.84   23.598 x 274.59
+Ingress stream pin offsets  211.776 ... 10.752 216.960 ... 10.752
+=========================== ================= =================
+
+The ingress grew 25 rows, so that it again ends just short of the core
+edge (6.63 um) and bank 0's stream rows (bank y = 4 to 56 um) stay 2 um
+or more inside it.
+
+Measured utilization:
+
+======================================= ==================================
+Run                                     Utilization
+======================================= ==================================
+CI placement of the bank (3 threads)    49.7% (9,698 of 19,513 um2), PASS
+Bank run 31, global placement           49.3% (9,601.2 of 19,492.5 um2)
+Ingress run 36, detailed placement      49.6% (2,549 of 5,139 um2), PASS
+======================================= ==================================
+
+``make ci-flow`` (3 threads) passed on it: the early checks of the
+ingress and the top, the bank's placement and floorplan check, the
+refusals of bad inputs and the bank's early check.
+
+Bank run 31
+===========
+
+Run 31 was built from synthesis on commit 66ced50 (RTL of 0f4aba1), 8
+threads, in the default folder. Synthesis read 60,131 cells and 7,952.2
+um2 (bank_pick 30,925 cells and 3,829.0 um2).
+
+=========================== ============ ============
+Stage                       WNS ps       TNS ps
+=========================== ============ ============
+Placement, before repair    -188.2       -190,473.5
+Placement                   -58.3        -11,584
+Tree stage                  -113.4       n/a
+Hold stage (SS)             -113.7       -127,820
+Global route (83 overflows) -262.5       -346,863
+=========================== ============ ============
+
+Hold after the hold stage read +9.7 ps at FF and +21.9 ps at SS.
+
+At placement the worst path ran from the pick's held slot function
+(``held_func``) through the window into ``stage_far`` (-58.3 ps), with
+the lists' first pointers from the admit's commit (-33.0 ps) and the
+deliver's slot from ``check_entry`` (-5.3 ps) next. After the tree the
+lists' entry gates missed by 108.7 ps: ``commit_valid`` fans out through
+a buffer tree of weak cells (a BUFx2 driving 19 loads at 117 ps of slew,
+a BUFx5 driving 54) to the enables of clock gates, which the tree clocks
+about 120 ps before the flops. At global route the worst path ran from
+the deliver's ``advance`` to the enable of the output queue's entry gate
+(-262.5 ps), and the pick's ready bits missed by 173.2 ps. The bank's
+flow repairs setup at placement only (flow.mk, ``SETUP_REPAIR_rxcm_bank``
+and ``GRT_SETUP_REPAIR_rxcm_bank``), so nothing mends these paths after
+the tree.
+
+Ingress run 36
+==============
+
+Run 36 was built from the ingress's synthesis (unchanged RTL) in the new
+outline, 4 threads. Placement met setup (+7.7 ps after repair), global
+route left 6 overflows and the detailed route 0 violations. Its ECO's
+third session (SS) put 11 buffers on 12 nets near the slew limit and
+ended at +15.9 ps with those nets not yet extracted; the finish stage's
+extraction then read -31.0 ps, and ``signoff run`` read:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 152 s
+            fail setup/func/SS: -0.033373 ns (at least 0), window_nph[6] to u_credit/cr_init_nph[6]$_SDFFE_PN0N_/D; 4 of 6958 endpoints miss, by 0.04198 ns in all
+    SIGNOFF FAIL rxcm_ingress (not signed off): 26 passed; failed: slack, record
+
+The path runs from ``window_nph[6]`` through two BUFx2 on the long wire
+to the credit unit (56.8 and 86.4 ps, at 108 and 119 ps of slew), the
+first added by the ECO's FF session and the second by its third session
+(read from the databases of the sessions), and the other three misses
+are ECRC terms (-4.4 to -1.1 ps). ``record`` failed on the areas, the wire length and the
+slack that the new outline moved.
+
+The fix is a scripted fourth ECO session (``11_eco``, flow.mk): SS, on
+a fresh extraction of the ECO's database, with no slew margin, so that
+it adds no buffer, and setup repaired by threshold-voltage swaps, which
+keep every wire. It started from -27.4 ps (24 endpoints), swapped 17
+cells, ended at +16.1 ps and rerouted no net. The ingress now finishes
+from it.
