@@ -77,9 +77,13 @@ Placement                   -58.3        -11,584
 Tree stage                  -113.4       n/a
 Hold stage (SS)             -113.7       -127,820
 Global route (83 overflows) -262.5       -346,863
+Finish stage's extraction   -386.0       -399,437
 =========================== ============ ============
 
-Hold after the hold stage read +9.7 ps at FF and +21.9 ps at SS.
+Hold after the hold stage read +9.7 ps at FF and +21.9 ps at SS, and
+-40.5 ps on the finish stage's extraction. The detailed route took its
+violations from 38,781 after its first round and 8,387 after its second
+to 0, in 82 minutes of routing at 8 threads.
 
 At placement the worst path ran from the pick's held slot function
 (``held_func``) through the window into ``stage_far`` (-58.3 ps), with
@@ -94,6 +98,15 @@ the deliver's ``advance`` to the enable of the output queue's entry gate
 flow repairs setup at placement only (flow.mk, ``SETUP_REPAIR_rxcm_bank``
 and ``GRT_SETUP_REPAIR_rxcm_bank``), so nothing mends these paths after
 the tree.
+
+On the finish stage's extraction the pick's ready bits missed by 386.0
+ps: from the lists' ``tail_match`` (an SDFHx1 driving 18.7 fF at 245 ps
+of slew, 153.5 ps) through the ready logic, where a BUFx6f drives 13
+loads on 45.8 fF and the OA211 at the far end of that net takes 326.4
+ps. The deliver (-275.8 ps), store (-233.2 ps), admit (-134.1 ps) and
+lists (-115.3 ps) follow. These are wires and drives that a repair on
+the routed database would size or buffer, and the bank has none (see
+``signoff/pending``, bank_eco).
 
 Ingress run 36
 ==============

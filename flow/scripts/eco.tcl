@@ -206,6 +206,8 @@ foreach inst $locked {
 # well: setup repair also swapped the pins of 97 top cells in top run 15,
 # whose nets kept wires that ended on the wrong pins, and its reroute
 # stopped twice on DRT-1231. Pin swaps are now left out of the repair.
+# The incremental global route below still gives up the wires of the nets
+# that the repair touched, so the route after it mends those too.
 proc footprint {master_name} {
     regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
     return $base
@@ -264,13 +266,31 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $swapped cells swapped in place keep their wires"
+puts "eco: $swapped cells swapped in place, not listed"
 if {$reroute_pins} {
     puts "eco: $pin_changes cells in place give up only the wires of changed pins"
 }
 puts "eco: [dict size $changed_nets] nets to reroute"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+# The incremental global route gives up the wires of every net that the
+# repair touched, those of cells swapped in place among them, whatever the
+# list above holds. The route below then mends them with the rest, but a
+# session that listed no net ran no route: on ingress run 36 a session that
+# swapped 17 cells left their 46 nets without wires, which sign-off read
+# as opens. Every signal net left without a wire joins the reroute.
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![dict exists $changed_nets [$net getName]]} {
+        dict set changed_nets [$net getName] $net
+        incr unwired
+    }
+}
+puts "eco: $unwired more nets without wires after the incremental global route"
 
 # The router saves its guides as routed, as the routing stage does. Without
 # that, the next corner's session reads guides that no longer match the
