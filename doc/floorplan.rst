@@ -299,13 +299,13 @@ travel happens inside the partitions or in the south channel.
 
 A third of the M7 tracks over the whole die is kept for the chip's
 PHY-to-core routes, as 19 M7 routing blockages of the top. The die width
-of 421.776 um is split into the whole number of periods that fits the
-nominal pitch of 21.60 um, which gives 19 periods of 22.199 um. Each
+of 431.982 um is split into the whole number of periods that fits the
+nominal pitch of 21.60 um, which gives 19 periods of 22.736 um. Each
 period holds one band, a third of the period plus one M7 pitch wide
-(7.464 um), because a track counts as kept only where its whole wire
-lies in the band. Band k (0 to 18) starts at x = (k + 1/3) x 22.199 +
-3.793 um, so band 0 runs from 11.193 to 18.657 um and band 18 from
-410.770 to 418.233 um. The shift of 3.793 um east is the smallest that
+(7.643 um), because a track counts as kept only where its whole wire
+lies in the band. Band k (0 to 18) starts at x = (k + 1/3) x 22.736 +
+3.076 um, so band 0 runs from 10.655 to 18.298 um and band 18 from
+419.901 to 427.544 um (top run 21's floorplan). The shift of 3.076 um east is the smallest that
 leaves the west channel's centre (31.527 um), with 1.864 um each side
 for an M7 supply pair, in a gap. The top's M7 supply straps never enter
 a band.
@@ -318,7 +318,7 @@ The partitions use M1 and M2 followpins and straps on M5 (0.12 um) and M6
 rails on M4 meet the M5 straps above them. The top adds M7 straps
 (0.544 um wide, 0.64 um apart) that join the partitions' M6 pins and the
 channel grid: one VDD and VSS pair in each gap between bands, at the band
-period of 22.199 um from x = 3.654 um, and one more pair centred over the
+period of 22.736 um from x = 3.654 um, and one more pair centred over the
 west channel at 31.527 um. The static drop of 3% a rail is shared as 2%
 in each partition and 1% at the top. The partitions' grids and the
 top's pass ``check_power_grid``, the top's on both nets since top run 4.

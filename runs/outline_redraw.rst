@@ -135,5 +135,37 @@ The fix is a scripted fourth ECO session (``11_eco``, flow.mk): SS, on
 a fresh extraction of the ECO's database, with no slew margin, so that
 it adds no buffer, and setup repaired by threshold-voltage swaps, which
 keep every wire. It started from -27.4 ps (24 endpoints), swapped 17
-cells, ended at +16.1 ps and rerouted no net. The ingress now finishes
-from it.
+cells, ended at +16.1 ps and listed no net to reroute. Sign-off of that
+database (run 36b in the table) met setup (+22.4 ps) and hold (+0.5 ps)
+but failed routing, lvs and parasitics on 46 open nets, and drc on one
+M2 corner spacing (M2.S.6 and V1.S.3 at 10.68, 255.09 um):
+
+::
+
+    fail opens: 46 of 19711 nets open: window_nph[6] (u_credit/wire796/A on M1 at 18.171 99.225 um does not reach port window_nph[6]), ...
+
+The 46 nets are those of the 17 swapped cells. None of them lacked a
+wire in the ECO's database and all 46 did in the fourth session's
+(counted on both databases): the incremental global route gives up the
+wires of the nets that the repair touched, swaps in place included, and
+the earlier sessions' detailed routes had mended such nets along with
+the ones they listed, while a session that listed none ran no route.
+The ECO now adds every signal net left without a wire to its reroute
+(commit bd298e1). On the rerun the four sessions found 202, 0, 60 and 46
+such nets beside the 961, 6, 53 and 0 that they listed, and the ingress
+finishes from the fourth session's database.
+
+Sign-off of the ingress (run 36c in the table), on the rerun with the
+ECO's fix, 4 threads, 31 minutes, with ``--record``:
+
+::
+
+    PASS  slack        36 of 36 items passed, 444 s
+    PASS  routing      6 of 6 items passed, 458 s
+    PASS  gatesim      24 of 24 items passed, 1631 s
+    PASS  drc          3 of 3 items passed, 1702 s
+    PASS  mutants      2 of 2 items passed, 1886 s
+    SIGNOFF PASS rxcm_ingress: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +21.7 ps and hold +8.5 ps, 2,721.8 um2 of cells and 206,700
+um of wire.
