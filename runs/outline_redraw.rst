@@ -169,3 +169,25 @@ ECO's fix, 4 threads, 31 minutes, with ``--record``:
 
 with setup +21.7 ps and hold +8.5 ps, 2,721.8 um2 of cells and 206,700
 um of wire.
+
+Sign-off of the bank (run 31), 3 threads, 98 minutes:
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 2522 s
+    OPEN  slack        27 of 36 items passed, 2534 s
+            fail setup/func/SS: -0.38603 ns (at least 0), u_lists/tail_match[15]$_DFF_P_/QN to u_pick/ready[1511]$_DFFE_PP_/D; 3710 of 23355 endpoints miss, by 399.4 ns in all
+            fail hold/func/FF: -0.040462 ns (at least 0), u_admit/payload_write_data[13]$_DFF_P_/QN to u_store/g_payload[0].u_payload/u_macro/wdata_in[13]; 165 of 23355 endpoints miss, by 2.101 ns in all
+    FAIL  clocks       8 of 10 items passed, 4578 s
+            fail slew/func/TT: 136.67 ps (at most 60), u_deliver/current_credit[0]$_DFF_P_/CLK; 23 of 10673 pins over
+    PASS  gatesim      24 of 24 items passed, 4707 s
+    PASS  drc          3 of 3 items passed, 4719 s
+    PASS  mutants      2 of 2 items passed, 5873 s
+    SIGNOFF FAIL rxcm_bank (not signed off): 24 passed; failed: clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Slew read 144 pins over the limit at SS, the worst 707 ps at
+``u_deliver/total_write_value[4]``. The mutants caught 26 of 30 and 19
+of 20, with survivors 4, 13, 19, 22 and 101. Power on the workload read
+161.7 mW and IR drop 1.36% on VDD and 1.15% on VSS, both estimates. The
+record item compares with bank run 27's figures in the old outline, since
+this run was not recorded (``signoff/pending``, rxcm_bank:record).

@@ -158,6 +158,7 @@ rxcm_bank    31    placement        -58.3      -11,584    n/a    n/a       n/a  
 rxcm_bank    31    hold stage       -113.7     -127,820   +9.7   n/a       n/a    49.3%    outline_redraw.rst
 rxcm_bank    31    global route     -262.5     -346,863   n/a    83        n/a    49.3%    outline_redraw.rst
 rxcm_bank    31    extraction       -386.0     -399,437   -40.5  n/a       0      49.3%    outline_redraw.rst
+rxcm_bank    31    sign-off FAIL    -386.0     -399,400   -40.5  n/a       0      49.3%    outline_redraw.rst
 rxcm_ingress 36    placement        0 (+7.7)   0          n/a    n/a       n/a    49.6%    outline_redraw.rst
 rxcm_ingress 36    sign-off FAIL    -33.4      -42.0      +8.5   6         0      49.6%    outline_redraw.rst
 rxcm_ingress 36b   sign-off FAIL    +22.4      0          +0.5   6         2      49.6%    outline_redraw.rst

@@ -24,69 +24,63 @@ M7 bands kept free for the chip.
 
 ## Status
 
-The bank's RTL has changed since any bank layout. Its pick now passes
-over queues whose TLPs are all picked already, so that header-only TLPs
-leave at one a cycle also when one queue runs out while its pick is on
-its way (Bank partition, sections 7.1 and 7.3): function 3 back to back
-with function 20, or a new function, every tenth TLP left at 1.208 and
-1.302 cycles a TLP before the repair and at 1.000 after it (the
-header-only run of the bench, which fails on the RTL before). Before
-that, the ingress's ECRC was made the ECRC of the PCI Express Base
-Specification, section 2.7.1, and the pick one rotation over the bank's
-512 functions (`runs/rtl_repair.rst`). The same bank RTL takes four
-timing changes from the paths of bank runs 27 and 28: the payload
-memories read at every header load, the output queue's two entries are
-used in turn, the append's flags compare tail numbers, and the scan
-chains fold back to their ports. The record of this work is
-`runs/pick_spent.rst`.
+The RTL is that of commit 0f4aba1. The bank's pick passes over queues
+whose TLPs are all picked already, so that header-only TLPs leave at one
+a cycle also when one queue runs out while its pick is on its way (Bank
+partition, sections 7.1 and 7.3): function 3 back to back with function
+20, or a new function, every tenth TLP left at 1.208 and 1.302 cycles a
+TLP before the repair and at 1.000 after it (the header-only run of the
+bench, which fails on the RTL before). Before that, the ingress's ECRC
+was made the ECRC of the PCI Express Base Specification, section 2.7.1,
+and the pick one rotation over the bank's 512 functions
+(`runs/rtl_repair.rst`). The same bank RTL takes four timing changes
+from the paths of bank runs 27 and 28 (`runs/pick_spent.rst`).
 
-| Level | Latest run on the current RTL | Latest sign-off |
+All three levels were laid out again on this RTL, in outlines redrawn
+from its measured area (`runs/outline_redraw.rst`): CI's placement of
+the bank read 53.4% utilization in the old outline, against 50% within
+2 points, so the bank is now 382.914 x 66.42 um (core 380.754 x 64.26),
+the ingress 25.758 x 276.75 um and the die 431.982 x 287.988 um. CI's
+bank placement now reads 49.7% and bank run 31's global placement 49.3%.
+
+| Level | Run on the current RTL | Sign-off |
 |---|---|---|
-| rxcm_ingress | run 35, SIGNOFF PASS, 28 passed, with the bench of commit 5c3135f | run 35 |
-| rxcm_bank | none; run 30 (commit 1368598, before the last pick changes) stopped in its global route: -109.8 ps at placement, 53.2% utilization | run 27 (commit 47bfdd9): SIGNOFF FAIL, 24 passed, setup -344.5 ps, hold -38.2 ps |
-| rxcm_top | none | run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
+| rxcm_ingress | run 36 | SIGNOFF PASS, 27 passed, setup +21.7 ps, hold +8.5 ps |
+| rxcm_bank | run 31, routed to 0 violations | SIGNOFF FAIL, 24 passed; failed clocks and record, open slack and electrical: setup -386.0 ps, hold -40.5 ps |
+| rxcm_top | run 21, on the final views of bank run 31 and ingress run 36 | detailed route running at this commit; the last sign-off is run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
-The repair does not yet fit the bank's outline. CI's placement of the
-bank reads 53.4% utilization at commit 0f4aba1 against 50% within 2
-points, where the same placement with the pick and lists of the RTL
-before the repair read 50.3%: the repair adds 0.9 point at synthesis
-and its nets draw about 2 points of buffers at the timing-driven
-placement's design-rule repair. CI fails on that check until the area
-comes back or the outline grows with the measured area, as the plan sets
-outlines. Bank runs 29 and 30 were stopped after their placement and
-tree stages showed the area and the paths that commits d21e100 and
-0f4aba1 then changed. The top has not been built on the new partitions,
-so every top figure below is that of top run 20 on the earlier RTL.
+The bank misses setup because nothing repairs it after its placement.
+Run 31 read -58.3 ps after placement, -113.7 ps after its tree and hold
+stages, -262.5 ps at global route and -386.0 ps on its extraction, where
+the worst paths end behind long wires and weak drivers (an OA211 at the
+end of a 45.8 fF net takes 326.4 ps) that sizing or buffering on the
+routed database would mend. The bank's repairs after the tree did not
+end in bounded time in earlier runs, and its ECO's reroute does not
+converge (`signoff/pending`, bank_eco). On ingress run 36 the ECO's
+incremental global route was seen to give up the wires of every net of
+the cells that it swapped in place, which the bank's sessions, with
+thousands of swaps, would have rerouted without listing them; the flow
+now reroutes every net left without a wire, and making the bank's swaps
+keep their wires is the next step. The ingress's ECO gained a fourth
+session at SS with no slew margin (flow.mk, `11_eco`), after the third
+session's slew buffers, timed without parasitics, left -33.4 ps at
+sign-off.
 
-The bank's setup misses grow from its tree stage to its extraction. Bank
-run 26, the rotation's first layout, was routed to 0 violations and read
--316.1 ps at SS on its extraction, against -206.1 ps after its tree, and
-its deliver read -303.7 ps from the output queue's full flag at the east
-edge to the readout by the memories, a path that crossed the bank twice.
-Bank run 27 read -79.7 ps after its tree and -344.5 ps at sign-off, its
-units losing 62 to 324 ps between the two, since the bank's flow repairs
-setup at placement only. The bank's ECO does not converge, because the router reroutes the whole
-bank even for a few nets (`signoff/pending`, bank_eco), so the bank must
-meet timing before its detailed route. Top run 20 failed macros, lvs,
-clocks and electrical: it was routed against the bank's tree-stage
-abstract, which cost it hold at FF and one short inside a bank's edge,
-and early abstracts now obstruct the whole outline.
+No ECO patch or metal-change script outside the flow was written for
+any earlier layout: every ECO is a stage of the flow (`flow/flow.mk`,
+`flow/scripts/eco.tcl`), run by make on every build.
 
 Two top items stay `tool:` rows in `signoff/pending`. The port buffer
 item counts the ingress's pins as logic and fails the same 361 ports on
 every try, and `make targets-ports` passes 361 of 361 in its place. The
 IR item puts each bank's whole power on one node at the bank's centre,
 which read 17.3% on top run 20, while the top's own cells read 0.867% in
-the same solution, and `make targets-ir` stands in.
+the same solution, and `make targets-ir` stands in. They are tried again on the sign-off of top run 21, which has not run at this commit.
 
 The RTL is not ready to freeze: the bank does not yet meet timing in its
-outline. The outlines measured are 421.776 x 281.184 um (3:2) for the
-die, 372.708 x 64.80 um for each bank at 50.5% utilization (bank run 27)
-and 25.758 x 270.00 um for the ingress at 51.3% (ingress run 35), with
-channels of 6.930 (west), 11.772 (east) and 10.626 um (south, measured
-from the snapped core edge). The die-area goal is not added to the
-limits until the RTL is frozen. The second revision (relaxed ordering
-and ID-based ordering in the bank's picker) has not been started.
+outline. The die-area goal is not added to the limits until the RTL is
+frozen. The second revision (relaxed ordering and ID-based ordering in
+the bank's picker) has not been started.
 
 The targets and the measured results are listed below. A figure names the
 run and commit that gave it. Rows that the current RTL has not yet
@@ -98,26 +92,26 @@ reached keep the earlier runs' figures, as named.
 | Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back, for rotations over functions 0, 4, 8 and 12, 64 to 76, and 3, 20 and 37 of one bank, and for function 3 back to back with function 20, or a new function of the bank, every tenth TLP (1.208 and 1.302 at 72eb1ba, before the repair) | bench, header_only run, 0f4aba1 |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, eeb6214 |
 | Bench | all pass | top 16 of 16 items, bank 15 of 15 and ingress 15 of 15 (5c3135f) | `signoff run --only bench` |
-| Gate-level simulation | all pass | ingress 24 of 24 items (run 35), bank 24 of 24 (run 27); top run 20 passed on the earlier RTL | `signoff run` |
+| Gate-level simulation | all pass | ingress 24 of 24 items (run 36), bank 24 of 24 (run 31); top run 20 passed on the earlier RTL | `signoff run` |
 | Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 5c3135f |
-| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants`, 5c3135f |
-| Mutants, bank | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `signoff run --only mutants`, 5c3135f |
+| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 36 |
+| Mutants, bank | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `signoff run`, bank run 31 |
 | Coverage, lines and branches | 90% | top 100% (1,927 lines) and 99.6% (690 of 693 branches), bank 100% and 100% (917 and 326), ingress 100% and 98.9% (579 and 179 of 181) | `signoff run --only coverage`, 5c3135f |
-| Setup at SS | 0 or better | ingress +10.0 ps (run 35); bank -344.5 ps (run 27), and -53.9 ps after the tree on the current RTL (trial run 28); top -16.7 ps (run 20, earlier RTL); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
-| Hold at SS and FF | 0 or better | ingress +7.5 ps (run 35); bank -38.2 ps at FF and -22.9 ps at SS (run 27); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 | `signoff run`; `make targets-flat` |
-| Partition utilization | 50% | bank 53.4% at CI placement on the current RTL (0f4aba1, FAIL), 53.2% (run 30) and 54.7% (run 29) on earlier steps of the repair, 50.5% (run 27) before it; ingress 51.3% (run 35) | `scripts/check_floorplan.tcl` on the global placement |
-| Die | 3:2 | 421.776 x 281.184 um | top run 20 |
-| Channels | at most 12 um | 6.930, 11.772 and 10.626 um (widest 11.772 um) | top run 20, `make targets-channels` |
+| Setup at SS | 0 or better | ingress +21.7 ps (run 36); bank -386.0 ps (run 31); top -16.7 ps (run 20, earlier RTL); run 21 met setup at its global route (+3.8 ps, an estimate before routing); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
+| Hold at SS and FF | 0 or better | ingress +8.5 ps (run 36); bank -40.5 ps at FF and -1.1 ps at SS (run 31); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
+| Partition utilization | 50% | bank 49.7% at CI placement and 49.3% (run 31), in the outline redrawn from the 53.4% that CI's placement read in the old one; ingress 49.6% (run 36) | `scripts/check_floorplan.tcl` on the global placement |
+| Die | 3:2 | 431.982 x 287.988 um | top run 21's floorplan |
+| Channels | at most 12 um | 6.930, 11.772 and 10.752 um as drawn (top run 21's floorplan); 10.626 um south measured from the snapped core edge on top run 20 | top run 20, `make targets-channels` |
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 20, `make targets-bands` |
 | SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% (earlier RTL); at synthesis bank 22.0% (run 27) | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
 | Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits; into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
-| Cells | about 113,000 | at synthesis bank 59,879 (run 30, commit 1368598; 58,419 in run 27), ingress 13,920 (run 35) and top 10,618 (run 18), 264,054 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
-| Routing | no overflow, no DRC | ingress 0 overflows and 0 violations (run 35); bank 41 global-route overflows cleared by the detailed route to 0 violations (run 27); top 0 and 0 after each ECO session (run 20) | runs above |
-| Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 35); bank 1.294% on VDD (run 27; 1.383% on run 23); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
-| Power on the workload | | ingress 47.86 mW (run 35); bank 161.2 mW (run 27); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
+| Cells | about 113,000 | at synthesis bank 60,131 (run 31), ingress 13,920 (run 36) and top 10,618 (run 18), 265,062 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
+| Routing | no overflow, no DRC | ingress 6 global-route overflows cleared by the detailed route to 0 violations (run 36); bank 83 overflows cleared to 0 violations (run 31); top 3 global-route overflows (run 21), and 0 and 0 after each ECO session on run 20 | runs above |
+| Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 36); bank 1.36% on VDD and 1.15% on VSS (run 31); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
+| Power on the workload | | ingress 47.96 mW (run 36); bank 161.7 mW (run 31); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
 | Scan shift | every chain of every level | bank 4 and ingress 4 chains on bank run 20 and ingress run 32; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan`, final netlists |
 | Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on bank run 27's and ingress run 35's synthesized netlists and the top's netlist at 47bfdd9 from the CI folder (`RESET_NETLISTS` set on make's command line) | `make check-reset` |
-| Sign-off | SIGNOFF PASS | ingress PASS (run 35, again with the bench of 5c3135f); bank FAIL (run 27, 24 passed); top FAIL (run 20, earlier RTL) | `signoff run`, runs above |
+| Sign-off | SIGNOFF PASS | ingress PASS (run 36); bank FAIL (run 31, 24 passed); top FAIL (run 20, earlier RTL); run 21 not yet signed off | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
@@ -143,11 +137,11 @@ part, which is the early sign-off checks of every level (on the netlists
 of the ingress and the top, and on the bank's placement), the bank's flow
 through global placement with its report checks, and the floorplan,
 chain and target checks, each of which must also refuse a bad input.
-At commit 95691f2, `make ci` fails at the bank's CI placement, whose
-utilization reads 53.4% against 50% within 2 points (`signoff/pending`,
-utilization); the three levels' function checks and the early checks of
-the ingress and the top passed, and the checks after the bank's placement
-did not run. Side by side they passed `.ci/run` in 26.5 minutes from a
+At commit 95691f2, `make ci` failed at the bank's CI placement, whose
+utilization read 53.4% in the old outline; the three levels' function
+checks passed there on the present RTL. In the redrawn outline `make
+ci-flow` (3 threads) passed at commit 66ced50, with the bank's CI
+placement at 49.7%; `make ci` as a whole has not run since. Side by side they passed `.ci/run` in 26.5 minutes from a
 fresh clone with no HOME at commit 2c4d6ac, on a machine that was also running a
 bank's global route on 4 threads (30.2 minutes at commit 3949ee4, the CI
 record in `runs/ci_place.rst`), against about 54 minutes one after
