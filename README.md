@@ -17,10 +17,11 @@ The picture is the routed top level of top run 20 in `runs/runs.rst`
 (its GDS, drawn by `flow/scripts/render_gds.py`), with the GDS of bank
 run 23 and ingress run 34: the ingress column on the west, the four
 bank stripes with their memory rows, and the top's channels west, east
-and south. `runs/rxcm_bank_routed.png` (bank run 27) and
-`runs/rxcm_ingress_routed.png` (ingress run 35) are the routed
-partitions, and `runs/rxcm_top_placed.png` shows the placed top with the
-M7 bands kept free for the chip.
+and south, in the outline before the redraw. `runs/rxcm_bank_routed.png`
+(bank run 31) and `runs/rxcm_ingress_routed.png` (ingress run 36) are
+the routed partitions in the present outlines, with their placed
+pictures beside them, and `runs/rxcm_top_placed.png` shows the placed
+top of run 20 with the M7 bands kept free for the chip.
 
 ## Status
 
