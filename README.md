@@ -110,8 +110,8 @@ reached keep the earlier runs' figures, as named.
 | Routing | no overflow, no DRC | ingress 6 global-route overflows cleared by the detailed route to 0 violations (run 36); bank 83 overflows cleared to 0 violations (run 31); top 3 global-route overflows (run 21), and 0 and 0 after each ECO session on run 20 | runs above |
 | Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 36); bank 1.36% on VDD and 1.15% on VSS (run 31); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
 | Power on the workload | | ingress 47.96 mW (run 36); bank 161.7 mW (run 31); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
-| Scan shift | every chain of every level | bank 4 and ingress 4 chains on bank run 20 and ingress run 32; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan`, final netlists |
-| Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on bank run 27's and ingress run 35's synthesized netlists and the top's netlist at 47bfdd9 from the CI folder (`RESET_NETLISTS` set on make's command line) | `make check-reset` |
+| Scan shift | every chain of every level | bank 4 and ingress 4 chains on the final netlists of bank run 31 and ingress run 36; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan-rxcm_bank`, `check-scan-rxcm_ingress`, `check-scan-rxcm_top` |
+| Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists of bank run 31, ingress run 36 and top run 21 | `make check-reset` |
 | Sign-off | SIGNOFF PASS | ingress PASS (run 36); bank FAIL (run 31, 24 passed); top FAIL (run 20, earlier RTL); run 21 not yet signed off | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
