@@ -191,3 +191,18 @@ of 20, with survivors 4, 13, 19, 22 and 101. Power on the workload read
 161.7 mW and IR drop 1.36% on VDD and 1.15% on VSS, both estimates. The
 record item compares with bank run 27's figures in the old outline, since
 this run was not recorded (``signoff/pending``, rxcm_bank:record).
+
+Top run 21
+==========
+
+Run 21 was built from synthesis on the final views of bank run 31 and
+ingress run 36, 8 threads. Its floorplan drew the die at 431.982 x
+287.988 um with channels of 6.930, 11.772 and 10.752 um and 19 M7 bands
+of 7.643 um at a pitch of 22.736 um. Synthesis read 10,618 cells (1,456.0
+um2). Placement met setup; after the tree and hold stages setup read
+-51.6 ps at SS and hold -4.3 ps at FF, and the global route's repair
+took setup to +3.8 ps with 3 overflows left. The detailed route reached
+0 violations in 69 minutes. Its ECO's first session (SS) listed 88 nets
+and found 284 more without wires after its incremental global route (111
+cells swapped in place), and its reroute stood at 2,000 violations when
+this record was written. The run's sign-off has not run.

@@ -163,4 +163,8 @@ rxcm_ingress 36    placement        0 (+7.7)   0          n/a    n/a       n/a  
 rxcm_ingress 36    sign-off FAIL    -33.4      -42.0      +8.5   6         0      49.6%    outline_redraw.rst
 rxcm_ingress 36b   sign-off FAIL    +22.4      0          +0.5   6         2      49.6%    outline_redraw.rst
 rxcm_ingress 36c   sign-off PASS    +21.7      0          +8.5   6         0      49.6%    outline_redraw.rst
+rxcm_top     21    placement        0          0          n/a    n/a       n/a    n/a      outline_redraw.rst
+rxcm_top     21    hold stage       -51.6      -73.9      -4.3   n/a       n/a    n/a      outline_redraw.rst
+rxcm_top     21    global route     0 (+3.8)   0          n/a    3         n/a    n/a      outline_redraw.rst
+rxcm_top     21    detailed route   n/a        n/a        n/a    n/a       0      n/a      outline_redraw.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
