@@ -206,3 +206,27 @@ took setup to +3.8 ps with 3 overflows left. The detailed route reached
 and found 284 more without wires after its incremental global route (111
 cells swapped in place), and its reroute stood at 2,000 violations when
 this record was written. The run's sign-off has not run.
+
+ECO trial on bank run 31
+========================
+
+The ECO's SS session was run by hand on bank run 31's routed database,
+in a folder of its own with 4 threads, on a fresh extraction (-386.0 ps):
+
+::
+
+    eco: 30 nets with pins over the slew limit, 30 buffers at their pins
+    [INFO RSZ-0094] Found 3864 endpoints with setup violations.
+        final |       0 |    2059 |        0 |      0 |     0 |    +0.0% | -114.188 |   -17145.9 |   -35041.4 |   3060 | u_pick/stage_near\[42\]$_DFF_P_/D
+    eco: 1977 cells swapped in place, not listed
+    eco: 1069 nets to reroute
+    eco: 4729 more nets without wires after the incremental global route
+
+The slew buffers and repair_design alone took the worst slack to -149.0
+ps, and the swaps to -114.2 ps (the session's estimate, with its new nets
+not yet extracted). The incremental global route left 4,729 nets without
+wires beside the 1,069 that the session listed, so the reroute covered
+about 5,800 nets. Its detailed route had not finished its first round
+when the trial was stopped at the end of the working session. The swaps
+need to keep their wires, for example by making them after the
+incremental route has ended, before the bank can finish from its ECO.

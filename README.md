@@ -59,10 +59,13 @@ routed database would mend. The bank's repairs after the tree did not
 end in bounded time in earlier runs, and its ECO's reroute does not
 converge (`signoff/pending`, bank_eco). On ingress run 36 the ECO's
 incremental global route was seen to give up the wires of every net of
-the cells that it swapped in place, which the bank's sessions, with
-thousands of swaps, would have rerouted without listing them; the flow
-now reroutes every net left without a wire, and making the bank's swaps
-keep their wires is the next step. The ingress's ECO gained a fourth
+the cells that it swapped in place. An ECO trial on bank run 31 found
+the same on the bank: its SS session took setup from -386.0 to -114.2 ps
+by slew buffers and 2,059 swaps and resizes, listed 1,069 nets to
+reroute, and left 4,729 more without wires, which is why the bank's
+reroutes grew far past the nets they listed. The flow now reroutes every
+net left without a wire, and making the bank's swaps keep their wires is
+the next step. The ingress's ECO gained a fourth
 session at SS with no slew margin (flow.mk, `11_eco`), after the third
 session's slew buffers, timed without parasitics, left -33.4 ps at
 sign-off.
