@@ -227,6 +227,6 @@ ps, and the swaps to -114.2 ps (the session's estimate, with its new nets
 not yet extracted). The incremental global route left 4,729 nets without
 wires beside the 1,069 that the session listed, so the reroute covered
 about 5,800 nets. Its detailed route had not finished its first round
-when the trial was stopped at the end of the working session. The swaps
+when the trial was stopped. The swaps
 need to keep their wires, for example by making them after the
 incremental route has ended, before the bank can finish from its ECO.
