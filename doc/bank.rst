@@ -492,24 +492,27 @@ the one-hot group selects in the same cycle. Stage 1 thus registers the
 window that follows the pick being made, and one pick a cycle follows the
 rotation with no gap.
 
-Stage 1 searches registered group flags, not the OR of the ready bits. A
-group's flag is set when the group had an eligible queue in the last
-cycle that no pick has spent as its only one (section 7.3), or when an
-append that does not wait, a release of waiting entries or a pause
-release addressed the group at the last edge. A removal raises no flag,
-since its queue was eligible when picked and a later pick may have spent
-it since. The flags therefore show every group with a queue that a pick
-can take. They can still show a group whose last such queue has gone: one
-spent by the pick two cycles before, whose flag clears a cycle later; one
-that a pause has just taken; or one that an append to a paused queue or a
-pause release of an empty queue has raised. Such a far group reaches stage
-2 with no eligible bit. Stage 2 then takes the near group again from its
-lowest eligible function, and stage 1 makes the group after the far one
-the next far group, so that the stale flag costs one select. That pick is
-the next one of the rotation when no group after the stale one holds an
-eligible queue before the rotation wraps to the near group; otherwise it
-comes one turn early. When the near group has no eligible queue either,
-stage 2 makes no pick and moves the window on to the far group.
+Stage 1 searches registered group flags, not the OR of the ready bits.
+A group's flag is the OR of its queues' ready and pause bits as the last
+edge left them, so every head update (removals and releases of waiting
+entries) and every pause update is in the flag that stage 1 reads next,
+less the groups whose only eligible queue a pick has spent (section 7.3).
+An append that does not wait raises its group's flag at the same edge
+when its queue is left unpaused. No port input therefore flags a group
+that holds no eligible queue: an append to a paused queue, a pause, and a
+resume of a queue that is empty or already resumed raise no flag, and a
+pause that takes a group's last eligible queue clears its flag at once.
+
+One stale flag remains. A group whose last eligible queue the pick two
+cycles before has spent keeps its flag for one cycle more, because that
+pick's spent flag comes late in the pick register's cycle. As the far
+group it reaches stage 2 with no eligible bit, and stage 2 then takes the
+near group again from its lowest eligible function while stage 1 makes
+the group after the far one the next far group. The rotation has just
+passed every other group with no eligible queue, so this is the next
+pick of the rotation unless a queue of a group beyond the stale one was
+appended in the cycle before. When the near group has no eligible queue
+either, stage 2 makes no pick and moves the window on to the far group.
 
 7.2 Pick credit
 ---------------
@@ -549,11 +552,12 @@ window, so a queue whose TLPs are all picked is not taken again while it
 still shows eligible, and the rotation passes on to the next function.
 Once the pick leaves stage V, the ready bit has followed. A spent pick that
 was alone in its row at stage 2 also clears the group's flag (section 7.1)
-while it is on its way, unless an append, a release or a pause release
-addresses the group. A pick is alone when its row held no other eligible
-queue, or none but the pick register's queue when that pick spent it, and
-no port addressed the group in that cycle or the one before, whose changes
-the row does not show yet. Both row tests are made on the row before the
+while it is on its way, unless a queue of the group becomes eligible. A
+pick is alone when its row held no other eligible queue, or none but the
+pick register's queue when that pick spent it, and no queue of the group
+became eligible in that cycle or the one before, by an append to an
+unpaused queue, a release or a resume, since the row does not show those
+yet. Both row tests are made on the row before the
 pick: a row whose eligible queues are one holds only the queue picked from
 it. The clear from the pick register's own spent flag, which comes late in
 the cycle from the count, has a register of its own and is applied to the
@@ -561,21 +565,17 @@ flags as stage 1 reads them.
 
 A pick is checked where the head is known. Stage M drops it when the queue
 has no further head, and stage W drops it when that head waits. A dropped
-pick changes no state. Header-only TLPs leave at one a cycle for one
-function back to back, for rotations over functions of one group and of
-three groups (3, 20 and 37), and for function 3 back to back with one TLP
-of another function every tenth, the same function (20) each time or a new
-one each time (the header-only run of the bench).
+pick changes no state. The header-only run of the bench measures one TLP
+a cycle for one function back to back, for rotations over functions of
+one group and of three groups (3, 20 and 37, and 267, 285 and 412, also
+with a resume update of the idle queue of function 348 in every cycle),
+and for function 3 back to back with one TLP of another function every
+tenth, the same function (20) each time or a new one each time.
 
-Two cases remain in which a pick can go to a spent queue or out of turn:
-
-* The spent flag of a pick is found in the pick register's cycle, a cycle
-  too late for the select of that cycle. When that select sees no other
-  eligible queue in its window, it can take the queue just picked again,
-  and stage M drops that pick.
-* A stale far group (section 7.1) makes stage 2 take the near group again,
-  which is one turn early when a group after the far one holds an eligible
-  queue; that pick can also be the spent queue of the first case.
+The spent flag of a pick is found in the pick register's cycle, a cycle
+too late for the select of that cycle. When that select sees no other
+eligible queue in its window, it can take the queue just picked again,
+and stage M drops that pick, which costs one slot.
 
 7.4 Pause
 ---------

@@ -182,6 +182,10 @@ header_only   500 messages to one function back to   Delivery, credit, rate,  R4
               function 20, and 1,500 with every
               tenth to a new function of the bank
               (20, 57, 94 and on, 37 apart), then
+              400 to functions 267, 285 and 412 in
+              turn, and 900 with a resume update
+              of the idle queue of function 348 in
+              every cycle, then
               eight rounds over two functions of
               group g, one of g + 1 and one of
               g + 9 (g = 0, 2, ..., 14): 80
@@ -210,7 +214,14 @@ ordering      With ``app_ready`` low, a read and a   Turn order of each bank, R3
               2-dword writes to functions 165, 177
               and 253 of every bank, and two
               messages to each of 41 functions of
-              bank 1. Then each class paused in turn
+              bank 1, 12 messages each to functions
+              267, 285 and 412 while paused function
+              348 receives 36, the same with a
+              resume update of 348's idle queue in
+              every cycle, and 30 messages of 412
+              beside a stream to 267 and 285 with
+              those resume updates. Then each class
+              paused in turn
               with the other two flowing, an update
               of class 3, pause and resume in
               consecutive cycles, then 200 mixed

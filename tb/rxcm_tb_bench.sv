@@ -336,6 +336,34 @@ package rxcm_tb_bench_pkg;
             pause_busy = 0;
         endtask
 
+        // Resume updates of one posted queue in every cycle until stopped
+        bit resuming;
+
+        task resume_flood(int func);
+            while (pause_busy) @(posedge bus.core_clk);
+            pause_busy = 1;
+            resuming = 1;
+            fork
+                begin
+                    while (resuming) begin
+                        bus.app_pause_valid <= 1;
+                        bus.app_pause_func  <= 11'(func);
+                        bus.app_pause_class <= 2'(CLASS_POSTED);
+                        bus.app_pause_set   <= 0;
+                        @(posedge bus.core_clk);
+                    end
+                    bus.app_pause_valid <= 0;
+                    @(posedge bus.core_clk);
+                    pause_busy = 0;
+                end
+            join_none
+        endtask
+
+        task resume_flood_stop();
+            resuming = 0;
+            while (pause_busy) @(posedge bus.core_clk);
+        endtask
+
         // ---------------------------------------------------------------------
         // Reservation agent
         // ---------------------------------------------------------------------
@@ -752,6 +780,7 @@ package rxcm_tb_bench_pkg;
             int newcomer;
             int waited;
             int spread [] = '{3, 20, 37};
+            int order3 [];
             int tenth [$];
 
             // Header windows split the entries evenly, so that credit does not
@@ -834,6 +863,26 @@ package rxcm_tb_bench_pkg;
             drain("header_only a new function every tenth TLP");
             group = rate(start + 100, 1300);
             $display("header_only: function 3 with a new function every tenth TLP %0.3f cycles per TLP", group);
+            if (group > rotation) rotation = group;
+
+            // 267, 285 and 412 in turn, with and without resume updates of
+            // the idle queue of 348 in every cycle
+            order3 = '{267, 285, 412};
+            start = model.delivered_count;
+            stream(order3, 400);
+            drain("header_only 267, 285 and 412");
+            group = rate(start + 100, 250);
+            $display("header_only: rotation over functions 267, 285 and 412 %0.3f cycles per TLP", group);
+            if (group > rotation) rotation = group;
+            resume_flood(348);
+            start = model.delivered_count;
+            stream(order3, 900);
+            wait_delivered("header_only 267, 285 and 412 with resume updates");
+            resume_flood_stop();
+            drain("header_only 267, 285 and 412 with resume updates");
+            group = rate(start + 100, 700);
+            $display("header_only: rotation over functions 267, 285 and 412 with resume updates of 348 %0.3f cycles per TLP",
+                     group);
             if (group > rotation) rotation = group;
 
             short_queues();
@@ -1383,8 +1432,151 @@ package rxcm_tb_bench_pkg;
                 foreach (funcs[i]) send(message(funcs[i]));
             end
             backlog_served("41 functions");
+
             disable_flow();
             cycles(60);
+            set_windows(90, 8, 4, 4);
+            enable_flow();
+            idle_group_turns();
+            disable_flow();
+            cycles(60);
+        endtask
+
+        // Header beats of bank 0 in model.served from index first on, each
+        // of a function that left holds TLPs of: each must be the first
+        // function after the one before it, wrapping at 512, that still
+        // holds one. Returns the beats out of turn.
+        function int rotation_errors(string where, int first, int left [int]);
+            int errors;
+            int func;
+            int previous;
+            int expected;
+            errors = 0;
+            previous = -1;
+            foreach (model.served[i]) begin
+                func = model.served[i] / 4;
+                if (!left.exists(func)) continue;
+                if (i >= first && previous >= 0) begin
+                    expected = -1;
+                    for (int step = 1; step <= 512; step++) begin
+                        if (left.exists((previous + step) % 512) && left[(previous + step) % 512] > 0) begin
+                            expected = (previous + step) % 512;
+                            break;
+                        end
+                    end
+                    if (func != expected) begin
+                        errors++;
+                        if (errors <= 4) begin
+                            fail($sformatf("%s: header beat %0d of function %0d after %0d, expected %0d",
+                                           where, i, func, previous, expected));
+                        end
+                    end
+                end
+                left[func]--;
+                previous = func;
+            end
+            return errors;
+        endfunction
+
+        // Functions 267 and 285 (group 8) and 412 (group 12) of bank 0
+        // backlogged behind app_ready, while function 348 (group 10) has no
+        // eligible queue: paused and receiving messages, or idle and resumed
+        // in every cycle. Its group must not cost 412 a turn. Up to 8 picks
+        // are made while the backlog arrives, so the turns are checked from
+        // the ninth header beat on.
+        task idle_group_turns();
+            int left [int];
+            int order [$];
+            int func;
+            int run;
+            int taken;
+            int missed;
+            string where;
+
+            for (int variant = 0; variant < 2; variant++) begin
+                where = variant == 0 ? "messages to a paused function" : "resume updates of an idle queue";
+                if (variant == 0) pause(348, CLASS_POSTED, 1);
+                cycles(10);
+                model.start_turns();
+                model.served.delete();
+                model.served_cycle.delete();
+                model.serve_log = 1;
+                ready_percent = 0;
+                for (int i = 0; i < 12; i++) begin
+                    send(message(267));
+                    send(message(412));
+                    send(message(285));
+                end
+                link_idle();
+                cycles(100);
+                ready_percent = 100;
+                if (variant == 0) begin
+                    for (int i = 0; i < 36; i++) send(message(348));
+                end else begin
+                    resume_flood(348);
+                end
+                wait_delivered(where);
+                if (variant == 1) resume_flood_stop();
+                model.serve_log = 0;
+                left.delete();
+                left[267] = 12;
+                left[285] = 12;
+                left[412] = 12;
+                if (rotation_errors(where, 8, left) != 0) fail($sformatf("%s: 412 passed over", where));
+                if (model.turn_errors != 0) fail($sformatf("%s: %0d header beats out of turn", where, model.turn_errors));
+                model.turn_check = 0;
+                if (variant == 0) pause(348, CLASS_POSTED, 0);
+                drain(where);
+            end
+
+            // 30 messages of 412 held back with 8 each of 267 and 285, then
+            // 267 and 285 in turn whenever the link holds a PH credit, with
+            // the resume updates of 348 in every cycle. 412 must take every
+            // third header beat until its queue is empty.
+            where = "backlog of 412 beside a stream";
+            model.start_turns();
+            model.served.delete();
+            model.served_cycle.delete();
+            model.serve_log = 1;
+            ready_percent = 0;
+            for (int i = 0; i < 30; i++) begin
+                if (i < 8) send(message(267));
+                send(message(412));
+                if (i < 8) send(message(285));
+            end
+            link_idle();
+            cycles(100);
+            resume_flood(348);
+            ready_percent = 100;
+            order = '{267, 285};
+            stream(order, 200);
+            wait_delivered(where);
+            resume_flood_stop();
+            model.serve_log = 0;
+            run = 0;
+            taken = 0;
+            missed = 0;
+            foreach (model.served[i]) begin
+                func = model.served[i] / 4;
+                if (func == 412) begin
+                    taken++;
+                    run = 0;
+                end else if (i >= 8 && taken < 30) begin
+                    run++;
+                    if (run == 3) begin
+                        if (missed == 0) begin
+                            fail($sformatf("%s: header beat %0d is the third in a row without 412, which holds %0d TLPs",
+                                           where, i, 30 - taken));
+                        end
+                        missed++;
+                    end
+                end
+            end
+            if (missed != 0) fail($sformatf("%s: %0d runs of three or more header beats without 412", where, missed));
+            if (taken != 30) fail($sformatf("%s: %0d of 30 TLPs of 412 delivered", where, taken));
+            if (model.turn_errors != 0) fail($sformatf("%s: %0d header beats out of turn", where, model.turn_errors));
+            model.turn_check = 0;
+            drain(where);
         endtask
 
         // ---------------------------------------------------------------------

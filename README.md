@@ -25,30 +25,36 @@ top of run 20 with the M7 bands kept free for the chip.
 
 ## Status
 
-The RTL is that of commit 0f4aba1. The bank's pick passes over queues
-whose TLPs are all picked already, so that header-only TLPs leave at one
-a cycle also when one queue runs out while its pick is on its way (Bank
-partition, sections 7.1 and 7.3): function 3 back to back with function
-20, or a new function, every tenth TLP left at 1.208 and 1.302 cycles a
-TLP before the repair and at 1.000 after it (the header-only run of the
-bench, which fails on the RTL before). Before that, the ingress's ECRC
-was made the ECRC of the PCI Express Base Specification, section 2.7.1,
-and the pick one rotation over the bank's 512 functions
-(`runs/rtl_repair.rst`). The same bank RTL takes four timing changes
-from the paths of bank runs 27 and 28 (`runs/pick_spent.rst`).
+The bank's pick searches group flags that follow the ready and pause
+bits as each edge leaves them, and an append raises its group's flag
+only when its queue is left unpaused, so no port input flags a group that
+holds no eligible queue (Bank partition, sections 7.1 and 7.3). Messages
+to a paused function and resume updates of an idle queue therefore cost
+no other function its turn and the bank no slot. The ordering run checks
+the turns of functions 267, 285 and 412 beside such a function, and the
+header-only run measures their rotation with a resume update in every
+cycle at 1.000 cycles a TLP; both fail on the RTL before this change. The
+pick passes over queues whose TLPs are all picked already, the ingress
+checks the ECRC of the PCI Express Base Specification, section 2.7.1,
+and the pick is one rotation over the bank's 512 functions
+(`runs/rtl_repair.rst`, `runs/pick_spent.rst`).
 
-All three levels were laid out again on this RTL, in outlines redrawn
+The layouts below are on the RTL of commit 0f4aba1. The present RTL
+differs from it only in the bank's pick, so ingress run 36 holds the
+present ingress, and the bank and the top are to be laid out again.
+
+All three levels were laid out on the RTL of commit 0f4aba1, in outlines redrawn
 from its measured area (`runs/outline_redraw.rst`): CI's placement of
 the bank read 53.4% utilization in the old outline, against 50% within
 2 points, so the bank is now 382.914 x 66.42 um (core 380.754 x 64.26),
 the ingress 25.758 x 276.75 um and the die 431.982 x 287.988 um. CI's
 bank placement now reads 49.7% and bank run 31's global placement 49.3%.
 
-| Level | Run on the current RTL | Sign-off |
+| Level | Run on the RTL of 0f4aba1 | Sign-off |
 |---|---|---|
-| rxcm_ingress | run 36 | SIGNOFF PASS, 27 passed, setup +21.7 ps, hold +8.5 ps |
+| rxcm_ingress | run 36 (its RTL unchanged since) | SIGNOFF PASS, 27 passed, setup +21.7 ps, hold +8.5 ps |
 | rxcm_bank | run 31, routed to 0 violations | SIGNOFF FAIL, 24 passed; failed clocks and record, open slack and electrical: setup -386.0 ps, hold -40.5 ps |
-| rxcm_top | run 21, on the final views of bank run 31 and ingress run 36 | detailed route running at this commit; the last sign-off is run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
+| rxcm_top | run 21, on the final views of bank run 31 and ingress run 36 | routed to 0 violations; its ECO was stopped in its first session and is not to be finished, since the bank is laid out again; the last sign-off is run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
 The bank misses setup because nothing repairs it after its placement.
 Run 31 read -58.3 ps after placement, -113.7 ps after its tree and hold
@@ -93,7 +99,7 @@ reached keep the earlier runs' figures, as named.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, eeb6214 |
-| Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back, for rotations over functions 0, 4, 8 and 12, 64 to 76, and 3, 20 and 37 of one bank, and for function 3 back to back with function 20, or a new function of the bank, every tenth TLP (1.208 and 1.302 at 72eb1ba, before the repair) | bench, header_only run, 0f4aba1 |
+| Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back, for rotations over functions 0, 4, 8 and 12, 64 to 76, 3, 20 and 37, and 267, 285 and 412 of one bank, the last also with a resume update of an idle queue in every cycle, and for function 3 back to back with function 20, or a new function of the bank, every tenth TLP | bench, header_only run, this commit |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, eeb6214 |
 | Bench | all pass | top 16 of 16 items, bank 15 of 15 and ingress 15 of 15 (5c3135f) | `signoff run --only bench` |
 | Gate-level simulation | all pass | ingress 24 of 24 items (run 36), bank 24 of 24 (run 31); top run 20 passed on the earlier RTL | `signoff run` |
