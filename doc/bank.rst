@@ -493,26 +493,31 @@ window that follows the pick being made, and one pick a cycle follows the
 rotation with no gap.
 
 Stage 1 searches registered group flags, not the OR of the ready bits.
-A group's flag is the OR of its queues' ready and pause bits as the last
-edge left them, so every head update (removals and releases of waiting
-entries) and every pause update is in the flag that stage 1 reads next,
+The eligible bits take the pause bits as the update of the same cycle
+leaves them, so a pause or a resume is seen by the rows and the flags at
+once. A group's flag is the OR of its eligible bits in the last cycle,
 less the groups whose only eligible queue a pick has spent (section 7.3).
-An append that does not wait raises its group's flag at the same edge
-when its queue is left unpaused. No port input therefore flags a group
-that holds no eligible queue: an append to a paused queue, a pause, and a
-resume of a queue that is empty or already resumed raise no flag, and a
-pause that takes a group's last eligible queue clears its flag at once.
+A group in which an append that does not wait made an empty queue
+eligible at the last edge joins the flags at once when the group holds no
+paused queue, so that the TLP of an idle function is picked without delay.
+Other appends and releases of waiting entries join a cycle later, through
+the OR. No port input therefore raises the flag of a group that holds no
+eligible queue: an append to a paused queue, a release of paused entries,
+a pause, or a resume of an empty or already resumed queue raises none,
+and a pause that takes a group's last eligible queue clears its flag in
+the next cycle.
 
-One stale flag remains. A group whose last eligible queue the pick two
-cycles before has spent keeps its flag for one cycle more, because that
-pick's spent flag comes late in the pick register's cycle. As the far
-group it reaches stage 2 with no eligible bit, and stage 2 then takes the
-near group again from its lowest eligible function while stage 1 makes
-the group after the far one the next far group. The rotation has just
-passed every other group with no eligible queue, so this is the next
-pick of the rotation unless a queue of a group beyond the stale one was
-appended in the cycle before. When the near group has no eligible queue
-either, stage 2 makes no pick and moves the window on to the far group.
+A flag can still show a group whose eligible queues are all spent by
+picks on their way: for one cycle when the pick two cycles before spent
+them, since that pick's spent flag comes late in the pick register's
+cycle, and while the picks are on their way when a port addressed the
+group (section 7.3). As the far group it reaches stage 2 with no eligible
+bit, and stage 2 then takes the near group again from its lowest eligible
+function while stage 1 makes the group after the far one the next far
+group. That is the next pick of the rotation when no group after the far
+one holds an eligible queue before the rotation wraps to the near group.
+When the near group has no eligible queue either, stage 2 makes no pick
+and moves the window on to the far group.
 
 7.2 Pick credit
 ---------------
@@ -552,12 +557,11 @@ window, so a queue whose TLPs are all picked is not taken again while it
 still shows eligible, and the rotation passes on to the next function.
 Once the pick leaves stage V, the ready bit has followed. A spent pick that
 was alone in its row at stage 2 also clears the group's flag (section 7.1)
-while it is on its way, unless a queue of the group becomes eligible. A
-pick is alone when its row held no other eligible queue, or none but the
-pick register's queue when that pick spent it, and no queue of the group
-became eligible in that cycle or the one before, by an append to an
-unpaused queue, a release or a resume, since the row does not show those
-yet. Both row tests are made on the row before the
+while it is on its way, unless an append that does not wait, a release or
+a resume addresses the group. A pick is alone when its row held no other
+eligible queue, or none but the pick register's queue when that pick
+spent it, and no such port update addressed the group in that cycle or
+the one before, whose changes the row may not show. Both row tests are made on the row before the
 pick: a row whose eligible queues are one holds only the queue picked from
 it. The clear from the pick register's own spent flag, which comes late in
 the cycle from the count, has a register of its own and is applied to the

@@ -295,8 +295,8 @@ module bank_pick
 
     always_comb begin
         for (int i = 0; i < 32; i++) begin
-            head_high[i]   = head_valid && head_func[8:4] == 5'(i);
-            hold_high[i]   = hold_valid && hold_func[8:4] == 5'(i);
+            head_high[i]  = head_valid && head_func[8:4] == 5'(i);
+            hold_high[i]  = hold_valid && hold_func[8:4] == 5'(i);
             append_high[i] = append_valid && append_first && append_func[8:4] == 5'(i);
         end
         for (int i = 0; i < 16; i++) begin
@@ -321,14 +321,12 @@ module bank_pick
         append_mask[append_class] = 1'b1;
     end
 
-    // ready and pause bits after this edge's head and pause updates
-    logic [BANK_FUNCTIONS-1:0][2:0] ready_kept;
+    // pause bits after this edge's update
     logic [BANK_FUNCTIONS-1:0][2:0] paused_next;
 
     always_comb begin
         for (int f = 0; f < BANK_FUNCTIONS; f++) begin
             for (int c = 0; c < 3; c++) begin
-                ready_kept[f][c]  = head_select[f] && head_mask[c] ? head_ready[c] : ready[f][c];
                 paused_next[f][c] = hold_select[f] && hold_mask[c] ? hold_set : paused[f][c];
             end
         end
@@ -339,26 +337,14 @@ module bank_pick
     always_ff @(posedge clk) begin
         for (int f = 0; f < BANK_FUNCTIONS; f++) begin
             for (int c = 0; c < 3; c++) begin
-                ready[f][c] <= append_select[f] && append_mask[c] ? !append_waits : ready_kept[f][c];
+                if (append_select[f] && append_mask[c]) begin
+                    ready[f][c] <= !append_waits;
+                end else if (head_select[f] && head_mask[c]) begin
+                    ready[f][c] <= head_ready[c];
+                end
             end
         end
         paused <= paused_next;
-    end
-
-    // pause bit of the appended queue after this edge, read without the
-    // late empty-queue test
-    logic [31:0] append_target_high;
-    logic        append_paused;
-
-    always_comb begin
-        for (int i = 0; i < 32; i++) begin
-            append_target_high[i] = append_func[8:4] == 5'(i);
-        end
-        append_paused = 1'b0;
-        for (int f = 0; f < BANK_FUNCTIONS; f++) begin
-            append_paused = append_paused
-                          | (append_target_high[f >> 4] && append_low[f & 15] && |(paused_next[f] & append_mask));
-        end
     end
 
     // -----------------------------------------------------------------
@@ -499,22 +485,26 @@ module bank_pick
     // shifters behind one multiplexer and puts that select ahead of them.
     //
     // The search reads registered group flags, not the OR of the ready
-    // bits, which took a third of the cycle ahead of it. A flag is the
-    // group's OR of the ready and pause bits as the last edge left them,
-    // less the groups whose only eligible queue a pick has spent, joined
-    // by the groups of appends at that edge to queues left unpaused. A
-    // flag is therefore never raised for a group with no eligible queue by
-    // a port, whether an append to a paused queue, a pause or a resume.
-    // The one stale flag left is a group spent by the pick two cycles
-    // before, whose clear comes a cycle late. Such a far group comes with
-    // an empty row, and stage 2 then takes the near group again from its
-    // lowest function, which is the next pick of the rotation unless a
-    // group after the far one became eligible in those two cycles.
+    // bits, which took a third of the cycle ahead of it. The eligible bits
+    // take the pause bits after this edge's update, and a flag is the
+    // group's OR of them from the last cycle, less the groups whose only
+    // eligible queue a pick has spent. A group that an append to an empty
+    // queue made eligible at the last edge joins at once when the append
+    // does not wait and the group holds no paused queue, so that an idle
+    // function's TLP is picked without delay. Other appends and releases
+    // join a cycle later through the OR. No port input can therefore raise
+    // the flag of a group without an eligible queue. A flag can still show
+    // a group whose only eligible queues a pick has spent, when the clear
+    // is late (the pick two cycles before) or withheld because a port
+    // addressed the group (see the picks in flight). Such a far group
+    // comes with an empty row, and stage 2 then takes the near group again
+    // from its lowest function.
     logic [GROUPS-1:0][GROUP_BITS-1:0] eligible;
-    logic [GROUPS-1:0][GROUP_BITS-1:0] eligible_next;
+    logic [GROUPS-1:0][GROUP_BITS-1:0] paused_grouped;
+    logic [GROUPS-1:0]                 group_paused;
+    logic [GROUPS-1:0]                 group_start_next;
+    logic [GROUPS-1:0]                 group_started;
     logic [GROUPS-1:0]                 group_request;
-    logic [GROUPS-1:0]                 group_kept;
-    logic [GROUPS-1:0]                 group_became;
     logic [GROUPS-1:0]                 group_flag;
     logic [GROUPS-1:0]                 group_rise;
     logic [GROUPS-1:0]                 group_search;
@@ -537,22 +527,24 @@ module bank_pick
     logic [GROUP_BITS-1:0]             stage_near;
     logic [GROUP_BITS-1:0]             stage_far;
 
-    assign eligible      = ready & ~paused;
-    assign eligible_next = ready_kept & ~paused_next;
+    assign eligible       = ready & ~paused_next;
+    assign paused_grouped = paused_next;
 
-    // Group flags of the next cycle. Head and pause updates are taken
-    // exactly from the bits after the edge, which also gives the queues
-    // that a release of waiting entries or a resume makes eligible. An
-    // append joins its group when its queue is left unpaused, and an
-    // append to a queue that is not empty refills it when a pick has spent
-    // it. A removal never makes its own queue eligible.
+    // Groups that an append, a release of waiting entries or a resume may
+    // make eligible at the next edge, which keep a spent pick from
+    // clearing its group's flag; an append to a queue that is not empty
+    // refills it when a pick has spent it. A removal never makes its own
+    // queue eligible.
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
-            group_request[g]   = |eligible[g];
-            group_kept[g]      = |eligible_next[g];
-            group_became[g]    = |(eligible_next[g] & ~eligible[g]);
-            group_rise_next[g] = group_became[g]
-                              || (append_valid && !append_waits && !append_paused && append_func[8:5] == 4'(g));
+            group_request[g]    = |eligible[g];
+            group_paused[g]     = |paused_grouped[g];
+            group_start_next[g] = append_valid && append_first && !append_waits && !group_paused[g]
+                               && append_func[8:5] == 4'(g);
+            group_rise_next[g]  = (append_valid && !append_waits && append_func[8:5] == 4'(g))
+                               || (update_valid && !init_valid && update_class == CLASS_POSTED
+                                   && (update_nonposted || update_completion) && update_func[8:5] == 4'(g))
+                               || (pause_valid_q && !init_valid && !hold_set && hold_func[8:5] == 4'(g));
         end
     end
 
@@ -560,15 +552,17 @@ module bank_pick
         if (!rst_n) begin
             group_flag   <= '0;
             group_rise   <= '0;
+            group_started <= '0;
             pick_cleared <= '0;
         end else begin
-            group_flag   <= group_kept & ~held_clear;
+            group_flag   <= group_request & ~held_clear;
             group_rise   <= group_rise_next;
+            group_started <= group_start_next;
             pick_cleared <= pick_clear & {GROUPS{pick_spent}};
         end
     end
 
-    assign group_search = (group_flag & ~pick_cleared) | group_rise;
+    assign group_search = (group_flag & ~pick_cleared) | group_started;
 
     // Select only when the delivery side can take this pick and the one in
     // stage 2, so that stage 2 never has to hold.
@@ -741,10 +735,10 @@ module bank_pick
     // The pick is alone when no other queue of its row is eligible (solo),
     // or when the only other one is the queue of the pick register
     // (after last), which counts once that pick is known to have spent
-    // it; and when no queue of its group became eligible in this cycle or
-    // the last, which the row does not show yet. Both are found from the
-    // row alone, ahead of the pick: a row whose eligible queues are one
-    // holds only the queue picked from it.
+    // it; and when no append, release or resume addressed its group in
+    // this cycle or the last, whose changes the row may not show. Both are
+    // found from the row alone, ahead of the pick: a row whose eligible
+    // queues are one holds only the queue picked from it.
     function automatic logic single(input logic [GROUP_BITS-1:0] row);
         logic [31:0] request;
         logic [2:0]  classes;

@@ -25,9 +25,10 @@ top of run 20 with the M7 bands kept free for the chip.
 
 ## Status
 
-The bank's pick searches group flags that follow the ready and pause
-bits as each edge leaves them, and an append raises its group's flag
-only when its queue is left unpaused, so no port input flags a group that
+The bank's pick reads the pause bits as each pause update leaves them,
+and its group flags are the OR of the eligible bits a cycle before, joined
+at once only by an append that makes an empty queue of a group without
+paused queues eligible, so no port input raises the flag of a group that
 holds no eligible queue (Bank partition, sections 7.1 and 7.3). Messages
 to a paused function and resume updates of an idle queue therefore cost
 no other function its turn and the bank no slot. The ordering run checks
