@@ -334,8 +334,12 @@ enqueue word. The queue is empty when its tail entry T is not queued with
 function f and class c, or when T is removed in the same cycle. Removals
 apply first, so an append that meets the removal of the queue's last entry
 finds the queue empty. An append to an empty queue sets n's first flag and
-writes the queue's ready bit. An append to a non-empty queue links T to n
-and leaves the ready bit alone.
+sets the queue's head state in ``bank_pick``, where it is registered with
+the queue number and written to the ready bit at the next edge. Until then
+the ready bits are read through that register, so the pick sees the append
+in the cycle after the commit, and the late empty-queue test ends at a
+register beside the pick instead of at the 1,536 ready bits. An append to
+a non-empty queue links T to n and leaves the ready bit alone.
 
 T and the posted tail of function f are chosen at cycle 2, where a commit
 of the same queue in that cycle gives its own entry, and are registered
@@ -379,9 +383,11 @@ to the entries.
 The ready bit of the queue is updated in the cycle after the removal, from
 a registered command. It is set from the successor's waiting bit, or
 cleared when there is no successor. When an append in the cycle of the
-removal found the queue empty (section 5.1), the append has already set the
-ready bit and the command leaves it alone. The append side is never
-delayed, because it is on the latency path of section 2.1.
+removal found the queue empty (section 5.1), the append sets the ready bit
+and the command leaves it alone. A command of the edge at which a
+registered append is written, such as a release of the queue's waiting
+entries, comes from a later removal and wins. The append side is never
+delayed for the pick, because it is on the latency path of section 2.1.
 
 5.3 Forwarding
 --------------
@@ -713,9 +719,12 @@ need not satisfy the rule.
 
 After ``core_rst_n`` rises, the bank registers the reset once and then
 writes one row of each of the eight function-state memories a cycle, rows
-0 to 127, with zeros. In the same cycles it clears the ready and pause bits
-of the four functions of that row. ``init_done`` rises after row 127, and
-``in_``, ``pause_*`` and ``profile_valid`` are ignored until then. Entries
+0 to 127, with zeros. ``bank_pick`` registers the pass and clears the
+ready and pause bits of the four functions of each row a cycle later,
+since the pass counter lies at the far end of the bank from those 3,072
+bits, and it makes no pick until its copy of the pass has ended.
+``init_done`` rises after row 127, and ``in_``, ``pause_*`` and
+``profile_valid`` are ignored until then. Entries
 and rows are all free after reset. The ``limit_`` port is not held off
 during the pass, because ``top_regs`` fills the limit copy in the first 40
 cycles after the reset (section 11).

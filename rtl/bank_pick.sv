@@ -172,6 +172,28 @@ module bank_pick
     // Queue state updates
     // -----------------------------------------------------------------
 
+    // The initialization pass is registered here, a cycle behind the other
+    // units, because its counter sits at the far end of the bank and it
+    // reaches all 3,072 ready and pause bits. The pick starts once the pass
+    // has left it.
+    logic       init_pass;
+    logic [6:0] init_pass_row;
+    logic       pick_enable;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            init_pass <= 1'b1;
+        end else begin
+            init_pass <= init_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        init_pass_row <= init_row;
+    end
+
+    assign pick_enable = enable && !init_pass;
+
     // ready: the queue is non-empty and its head does not wait
     logic [BANK_FUNCTIONS-1:0][2:0] ready;
     logic [BANK_FUNCTIONS-1:0][2:0] paused;
@@ -223,12 +245,12 @@ module bank_pick
     logic [2:0] head_ready;
 
     always_comb begin
-        head_valid = init_valid || update_valid;
+        head_valid = init_pass || update_valid;
         head_func  = update_func;
         head_mask  = '0;
         head_ready = '0;
-        if (init_valid) begin
-            head_func = {init_row, 2'b00};
+        if (init_pass) begin
+            head_func = {init_pass_row, 2'b00};
             head_mask = 3'b111;
         end else if (update_valid) begin
             head_mask[update_class]  = update_own;
@@ -272,12 +294,12 @@ module bank_pick
     logic       hold_set;
 
     always_comb begin
-        hold_valid = init_valid || pause_valid_q;
+        hold_valid = init_pass || pause_valid_q;
         hold_func  = pause_func_q;
         hold_mask  = '0;
         hold_set   = pause_set_q;
-        if (init_valid) begin
-            hold_func = {init_row, 2'b00};
+        if (init_pass) begin
+            hold_func = {init_pass_row, 2'b00};
             hold_mask = 3'b111;
             hold_set  = 1'b0;
         end else begin
@@ -285,63 +307,90 @@ module bank_pick
         end
     end
 
+    // An append that finds its queue empty is registered and written to
+    // the ready bits at the next edge, so that the late empty-queue test of
+    // bank_lists ends here and not at the 1,536 ready bits. Until then the
+    // ready bits are read through the registered append, so every reader
+    // sees the append at the same cycle as before. A head update at that
+    // edge wins, since it comes from a removal after the append.
+    logic       start_valid;
+    logic [8:0] start_func;
+    logic [1:0] start_class;
+    logic       start_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            start_valid <= 1'b0;
+        end else begin
+            start_valid <= append_valid && append_first;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        start_func  <= append_func;
+        start_class <= append_class;
+        start_ready <= !append_waits;
+    end
+
     // function selects, predecoded on bits [8:4] and [3:0]
     logic [31:0] head_high;
     logic [15:0] head_low;
     logic [31:0] hold_high;
     logic [15:0] hold_low;
-    logic [31:0] append_high;
+    logic [31:0] start_high;
+    logic [15:0] start_low;
     logic [15:0] append_low;
 
     always_comb begin
         for (int i = 0; i < 32; i++) begin
             head_high[i]  = head_valid && head_func[8:4] == 5'(i);
             hold_high[i]  = hold_valid && hold_func[8:4] == 5'(i);
-            append_high[i] = append_valid && append_first && append_func[8:4] == 5'(i);
+            start_high[i] = start_valid && start_func[8:4] == 5'(i);
         end
         for (int i = 0; i < 16; i++) begin
-            head_low[i]   = head_func[3:2] == 2'(i >> 2) && (init_valid || head_func[1:0] == 2'(i));
-            hold_low[i]   = hold_func[3:2] == 2'(i >> 2) && (init_valid || hold_func[1:0] == 2'(i));
+            head_low[i]   = head_func[3:2] == 2'(i >> 2) && (init_pass || head_func[1:0] == 2'(i));
+            hold_low[i]   = hold_func[3:2] == 2'(i >> 2) && (init_pass || hold_func[1:0] == 2'(i));
+            start_low[i]  = start_func[3:0] == 4'(i);
             append_low[i] = append_func[3:0] == 4'(i);
         end
     end
 
-    logic [BANK_FUNCTIONS-1:0] append_select;
+    logic [BANK_FUNCTIONS-1:0] start_select;
     logic [BANK_FUNCTIONS-1:0] head_select;
     logic [BANK_FUNCTIONS-1:0] hold_select;
+    logic [2:0]                start_mask;
     logic [2:0]                append_mask;
 
     always_comb begin
         for (int f = 0; f < BANK_FUNCTIONS; f++) begin
-            append_select[f] = append_high[f >> 4] && append_low[f & 15];
-            head_select[f]   = head_high[f >> 4] && head_low[f & 15];
-            hold_select[f]   = hold_high[f >> 4] && hold_low[f & 15];
+            start_select[f] = start_high[f >> 4] && start_low[f & 15];
+            head_select[f]  = head_high[f >> 4] && head_low[f & 15];
+            hold_select[f]  = hold_high[f >> 4] && hold_low[f & 15];
         end
+        start_mask = '0;
+        start_mask[start_class] = 1'b1;
         append_mask = '0;
         append_mask[append_class] = 1'b1;
     end
 
-    // pause bits after this edge's update
+    // ready bits with the registered append, and pause bits after this
+    // edge's update
+    logic [BANK_FUNCTIONS-1:0][2:0] ready_seen;
     logic [BANK_FUNCTIONS-1:0][2:0] paused_next;
 
     always_comb begin
         for (int f = 0; f < BANK_FUNCTIONS; f++) begin
             for (int c = 0; c < 3; c++) begin
+                ready_seen[f][c]  = start_select[f] && start_mask[c] ? start_ready : ready[f][c];
                 paused_next[f][c] = hold_select[f] && hold_mask[c] ? hold_set : paused[f][c];
             end
         end
     end
 
-    // An append that finds its queue empty sets the head state and wins over
-    // a removal of the same queue in the same cycle, which it already saw.
     always_ff @(posedge clk) begin
         for (int f = 0; f < BANK_FUNCTIONS; f++) begin
             for (int c = 0; c < 3; c++) begin
-                if (append_select[f] && append_mask[c]) begin
-                    ready[f][c] <= !append_waits;
-                end else if (head_select[f] && head_mask[c]) begin
-                    ready[f][c] <= head_ready[c];
-                end
+                ready[f][c] <= head_select[f] && head_mask[c] ? head_ready[c] : ready_seen[f][c];
             end
         end
         paused <= paused_next;
@@ -527,7 +576,7 @@ module bank_pick
     logic [GROUP_BITS-1:0]             stage_near;
     logic [GROUP_BITS-1:0]             stage_far;
 
-    assign eligible       = ready & ~paused_next;
+    assign eligible       = ready_seen & ~paused_next;
     assign paused_grouped = paused_next;
 
     // Groups that an append, a release of waiting entries or a resume may
@@ -542,9 +591,9 @@ module bank_pick
             group_start_next[g] = append_valid && append_first && !append_waits && !group_paused[g]
                                && append_func[8:5] == 4'(g);
             group_rise_next[g]  = (append_valid && !append_waits && append_func[8:5] == 4'(g))
-                               || (update_valid && !init_valid && update_class == CLASS_POSTED
+                               || (update_valid && !init_pass && update_class == CLASS_POSTED
                                    && (update_nonposted || update_completion) && update_func[8:5] == 4'(g))
-                               || (pause_valid_q && !init_valid && !hold_set && hold_func[8:5] == 4'(g));
+                               || (pause_valid_q && !init_pass && !hold_set && hold_func[8:5] == 4'(g));
         end
     end
 
@@ -566,7 +615,7 @@ module bank_pick
 
     // Select only when the delivery side can take this pick and the one in
     // stage 2, so that stage 2 never has to hold.
-    assign group_select = enable && group_request != '0 && credit > {2'b00, stage_valid};
+    assign group_select = pick_enable && group_request != '0 && credit > {2'b00, stage_valid};
 
     assign after_near = first_after({16'h0000, group_search}, above_lowest({16'h0000, near_onehot}));
     assign after_far  = first_after({16'h0000, group_search}, above_lowest({16'h0000, far_onehot}));
