@@ -334,12 +334,8 @@ enqueue word. The queue is empty when its tail entry T is not queued with
 function f and class c, or when T is removed in the same cycle. Removals
 apply first, so an append that meets the removal of the queue's last entry
 finds the queue empty. An append to an empty queue sets n's first flag and
-sets the queue's head state in ``bank_pick``, where it is registered with
-the queue number and written to the ready bit at the next edge. Until then
-the ready bits are read through that register, so the pick sees the append
-in the cycle after the commit, and the late empty-queue test ends at a
-register beside the pick instead of at the 1,536 ready bits. An append to
-a non-empty queue links T to n and leaves the ready bit alone.
+writes the queue's ready bit. An append to a non-empty queue links T to n
+and leaves the ready bit alone.
 
 T and the posted tail of function f are chosen at cycle 2, where a commit
 of the same queue in that cycle gives its own entry, and are registered
@@ -383,11 +379,9 @@ to the entries.
 The ready bit of the queue is updated in the cycle after the removal, from
 a registered command. It is set from the successor's waiting bit, or
 cleared when there is no successor. When an append in the cycle of the
-removal found the queue empty (section 5.1), the append sets the ready bit
-and the command leaves it alone. A command of the edge at which a
-registered append is written, such as a release of the queue's waiting
-entries, comes from a later removal and wins. The append side is never
-delayed for the pick, because it is on the latency path of section 2.1.
+removal found the queue empty (section 5.1), the append has already set the
+ready bit and the command leaves it alone. The append side is never
+delayed, because it is on the latency path of section 2.1.
 
 5.3 Forwarding
 --------------

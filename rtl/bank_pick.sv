@@ -307,90 +307,63 @@ module bank_pick
         end
     end
 
-    // An append that finds its queue empty is registered and written to
-    // the ready bits at the next edge, so that the late empty-queue test of
-    // bank_lists ends here and not at the 1,536 ready bits. Until then the
-    // ready bits are read through the registered append, so every reader
-    // sees the append at the same cycle as before. A head update at that
-    // edge wins, since it comes from a removal after the append.
-    logic       start_valid;
-    logic [8:0] start_func;
-    logic [1:0] start_class;
-    logic       start_ready;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            start_valid <= 1'b0;
-        end else begin
-            start_valid <= append_valid && append_first;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        start_func  <= append_func;
-        start_class <= append_class;
-        start_ready <= !append_waits;
-    end
-
     // function selects, predecoded on bits [8:4] and [3:0]
     logic [31:0] head_high;
     logic [15:0] head_low;
     logic [31:0] hold_high;
     logic [15:0] hold_low;
-    logic [31:0] start_high;
-    logic [15:0] start_low;
+    logic [31:0] append_high;
     logic [15:0] append_low;
 
     always_comb begin
         for (int i = 0; i < 32; i++) begin
             head_high[i]  = head_valid && head_func[8:4] == 5'(i);
             hold_high[i]  = hold_valid && hold_func[8:4] == 5'(i);
-            start_high[i] = start_valid && start_func[8:4] == 5'(i);
+            append_high[i] = append_valid && append_first && append_func[8:4] == 5'(i);
         end
         for (int i = 0; i < 16; i++) begin
             head_low[i]   = head_func[3:2] == 2'(i >> 2) && (init_pass || head_func[1:0] == 2'(i));
             hold_low[i]   = hold_func[3:2] == 2'(i >> 2) && (init_pass || hold_func[1:0] == 2'(i));
-            start_low[i]  = start_func[3:0] == 4'(i);
             append_low[i] = append_func[3:0] == 4'(i);
         end
     end
 
-    logic [BANK_FUNCTIONS-1:0] start_select;
+    logic [BANK_FUNCTIONS-1:0] append_select;
     logic [BANK_FUNCTIONS-1:0] head_select;
     logic [BANK_FUNCTIONS-1:0] hold_select;
-    logic [2:0]                start_mask;
     logic [2:0]                append_mask;
 
     always_comb begin
         for (int f = 0; f < BANK_FUNCTIONS; f++) begin
-            start_select[f] = start_high[f >> 4] && start_low[f & 15];
-            head_select[f]  = head_high[f >> 4] && head_low[f & 15];
-            hold_select[f]  = hold_high[f >> 4] && hold_low[f & 15];
+            append_select[f] = append_high[f >> 4] && append_low[f & 15];
+            head_select[f]   = head_high[f >> 4] && head_low[f & 15];
+            hold_select[f]   = hold_high[f >> 4] && hold_low[f & 15];
         end
-        start_mask = '0;
-        start_mask[start_class] = 1'b1;
         append_mask = '0;
         append_mask[append_class] = 1'b1;
     end
 
-    // ready bits with the registered append, and pause bits after this
-    // edge's update
-    logic [BANK_FUNCTIONS-1:0][2:0] ready_seen;
+    // pause bits after this edge's update
     logic [BANK_FUNCTIONS-1:0][2:0] paused_next;
 
     always_comb begin
         for (int f = 0; f < BANK_FUNCTIONS; f++) begin
             for (int c = 0; c < 3; c++) begin
-                ready_seen[f][c]  = start_select[f] && start_mask[c] ? start_ready : ready[f][c];
                 paused_next[f][c] = hold_select[f] && hold_mask[c] ? hold_set : paused[f][c];
             end
         end
     end
 
+    // An append that finds its queue empty sets the head state and wins over
+    // a removal of the same queue in the same cycle, which it already saw.
     always_ff @(posedge clk) begin
         for (int f = 0; f < BANK_FUNCTIONS; f++) begin
             for (int c = 0; c < 3; c++) begin
-                ready[f][c] <= head_select[f] && head_mask[c] ? head_ready[c] : ready_seen[f][c];
+                if (append_select[f] && append_mask[c]) begin
+                    ready[f][c] <= !append_waits;
+                end else if (head_select[f] && head_mask[c]) begin
+                    ready[f][c] <= head_ready[c];
+                end
             end
         end
         paused <= paused_next;
@@ -576,7 +549,7 @@ module bank_pick
     logic [GROUP_BITS-1:0]             stage_near;
     logic [GROUP_BITS-1:0]             stage_far;
 
-    assign eligible       = ready_seen & ~paused_next;
+    assign eligible       = ready & ~paused_next;
     assign paused_grouped = paused_next;
 
     // Groups that an append, a release of waiting entries or a resume may
