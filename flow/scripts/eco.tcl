@@ -52,7 +52,6 @@ proc cell_states {block} {
 
 remove_fillers
 set before [cell_states $block]
-global_route -start_incremental
 
 # The first pass loads SS and repairs setup and hold there. The second
 # loads FF, on a fresh extraction, and repairs hold alone.
@@ -61,6 +60,57 @@ global_route -start_incremental
 # The routed database keeps no complete global route for some nets, and
 # buffering or sizing that re-estimates such a net from it stops the repair
 # (RSZ-0074, ingress run 16).
+# The repair runs before the incremental global route starts. Inside it, a
+# swap counts as a change to every net of the cell, and the global route
+# removes the wires of those nets at its end.
+# On a design that reads as routed, repair_timing opens an incremental
+# global route of its own, which removes the same wires when the repair
+# ends and crashes when no global route is loaded. The routing check is
+# set aside for the repair, which then times the extraction alone.
+#
+# A level may repair only the worst share of its failing endpoints
+# (ECO_REPAIR_TNS, in percent, flow.mk). The bank's SS session of the ECO
+# trial on bank run 23 went through its 4,049 failing endpoints at 10 to
+# 70 a minute, and -max_iterations did not stop the swaps (1,801
+# iterations with a cap of 300); its worst slack stopped moving after the
+# first 150.
+set eco_tns_option {}
+if {[info exists ::env(ECO_REPAIR_TNS)] && $::env(ECO_REPAIR_TNS) ne ""} {
+    set eco_tns_option [list -repair_tns $::env(ECO_REPAIR_TNS)]
+}
+if {$corner eq "slow"} {
+    rename design_is_routed design_is_routed_checked
+    proc design_is_routed {args} { return 0 }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $max_utilization \
+        -max_passes 50 -sequence "vt_swap" -skip_pin_swap -verbose {*}$eco_tns_option
+    rename design_is_routed {}
+    rename design_is_routed_checked design_is_routed
+}
+
+# Resized cells go back to their old masters until the incremental global
+# route has started, and are resized again inside it, because it reroutes
+# only the nets that it saw change.
+proc footprint {master_name} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
+    return $base
+}
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set was [lindex [dict get $before $name] 0]
+    set master [$inst getMaster]
+    if {[footprint $was] eq [footprint [$master getName]]} continue
+    lappend resized $inst $master
+    $inst swapMaster [[ord::get_db] findMaster $was]
+}
+
+global_route -start_incremental
+foreach {inst master} $resized {
+    $inst swapMaster $master
+}
+puts "eco: [expr {[llength $resized] / 2}] cells resized by setup repair"
+
 # Slew is repaired by buffering on the extracted nets, in both sessions.
 # Routed detours left the ingress with 92 pins over the slew limit (run
 # 19), and the buffers of a trial took its one setup miss from -35.4 ps to
@@ -117,20 +167,7 @@ puts "eco: [dict size $slew_groups] nets with pins over the slew limit, $slew_bu
 require_net_drivers $block "$session slew split"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-# A level may repair only the worst share of its failing endpoints
-# (ECO_REPAIR_TNS, in percent, flow.mk). The bank's SS session of the ECO
-# trial on bank run 23 went through its 4,049 failing endpoints at 10 to
-# 70 a minute, and -max_iterations did not stop the swaps (1,801
-# iterations with a cap of 300); its worst slack stopped moving after the
-# first 150.
-set eco_tns_option {}
-if {[info exists ::env(ECO_REPAIR_TNS)] && $::env(ECO_REPAIR_TNS) ne ""} {
-    set eco_tns_option [list -repair_tns $::env(ECO_REPAIR_TNS)]
-}
-if {$corner eq "slow"} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $max_utilization \
-        -max_passes 50 -sequence "vt_swap" -skip_pin_swap -verbose {*}$eco_tns_option
-}
+
 # On extracted parasitics the hold margin only covers what a partition's
 # hold can lose in flat timing. With the margin of the earlier stages,
 # the ingress's FF session (runs 17 and 18) added 10 buffers at endpoints
@@ -181,13 +218,14 @@ puts "eco: $port_buffers input ports given a buffer again"
 # Only new and resized cells may move in legalization. With every cell
 # free, the placer shifted neighbours of the ingress's 40 new buffers
 # (run 20), 1,060 nets lost their wires and the reroute began at 24,331
-# violations. Cells of unchanged master are locked around it.
+# violations. Cells of unchanged footprint are locked around it, so that
+# swapped cells keep their places as well.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -206,12 +244,6 @@ foreach inst $locked {
 # well: setup repair also swapped the pins of 97 top cells in top run 15,
 # whose nets kept wires that ended on the wrong pins, and its reroute
 # stopped twice on DRT-1231. Pin swaps are now left out of the repair.
-# The incremental global route below still gives up the wires of the nets
-# that the repair touched, so the route after it mends those too.
-proc footprint {master_name} {
-    regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
-    return $base
-}
 #
 # A level may reroute only the nets whose pins changed (ECO_REROUTE=pins):
 # a cell that kept its place and footprint then gives up only the wires of
@@ -274,12 +306,9 @@ puts "eco: [dict size $changed_nets] nets to reroute"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
-# The incremental global route gives up the wires of every net that the
-# repair touched, those of cells swapped in place among them, whatever the
-# list above holds. The route below then mends them with the rest, but a
-# session that listed no net ran no route: on ingress run 36 a session that
-# swapped 17 cells left their 46 nets without wires, which sign-off read
-# as opens. Every signal net left without a wire joins the reroute.
+# Every signal net left without a wire joins the reroute. The incremental
+# global route gives up the wires of every net that it saw change, whatever
+# the list above holds, and sign-off reads a net without wires as open.
 set unwired 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
