@@ -279,18 +279,13 @@ $(FLOW_BUILD)/%/11_eco.odb: $(FLOW_BUILD)/%/10_eco.odb FORCE
 	  $(ECO_FINAL_ENV))
 
 # Extraction, SPEF, netlist, DEF and the final database, from the ECO's
-# database. The ingress's ECO rerouted to 0 violations in ingress run 24.
-# The bank goes from its detailed route for now. In bank run 15 the ECO's reroute
-# (9,878 nets, 4,073 of them only for threshold-voltage swaps) stood at
-# 144,130 violations after its first round. Keeping the wires of swapped
-# cells took bank run 16 to 592 nets, yet its first route attempt stood
-# at 53,443 violations 60% into its first round before it stopped on
-# DRT-1231 (a flop's scan enable pin). With that net's wires removed as
-# well, the reroute stood at 70,567, 34,397 and 32,921 violations in its
-# first three rounds (the detailed route's own were 48,859, 9,356 and
-# 7,684), and was stopped.
+# database. Both partitions finish from the fourth ECO session. The
+# bank's reroutes did not converge while setup repair swapped threshold
+# voltages inside the incremental global route, which gave up the wires
+# of every net of a swapped cell; with the swaps ahead of it (eco.tcl), a
+# trial SS session on bank run 31 rerouted 1,048 nets to 0 violations.
 finish_input                = $(or $(FINISH_INPUT_$(1)),10_eco)
-FINISH_INPUT_rxcm_bank     ?= 9_route
+FINISH_INPUT_rxcm_bank     ?= 11_eco
 FINISH_INPUT_rxcm_ingress  ?= 11_eco
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call finish_input,$$*).odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/$(call finish_input,$*).key \
