@@ -41,8 +41,11 @@ and the pick is one rotation over the bank's 512 functions
 (`runs/rtl_repair.rst`, `runs/pick_spent.rst`).
 
 The layouts below are on the RTL of commit 0f4aba1. The present RTL
-differs from it only in the bank's pick, so ingress run 36 holds the
-present ingress, and the bank and the top are to be laid out again.
+differs from it only in the bank's pick (also its initialization pass,
+registered at the pick for timing), so ingress run 36 holds the present
+ingress and was signed off again with the present checkout. The bank is
+being laid out again as bank run 33, and the top follows on its views.
+CI's placement of the bank on this RTL reads 51.4% (`runs/pick_flags.rst`).
 
 All three levels were laid out on the RTL of commit 0f4aba1, in outlines redrawn
 from its measured area (`runs/outline_redraw.rst`): CI's placement of
@@ -53,29 +56,26 @@ bank placement now reads 49.7% and bank run 31's global placement 49.3%.
 
 | Level | Run on the RTL of 0f4aba1 | Sign-off |
 |---|---|---|
-| rxcm_ingress | run 36 (its RTL unchanged since) | SIGNOFF PASS, 27 passed, setup +21.7 ps, hold +8.5 ps |
+| rxcm_ingress | run 36 (its RTL unchanged since) | SIGNOFF PASS, 28 passed on the present checkout, setup +21.7 ps, hold +8.5 ps |
 | rxcm_bank | run 31, routed to 0 violations | SIGNOFF FAIL, 24 passed; failed clocks and record, open slack and electrical: setup -386.0 ps, hold -40.5 ps |
 | rxcm_top | run 21, on the final views of bank run 31 and ingress run 36 | routed to 0 violations; its ECO was stopped in its first session and is not to be finished, since the bank is laid out again; the last sign-off is run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
-The bank misses setup because nothing repairs it after its placement.
+The bank misses setup because nothing repaired it after its placement.
 Run 31 read -58.3 ps after placement, -113.7 ps after its tree and hold
-stages, -262.5 ps at global route and -386.0 ps on its extraction, where
-the worst paths end behind long wires and weak drivers (an OA211 at the
-end of a 45.8 fF net takes 326.4 ps) that sizing or buffering on the
-routed database would mend. The bank's repairs after the tree did not
-end in bounded time in earlier runs, and its ECO's reroute does not
-converge (`signoff/pending`, bank_eco). On ingress run 36 the ECO's
-incremental global route was seen to give up the wires of every net of
-the cells that it swapped in place. An ECO trial on bank run 31 found
-the same on the bank: its SS session took setup from -386.0 to -114.2 ps
-by slew buffers and 2,059 swaps and resizes, listed 1,069 nets to
-reroute, and left 4,729 more without wires, which is why the bank's
-reroutes grew far past the nets they listed. The flow now reroutes every
-net left without a wire, and making the bank's swaps keep their wires is
-the next step. The ingress's ECO gained a fourth
-session at SS with no slew margin (flow.mk, `11_eco`), after the third
-session's slew buffers, timed without parasitics, left -33.4 ps at
-sign-off.
+stages, -262.5 ps at global route and -386.0 ps on its extraction. Its
+failing endpoints are mostly the pick's 1,536 ready bits, behind the
+empty-queue test of an append and its broadcast across the bank, and its
+1,536 pause bits, behind the initialization pass from the bank's west
+end, which the pick now registers. The bank now finishes from the ECO's
+fourth session. The ECO's setup repair by threshold-voltage swaps runs
+ahead of its incremental global route, whose window made every net of a
+swapped cell lose its wires, so that the bank's reroutes grew far past
+the nets they listed. A trial on bank run 31's routed database took setup
+from -386.0 to -111.3 ps in the SS session and rerouted its 1,048 nets
+to 0 violations (`runs/pick_flags.rst`); its FF session was not finished.
+The ingress's ECO has a fourth session at SS with no slew margin
+(flow.mk, `11_eco`), after the third session's slew buffers, timed
+without parasitics, left -33.4 ps at sign-off.
 
 No ECO patch or metal-change script outside the flow was written for
 any earlier layout: every ECO is a stage of the flow (`flow/flow.mk`,
