@@ -131,7 +131,22 @@ at -40.5 ps of hold, added about 488 hold buffers (the memories'
 pin in round 2; it was stopped while it started again, so its result is
 not known. The bank now finishes from the ECO's fourth session.
 
-5. Other levels
+5. Bank run 33
+==============
+
+Bank run 33 is laid out on commit e63407c with the flow of commit d8bae63,
+at 8 threads. Its synthesis gave 59,374 cells and 7,987.2 um2, its global
+placement 51.8% and CI's placement of the same RTL 51.5% (10,051 of
+19,513 um2). After placement it read -127.7 ps and -107.0 ns at SS on
+placement parasitics, against -58.3 ps and -11.6 ns for bank run 31. The
+worst paths end at ``pick_cleared`` and run from the pick register through
+``bank_lists``' count of the picked queue's entries, a path that bank run
+31 also missed at sign-off (-112.5 ps). The placer's timing-driven step
+read -455 and -362 ps in its two rounds, against -311 and -187 ps for
+bank run 31. The run had reached its clock tree when this record was
+written.
+
+6. Other levels
 ================
 
 The ingress's RTL is unchanged. ``signoff run`` on ingress run 36 with the

@@ -110,13 +110,13 @@ reached keep the earlier runs' figures, as named.
 | Coverage, lines and branches | 90% | top 100% (1,927 lines) and 99.6% (690 of 693 branches), bank 100% and 100% (917 and 326), ingress 100% and 98.9% (579 and 179 of 181) | `signoff run --only coverage`, 5c3135f |
 | Setup at SS | 0 or better | ingress +21.7 ps (run 36); bank -386.0 ps (run 31); top -16.7 ps (run 20, earlier RTL); run 21 met setup at its global route (+3.8 ps, an estimate before routing); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
 | Hold at SS and FF | 0 or better | ingress +8.5 ps (run 36); bank -40.5 ps at FF and -1.1 ps at SS (run 31); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
-| Partition utilization | 50% | bank 49.7% at CI placement and 49.3% (run 31), in the outline redrawn from the 53.4% that CI's placement read in the old one; ingress 49.6% (run 36) | `scripts/check_floorplan.tcl` on the global placement |
+| Partition utilization | 50% | bank 51.5% at CI's placement of the present RTL and 51.8% at bank run 33's global placement, in the outline redrawn from the 53.4% that CI's placement read in the old one (bank run 31 read 49.3%); ingress 49.6% (run 36) | `scripts/check_floorplan.tcl` on the global placement |
 | Die | 3:2 | 431.982 x 287.988 um | top run 21's floorplan |
 | Channels | at most 12 um | 6.930, 11.772 and 10.752 um as drawn (top run 21's floorplan); 10.626 um south measured from the snapped core edge on top run 20 | top run 20, `make targets-channels` |
 | M7 tracks kept free | at least a third | 2,206 of 6,590 tracks (33.5%) in 19 bands, routed top and its abstract | top run 20, `make targets-bands` |
 | SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% (earlier RTL); at synthesis bank 22.0% (run 27) | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
 | Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits; into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
-| Cells | about 113,000 | at synthesis bank 60,131 (run 31), ingress 13,920 (run 36) and top 10,618 (run 18), 265,062 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
+| Cells | about 113,000 | at synthesis bank 59,374 (run 33, present RTL), ingress 13,920 (run 36) and top 10,618 (run 18), 262,034 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
 | Routing | no overflow, no DRC | ingress 6 global-route overflows cleared by the detailed route to 0 violations (run 36); bank 83 overflows cleared to 0 violations (run 31); top 3 global-route overflows (run 21), and 0 and 0 after each ECO session on run 20 | runs above |
 | Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 36); bank 1.36% on VDD and 1.15% on VSS (run 31); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
 | Power on the workload | | ingress 47.96 mW (run 36); bank 161.7 mW (run 31); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
