@@ -143,8 +143,11 @@ worst paths end at ``pick_cleared`` and run from the pick register through
 ``bank_lists``' count of the picked queue's entries, a path that bank run
 31 also missed at sign-off (-112.5 ps). The placer's timing-driven step
 read -455 and -362 ps in its two rounds, against -311 and -187 ps for
-bank run 31. The run had reached its clock tree when this record was
-written.
+bank run 31. After its tree it read -172.0 ps (-152.8 ns), and after its
+hold stages -226.6 ps (-153.3 ns) at SS with +9.6 ps of hold at FF,
+against -113.7 ps (-127.8 ns) and +9.7 ps for bank run 31. Its global
+route was running when this record was written, and its ECO sessions are
+next.
 
 6. Other levels
 ================

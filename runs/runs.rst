@@ -170,4 +170,5 @@ rxcm_top     21    detailed route   n/a        n/a        n/a    n/a       0    
 rxcm_bank    32    global place     -627.6     -252,066   n/a    n/a       n/a    54.9%    pick_flags.rst
 rxcm_ingress 36    sign-off PASS    +21.7      0          +8.5   6         0      49.6%    pick_flags.rst
 rxcm_bank    33    placement        -127.7     -107,035   n/a    n/a       n/a    51.8%    pick_flags.rst
+rxcm_bank    33    hold stage       -226.6     -153,341   +9.6   n/a       n/a    51.8%    pick_flags.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
