@@ -916,6 +916,36 @@ package rxcm_tb_bench_pkg;
             if (newcomer > 12 + 10) fail($sformatf("function 21 waited for %0d header beats beside 12 busy functions", newcomer));
             drain("newcomer to a busy group");
 
+            // Functions 1124 (group 3) and 1274 (group 7) of bank 2, paused,
+            // get three, four and then five messages each in turn in an idle
+            // bank, so that their queues take entries 0 to 9 alternately, and
+            // are resumed together. Both queues run out at once and must
+            // leave one a cycle.
+            for (int length = 3; length <= 5; length++) begin
+                send(message(1124));
+                wait_delivered("entry chosen ahead");
+                cycles(20);
+                pause(1124, CLASS_POSTED, 1);
+                pause(1274, CLASS_POSTED, 1);
+                cycles(8);
+                for (int i = 0; i < length; i++) begin
+                    send(message(1274));
+                    send(message(1124));
+                end
+                link_idle();
+                cycles(30);
+                start = model.delivered_count;
+                pause(1274, CLASS_POSTED, 0);
+                pause(1124, CLASS_POSTED, 0);
+                wait_delivered("two paused short queues");
+                mixed = rate(start, 2 * length - 1);
+                if (mixed > 1.0) begin
+                    fail($sformatf("%0d messages each of functions 1124 and 1274 resumed together leave every %0.3f cycles",
+                                   length, mixed));
+                end
+            end
+            drain("two paused short queues");
+
             // One function alternating reads and completions without data
             disable_flow();
             cycles(60);
@@ -980,6 +1010,33 @@ package rxcm_tb_bench_pkg;
                 fail($sformatf("header latency %0d cycles, limit %0d", model.latency_max, LATENCY_LIMIT));
             end
             $display("FIGURE header_latency_cycles %0d", model.latency_max);
+
+            // Function 70 of group 2, then 130 of group 4 in the next cycle,
+            // then 90 of group 2 0 to 8 cycles later, while 80 holds group 2's
+            // posted queue paused. The append of 90 comes while the pick of
+            // 70, alone in its group, is in flight, and the next pick has
+            // moved on to group 4. Each must keep the latency of a TLP alone.
+            pause(80, CLASS_POSTED, 1);
+            cycles(8);
+            model.latency_max = 0;
+            model.latency_window = 1;
+            for (int gap = 0; gap <= 8; gap++) begin
+                tlp late;
+                late = message(90);
+                late.gap_before = gap;
+                send(message(70));
+                send(message(130));
+                send(late);
+                wait_delivered("three messages into an idle bank", 200);
+                cycles(12);
+            end
+            model.latency_window = 0;
+            if (model.latency_max > LATENCY_BUILT) begin
+                fail($sformatf("header latency %0d cycles for three messages into an idle bank, built %0d",
+                               model.latency_max, LATENCY_BUILT));
+            end
+            pause(80, CLASS_POSTED, 0);
+            drain("three messages into an idle bank");
         endtask
 
         // ---------------------------------------------------------------------
@@ -1007,6 +1064,7 @@ package rxcm_tb_bench_pkg;
             int completing_funcs [] = '{35, 62, 435};
             int group_funcs [] = '{5, 18, 29};
             int spread_funcs [] = '{0, 40, 227};
+            int low_funcs [] = '{10, 26, 58};
             f = 517;
             g = 1029;
             round_robin();
@@ -1159,6 +1217,17 @@ package rxcm_tb_bench_pkg;
             pause(1060, CLASS_POSTED, 0);
             pause(636, CLASS_NONPOSTED, 0);
             drain("single queues resumed");
+
+            // A pause of function 42 holds only its own queue, not those of
+            // functions 10, 26 and 58, which share its bits [3:0]
+            pause(42, CLASS_POSTED, 1);
+            cycles(8);
+            send(message(42));
+            foreach (low_funcs[i]) send(message(low_funcs[i]));
+            wait_delivered("pause of function 42", 200);
+            expect_queued(42, CLASS_POSTED, 1, "pause of function 42");
+            pause(42, CLASS_POSTED, 0);
+            drain("function 42 resumed");
 
             // Bank 0 picks beside paused queues. A pick that merged two
             // functions (18 and 29 into 31) or two groups (function 40 into
@@ -2829,6 +2898,37 @@ package rxcm_tb_bench_pkg;
             end
             for (int b = 0; b < 4; b++) posted_tail_walk(b * rxcm_pkg::BANK_FUNCTIONS + f);
             for (int b = 0; b < 4; b++) tail_on_every_entry(b * rxcm_pkg::BANK_FUNCTIONS);
+            stale_tail_in_queue(66);
+        endtask
+
+        // The stale posted tail of function 16 names an entry that the
+        // queue of function 12 holds in its middle. Function 8 holds the
+        // entries below it, 16 takes it and is delivered, and 12 then
+        // takes the next entry, it and the one after. The next message of
+        // 16 must not link into the queue of 12.
+        task stale_tail_in_queue(int entry);
+            string where;
+            where = $sformatf("stale tail on entry %0d in another queue", entry);
+            send(unpaid(message(7)));
+            wait_delivered(where);
+            cycles(20);
+            pause(8, CLASS_POSTED, 1);
+            pause(12, CLASS_POSTED, 1);
+            cycles(8);
+            for (int i = 0; i < entry; i++) send(unpaid(message(8)));
+            send(unpaid(message(16)));
+            wait_delivered(where);
+            cycles(20);
+            for (int i = 0; i < 3; i++) send(unpaid(message(12)));
+            link_idle();
+            cycles(20);
+            send(unpaid(message(16)));
+            wait_delivered(where, 200);
+            expect_queued(12, CLASS_POSTED, 3, where);
+            pause(12, CLASS_POSTED, 0);
+            wait_delivered(where, 200);
+            pause(8, CLASS_POSTED, 0);
+            drain(where);
         endtask
 
         // The same race with the posted tail on each entry of the bank in
