@@ -1219,11 +1219,14 @@ package rxcm_tb_bench_pkg;
             drain("single queues resumed");
 
             // A pause of function 42 holds only its own queue, not those of
-            // functions 10, 26 and 58, which share its bits [3:0]
+            // functions 10, 26 and 58, which share its bits [3:0], nor the
+            // completion queue of function 1821 in bank 3
+            reserve(916, 1821, 8, 1);
             pause(42, CLASS_POSTED, 1);
             cycles(8);
             send(message(42));
             foreach (low_funcs[i]) send(message(low_funcs[i]));
+            send(completion(916, 8));
             wait_delivered("pause of function 42", 200);
             expect_queued(42, CLASS_POSTED, 1, "pause of function 42");
             pause(42, CLASS_POSTED, 0);
