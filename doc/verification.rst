@@ -404,23 +404,27 @@ mutants. The stream copies of the ingress (``ing_stream``) and the bank
 copies of the limits, which ``top_regs`` writes through a byte-wide port
 (``bank_limits``), changed the RTL of every level and therefore every draw.
 The reset of the pending counter registers in ``ing_tag`` changed the
-ingress and top draws again. A mutant proved equivalent is not counted. The
-ingress control draw met two (90 and 106), so 22 were drawn to count 20.
+ingress and top draws again, and the changes of the pick changed the bank
+and top draws. A mutant proved equivalent is not counted. The ingress
+control draw met two (90 and 106) and the top control draw one (91, the
+tail select of bank 3's entry 89 in ``bank_lists``), so 22 and 21 were
+drawn to count 20.
 
 The scores of ``signoff run signoff/NAME.toml --only mutants`` on the
-current draw are listed below. Before is the first run of the top on the
-current RTL, ahead of the last tests of section 6.1.1, and the bank and
-ingress checks were not run at that point. After is the current RTL with
-the bank's output queue, its tail matches a stage early and the
-ingress's sliced ECRC, with the last tests of section 6.1.1.
+current draw are listed below. Before is the run at commit d8bae63, ahead
+of the last tests of section 6.1.1, and After is the run with them, at
+commit ae6ca3b for the bank and 0445739 for the top, which adds the
+completion of function 1821 to the ordering run. The ingress check was not
+run again. Its figures were measured on the current ingress RTL, with the
+bench before those tests.
 
 ======= ======== ===== ===== ======= ===== ======
 Level   Draw     Drawn Bar   Before  After Result
 ======= ======== ===== ===== ======= ===== ======
-top     all      30    26    25      28    pass
-top     control  20    14    15      19    pass
-bank    all      30    26    not run 29    pass
-bank    control  20    14    not run 19    pass
+top     all      30    26    27      28    pass
+top     control  20    14    19      20    pass
+bank    all      30    26    26      28    pass
+bank    control  20    14    17      19    pass
 ingress all      30    26    not run 29    pass
 ingress control  20    14    not run 18    pass
 ======= ======== ===== ===== ======= ===== ======
@@ -567,6 +571,28 @@ core_reset  Function 24 picked before a core      Bank: group 0's function
             reset, then functions 28 and 6 of     pointer kept through the reset
             group 0 eligible together under
             back-pressure, 6 first
+ordering    A pause of function 42 while          Bank: function 26 paused by
+            functions 10, 26 and 58, which share  updates of the other functions
+            its bits [3:0], get a message each    of its bits [3:0] (select of its
+            and function 1821 (bank 3) a          bits [8:4] inverted). Top: bank
+            completion                            3's completion pause bit of
+                                                  function 285 loaded with
+                                                  pause_set outside its own
+                                                  updates
+latency     Function 70 (group 2), 130 (group 4)  Bank: bit 6 of stage M's
+            in the next cycle and 90 (group 2) 0  function read as 0 where a rise
+            to 8 cycles later, with a paused      of its group clears the pick's
+            queue in group 2, each within the     alone flag (21 cycles at gap 3)
+            built latency of 19 cycles
+header_only Functions 1124 (group 3) and 1274     Bank: entry 5 claimable only in
+            (group 7) paused with 3 to 5 messages the cycle of its removal. Top:
+            each on entries 0 to 9 in turn,       the completion queue of function
+            resumed together, one header beat a   246 shown eligible in bank 2's
+            cycle                                 far row of group 7
+races       Function 8 holds entries 0 to 65, 16  Bank: link of entry 66 written
+            takes entry 66 and is delivered, 12   by an append whose tail names
+            holds 67, 66 and 68 paused, and 16    it, without the tail match
+            appends behind its stale tail on 66
 =========== ===================================== ================================
 
 With flow control disabled the link layer is not held to the window, so the
@@ -603,49 +629,45 @@ top     ``rxcm_top`` arrival returns left out An arrival return follows its
                                               credit has left ``cr_``, which
                                               the interface specification
                                               allows
-bank    ``bank_admit`` commit_valid stuck at  commit_kind holds OP_COMMIT only
-        1 in is_commit                        alongside a valid commit, except
-                                              in the first cycle of a core
-                                              reset
-bank    ``bank_pick`` bit 6 of stage U's      The alone flag of a spent pick
-        function read as 0 where a rise of    then outlives a rise of its
-        its group clears the pick's alone     group by up to three cycles, so
-        flag                                  a queue that became eligible in
-                                              that group waits up to three
-                                              cycles more. The turn check's
-                                              margin of 4 cycles covers it,
-                                              and back-pressure phases have
-                                              no arrivals. Found by reasoning,
-                                              not shown by a run
-bank    ``bank_lists`` one pair term of the   The count then reads two where
-        count's tree stuck at 0               three claimable entries of the
-                                              picked queue lie two in one half
-                                              of that node's 64 entries and
-                                              one in the other, which matters
-                                              only when the same queue is
-                                              picked in consecutive cycles.
-                                              The short-queues rounds' streams
-                                              and back-pressure phases of one
-                                              function did not reach it
-bank    ``bank_pick`` the append term of the  Redundant: the count in
-        pick register's refill stuck at 0     ``bank_lists`` already counts an
-                                              append of the picked queue in
-                                              the same cycle, so the pick is
-                                              not marked spent
-bank    ``bank_admit`` profile_valid stuck at The profile function and index
-        1 in the load of pending_func and     change only with an update
-        pending_index (control)               pulse, and the register block
-                                              runs one update at a time
-top     ``bank_lists`` append_tail_select of  An entry queued with the
-        bank 3's entry 89 stuck at 1          append's function and class
-        (control)                             means that the queue's real
-                                              tail is queued as well and not
-                                              removed in that cycle, since
-                                              removals take the head first,
-                                              so the tail's own bit already
-                                              gives the hit. The term is
-                                              redundant, and the races run
-                                              reaches entry 89 of bank 3
+bank    ``bank_admit`` commit_valid stuck at  commit_kind holds OP_COMMIT
+        1 in is_commit                        without a valid commit only
+                                              between the second and third
+                                              edges of a core reset, from a
+                                              TLP that ended as the reset
+                                              arrived. The registers without
+                                              reset that the false append then
+                                              loads are not read before the
+                                              initialization pass or the
+                                              entry's next append writes them
+                                              again. Only a reset shorter than
+                                              the 4 cycles required would show
+                                              it
+bank    ``bank_pick`` the append term of the  The count in ``bank_lists``
+        pick register's refill stuck at 0     takes an append of the picked
+                                              queue under the same condition,
+                                              so without the term a pick is
+                                              marked spent only when the
+                                              count, the append included,
+                                              leaves no entry after the picks
+                                              in flight. Traces outside the
+                                              bench of two messages to one
+                                              function at gaps 0 to 8 show the
+                                              pick that meets the append
+                                              taking the appended entry, so
+                                              the flag that the term withholds
+                                              is correct and the mutant only
+                                              saves a select of an empty
+                                              queue. No port shows it
+bank    ``bank_admit`` profile_valid stuck at The function and index at the
+        1 in the load of pending_func and     bank's pins change only with an
+        pending_index (control)               update of the register block,
+                                              which waits in its profile state
+                                              for that bank's profile_done
+                                              before it takes the next
+                                              command, so the register holds
+                                              the same value whenever it is
+                                              read. Equivalent at the top's
+                                              ports, though not at the bank's
 ingress ``ing_credit`` sum_ph bit 2 after the Needs posted arrival returns
         four bank arrivals                    from all four banks in one
                                               cycle, which cannot happen
