@@ -104,11 +104,11 @@ reached keep the earlier runs' figures, as named.
 | 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, eeb6214 |
 | Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back, for rotations over functions 0, 4, 8 and 12, 64 to 76, 3, 20 and 37, and 267, 285 and 412 of one bank, the last also with a resume update of an idle queue in every cycle, and for function 3 back to back with function 20, or a new function of the bank, every tenth TLP | bench, header_only run, this commit |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, eeb6214 |
-| Bench | all pass | top 16 of 16 items, bank 15 of 15 and ingress 15 of 15 (5c3135f) | `signoff run --only bench` |
+| Bench | all pass | top 16 of 16 items and bank 15 of 15 (mutant-test commit 0445739, the present RTL); ingress 15 of 15 on the present checkout's earlier bench (3909671) | `signoff run --only bench` |
 | Gate-level simulation | all pass | ingress 24 of 24 items (run 36), bank 24 of 24 (run 31); top run 20 passed on the earlier RTL | `signoff run` |
-| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 5c3135f |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 0445739 |
 | Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 36 |
-| Mutants, bank | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `signoff run`, bank run 31 |
+| Mutants, bank | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, ae6ca3b |
 | Coverage, lines and branches | 90% | top 100% (1,927 lines) and 99.6% (690 of 693 branches), bank 100% and 100% (917 and 326), ingress 100% and 98.9% (579 and 179 of 181) | `signoff run --only coverage`, 5c3135f |
 | Setup at SS | 0 or better | ingress +21.7 ps (run 36); bank -386.0 ps (run 31); top -16.7 ps (run 20, earlier RTL); run 21 met setup at its global route (+3.8 ps, an estimate before routing); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
 | Hold at SS and FF | 0 or better | ingress +8.5 ps (run 36); bank -40.5 ps at FF and -1.1 ps at SS (run 31); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
