@@ -383,7 +383,9 @@ module bank_pick
     // pick has spent. A spent queue is refilled by an append of it that
     // does not wait, or by a release of its entries, which clears the flag.
     // A pick is alone when its queue was the only eligible queue of its
-    // group in stage 2; a spent pick that is alone clears its group's flag.
+    // group in stage 2 and no update that may make a queue of the group
+    // eligible has come since; a spent pick that is alone clears its
+    // group's flag.
     localparam int HELD = 4;
 
     logic [HELD-1:0] held_valid;
@@ -417,6 +419,19 @@ module bank_pick
     assign add_valid       = append_valid && !append_waits;
     assign free_nonposted  = release_valid && release_nonposted;
     assign free_completion = release_valid && release_completion;
+
+    // an append that refills a queue of a pick on its way that spent it,
+    // or may have (the pick register's, whose count comes late)
+    logic add_flight;
+
+    always_comb begin
+        add_flight = pick_valid && append_func == pick_func && append_class == pick_class;
+        for (int s = 0; s < HELD; s++) begin
+            add_flight = add_flight || (held_valid[s] && held_spent[s] && append_func == held_func[s]
+                                        && append_class == held_class[s]);
+        end
+        add_flight = add_valid && add_flight;
+    end
 
     assign pick_refill = refilled(pick_func, pick_class, add_valid, append_func, append_class,
                                   free_nonposted, free_completion, remove_func);
@@ -510,20 +525,23 @@ module bank_pick
     // bits, which took a third of the cycle ahead of it. The eligible bits
     // take the pause bits after this edge's update, and a flag is the
     // group's OR of them from the last cycle, less the groups whose only
-    // eligible queue a pick has spent. A group that an append to an empty
-    // queue made eligible at the last edge joins at once when the append
-    // does not wait and the group holds no paused queue, so that an idle
-    // function's TLP is picked without delay. Other appends and releases
-    // join a cycle later through the OR. No port input can therefore raise
-    // the flag of a group without an eligible queue. A flag can still show
-    // a group whose only eligible queues a pick has spent, when the clear
-    // is late (the pick two cycles before) or withheld because a port
-    // addressed the group (see the picks in flight). Such a far group
-    // comes with an empty row, and stage 2 then takes the near group again
-    // from its lowest function.
+    // eligible queues picks have spent. A group in which an append that
+    // does not wait filled an empty queue at the last edge joins at once
+    // when it holds no paused queue and no pause addresses it, so that an
+    // idle function's TLP is picked without delay. Other appends, releases
+    // and resumes join a cycle later through the OR. No port input can
+    // therefore raise the flag of a group without an eligible queue. A
+    // flag can still show a group without a queue that a pick can take
+    // for a short time: for a cycle when the pick two cycles before spent
+    // its last one or a pause took it, and while picks are on their way
+    // when an update that may make a queue eligible kept a spent pick's
+    // clear, or a pause took the queue that kept a spent pick from being
+    // alone. Such a far group comes with an empty row, which costs one
+    // slot and no turn (stage 2).
     logic [GROUPS-1:0][GROUP_BITS-1:0] eligible;
     logic [GROUPS-1:0][GROUP_BITS-1:0] paused_grouped;
     logic [GROUPS-1:0]                 group_paused;
+    logic [GROUPS-1:0]                 group_pausing;
     logic [GROUPS-1:0]                 group_start_next;
     logic [GROUPS-1:0]                 group_started;
     logic [GROUPS-1:0]                 group_request;
@@ -548,25 +566,34 @@ module bank_pick
     logic                              stage_valid;
     logic [GROUP_BITS-1:0]             stage_near;
     logic [GROUP_BITS-1:0]             stage_far;
+    logic                              next_others;
+    logic                              stage_others;
 
     assign eligible       = ready & ~paused_next;
-    assign paused_grouped = paused_next;
+    assign paused_grouped = paused;
 
-    // Groups that an append, a release of waiting entries or a resume may
-    // make eligible at the next edge, which keep a spent pick from
-    // clearing its group's flag; an append to a queue that is not empty
-    // refills it when a pick has spent it. A removal never makes its own
-    // queue eligible.
+    // Groups in which an update may make a queue eligible that the rows do
+    // not show yet, which keep a spent pick from clearing its group's
+    // flag: an append that does not wait to an empty queue, or to a queue
+    // that a pick on its way spent; a release of waiting entries; a resume
+    // in a group that holds a paused queue (before the update). An append
+    // to a queue that is neither empty nor spent changes no eligible bit,
+    // nor does a resume in a group without paused queues, a pause, or a
+    // removal of the queue's own head. The join of an append at once
+    // needs a group without paused queues that no pause addresses in this
+    // cycle or the next.
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
             group_request[g]    = |eligible[g];
             group_paused[g]     = |paused_grouped[g];
+            group_pausing[g]    = pause_valid_q && !init_pass && hold_set && hold_func[8:5] == 4'(g);
             group_start_next[g] = append_valid && append_first && !append_waits && !group_paused[g]
-                               && append_func[8:5] == 4'(g);
-            group_rise_next[g]  = (append_valid && !append_waits && append_func[8:5] == 4'(g))
+                               && !group_pausing[g] && append_func[8:5] == 4'(g);
+            group_rise_next[g]  = (add_valid && (append_first || add_flight) && append_func[8:5] == 4'(g))
                                || (update_valid && !init_pass && update_class == CLASS_POSTED
                                    && (update_nonposted || update_completion) && update_func[8:5] == 4'(g))
-                               || (pause_valid_q && !init_pass && !hold_set && hold_func[8:5] == 4'(g));
+                               || (pause_valid_q && !init_pass && !hold_set && group_paused[g]
+                                   && hold_func[8:5] == 4'(g));
         end
     end
 
@@ -584,7 +611,7 @@ module bank_pick
         end
     end
 
-    assign group_search = (group_flag & ~pick_cleared) | group_started;
+    assign group_search = (group_flag & ~pick_cleared) | (group_started & ~group_pausing);
 
     // Select only when the delivery side can take this pick and the one in
     // stage 2, so that stage 2 never has to hold.
@@ -595,11 +622,17 @@ module bank_pick
 
     // A pick from the far group moves the window on to it. A select whose
     // far row came empty keeps the near group and takes the group after the
-    // far one as the next far group, so that a stale flag costs one select.
+    // far one as the next far group. Stage 2 is told whether the search
+    // holds a group outside the window that it registers.
     assign next_near_onehot = moved ? far_onehot : near_onehot;
     assign next_near_index  = moved ? far_index : near_index;
     assign next_far_onehot  = moved || skip ? after_far[GROUPS-1:0] : after_near[GROUPS-1:0];
     assign next_far_index   = moved || skip ? 4'(encode(after_far)) : 4'(encode(after_near));
+
+    // whether the search holds a group outside the next window
+    assign next_others = moved ? |(group_search & ~far_onehot & ~after_far[GROUPS-1:0])
+                       : skip  ? |(group_search & ~near_onehot & ~after_far[GROUPS-1:0])
+                       :         |(group_search & ~near_onehot & ~after_near[GROUPS-1:0]);
 
     // AND-OR select on the one-hot groups, which skips the encoder
     logic [GROUP_BITS-1:0] near_row;
@@ -618,13 +651,15 @@ module bank_pick
     // pick is the lowest eligible function.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            stage_valid <= 1'b0;
+            stage_valid  <= 1'b0;
+            stage_others <= 1'b0;
             near_onehot <= GROUPS'(1) << (GROUPS - 1);
             near_index  <= 4'd15;
             far_onehot  <= GROUPS'(1) << (GROUPS - 1);
             far_index   <= 4'd15;
         end else begin
-            stage_valid <= group_select;
+            stage_valid  <= group_select;
+            stage_others <= next_others;
             near_onehot <= next_near_onehot;
             near_index  <= next_near_index;
             far_onehot  <= next_far_onehot;
@@ -687,10 +722,13 @@ module bank_pick
 
     // The first function after the last pick is above it in the near group,
     // or else the lowest one of the far group. When the far group's row is
-    // empty, its flag was stale, and the near group is taken again from its
-    // lowest function. The last pick is held as the mask of the functions
-    // above it, so that stay and moved, the late select of stage 1, take no
-    // shifter.
+    // empty, its flag showed no queue that a pick can take. If the search
+    // held no other group, the first function after the last pick is then
+    // the near group's lowest, which is taken. Otherwise it lies beyond the
+    // far group: no pick is made, the last pick stands, and the window
+    // moves on past the far group, so that the flag costs one slot and no
+    // turn. The last pick is held as the mask of the functions above it,
+    // so that stay and moved, the late select of stage 1, take no shifter.
     assign near_above       = near_request & member_above;
     assign stay             = near_above != '0;
     assign far_any          = far_request != '0;
@@ -703,7 +741,7 @@ module bank_pick
     assign pick_group       = use_near ? near_index : far_index;
     assign moved            = stage_valid && !stay && (far_any || !near_any);
     assign skip             = stage_valid && !stay && !far_any && near_any;
-    assign picked           = stage_valid && (stay || far_any || near_any);
+    assign picked           = stage_valid && (stay || far_any || (near_any && !stage_others));
 
     // queue of the pick register in each group of the window
     logic [GROUP_BITS-1:0] near_last;
@@ -757,8 +795,8 @@ module bank_pick
     // The pick is alone when no other queue of its row is eligible (solo),
     // or when the only other one is the queue of the pick register
     // (after last), which counts once that pick is known to have spent
-    // it; and when no append, release or resume addressed its group in
-    // this cycle or the last, whose changes the row may not show. Both are
+    // it; and when no update made a queue of its group eligible in this
+    // cycle or the last, which the row may not show. Both are
     // found from the row alone, ahead of the pick: a row whose eligible
     // queues are one holds only the queue picked from it.
     function automatic logic single(input logic [GROUP_BITS-1:0] row);
@@ -799,6 +837,7 @@ module bank_pick
             if (stage_valid) begin
                 member_above <= stay ? above_lowest(near_above)
                               : far_any || !near_any ? above_lowest(far_request)
+                              : stage_others ? member_above
                               : above_lowest(near_request);
             end
             if (picked) begin

@@ -1512,17 +1512,23 @@ package rxcm_tb_bench_pkg;
             idle_group_turns();
             disable_flow();
             cycles(60);
+            set_windows(90, 8, 4, 4);
+            enable_flow();
+            spent_group_turns();
+            disable_flow();
+            cycles(60);
         endtask
 
-        // Header beats of bank 0 in model.served from index first on, each
-        // of a function that left holds TLPs of: each must be the first
-        // function after the one before it, wrapping at 512, that still
-        // holds one. Returns the beats out of turn.
+        // Header beats in model.served from index first on, each of a
+        // function that left holds TLPs of (all of one bank): each must be
+        // the first function after the one before it, wrapping within the
+        // bank's 512, that still holds one. Returns the beats out of turn.
         function int rotation_errors(string where, int first, int left [int]);
             int errors;
             int func;
             int previous;
             int expected;
+            int candidate;
             errors = 0;
             previous = -1;
             foreach (model.served[i]) begin
@@ -1531,8 +1537,9 @@ package rxcm_tb_bench_pkg;
                 if (i >= first && previous >= 0) begin
                     expected = -1;
                     for (int step = 1; step <= 512; step++) begin
-                        if (left.exists((previous + step) % 512) && left[(previous + step) % 512] > 0) begin
-                            expected = (previous + step) % 512;
+                        candidate = previous / 512 * 512 + (previous % 512 + step) % 512;
+                        if (left.exists(candidate) && left[candidate] > 0) begin
+                            expected = candidate;
                             break;
                         end
                     end
@@ -1649,6 +1656,148 @@ package rxcm_tb_bench_pkg;
             if (model.turn_errors != 0) fail($sformatf("%s: %0d header beats out of turn", where, model.turn_errors));
             model.turn_check = 0;
             drain(where);
+        endtask
+
+        // Single-beat messages on the link at set cycles: entry i of the
+        // script is the function of the message driven i cycles after the
+        // start, or -1 for none. The PH credit is spent as the link partner
+        // would spend it.
+        task drive_script(int script [$]);
+            tlp item;
+            link_idle();
+            manual_drive = 1;
+            foreach (script[i]) begin
+                if (script[i] >= 0) begin
+                    if (available[PH] == 0) fatal("scripted message without a PH credit");
+                    item = message(script[i]);
+                    available[PH] -= 1;
+                    bus.ll_valid  <= 1;
+                    bus.ll_sop    <= 1;
+                    bus.ll_eop    <= 1;
+                    bus.ll_data   <= item.beat_data[0];
+                    bus.ll_dwen   <= item.beat_dwen[0];
+                    bus.ll_digest <= item.digest;
+                end else begin
+                    bus.ll_valid <= 0;
+                    bus.ll_sop   <= 0;
+                    bus.ll_eop   <= 0;
+                end
+                @(posedge bus.core_clk);
+            end
+            bus.ll_valid <= 0;
+            bus.ll_sop   <= 0;
+            bus.ll_eop   <= 0;
+            manual_drive = 0;
+        endtask
+
+        // Functions of bank 2 backlogged behind app_ready in two pick
+        // groups, beside a third group whose only queue with TLPs gets one
+        // message at a time, each picked as soon as it arrives, while port
+        // input addresses that group in every cycle or every other cycle:
+        // resume updates of a queue that is resumed and empty (A), or
+        // messages to a paused queue (B). The group's flag then shows no
+        // queue that a pick can take, and it must cost no backlogged
+        // function its turn: each is served once in every turn, from the
+        // ninth header beat on, and the header beats leave one a cycle
+        // while the backlog lasts. C is A with a paused function holding
+        // TLPs in the third group, where a resume update keeps a spent
+        // pick from clearing the group's flag: the turns are checked, and
+        // the slots that the flag costs are counted, not checked.
+        task spent_group_turns();
+            int script [$];
+            int left [int];
+            int last;
+            int gaps;
+            string where;
+
+            for (int variant = 0; variant < 3; variant++) begin
+                where = variant == 0 ? "resume updates of an idle queue beside a single-TLP function"
+                      : variant == 1 ? "messages to a paused queue beside a single-TLP function"
+                      :                "resume updates beside a single-TLP function and a paused function";
+                model.start_turns();
+                model.served.delete();
+                model.served_cycle.delete();
+                model.serve_log = 1;
+                ready_percent = 0;
+                script.delete();
+                if (variant == 2) begin
+                    // 1318 in group 9, paused with two TLPs queued
+                    pause(1318, CLASS_POSTED, 1);
+                    send(message(1318));
+                    send(message(1318));
+                    link_idle();
+                end
+                if (variant != 1) begin
+                    // 1292 and 1294 in group 8, 1312 and 1319 in group 9,
+                    // 1461 in group 13; app_ready rises at cycle 136
+                    for (int i = 0; i < 12; i++) script = {script, 1292, 1461, 1294};
+                    while (script.size() < 176) script.push_back(-1);
+                    for (int k = 1; k <= 4; k++) script[136 + 8 * k] = 1312;
+                    fork
+                        drive_script(script);
+                        begin
+                            cycles(136);
+                            ready_percent = 100;
+                            resume_flood(1319);
+                        end
+                    join
+                end else begin
+                    // 1160 and 1173 in group 4, 1286 (paused) and 1311 in
+                    // group 8, 1341 in group 9; app_ready rises at cycle 146
+                    pause(1286, CLASS_POSTED, 1);
+                    script = {-1, -1, -1, -1, -1, -1, -1, -1};
+                    for (int i = 0; i < 12; i++) script = {script, 1160, 1341, 1173};
+                    while (script.size() < 184) script.push_back(-1);
+                    for (int k = 0; k < 4; k++) script[145 + 7 + 8 * k] = 1311;
+                    for (int k = 0; k <= 18; k++) script[145 + 2 * k] = 1286;
+                    fork
+                        drive_script(script);
+                        begin
+                            cycles(145);
+                            ready_percent = 100;
+                        end
+                    join
+                end
+                wait_delivered(where);
+                if (variant != 1) resume_flood_stop();
+                model.serve_log = 0;
+                left.delete();
+                if (variant != 1) begin
+                    left[1292] = 12;
+                    left[1294] = 12;
+                    left[1461] = 12;
+                end else begin
+                    left[1160] = 12;
+                    left[1173] = 12;
+                    left[1341] = 12;
+                end
+                if (rotation_errors(where, 8, left) != 0) fail($sformatf("%s: a backlogged function passed over", where));
+                // one header beat a cycle while the backlog lasts
+                last = 0;
+                foreach (model.served[i]) begin
+                    if (left.exists(model.served[i] / 4)) last = i;
+                end
+                gaps = 0;
+                for (int i = 1; i <= last; i++) begin
+                    if (model.served_cycle[i] != model.served_cycle[i - 1] + 1) begin
+                        if (gaps == 0 && variant != 2) begin
+                            fail($sformatf("%s: header beat %0d in cycle %0d, %0d after the one before", where, i,
+                                           model.served_cycle[i], model.served_cycle[i] - model.served_cycle[i - 1]));
+                        end
+                        gaps++;
+                    end
+                end
+                if (variant == 2) begin
+                    $display("ordering: %s: %0d header beats with a gap before them among %0d", where, gaps, last + 1);
+                end else if (gaps != 0) begin
+                    fail($sformatf("%s: %0d gaps among %0d header beats", where, gaps, last + 1));
+                end
+                if (model.turn_errors != 0) fail($sformatf("%s: %0d header beats out of turn", where, model.turn_errors));
+                model.turn_check = 0;
+                if (variant == 1) pause(1286, CLASS_POSTED, 0);
+                if (variant == 2) pause(1318, CLASS_POSTED, 0);
+                drain(where);
+            end
         endtask
 
         // ---------------------------------------------------------------------
