@@ -494,30 +494,35 @@ rotation with no gap.
 
 Stage 1 searches registered group flags, not the OR of the ready bits.
 The eligible bits take the pause bits as the update of the same cycle
-leaves them, so a pause or a resume is seen by the rows and the flags at
-once. A group's flag is the OR of its eligible bits in the last cycle,
-less the groups whose only eligible queue a pick has spent (section 7.3).
-A group in which an append that does not wait made an empty queue
-eligible at the last edge joins the flags at once when the group holds no
-paused queue, so that the TLP of an idle function is picked without delay.
-Other appends and releases of waiting entries join a cycle later, through
-the OR. No port input therefore raises the flag of a group that holds no
-eligible queue: an append to a paused queue, a release of paused entries,
-a pause, or a resume of an empty or already resumed queue raises none,
-and a pause that takes a group's last eligible queue clears its flag in
-the next cycle.
+leaves them, so a pause or a resume is seen by the rows at once and by
+the flags a cycle later. A group's flag is the OR of its eligible bits in
+the last cycle, less the groups whose only eligible queues picks have
+spent (section 7.3). A group in which an append that does not wait
+filled an empty queue at the last edge joins the flags at once when it
+holds no paused queue and no pause addresses it in that cycle or the
+next, so that the TLP of an idle function is picked without delay. Other
+appends, releases of waiting entries and resumes join a cycle later,
+through the OR. No port input therefore raises the flag of a group that
+holds no eligible queue: an append to a paused queue, a release of
+paused entries, a pause, or a resume of an empty or already resumed
+queue raises none.
 
-A flag can still show a group whose eligible queues are all spent by
-picks on their way: for one cycle when the pick two cycles before spent
-them, since that pick's spent flag comes late in the pick register's
-cycle, and while the picks are on their way when a port addressed the
-group (section 7.3). As the far group it reaches stage 2 with no eligible
-bit, and stage 2 then takes the near group again from its lowest eligible
-function while stage 1 makes the group after the far one the next far
-group. That is the next pick of the rotation when no group after the far
-one holds an eligible queue before the rotation wraps to the near group.
-When the near group has no eligible queue either, stage 2 makes no pick
-and moves the window on to the far group.
+A flag can still show a group that holds no queue that a pick can take,
+for a short time: for one cycle when the pick two cycles before spent
+its last queue, since that pick's spent flag comes late in the pick
+register's cycle, or when a pause took its last eligible queue; and
+while picks are on their way when an update that may make a queue of
+the group eligible kept a spent pick's clear (section 7.3), or when a
+pause took the queue that kept a spent pick from being alone. As the far
+group it reaches stage 2 with no eligible bit. When the near group holds
+an eligible function above the last pick, stage 2 takes it as usual.
+Otherwise, when the search held no group besides the two of the window,
+the next function in turn is the near group's lowest, and stage 2 takes
+it; when the search held another group, the next function lies beyond
+the far group, and stage 2 makes no pick, keeps the last pick and moves
+the window on past the far group. Such a flag costs at most a slot and
+never a turn. When the near group has no eligible queue either, stage 2
+makes no pick and moves the window on to the far group.
 
 7.2 Pick credit
 ---------------
@@ -557,13 +562,23 @@ window, so a queue whose TLPs are all picked is not taken again while it
 still shows eligible, and the rotation passes on to the next function.
 Once the pick leaves stage V, the ready bit has followed. A spent pick that
 was alone in its row at stage 2 also clears the group's flag (section 7.1)
-while it is on its way, unless an append that does not wait, a release or
-a resume addresses the group. A pick is alone when its row held no other
-eligible queue, or none but the pick register's queue when that pick
-spent it, and no such port update addressed the group in that cycle or
-the one before, whose changes the row may not show. Both row tests are made on the row before the
-pick: a row whose eligible queues are one holds only the queue picked from
-it. The clear from the pick register's own spent flag, which comes late in
+while it is on its way, unless an update comes that may make a queue of
+the group eligible: an append that does not wait, to an empty queue of
+the group or to a queue that a pick on its way spent; a release of
+waiting entries of the group; or a resume in the group while it holds a
+paused queue. An append to a queue that is neither empty nor spent, such
+as a TLP to a paused queue that holds TLPs, and a resume in a group
+without paused queues make no queue eligible and keep no clear. A resume
+in a group with a paused queue, a release into a paused queue and the
+first TLP to an empty paused queue keep the clear although they may make
+no queue eligible, since the pick does not read the bits of the queue
+that an update addresses: the version that read them grew ``bank_pick``
+by 817.6 um2 in the flow's synthesis (``runs/spent_clears.rst``). A pick
+is alone when its row held no other eligible queue, or none but the pick
+register's queue when that pick spent it, and no such update addressed
+the group in that cycle or the one before, whose changes the row may not
+show. Both row tests are made on the row before the pick: a row whose
+eligible queues are one holds only the queue picked from it. The clear from the pick register's own spent flag, which comes late in
 the cycle from the count, has a register of its own and is applied to the
 flags as stage 1 reads them.
 
@@ -574,7 +589,14 @@ a cycle for one function back to back, for rotations over functions of
 one group and of three groups (3, 20 and 37, and 267, 285 and 412, also
 with a resume update of the idle queue of function 348 in every cycle),
 and for function 3 back to back with one TLP of another function every
-tenth, the same function (20) each time or a new one each time.
+tenth, the same function (20) each time or a new one each time. The
+ordering run checks the turns and one header beat a cycle for functions
+1292, 1294 and 1461 of bank 2 beside single TLPs of function 1312 with a
+resume update of the idle queue of 1319 (group 9) in every cycle, and for
+1160, 1173 and 1341 beside single TLPs of 1311 with TLPs to paused
+function 1286 (group 8) in every other cycle; with a paused function
+holding TLPs in group 9 as well, it checks the turns and counts the slots
+that the kept clear costs (one).
 
 The spent flag of a pick is found in the pick register's cycle, a cycle
 too late for the select of that cycle. When that select sees no other

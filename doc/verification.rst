@@ -218,9 +218,20 @@ ordering      With ``app_ready`` low, a read and a   Turn order of each bank, R3
               267, 285 and 412 while paused function
               348 receives 36, the same with a
               resume update of 348's idle queue in
-              every cycle, and 30 messages of 412
+              every cycle, 30 messages of 412
               beside a stream to 267 and 285 with
-              those resume updates. Then each class
+              those resume updates, 12 messages
+              each to functions 1292, 1294 and 1461
+              of bank 2 beside single messages of
+              1312 with a resume update of 1319's
+              idle queue in every cycle, the same
+              with paused function 1318 holding
+              two, and 12 each to 1160, 1173 and
+              1341 beside single messages of 1311
+              while paused function 1286 receives
+              19, with one header beat a cycle
+              checked in the first and the last.
+              Then each class
               paused in turn
               with the other two flowing, an update
               of class 3, pause and resume in

@@ -27,20 +27,23 @@ bands kept free for the chip.
 
 ## Status
 
-The bank's pick reads the pause bits as each pause update leaves them,
-and its group flags are the OR of the eligible bits a cycle before, joined
-at once only by an append that makes an empty queue of a group without
-paused queues eligible, so no port input raises the flag of a group that
-holds no eligible queue (Bank partition, sections 7.1 and 7.3). Messages
-to a paused function and resume updates of an idle queue therefore cost
-no other function its turn and the bank no slot. The ordering run checks
-the turns of functions 267, 285 and 412 beside such a function, and the
-header-only run measures their rotation with a resume update in every
-cycle at 1.000 cycles a TLP; both fail on the RTL before this change. The
-pick passes over queues whose TLPs are all picked already, the ingress
-checks the ECRC of the PCI Express Base Specification, section 2.7.1,
-and the pick is one rotation over the bank's 512 functions
-(`runs/rtl_repair.rst`, `runs/pick_spent.rst`).
+The bank's pick clears the flag of a pick group whose only queues with
+TLPs are all picked already unless an update may have made another of its
+queues eligible, and a far group whose flag shows no queue that a pick
+can take costs no function its turn (Bank partition, sections 7.1 and
+7.3). TLPs to a paused queue and resume updates of an idle queue beside
+single TLPs of a function of the same group therefore cost no other
+function its turn and the bank no slot: the ordering run checks both
+cases for turns and for one header beat a cycle, and both fail on the RTL
+of commit 664269f. Where a resume in a group that holds a paused queue, a
+release of waiting entries or the first TLP to an empty queue of such a
+group keeps the flag, it costs one slot and no turn (the ordering run
+counts one beside a paused function holding TLPs; `signoff/pending`,
+bank_pick_residual). The pick passes over queues whose TLPs are all
+picked already, the ingress checks the ECRC of the PCI Express Base
+Specification, section 2.7.1, and the pick is one rotation over the
+bank's 512 functions (`runs/rtl_repair.rst`, `runs/pick_spent.rst`,
+`runs/spent_clears.rst`).
 
 The layouts below are on the RTL of commit 0f4aba1. The present RTL
 differs from it only in the bank's pick (also its initialization pass,
