@@ -1185,21 +1185,24 @@ package rxcm_tb_bench_pkg;
             end
             drain("every function");
 
-            // single queues in other function groups, a completion pause last
+            // single queues in other function groups, completion pauses last
             pause(260, CLASS_POSTED, 1);
             pause(1060, CLASS_POSTED, 1);
             pause(636, CLASS_NONPOSTED, 1);
             pause(1165, CLASS_NONPOSTED, 1);
             pause(748, CLASS_COMPLETION, 1);
+            pause(1360, CLASS_COMPLETION, 1);
             cycles(8);
             reserve(910, 748, 8, 1);
             reserve(911, 387, 8, 1);
+            reserve(917, 1360, 8, 1);
             send(message(260));
             send(message(1060));
             send(memory_read(636));
             send(memory_read(1165));
             send(completion(910, 8));
             send(completion(911, 8));
+            send(completion(917, 8));
             wait_delivered("single queues paused");
             cycles(40);
             expect_queued(260, CLASS_POSTED, 1, "single queues paused");
@@ -1207,11 +1210,13 @@ package rxcm_tb_bench_pkg;
             expect_queued(636, CLASS_NONPOSTED, 1, "single queues paused");
             expect_queued(1165, CLASS_NONPOSTED, 1, "single queues paused");
             expect_queued(748, CLASS_COMPLETION, 1, "single queues paused");
+            expect_queued(1360, CLASS_COMPLETION, 1, "single queues paused");
 
             // The non-posted and completion queues are resumed first, so
             // their delivery must not wait for a posted TLP of the bank.
             pause(1165, CLASS_NONPOSTED, 0);
             pause(748, CLASS_COMPLETION, 0);
+            pause(1360, CLASS_COMPLETION, 0);
             wait_delivered("single queues resumed");
             pause(260, CLASS_POSTED, 0);
             pause(1060, CLASS_POSTED, 0);
