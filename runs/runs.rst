@@ -171,4 +171,7 @@ rxcm_bank    32    global place     -627.6     -252,066   n/a    n/a       n/a  
 rxcm_ingress 36    sign-off PASS    +21.7      0          +8.5   6         0      49.6%    pick_flags.rst
 rxcm_bank    33    placement        -127.7     -107,035   n/a    n/a       n/a    51.8%    pick_flags.rst
 rxcm_bank    33    hold stage       -226.6     -153,341   +9.6   n/a       n/a    51.8%    pick_flags.rst
+rxcm_ingress 37    sign-off PASS    +19.8      0          +8.5   6         0      49.6%    spent_clears.rst
+rxcm_bank    34    placement        -243.8     -239,823   n/a    n/a       n/a    51.0%    spent_clears.rst
+rxcm_bank    34    hold stage       -275.5     -292,229   +9.5   n/a       n/a    51.0%    spent_clears.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

@@ -93,3 +93,44 @@ folder, 8 threads. Ingress run 37 rebuilds ingress run 36 (unchanged
 RTL) in the default build folder, 4 threads, since the build folder was
 empty at the start of this work; its ECO sessions run the script of
 commit 9161aa2.
+
+Ingress run 37
+--------------
+
+Synthesis read 13,920 cells, as in run 36, and global placement 49.6%.
+The global route left 6 overflows (0 H, 3 V at most), the detailed route
+0 violations. The four ECO sessions resized no cell for setup. ``signoff
+run signoff/rxcm_ingress.toml -j 4 --record`` (checkout f443a9f, 846 s
+of mutants among its items):
+
+::
+
+    PASS  slack        36 of 36 items passed, 167 s
+    PASS  bench        15 of 15 items passed, 542 s
+    PASS  gatesim      24 of 24 items passed, 740 s
+    PASS  mutants      2 of 2 items passed, 846 s
+            note: survivor 2 (all): rtl/ing_credit.sv:155: bit 2 of 'sum_ph + 4'(source_posted[s])' stuck at 0, ...
+    figures: ... setup_slack_ns=0.019775 hold_slack_ns=0.008539 ... power_mw=47.972 ...
+    SIGNOFF PASS rxcm_ingress: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +19.8 ps at SS and hold +8.5 ps, against +21.7 and +8.5 ps for
+run 36. Mutants 29 of 30 and 18 of 20, as for run 36.
+
+Bank run 34
+-----------
+
+Synthesis read 59,513 cells and 8,001.8 um2, as in the trial, and the
+flow's floorplan check read 51.0% on the global placement (9,955 of
+19,513 um2). Placement ended at -243.8 ps and -239,823 ps in all; after
+the tree and hold stages setup read -275.5 ps at SS (-292,229 ps in all)
+and hold +9.5 ps at FF. Bank run 33 on the RTL before the repair read
+-127.7 ps after placement and -226.6 ps after its hold stage. Of the
+2,229 endpoints that missed at placement (a timing of the placed
+database with placement parasitics, outside the flow), 1,536 are the
+pick's ready bits (-174,860 ps of the total, the worst -164.1 ps), from
+stage W's head entry through the append's empty-queue test into the
+ready bits' write; the worst path, -243.8 ps, runs from the registered
+pause update through the pause bits and the OR of all 1,536 eligible
+bits into ``stage_valid``. The global route ended with 157 overflows
+(4 H and 3 V at most), against 83 on bank run 31, which its detailed
+route cleared.
