@@ -174,4 +174,6 @@ rxcm_bank    33    hold stage       -226.6     -153,341   +9.6   n/a       n/a  
 rxcm_ingress 37    sign-off PASS    +19.8      0          +8.5   6         0      49.6%    spent_clears.rst
 rxcm_bank    34    placement        -243.8     -239,823   n/a    n/a       n/a    51.0%    spent_clears.rst
 rxcm_bank    34    hold stage       -275.5     -292,229   +9.5   n/a       n/a    51.0%    spent_clears.rst
+rxcm_bank    34    global route     -422.1     -314,234   n/a    157       n/a    51.0%    spent_clears.rst
+rxcm_bank    34    detailed route   -336.9     -374,083   n/a    157       0      51.0%    spent_clears.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
