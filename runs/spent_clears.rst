@@ -144,3 +144,30 @@ on the routed extraction (2,569 endpoints, -374,083 ps in all), and its
 2,000 threshold-voltage swaps and 29 upsizings took that to -218.7 ps
 (2,367 endpoints, -162,389 ps), the worst still ``out_valid``, on the
 session's own extraction before its reroute.
+
+Endpoints of bank run 34 after routing
+--------------------------------------
+
+A timing of the routed database (``9_route.odb``) with the ECO's first
+extraction, at SS with propagated clocks, outside the flow (OpenROAD with
+the flow's ``open.tcl``), listed 2,720 endpoints below 0. Its worst
+figures differ from the ECO session's own (its ``out_valid`` path starts
+at ``reset_n`` and reads -41.2 ps, where the session reads -336.9 ps from
+``out_ready``), so only its grouping is given here:
+
+=============================== ========= ============ =========================
+Endpoints                       Count     Worst        From
+=============================== ========= ============ =========================
+``u_pick/ready[]``              1,536     -284.2 ps    ``u_deliver/check_entry``
+``out_data[]``                  256       -429.7 ps    ``u_deliver/read_side``
+``u_pick/stage_far[]``          96        -238.2 ps    ``init_pass``, far index
+``u_pick/waiting[]``            96        -234.1 ps    ``u_deliver/check_entry``
+``u_pick/stage_near[]``         96        -200.2 ps    ``u_pick/far_index``
+=============================== ========= ============ =========================
+
+The ready bits take 284 of the 490 ns in all: stage W's head entry
+decides whether an append meets the removal of its queue's tail
+(``tail_taken`` in ``bank_lists``), which decides the append's
+empty-queue test, whose decode writes the 1,536 ready bits across the
+bank. This path was already the worst of bank run 31 (-386.0 ps at its
+sign-off).
