@@ -18,10 +18,11 @@ The picture is the routed top level of top run 20 in `runs/runs.rst`
 run 23 and ingress run 34: the ingress column on the west, the four
 bank stripes with their memory rows, and the top's channels west, east
 and south, in the outline before the redraw. `runs/rxcm_bank_routed.png`
-(bank run 31) and `runs/rxcm_ingress_routed.png` (ingress run 36) are
-the routed partitions in the present outlines, `runs/rxcm_bank_placed.png`
-is the placed bank of run 33 on the present RTL and
-`runs/rxcm_ingress_placed.png` the placed ingress of run 36, and
+(bank run 34, present RTL) and `runs/rxcm_ingress_routed.png` (ingress
+run 37) are the routed partitions in the present outlines,
+`runs/rxcm_bank_placed.png` is the placed bank of run 34 and
+`runs/rxcm_ingress_placed.png` the placed ingress of run 36 (the same
+placement as run 37), and
 `runs/rxcm_top_placed.png` shows the placed top of run 20 with the M7
 bands kept free for the chip.
 
