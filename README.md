@@ -21,8 +21,7 @@ and south, in the outline before the redraw. `runs/rxcm_bank_routed.png`
 (bank run 34, present RTL) and `runs/rxcm_ingress_routed.png` (ingress
 run 37) are the routed partitions in the present outlines,
 `runs/rxcm_bank_placed.png` is the placed bank of run 34 and
-`runs/rxcm_ingress_placed.png` the placed ingress of run 36 (the same
-placement as run 37), and
+`runs/rxcm_ingress_placed.png` the placed ingress of run 37, and
 `runs/rxcm_top_placed.png` shows the placed top of run 20 with the M7
 bands kept free for the chip.
 
