@@ -176,4 +176,6 @@ rxcm_bank    34    placement        -243.8     -239,823   n/a    n/a       n/a  
 rxcm_bank    34    hold stage       -275.5     -292,229   +9.5   n/a       n/a    51.0%    spent_clears.rst
 rxcm_bank    34    global route     -422.1     -314,234   n/a    157       n/a    51.0%    spent_clears.rst
 rxcm_bank    34    detailed route   -336.9     -374,083   n/a    157       0      51.0%    spent_clears.rst
+rxcm_bank    34    ECO              -219.4     -116,283   n/a    157       0      51.0%    spent_clears.rst
+rxcm_bank    34    sign-off FAIL    -219.6     -115,400   -3.3   157       0      51.0%    spent_clears.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

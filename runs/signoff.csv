@@ -2,18 +2,18 @@ name,figure,value
 rxcm_bank,bench_hdr_cycles_per_tlp,1
 rxcm_bank,bench_header_latency_cycles,19
 rxcm_bank,bench_wr256_cycles_per_tlp,9
-rxcm_bank,cell_area_um2,9995.87
-rxcm_bank,core_area_um2,23211.1
-rxcm_bank,die_area_um2,24151.5
+rxcm_bank,cell_area_um2,10860.8
+rxcm_bank,core_area_um2,24467.3
+rxcm_bank,die_area_um2,25433.1
 rxcm_bank,excepted_endpoints,0
 rxcm_bank,exceptions,4
-rxcm_bank,hold_slack_ns,-0.038171
+rxcm_bank,hold_slack_ns,-0.003275
 rxcm_bank,period_ns,0.8888
-rxcm_bank,power_mw,161.212
-rxcm_bank,setup_slack_ns,-0.344483
-rxcm_bank,synth_cells,58419
-rxcm_bank,timed_endpoints,46836
-rxcm_bank,wire_length_um,763525
+rxcm_bank,power_mw,161.87
+rxcm_bank,setup_slack_ns,-0.219583
+rxcm_bank,synth_cells,59513
+rxcm_bank,timed_endpoints,47452
+rxcm_bank,wire_length_um,878347
 rxcm_ingress,bench_hdr_cycles_per_tlp,1
 rxcm_ingress,bench_header_latency_cycles,19
 rxcm_ingress,bench_wr256_cycles_per_tlp,9

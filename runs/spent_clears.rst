@@ -171,3 +171,50 @@ decides whether an append meets the removal of its queue's tail
 empty-queue test, whose decode writes the 1,536 ready bits across the
 bank. This path was already the worst of bank run 31 (-386.0 ps at its
 sign-off).
+
+ECO and sign-off of bank run 34
+-------------------------------
+
+The ECO's four sessions (flow.mk, ``10_eco`` and ``11_eco``), 8 threads:
+
+======== =========================================== ================ ==================
+Session  Repair                                      Setup at SS      Reroute
+======== =========================================== ================ ==================
+1, SS    1,951 swaps, 29 upsizings, 100 slew         -336.9 to        2,146 nets; 4,381
+         buffers, 29 hold buffers                    -218.7 ps        violations after
+                                                                      16 rounds (a
+                                                                      DRT-1231 on a scan
+                                                                      enable pin first)
+2, FF    152 hold buffers, 2 slew buffers            (FF session)     1,456 nets, 0
+3, SS    1,169 swaps, 15 upsizings                   -219.4 ps        225 nets, 0
+4, SS    670 swaps, 53 upsizings                     -219.4 ps        178 nets, 0
+======== =========================================== ================ ==================
+
+``signoff run signoff/rxcm_bank.toml -j 8 --record`` on the final
+database (checkout f443a9f with the run's build), 1,182 s:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 332 s
+            fail pending/*: nothing fails under the pending row rxcm_bank:electrical: remove the row
+    OPEN  slack        31 of 36 items passed, 333 s
+            fail setup/func/SS: -0.21958 ns (at least 0), out_ready to u_deliver/out_valid$_SDFF_PN0_/D; 2090 of 23405 endpoints miss, by 115.4 ns in all [open: ...]
+            fail setup/func/TT: -0.10772 ns (at least 0), out_ready to u_deliver/out_valid$_SDFF_PN0_/D; 1 of 23405 endpoints miss, ...
+            fail setup/func/FF: -0.046258 ns (at least 0), out_ready to u_deliver/out_valid$_SDFF_PN0_/D; 1 of 23405 endpoints miss, ...
+            fail hold/func/FF: -0.003275 ns (at least 0), u_admit/payload_write_data[40]$_DFF_P_/QN to u_store/g_row[22].stored_next[0]$_DFF_P_/SI; ...
+    OPEN  clocks       8 of 10 items passed, 836 s
+            fail slew/func/TT: 125.68 ps (at most 60), u_lists/g_entry[72].stored_charge[0]$_DFF_P_/CLK; 2 of 10698 pins over [open: ...]
+    PASS  gatesim      24 of 24 items passed, 881 s
+    PASS  mutants      2 of 2 items passed, 1182 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rxcm_bank:record: remove the row
+    SIGNOFF FAIL rxcm_bank (not signed off): 24 passed; failed: electrical, record; open: slack, clocks; ...
+
+The electrical items passed but for their pending row (bank run 31 had
+144 pins over the slew limit), and the figures were recorded
+(``runs/signoff.csv``), so both pending rows were removed. The rows for
+setup and clock-pin slew hold run 34's figures. IR 1.12% on VDD and 1.20%
+on VSS, 161.9 mW on the workload at TT, routing and DRC pass. Scan shift
+(``make check-scan-rxcm_bank``) passes all 4 chains of the final netlist,
+and ``make check-reset`` 3 of 3 resets on the synthesized netlists of bank
+run 34, ingress run 37 and top run 22.

@@ -48,13 +48,13 @@ bank's 512 functions (`runs/rtl_repair.rst`, `runs/pick_spent.rst`,
 The present RTL differs from that of commit 0f4aba1 only in the bank's
 pick (also its initialization pass, registered at the pick for timing).
 Ingress run 37, on the present ingress RTL, is signed off (SIGNOFF PASS).
-The bank is being laid out on the present RTL as bank run 34: it reached
-the detailed route at this commit, with -422.1 ps of setup at its global
-route, and has been neither routed, repaired by its ECO nor signed off.
-The last finished bank layout is bank run 31, on the RTL of 0f4aba1. The
-top is not laid out on the present RTL: it follows on the final views of
-bank run 34 and ingress run 37. CI's placement of the bank on the present
-RTL reads 51.3% (`runs/spent_clears.rst`).
+Bank run 34, on the present RTL, was routed to 0 violations and finished
+from its ECO, and its sign-off fails on setup (-219.6 ps at SS) and on
+clock-pin slew at TT. The top is being laid out on the final views of
+bank run 34 and ingress run 37 as top run 22, which had reached its
+detailed route at this commit; the last top sign-off is run 20, on an
+earlier RTL. CI's placement of the bank on the present RTL reads 51.3%
+(`runs/spent_clears.rst`).
 
 All three levels were laid out on the RTL of commit 0f4aba1, in outlines redrawn
 from its measured area (`runs/outline_redraw.rst`): CI's placement of
@@ -66,25 +66,21 @@ bank placement now reads 49.7% and bank run 31's global placement 49.3%.
 | Level | Last finished run | Sign-off |
 |---|---|---|
 | rxcm_ingress | run 37 (its RTL unchanged since; run 36 rebuilt with the present ECO script) | SIGNOFF PASS, 27 passed, setup +19.8 ps, hold +8.5 ps |
-| rxcm_bank | run 31, routed to 0 violations | SIGNOFF FAIL, 24 passed; failed clocks and record, open slack and electrical: setup -386.0 ps, hold -40.5 ps |
-| rxcm_top | run 21, on the final views of bank run 31 and ingress run 36 | routed to 0 violations; its ECO was stopped in its first session and is not to be finished, since the bank is laid out again; the last sign-off is run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
+| rxcm_bank | run 34, routed to 0 violations, finished from the ECO | SIGNOFF FAIL, 24 passed; failed electrical and record (their pending rows, which nothing failed under, since removed), open slack and clocks: setup -219.6 ps, hold -3.3 ps |
+| rxcm_top | run 21, on the final views of bank run 31 and ingress run 36 | routed to 0 violations, its ECO stopped in its first session, not to be finished; top run 22 on bank run 34 and ingress run 37 is being laid out; the last sign-off is run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
-The bank misses setup because nothing repaired it after its placement.
-Run 31 read -58.3 ps after placement, -113.7 ps after its tree and hold
-stages, -262.5 ps at global route and -386.0 ps on its extraction. Its
-failing endpoints are mostly the pick's 1,536 ready bits, behind the
-empty-queue test of an append and its broadcast across the bank, and its
-1,536 pause bits, behind the initialization pass from the bank's west
-end, which the pick now registers. The bank now finishes from the ECO's
-fourth session. The ECO's setup repair by threshold-voltage swaps runs
-ahead of its incremental global route, whose window made every net of a
-swapped cell lose its wires, so that the bank's reroutes grew far past
-the nets they listed. A trial on bank run 31's routed database took setup
-from -386.0 to -111.3 ps in the SS session and rerouted its 1,048 nets
-to 0 violations (`runs/pick_flags.rst`); its FF session was not finished.
+The bank misses setup. Bank run 34 read -243.8 ps after placement,
+-275.5 ps after its tree and hold stages, -422.1 ps at global route and
+-336.9 ps on its routed extraction. Its ECO's threshold-voltage swaps
+took that to -219.4 ps, where the worst path, from `out_ready` into
+`u_deliver/out_valid`, has no swap left; most other misses are the pick's
+1,536 ready bits, behind stage W's head entry, the append's empty-queue
+test and its broadcast across the bank (`runs/spent_clears.rst`). The
+ECO's first session's reroute ended at 4,381 violations after a pin
+without access point, and its second session's reroute cleared them.
 The ingress's ECO has a fourth session at SS with no slew margin
 (flow.mk, `11_eco`), after the third session's slew buffers, timed
-without parasitics, left -33.4 ps at sign-off.
+without parasitics, left -33.4 ps at ingress run 36's sign-off.
 
 No ECO patch or metal-change script outside the flow was written for
 any earlier layout: every ECO is a stage of the flow (`flow/flow.mk`,
@@ -112,13 +108,13 @@ reached keep the earlier runs' figures, as named.
 | Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back, for rotations over functions 0, 4, 8 and 12, 64 to 76, 3, 20 and 37, and 267, 285 and 412 of one bank, the last also with a resume update of an idle queue in every cycle, and for function 3 back to back with function 20, or a new function of the bank, every tenth TLP | bench, header_only run, this commit |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, eeb6214 |
 | Bench | all pass | top 16 of 16 items and bank 15 of 15 (commit f443a9f); ingress 15 of 15 (ingress run 37's sign-off, f443a9f) | `signoff run --only bench`; `signoff run` |
-| Gate-level simulation | all pass | ingress 24 of 24 items (run 37), bank 24 of 24 (run 31, earlier RTL); top run 20 passed on the earlier RTL | `signoff run` |
+| Gate-level simulation | all pass | ingress 24 of 24 items (run 37), bank 24 of 24 (run 34); top run 20 passed on the earlier RTL | `signoff run` |
 | Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, f443a9f |
 | Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 37, f443a9f |
 | Mutants, bank | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 (25 of 30 at eb2f12a, before the completion pause of function 1360) | `signoff run --only mutants`, f443a9f |
 | Coverage, lines and branches | 90% | top 100% (1,927 lines) and 99.6% (690 of 693 branches), bank 100% and 100% (917 and 326), ingress 100% and 98.9% (579 and 179 of 181) | `signoff run --only coverage`, 5c3135f |
-| Setup at SS | 0 or better | ingress +19.8 ps (run 37); bank -386.0 ps (run 31, earlier RTL), -422.1 ps at bank run 34's global route (present RTL, an estimate before routing); top -16.7 ps (run 20, earlier RTL); run 21 met setup at its global route (+3.8 ps, an estimate before routing); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
-| Hold at SS and FF | 0 or better | ingress +8.5 ps (run 37); bank -40.5 ps at FF and -1.1 ps at SS (run 31); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
+| Setup at SS | 0 or better | ingress +19.8 ps (run 37); bank -219.6 ps (run 34; -107.7 ps at TT); top -16.7 ps (run 20, earlier RTL); run 21 met setup at its global route (+3.8 ps, an estimate before routing); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
+| Hold at SS and FF | 0 or better | ingress +8.5 ps (run 37); bank -3.3 ps at FF (run 34, one scan input); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
 | Partition utilization | 50% | bank 51.3% at CI's placement of the present RTL and 51.0% at bank run 34's global placement, in the outline redrawn from the 53.4% that CI's placement read in the old one (bank run 31 read 49.3%); ingress 49.6% (run 37) | `scripts/check_floorplan.tcl` on the global placement |
 | Die | 3:2 | 431.982 x 287.988 um | top run 21's floorplan |
 | Channels | at most 12 um | 6.930, 11.772 and 10.752 um as drawn (top run 21's floorplan); 10.626 um south measured from the snapped core edge on top run 20 | top run 20, `make targets-channels` |
@@ -126,12 +122,12 @@ reached keep the earlier runs' figures, as named.
 | SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% (earlier RTL); at synthesis bank 22.0% (run 27) | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
 | Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits; into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
 | Cells | about 113,000 | at synthesis bank 59,513 (run 34, present RTL), ingress 13,920 (run 37) and top 10,618 (run 18), 262,590 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
-| Routing | no overflow, no DRC | ingress 6 global-route overflows cleared by the detailed route to 0 violations (run 37); bank run 34 157 global-route overflows, its detailed route running at this commit; bank 83 overflows cleared to 0 violations (run 31); top 3 global-route overflows (run 21), and 0 and 0 after each ECO session on run 20 | runs above |
-| Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 37); bank 1.36% on VDD and 1.15% on VSS (run 31); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
-| Power on the workload | | ingress 47.97 mW (run 37); bank 161.7 mW (run 31); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
-| Scan shift | every chain of every level | bank 4 chains on the final netlist of bank run 31 and ingress 4 on ingress run 37's; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan-rxcm_bank`, `check-scan-rxcm_ingress`, `check-scan-rxcm_top` |
-| Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists of bank run 31, ingress run 36 and top run 21 | `make check-reset` |
-| Sign-off | SIGNOFF PASS | ingress PASS (run 37); bank FAIL (run 31, earlier RTL, 24 passed), bank run 34 not yet signed off; top FAIL (run 20, earlier RTL); run 21 not signed off | `signoff run`, runs above |
+| Routing | no overflow, no DRC | ingress 6 global-route overflows cleared by the detailed route to 0 violations (run 37); bank 157 global-route overflows cleared by the detailed route to 0 violations, and 0 after the ECO (run 34); top 3 global-route overflows (run 21), and 0 and 0 after each ECO session on run 20 | runs above |
+| Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 37); bank 1.12% on VDD and 1.20% on VSS (run 34); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
+| Power on the workload | | ingress 47.97 mW (run 37); bank 161.9 mW (run 34); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
+| Scan shift | every chain of every level | bank 4 chains on the final netlist of bank run 34 and ingress 4 on ingress run 37's; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan-rxcm_bank`, `check-scan-rxcm_ingress`, `check-scan-rxcm_top` |
+| Four-state reset | no control output unknown after each reset | pass, 3 of 3 resets, on the synthesized netlists of bank run 34, ingress run 37 and top run 22 | `make check-reset` |
+| Sign-off | SIGNOFF PASS | ingress PASS (run 37); bank FAIL (run 34, 24 passed); top FAIL (run 20, earlier RTL); run 21 not signed off | `signoff run`, runs above |
 
 What is open is listed, with its figure, in `signoff/pending`, and each
 run's record in `runs/` says what failed and what was not run.
