@@ -178,4 +178,7 @@ rxcm_bank    34    global route     -422.1     -314,234   n/a    157       n/a  
 rxcm_bank    34    detailed route   -336.9     -374,083   n/a    157       0      51.0%    spent_clears.rst
 rxcm_bank    34    ECO              -219.4     -116,283   n/a    157       0      51.0%    spent_clears.rst
 rxcm_bank    34    sign-off FAIL    -219.6     -115,400   -3.3   157       0      51.0%    spent_clears.rst
+rxcm_top     22    placement        0          0          n/a    n/a       n/a    n/a      spent_clears.rst
+rxcm_top     22    hold stage       -48.3      -132       -0.6   n/a       n/a    n/a      spent_clears.rst
+rxcm_top     22    global route     -90.5      -232       n/a    0         n/a    n/a      spent_clears.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

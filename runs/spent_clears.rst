@@ -218,3 +218,16 @@ on VSS, 161.9 mW on the workload at TT, routing and DRC pass. Scan shift
 (``make check-scan-rxcm_bank``) passes all 4 chains of the final netlist,
 and ``make check-reset`` 3 of 3 resets on the synthesized netlists of bank
 run 34, ingress run 37 and top run 22.
+
+Top run 22
+----------
+
+Top run 22 is built from synthesis on the final views of bank run 34 and
+ingress run 37, 4 threads, in the default build folder. Synthesis read
+10,618 cells (1,456.0 um2), as in top runs 18 and 21. Placement met
+setup; after the tree and hold stages setup read -48.3 ps at SS (-132 ps
+in all) and hold -0.6 ps at FF. The global route left no overflow, and
+its repair ended at -90.5 ps (-232 ps in all), the worst into the
+ingress's ``scan_in[3]``. Its detailed route was running when this
+record was written; its ECO sessions have not run, and the run has not
+been signed off.
