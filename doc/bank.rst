@@ -564,7 +564,8 @@ Once the pick leaves stage V, the ready bit has followed. A spent pick that
 was alone in its row at stage 2 also clears the group's flag (section 7.1)
 while it is on its way, unless an update comes that may make a queue of
 the group eligible: an append that does not wait, to an empty queue of
-the group or to a queue that a pick on its way spent; a release of
+the group or to the queue of a pick on its way that spent it (of the
+pick register's pick in any case, whose count comes late); a release of
 waiting entries of the group; or a resume in the group while it holds a
 paused queue. An append to a queue that is neither empty nor spent, such
 as a TLP to a paused queue that holds TLPs, and a resume in a group
