@@ -37,7 +37,7 @@ function its turn and the bank no slot: the ordering run checks both
 cases for turns and for one header beat a cycle, and both fail on the RTL
 of commit 664269f. Where a resume in a group that holds a paused queue, a
 release of waiting entries or the first TLP to an empty queue of such a
-group keeps the flag, it costs one slot and no turn (the ordering run
+group keeps the flag, it costs at most one slot and no turn (the ordering run
 counts one beside a paused function holding TLPs; `signoff/pending`,
 bank_pick_residual). The pick passes over queues whose TLPs are all
 picked already, the ingress checks the ECRC of the PCI Express Base
@@ -56,12 +56,12 @@ detailed route at this commit; the last top sign-off is run 20, on an
 earlier RTL. CI's placement of the bank on the present RTL reads 51.3%
 (`runs/spent_clears.rst`).
 
-All three levels were laid out on the RTL of commit 0f4aba1, in outlines redrawn
-from its measured area (`runs/outline_redraw.rst`): CI's placement of
-the bank read 53.4% utilization in the old outline, against 50% within
-2 points, so the bank is now 382.914 x 66.42 um (core 380.754 x 64.26),
-the ingress 25.758 x 276.75 um and the die 431.982 x 287.988 um. CI's
-bank placement now reads 49.7% and bank run 31's global placement 49.3%.
+The outlines were redrawn from the measured area of the RTL of commit
+0f4aba1 (`runs/outline_redraw.rst`): CI's placement of the bank read
+53.4% utilization in the old outline, against 50% within 2 points, so
+the bank is now 382.914 x 66.42 um (core 380.754 x 64.26), the ingress
+25.758 x 276.75 um and the die 431.982 x 287.988 um. CI's bank placement
+then read 49.7%, and reads 51.3% on the present RTL.
 
 | Level | Last finished run | Sign-off |
 |---|---|---|
