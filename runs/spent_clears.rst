@@ -212,7 +212,10 @@ database (checkout f443a9f with the run's build), 1,182 s:
 
 The electrical items passed but for their pending row (bank run 31 had
 144 pins over the slew limit), and the figures were recorded
-(``runs/signoff.csv``), so both pending rows were removed. The rows for
+(``runs/signoff.csv``), so both pending rows were removed; ``signoff run --only
+electrical,record,slack,clocks`` in a folder of its own then read
+``PASS electrical 13 of 13``, ``PASS record 4 of 4``, and slack (31 of 36)
+and clocks (8 of 10) open on their pending rows. The rows for
 setup and clock-pin slew hold run 34's figures. IR 1.12% on VDD and 1.20%
 on VSS, 161.9 mW on the workload at TT, routing and DRC pass. Scan shift
 (``make check-scan-rxcm_bank``) passes all 4 chains of the final netlist,

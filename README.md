@@ -66,7 +66,7 @@ then read 49.7%, and reads 51.3% on the present RTL.
 | Level | Last finished run | Sign-off |
 |---|---|---|
 | rxcm_ingress | run 37 (its RTL unchanged since; run 36 rebuilt with the present ECO script) | SIGNOFF PASS, 27 passed, setup +19.8 ps, hold +8.5 ps |
-| rxcm_bank | run 34, routed to 0 violations, finished from the ECO | SIGNOFF FAIL, 24 passed; failed electrical and record (their pending rows, which nothing failed under, since removed), open slack and clocks: setup -219.6 ps, hold -3.3 ps |
+| rxcm_bank | run 34, routed to 0 violations, finished from the ECO | SIGNOFF FAIL, 24 passed; failed electrical and record only on their pending rows, which nothing failed under and which were removed, after which `signoff run --only electrical,record,slack,clocks` passed both; open slack and clocks: setup -219.6 ps, hold -3.3 ps |
 | rxcm_top | run 21, on the final views of bank run 31 and ingress run 36 | routed to 0 violations, its ECO stopped in its first session, not to be finished; top run 22 on bank run 34 and ingress run 37 is being laid out; the last sign-off is run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
 The bank misses setup. Bank run 34 read -243.8 ps after placement,
