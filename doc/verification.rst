@@ -422,23 +422,30 @@ tail select of bank 3's entry 89 in ``bank_lists``), so 22 and 21 were
 drawn to count 20.
 
 The scores of ``signoff run signoff/NAME.toml --only mutants`` on the
-current draw are listed below. Before is the run at commit d8bae63, ahead
-of the last tests of section 6.1.1, and After is the run with them, at
-commit ae6ca3b for the bank and 0445739 for the top, which adds the
-completion of function 1821 to the ordering run. The ingress check was not
-run again. Its figures were measured on the current ingress RTL, with the
-bench before those tests.
+current draw, which the pick's RTL of commit eb2f12a changed, are listed
+below. Before is the bank's run at eb2f12a, and After is the run at
+commit f443a9f, which adds the paused completion queue of function 1360
+to the ordering run; the top and the ingress (in ingress run 37's
+sign-off) were run at f443a9f only.
 
 ======= ======== ===== ===== ======= ===== ======
 Level   Draw     Drawn Bar   Before  After Result
 ======= ======== ===== ===== ======= ===== ======
-top     all      30    26    27      28    pass
-top     control  20    14    19      20    pass
-bank    all      30    26    26      28    pass
-bank    control  20    14    17      19    pass
+top     all      30    26    not run 28    pass
+top     control  20    14    not run 19    pass
+bank    all      30    26    25      26    pass
+bank    control  20    14    18      18    pass
 ingress all      30    26    not run 29    pass
 ingress control  20    14    not run 18    pass
 ======= ======== ===== ===== ======= ===== ======
+
+The bank's survivors at f443a9f are a stuck commit valid in the
+append of ``bank_admit``, the removed test of one entry in the claim
+count of ``bank_lists``, a class bit of the held picks in the pick's
+refill test for the clears (``add_flight``), the append term of the pick
+register's refill test, whose append the claim count already counts, and
+in the control draw a stuck profile valid and the kept last pick of
+stage 2 (``stage_others``). No test was written for them here.
 
 6.1.1 Tests aimed at mutants
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -458,6 +465,10 @@ mutants either way.
 =========== ===================================== ================================
 Run         Input                                 Mutant shown
 =========== ===================================== ================================
+ordering    The completion queue of function 1360 Bank: pause bit of the bank's
+            (bank 2) paused beside the other      function 336 completion queue
+            single paused queues, with a          inverted in the pause update
+            completion held, then resumed
 ordering    Posted queues of functions 31, 177,   Bank: a pick that merges
             224 and 232 and the completion queue  functions 18 and 29 into 31, or
             of 312 paused with TLPs held, while   groups 1 and 7 into function
