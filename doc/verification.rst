@@ -443,7 +443,8 @@ The bank's survivors at f443a9f are a stuck commit valid in the
 append of ``bank_admit``, the removed test of one entry in the claim
 count of ``bank_lists``, a class bit of the held picks in the pick's
 refill test for the clears (``add_flight``), the append term of the pick
-register's refill test, whose append the claim count already counts, and
+register's refill test (by reasoning the claim count already counts that
+append, so this mutant may be equivalent; not proved), and
 in the control draw a stuck profile valid and the kept last pick of
 stage 2 (``stage_others``). No test was written for them here.
 
