@@ -181,4 +181,5 @@ rxcm_bank    34    sign-off FAIL    -219.6     -115,400   -3.3   157       0    
 rxcm_top     22    placement        0          0          n/a    n/a       n/a    n/a      spent_clears.rst
 rxcm_top     22    hold stage       -48.3      -132       -0.6   n/a       n/a    n/a      spent_clears.rst
 rxcm_top     22    global route     -90.5      -232       n/a    0         n/a    n/a      spent_clears.rst
+rxcm_top     22    detailed route   n/a        n/a        n/a    0         1      n/a      spent_clears.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

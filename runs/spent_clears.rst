@@ -231,6 +231,6 @@ ingress run 37, 4 threads, in the default build folder. Synthesis read
 setup; after the tree and hold stages setup read -48.3 ps at SS (-132 ps
 in all) and hold -0.6 ps at FF. The global route left no overflow, and
 its repair ended at -90.5 ps (-232 ps in all), the worst into the
-ingress's ``scan_in[3]``. Its detailed route was running when this
-record was written; its ECO sessions have not run, and the run has not
-been signed off.
+ingress's ``scan_in[3]``. Its detailed route ended at 1 violation, a
+short on M6, in 41 minutes. Its ECO's first session was running when this
+record was written, and the run has not been signed off.

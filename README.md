@@ -51,9 +51,9 @@ Ingress run 37, on the present ingress RTL, is signed off (SIGNOFF PASS).
 Bank run 34, on the present RTL, was routed to 0 violations and finished
 from its ECO, and its sign-off fails on setup (-219.6 ps at SS) and on
 clock-pin slew at TT. The top is being laid out on the final views of
-bank run 34 and ingress run 37 as top run 22, which had reached its
-detailed route at this commit; the last top sign-off is run 20, on an
-earlier RTL. CI's placement of the bank on the present RTL reads 51.3%
+bank run 34 and ingress run 37 as top run 22, whose detailed route left
+1 violation (a short on M6) and whose ECO was running at this commit; the
+last top sign-off is run 20, on an earlier RTL. CI's placement of the bank on the present RTL reads 51.3%
 (`runs/spent_clears.rst`).
 
 The outlines were redrawn from the measured area of the RTL of commit
@@ -67,7 +67,7 @@ then read 49.7%, and reads 51.3% on the present RTL.
 |---|---|---|
 | rxcm_ingress | run 37 (its RTL unchanged since; run 36 rebuilt with the present ECO script) | SIGNOFF PASS, 27 passed, setup +19.8 ps, hold +8.5 ps |
 | rxcm_bank | run 34, routed to 0 violations, finished from the ECO | SIGNOFF FAIL, 24 passed; failed electrical and record only on their pending rows, which nothing failed under and which were removed, after which `signoff run --only electrical,record,slack,clocks` passed both; open slack and clocks: setup -219.6 ps, hold -3.3 ps |
-| rxcm_top | run 21, on the final views of bank run 31 and ingress run 36 | routed to 0 violations, its ECO stopped in its first session, not to be finished; top run 22 on bank run 34 and ingress run 37 is being laid out; the last sign-off is run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
+| rxcm_top | run 21, on the final views of bank run 31 and ingress run 36 | routed to 0 violations, its ECO stopped in its first session, not to be finished; top run 22 on bank run 34 and ingress run 37 is being laid out (detailed route: 1 violation, ECO running); the last sign-off is run 20 (earlier RTL, bank run 23, ingress run 34): SIGNOFF FAIL, 21 passed |
 
 The bank misses setup. Bank run 34 read -243.8 ps after placement,
 -275.5 ps after its tree and hold stages, -422.1 ps at global route and
