@@ -37,6 +37,16 @@ lef              = "build/flow/rxcm_ingress/views/rxcm_ingress.lef"
 gds              = "build/flow/rxcm_ingress/final.gds"
 lib              = { slow = "build/flow/rxcm_ingress/views/rxcm_ingress_slow.lib", typical = "build/flow/rxcm_ingress/views/rxcm_ingress_typical.lib", fast = "build/flow/rxcm_ingress/views/rxcm_ingress_fast.lib" }
 
+# The top's scan_out is driven to zero in the RTL (Top level, section 9),
+# and the flow replaces that driver with the end of each chain. The
+# design's bench also runs on the laid-out netlist, where scan_out follows
+# a chain, so the RTL's value is checked by a bench of its own, which the
+# mutant and coverage checks run on the RTL alone.
+[[extra_bench]]
+top              = "rxcm_tb_scan"
+files            = ["tb/rxcm_tb_if.sv", "tb/rxcm_tb_scan.sv"]
+plusargs         = ["+test=scan_ports"]
+
 # The scan ports carry no data in the functional mode, where scan_en is
 # held low. The SDC gives the outside 100 ps of the core period, so that
 # a chain end from a far bank keeps the rest; chain 7 is timed on reg_clk

@@ -2527,6 +2527,47 @@ package rxcm_tb_bench_pkg;
             end
         endtask
 
+        // A core reset while the banks take up a new minimum. PROFILE_MIN_1
+        // is cleared, function 0 (which FUNCTION_SELECT names again after
+        // each reset) is moved to profile 1, and PROFILE_MIN_1 is then written with 255
+        // posted and 255 non-posted TLPs. The reset comes a set number of core
+        // cycles after that write's request rises, and is held for 20 cycles.
+        // The offsets step over the span in which the write reaches the core
+        // and the banks recompute their sums of minimums, with about eight
+        // cycles to spare on each side. The reset returns every register to
+        // zero and every function to profile 0, so that whether the write is
+        // undone or served again (Interface, section 8.1), no function is in
+        // profile 1 and the capacity rule holds: STATUS must read READY,
+        // EMPTY, TAGS_IDLE and CAPACITY.
+        localparam int MIN_RESET_FIRST = 13;
+        localparam int MIN_RESET_LAST  = 37;
+        localparam int MIN_RESET_STEP  = 3;
+
+        task minimum_across_reset();
+            logic [31:0] value;
+            reg_set(ADDR_SELECT, 0);
+            for (int offset = MIN_RESET_FIRST; offset <= MIN_RESET_LAST; offset += MIN_RESET_STEP) begin
+                reg_set(ADDR_MIN + 12'd4, 0);
+                reg_set(ADDR_PROFILE, 1);
+                fork
+                    reg_set(ADDR_MIN + 12'd4, 32'h0000FFFF);
+                join_none
+                wait (bus.reg_req === 1'b1);
+                cycles(offset);
+                core_reset_pulse(20);
+                wait_ready();
+                while (reg_busy) @(posedge bus.reg_clk);
+                reg_read(ADDR_STATUS, value);
+                $display("minimum across reset: offset %0d STATUS %h", offset, value);
+                if (value != 32'h1D) begin
+                    fail($sformatf("STATUS reads %h after a core reset %0d cycles into a write of PROFILE_MIN_1, expected 0000001d",
+                                   value, offset));
+                end
+            end
+            core_reset_pulse(6);
+            wait_ready();
+        endtask
+
         task test_core_reset();
             int funcs [] = '{9, 520, 1033, 1546, 100, 300};
             int busy_funcs [] = '{520, 1033, 1546, 17};
@@ -2727,6 +2768,7 @@ package rxcm_tb_bench_pkg;
             drain("writes across the end of the reset");
             cycles(80);
             read_counter(ADDR_FORMAT, 0);
+            minimum_across_reset();
             base_config();
             enable_flow();
             for (int t = 5; t <= 8; t++) reserve(t, funcs[t % 4], 16, 1);
