@@ -34,7 +34,10 @@ tb/rxcm_tb_model.sv      Reference model and port checkers (class
                          ``reference_model``)
 tb/rxcm_tb_bench.sv      Link partner, application, reservation and register
                          agents, and the twelve tests (class ``bench``)
-tb/rxcm_tb.sv            Top module: clocks, ``dut``, watchdog
+tb/rxcm_tb.sv            Top module: model, agents, test choice, watchdog
+tb/rxcm_tb_dut.svh       Clocks, the interface and ``dut``, included by
+                         ``tb/rxcm_tb.sv`` and by ``tb/rxcm_tb_scan.sv``
+tb/rxcm_tb_scan.sv       Scan port bench of section 1.3, a bench of its own
 ======================== ====================================================
 
 The agents and tests are class methods because Verilator inlines every
@@ -56,6 +59,26 @@ A run prints ``BENCH PASS`` as its last line when no check failed. Each
 failed check prints one ``ERROR`` line, and the run ends with
 ``BENCH FAIL``, at once after 20 errors or when a wait runs past its limit.
 A watchdog ends any run after 80 us of simulated time.
+
+1.3 Scan port bench
+-------------------
+
+The RTL holds no scan chain, and the top's ``scan_out`` is driven to zero
+in it (Top level, section 9). The flow replaces that driver with the end
+of each chain, so in the laid-out netlist ``scan_out`` follows the last
+flop or partition segment of its chain in the functional mode too. The
+design's bench also runs on that netlist in the gate-level check, and
+therefore does not read ``scan_out``. A second bench, ``rxcm_tb_scan``
+(``tb/rxcm_tb_scan.sv``, with the interface of ``tb/rxcm_tb_if.sv``),
+checks the RTL's value: it holds both resets low for 60 core cycles,
+waits for ``cr_ready``, and runs 300 core cycles in the functional mode,
+300 in the shift mode (``scan_en`` and ``test_mode`` high) and 300 in the
+functional mode again, with a new random ``scan_in`` in every core cycle.
+It samples ``scan_out`` at both edges of both clocks from the start and
+fails on any value other than zero, or on fewer than 1,200 samples. It is
+the top's ``[[extra_bench]]``, which the mutant and coverage checks run on
+the RTL alone, and which does not count at a release. In the laid-out
+netlist the chains are checked by the scan shift simulation instead.
 
 2. Reference model
 ==================
@@ -274,7 +297,10 @@ core_reset    Reset in the middle of a write with    Closed ports, state      R8
               window, reused tags, short resets, a
               register write met by a reset, a reset
               in test mode, writes across the end
-              of a reset
+              of a reset, then a reset 13 to 37
+              cycles (in steps of 3) into a write of
+              PROFILE_MIN_1 with function 0 in
+              profile 1, STATUS checked after each
 reg_reset     Register reset in traffic and in a     Core unaffected, old or  R10, C5
               read, first-cycle accesses, resets 1   new value, no other
               ns after a write is launched at four   register changed
@@ -357,31 +383,31 @@ C5     Register reset 1 ns after the request edge, and 1 ns after the reg_reset
 ==========
 
 The results below were measured with Verilator 5.046 on the current RTL
-(``HDR_ENTRIES`` 96), at commit b030bdb. The cycle counts repeat exactly.
-The times are the wall times that Verilator printed for each run in the
-bench stage of the top's function check in ``make ci`` at commit
-95691f2, 44.3 s together, which the check reported as 44 s in all. The
-machine was shared with the other levels' checks and a placement, and the
-times vary with that load. The twelve runs take 137,984 cycles. The guide
-is 40 s, which the mutant and gate-level checks allow because they repeat
-every run, and the bench stages of the bank and ingress checks repeat the
-same runs.
+(``HDR_ENTRIES`` 96) and the bench of commit 2f7065c, in the bench stage
+of ``signoff run signoff/rxcm_top.toml -j 4 --only
+lock,design,bench,coverage,mutants``, which ran beside the same check of
+the bank and the ingress. The cycle counts repeat exactly. The times are
+the wall times that Verilator printed for each run, 47.6 s together,
+which the check reported as 47 s in all; they vary with the machine's
+load. The twelve runs take 148,666 cycles. The guide is 40 s, which the
+mutant and gate-level checks allow because they repeat every run, and the
+bench stages of the bank and ingress checks repeat the same runs.
 
 ============= ====== ======= ======== =====================================
 Run           Result Cycles  Time (s) Figure
 ============= ====== ======= ======== =====================================
-workload      pass   3,365   1.1      wr256_cycles_per_tlp 9.00
-header_only   pass   11,092  3.9      hdr_cycles_per_tlp 1.000
-latency       pass   5,029   1.3      header_latency_cycles 19
-ordering      pass   15,813  5.0
-completions   pass   7,319   3.3
-errors        pass   5,468   2.0
-registers     pass   22,638  6.7
-core_reset    pass   9,340   4.3
-reg_reset     pass   8,407   2.5
-races         pass   21,578  5.7
-credit        pass   16,578  4.8
-random        pass   11,357  3.8
+workload      pass     3,365 1.1      wr256_cycles_per_tlp 9.00
+header_only   pass    12,895 4.4      hdr_cycles_per_tlp 1.000
+latency       pass     5,430 1.8      header_latency_cycles 19
+ordering      pass    18,546 6.1
+completions   pass     7,319 2.4
+errors        pass     5,468 1.8
+registers     pass    22,638 7.2
+core_reset    pass    14,777 4.2
+reg_reset     pass     8,407 2.7
+races         pass    21,886 7.4
+credit        pass    16,578 5.0
+random        pass    11,357 3.4
 ============= ====== ======= ======== =====================================
 
 The round-robin tests at the start of the ordering run, with the class
@@ -423,23 +449,28 @@ drawn to count 20.
 
 The scores of ``signoff run signoff/NAME.toml --only mutants`` on the
 current draw, which the pick's RTL of commit eb2f12a changed, are listed
-below. Before is the bank's run at eb2f12a, and After is the run at
-commit f443a9f, which adds the paused completion queue of function 1360
-to the ordering run; the top and the ingress (in ingress run 37's
-sign-off) were run at f443a9f only.
+below. Before is the bank's run at eb2f12a, f443a9f is the run at that
+commit, which adds the paused completion queue of function 1360 to the
+ordering run (the top and the ingress in ingress run 37's sign-off), and
+2f7065c is ``signoff run signoff/NAME.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on each level at that commit, which
+adds the core resets during a PROFILE_MIN write and the scan port bench
+(section 1.3) as the top's extra bench. At 2f7065c the top's scores by the
+design's own bench alone, which bind at a release, were 93.3% and 95.0%,
+the same as with the extra bench.
 
-======= ======== ===== ===== ======= ===== ======
-Level   Draw     Drawn Bar   Before  After Result
-======= ======== ===== ===== ======= ===== ======
-top     all      30    26    not run 28    pass
-top     control  20    14    not run 19    pass
-bank    all      30    26    25      26    pass
-bank    control  20    14    18      18    pass
-ingress all      30    26    not run 29    pass
-ingress control  20    14    not run 18    pass
-======= ======== ===== ===== ======= ===== ======
+======= ======== ===== ===== ======= ======= ======= ======
+Level   Draw     Drawn Bar   Before  f443a9f 2f7065c Result
+======= ======== ===== ===== ======= ======= ======= ======
+top     all      30    26    not run 28      28      pass
+top     control  20    14    not run 19      19      pass
+bank    all      30    26    25      26      26      pass
+bank    control  20    14    18      18      18      pass
+ingress all      30    26    not run 29      29      pass
+ingress control  20    14    not run 18      18      pass
+======= ======== ===== ===== ======= ======= ======= ======
 
-The bank's survivors at f443a9f are a stuck commit valid in the
+The bank's survivors at f443a9f and 2f7065c are a stuck commit valid in the
 append of ``bank_admit``, the removed test of one entry in the claim
 count of ``bank_lists``, a class bit of the held picks in the pick's
 refill test for the clears (``add_flight``), the append term of the pick
@@ -518,6 +549,9 @@ registers   Writes of FUNCTION_SELECT, of CONTROL Top: every write held for the
             each acknowledged at the same reg_clk
             edge as a read, and a ceiling write
             at most one edge later
+core_reset  A core reset 13 to 37 cycles into a   Top and bank: the reset of the
+            write of PROFILE_MIN_1 while function sum of minimums' busy flag in
+            0 is in profile 1, then STATUS        ``bank_profiles`` lost
 reg_reset   A request raised as the register      Top: reset_wait reset value 2
             reset ends, not acknowledged before   instead of 3
             edge 9
@@ -616,7 +650,26 @@ races       Function 8 holds entries 0 to 65, 16  Bank: link of entry 66 written
             takes entry 66 and is delivered, 12   by an append whose tail names
             holds 67, 66 and 68 paused, and 16    it, without the tail match
             appends behind its stale tail on 66
+scan_ports  ``scan_out`` sampled at every clock   Top: ``scan_out`` driven high
+            edge in both modes (``rxcm_tb_scan``, instead of low in the RTL
+            section 1.3)
 =========== ===================================== ================================
+
+The faults of the core_reset and scan_ports rows above (the reset of
+``bank_profiles``'s busy flag removed, and the top's ``scan_out`` driven
+high) were applied by hand to a copy of the RTL of commit 8c5b3bc and
+built with Verilator as written. With the first, the core_reset run fails
+at offsets 22, 25, 28 and 31, where STATUS reads 0x0D instead of 0x1D (8
+errors: the model's STATUS check and the run's own at each offset), from a
+start of zeros and from a start of all ones: the busy flag holds through
+the reset, the product runs on, and the bank adds it to its sum of
+minimums after the reset. Every other run passes from zeros, which is how
+the bench check starts; from all ones the registers run fails too (11
+errors), because the power-up reset then holds a busy flag of one. A sweep
+of offsets 0 to 80 in steps of 2 with the fault failed at 22 to 30 only,
+and the run's offsets of 13 to 37 lie around that span. With the second,
+the scan bench fails at every sample from the first core edge. Both pass
+on the unchanged RTL, from zeros and from all ones.
 
 With flow control disabled the link layer is not held to the window, so the
 credit run sends its last TLPs without credit. The model then follows the

@@ -107,12 +107,12 @@ reached keep the earlier runs' figures, as named.
 | 256-byte posted writes | at most 9.0 cycles a TLP | 9 | bench, workload run, eeb6214 |
 | Header-only TLPs | at most 1.0 cycle a TLP | 1.000, for one function back to back, for rotations over functions 0, 4, 8 and 12, 64 to 76, 3, 20 and 37, and 267, 285 and 412 of one bank, the last also with a resume update of an idle queue in every cycle, and for function 3 back to back with function 20, or a new function of the bank, every tenth TLP | bench, header_only run, this commit |
 | Header latency without contention | at most 20 cycles | 19 | bench, latency run, eeb6214 |
-| Bench | all pass | top 16 of 16 items and bank 15 of 15 (commit f443a9f); ingress 15 of 15 (ingress run 37's sign-off, f443a9f) | `signoff run --only bench`; `signoff run` |
+| Bench | all pass | top 16 of 16 items, bank 15 of 15 and ingress 15 of 15 (commit 2f7065c) | `signoff run --only lock,design,bench,coverage,mutants` |
 | Gate-level simulation | all pass | ingress 24 of 24 items (run 37), bank 24 of 24 (run 34); top run 20 passed on the earlier RTL | `signoff run` |
-| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, f443a9f |
-| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run`, ingress run 37, f443a9f |
-| Mutants, bank | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 (25 of 30 at eb2f12a, before the completion pause of function 1360) | `signoff run --only mutants`, f443a9f |
-| Coverage, lines and branches | 90% | top 100% (1,927 lines) and 99.6% (690 of 693 branches), bank 100% and 100% (917 and 326), ingress 100% and 98.9% (579 and 179 of 181) | `signoff run --only coverage`, 5c3135f |
+| Mutants, top level | 85% of 30, 70% of 20 | 28 of 30, 19 of 20, the same by the design's own bench alone; the scan port bench runs as an extra bench | `signoff run --only mutants`, 2f7065c |
+| Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants`, 2f7065c |
+| Mutants, bank | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | `signoff run --only mutants`, 2f7065c |
+| Coverage, lines and branches | 90% | top 100% (1,952 lines) and 99.6% (698 of 701 branches), bank 100% and 100% (942 and 334), ingress 100% and 98.9% (579 and 179 of 181) | `signoff run --only coverage`, 2f7065c |
 | Setup at SS | 0 or better | ingress +19.8 ps (run 37); bank -219.6 ps (run 34; -107.7 ps at TT); top -16.7 ps (run 20, earlier RTL); run 21 met setup at its global route (+3.8 ps, an estimate before routing); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
 | Hold at SS and FF | 0 or better | ingress +8.5 ps (run 37); bank -3.3 ps at FF (run 34, one scan input); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
 | Partition utilization | 50% | bank 51.3% at CI's placement of the present RTL and 51.0% at bank run 34's global placement, in the outline redrawn from the 53.4% that CI's placement read in the old one (bank run 31 read 49.3%); ingress 49.6% (run 37) | `scripts/check_floorplan.tcl` on the global placement |
@@ -185,7 +185,7 @@ changes. Build output goes to `build/`, which starts empty.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
-| `tb/` | Testbench, reference model and memory model |
+| `tb/` | Testbenches (the design's and the scan port bench), reference model and memory model |
 | `model/` | Murphi models of the bank |
 | `doc/` | Specification (`plan.rst`, `interface.rst` and the level chapters), design review, verification plan |
 | `flow/` | Synthesis settings, Tcl stages and SDC by level and mode |
