@@ -383,9 +383,8 @@ module bank_pick
     // pick has spent. A spent queue is refilled by an append of it that
     // does not wait, or by a release of its entries, which clears the flag.
     // A pick is alone when its queue was the only eligible queue of its
-    // group in stage 2 and no update that may make a queue of the group
-    // eligible has come since; a spent pick that is alone clears its
-    // group's flag.
+    // group in stage 2 and no update has made a queue of the group
+    // eligible since; a spent pick that is alone clears its group's flag.
     localparam int HELD = 4;
 
     logic [HELD-1:0] held_valid;
@@ -530,14 +529,15 @@ module bank_pick
     // when it holds no paused queue and no pause addresses it, so that an
     // idle function's TLP is picked without delay. Other appends, releases
     // and resumes join a cycle later through the OR. No port input can
-    // therefore raise the flag of a group without an eligible queue. A
-    // flag can still show a group without a queue that a pick can take
-    // for a short time: for a cycle when the pick two cycles before spent
-    // its last one or a pause took it, and while picks are on their way
-    // when an update that may make a queue eligible kept a spent pick's
-    // clear, or a pause took the queue that kept a spent pick from being
-    // alone. Such a far group comes with an empty row, which costs one
-    // slot and no turn (stage 2).
+    // therefore raise the flag of a group without an eligible queue, and
+    // only an update that makes a queue of the group eligible keeps a
+    // spent pick's clear. A flag can still show a group without a queue
+    // that a pick can take for a short time: for a cycle when the pick
+    // two cycles before spent its last one or a pause took it, and while
+    // picks are on their way when a pause took the queue that kept a spent
+    // pick from being alone. Such a far group comes with an empty row,
+    // which costs one slot and no turn (stage 2), once for each such
+    // pick or pause.
     logic [GROUPS-1:0][GROUP_BITS-1:0] eligible;
     logic [GROUPS-1:0][GROUP_BITS-1:0] paused_grouped;
     logic [GROUPS-1:0]                 group_paused;
@@ -572,16 +572,37 @@ module bank_pick
     assign eligible       = ready & ~paused_next;
     assign paused_grouped = paused;
 
-    // Groups in which an update may make a queue eligible that the rows do
-    // not show yet, which keep a spent pick from clearing its group's
-    // flag: an append that does not wait to an empty queue, or to a queue
-    // that a pick on its way spent; a release of waiting entries; a resume
-    // in a group that holds a paused queue (before the update). An append
-    // to a queue that is neither empty nor spent changes no eligible bit,
-    // nor does a resume in a group without paused queues, a pause, or a
-    // removal of the queue's own head. The join of an append at once
-    // needs a group without paused queues that no pause addresses in this
-    // cycle or the next.
+    // Updates that make a queue eligible that the rows do not show yet,
+    // which keep a spent pick from clearing its group's flag: an append
+    // that does not wait to an empty queue, or to a queue that a pick on
+    // its way spent, when the queue is not paused after this edge; a
+    // release of waiting entries into a queue that is not paused after
+    // this edge; a resume of a paused queue that holds an entry that no
+    // pick on its way has spent. Each reads the bits of the queue that it
+    // addresses, so that no other update keeps a clear, however long it
+    // lasts: an append to a queue that is neither empty nor spent, or to a
+    // paused queue, a release into a paused queue, a resume of a queue
+    // that is not paused, is empty or is spent, a pause, or a removal of
+    // the queue's own head. The join of an append at once needs a group
+    // without paused queues that no pause addresses in this cycle or the
+    // next.
+    logic append_open;
+    logic release_open;
+    logic resume_spent;
+    logic resume_fills;
+
+    always_comb begin
+        append_open  = (paused_next[append_func] & append_mask) == '0;
+        release_open = (update_nonposted && !paused_next[update_func][CLASS_NONPOSTED])
+                    || (update_completion && !paused_next[update_func][CLASS_COMPLETION]);
+        resume_spent = pick_valid && pick_spent && pick_func == pause_func_q && pick_class == pause_class_q;
+        for (int s = 0; s < HELD; s++) begin
+            resume_spent = resume_spent || (held_valid[s] && held_spent[s] && held_func[s] == pause_func_q
+                                            && held_class[s] == pause_class_q);
+        end
+        resume_fills = (paused[pause_func_q] & ready[pause_func_q] & hold_mask) != '0 && !resume_spent;
+    end
+
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
             group_request[g]    = |eligible[g];
@@ -589,10 +610,11 @@ module bank_pick
             group_pausing[g]    = pause_valid_q && !init_pass && hold_set && hold_func[8:5] == 4'(g);
             group_start_next[g] = append_valid && append_first && !append_waits && !group_paused[g]
                                && !group_pausing[g] && append_func[8:5] == 4'(g);
-            group_rise_next[g]  = (add_valid && (append_first || add_flight) && append_func[8:5] == 4'(g))
-                               || (update_valid && !init_pass && update_class == CLASS_POSTED
-                                   && (update_nonposted || update_completion) && update_func[8:5] == 4'(g))
-                               || (pause_valid_q && !init_pass && !hold_set && group_paused[g]
+            group_rise_next[g]  = (add_valid && (append_first || add_flight) && append_open
+                                   && append_func[8:5] == 4'(g))
+                               || (update_valid && !init_pass && update_class == CLASS_POSTED && release_open
+                                   && update_func[8:5] == 4'(g))
+                               || (pause_valid_q && !init_pass && !hold_set && resume_fills
                                    && hold_func[8:5] == 4'(g));
         end
     end

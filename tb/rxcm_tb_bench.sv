@@ -865,6 +865,27 @@ package rxcm_tb_bench_pkg;
             $display("header_only: function 3 with a new function every tenth TLP %0.3f cycles per TLP", group);
             if (group > rotation) rotation = group;
 
+            // The same, to functions 40 and 77, while the posted queue of 42
+            // (group 1, with 40) is paused and empty and the idle posted
+            // queue of 41 (group 1) gets a resume update in every cycle.
+            // Neither update makes a queue of group 1 eligible, so after the
+            // pick of 40's only TLP the next turn is function 3's again.
+            pause(42, CLASS_POSTED, 1);
+            cycles(9);
+            resume_flood(41);
+            tenth.delete();
+            for (int i = 0; i < 1500; i++) tenth.push_back(i % 10 == 8 ? 40 : i % 10 == 9 ? 77 : 3);
+            start = model.delivered_count;
+            stream(tenth, 1500);
+            wait_delivered("header_only 40 and 77 beside a paused 42 and resume updates of 41");
+            resume_flood_stop();
+            drain("header_only 40 and 77 beside a paused 42 and resume updates of 41");
+            pause(42, CLASS_POSTED, 0);
+            group = rate(start + 150, 1334);
+            $display("header_only: function 3 with 40 and 77 every tenth TLP, 42 paused, resume updates of 41 %0.3f cycles per TLP",
+                     group);
+            if (group > rotation) rotation = group;
+
             // 267, 285 and 412 in turn, with and without resume updates of
             // the idle queue of 348 in every cycle
             order3 = '{267, 285, 412};
