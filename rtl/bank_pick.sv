@@ -445,7 +445,17 @@ module bank_pick
     assign pick_again = held_valid[0] && held_func[0] == pick_func && held_class[0] == pick_class;
     assign pick_spent = pick_valid && (pick_again ? !claim_three : !claim_two);
 
+    // Updates that make a queue of a group eligible (stage 1), found in
+    // the update's cycle and applied a cycle later (group_risen), when
+    // the resume's pick-register match meets that pick's spent flag.
     logic [GROUPS-1:0] group_rise_next;
+    logic              resume_rise_next;
+    logic              resume_flight;
+    logic [GROUPS-1:0] group_rise;
+    logic              resume_rise;
+    logic              resume_behind;
+    logic [3:0]        resume_group;
+    logic [GROUPS-1:0] group_risen;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -459,12 +469,12 @@ module bank_pick
         held_func[0]  <= pick_func;
         held_class[0] <= pick_class;
         held_spent[0] <= pick_spent && !pick_refill;
-        held_alone[0] <= pick_alone && !group_rise_next[pick_func[8:5]];
+        held_alone[0] <= pick_alone && !group_risen[pick_func[8:5]];
         for (int s = 1; s < HELD; s++) begin
             held_func[s]  <= held_func[s - 1];
             held_class[s] <= held_class[s - 1];
             held_spent[s] <= held_spent[s - 1] && !held_refill[s - 1];
-            held_alone[s] <= held_alone[s - 1] && !group_rise_next[held_func[s - 1][8:5]];
+            held_alone[s] <= held_alone[s - 1] && !group_risen[held_func[s - 1][8:5]];
         end
     end
 
@@ -473,19 +483,22 @@ module bank_pick
     // it, which that pick spent (now the spent flag of stage M).
     assign pick_alone = pick_solo || (pick_after_last && held_spent[0]);
 
-    // groups whose only eligible queue a pick has spent; the spent flag
-    // of the pick register comes late from bank_lists' count, so its
-    // clear is registered on its own and applied after the flags
+    // groups whose only eligible queue a pick has spent, less those that
+    // an update of the last cycle filled, which the alone flags take at
+    // this edge; the spent flag of the pick register comes late from
+    // bank_lists' count, so its clear is registered on its own and
+    // applied after the flags
     logic [GROUPS-1:0] held_clear;
     logic [GROUPS-1:0] pick_clear;
     logic [GROUPS-1:0] pick_cleared;
 
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
-            pick_clear[g] = pick_valid && !pick_refill && pick_alone && pick_func[8:5] == 4'(g);
+            pick_clear[g] = pick_valid && !pick_refill && pick_alone && !group_risen[g]
+                         && pick_func[8:5] == 4'(g);
             held_clear[g] = 1'b0;
             for (int s = 0; s < HELD; s++) begin
-                if (held_valid[s] && held_spent[s] && !held_refill[s] && held_alone[s]
+                if (held_valid[s] && held_spent[s] && !held_refill[s] && held_alone[s] && !group_risen[g]
                     && held_func[s][8:5] == 4'(g)) begin
                     held_clear[g] = 1'b1;
                 end
@@ -546,7 +559,6 @@ module bank_pick
     logic [GROUPS-1:0]                 group_started;
     logic [GROUPS-1:0]                 group_request;
     logic [GROUPS-1:0]                 group_flag;
-    logic [GROUPS-1:0]                 group_rise;
     logic [GROUPS-1:0]                 group_search;
     logic                              group_select;
     logic                              moved;
@@ -586,6 +598,12 @@ module bank_pick
     // the queue's own head. The join of an append at once needs a group
     // without paused queues that no pause addresses in this cycle or the
     // next.
+    //
+    // The reads cross the 1,536 bits, so their result is registered and
+    // applied a cycle later (group_risen): to the alone flags at the next
+    // edge, and until then to the clears and to stage 2's alone test.
+    // The pick register's spent flag, which comes late, is taken then
+    // from held slot 0.
     logic append_open;
     logic release_open;
     logic resume_spent;
@@ -595,12 +613,14 @@ module bank_pick
         append_open  = (paused_next[append_func] & append_mask) == '0;
         release_open = (update_nonposted && !paused_next[update_func][CLASS_NONPOSTED])
                     || (update_completion && !paused_next[update_func][CLASS_COMPLETION]);
-        resume_spent = pick_valid && pick_spent && pick_func == pause_func_q && pick_class == pause_class_q;
+        resume_spent = 1'b0;
         for (int s = 0; s < HELD; s++) begin
             resume_spent = resume_spent || (held_valid[s] && held_spent[s] && held_func[s] == pause_func_q
                                             && held_class[s] == pause_class_q);
         end
-        resume_fills = (paused[pause_func_q] & ready[pause_func_q] & hold_mask) != '0 && !resume_spent;
+        resume_fills     = (paused[pause_func_q] & ready[pause_func_q] & hold_mask) != '0 && !resume_spent;
+        resume_rise_next = pause_valid_q && !init_pass && !hold_set && resume_fills;
+        resume_flight    = pick_valid && pick_func == pause_func_q && pick_class == pause_class_q;
     end
 
     always_comb begin
@@ -613,9 +633,14 @@ module bank_pick
             group_rise_next[g]  = (add_valid && (append_first || add_flight) && append_open
                                    && append_func[8:5] == 4'(g))
                                || (update_valid && !init_pass && update_class == CLASS_POSTED && release_open
-                                   && update_func[8:5] == 4'(g))
-                               || (pause_valid_q && !init_pass && !hold_set && resume_fills
-                                   && hold_func[8:5] == 4'(g));
+                                   && update_func[8:5] == 4'(g));
+        end
+    end
+
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            group_risen[g] = group_rise[g]
+                          || (resume_rise && resume_group == 4'(g) && !(resume_behind && held_spent[0]));
         end
     end
 
@@ -623,14 +648,21 @@ module bank_pick
         if (!rst_n) begin
             group_flag   <= '0;
             group_rise   <= '0;
+            resume_rise  <= 1'b0;
             group_started <= '0;
             pick_cleared <= '0;
         end else begin
             group_flag   <= group_request & ~held_clear;
             group_rise   <= group_rise_next;
+            resume_rise  <= resume_rise_next;
             group_started <= group_start_next;
             pick_cleared <= pick_clear & {GROUPS{pick_spent}};
         end
+    end
+
+    always_ff @(posedge clk) begin
+        resume_behind <= resume_flight;
+        resume_group  <= hold_func[8:5];
     end
 
     assign group_search = (group_flag & ~pick_cleared) | (group_started & ~group_pausing);
@@ -817,10 +849,11 @@ module bank_pick
     // The pick is alone when no other queue of its row is eligible (solo),
     // or when the only other one is the queue of the pick register
     // (after last), which counts once that pick is known to have spent
-    // it; and when no update made a queue of its group eligible in this
-    // cycle or the last, which the row may not show. Both are
-    // found from the row alone, ahead of the pick: a row whose eligible
-    // queues are one holds only the queue picked from it.
+    // it; and when no update of the last cycle made a queue of its group
+    // eligible, which the row may not show (an update of this cycle
+    // reaches the pick in the pick register, through group_risen). Both
+    // are found from the row alone, ahead of the pick: a row whose
+    // eligible queues are one holds only the queue picked from it.
     function automatic logic single(input logic [GROUP_BITS-1:0] row);
         logic [31:0] request;
         logic [2:0]  classes;
@@ -840,8 +873,8 @@ module bank_pick
     logic near_after_last;
     logic far_after_last;
 
-    assign near_rise       = group_rise[near_index] || group_rise_next[near_index];
-    assign far_rise        = group_rise[far_index] || group_rise_next[far_index];
+    assign near_rise       = group_risen[near_index];
+    assign far_rise        = group_risen[far_index];
     assign near_solo       = single(near_live) && !near_rise;
     assign far_solo        = single(far_live) && !far_rise;
     assign near_after_last = single(near_live & ~near_last) && !near_rise;
