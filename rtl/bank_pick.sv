@@ -603,23 +603,56 @@ module bank_pick
     // applied a cycle later (group_risen): to the alone flags at the next
     // edge, and until then to the clears and to stage 2's alone test.
     // The pick register's spent flag, which comes late, is taken then
-    // from held slot 0.
-    logic append_open;
-    logic release_open;
-    logic resume_spent;
-    logic resume_fills;
+    // from held slot 0. The reads take the pause bits before this edge's
+    // update and match the update against the addressed queue, and the
+    // resume's read has a decode of its own, so that neither passes
+    // through the update's decode over the 1,536 bits.
+    logic       append_open;
+    logic       release_open;
+    logic       resume_spent;
+    logic       resume_fills;
+    logic       resume_held;
+    logic [2:0] append_row;
+    logic [2:0] update_row;
+    logic [2:0] resume_mask;
+    logic [31:0] resume_high;
+    logic [15:0] resume_low;
 
     always_comb begin
-        append_open  = (paused_next[append_func] & append_mask) == '0;
-        release_open = (update_nonposted && !paused_next[update_func][CLASS_NONPOSTED])
-                    || (update_completion && !paused_next[update_func][CLASS_COMPLETION]);
+        append_row = paused[append_func];
+        update_row = paused[update_func];
+        for (int c = 0; c < 3; c++) begin
+            if (pause_valid_q && pause_func_q == append_func && pause_class_q == 2'(c)) begin
+                append_row[c] = pause_set_q;
+            end
+            if (pause_valid_q && pause_func_q == update_func && pause_class_q == 2'(c)) begin
+                update_row[c] = pause_set_q;
+            end
+        end
+        append_open  = (append_row & append_mask) == '0;
+        release_open = (update_nonposted && !update_row[CLASS_NONPOSTED])
+                    || (update_completion && !update_row[CLASS_COMPLETION]);
+
+        resume_mask = '0;
+        resume_mask[pause_class_q] = 1'b1;
+        for (int i = 0; i < 32; i++) begin
+            resume_high[i] = pause_func_q[8:4] == 5'(i);
+        end
+        for (int i = 0; i < 16; i++) begin
+            resume_low[i] = pause_func_q[3:0] == 4'(i);
+        end
+        resume_held = 1'b0;
+        for (int f = 0; f < BANK_FUNCTIONS; f++) begin
+            resume_held = resume_held
+                        | (resume_high[f >> 4] && resume_low[f & 15] && (paused[f] & ready[f] & resume_mask) != '0);
+        end
         resume_spent = 1'b0;
         for (int s = 0; s < HELD; s++) begin
             resume_spent = resume_spent || (held_valid[s] && held_spent[s] && held_func[s] == pause_func_q
                                             && held_class[s] == pause_class_q);
         end
-        resume_fills     = (paused[pause_func_q] & ready[pause_func_q] & hold_mask) != '0 && !resume_spent;
-        resume_rise_next = pause_valid_q && !init_pass && !hold_set && resume_fills;
+        resume_fills     = resume_held && !resume_spent;
+        resume_rise_next = pause_valid_q && !init_pass && !pause_set_q && resume_fills;
         resume_flight    = pick_valid && pick_func == pause_func_q && pick_class == pause_class_q;
     end
 
