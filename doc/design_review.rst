@@ -350,7 +350,7 @@ and the requirements. The interface carries each fix.
        route overflowed 225,773 times with channels of 6.43 um and
        195,731 times with 11.09 um channels and gaps between banks.
      - High
-     - Gaps between banks (2.316 um today) let a top wire step from a channel
+     - Gaps between banks (2.304 um today) let a top wire step from a channel
        onto M7 over a bank (top run 4). They do not close the demand.
        Moving the broadcast pins to the bank's north edge (top runs 6 to
        8) lowered the overflow to 105,850 at best, with the limits under
@@ -425,8 +425,8 @@ top outline of run 4.
      - High
      - The bank's ``in_`` pins are spread over bank y = 4 to 56 um, and
        the returns are placed beside them. The limit of 56 um is set by
-       bank 0, because the ingress ends 6.63 um below the core edge and
-       keeps 2 um clear of its corner. Copy 2 then takes 417.6 of 666.7
+       bank 0: the ingress's north edge stands 2.206 um above that row,
+       10.914 um below the core edge. Copy 2 then takes 417.6 of 666.7
        um2 (62.6%, routed), against 54.9% for the whole routed ingress.
        The ingress's stream and return pins are placed by query at the
        bank abstract's pin positions shifted to each bank's origin, since

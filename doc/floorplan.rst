@@ -103,7 +103,7 @@ The die is built from the partition abstracts as follows:
 * the ingress is a column on the west edge, from the south core edge;
 * the four banks are horizontal stripes stacked north to south
   (``u_bank0`` on top), all in R0, so one abstract serves every copy,
-  with a gap of 2.316 um between neighbours;
+  with a gap of 2.304 um between neighbours;
 * the west channel lies between the ingress and the banks, the east
   channel between the banks and the east edge, and the south channel
   under the banks and both channels.
@@ -120,24 +120,24 @@ legalization failed on them.
 The height is fixed first, and the 3:2 aspect gives the width. The east
 channel keeps its set width of 11.772 um, because it already carries about
 600 nets at its worst cut, and the west channel takes the rest of the
-core width, 427.374 - 25.758 - 382.914 - 11.772 = 6.930 um. The bank
+core width, 443.52 - 25.488 - 399.06 - 11.772 = 7.200 um. The bank
 origins are multiples of 0.192 um in y, the common pitch of M4 and M6, so
 that every bank pin stays on the top's tracks, and the bank origin x
-(2.304 + 25.758 + 6.930 = 34.992 um) is a multiple of 0.432 um, which the
+(2.304 + 25.488 + 7.200 = 34.992 um) is a multiple of 0.432 um, which the
 floorplan checks. The sizes are listed below.
 
 ============== ========== ====================================================
 Item           Size       Content
 ============== ========== ====================================================
-West channel   6.930 um   Stream copies crossing on M4, ``top_returns``,
+West channel   7.200 um   Stream copies crossing on M4, ``top_returns``,
                           ``top_fanout``
 East channel   11.772 um  ``top_merge``, final merge at mid-height beside
                           ``app_``
 South channel  10.752 um  ``top_regs`` and its links to the ingress and banks
-Bank gaps      2.316 um   Wires only, three gaps
+Bank gaps      2.304 um   Wires only, three gaps
 Core margin    2.304 um   Pins and end cells
-Die            431.982 x  Height 4 x 66.42 + 3 x 2.316 + 10.752 + 2 x 2.304,
-               287.988 um width 1.5 times the height
+Die            448.128 x  Height 4 x 69.12 + 3 x 2.304 + 10.752 + 2 x 2.304,
+               298.752 um width 1.5 times the height
 ============== ========== ====================================================
 
 2. Memories
@@ -207,7 +207,7 @@ run 14).
 2.4 Ingress column
 ------------------
 
-The ingress core is 23.598 um wide, narrower than a pair (27.52 um), so
+The ingress core is 23.328 um wide, narrower than a pair (27.52 um), so
 its four tag memories stand in one column on the west edge of its south
 half, all in MY with their pins facing east. The strip east of the
 column, 14.16 um wide after the halo, is their pin gap. The stack starts
@@ -260,9 +260,9 @@ The rows are on M4 only, because M4 carries no power strap at any level,
 while the M6 straps would block some of them (*bream-rxcm design review*,
 section 5.1, R30). Each bit has its own row, and the 299 rows of a bank
 (279 stream and 20 return bits) are spread over bank y = 4 to 56 um on M4
-tracks, with three tracks (0.144 um) or more between rows. The window's top is set by bank 0,
-because the ingress ends 6.63 um below the core edge and keeps 2 um
-clear of its corner. The rows run south to north in the order listed
+tracks, with three tracks (0.144 um) or more between rows. The window's top is set by bank 0:
+the ingress's north edge stands 2.206 um above bank 0's top row, 10.914
+um below the core edge. The rows run south to north in the order listed
 below (``flow/scripts/stream_pins.tcl``), each port from bit 0 up.
 
 ==================================================== ======= =============
@@ -281,8 +281,8 @@ Ports                                                Bits    Kind
 The bank places row i at its own y. The ingress places the same bit of
 bank b (``bank_`` port, slice b) at that y plus the offset of bank b's
 origin from the ingress origin in the top: the south channel
-(10.752 um) plus whole bank pitches of 66.42 + 2.316 = 68.736 um. The
-offsets are 216.960, 148.224, 79.488 and 10.752 um for banks 0 to 3.
+(10.752 um) plus whole bank pitches of 69.12 + 2.304 = 71.424 um. The
+offsets are 225.024, 153.600, 82.176 and 10.752 um for banks 0 to 3.
 M4 tracks lie at 0.012 um plus multiples of 0.048 um at every level, and
 partition origins are multiples of 0.192 um, so a row on a bank track is
 on an ingress and a top track too. The top floorplan checks that every

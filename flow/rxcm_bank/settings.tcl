@@ -7,8 +7,8 @@
 # Outline
 # =====================================================================
 
-set core_width          380.754
-set core_height         64.26
+set core_width          396.9
+set core_height         66.96
 set core_margin         1.08
 set target_utilization  0.50
 

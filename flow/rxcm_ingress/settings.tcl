@@ -7,10 +7,10 @@
 # Outline
 # =====================================================================
 
-# Full height of the top's core: four bank stripes and the south channel.
-# The width holds the four stream copies at the target utilization.
-set core_width          23.598
-set core_height         274.59
+# From the top's south core edge to 2.206 um above bank 0's top stream
+# row. The width holds the four stream copies at the target utilization.
+set core_width          23.328
+set core_height         281.07
 set core_margin         1.08
 set target_utilization  0.50
 
@@ -37,10 +37,10 @@ set macro_halo          1.08
 # Edge of each port group; the first match wins. Each bank's stream copy
 # and returns face that bank on M4 rows (stream_pins.tcl), at the bank
 # origins' offsets from the ingress origin in the top: the south channel
-# (10.752 um) plus whole bank pitches (66.42 + 2.316 um), bank 0 north.
+# (10.752 um) plus whole bank pitches (69.12 + 2.304 um), bank 0 north.
 # Configuration, status, clock, reset and scan face the south channel.
 set stream_pin_side     right
-set stream_pin_offsets  {216.960 148.224 79.488 10.752}
+set stream_pin_offsets  {225.024 153.600 82.176 10.752}
 set stream_pin_prefix   bank_
 
 # The link-layer pins stand in bit order over the north half, where

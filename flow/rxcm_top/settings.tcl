@@ -14,7 +14,7 @@ set south_channel       10.752
 # The east channel carries about 600 nets at its worst cut, so the
 # ingress grew into the west channel only.
 set east_channel        11.772
-set bank_gap            2.316
+set bank_gap            2.304
 set core_margin         2.304
 set channel_limit       12.0
 set x_grid              0.432

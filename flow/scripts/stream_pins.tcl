@@ -37,9 +37,9 @@ set stream_ports {
 # M4 tracks lie at 0.012 um plus multiples of 0.048 um at every level,
 # and partition origins are multiples of 0.192 um, so a row on a track
 # of the bank is on a track of the ingress and the top. Rows are spread
-# over bank y = 4 to 56 um, with at least three tracks between them. The
-# top edge is set by bank 0, which the ingress ends 6.63 um below, less
-# 2 um clear of its corner.
+# over bank y = 4 to 56 um, with at least three tracks between them.
+# Bank 0's top row stands 2.206 um below the ingress's north edge, which
+# ends 10.914 um below the bank's.
 set stream_track_offset 0.012
 set stream_track_pitch  0.048
 set stream_window       {4.0 56.0}
