@@ -673,6 +673,19 @@ package rxcm_tb_bench_pkg;
             return real'(model.delivered_cycle[first + count] - model.delivered_cycle[first]) / real'(count);
         endfunction
 
+        // Messages to a rotation of functions at one a cycle; the rate over
+        // the stream less its first 100 and last 16 TLPs
+        task paced(string what, int funcs [], int count, inout real worst);
+            int first;
+            real measured;
+            first = model.delivered_count;
+            stream(funcs, count);
+            drain($sformatf("header_only %s", what));
+            measured = rate(first + 100, count - 116);
+            $display("header_only: %s at one a cycle %0.3f cycles per TLP", what, measured);
+            if (measured > worst) worst = measured;
+        endtask
+
         // Short queues in eight rounds. Each round takes two functions of a
         // group g (g = 0, 2, ..., 14), one of group g + 1 and one of group
         // g + 9 of bank 0, at positions in their groups that change from
@@ -782,6 +795,7 @@ package rxcm_tb_bench_pkg;
             int spread [] = '{3, 20, 37};
             int order3 [];
             int tenth [$];
+            int pattern [] = '{3, 3, 64, 130, 65, 3, 200, 3, 66, 131};
 
             // Header windows split the entries evenly, so that credit does not
             // limit the rotation, which is half reads.
@@ -885,6 +899,42 @@ package rxcm_tb_bench_pkg;
             $display("header_only: function 3 with 40 and 77 every tenth TLP, 42 paused, resume updates of 41 %0.3f cycles per TLP",
                      group);
             if (group > rotation) rotation = group;
+
+            // Streams that keep every queue at one or two TLPs, so that most
+            // picks spend their queue and the next TLP of a function refills
+            // it while its pick is on its way: one function, two functions
+            // of one group, and two of two groups.
+            paced("function 5", '{5}, 600, rotation);
+            paced("functions 40 and 44", '{40, 44}, 600, rotation);
+            paced("functions 3 and 77", '{3, 77}, 600, rotation);
+
+            // Newcomers of groups 2 and 6 beside function 3 of group 0 and
+            // 130 of group 4, one message a cycle
+            tenth.delete();
+            for (int i = 0; i < 1500; i++) tenth.push_back(pattern[i % 10]);
+            paced("functions 3, 64, 130, 65, 200, 66 and 131 in turn", tenth, 1500, rotation);
+
+            // Function 5's paused posted queue fills with 3 to 9 messages and
+            // drains at one a cycle once resumed, from entries that move
+            // round the free list with messages of function 6 between rounds
+            for (int round = 0; round < 14; round++) begin
+                int count;
+                int first;
+                int span;
+                count = 3 + round % 7;
+                pause(5, CLASS_POSTED, 1);
+                for (int i = 0; i < count; i++) send(message(5));
+                for (int i = 0; i < 5 * round % 11; i++) send(message(6));
+                link_idle();
+                cycles(40);
+                first = model.delivered_count;
+                pause(5, CLASS_POSTED, 0);
+                wait_delivered("a resumed queue drains", 400);
+                span = model.delivered_cycle[first + count - 1] - model.delivered_cycle[first];
+                if (span != count - 1) begin
+                    fail($sformatf("header_only: %0d messages of resumed function 5 left over %0d cycles", count, span + 1));
+                end
+            end
 
             // 267, 285 and 412 in turn, with and without resume updates of
             // the idle queue of 348 in every cycle
