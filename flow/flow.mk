@@ -278,15 +278,29 @@ $(FLOW_BUILD)/%/11_eco.odb: $(FLOW_BUILD)/%/10_eco.odb FORCE
 	  $(call stage,eco,10_eco.odb,11_eco.odb,CORNERS=slow ECO_SPEF=eco_final.spef $(ECO_FINAL_ENV),_final), \
 	  $(ECO_FINAL_ENV))
 
+# A session that sizes up the buffer of each output port on a setup path
+# under the ECO's margin (eco_ports.tcl), for a level whose last misses
+# are port paths of SLVT cells only, which the swaps leave as they are:
+# ingress run 38 read -1.28 ps at sign-off into bank_in_sop[0], behind a
+# BUFx2 of 133 ps on the wire to the stream pins.
+$(FLOW_BUILD)/%/12_eco.odb: $(FLOW_BUILD)/%/11_eco.odb FORCE
+	$(call with_key,$(FLOW_BUILD)/$*/12_eco.key,$(FLOW_BUILD)/$*/11_eco.key \
+	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_ports.tcl $(SCRIPTS)/net_drivers.tcl $(TIMED_INPUTS), \
+	  $(call stage,extract,11_eco.odb,eco_ports.spef,,_ports) && \
+	  $(call stage,eco_ports,11_eco.odb,12_eco.odb,CORNERS=slow ECO_SPEF=eco_ports.spef \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)), \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+
 # Extraction, SPEF, netlist, DEF and the final database, from the ECO's
-# database. Both partitions finish from the fourth ECO session. The
+# database. The bank finishes from the fourth ECO session, the ingress
+# from its port session. The
 # bank's reroutes did not converge while setup repair swapped threshold
 # voltages inside the incremental global route, which gave up the wires
 # of every net of a swapped cell; with the swaps ahead of it (eco.tcl), a
 # trial SS session on bank run 31 rerouted 1,048 nets to 0 violations.
 finish_input                = $(or $(FINISH_INPUT_$(1)),10_eco)
 FINISH_INPUT_rxcm_bank     ?= 11_eco
-FINISH_INPUT_rxcm_ingress  ?= 11_eco
+FINISH_INPUT_rxcm_ingress  ?= 12_eco
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/$$(call finish_input,$$*).odb FORCE
 	$(call with_key,$(FLOW_BUILD)/$*/final.key,$(FLOW_BUILD)/$*/$(call finish_input,$*).key \
 	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/timing_reports.tcl $(TIMED_INPUTS),$(call stage,finish,$(call finish_input,$*).odb,final.odb,$(ROUTE_ENV)))

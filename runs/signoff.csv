@@ -17,18 +17,18 @@ rxcm_bank,wire_length_um,878347
 rxcm_ingress,bench_hdr_cycles_per_tlp,1
 rxcm_ingress,bench_header_latency_cycles,19
 rxcm_ingress,bench_wr256_cycles_per_tlp,9
-rxcm_ingress,cell_area_um2,2721.39
-rxcm_ingress,core_area_um2,6479.77
-rxcm_ingress,die_area_um2,7128.53
+rxcm_ingress,cell_area_um2,2748.94
+rxcm_ingress,core_area_um2,6556.8
+rxcm_ingress,die_area_um2,7218.97
 rxcm_ingress,excepted_endpoints,0
 rxcm_ingress,exceptions,4
-rxcm_ingress,hold_slack_ns,0.008539
+rxcm_ingress,hold_slack_ns,0.008588
 rxcm_ingress,period_ns,0.8888
-rxcm_ingress,power_mw,47.9722
-rxcm_ingress,setup_slack_ns,0.019775
+rxcm_ingress,power_mw,48.0449
+rxcm_ingress,setup_slack_ns,0.014114
 rxcm_ingress,synth_cells,13920
 rxcm_ingress,timed_endpoints,16318
-rxcm_ingress,wire_length_um,207523
+rxcm_ingress,wire_length_um,215683
 rxcm_top,bench_hdr_cycles_per_tlp,1
 rxcm_top,bench_header_latency_cycles,19
 rxcm_top,bench_wr256_cycles_per_tlp,9
