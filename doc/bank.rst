@@ -511,17 +511,21 @@ A flag can still show a group that holds no queue that a pick can take,
 for a short time: for one cycle when the pick two cycles before spent
 its last queue, since that pick's spent flag comes late in the pick
 register's cycle, or when a pause took its last eligible queue; and
-while picks are on their way when an update that may make a queue of
-the group eligible kept a spent pick's clear (section 7.3), or when a
-pause took the queue that kept a spent pick from being alone. As the far
-group it reaches stage 2 with no eligible bit. When the near group holds
+while picks are on their way when a pause took the queue that kept a
+spent pick from being alone (section 7.3). No other port input keeps
+such a flag, however long it lasts: an update keeps a spent pick's clear
+only when it makes a queue of the group eligible. As the far group it
+reaches stage 2 with no eligible bit. When the near group holds
 an eligible function above the last pick, stage 2 takes it as usual.
 Otherwise, when the search held no group besides the two of the window,
 the next function in turn is the near group's lowest, and stage 2 takes
 it; when the search held another group, the next function lies beyond
 the far group, and stage 2 makes no pick, keeps the last pick and moves
-the window on past the far group. Such a flag costs at most a slot and
-never a turn. When the near group has no eligible queue either, stage 2
+the window on past the far group. Such a flag costs at most a slot, once
+for each such pick or pause, and never a turn. Some streams of single
+TLPs at one a cycle lose up to 5.4% of their slots (the pending item
+header_only_streams), which misses the header-only target; the cause is
+not traced. When the near group has no eligible queue either, stage 2
 makes no pick and moves the window on to the far group.
 
 7.2 Pick credit
@@ -562,23 +566,31 @@ window, so a queue whose TLPs are all picked is not taken again while it
 still shows eligible, and the rotation passes on to the next function.
 Once the pick leaves stage V, the ready bit has followed. A spent pick that
 was alone in its row at stage 2 also clears the group's flag (section 7.1)
-while it is on its way, unless an update comes that may make a queue of
+while it is on its way, unless an update comes that makes a queue of
 the group eligible: an append that does not wait, to an empty queue of
 the group or to the queue of a pick on its way that spent it (of the
-pick register's pick in any case, whose count comes late); a release of
-waiting entries of the group; or a resume in the group while it holds a
-paused queue. An append to a queue that is neither empty nor spent, such
-as a TLP to a paused queue that holds TLPs, and a resume in a group
-without paused queues make no queue eligible and keep no clear. A resume
-in a group with a paused queue, a release into a paused queue and the
-first TLP to an empty paused queue keep the clear although they may make
-no queue eligible, since the pick does not read the bits of the queue
-that an update addresses: the version that read them grew ``bank_pick``
-by 817.6 um2 in the flow's synthesis (``runs/spent_clears.rst``). A pick
-is alone when its row held no other eligible queue, or none but the pick
-register's queue when that pick spent it, and no such update addressed
-the group in that cycle or the one before, whose changes the row may not
-show. Both row tests are made on the row before the pick: a row whose
+pick register's pick in any case, whose count comes late), when that
+queue is not paused after the update's edge; a release of waiting
+entries into a non-posted or completion queue that is not paused after
+that edge; or a resume of a paused queue whose ready bit is set and
+that no pick on its way has spent (the spent flags of the pick register
+and the held picks, matched against the resumed queue). Each of these
+reads the pause or ready bits of the queue that the update addresses,
+one bit of the 1,536. No other update keeps the clear, however long it
+lasts: an append to a queue that is neither empty nor spent, or to a
+paused queue, a release into a paused queue, a resume of a queue that
+is not paused, is empty or is spent, a pause, or a removal of the
+queue's own head. The reads cross the bank's pick, so their result is
+registered and applied a cycle later: to the alone flags at the next
+edge, and until then to the clears and to stage 2's alone test, which
+are the cycles in which the update would have reached them unregistered.
+The pick register's spent flag, which comes late, is taken for the
+resume from held slot 0 in that later cycle. The reads grew
+``bank_pick`` by 719.9 um2 in the flow's synthesis
+(``runs/addressed_bits.rst``). A pick is alone when its
+row held no other eligible queue, or none but the pick register's queue
+when that pick spent it, and no such update addressed the group in that
+cycle or the one before, whose changes the row may not show. Both row tests are made on the row before the pick: a row whose
 eligible queues are one holds only the queue picked from it. The clear from the pick register's own spent flag, which comes late in
 the cycle from the count, has a register of its own and is applied to the
 flags as stage 1 reads them.
@@ -590,14 +602,16 @@ a cycle for one function back to back, for rotations over functions of
 one group and of three groups (3, 20 and 37, and 267, 285 and 412, also
 with a resume update of the idle queue of function 348 in every cycle),
 and for function 3 back to back with one TLP of another function every
-tenth, the same function (20) each time or a new one each time. The
-ordering run checks the turns and one header beat a cycle for functions
-1292, 1294 and 1461 of bank 2 beside single TLPs of function 1312 with a
-resume update of the idle queue of 1319 (group 9) in every cycle, and for
-1160, 1173 and 1341 beside single TLPs of 1311 with TLPs to paused
-function 1286 (group 8) in every other cycle; with a paused function
-holding TLPs in group 9 as well, it checks the turns and counts the slots
-that the kept clear costs (one).
+tenth, the same function (20) each time or a new one each time, and
+with 40 and 77 every tenth while the posted queue of 42 (group 1) is
+paused and empty and the idle posted queue of 41 (group 1) gets a resume
+update in every cycle. The ordering run checks the turns and one header
+beat a cycle for functions 1292, 1294 and 1461 of bank 2 beside single
+TLPs of function 1312 with a resume update of the idle queue of 1319
+(group 9) in every cycle, and for 1160, 1173 and 1341 beside single TLPs
+of 1311 with TLPs to paused function 1286 (group 8) in every other
+cycle; with a paused function holding TLPs in group 9 as well, it checks
+the turns and counts the header beats that follow a gap.
 
 The spent flag of a pick is found in the pick register's cycle, a cycle
 too late for the select of that cycle. When that select sees no other

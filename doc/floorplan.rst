@@ -60,39 +60,41 @@ rxcm_ingress 4        one column on the west edge          1,342 um2
 -------------------------------
 
 The areas of the present base RTL, measured after synthesis and after
-global placement (bank run 31, ingress run 36), the outlines drawn from
+global placement (bank run 35, ingress run 38), the outlines drawn for
 them, and the area of their rows are listed below.
 
 ============ ====== ============ ============ ============= ================= =================
 Level        Cells  Synthesis    Placed       Rows          Core (w x h)      Die (w x h)
 ============ ====== ============ ============ ============= ================= =================
-rxcm_bank    60,131 7,952.2 um2  9,601 um2    19,493 um2    380.754 x 64.26   382.914 x 66.42
-rxcm_ingress 13,920 2,029.3 um2  2,549 um2     5,138 um2    23.598 x 274.59   25.758 x 276.75
+rxcm_bank    67,967 8,728.1 um2  10,917 um2   21,602 um2    396.9 x 66.96     399.06 x 69.12
+rxcm_ingress 13,920 2,029.3 um2  2,562 um2     5,215 um2    23.328 x 281.07   25.488 x 283.23
 ============ ====== ============ ============ ============= ================= =================
 
-At these areas the bank is at 49.3% and the ingress at 49.6%. The bank
-is 2.9 times the plan's 21,000 cells and the ingress 0.8 times its
+At these areas the bank is at 50.5% and the ingress at 49.1%. The bank
+is 3.2 times the plan's 21,000 cells and the ingress 0.8 times its
 18,000, so the outlines follow the measured figures, not the plan's.
 
 The ingress's width holds its four stream copies (*rxcm_ingress*,
 section 2.4), for which it was drawn 77 sites wider (ingress run 14),
-and its height follows the bank stack. The bank's outline was last
-redrawn when the pick's repairs for header-only streams grew its area:
-in the earlier outline of 370.548 x 62.64 um, CI's placement measured
-53.4% (9,748 of 18,257 um2), outside the two points. The bank is now six
-rows taller and 10.206 um wider, and CI's placement measures 49.7%
-(9,698 of 19,513 um2) there.
+and its height reaches 2.206 um above bank 0's top stream row. The
+bank's outline was last redrawn when the pick's reads of the addressed
+queue's bits grew its synthesized area from 8,001.8 to 8,728.1 um2,
+which at bank run 34's growth to global placement would have read
+about 56% in the outline of 380.754 x 64.26 um. The bank is now ten rows
+taller and 16.146 um wider; CI's placement measured 51.8% there on the
+first registered form of the reads (commit cf33c0b), and bank run 35's
+global placement 50.5% on the present RTL (``runs/addressed_bits.rst``).
 
 The bank's height is set by the 3:2 die, the channels and the gaps
-between banks (section 1.5). With the bank die 66.42 um high and drawn at
-50%, the die is 431.982 x 287.988 um and the west and east channels are
-6.930 and 11.772 um wide. The ingress is 276.75 um high, 6.63 um short of
-the core, and the space above it is left to the top's cells.
+between banks (section 1.5). With the bank die 69.12 um high, the die is
+448.128 x 298.752 um and the west and east channels are 7.200 and 11.772
+um wide. The ingress is 283.23 um high, 10.914 um short of the core, and
+the space above it is left to the top's cells.
 
 The final revision adds about 2,200 cells to each bank's picker. At the
-bank's measured 0.164 um2 a cell after global placement, that is about
-360 um2, which takes the bank from 50.0% to about 52.0% in the frozen
-outline. The east end of the bank, where ``bank_pick`` is placed, holds
+bank's measured 0.161 um2 a cell after global placement (bank run 35:
+10,917 um2 for 67,967 synthesized cells), that is about 354 um2, which
+takes the bank from 50.5% to about 52.2% in its outline once frozen. The east end of the bank, where ``bank_pick`` is placed, holds
 it without a change of outline.
 
 1.5 Die and channels
@@ -298,17 +300,19 @@ so top wires cross a partition only in that direction, and west-to-east
 travel happens inside the partitions or in the south channel.
 
 A third of the M7 tracks over the whole die is kept for the chip's
-PHY-to-core routes, as 19 M7 routing blockages of the top. The die width
-of 431.982 um is split into the whole number of periods that fits the
-nominal pitch of 21.60 um, which gives 19 periods of 22.736 um. Each
-period holds one band, a third of the period plus one M7 pitch wide
-(7.643 um), because a track counts as kept only where its whole wire
-lies in the band. Band k (0 to 18) starts at x = (k + 1/3) x 22.736 +
-3.076 um, so band 0 runs from 10.655 to 18.298 um and band 18 from
-419.901 to 427.544 um (top run 21's floorplan). The shift of 3.076 um east is the smallest that
-leaves the west channel's centre (31.527 um), with 1.864 um each side
-for an M7 supply pair, in a gap. The top's M7 supply straps never enter
-a band.
+PHY-to-core routes, as M7 routing blockages of the top. The die width is
+split into the whole number of periods that fits the nominal pitch of
+21.60 um, and each period holds one band, a third of the period plus one
+M7 pitch wide, because a track counts as kept only where its whole wire
+lies in the band. The bands are shifted east by the least amount that
+leaves the west channel's centre, with 1.864 um each side for an M7
+supply pair, in a gap. The top's M7 supply straps never enter a band. In
+top run 21's floorplan, in the previous outline, the die width of
+431.982 um gave 19 periods of 22.736 um and bands of 7.643 um, band k
+starting at x = (k + 1/3) x 22.736 + 3.076 um (band 0 from 10.655 to
+18.298 um, band 18 from 419.901 to 427.544 um), with the west channel's
+centre at 31.527 um. The present die width of 448.128 um holds 20
+periods by the same rule; no top floorplan has drawn them yet.
 
 5. Power grid
 =============

@@ -204,11 +204,21 @@ header_only   500 messages to one function back to   Delivery, credit, rate,  R4
               function 3 with every tenth to
               function 20, and 1,500 with every
               tenth to a new function of the bank
-              (20, 57, 94 and on, 37 apart), then
-              400 to functions 267, 285 and 412 in
-              turn, and 900 with a resume update
-              of the idle queue of function 348 in
-              every cycle, then
+              (20, 57, 94 and on, 37 apart), and
+              1,500 to function 3 with 40 and 77
+              every tenth while the posted queue
+              of 42 is paused and empty and idle
+              41 gets a resume update in every
+              cycle, then 600 each at one a cycle
+              to function 5, to 40 and 44, and to
+              3 and 77, 1,500 in turn to 3, 3, 64,
+              130, 65, 3, 200, 3, 66 and 131, and
+              14 drains of 3 to 9 messages of
+              function 5 at one a cycle after a
+              resume, then 400 to functions 267,
+              285 and 412 in turn, and 900 with a
+              resume update of the idle queue of
+              function 348 in every cycle, then
               eight rounds over two functions of
               group g, one of g + 1 and one of
               g + 9 (g = 0, 2, ..., 14): 80
@@ -383,31 +393,32 @@ C5     Register reset 1 ns after the request edge, and 1 ns after the reg_reset
 ==========
 
 The results below were measured with Verilator 5.046 on the current RTL
-(``HDR_ENTRIES`` 96) and the bench of commit 2f7065c, in the bench stage
+(``HDR_ENTRIES`` 96) and the bench of commit 91bc5b7, in the bench stage
 of ``signoff run signoff/rxcm_top.toml -j 4 --only
-lock,design,bench,coverage,mutants``, which ran beside the same check of
-the bank and the ingress. The cycle counts repeat exactly. The times are
-the wall times that Verilator printed for each run, 47.6 s together,
-which the check reported as 47 s in all; they vary with the machine's
-load. The twelve runs take 148,666 cycles. The guide is 40 s, which the
-mutant and gate-level checks allow because they repeat every run, and the
-bench stages of the bank and ingress checks repeat the same runs.
+lock,design,bench,coverage,mutants``, which ran beside a layout of the
+bank and CI's placement of the bank. The cycle counts repeat exactly. The
+times are the wall times that Verilator printed for each run, 45.9 s
+together, which the check reported as 46 s in all; they vary with the
+machine's load. The twelve runs take 154,220 cycles. The guide is 40 s,
+which the mutant and gate-level checks allow because they repeat every
+run, and the bench stages of the bank and ingress checks repeat the same
+runs.
 
 ============= ====== ======= ======== =====================================
 Run           Result Cycles  Time (s) Figure
 ============= ====== ======= ======== =====================================
-workload      pass     3,365 1.1      wr256_cycles_per_tlp 9.00
-header_only   pass    12,895 4.4      hdr_cycles_per_tlp 1.000
-latency       pass     5,430 1.8      header_latency_cycles 19
-ordering      pass    18,546 6.1
-completions   pass     7,319 2.4
-errors        pass     5,468 1.8
-registers     pass    22,638 7.2
-core_reset    pass    14,777 4.2
+workload      pass     3,365 1.0      wr256_cycles_per_tlp 9.00
+header_only   pass    19,010 6.3      hdr_cycles_per_tlp 1.000
+latency       pass     5,430 1.7      header_latency_cycles 19
+ordering      pass    17,985 4.7
+completions   pass     7,319 2.0
+errors        pass     5,468 1.6
+registers     pass    22,638 7.1
+core_reset    pass    14,777 4.4
 reg_reset     pass     8,407 2.7
-races         pass    21,886 7.4
-credit        pass    16,578 5.0
-random        pass    11,357 3.4
+races         pass    21,886 6.4
+credit        pass    16,578 4.7
+random        pass    11,357 3.2
 ============= ====== ======= ======== =====================================
 
 The round-robin tests at the start of the ordering run, with the class
@@ -447,37 +458,48 @@ control draw met two (90 and 106) and the top control draw one (91, the
 tail select of bank 3's entry 89 in ``bank_lists``), so 22 and 21 were
 drawn to count 20.
 
-The scores of ``signoff run signoff/NAME.toml --only mutants`` on the
-current draw, which the pick's RTL of commit eb2f12a changed, are listed
-below. Before is the bank's run at eb2f12a, f443a9f is the run at that
-commit, which adds the paused completion queue of function 1360 to the
-ordering run (the top and the ingress in ingress run 37's sign-off), and
-2f7065c is ``signoff run signoff/NAME.toml -j 4 --only
-lock,design,bench,coverage,mutants`` on each level at that commit, which
-adds the core resets during a PROFILE_MIN write and the scan port bench
-(section 1.3) as the top's extra bench. At 2f7065c the top's scores by the
-design's own bench alone, which bind at a release, were 93.3% and 95.0%,
-the same as with the extra bench.
+The scores on the current draw, which the pick's reads of the addressed
+queue's bits (commits b907613 to e001773) changed for the bank and the
+top, are listed below: ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants`` on the bank and the top with the
+bench of commit 91bc5b7, and the ingress's mutant check in the sign-off
+of ingress run 38 with the same bench. The top runs the scan port bench
+(section 1.3) as an extra bench, and its scores by the design's own bench
+alone, which bind at a release, were 93.3% and 95.0%, the same. With the
+bench of commit b907613 the bank caught 24 of 30, and the header-only
+streams of 91bc5b7 caught two more (14 and 22, below).
 
-======= ======== ===== ===== ======= ======= ======= ======
-Level   Draw     Drawn Bar   Before  f443a9f 2f7065c Result
-======= ======== ===== ===== ======= ======= ======= ======
-top     all      30    26    not run 28      28      pass
-top     control  20    14    not run 19      19      pass
-bank    all      30    26    25      26      26      pass
-bank    control  20    14    18      18      18      pass
-ingress all      30    26    not run 29      29      pass
-ingress control  20    14    not run 18      18      pass
-======= ======== ===== ===== ======= ======= ======= ======
+======= ======== ===== ===== ======= ======
+Level   Draw     Drawn Bar   Caught  Result
+======= ======== ===== ===== ======= ======
+top     all      30    26    28      pass
+top     control  20    14    19      pass
+bank    all      30    26    26      pass
+bank    control  20    14    18      pass
+ingress all      30    26    29      pass
+ingress control  20    14    18      pass
+======= ======== ===== ===== ======= ======
 
-The bank's survivors at f443a9f and 2f7065c are a stuck commit valid in the
-append of ``bank_admit``, the removed test of one entry in the claim
-count of ``bank_lists``, a class bit of the held picks in the pick's
-refill test for the clears (``add_flight``), the append term of the pick
-register's refill test (by reasoning the claim count already counts that
-append, so this mutant may be equivalent; not proved), and
-in the control draw a stuck profile valid and the kept last pick of
-stage 2 (``stage_others``). No test was written for them here.
+The bank's survivors are a stuck commit valid in the append of
+``bank_admit`` (by reasoning it changes nothing once a core reset has
+lasted the interface's four cycles, since the commit kind follows the
+idle operation by then; not proved), a class bit of the held picks in
+the pick's refill test for the clears (``add_flight``), the class match
+of the resume against the pick register (``resume_flight``), the append
+term of the pick register's refill test (by reasoning the claim count
+already counts that append, so this mutant may be equivalent; not
+proved), and in the control draw a stuck profile valid and the kept last
+pick of stage 2 (``stage_others``). The two on the held picks' and the
+pick register's class can hide a group while its picks are on their way
+only while the group is outside the pick's window, which the bench's
+turn check, with its margin of four cycles, does not judge; a sweep of
+resume offsets against a message of the same function, run on a copy of
+the RTL with the resume's class match stuck, left the resumed read's
+latency unchanged and is not in the bench, and no test is in the bench
+for either. The top's survivors are the reset of ``ing_credit``'s
+returned non-posted data count, the OR of the banks' arrival valids into
+the register block's return, and stage 2's near pick when the search
+holds no other group (``picked``).
 
 6.1.1 Tests aimed at mutants
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -612,6 +634,14 @@ header_only Function 21 gets one message while    Bank: fresh mask of the pick
 header_only One function alternating reads and    Bank: a read picked after a
             completions without data, at one TLP  completion becomes a pick of
             a cycle                               class 3
+header_only Functions 3, 3, 64, 130, 65, 3, 200,  Bank: bit 6 of a held pick's
+            3, 66 and 131 in turn at one TLP a    function stuck at 0 in the
+            cycle                                 held alone flags (``held_func
+                                                  [s - 1]``), rate 1.100
+header_only The streams at one TLP a cycle and    Bank: the two-and-one term of
+            the drains of a resumed queue of      a node of the claim count
+            commit 91bc5b7 (which of them caught  stuck at 0 (``bank_lists``)
+            it was not traced)
 races       A message and then a read to function Bank and top: the removal term
             300, the read 0 to 12 cycles later,   of the posted tail match
             and the read's append meeting the     inverted or stuck (entries 67

@@ -182,4 +182,16 @@ rxcm_top     22    placement        0          0          n/a    n/a       n/a  
 rxcm_top     22    hold stage       -48.3      -132       -0.6   n/a       n/a    n/a      spent_clears.rst
 rxcm_top     22    global route     -90.5      -232       n/a    0         n/a    n/a      spent_clears.rst
 rxcm_top     22    detailed route   n/a        n/a        n/a    0         1      n/a      spent_clears.rst
+rxcm_bank    CI    global place     n/a        n/a        n/a    n/a       n/a    52.8%    addressed_bits.rst
+rxcm_bank    CI    global place     n/a        n/a        n/a    n/a       n/a    51.8%    addressed_bits.rst
+rxcm_bank    CI    global place     n/a        n/a        n/a    n/a       n/a    50.0%    addressed_bits.rst
+rxcm_ingress 38    global place     n/a        n/a        n/a    n/a       n/a    49.1%    addressed_bits.rst
+rxcm_ingress 38    global route     0          0          +9.8   136       n/a    n/a      addressed_bits.rst
+rxcm_ingress 38    detailed route   -33.8      -84.0      n/a    136       0      n/a      addressed_bits.rst
+rxcm_ingress 38    sign-off FAIL    -1.3       -1.3       +8.6   136       0      49.1%    addressed_bits.rst
+rxcm_ingress 38    sign-off PASS    +14.1      0          +8.6   136       0      49.1%    addressed_bits.rst
+rxcm_bank    35    global place     n/a        n/a        n/a    n/a       n/a    50.5%    addressed_bits.rst
+rxcm_bank    35    placement        -146.0     -136,090   n/a    n/a       n/a    50.5%    addressed_bits.rst
+rxcm_bank    35    hold stage       -147.9     -135,530   +9.8   n/a       n/a    50.5%    addressed_bits.rst
+rxcm_bank    35    global route     -254.5     -279,987   +8.3   182       n/a    50.5%    addressed_bits.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================
