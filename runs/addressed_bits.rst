@@ -215,4 +215,22 @@ into ``u_pick/group_rise[4]``, against -243.8 ps on bank run 34; the tree
 and hold stages read -147.9 ps and +9.8 ps of hold at FF. The global
 route left 182 overflows; its reports fell back to placement parasitics
 (EST-0005), -254.5 ps and +8.3 ps of hold (bank run 34: -422.1 ps and 157
-overflows). Its detailed route was running when this record was written.
+overflows). Its detailed route reached 0 violations in 8 rounds (54,850,
+12,593, 10,724, 330, 49, 16, 16, 0) and 72 minutes, with 1,035,251 um of
+wire, beside CI's placement of the bank and a clean clone's ``make ci``.
+The routed extraction that the ECO's first session reads gave -428.1 ps
+at SS (-476,648 ps in all) and -29.6 ps of hold at SS, against -336.9 ps
+on bank run 34: the global route's estimate had read better (-254.5
+against -422.1 ps) and the routed result is worse, not traced. The ECO's
+four sessions were running when this record was written, and the run
+has not been signed off.
+
+5. CI
+=====
+
+``make ci CI_CORES=2`` in a clean clone of commit 5babfd8, with an empty
+HOME, beside the bank's detailed route on 8 threads, passed in 48.8
+minutes: the function checks of the three levels (bank 26 of 30 and 18
+of 20 mutants, top 28 and 19, ingress 29 and 18), the early checks, CI's
+placement of the bank and the checks that must refuse bad inputs. CI
+itself runs at CI_CORES=4; that was not timed on this commit.

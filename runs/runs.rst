@@ -194,4 +194,5 @@ rxcm_bank    35    global place     n/a        n/a        n/a    n/a       n/a  
 rxcm_bank    35    placement        -146.0     -136,090   n/a    n/a       n/a    50.5%    addressed_bits.rst
 rxcm_bank    35    hold stage       -147.9     -135,530   +9.8   n/a       n/a    50.5%    addressed_bits.rst
 rxcm_bank    35    global route     -254.5     -279,987   +8.3   182       n/a    50.5%    addressed_bits.rst
+rxcm_bank    35    detailed route   -428.1     -476,648   n/a    182       0      50.5%    addressed_bits.rst
 ============ ===== ================ ========== ========== ====== ========= ====== ======== =========================

@@ -71,7 +71,9 @@ of output ports on setup paths under the ECO's margin
 (`flow/scripts/eco_ports.tcl`, flow.mk `12_eco`), after its first
 sign-off, from the fourth ECO session, failed by 1.28 ps at SS into
 `bank_in_sop[0]`. Bank run 35 is being laid out on the present RTL
-(commit e001773); at this commit its detailed route is running. No top
+(commit e001773): its detailed route reached 0 violations, its routed
+extraction read -428.1 ps at SS (bank run 34: -336.9 ps), and at this
+commit its ECO is running; it has not been signed off. No top
 has been laid out in the new outlines, so the top is not signed off. The
 last finished bank layout is bank run 34, on the RTL of commit eb2f12a
 (SIGNOFF FAIL on setup), and the last top sign-off is top run 20, on an
@@ -122,7 +124,7 @@ reached keep the earlier runs' figures, as named.
 | Mutants, ingress | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | ingress run 38's sign-off, 91bc5b7 |
 | Mutants, bank | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 (24 of 30 with the bench of 0b43343) | `signoff run --only mutants`, e001773, bench of 91bc5b7 |
 | Coverage, lines and branches | 90% | top 100% (1,989 lines) and 99.6% (702 of 705 branches), bank 100% and 100% (979 and 338), ingress 100% and 98.9% (579 and 179 of 181), bench of 91bc5b7 | `signoff run --only coverage` |
-| Setup at SS | 0 or better | ingress +14.1 ps (run 38); bank -219.6 ps (run 34, RTL of eb2f12a; -107.7 ps at TT), and -254.5 ps at bank run 35's global route (placement parasitics, an estimate); top -16.7 ps (run 20, earlier RTL); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
+| Setup at SS | 0 or better | ingress +14.1 ps (run 38); bank -219.6 ps (run 34, RTL of eb2f12a; -107.7 ps at TT), and -428.1 ps on bank run 35's routed extraction before its ECO; top -16.7 ps (run 20, earlier RTL); flat -296.4 ps on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
 | Hold at SS and FF | 0 or better | ingress +8.6 ps (run 38); bank -3.3 ps at FF (run 34, one scan input); top -22.5 ps at FF (run 20, earlier RTL); flat -26.5 ps at SS and -43.4 ps at FF on bank run 23, ingress run 34 and top run 20 (earlier RTL) | `signoff run`; `make targets-flat` |
 | Partition utilization | 50% | bank 50.5% at bank run 35's global placement and 50.0% at CI's placement (4 threads) on the present RTL, in the outline redrawn from the reads' area (CI's placement read 51.8% on commit cf33c0b); ingress 49.1% (run 38) | `scripts/check_floorplan.tcl` on the global placement |
 | Die | 3:2 | 448.128 x 298.752 um as drawn (flow/rxcm_top/settings.tcl and the partition outlines); no top floorplan in it yet; 431.982 x 287.988 um in top run 21's floorplan, the previous outline | settings; top run 21 |
@@ -131,7 +133,7 @@ reached keep the earlier runs' figures, as named.
 | SLVT share | at most 35% of cells | bank 17.7%, ingress 19.8%, top 25.7%, design 18.2% (earlier RTL); at synthesis bank 22.0% (run 27) | bank run 23, ingress run 34, top run 20, `make targets-slvt` |
 | Skew across levels | at most 44.4 ps at partition ports | into the banks 81.5 to 96.6 ps at SS and 76.2 to 94.0 ps at FF, from `u_fanout`'s pause registers to the banks' pause bits; into the ingress 41.4 ps at SS and 41.1 ps at FF (pass) | `make targets-clocks`, bank run 23, ingress run 34, top run 20 |
 | Cells | about 113,000 | at synthesis bank 67,967 (run 35, present RTL), ingress 13,920 (run 38) and top 10,618 (run 18), 296,406 with four banks; 316,866 in the final netlists of bank run 23, ingress run 34 and top run 20 | `scripts/count_cells.py` |
-| Routing | no overflow, no DRC | ingress 136 global-route overflows cleared by the detailed route to 0 violations, and 0 after each ECO session (run 38); bank 182 global-route overflows (run 35, detailed route running), and 157 cleared to 0 violations and 0 after the ECO on run 34; top 3 global-route overflows (run 21), and 0 and 0 after each ECO session on run 20 | runs above |
+| Routing | no overflow, no DRC | ingress 136 global-route overflows cleared by the detailed route to 0 violations, and 0 after each ECO session (run 38); bank 182 global-route overflows cleared by the detailed route to 0 violations (run 35, ECO running), and 157 cleared to 0 violations and 0 after the ECO on run 34; top 3 global-route overflows (run 21), and 0 and 0 after each ECO session on run 20 | runs above |
 | Static IR drop | 2% a partition, 1% top, 3% summed | ingress 0.74% (run 38); bank 1.12% on VDD and 1.20% on VSS (run 34); top 0.867% on VDD and 0.858% on VSS (run 20, top_ir.tcl; sign-off's item a `tool:` row); summed 2.250% on VDD and 2.058% on VSS on runs 23, 34 and 20 (pass) | `signoff run`, `make targets-ir` |
 | Power on the workload | | ingress 48.04 mW (run 38); bank 161.9 mW (run 34); design 702.5 mW (top run 20); estimates, since the memories' power is only what their Liberty states | `signoff run` |
 | Scan shift | every chain of every level | ingress 4 chains on the final netlist of ingress run 38, bank 4 on bank run 34's; top 8 chains on top run 20 with bank run 23 and ingress run 34 | `make check-scan-rxcm_bank`, `check-scan-rxcm_ingress`, `check-scan-rxcm_top` |
@@ -170,7 +172,10 @@ placement at 49.7%. In the outline redrawn again at commit 0b43343,
 CI's bank placement reads 50.0% on the present RTL (4 threads; 51.8% on
 commit cf33c0b and 52.8% on b907613, which failed it), and the function
 checks of the bank, the ingress and the top pass on the present RTL and
-bench; `make ci` as a whole has not run since. Side by side they passed `.ci/run` in 26.5 minutes from a
+bench. `make ci CI_CORES=2` passed in a clean clone of commit 5babfd8
+with an empty HOME in 48.8 minutes, beside a bank's detailed route on 8
+threads (`runs/addressed_bits.rst`); at CI's own 4 threads it was not
+timed on this RTL. Side by side they passed `.ci/run` in 26.5 minutes from a
 fresh clone with no HOME at commit 2c4d6ac, on a machine that was also running a
 bank's global route on 4 threads (30.2 minutes at commit 3949ee4, the CI
 record in `runs/ci_place.rst`), against about 54 minutes one after
