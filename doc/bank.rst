@@ -522,10 +522,11 @@ the next function in turn is the near group's lowest, and stage 2 takes
 it; when the search held another group, the next function lies beyond
 the far group, and stage 2 makes no pick, keeps the last pick and moves
 the window on past the far group. Such a flag costs at most a slot, once
-for each such pick or pause, and never a turn. Some streams of single
-TLPs at one a cycle lose up to 5.4% of their slots (the pending item
-header_only_streams), which misses the header-only target; the cause is
-not traced. When the near group has no eligible queue either, stage 2
+for each such pick or pause, and never a turn. In streams of single
+TLPs at one a cycle such picks are frequent: probe streams lose up to
+5.4% of their slots (the pending item header_only_streams), which
+misses the header-only target; in the one stream traced, the slots went
+to far groups whose only queue the pick two cycles before had spent. When the near group has no eligible queue either, stage 2
 makes no pick and moves the window on to the far group.
 
 7.2 Pick credit

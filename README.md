@@ -52,8 +52,11 @@ eb2f12a; the first stream read 1.000 with the pick of commit 664269f,
 whose stage 2 took the near group's lowest function where the present
 one makes no pick. The
 header-only target of one TLP a cycle is therefore missed for such
-streams (`signoff/pending`, header_only_streams); the cause is not
-traced further.
+streams (`signoff/pending`, header_only_streams). A print of stage 2 in
+a probe build traced the first stream's lost slots to far groups whose
+only queue the pick two cycles before had spent: its spent flag reaches
+the group flags a cycle late, and stage 2 makes no pick when the far row
+is empty and the search holds another group.
 
 The reads grew the bank's synthesized area from 8,001.8 to 8,728.1 um2,
 and the outlines were redrawn from it (`runs/addressed_bits.rst`): the
