@@ -222,8 +222,14 @@ The routed extraction that the ECO's first session reads gave -428.1 ps
 at SS (-476,648 ps in all) and -29.6 ps of hold at SS, against -336.9 ps
 on bank run 34: the global route's estimate had read better (-254.5
 against -422.1 ps) and the routed result is worse, not traced. The ECO's
-four sessions were running when this record was written, and the run
-has not been signed off.
+first session (SS) swapped the threshold voltage of 2,787 cells and
+took setup to -354.4 ps (-329,310 ps in all), worst into
+``u_pick/stage_near[19]``, and its reroute of 2,268 nets met DRT-1231 on
+a scan enable pin (``u_store/open_map[80]``), removed that net's wires
+and ended at 740 violations, as bank run 34's first session did; the
+FF session read -29.0 ps of setup and -37.1 ps of hold at FF and was
+rerouting 1,849 nets when this record was written. The run has not
+been signed off.
 
 5. CI
 =====

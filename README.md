@@ -75,8 +75,9 @@ of output ports on setup paths under the ECO's margin
 sign-off, from the fourth ECO session, failed by 1.28 ps at SS into
 `bank_in_sop[0]`. Bank run 35 is being laid out on the present RTL
 (commit e001773): its detailed route reached 0 violations, its routed
-extraction read -428.1 ps at SS (bank run 34: -336.9 ps), and at this
-commit its ECO is running; it has not been signed off. No top
+extraction read -428.1 ps at SS (bank run 34: -336.9 ps), its ECO's
+first session took that to -354.4 ps, and at this commit the ECO's
+second session is running; it has not been signed off. No top
 has been laid out in the new outlines, so the top is not signed off. The
 last finished bank layout is bank run 34, on the RTL of commit eb2f12a
 (SIGNOFF FAIL on setup), and the last top sign-off is top run 20, on an
